@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed by working concrete cases through it. Each row below is
+a fault that a case showed, with its severity, the fix now in the
+specification, and the test or run that covers it. Results of those tests go
+into the runs records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A get on bucket X follows a set on X by four requests, with a
+       same-macro replace between them. The get's S4 is frozen while the bank
+       output changes and the write buffer drains, so it misses the stored
+       key, and the replace reads the old word of its own slot.
+     - high
+     - S3 presents its bank read only in the cycle in which it advances. S4
+       merges in its first cycle and holds the merged row through a freeze. A
+       same-macro replace writes first and reads second.
+     - Directed testbench case of this sequence and a same-macro replace of a
+       present key. Bucket pipeline model with the freeze.
+   * - DR-2
+     - The kit's fakeram simulation models OR the write data into the word.
+       The clear leaves unknowns, a delete cannot clear a valid bit, a reused
+       slot holds two keys ORed, and March C- fails on all macros.
+     - high
+     - The project's own model of each macro, in which a write replaces the
+       word, a read returns the old word, the output is unknown after a cycle
+       without ``ce_in``, and a stuck-at cell can be injected.
+     - Testbench delete then get, slot reuse, and ``mbist_all`` on RTL and
+       the final netlist.
+   * - DR-3
+     - ``rst_n`` falls just before an edge while ``req_valid`` and
+       ``req_ready`` are high. Ready stays high through the edge, and the
+       parser retires a request that the reset of the queue then loses (and
+       likewise for ``rsp_valid`` and ``ring_out_valid``).
+     - high
+     - Ready and valid outputs fall from flops before the logic behind them
+       resets. The first fix, gating with an asynchronously asserted reset,
+       failed in DR-12 and was replaced.
+     - Reset run asserting each reset in every phase of a handshake.
+       Four-state reset check.
+   * - DR-4
+     - The controller reads a counter's low word and its high word in the
+       next ring slot while the node's single handshake is still busy, so the
+       second request is lost and the controller waits forever. A ring reset
+       of one slice alone also drops the flits of other slices.
+     - high
+     - 8-entry request and response queues in the ring node, one entry for
+       each controller tag. ``ring_rst_n`` is asserted on every slice
+       together, and the controller stays silent for 8 ring cycles after
+       release.
+     - Ring run with back-to-back requests to one node, eight outstanding,
+       and a ring reset in mid-traffic. Model of the node and handshake with
+       resets.
+   * - DR-5
+     - The fakeram Liberty charges 1.345 pJ on every clock edge of every size,
+       so each macro draws 2.42 mW whatever it does. The IR check would run
+       at about 2.25 times the stated macro load, with the TAP set-up
+       diluting the BIST window.
+     - high
+     - Run-time copies of the fakeram Liberty without internal power.
+       Sign-off adds the stated 3.0, 1.8 and 1.0 mW a macro over the March run
+       alone.
+     - Sign-off power and IR on ``mbist_all``. A script shows that the macro
+       power equals the stated figures.
+   * - DR-6
+     - A ``trst_n`` released through a synchronizer holds the TAP in
+       Test-Logic-Reset for two TCK edges, so TMS 0, 1, 1, 0, 0 from the
+       first edge does not reach Shift-IR and BIST does not start.
+     - medium
+     - The TAP state and instruction registers are reset directly by
+       ``trst_n``, with recovery and removal timed against ``tck``.
+     - TAP run driving TMS from the first TCK edge after ``trst_n`` rises.
+   * - DR-7
+     - BIST is done and ``rst_n`` asserts just before Capture-DR of
+       BIST_RESULT. The records clear while the ``tck`` copy of done is still
+       high, so a good die reads as failing or bits go metastable.
+     - medium
+     - The records are cleared only when BIST starts. Done is cleared by
+       ``rst_n``.
+     - Reset run asserting ``rst_n`` during BIST readout.
+   * - DR-8
+     - With 1,024 keys, replace double cycles (8.9), same-bucket waits (7.8)
+       and full 2-entry bank buffers (2.6) cost 19.3 requests per 1,000 and
+       leave 981, or 977 with 512 keys. The goal of 980 has no margin, and the
+       buffer loss was not budgeted.
+     - medium
+     - A follower may issue while its holder is in S6. Bank write buffers have
+       4 entries. The key population is fixed at 1,024, and each loss is
+       budgeted in the specification.
+     - Workload run, with the rate and the stall cycles of each cause. Bucket
+       pipeline model with the release at S6.
+   * - DR-9
+     - One in-flight entry is 35 to 40 instances, so 12 to 24 entries move the
+       total by under 1%, and only a few entries are ever live. The instance
+       count is set by flops, hold buffers and BIST collars, which the plan
+       did not break down.
+     - medium
+     - The specification gives a size breakdown by unit. The entry count is
+       set within 12 to 24 after the first synthesis, and the planned size is
+       corrected without padding or cutting.
+     - First-synthesis cell report by unit in the runs records, compared with
+       the breakdown.
+   * - DR-10
+     - In service the board holds ``trst_n`` low and TCK still. A start bit
+       that powers up at 1 and resets only in Test-Logic-Reset is not
+       cleared, so after ``rst_n`` the slice runs BIST with a random mask and
+       may stop serving requests for good.
+     - high
+     - The start bit is reset asynchronously by ``trst_n``, kept out of the
+       scan chains, and clears itself after one TCK cycle.
+     - TAP run of the testbench, powering up with TCK stopped and ``trst_n``
+       low from a random start state.
+   * - DR-11
+     - Shift drives random enables, addresses and data into the macros, so
+       their read data is unknown at capture. A BIST comparator bit stuck at
+       equal, or a fault in the key compare, bucket merge or tag compare, is
+       not detected, and BIST then passes a bad cell behind it.
+     - high
+     - Every macro's chip enable is held low while ``scan_en`` is high, so
+       contents survive shift and ATPG can write and read a known word.
+     - Open. Fault coverage of the logic behind the macros is not measured,
+       because no ATPG has run.
+   * - DR-12
+     - ``rst_n`` falls 300 ps before an edge with ``req_valid`` and
+       ``req_ready`` high. The parser has seen ready high and retires the
+       request, while the asynchronously asserted reset clears the ingress
+       queue on the same edge.
+     - high
+     - Reset synchronizers assert and release synchronously. Ready and valid
+       outputs fall from flops on an edge, and the logic behind them resets
+       one edge later.
+     - Reset run of the testbench sweeping ``rst_n`` over every handshake
+       phase.
+   * - DR-13
+     - After a failing run the start bit stays 1 in the ``tck`` domain, so
+       the start synchronizer fills with 1 again after a core reset. BIST
+       restarts and clears the records during readout, and each later core
+       reset costs another run.
+     - medium
+     - Start clears itself after one TCK cycle, and the minimum ``rst_n``
+       length (64 cycles, 75 ns) exceeds one TCK period plus synchronizer
+       latency. A reset aborts BIST with busy and done low, and the records
+       are not reset by ``rst_n``.
+     - TAP and BIST reset run of the testbench.

@@ -1,0 +1,671 @@
+kvs_slice design
+================
+
+The slice holds one shard of the hot-key index of the cache-server offload
+chip. The chip has eight slices. Each one sits in a strip between the request
+parser and the response builder, takes get, set, replace and delete requests
+from the parser, and answers each one in request order. A miss is answered
+like any other request, and the host then goes to DRAM. The slice is built
+flat in ASAP7 as one level, ``kvs_slice``, with 12 fakeram macros and about
+50,000 placed instances, and runs at 850 MHz.
+
+What you see at the ports and registers is specified in the interface
+specification (``interface.rst``), and its tables are not repeated here.
+
+Data flow
+---------
+
+A request enters the ingress queue, is hashed into a bucket index and a 16-bit
+hash tag, checks its bucket lock, reads its bucket row, reads or writes one
+item in the item store, compares the stored key with its own and writes the
+outcome back. One request moves through each stage per cycle. The pipeline
+keeps request order, and responses leave in that order.
+
+The bucket table is four single-ported 256x128 banks (B0 to B3). A row holds
+the four ways of one bucket, and bucket index bits 1:0 select the bank. The
+item store is four 256x256 key macros (K0 to K3) and four 256x64 metadata
+macros (M0 to M3), together 1,024 items, and slot bits 1:0 select the macro
+pair. The write masks of the macros are tied off, because writes replace whole
+words.
+
+=====  ============  ==================================================================
+Stage  Unit          Work in one cycle
+=====  ============  ==================================================================
+S0     ingress       4-entry queue of 352-bit requests, ``req_ready`` from a flop
+S1     hash          zero the key bytes beyond the length, CRC32C of each 64-bit chunk
+                     beside its ingress columns, check length and opcode
+S2     hash          fold the chunk CRCs into bucket index, hash tag and eviction way,
+                     compare the bucket index with all in-flight entries
+S3     issue         finish the lock check, check bank buffer and response queue room,
+                     allocate an in-flight entry for a writer, present the bank read
+S4     bucket        merge bank data with forwarded rows in the first cycle, compare the
+                     four ways, pick the candidate, the free way or the eviction way
+S5     item store    present one access to the key and metadata macros of a slot
+S6     key compare   compare the 256-bit key beside each key macro, send back the match
+                     bit and metadata
+S7     write-back    decide the outcome, push the updated row into the bank write buffer,
+                     count, build the response
+S8     response      8-entry response queue, ``rsp_valid`` from a flop
+=====  ============  ==================================================================
+
+Reads are presented in one stage and their data is used in the next. The bank
+address leaves S3 on the edge that moves the request into S4, and the bank
+output is valid during S4. The item-store address leaves S5 on the edge into
+S6, and the key and metadata are valid during S6. The fakeram output is not
+held after the cycle that follows an access, so a consumer takes its data
+in that cycle or keeps it in a register.
+
+Ingress and hash
+~~~~~~~~~~~~~~~~
+
+The ingress queue and the key pipeline sit in the band above the macro row,
+directly below the request pins, so the 256-bit key does not cross the strip
+sideways. S1 zeroes the key bytes at and beyond the key length and computes a
+partial CRC of each 64-bit chunk next to that chunk's columns. S2 folds the
+four partials with the length byte into the CRC32C of the interface
+specification and takes bucket index, hash tag and eviction way from it.
+
+A request with a key length of 0 or above 32 is an error request. It passes
+through the pipeline without a lock, a bank read or an item access, and S7
+answers it with status error.
+
+Issue and in-flight table
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The in-flight table has ``INFLIGHT_ENTRIES`` entries (16, legal 12 to 24),
+each a valid bit and a 10-bit bucket index. S2 compares its bucket index with
+all entries. S3 then ANDs the registered match vector with the entries that
+are still valid and not held by the request in S6, and adds one direct compare
+with the request in S4, whose entry was allocated after S2 compared. This keeps
+the lock check to one cycle.
+
+S3 issues a request only when all of these hold:
+
+- no valid entry holds its bucket, apart from one whose holder is in S6,
+- for a set, replace or delete, its bank write buffer will have room (see
+  below),
+- the response queue has room for all requests past S3 and this one,
+- no freeze is in progress.
+
+A set, replace or delete allocates an entry as it issues. The entry is freed
+on the edge that moves its holder from S6 to S7. At most three entries are
+live (the holders in S4, S5 and S6), so a full table is a defended case only.
+The entry count moves the total size by under 1%. It is set after the first
+synthesis within 12 to 24 for the lock-check timing.
+
+When S3 does not issue, S0 to S2 hold their contents through clock gates, so
+the stall does not fan out to 2,000 flop enables.
+
+Bucket lookup
+~~~~~~~~~~~~~
+
+In its first cycle S4 merges the bank row with newer copies of that row,
+newest first. The newest is the row that S7 writes back in the same cycle,
+then the entries of the bank write buffer for the same row, and last the bank
+output. The merged row is kept in a register, and a frozen S4 uses that
+register rather than merging again. S4 then compares the four ways with the
+request's hash tag and length, and picks the candidate, the lowest free way or
+the eviction way as the outcome table of the interface specification requires.
+
+Item store
+~~~~~~~~~~
+
+Each request uses the item store in S5 as follows.
+
+=========  =========================================================
+Request    Access in S5
+=========  =========================================================
+get        read the candidate's key and metadata
+delete     read the candidate's key and metadata
+set        write key and metadata at the request slot
+replace    write key and metadata at the request slot, read the candidate
+error      none
+=========  =========================================================
+
+A get, delete or replace without a candidate makes no access. A set does not
+need the old key and writes its slot at once. A replace writes its slot
+speculatively, whether or not the key will match, because the host gives it a
+free slot. When the request slot and the candidate lie in different macros, the write and the
+read go out in the same cycle. When they lie in the same macro, S5 writes the
+request slot in its first cycle and reads the candidate in the second, so the
+read data is valid when the replace enters S6. The second cycle freezes S0 to
+S4 for one cycle, S6 receives a bubble, and S7 and S8 go on. A failed replace
+leaves no way pointing at its slot, and the response returns the slot to the
+host, so the speculative write is harmless.
+
+S6 compares the stored key with the request key in a comparator beside each
+key macro. Only the match bit and the 64-bit metadata travel back to the
+central column.
+
+Write-back and response
+~~~~~~~~~~~~~~~~~~~~~~~
+
+S7 decides the outcome, pushes the updated row into the bank write buffer when
+the bucket changes, updates the counters and builds the 96-bit response. S8
+queues responses in 8 entries. Because S3 issues only with room for all
+requests past it, the back end (S5 to S8) never waits for ``rsp_ready``.
+
+Locks and forwarding
+--------------------
+
+Every request checks its bucket at S3. A set, replace or delete holds its
+bucket from issue until it leaves S6, and a request on a locked bucket waits
+at S3. The lock check ignores a holder that is in S6. A follower that issues
+in that cycle is in S4 while the holder is in S7, and S4 takes the holder's
+row from the S7 forward. A follower thus cannot read a bucket older
+than the holder's write. A holder in S4 or S5 has not yet decided its row, so
+it still blocks.
+
+A freeze stops S0 to S4, but the bank output, the write buffers and S7 move
+on. If S4 merged in the cycle it advances, a frozen get behind a set on the
+same bucket would miss the row the set had just written, because the row can
+drain from the buffer or leave S7 during the freeze. For this reason S3
+presents its bank read only in the cycle in which it advances, presenting it
+again after a freeze, and S4 merges only in its first cycle and holds the
+result.
+
+Lock bound
+~~~~~~~~~~
+
+Count the cycles of a lock inclusively, from the issue cycle at S3 to the
+write-back cycle at S7. Without a freeze the holder is at S7 in cycle 5, four
+cycles after issue. Each freeze that the holder sits through adds one cycle.
+Three such cycles are allowed for (one by each of the two requests ahead of
+it and one by the holder itself), which gives 4 + 3 + 1 = 8 cycles, the
+specification's limit. A freeze by the request in S5 in the issue cycle also
+stops the issue, so only two freeze cycles can actually fall inside a lock,
+and the bound keeps one cycle in hand.
+
+Bank write buffers
+------------------
+
+A bank has one port, and reads have it. Each bank has a 4-entry write buffer
+that takes the rows S7 writes back and drains one entry into the bank in each
+cycle without a read of that bank. A set, replace or delete issues only if its
+buffer will have room when it reaches S7. S3 counts the entries in the buffer
+plus the writers to the same bank already in S4 to S7, and issues when that
+sum is below 4. A writer that leaves its bucket unchanged (a delete or replace
+that fails) counts until it reaches S7. The sum is kept as one counter per
+bank, raised at issue and lowered at each drain and at each writer that
+writes nothing. Each writer ahead pushes at most one entry and the buffer only
+shrinks otherwise, so the push at S7 always finds room.
+
+Bucket clear
+~~~~~~~~~~~~
+
+After ``rst_n`` is released and after each BIST run, the clear sequencer
+writes zeros to row 0 to 255 of all four banks at once, which takes 256
+cycles. ``req_ready`` stays low meanwhile. The write buffers are empty at that
+point, since the reset clears them and BIST starts only after they drain. The
+item store is not cleared, because no way points into it after the clear.
+
+Throughput
+----------
+
+The slice accepts one request per cycle except for three stall causes. The
+budget below uses the workload of the goal: get 60%, set 25%, replace 5%,
+delete 10%, keys drawn uniformly from 1,024 distinct keys, and ``rsp_ready``
+always high.
+
+Two requests fall in one bucket with probability 2,047 / 1,024\ :sup:`2` =
+1.95 x 10\ :sup:`-3`. This counts the same key (1/1,024) and two different
+keys that hash to one bucket, and follows from the expected sum of the squared
+bucket loads, N + N(N-1)/B with N = B = 1,024. In steady state a key is
+present with probability 25 / (25 + 10) = 0.714, since a set makes a key
+present, a delete removes it, and gets and replaces leave it as it is.
+
+Same-bucket waits
+   The two requests ahead of a request at S3, in S4 and S5, are each a writer
+   with probability 0.4 and on the same bucket with probability
+   1.95 x 10\ :sup:`-3`. A match in S4 costs 2 cycles and a match in S5
+   costs 1, so the loss is 0.4 x 1.95 x 10\ :sup:`-3` x (2 + 1) = 2.3 cycles
+   per 1,000 requests. If holders in S6 and S7 blocked as well, the same sum
+   over 4 + 3 + 2 + 1 cycles would give 7.8.
+
+Replace double cycles
+   A replace costs one cycle when a candidate exists and lies in the same
+   macro as the request slot. With the host's slot bits 1:0 independent of the
+   candidate's, the loss is 0.05 x 0.714 x 1/4 = 8.9 cycles per 1,000
+   requests.
+
+Full bank write buffers
+   A bank takes 0.25 + 0.05 x 0.714 + 0.10 x 0.714 = 0.357 row writes per
+   cycle spread over four banks, so 0.089 per bank, and can drain in the 0.75
+   of cycles that do not read it. Its occupancy reaches k entries
+   with probability about 0.12\ :sup:`k`. A writer at S3 (probability 0.4)
+   waits when the occupancy plus the writers to its bank in S4 to S7 (each
+   stage 0.1) reaches 4. That sum reaches 4 with probability about
+   1.8 x 10\ :sup:`-3`, and a wait lasts about 1.3 cycles, so the loss is
+   about 0.9 cycles per 1,000 requests.
+
+=========================  ===================  =====================
+Stall cause                Estimate per 1,000   Budget per 1,000
+=========================  ===================  =====================
+Same-bucket wait           2.3                  3
+Replace double cycle       8.9                  10
+Full bank write buffer     0.9                  2
+Total                      12.1                 15
+Requests per 1,000 cycles  988                  985
+=========================  ===================  =====================
+
+The specification's goal is 980 requests per 1,000 cycles, so the budget
+leaves 5 in hand. Even without the release at S6, a same-bucket loss of 7.8
+would bring the total to 17.6 and the rate to 983. The replace loss assumes a
+warm table. From a cleared table fewer keys are present, so fewer replaces
+take two cycles. The workload run of the testbench measures the rate and
+prints the stall cycles of each cause, so you can hold each cause against its
+budget.
+
+Counters and control ring
+-------------------------
+
+Counters
+~~~~~~~~
+
+The 13 counters of the interface specification are 40 bits wide and live in
+the central column in the ``clk`` domain. S7 updates them in request order.
+The stall counters count cycles at S3 and at the two ports. A read of a low
+word copies the high 8 bits into the one snapshot register, which the
+following high-word read returns.
+
+Ring node
+~~~~~~~~~
+
+The ring node sits at the west end in the ``ring_clk`` domain. It registers
+each incoming flit and forwards it one cycle later, decrementing the hop
+count of a request. A request with hop count 0 is taken off the ring into an
+8-entry request queue. Responses wait in an 8-entry response queue and go out
+in the first cycle in which the node forwards nothing. The controller keeps at
+most eight requests outstanding (its 3-bit tag), so neither queue can
+overflow. The flit layout and register map are in the interface
+specification. The ring output is registered at the east edge.
+
+The head of the request queue crosses to ``clk`` through a four-phase
+handshake. The ring side holds address, kind and data stable and raises its
+request. The core side synchronizes the request, performs the register access,
+holds the read data and raises its acknowledge. The ring side synchronizes the
+acknowledge, takes the data into the response queue and drops its request, and
+both sides then return to idle. One access takes about six ring cycles, and
+the held buses are bounded by the crossing delay given under timing.
+
+Memory BIST and TAP
+-------------------
+
+Memory BIST
+~~~~~~~~~~~
+
+A March C- sequencer in the ``clk`` domain in the central column runs the six
+elements of the interface specification (numbered 0 to 5) on all selected
+macros at once at 850 MHz. All macros have 256 words, so one address counter
+serves all 12, and the run takes 10 operations x 256 addresses = 2,560 cycles
+plus the pipeline latency. The sequencer broadcasts address, operation, data
+polarity and element number.
+
+Each macro sits in a wrapper with its own BIST collar. The collar contains
+input multiplexers, a comparator on the read data, and a 20-bit result record
+(pass, first failing address, lowest failing bit of that word, March element).
+The collar registers the expected polarity, address and element of a read so
+that they meet the read data in the next cycle. The first mismatch loads the
+record, and later mismatches leave it unchanged. Read data never leaves the
+collar in BIST, only the records do, so the strip carries a few broadcast bits
+per macro rather than 1,792 read-data bits.
+
+BIST runs in this order:
+
+1. The TAP's start pulse crosses into ``clk`` through a synchronizer, and its
+   rising edge sets busy. A start while busy is ignored.
+2. ``req_ready`` falls. BIST waits until the ingress queue, S1 to S7 and the
+   bank write buffers are empty. Responses already queued leave as usual.
+3. All 12 records are cleared, so a macro left out of the mask reads pass 0
+   and element 0. The selected macros run March C-.
+4. Busy falls and done rises. The clear sequencer clears the bucket banks, and
+   ``req_ready`` rises after it.
+
+You read the results by shifting BIST_RESULT out bit 0 first. Valid, busy
+and two zero bits come first, then the 20-bit records of macros 0 to 11 (K0 to
+K3, M0 to M3, B0 to B3) in that order, laid out as the interface
+specification gives.
+
+Done and busy cross back to ``tck`` through synchronizers. BIST_RESULT loads
+the records only while the synchronized done is high, and the records change
+only between a start and done, so their crossing needs no handshake. The
+records are not reset by ``rst_n``. A core reset during readout
+leaves them as they are, while done and the sequencer clear. A ``rst_n``
+during a run aborts it with busy and done low.
+
+TAP
+~~~
+
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
+register and offers IDCODE, BYPASS, BIST_CTRL and BIST_RESULT. The codes, the
+IDCODE value and the register layouts are given in the interface
+specification. The block has no boundary register.
+
+The state register, the instruction register and the BIST start bit are
+asynchronously reset flops (DFFASRHQNx1) reset by ``trst_n``. The TAP is
+in Test-Logic-Reset with the start bit clear as soon as ``trst_n``
+falls, without a TCK edge, and leaves Test-Logic-Reset on the first TCK edge
+after release with TMS low. The other ``tck`` registers are scan flops that
+reset in Test-Logic-Reset.
+
+The start bit is set on the rising TCK edge that leaves Update-DR with bit 0
+of BIST_CTRL at 1, and clears itself on the next rising edge. It is high for
+one TCK period (20 ns, 17 core cycles). A start cannot stay high, with
+TCK running or stopped, and a core reset after a run cannot start BIST again.
+TDO is driven from a falling-edge flop.
+
+Clocks and resets
+-----------------
+
+=============  ==========  ========  ============================================
+Clock          Frequency   Period    Source
+=============  ==========  ========  ============================================
+``clk``        850 MHz     1.176 ns  south edge centre, core and BIST
+``ring_clk``   200 MHz     5.0 ns    west edge, ring node
+``tck``        50 MHz      20.0 ns   west edge, TAP
+=============  ==========  ========  ============================================
+
+The three clocks are asynchronous to each other. Timing is closed in four
+modes: ``func``, ``shift`` (every clock at 10 ns from the tester),
+``capture`` (at-speed capture) and ``bist``. The macro clock pins hang on the
+``clk`` register tree. ``clk`` enters at the south edge centre so that the
+tree is symmetric over the two macro groups.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``ring_rst_n`` each pass through a reset synchronizer in their
+own domain. It samples the reset with two flops, so assertion and release are
+both synchronous, and its clock must run during reset. The synchronized reset
+first clears the output flops of the domain (``req_ready`` and ``rsp_valid``
+for ``clk``, ``ring_out_valid`` for ``ring_clk``), and a third flop in the
+synchronizer resets the logic behind them one edge later. The outputs thus
+fall on the third or fourth edge after the reset falls, and the logic resets
+on the fourth or fifth. A transfer that completes on the edge where
+``req_ready`` falls is taken by live logic and then lost with the rest of the
+requests in flight. No port accepts a transfer while the logic behind it is in
+reset. Release takes the same path, so the logic stays in reset for the
+asserted length plus or minus one cycle.
+
+ASAP7 scan flops have no asynchronous reset, so all other flops reset
+synchronously from its domain's synchronized reset. With ``scan_mode`` high
+the synchronizer outputs take ``rst_n`` and ``ring_rst_n`` straight from
+their pins.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification states what each reset does alone. The lengths
+below are the shortest that clear everything the reset must clear.
+
+``rst_n`` must outlast a BIST start pulse that began just before the reset
+took effect, plus the start synchronizer, so that the pulse has gone when the
+core leaves reset. It must also outlast the ring handshake's return to idle.
+If the core raised its acknowledge just before the reset took effect, the ring
+side may already have seen it and dropped its request. The core must see that
+request low before it leaves reset, or it would serve the access twice.
+
+================================================  ==========  =================
+Item                                              ns          ``clk`` cycles
+================================================  ==========  =================
+Reset takes effect after ``rst_n`` falls          5.9         5
+Start pulse, one TCK period                       20.0        17
+Start synchronizer                                3.5         3
+Longest BIST start need                           29.4        25
+Ring side sees the acknowledge (3 ring edges)     15.0        13
+Ring request back through the core synchronizer   3.5         3
+Longest ring handshake need, with reset latency   24.4        21
+Specified minimum                                 75.3        64
+================================================  ==========  =================
+
+The specified 64 cycles are over twice the longest need. At a TCK slower than
+50 MHz the start pulse is longer. The length still covers a pulse of up to
+about 65 ns (TCK down to about 15 MHz). With a slower TCK, leave one TCK period
+between a start and a core reset.
+
+``ring_rst_n`` must outlast the core side's reaction to the dropped request.
+The ring side's request falls within 5 ring edges (25 ns). The core side then
+sees it within 3 core edges (3.5 ns), finishes an access in progress and drops
+its acknowledge within about 8 core cycles (9.4 ns), and the ring side's
+synchronizer must read the acknowledge low before release (3 ring edges,
+15 ns). That is 53 ns, or 11 ring cycles. The specified 16 ring cycles (80 ns)
+cover it. After release the controller stays silent for 8 ring cycles, so that
+all nodes on the ring have left reset before a flit arrives.
+
+``trst_n`` acts asynchronously on the TAP state, the instruction register and
+the start bit, and needs only the flops' minimum pulse width, which is far
+below a nanosecond. The specified 20 ns is one TCK period. Its release must
+meet recovery and removal against the next rising TCK edge.
+
+When several resets assert together, each domain behaves as it does alone, and
+the four-phase handshake returns both of its sides to idle in any order of
+release.
+
+Crossings
+~~~~~~~~~
+
+Signals between domains cross through a synchronizer behind a wrapper,
+or is held stable while a synchronized control signal crosses. The held buses
+are the ring handshake's address and data in both directions, the BIST mask and
+the result records. Each crossing path is bounded by one core period
+(1.176 ns), which is shorter than the two-flop latency of the fastest
+receiving clock. The held data has settled before the receiver
+samples it.
+
+Scan
+----
+
+Every flop is a mux-D scan flop, apart from the exceptions below. The scan
+flops form 16 chains of about 560 flops (9,000 / 16), balanced within two
+flops. The chains are stitched by placement order after the first global
+placement, and each chain keeps the flops of one clock together. Where a chain
+passes between the ``clk``, ``ring_clk`` and ``tck`` trees, a DLLx1 lockup
+latch clocked by the launching clock holds the data for half a period. The
+TDO flop, which is clocked on the falling edge, heads its chain, so no chain
+passes from a rising-edge flop to a falling-edge one.
+
+=======================================  ======  ===========================================
+Flops outside the chains                 Count   Reason
+=======================================  ======  ===========================================
+TAP state and instruction register       8       asynchronously reset by ``trst_n``
+BIST start bit                           1       asynchronously reset by ``trst_n``
+Reset synchronizers (two, three flops)   6       bypassed by ``scan_mode``
+=======================================  ======  ===========================================
+
+``scan_en`` drives the test enable of the integrated clock gates, which are
+all open during shift. It also holds the chip enable of each macro
+low, so shift cannot disturb the macros and their contents survive.
+ATPG can then write a known word in one capture, read it in a later one and
+test the logic behind the macros (the bucket merge, tag compare, key compare
+and BIST comparators). Hold ``trst_n`` low during scan test, so that the TAP
+flops outside the chains are in a known state.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The block is a strip of aspect ratio 4.5:1 at 53% starting utilization. Its
+outline is fixed at RTL freeze from the first synthesis:
+
+.. math::
+
+   A_\text{core} = \frac{A_\text{cells} + 19{,}599\ \mu\text{m}^2}{0.53}
+
+The 19,599 um\ :sup:`2` is the area of the 12 macros from their abstracts
+(4 x 33.25 x 84, 4 x 16.72 x 84 and 4 x 16.72 x 42 um). At 6,000 um\ :sup:`2`
+of cells the core is 48,300 um\ :sup:`2`, or about 468 x 104 um.
+
+Macro row
+~~~~~~~~~
+
+The macros stand in one row flush with the south edge of the core, in two
+mirrored groups around a central logic column:
+
+.. code-block:: text
+
+   west | TAP, BIST regs, ring node | K0 K1 | M0/M1 | B0 B1 | central column | B2 B3 | M2/M3 | K2 K3 | ring out | east
+                                      (key 33.25 x 84, metadata 16.72 x 42 stacked in pairs, bucket 16.72 x 84)
+
+Each macro is 84 um tall, or two metadata macros stacked, so the row is 84 um
+high and about 233 um wide. Every fakeram pin lies on the west edge of the
+unmirrored macro. The two key macros of a group face each other across a
+shared pin channel, one of them mirrored about the y axis, and so do the two
+bucket banks. The stacked metadata pair has a pin channel of its own. The
+east group is the mirror image of the west group. The bucket banks stand next to
+the central column, where their rows are merged and compared, and the key
+macros at the ends compare their keys locally.
+
+The band of about 20 um above the macro row holds the ingress queue and the
+key pipeline (S0 to S5) under the request pins. The central column runs the
+full height and holds the hash fold, the issue stage and in-flight table,
+bucket merge and tag compare, write-back, the response queue, the counters
+and the BIST sequencer. The response pins lie on the south edge below it.
+
+Pins
+~~~~
+
+=====  ======  ==============================================================
+Edge   Pins    Contents
+=====  ======  ==============================================================
+north  354     ``req_valid`` and ``req_ready`` at the west end, then
+               ``req_data[351:0]`` from bit 0 eastward in the parser's order
+south  100     ``rsp_valid``, ``rsp_ready``, ``rsp_data[95:0]`` below the
+               central column, ``clk`` and ``rst_n`` at the centre
+west   90      ring input (51), TAP (5), scan (34)
+east   49      ``ring_out_valid``, ``ring_out_data[47:0]``
+=====  ======  ==============================================================
+
+Power grid
+~~~~~~~~~~
+
+The standard-cell rows have M1 and M2 rails. Straps rise through M5 to M7
+where the macros and the rails need them, and an M8/M9 mesh carries the
+supply from the bumps. VDD and VSS are each fed from bump points at a 50 um
+pitch, the two rails offset by 25 um in x and in y, which gives about 18 bumps
+per rail over the strip. Signals use M1 to M7 only.
+
+Static drop must stay within 2.4% of each rail at the BIST power with the
+stated macro powers. Static drop scales with current, so this is the
+specification's 3% at 1.25 times that power.
+
+Timing budgets
+--------------
+
+The budgets are set at SS, 0.63 V, 100 C with 5% OCV on data and clock, and
+hold is also closed at FF. The flop figures are from the kit's SS Liberty for
+the scan flop at light load. The macro figures come from the fakeram model,
+which gives one typical-only value of 218 ps access and 50 ps setup and hold,
+independent of slew and load. Figures that involve a macro are therefore
+estimates, with the model's values derated by 10%.
+
+=========================================  =============  ================  ==============
+Item (ps)                                  Flop to flop   Macro read to     Flop into
+                                                          flop              macro
+=========================================  =============  ================  ==============
+Period                                     1,176          1,176             1,176
+Setup uncertainty                          -35            -35               -35
+Launch (clk-to-Q, or access + 10%)         -100           -240              -100
+Setup (flop, or macro 50 ps + 10%)         -40            -55               -55
+Hold buffers at SS (estimate)              \-             \-                -110
+Reserve for the load-free access time      \-             -100              \-
+Left, derated                              1,001          746               876
+Left at library delay (after 5% OCV)       about 950      about 700         about 830
+=========================================  =============  ================  ==============
+
+A stage thus has about 1,000 ps of derated logic and wire (950 ps at library
+delay), and about 700 ps at library delay after a macro read. The hold buffers
+in front of a macro give 55 ps at FF and about twice that at SS. The 100 ps
+reserve is kept because the model's
+access time does not grow with the load on the read data, as a real macro's
+would. The hardest paths are these:
+
+- the S3 lock check to the stall of S0 to S2, which reaches the clock gates
+  rather than the flop enables,
+- the S4 bank read through the merge to the tag compare,
+- the S6 key compare, and the BIST collar compare,
+- the 256-bit key carried along the strip, which has S1 to S5 to cross it.
+
+Hold into a macro needs 55 ps at FF (50 ps plus 10%), which takes 3 to 5 hold
+buffers on each of the 1,912 macro data, address and control inputs. Shift
+mode adds hold paths where chains cross clock trees, which the lockup latches
+cover.
+
+Port budgets
+~~~~~~~~~~~~
+
+The ready signal of each port takes the budget of its port. The internal
+budget is what is left inside the block before clock insertion delay.
+
+==========================================  =========  ==============  ================
+Ports                                       Clock      External (ps)   Internal (ps)
+==========================================  =========  ==============  ================
+``req_valid``, ``req_data`` (in)            clk        470             about 630
+``req_ready`` (out)                         clk        470             about 570
+``rsp_ready`` (in)                          clk        410             about 690
+``rsp_valid``, ``rsp_data`` (out)           clk        410             about 630
+ring inputs and outputs                     ring_clk   2,500           about 2,400
+``tms``, ``tdi``, ``trst_n`` (in)           tck        9,000 (45%)     about 10,900
+``tdo`` (out, falling-edge launch)          tck        9,000 (45%)     about 870
+scan and every port in ``shift``            10 ns      4,500 (45%)     about 5,400
+==========================================  =========  ==============  ================
+
+TDO is launched on the falling edge of TCK, so it has only half a period less
+the output delay.
+
+Size
+----
+
+The size is set by flops, macro-input hold buffers, shift-hold buffers and the
+BIST collars. The in-flight table is about 35 to 40 instances an entry, so its
+legal range moves the total by under 1%.
+
+==========================================  ===========================================
+Unit                                        Planned size
+==========================================  ===========================================
+Ingress queue                               1,400 flops (4 x 352)
+Key and request pipeline                    2,500 flops
+Response queue                              800 flops (8 x 96)
+Ring queues                                 800 flops (2 x 8 x 48)
+Counters                                    500 flops (13 x 40)
+Bank write buffers                          2,200 flops with their multiplexers
+BIST and TAP                                800 flops
+CRC                                         3,000 to 4,000 XOR cells
+BIST collars (12)                           1,900 input multiplexers, 1,800 compare gates
+                                            and their encoders
+Macro-input hold buffers                    3 to 5 on each of 1,912 inputs
+Compare trees, shift-hold buffers,          remainder
+clock trees
+Total                                       about 9,000 flops, about 50,000 instances
+==========================================  ===========================================
+
+The first synthesis is compared with this breakdown in the runs records. If
+the count is far from 50,000, the planned size is corrected, and the design is
+neither padded nor cut.
+
+Power
+-----
+
+The stated macro powers at one access a cycle are 3.0 mW for a 256x256,
+1.8 mW for a 256x128 and 1.0 mW for a 256x64. The kit's fakeram Liberty
+charges one placeholder energy on every clock edge of every size, so the flow
+writes run-time copies of it without internal power, and sign-off adds the
+stated figures. The workload rates below are estimates from the request mix
+and the 0.714 presence of a key (a request without a candidate makes no
+item access except a set, and all requests except errors read their bank).
+
+==============  =====  ====  ==============  ==========================  ==============
+Macro           Count  mW    BIST, all on    Workload accesses a cycle   Workload mW
+==============  =====  ====  ==============  ==========================  ==============
+256x256 key     4      3.0   12.0            about 0.82 over the four    about 2.5
+256x64 meta     4      1.0   4.0             about 0.82 over the four    about 0.8
+256x128 bucket  4      1.8   7.2             about 1.36 over the four    about 2.4
+Total                        23.2                                        about 5.7
+==============  =====  ====  ==============  ==========================  ==============
+
+In March C- each selected macro makes one access a cycle, so BIST on all 12
+macros draws 23.2 mW in the macros, about four times the sustained workload.
+The IR check runs at the BIST power over the March run alone, with
+the limit of 2.4% per rail derived above. The logic power of both cases comes
+from the activity of the testbench runs.
