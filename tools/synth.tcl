@@ -1,0 +1,30 @@
+# Slice synthesis
+
+source flow/settings.tcl
+set_thread_count $num_threads
+
+# Read the slow corner, macros last
+foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty $lib
+}
+set_dont_use $dont_use_cells
+set_tie_cells -high $tie_high -low $tie_low
+
+# Keep every register of the source under its own name and polarity
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Read and link the RTL
+if {$::env(RTL_FILES) eq ""} {
+    error "synthesis: no RTL files; the design file list names none"
+}
+read_slang -top $design {*}$::env(RTL_FILES)
+link_design $design
+read_sdc -read_dir $::env(SIGNOFF_DIR) -read_dir $constraints_dir $sdc_file
+
+# Map and write
+synthesize -effort high
+report_results
+report_design_area
+write_netlist $synth_netlist
