@@ -1,0 +1,96 @@
+# kvs_slice implementation flow
+
+.DEFAULT_GOAL := all
+
+DESIGN       := kvs_slice
+NUM_THREADS  ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR  ?= /opt/signoff
+DESIGN_JSON  ?= design.json
+SDC_FILE     ?= constraints/flow.sdc
+SDC_FILES    ?= $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
+OPENROAD     ?= openroad
+FLOW_SETTINGS ?=
+
+RESULTS_DIR := build/$(DESIGN)
+REPORTS_DIR := $(RESULTS_DIR)/reports
+LOG_DIR     := $(RESULTS_DIR)/logs
+KIT_DIR     := build/kit
+
+include tools/tools.mk
+
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+
+export DESIGN NUM_THREADS PLATFORM_DIR SIGNOFF_DIR SDC_FILE RTL_FILES FLOW_SETTINGS
+export RESULTS_DIR REPORTS_DIR KIT_DIR
+
+SETTINGS   := flow/settings.tcl $(FLOW_SETTINGS)
+KIT_LIBS   := $(KIT_DIR)/fakeram7_256x256.lib $(KIT_DIR)/fakeram_256x64.lib $(KIT_DIR)/fakeram_256x128.lib
+PLACE_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+              $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+              $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+              $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# Sum the named files and words
+inputs_md5 = { md5sum $(1) && echo '$(2)'; } | md5sum | cut -c1-32
+
+# Run a stage unless its stamp holds the sum of its inputs and its outputs exist
+# (1) stage, (2) input files, (3) settings words, (4) outputs, (5) command
+define run_stage
+	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
+	@sum=$$($(call inputs_md5,$(2),$(3))) || exit 1; \
+	if [ "$$sum" = "$$(cat $(RESULTS_DIR)/$(1).md5 2>/dev/null)" ] && ls $(4) >/dev/null 2>&1; then \
+	  echo "$(1): inputs unchanged, kept"; \
+	else \
+	  rm -f $(RESULTS_DIR)/$(1).md5; \
+	  echo "$(1): running, log in $(LOG_DIR)/$(1).log"; \
+	  start=$$(date +%s); \
+	  if ( $(5) ) > $(LOG_DIR)/$(1).log 2>&1; then \
+	    echo $$sum > $(RESULTS_DIR)/$(1).md5; \
+	    grep -E '^(kit|unit_counts|constraints|floorplan|macros|power grid|supplies|scan|place|picture): ' $(LOG_DIR)/$(1).log | sed 's/^/  /'; \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    tail -n 25 $(LOG_DIR)/$(1).log; echo "$(1): FAILED, see $(LOG_DIR)/$(1).log"; exit 1; \
+	  fi; \
+	fi
+endef
+
+.PHONY: all kit synth floorplan place picture clean
+
+all: picture
+
+kit:
+	$(call run_stage,0_kit,flow/kit.tcl $(SETTINGS) $(PLATFORM_DIR)/lib/NLDM/fakeram*.lib,$(KIT_DIR),$(KIT_LIBS),\
+	  tclsh flow/kit.tcl)
+
+synth: kit
+	$(call run_stage,1_synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SETTINGS) $(KIT_LIBS) $(TOOL_FILES) flow/unit_counts.py,$(SYNTH_VERSION) $(RTL_FILES),\
+	  $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/synth_by_unit.txt,\
+	  $(SYNTH_RUN) && python3 flow/unit_counts.py $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/synth_by_unit.txt $(PLACE_LEFS))
+
+floorplan: synth
+	$(call run_stage,2_1_floorplan,$(RESULTS_DIR)/1_synth.v $(SDC_FILES) $(SETTINGS) flow/floorplan.tcl flow/common.tcl $(KIT_LIBS) $(TOOL_FILES),$(PNR_VERSION),\
+	  $(RESULTS_DIR)/2_1_floorplan.odb $(RESULTS_DIR)/2_1_floorplan.def,\
+	  $(PNR_RUN) flow/floorplan.tcl)
+	$(call run_stage,2_2_pdn,$(RESULTS_DIR)/2_1_floorplan.odb $(SETTINGS) flow/pdn.tcl flow/common.tcl $(TOOL_FILES),$(PNR_VERSION),\
+	  $(RESULTS_DIR)/2_2_pdn.odb $(RESULTS_DIR)/2_2_pdn.def,\
+	  $(PNR_RUN) flow/pdn.tcl)
+
+place: floorplan
+	$(call run_stage,3_1_scan,$(RESULTS_DIR)/2_2_pdn.odb $(SETTINGS) flow/scan_swap.tcl flow/common.tcl $(TOOL_FILES),$(PNR_VERSION),\
+	  $(RESULTS_DIR)/3_1_scan.odb $(RESULTS_DIR)/3_1_scan.def,\
+	  $(PNR_RUN) flow/scan_swap.tcl)
+	$(call run_stage,3_2_place,$(RESULTS_DIR)/3_1_scan.odb $(SDC_FILES) $(SETTINGS) flow/place.tcl flow/common.tcl $(KIT_LIBS) $(TOOL_FILES),$(PNR_VERSION) $(NUM_THREADS),\
+	  $(RESULTS_DIR)/3_2_place.odb $(RESULTS_DIR)/3_2_place.def $(REPORTS_DIR)/place_setup.rpt,\
+	  $(PNR_RUN) flow/place.tcl)
+
+picture: place
+	$(call run_stage,3_3_picture,$(RESULTS_DIR)/3_2_place.def flow/picture.tcl $(SETTINGS),,\
+	  $(RESULTS_DIR)/place.png,\
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -no_init -threads $(NUM_THREADS) flow/picture.tcl)
+
+clean:
+	rm -rf $(RESULTS_DIR) $(KIT_DIR)

@@ -1,0 +1,90 @@
+# Flow settings by stage
+
+# Design and folders
+set design       $::env(DESIGN)
+set results_dir  $::env(RESULTS_DIR)
+set reports_dir  $::env(REPORTS_DIR)
+set kit_dir      $::env(KIT_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set sdc_file     $::env(SDC_FILE)
+set constraints_dir constraints
+set num_threads  $::env(NUM_THREADS)
+
+# Kit
+# The first flavour gives the flops and the clock buffers.
+set vt_flavors {R L SL}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set slow_libs {}
+foreach vt $vt_flavors {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    lappend slow_libs \
+        $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+}
+set macro_masters {fakeram7_256x256 fakeram_256x64 fakeram_256x128}
+set macro_lefs [lmap master $macro_masters { file join $platform_dir lef $master.lef }]
+set macro_libs [lmap master $macro_masters { file join $kit_dir $master.lib }]
+set site         asap7sc7p5t
+set power_pins   {^VDD$}
+set ground_pins  {^VSS$}
+set tap_master   TAPCELL_ASAP7_75t_R
+set tie_high     {TIEHIx1_ASAP7_75t_R H}
+set tie_low      {TIELOx1_ASAP7_75t_R L}
+
+# DFFHQx4 has no scan twin, and the fractional sizes crowd the pins.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# Synthesis
+set synth_netlist $results_dir/1_synth.v
+
+# Floorplan
+set core_utilization 0.53
+set core_aspect      4.5
+set core_margin      2.16
+set row_height       0.27
+set site_width       0.054
+set macro_step_x     0.108
+set macro_step_y     2.16
+set macro_halo       1.08
+set central_column_share 0.4
+set tap_distance     25
+set io_hor_layer     M4
+set io_ver_layer     M5
+
+# Pin channels are sized for hold buffers on every macro input.
+set hold_buffer          BUFx2_ASAP7_75t_R
+set hold_buffers_per_pin 5
+set channel_density      0.4
+
+# Power grid
+set bump_pitch      50.0
+set bump_offset     {12.5 12.5}
+set rail_offset     25.0
+
+# Scan
+set scan_swap {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+    DFFLQNx1 SDFLx1
+    DFFLQNx2 SDFLx2
+    DFFLQNx3 SDFLx3
+}
+set scan_keep_pattern {*rst_sync*}
+set scan_enable_port  scan_en
+
+# Placement
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set place_density    0.60
+set place_wns_budget -59
+set place_report_paths 20
+
+# Settings of one run, such as a test case
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
