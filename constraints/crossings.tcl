@@ -23,3 +23,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks tck] -to [get_clocks clk]
 # Drop hold, since the core synchronizer samples at any phase
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+
+# TAP and ring clocks
+# Bound scan chain 0, which passes from the tck flops to the ring_clk flops through a lockup latch; only shift mode uses it
+set_max_delay -ignore_clock_latency 1176 -from [get_clocks tck] -to [get_clocks ring_clk]
+# Drop hold, since in these modes the two clocks have no fixed phase
+set_false_path -hold -from [get_clocks tck] -to [get_clocks ring_clk]

@@ -36,7 +36,7 @@ proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 
 # Derive the strip from the synthesized area
 set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [snap_up [expr {sqrt($core_area / $core_aspect)}] $macro_step_y]
+set core_height [snap_up [expr {sqrt($core_area / $core_aspect)}] $row_height]
 set core_width  [snap_up [expr {$core_height * $core_aspect}] $macro_step_x]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]

@@ -16,14 +16,18 @@ set vt_flavors {R L SL}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
 set slow_libs {}
+set fast_libs {}
 foreach vt $vt_flavors {
     lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    lappend slow_libs \
-        $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib \
-        $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+    foreach corner {SS FF} {
+        set libs [list \
+            $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz]
+        lappend [expr {$corner eq "SS" ? "slow_libs" : "fast_libs"}] {*}$libs
+    }
 }
 set macro_masters {fakeram7_256x256 fakeram_256x64 fakeram_256x128}
 set macro_lefs [lmap master $macro_masters { file join $platform_dir lef $master.lef }]
@@ -77,12 +81,55 @@ set scan_swap {
 set scan_keep_pattern {*rst_sync*}
 set scan_enable_port  scan_en
 
+# Scan chains
+# The TAP and the ring node stand at the west end, so their chains come first.
+set scan_chain_count  16
+set scan_balance      2
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+set scan_domain_order {tck ring_clk clk}
+set scan_column_width 1.62
+set scan_sync_stages  {first_stage second_stage}
+set scan_lockup_latch DLLx1_ASAP7_75t_R
+set scan_out_buffer   BUFx2_ASAP7_75t_R
+
 # Placement
 set signal_layers    M2-M7
 set clock_layers     M4-M7
 set place_density    0.60
 set place_wns_budget -59
 set place_report_paths 20
+
+# Detailed placement
+# The back end starts from the stitched database, or from another stage that make names.
+set placed_stage 3_3_stitch
+if {[info exists ::env(PLACED_STAGE)] && $::env(PLACED_STAGE) ne ""} {
+    set placed_stage $::env(PLACED_STAGE)
+}
+
+# Clock tree
+set clock_names        {clk ring_clk tck}
+set clock_wire_layer   M5
+set clock_buffers      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_max_skew     30
+set clock_max_slew     50
+set clock_ndr          root_only
+set cts_setup_margin   0
+set hold_margin        15
+# The delay cells serve hold repair alone, since the dont-use list bars every fractional size.
+set hold_delay_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+
+# Routing
+set route_layer_adjustments {M2 0.15 M3 0.1 M4 0 M5 0 M6 0 M7 0}
+set route_congestion_iterations 100
+set route_setup_margins {40 40 10}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set detail_route_end_iteration 64
+
+# Final views
+set image_width 1200
 
 # Settings of one run, such as a test case
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {

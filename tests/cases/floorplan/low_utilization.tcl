@@ -1,0 +1,3 @@
+# Floorplan settings that size the core for 45% utilization
+
+set core_utilization 0.45
