@@ -8,6 +8,17 @@ proc read_libraries {} {
     }
 }
 
+# Read the slow corner for setup and the fast one for hold; the macros have one view for both
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach lib [concat $::slow_libs $::macro_libs] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::fast_libs $::macro_libs] {
+        read_liberty -corner fast $lib
+    }
+}
+
 proc read_constraints {} {
     tee -variable sdc_log [list read_sdc $::sdc_file]
     source $::platform_dir/setRC.tcl

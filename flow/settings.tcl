@@ -113,14 +113,20 @@ set clock_wire_layer   M5
 set clock_buffers      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_max_skew     30
-set clock_max_slew     50
+set clock_max_slew     40
+set clock_leaf_diameter 20
 set clock_ndr          root_only
 set cts_setup_margin   0
 set hold_margin        15
+set repair_slew_margin 20
+set repair_cap_margin  10
 # The delay cells serve hold repair alone, since the dont-use list bars every fractional size.
 set hold_delay_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
 # Routing
+set port_buffer BUFx4_ASAP7_75t_R
+# Only the pin layers keep a reserve, since M6 is the one horizontal layer over the macro row and every net between
+# the central column and the ends crosses it there.
 set route_layer_adjustments {M2 0.15 M3 0.1 M4 0 M5 0 M6 0 M7 0}
 set route_congestion_iterations 100
 set route_setup_margins {40 40 10}

@@ -1,0 +1,65 @@
+# Back end: detailed placement, clock trees, routing and final views
+
+# The back end starts from the stitched placement; PLACED_STAGE=3_2_place PLACED_TARGET=place starts it earlier
+PLACED_STAGE  ?= 3_3_stitch
+PLACED_TARGET ?= stitch
+PYTHON_EXE    ?= python3
+export PLACED_STAGE
+
+FINAL_DIR     := $(RESULTS_DIR)/final
+TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_GDS      := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP     := $(PLATFORM_DIR)/KLayout/asap7.lyt
+BACKEND_FILES := $(SDC_FILES) $(SETTINGS) flow/common.tcl $(KIT_LIBS) $(TOOL_FILES)
+
+.PHONY: detail_place cts route final final_views gds power_sources layout_picture
+
+detail_place: $(PLACED_TARGET)
+	$(call run_stage,3_4_detail_place,$(RESULTS_DIR)/$(PLACED_STAGE).odb $(BACKEND_FILES) flow/detail_place.tcl,$(PNR_VERSION) $(NUM_THREADS) $(PLACED_STAGE),\
+	  $(RESULTS_DIR)/3_4_detail_place.odb $(RESULTS_DIR)/3_4_detail_place.def,\
+	  $(PNR_RUN) flow/detail_place.tcl)
+
+cts: detail_place
+	$(call run_stage,4_1_cts,$(RESULTS_DIR)/3_4_detail_place.odb $(BACKEND_FILES) flow/cts.tcl checks/clock_report.tcl,$(PNR_VERSION) $(NUM_THREADS),\
+	  $(RESULTS_DIR)/4_1_cts.odb $(RESULTS_DIR)/4_1_cts.def,\
+	  $(PNR_RUN) flow/cts.tcl)
+
+route: cts
+	$(call run_stage,5_2_route,$(RESULTS_DIR)/4_1_cts.odb $(BACKEND_FILES) flow/route.tcl,$(PNR_VERSION) $(NUM_THREADS),\
+	  $(RESULTS_DIR)/5_1_global_route.odb $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_2_route.def,\
+	  $(PNR_RUN) flow/route.tcl)
+
+final: route gds power_sources layout_picture
+
+final_views: route
+	$(call run_stage,6_1_final,$(RESULTS_DIR)/5_2_route.odb $(BACKEND_FILES) flow/final.tcl checks/clock_report.tcl,$(PNR_VERSION) $(NUM_THREADS),\
+	  $(RESULTS_DIR)/6_final.odb $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef,\
+	  $(PNR_RUN) flow/final.tcl)
+
+gds: final_views
+	$(call run_stage,6_2_gds,$(FINAL_DIR)/$(DESIGN).def flow/stream_gds.py $(LAYER_MAP) $(CELL_GDS),,\
+	  $(FINAL_DIR)/$(DESIGN).gds,\
+	  $(PYTHON_EXE) flow/stream_gds.py --def $(FINAL_DIR)/$(DESIGN).def --lyt $(LAYER_MAP) \
+	    $(addprefix --lef ,$(TECH_LEF) $(PLACE_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
+	    --empty 'fakeram.*' --out $(FINAL_DIR)/$(DESIGN).gds)
+
+power_sources: final_views
+	$(call run_stage,6_3_power_sources,$(RESULTS_DIR)/6_final.odb $(SETTINGS) flow/common.tcl flow/power_sources.tcl,$(PNR_VERSION),\
+	  $(FINAL_DIR)/power_sources.toml,\
+	  $(PNR_RUN) flow/power_sources.tcl)
+
+layout_picture: final_views
+	$(call run_stage,6_4_layout_picture,$(FINAL_DIR)/$(DESIGN).def $(SETTINGS) flow/layout_picture.tcl,,\
+	  $(FINAL_DIR)/layout.png,\
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -no_init -threads $(NUM_THREADS) flow/layout_picture.tcl)
+
+# Run the clock report on the detailed placement, which has no tree, and expect it to refuse
+.PHONY: check-clocks-bad
+check-clocks-bad: detail_place
+	@if $(PNR_RUN) tests/cases/clock_report_without_tree.tcl > $(LOG_DIR)/clock_report_bad.log 2>&1; then \
+	  echo "clocks: the report passed a placement without clock trees"; exit 1; \
+	elif ! grep -q 'is ideal, so it has no tree' $(LOG_DIR)/clock_report_bad.log; then \
+	  tail -n 5 $(LOG_DIR)/clock_report_bad.log; echo "clocks: the report failed for another reason"; exit 1; \
+	else \
+	  echo "clocks: the report refuses a placement without clock trees"; \
+	fi

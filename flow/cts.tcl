@@ -1,0 +1,148 @@
+# Clock trees
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $results_dir/3_4_detail_place.odb
+read_corner_libraries
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Estimate clock wires with the values of M5, since the kit's clock figure of 51 ohm/um is far above the layers
+# that the tree routes on
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the macro clock pins off their nets while the trees are built
+# The builder would give the macros a tree of their own that arrives well before the registers.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_clocks $iterm [$net getName]
+        $iterm disconnect
+    }
+}
+puts "clock tree: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the trees"
+
+# Build the trees for clk, ring_clk and tck
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -max_skew $clock_max_skew \
+    -max_slew $clock_max_slew \
+    -sink_clustering_max_diameter $clock_leaf_diameter \
+    -apply_ndr $clock_ndr
+report_cts -out_file $reports_dir/cts.rpt
+
+# List the buffers of the ungated register tree that drive flops of a clock
+proc clock_source_of {net} {
+    while {1} {
+        set bterm [lindex [$net getBTerms] 0]
+        if {$bterm ne ""} { return [$bterm getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master]} { return "" }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+}
+proc leaf_buffers {clock_port} {
+    set leaves {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock_port] -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[dict exists $leaves [$inst getName]]} continue
+        if {[clock_source_of $net] eq $clock_port} {
+            dict set leaves [$inst getName] $inst
+        }
+    }
+    return [dict values $leaves]
+}
+
+# Hang each macro clock pin on the register tree through a twin of the nearest leaf buffer, fed from the same net
+# as that leaf, so that the macro is clocked with the flops around it.
+set hung 0
+foreach {iterm net_name} $macro_clocks {
+    if {![info exists leaves($net_name)]} {
+        set leaves($net_name) [leaf_buffers $net_name]
+    }
+    if {![llength $leaves($net_name)]} {
+        error "clock tree: no ungated leaf buffer of $net_name for [[$iterm getInst] getName]"
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest ""
+    set best 0
+    foreach leaf $leaves($net_name) {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    set macro [[$iterm getInst] getName]
+    set name "clkmacro_[incr hung]"
+    set twin [odb::dbInst_create $block [$nearest getMaster] $name]
+    set twin_net [odb::dbNet_create $block ${name}_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$nearest findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    $iterm connect $twin_net
+    set box [[$iterm getInst] getBBox]
+    set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+    $twin setLocation [expr {$pin_x + $side * round(2.0 * $dbu)}] $pin_y
+    $twin setPlacementStatus PLACED
+    puts [format "clock tree: %s hangs on %s beside leaf %s, %.1f um away" \
+        $macro [[[$nearest findITerm A] getNet] getName] [$nearest getName] [expr {$best / double($dbu)}]]
+}
+global_connect
+detailed_placement
+
+# Follow the tree with the port budgets
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $reports_dir/cts_skew_before_repair.rpt
+puts [format "clock tree: before repair, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    [worst_slack -max] [worst_slack -min]]
+
+# Repair setup at the slow corner, then hold at both, with a margin for the routed wires
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
+detailed_placement
+check_placement
+
+# Report timing and the trees
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $reports_dir/cts_setup_ends.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end > $reports_dir/cts_hold_ends.rpt
+report_checks -path_delay max -sort_by_slack -format full_clock_expanded -fields {slew capacitance fanout} \
+    -digits 1 > $reports_dir/cts_setup.rpt
+report_checks -path_delay min -sort_by_slack -format full_clock_expanded -digits 1 > $reports_dir/cts_hold.rpt
+foreach corner {slow fast} {
+    puts [format "clock tree: %s corner, worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps, total %.1f ps" \
+        $corner [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+source checks/clock_report.tcl
+report_design_area
+
+check_supplies
+save_stage 4_1_cts
