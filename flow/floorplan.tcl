@@ -131,7 +131,8 @@ set x [snap_down [expr {$x - $channel(bucket) - [macro_width bucket0]}] $macro_s
 place_column bucket0 $x MY
 set x [snap_down [expr {$x - $channel(meta) - [macro_width meta0]}] $macro_step_x]
 place_column {meta0 meta1} $x MY
-set x [snap_down [expr {$x - [macro_width key1]}] $macro_step_x]
+# Keep two halos between backs that face each other, since an off-grid sliver between them cannot be routed
+set x [snap_down [expr {$x - 2 * $macro_halo - [macro_width key1]}] $macro_step_x]
 place_column key1 $x R0
 set x [snap_down [expr {$x - $channel(key) - [macro_width key0]}] $macro_step_x]
 place_column key0 $x MY
@@ -143,7 +144,7 @@ set x [snap_up [expr {$x + [macro_width bucket2] + $channel(bucket)}] $macro_ste
 place_column bucket3 $x R0
 set x [snap_up [expr {$x + [macro_width bucket3] + $channel(meta)}] $macro_step_x]
 place_column {meta2 meta3} $x R0
-set x [snap_up [expr {$x + [macro_width meta2]}] $macro_step_x]
+set x [snap_up [expr {$x + [macro_width meta2] + 2 * $macro_halo}] $macro_step_x]
 place_column key2 $x MY
 set x [snap_up [expr {$x + [macro_width key2] + $channel(key)}] $macro_step_x]
 place_column key3 $x R0
