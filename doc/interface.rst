@@ -12,36 +12,36 @@ verify the slice from.
 Ports
 -----
 
-=================  =====  ========  ==========  ============================================
-Port               Dir    Width     Clock       Use
-=================  =====  ========  ==========  ============================================
-``clk``            in     1         \-          core clock, 850 MHz
-``rst_n``          in     1         async       core reset, active low
-``req_valid``      in     1         clk         request valid
-``req_ready``      out    1         clk         request ready
-``req_data``       in     352       clk         request word
-``rsp_valid``      out    1         clk         response valid
-``rsp_ready``      in     1         clk         response ready
-``rsp_data``       out    96        clk         response word
-``ring_clk``       in     1         \-          control ring clock, 200 MHz
-``ring_rst_n``     in     1         async       ring reset, active low
-``ring_in_valid``  in     1         ring_clk    flit valid from the west neighbour
-``ring_in_data``   in     48        ring_clk    flit from the west neighbour
-``ring_out_valid`` out    1         ring_clk    flit valid to the east neighbour
-``ring_out_data``  out    48        ring_clk    flit to the east neighbour
-``tck``            in     1         \-          test clock, up to 50 MHz
-``tms``            in     1         tck         test mode select
-``tdi``            in     1         tck         test data in
-``tdo``            out    1         tck         test data out, changes on the falling edge
-``trst_n``         in     1         async       test reset, active low
-``scan_en``        in     1         \-          scan shift enable (0 in service)
-``scan_mode``      in     1         \-          scan test mode (0 in service)
-``scan_in``        in     16        \-          scan chain inputs
-``scan_out``       out    16        \-          scan chain outputs
-=================  =====  ========  ==========  ============================================
+===================  =====  ========  ==========  ============================================
+Port                 Dir    Width     Clock       Use
+===================  =====  ========  ==========  ============================================
+``clk``              in     1         \-          core clock, 850 MHz
+``rst_n``            in     1         async       core reset, active low
+``req_valid``        in     1         clk         request valid
+``req_ready``        out    1         clk         request ready
+``req_data``         in     352       clk         request word
+``rsp_valid``        out    1         clk         response valid
+``rsp_ready``        in     1         clk         response ready
+``rsp_data``         out    96        clk         response word
+``ring_clk``         in     1         \-          control ring clock, 200 MHz
+``ring_rst_n``       in     1         async       ring reset, active low
+``ring_in_valid``    in     1         ring_clk    flit valid from the west neighbour
+``ring_in_data``     in     48        ring_clk    flit from the west neighbour
+``ring_out_valid``   out    1         ring_clk    flit valid to the east neighbour
+``ring_out_data``    out    48        ring_clk    flit to the east neighbour
+``tck``              in     1         \-          test clock, up to 50 MHz
+``tms``              in     1         tck         test mode select
+``tdi``              in     1         tck         test data in
+``tdo``              out    1         tck         test data out, changes on the falling edge
+``trst_n``           in     1         async       test reset, active low
+``scan_en``          in     1         \-          scan shift enable (0 in service)
+``scan_mode``        in     1         \-          scan test mode (0 in service)
+``scan_in``          in     16        \-          scan chain inputs
+``scan_out``         out    16        \-          scan chain outputs
+===================  =====  ========  ==========  ============================================
 
 The three clocks are asynchronous to each other. Hold ``scan_en`` and
-``scan_mode`` low in service. Every valid/ready transfer completes on the
+``scan_mode`` low   in service. Every valid/ready transfer completes on the
 rising edge of its clock where both valid and ready are high.
 
 Request word
@@ -220,7 +220,8 @@ domain has left reset, and ``req_ready`` until the bucket clear has ended.
   keeps its request, and the core serves it after release. A write whose
   acknowledge the ring side had not yet seen is applied a second time (the
   only writable register is CONTROL, whose repeat clears the counters again),
-  and a read returns the value after reset.
+  and a read returns the value after reset. A read whose acknowledge the ring
+  side had already seen returns the value read before the reset.
 - ``trst_n`` alone: the TAP returns to Test-Logic-Reset with IDCODE selected,
   the BIST start bit clear and ``tdo`` low, without a TCK edge. A BIST run in
   progress goes on.

@@ -10,7 +10,9 @@ flat in ASAP7 as one level, ``kvs_slice``, with 12 fakeram macros and about
 50,000 placed instances, and runs at 850 MHz.
 
 What you see at the ports and registers is specified in the interface
-specification (``interface.rst``), and its tables are not repeated here.
+specification (``interface.rst``), and its tables are not repeated here. The
+test note (``test_note.rst``) gives the scan chains and the BIST readout, and
+the integration notes (``integration.rst``) give what the parent must provide.
 
 Data flow
 ---------
@@ -36,7 +38,7 @@ S1     hash          zero the key bytes beyond the length, CRC32C of each 64-bit
                      beside its ingress columns, check length and opcode
 S2     hash          fold the chunk CRCs into bucket index, hash tag and eviction way,
                      compare the bucket index with all in-flight entries
-S3     issue         finish the lock check, check bank buffer and response queue room,
+S3     issue         finish the lock check, check bank buffer and response room,
                      allocate an in-flight entry for a writer, present the bank read
 S4     bucket        merge bank data with forwarded rows in the first cycle, compare the
                      four ways, pick the candidate, the free way or the eviction way
@@ -82,16 +84,27 @@ the lock check to one cycle.
 S3 issues a request only when all of these hold:
 
 - no valid entry holds its bucket, apart from one whose holder is in S6,
-- for a set, replace or delete, its bank write buffer will have room (see
-  below),
-- the response queue has room for all requests past S3 and this one,
+- for a set, replace or delete, the bank write buffer rule below allows it,
+- fewer than eight requests are past issue and not yet taken at the response
+  port,
 - no freeze is in progress.
 
-A set, replace or delete allocates an entry as it issues. The entry is freed
-on the edge that moves its holder from S6 to S7. At most three entries are
-live (the holders in S4, S5 and S6), so a full table is a defended case only.
-The entry count moves the total size by under 1%. It is set after the first
-synthesis within 12 to 24 for the lock-check timing.
+Eight is the depth of the response queue, so the back end (S5 to S8) never
+waits for ``rsp_ready``. With ``rsp_ready`` held low the slice fills up with
+eight requests past issue, three in S1 to S3 and four in the ingress queue, 15
+in all, and then holds ``req_ready`` low.
+
+A set, replace or delete allocates an entry as it issues. The entry is valid
+from the issue edge to the edge that moves its holder from S6 to S7, and the
+S6 stage register carries its entry number so that the lock check can ignore
+it. At most three entries are live (the holders in S4, S5 and S6), so a full
+table is a defended case only.
+
+The entry count moves the total size by under 1%. The first synthesis came
+within the planned size (see Size), so ``INFLIGHT_ENTRIES`` stays at 16, the
+middle of the legal range. At the trial placement the lock compare into the
+S3 match register has 73 ps of setup slack with ideal clocks, and no other
+issue-stage path is among the 20 worst.
 
 When S3 does not issue, S0 to S2 hold their contents through clock gates, so
 the stall does not fan out to 2,000 flop enables.
@@ -117,21 +130,27 @@ Request    Access in S5
 =========  =========================================================
 get        read the candidate's key and metadata
 delete     read the candidate's key and metadata
-set        write key and metadata at the request slot
+set        write key and metadata at the request slot, no read
 replace    write key and metadata at the request slot, read the candidate
 error      none
 =========  =========================================================
 
-A get, delete or replace without a candidate makes no access. A set does not
-need the old key and writes its slot at once. A replace writes its slot
-speculatively, whether or not the key will match, because the host gives it a
-free slot. When the request slot and the candidate lie in different macros, the write and the
-read go out in the same cycle. When they lie in the same macro, S5 writes the
-request slot in its first cycle and reads the candidate in the second, so the
-read data is valid when the replace enters S6. The second cycle freezes S0 to
-S4 for one cycle, S6 receives a bubble, and S7 and S8 go on. A failed replace
-leaves no way pointing at its slot, and the response returns the slot to the
-host, so the speculative write is harmless.
+A get, delete or replace without a candidate makes no access. A set never
+reads the old key and writes its slot at once. A set with a candidate
+therefore takes that way over whether or not the stored key matches, and a
+different key with the same hash tag and length is dropped there. Only a set
+with no candidate and no free way evicts, and only such a set is counted as an
+eviction.
+
+A replace writes its slot speculatively, whether or not the key will match,
+because the host gives it a free slot. When the request slot and the candidate
+lie in different macros, the write and the read go out in the same cycle. When
+they lie in the same macro, S5 writes the request slot in its first cycle and
+reads the candidate in the second, so the read data is valid when the replace
+enters S6. The second cycle freezes S0 to S4 for one cycle, S6 receives a
+bubble, and S7 and S8 go on. A failed replace leaves no way pointing at its
+slot, and the response returns the slot to the host, so the speculative write
+is harmless.
 
 S6 compares the stored key with the request key in a comparator beside each
 key macro. Only the match bit and the 64-bit metadata travel back to the
@@ -140,10 +159,10 @@ central column.
 Write-back and response
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-S7 decides the outcome, pushes the updated row into the bank write buffer when
-the bucket changes, updates the counters and builds the 96-bit response. S8
-queues responses in 8 entries. Because S3 issues only with room for all
-requests past it, the back end (S5 to S8) never waits for ``rsp_ready``.
+S7 decides the outcome, updates the counters and builds the 96-bit response.
+It pushes the updated row into the bank write buffer only when the bucket
+changes, which is for every set, a replace that hits and a delete that hits.
+S8 queues responses in 8 entries.
 
 Locks and forwarding
 --------------------
@@ -154,7 +173,8 @@ at S3. The lock check ignores a holder that is in S6. A follower that issues
 in that cycle is in S4 while the holder is in S7, and S4 takes the holder's
 row from the S7 forward. A follower thus cannot read a bucket older
 than the holder's write. A holder in S4 or S5 has not yet decided its row, so
-it still blocks.
+it still blocks. The release at S6 is safe only with the S7 forward, and the
+bucket pipeline model fails without it.
 
 A freeze stops S0 to S4, but the bank output, the write buffers and S7 move
 on. If S4 merged in the cycle it advances, a frozen get behind a set on the
@@ -164,31 +184,41 @@ presents its bank read only in the cycle in which it advances, presenting it
 again after a freeze, and S4 merges only in its first cycle and holds the
 result.
 
+A request waiting at S3 presents no bank read. A waiting read would hold the
+bank port, and a writer waiting for room in that bank's buffer would then wait
+for ever, because the buffer drains only in cycles without a read.
+
 Lock bound
 ~~~~~~~~~~
 
 Count the cycles of a lock inclusively, from the issue cycle at S3 to the
-write-back cycle at S7. Without a freeze the holder is at S7 in cycle 5, four
-cycles after issue. Each freeze that the holder sits through adds one cycle.
-Three such cycles are allowed for (one by each of the two requests ahead of
-it and one by the holder itself), which gives 4 + 3 + 1 = 8 cycles, the
-specification's limit. A freeze by the request in S5 in the issue cycle also
-stops the issue, so only two freeze cycles can actually fall inside a lock,
-and the bound keeps one cycle in hand.
+write-back cycle at S7. Without a freeze the holder is at S7 in cycle 5. Each
+freeze that the holder sits through in S4 or S5 adds one cycle, and only two
+can fall inside a lock: one by the request ahead while the holder is in S4,
+and one by the holder itself when it is a same-macro replace. A freeze by the
+request in S5 in the issue cycle also stops the issue, so it falls before the
+lock. A lock therefore lasts at most 7 cycles, one under the specification's
+limit of 8, and the bucket pipeline model reaches exactly 7.
 
 Bank write buffers
 ------------------
 
 A bank has one port, and reads have it. Each bank has a 4-entry write buffer
 that takes the rows S7 writes back and drains one entry into the bank in each
-cycle without a read of that bank. A set, replace or delete issues only if its
-buffer will have room when it reaches S7. S3 counts the entries in the buffer
-plus the writers to the same bank already in S4 to S7, and issues when that
-sum is below 4. A writer that leaves its bucket unchanged (a delete or replace
-that fails) counts until it reaches S7. The sum is kept as one counter per
-bank, raised at issue and lowered at each drain and at each writer that
-writes nothing. Each writer ahead pushes at most one entry and the buffer only
-shrinks otherwise, so the push at S7 always finds room.
+cycle without a read of that bank, freezes included.
+
+S3 issues a set, replace or delete only while the buffered rows of its bank
+plus the sets, replaces and deletes to that bank in S4 to S7 are fewer than
+the 4 entries of the buffer. A writer that writes nothing (a replace or
+delete that misses) holds its place until it leaves S7. The sum is kept as
+one counter per bank, raised at issue and lowered at each drain and when a
+writer that writes nothing leaves S7. Each writer ahead pushes at most one
+row, and the buffer only shrinks otherwise, so the push at S7 always finds
+room, even in a cycle in which the buffer drains.
+
+Counting the buffered rows alone is not enough. Writers already past S3 push
+later, while gets behind them hold the bank port, and the buffer overflows.
+The bucket pipeline model showed this case.
 
 Bucket clear
 ~~~~~~~~~~~~
@@ -264,9 +294,11 @@ Counters
 
 The 13 counters of the interface specification are 40 bits wide and live in
 the central column in the ``clk`` domain. S7 updates them in request order.
-The stall counters count cycles at S3 and at the two ports. A read of a low
-word copies the high 8 bits into the one snapshot register, which the
-following high-word read returns.
+The eviction counter counts sets with no candidate and no free way, and a set
+that takes over a candidate's way counts as a store only. The stall counters
+count cycles at S3 and at the two ports. A read of a low word copies the high
+8 bits into the one snapshot register, which the following high-word read
+returns.
 
 Ring node
 ~~~~~~~~~
@@ -277,16 +309,24 @@ count of a request. A request with hop count 0 is taken off the ring into an
 8-entry request queue. Responses wait in an 8-entry response queue and go out
 in the first cycle in which the node forwards nothing. The controller keeps at
 most eight requests outstanding (its 3-bit tag), so neither queue can
-overflow. The flit layout and register map are in the interface
-specification. The ring output is registered at the east edge.
+overflow. Each queue needs exactly one entry per controller tag, and the ring
+node model overflows with one entry fewer. The flit layout and register map
+are in the interface specification. The ring output is registered at the east
+edge.
 
 The head of the request queue crosses to ``clk`` through a four-phase
-handshake. The ring side holds address, kind and data stable and raises its
-request. The core side synchronizes the request, performs the register access,
-holds the read data and raises its acknowledge. The ring side synchronizes the
-acknowledge, takes the data into the response queue and drops its request, and
-both sides then return to idle. One access takes about six ring cycles, and
-the held buses are bounded by the crossing delay given under timing.
+handshake. The ring side starts a transfer only while it sees the acknowledge
+low. It holds address, kind and data stable and raises its request. The core
+side synchronizes the request, performs the register access, holds the read
+data and raises its acknowledge. The ring side synchronizes the acknowledge,
+takes the data into the response queue and drops its request, and both sides
+then return to idle. One access takes about six ring cycles, and the held
+buses are bounded by the crossing delay given under Crossings.
+
+The core side's read-data register and the ring side's request registers
+have no reset. The other side can still act on a synchronized acknowledge or
+request after a reset, and must then find the data of that transfer, not a
+cleared value.
 
 Memory BIST and TAP
 -------------------
@@ -313,25 +353,34 @@ per macro rather than 1,792 read-data bits.
 BIST runs in this order:
 
 1. The TAP's start pulse crosses into ``clk`` through a synchronizer, and its
-   rising edge sets busy. A start while busy is ignored.
-2. ``req_ready`` falls. BIST waits until the ingress queue, S1 to S7 and the
-   bank write buffers are empty. Responses already queued leave as usual.
-3. All 12 records are cleared, so a macro left out of the mask reads pass 0
-   and element 0. The selected macros run March C-.
+   rising edge sets busy and takes the mask from the TAP. A start while busy
+   is ignored, and the run keeps the mask it started with.
+2. ``req_ready`` falls. BIST waits until the ingress queue, S1 to S7, the
+   bank write buffers and any bucket clear are done. Responses already queued
+   leave as usual.
+3. All 12 records are cleared, so a macro left out of the mask reads all 20
+   bits 0. The selected macros run March C-.
 4. Busy falls and done rises. The clear sequencer clears the bucket banks, and
    ``req_ready`` rises after it.
+
+In RTL simulation of an idle slice, done rises 2,572 ``clk`` cycles after the
+start bit (2,560 operations, the start synchronizer, the record clear and the
+collar pipeline).
 
 You read the results by shifting BIST_RESULT out bit 0 first. Valid, busy
 and two zero bits come first, then the 20-bit records of macros 0 to 11 (K0 to
 K3, M0 to M3, B0 to B3) in that order, laid out as the interface
 specification gives.
 
-Done and busy cross back to ``tck`` through synchronizers. BIST_RESULT loads
-the records only while the synchronized done is high, and the records change
-only between a start and done, so their crossing needs no handshake. The
-records are not reset by ``rst_n``. A core reset during readout
-leaves them as they are, while done and the sequencer clear. A ``rst_n``
-during a run aborts it with busy and done low.
+Done and busy cross back to ``tck`` through two-flop synchronizers, so the TAP
+sees them two or three TCK edges after the core. For one TCK cycle after a
+start the TAP reports busy 1 and done 0 itself, because its synchronizer still
+holds the previous run's done. BIST_RESULT loads the records only while the
+synchronized done is high, and the records change only between a start and
+done, so their crossing needs no handshake. The records are not reset by
+``rst_n``. A core reset during readout leaves them as they are, while done and
+the sequencer clear. A ``rst_n`` during a run aborts it with busy and done
+low.
 
 TAP
 ~~~
@@ -341,18 +390,18 @@ register and offers IDCODE, BYPASS, BIST_CTRL and BIST_RESULT. The codes, the
 IDCODE value and the register layouts are given in the interface
 specification. The block has no boundary register.
 
-The state register, the instruction register and the BIST start bit are
-asynchronously reset flops (DFFASRHQNx1) reset by ``trst_n``. The TAP is
-in Test-Logic-Reset with the start bit clear as soon as ``trst_n``
-falls, without a TCK edge, and leaves Test-Logic-Reset on the first TCK edge
-after release with TMS low. The other ``tck`` registers are scan flops that
-reset in Test-Logic-Reset.
+The state register, the instruction register, the BIST start bit and the TDO
+flop are asynchronously reset flops (DFFASRHQNx1) reset by ``trst_n``. The
+TAP is in Test-Logic-Reset with the start bit clear and TDO low as soon as
+``trst_n`` falls, without a TCK edge, and leaves Test-Logic-Reset on the
+first TCK edge after release with TMS low. The other ``tck`` registers are
+scan flops that reset in Test-Logic-Reset.
 
-The start bit is set on the rising TCK edge that leaves Update-DR with bit 0
-of BIST_CTRL at 1, and clears itself on the next rising edge. It is high for
-one TCK period (20 ns, 17 core cycles). A start cannot stay high, with
-TCK running or stopped, and a core reset after a run cannot start BIST again.
-TDO is driven from a falling-edge flop.
+The start bit and the mask are applied on the rising TCK edge that leaves
+Update-DR with BIST_CTRL selected. The start bit clears itself on the next
+rising edge, so it is high for one TCK period (20 ns, 17 core cycles). A start
+cannot stay high, with TCK running or stopped, and a core reset after a run
+cannot start BIST again. TDO is driven from a falling-edge flop.
 
 Clocks and resets
 -----------------
@@ -400,42 +449,60 @@ below are the shortest that clear everything the reset must clear.
 
 ``rst_n`` must outlast a BIST start pulse that began just before the reset
 took effect, plus the start synchronizer, so that the pulse has gone when the
-core leaves reset. It must also outlast the ring handshake's return to idle.
-If the core raised its acknowledge just before the reset took effect, the ring
-side may already have seen it and dropped its request. The core must see that
-request low before it leaves reset, or it would serve the access twice.
+core leaves reset. It must also last until both stages of the ring side's
+acknowledge synchronizer show the acknowledge low. A shorter reset can let the
+core serve the pending ring request again while the ring side takes the
+reset's low acknowledge as the end of the transfer. The ring side then takes
+the repeat's acknowledge as the answer to its next request, which is never
+executed. The repeated access itself is harmless.
 
-================================================  ==========  =================
-Item                                              ns          ``clk`` cycles
-================================================  ==========  =================
-Reset takes effect after ``rst_n`` falls          5.9         5
-Start pulse, one TCK period                       20.0        17
-Start synchronizer                                3.5         3
-Longest BIST start need                           29.4        25
-Ring side sees the acknowledge (3 ring edges)     15.0        13
-Ring request back through the core synchronizer   3.5         3
-Longest ring handshake need, with reset latency   24.4        21
-Specified minimum                                 75.3        64
-================================================  ==========  =================
+=====================================================  ==========  =================
+Item                                                   ns          ``clk`` cycles
+=====================================================  ==========  =================
+Reset takes effect after ``rst_n`` falls               5.9         5
+Start pulse, one TCK period                            20.0        17
+Start synchronizer                                     3.5         3
+Longest BIST start need                                29.4        25
+Ring side's synchronizer shows the acknowledge low     20.0        17
+(at most 4 ring cycles)
+Longest ring handshake need, with reset latency        25.9        22
+Specified minimum                                      75.3        64
+=====================================================  ==========  =================
 
 The specified 64 cycles are over twice the longest need. At a TCK slower than
 50 MHz the start pulse is longer. The length still covers a pulse of up to
 about 65 ns (TCK down to about 15 MHz). With a slower TCK, leave one TCK period
 between a start and a core reset.
 
-``ring_rst_n`` must outlast the core side's reaction to the dropped request.
-The ring side's request falls within 5 ring edges (25 ns). The core side then
-sees it within 3 core edges (3.5 ns), finishes an access in progress and drops
-its acknowledge within about 8 core cycles (9.4 ns), and the ring side's
-synchronizer must read the acknowledge low before release (3 ring edges,
-15 ns). That is 53 ns, or 11 ring cycles. The specified 16 ring cycles (80 ns)
-cover it. After release the controller stays silent for 8 ring cycles, so that
-all nodes on the ring have left reset before a flit arrives.
+``ring_rst_n`` must last until the core side has seen the ring side's request
+low in both synchronizer stages and has dropped its acknowledge. Otherwise the
+node leaves reset while the core still acknowledges an abandoned transfer, and
+the next transfer takes that acknowledge.
 
-``trst_n`` acts asynchronously on the TAP state, the instruction register and
-the start bit, and needs only the flops' minimum pulse width, which is far
-below a nanosecond. The specified 20 ns is one TCK period. Its release must
-meet recovery and removal against the next rising TCK edge.
+=====================================================  ==========  =================
+Item                                                   ns          ``ring_clk`` cycles
+=====================================================  ==========  =================
+Ring side drops its request (5 ring edges)             25.0        5
+Core side sees it low and drops the acknowledge        4.7         1
+(about 4 ``clk`` cycles)
+Longest need                                           29.7        6
+Specified minimum                                      80.0        16
+=====================================================  ==========  =================
+
+On release the node's reset synchronizer holds the logic for three or four
+more ring edges, in which the acknowledge synchronizer reads the dropped
+acknowledge. After release the controller stays silent for 8 ring cycles,
+which outlasts the node's reset synchronizer, so that no flit reaches a node
+still in reset.
+
+Both figures assume that ``clk`` and ``ring_clk`` both run during either
+reset, because the other side of the handshake must see the reset side's
+signal fall.
+
+``trst_n`` acts asynchronously on the TAP state, the instruction register,
+the start bit and TDO, and needs only the flops' minimum pulse width, which is
+far below a nanosecond. The specified 20 ns is one TCK period. Its release
+must meet recovery and removal against the next rising TCK edge.
 
 When several resets assert together, each domain behaves as it does alone, and
 the four-phase handshake returns both of its sides to idle in any order of
@@ -444,31 +511,45 @@ release.
 Crossings
 ~~~~~~~~~
 
-Signals between domains cross through a synchronizer behind a wrapper,
-or is held stable while a synchronized control signal crosses. The held buses
-are the ring handshake's address and data in both directions, the BIST mask and
-the result records. Each crossing path is bounded by one core period
-(1.176 ns), which is shorter than the two-flop latency of the fastest
-receiving clock. The held data has settled before the receiver
-samples it.
+Every signal between domains either passes a two-flop synchronizer behind a
+wrapper or is held stable while a synchronized control signal crosses. The
+held buses are the ring handshake's address and data in both directions, the
+BIST mask and the result records. Each crossing path is bounded by one core
+period (1.176 ns), which is shorter than the two-flop latency of the fastest
+receiving clock, so the held data has settled before the receiver samples it.
+The two-flop synchronizers have no reset and follow their input while their
+clock runs, during reset as well.
 
 Scan
 ----
 
-Every flop is a mux-D scan flop, apart from the exceptions below. The scan
-flops form 16 chains of about 560 flops (9,000 / 16), balanced within two
-flops. The chains are stitched by placement order after the first global
-placement, and each chain keeps the flops of one clock together. Where a chain
-passes between the ``clk``, ``ring_clk`` and ``tck`` trees, a DLLx1 lockup
-latch clocked by the launching clock holds the data for half a period. The
-TDO flop, which is clocked on the falling edge, heads its chain, so no chain
-passes from a rising-edge flop to a falling-edge one.
+Every flop is a mux-D scan flop apart from the 16 listed below. The stitched
+placement has 10,191 scan flops (265 on ``tck``, 539 on ``ring_clk`` and 9,387
+on ``clk``), which form 16 chains of 636 and 637 flops, within the
+specification's balance of two flops. The chains are stitched after the trial
+placement. The flops of each clock are ordered in columns 1.62 um wide from
+west to east, up one column and down the next, and the clocks follow each
+other in the order ``tck``, ``ring_clk``, ``clk``. The order is then cut into
+16 pieces of equal length. The TAP and the ring node stand at the west end, so
+chain 0 passes from ``tck`` to ``ring_clk`` and chain 1 from ``ring_clk`` to
+``clk``, and chains 2 to 15 hold ``clk`` flops only. A DLLx1 lockup latch on
+the launching clock holds the bit for half a period at each of these two
+crossings.
+
+A synchronizer's two stages stay adjacent in one chain. The second stage takes
+its scan input from its own D net, so the first stage drives no added scan
+wire and keeps its settling time. Each scan output is driven by a buffer from
+the last flop of its chain. Every flop passes the bit on from QN, so a chain
+delivers the shifted bit inverted or not according to its parity. The chain
+lengths, parities and crossings are tabled in the test note. Note that
+``scan_out`` follows the last flop of each chain in service, so its value is
+unknown until the chains have been shifted.
 
 =======================================  ======  ===========================================
 Flops outside the chains                 Count   Reason
 =======================================  ======  ===========================================
 TAP state and instruction register       8       asynchronously reset by ``trst_n``
-BIST start bit                           1       asynchronously reset by ``trst_n``
+BIST start bit and TDO                   2       asynchronously reset by ``trst_n``
 Reset synchronizers (two, three flops)   6       bypassed by ``scan_mode``
 =======================================  ======  ===========================================
 
@@ -494,8 +575,20 @@ outline is fixed at RTL freeze from the first synthesis:
    A_\text{core} = \frac{A_\text{cells} + 19{,}599\ \mu\text{m}^2}{0.53}
 
 The 19,599 um\ :sup:`2` is the area of the 12 macros from their abstracts
-(4 x 33.25 x 84, 4 x 16.72 x 84 and 4 x 16.72 x 42 um). At 6,000 um\ :sup:`2`
-of cells the core is 48,300 um\ :sup:`2`, or about 468 x 104 um.
+(4 x 33.25 x 84, 4 x 16.72 x 84 and 4 x 16.72 x 42 um). The first synthesis
+gives 5,474 um\ :sup:`2` of standard cells, so the core needs 47,307
+um\ :sup:`2`. At 4.5:1 that is 102.53 um high, rounded up to 380 rows of
+0.27 um, and the width follows on the 0.108 um macro step.
+
+================================  ==============================
+Item                              As built (floorplan stage)
+================================  ==============================
+Core                              461.700 x 102.600 um
+Die, with a 2.16 um margin        466.020 x 106.920 um
+Aspect ratio                      4.500 : 1
+Utilization                       52.9%
+Macro halo                        1.08 um
+================================  ==============================
 
 Macro row
 ~~~~~~~~~
@@ -508,43 +601,85 @@ mirrored groups around a central logic column:
    west | TAP, BIST regs, ring node | K0 K1 | M0/M1 | B0 B1 | central column | B2 B3 | M2/M3 | K2 K3 | ring out | east
                                       (key 33.25 x 84, metadata 16.72 x 42 stacked in pairs, bucket 16.72 x 84)
 
-Each macro is 84 um tall, or two metadata macros stacked, so the row is 84 um
-high and about 233 um wide. Every fakeram pin lies on the west edge of the
-unmirrored macro. The two key macros of a group face each other across a
-shared pin channel, one of them mirrored about the y axis, and so do the two
-bucket banks. The stacked metadata pair has a pin channel of its own. The
-east group is the mirror image of the west group. The bucket banks stand next to
-the central column, where their rows are merged and compared, and the key
-macros at the ends compare their keys locally.
+Every fakeram pin lies on the west edge of the unmirrored macro. The two key
+macros of a group face each other across a shared pin channel, one of them
+mirrored about the y axis, and so do the two bucket banks. The stacked
+metadata pair has a pin channel of its own. The east group is the mirror image
+of the west group. The bucket banks stand next to the central column, where
+their rows are merged and compared, and the key macros at the ends compare
+their keys locally. The metadata pair stacks at a 43.2 um pitch (the 2.16 um
+macro grid), so the row is 85.2 um high.
 
-The band of about 20 um above the macro row holds the ingress queue and the
-key pipeline (S0 to S5) under the request pins. The central column runs the
-full height and holds the hash fold, the issue stage and in-flight table,
-bucket merge and tag compare, write-back, the response queue, the counters
-and the BIST sequencer. The response pins lie on the south edge below it.
+=====  ==================  =============  =============  ============
+Macro  Instance            x (um)         y (um)         Orientation
+=====  ==================  =============  =============  ============
+K0     ``u_key_mem_0``     60.372         2.160          MY
+K1     ``u_key_mem_1``     101.628        2.160          R0
+M0     ``u_meta_mem_0``    134.892        2.160          MY
+M1     ``u_meta_mem_1``    134.892        45.360         MY
+B0     ``u_bucket_mem_0``  155.412        2.160          MY
+B1     ``u_bucket_mem_1``  177.336        2.160          R0
+B2     ``u_bucket_mem_2``  271.944        2.160          MY
+B3     ``u_bucket_mem_3``  293.868        2.160          R0
+M2     ``u_meta_mem_2``    314.388        2.160          R0
+M3     ``u_meta_mem_3``    314.388        45.360         R0
+K2     ``u_key_mem_2``     331.128        2.160          MY
+K3     ``u_key_mem_3``     372.384        2.160          R0
+=====  ==================  =============  =============  ============
+
+Each pin channel is sized for five hold buffers (BUFx2, 0.0729
+um\ :sup:`2`) on every macro input that faces it, at 40% density over the
+height of the macros, plus the two halos, and is rounded up to the macro
+step. A key macro has 266 inputs, a metadata macro 74 and a bucket bank 138.
+
+===========  =========================================================  ==========
+Channel      Derivation                                                 Width (um)
+===========  =========================================================  ==========
+Key          532 x 5 x 0.0729 / (84 x 0.4) + 2 x 1.08 = 7.931           7.992
+Metadata     148 x 5 x 0.0729 / (85.2 x 0.4) + 2 x 1.08 = 3.743         3.780
+Bucket       276 x 5 x 0.0729 / (84 x 0.4) + 2 x 1.08 = 5.154           5.184
+===========  =========================================================  ==========
+
+The two macro groups with their channels take 267.232 um. The central column
+gets 40% of the rest, 77.868 um, and each end keeps 58.3 um for the TAP, the
+BIST registers and the ring node in the west and the ring output in the east.
+The band above the macro row is 18.6 um high over the key and bucket macros
+and holds the ingress queue and the key pipeline (S0 to S5) under the request
+pins. The central column runs the full height and holds the hash fold, the
+issue stage and in-flight table, bucket merge and tag compare, write-back, the
+response queue, the counters and the BIST sequencer. The response pins lie on
+the south edge below it.
 
 Pins
 ~~~~
 
-=====  ======  ==============================================================
-Edge   Pins    Contents
-=====  ======  ==============================================================
-north  354     ``req_valid`` and ``req_ready`` at the west end, then
-               ``req_data[351:0]`` from bit 0 eastward in the parser's order
-south  100     ``rsp_valid``, ``rsp_ready``, ``rsp_data[95:0]`` below the
-               central column, ``clk`` and ``rst_n`` at the centre
-west   90      ring input (51), TAP (5), scan (34)
-east   49      ``ring_out_valid``, ``ring_out_data[47:0]``
-=====  ======  ==============================================================
+=====  ======  =====  ==========  ===================================================
+Edge   Pins    Layer  Pitch (um)  Contents, in order
+=====  ======  =====  ==========  ===================================================
+north  354     M5     1.296       ``req_valid``, ``req_ready``, then ``req_data[0]``
+                                  to ``req_data[351]`` west to east in the parser's
+                                  order
+south  100     M5     0.576       ``rsp_valid``, ``rsp_ready``, ``rsp_data[0:47]``,
+                                  ``clk``, ``rst_n``, ``rsp_data[48:95]`` west to
+                                  east, centred on ``clk`` below the central column
+west   90      M4     1.104       ring input (51), TAP (5) and scan (34) south to
+                                  north
+east   49      M4     2.064       ``ring_out_valid``, ``ring_out_data[0:47]`` south
+                                  to north
+=====  ======  =====  ==========  ===================================================
 
 Power grid
 ~~~~~~~~~~
 
-The standard-cell rows have M1 and M2 rails. Straps rise through M5 to M7
-where the macros and the rails need them, and an M8/M9 mesh carries the
-supply from the bumps. VDD and VSS are each fed from bump points at a 50 um
-pitch, the two rails offset by 25 um in x and in y, which gives about 18 bumps
-per rail over the strip. Signals use M1 to M7 only.
+The standard-cell rows have M1 and M2 rails. M5 and M6 straps at a 5.4 um
+pitch and M7 straps at 10.8 um carry the supply down to them, and the macros'
+M4 supply pins join the M5 straps above them. An M8/M9 mesh of 1.6 um straps
+carries the supply from the bumps. VDD and VSS are each fed from bump points
+at a 50 um pitch, the two rails offset by 25 um in x and in y. VDD points lie
+at (12.5 + 50i, 12.5 + 50j) um and VSS points at (37.5 + 50i, 37.5 + 50j) um
+from the lower left corner of the die, which gives 20 VDD and 18 VSS points
+over the strip. An M9 strap runs under every bump column and an M8 strap under
+every bump row. Signals use M1 to M7 only.
 
 Static drop must stay within 2.4% of each rail at the BIST power with the
 stated macro powers. Static drop scales with current, so this is the
@@ -608,7 +743,9 @@ Ports                                       Clock      External (ps)   Internal 
 ring inputs and outputs                     ring_clk   2,500           about 2,400
 ``tms``, ``tdi``, ``trst_n`` (in)           tck        9,000 (45%)     about 10,900
 ``tdo`` (out, falling-edge launch)          tck        9,000 (45%)     about 870
-scan and every port in ``shift``            10 ns      4,500 (45%)     about 5,400
+scan inputs outside ``shift``               clk        529 (45%)       about 570
+``scan_out`` outside ``shift``              clk        529 (45%)       about 510
+every port in ``shift``                     10 ns      4,500 (45%)     about 5,400
 ==========================================  =========  ==============  ================
 
 TDO is launched on the falling edge of TCK, so it has only half a period less
@@ -621,28 +758,36 @@ The size is set by flops, macro-input hold buffers, shift-hold buffers and the
 BIST collars. The in-flight table is about 35 to 40 instances an entry, so its
 legal range moves the total by under 1%.
 
-==========================================  ===========================================
-Unit                                        Planned size
-==========================================  ===========================================
-Ingress queue                               1,400 flops (4 x 352)
-Key and request pipeline                    2,500 flops
-Response queue                              800 flops (8 x 96)
-Ring queues                                 800 flops (2 x 8 x 48)
-Counters                                    500 flops (13 x 40)
-Bank write buffers                          2,200 flops with their multiplexers
-BIST and TAP                                800 flops
-CRC                                         3,000 to 4,000 XOR cells
-BIST collars (12)                           1,900 input multiplexers, 1,800 compare gates
-                                            and their encoders
-Macro-input hold buffers                    3 to 5 on each of 1,912 inputs
-Compare trees, shift-hold buffers,          remainder
-clock trees
-Total                                       about 9,000 flops, about 50,000 instances
-==========================================  ===========================================
+The table holds the planned breakdown against the first synthesis (SS
+corner), counted in flops where the plan counted flops. A BIST collar has 112
+flops on a key macro, 88 on a bucket bank and 76 on a metadata macro.
 
-The first synthesis is compared with this breakdown in the runs records. If
-the count is far from 50,000, the planned size is corrected, and the design is
-neither padded nor cut.
+==========================  ==================================  ==============================================
+Unit                        Planned                             First synthesis
+==========================  ==================================  ==============================================
+Ingress queue               1,400 flops (4 x 352)               1,416 flops
+Key and request pipeline    2,500 flops                         3,146 flops (hash 819, bucket 521, issue
+                                                                589, item 530, key compare 442,
+                                                                write-back 245)
+Response queue              800 flops (8 x 96)                  779 flops
+Ring queues and node        800 flops (2 x 8 x 48)              587 flops (ring node 539, bridge 48)
+Counters                    500 flops (13 x 40)                 574 flops
+Bank write buffers          2,200 flops                         2,268 flops
+BIST and TAP                800 flops                           1,422 flops (TAP 275, sequencer 43,
+                                                                collars 1,104)
+Clear and reset             \-                                  15 flops (clear 9, reset
+synchronizers                                                   synchronizers 6)
+All flops                   about 9,000                         10,207
+CRC                         3,000 to 4,000 XOR cells            3,568 cells in the hash unit, flops
+                                                                included
+Cells                       \-                                  35,176 (5,474 um\ :sup:`2`)
+Macros                      12                                  12 (19,599 um\ :sup:`2`)
+==========================  ==================================  ==============================================
+
+The trial placement holds 48,983 instances (41,433 cells, 12 macros and 7,538
+tap cells) before the clock trees and the macro-input hold buffers are added,
+which come on top. The first synthesis is thus within the plan's about 50,000
+placed instances, and ``INFLIGHT_ENTRIES`` stays at 16.
 
 Power
 -----
