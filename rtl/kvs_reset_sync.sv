@@ -19,8 +19,17 @@ module kvs_reset_sync (
     logic_stage <= second_stage;
   end
 
+  // Pass the raw reset only in scan mode
+  // A kit gate keeps the bypass apart from the logic, so that scan_mode held low cuts the raw reset.
+  logic bypass_n;
+  AND2x2_ASAP7_75t_R u_bypass_gate (
+    .A(reset_in_n),
+    .B(scan_mode),
+    .Y(bypass_n)
+  );
+
   // Reset the port flops one edge ahead of the logic behind them
-  assign port_rst_n = scan_mode ? reset_in_n : second_stage;
-  assign rst_n = scan_mode ? reset_in_n : logic_stage;
+  assign port_rst_n = bypass_n | (second_stage & !scan_mode);
+  assign rst_n = bypass_n | (logic_stage & !scan_mode);
 
 endmodule
