@@ -21,6 +21,9 @@ if {$::env(RTL_FILES) eq ""} {
 }
 read_slang -top $design {*}$::env(RTL_FILES)
 link_design $design
+
+# Keep the reset bypass gates, so that case analysis on scan_mode cuts the raw reset
+set_dont_touch {u_rst_sync_core.u_bypass_gate u_rst_sync_ring.u_bypass_gate}
 read_sdc -read_dir $::env(SIGNOFF_DIR) -read_dir $constraints_dir $sdc_file
 
 # Map and write
