@@ -13,6 +13,9 @@ set dbu [$block getDbUnitsPerMicron]
 # that the tree routes on
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Estimate every wire as the extraction rules would, so that the trees and the repairs see the routed delays
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+
 # Take the macro clock pins off their nets while the trees are built
 # The builder would give the macros a tree of their own that arrives well before the registers.
 set macro_clocks {}
@@ -107,6 +110,71 @@ foreach {iterm net_name} $macro_clocks {
     $twin setPlacementStatus PLACED
     puts [format "clock tree: %s hangs on %s beside leaf %s, %.1f um away" \
         $macro [[[$nearest findITerm A] getNet] getName] [$nearest getName] [expr {$best / double($dbu)}]]
+}
+global_connect
+detailed_placement
+
+# Delay the ring and TAP trees at their roots to the mean insertion of the core tree
+# In shift mode the tester drives all three clocks in one phase, and the flow drops hold on the crossings, so
+# only equal insertion keeps the crossing flops and the lockup latches from a hold miss there.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+estimate_parasitics -placement
+set reference_insertion [mean_clock_arrival $clock_balance_reference slow]
+proc insertion_gap {clock} {
+    estimate_parasitics -placement
+    expr {$::reference_insertion - [mean_clock_arrival $clock slow]}
+}
+proc remove_delay_cell {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+foreach clock $clock_balance_clocks {
+    set port_net [[$block findBTerm $clock] getNet]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} { set root [$iterm getInst] }
+    }
+    lassign [$root getLocation] root_x root_y
+    set gap [insertion_gap $clock]
+    set added {}
+    while {$gap > $clock_balance_tolerance} {
+        # Take the largest delay cell that does not overshoot, else whichever cell, or none, comes closest
+        set inst [sta::sta_to_db_inst [insert_buffer -net [$port_net getName] -buffer_cell [lindex $clock_delay_cells 0] \
+            -buffer_name ${clock}_delay -net_name ${clock}_delay \
+            -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]]]
+        [[$inst findITerm Y] getNet] setSigType CLOCK
+        set best {}
+        set best_gap $gap
+        foreach cell $clock_delay_cells {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+            set new_gap [insertion_gap $clock]
+            if {abs($new_gap) < abs($best_gap)} {
+                set best $cell
+                set best_gap $new_gap
+            }
+            if {$new_gap >= -$clock_balance_tolerance} break
+        }
+        if {$best eq ""} {
+            remove_delay_cell $inst
+            break
+        }
+        $inst swapMaster [[ord::get_db] findMaster $best]
+        lappend added [$inst getName] $best
+        set gap [insertion_gap $clock]
+    }
+    foreach {name cell} $added {
+        set_dont_touch [get_cells $name]
+    }
+    puts [format "clock tree: %s delayed by %d cells (%s), %.1f ps from %s at the slow corner, %.1f ps at the fast" \
+        $clock [expr {[llength $added] / 2}] [join [lmap {name cell} $added { set cell }] ", "] $gap \
+        $clock_balance_reference [expr {[mean_clock_arrival $clock_balance_reference fast] - [mean_clock_arrival $clock fast]}]]
 }
 global_connect
 detailed_placement

@@ -116,12 +116,18 @@ set clock_max_skew     30
 set clock_max_slew     40
 set clock_leaf_diameter 20
 set clock_ndr          root_only
+# The ring and TAP trees get delay cells at their roots until their mean insertion is this close to the core tree's.
+set clock_balance_reference clk
+set clock_balance_clocks    {ring_clk tck}
+set clock_delay_cells       {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+    BUFx12f_ASAP7_75t_L}
+set clock_balance_tolerance 10
 set cts_setup_margin   0
-set hold_margin        15
+set hold_margin        8
 set repair_slew_margin 20
 set repair_cap_margin  10
 # The delay cells serve hold repair alone, since the dont-use list bars every fractional size.
-set hold_delay_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+set hold_delay_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
 set port_buffer BUFx4_ASAP7_75t_R
