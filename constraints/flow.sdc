@@ -7,11 +7,20 @@ set constraints [file dirname [info script]]
 source [file join $constraints clocks.tcl]
 source [file join $constraints environment.tcl]
 source [file join $constraints ports.tcl]
-source [file join $constraints resets.tcl]
 source [file join $constraints crossings.tcl]
 
 # Reset ports
-# Give the resets an input delay at the clock edge as well, so that check_setup in the flow finds the first stages
-# of their synchronizers clocked. The bound and the dropped hold above still apply to them.
+# Time the resets at the clock edge, with their hold kept, so that the flow pads the first stage of each reset
+# synchronizer as shift mode checks it. The sign-off modes bound them as asynchronous in resets.tcl.
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival ring_clk] 0 [get_ports ring_rst_n]
+# Bound rst_n to one core period from its port
+set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
+# Bound ring_rst_n to one core period from its port
+set_max_delay -ignore_clock_latency 1176 -from [get_ports ring_rst_n]
+
+# Scan inputs
+# Chains 0 and 1 start on tck and ring_clk flops, so give the scan inputs a delay on those clocks too, and the
+# flow pads their hold as shift mode, with every clock in the tester's phase, checks it.
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 -add_delay [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival tck] -min 0 -add_delay [get_ports {scan_in[*]}]
