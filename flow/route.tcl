@@ -7,6 +7,7 @@ read_corner_libraries
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Put a buffer on each port that still meets logic directly
@@ -38,10 +39,13 @@ foreach bterm [$block getBTerms] {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $inner
     } else {
-        $bterm disconnect
-        $bterm connect $inner
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
+        # Move the driver side, so that the port keeps the net of its own name
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
     }
     set pin [$bterm getBBox]
     $buffer setLocation [$pin xMin] [$pin yMin]
