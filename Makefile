@@ -94,3 +94,29 @@ picture: place
 
 clean:
 	rm -rf $(RESULTS_DIR) $(KIT_DIR)
+
+# Later stages
+include flow/scan.mk
+include flow/backend.mk
+EQUIV_STAGE := 3_3_stitch
+EQUIV_AFTER := stitch
+include tools/equiv.mk
+include model/model.mk
+
+# Continuous integration: sign-off of the sources and bench, then the flow through global placement
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+CI_DIR         := build/ci
+
+.PHONY: ci ci-function ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+ci-early: stitch
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_3_stitch.def --out $(CI_DIR)/early
+
+ci: ci-function picture check-floorplan check-floorplan-bad equiv equiv-bad ci-early checks checks-bad
+	@echo "ci: every step passed"
+
+include checks/checks.mk
+include flow/signoff.mk
