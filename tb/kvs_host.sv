@@ -412,7 +412,8 @@ module kvs_host
     end
 
     // Response transfer
-    if (rsp_valid && rsp_ready) begin
+    // A netlist starts from a random state, so a response with nothing owed is judged only outside reset.
+    if (rsp_valid && rsp_ready && (expect_queue.size() != 0 || !in_reset)) begin
       seen = kvs_response_t'(rsp_data);
       if (expect_queue.size() == 0) fail($sformatf("response with nothing owed: %s", response_text(seen)));
       expected = expect_queue.pop_front();
