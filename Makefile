@@ -110,7 +110,7 @@ CI_DIR         := build/ci
 .PHONY: ci ci-function ci-early
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 ci-early: stitch
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_3_stitch.def --out $(CI_DIR)/early
