@@ -3,7 +3,7 @@
 .DEFAULT_GOAL := all
 
 DESIGN       := kvs_slice
-NUM_THREADS  ?= 8
+NUM_THREADS  ?= 7
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR  ?= /opt/signoff
@@ -120,3 +120,8 @@ ci: ci-function picture check-floorplan check-floorplan-bad equiv equiv-bad ci-e
 
 include checks/checks.mk
 include flow/signoff.mk
+
+# The README's picture, from the routed layout picture of the final stage
+.PHONY: readme-picture
+readme-picture: final
+	convert $(RESULTS_DIR)/final/layout.png -resize 900x -colors 64 doc/images/layout.png

@@ -10,10 +10,11 @@ specified in the interface specification.
 Scan chains
 -----------
 
-The figures below are read from the stitched placement of the flow (``make
-stitch``), from its chain list ``scan_chains.txt`` and the summary
-``reports/scan_chains.rpt``. The scan shift simulation of that netlist (``make
-scan-shift``) shifted every chain at the length and with the inversion shown.
+The figures below are read from the layout that passed sign-off (run 8 in
+``runs/``), from its chain list ``scan_chains.txt`` and the summary
+``reports/scan_chains.rpt``. The scan shift simulation of its routed netlist
+(``make signoff-checks``) shifted every chain at the length and with the
+inversion shown.
 The chains are stitched in placement order, so a new layout changes them. The
 final routed netlist gets its own shift check, and you must read the figures
 again from the chain list of every new layout.
@@ -21,14 +22,14 @@ again from the chain list of every new layout.
 =====  =====  ==============================  =========================================  ========
 Chain  Flops  Clocks, scan_in to scan_out     DLLx1 lockup latch                         Inverted
 =====  =====  ==============================  =========================================  ========
-0      637    ``tck`` 265, ``ring_clk`` 372   ``tck`` to ``ring_clk``, after flop 265    no
-1      637    ``ring_clk`` 167, ``clk`` 470   ``ring_clk`` to ``clk``, after flop 167    no
+0      637    ``tck`` 265, ``ring_clk`` 372   ``tck`` to ``ring_clk``, after flop 265    yes
+1      637    ``ring_clk`` 167, ``clk`` 470   ``ring_clk`` to ``clk``, after flop 167    yes
 2      637    ``clk``                         \-                                         yes
 3      637    ``clk``                         \-                                         yes
 4      637    ``clk``                         \-                                         yes
-5      637    ``clk``                         \-                                         no
+5      637    ``clk``                         \-                                         yes
 6      637    ``clk``                         \-                                         yes
-7      637    ``clk``                         \-                                         yes
+7      637    ``clk``                         \-                                         no
 8      636    ``clk``                         \-                                         no
 9      637    ``clk``                         \-                                         yes
 10     637    ``clk``                         \-                                         yes

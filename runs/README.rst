@@ -1,0 +1,26 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slack figures are
+from the slow corner (SS, 0.63 V, 100 C, 5% OCV) for setup and from the fast
+corner for hold. Rows before routing use ideal clocks. "Markers" counts the
+router's design-rule markers. Area is standard-cell area without fill and
+taps. Each run has its record beside this file.
+
+===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
+Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Hold (ps)    Overflow  Markers  Area (um2)   Cells
+===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
+1    01_trial_placement        a9513ab    placement     +30.8       0         \-           \-        \-       5,474        49,313
+2    02_stitched_placement     11d1f70    scan stitch   +10.0       0         \-           \-        \-       5,474        49,480
+3    03_first_route            a1d13c9    final         +81.1       0         +12.4        0         10       \-           62,498
+4    04_clean_route            a229135    sign-off      +132.7      0         -50.4 shift  0         0        \-           63,499
+5    05_tree_balance           fec996a    sign-off      +118.8      0         -4.9 shift   0         0        \-           60,629
+6    06_first_signoff          0508e66    sign-off      +51.3       0         -2.4 shift   0         0        7,559        60,601
+7    07_repair_trials          fe9a9ae    sign-off      +61.7       0         +4.1         0         0        7,588        60,976
+8    08_signoff_pass           5a92af9    sign-off      +61.7       0         +4.1         0         0        7,588        60,976
+===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
+
+Cells counts standard cells, macros and taps, without fill. Area in rows 1
+and 2 is the synthesized cell area. The WNS of rows 4 to 8 is sign-off's,
+on extracted parasitics, and row 3's the flow's. The full sign-off
+figures of the latest run are in ``signoff.csv``.
