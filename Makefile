@@ -125,3 +125,4 @@ include flow/signoff.mk
 .PHONY: readme-picture
 readme-picture: final
 	convert $(RESULTS_DIR)/final/layout.png -resize 900x -colors 64 doc/images/layout.png
+include flow/views.mk
