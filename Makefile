@@ -119,6 +119,7 @@ ci: ci-function picture check-floorplan check-floorplan-bad equiv equiv-bad ci-e
 	@echo "ci: every step passed"
 
 include checks/checks.mk
+include checks/power.mk
 include flow/signoff.mk
 
 # The README's picture, from the routed layout picture of the final stage

@@ -20,6 +20,7 @@ signoff-checks:
 	$(MAKE) checks SCAN_NETLIST=$(ROUTED_NETLIST) BIST_NETLIST=$(ROUTED_NETLIST) VT_DESIGN=$(ROUTED_DEF)
 	$(MAKE) check-floorplan CHECK_DEF=$(ROUTED_DEF)
 	$(MAKE) check-clocks
+	$(MAKE) func-power
 
 # Report each tree's insertion and skew at both corners on the extracted wires
 check-clocks: final_views
