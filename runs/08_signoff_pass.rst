@@ -53,5 +53,6 @@ What was not run or stays open
 - Global routing over the bucket macros stays close to capacity (run 7).
 - No ATPG has run, so the fault coverage of the logic behind the macros is
   not measured.
-- The power of the functional workload is not measured by a project
-  script yet.
+- The power of the functional workload was measured after this run on
+  the same layout by ``make func-power`` (commit 8449b6c): 31.2 mW at the
+  typical corner, with all 202,195 pins annotated.
