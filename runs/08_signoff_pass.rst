@@ -38,6 +38,13 @@ routed netlist (all 12 macros pass and six injected faults are located),
 SLVT 5.1% of 53,426 cells, the 19 floorplan and scan checks, and the clock
 report at both corners.
 
+``make signoff`` in a clean checkout of commit 726e50e rebuilt the same
+DEF byte for byte, and the sign-off passed again with the record check
+comparing its figures to ``signoff.csv``::
+
+    SIGNOFF PASS kvs_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff: the sign-off and every check passed on build/kvs_slice/final/kvs_slice.def
+
 The layout picture is ``doc/images/layout.png``.
 
 .. image:: ../doc/images/layout.png
