@@ -27,8 +27,7 @@ The bucket table is four single-ported 256x128 banks (B0 to B3). A row holds
 the four ways of one bucket, and bucket index bits 1:0 select the bank. The
 item store is four 256x256 key macros (K0 to K3) and four 256x64 metadata
 macros (M0 to M3), together 1,024 items, and slot bits 1:0 select the macro
-pair. The write masks of the macros are tied off, because writes replace whole
-words.
+pair. The macros have no write mask, so every write replaces a whole word.
 
 =====  ============  ==================================================================
 Stage  Unit          Work in one cycle
