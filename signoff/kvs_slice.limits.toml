@@ -103,3 +103,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_requests_per_kcycle"
 min = 980
+
+# Outline at RTL freeze: the 4.5:1 strip at 53% starting utilization, 466.02 x 106.92 um die
+[[goal]]
+figure = "die_area_um2"
+min = 49820
+max = 49830
