@@ -24,7 +24,7 @@ MIRRORED = [("key0", "key3"), ("key1", "key2"), ("meta0", "meta2"), ("meta1", "m
             ("bucket0", "bucket3"), ("bucket1", "bucket2")]
 SYNC_FIRST = ".first_stage"
 SYNC_SECOND = ".second_stage"
-SETTINGS = ["core_utilization", "core_aspect", "core_margin", "macro_halo", "signal_layers", "clock_layers",
+SETTINGS = ["core_utilization", "core_aspect", "core_width", "core_height", "core_margin", "macro_halo", "signal_layers", "clock_layers",
             "io_hor_layer", "io_ver_layer", "tech_lef", "cell_lefs", "macro_lefs"]
 
 
@@ -259,7 +259,7 @@ def row_box(words, masters, dbu):
 
 # Checks
 
-def check_outline(settings, floorplan, masters):
+def check_outline(settings, floorplan, design, masters):
     dbu = floorplan["units"]
     die = floorplan["die"]
     margin = round(float(settings["core_margin"]) * dbu)
@@ -271,6 +271,14 @@ def check_outline(settings, floorplan, masters):
             report("outline", False, f"rows start at {row_core}, the settings' margin gives {core[:2]}")
     width = (core[2] - core[0]) / dbu
     height = (core[3] - core[1]) / dbu
+
+    frozen = (float(settings["core_width"]), float(settings["core_height"]))
+    design_die = design["die"]
+    same_die = design_die == die
+    report("frozen outline", abs(width - frozen[0]) < 1e-6 and abs(height - frozen[1]) < 1e-6 and same_die,
+           f"core {width:.3f} x {height:.3f} um, settings {frozen[0]:.3f} x {frozen[1]:.3f} um, die "
+           f"{(die[2] - die[0]) / dbu:.3f} x {(die[3] - die[1]) / dbu:.3f} um"
+           + ("" if same_die else f", but the checked DEF's die is {design_die}"))
 
     cell_area = tap_area = macro_area = 0.0
     for name, component in floorplan["components"].items():
@@ -290,7 +298,7 @@ def check_outline(settings, floorplan, masters):
     report("utilization setting", abs(setting - UTILIZATION) <= UTILIZATION_TOLERANCE + 1e-9,
            f"core_utilization {setting:.3f}, target {UTILIZATION:.2f} +- {UTILIZATION_TOLERANCE:.2f}")
     report("utilization at floorplan", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-           f"{100 * utilization:.2f}% ({cell_area:.0f} um2 of cells and {macro_area:.0f} um2 of macros in "
+           f"starting utilization {100 * utilization:.2f}% ({cell_area:.0f} um2 of cells and {macro_area:.0f} um2 of macros in "
            f"{width:.3f} x {height:.3f} um), {100 * with_taps:.2f}% with taps, target {100 * UTILIZATION:.0f} +- "
            f"{100 * UTILIZATION_TOLERANCE:.0f} points")
 
@@ -780,7 +788,7 @@ def main():
         progress(f"reading {args.def_file}")
         design = read_def(args.def_file)
 
-        core = check_outline(settings, floorplan, masters)
+        core = check_outline(settings, floorplan, design, masters)
         placed_utilization(design, masters, core)
         macros = check_macros(design, masters, core, settings)
         check_pins(design, macros, masters)

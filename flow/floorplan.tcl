@@ -34,15 +34,20 @@ foreach inst [$block getInsts] {
 proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 
-# Derive the strip from the synthesized area
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [snap_up [expr {sqrt($core_area / $core_aspect)}] $row_height]
-set core_width  [snap_up [expr {$core_height * $core_aspect}] $macro_step_x]
+# Hold the frozen strip and report the utilization it gives
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "floorplan: core height $core_height is not a whole number of rows"
+}
+if {abs($core_width / $macro_step_x - round($core_width / $macro_step_x)) > 1e-6} {
+    error "floorplan: core width $core_width is not on the macro grid"
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.1f um2 at %.0f%%" \
-    $cell_area $macro_area $core_area [expr {100 * $core_utilization}]]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, starting utilization %.2f%% against %.0f%%" \
+    $cell_area $macro_area [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+puts [format "floorplan: core %.3f x %.3f um (%.3f:1), die %.3f x %.3f um" \
+    $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

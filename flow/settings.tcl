@@ -46,8 +46,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set synth_netlist $results_dir/1_synth.v
 
 # Floorplan
+# The outline was frozen at RTL freeze, when 53% starting utilization at 4.5:1 gave this core. A later
+# synthesis keeps it, so its starting utilization moves instead of the outline, pin edges and rows.
 set core_utilization 0.53
 set core_aspect      4.5
+set core_width       461.700
+set core_height      102.600
 set core_margin      2.16
 set row_height       0.27
 set site_width       0.054

@@ -158,6 +158,7 @@ SETTINGS_EXPECTED = {
     "low_utilization.tcl": "utilization setting",
     "square_outline.tcl": "aspect setting",
     "signals_on_m8.tcl": "routing layers in the settings",
+    "wider_outline.tcl": "frozen outline",
 }
 
 

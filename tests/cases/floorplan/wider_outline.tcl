@@ -1,0 +1,3 @@
+# Floorplan settings that widen the frozen core by one macro step
+
+set core_width 461.808
