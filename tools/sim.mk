@@ -11,3 +11,6 @@ SIM_CELL_OPTIONS := -nospecify
 
 # Start one module from random values in two states: (1) seed, (2) module
 sim_random_start = --two-state=random:$(1) --two-state-module $(2)
+
+# Define a macro for the sources: (1) name
+sim_define = +define+$(1)
