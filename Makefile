@@ -119,6 +119,7 @@ ci: ci-function picture check-floorplan check-floorplan-bad equiv equiv-bad ci-e
 	@echo "ci: every step passed"
 
 include checks/checks.mk
+include checks/lock.mk
 include checks/power.mk
 include flow/signoff.mk
 
