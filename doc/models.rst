@@ -328,3 +328,94 @@ design.
      - response queue overflow
      - Eight reads while every ring slot is occupied, then the ring freed.
        All eight responses arrive in order.
+
+Lock bound in the design
+------------------------
+
+The bucket pipeline model shows the lock bound at its own small size. A lock
+monitor beside the testbench measures the same bound on the full design,
+in the RTL and in a netlist of the layout, under the testbench's workload and
+stress traffic.
+
+What the monitor measures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The monitor watches the valid flop of each of the 16 in-flight table entries
+(``u_core.u_issue.table_valid``). An entry is valid from the issue edge to
+the edge that moves its holder from S6 to S7. The monitor counts the cycles
+in which an entry is valid and adds two, the issue cycle at S3 before the
+entry is set and the write-back cycle at S7 after it is freed. This is the
+inclusive count from issue to write-back that the specification's lock bound
+uses, so a lock without a freeze counts 5 cycles. S3 allocates only an entry
+that is already free, so no entry is freed and allocated on the same edge,
+and every rise of a valid flop starts a new lock. The monitor reads the flops
+on the falling edge of ``clk``, half a cycle after they change.
+
+The monitor fails the run when one of these holds:
+
+- a lock is longer than the limit, which is the specification's 8 cycles
+  unless ``+lock_limit=N`` sets another,
+- an entry is valid in the first cycle after ``rst_n`` rises,
+- an entry is unknown while ``rst_n`` is high,
+- the run ends without a lock, or with ``rst_n`` never released.
+
+A lock over the limit ends the run at once. A lock that a reset cuts short is
+not counted. At the end of the run the monitor prints the number of locks of
+each length and the longest lock as ``FIGURE lock_cycles_max``.
+
+Probes
+~~~~~~
+
+The monitor (``tb/kvs_lock_monitor.sv``) takes the entries' valid bits as an
+input, and ``checks/lock_watch.sv`` connects it to the design as a second
+top module beside the bench, as the TDO watch of the BIST check does. The
+monitor is not among the bench files of ``design.json``, because the
+sign-off runs that bench on netlists as well and does not let it reach
+inside ``dut``.
+
+=======  =============================================================  =========
+Design   Probe of entry i                                               Polarity
+=======  =============================================================  =========
+RTL      ``dut.u_core.u_issue.table_valid[i]``                          true
+Netlist  pin ``QN`` of ``dut.\u_core.u_issue.table_valid[i]$_DFF_P_``   inverted
+=======  =============================================================  =========
+
+A netlist of the flow keeps the RTL register names in its flop instance
+names, and the define ``KVS_NETLIST`` selects these probes. Every flop there
+is an ASAP7 flop with only the inverted output ``QN``, and synthesis keeps
+the polarity of each register, so the monitor inverts ``QN``. A probe of the
+wrong polarity shows every entry valid as the reset ends and fails, and a
+probe that names no flop stops the compile.
+
+Running the check
+~~~~~~~~~~~~~~~~~
+
+You run the check with ``make lock-bound``. It runs the ``workload`` and
+``stress`` tests on the RTL and on the netlist that ``LOCK_NETLIST`` names,
+by default the routed netlist ``build/kvs_slice/final/kvs_slice.v``. A run
+passes only when the bench and the monitor both pass. ``make
+lock-bound-bad`` runs the ``stress`` test on both with the limit of 6 cycles
+in ``tests/cases/lock_bound/limit_6.plusargs``, and passes only when the
+monitor fails the run on a lock over that limit. The logs go to
+``build/checks/lock_bound``. Each target takes under 15 s with
+``SIM_THREADS=2``.
+
+The table gives the results of ``make lock-bound SIM_THREADS=2`` at commit
+ea72275, on the routed netlist of the layout in ``build/`` (md5 d2d517e8 of
+``kvs_slice.v``). Every lock of both tests was within the limit, and the
+longest took 7 cycles, the bound that the specification derives and the
+model reaches.
+
+===========  ========  =======  =========  =========  =========  ==========
+Test         Design    Locks    5 cycles   6 cycles   7 cycles   Longest
+===========  ========  =======  =========  =========  =========  ==========
+workload     RTL       11,249   10,906     342        1          7
+workload     netlist   11,249   10,906     342        1          7
+stress       RTL       6,322    5,571      725        26         7
+stress       netlist   6,299    5,502      769        28         7
+===========  ========  =======  =========  =========  =========  ==========
+
+The last part of the stress test, on six buckets of one bank, sees slightly
+different traffic on the netlist, so its counts differ from the RTL's.
+``make lock-bound-bad`` at the same commit failed both stress runs, as it
+must, on a lock of 7 cycles about 856 ns into the run.
