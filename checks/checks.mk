@@ -150,3 +150,5 @@ slvt-share-bad:
 	  fi; \
 	done
 	@echo "slvt-share-bad: PASS, every bad design was refused"
+
+include checks/capture.mk

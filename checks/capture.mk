@@ -1,0 +1,51 @@
+# Scan capture through the macros
+
+CAPTURE_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
+CAPTURE_CHAINS  ?= $(RESULTS_DIR)/scan_chains.txt
+CAPTURE_SEED    ?= 1
+CAPTURE_DIR     := $(CHECKS_DIR)/scan_capture
+CAPTURE_BAD_DIR := $(CHECKS_DIR)/scan_capture_bad
+CAPTURE_FAULT   := tests/cases/scan_capture/stuck_compare.py
+comma           := ,
+
+.PHONY: scan-capture scan-capture-bad
+
+# Map the chains to the RTL registers and run the RTL reference, whose states go to the folder
+# (1) check, (2) folder, (3) chain list
+define capture_reference
+	$(call need_file,$(1),$(3))
+	@rm -rf $(2) && mkdir -p $(2)
+	@python3 checks/capture_map.py $(3) --scope scan_capture_rtl_tb.dut --module $(2)/capture_state.sv \
+	  --table $(2)/flops.txt --rtl $(RTL_FILES) > $(2)/map.log || { cat $(2)/map.log; exit 1; }
+	@cat $(2)/map.log
+	@printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(RTL_FILES) $(2)/capture_state.sv checks/scan_capture_rtl_tb.sv > $(2)/rtl_files.f
+	@echo "$(1): RTL reference of the capture patterns"
+	@$(SIM_CHECK) --name $(1) --log $(2)/rtl.log --show '^scan-capture-rtl: ' \
+	  --pass-line '^scan-capture-rtl: PASS' --fail-line '^scan-capture-rtl: FAIL' -- \
+	  $(call sim_run,scan_capture_rtl_tb,$(2)/rtl_files.f,$(SIM_CELL_OPTIONS) +out=$(2) +background=$(CAPTURE_SEED))
+endef
+
+# Load, capture and unload a netlist against the reference in a folder
+# (1) check, (2) reference folder, (3) netlist, (4) log, (5) fail line, (6) --expect-fail or nothing
+define capture_netlist
+	$(call need_file,$(1),$(3))
+	@printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(3) checks/scan_capture_tb.sv > $(basename $(4)).f
+	@echo "$(1): loading, capturing and unloading $(3)"
+	@$(SIM_CHECK) --name $(1) --log $(4) --show '^scan-capture: ' \
+	  --pass-line '^scan-capture: PASS' --fail-line '$(5)' $(6) -- \
+	  $(call sim_run,scan_capture_tb,$(basename $(4)).f,$(SIM_CELL_OPTIONS) +dir=$(2))
+endef
+
+scan-capture: $(CELL_MODELS)
+	$(call capture_reference,scan-capture,$(CAPTURE_DIR),$(CAPTURE_CHAINS))
+	$(call capture_netlist,scan-capture,$(CAPTURE_DIR),$(CAPTURE_NETLIST),$(CAPTURE_DIR)/sim.log,^scan-capture: FAIL)
+
+# Hold K2's collar compare at equal, then K2's key compare at differ, each of which must fail on a differing flop
+scan-capture-bad: $(CELL_MODELS)
+	$(call need_file,scan-capture-bad,$(CAPTURE_NETLIST))
+	$(call capture_reference,scan-capture-bad,$(CAPTURE_BAD_DIR),$(CAPTURE_CHAINS))
+	@python3 $(CAPTURE_FAULT) $(CAPTURE_NETLIST) $(CAPTURE_BAD_DIR)/collar.v --site collar
+	$(call capture_netlist,scan-capture-bad,$(CAPTURE_BAD_DIR),$(CAPTURE_BAD_DIR)/collar.v,$(CAPTURE_BAD_DIR)/collar.log,^scan-capture: FAIL$(comma) [1-9][0-9]* of,--expect-fail)
+	@python3 $(CAPTURE_FAULT) $(CAPTURE_NETLIST) $(CAPTURE_BAD_DIR)/keycmp.v --site keycmp
+	$(call capture_netlist,scan-capture-bad,$(CAPTURE_BAD_DIR),$(CAPTURE_BAD_DIR)/keycmp.v,$(CAPTURE_BAD_DIR)/keycmp.log,^scan-capture: FAIL$(comma) [1-9][0-9]* of,--expect-fail)
+	@echo "scan-capture-bad: PASS, the collar compare stuck at equal and the key compare stuck at differ both failed"
