@@ -1,6 +1,6 @@
 # Scan capture through the macros
 
-CAPTURE_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
+CAPTURE_NETLIST ?= $(EQUIV_NETLIST)
 CAPTURE_CHAINS  ?= $(RESULTS_DIR)/scan_chains.txt
 CAPTURE_SEED    ?= 1
 CAPTURE_DIR     := $(CHECKS_DIR)/scan_capture
@@ -36,12 +36,12 @@ define capture_netlist
 	  $(call sim_run,scan_capture_tb,$(basename $(4)).f,$(SIM_CELL_OPTIONS) +dir=$(2))
 endef
 
-scan-capture: $(CELL_MODELS)
+scan-capture: $(call netlist_for,$(CAPTURE_NETLIST)) $(CELL_MODELS)
 	$(call capture_reference,scan-capture,$(CAPTURE_DIR),$(CAPTURE_CHAINS))
 	$(call capture_netlist,scan-capture,$(CAPTURE_DIR),$(CAPTURE_NETLIST),$(CAPTURE_DIR)/sim.log,^scan-capture: FAIL)
 
 # Hold K2's collar compare at equal, then K2's key compare at differ, each of which must fail on a differing flop
-scan-capture-bad: $(CELL_MODELS)
+scan-capture-bad: $(call netlist_for,$(CAPTURE_NETLIST)) $(CELL_MODELS)
 	$(call need_file,scan-capture-bad,$(CAPTURE_NETLIST))
 	$(call capture_reference,scan-capture-bad,$(CAPTURE_BAD_DIR),$(CAPTURE_CHAINS))
 	@python3 $(CAPTURE_FAULT) $(CAPTURE_NETLIST) $(CAPTURE_BAD_DIR)/collar.v --site collar

@@ -1,6 +1,6 @@
 # Bucket lock bound, in the RTL and a netlist
 
-LOCK_NETLIST  ?= $(FINAL_DIR)/$(DESIGN).v
+LOCK_NETLIST  ?= $(EQUIV_NETLIST)
 LOCK_TESTS    ?= workload stress
 LOCK_DIR      := $(CHECKS_DIR)/lock_bound
 LOCK_FILES    := tb/kvs_lock_monitor.sv checks/lock_watch.sv
