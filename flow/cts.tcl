@@ -114,11 +114,17 @@ foreach {iterm net_name} $macro_clocks {
 global_connect
 detailed_placement
 
+# Lift the late leaves of each tree
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_lift.tcl]
+lift_late_leaves $clock_names $clock_lift_margin $clock_lift_rounds -placement
+global_connect
+detailed_placement
+
 # Delay the ring and TAP trees at their roots to the mean insertion of the core tree
 # In shift mode the tester drives all three clocks in one phase, and the flow drops hold on the crossings, so
 # only equal insertion keeps the crossing flops and the lockup latches from a hold miss there.
-set ::clock_tree_built 1
-source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 set reference_insertion [mean_clock_arrival $clock_balance_reference slow]
 proc insertion_gap {clock} {

@@ -119,6 +119,9 @@ set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_max_skew     30
 set clock_max_slew     40
 set clock_leaf_diameter 20
+# A leaf later than its tree's mean by more than this is fed one level higher.
+set clock_lift_margin  15
+set clock_lift_rounds  3
 set clock_ndr          root_only
 # The ring and TAP trees get delay cells at their roots until their mean insertion is this close to the core tree's.
 set clock_balance_reference clk
