@@ -152,3 +152,4 @@ slvt-share-bad:
 	@echo "slvt-share-bad: PASS, every bad design was refused"
 
 include checks/capture.mk
+include checks/procedure.mk

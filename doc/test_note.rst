@@ -7,17 +7,61 @@ started and read through the slice's own IEEE 1149.1 TAP, so you need only
 the five TAP pins and a running ``clk`` to test the macros. The ports are
 specified in the interface specification.
 
+This note is written for the chip's test program. Every figure that the test
+procedure needs is given once, in a table. The procedure testbench
+(``make test-procedure``) reads these tables from this file and runs the
+steps below on the final routed netlist, so a wrong figure here makes it
+fail. Run 11 in ``runs/`` records its results.
+
+Pin levels and clocks
+---------------------
+
+Hold the inputs as follows in each phase. A dash means that the level does not
+matter.
+
+==================================  ===========================  ===========================  ===========================
+Input                               BIST                         Shift                        Capture
+==================================  ===========================  ===========================  ===========================
+``scan_mode``                       0                            1                            1
+``scan_en``                         0                            1                            0
+``trst_n``                          0, then 1 before the first   0                            0
+                                    TAP edge
+``rst_n``                           0 for at least 64 ``clk``    either level                 from the pattern
+                                    cycles, then 1
+``ring_rst_n``                      0 for at least 16            either level                 from the pattern
+                                    ``ring_clk`` cycles, then 1
+``tms``, ``tdi``                    from the TAP tables          \-                           \-
+``scan_in``                         \-                           chain data                   from the pattern
+``req_valid``, ``ring_in_valid``    0                            \-                           from the pattern
+other inputs                        \-                           \-                           from the pattern
+==================================  ===========================  ===========================  ===========================
+
+Run the clocks at these frequencies.
+
+==============  ==============  ==============  ==============
+Clock           BIST            Shift           Capture
+==============  ==============  ==============  ==============
+``clk``         850 MHz         100 MHz         850 MHz
+``ring_clk``    200 MHz         100 MHz         200 MHz
+``tck``         50 MHz          100 MHz         50 MHz
+==============  ==============  ==============  ==============
+
+BIST runs at the ``clk`` frequency that you give it, and 850 MHz is the
+at-speed run. In shift, pulse the three clocks together, in one phase. The
+lockup latches cover the skew between the block's three clock trees, but only
+if the three clocks rise together at the pins. Keep ``ring_clk`` running
+while ``rst_n`` is low, because the core reset waits on the ring handshake.
+
 Scan chains
 -----------
 
-The figures below are read from the layout that passed sign-off (run 8 in
-``runs/``), from its chain list ``scan_chains.txt`` and the summary
-``reports/scan_chains.rpt``. The scan shift simulation of its routed netlist
-(``make signoff-checks``) shifted every chain at the length and with the
-inversion shown.
-The chains are stitched in placement order, so a new layout changes them. The
-final routed netlist gets its own shift check, and you must read the figures
-again from the chain list of every new layout.
+The chain table is generated from the chain list ``scan_chains.txt`` of the
+layout by ``checks/test_note_tables.py``, and ``make test-note-tables`` fails
+when this note and the layout's chain list disagree. The chains are stitched
+in placement order, so a new layout changes them, and the generated tables
+must be written again for it (``make test-note-tables-update``).
+
+.. begin generated chain tables: checks/test_note_tables.py writes this block from the chain list, do not edit it
 
 =====  =====  ==============================  =========================================  ========
 Chain  Flops  Clocks, scan_in to scan_out     DLLx1 lockup latch                         Inverted
@@ -40,15 +84,25 @@ Chain  Flops  Clocks, scan_in to scan_out     DLLx1 lockup latch                
 15     637    ``clk``                         \-                                         yes
 =====  =====  ==============================  =========================================  ========
 
-The chains hold 10,191 flops. A chain of N flops delivers the first bit
-shifted in at ``scan_in`` on ``scan_out`` after N shift pulses. The lockup
-latch, which is clocked by the clock of the flop before it, adds no pulse.
-Where a chain is marked inverted, the bit comes out complemented. Every flop
-passes its bit on from QN, so the polarity of the stored bit changes from one
-flop to the next, except between the two stages of a synchronizer, where the
-second stage takes the first stage's true output. The chain list gives each
-flop's position, clock and the inversion of the bit it holds relative to
-``scan_in``, which is what pattern generation needs.
+======================  ======
+Chain list totals       Count
+======================  ======
+Chains                  16
+Flops in the chains     10,191
+Lockup latches          2
+======================  ======
+
+.. end generated chain tables
+
+A chain of N flops delivers the first bit shifted in at ``scan_in`` on
+``scan_out`` after N shift pulses. The lockup latch, which is clocked by the
+clock of the flop before it, adds no pulse. Where a chain is marked inverted,
+the bit comes out complemented. Every flop passes its bit on from QN, so the
+polarity of the stored bit changes from one flop to the next, except between
+the two stages of a synchronizer, where the second stage takes the first
+stage's true output. The chain list gives each flop's position, clock and the
+inversion of the bit it holds relative to ``scan_in``, which is what pattern
+generation needs.
 
 Chain 0 starts at the west end with the TAP's data and instruction shift
 registers and ends in the ring node, and chain 1 runs on from the ring node
@@ -58,24 +112,17 @@ instruction registers, the BIST start bit and the TDO flop (all reset by
 ``trst_n``), and the six flops of the two reset synchronizers.
 
 Shift
------
+~~~~~
 
-==============================  ====================================================
-Input                           Level during shift
-==============================  ====================================================
-``scan_mode``                   1
-``scan_en``                     1
-``trst_n``                      0
-``clk``, ``ring_clk``, ``tck``  pulsed together, in one phase, at up to 100 MHz
-``rst_n``, ``ring_rst_n``       either level (the shift simulation holds them low)
-other inputs                    any level
-==============================  ====================================================
+The shift mode is timed with every clock at 100 MHz and with 45% of the
+period on every port.
 
-The shift mode is timed with every clock at 10 ns and 45% of the period on
-every port. Drive ``scan_in`` within 4.5 ns after a rising edge, and strobe
-``scan_out`` from 5.5 ns after a rising edge up to the next rising edge. The
-lockup latches cover the skew between the three clock trees, but only if the
-three clocks rise together at the pins.
+=====================  =======================================================
+Tester event           Time after a rising clock edge
+=====================  =======================================================
+``scan_in`` changes    from 0 ns up to 4.5 ns
+``scan_out`` strobe    from 5.5 ns up to the next rising edge
+=====================  =======================================================
 
 With ``scan_en`` high every scan flop takes its scan input, every clock gate
 is open through its test enable, and every macro has its chip enable held low.
@@ -83,6 +130,24 @@ The macros therefore keep their contents through shift. Before the first full
 shift, ``scan_out`` follows the last flop of each chain, whose value is
 unknown in service, so compare only the bits that have passed the whole
 chain.
+
+Chain integrity test
+~~~~~~~~~~~~~~~~~~~~
+
+Run the chain integrity test before any pattern. It checks each chain's
+length and inversion and that every flop passes both values and both
+transitions.
+
+1. Set the shift levels and pulse the three clocks together.
+2. Into each chain, shift as many 0s as the chain has flops, then 0011
+   repeated, until the longest chain has had twice its length of pulses and
+   16 more.
+3. From pulse N of a chain of N flops on, ``scan_out`` must give the bits
+   shifted in N pulses before, complemented where the chain is inverted.
+
+The 0s mark where the 0011 flush begins, so a chain that is shorter or longer
+than the table says fails at that point. The outputs of the first N pulses
+come from the chain's old contents and are not compared.
 
 Capture
 ~~~~~~~
@@ -94,8 +159,7 @@ from the pins through the synchronizer bypass, so the resets are controllable
 from the tester. Keep ``trst_n`` low, so that the TAP flops outside the chains
 stay in reset. Because the macros survive shift, a pattern can write a known
 word in one capture and read it in a later one to test the logic behind the
-macros. No ATPG patterns have been generated for the slice yet, so its fault
-coverage is not known.
+macros.
 
 TAP
 ---
@@ -110,25 +174,16 @@ Instruction  Code    Register         Width   Captures
 ===========  ======  ===============  ======  ===============================================
 IDCODE       0x1     device ID        32      0x14B56001 (version 1, part 0x4B56,
                                               manufacturer field 0)
-BIST_CTRL    0x8     BIST control     16      bit 0 busy, bits 12:1 mask, bit 13 done
-BIST_RESULT  0x9     BIST results     244     bit 0 valid, bit 1 busy, records from bit 4
+BIST_CTRL    0x8     BIST control     16      see the BIST_CTRL table
+BIST_RESULT  0x9     BIST results     244     see the BIST_RESULT table
 BYPASS       0xF     bypass           1       0
 other        \-      bypass           1       0
 ===========  ======  ===============  ======  ===============================================
 
-BIST_CTRL takes a start bit in bit 0 and the macro mask in bits 12:1 (bit
-1 + i for macro i). It is applied on the rising TCK edge that leaves
-Update-DR, and the start bit is then high for one TCK period. A start while
-busy is ignored.
-
-Running BIST
-------------
-
-Before BIST, hold ``scan_mode`` and ``scan_en`` at 0, run ``clk`` at the
-speed you want to test (850 MHz for the at-speed run), and release ``rst_n``
-after at least 64 ``clk`` cycles low. You need not wait for the bucket clear
-that follows the reset, nor for requests in flight, because BIST waits for
-both before it starts. Then release ``trst_n``.
+The TAP returns to Test-Logic-Reset when ``trst_n`` is low, without a TCK
+edge, or after five rising TCK edges with TMS at 1 from any state. Hold
+``trst_n`` low for at least 20 ns, and release it at least a quarter of a TCK
+period before the next rising edge.
 
 The tables give TMS and TDI for each rising TCK edge. A dash means that the
 level does not matter.
@@ -147,8 +202,8 @@ Edges      TMS          TDI                                State after the edges
 =========  ===========  =================================  =========================
 
 For BIST_CTRL, TDI is 0, 0, 0, 1, and for BIST_RESULT it is 1, 0, 0, 1. TDO
-gives 1, 0, 0, 0 during edges 6 to 9, which checks the TAP connection. From
-Run-Test/Idle, leave out edge 1.
+gives the Capture-IR value, 1, 0, 0, 0, during edges 6 to 9, which checks the
+TAP connection. From Run-Test/Idle, leave out edge 1.
 
 Shift a data register, starting from Run-Test/Idle:
 
@@ -162,56 +217,113 @@ Edges          TMS                     TDI                       State after the
 5 + W          0                       \-                        Run-Test/Idle
 =============  ======================  ========================  =========================
 
-W is the register width. TDO gives captured bit k at edge 4 + k. The
-register is applied on edge 5 + W.
+W is the register width. TDO gives captured bit k at edge 4 + k. The register
+is applied on edge 5 + W. With BYPASS selected, TDO gives at edge 5 the TDI
+bit of edge 4, one edge of delay.
+
+BIST_CTRL takes a start bit and the macro mask, and captures busy, the mask
+register and done:
+
+=======  ===============================  ===============================
+Bits     Shifted in                       Captured
+=======  ===============================  ===============================
+0        start                            busy
+12:1     mask, bit 1 + i for macro i      mask register
+13       ignored                          done
+15:14    ignored                          0
+=======  ===============================  ===============================
+
+It is applied on the rising TCK edge that leaves Update-DR, and the start bit
+is then high for one TCK period. A start while busy is ignored. Each Update-DR
+also loads the mask register, so shift the same mask in every poll. A run
+keeps the mask that it started with, but BIST_CTRL captures the mask
+register.
+
+BIST_RESULT captures the records:
+
+=============  ===================================================================
+Bits           Captured
+=============  ===================================================================
+0              valid: done is high
+1              busy
+3:2            0
+243:4          the records of macros 0 to 11, see the record tables
+=============  ===================================================================
+
+While done is low every bit but busy captures 0.
+
+Running BIST
+------------
+
+Set the BIST pin levels, run ``clk`` at the speed you want to test, and
+release ``rst_n`` and ``ring_rst_n`` after their low time. You need not wait
+for the bucket clear that follows the reset, nor for requests in flight,
+because BIST waits for both before it starts. Then release ``trst_n``.
+
+==================================================  =====================================================
+Step                                                Value
+==================================================  =====================================================
+BIST_CTRL shifted in to start all 12 macros         0x1FFF
+BIST_CTRL shifted in to poll all 12 macros          0x1FFE
+Run-Test/Idle before the first poll                 160 TCK cycles
+BIST_CTRL captured when done, all 12 macros         0x3FFE
+BIST_RESULT after a pass of all 12 macros           0x100001000010000100001000010000100001000010000100001000011
+==================================================  =====================================================
 
 To run BIST on all 12 macros:
 
 1. Load BIST_CTRL.
-2. Shift BIST_CTRL with 0x1FFF (TDI 1, then twelve 1s, then 0, 0, 0). For
-   other macros, shift 1 + 2 x mask, for example 0x1F for the four key
-   macros alone.
-3. Stay in Run-Test/Idle (TMS 0) for about 160 TCK cycles at 50 MHz.
-4. Poll by shifting BIST_CTRL with the start bit 0 and the same mask (0x1FFE
-   for all macros). Bit 13 on TDO (edge 17) is done. Repeat until done is
-   high. The captured value is then 0x3FFE for all macros (busy 0, mask,
-   done 1).
+2. Shift BIST_CTRL with the start value. For other macros, shift
+   1 + 2 x mask, for example 0x1F for the four key macros alone.
+3. Stay in Run-Test/Idle (TMS 0) for the cycles in the table.
+4. Poll by shifting BIST_CTRL with the start bit 0 and the same mask. Bit 13
+   on TDO (edge 17) is done. Repeat until done is high. The captured value is
+   then the one in the table for all macros (busy 0, mask, done 1).
 5. Load BIST_RESULT.
 6. Shift BIST_RESULT (W = 244) with TDI at 0 and keep the 244 TDO bits.
 7. Return to Test-Logic-Reset with five edges at TMS 1, or with ``trst_n``
    low.
 
-Shift the same mask in every poll, because each Update-DR also loads the mask
-register. A run keeps the mask that it started with, but BIST_CTRL captures
-the mask register.
-
 Run time
 ~~~~~~~~
 
-March C- makes 10 operations on each of the 256 addresses, 2,560 operation
-cycles. With ``clk`` at another speed, scale the times by its period.
+March C- makes 10 operations on each of the 256 addresses. With ``clk`` at
+another speed, scale the times by its period.
 
 ====================================================  ============  ===============
 Interval                                              clk cycles    At 850 MHz
 ====================================================  ============  ===============
 March C- operations                                   2,560         3.01 us
 Start bit to done, RTL simulation of an idle slice    2,572         3.03 us
-Start to the poll that saw done (testbench            2,628         3.09 us
-``mbist_all`` run on the stitched netlist)
+Start to the poll that saw done                       2,771         3.26 us
 Bucket clear after done                               256           0.30 us
 ====================================================  ============  ===============
 
-The testbench figure runs from the Update-DR of the start to the Capture-DR
-of the poll that saw done. It includes the synchronizers in both directions
-and the waiting time of a single poll after 151 TCK cycles of Run-Test/Idle.
+The poll figure is from the procedure run on the final routed netlist, which
+waits the Run-Test/Idle cycles of the BIST table and sees done in its first
+poll. It runs from the rising TCK edge that applies the start (edge 5 + W) to
+the capture edge of the poll (edge 3). By the RTL figure, done rises about
+200 ``clk`` cycles before that capture, and it reaches the TAP two or three
+TCK edges (34 to 51 ``clk`` cycles) after it rises, so the wait leaves some
+150 cycles of margin. The RTL figure is from the RTL simulation that the
+design specification quotes.
+
+The TAP time of one run on all 12 macros, with one poll, is:
+
+====================================================  ============  ===============
+TAP sequence                                          TCK cycles    At 50 MHz
+====================================================  ============  ===============
+From loading BIST_CTRL to the last BIST_RESULT bit    472           9.44 us
+====================================================  ============  ===============
+
+It counts the rising TCK edges from Test-Logic-Reset, and the return to
+Test-Logic-Reset adds five.
 
 Reading the records
 -------------------
 
-BIST_RESULT bit 0 is valid (done is high), bit 1 is busy, and bits 3:2 are
-zero. The record of macro i sits at bits 4 + 20i to 23 + 20i. While done is
-low every bit but busy captures 0. The hexadecimal values below are written
-with bit 0 at the right.
+The record of macro i sits at BIST_RESULT bits 4 + 20i to 23 + 20i. The
+hexadecimal values below are written with bit 0 at the right.
 
 =======  =========  ==================  ===========  ===============
 Record   Macro      Instance            Word width   Result bits
@@ -232,18 +344,47 @@ Bit    Record field
 19:17  March element of the first failure (1 to 5), 0 for none
 =====  ==========================================================
 
-A passing macro reads 0x00001. A macro left out of the mask reads all 20 bits
-0. A failing macro reads pass 0 and a nonzero element. The first failure is
-the first failing read in March order, which need not be the lowest failing
-address. A full pass of all 12 macros reads
-0x100001000010000100001000010000100001000010000100001000011.
+============================  ===============================
+Macro                         Record
+============================  ===============================
+tested and passed             0x00001
+left out of the mask          0x00000
+failed                        pass 0, element 1 to 5
+============================  ===============================
+
+The first failure is the first failing read in March order, which need not be
+the lowest failing address. The element of the first failure tells a single
+stuck cell from other faults.
+
+=======  ===============  ========================================
+Element  Reads            A first failure here marks
+=======  ===============  ========================================
+1        0, rows up       a cell stuck at 1
+2        1, rows up       a cell stuck at 0
+3        0, rows down     another fault, such as a coupling fault
+4        1, rows down     another fault, such as a coupling fault
+5        0, rows up       another fault, such as a coupling fault
+=======  ===============  ========================================
+
+A stuck cell fails in element 1 or 2, because those elements read both values
+at every row. A first failure in element 3, 4 or 5 means that every row read
+right in elements 1 and 2, so the cell was disturbed by a later write.
 
 Worked example
 ~~~~~~~~~~~~~~
 
-The testbench's ``mbist_fault`` run sticks bit 200 of row 90 of K2 at 0 and
-runs all 12 macros. Record 2 then reads 0x590B4, at BIST_RESULT bits 44 to 63,
-which leave TDO in this order:
+The procedure testbench plants this fault in the key macro model and runs all
+12 macros.
+
+=========================  ========================================================================
+Item                       Value
+=========================  ========================================================================
+Planted fault              K2 (``u_key_mem_2``), row 90, bit 200, stuck at 0
+Record 2                   0x590B4
+BIST_RESULT                0x10000100001000010000100001000010000100001590B400001000011
+=========================  ========================================================================
+
+Record 2 sits at BIST_RESULT bits 44 to 63, which leave TDO in this order:
 
 ==========  =====================  ==========================  =====================
 Bits        TDO, in shift order    Field                       Value
@@ -254,12 +395,11 @@ Bits        TDO, in shift order    Field                       Value
 61 to 63    0 1 0                  March element               2
 ==========  =====================  ==========================  =====================
 
-Every other record reads 0x00001, and the whole register reads
-0x10000100001000010000100001000010000100001590B400001000011. The failing cell
-is K2 (``u_key_mem_2``), row 90, bit 200. The cell read 0 correctly in
-element 1, whose reads expect 0, and first failed in element 2, the first to
-read 1 after writing it, which marks a cell stuck at 0. Slot 4 x 90 + 2 = 362
-of the item store lies in that word.
+Every other record reads 0x00001. The failing cell is K2 (``u_key_mem_2``),
+row 90, bit 200. The cell read 0 correctly in element 1, whose reads expect 0,
+and first failed in element 2, the first to read 1 after writing it, which
+marks a cell stuck at 0. Slot 4 x 90 + 2 = 362 of the item store lies in that
+word.
 
 Resets during BIST
 ------------------
@@ -275,3 +415,21 @@ A TAP reset (``trst_n`` low or Test-Logic-Reset) does not touch the run, done
 or the records. The mask register in the TAP clears, but the run keeps its
 own mask. After the TAP reset you can load BIST_RESULT and read the records
 as usual.
+
+What the procedures do not cover
+--------------------------------
+
+========================================  ==================================================================
+Item                                      Status
+========================================  ==================================================================
+Scan fault coverage                       not measured yet. No ATPG patterns exist for the slice yet, so
+                                          the chain integrity test is the only scan test so far.
+Faults inside the macros beyond March C-  not tested. March C- with solid backgrounds finds stuck cells,
+                                          transition faults, address faults and most coupling faults
+                                          between words. It does not find coupling between bits of one
+                                          word, data retention faults or pattern-sensitive faults, and
+                                          BIST fault coverage is not measured yet.
+Macro read and write timing               tested only at the ``clk`` frequency of the run.
+Netlist timing in simulation              see run 11. The procedure runs on the routed netlist without
+                                          delays, and timing rests on the static analysis of sign-off.
+========================================  ==================================================================
