@@ -14,3 +14,12 @@ sim_random_start = --two-state=random:$(1) --two-state-module $(2)
 
 # Define a macro for the sources: (1) name
 sim_define = +define+$(1)
+
+# Routed delays from SDF: (1) scope, (2) SDF file, (3) timing check report
+# The kit's cell models take the SDF through their specify blocks and the macro models, which have none, at their pins.
+# Timing checks only report here, so a run passes only on the closing line of no violation.
+sim_sdf = -sdf max:$(1)=$(2) -tchk_report $(3)
+
+# Log lines of a run with every cell and macro annotated, and of one without timing violations
+SIM_SDF_LOADED := ^\[sdf\] .*cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\).*parse errors 0;.*macro shells: ([0-9]+)/\2 matched
+SIM_TCHK_CLEAN := ^\[tchk\] timing checks .*: 0 violation
