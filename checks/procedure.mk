@@ -8,9 +8,9 @@ PROCEDURE_CASES   := tests/cases/test_procedure
 NOTE_CHAINS       ?= $(RESULTS_DIR)/scan_chains.txt
 
 .PHONY: test-procedure test-procedure-bad test-note-tables test-note-tables-update test-note-tables-bad \
-	test-procedure-sdf
+	test-procedure-sdf test-procedure-sdf-bad
 
-# (1) check, (2) folder, (3) netlist, (4) note, (5) steps, (6) simulator options, (7) --expect-fail or nothing
+# (1) check, (2) folder, (3) netlist, (4) note, (5) steps, (6) simulator options, (7) options of the verdict
 define test_procedure
 	$(call need_file,$(1),$(3))
 	$(call need_file,$(1),$(4))
@@ -27,22 +27,23 @@ endef
 test-procedure: $(CELL_MODELS)
 	$(call test_procedure,test-procedure,$(PROCEDURE_DIR)/zero_delay,$(PROCEDURE_NETLIST),$(PROCEDURE_NOTE),$(PROCEDURE_STEPS),$(SIM_CELL_OPTIONS))
 
-# A note copy with one wrong figure must fail: (1) copy, (2) folder
+# A note copy with one wrong figure must fail: (1) check, (2) copy, (3) folder, (4) steps, (5) simulator options,
+# (6) options of the verdict
 # The copy must differ from the committed note in one or two lines, so that it stays the note with one figure changed.
 define test_procedure_bad
-	@changed=$$(python3 -c 'import sys; a, b = (open(p).read().splitlines() for p in sys.argv[1:]); print(sum(x != y for x, y in zip(a, b)) if len(a) == len(b) else -1)' $(PROCEDURE_NOTE) $(1)); \
+	@changed=$$(python3 -c 'import sys; a, b = (open(p).read().splitlines() for p in sys.argv[1:]); print(sum(x != y for x, y in zip(a, b)) if len(a) == len(b) else -1)' $(PROCEDURE_NOTE) $(2)); \
 	if [ "$$changed" -lt 1 ] || [ "$$changed" -gt 2 ]; then \
-	  echo "test-procedure-bad: $(1) is not $(PROCEDURE_NOTE) with one figure changed ($$changed lines differ), copy the note again"; \
-	  echo "test-procedure-bad: FAIL"; exit 1; \
+	  echo "$(1): $(2) is not $(PROCEDURE_NOTE) with one figure changed ($$changed lines differ), copy the note again"; \
+	  echo "$(1): FAIL"; exit 1; \
 	fi; \
-	echo "test-procedure-bad: $(1) differs from $(PROCEDURE_NOTE), changed lines $$changed:"; \
-	diff $(PROCEDURE_NOTE) $(1) | grep '^[<>]' | sed 's/^/  /'
-	$(call test_procedure,test-procedure-bad,$(2),$(PROCEDURE_NETLIST),$(1),$(PROCEDURE_STEPS),$(SIM_CELL_OPTIONS),--expect-fail)
+	echo "$(1): $(2) differs from $(PROCEDURE_NOTE), changed lines $$changed:"; \
+	diff $(PROCEDURE_NOTE) $(2) | grep '^[<>]' | sed 's/^/  /'
+	$(call test_procedure,$(1),$(3),$(PROCEDURE_NETLIST),$(2),$(4),$(5),--expect-fail $(6))
 endef
 
 test-procedure-bad: $(CELL_MODELS)
-	$(call test_procedure_bad,$(PROCEDURE_CASES)/wrong_chain_length.rst,$(PROCEDURE_DIR)/bad_chain_length)
-	$(call test_procedure_bad,$(PROCEDURE_CASES)/wrong_idcode.rst,$(PROCEDURE_DIR)/bad_idcode)
+	$(call test_procedure_bad,test-procedure-bad,$(PROCEDURE_CASES)/wrong_chain_length.rst,$(PROCEDURE_DIR)/bad_chain_length,$(PROCEDURE_STEPS),$(SIM_CELL_OPTIONS))
+	$(call test_procedure_bad,test-procedure-bad,$(PROCEDURE_CASES)/wrong_idcode.rst,$(PROCEDURE_DIR)/bad_idcode,$(PROCEDURE_STEPS),$(SIM_CELL_OPTIONS))
 	@echo "test-procedure-bad: PASS, the procedure failed on both wrong notes"
 
 # Chain tables of the note against the layout's chain list
@@ -63,3 +64,46 @@ test-note-tables-bad:
 	  echo "test-note-tables-bad: FAIL, the short chain list was accepted"; exit 1; \
 	fi
 	@echo "test-note-tables-bad: PASS, the note disagreed with the short chain list"
+
+# Routed delays
+
+PROCEDURE_SPEF   ?= $(FINAL_DIR)/$(DESIGN).spef
+PROCEDURE_SDF    := $(PROCEDURE_DIR)/sdf
+STA              ?= sta
+STA_THREADS      ?= 2
+BIST_SDF_STEPS   := tap,bist,faults
+SHIFT_SDF_STEPS  := flush
+SDF_TIMEOUT_S    ?= 1800
+SDF_REQUIRED      = --timeout $(SDF_TIMEOUT_S) --require '$(SIM_SDF_LOADED)' --require '$(SIM_TCHK_CLEAN)'
+
+# SDF of one corner and mode from the sign-off parasitics: (1) SDF file, (2) corner, (3) mode constraints
+define write_sdf
+	$(call need_file,sdf,$(PROCEDURE_NETLIST))
+	$(call need_file,sdf,$(PROCEDURE_SPEF))
+	@mkdir -p $(dir $(1))
+	@echo "sdf: writing $(1), corner $(2), constraints $(3)"
+	@SDF_NETLIST=$(PROCEDURE_NETLIST) SDF_SPEF=$(PROCEDURE_SPEF) SDF_SDC=$(3) SDF_CORNER=$(2) SDF_OUT=$(1) \
+	  $(STA) -no_splash -threads $(STA_THREADS) -exit checks/write_sdf.tcl > $(1:.sdf=.log) 2>&1 \
+	  || { tail -n 20 $(1:.sdf=.log); echo "sdf: FAIL, see $(1:.sdf=.log)"; exit 1; }
+	@grep '^sdf: ' $(1:.sdf=.log)
+endef
+
+$(PROCEDURE_SDF)/bist_ss.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF) checks/write_sdf.tcl constraints/bist.sdc $(SDC_FILES) $(KIT_LIBS)
+	$(call write_sdf,$@,SS,constraints/bist.sdc)
+
+$(PROCEDURE_SDF)/shift_ff.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF) checks/write_sdf.tcl constraints/shift.sdc $(SDC_FILES) $(KIT_LIBS)
+	$(call write_sdf,$@,FF,constraints/shift.sdc)
+
+$(PROCEDURE_SDF)/shift_ss.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF) checks/write_sdf.tcl constraints/shift.sdc $(SDC_FILES) $(KIT_LIBS)
+	$(call write_sdf,$@,SS,constraints/shift.sdc)
+
+# BIST and the TAP steps at the slow corner, the flush at the fast corner for hold and at the slow one for the strobe
+test-procedure-sdf: $(CELL_MODELS) $(PROCEDURE_SDF)/bist_ss.sdf $(PROCEDURE_SDF)/shift_ff.sdf $(PROCEDURE_SDF)/shift_ss.sdf
+	$(call test_procedure,test-procedure-sdf,$(PROCEDURE_DIR)/bist_ss,$(PROCEDURE_NETLIST),$(PROCEDURE_NOTE),$(BIST_SDF_STEPS),$(call sim_sdf,test_procedure_tb.dut,$(PROCEDURE_SDF)/bist_ss.sdf,$(PROCEDURE_DIR)/bist_ss/timing_checks.txt),$(SDF_REQUIRED))
+	$(call test_procedure,test-procedure-sdf,$(PROCEDURE_DIR)/shift_ff,$(PROCEDURE_NETLIST),$(PROCEDURE_NOTE),$(SHIFT_SDF_STEPS),$(call sim_sdf,test_procedure_tb.dut,$(PROCEDURE_SDF)/shift_ff.sdf,$(PROCEDURE_DIR)/shift_ff/timing_checks.txt),$(SDF_REQUIRED))
+	$(call test_procedure,test-procedure-sdf,$(PROCEDURE_DIR)/shift_ss,$(PROCEDURE_NETLIST),$(PROCEDURE_NOTE),$(SHIFT_SDF_STEPS),$(call sim_sdf,test_procedure_tb.dut,$(PROCEDURE_SDF)/shift_ss.sdf,$(PROCEDURE_DIR)/shift_ss/timing_checks.txt),$(SDF_REQUIRED))
+	@echo "test-procedure-sdf: PASS, BIST with SS delays and the flush with FF and SS delays"
+
+# A strobe earlier than the annotated scan_out delay must fail, which the zero-delay run cannot see
+test-procedure-sdf-bad: $(CELL_MODELS) $(PROCEDURE_SDF)/shift_ff.sdf
+	$(call test_procedure_bad,test-procedure-sdf-bad,$(PROCEDURE_CASES)/early_strobe.rst,$(PROCEDURE_DIR)/bad_strobe,$(SHIFT_SDF_STEPS),$(call sim_sdf,test_procedure_tb.dut,$(PROCEDURE_SDF)/shift_ff.sdf,$(PROCEDURE_DIR)/bad_strobe/timing_checks.txt),--timeout $(SDF_TIMEOUT_S) --require '$(SIM_SDF_LOADED)')

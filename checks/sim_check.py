@@ -18,6 +18,7 @@ parser.add_argument("--show", default=None, help="pattern of log lines to echo a
 parser.add_argument("--pass-line", required=True, help="pattern of the testbench's pass line")
 parser.add_argument("--fail-line", required=True, help="pattern of the testbench's fail line")
 parser.add_argument("--expect-fail", action="store_true", help="pass only when the testbench reports a failure")
+parser.add_argument("--require", action="append", default=[], help="pattern of a log line that a pass needs, repeatable")
 parser.add_argument("command", nargs=argparse.REMAINDER, help="simulator command after --")
 arguments = parser.parse_args()
 
@@ -28,6 +29,8 @@ show = re.compile(arguments.show) if arguments.show else None
 pass_line = re.compile(arguments.pass_line)
 fail_line = re.compile(arguments.fail_line)
 name = arguments.name
+required = {pattern: re.compile(pattern) for pattern in arguments.require}
+seen = set()
 
 # Run the simulator, echo progress lines and keep the whole log
 Path(arguments.log).parent.mkdir(parents=True, exist_ok=True)
@@ -57,6 +60,7 @@ with open(arguments.log, "w") as log:
             passed = True
         if fail_line.search(line):
             failed = True
+        seen.update(pattern for pattern, expression in required.items() if expression.search(line))
         if show and show.search(line):
             print(f"  {line.rstrip()}", flush=True)
     status = process.wait()
@@ -68,13 +72,17 @@ if timed_out:
     verdict, reason = False, f"no verdict within {arguments.timeout} s"
 elif arguments.expect_fail:
     # A testbench may end with $finish after its fail line, so the exit status is not read here
-    verdict = failed and not passed
+    missing = [pattern for pattern in required if pattern not in seen]
+    verdict = failed and not passed and not missing
     reason = f"the testbench reported the failure (exit {status})" if verdict else \
-        f"the testbench did not report a failure (exit {status}, pass line {'seen' if passed else 'not seen'})"
+        f"the testbench did not report a failure (exit {status}, pass line {'seen' if passed else 'not seen'})" + \
+        "".join(f", no line matching {pattern}" for pattern in missing)
 else:
-    verdict = passed and not failed and status == 0
+    missing = [pattern for pattern in required if pattern not in seen]
+    verdict = passed and not failed and status == 0 and not missing
     reason = "the testbench passed" if verdict else \
-        f"exit {status}, pass line {'seen' if passed else 'not seen'}, fail line {'seen' if failed else 'not seen'}"
+        f"exit {status}, pass line {'seen' if passed else 'not seen'}, fail line {'seen' if failed else 'not seen'}" + \
+        "".join(f", no line matching {pattern}" for pattern in missing)
 print(f"{name}: {'PASS' if verdict else 'FAIL'}, {reason}, {elapsed:.0f} s, log in {arguments.log}")
 if not verdict and not (passed or failed):
     print(f"{name}: last lines of the log:")

@@ -85,6 +85,16 @@ module test_procedure_tb;
   realtime capture_time;
   realtime apply_time;
   int      tdo_faults = 0;
+  bit      in_flush = 0;
+  realtime last_rise;
+  realtime last_fall;
+  real     scan_out_latest = 0;
+  real     tdo_latest = 0;
+
+  // Time the outputs against the clock edge that launched them
+  always @(scan_out) if (in_flush && $realtime - last_rise > scan_out_latest) scan_out_latest = $realtime - last_rise;
+  always @(negedge tck) last_fall = $realtime;
+  always @(tdo) if (free_clocks && trst_n === 1'b1 && $realtime - last_fall > tdo_latest) tdo_latest = $realtime - last_fall;
 
   // Run the three clocks apart at the BIST frequencies, stopping low
   always begin
@@ -493,21 +503,36 @@ module test_procedure_tb;
     // Drive scan_in late and strobe scan_out early in each period, as the shift timing table allows
     for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = stimulus[chain][0];
     #(shift_period_ns);
+    in_flush = 1;
     for (int pulse = 0; pulse < pulses; pulse++) begin
       clk = 1;
       ring_clk = 1;
       tck = 1;
-      #(SCAN_IN_LATEST_NS);
-      for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = pulse + 1 < pulses ? stimulus[chain][pulse + 1] : 1'b0;
-      #(shift_period_ns / 2 - SCAN_IN_LATEST_NS);
-      clk = 0;
-      ring_clk = 0;
-      tck = 0;
-      #(SCAN_OUT_STROBE_NS - shift_period_ns / 2);
-      for (int chain = 0; chain < CHAINS; chain++) observed[chain][pulse + 1] = scan_out[chain];
-      #(shift_period_ns - SCAN_OUT_STROBE_NS);
+      last_rise = $realtime;
+      fork
+        begin
+          #(SCAN_IN_LATEST_NS);
+          for (int chain = 0; chain < CHAINS; chain++)
+            scan_in[chain] = pulse + 1 < pulses ? stimulus[chain][pulse + 1] : 1'b0;
+        end
+        begin
+          #(shift_period_ns / 2);
+          clk = 0;
+          ring_clk = 0;
+          tck = 0;
+        end
+        begin
+          #(SCAN_OUT_STROBE_NS);
+          for (int chain = 0; chain < CHAINS; chain++) observed[chain][pulse + 1] = scan_out[chain];
+        end
+      join
+      #(shift_period_ns - $realtime + last_rise);
       if ((pulse + 1) % 256 == 0) $display("test-procedure: flush: %0d of %0d pulses", pulse + 1, pulses);
     end
+    in_flush = 0;
+    check(scan_out_latest < SCAN_OUT_STROBE_NS, "flush",
+          $sformatf("scan_out settled %0.3f ns after the rising edge at the latest, strobed at %0.3f ns",
+                    scan_out_latest, SCAN_OUT_STROBE_NS));
 
     // Compare every bit that has passed the whole chain
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -545,6 +570,8 @@ module test_procedure_tb;
         steps_run++;
       end
       check(tdo_faults == 0, "tdo", $sformatf("tdo 0 outside the shift states at every edge checked, %0d faults", tdo_faults));
+      check(tdo_latest < tck_period_ns / 2, "tdo", $sformatf("tdo settled %0.3f ns after the falling TCK edge at the latest",
+                                                             tdo_latest));
     end
     if (selected("flush")) begin
       flush_steps();

@@ -8,7 +8,8 @@ the five TAP pins and a running ``clk`` to test the macros. The ports are
 specified in the interface specification.
 
 This note is written for the chip's test program. Every figure that the test
-procedure needs is given once, in a table. The procedure testbench
+procedure needs is given once, in a table or a sentence of this note. The
+procedure testbench
 (``make test-procedure``) reads these tables from this file and runs the
 steps below on the final routed netlist, so a wrong figure here makes it
 fail. Run 11 in ``runs/`` records its results.
@@ -124,6 +125,10 @@ Tester event           Time after a rising clock edge
 ``scan_out`` strobe    from 5.5 ns up to the next rising edge
 =====================  =======================================================
 
+In the flush with the routed delays annotated (run 11), ``scan_out`` settled
+at most 0.67 ns after the rising clock edge at the SS corner and 0.37 ns at
+the FF corner, so the strobe time leaves about 4.8 ns of margin.
+
 With ``scan_en`` high every scan flop takes its scan input, every clock gate
 is open through its test enable, and every macro has its chip enable held low.
 The macros therefore keep their contents through shift. Before the first full
@@ -167,7 +172,8 @@ TAP
 The TAP has a 4-bit instruction register. Capture-IR loads 0b0001, and
 Test-Logic-Reset selects IDCODE. Registers shift in at TDI and out at TDO, bit
 0 first. TDO changes on the falling edge of TCK and is 0 outside Shift-IR and
-Shift-DR, so you sample it on the rising edge.
+Shift-DR, so you sample it on the rising edge. With the routed delays at the
+SS corner, TDO settled at most 0.43 ns after the falling edge (run 11).
 
 ===========  ======  ===============  ======  ===============================================
 Instruction  Code    Register         Width   Captures
@@ -430,6 +436,12 @@ Faults inside the macros beyond March C-  not tested. March C- with solid backgr
                                           word, data retention faults or pattern-sensitive faults, and
                                           BIST fault coverage is not measured yet.
 Macro read and write timing               tested only at the ``clk`` frequency of the run.
-Netlist timing in simulation              see run 11. The procedure runs on the routed netlist without
-                                          delays, and timing rests on the static analysis of sign-off.
+Stuck cells in simulation                 planted in the project's behavioural macro models, which read
+                                          the planted cell at a fixed value. The cells of the real macros
+                                          are not modelled.
+Netlist timing in simulation              checked at one corner at a time. ``make test-procedure`` runs the
+                                          routed netlist without delays, and ``make test-procedure-sdf``
+                                          runs it with the sign-off delays from SDF, BIST at SS and the
+                                          flush at FF and SS, with no timing check violation (run 11).
+                                          Timing margins rest on the static analysis of sign-off.
 ========================================  ==================================================================
