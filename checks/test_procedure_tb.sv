@@ -11,7 +11,8 @@ module test_procedure_tb;
   localparam int MAX_PULSES = 4096;
   localparam int MAX_POLLS = 50;
 
-  // Faults planted in the metadata and bucket macro models; the key macro takes the note's worked example
+  // Stuck cells of the metadata and bucket macros
+  // The key macro takes the stuck cell of the note's worked example.
   localparam string META_FAULT_INSTANCE = "u_meta_mem_1";
   localparam int    META_FAULT_ROW = 165;
   localparam int    META_FAULT_BIT = 63;
@@ -253,7 +254,7 @@ module test_procedure_tb;
     return int'((record >> low) & ((32'd1 << (high - low + 1)) - 1));
   endfunction
 
-  // Start, wait, poll until done and read the records; the start value comes from the caller
+  // Start, wait, poll until done and read the records
   task automatic run_bist(string step, bit [MAX_WIDTH-1:0] start, bit [11:0] mask,
                           output logic [MAX_WIDTH-1:0] result, output int cycles, output int edges);
     int captured;
