@@ -28,6 +28,7 @@ proc clock_report::summary {values} {
 }
 
 proc clock_report::run {clocks} {
+    set ::clock_report::skews {}
     set failures 0
     foreach name $clocks {
         set clock [get_clocks $name]
@@ -48,6 +49,7 @@ proc clock_report::run {clocks} {
             }
             puts [format "clocks: %-8s %-5s %5d registers, insertion min %6.1f max %6.1f mean %6.1f ps, skew %5.1f ps" \
                 $name $scene $count $low $high $mean $skew]
+            dict set ::clock_report::skews "$name $scene" $skew
             if {[dict exists $found macro]} {
                 lassign [summary [dict get $found macro]] count low high mean skew
                 puts [format "clocks: %-8s %-5s %5d macros,    insertion min %6.1f max %6.1f mean %6.1f ps" \

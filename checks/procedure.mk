@@ -67,7 +67,8 @@ test-note-tables-bad:
 
 # Routed delays
 
-PROCEDURE_SPEF   ?= $(FINAL_DIR)/$(DESIGN).spef
+# The sign-off's own extraction of each corner, so run make signoff-run first
+PROCEDURE_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 PROCEDURE_SDF    := $(PROCEDURE_DIR)/sdf
 STA              ?= sta
 STA_THREADS      ?= 2
@@ -76,26 +77,26 @@ SHIFT_SDF_STEPS  := flush
 SDF_TIMEOUT_S    ?= 1800
 SDF_REQUIRED      = --timeout $(SDF_TIMEOUT_S) --require '$(SIM_SDF_LOADED)' --require '$(SIM_TCHK_CLEAN)'
 
-# SDF of one corner and mode from the sign-off parasitics: (1) SDF file, (2) corner, (3) mode constraints
+# SDF of one corner and mode from the sign-off parasitics: (1) SDF file, (2) corner, (3) mode constraints, (4) SPEF
 define write_sdf
 	$(call need_file,sdf,$(PROCEDURE_NETLIST))
-	$(call need_file,sdf,$(PROCEDURE_SPEF))
+	$(call need_file,sdf,$(4))
 	@mkdir -p $(dir $(1))
 	@echo "sdf: writing $(1), corner $(2), constraints $(3)"
-	@SDF_NETLIST=$(PROCEDURE_NETLIST) SDF_SPEF=$(PROCEDURE_SPEF) SDF_SDC=$(3) SDF_CORNER=$(2) SDF_OUT=$(1) \
+	@SDF_NETLIST=$(PROCEDURE_NETLIST) SDF_SPEF=$(4) SDF_SDC=$(3) SDF_CORNER=$(2) SDF_OUT=$(1) \
 	  $(STA) -no_splash -threads $(STA_THREADS) -exit checks/write_sdf.tcl > $(1:.sdf=.log) 2>&1 \
 	  || { tail -n 20 $(1:.sdf=.log); echo "sdf: FAIL, see $(1:.sdf=.log)"; exit 1; }
 	@grep '^sdf: ' $(1:.sdf=.log)
 endef
 
-$(PROCEDURE_SDF)/bist_ss.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF) checks/write_sdf.tcl constraints/bist.sdc $(SDC_FILES) $(KIT_LIBS)
-	$(call write_sdf,$@,SS,constraints/bist.sdc)
+$(PROCEDURE_SDF)/bist_ss.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF_DIR)/SS.spef checks/write_sdf.tcl constraints/bist.sdc $(SDC_FILES) $(KIT_LIBS)
+	$(call write_sdf,$@,SS,constraints/bist.sdc,$(PROCEDURE_SPEF_DIR)/SS.spef)
 
-$(PROCEDURE_SDF)/shift_ff.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF) checks/write_sdf.tcl constraints/shift.sdc $(SDC_FILES) $(KIT_LIBS)
-	$(call write_sdf,$@,FF,constraints/shift.sdc)
+$(PROCEDURE_SDF)/shift_ff.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF_DIR)/FF.spef checks/write_sdf.tcl constraints/shift.sdc $(SDC_FILES) $(KIT_LIBS)
+	$(call write_sdf,$@,FF,constraints/shift.sdc,$(PROCEDURE_SPEF_DIR)/FF.spef)
 
-$(PROCEDURE_SDF)/shift_ss.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF) checks/write_sdf.tcl constraints/shift.sdc $(SDC_FILES) $(KIT_LIBS)
-	$(call write_sdf,$@,SS,constraints/shift.sdc)
+$(PROCEDURE_SDF)/shift_ss.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF_DIR)/SS.spef checks/write_sdf.tcl constraints/shift.sdc $(SDC_FILES) $(KIT_LIBS)
+	$(call write_sdf,$@,SS,constraints/shift.sdc,$(PROCEDURE_SPEF_DIR)/SS.spef)
 
 # BIST and the TAP steps at the slow corner, the flush at the fast corner for hold and at the slow one for the strobe
 test-procedure-sdf: $(CELL_MODELS) $(PROCEDURE_SDF)/bist_ss.sdf $(PROCEDURE_SDF)/shift_ff.sdf $(PROCEDURE_SDF)/shift_ss.sdf

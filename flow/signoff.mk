@@ -4,7 +4,7 @@ ROUTED_NETLIST := $(FINAL_DIR)/$(DESIGN).v
 ROUTED_DEF     := $(FINAL_DIR)/$(DESIGN).def
 SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
 
-.PHONY: signoff signoff-run signoff-checks check-clocks
+.PHONY: signoff signoff-run signoff-checks check-clocks check-clocks-bad
 
 # Build every stage to the GDS, then run the sign-off and the checks on the routed design
 signoff: final
@@ -19,12 +19,27 @@ signoff-run:
 signoff-checks:
 	$(MAKE) checks SCAN_NETLIST=$(ROUTED_NETLIST) BIST_NETLIST=$(ROUTED_NETLIST) VT_DESIGN=$(ROUTED_DEF) \
 	  LOCK_NETLIST=$(ROUTED_NETLIST) CAPTURE_NETLIST=$(ROUTED_NETLIST)
+	$(MAKE) test-procedure test-procedure-sdf PROCEDURE_NETLIST=$(ROUTED_NETLIST) PROCEDURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 	$(MAKE) check-floorplan CHECK_DEF=$(ROUTED_DEF)
-	$(MAKE) check-clocks
+	$(MAKE) check-clocks check-clocks-bad
 	$(MAKE) func-power
 
-# Report each tree's insertion and skew at both corners on the extracted wires
+# Report each tree's insertion and skew at both corners on the sign-off's extraction, and hold clk to its budget
+CLOCK_SPEF_DIR    ?= $(SIGNOFF_OUT)/parasitics
+CLOCK_SKEW_BUDGET ?= 40
+export CLOCK_SPEF_DIR CLOCK_SKEW_BUDGET
+
 check-clocks: final_views
+	$(call need_file,clocks,$(CLOCK_SPEF_DIR)/SS.spef)
+	$(call need_file,clocks,$(CLOCK_SPEF_DIR)/FF.spef)
 	$(PNR_RUN) flow/clock_check.tcl > $(LOG_DIR)/clock_check.log 2>&1 || { tail -n 20 $(LOG_DIR)/clock_check.log; echo "clocks: FAIL, see $(LOG_DIR)/clock_check.log"; exit 1; }
 	@grep '^clocks: ' $(LOG_DIR)/clock_check.log
-	@echo "clocks: every tree reaches its registers at both corners"
+	@echo "clocks: every tree reaches its registers at both corners, and clk is within its skew budget"
+
+# Hold the tree to a budget below its skew, which must fail
+check-clocks-bad: final_views
+	@if $(MAKE) --no-print-directory check-clocks CLOCK_SKEW_BUDGET=20 LOG_DIR=$(LOG_DIR)/clocks_bad > /dev/null 2>&1; then \
+	  echo "check-clocks-bad: FAIL, a budget of 20 ps passed"; exit 1; \
+	fi
+	@grep -q 'over the budget of 20.0 ps' $(LOG_DIR)/clocks_bad/clock_check.log || { tail -n 5 $(LOG_DIR)/clocks_bad/clock_check.log; echo "check-clocks-bad: FAIL, the check failed for another reason"; exit 1; }
+	@echo "check-clocks-bad: PASS, $$(grep -o 'clk skew .* budget of 20.0 ps' $(LOG_DIR)/clocks_bad/clock_check.log)"
