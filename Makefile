@@ -121,6 +121,7 @@ ci: ci-function picture check-floorplan check-floorplan-bad equiv equiv-bad ci-e
 include checks/checks.mk
 include checks/lock.mk
 include checks/power.mk
+include checks/timing.mk
 include flow/signoff.mk
 
 # The README's picture, from the routed layout picture of the final stage
