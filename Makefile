@@ -122,6 +122,7 @@ include checks/checks.mk
 include checks/lock.mk
 include checks/power.mk
 include checks/timing.mk
+include checks/route_usage.mk
 include flow/signoff.mk
 
 # The README's picture, from the routed layout picture of the final stage
