@@ -47,8 +47,8 @@ read_db $signoff_dir/layout/final.odb
 read_spef $spef
 
 # Constrain the mode against the built trees
-# The port budgets count from the mean clock arrival at the registers, which the helper measures on the
-# extracted wires, so the parasitics come before the SDC.
+# The port budgets count from the mean clock arrival at the registers, which the sign-off's SDC procedures
+# measure on the extracted wires, so the parasitics come before the SDC.
 puts "$label: reading constraints/$mode.sdc"
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1

@@ -177,7 +177,7 @@ set rows [expr {[llength $grid_y] - 1}]
 puts "route-usage: $columns x $rows gcells"
 
 # Draw the routing congestion of one layer over the macros
-# The map keeps the layer it was first drawn with, so one session draws one layer. The router counts blocked
+# The map keeps the layer it was first drawn with, so each run draws one layer. The router counts blocked
 # tracks as used, so the picture shows the supply straps as full stripes and the macros' own layers as full.
 gui::set_heatmap Routing Layer $image_layer
 gui::set_heatmap Routing ShowLegend 1

@@ -7,12 +7,12 @@ PATH_GROUPS_SPEF    ?=
 PATH_GROUPS_DIR     ?= build/timing
 PATH_GROUPS_TABLE   := $(PATH_GROUPS_DIR)/path_groups.rst
 PATH_GROUPS_CASES   := tests/cases/path_groups
-PATH_GROUPS_SESSIONS := $(foreach mode,$(PATH_GROUPS_MODES),$(mode)_SS $(mode)_FF)
+PATH_GROUPS_RUNS := $(foreach mode,$(PATH_GROUPS_MODES),$(mode)_SS $(mode)_FF)
 
-.PHONY: path-groups path-groups-bad path-groups-sessions
+.PHONY: path-groups path-groups-bad path-groups-runs
 
-# One session on one thread: (1) folder, (2) mode, (3) corner, (4) SPEF
-define path_groups_session
+# One timing run on one thread: (1) folder, (2) mode, (3) corner, (4) SPEF
+define path_groups_run
 	@mkdir -p $(1)
 	@echo "path-groups: timing $(2) at $(3) from $(PATH_GROUPS_SIGNOFF) with $(4)"
 	@PATH_GROUPS_SIGNOFF=$(PATH_GROUPS_SIGNOFF) PATH_GROUPS_MODE=$(2) PATH_GROUPS_CORNER=$(3) PATH_GROUPS_SPEF=$(4) \
@@ -22,18 +22,18 @@ define path_groups_session
 	@grep -E '^path-groups: .*(worst|PASS)' $(1)/$(2)_$(3).log
 endef
 
-session_mode   = $(firstword $(subst _, ,$(1)))
-session_corner = $(lastword $(subst _, ,$(1)))
+run_mode   = $(firstword $(subst _, ,$(1)))
+run_corner = $(lastword $(subst _, ,$(1)))
 
-path-groups-session-%:
-	$(call path_groups_session,$(PATH_GROUPS_DIR),$(call session_mode,$*),$(call session_corner,$*),$(or $(PATH_GROUPS_SPEF),$(PATH_GROUPS_SIGNOFF)/parasitics/$(call session_corner,$*).spef))
+path-groups-run-%:
+	$(call path_groups_run,$(PATH_GROUPS_DIR),$(call run_mode,$*),$(call run_corner,$*),$(or $(PATH_GROUPS_SPEF),$(PATH_GROUPS_SIGNOFF)/parasitics/$(call run_corner,$*).spef))
 
-path-groups-sessions: $(addprefix path-groups-session-,$(PATH_GROUPS_SESSIONS))
+path-groups-runs: $(addprefix path-groups-run-,$(PATH_GROUPS_RUNS))
 
 # Time every mode at both corners, then tabulate
 path-groups:
 	@rm -rf $(PATH_GROUPS_DIR) && mkdir -p $(PATH_GROUPS_DIR)
-	@$(MAKE) --no-print-directory -k -j $(PATH_GROUPS_JOBS) path-groups-sessions
+	@$(MAKE) --no-print-directory -k -j $(PATH_GROUPS_JOBS) path-groups-runs
 	@python3 checks/path_groups_table.py --dir $(PATH_GROUPS_DIR) --modes $(PATH_GROUPS_MODES) \
 	  --signoff $(PATH_GROUPS_SIGNOFF) --out $(PATH_GROUPS_TABLE)
 	@echo "path-groups: PASS, table in $(PATH_GROUPS_TABLE)"
@@ -41,7 +41,7 @@ path-groups:
 # A missing SPEF and one that holds a single net, each of which must fail: (1) case, (2) SPEF, (3) expected message
 define path_groups_bad_case
 	@echo "path-groups-bad: $(1)"
-	@if $(MAKE) --no-print-directory path-groups-session-func_SS PATH_GROUPS_DIR=$(PATH_GROUPS_DIR)_bad/$(1) \
+	@if $(MAKE) --no-print-directory path-groups-run-func_SS PATH_GROUPS_DIR=$(PATH_GROUPS_DIR)_bad/$(1) \
 	    PATH_GROUPS_SPEF=$(2) > $(PATH_GROUPS_DIR)_bad/$(1).log 2>&1; then \
 	  sed 's/^/  /' $(PATH_GROUPS_DIR)_bad/$(1).log; echo "path-groups-bad: FAIL, $(2) was accepted"; exit 1; \
 	fi

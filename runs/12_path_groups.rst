@@ -13,12 +13,12 @@ Slack by path group
 -------------------
 
 ``make path-groups`` (checks/path_groups.tcl, checks/path_groups_table.py,
-checks/timing.mk) times each mode in two sessions of its own, one with the
-SS libraries and SPEF for setup and one with the FF ones for hold, and reads
-the sign-off folder named by PATH_GROUPS_SIGNOFF, by default
-build/signoff/kvs_slice. The eight sessions took five minutes and a
-quarter with two at a time. In each session the worst slack over all paths
-matched the sign-off's figure in report.json to within 0.001 ps::
+checks/timing.mk) times each mode in two openroad runs of its own, one
+with the SS libraries and SPEF for setup and one with the FF ones for
+hold, and reads the sign-off folder named by PATH_GROUPS_SIGNOFF, by
+default build/signoff/kvs_slice. The eight runs took four minutes with
+three at a time. In each run the worst slack over all paths matched the
+sign-off's figure in report.json to within 0.001 ps::
 
     path-groups: func SS: worst max slack 61.69 ps, sign-off 61.69 ps, difference -0.000 ps
     path-groups: shift SS: worst max slack 286.62 ps, sign-off 286.62 ps, difference 0.000 ps
@@ -298,7 +298,7 @@ What failed or was not checked
   0.129). route-usage therefore reads the DEF of the global-route stage.
 - The SS, TT and FF SPEF files of run 8's sign-off are the same file, so a
   wrong corner's SPEF cannot be a bad input. ``make path-groups-bad``
-  instead gives the func SS session a missing SPEF, which fails with
+  instead gives the func SS run a missing SPEF, which fails with
   "cannot read", and tests/cases/path_groups/one_net.spef, a SPEF of the
   tdo net alone, which fails with a worst slack of 236.49 ps against the
   sign-off's 61.69 ps. ``make route-usage-bad`` gives route-usage
