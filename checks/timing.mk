@@ -1,4 +1,4 @@
-# Timing by path group and global-route usage
+# Timing by path group
 
 PATH_GROUPS_SIGNOFF ?= build/signoff/$(DESIGN)
 PATH_GROUPS_MODES   ?= func shift capture bist
@@ -7,7 +7,7 @@ PATH_GROUPS_SPEF    ?=
 PATH_GROUPS_DIR     ?= build/timing
 PATH_GROUPS_TABLE   := $(PATH_GROUPS_DIR)/path_groups.rst
 PATH_GROUPS_CASES   := tests/cases/path_groups
-PATH_GROUPS_RUNS := $(foreach mode,$(PATH_GROUPS_MODES),$(mode)_SS $(mode)_FF)
+PATH_GROUPS_RUNS    := $(foreach mode,$(PATH_GROUPS_MODES),$(mode)_SS $(mode)_FF)
 
 .PHONY: path-groups path-groups-bad path-groups-runs
 
