@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set design_file $::env(ROUTE_USAGE_DESIGN)
 set table_file  $::env(ROUTE_USAGE_TABLE)
 set grid_file   $::env(ROUTE_USAGE_GRID)
-set image_file  [file normalize $::env(ROUTE_USAGE_IMAGE)]
+set image_file  [expr {$::env(ROUTE_USAGE_IMAGE) eq "" ? "" : [file normalize $::env(ROUTE_USAGE_IMAGE)]}]
 set image_layer $::env(ROUTE_USAGE_IMAGE_LAYER)
 set layers      {M2 M3 M4 M5 M6 M7}
 
@@ -179,23 +179,33 @@ puts "route-usage: $columns x $rows gcells"
 # Draw the routing congestion of one layer over the macros
 # The map keeps the layer it was first drawn with, so each run draws one layer. The router counts blocked
 # tracks as used, so the picture shows the supply straps as full stripes and the macros' own layers as full.
-gui::set_heatmap Routing Layer $image_layer
-gui::set_heatmap Routing ShowLegend 1
-save_image -width $image_width \
-    -display_option {{Heat Maps/Routing Congestion} true} \
-    -display_option {{Nets/*} false} \
-    -display_option {{Instances/StdCells/*} false} \
-    -display_option {{Instances/Physical/*} false} \
-    -display_option {{Shape Types/*} false} $image_file
-if {![file exists $image_file]} {
-    error "route-usage: no image written to $image_file"
+# Only a run with the drawing commands takes a picture, so the usage run of the flow's router names none.
+if {$image_file ne ""} {
+    gui::set_heatmap Routing Layer $image_layer
+    gui::set_heatmap Routing ShowLegend 1
+    save_image -width $image_width \
+        -display_option {{Heat Maps/Routing Congestion} true} \
+        -display_option {{Nets/*} false} \
+        -display_option {{Instances/StdCells/*} false} \
+        -display_option {{Instances/Physical/*} false} \
+        -display_option {{Shape Types/*} false} $image_file
+    if {![file exists $image_file]} {
+        error "route-usage: no image written to $image_file"
+    }
+    puts "route-usage: picture of $image_layer congestion in $image_file"
+} else {
+    puts "route-usage: no picture asked for"
 }
-puts "route-usage: picture of $image_layer congestion in $image_file"
 
 # Route again without the signal nets, so that the usage left is what blockages, the supply grid and the
 # reserves take. The router counts these as used, which would hide the nets' own demand over the macros.
+# A database from the flow keeps its port buffers from edits, so free them first.
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
 set removed 0
 foreach net [$block getNets] {
+    $net setDoNotTouch 0
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     odb::dbNet_destroy $net
     incr removed
@@ -331,3 +341,27 @@ close $table
 set table [open $table_file]
 puts [read $table]
 close $table
+
+# Hold every region to the usage limit on every layer
+set limit $::env(ROUTE_USAGE_LIMIT)
+set over {}
+set worst 0.0
+foreach {name boxes} $regions {
+    foreach layer_name $layers {
+        set free $total(free,$name,$layer_name)
+        if {$free <= 0} continue
+        set share [expr {100.0 * $total(demand,$name,$layer_name) / $free}]
+        if {$share > $worst} {
+            set worst $share
+            set worst_at "$name $layer_name"
+        }
+        if {$share >= $limit} {
+            lappend over [format "%s %s %.1f%%" $name $layer_name $share]
+        }
+    }
+}
+if {[llength $over]} {
+    error "route-usage: [llength $over] regions at $limit% of their free capacity or more: [join $over {, }]"
+}
+puts [format "route-usage: every region under %.0f%% of its free capacity on every layer, fullest %s at %.1f%%" \
+    $limit $worst_at $worst]

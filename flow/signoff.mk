@@ -4,7 +4,7 @@ ROUTED_NETLIST := $(FINAL_DIR)/$(DESIGN).v
 ROUTED_DEF     := $(FINAL_DIR)/$(DESIGN).def
 SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
 
-.PHONY: signoff signoff-run signoff-checks check-clocks check-clocks-bad
+.PHONY: signoff signoff-run signoff-checks check-clocks check-clocks-budget-bad
 
 # Build every stage to the GDS, then run the sign-off and the checks on the routed design
 signoff: final
@@ -21,7 +21,8 @@ signoff-checks:
 	  LOCK_NETLIST=$(ROUTED_NETLIST) CAPTURE_NETLIST=$(ROUTED_NETLIST)
 	$(MAKE) test-procedure test-procedure-sdf PROCEDURE_NETLIST=$(ROUTED_NETLIST) PROCEDURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 	$(MAKE) check-floorplan CHECK_DEF=$(ROUTED_DEF)
-	$(MAKE) check-clocks check-clocks-bad
+	$(MAKE) route-usage route-usage-bad
+	$(MAKE) check-clocks check-clocks-bad check-clocks-budget-bad
 	$(MAKE) func-power
 
 # Report each tree's insertion and skew at both corners on the sign-off's extraction, and hold clk to its budget
@@ -37,9 +38,9 @@ check-clocks: final_views
 	@echo "clocks: every tree reaches its registers at both corners, and clk is within its skew budget"
 
 # Hold the tree to a budget below its skew, which must fail
-check-clocks-bad: final_views
+check-clocks-budget-bad: final_views
 	@if $(MAKE) --no-print-directory check-clocks CLOCK_SKEW_BUDGET=20 LOG_DIR=$(LOG_DIR)/clocks_bad > /dev/null 2>&1; then \
-	  echo "check-clocks-bad: FAIL, a budget of 20 ps passed"; exit 1; \
+	  echo "check-clocks-budget-bad: FAIL, a budget of 20 ps passed"; exit 1; \
 	fi
-	@grep -q 'over the budget of 20.0 ps' $(LOG_DIR)/clocks_bad/clock_check.log || { tail -n 5 $(LOG_DIR)/clocks_bad/clock_check.log; echo "check-clocks-bad: FAIL, the check failed for another reason"; exit 1; }
-	@echo "check-clocks-bad: PASS, $$(grep -o 'clk skew .* budget of 20.0 ps' $(LOG_DIR)/clocks_bad/clock_check.log)"
+	@grep -q 'over the budget of 20.0 ps' $(LOG_DIR)/clocks_bad/clock_check.log || { tail -n 5 $(LOG_DIR)/clocks_bad/clock_check.log; echo "check-clocks-budget-bad: FAIL, the check failed for another reason"; exit 1; }
+	@echo "check-clocks-budget-bad: PASS, $$(grep -o 'clk skew .* budget of 20.0 ps' $(LOG_DIR)/clocks_bad/clock_check.log)"
