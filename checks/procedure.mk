@@ -27,23 +27,26 @@ endef
 test-procedure: $(CELL_MODELS)
 	$(call test_procedure,test-procedure,$(PROCEDURE_DIR)/zero_delay,$(PROCEDURE_NETLIST),$(PROCEDURE_NOTE),$(PROCEDURE_STEPS),$(SIM_CELL_OPTIONS))
 
-# A note copy with one wrong figure must fail: (1) check, (2) copy, (3) folder, (4) steps, (5) simulator options,
+# A note with one wrong figure must fail: (1) check, (2) patch, (3) folder, (4) steps, (5) simulator options,
 # (6) options of the verdict
-# The copy must differ from the committed note in one or two lines, so that it stays the note with one figure changed.
+# The patch must change one or two lines of the committed note, so that it stays the note with one figure changed.
 define test_procedure_bad
-	@changed=$$(python3 -c 'import sys; a, b = (open(p).read().splitlines() for p in sys.argv[1:]); print(sum(x != y for x, y in zip(a, b)) if len(a) == len(b) else -1)' $(PROCEDURE_NOTE) $(2)); \
+	@rm -rf $(3) && mkdir -p $(3)
+	@cp $(PROCEDURE_NOTE) $(3)/test_note.rst
+	@patch --quiet $(3)/test_note.rst < $(2) || { echo "$(1): $(2) does not apply to $(PROCEDURE_NOTE)"; echo "$(1): FAIL"; exit 1; }
+	@changed=$$(python3 -c 'import sys; a, b = (open(p).read().splitlines() for p in sys.argv[1:]); print(sum(x != y for x, y in zip(a, b)) if len(a) == len(b) else -1)' $(PROCEDURE_NOTE) $(3)/test_note.rst); \
 	if [ "$$changed" -lt 1 ] || [ "$$changed" -gt 2 ]; then \
-	  echo "$(1): $(2) is not $(PROCEDURE_NOTE) with one figure changed ($$changed lines differ), copy the note again"; \
+	  echo "$(1): $(2) changes $$changed lines of $(PROCEDURE_NOTE), not one figure"; \
 	  echo "$(1): FAIL"; exit 1; \
 	fi; \
-	echo "$(1): $(2) differs from $(PROCEDURE_NOTE), changed lines $$changed:"; \
-	diff $(PROCEDURE_NOTE) $(2) | grep '^[<>]' | sed 's/^/  /'
-	$(call test_procedure,$(1),$(3),$(PROCEDURE_NETLIST),$(2),$(4),$(5),--expect-fail $(6))
+	echo "$(1): $(2) changes $(PROCEDURE_NOTE) in $$changed lines:"; \
+	diff $(PROCEDURE_NOTE) $(3)/test_note.rst | grep '^[<>]' | sed 's/^/  /'
+	$(call test_procedure,$(1),$(3)/run,$(PROCEDURE_NETLIST),$(3)/test_note.rst,$(4),$(5),--expect-fail $(6))
 endef
 
 test-procedure-bad: $(CELL_MODELS)
-	$(call test_procedure_bad,test-procedure-bad,$(PROCEDURE_CASES)/wrong_chain_length.rst,$(PROCEDURE_DIR)/bad_chain_length,$(PROCEDURE_STEPS),$(SIM_CELL_OPTIONS))
-	$(call test_procedure_bad,test-procedure-bad,$(PROCEDURE_CASES)/wrong_idcode.rst,$(PROCEDURE_DIR)/bad_idcode,$(PROCEDURE_STEPS),$(SIM_CELL_OPTIONS))
+	$(call test_procedure_bad,test-procedure-bad,$(PROCEDURE_CASES)/wrong_chain_length.patch,$(PROCEDURE_DIR)/bad_chain_length,$(PROCEDURE_STEPS),$(SIM_CELL_OPTIONS))
+	$(call test_procedure_bad,test-procedure-bad,$(PROCEDURE_CASES)/wrong_idcode.patch,$(PROCEDURE_DIR)/bad_idcode,$(PROCEDURE_STEPS),$(SIM_CELL_OPTIONS))
 	@echo "test-procedure-bad: PASS, the procedure failed on both wrong notes"
 
 # Chain tables of the note against the layout's chain list
@@ -107,4 +110,4 @@ test-procedure-sdf: $(CELL_MODELS) $(PROCEDURE_SDF)/bist_ss.sdf $(PROCEDURE_SDF)
 
 # A strobe earlier than the annotated scan_out delay must fail, which the zero-delay run cannot see
 test-procedure-sdf-bad: $(CELL_MODELS) $(PROCEDURE_SDF)/shift_ff.sdf
-	$(call test_procedure_bad,test-procedure-sdf-bad,$(PROCEDURE_CASES)/early_strobe.rst,$(PROCEDURE_DIR)/bad_strobe,$(SHIFT_SDF_STEPS),$(call sim_sdf,test_procedure_tb.dut,$(PROCEDURE_SDF)/shift_ff.sdf,$(PROCEDURE_DIR)/bad_strobe/timing_checks.txt),--timeout $(SDF_TIMEOUT_S) --require '$(SIM_SDF_LOADED)')
+	$(call test_procedure_bad,test-procedure-sdf-bad,$(PROCEDURE_CASES)/early_strobe.patch,$(PROCEDURE_DIR)/bad_strobe,$(SHIFT_SDF_STEPS),$(call sim_sdf,test_procedure_tb.dut,$(PROCEDURE_SDF)/shift_ff.sdf,$(PROCEDURE_DIR)/bad_strobe/timing_checks.txt),--timeout $(SDF_TIMEOUT_S) --require '$(SIM_SDF_LOADED)')

@@ -19,7 +19,7 @@ signoff-run:
 signoff-checks:
 	$(MAKE) checks SCAN_NETLIST=$(ROUTED_NETLIST) BIST_NETLIST=$(ROUTED_NETLIST) VT_DESIGN=$(ROUTED_DEF) \
 	  LOCK_NETLIST=$(ROUTED_NETLIST) CAPTURE_NETLIST=$(ROUTED_NETLIST)
-	$(MAKE) test-procedure test-procedure-sdf PROCEDURE_NETLIST=$(ROUTED_NETLIST) PROCEDURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+	$(MAKE) test-procedure test-procedure-sdf test-procedure-bad test-procedure-sdf-bad PROCEDURE_NETLIST=$(ROUTED_NETLIST) PROCEDURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 	$(MAKE) check-floorplan CHECK_DEF=$(ROUTED_DEF)
 	$(MAKE) route-usage route-usage-bad
 	$(MAKE) check-clocks check-clocks-bad check-clocks-budget-bad
