@@ -519,6 +519,48 @@ receiving clock, so the held data has settled before the receiver samples it.
 The two-flop synchronizers have no reset and follow their input while their
 clock runs, during reset as well.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock has one tree from its pin, built after the stitched placement with
+a skew target of 30 ps, from BUFx8 and BUFx12f buffers under a BUFx16f root.
+The macros' clock pins are taken off their nets while the trees are built and
+hung on the ``clk`` register tree afterwards, so that they are clocked with
+the registers around them. The ``ring_clk`` and ``tck`` roots get delay cells
+until their mean insertion is within 10 ps of the ``clk`` tree's, so the three
+clocks reach their registers together in shift. After the build, the flow
+feeds any leaf buffer whose registers arrive more than 15 ps after its tree's
+mean from its parent's input net, for up to three rounds. It never lifts a
+leaf past a clock gate or onto the pin's net.
+
+The builder does not reach 30 ps on ``clk``. The rest of its spread is the
+subtree of the write-back stage's clock gate, which spans the east half of
+the central column. The skew that the timing needs is derived below, and the
+tree is held to it.
+
+Setup
+   A skew between launch and capture counts once against a path. The worst
+   ``clk`` register path at SS keeps 145 ps of slack with 41 ps of skew
+   against it, and the worst path out of a macro keeps 127 ps, so setup would
+   allow well over 100 ps of spread. Setup does not set the budget.
+
+Hold
+   The shortest paths are the scan hops, where one flop's QN drives the next
+   flop's SI with no logic between. At FF the scan flop (SDFHx1, RVT) has
+   about 40 ps from clock to QN at a light load, SI needs up to 7 ps of hold
+   and the hold uncertainty is 8 ps, so a hop tolerates about 25 ps of late
+   capture. One HB1xp67 hold buffer adds about 15 ps at FF, and the 5% clock
+   derates on the branches below the last shared buffer take about 6 ps. A
+   spread of 25 + 15 - 6 = 34 ps at FF thus lets every hop close with at most
+   one hold buffer. The ``clk`` tree's fast spread is 0.85 of its slow spread
+   (30.6 against 35.9 ps in run 13), which gives 40 ps at SS.
+
+``make check-clocks`` reports each tree's insertion delay and register
+spread at both corners on the sign-off's extraction, without derates, and
+fails when the ``clk`` spread at SS exceeds 40 ps. Sign-off's own clock skew
+figure is the timer's worst skew between related registers with the 5%
+derates applied, so it reads several picoseconds more (42.9 ps in run 15).
+
 Scan
 ----
 
@@ -567,7 +609,7 @@ Outline
 ~~~~~~~
 
 The block is a strip of aspect ratio 4.5:1 at 53% starting utilization. Its
-outline is fixed at RTL freeze from the first synthesis:
+outline was derived at RTL freeze from the first synthesis:
 
 .. math::
 
@@ -579,13 +621,19 @@ gives 5,474 um\ :sup:`2` of standard cells, so the core needs 47,307
 um\ :sup:`2`. At 4.5:1 that is 102.53 um high, rounded up to 380 rows of
 0.27 um, and the width follows on the 0.108 um macro step.
 
+The outline is now frozen. The flow's settings pin the core and die below
+(``core_width`` and ``core_height``), so a later synthesis cannot move the
+outline, the pin edges or the rows, and the floorplan stage only reports the
+starting utilization that the synthesis gives against 53%. ``make
+check-floorplan`` fails on any other outline.
+
 ================================  ==============================
 Item                              As built (floorplan stage)
 ================================  ==============================
 Core                              461.700 x 102.600 um
 Die, with a 2.16 um margin        466.020 x 106.920 um
 Aspect ratio                      4.500 : 1
-Utilization                       52.9%
+Starting utilization              52.95%
 Macro halo                        1.08 um
 ================================  ==============================
 
@@ -683,6 +731,24 @@ every bump row. Signals use M1 to M7 only.
 Static drop must stay within 2.4% of each rail at the BIST power with the
 stated macro powers. Static drop scales with current, so this is the
 specification's 3% at 1.25 times that power.
+
+Routing margin
+~~~~~~~~~~~~~~
+
+An engineering change after sign-off adds cells and wires inside the frozen
+outline, so the layout keeps room in every region. The nets' global-route
+demand must stay under 90% of the capacity that the macros, the grid and the
+router's reserves leave free, on every layer of each region after the last
+repair. The regions are the macro row, the space over the macros, the north
+band, the key, metadata and bucket pin channels, the central column and the
+row ends. ``make route-usage`` measures this on the flow's global-route
+database and fails at 90%.
+
+The bucket channels are the fullest, because each bank's 128-bit row runs
+through them to the central column beside the hold buffers of the bank's
+inputs. Their M3 stands at 73.7% in the layout of record (run 13), with 18%
+of their gcells at 90% or more. Widening them within the frozen outline cost
+more than it gained (run 14), so they keep the width derived above.
 
 Timing budgets
 --------------
