@@ -55,7 +55,7 @@ views: $(addprefix view-,$(VIEW_TIMING))
 	  view $(VIEWS_DIR)/$(DESIGN).lef "write_abstract_lef -bloat_occupied_layers on $(RESULTS_DIR)/6_final.odb"; \
 	  for name in $(VIEW_TIMING); do \
 	    mode=$${name%_*}; corner=$${name#*_}; \
-	    view $(VIEWS_DIR)/$(DESIGN)_$$name.lib "write_timing_model on $(RESULTS_DIR)/6_final.odb and $(FINAL_DIR)/$(DESIGN).spef, $$corner corner alone, constraints/$$mode.sdc without set_driving_cell"; \
+	    view $(VIEWS_DIR)/$(DESIGN)_$$name.lib "write_timing_model on $(RESULTS_DIR)/6_final.odb and $(FINAL_DIR)/$(DESIGN).spef, $$corner corner alone, constraints/$$mode.sdc without set_driving_cell, output and clock tree delays derated and loads counted from the pin by flow/views_model.py"; \
 	  done; \
 	  for suffix in .gds .v .spef; do view $(VIEWS_DIR)/$(DESIGN)$$suffix "copy of $(FINAL_DIR)/$(DESIGN)$$suffix"; done; \
 	  for mode in $(VIEW_MODES); do \
@@ -66,10 +66,13 @@ views: $(addprefix view-,$(VIEW_TIMING))
 	@echo "views: $(words $(VIEW_FILES)) views and the manifest in $(VIEWS_DIR), in $$(( $$(date +%s) - $$(cat $(VIEWS_WORK_DIR)/start) )) s"
 
 # Write each timing view in a session of its own, with one corner loaded
+# The writer leaves the derates out of the output and clock tree delays and counts each output's load with its own
+# net, so flow/views_model.py derates them and indexes the loads from the pin.
 $(addprefix view-,$(VIEW_TIMING)): view-%: views-abstract
-	$(call run_stage,7_2_timing_$*,$(VIEW_INPUTS) $(FINAL_DIR)/$(DESIGN).spef $(KIT_LIBS) $(VIEWS_WORK_DIR)/$(word 1,$(subst _, ,$*))_model.sdc $(SIGNOFF_DIR)/sdc.tcl $(PLATFORM_DIR)/setRC.tcl,$(PNR_VERSION),\
+	$(call run_stage,7_2_timing_$*,$(VIEW_INPUTS) $(FINAL_DIR)/$(DESIGN).spef $(KIT_LIBS) $(VIEWS_WORK_DIR)/$(word 1,$(subst _, ,$*))_model.sdc $(SIGNOFF_DIR)/sdc.tcl $(PLATFORM_DIR)/setRC.tcl flow/views_model.py,$(PNR_VERSION),\
 	  $(VIEWS_DIR)/$(DESIGN)_$*.lib,\
-	  VIEW_STEP=timing VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(PNR_RUN) flow/views.tcl)
+	  VIEW_STEP=timing VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(PNR_RUN) flow/views.tcl \
+	  && python3 flow/views_model.py $(VIEWS_DIR)/$(DESIGN)_$*.lib $(VIEWS_WORK_DIR)/$(word 1,$(subst _, ,$*))_model.sdc)
 
 # Read back an abstract that lacks pins and a truncated timing view, and check an empty view, each of which must fail
 views-bad:
@@ -90,3 +93,74 @@ views-bad:
 	fi
 	@echo "views-bad: the read-backs refuse an abstract without its pins and a truncated timing view, and the check an empty view"
 
+
+# Integration check: a top with registers on every port, timed through each view and compared port by port with the
+# flat block on the sign-off's parasitics
+CHECK_DIR       := build/views_check
+CHECK_TOP       := tests/cases/integration_top
+CHECK_LISTED    := $(CHECK_TOP)/listed_differences.tsv
+CHECK_SPEF_slow := $(SIGNOFF_OUT)/parasitics/SS.spef
+CHECK_SPEF_fast := $(SIGNOFF_OUT)/parasitics/FF.spef
+CHECK_FLAT_INPUTS = $(FINAL_DIR)/$(DESIGN).v $(wildcard constraints/*.sdc constraints/*.tcl) flow/settings.tcl \
+	flow/views_flat.tcl $(KIT_LIBS) $(SIGNOFF_DIR)/sdc.tcl
+
+# The tolerance covers the clock pins, which a driver sees as a lumped load in the view and as the routed port in
+# sign-off, the writer's partial derate of the port checks, and the interpolation of the view's tables.
+VIEWS_TOLERANCE ?= 35
+BUMP_PITCH      := $(shell sed -n 's/^set bump_pitch *//p' flow/settings.tcl)
+
+.PHONY: views-check views-check-bad views-check-signoff views-check-top $(addprefix views-flat-,$(VIEW_TIMING))
+
+# Stop unless the sign-off's parasitics belong to the layout of the views
+views-check-signoff:
+	@python3 -c 'import hashlib, json, sys; \
+	  inputs = json.load(open(sys.argv[1]))["inputs"]; \
+	  digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
+	  sys.exit(0 if inputs.get(sys.argv[2]) == digest else "views-check: FAIL, the sign-off in " + sys.argv[1] + " ran on another " + sys.argv[2])' \
+	  $(SIGNOFF_OUT)/report.json $(FINAL_DIR)/$(DESIGN).def
+	@echo "views-check: the sign-off in $(SIGNOFF_OUT) ran on this $(FINAL_DIR)/$(DESIGN).def"
+
+# Time the flat block in each mode and corner on the sign-off's parasitics
+$(addprefix views-flat-,$(VIEW_TIMING)): views-flat-%: views-check-signoff
+	@mkdir -p $(CHECK_DIR)
+	$(call run_stage,7_4_flat_$*,$(CHECK_FLAT_INPUTS) $(CHECK_SPEF_$(word 2,$(subst _, ,$*))),$(NUM_THREADS),\
+	  $(CHECK_DIR)/flat_$*.tsv,\
+	  VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) CHECK_SPEF=$(CHECK_SPEF_$(word 2,$(subst _, ,$*))) \
+	  CHECK_OUTPUT=$(CHECK_DIR)/flat_$*.tsv CHECK_KIT=$(CHECK_DIR)/kit_$* sta -no_init -no_splash -exit -threads $(NUM_THREADS) flow/views_flat.tcl)
+
+# Build the top from the abstract and time it with each view: (1) view name, (2) view file, (3) output folder
+define time_top
+	VIEW_MODE=$(word 1,$(subst _, ,$(1))) VIEW_CORNER=$(word 2,$(subst _, ,$(1))) CHECK_VIEW=$(2) \
+	  CHECK_LEF=$(VIEWS_DIR)/$(DESIGN).lef CHECK_SDC=$(VIEWS_DIR)/sdc/$(DESIGN)_$(word 1,$(subst _, ,$(1))).sdc \
+	  CHECK_FLAT=$(CHECK_DIR)/flat_$(1).tsv CHECK_DRIVERS=$(CHECK_DIR)/flat_func_$(word 2,$(subst _, ,$(1))).tsv CHECK_TOP_DIR=$(CHECK_DIR)/top CHECK_OUTPUT=$(3)/top_$(1).tsv \
+	  $(OPENROAD) -exit -no_splash -no_init -threads $(NUM_THREADS) $(CHECK_TOP)/top.tcl > $(3)/top_$(1).log 2>&1 \
+	  || { tail -n 15 $(3)/top_$(1).log; echo "views-check: FAIL, see $(3)/top_$(1).log"; exit 1; }; \
+	  grep '^views-check: ' $(3)/top_$(1).log | tail -n 1
+endef
+
+views-check-top:
+	@mkdir -p $(CHECK_DIR)/top
+	@python3 $(CHECK_TOP)/make_top.py --lef $(VIEWS_DIR)/$(DESIGN).lef --macro $(DESIGN) \
+	  --netlist $(CHECK_DIR)/top/integration_top.v --ports $(CHECK_DIR)/top/ports.tsv
+
+views-check: views views-check-top $(addprefix views-flat-,$(VIEW_TIMING))
+	@$(foreach view,$(VIEW_TIMING),$(call time_top,$(view),$(VIEWS_DIR)/$(DESIGN)_$(view).lib,$(CHECK_DIR)) &&) true
+	@python3 flow/views_notes.py --lef $(VIEWS_DIR)/$(DESIGN).lef --macro $(DESIGN) --power signoff/$(DESIGN).power.toml \
+	  --bump-pitch $(BUMP_PITCH) --check-dir $(CHECK_DIR)
+	@python3 flow/views_compare.py --flat-dir $(CHECK_DIR) --top-dir $(CHECK_DIR) --views $(VIEW_TIMING) \
+	  --tolerance $(VIEWS_TOLERANCE) --listed $(CHECK_LISTED) --table $(CHECK_DIR)/slack.rst
+
+# Slow one arc of a view by 40 ps and expect the comparison to fail on that port
+CHECK_BAD_DIR := $(CHECK_DIR)/bad
+views-check-bad: views-check-top views-flat-func_slow
+	@mkdir -p $(CHECK_BAD_DIR)
+	@python3 $(CHECK_TOP)/slow_arc.py $(VIEWS_DIR)/$(DESIGN)_func_slow.lib $(CHECK_BAD_DIR)/$(DESIGN)_func_slow.lib rsp_valid 40
+	@$(call time_top,func_slow,$(CHECK_BAD_DIR)/$(DESIGN)_func_slow.lib,$(CHECK_BAD_DIR))
+	@if python3 flow/views_compare.py --flat-dir $(CHECK_DIR) --top-dir $(CHECK_BAD_DIR) --views func_slow \
+	  --tolerance $(VIEWS_TOLERANCE) --listed $(CHECK_LISTED) --table $(CHECK_BAD_DIR)/slack.rst > $(CHECK_BAD_DIR)/compare.log 2>&1; then \
+	  echo "views-check-bad: the comparison passed a view with a slow arc"; exit 1; \
+	elif ! grep -q 'rsp_valid setup reads' $(CHECK_BAD_DIR)/compare.log; then \
+	  tail -n 5 $(CHECK_BAD_DIR)/compare.log; echo "views-check-bad: the comparison failed for another reason"; exit 1; \
+	fi
+	@grep 'rsp_valid setup reads' $(CHECK_BAD_DIR)/compare.log
+	@echo "views-check-bad: the comparison refuses a view with one arc 40 ps slow"
