@@ -138,6 +138,10 @@ east   49      M4     2.064       ``ring_out_valid`` at y 3.180  ``ring_out_vali
                                                                  south to north
 =====  ======  =====  ==========  =============================  ================================================
 
+``make views-check`` writes this table again from the LEF abstract, as
+``build/views_check/pins.rst``. The positions above are those of the layout
+of run 8, the sign-off pass.
+
 The request pins follow the parser's bit order, so the parser's outputs can
 run straight down to them. The response pins sit below the block's central
 column, around the core clock and reset at the centre of the south edge.
@@ -174,13 +178,181 @@ less the block's share. If the parent needs a larger share for itself, the
 block's limit must be lowered and the block checked again. The block's own
 drop has not yet been checked on a routed database.
 
+Eight slices on one chip
+------------------------
+
+Placement
+~~~~~~~~~
+
+Place all eight slices in the R0 orientation. A mirrored slice puts its bump
+points off the 50 um grid, because the die is 466.020 um wide and 106.920 um
+high, neither a multiple of 50 um. Step the slices by a multiple of 50 um,
+such as 500 um in x, which leaves a channel of 33.98 um between the east edge
+of one slice and the west edge of the next. ``make views-check`` gives the
+smallest steps on the bump grid in ``build/views_check/bumps.rst`` (500 um in
+x and 150 um in y for this die).
+
+Ring
+~~~~
+
+Connect ``ring_out_valid`` and ``ring_out_data`` on the east edge of slice
+*i* to ``ring_in_valid`` and ``ring_in_data`` on the west edge of slice
+*i* + 1, bit for bit. The ring controller takes the ring output of the last
+slice and drives the ring input of the first. A request with hop count *n*
+leaves the ring at the *n*-th node after the controller, so the 3-bit hop
+count reaches exactly eight slices. The east pins have a pitch of 2.064 um
+and the west pins 1.104 um, so the channel must fan the 49 wires between the
+two pitches.
+
+In run 8 at the slow corner a ring output leaves the block at most 923 ps
+after the ``ring_clk`` edge, against its budget of 2,500 ps, and every ring
+input keeps at least 1,285 ps of setup slack at its own 2,500 ps budget. A hop between
+neighbouring slices therefore has more than 1.5 ns for its wire. The wire
+from the last slice back to the controller crosses the chip and needs
+repeaters. Keep the ``ring_clk`` pins of neighbouring slices within 300 ps of
+each other, which the hold slack of a hop, about 370 ps, covers.
+
+TAPs
+~~~~
+
+Chain the eight TAPs. Join ``tdo`` of slice *i* to ``tdi`` of slice *i* + 1,
+and drive ``tck``, ``tms`` and ``trst_n`` of all eight from the chip's test
+port. The chain then has an instruction register of 32 bits, and after
+Test-Logic-Reset a data register of 256 bits that holds the IDCODE
+0x14B56001 of every slice. The slice nearest the chain's ``tdo`` shifts out
+first, so the position in the chain tells the slices apart. To run BIST on
+all slices at once, load BIST_CTRL into every instruction register and
+shift a start bit into each.
+
+``tdo`` changes on the falling edge of TCK, so a chained ``tdi`` arrives
+about 10.5 ns after the rising edge, 1.5 ns later than the 9 ns budget of
+``tdi``. The ``tdi`` path keeps 10,113 ps of setup slack at that budget in
+run 8 (func mode, slow corner), so the chain keeps more than 8.5 ns. Hold on
+a chained ``tdi`` has half a TCK period.
+
+Reset sequence
+~~~~~~~~~~~~~~
+
+1. Start ``clk`` and ``ring_clk`` on every slice, and keep them running.
+2. Assert ``rst_n``, ``ring_rst_n`` and ``trst_n`` of all slices. Drive
+   ``ring_rst_n`` of the eight slices from one source.
+3. Hold them for the minimum lengths in the reset table above, 64 ``clk``
+   cycles, 16 ``ring_clk`` cycles and 20 ns.
+4. Release ``ring_rst_n`` on all slices together, and keep the ring
+   controller silent for 8 ``ring_clk`` cycles.
+5. Release ``rst_n``. Each slice raises ``req_ready`` 256 ``clk`` cycles
+   later, once its bucket table is cleared.
+6. Keep ``trst_n`` low in service, unless the chip's test port drives the
+   chain.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The parent clocks its port registers at the block's mean clock arrival, and
+in shift mode it must bring the three clock pins of each slice to the same
+edge. The table gives the arrivals of run 8 from the clock port through the
+BUFx4 driver, on the sign-off's parasitics, as ``make views-check`` measures
+them (``build/views_check/clocks.rst``).
+
+======  =====  =====================  =====================  =====================
+Corner  Mode   ``clk`` (ps)           ``ring_clk`` (ps)      ``tck`` (ps)
+======  =====  =====================  =====================  =====================
+slow    func   268.3 (245.2, 291.5)   270.8 (249.0, 291.7)   272.1 (254.2, 290.0)
+fast    func   153.0 (142.0, 163.9)   155.6 (143.8, 167.3)   173.8 (162.8, 184.8)
+fast    shift  152.8 (141.5, 164.1)   155.6 (143.8, 167.3)   173.8 (162.8, 184.8)
+======  =====  =====================  =====================  =====================
+
+Each entry is the mean arrival, and in brackets the early and late arrival of
+the register that the port budgets count from. At the fast corner the
+``tck`` tree arrives 21 ps after the other two, inside the block, so the
+parent must not correct for it at the pins.
+
+In shift mode the hold slack between registers of different clocks bounds
+the offset between the clock pins. At the fast corner ``tck`` may rise at
+most 19.7 ps after ``clk``, ``ring_clk`` at most 27.8 ps after ``clk``, and
+``clk`` at most 24.0 ps after ``ring_clk`` or 46.6 ps after ``tck``. Bring
+the three pins of each slice within 19 ps of each other. The slow corner
+allows 73 ps. The setup slack of these crossings is above 4.5 ns.
+
 Hand-off views
 --------------
 
 The hand-off views are the GDS, the LEF abstract, a Liberty timing model for
-each mode (func, shift, capture and bist), the netlist, the SPEF and the SDC
-of each mode. ``make views`` builds them once the release flow is complete,
-and the README lists what is still open. The GDS leaves the fakeram macros as
-empty cells under their own names, because the kit gives them no layout, so
-the chip's GDS merge must supply them. Timing that involves a macro rests on
-the kit's typical-only fakeram model and is an estimate.
+each mode (func, shift, capture and bist) and corner, the netlist, the SPEF
+and the SDC of each mode. ``make views`` builds them once the release flow is
+complete, and the README lists what is still open. The GDS leaves the fakeram
+macros as empty cells under their own names, because the kit gives them no
+layout, so the chip's GDS merge must supply them. Timing that involves a
+macro rests on the kit's typical-only fakeram model and is an estimate.
+
+Corrections to the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's model writer leaves the derates out of its clock-to-output and
+clock tree delays, and indexes each output's load from the block's own net,
+so that a top reads the output pin at its lumped capacitance plus the
+outside load. Read as written, an output arc fell below its table and read
+up to 355 ps optimistic (``ring_out_data[5]``, func mode, slow corner).
+``flow/views_model.py`` therefore derates these delays by the mode's 0.95
+and 1.05 and counts each output's load from the pin. Do not derate the
+block instance again in the parent.
+
+Integration check
+~~~~~~~~~~~~~~~~~
+
+``make views-check`` builds a top that instantiates the slice from its LEF
+abstract and timing view, with a launch register and a BUFx4 on every input
+and a capture register on every output, clocked by the same three clocks. It
+clocks each register so that its data leaves or is due where the block's
+port budget puts it, gives each BUFx4 the delay it has into the routed port,
+and times the top with OpenROAD in each mode and corner. It then compares
+the slack through every port with that of the flat routed block, timed with
+the sign-off's parasitics and the same constraints, and fails on any port
+that differs by more than 35 ps. ``make views-check-bad`` slows one arc of
+``rsp_valid`` by 40 ps and expects the check to fail there.
+
+The tolerance covers three effects. A driver sees each clock pin as a lumped
+capacitance in the view, and as the routed port in sign-off, which moves the
+block's clock by about 8 ps. The model writer derates its port checks only in
+part, and the clock-to-output delays carry one derate over clock and data
+alike. The tables interpolate between 3 loads and 8 slews. On the layout of
+run 8, at commit 09b01da, the largest gap outside the listed ports was 34 ps
+at the slow corner (``rsp_data`` setup and ``ring_out_data`` hold) and 16 ps
+at the fast corner. The view reads output hold up to 34 ps better than the
+block, so keep that much hold margin at the parent's capture registers.
+
+A BUFx4 takes up to 31 ps longer into the view's lumped input pin than into
+the routed port, which makes the view read input setup pessimistic and input
+hold optimistic by that much. The check gives each driver its routed delay,
+so it compares the views alone. A parent that drives the inputs from the view
+must keep that hold margin as well. ``build/views_check/drivers.rst`` gives
+the figure for each port group.
+
+Differences the views cannot carry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model writer leaves out exceptions with ``-to`` or ``-through``, and it
+cannot express a bound without clock latency. The ports below therefore read
+differently through the views in func, capture and bist mode, at both
+corners. ``tests/cases/integration_top/listed_differences.tsv`` lists them,
+and the check fails if one of them stops differing. Shift mode has no such
+port.
+
+=====================  ======  =====================================  ===============================================
+Port                   Check   Through the view, slow (fast)          Why
+=====================  ======  =====================================  ===============================================
+``scan_in[0]``         setup   930 (1,025) ps tighter                 captured on ``tck``, where the view drops the
+                                                                      one-period bound of the crossing
+``scan_in[1]``         setup   943 (1,055) ps tighter                 captured on ``ring_clk``, likewise
+``scan_out[0]``        setup   1,216 (1,207) ps tighter               launched on ``ring_clk`` into a ``clk`` budget
+``scan_in[0:1]``,      hold    checked, where sign-off drops the      the crossings' hold exceptions are left out
+``scan_out[0]``                check
+``rst_n``              setup   229 (114) ps looser                    timed against ``clk`` with the clock insertion,
+                                                                      not bounded to 1,176 ps without latency
+``ring_rst_n``         setup   4,033 (3,929) ps looser                timed against the 5 ns ``ring_clk`` period
+=====================  ======  =====================================  ===============================================
+
+The tighter scan ports are pessimistic and need no action, since the scan
+ports carry test data only. The resets read optimistic, so bound the
+parent's path to ``rst_n`` and ``ring_rst_n`` by itself, within 1,176 ps less
+the block's own delay to its reset synchronizers (up to 265 ps in run 8).
