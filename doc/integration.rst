@@ -317,11 +317,11 @@ block's clock by about 8 ps. The model writer derates its port checks only in
 part, and the clock-to-output delays carry one derate over clock and data
 alike. The tables interpolate between 3 loads and 8 slews. On the layout of
 run 8, at commit 09b01da, the largest gap outside the listed ports was 34 ps
-at the slow corner (``rsp_data`` setup and ``ring_out_data`` hold) and 16 ps
+at the slow corner (``ring_out_data`` hold and ``rsp_data`` setup) and 19 ps
 at the fast corner. The view reads output hold up to 34 ps better than the
 block, so keep that much hold margin at the parent's capture registers.
 
-A BUFx4 takes up to 31 ps longer into the view's lumped input pin than into
+A BUFx4 takes up to 28 ps longer into the view's lumped input pin than into
 the routed port, which makes the view read input setup pessimistic and input
 hold optimistic by that much. The check gives each driver its routed delay,
 so it compares the views alone. A parent that drives the inputs from the view
