@@ -43,6 +43,9 @@ views: $(addprefix view-,$(VIEW_TIMING))
 	  flow/views_liberty.tcl > $(LOG_DIR)/7_3_liberty_read.log 2>&1 \
 	  || { cat $(LOG_DIR)/7_3_liberty_read.log; echo "views: FAIL, see $(LOG_DIR)/7_3_liberty_read.log"; exit 1; }
 	@grep '^views: ' $(LOG_DIR)/7_3_liberty_read.log
+	@for mode in $(VIEW_MODES); do \
+	  python3 flow/views_corners.py --slow $(VIEWS_DIR)/$(DESIGN)_$${mode}_slow.lib --fast $(VIEWS_DIR)/$(DESIGN)_$${mode}_fast.lib || exit 1; \
+	done
 	@for suffix in .gds .v .spef; do cp -p $(FINAL_DIR)/$(DESIGN)$$suffix $(VIEWS_DIR)/ || exit 1; done
 	@$(call need_views,$(VIEW_FILES)) || { echo "views: FAIL"; exit 1; }
 	@{ echo "# $(DESIGN) hand-off views, written by make views"; \
@@ -91,7 +94,23 @@ views-bad:
 	@if ( $(call need_views,tests/cases/views_bad/empty.lib) ) > $(LOG_DIR)/views_bad_empty.log 2>&1; then \
 	  echo "views-bad: the check passed an empty view"; exit 1; \
 	fi
-	@echo "views-bad: the read-backs refuse an abstract without its pins and a truncated timing view, and the check an empty view"
+	@if python3 flow/views_corners.py --slow $(VIEWS_DIR)/$(DESIGN)_func_slow.lib --fast $(VIEWS_DIR)/$(DESIGN)_func_slow.lib \
+	  > $(LOG_DIR)/views_bad_corners.log 2>&1; then \
+	  echo "views-bad: the corner check passed a fast view with the slow clock-to-output"; exit 1; \
+	elif ! grep -q 'are as slow as in' $(LOG_DIR)/views_bad_corners.log; then \
+	  tail -n 5 $(LOG_DIR)/views_bad_corners.log; echo "views-bad: the corner check failed for another reason"; exit 1; \
+	fi
+	@mkdir -p $(VIEWS_WORK_DIR)/bad
+	@echo 'set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]' > $(VIEWS_WORK_DIR)/bad/driver.tcl
+	@echo 'source $(abspath $(VIEWS_WORK_DIR))/bad/driver.tcl' > $(VIEWS_WORK_DIR)/bad/mode.sdc
+	@if tclsh flow/views_sdc.tcl $(VIEWS_WORK_DIR)/bad/mode.sdc $(VIEWS_WORK_DIR)/bad/handoff.sdc $(VIEWS_WORK_DIR)/bad/model.sdc \
+	  > $(LOG_DIR)/views_bad_driver.log 2>&1; then \
+	  echo "views-bad: the model constraints kept a driving cell from a sourced file"; exit 1; \
+	elif ! grep -q "sets a driving cell that the model copy can't drop" $(LOG_DIR)/views_bad_driver.log; then \
+	  tail -n 5 $(LOG_DIR)/views_bad_driver.log; echo "views-bad: the model constraints failed for another reason"; exit 1; \
+	fi
+	@echo "views-bad: the read-backs refuse an abstract without its pins and a truncated timing view, the check an empty view,"
+	@echo "views-bad: the corner check a fast view with the slow clock-to-output, and the model constraints a driver they can't drop"
 
 
 # Integration check: a top with registers on every port, timed through each view and compared port by port with the

@@ -50,6 +50,18 @@ foreach line [split $flat \n] {
     }
     lappend kept $line
 }
+
+# Refuse a driver that a file still sourced would set
+foreach line $kept {
+    if {[regexp {^\s*source\s+(\S+)\s*$} $line -> target]} {
+        set file [open $target]
+        set sourced [read $file]
+        close $file
+        if {[regexp -line {^\s*set_driving_cell\M} $sourced]} {
+            error "views: $target, sourced by $mode_sdc, sets a driving cell that the model copy can't drop"
+        }
+    }
+}
 file mkdir [file dirname $model_sdc]
 set file [open $model_sdc w]
 puts $file "$origin, without set_driving_cell\n\n[join $kept \n]"
