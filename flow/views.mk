@@ -123,9 +123,9 @@ CHECK_SPEF_fast := $(SIGNOFF_OUT)/parasitics/FF.spef
 CHECK_FLAT_INPUTS = $(FINAL_DIR)/$(DESIGN).v $(wildcard constraints/*.sdc constraints/*.tcl) flow/settings.tcl \
 	flow/views_flat.tcl $(KIT_LIBS) $(SIGNOFF_DIR)/sdc.tcl
 
-# The tolerance covers the clock pins, which a driver sees as a lumped load in the view and as the routed port in
-# sign-off, the writer's partial derate of the port checks, and the interpolation of the view's tables.
-VIEWS_TOLERANCE ?= 35
+# The tolerance covers the view's tables, which lump each pin's net into one capacitance and interpolate between
+# 3 loads and 8 slews. Every driver of the top takes its delay and slew into the routed port, so it adds nothing.
+VIEWS_TOLERANCE ?= 30
 BUMP_PITCH      := $(shell sed -n 's/^set bump_pitch *//p' flow/settings.tcl)
 
 .PHONY: views-check views-check-bad views-check-signoff views-check-top $(addprefix views-flat-,$(VIEW_TIMING))

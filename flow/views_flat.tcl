@@ -79,24 +79,37 @@ proc worst {side port} {
     }
     list [format %.2f [expr {[$end slack] * 1e12}]] [$end check_role] $far
 }
-# Record each input's driver delay into the routed port, as the path report gives it, in func mode alone, since
-# every mode drives the ports with the same cell
-proc driver_delay {port side} {
+# Record each input's driver delay and slew at the routed port, as the path report gives them, in func mode alone,
+# since every mode drives the ports with the same cell
+proc port_drive {options port} {
     sta::redirect_string_begin
-    report_checks -from $port -path_delay $side -digits 3
+    report_checks {*}$options -fields {slew} -digits 3
     set text [sta::redirect_string_end]
-    set name [string map {[ \\[ ] \\]} [get_full_name $port]]
-    if {![regexp -line "^\\s*(-?\[0-9.\]+)\\s+-?\[0-9.\]+ \[v^\] $name \\(in\\)\$" $text -> delay]} {
-        return none
+    set name [string map {[ \\[ ] \\]} $port]
+    if {![regexp -line "^\\s*(-?\[0-9.\]+)\\s+(-?\[0-9.\]+)\\s+-?\[0-9.\]+ \[v^\] $name \\(in\\)\$" $text -> slew delay]} {
+        return {none none}
     }
-    return $delay
+    list $delay $slew
 }
+proc drive_row {port options} {
+    lassign [port_drive [concat $options -path_delay max] $port] delay_max slew_max
+    lassign [port_drive [concat $options -path_delay min] $port] delay_min slew_min
+    join [list driver $port $delay_max $delay_min $slew_max $slew_min] \t
+}
+
+# Take a clock's driver from the expanded clock path of its worst path
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+if {$mode eq "func"} {
+    foreach clock [all_clocks] {
+        set port [get_full_name [get_property $clock sources]]
+        puts $file [drive_row $port [list -from $clock -format full_clock_expanded]]
+    }
+}
 set count 0
 foreach port [get_ports *] {
     if {[get_full_name $port] in $clock_ports} continue
     if {$mode eq "func" && [get_property $port direction] eq "input"} {
-        puts $file [join [list driver [get_full_name $port] [driver_delay $port max] [driver_delay $port min]] \t]
+        puts $file [drive_row [get_full_name $port] [list -from $port]]
     }
     foreach side {max min} {
         puts $file [join [concat port [get_full_name $port] [get_property $port direction] $side [worst $side $port]] \t]

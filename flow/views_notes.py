@@ -163,7 +163,7 @@ def driver_table(check_dir, groups):
                 if fields[0] != "driver" or "none" in fields[2:6]:
                     continue
                 own_max, own_min, routed_max, routed_min = map(float, fields[2:6])
-                group = groups(fields[1])
+                group = groups(fields[1]) or f"``{fields[1]}``"
                 gap = gaps.setdefault(group, [0.0, 0.0])
                 gap[0] = max(gap[0], own_max - routed_max)
                 gap[1] = max(gap[1], own_min - routed_min)
