@@ -12,6 +12,13 @@ VIEW_FILES     := $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_COPIES) $(VIE
 VIEW_INPUTS    := $(RESULTS_DIR)/6_final.odb $(SETTINGS) flow/common.tcl flow/views.tcl $(TOOL_FILES)
 export VIEWS_DIR VIEWS_WORK_DIR
 
+# Write the models on the sign-off's extraction once it exists, which the integration check compares them with,
+# and on the router's extraction before that
+SIGNOFF_SPEF_slow := $(SIGNOFF_OUT)/parasitics/SS.spef
+SIGNOFF_SPEF_fast := $(SIGNOFF_OUT)/parasitics/FF.spef
+VIEW_SPEF_slow    ?= $(firstword $(wildcard $(SIGNOFF_SPEF_slow)) $(FINAL_DIR)/$(DESIGN).spef)
+VIEW_SPEF_fast    ?= $(firstword $(wildcard $(SIGNOFF_SPEF_fast)) $(FINAL_DIR)/$(DESIGN).spef)
+
 # The views start from the streamed layout; VIEWS_AFTER= takes the routed files as they stand
 VIEWS_AFTER ?= gds
 
@@ -58,7 +65,8 @@ views: $(addprefix view-,$(VIEW_TIMING))
 	  view $(VIEWS_DIR)/$(DESIGN).lef "write_abstract_lef -bloat_occupied_layers on $(RESULTS_DIR)/6_final.odb"; \
 	  for name in $(VIEW_TIMING); do \
 	    mode=$${name%_*}; corner=$${name#*_}; \
-	    view $(VIEWS_DIR)/$(DESIGN)_$$name.lib "write_timing_model on $(RESULTS_DIR)/6_final.odb and $(FINAL_DIR)/$(DESIGN).spef, $$corner corner alone, constraints/$$mode.sdc without set_driving_cell, output and clock tree delays derated and loads counted from the pin by flow/views_model.py"; \
+	    spef=$(VIEW_SPEF_slow); [ $$corner = fast ] && spef=$(VIEW_SPEF_fast); \
+	    view $(VIEWS_DIR)/$(DESIGN)_$$name.lib "write_timing_model on $(RESULTS_DIR)/6_final.odb and $$spef, $$corner corner alone, constraints/$$mode.sdc without set_driving_cell, output and clock tree delays derated and loads counted from the pin by flow/views_model.py"; \
 	  done; \
 	  for suffix in .gds .v .spef; do view $(VIEWS_DIR)/$(DESIGN)$$suffix "copy of $(FINAL_DIR)/$(DESIGN)$$suffix"; done; \
 	  for mode in $(VIEW_MODES); do \
@@ -72,9 +80,9 @@ views: $(addprefix view-,$(VIEW_TIMING))
 # The writer leaves the derates out of the output and clock tree delays and counts each output's load with its own
 # net, so flow/views_model.py derates them and indexes the loads from the pin.
 $(addprefix view-,$(VIEW_TIMING)): view-%: views-abstract
-	$(call run_stage,7_2_timing_$*,$(VIEW_INPUTS) $(FINAL_DIR)/$(DESIGN).spef $(KIT_LIBS) $(VIEWS_WORK_DIR)/$(word 1,$(subst _, ,$*))_model.sdc $(SIGNOFF_DIR)/sdc.tcl $(PLATFORM_DIR)/setRC.tcl flow/views_model.py,$(PNR_VERSION),\
+	$(call run_stage,7_2_timing_$*,$(VIEW_INPUTS) $(VIEW_SPEF_$(word 2,$(subst _, ,$*))) $(KIT_LIBS) $(VIEWS_WORK_DIR)/$(word 1,$(subst _, ,$*))_model.sdc $(SIGNOFF_DIR)/sdc.tcl $(PLATFORM_DIR)/setRC.tcl flow/views_model.py,$(PNR_VERSION),\
 	  $(VIEWS_DIR)/$(DESIGN)_$*.lib,\
-	  VIEW_STEP=timing VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(PNR_RUN) flow/views.tcl \
+	  VIEW_STEP=timing VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_SPEF=$(VIEW_SPEF_$(word 2,$(subst _, ,$*))) $(PNR_RUN) flow/views.tcl \
 	  && python3 flow/views_model.py $(VIEWS_DIR)/$(DESIGN)_$*.lib $(VIEWS_WORK_DIR)/$(word 1,$(subst _, ,$*))_model.sdc)
 
 # Read back an abstract that lacks pins and a truncated timing view, and check an empty view, each of which must fail
@@ -118,8 +126,8 @@ views-bad:
 CHECK_DIR       := build/views_check
 CHECK_TOP       := tests/cases/integration_top
 CHECK_LISTED    := $(CHECK_TOP)/listed_differences.tsv
-CHECK_SPEF_slow := $(SIGNOFF_OUT)/parasitics/SS.spef
-CHECK_SPEF_fast := $(SIGNOFF_OUT)/parasitics/FF.spef
+CHECK_SPEF_slow := $(SIGNOFF_SPEF_slow)
+CHECK_SPEF_fast := $(SIGNOFF_SPEF_fast)
 CHECK_FLAT_INPUTS = $(FINAL_DIR)/$(DESIGN).v $(wildcard constraints/*.sdc constraints/*.tcl) flow/settings.tcl \
 	flow/views_flat.tcl $(KIT_LIBS) $(SIGNOFF_DIR)/sdc.tcl
 
@@ -139,8 +147,9 @@ views-check-signoff:
 	  $(SIGNOFF_OUT)/report.json $(FINAL_DIR)/$(DESIGN).def
 	@echo "views-check: the sign-off in $(SIGNOFF_OUT) ran on this $(FINAL_DIR)/$(DESIGN).def"
 
-# Time the flat block in each mode and corner on the sign-off's parasitics
-$(addprefix views-flat-,$(VIEW_TIMING)): views-flat-%: views-check-signoff
+# Time the flat block in each mode and corner on the sign-off's parasitics, kept while their content is the same
+$(addprefix views-flat-,$(VIEW_TIMING)): views-flat-%:
+	@test -s $(CHECK_SPEF_$(word 2,$(subst _, ,$*))) || { echo "views-check: FAIL, $(CHECK_SPEF_$(word 2,$(subst _, ,$*))) is missing"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
 	$(call run_stage,7_4_flat_$*,$(CHECK_FLAT_INPUTS) $(CHECK_SPEF_$(word 2,$(subst _, ,$*))),$(NUM_THREADS),\
 	  $(CHECK_DIR)/flat_$*.tsv,\
@@ -162,7 +171,7 @@ views-check-top:
 	@python3 $(CHECK_TOP)/make_top.py --lef $(VIEWS_DIR)/$(DESIGN).lef --macro $(DESIGN) \
 	  --netlist $(CHECK_DIR)/top/integration_top.v --ports $(CHECK_DIR)/top/ports.tsv
 
-views-check: views views-check-top $(addprefix views-flat-,$(VIEW_TIMING))
+views-check: views views-check-top $(addprefix views-flat-,$(VIEW_TIMING)) views-check-signoff
 	@$(foreach view,$(VIEW_TIMING),$(call time_top,$(view),$(VIEWS_DIR)/$(DESIGN)_$(view).lib,$(CHECK_DIR)) &&) true
 	@python3 flow/views_notes.py --lef $(VIEWS_DIR)/$(DESIGN).lef --macro $(DESIGN) --power signoff/$(DESIGN).power.toml \
 	  --bump-pitch $(BUMP_PITCH) --check-dir $(CHECK_DIR)

@@ -79,7 +79,7 @@ switch $::env(VIEW_STEP) {
         foreach lib [concat [set ${corner}_libs] $macro_libs] {
             read_liberty -corner $corner $lib
         }
-        read_spef -corner $corner $final_dir/$design.spef
+        read_spef -corner $corner $::env(VIEW_SPEF)
 
         # Read the mode without port drivers against the built trees
         set ::clock_tree_built 1

@@ -51,7 +51,7 @@ def read_ports(path):
 
 
 def read_listed(path):
-    """Return {(mode, port, side): reason} of the differences that the integration notes list."""
+    """Return {(mode or view, port, side): reason} of the differences that the integration notes list."""
     listed = {}
     with open(path) as file:
         for number, line in enumerate(file, 1):
@@ -59,7 +59,7 @@ def read_listed(path):
                 continue
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 4:
-                sys.exit(f"views-check: FAIL, line {number} of {path} is not mode, port, side and reason")
+                sys.exit(f"views-check: FAIL, line {number} of {path} is not mode or view, port, side and reason")
             mode, port, side, reason = fields
             listed[(mode, port, side)] = reason
     return listed
@@ -112,9 +112,10 @@ def main():
                 difference = float("inf")
             else:
                 difference = top_slack - flat_slack
-            reason = listed.get((mode, port, SIDES[side]))
+            listed_key = next((key for key in ((view, port, SIDES[side]), (mode, port, SIDES[side])) if key in listed), None)
+            reason = listed.get(listed_key)
             if reason is not None:
-                seen_listed.add((mode, port, SIDES[side]))
+                seen_listed.add(listed_key)
                 entry["listed"] += 1
                 if abs(difference) <= args.tolerance:
                     failures.append(f"{view}: {port} {SIDES[side]} is listed as differing but agrees within the tolerance")
@@ -154,9 +155,9 @@ def main():
               f"view {text(entry['top']):>7} largest gap {entry['difference']:+7.1f} ps"
               + (f" ({entry['port']})" if entry["port"] else "")
               + (f", {entry['listed']} listed" if entry["listed"] else ""))
-    checked_modes = {view.split("_")[0] for view in args.views}
+    checked = set(args.views) | {view.split("_")[0] for view in args.views}
     for key in listed:
-        if key[0] in checked_modes and key not in seen_listed:
+        if key[0] in checked and key not in seen_listed:
             failures.append(f"listed difference {' '.join(key)} matches no port that has slack")
     if failures:
         for failure in failures[:40]:
