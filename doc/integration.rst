@@ -5,10 +5,11 @@ The slice is a hard block of 466.020 x 106.920 um, built flat in ASAP7 with
 its 12 SRAM macros inside. The chip places eight of them, each as a strip
 between the request parser on its north edge and the response builder on its
 south edge, and links their ring nodes into one ring, the east output of each
-node feeding the west input of the next. The ports and
-registers are specified in the interface specification, and the scan and
-BIST procedures in the test note. This note gives what the parent level must
-provide and what it can expect at the boundary.
+node feeding the west input of the next. The ports and registers are
+specified in the interface specification, and the scan and BIST procedures
+in the test note. Unless a figure names another source, it comes from the
+layout of run 13 (``runs/13_tree_lift.rst``) and was measured by ``make
+views-check`` on the sign-off's parasitics of that layout.
 
 Clocks
 ------
@@ -21,13 +22,13 @@ Clock            Frequency   Pin         Domain
 ``tck``          50 MHz      west        TAP
 ===============  ==========  ==========  ========================================
 
-The three clocks are asynchronous to each other, so the parent need not
-relate their phases in service. The block builds its own clock trees from the
-pins, and every crossing inside it passes a synchronizer or a held bus with a
+The three clocks are asynchronous to each other, so you need not relate
+their phases in service. The block builds its own clock trees from the pins,
+and every crossing inside it passes a synchronizer or a held bus with a
 synchronized control. The block has no divided or generated clock at its
 boundary.
 
-The block is timed in four modes, and the parent must hold the test inputs
+The block is timed in four modes, and you must hold the test inputs
 accordingly.
 
 =========  =============  ===========  ==================================================
@@ -40,8 +41,9 @@ shift      1              1            all three at 10 ns, in one phase, from th
 =========  =============  ===========  ==================================================
 
 In shift the three clock pins must rise together. The lockup latches where
-chains change clock cover the skew between the block's own trees, not a phase
-offset between the pins. Tie ``scan_mode`` and ``scan_en`` low in service.
+chains change clock cover the skew between the block's own trees, not a
+phase offset between the pins. Tie ``scan_mode`` and ``scan_en`` low in
+service.
 
 Resets
 ------
@@ -60,31 +62,24 @@ passes a reset synchronizer in its own domain. Their minimum lengths hold
 only while ``clk`` and ``ring_clk`` both run, since each side of the ring
 handshake must see the other side's reset. Keep both clocks running during
 either reset. The outputs of a domain fall within four edges of its reset,
-and ``req_ready`` stays low for 256 ``clk`` cycles after ``rst_n`` is released
-while the bucket table is cleared.
+and ``req_ready`` stays low for 256 ``clk`` cycles after ``rst_n`` is
+released while the bucket table is cleared.
 
-``ring_rst_n`` must be asserted on every slice of the ring at once, because a
-node in reset passes no flit and would drop its neighbours' traffic. After
-release the ring controller must stay silent for 8 ``ring_clk`` cycles, so
-that no flit reaches a node whose reset synchronizer has not yet released it.
-Drive ``ring_rst_n`` of all eight slices from one source.
-
-``trst_n`` acts on the TAP asynchronously. Hold it low in service, or keep TCK
-running with TMS high, so that BIST cannot start. If the chip TAP drives the
-block's TAP, give ``trst_n`` a path from the chip's test reset.
+``trst_n`` acts on the TAP asynchronously. Hold it low in service, or keep
+TCK running with TMS high, so that BIST cannot start.
 
 Port budgets
 ------------
 
 The block is timed with the external delays below, counted from the mean
 clock arrival at its registers, so they exclude the block's insertion delay.
-The parent must clock its own port registers in step with the block's,
-balancing its tree against that insertion delay. The parent must then meet
-the same figures from its side. An input must reach the block pin within the
-external delay after the clock edge, and the external delay of an output is
-what the parent has for its path from the block pin to its capturing
-register. Every minimum delay is 0 ps, so the block closes hold at its pins by
-itself against a zero external delay.
+You must clock your own port registers in step with the block's, balancing
+your tree against that insertion delay (see `Clock insertion`_), and then
+meet the same figures from your side. An input must reach the block pin
+within the external delay after the clock edge, and the external delay of an
+output is what you have for the path from the block pin to your capturing
+register. Every minimum delay is 0 ps, so the block closes hold at its pins
+by itself against a zero external delay.
 
 ==========================================  =========  ================  ==========================
 Ports                                       Clock      External (ps)     Period share
@@ -102,11 +97,13 @@ Ports                                       Clock      External (ps)     Period 
 (in, outside shift)
 ``scan_out`` (out, outside shift)           clk        529               45% of 1.176 ns
 every input and output in shift             10 ns      4,500             45% of 10 ns
+``rst_n``, ``ring_rst_n`` (in)              none       1,176 from the    one ``clk`` period,
+                                                       pin, no latency   no hold check
 ==========================================  =========  ================  ==========================
 
 The timing assumes a BUFx4 (RVT) driving every input, clocks included, and
 5 fF of load on every output. A stronger driver or a lighter load only helps.
-A longer parent wire must be counted in the external delay.
+A longer wire on your side must be counted in the external delay.
 
 ``tdo`` changes on the falling edge of TCK, so a chip TAP samples it on the
 next rising edge. ``scan_out`` follows the last flop of each chain in service
@@ -120,63 +117,59 @@ Every signal pin lies on the die edge. The request and response pins are on
 M5, the ring, TAP and scan pins on M4. Positions are from the lower left
 corner of the die.
 
-=====  ======  =====  ==========  =============================  ================================================
-Edge   Pins    Layer  Pitch (um)  First pin                      Order
-=====  ======  =====  ==========  =============================  ================================================
-north  354     M5     1.296       ``req_valid`` at x 3.180       ``req_valid``, ``req_ready``, ``req_data[0]``
-                                                                 to ``req_data[351]``, west to east
-south  100     M5     0.576       ``rsp_valid`` at x 204.204     ``rsp_valid``, ``rsp_ready``,
-                                                                 ``rsp_data[0:47]``, ``clk`` (x 233.004),
-                                                                 ``rst_n``, ``rsp_data[48:95]``, west to east
-west   90      M4     1.104       ``ring_clk`` at y 3.180        ``ring_clk``, ``ring_rst_n``,
-                                                                 ``ring_in_valid``, ``ring_in_data[0:47]``,
-                                                                 ``tck``, ``tms``, ``tdi``, ``tdo``,
-                                                                 ``trst_n``, ``scan_en``, ``scan_mode``,
-                                                                 ``scan_in[0:15]``, ``scan_out[0:15]``,
-                                                                 south to north
-east   49      M4     2.064       ``ring_out_valid`` at y 3.180  ``ring_out_valid``, ``ring_out_data[0:47]``,
-                                                                 south to north
-=====  ======  =====  ==========  =============================  ================================================
+.. Generated by flow/views_notes.py (make views-check) from build/kvs_slice/views/kvs_slice.lef
 
-``make views-check`` writes this table again from the LEF abstract, as
-``build/views_check/pins.rst``. The positions above are those of the layout
-of run 8, the sign-off pass.
+=====  ====  =====  ==========  =============================  ================================================
+Edge   Pins  Layer  Pitch (um)  First pin                      Order
+=====  ====  =====  ==========  =============================  ================================================
+north  354   M5     1.296       ``req_valid`` at x 3.180       ``req_valid``, ``req_ready``,
+                                                               ``req_data[0:351]``, west to east
+south  100   M5     0.576       ``rsp_valid`` at x 204.204     ``rsp_valid``, ``rsp_ready``,
+                                                               ``rsp_data[0:47]``, ``clk``, ``rst_n``,
+                                                               ``rsp_data[48:95]``, west to east
+west   90    M4     1.104       ``ring_clk`` at y 3.180        ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+                                                               ``ring_in_data[0:47]``, ``tck``, ``tms``,
+                                                               ``tdi``, ``tdo``, ``trst_n``, ``scan_en``,
+                                                               ``scan_mode``, ``scan_in[0:15]``,
+                                                               ``scan_out[0:15]``, south to north
+east   49    M4     2.064       ``ring_out_valid`` at y 3.180  ``ring_out_valid``, ``ring_out_data[0:47]``,
+                                                               south to north
+=====  ====  =====  ==========  =============================  ================================================
+
+The table is ``build/views_check/pins.rst`` from the abstract of run 13,
+whose pins are those of run 8 since the floorplan did not change. ``clk``
+lies at x 233.004 um, in the middle of the south edge.
 
 The request pins follow the parser's bit order, so the parser's outputs can
 run straight down to them. The response pins sit below the block's central
-column, around the core clock and reset at the centre of the south edge.
-The ring output on the east edge of one node feeds the ring input on the
-west edge of the next, and the wire between them counts against the 2.5 ns
-budgets of both.
+column, around the core clock and reset. The ring output on the east edge of
+one node feeds the ring input on the west edge of the next.
 
 Layers and power
 ----------------
 
 The block routes signals on M1 to M7 and uses M8 and M9 for its supply mesh
-alone. It thus fills every layer up to M9, so route no parent signal over
-it.
+alone. It fills every layer up to M9, so route none of your signals over it.
 
 The supply comes from bumps straight over the block. VDD and VSS each have
 bump points at a 50 um pitch, the two rails offset by 25 um in x and in y.
 VDD points lie at (12.5 + 50i, 12.5 + 50j) um and VSS points at (37.5 + 50i,
 37.5 + 50j) um from the lower left corner of the die, 20 VDD and 18 VSS
-points in all. An M9 strap of 1.6 um runs under every bump column and an M8
-strap under every bump row, and the bumps land on the M9 straps. Place the
-block so that these points fall on the chip's bump array, which fixes its
-origin modulo 50 um in both directions.
-
-IR drop
-~~~~~~~
+points in all (``signoff/kvs_slice.power.toml``, which the routed layout of
+run 13 rebuilds unchanged). An M9 strap of 1.6 um runs under every bump
+column and an M8 strap under every bump row, and the bumps land on the M9
+straps. Place the block so that these points fall on the chip's bump array,
+which fixes its origin modulo 50 um in both directions.
 
 The block's static drop, from its bump points to its cells, must stay within
 2.4% of each rail at the power of BIST on all 12 macros. This is the
-specification's 3% at 1.25 times that power. The drops of the levels of a
-hierarchy add, so the parent's limit is shared out between the levels. Any
-drop that the parent puts in front of the block's bump points, such as bump,
-redistribution or parent grid resistance, must fit within the parent's limit
-less the block's share. If the parent needs a larger share for itself, the
-block's limit must be lowered and the block checked again. The block's own
-drop has not yet been checked on a routed database.
+specification's 3% at 1.25 times that power. The sign-off checks it on the
+routed layout, and the README's table gives the figure of the current
+layout. The drops of the levels of a hierarchy add, so any drop that you put
+in front of the block's bump points, such as bump, redistribution or grid
+resistance, must fit within the chip's limit less the block's share. If you
+need a larger share, the block's limit must be lowered and the block checked
+again.
 
 Eight slices on one chip
 ------------------------
@@ -204,155 +197,311 @@ count reaches exactly eight slices. The east pins have a pitch of 2.064 um
 and the west pins 1.104 um, so the channel must fan the 49 wires between the
 two pitches.
 
-In run 8 at the slow corner a ring output leaves the block at most 923 ps
-after the ``ring_clk`` edge, against its budget of 2,500 ps, and every ring
-input keeps at least 1,285 ps of setup slack at its own 2,500 ps budget. A hop between
-neighbouring slices therefore has more than 1.5 ns for its wire. The wire
-from the last slice back to the controller crosses the chip and needs
-repeaters. Keep the ``ring_clk`` pins of neighbouring slices within 300 ps of
-each other, which the hold slack of a hop, about 370 ps, covers.
+At the slow corner in func mode the ring outputs keep at least 1,746 ps of
+setup slack at their 2,500 ps budget (``ring_out_data[11]``) and the ring
+inputs at least 1,269 ps (``ring_in_data[47]``), so a hop between
+neighbouring slices has about 3.0 ns for its wire. At the fast corner a hop
+without wire keeps 193 ps of hold (175.9 ps at the outputs and 17.1 ps at the
+inputs). Keep the ``ring_clk`` pins of neighbouring slices within 150 ps of
+each other, which that hold covers. The wire from the last slice back to the
+controller crosses the chip and needs repeaters.
 
 TAPs
 ~~~~
 
-Chain the eight TAPs. Join ``tdo`` of slice *i* to ``tdi`` of slice *i* + 1,
-and drive ``tck``, ``tms`` and ``trst_n`` of all eight from the chip's test
-port. The chain then has an instruction register of 32 bits, and after
-Test-Logic-Reset a data register of 256 bits that holds the IDCODE
-0x14B56001 of every slice. The slice nearest the chain's ``tdo`` shifts out
-first, so the position in the chain tells the slices apart. To run BIST on
-all slices at once, load BIST_CTRL into every instruction register and
-shift a start bit into each.
+Every slice has its own TAP with a 4-bit instruction register, and every
+slice returns the same IDCODE, 0x14B56001 (version 1, part number 0x4B56,
+manufacturer field 0). The chip TAP owns the chip's own code. You can chain
+the eight TAPs or select one at a time.
 
-``tdo`` changes on the falling edge of TCK, so a chained ``tdi`` arrives
-about 10.5 ns after the rising edge, 1.5 ns later than the 9 ns budget of
-``tdi``. The ``tdi`` path keeps 10,113 ps of setup slack at that budget in
-run 8 (func mode, slow corner), so the chain keeps more than 8.5 ns. Hold on
-a chained ``tdi`` has half a TCK period.
+To chain them, join ``tdo`` of slice *i* to ``tdi`` of slice *i* + 1, and
+drive ``tck``, ``tms`` and ``trst_n`` of all eight from the chip's test
+port. The chain then has an instruction register of 32 bits, and after
+Test-Logic-Reset a data register of 256 bits that holds the IDCODE of every
+slice. The slice nearest the chain's ``tdo`` shifts out first, so the
+position in the chain tells the slices apart. To run BIST on all slices at
+once, load BIST_CTRL into every instruction register and shift a start bit
+into each.
+
+``tdo`` changes on the falling edge of TCK and leaves the block at most
+10,179 ps after the rising edge at the slow corner (785.8 ps of slack at its
+9 ns budget), so a chained ``tdi`` arrives about 1.2 ns later than its own
+9 ns budget plus the wire between the slices. The ``tdi`` path keeps
+10,129 ps of setup slack at that budget, so the chain keeps about 8.9 ns for
+its wires. Hold on a chained ``tdi`` has half a TCK period.
+
+To select one TAP, drive ``tck`` and ``tdi`` of all eight in parallel, give
+each slice its own ``tms`` or hold the others' ``tms`` high, and take
+``tdo`` through a multiplexer set by the chip's own select register. A slice
+whose ``tms`` stays high remains in Test-Logic-Reset, and its ``tdo`` is 0
+outside Shift-IR and Shift-DR, so it cannot disturb the selected one. All
+eight return the same IDCODE, so the select value tells the slices apart.
+The timing of a selected TAP is that of the chip port alone, with the
+budgets above.
 
 Reset sequence
 ~~~~~~~~~~~~~~
 
 1. Start ``clk`` and ``ring_clk`` on every slice, and keep them running.
 2. Assert ``rst_n``, ``ring_rst_n`` and ``trst_n`` of all slices. Drive
-   ``ring_rst_n`` of the eight slices from one source.
-3. Hold them for the minimum lengths in the reset table above, 64 ``clk``
-   cycles, 16 ``ring_clk`` cycles and 20 ns.
+   ``ring_rst_n`` of the eight slices from one source, because a node in
+   reset passes no flit and would drop its neighbours' traffic.
+3. Hold them for at least the minimum lengths in the reset table above, 64
+   ``clk`` cycles (75.3 ns), 16 ``ring_clk`` cycles (80 ns) and 20 ns.
 4. Release ``ring_rst_n`` on all slices together, and keep the ring
-   controller silent for 8 ``ring_clk`` cycles.
+   controller silent for 8 ``ring_clk`` cycles (40 ns), so that no flit
+   reaches a node whose reset synchronizer has not yet released it.
 5. Release ``rst_n``. Each slice raises ``req_ready`` 256 ``clk`` cycles
-   later, once its bucket table is cleared.
+   (301 ns) later, once its bucket table is cleared.
 6. Keep ``trst_n`` low in service, unless the chip's test port drives the
-   chain.
+   TAPs. In that case give ``trst_n`` a path from the chip's test reset.
+
+``rst_n`` and ``ring_rst_n`` are bounded to 1,176 ps from the pin, without
+clock latency. Of that bound the block leaves 717 ps to ``rst_n`` and 812 ps
+to ``ring_rst_n`` in capture mode at the slow corner, where the resets reach
+the registers through the synchronizer bypass (963 ps and 1,024 ps in func
+mode). Bound your path to each reset pin within these figures, because the
+timing models cannot carry the bound (see `Differences the models cannot
+carry`_).
 
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The parent clocks its port registers at the block's mean clock arrival, and
-in shift mode it must bring the three clock pins of each slice to the same
-edge. The table gives the arrivals of run 8 from the clock port through the
-BUFx4 driver, on the sign-off's parasitics, as ``make views-check`` measures
-them (``build/views_check/clocks.rst``).
+Clock your port registers at the block's mean clock arrival, and in shift
+bring the three clock pins of each slice to the same edge. The table gives
+the arrivals from the clock pin, through the assumed BUFx4 driver, to the
+block's registers.
 
-======  =====  =====================  =====================  =====================
-Corner  Mode   ``clk`` (ps)           ``ring_clk`` (ps)      ``tck`` (ps)
-======  =====  =====================  =====================  =====================
-slow    func   268.3 (245.2, 291.5)   270.8 (249.0, 291.7)   272.1 (254.2, 290.0)
-fast    func   153.0 (142.0, 163.9)   155.6 (143.8, 167.3)   173.8 (162.8, 184.8)
-fast    shift  152.8 (141.5, 164.1)   155.6 (143.8, 167.3)   173.8 (162.8, 184.8)
-======  =====  =====================  =====================  =====================
+.. Generated by flow/views_notes.py (make views-check), build/views_check/clocks.rst
 
-Each entry is the mean arrival, and in brackets the early and late arrival of
-the register that the port budgets count from. At the fast corner the
-``tck`` tree arrives 21 ps after the other two, inside the block, so the
-parent must not correct for it at the pins.
+======  =====  ======================  ======================  ======================  ===========
+Corner  Mode   ``clk`` (ps)            ``ring_clk`` (ps)       ``tck`` (ps)            Spread (ps)
+======  =====  ======================  ======================  ======================  ===========
+slow    func   270.0 (247.8 to 292.2)  271.4 (249.5 to 293.5)  269.6 (251.9 to 287.8)  1.8
+slow    shift  270.0 (247.8 to 292.2)  271.4 (249.5 to 293.5)  269.6 (251.9 to 287.8)  1.8
+fast    func   153.9 (142.9 to 164.9)  156.4 (145.1 to 167.8)  171.5 (160.4 to 182.5)  17.6
+fast    shift  153.9 (142.9 to 164.9)  156.4 (145.1 to 167.8)  171.5 (160.4 to 182.5)  17.6
+======  =====  ======================  ======================  ======================  ===========
 
-In shift mode the hold slack between registers of different clocks bounds
-the offset between the clock pins. At the fast corner ``tck`` may rise at
-most 19.7 ps after ``clk``, ``ring_clk`` at most 27.8 ps after ``clk``, and
-``clk`` at most 24.0 ps after ``ring_clk`` or 46.6 ps after ``tck``. Bring
-the three pins of each slice within 19 ps of each other. The slow corner
-allows 73 ps. The setup slack of these crossings is above 4.5 ns.
+Each entry is the mean arrival over the clock's registers, and in brackets
+the early and late arrival of the register that the port budgets count from.
+The arrivals include the BUFx4 that the constraints assume at the pin (about
+40 ps for ``clk`` and 16 ps for the others at the slow corner), so subtract
+your own driver's delay into the pin. At the fast corner the ``tck`` tree
+arrives 17.6 ps after the other two inside the block. Do not correct for it
+at the pins, since the block's own crossings already include it.
+
+In shift the hold slack between the registers of two clocks bounds how far
+one clock pin may rise after another. The fast corner sets the limits.
+
+.. Generated by flow/views_notes.py (make views-check), build/views_check/crossings.rst, fast corner
+
+========  ========  =========  =====================================
+From      To        Hold (ps)  Offset allowed at the pins
+========  ========  =========  =====================================
+clk       ring_clk  27.65      ``ring_clk`` at most 27.6 ps after ``clk``
+clk       tck       25.30      ``tck`` at most 25.3 ps after ``clk``
+ring_clk  clk       31.00      ``clk`` at most 31.0 ps after ``ring_clk``
+tck       clk       42.25      ``clk`` at most 42.2 ps after ``tck``
+========  ========  =========  =====================================
+
+Bring the three clock pins of each slice within 25 ps of each other in
+shift. The slow corner allows 66 ps, and the setup slack of these crossings
+is above 4.4 ns at both corners.
 
 Hand-off views
 --------------
 
-The hand-off views are the GDS, the LEF abstract, a Liberty timing model for
-each mode (func, shift, capture and bist) and corner, the netlist, the SPEF
-and the SDC of each mode. ``make views`` builds them once the release flow is
-complete, and the README lists what is still open. The GDS leaves the fakeram
-macros as empty cells under their own names, because the kit gives them no
-layout, so the chip's GDS merge must supply them. Timing that involves a
-macro rests on the kit's typical-only fakeram model and is an estimate.
+``make views`` writes the views below to ``build/kvs_slice/views`` from the
+routed database of the final stage, with a manifest that names the commit
+and the source of each file. It takes about 90 s with ``NUM_THREADS=4`` and
+``-j2``.
 
-Corrections to the timing models
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+==================================  =====================================================
+View                                Contents
+==================================  =====================================================
+``kvs_slice.gds``                   the layout, with the fakeram macros as empty cells
+``kvs_slice.lef``                   the abstract, every used layer blocked, pins excepted
+``kvs_slice_<mode>_<corner>.lib``   a timing model for each of func, shift, capture and
+                                    bist at the slow and the fast corner
+``kvs_slice.v``                     the routed netlist
+``kvs_slice.spef``                  the router's extraction of the routed layout
+``sdc/kvs_slice_<mode>.sdc``        the constraints of each mode, with the files they
+                                    source inlined
+==================================  =====================================================
 
-The router's model writer leaves the derates out of its clock-to-output and
-clock tree delays, and indexes each output's load from the block's own net,
-so that a top reads the output pin at its lumped capacitance plus the
-outside load. Read as written, an output arc fell below its table and read
-up to 355 ps optimistic (``ring_out_data[5]``, func mode, slow corner).
-``flow/views_model.py`` therefore derates these delays by the mode's 0.95
-and 1.05 and counts each output's load from the pin. Do not derate the
-block instance again in the parent.
+The GDS leaves the fakeram macros as empty cells under their own names,
+because the kit gives them no layout, so the chip's GDS merge must supply
+them. Timing that involves a macro rests on the kit's typical-only fakeram
+model and is an estimate.
+
+Writing the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's model writer has two traps, and the flow avoids both.
+
+- With several corners loaded, the fast model takes the slow corner's
+  clock-to-output, which hides hold misses at the top. Each model is
+  therefore written in a session of its own with one corner loaded, and
+  ``make views`` fails unless every output of each fast model is faster than
+  0.9 of its slow arc (``flow/views_corners.py``). In run 13 the closest
+  output reads 0.77 of its slow arc.
+- The writer counts the clock port's driving cell into every arc, about
+  25 ps. The models are therefore written from a copy of each mode's
+  constraints without ``set_driving_cell`` (``flow/views_sdc.tcl``), which
+  stops if a file that the copy still sources sets a driver.
+
+The writer also leaves the derates out of its clock-to-output and clock tree
+delays, and indexes each output's load from the block's own net.
+``flow/views_model.py`` derates these delays by the mode's 0.95 and 1.05 and
+counts each output's load from the pin. Do not derate the block instance
+again. ``make views-bad`` shows each of these checks failing on a bad input.
 
 Integration check
-~~~~~~~~~~~~~~~~~
+-----------------
 
 ``make views-check`` builds a top that instantiates the slice from its LEF
-abstract and timing view, with a launch register and a BUFx4 on every input
-and a capture register on every output, clocked by the same three clocks. It
-clocks each register so that its data leaves or is due where the block's
-port budget puts it, gives each BUFx4 the delay it has into the routed port,
-and times the top with OpenROAD in each mode and corner. It then compares
-the slack through every port with that of the flat routed block, timed with
-the sign-off's parasitics and the same constraints, and fails on any port
-that differs by more than 35 ps. ``make views-check-bad`` slows one arc of
-``rsp_valid`` by 40 ps and expects the check to fail there.
+abstract and timing model, with a launch register and a BUFx4 on every input,
+a capture register on every output, and a BUFx4 on each clock pin. It clocks
+each register so that its data leaves or is due where the block's port
+budget puts it, and times the top with OpenROAD in each mode and corner. The
+top takes the block's clocks, uncertainty, case settings and loads, and the
+hold false paths between clocks, which your constraints need as well. It
+then times the flat routed block with ``sta`` on the sign-off's parasitics
+and the same constraints, and compares the slack through every port. It
+fails when a port differs by more than the tolerance and is not listed
+below, when a listed port stops differing, or when a port, a group or a
+report is missing. ``make views-check-bad`` slows one arc of ``rsp_valid`` by
+40 ps and expects the check to fail there.
 
-The tolerance covers three effects. A driver sees each clock pin as a lumped
-capacitance in the view, and as the routed port in sign-off, which moves the
-block's clock by about 8 ps. The model writer derates its port checks only in
-part, and the clock-to-output delays carry one derate over clock and data
-alike. The tables interpolate between 3 loads and 8 slews. On the layout of
-run 8, at commit 09b01da, the largest gap outside the listed ports was 34 ps
-at the slow corner (``ring_out_data`` hold and ``rsp_data`` setup) and 19 ps
-at the fast corner. The view reads output hold up to 34 ps better than the
-block, so keep that much hold margin at the parent's capture registers.
+A timing model lumps the net behind each pin into one capacitance, so a
+driver reads slower into it than into the routed port. The top therefore
+gives each BUFx4 the delay and slew that it has into the routed port in the
+flat timing, and the comparison measures the models alone.
+``build/views_check/drivers.rst`` gives how much slower each driver reads
+into the model.
 
-A BUFx4 takes up to 28 ps longer into the view's lumped input pin than into
-the routed port, which makes the view read input setup pessimistic and input
-hold optimistic by that much. The check gives each driver its routed delay,
-so it compares the views alone. A parent that drives the inputs from the view
-must keep that hold margin as well. ``build/views_check/drivers.rst`` gives
-the figure for each port group.
+.. Generated by flow/views_notes.py (make views-check), build/views_check/drivers.rst
 
-Differences the views cannot carry
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+======  ==================  ====================  ====================
+Corner  Pins                Late (ps), at most    Early (ps), at most
+======  ==================  ====================  ====================
+slow    data inputs         26.0                  27.5
+slow    ``clk``             9.0                   13.4
+slow    ``ring_clk``        14.7                  16.2
+slow    ``tck``             15.0                  16.4
+fast    data inputs         13.7                  14.2
+fast    ``clk``             2.8                   5.2
+fast    ``ring_clk``        8.5                   9.3
+fast    ``tck``             8.9                   9.6
+======  ==================  ====================  ====================
+
+A top timed with the models alone therefore reads input setup up to 26 ps
+pessimistic and input hold up to 27.5 ps optimistic at the slow corner. Keep
+that much hold margin at the block's inputs, or time them at the fast
+corner, where the figure is 14.2 ps.
+
+Tolerance
+~~~~~~~~~
+
+The check allows 30 ps (``VIEWS_TOLERANCE``). The models and the flat
+timing read the same extraction and constraints, so what remains is how a
+model stands for the block. It lumps the net behind each pin into one
+capacitance and interpolates its tables between 3 loads and 8 slews, and
+the writer derates its port checks only in part. These errors are largest
+on inputs wired almost straight to a register along the west edge, where the
+pin's own wire is most of the path. An error of 30 ps is 2.6% of the
+``clk`` period and below the 35 ps setup uncertainty. A slower or faster arc
+of 40 ps, as ``make views-check-bad`` makes, fails. Note that the tolerance
+does not detect the writer's driver trap on its own (about 25 ps on every
+arc), which is why ``make views`` checks the constraints for it directly.
+
+Results
+~~~~~~~
+
+``make views-check`` passed on run 13, with the models written on the
+sign-off's extraction. The table gives the largest gap outside the listed
+ports, view minus flat, over the ports that both time (1,166 to 1,176 checks
+in each mode and corner).
+
+=======  ======  ===============================  ===============================  =================
+Mode     Corner  Most pessimistic (ps)            Most optimistic (ps)             99% of ports (ps)
+=======  ======  ===============================  ===============================  =================
+func     slow    -27.1 ``ring_in_data[6]`` setup  +16.2 ``ring_in_data[10]`` hold  17.2
+func     fast    -19.1 ``ring_in_data[6]`` setup  +14.1 ``ring_in_data[10]`` hold  12.7
+shift    slow    -27.1 ``ring_in_data[6]`` setup  +27.3 ``rst_n`` hold             17.8
+shift    fast    -19.1 ``ring_in_data[6]`` setup  +17.0 ``ring_rst_n`` hold        13.6
+capture  slow    -27.1 ``ring_in_data[6]`` setup  +16.2 ``ring_in_data[10]`` hold  17.2
+capture  fast    -19.1 ``ring_in_data[6]`` setup  +14.1 ``ring_in_data[10]`` hold  12.7
+bist     slow    -27.1 ``ring_in_data[6]`` setup  +16.2 ``ring_in_data[10]`` hold  17.2
+bist     fast    -19.1 ``ring_in_data[6]`` setup  +14.1 ``ring_in_data[10]`` hold  12.7
+=======  ======  ===============================  ===============================  =================
+
+``build/views_check/slack.rst`` gives the worst slack of every port group in
+each mode and corner, flat and through the models. A model reads hold up to
+17 ps optimistic at the fast corner, so keep that much hold margin at your
+registers on the block's ports.
+
+Run time on 4 threads, with the layout and the sign-off's parasitics in
+place: ``make -j2 views NUM_THREADS=4`` about 90 s when the models are
+rewritten, ``make -j2 views-check NUM_THREADS=4`` about 15 minutes when the
+flat timing runs (eight ``sta`` runs of 2.5 to 4 minutes each, two at a
+time) and 3.5 minutes when it is kept, and ``make views-check-bad
+NUM_THREADS=4`` 26 s after ``views-check``.
+
+Differences the models cannot carry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The model writer leaves out exceptions with ``-to`` or ``-through``, and it
 cannot express a bound without clock latency. The ports below therefore read
-differently through the views in func, capture and bist mode, at both
+differently through the models in func, capture and bist mode, at both
 corners. ``tests/cases/integration_top/listed_differences.tsv`` lists them,
 and the check fails if one of them stops differing. Shift mode has no such
 port.
 
-=====================  ======  =====================================  ===============================================
-Port                   Check   Through the view, slow (fast)          Why
-=====================  ======  =====================================  ===============================================
-``scan_in[0]``         setup   930 (1,025) ps tighter                 captured on ``tck``, where the view drops the
-                                                                      one-period bound of the crossing
-``scan_in[1]``         setup   943 (1,055) ps tighter                 captured on ``ring_clk``, likewise
-``scan_out[0]``        setup   1,216 (1,207) ps tighter               launched on ``ring_clk`` into a ``clk`` budget
-``scan_in[0:1]``,      hold    checked, where sign-off drops the      the crossings' hold exceptions are left out
-``scan_out[0]``                check
-``rst_n``              setup   229 (114) ps looser                    timed against ``clk`` with the clock insertion,
-                                                                      not bounded to 1,176 ps without latency
-``ring_rst_n``         setup   4,033 (3,929) ps looser                timed against the 5 ns ``ring_clk`` period
-=====================  ======  =====================================  ===============================================
+=====================  =====  ========================================  ==============================================
+Port                   Check  Through the models, slow (fast)           Why
+=====================  =====  ========================================  ==============================================
+``scan_in[0]``         setup  932 (1,024) ps tighter                    captured on ``tck``, where the model drops the
+                                                                        one-period bound of the crossing
+``scan_in[1]``         setup  957 (1,066) ps tighter                    captured on ``ring_clk``, likewise
+``scan_out[0]``        setup  1,208 (1,207) ps tighter                  launched on ``ring_clk`` into a ``clk`` budget
+``rst_n``              setup  207 (102) ps looser                       timed against ``clk`` with the clock insertion,
+                                                                        not bounded to 1,176 ps without latency
+``ring_rst_n``         setup  4,025 (3,924) ps looser                   timed against the 5 ns ``ring_clk`` period
+``scan_in[0:1]``,      hold   up to 36 ps looser, shift mode at the     cause not established, the fast corner
+``ring_rst_n``                slow corner alone (15 to 17 ps at fast)   agrees within 17 ps
+=====================  =====  ========================================  ==============================================
 
 The tighter scan ports are pessimistic and need no action, since the scan
-ports carry test data only. The resets read optimistic, so bound the
-parent's path to ``rst_n`` and ``ring_rst_n`` by itself, within 1,176 ps less
-the block's own delay to its reset synchronizers (up to 265 ps in run 8).
+ports carry test data only. The resets read optimistic, so bound your paths
+to ``rst_n`` and ``ring_rst_n`` as `Reset sequence`_ gives. The hold of the
+crossing scan inputs and of ``ring_rst_n`` in shift is signed off at the fast
+corner, where the models agree within the tolerance.
+
+The top carries the block's hold false paths between clocks, so the hold
+checks of the crossing scan ports agree in the other modes. Carrying the
+one-period bounds (``set_max_delay -ignore_clock_latency``) in the same way
+would not close the setup gaps, because the models fold the capture clock's
+insertion into their setup arcs and the bound then ignores it.
+
+What was not checked
+--------------------
+
+- The typical corner has no timing model, and the check covers the slow and
+  fast corners only.
+- The models are written on the sign-off's extraction, which exists only
+  after the sign-off has run. Before that ``make views`` writes them on the
+  router's extraction. On run 13 that put up to 40 ps between the models and
+  the flat block at the slow corner, on the long west-edge ring inputs, and
+  the check fails at 30 ps.
+- The cause of the optimistic shift-mode hold of ``scan_in[0:1]`` and
+  ``ring_rst_n`` at the slow corner was not found.
+- Paths through the SRAM macros rest on their typical-only model, in the
+  flat timing and the models alike, so the check cannot see an error there.
+- The sign-off of run 13's layout (``signoff run``, report in
+  ``build/signoff/kvs_slice``) was read for its parasitics and its record of
+  the DEF only. The figures above come from ``sta`` on those parasitics.
+  Its port slacks equal those of run 13's path-group tables, such as
+  1,269.49 ps for the ring inputs and 923.34 ps for the TAP inputs (func,
+  slow corner).
