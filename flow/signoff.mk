@@ -24,6 +24,8 @@ signoff-checks:
 	$(MAKE) route-usage route-usage-bad
 	$(MAKE) check-clocks check-clocks-bad check-clocks-budget-bad
 	$(MAKE) func-power
+	$(MAKE) views views-bad
+	$(MAKE) views-check views-check-bad
 
 # Report each tree's insertion and skew at both corners on the sign-off's extraction, and hold clk to its budget
 CLOCK_SPEF_DIR    ?= $(SIGNOFF_OUT)/parasitics
