@@ -1,0 +1,435 @@
+#!/usr/bin/env python3
+# Capture model of a scan netlist for the fault simulator
+
+import argparse
+import re
+import sys
+from collections import defaultdict, deque
+from pathlib import Path
+
+import liberty_cells
+from liberty_cells import read_cells
+
+parser = argparse.ArgumentParser()
+parser.add_argument("netlist", help="stitched netlist")
+parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of the cells")
+parser.add_argument("--macro-lef", nargs="*", default=[], help="LEF files of the macros, taken as black boxes")
+parser.add_argument("--macros", choices=("unknown", "controlled"), default="unknown",
+                    help="macro outputs unknown at capture, or read data set and write data observed at will")
+parser.add_argument("--chains", required=True, help="chain list of the stitching stage")
+parser.add_argument("--clock", nargs="+", default=["clk", "ring_clk", "tck"], help="clock inputs, low before capture")
+parser.add_argument("--constant", nargs="*", default=["scan_en=0", "scan_mode=1", "trst_n=0"],
+                    help="inputs held during capture, as NAME=VALUE")
+parser.add_argument("--out", required=True, help="model file for the fault simulator")
+parser.add_argument("--names", required=True, help="fault and flop names for the reports")
+arguments = parser.parse_args()
+
+
+def fail(text):
+    print(f"fault model: {text}")
+    print("fault model: FAIL")
+    sys.exit(1)
+
+
+# Read the cells used by the netlist from the Liberty files
+text = Path(arguments.netlist).read_text()
+instance = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+connection = re.compile(r"\.(\w+)\s*\((.*?)\)\s*(?:,|$)", re.S)
+net_name = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?")
+instances = [match.groups() for match in instance.finditer(text)
+             if match.group(1) not in ("module", "input", "output", "wire", "inout")]
+used = {master for master, _, _ in instances}
+
+cells = read_cells(arguments.liberty, used)
+
+# Read the output pins of the macros
+macro_outputs = defaultdict(set)
+for lef in arguments.macro_lef:
+    macro = pin = None
+    for line in Path(lef).read_text().splitlines():
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            macro = words[1]
+            macro_outputs[macro]
+        elif macro and len(words) >= 2 and words[0] == "PIN":
+            pin = words[1].split("[")[0]
+        elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+            macro_outputs[macro].add(pin)
+missing = used - set(cells) - set(macro_outputs)
+if missing:
+    fail(f"no Liberty cell for {', '.join(sorted(missing))}")
+
+def compile_function(expression, names):
+    try:
+        return liberty_cells.compile_function(expression, names)
+    except ValueError as error:
+        fail(str(error))
+
+
+# Read the ports and instances of the netlist
+bus = re.compile(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", re.M)
+ports = {}
+for direction, high, low, names in (match.groups() for match in bus.finditer(text)):
+    for name in names.replace(",", " ").split():
+        if high is None:
+            ports[name] = direction
+        else:
+            for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                ports[f"{name}[{bit}]"] = direction
+
+nets = {}
+
+
+def net_id(name):
+    name = name.lstrip("\\")
+    if name not in nets:
+        nets[name] = len(nets)
+    return nets[name]
+
+
+records = []
+for master, escaped, body in instances:
+    name = escaped.lstrip("\\")
+    pins = []
+    for pin, expr in connection.findall(body):
+        pins.append((pin, [net_id(n) for n in net_name.findall(expr)]))
+    records.append((master, name, pins))
+
+# Sort the cells by kind and find the drivers
+driver = {}
+readers = defaultdict(list)
+for index, (master, name, pins) in enumerate(records):
+    library = cells.get(master)
+    for pin, connected in pins:
+        if library is None:
+            continue
+        direction = library["pins"].get(pin, {}).get("direction")
+        for net in connected:
+            if direction == "output":
+                driver[net] = (index, pin)
+            elif direction == "input":
+                readers[net].append((index, pin))
+
+chain_order = []
+for line in Path(arguments.chains).read_text().splitlines()[1:]:
+    fields = line.split()
+    if len(fields) == 6 and fields[2] == "flop":
+        chain_order.append((int(fields[0]), int(fields[1]), fields[3].replace("\\", "")))
+chained = {name for _, _, name in chain_order}
+by_name = {name: index for index, (_, name, _) in enumerate(records)}
+lost = [name for name in chained if name not in by_name]
+if lost:
+    fail(f"{len(lost)} chain flops not in the netlist, first {lost[0]}")
+
+
+def function_inputs(library):
+    return [pin for pin, data in library["pins"].items() if data["direction"] == "input"]
+
+
+def kind_of(master):
+    library = cells[master]
+    if library["icg"]:
+        return "icg"
+    if library["ff"]:
+        return "ff"
+    if library["latch"]:
+        return "latch"
+    return "comb"
+
+
+# Trace a clock pin back through buffers and gates to a clock input
+clock_nets = {net_id(name) for name in arguments.clock}
+
+
+def single_input(index):
+    master, _, pins = records[index]
+    library = cells[master]
+    inputs = function_inputs(library)
+    outputs = [p for p, d in library["pins"].items() if d["direction"] == "output"]
+    if len(inputs) == 1 and len(outputs) == 1:
+        function = library["pins"][outputs[0]]["function"]
+        if function in (inputs[0], f"!{inputs[0]}", f"(!{inputs[0]})"):
+            connected = dict(pins).get(inputs[0], [])
+            return (connected[0] if connected else None), function != inputs[0]
+    return None
+
+
+def trace_clock(net):
+    """Return (gating cells, inverted, reaches a clock input)."""
+    gates, inverted = [], False
+    for _ in range(200):
+        if net in clock_nets:
+            return gates, inverted, True
+        source = driver.get(net)
+        if source is None:
+            return gates, inverted, False
+        index, _ = source
+        master = records[index][0]
+        if cells[master]["icg"]:
+            gates.append(index)
+            pins = dict(records[index][2])
+            clock_pin = [p for p, d in cells[master]["pins"].items() if "clock_gate_clock_pin" in d["roles"]]
+            net = pins[clock_pin[0]][0]
+            continue
+        step = single_input(index)
+        if step is None or step[0] is None:
+            return gates, inverted, False
+        net, flip = step
+        inverted ^= flip
+    return gates, inverted, False
+
+
+# Mark the clock and scan path nets, which capture does not test
+scan_pins = {"SI", "SE"}
+path_only = set()
+
+
+def reader_is_path(net):
+    for index, pin in readers.get(net, []):
+        master = records[index][0]
+        kind = kind_of(master)
+        library = cells[master]
+        roles = library["pins"][pin]["roles"]
+        if kind == "ff" and (pin in scan_pins or "clock" in roles or pin == library["ff"].get("clocked_on")):
+            continue
+        if kind == "icg" and ("clock_gate_test_pin" in roles or "clock_gate_clock_pin" in roles):
+            continue
+        if kind == "latch":
+            continue
+        if kind == "comb" and index in path_only:
+            continue
+        return False
+    return bool(readers.get(net)) and not any(ports.get(n) == "output" for n in [net_name_of[net]])
+
+
+net_name_of = {number: name for name, number in nets.items()}
+changed = True
+while changed:
+    changed = False
+    for index, (master, name, pins) in enumerate(records):
+        if index in path_only or master not in cells or kind_of(master) != "comb":
+            continue
+        library = cells[master]
+        outs = [n for p, c in pins if library["pins"].get(p, {}).get("direction") == "output" for n in c]
+        if outs and all(reader_is_path(n) for n in outs):
+            path_only.add(index)
+            changed = True
+
+# Give each cell the unit of the first named register or macro that it feeds
+made_up = re.compile(r"_\d+_|rebuffer\d+|load_slew\d+")
+
+
+def unit_of(name):
+    levels = name.split(".")
+    if len(levels) == 1:
+        return "(top)"
+    return ".".join(levels[:2]) if len(levels) > 2 else levels[0] + ".(own)"
+
+
+unit = {index: unit_of(name) for index, (_, name, _) in enumerate(records) if not made_up.fullmatch(name)}
+queue = deque(sorted(unit))
+while queue:
+    index = queue.popleft()
+    master, _, pins = records[index]
+    for pin, connected in pins:
+        if master in cells and cells[master]["pins"].get(pin, {}).get("direction") == "output":
+            continue
+        for net in connected:
+            source = driver.get(net)
+            if source and source[0] not in unit:
+                unit[source[0]] = unit[index]
+                queue.append(source[0])
+for index in range(len(records)):
+    unit.setdefault(index, "(top)")
+
+# Write the model: inputs, sources, gates, observed nets and faults
+lines = []
+faults = []
+constants = dict(item.split("=") for item in arguments.constant)
+for name, direction in sorted(ports.items()):
+    if direction != "input":
+        continue
+    number = net_id(name)
+    base = name.split("[")[0]
+    if number in clock_nets:
+        lines.append(f"pi {number} 0")
+    elif base in constants or name in constants:
+        lines.append(f"pi {number} {constants.get(name, constants.get(base))}")
+    else:
+        lines.append(f"pi {number} R")
+for name, direction in sorted(ports.items()):
+    if direction == "output":
+        lines.append(f"po {net_id(name)}")
+
+flop_number = {}
+flop_rows = []
+counts = defaultdict(int)
+one = net_id("$one")
+lines.append(f"pi {one} 1")
+unknown = net_id("$unknown")
+lines.append(f"x {unknown}")
+enable_of_icg = {}
+
+
+def enable_net(gates):
+    net = one
+    for index in gates:
+        if index not in enable_of_icg:
+            master, name, pins = records[index]
+            library = cells[master]
+            pins_of = dict(pins)
+            inputs = [p for p, d in library["pins"].items()
+                      if d["roles"] & {"clock_gate_enable_pin", "clock_gate_test_pin"}]
+            out = net_id(f"$enable.{name}")
+            connected = [pins_of.get(p, [unknown])[0] for p in inputs]
+            program = [f"L{i}" for i in range(len(inputs))] + ["OR"] * (len(inputs) - 1)
+            lines.append(f"g {out} {index} {len(connected)} {' '.join(map(str, connected))} "
+                         f"{len(program)} {' '.join(program)}")
+            for position, p in enumerate(inputs):
+                if "clock_gate_enable_pin" in library["pins"][p]["roles"]:
+                    faults.append(("B", index, position, p))
+            enable_of_icg[index] = out
+        if net == one:
+            net = enable_of_icg[index]
+        else:
+            combined = net_id(f"$enable.{records[index][1]}.and.{net}")
+            lines.append(f"g {combined} -1 2 {net} {enable_of_icg[index]} 3 L0 L1 AND")
+            net = combined
+    return net
+
+
+for index, (master, name, pins) in enumerate(records):
+    pins_of = dict(pins)
+    if master not in cells:
+        # Take each macro as a black box with its outputs unknown, or else controlled and its inputs observed
+        counts["macros, black boxes"] += 1
+        for pin, connected in pins:
+            for net in connected:
+                if pin in macro_outputs[master]:
+                    lines.append(f"x {net}" if arguments.macros == "unknown" else f"pi {net} R")
+                elif arguments.macros == "controlled":
+                    lines.append(f"po {net}")
+        continue
+    library = cells[master]
+    kind = kind_of(master)
+    inputs = function_inputs(library)
+    outputs = [p for p, d in library["pins"].items() if d["direction"] == "output"]
+    connected_inputs = [(pins_of.get(p) or [unknown])[0] for p in inputs]
+    if kind == "comb":
+        counts["logic cells"] += 1
+        for pin in outputs:
+            if not pins_of.get(pin):
+                continue
+            program = compile_function(library["pins"][pin]["function"], inputs)
+            lines.append(f"g {pins_of[pin][0]} {index} {len(inputs)} {' '.join(map(str, connected_inputs))} "
+                         f"{len(program)} {' '.join(program)}")
+        if index not in path_only:
+            for position, pin in enumerate(inputs):
+                faults.append(("B", index, position, pin))
+            for pin in outputs:
+                if pins_of.get(pin):
+                    faults.append(("S", pins_of[pin][0], index, pin))
+    elif kind == "ff":
+        group = library["ff"]
+        state = net_id(f"$state.{name}")
+        for pin in outputs:
+            if not pins_of.get(pin):
+                continue
+            function = library["pins"][pin]["function"]
+            program = ["L0"] if function == group["state"] else ["L0", "NOT"] if function == group["complement"] \
+                else fail(f"{master} pin {pin} function {function}")
+            lines.append(f"g {pins_of[pin][0]} -1 1 {state} {len(program)} {' '.join(program)}")
+            faults.append(("S", pins_of[pin][0], index, pin))
+        if name in chained:
+            counts["scan flops"] += 1
+            flop_number[name] = len(flop_rows)
+            flop_rows.append((name, unit[index]))
+            lines.append(f"ppi {state} {flop_number[name]}")
+            clock_pin = group["clocked_on"].lstrip("!")
+            gates, inverted, reached = trace_clock(pins_of[clock_pin][0])
+            inverted ^= group["clocked_on"].startswith("!")
+            if not reached or inverted:
+                counts["scan flops without a rising clock from an input, captured as unknown"] += 1
+                enable = unknown
+            else:
+                enable = enable_net(gates)
+            data = [p for p in inputs if p != clock_pin]
+            next_program = compile_function(group["next_state"], data)
+            capture = net_id(f"$capture.{name}")
+            operands = [(pins_of.get(p) or [unknown])[0] for p in data] + [enable, state]
+            program = next_program + [f"L{len(data) + 1}", f"L{len(data)}", "MUX"]
+            lines.append(f"g {capture} {index} {len(operands)} {' '.join(map(str, operands))} "
+                         f"{len(program)} {' '.join(program)}")
+            lines.append(f"ppo {capture} {flop_number[name]}")
+            for position, pin in enumerate(data):
+                if pin not in scan_pins:
+                    faults.append(("B", index, position, pin))
+        else:
+            # Flops outside the chains: known only while a clear or preset input holds them
+            counts["flops outside the chains, unknown unless cleared or preset"] += 1
+            data = [p for p in inputs
+                    if re.search(rf"\b{p}\b", group.get("clear", "") + " " + group.get("preset", ""))]
+            operands = [(pins_of.get(p) or [unknown])[0] for p in data]
+            program = ["CX"]
+            if group.get("preset"):
+                program = ["C1"] + program + compile_function(group["preset"], data) + ["MUX"]
+            if group.get("clear"):
+                program = ["C0"] + program + compile_function(group["clear"], data) + ["MUX"]
+            lines.append(" ".join(["g", str(state), "-1", str(len(operands))] + [str(n) for n in operands]
+                                  + [str(len(program))] + program))
+    else:
+        counts[{"icg": "clock gates", "latch": "latches, unknown"}[kind]] += 1
+        for pin in outputs:
+            for net in pins_of.get(pin, []):
+                lines.append(f"x {net}")
+        if kind == "icg":
+            enable_net([index])
+
+# Check that every net read by a gate has a source
+sources = set()
+for line in lines:
+    words = line.split()
+    if words[0] in ("pi", "x", "ppi"):
+        sources.add(int(words[1]))
+    elif words[0] == "g":
+        sources.add(int(words[1]))
+floating = set()
+for line in lines:
+    words = line.split()
+    if words[0] == "g":
+        count = int(words[3])
+        for net in map(int, words[4:4 + count]):
+            if net not in sources:
+                floating.add(net)
+for net in sorted(floating):
+    lines.append(f"x {net}")
+counts["undriven nets read as unknown"] = len(floating)
+
+with open(arguments.out, "w") as file:
+    file.write(f"nets {len(nets)}\n")
+    file.write("\n".join(lines) + "\n")
+    for number, fault in enumerate(faults):
+        if fault[0] == "S":
+            file.write(f"f S {fault[1]}\n")
+        else:
+            file.write(f"f B {fault[1]} {fault[2]}\n")
+
+# Name every fault and flop for the reports
+with open(arguments.names, "w") as file:
+    for fault in faults:
+        if fault[0] == "S":
+            _, net, index, pin = fault
+        else:
+            _, index, _, pin = fault
+        file.write(f"fault {unit[index]} {records[index][1]}/{pin}\n")
+    for name in sorted(ports):
+        file.write(f"port {nets[name]} {name}\n")
+    position = {name: (chain, place) for chain, place, name in chain_order}
+    for name, flop_unit in flop_rows:
+        chain, place = position[name]
+        file.write(f"flop {chain} {place} {name}\n")
+
+for key, value in counts.items():
+    print(f"fault model: {key}: {value}")
+print(f"fault model: {len(nets)} nets, {len(faults)} stuck-at sites (each taken at 0 and 1), "
+      f"{len(path_only)} scan and clock path cells left to the shift test, written to {arguments.out}")

@@ -1,0 +1,35 @@
+#!/usr/bin/env python3
+# Tie a gate input that the first pattern detects stuck, in a copy of a netlist
+
+import re
+import sys
+from pathlib import Path
+
+if len(sys.argv) != 4:
+    sys.exit("usage: tie_tested_pin.py NETLIST FAULT_DIR OUTPUT")
+netlist, fault_dir, output = sys.argv[1], Path(sys.argv[2]), sys.argv[3]
+text = Path(netlist).read_text()
+
+# Take the fault names, their status and first detecting pattern from the fault simulator
+names = [line.split(None, 2) for line in (fault_dir / "names_unknown.txt").read_text().splitlines()
+         if line.startswith("fault ")]
+first = [int(line) for line in (fault_dir / "first_unknown.txt").read_text().split()]
+if len(first) != 2 * len(names):
+    sys.exit(f"tie_tested_pin: {len(first)} results for {len(names)} faults")
+
+# Find a named gate input, caught by pattern 0, that the netlist still connects
+for index, (_, unit, name) in enumerate(names):
+    instance, _, pin = name.rpartition("/")
+    for value in (0, 1):
+        if first[2 * index + value] != 0 or not unit.startswith("u_core"):
+            continue
+        escaped = re.escape(instance.replace("\\", ""))
+        pattern = re.compile(rf"(^\s*\w+\s+\\?{escaped}\s*\((?:(?!\);).)*?\.{pin}\()([^()]*)(\))", re.M | re.S)
+        match = pattern.search(text)
+        if not match or pin in ("Y", "QN", "Q", "CON", "SN") or match.group(2).strip() in ("", "1'b0", "1'b1"):
+            continue
+        Path(output).write_text(text[:match.start(2)] + f"1'b{value}" + text[match.end(2):])
+        print(f"tie_tested_pin: {instance} pin {pin} tied to {value}, in place of {match.group(2).strip()}, "
+              f"written to {output}")
+        sys.exit(0)
+sys.exit("tie_tested_pin: no gate input detected by pattern 0 is found in the netlist")
