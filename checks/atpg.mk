@@ -27,7 +27,7 @@ $(ATPG_VENV)/bin/fault:
 	python3 -m venv $(ATPG_VENV)
 	$(ATPG_VENV)/bin/pip install --quiet $(ATPG_PACKAGE)
 
-# Cut the flops into inputs and outputs, then generate and grade patterns, all within the time limit
+# Cut the flops into pseudo inputs and outputs, then generate and grade patterns, all within the time limit
 # The package starts one simulation per processor it sees, so taskset keeps them on ATPG_CPUS.
 atpg: $(ATPG_VENV)/bin/fault $(CELL_MODELS) $(call netlist_for,$(ATPG_NETLIST))
 	$(call need_file,atpg,$(ATPG_NETLIST))
@@ -36,31 +36,11 @@ atpg: $(ATPG_VENV)/bin/fault $(CELL_MODELS) $(call netlist_for,$(ATPG_NETLIST))
 	@if [ -n "$(ATPG_UNIT)" ]; then \
 	  python3 checks/atpg_unit.py $(ATPG_NETLIST) --lef $(PLACE_LEFS) --unit $(ATPG_UNIT) --out $(ATPG_RUN_DIR)/netlist.v; \
 	else cp $(ATPG_NETLIST) $(ATPG_RUN_DIR)/netlist.v; fi
-	@clock=$$(grep -owE 'clk|tck|ring_clk' $(ATPG_RUN_DIR)/netlist.v | head -1); \
-	bypass=$$(for port in clk tck ring_clk scan_mode; do \
-	  [ $$port != $$clock ] && grep -qw "input $$port" $(ATPG_RUN_DIR)/netlist.v && echo "--bypassing $$port"; done; \
-	  grep -qw 'input scan_en' $(ATPG_RUN_DIR)/netlist.v && echo '--bypassing scan_en=0'); \
-	reset=$$(grep -qw 'input rst_n' $(ATPG_RUN_DIR)/netlist.v && echo '--reset rst_n --reset-active-low' || echo '--reset none'); \
-	blackboxes=$$(for lef in $(MACRO_LEFS); do echo "--blackbox $$(basename $$lef .lef)"; done); \
-	start=$$(date +%s); cd $(ATPG_RUN_DIR) && . $(abspath $(ATPG_VENV))/bin/activate && \
-	echo "atpg: cutting the flops of $(if $(ATPG_UNIT),unit $(ATPG_UNIT) of )$(ATPG_NETLIST), clock $$clock, log in $(ATPG_RUN_DIR)/cut.log" && \
-	timeout $(ATPG_TIMEOUT_S) taskset -c $(ATPG_CPUS) fault cut --scl-config flops.yml $$blackboxes \
-	  --blackbox-models macros.v --clock $$clock $$bypass $$reset -o cut.v netlist.v > cut.log 2>&1; status=$$?; \
-	if [ $$status -ne 0 ]; then tail -n 5 cut.log; echo "atpg: FAIL, the cut ended with exit $$status after $$(( $$(date +%s) - start )) s"; exit 1; fi; \
-	echo "atpg: cut done in $$(( $$(date +%s) - start )) s, $$(grep -c '^ *input' cut.v) inputs and $$(grep -c '^ *output' cut.v) outputs"; \
-	if [ "$(ATPG_CELLS)" = liberty ]; then \
-	  python3 $(abspath checks/atpg_cells.py) cut.v --liberty $(CELL_LIBERTY) --out cells.v || exit 1; cells=cells.v; \
-	else cells=$(abspath $(CELL_MODELS)); fi; \
-	left=$$(( $(ATPG_TIMEOUT_S) - ($$(date +%s) - start) )); \
-	echo "atpg: generating patterns with the cell models $$cells for at most $$left s, log in $(ATPG_RUN_DIR)/atpg.log"; \
-	timeout $$left taskset -c $(ATPG_CPUS) fault atpg --cell-model $$cells --clock $$clock $$bypass $$reset \
-	  $(ATPG_OPTIONS) -o patterns.json --output-coverage-metadata coverage.yml cut.v > atpg.log 2>&1; status=$$?; \
-	grep -E '^(Found|Initial coverage|Simulations concluded|Time elapsed)' atpg.log | sed 's/^/  /'; \
-	if [ $$status -eq 124 ]; then echo "atpg: FAIL, no result within $(ATPG_TIMEOUT_S) s"; exit 1; fi; \
-	if [ $$status -ne 0 ]; then tail -n 5 atpg.log; echo "atpg: FAIL, exit $$status"; exit 1; fi; \
-	echo "atpg: PASS, $$(grep -o 'Coverage [0-9.]*%' atpg.log | tail -1) after $$(( $$(date +%s) - start )) s, patterns in $(ATPG_RUN_DIR)/patterns.json"
+	@echo "atpg: $(if $(ATPG_UNIT),unit $(ATPG_UNIT) of )$(ATPG_NETLIST), at most $(ATPG_TIMEOUT_S) s on processors $(ATPG_CPUS)"
+	@CELL_LIBERTY="$(CELL_LIBERTY)" bash checks/atpg_run.sh $(ATPG_RUN_DIR) $(ATPG_VENV) \
+	  $(if $(filter liberty,$(ATPG_CELLS)),liberty,$(CELL_MODELS)) $(ATPG_TIMEOUT_S) $(ATPG_CPUS) "$(ATPG_OPTIONS)" $(MACRO_LEFS)
 
-# Stand-in measure: random patterns through the fault simulator, one capture cycle
+# Stand-in measure: random patterns, then solver patterns for the faults left, one capture cycle
 
 FAULT_DIR      := build/fault_coverage
 FAULT_NETLIST  ?= $(RESULTS_DIR)/3_3_stitch.v
@@ -69,10 +49,21 @@ FAULT_PATTERNS ?= 8192
 FAULT_SEED     ?= 1
 FAULT_MINIMUM  ?= 50
 FAULT_SIM      := $(CHECKS_DIR)/fault_sim
+FAULT_VENV     := build/fault_venv
+FAULT_SOLVER   := python-sat==1.9.dev24
+FAULT_THREADS  ?= 3
+FAULT_PARTS     = $(shell seq 0 $$(( $(FAULT_THREADS) - 1 )))
+TOPOFF_S       ?= 900
+TOPOFF_BUDGET  ?= 1000
+space          := $(subst ,, )
 
 $(FAULT_SIM): checks/fault_sim.cpp
 	@mkdir -p $(dir $@)
 	g++ -O2 -std=c++17 -Wall -o $@ $<
+
+$(FAULT_VENV)/bin/python:
+	python3 -m venv $(FAULT_VENV)
+	$(FAULT_VENV)/bin/pip install --quiet $(FAULT_SOLVER)
 
 # (1) check, (2) folder, (3) netlist, (4) chain list, (5) macro LEFs, (6) least coverage, (7) --expect-fail or nothing
 define fault_coverage
@@ -82,35 +73,52 @@ define fault_coverage
 	@for macros in unknown controlled; do \
 	  python3 checks/fault_model.py $(3) --liberty $(CELL_LIBERTY) $(if $(5),--macro-lef $(5)) --macros $$macros \
 	    --chains $(4) --out $(2)/model_$$macros.txt --names $(2)/names_$$macros.txt || exit 1; \
-	  $(FAULT_SIM) --model $(2)/model_$$macros.txt --status $(2)/status_$$macros.txt --patterns $(FAULT_PATTERNS) \
-	    --seed $(FAULT_SEED) --dump $(2)/patterns_$$macros.txt --dump-count 16 --first $(2)/first_$$macros.txt || exit 1; \
+	  $(FAULT_SIM) --model $(2)/model_$$macros.txt --status $(2)/random_$$macros.txt --patterns $(FAULT_PATTERNS) \
+	    --seed $(FAULT_SEED) --dump $(2)/patterns_$$macros.txt --dump-count 16 --first $(2)/first_$$macros.txt \
+	    --known $(2)/known_$$macros.txt || exit 1; \
+	  for part in $$(seq 0 $$(( $(FAULT_THREADS) - 1 ))); do \
+	    $(FAULT_VENV)/bin/python checks/fault_topoff.py --model $(2)/model_$$macros.txt --status $(2)/random_$$macros.txt \
+	      --known $(2)/known_$$macros.txt --simulator $(FAULT_SIM) --out $(2)/topoff_$$macros.$$part.txt \
+	      --folder $(2)/topoff_$$macros.$$part --part $$part --parts $(FAULT_THREADS) \
+	      --budget $(TOPOFF_BUDGET) --time-limit $(TOPOFF_S) --seed $(FAULT_SEED) > $(2)/topoff_$$macros.$$part.log 2>&1 & \
+	  done; \
+	  wait; \
+	  for part in $$(seq 0 $$(( $(FAULT_THREADS) - 1 ))); do \
+	    tail -n 1 $(2)/topoff_$$macros.$$part.log; \
+	    grep -q '^fault-topoff: FAIL' $(2)/topoff_$$macros.$$part.log && exit 1; \
+	    test -f $(2)/topoff_$$macros.$$part.txt || { echo "$(1): no result from solver run $$part"; exit 1; }; \
+	  done; \
 	done
 	@cmp -s $(2)/names_unknown.txt $(2)/names_controlled.txt || { echo "$(1): the two models list other faults"; exit 1; }
-	@python3 checks/fault_report.py --names $(2)/names_unknown.txt --title "$(3), $(FAULT_PATTERNS) random patterns, seed $(FAULT_SEED), macro outputs unknown or controlled" \
-	  --status unknown=$(2)/status_unknown.txt controlled=$(2)/status_controlled.txt \
+	@python3 checks/fault_report.py --names $(2)/names_unknown.txt \
+	  --title "$(3), $(FAULT_PATTERNS) random patterns with seed $(FAULT_SEED) and solver patterns, macro outputs unknown or controlled" \
+	  --status unknown=$(subst $(space),+,$(foreach part,$(FAULT_PARTS),$(2)/topoff_unknown.$(part).txt)) \
+	    controlled=$(subst $(space),+,$(foreach part,$(FAULT_PARTS),$(2)/topoff_controlled.$(part).txt)) \
+	    random=$(2)/random_unknown.txt \
 	  --report $(2)/report.txt --undetected $(2)/undetected.txt --minimum $(6); status=$$?; \
 	if [ -n "$(7)" ]; then \
 	  if [ $$status -eq 1 ]; then echo "$(1): PASS, the check failed as it should"; else echo "$(1): FAIL, the check passed"; exit 1; fi; \
 	else exit $$status; fi
 endef
 
-fault-coverage: $(FAULT_SIM) $(call netlist_for,$(FAULT_NETLIST))
+fault-coverage: $(FAULT_SIM) $(FAULT_VENV)/bin/python $(call netlist_for,$(FAULT_NETLIST))
 	$(call fault_coverage,fault-coverage,$(FAULT_DIR),$(FAULT_NETLIST),$(FAULT_CHAINS),$(MACRO_LEFS),$(FAULT_MINIMUM))
 
 # Grade two small netlists at a floor of 100%: every fault of the first is detected, the second holds a redundant term
+# whose faults the solver proves untestable
 FAULT_CASES := tests/cases/fault_coverage
 
-fault-coverage-bad: $(FAULT_SIM)
+fault-coverage-bad: $(FAULT_SIM) $(FAULT_VENV)/bin/python
 	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/detectable,$(FAULT_CASES)/detectable.v,$(FAULT_CASES)/chains.txt,,100)
 	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/redundant,$(FAULT_CASES)/redundant.v,$(FAULT_CASES)/chains.txt,,100,--expect-fail)
-	@grep -q 'g6/Y stuck-at-0 undetected' $(FAULT_DIR)_bad/redundant/undetected.txt || \
+	@grep -q 'g6/Y stuck-at-0 untestable' $(FAULT_DIR)_bad/redundant/undetected.txt || \
 	  { echo "fault-coverage-bad: FAIL, the planted fault g6/Y stuck-at-0 is not listed"; exit 1; }
-	@echo "fault-coverage-bad: PASS, the redundant term's faults were left undetected and the floor failed"
+	@echo "fault-coverage-bad: PASS, the redundant term's faults were proved untestable and the floor failed"
 
 # Sample patterns shifted through the chains of the routed netlist
 
 PATTERN_NETLIST ?= $(RESULTS_DIR)/final/$(DESIGN).v
-PATTERN_COUNT   ?= 4
+PATTERN_COUNT   ?= 16
 
 # (1) check, (2) folder, (3) netlist, (4) --expect-fail or nothing
 define scan_patterns
@@ -129,7 +137,7 @@ endef
 scan-patterns: $(CELL_MODELS)
 	$(call scan_patterns,scan-patterns,$(CHECKS_DIR)/scan_patterns,$(PATTERN_NETLIST))
 
-# Tie one gate input that the first pattern tests in a copy of the routed netlist, which must fail
+# Tie the data input of a scan flop that the first pattern tests, in a copy of the routed netlist, which must fail
 scan-patterns-bad: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/scan_patterns_bad
 	@python3 tests/cases/scan_patterns/tie_tested_pin.py $(PATTERN_NETLIST) $(FAULT_DIR) $(CHECKS_DIR)/scan_patterns_bad/tied.v

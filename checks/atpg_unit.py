@@ -79,6 +79,8 @@ chosen = [name for name in cells if unit[name] == arguments.unit or unit[name].s
 if not chosen:
     raise SystemExit(f"atpg unit: no cells in {arguments.unit}")
 inside = set(chosen)
+output_ports = {name for names in re.findall(r"^\s*output\b(?:\s*\[\d+:\d+\])?\s*([^;]+);", text, re.M)
+                for name in names.replace(",", " ").split()}
 nets_in, nets_out, nets_all = set(), set(), set()
 for name in chosen:
     master, _, pins = cells[name]
@@ -87,15 +89,24 @@ for name in chosen:
             nets_all.add(net)
             if pin in outputs[master]:
                 if any(reader not in inside for reader in readers[net]) or net not in readers \
-                        or re.search(rf"^\s*output\b[^;]*\b{re.escape(net.split('[')[0])}\b", text, re.M):
+                        or net.split("[")[0] in output_ports:
                     nets_out.add(net)
             elif driver.get(net) not in inside:
                 nets_in.add(net)
 
 
+# Give nets and instances plain names, since escaped names with dots break the package's testbenches
+plain_names, taken = {}, set()
+
+
 def port(net):
-    plain = net.lstrip("\\").replace("[", "_").replace("]", "_")
-    return plain if re.fullmatch(r"[A-Za-z_]\w*", plain) else "\\" + plain + " "
+    if net not in plain_names:
+        plain = re.sub(r"\W", "_", net.lstrip("\\"))
+        while plain in taken:
+            plain += "_"
+        plain_names[net] = plain
+        taken.add(plain)
+    return plain_names[net]
 
 
 ports = sorted(nets_in) + sorted(nets_out)
@@ -104,13 +115,17 @@ lines = [f"module unit ({', '.join(rename[n] for n in ports)});"]
 lines += [f"  input {rename[n]};" for n in sorted(nets_in)]
 lines += [f"  output {rename[n]};" for n in sorted(nets_out)]
 lines += [f"  wire {port(n)};" for n in sorted(nets_all - set(ports))]
+instance_names = []
 for name in chosen:
-    master, escaped, pins = cells[name]
+    master, _, pins = cells[name]
     body = ", ".join(f".{pin}({net_name.sub(lambda m: rename.get(m.group(0), port(m.group(0))), expr)})"
                      for pin, expr in pins)
-    lines.append(f"  {master} {escaped} ({body});")
+    lines.append(f"  {master} cell_{len(instance_names)} ({body});")
+    instance_names.append(name)
 lines.append("endmodule")
 Path(arguments.out).write_text("\n".join(lines) + "\n")
+Path(arguments.out).with_suffix(".names").write_text(
+    "".join(f"cell_{number} {name}\n" for number, name in enumerate(instance_names)))
 flops = sum(1 for name in chosen if cells[name][0].startswith(("SDF", "DFF")))
 print(f"atpg unit: {arguments.unit}: {len(chosen)} cells, {flops} flops, "
       f"{len(nets_in)} inputs, {len(nets_out)} outputs, written to {arguments.out}")

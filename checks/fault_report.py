@@ -25,15 +25,20 @@ def fail(text):
 faults = [line.split(None, 2) for line in Path(arguments.names).read_text().splitlines() if line.startswith("fault ")]
 if not faults:
     fail(f"no faults in {arguments.names}")
+# Join the parts of a run: detected, then untestable, then aborted wins
 runs = []
 for item in arguments.status:
-    label, _, path = item.partition("=")
-    if not Path(path).is_file():
-        fail(f"no status file {path}")
-    status = Path(path).read_text().strip()
-    if len(status) != 2 * len(faults) or set(status) - set("DUN"):
-        fail(f"{path} holds {len(status)} results for {2 * len(faults)} faults")
-    runs.append((label, status))
+    label, _, paths = item.partition("=")
+    parts = []
+    for path in paths.split("+"):
+        if not Path(path).is_file():
+            fail(f"no status file {path}")
+        status = Path(path).read_text().strip()
+        if len(status) != 2 * len(faults) or set(status) - set("DUNRA"):
+            fail(f"{path} holds {len(status)} results for {2 * len(faults)} faults")
+        parts.append(status)
+    joined = "".join(next((mark for mark in "DRA" if mark in results), results[0]) for results in zip(*parts))
+    runs.append((label, joined))
 
 # Count by unit, each top-level unit above its parts
 counts = [defaultdict(Counter) for _ in runs]
@@ -49,24 +54,28 @@ for index, (_, unit, _) in enumerate(faults):
 def row(key, label):
     first = counts[0][key]
     total = sum(first.values())
-    cells = [f"{label:<34}", f"{total:>8}", f"{first['D']:>8}", f"{first['U']:>8}", f"{first['N']:>8}"]
+    cells = [f"{label:<34}", f"{total:>8}", f"{first['D']:>8}", f"{first['R']:>8}", f"{first['U'] + first['A']:>8}",
+             f"{first['N']:>8}"]
     for run in range(len(runs)):
         found = counts[run][key]
         cells.append(f"{100.0 * found['D'] / total:>10.2f}")
-        cells.append(f"{100.0 * found['D'] / max(1, total - found['N']):>10.2f}")
+        cells.append(f"{100.0 * found['D'] / max(1, total - found['N'] - found['R']):>10.2f}")
     return " ".join(cells)
 
 
-header = [f"{'unit':<34}", f"{'faults':>8}", f"{'detected':>8}", f"{'undet.':>8}", f"{'no path':>8}"]
+header = [f"{'unit':<34}", f"{'faults':>8}", f"{'detected':>8}", f"{'untest.':>8}", f"{'undet.':>8}",
+          f"{'no path':>8}"]
 for label, _ in runs:
-    header += [f"{label[:10]:>10}", f"{'observ.':>10}"]
+    header += [f"{label[:10]:>10}", f"{'testable':>10}"]
 units = sorted({unit for _, unit, _ in faults})
 tops = sorted({unit.split(".")[0] for unit in units}, key=lambda key: -sum(counts[0][key].values()))
 lines = []
 if arguments.title:
     lines.append(f"# {arguments.title}")
 lines.append("# Stuck-at faults at 0 and 1 on every cell pin outside the scan and clock paths, uncollapsed.")
-lines.append("# Coverage columns: all faults, then the faults with a structural path to a scan flop or output.")
+lines.append("# Counts of the first status. Untestable: proved so by the solver. No path: no structural path to a")
+lines.append("# scan flop or output. Coverage of each status: over all faults, then over those neither untestable nor")
+lines.append("# without a path.")
 lines.append(" ".join(header))
 for top in tops:
     lines.append(row(top, top))
@@ -83,7 +92,8 @@ if arguments.undetected:
             for value in (0, 1):
                 result = runs[0][1][2 * index + value]
                 if result != "D":
-                    file.write(f"{unit} {name} stuck-at-{value} {'no-path' if result == 'N' else 'undetected'}\n")
+                    reason = {"N": "no-path", "R": "untestable", "A": "aborted", "U": "undetected"}[result]
+                    file.write(f"{unit} {name} stuck-at-{value} {reason}\n")
 
 # Print the top-level rows and judge the first run
 for line in lines:

@@ -105,7 +105,7 @@ static Word next_random(Word& state) {
 }
 
 int main(int argc, char** argv) {
-  std::string model_path, status_path, pattern_path, first_path;
+  std::string model_path, status_path, pattern_path, first_path, apply_path, earlier_path, known_path;
   long pattern_limit = 8192;
   int dump_count = 0;
   Word seed = 1;
@@ -119,6 +119,9 @@ int main(int argc, char** argv) {
     else if (option == "--dump") pattern_path = value();
     else if (option == "--dump-count") dump_count = std::atoi(value().c_str());
     else if (option == "--first") first_path = value();
+    else if (option == "--apply") apply_path = value();
+    else if (option == "--earlier") earlier_path = value();
+    else if (option == "--known") known_path = value();
     else return fail("unknown option " + option);
   }
   if (model_path.empty() || status_path.empty()) return fail("--model and --status are required");
@@ -264,9 +267,37 @@ int main(int argc, char** argv) {
     }
     structural[2 * f] = structural[2 * f + 1] = path;
   }
+  // Keep the results of an earlier run, simulating only the faults it left undetected
+  std::string earlier;
+  if (!earlier_path.empty()) {
+    std::ifstream earlier_file(earlier_path);
+    std::getline(earlier_file, earlier);
+    if (earlier.size() != faults.size() * 2) return fail("the earlier status " + earlier_path + " has another length");
+  }
   std::vector<int> remaining;
   for (size_t i = 0; i < faults.size() * 2; ++i)
-    if (structural[i]) remaining.push_back(int(i));
+    if (structural[i] && (earlier.empty() || earlier[i] == 'U' || earlier[i] == 'A')) remaining.push_back(int(i));
+
+  // Read given patterns, one character for each random input and then each scan flop
+  std::vector<std::string> given;
+  if (!apply_path.empty()) {
+    std::ifstream apply_file(apply_path);
+    size_t width = pseudo_inputs.size();
+    for (auto& [net, kind] : inputs) width += kind == 'R';
+    for (std::string row; std::getline(apply_file, row);)
+      if (!row.empty()) {
+        if (row.size() != width) return fail("a pattern of " + std::to_string(row.size()) + " bits in " + apply_path);
+        given.push_back(row);
+      }
+    pattern_limit = long(given.size());
+  }
+  auto source_word = [&](size_t column, long first, int width, Word& state) -> Word {
+    if (given.empty()) return next_random(state);
+    Word word = 0;
+    for (int bit = 0; bit < width; ++bit)
+      if (given[first + bit][column] == '1') word |= Word(1) << bit;
+    return word;
+  };
 
   std::ofstream dump;
   if (!pattern_path.empty()) {
@@ -286,22 +317,25 @@ int main(int argc, char** argv) {
   long patterns = 0, useful = 0, batches_without_gain = 0;
   int stamp_id = 0;
   Value site_inputs[64];
+  std::vector<char> ever_known(net_count, 0);
   while (patterns < pattern_limit && !remaining.empty()) {
     int width = int(std::min<long>(64, pattern_limit - patterns));
     Word valid = width == 64 ? ~Word(0) : ((Word(1) << width) - 1);
 
     // Apply the pattern and simulate the good circuit
+    size_t column = 0;
     for (auto& [net, kind] : inputs) {
-      if (kind == 'R') good[net] = {next_random(random_state), ~Word(0)};
+      if (kind == 'R') good[net] = {source_word(column++, patterns, width, random_state), ~Word(0)};
       else good[net] = {kind == '1' ? ~Word(0) : 0, ~Word(0)};
     }
     for (int net : unknown_sources) good[net] = {0, 0};
-    for (auto& [net, flop] : pseudo_inputs) good[net] = {next_random(random_state), ~Word(0)};
+    for (auto& [net, flop] : pseudo_inputs) good[net] = {source_word(column++, patterns, width, random_state), ~Word(0)};
     for (int g : order) {
       const Gate& gate = gates[g];
       for (size_t j = 0; j < gate.ins.size(); ++j) site_inputs[j] = good[gate.ins[j]];
       good[gate.out] = evaluate(gate, site_inputs);
     }
+    for (int net = 0; net < net_count; ++net) ever_known[net] |= (good[net].k & valid) != 0;
 
     // Propagate each remaining fault through its cone
     Word batch_new = 0;
@@ -391,8 +425,20 @@ int main(int argc, char** argv) {
   // Write the status of every fault: detected, undetected or without a path to an observed net
   std::ofstream status(status_path);
   for (size_t i = 0; i < faults.size() * 2; ++i)
-    status << (first_pattern[i] >= 0 ? 'D' : structural[i] ? 'U' : 'N');
+    status << (first_pattern[i] >= 0 ? 'D' : !structural[i] ? 'N' : earlier.empty() ? 'U' : earlier[i]);
   status << '\n';
+  // Write whether each fault site ever held a known value
+  if (!known_path.empty()) {
+    std::ofstream known(known_path);
+    for (const Fault& fault : faults) {
+      int net = fault.branch ? (size_t(fault.site) < cell_gates.size() && !cell_gates[fault.site].empty()
+                                    ? gates[cell_gates[fault.site][0]].ins[fault.position] : -1)
+                             : fault.site;
+      char seen = net >= 0 && ever_known[net] ? '1' : '0';
+      known << seen << seen;
+    }
+    known << '\n';
+  }
   if (!first_path.empty()) {
     std::ofstream first(first_path);
     for (long pattern : first_pattern) first << pattern << '\n';

@@ -81,8 +81,8 @@ module scan_pattern_tb;
   initial begin
     string path;
     string kind;
-    string drive;
-    string expect;
+    string driven_text;
+    string expected_text;
     int file;
     logic [INPUT_BITS-1:0] inputs;
     logic [OUTPUT_BITS-1:0] outputs;
@@ -101,29 +101,29 @@ module scan_pattern_tb;
     while ($fscanf(file, "%s", kind) == 1 && kind != "E") begin
       if (kind == "S") begin
         // Shift one bit into every chain after comparing the scan outputs
-        void'($fscanf(file, "%s %s", drive, expect));
+        void'($fscanf(file, "%s %s", driven_text, expected_text));
         scan_en = 1;
-        for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = drive[CHAINS - 1 - chain] == "1";
+        for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = driven_text[CHAINS - 1 - chain] == "1";
         #(PERIOD_NS * 0.4);
         for (int chain = 0; chain < CHAINS; chain++)
-          check_bit(scan_out[chain], expect[CHAINS - 1 - chain], $sformatf("shift %0d chain %0d", shifts, chain));
+          check_bit(scan_out[chain], expected_text[CHAINS - 1 - chain], $sformatf("shift %0d chain %0d", shifts, chain));
         pulse();
         shifts++;
       end else if (kind == "C") begin
         // Apply the inputs, strobe the outputs and pulse the capture clock
-        void'($fscanf(file, "%s %s", drive, expect));
-        if (drive.len() != INPUT_BITS || expect.len() != OUTPUT_BITS) begin
-          $error("scan-pattern: capture line of %0d and %0d bits", drive.len(), expect.len());
+        void'($fscanf(file, "%s %s", driven_text, expected_text));
+        if (driven_text.len() != INPUT_BITS || expected_text.len() != OUTPUT_BITS) begin
+          $error("scan-pattern: capture line of %0d and %0d bits", driven_text.len(), expected_text.len());
           $finish;
         end
         for (int bit_index = 0; bit_index < INPUT_BITS; bit_index++)
-          inputs[INPUT_BITS - 1 - bit_index] = drive[bit_index] == "1";
+          inputs[INPUT_BITS - 1 - bit_index] = driven_text[bit_index] == "1";
         {rst_n, req_valid, req_data, rsp_ready, ring_rst_n, ring_in_valid, ring_in_data, tms, tdi, trst_n} = inputs;
         scan_en = 0;
         #(PERIOD_NS * 0.4);
         outputs = {req_ready, rsp_valid, rsp_data, ring_out_valid, ring_out_data, tdo};
         for (int bit_index = 0; bit_index < OUTPUT_BITS; bit_index++)
-          check_bit(outputs[OUTPUT_BITS - 1 - bit_index], expect[bit_index],
+          check_bit(outputs[OUTPUT_BITS - 1 - bit_index], expected_text[bit_index],
                     $sformatf("capture %0d output bit %0d", captures, OUTPUT_BITS - 1 - bit_index));
         pulse();
         captures++;

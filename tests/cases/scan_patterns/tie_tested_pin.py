@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Tie a gate input that the first pattern detects stuck, in a copy of a netlist
+# Tie the data input of a scan flop that the first pattern tests, in a copy of a netlist
 
 import re
 import sys
@@ -17,19 +17,21 @@ first = [int(line) for line in (fault_dir / "first_unknown.txt").read_text().spl
 if len(first) != 2 * len(names):
     sys.exit(f"tie_tested_pin: {len(first)} results for {len(names)} faults")
 
-# Find a named gate input, caught by pattern 0, that the netlist still connects
+# Find a scan flop's data input caught by pattern 0, since flop names are the same in every netlist of the flow
 for index, (_, unit, name) in enumerate(names):
     instance, _, pin = name.rpartition("/")
+    if pin != "D":
+        continue
     for value in (0, 1):
-        if first[2 * index + value] != 0 or not unit.startswith("u_core"):
+        if first[2 * index + value] != 0:
             continue
         escaped = re.escape(instance.replace("\\", ""))
-        pattern = re.compile(rf"(^\s*\w+\s+\\?{escaped}\s*\((?:(?!\);).)*?\.{pin}\()([^()]*)(\))", re.M | re.S)
+        pattern = re.compile(rf"(^\s*SDF\w+\s+\\?{escaped}\s*\((?:(?!\);).)*?\.D\()([^()]*)(\))", re.M | re.S)
         match = pattern.search(text)
-        if not match or pin in ("Y", "QN", "Q", "CON", "SN") or match.group(2).strip() in ("", "1'b0", "1'b1"):
+        if not match or match.group(2).strip() in ("", "1'b0", "1'b1"):
             continue
         Path(output).write_text(text[:match.start(2)] + f"1'b{value}" + text[match.end(2):])
-        print(f"tie_tested_pin: {instance} pin {pin} tied to {value}, in place of {match.group(2).strip()}, "
+        print(f"tie_tested_pin: {instance} pin D tied to {value}, in place of {match.group(2).strip()}, "
               f"written to {output}")
         sys.exit(0)
-sys.exit("tie_tested_pin: no gate input detected by pattern 0 is found in the netlist")
+sys.exit("tie_tested_pin: no scan flop input detected by pattern 0 is found in the netlist")
