@@ -16,27 +16,26 @@ ATPG_DIR       := build/atpg
 ATPG_VENV      := $(ATPG_DIR)/venv
 ATPG_PACKAGE   := fault-dft==0.9.4
 ATPG_NETLIST   ?= $(RESULTS_DIR)/3_3_stitch.v
-ATPG_UNIT      ?=
-ATPG_CELLS     ?= kit
+ATPG_UNIT      ?= all
+ATPG_CELLS     ?= liberty
 ATPG_TIMEOUT_S ?= 1500
 ATPG_CPUS      ?= 0-2
 ATPG_OPTIONS   ?=
-ATPG_RUN_DIR   := $(ATPG_DIR)/$(if $(ATPG_UNIT),$(ATPG_UNIT),whole)
+ATPG_RUN_DIR   := $(ATPG_DIR)/$(ATPG_UNIT)
 
 $(ATPG_VENV)/bin/fault:
 	python3 -m venv $(ATPG_VENV)
 	$(ATPG_VENV)/bin/pip install --quiet $(ATPG_PACKAGE)
 
-# Cut the flops into pseudo inputs and outputs, then generate and grade patterns, all within the time limit
+# Take one unit or all with plain names, cut the flops into pseudo inputs and outputs, then generate and grade
+# patterns, all within the time limit
 # The package starts one simulation per processor it sees, so taskset keeps them on ATPG_CPUS.
 atpg: $(ATPG_VENV)/bin/fault $(CELL_MODELS) $(call netlist_for,$(ATPG_NETLIST))
 	$(call need_file,atpg,$(ATPG_NETLIST))
 	@rm -rf $(ATPG_RUN_DIR) && mkdir -p $(ATPG_RUN_DIR)
 	@python3 checks/atpg_setup.py $(ATPG_NETLIST) --lef $(MACRO_LEFS) --out $(ATPG_RUN_DIR)
-	@if [ -n "$(ATPG_UNIT)" ]; then \
-	  python3 checks/atpg_unit.py $(ATPG_NETLIST) --lef $(PLACE_LEFS) --unit $(ATPG_UNIT) --out $(ATPG_RUN_DIR)/netlist.v; \
-	else cp $(ATPG_NETLIST) $(ATPG_RUN_DIR)/netlist.v; fi
-	@echo "atpg: $(if $(ATPG_UNIT),unit $(ATPG_UNIT) of )$(ATPG_NETLIST), at most $(ATPG_TIMEOUT_S) s on processors $(ATPG_CPUS)"
+	@python3 checks/atpg_unit.py $(ATPG_NETLIST) --lef $(PLACE_LEFS) --unit $(ATPG_UNIT) --out $(ATPG_RUN_DIR)/netlist.v
+	@echo "atpg: unit $(ATPG_UNIT) of $(ATPG_NETLIST), at most $(ATPG_TIMEOUT_S) s on processors $(ATPG_CPUS)"
 	@CELL_LIBERTY="$(CELL_LIBERTY)" bash checks/atpg_run.sh $(ATPG_RUN_DIR) $(ATPG_VENV) \
 	  $(if $(filter liberty,$(ATPG_CELLS)),liberty,$(CELL_MODELS)) $(ATPG_TIMEOUT_S) $(ATPG_CPUS) "$(ATPG_OPTIONS)" $(MACRO_LEFS)
 

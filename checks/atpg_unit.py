@@ -9,7 +9,7 @@ from pathlib import Path
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist", help="stitched netlist")
 parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
-parser.add_argument("--unit", required=True, help="unit such as u_core.u_issue or u_mbist")
+parser.add_argument("--unit", required=True, help="unit such as u_core.u_issue or u_mbist, or all")
 parser.add_argument("--out", required=True, help="unit netlist to write")
 arguments = parser.parse_args()
 
@@ -75,7 +75,8 @@ for name in cells:
     unit.setdefault(name, "(top)")
 
 # Keep the unit's cells and make every net that crosses its edge a port
-chosen = [name for name in cells if unit[name] == arguments.unit or unit[name].startswith(arguments.unit + ".")]
+chosen = [name for name in cells
+          if arguments.unit == "all" or unit[name] == arguments.unit or unit[name].startswith(arguments.unit + ".")]
 if not chosen:
     raise SystemExit(f"atpg unit: no cells in {arguments.unit}")
 inside = set(chosen)
