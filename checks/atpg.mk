@@ -20,23 +20,25 @@ ATPG_UNIT      ?= all
 ATPG_CELLS     ?= liberty
 ATPG_TIMEOUT_S ?= 1500
 ATPG_CPUS      ?= 0-2
+ATPG_MEMORY_GB ?= 8
 ATPG_OPTIONS   ?=
 ATPG_RUN_DIR   := $(ATPG_DIR)/$(ATPG_UNIT)
 
 $(ATPG_VENV)/bin/fault:
-	python3 -m venv $(ATPG_VENV)
+	python3.11 -m venv $(ATPG_VENV)
 	$(ATPG_VENV)/bin/pip install --quiet $(ATPG_PACKAGE)
 
 # Take one unit or all with plain names, cut the flops into pseudo inputs and outputs, then generate and grade
 # patterns, all within the time limit
-# The package starts one simulation per processor it sees, so taskset keeps them on ATPG_CPUS.
+# The package starts one simulation per processor of the machine, so taskset keeps them on ATPG_CPUS and the run
+# is stopped when they hold ATPG_MEMORY_GB.
 atpg: $(ATPG_VENV)/bin/fault $(CELL_MODELS) $(call netlist_for,$(ATPG_NETLIST))
 	$(call need_file,atpg,$(ATPG_NETLIST))
 	@rm -rf $(ATPG_RUN_DIR) && mkdir -p $(ATPG_RUN_DIR)
 	@python3 checks/atpg_setup.py $(ATPG_NETLIST) --lef $(MACRO_LEFS) --out $(ATPG_RUN_DIR)
 	@python3 checks/atpg_unit.py $(ATPG_NETLIST) --lef $(PLACE_LEFS) --unit $(ATPG_UNIT) --out $(ATPG_RUN_DIR)/netlist.v
 	@echo "atpg: unit $(ATPG_UNIT) of $(ATPG_NETLIST), at most $(ATPG_TIMEOUT_S) s on processors $(ATPG_CPUS)"
-	@CELL_LIBERTY="$(CELL_LIBERTY)" bash checks/atpg_run.sh $(ATPG_RUN_DIR) $(ATPG_VENV) \
+	@CELL_LIBERTY="$(CELL_LIBERTY)" ATPG_MEMORY_GB=$(ATPG_MEMORY_GB) bash checks/atpg_run.sh $(ATPG_RUN_DIR) $(ATPG_VENV) \
 	  $(if $(filter liberty,$(ATPG_CELLS)),liberty,$(CELL_MODELS)) $(ATPG_TIMEOUT_S) $(ATPG_CPUS) "$(ATPG_OPTIONS)" $(MACRO_LEFS)
 
 # Stand-in measure: random patterns, then solver patterns for the faults left, one capture cycle
@@ -61,7 +63,7 @@ $(FAULT_SIM): checks/fault_sim.cpp
 	g++ -O2 -std=c++17 -Wall -o $@ $<
 
 $(FAULT_VENV)/bin/python:
-	python3 -m venv $(FAULT_VENV)
+	python3.11 -m venv $(FAULT_VENV)
 	$(FAULT_VENV)/bin/pip install --quiet $(FAULT_SOLVER)
 
 # (1) check, (2) folder, (3) netlist, (4) chain list, (5) macro LEFs, (6) least coverage, (7) --expect-fail or nothing
@@ -104,15 +106,15 @@ fault-coverage: $(FAULT_SIM) $(FAULT_VENV)/bin/python $(call netlist_for,$(FAULT
 	$(call fault_coverage,fault-coverage,$(FAULT_DIR),$(FAULT_NETLIST),$(FAULT_CHAINS),$(MACRO_LEFS),$(FAULT_MINIMUM))
 
 # Grade two small netlists at a floor of 100%: every fault of the first is detected, the second holds a redundant term
-# whose faults the solver proves untestable
+# whose faults the solver proves untestable, and every other fault of it must still be detected
 FAULT_CASES := tests/cases/fault_coverage
 
 fault-coverage-bad: $(FAULT_SIM) $(FAULT_VENV)/bin/python
 	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/detectable,$(FAULT_CASES)/detectable.v,$(FAULT_CASES)/chains.txt,,100)
 	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/redundant,$(FAULT_CASES)/redundant.v,$(FAULT_CASES)/chains.txt,,100,--expect-fail)
-	@grep -q 'g6/Y stuck-at-0 untestable' $(FAULT_DIR)_bad/redundant/undetected.txt || \
-	  { echo "fault-coverage-bad: FAIL, the planted fault g6/Y stuck-at-0 is not listed"; exit 1; }
-	@echo "fault-coverage-bad: PASS, the redundant term's faults were proved untestable and the floor failed"
+	@diff $(FAULT_CASES)/redundant_untestable.txt $(FAULT_DIR)_bad/redundant/undetected.txt || \
+	  { echo "fault-coverage-bad: FAIL, the faults left in redundant.v are not the seven of the planted term"; exit 1; }
+	@echo "fault-coverage-bad: PASS, every fault of detectable.v was detected, the planted term's seven faults were proved untestable and the floor failed"
 
 # Sample patterns shifted through the chains of the routed netlist
 

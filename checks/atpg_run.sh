@@ -9,20 +9,39 @@ cpus=$5
 options=$6
 shift 6
 liberty=${CELL_LIBERTY:-}
+memory_gb=${ATPG_MEMORY_GB:-8}
 start=$(date +%s)
 repo=$(pwd)
 cd "$run_dir" || exit 1
 . "$venv/bin/activate"
 
-# Stop a step at the time limit with every process it started
-# The package starts its simulations in process groups of their own, so the whole session is ended.
+# Stop a step at the time or memory limit with every process it started
+# The package starts its simulations in process groups of their own, so the whole session is ended. It also starts
+# one simulation per processor of the machine whatever taskset allows, so the memory of the session is watched.
 limited() {
   local limit=$1 log=$2
   shift 2
+  rm -f session.pid memory.stop
   setsid --wait bash -c 'echo $$ > session.pid; exec timeout "$0" taskset -c "$1" "${@:2}"' \
-    "$limit" "$cpus" "$@" > "$log" 2>&1
+    "$limit" "$cpus" "$@" > "$log" 2>&1 &
+  local runner=$!
+  while kill -0 $runner 2>/dev/null; do
+    sleep 5
+    [ -s session.pid ] || continue
+    local used
+    used=$(ps -s "$(cat session.pid)" -o rss= | awk '{sum += $1} END {print int(sum / 1048576)}')
+    if [ "$used" -ge "$memory_gb" ]; then
+      echo "$used" > memory.stop
+      pkill -KILL -s "$(cat session.pid)"
+    fi
+  done
+  wait $runner
   local status=$?
   pkill -KILL -s "$(cat session.pid)" 2>/dev/null
+  if [ -f memory.stop ]; then
+    echo "atpg: the step took $(cat memory.stop) GB, at or over the limit of $memory_gb GB, and was stopped"
+    status=137
+  fi
   return $status
 }
 
