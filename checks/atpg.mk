@@ -121,6 +121,8 @@ fault-coverage-bad: $(FAULT_SIM) $(FAULT_VENV)/bin/python
 PATTERN_NETLIST ?= $(RESULTS_DIR)/final/$(DESIGN).v
 PATTERN_COUNT   ?= 16
 
+scan-patterns scan-patterns-bad: SIM_THREADS = 4
+
 # (1) check, (2) folder, (3) netlist, (4) --expect-fail or nothing
 define scan_patterns
 	$(call need_file,$(1),$(3))
