@@ -52,9 +52,9 @@ FAULT_MINIMUM  ?= 50
 FAULT_SIM      := $(CHECKS_DIR)/fault_sim
 FAULT_VENV     := build/fault_venv
 FAULT_SOLVER   := python-sat==1.9.dev24
-FAULT_THREADS  ?= 3
+FAULT_THREADS  ?= 4
 FAULT_PARTS     = $(shell seq 0 $$(( $(FAULT_THREADS) - 1 )))
-TOPOFF_S       ?= 900
+TOPOFF_S       ?= 2400
 TOPOFF_BUDGET  ?= 1000
 space          := $(subst ,, )
 
