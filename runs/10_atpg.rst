@@ -92,55 +92,70 @@ reach.
 solver (python-sat, in ``build/fault_venv``) on a two-rail encoding of the
 fault's cone. A solution is a pattern that is fault-simulated against every
 fault left, and no solution proves the fault untestable in that model. A site
-that is X under every pattern is proved so first. Three solver runs share the
-faults for 900 s, at 1,000 conflicts a fault.
+that is X under every pattern is proved so first. Four solver runs share the
+faults for at most 2,400 s, at 1,000 conflicts a fault.
 
-The command was ``make fault-coverage`` (defaults, 31 minutes on three
-processors). The columns count the X model: untestable is proved by the
-solver, undetected holds the faults aborted or not tried in the time, and no
-path means no structural path to a scan flop or output. Coverage is over all
-faults and over the faults that are neither untestable nor without a path,
-for each macro treatment.
+The figures below come from ``make fault-coverage
+FAULT_DIR=build/fault_coverage_long`` with the defaults of commit 3212f60
+(77 minutes on four processors). The folder only keeps the earlier
+run's results. The columns count the X model: untestable is proved by the
+solver, undetected holds the faults aborted past the conflict limit or not
+tried in the time, and no path means no structural path to a scan flop or
+output. Coverage is over all faults and over the faults that are neither
+untestable nor without a path, for each macro treatment.
 
 ==================  ========  =========  ===========  ==========  ========  =======  =========  =======  ==========
 Unit                Faults    Detected   Untestable   Undetected  No path   X all    X tested   Ctl all  Ctl tested
 ==================  ========  =========  ===========  ==========  ========  =======  =========  =======  ==========
-u_core              150,156   110,449    13,106       25,539      1,062     73.56    81.22      83.12    83.72
-u_ring_node         14,856    13,754     6            1,096       0         92.58    92.62      92.58    92.62
-u_key_mem_2         14,360    1,422      7,224        1,474       4,240     9.90     49.10      68.55    68.61
-u_key_mem_0         13,480    1,273      6,822        1,531       3,854     9.44     45.40      67.66    67.73
-u_key_mem_3         12,692    1,179      7,638        1,505       2,370     9.29     43.93      67.13    67.19
-u_key_mem_1         11,608    1,170      6,608        1,484       2,346     10.08    44.08      59.92    59.95
-u_bucket_mem_0      9,286     1,104      2,896        638         4,648     11.89    63.38      78.96    80.31
-u_bucket_mem_2      8,946     1,002      2,874        602         4,468     11.20    62.47      84.18    85.23
-u_bucket_mem_3      8,886     942        2,820        630         4,494     10.60    59.92      85.52    86.52
-u_bucket_mem_1      8,826     921        2,852        601         4,452     10.44    60.51      82.86    83.94
-u_tap               8,730     4,520      71           3,911       228       51.78    53.61      51.78    53.66
-top level           6,216     5,644      228          328         16        90.80    94.51      90.80    96.25
-u_meta_mem_0        3,992     855        1,322        267         1,548     21.42    76.20      75.20    75.50
-u_meta_mem_2        3,764     843        1,336        361         1,224     22.40    70.02      76.28    76.40
-u_meta_mem_1        3,724     835        1,324        273         1,292     22.42    75.36      76.10    76.78
-u_meta_mem_3        3,346     849        1,352        451         694       25.37    65.31      69.19    69.31
-u_mbist             1,472     1,213      0            257         2         82.40    82.52      87.98    88.10
-u_ring_bridge       906       881        0            25          0         97.24    97.24      97.24    97.24
-u_rst_sync_ring     44        13         8            17          6         29.55    43.33      29.55    43.33
+u_core              150,156   118,689    26,219       4,186       1,062     79.04    96.59      94.95    97.84
+u_ring_node         14,856    13,754     1,095        7           0         92.58    99.95      92.58    99.94
+u_key_mem_2         14,360    1,459      8,661        0           4,240     10.16    100.00     98.32    100.00
+u_key_mem_0         13,480    1,359      8,267        0           3,854     10.08    100.00     98.20    100.00
+u_key_mem_3         12,692    1,241      9,081        0           2,370     9.78     100.00     98.01    99.99
+u_key_mem_1         11,608    1,205      8,057        0           2,346     10.38    100.00     98.04    100.00
+u_bucket_mem_0      9,286     1,111      3,523        4           4,648     11.96    99.64      93.94    99.94
+u_bucket_mem_2      8,946     1,007      3,465        6           4,468     11.26    99.41      95.12    99.92
+u_bucket_mem_3      8,886     955        3,431        6           4,494     10.75    99.38      95.13    99.93
+u_bucket_mem_1      8,826     929        3,445        0           4,452     10.53    100.00     95.16    100.00
+u_tap               8,730     4,520      3,947        35          228       51.78    99.23      51.78    97.14
+top level           6,216     5,644      556          0           16        90.80    100.00     90.80    99.98
+u_meta_mem_0        3,992     855        1,589        0           1,548     21.42    100.00     97.82    100.00
+u_meta_mem_2        3,764     843        1,697        0           1,224     22.40    100.00     98.38    100.00
+u_meta_mem_1        3,724     835        1,597        0           1,292     22.42    100.00     96.27    100.00
+u_meta_mem_3        3,346     849        1,801        2           694       25.37    99.76      98.18    99.94
+u_mbist             1,472     1,373      97           0           2         93.27    100.00     93.27    100.00
+u_ring_bridge       906       881        25           0           0         97.24    100.00     97.24    100.00
+u_rst_sync_ring     44        13         9            16          6         29.55    44.83      29.55    43.33
 u_rst_sync_core     36        13         8            9           6         36.11    59.09      36.11    59.09
-total               285,326   148,882    58,495       40,999      36,950    52.18    78.41      79.27    79.93
+total               285,326   157,535    86,570       4,271       36,950    55.21    97.36      94.11    98.77
 ==================  ========  =========  ===========  ==========  ========  =======  =========  =======  ==========
 
-In the X model, 58,495 faults are untestable and 36,950 have no path, nearly
-all in the macro collars and the buffers at the macro pins. They sit behind
-read data or feed only macro inputs, so they are untestable in one capture
-and are not shown redundant. With the macros controlled only 1,040 are
-untestable and 1,320 without a path. The random patterns alone reached 51.87%
-(X model) and 73.94% (controlled). The solver's 202 patterns detected 892
-more faults in the X model, and its 471 patterns 15,203 more in the
-controlled model. 39,741 faults of the X model and 56,035
-of the controlled model were not tried before the time limit, so both figures
-are lower bounds. In ``u_tap`` 3,883 faults are left. Capture holds ``trst_n``
-low, as the test note does, so the TAP controller stays in Test-Logic-Reset
-and its data register paths are not enabled, but these faults were not
-proved untestable.
+In the X model every fault was tried. The solver's 5,828 patterns detected
+9,545 faults more than the random patterns, 86,570 faults were proved
+untestable and 4,271 were aborted, 3,469 of them in ``u_core.u_bucket``.
+The proved faults are untestable in one capture with X read
+data, and are not shown redundant. Most sit behind read data, in the macro
+collars and in ``u_core.u_writeback`` (21,048). The 36,950 faults without a
+path are nearly all in the buffers at the macro pins, which feed only macro
+inputs. In ``u_tap`` 3,933 faults are untestable because capture holds
+``trst_n`` low, as the test note does, so the TAP controller stays in
+Test-Logic-Reset and never enables its data register paths.
+
+With the macros controlled, the solver's 23,869 patterns detected 57,542
+faults more than the random patterns. 12,156 faults were proved untestable,
+1,320 have no path, 3,178 were aborted and 163 were not tried in the time,
+so this figure is a lower bound.
+
+The first run used three solver runs of 900 s (``TOPOFF_S=900
+FAULT_THREADS=3``, 31 minutes) and left most of the hard faults untried.
+
+======================  =======  ========  =======  ==========  =========  ===========
+Solver runs             X all    X tested  Ctl all  Ctl tested  Untried X  Untried Ctl
+======================  =======  ========  =======  ==========  =========  ===========
+random patterns only    51.87    59.58     73.94    74.28       \-         \-
+three of 900 s          52.18    78.41     79.27    79.93       39,741     56,035
+four of 2,400 s         55.21    97.36     94.11    98.77       0          163
+======================  =======  ========  =======  ==========  =========  ===========
 
 ``make fault-coverage-bad`` grades two small netlists at a floor of 100%
 (``tests/cases/fault_coverage``). Every fault of ``detectable.v`` is
@@ -180,16 +195,18 @@ What was not covered
 - The coverage figures are for one capture cycle with full scan and come
   from the project's own simulator and solver. No other tool has checked
   which faults they detect. Only their fault-free responses were checked, on
-  the routed netlist for 16 patterns. The ATPG package's 91.53% on ``u_ring_node.u_request_queue`` counts
-  other fault sites, with the unit's edges as ports, and is no cross-check of
+  the routed netlist for 16 patterns. The ATPG package's 91.53% on
+  ``u_ring_node.u_request_queue`` counts other fault sites, with the unit's edges as ports, and is no cross-check of
   the 99.67% that the project simulation gives the same unit in place.
 - Faults are uncollapsed, so the figures do not compare directly with a
   collapsed figure from an ATPG tool.
-- No sequential patterns were generated. DR-11 stays open: the logic behind
-  the macros reaches 9% to 25% in the X model, and only the controlled bound
-  of 60% to 86% suggests what write-and-read patterns could reach.
-- The solver runs stop at a time limit, so the undetected counts and the
-  figures vary from run to run. The target is not part of ``make ci``.
+- No sequential patterns were generated. DR-11 stays open because the macro
+  units reach only 9.78% to 25.37% of their faults in the X model. The
+  controlled bound of 93.94% to 98.38% only suggests what patterns that
+  write and read the macros could reach.
+- The solver runs stop at a time limit, so the controlled figure and the
+  aborted counts can vary from run to run. The 4,271 aborted faults of the
+  X model are neither detected nor proved untestable. The target is not part of ``make ci``.
 - Only 16 random patterns were simulated on the routed netlist, without
   delays, and none of the solver's patterns.
 - Transition and other delay faults were not graded.
