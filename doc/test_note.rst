@@ -430,9 +430,9 @@ Item                                      Status
 ========================================  ==================================================================
 Scan fault coverage                       not measured by ATPG. No ATPG patterns exist for the slice yet, so
                                           the chain integrity test is the only scan test so far. The
-                                          project's own one-capture fault simulation detects 52.18% of the
+                                          project's own one-capture fault simulation detects 55.21% of the
                                           285,326 stuck-at faults of the stitched netlist with the macro
-                                          outputs unknown, and 79.27% with them controlled (run 10).
+                                          outputs unknown, and 94.11% with them controlled (run 10).
 Faults inside the macros beyond March C-  not tested. March C- with solid backgrounds finds stuck cells,
                                           transition faults, address faults and most coupling faults
                                           between words. It does not find coupling between bits of one
