@@ -97,7 +97,7 @@ faults for at most 2,400 s, at 1,000 conflicts a fault.
 
 The figures below come from ``make fault-coverage
 FAULT_DIR=build/fault_coverage_long`` with the defaults of commit 3212f60
-(77 minutes on four processors). The folder only keeps the earlier
+(77 minutes on four processors). The folder was set only to keep the first
 run's results. The columns count the X model: untestable is proved by the
 solver, undetected holds the faults aborted past the conflict limit or not
 tried in the time, and no path means no structural path to a scan flop or
