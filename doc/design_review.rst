@@ -127,8 +127,13 @@ into the runs records.
      - high
      - Every macro's chip enable is held low while ``scan_en`` is high, so
        contents survive shift and ATPG can write and read a known word.
-     - Open. Fault coverage of the logic behind the macros is not measured,
-       because no ATPG has run.
+     - Scan capture run 9 writes a word into a key, a metadata and a bucket
+       macro by capture and reads it back through the logic behind them, and
+       fails with a stuck collar comparator or key compare. Open in part: the
+       open ATPG package did not finish at this size (run 10), and the
+       project's single-capture fault simulation gives 55.2% stuck-at
+       coverage with the macros' outputs unknown (94.1% with them
+       controlled). No sequential patterns through the macros were generated.
    * - DR-12
      - ``rst_n`` falls 300 ps before an edge with ``req_valid`` and
        ``req_ready`` high. The parser has seen ready high and retires the
