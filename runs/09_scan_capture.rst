@@ -75,6 +75,7 @@ What was not covered
 - 326 RTL bits of the chain registers have no flop, the ring request queue
   bits and write data bits that synthesis removed and the unused diagonal of
   the write buffer age matrix, so they are not loaded.
-- No ATPG has run, so DR-11's fault coverage of the logic behind the macros
-  is still not measured. Neither target is part of ``make checks`` or
-  ``make signoff-checks``.
+- No ATPG had run at this record's commit, so DR-11's fault coverage of
+  the logic behind the macros was not measured. Run 10 has the coverage of
+  the project's fault simulation. Both targets of this record have run in
+  ``make checks`` and ``make signoff-checks`` since commit 1a5f41a.
