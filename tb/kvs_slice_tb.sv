@@ -268,6 +268,17 @@ module kvs_slice_tb;
     ring_rst_n = 1;
   endtask
 
+  // Check the port flops after an rst_n fall away from a clk edge.
+  // The first edge then samples the fall, so the ports must clear on the third
+  // edge, one ahead of the logic behind them, and no transfer can reach reset logic.
+  task automatic expect_ports_reset();
+    repeat (3) @(posedge clk);
+    #0.01;
+    if (rst_n) return;
+    if (req_ready) fail("req_ready still high after the third edge of rst_n");
+    if (rsp_valid) fail("rsp_valid still high after the third edge of rst_n");
+  endtask
+
   //--------------------------------------------------------------------------
   // Registers
 
@@ -1007,6 +1018,7 @@ module kvs_slice_tb;
       if (waited > 3000) fail($sformatf("request phase %0d with response phase %0d never came", request_phase, response_phase));
     end
     #(clk_period_ns * (0.1 + 0.7 * real'($urandom_range(1000)) / 1000.0));
+    fork expect_ports_reset(); join_none
     core_reset(RESET_CYCLES + (pass == 0 ? 0 : $urandom_range(40)));
     host.traffic_on = 0;
     host.ready_mode = READY_ALWAYS;
@@ -1029,6 +1041,7 @@ module kvs_slice_tb;
     cycle_fraction();
     $display("%0d items live before the reset", host.model.live_items());
     rst_n = 0;
+    fork expect_ports_reset(); join_none
     host.traffic_on = 0;
     #(RESET_CYCLES * clk_period_ns);
     rst_n = 1;
@@ -1041,6 +1054,7 @@ module kvs_slice_tb;
     $display("phase: minimum reset with the ring read waiting on the core");
     cycle_fraction();
     rst_n = 0;
+    fork expect_ports_reset(); join_none
     cycles(8);
     read_id = ring.issue(0, REG_ID);
     #((RESET_CYCLES - 8) * clk_period_ns);
