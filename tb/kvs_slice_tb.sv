@@ -581,6 +581,13 @@ module kvs_slice_tb;
     bist_run(ALL_MACROS, 9, 8'hA5, 0, 1);
     kvs_sram_fault_pkg::remove();
 
+    $display("phase: stuck cells in K0 bits 180 to 183, one pair of the bit 160 to 191 encoder");
+    kvs_sram_fault_pkg::inject(0, 8'h3C, 180, 0);
+    bist_run(ALL_MACROS, 0, 8'h3C, 180, 2);
+    kvs_sram_fault_pkg::inject(0, 8'hC3, 183, 1);
+    bist_run(ALL_MACROS, 0, 8'hC3, 183, 1);
+    kvs_sram_fault_pkg::remove();
+
     for (int run = 0; run < 6; run++) begin
       $display("phase: a failure in every macro, run %0d", run);
       bist_fault_schedule(run);
