@@ -87,7 +87,8 @@
       "+test=reset_ring",
       "+test=ring",
       "+test=tap",
-      "+test=bist_reset"
+      "+test=bist_reset",
+      "+test=write_buffer"
     ]
   },
   "spec": "doc/spec.rst",

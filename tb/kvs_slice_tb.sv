@@ -1500,6 +1500,80 @@ module kvs_slice_tb;
     if (whole == 0 || empty == 0) fail("reset sweep did not reach both sides of Capture-DR");
   endtask
 
+  // Rows in a bank write buffer, read back while the bank port stays busy
+  task automatic test_write_buffer();
+    bit [255:0] way_key[4];
+    bit [5:0] way_len[4];
+    bit [255:0] filler_key[8];
+    bit [5:0] filler_len[8];
+    bit [255:0] writer_key[12];
+    bit [5:0] writer_len[12];
+    int buckets[$];
+    int bucket;
+    int slot;
+    longint unsigned lock_wait;
+    power_up();
+
+    for (int bank = 0; bank < 4; bank++) begin
+      $display("phase: bank %0d, a get behind a set of its bucket, with gets of the bank between", bank);
+      bucket = 4 * $urandom_range(255) + bank;
+      for (int w = 0; w < 4; w++) key_in_bucket(bucket, way_key[w], way_len[w]);
+      for (int i = 0; i < 8; i++)
+        do key_in_bank(bank, filler_key[i], filler_len[i]);
+        while (int'(crc_of(filler_key[i], filler_len[i]) & 32'h3FF) == bucket);
+
+      // Fill the four ways with odd slots
+      for (int w = 0; w < 4; w++) begin
+        slot = host.alloc_slot_in_macro(w[0] ? 3 : 1);
+        if (slot < 0) fail("no free odd slot");
+        push_set_at(way_key[w], way_len[w], slot, ST_STORED);
+      end
+      host.wait_drained();
+
+      // Rewrite one way to a new odd slot and read it back from the buffered row
+      for (int distance = 0; distance < 8; distance++)
+        for (int w = 0; w < 4; w++) begin
+          slot = host.alloc_slot_in_macro((distance + w) % 2 ? 3 : 1);
+          if (slot < 0) fail("no free odd slot");
+          push_set_at(way_key[w], way_len[w], slot, ST_STORED);
+          for (int i = 0; i < distance; i++) push_get(filler_key[i], filler_len[i], ST_MISS);
+          push_get(way_key[w], way_len[w], ST_HIT);
+          for (int i = 0; i < 4; i++) push_get(way_key[(w + 1 + i) % 4], way_len[(w + 1 + i) % 4], ST_HIT);
+        end
+      host.wait_drained();
+
+      $display("phase: bank %0d, twelve writers back to back fill its write buffer", bank);
+      buckets.delete();
+      for (int i = 0; i < 12; i++) begin
+        do key_in_bank(bank, writer_key[i], writer_len[i]);
+        while (int'(crc_of(writer_key[i], writer_len[i]) & 32'h3FF) inside {bucket, buckets});
+        buckets.push_back(int'(crc_of(writer_key[i], writer_len[i]) & 32'h3FF));
+      end
+      for (int i = 0; i < 12; i++) push_set(writer_key[i], writer_len[i], ST_STORED);
+      for (int i = 0; i < 12; i++) push_get(writer_key[i], writer_len[i], ST_HIT);
+      for (int i = 0; i < 12; i++) begin
+        push_set(writer_key[i], writer_len[i], ST_STORED);
+        push_get(writer_key[(i + 6) % 12], writer_len[(i + 6) % 12], ST_HIT);
+      end
+      for (int i = 0; i < 12; i++) push_delete(writer_key[i], writer_len[i], ST_DELETED);
+      for (int i = 0; i < 12; i++) push_replace(writer_key[i], writer_len[i], ST_NOT_STORED);
+      for (int i = 0; i < 12; i++) push_get(writer_key[i], writer_len[i], ST_MISS);
+      for (int w = 0; w < 4; w++) push_delete(way_key[w], way_len[w], ST_DELETED);
+      host.wait_drained();
+      check_counters($sformatf("bank %0d", bank), lock_wait);
+    end
+
+    $display("phase: writers to all four banks back to back");
+    for (int i = 0; i < 12; i++) random_key(writer_key[i], writer_len[i]);
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 12; i++) push_set(writer_key[i], writer_len[i]);
+      for (int i = 0; i < 12; i++) push_get(writer_key[i], writer_len[i], ST_HIT);
+    end
+    for (int i = 0; i < 12; i++) push_delete(writer_key[i], writer_len[i]);
+    host.wait_drained();
+    check_counters("write buffer", lock_wait);
+  endtask
+
   //--------------------------------------------------------------------------
   // Run the test named by +test
 
@@ -1527,6 +1601,7 @@ module kvs_slice_tb;
       "ring": test_ring();
       "tap": test_tap();
       "bist_reset": test_bist_reset();
+      "write_buffer": test_write_buffer();
       default: fail("unknown test");
     endcase
     $display("BENCH PASS");
