@@ -19,19 +19,23 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 7    07_repair_trials          fe9a9ae    sign-off      +61.7       0         +4.1         0         0        7,588        60,976
 8    08_signoff_pass           5a92af9    sign-off      +61.7       0         +4.1         0         0        7,588        60,976
 9    09_scan_capture           595f25f    check         \-          \-        \-           \-        \-       \-           \-
+10   10_atpg                   c0a94d9    check         \-          \-        \-           \-        \-       \-           \-
 11   11_test_procedure         800ccc8    check         \-          \-        \-           \-        \-       \-           \-
 12   12_path_groups            830a677    sign-off      +61.7       0         +4.1         0         0        7,588        60,976
 13   13_tree_lift              0a1191c    sign-off      +67.1       0         +10.4        0         0        7,602        61,073
 14   14_bucket_channel         2f87803    global route  -128.0      \-        \-           46        \-       \-           \-
 15   15_release                2f87803    sign-off      +67.1       0         +10.4        0         0        7,602        61,073
 16   15_release                b6a9eda    release       +67.1       0         +10.4        0         0        7,602        61,073
+17   15_release                c750037    release       +67.1       0         +10.4        0         0        7,602        61,073
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
 and 2 is the synthesized cell area. The WNS of rows 4 to 8 is sign-off's,
 on extracted parasitics, and row 3's the flow's. Rows 9 and 11 are
-simulation checks of the routed netlist of run 8, and row 12 measures run
+simulation checks of the routed netlist of run 8, row 10 grades the
+stitched netlist of run 13's layout for stuck-at faults, and row 12 measures run
 8's layout again. Row 14 is the worse of two trial floorplans, stopped at
-global routing. Rows 13, 15 and 16 are one layout, rebuilt byte for byte.
+global routing. Rows 13 and 15 to 17 are one layout, rebuilt byte for
+byte. Run 16 failed the release bar on mutants, and run 17 passed it.
 The full sign-off figures of run 15 are in ``signoff.csv``, which ``signoff
 run --record`` writes and a release run compares against.
