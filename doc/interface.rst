@@ -261,6 +261,8 @@ Address    Name        Acc   Contents
                              BIST done
 0x02       CONTROL     WO    write 1 to bit 0 to clear every counter
 0x03       CONFIG      RO    in-flight table entries
+0x08       TEST        RW    bit 0 macro bypass (1 after ``rst_n``), acts
+                             only while ``scan_mode`` is high
 0x10+2n    CNT_LO(n)   RO    counter n bits 31:0, and copies bits 39:32 into
                              the high snapshot
 0x11+2n    CNT_HI(n)   RO    bits 7:0 are the high snapshot, bits 31:8 zero
@@ -390,3 +392,15 @@ With ``scan_mode`` high, the reset synchronizers pass ``rst_n`` and
 ``ring_rst_n`` straight through. With ``scan_en`` high every scan flop shifts,
 every clock gate is open and every macro is disabled (its chip enable held
 low), so macro contents survive shift. Hold ``trst_n`` low during scan test. The chains are listed in the test note.
+
+With ``scan_mode`` high and the TEST register's bypass bit at 1, as it is
+after ``rst_n``, every macro wrapper answers as a memory of one word instead
+of its macro. A write (chip enable and write enable high) stores its word and
+its address in the wrapper. A read returns that word in the next cycle when
+its address equals the stored address, and zero otherwise, and the cycle
+after any other access or none reads zero too. The macro is still written and
+read, but its output reaches neither the pipeline nor the BIST comparator. A
+request stream in this mode therefore gives the responses of a table in which
+every bank, key macro and metadata macro holds only the row last written to
+it. With the bypass bit at 0, or with ``scan_mode`` low, the macros are read
+as in service.

@@ -6,6 +6,7 @@ module kvs_bist_collar #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             bypass,
 
   // Functional port
   input  logic             func_ce,
@@ -66,6 +67,14 @@ module kvs_bist_collar #(
   logic [GROUP_INDEX_BITS-1:0] fail_group;
   logic [7:0]       fail_bit;
 
+  logic             bypass_write;
+  logic             bypass_write_clk;
+  logic             bypass_access_clk;
+  logic [7:0]       bypass_addr_q;
+  logic [WIDTH-1:0] bypass_data_q;
+  logic             bypass_match_q;
+  logic [WIDTH-1:0] read_data;
+
   logic             selected;
   logic             pass;
   logic [7:0]       first_addr;
@@ -97,7 +106,38 @@ module kvs_bist_collar #(
   assign sram_we = mode_q ? write_q : func_we;
   assign sram_addr = mode_q ? addr_q : func_addr;
   assign sram_wdata = mode_q ? {WIDTH{data_q}} : func_wdata;
-  assign func_rdata = sram_rdata;
+
+  // Stand in for the macro as a one-word memory in scan capture
+  // In bypass the read data comes from these registers, so that capture controls the
+  // logic behind the macro with known values and observes every macro input.
+  assign bypass_write = bypass && sram_ce && sram_we;
+
+  kvs_clock_gate u_bypass_write_gate (
+    .clk     (clk),
+    .en      (bypass_write),
+    .test_en (scan_en),
+    .gclk    (bypass_write_clk)
+  );
+
+  kvs_clock_gate u_bypass_access_gate (
+    .clk     (clk),
+    .en      (bypass),
+    .test_en (scan_en),
+    .gclk    (bypass_access_clk)
+  );
+
+  always_ff @(posedge bypass_write_clk) begin
+    bypass_addr_q <= sram_addr;
+    bypass_data_q <= sram_wdata;
+  end
+
+  always_ff @(posedge bypass_access_clk) begin
+    bypass_match_q <= sram_ce && !sram_we && (sram_addr == bypass_addr_q);
+  end
+
+  // Read the stored word on an address match and zero otherwise
+  assign read_data = bypass ? (bypass_match_q ? bypass_data_q : '0) : sram_rdata;
+  assign func_rdata = read_data;
 
   // Track the read in the macro
   always_ff @(posedge clk) begin
@@ -112,7 +152,7 @@ module kvs_bist_collar #(
   end
 
   // Compare the read word group by group
-  assign mismatch = sram_rdata ^ {WIDTH{read_expect_q}};
+  assign mismatch = read_data ^ {WIDTH{read_expect_q}};
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     kvs_lowest_one #(

@@ -40,7 +40,8 @@ module kvs_core
   input  logic [7:0]         reg_addr,
   input  logic [31:0]        reg_wdata,
   output logic               reg_ack,
-  output logic [31:0]        reg_rdata
+  output logic [31:0]        reg_rdata,
+  output logic               macro_bypass
 );
 
   localparam int ENTRY_BITS = $clog2(INFLIGHT_ENTRIES);
@@ -329,7 +330,8 @@ module kvs_core
     .reg_addr        (reg_addr),
     .reg_wdata       (reg_wdata),
     .reg_ack         (reg_ack),
-    .reg_rdata       (reg_rdata)
+    .reg_rdata       (reg_rdata),
+    .macro_bypass    (macro_bypass)
   );
 
   // Flag a bucket writer in S6, which will be in S7 beside the request issuing now

@@ -26,13 +26,17 @@ module kvs_counters
   input  logic [7:0]          reg_addr,
   input  logic [31:0]         reg_wdata,
   output logic                reg_ack,
-  output logic [31:0]         reg_rdata
+  output logic [31:0]         reg_rdata,
+
+  // Test control
+  output logic                macro_bypass
 );
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_STATUS = 8'h01;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h02;
   localparam logic [7:0] ADDRESS_CONFIG = 8'h03;
+  localparam logic [7:0] ADDRESS_TEST = 8'h08;
   localparam logic [7:0] ADDRESS_COUNTER_FIRST = 8'h10;
   localparam logic [7:0] ADDRESS_COUNTER_LAST = 8'h10 + 8'(2 * COUNTERS - 1);
   localparam logic [31:0] SLICE_ID = 32'h4B565301;
@@ -45,6 +49,7 @@ module kvs_counters
   logic [3:0]          counter_index;
   logic [39:0]         counter_value;
   logic [31:0]         read_value;
+  logic                macro_bypass_q;
 
   // Register events first, since the counters sit away from the write-back
   always_ff @(posedge clk) begin
@@ -59,6 +64,17 @@ module kvs_counters
   end
 
   assign clear_all = reg_req && reg_write && (reg_addr == ADDRESS_CONTROL) && reg_wdata[0];
+
+  // Keep the macro bypass choice, which acts only while scan_mode is high
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      macro_bypass_q <= 1'b1;
+    end else if (reg_req && reg_write && (reg_addr == ADDRESS_TEST)) begin
+      macro_bypass_q <= reg_wdata[0];
+    end
+  end
+
+  assign macro_bypass = macro_bypass_q;
 
   // Count, wrapping at 40 bits. The halves increment side by side, the high
   // half taking its carry from an AND of the low half, to keep the carry chain short.
@@ -103,6 +119,7 @@ module kvs_counters
         ADDRESS_ID: read_value = SLICE_ID;
         ADDRESS_STATUS: read_value = {28'd0, bist_done, bist_busy, clear_busy, serving};
         ADDRESS_CONFIG: read_value = 32'(INFLIGHT_ENTRIES);
+        ADDRESS_TEST: read_value = {31'd0, macro_bypass_q};
         default: read_value = '0;
       endcase
     end

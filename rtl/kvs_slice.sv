@@ -98,6 +98,10 @@ module kvs_slice #(
   logic [11:0]         bist_mask;
   logic [11:0][19:0]   bist_records;
 
+  // Macro bypass for scan capture
+  logic                macro_bypass_enable;
+  logic                macro_bypass;
+
   // Synchronize each domain's reset
   kvs_reset_sync u_rst_sync_core (
     .clk        (clk),
@@ -154,8 +158,12 @@ module kvs_slice #(
     .reg_addr     (reg_addr),
     .reg_wdata    (reg_wdata),
     .reg_ack      (reg_ack),
-    .reg_rdata    (reg_rdata)
+    .reg_rdata    (reg_rdata),
+    .macro_bypass (macro_bypass_enable)
   );
+
+  // Bypass the macros only in scan mode
+  assign macro_bypass = scan_mode && macro_bypass_enable;
 
   // Key macros, BIST numbers 0 to 3
   kvs_sram #(
@@ -164,6 +172,7 @@ module kvs_slice #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .bypass       (macro_bypass),
     .ce           (key_ce[0]),
     .we           (key_we[0]),
     .addr         (key_addr[0]),
@@ -187,6 +196,7 @@ module kvs_slice #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .bypass       (macro_bypass),
     .ce           (key_ce[1]),
     .we           (key_we[1]),
     .addr         (key_addr[1]),
@@ -210,6 +220,7 @@ module kvs_slice #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .bypass       (macro_bypass),
     .ce           (key_ce[2]),
     .we           (key_we[2]),
     .addr         (key_addr[2]),
@@ -233,6 +244,7 @@ module kvs_slice #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .bypass       (macro_bypass),
     .ce           (key_ce[3]),
     .we           (key_we[3]),
     .addr         (key_addr[3]),
@@ -257,6 +269,7 @@ module kvs_slice #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .bypass       (macro_bypass),
     .ce           (meta_ce[0]),
     .we           (meta_we[0]),
     .addr         (meta_addr[0]),
@@ -280,6 +293,7 @@ module kvs_slice #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .bypass       (macro_bypass),
     .ce           (meta_ce[1]),
     .we           (meta_we[1]),
     .addr         (meta_addr[1]),
@@ -303,6 +317,7 @@ module kvs_slice #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .bypass       (macro_bypass),
     .ce           (meta_ce[2]),
     .we           (meta_we[2]),
     .addr         (meta_addr[2]),
@@ -326,6 +341,7 @@ module kvs_slice #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .bypass       (macro_bypass),
     .ce           (meta_ce[3]),
     .we           (meta_we[3]),
     .addr         (meta_addr[3]),
@@ -350,6 +366,7 @@ module kvs_slice #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .bypass       (macro_bypass),
     .ce           (bucket_ce[0]),
     .we           (bucket_we[0]),
     .addr         (bucket_addr[0]),
@@ -373,6 +390,7 @@ module kvs_slice #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .bypass       (macro_bypass),
     .ce           (bucket_ce[1]),
     .we           (bucket_we[1]),
     .addr         (bucket_addr[1]),
@@ -396,6 +414,7 @@ module kvs_slice #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .bypass       (macro_bypass),
     .ce           (bucket_ce[2]),
     .we           (bucket_we[2]),
     .addr         (bucket_addr[2]),
@@ -419,6 +438,7 @@ module kvs_slice #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .bypass       (macro_bypass),
     .ce           (bucket_ce[3]),
     .we           (bucket_we[3]),
     .addr         (bucket_addr[3]),

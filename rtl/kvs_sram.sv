@@ -6,6 +6,7 @@ module kvs_sram #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             bypass,
 
   // Functional port
   input  logic             ce,
@@ -39,6 +40,7 @@ module kvs_sram #(
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .bypass       (bypass),
     .func_ce      (ce),
     .func_we      (we),
     .func_addr    (addr),
