@@ -24,7 +24,7 @@ MIRRORED = [("key0", "key3"), ("key1", "key2"), ("meta0", "meta2"), ("meta1", "m
             ("bucket0", "bucket3"), ("bucket1", "bucket2")]
 SYNC_FIRST = ".first_stage"
 SYNC_SECOND = ".second_stage"
-SETTINGS = ["core_utilization", "core_aspect", "core_width", "core_height", "core_margin", "macro_halo", "signal_layers", "clock_layers",
+SETTINGS = ["core_utilization", "test_logic_utilization", "core_aspect", "core_width", "core_height", "core_margin", "macro_halo", "signal_layers", "clock_layers",
             "io_hor_layer", "io_ver_layer", "tech_lef", "cell_lefs", "macro_lefs"]
 
 
@@ -297,10 +297,13 @@ def check_outline(settings, floorplan, design, masters):
     setting = float(settings["core_utilization"])
     report("utilization setting", abs(setting - UTILIZATION) <= UTILIZATION_TOLERANCE + 1e-9,
            f"core_utilization {setting:.3f}, target {UTILIZATION:.2f} +- {UTILIZATION_TOLERANCE:.2f}")
-    report("utilization at floorplan", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-           f"starting utilization {100 * utilization:.2f}% ({cell_area:.0f} um2 of cells and {macro_area:.0f} um2 of macros in "
-           f"{width:.3f} x {height:.3f} um), {100 * with_taps:.2f}% with taps, target {100 * UTILIZATION:.0f} +- "
-           f"{100 * UTILIZATION_TOLERANCE:.0f} points")
+    test_logic = float(settings["test_logic_utilization"])
+    expected = UTILIZATION + test_logic
+    report("utilization at floorplan", abs(utilization - expected) <= UTILIZATION_TOLERANCE,
+           f"starting utilization {100 * utilization:.2f}% against {100 * UTILIZATION:.0f}% at RTL freeze "
+           f"({cell_area:.0f} um2 of cells and {macro_area:.0f} um2 of macros in {width:.3f} x {height:.3f} um), "
+           f"{100 * with_taps:.2f}% with taps, expected {100 * UTILIZATION:.0f}% plus {100 * test_logic:.0f} points of "
+           f"macro bypass, +- {100 * UTILIZATION_TOLERANCE:.0f} points")
 
     aspect_setting = float(settings["core_aspect"])
     report("aspect setting", abs(aspect_setting / ASPECT - 1) <= ASPECT_TOLERANCE,

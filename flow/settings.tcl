@@ -49,6 +49,8 @@ set synth_netlist $results_dir/1_synth.v
 # The outline was frozen at RTL freeze, when 53% starting utilization at 4.5:1 gave this core. A later
 # synthesis keeps it, so its starting utilization moves instead of the outline, pin edges and rows.
 set core_utilization 0.53
+# The macro bypass of release 1.1 (1,901 flops and the read-data gates) adds about 2 points at the frozen outline.
+set test_logic_utilization 0.02
 set core_aspect      4.5
 set core_width       461.700
 set core_height      102.600
