@@ -24,3 +24,8 @@ set_max_delay -ignore_clock_latency 1176 -from [get_ports ring_rst_n]
 # flow pads their hold as shift mode, with every clock in the tester's phase, checks it.
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0 -add_delay [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival tck] -min 0 -add_delay [get_ports {scan_in[*]}]
+
+# Mode select
+# scan_mode is static in every mode, and each sign-off mode sets it by case analysis. Cut its port paths here,
+# which would otherwise carry the port delay through the macro bypass select into the read-data logic.
+set_false_path -from [get_ports scan_mode]

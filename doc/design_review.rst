@@ -156,3 +156,55 @@ into the runs records.
        latency. A reset aborts BIST with busy and done low, and the records
        are not reset by ``rst_n``.
      - TAP and BIST reset run of the testbench.
+
+The macro bypass of release 1.1 changed the test logic around the macros,
+and its plan was reviewed the same way (DR-14 to DR-17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - A shadow word that answers every read whatever its address leaves the
+       eight address inputs of each macro, with their hold buffers, without
+       an observation point, and a read after a cycle without an access
+       would return the macro's unknown output in the fakeram model.
+     - high
+     - The shadow stores the write's address with its word. A read returns
+       the word on an address match and zero otherwise, and zero after a
+       cycle without a read.
+     - Fault coverage by unit of the macro wrappers (run 19). Scan bypass
+       run of the testbench (a get whose row is not the last written misses).
+   * - DR-15
+     - The BIST comparator reads the macro output directly. In capture its
+       compare and encoders (about 1,800 gates over the 12 collars) stay
+       behind unknown read data, so a comparator stuck at equal is still
+       missed by one capture.
+     - high
+     - The comparator takes the same bypassed read data as the pipeline.
+     - Fault coverage of the collars (run 19).
+   * - DR-16
+     - A bypass that is always on in scan mode stops every capture from
+       reading a macro, so the read path from the macro output through the
+       new gate, and the sequential capture of run 9, can no longer be
+       tested by scan.
+     - medium
+     - Register TEST bit 0 selects the bypass. It is 1 after ``rst_n``, and
+       a pattern loads it through its chain. Run 9's capture patterns load
+       it 0 and read the macros.
+     - Scan capture run on the 1.1 netlist. Scan bypass run of the
+       testbench (bit 0 gives the service answers in scan mode).
+   * - DR-17
+     - A select register that only a reset sets to 1 is constant from reset
+       on, and synthesis replaces it by a tie. A chain then has no bit that
+       turns the bypass off.
+     - medium
+     - The TEST register can be written through the ring, so the select is
+       a real register and keeps its scan flop.
+     - Scan bypass run of the testbench (TEST written 0 and 1 and read
+       back). The fault model fails when the pinned select flop is missing.

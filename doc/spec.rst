@@ -565,8 +565,8 @@ Scan
 ----
 
 Every flop is a mux-D scan flop apart from the 16 listed below. The stitched
-placement has 10,191 scan flops (265 on ``tck``, 539 on ``ring_clk`` and 9,387
-on ``clk``), which form 16 chains of 636 and 637 flops, within the
+placement has 12,092 scan flops (265 on ``tck``, 539 on ``ring_clk`` and 11,288
+on ``clk``), which form 16 chains of 755 and 756 flops, within the
 specification's balance of two flops. The chains are stitched after the trial
 placement. The flops of each clock are ordered in columns 1.62 um wide from
 west to east, up one column and down the next, and the clocks follow each
@@ -596,11 +596,65 @@ Reset synchronizers (two, three flops)   6       bypassed by ``scan_mode``
 
 ``scan_en`` drives the test enable of the integrated clock gates, which are
 all open during shift. It also holds the chip enable of each macro
-low, so shift cannot disturb the macros and their contents survive.
-ATPG can then write a known word in one capture, read it in a later one and
-test the logic behind the macros (the bucket merge, tag compare, key compare
-and BIST comparators). Hold ``trst_n`` low during scan test, so that the TAP
-flops outside the chains are in a known state.
+low, so shift cannot disturb the macros and their contents survive. Hold
+``trst_n`` low during scan test, so that the TAP flops outside the chains are
+in a known state.
+
+Macro bypass
+~~~~~~~~~~~~
+
+A macro's read data is unknown after shift, because shift leaves the address
+and data of the last access random. With one capture after shift, the logic
+behind the 12 macros (the collars' comparators, the bucket merge and tag
+compare, the key compare and write-back) is then behind an unknown, and the
+buffers at the macro inputs have no observation point. Run 10 graded this at
+55.2% stuck-at coverage, with 86,570 faults untestable and 36,950 without a
+path to a scan flop.
+
+Each collar therefore has a bypass for scan capture. With ``scan_mode`` high
+and bit 0 of register TEST at 1 (its value after ``rst_n``), the collar
+answers as a memory of one word. A write stores the word and address on the
+macro pins in shadow registers, and a read returns the stored word in the
+next cycle on an address match and zero otherwise, to the pipeline and to the
+BIST comparator alike. The interface specification gives what is seen at the
+ports. A capture then takes the read data from scan flops, observes every
+macro input through the shadow registers and the address compare, and sees no
+unknown from the macros in any state. The shadow registers are clocked
+through two clock gates per collar, which open only in bypass or, through
+their test enable, in shift, so they hold still in service. A pattern that
+writes a macro in one capture and reads it in a later one (run 9) loads TEST
+bit 0 with 0 through its chain.
+
+Two ways were weighed, a bypass and patterns with two or more capture cycles
+that write and then read each macro. The table gives the figures of each.
+
+====================================  ======================================  ======================================
+Item                                  Bypass (built)                          Write-then-read capture
+====================================  ======================================  ======================================
+Cells added (synthesis)               5,767, of them 1,901 flops              none
+Cell area added                       937 um\ :sup:`2` (1.98 points of        none
+                                      starting utilization)
+Delay out of the macros               one gate on every read-data bit         none
+Delay into the macros                 shadow flop and gate loads on the       none
+                                      macro input nets
+Cost in functional mode               that gate, and the leakage of the       none
+                                      shadow flops, whose clocks stop
+X sources left in capture             none from the macros                    every macro word not written in the
+                                                                              pattern, and every read after a
+                                                                              cycle without an access
+Tester cycles per pattern             756 shifts and 1 capture                756 shifts and 3 captures or more
+                                                                              (write, read, use of the data)
+Pattern generation                    one capture, the project's fault        sequential, with a model of each
+                                      simulation and solver                   macro, which the project lacks
+====================================  ======================================  ======================================
+
+The bypass was chosen. Its cost is about 2 points of utilization at the frozen
+outline and one gate in the groups out of the macros, which had 127.1 ps of
+setup slack at SS in run 13. Its patterns are graded exactly by the one-capture
+fault simulation that the project already has, while the write-then-read way
+would reach at most the controlled bound of run 10 (94.1%), and only with a
+sequential pattern generator. Run 18 gives the layout's figures for both
+groups and run 19 the coverage.
 
 Floorplan
 ---------
