@@ -12,6 +12,10 @@ VIEW_FILES     := $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_COPIES) $(VIE
 VIEW_INPUTS    := $(RESULTS_DIR)/6_final.odb $(SETTINGS) flow/common.tcl flow/views.tcl $(TOOL_FILES)
 export VIEWS_DIR VIEWS_WORK_DIR
 
+# Thread count of the view and check sessions, which no stamp holds, so it can change without rerunning the layout
+VIEWS_THREADS ?= $(NUM_THREADS)
+VIEWS_PNR_RUN  = $(subst -threads $(NUM_THREADS),-threads $(VIEWS_THREADS),$(PNR_RUN))
+
 # Write the models on the sign-off's extraction once it exists, which the integration check compares them with,
 # and on the router's extraction before that
 SIGNOFF_SPEF_slow := $(SIGNOFF_OUT)/parasitics/SS.spef
@@ -35,8 +39,8 @@ views-abstract: $(VIEWS_AFTER)
 	@date +%s > $(VIEWS_WORK_DIR)/start
 	$(call run_stage,7_1_abstract,$(VIEW_INPUTS),$(PNR_VERSION),\
 	  $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_WORK_DIR)/pins.txt,\
-	  VIEW_STEP=abstract $(PNR_RUN) flow/views.tcl)
-	@VIEW_STEP=lef $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/7_1_abstract_read.log 2>&1 \
+	  VIEW_STEP=abstract $(VIEWS_PNR_RUN) flow/views.tcl)
+	@VIEW_STEP=lef $(VIEWS_PNR_RUN) flow/views.tcl > $(LOG_DIR)/7_1_abstract_read.log 2>&1 \
 	  || { tail -n 15 $(LOG_DIR)/7_1_abstract_read.log; echo "views: FAIL, see $(LOG_DIR)/7_1_abstract_read.log"; exit 1; }
 	@grep '^views: ' $(LOG_DIR)/7_1_abstract_read.log
 	@for mode in $(VIEW_MODES); do \
@@ -46,7 +50,7 @@ views-abstract: $(VIEWS_AFTER)
 
 # Timing read-back, copies and manifest
 views: $(addprefix view-,$(VIEW_TIMING))
-	@DESIGN=$(DESIGN) VIEW_MODELS="$(VIEW_MODELS)" sta -no_init -no_splash -exit -threads $(NUM_THREADS) \
+	@DESIGN=$(DESIGN) VIEW_MODELS="$(VIEW_MODELS)" sta -no_init -no_splash -exit -threads $(VIEWS_THREADS) \
 	  flow/views_liberty.tcl > $(LOG_DIR)/7_3_liberty_read.log 2>&1 \
 	  || { cat $(LOG_DIR)/7_3_liberty_read.log; echo "views: FAIL, see $(LOG_DIR)/7_3_liberty_read.log"; exit 1; }
 	@grep '^views: ' $(LOG_DIR)/7_3_liberty_read.log
@@ -82,13 +86,13 @@ views: $(addprefix view-,$(VIEW_TIMING))
 $(addprefix view-,$(VIEW_TIMING)): view-%: views-abstract
 	$(call run_stage,7_2_timing_$*,$(VIEW_INPUTS) $(VIEW_SPEF_$(word 2,$(subst _, ,$*))) $(KIT_LIBS) $(VIEWS_WORK_DIR)/$(word 1,$(subst _, ,$*))_model.sdc $(SIGNOFF_DIR)/sdc.tcl $(PLATFORM_DIR)/setRC.tcl flow/views_model.py,$(PNR_VERSION),\
 	  $(VIEWS_DIR)/$(DESIGN)_$*.lib,\
-	  VIEW_STEP=timing VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_SPEF=$(VIEW_SPEF_$(word 2,$(subst _, ,$*))) $(PNR_RUN) flow/views.tcl \
+	  VIEW_STEP=timing VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_SPEF=$(VIEW_SPEF_$(word 2,$(subst _, ,$*))) $(VIEWS_PNR_RUN) flow/views.tcl \
 	  && python3 flow/views_model.py $(VIEWS_DIR)/$(DESIGN)_$*.lib $(VIEWS_WORK_DIR)/$(word 1,$(subst _, ,$*))_model.sdc)
 
 # Read back an abstract that lacks pins and a truncated timing view, and check an empty view, each of which must fail
 views-bad:
 	@$(call need_views,$(VIEWS_WORK_DIR)/pins.txt) || { echo "views-bad: run make views first"; exit 1; }
-	@if VIEWS_DIR=tests/cases/views_bad VIEW_STEP=lef $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_bad_abstract.log 2>&1; then \
+	@if VIEWS_DIR=tests/cases/views_bad VIEW_STEP=lef $(VIEWS_PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_bad_abstract.log 2>&1; then \
 	  echo "views-bad: the read-back passed an abstract without its pins"; exit 1; \
 	elif ! grep -q 'disagrees with the layout' $(LOG_DIR)/views_bad_abstract.log; then \
 	  tail -n 5 $(LOG_DIR)/views_bad_abstract.log; echo "views-bad: the abstract read-back failed for another reason"; exit 1; \
@@ -151,17 +155,17 @@ views-check-signoff:
 $(addprefix views-flat-,$(VIEW_TIMING)): views-flat-%:
 	@test -s $(CHECK_SPEF_$(word 2,$(subst _, ,$*))) || { echo "views-check: FAIL, $(CHECK_SPEF_$(word 2,$(subst _, ,$*))) is missing"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
-	$(call run_stage,7_4_flat_$*,$(CHECK_FLAT_INPUTS) $(CHECK_SPEF_$(word 2,$(subst _, ,$*))),$(NUM_THREADS),\
+	$(call run_stage,7_4_flat_$*,$(CHECK_FLAT_INPUTS) $(CHECK_SPEF_$(word 2,$(subst _, ,$*))),,\
 	  $(CHECK_DIR)/flat_$*.tsv,\
 	  VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) CHECK_SPEF=$(CHECK_SPEF_$(word 2,$(subst _, ,$*))) \
-	  CHECK_OUTPUT=$(CHECK_DIR)/flat_$*.tsv CHECK_KIT=$(CHECK_DIR)/kit_$* sta -no_init -no_splash -exit -threads $(NUM_THREADS) flow/views_flat.tcl)
+	  CHECK_OUTPUT=$(CHECK_DIR)/flat_$*.tsv CHECK_KIT=$(CHECK_DIR)/kit_$* sta -no_init -no_splash -exit -threads $(VIEWS_THREADS) flow/views_flat.tcl)
 
 # Build the top from the abstract and time it with each view: (1) view name, (2) view file, (3) output folder
 define time_top
 	VIEW_MODE=$(word 1,$(subst _, ,$(1))) VIEW_CORNER=$(word 2,$(subst _, ,$(1))) CHECK_VIEW=$(2) \
 	  CHECK_LEF=$(VIEWS_DIR)/$(DESIGN).lef CHECK_SDC=$(VIEWS_DIR)/sdc/$(DESIGN)_$(word 1,$(subst _, ,$(1))).sdc \
 	  CHECK_FLAT=$(CHECK_DIR)/flat_$(1).tsv CHECK_DRIVERS=$(CHECK_DIR)/flat_func_$(word 2,$(subst _, ,$(1))).tsv CHECK_TOP_DIR=$(CHECK_DIR)/top CHECK_OUTPUT=$(3)/top_$(1).tsv \
-	  $(OPENROAD) -exit -no_splash -no_init -threads $(NUM_THREADS) $(CHECK_TOP)/top.tcl > $(3)/top_$(1).log 2>&1 \
+	  $(OPENROAD) -exit -no_splash -no_init -threads $(VIEWS_THREADS) $(CHECK_TOP)/top.tcl > $(3)/top_$(1).log 2>&1 \
 	  || { tail -n 15 $(3)/top_$(1).log; echo "views-check: FAIL, see $(3)/top_$(1).log"; exit 1; }; \
 	  grep '^views-check: ' $(3)/top_$(1).log | tail -n 1
 endef
