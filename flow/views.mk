@@ -160,11 +160,12 @@ $(addprefix views-flat-,$(VIEW_TIMING)): views-flat-%:
 	  VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) CHECK_SPEF=$(CHECK_SPEF_$(word 2,$(subst _, ,$*))) \
 	  CHECK_OUTPUT=$(CHECK_DIR)/flat_$*.tsv CHECK_KIT=$(CHECK_DIR)/kit_$* sta -no_init -no_splash -exit -threads $(VIEWS_THREADS) flow/views_flat.tcl)
 
-# Build the top from the abstract and time it with each view: (1) view name, (2) view file, (3) output folder
+# Build the top from the abstract and time it with each view: (1) view name, (2) view file, (3) output folder,
+# (4) folder of the flat timing, the check's own by default
 define time_top
 	VIEW_MODE=$(word 1,$(subst _, ,$(1))) VIEW_CORNER=$(word 2,$(subst _, ,$(1))) CHECK_VIEW=$(2) \
 	  CHECK_LEF=$(VIEWS_DIR)/$(DESIGN).lef CHECK_SDC=$(VIEWS_DIR)/sdc/$(DESIGN)_$(word 1,$(subst _, ,$(1))).sdc \
-	  CHECK_FLAT=$(CHECK_DIR)/flat_$(1).tsv CHECK_DRIVERS=$(CHECK_DIR)/flat_func_$(word 2,$(subst _, ,$(1))).tsv CHECK_TOP_DIR=$(CHECK_DIR)/top CHECK_OUTPUT=$(3)/top_$(1).tsv \
+	  CHECK_FLAT=$(or $(4),$(CHECK_DIR))/flat_$(1).tsv CHECK_TOP_DIR=$(CHECK_DIR)/top CHECK_OUTPUT=$(3)/top_$(1).tsv \
 	  $(OPENROAD) -exit -no_splash -no_init -threads $(VIEWS_THREADS) $(CHECK_TOP)/top.tcl > $(3)/top_$(1).log 2>&1 \
 	  || { tail -n 15 $(3)/top_$(1).log; echo "views-check: FAIL, see $(3)/top_$(1).log"; exit 1; }; \
 	  grep '^views-check: ' $(3)/top_$(1).log | tail -n 1
@@ -182,9 +183,10 @@ views-check: views views-check-top $(addprefix views-flat-,$(VIEW_TIMING)) views
 	@python3 flow/views_compare.py --flat-dir $(CHECK_DIR) --top-dir $(CHECK_DIR) --views $(VIEW_TIMING) \
 	  --tolerance $(VIEWS_TOLERANCE) --listed $(CHECK_LISTED) --table $(CHECK_DIR)/slack.rst
 
-# Slow one arc of a view by 40 ps and expect the comparison to fail on that port
+# Slow one arc of a view by 40 ps and expect the comparison to fail on that port, and take the early driver
+# delays out of a flat table and expect the top to stop
 CHECK_BAD_DIR := $(CHECK_DIR)/bad
-views-check-bad: views-check-top views-flat-func_slow
+views-check-bad: views-check-top views-flat-func_slow views-flat-shift_slow
 	@mkdir -p $(CHECK_BAD_DIR)
 	@python3 $(CHECK_TOP)/slow_arc.py $(VIEWS_DIR)/$(DESIGN)_func_slow.lib $(CHECK_BAD_DIR)/$(DESIGN)_func_slow.lib rsp_valid 40
 	@$(call time_top,func_slow,$(CHECK_BAD_DIR)/$(DESIGN)_func_slow.lib,$(CHECK_BAD_DIR))
@@ -195,4 +197,13 @@ views-check-bad: views-check-top views-flat-func_slow
 	  tail -n 5 $(CHECK_BAD_DIR)/compare.log; echo "views-check-bad: the comparison failed for another reason"; exit 1; \
 	fi
 	@grep 'rsp_valid setup reads' $(CHECK_BAD_DIR)/compare.log
-	@echo "views-check-bad: the comparison refuses a view with one arc 40 ps slow"
+	@awk -F '\t' -v OFS='\t' '$$1 == "driver" { $$4 = "none"; $$6 = "none" } { print }' \
+	  $(CHECK_DIR)/flat_shift_slow.tsv > $(CHECK_BAD_DIR)/flat_shift_slow.tsv
+	@if ( $(call time_top,shift_slow,$(VIEWS_DIR)/$(DESIGN)_shift_slow.lib,$(CHECK_BAD_DIR),$(CHECK_BAD_DIR)) ) \
+	  > $(CHECK_BAD_DIR)/drivers.log 2>&1; then \
+	  echo "views-check-bad: the top ran with flat timing that lacks the early driver delays"; exit 1; \
+	elif ! grep -q 'but gives no driver delay for it' $(CHECK_BAD_DIR)/top_shift_slow.log; then \
+	  tail -n 5 $(CHECK_BAD_DIR)/top_shift_slow.log; echo "views-check-bad: the top failed for another reason"; exit 1; \
+	fi
+	@grep -o -m 1 'views-check: .* but gives no driver delay for it' $(CHECK_BAD_DIR)/top_shift_slow.log
+	@echo "views-check-bad: the comparison refuses a view with one arc 40 ps slow, and the top flat timing without its early driver delays"

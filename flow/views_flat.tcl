@@ -79,8 +79,9 @@ proc worst {side port} {
     }
     list [format %.2f [expr {[$end slack] * 1e12}]] [$end check_role] $far
 }
-# Record each input's driver delay and slew at the routed port, as the path report gives them, in func mode alone,
-# since every mode drives the ports with the same cell
+# Record each input's driver delay and slew at the routed port, as the path report gives them
+# Every mode drives the ports with the same cell, but a port has an early path only in the modes that time its
+# hold, so the rows are written in each mode for the top of that mode.
 proc port_drive {options port} {
     sta::redirect_string_begin
     report_checks {*}$options -fields {slew} -digits 3
@@ -97,18 +98,18 @@ proc drive_row {port options} {
     join [list driver $port $delay_max $delay_min $slew_max $slew_min] \t
 }
 
-# Take a clock's driver from the expanded clock path of its worst path
+# Take a clock's driver from the expanded clock path of its worst path from a rising edge
+# The top gives the clock driver one delay for both edges, and shift mode launches a falling-edge path from ring_clk
+# that has the worst setup, so the rising edge that the view's arcs refer to is chosen here.
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
-if {$mode eq "func"} {
-    foreach clock [all_clocks] {
-        set port [get_full_name [get_property $clock sources]]
-        puts $file [drive_row $port [list -from $clock -format full_clock_expanded]]
-    }
+foreach clock [all_clocks] {
+    set port [get_full_name [get_property $clock sources]]
+    puts $file [drive_row $port [list -rise_from $clock -format full_clock_expanded]]
 }
 set count 0
 foreach port [get_ports *] {
     if {[get_full_name $port] in $clock_ports} continue
-    if {$mode eq "func" && [get_property $port direction] eq "input"} {
+    if {[get_property $port direction] eq "input"} {
         puts $file [drive_row [get_full_name $port] [list -from $port]]
     }
     foreach side {max min} {

@@ -7,7 +7,6 @@ set view      $::env(CHECK_VIEW)
 set abstract  $::env(CHECK_LEF)
 set block_sdc $::env(CHECK_SDC)
 set flat      $::env(CHECK_FLAT)
-set drivers   $::env(CHECK_DRIVERS)
 set top_dir   $::env(CHECK_TOP_DIR)
 set output    $::env(CHECK_OUTPUT)
 suppress_message STA 1010
@@ -83,20 +82,20 @@ proc matches {objects port} {
     return 0
 }
 
-# Read the reference arrivals and the input drivers' delays of the flat block
+# Read the reference arrivals, the input drivers' delays and the sides that the flat block times at each port
 set reference {}
 set flat_driver {}
-foreach path [list $flat $drivers] {
-    set file [open $path]
-    foreach line [split [read -nonewline $file] \n] {
-        set fields [split $line \t]
-        switch [lindex $fields 0] {
-            clock { if {$path eq $flat} { dict set reference [lindex $fields 1] [list [lindex $fields 3] [lindex $fields 4]] } }
-            driver { dict set flat_driver [lindex $fields 1] [lrange $fields 2 5] }
-        }
+set flat_timed {}
+set file [open $flat]
+foreach line [split [read -nonewline $file] \n] {
+    set fields [split $line \t]
+    switch [lindex $fields 0] {
+        clock { dict set reference [lindex $fields 1] [list [lindex $fields 3] [lindex $fields 4]] }
+        driver { dict set flat_driver [lindex $fields 1] [lrange $fields 2 5] }
+        port { if {[lindex $fields 4] ne "none"} { dict set flat_timed [lindex $fields 1] [lindex $fields 3] 1 } }
     }
-    close $file
 }
+close $file
 
 # Clocks and their uncertainty, and a check that the top drives the block as its constraints do
 set carried 0
@@ -252,7 +251,7 @@ proc drive_as_routed {driver port file} {
         lappend own [format %.3f [expr {[lindex $times 1] - [lindex $times 0]}]]
     }
     if {![dict exists $::flat_driver $port]} {
-        error "views-check: $::drivers gives no driver for $port"
+        error "views-check: $::flat gives no driver for $port"
     }
     lassign [dict get $::flat_driver $port] delay_max delay_min slew_max slew_min
     puts $file [join [list driver $port {*}$own $delay_max $delay_min] \t]
@@ -260,6 +259,9 @@ proc drive_as_routed {driver port file} {
         if {$delay ne "none"} {
             set_assigned_delay -cell -$side -from [get_pins $driver/A] -to [get_pins $driver/Y] $delay
             set_assigned_transition -$side $slew [get_pins $driver/Y]
+        } elseif {[dict exists $::flat_timed $port $side]} {
+            # Stop here, since the driver would keep its own delay into the lumped pin and move that side by it
+            error "views-check: $::flat times $port on the $side side but gives no driver delay for it"
         }
     }
 }
@@ -275,7 +277,7 @@ foreach cell [get_cells clock_drive_*] {
     set driver [get_full_name $cell]
     set port [string range $driver [string length clock_drive_] end]
     if {![dict exists $flat_driver $port] || "none" in [dict get $flat_driver $port]} {
-        error "views-check: $drivers gives no driver for the clock $port"
+        error "views-check: $flat gives no driver for the clock $port"
     }
     drive_as_routed $driver $port $file
 }
