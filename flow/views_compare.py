@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import sys
 
@@ -82,6 +83,7 @@ def main():
     seen_listed = set()
 
     rows = []
+    spreads = []
     failures = []
     for view in args.views:
         mode, corner = view.split("_")
@@ -90,6 +92,7 @@ def main():
 
         # Compare every port on both sides
         worst = {}
+        gaps = []
         for key, (flat_slack, _, _) in sorted(flat.items()):
             port, side = key
             group = group_of(port)
@@ -122,6 +125,8 @@ def main():
                 continue
             if abs(difference) > abs(entry["difference"]):
                 entry["difference"], entry["port"] = difference, port
+            if math.isfinite(difference):
+                gaps.append((difference, port, SIDES[side]))
             if abs(difference) > args.tolerance:
                 failures.append(f"{view}: {port} {SIDES[side]} reads {text(top_slack)} ps through the view "
                                 f"against {text(flat_slack)} ps flat")
@@ -136,6 +141,11 @@ def main():
                     failures.append(f"{view}: group {name} has no ports")
                     continue
                 rows.append((mode, corner, name, SIDES[side], entry))
+        if gaps:
+            sizes = sorted(abs(gap[0]) for gap in gaps)
+            spreads.append((mode, corner, len(gaps), min(gaps), max(gaps), sizes[math.ceil(0.99 * len(sizes)) - 1]))
+        else:
+            failures.append(f"{view}: no port has slack both flat and through the view")
 
     # Write the table and report
     with open(args.table, "w") as table:
@@ -150,6 +160,22 @@ def main():
                      str(entry["listed"]) if entry["listed"] else "\\-")
             table.write("  ".join(f"{word:<{width}}" for word, width in zip(words, widths)).rstrip() + "\n")
         table.write(rule + "\n")
+
+        # Sum up each view over the ports outside the listed differences
+        table.write("\n.. Gaps, view minus flat, over the ports that both time and that are not listed\n\n")
+        header = ("Mode", "Corner", "Checks", "Most pessimistic (ps)", "Most optimistic (ps)", "99% of ports (ps)")
+        cells = [header] + [(mode, corner, str(count), f"{low[0]:+.1f} ``{low[1]}`` {low[2]}",
+                             f"{high[0]:+.1f} ``{high[1]}`` {high[2]}", f"{share:.1f}")
+                            for mode, corner, count, low, high, share in spreads]
+        widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
+        rule = "  ".join("=" * width for width in widths)
+        lines = [rule, cells[0], rule] + cells[1:] + [rule]
+        for line in lines:
+            table.write(line + "\n" if isinstance(line, str) else
+                        "  ".join(f"{word:<{width}}" for word, width in zip(line, widths)).rstrip() + "\n")
+    for mode, corner, count, low, high, share in spreads:
+        print(f"views-check: {mode:<7} {corner:<4} {count} checks, most pessimistic {low[0]:+.1f} ps ({low[1]} {low[2]}), "
+              f"most optimistic {high[0]:+.1f} ps ({high[1]} {high[2]}), 99% within {share:.1f} ps")
     for mode, corner, name, check, entry in rows:
         print(f"views-check: {mode:<7} {corner:<4} {name:<12} {check:<5} flat {text(entry['flat']):>7} "
               f"view {text(entry['top']):>7} largest gap {entry['difference']:+7.1f} ps"
