@@ -123,6 +123,7 @@ include checks/lock.mk
 include checks/power.mk
 include checks/timing.mk
 include checks/route_usage.mk
+include checks/unit_regions.mk
 include checks/atpg.mk
 include flow/signoff.mk
 
