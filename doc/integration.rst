@@ -409,8 +409,9 @@ timing read the same extraction and constraints, so what remains is how a
 model stands for the block. It lumps the net behind each pin into one
 capacitance and interpolates its tables between 3 loads and 8 slews, and
 the writer derates its port checks only in part. These errors are largest
-on inputs wired almost straight to a register along the west edge, where the
-pin's own wire is most of the path. An error of 30 ps is 2.6% of the
+on the west-edge ring inputs, which run 130 to 260 um with a few buffers to
+their registers in the ring node, so that the pin's own wire is most of the
+path. An error of 30 ps is 2.6% of the
 ``clk`` period and below the 35 ps setup uncertainty. A slower or faster arc
 of 40 ps, as ``make views-check-bad`` makes, fails. Note that the tolerance
 does not detect the writer's driver trap on its own (about 25 ps on every

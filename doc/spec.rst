@@ -302,16 +302,17 @@ returns.
 Ring node
 ~~~~~~~~~
 
-The ring node sits at the west end in the ``ring_clk`` domain. It registers
-each incoming flit and forwards it one cycle later, decrementing the hop
-count of a request. A request with hop count 0 is taken off the ring into an
-8-entry request queue. Responses wait in an 8-entry response queue and go out
-in the first cycle in which the node forwards nothing. The controller keeps at
-most eight requests outstanding (its 3-bit tag), so neither queue can
-overflow. Each queue needs exactly one entry per controller tag, and the ring
-node model overflows with one entry fewer. The flit layout and register map
-are in the interface specification. The ring output is registered at the east
-edge.
+The ring node runs in the ``ring_clk`` domain and is placed over the west
+macro group (see Macro row). It registers each incoming flit and forwards it
+one cycle later, decrementing the hop count of a request. A request with hop
+count 0 is taken off the ring into an 8-entry request queue. Responses wait in
+an 8-entry response queue and go out in the first cycle in which the node
+forwards nothing. The controller keeps at most eight requests outstanding (its
+3-bit tag), so neither queue can overflow. Each queue needs exactly one entry
+per controller tag, and the ring node model overflows with one entry fewer.
+The flit layout and register map are in the interface specification. The ring
+output is registered in the ring node, so the 49 output wires cross the strip
+to the east edge.
 
 The head of the request queue crosses to ``clk`` through a four-phase
 handshake. The ring side starts a transfer only while it sees the acknowledge
@@ -333,12 +334,12 @@ Memory BIST and TAP
 Memory BIST
 ~~~~~~~~~~~
 
-A March C- sequencer in the ``clk`` domain in the central column runs the six
-elements of the interface specification (numbered 0 to 5) on all selected
-macros at once at 850 MHz. All macros have 256 words, so one address counter
-serves all 12, and the run takes 10 operations x 256 addresses = 2,560 cycles
-plus the pipeline latency. The sequencer broadcasts address, operation, data
-polarity and element number.
+A March C- sequencer in the ``clk`` domain at the north-east corner of the
+central column runs the six elements of the interface specification (numbered
+0 to 5) on all selected macros at once at 850 MHz. All macros have 256 words,
+so one address counter serves all 12, and the run takes 10 operations x 256
+addresses = 2,560 cycles plus the pipeline latency. The sequencer broadcasts
+address, operation, data polarity and element number.
 
 Each macro sits in a wrapper with its own BIST collar. The collar contains
 input multiplexers, a comparator on the read data, and a 20-bit result record
@@ -571,11 +572,11 @@ specification's balance of two flops. The chains are stitched after the trial
 placement. The flops of each clock are ordered in columns 1.62 um wide from
 west to east, up one column and down the next, and the clocks follow each
 other in the order ``tck``, ``ring_clk``, ``clk``. The order is then cut into
-16 pieces of equal length. The TAP and the ring node stand at the west end, so
-chain 0 passes from ``tck`` to ``ring_clk`` and chain 1 from ``ring_clk`` to
-``clk``, and chains 2 to 15 hold ``clk`` flops only. A DLLx1 lockup latch on
-the launching clock holds the bit for half a period at each of these two
-crossings.
+16 pieces of equal length. The 804 ``tck`` and ``ring_clk`` flops fill more
+than one chain, so chain 0 passes from ``tck`` to ``ring_clk`` and chain 1
+from ``ring_clk`` to ``clk``, and chains 2 to 15 hold ``clk`` flops only. A
+DLLx1 lockup latch on the launching clock holds the bit for half a period at
+each of these two crossings.
 
 A synchronizer's two stages stay adjacent in one chain. The second stage takes
 its scan input from its own D net, so the first stage drives no added scan
@@ -645,8 +646,10 @@ mirrored groups around a central logic column:
 
 .. code-block:: text
 
-   west | TAP, BIST regs, ring node | K0 K1 | M0/M1 | B0 B1 | central column | B2 B3 | M2/M3 | K2 K3 | ring out | east
-                                      (key 33.25 x 84, metadata 16.72 x 42 stacked in pairs, bucket 16.72 x 84)
+   west | end | K0 K1 | M0/M1 | B0 B1 | central column | B2 B3 | M2/M3 | K2 K3 | end | east
+                ring node in the        TAP, BIST        TAP data register tail,
+                band and channels       collars          BIST sequencer in the band
+                (key 33.25 x 84, metadata 16.72 x 42 stacked in pairs, bucket 16.72 x 84)
 
 Every fakeram pin lies on the west edge of the unmirrored macro. The two key
 macros of a group face each other across a shared pin channel, one of them
@@ -688,14 +691,67 @@ Bucket       276 x 5 x 0.0729 / (84 x 0.4) + 2 x 1.08 = 5.154           5.184
 ===========  =========================================================  ==========
 
 The two macro groups with their channels take 267.232 um. The central column
-gets 40% of the rest, 77.868 um, and each end keeps 58.3 um for the TAP, the
-BIST registers and the ring node in the west and the ring output in the east.
-The band above the macro row is 18.6 um high over the key and bucket macros
-and holds the ingress queue and the key pipeline (S0 to S5) under the request
-pins. The central column runs the full height and holds the hash fold, the
-issue stage and in-flight table, bucket merge and tag compare, write-back, the
-response queue, the counters and the BIST sequencer. The response pins lie on
-the south edge below it.
+gets 40% of the rest, 77.868 um, and each end keeps 58.3 um. The band above
+the macro row is 18.6 um high over the key and bucket macros and holds the
+ingress queue and the key pipeline (S0 to S5) under the request pins. The
+central column runs the full height and holds the hash fold, the issue stage
+and in-flight table, bucket merge and tag compare, write-back, the response
+queue, the counters, most of the TAP and the BIST collars of the west group.
+The response pins lie on the south edge below it.
+
+The placer is free to put the test and ring logic where its nets pull it, and
+no unit is bound to a region. In the layout of record the ends are nearly
+empty. The west end holds 160 cells (13 um\ :sup:`2` of its 5,740
+um\ :sup:`2`), among them the TDO flop beside its pin and the roots of the
+``tck`` and ``ring_clk`` trees, and the east end holds 877 cells, 871 of them
+above the macro row, mostly ingress and hash cells under the last request
+pins. ``make
+unit-regions`` counts every unit by region from the routed DEF.
+
+=================  ======  =======  ============  ====================================================
+Unit               Cells   um2      Flops x (um)  Placement, run 13
+=================  ======  =======  ============  ====================================================
+``u_tap``          1,669   219.3    3 to 373      TAP controller at the north-west corner of the
+                                                  central column (x 210 to 214 um), data register
+                                                  along the collars, 1,084 cells in the central column
+                                                  and 557 in the east group, TDO flop in the west end
+``u_mbist``        215     31.2     210 to 342    BIST sequencer, 95 cells in the central column and
+                                                  118 in the east group's band beside it
+``u_ring_node``    2,183   353.1    90 to 212     ring node, 1,050 cells in the west group's band,
+                                                  1,061 in its pin channels (663 in the B0/B1
+                                                  channel), 49 in the west end and 21 in the central
+                                                  column
+``u_ring_bridge``  189     30.6     102 to 201    core side of the ring handshake, 124 cells in the
+                                                  west group's band and channels and 65 in the central
+                                                  column
+``u_*_mem_N``      14,873  1,617.8  190 to 376    collars and the macros' hold buffers, the west
+                                                  group's collar flops all in the central column, the
+                                                  east group's split between the central column and
+                                                  the east group
+=================  ======  =======  ============  ====================================================
+
+The ring, TAP and scan pins lie on the west edge and the ring output pins on
+the east edge, so their wires run far from the logic behind them. The table
+gives the distance from each pin to the first flop behind it and the routed
+wire of the nets on the way (run 13).
+
+======================  ==============  =============  ===========  =======
+Pins                    Flops in        Distance (um)  Wire (um)    Gates
+                                        median, max    median, max  at most
+======================  ==============  =============  ===========  =======
+``ring_in_data`` (48)   ring node       130, 260       164, 614     13
+``ring_in_valid``       ring node       178, 242       209, 657     11
+``ring_out_data`` (48)  ring node       329, 372       397, 571     7
+``tdi``                 TAP             238, 351       283, 396     10
+``tms``                 TAP controller  239, 241       266, 268     6
+``trst_n``              TAP controller  237, 240       245, 245     8
+``tdo``                 TDO flop        4, 4           4, 4         2
+======================  ==============  =============  ===========  =======
+
+The long wires cost buffers and about 19 mm of wire across the strip for the
+ring output, not timing. The ports keep at least 1,269 ps of setup slack on
+the ring inputs, 1,746 ps on the ring outputs and 923 ps on the TAP inputs
+(func, SS, run 13).
 
 Pins
 ~~~~

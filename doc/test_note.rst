@@ -105,9 +105,10 @@ stage's true output. The chain list gives each flop's position, clock and the
 inversion of the bit it holds relative to ``scan_in``, which is what pattern
 generation needs.
 
-Chain 0 starts at the west end with the TAP's data and instruction shift
-registers and ends in the ring node, and chain 1 runs on from the ring node
-into the core. Chains 2 to 15 follow the ``clk`` flops from west to east in
+Chain 0 starts with the TAP's data and instruction shift registers, which
+lie in the central column (``scan_in[0]`` runs 236 um to the first of them in
+run 13), and ends in the ring node over the west macro group, and chain 1 runs
+on from the ring node into the core. Chains 2 to 15 follow the ``clk`` flops from west to east in
 columns 1.62 um wide. Sixteen flops are outside the chains: the TAP state and
 instruction registers, the BIST start bit and the TDO flop (all reset by
 ``trst_n``), and the six flops of the two reset synchronizers.
