@@ -27,6 +27,7 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 15   15_release                2f87803    sign-off      +67.1       0         +10.4        0         0        7,602        61,073
 16   15_release                b6a9eda    release       +67.1       0         +10.4        0         0        7,602        61,073
 17   15_release                c750037    release       +67.1       0         +10.4        0         0        7,602        61,073
+18   18_unit_regions           9629102    check         \-          \-        \-           \-        \-       7,602        \-
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -34,7 +35,7 @@ and 2 is the synthesized cell area. The WNS of rows 4 to 8 is sign-off's,
 on extracted parasitics, and row 3's the flow's. Rows 9 and 11 are
 simulation checks of the routed netlist of run 8, row 10 grades the
 stitched netlist of run 13's layout for stuck-at faults, and row 12 measures run
-8's layout again. Row 14 is the worse of two trial floorplans, stopped at
+8's layout again, and row 18 counts run 13's units by floorplan region. Row 14 is the worse of two trial floorplans, stopped at
 global routing. Rows 13 and 15 to 17 are one layout, rebuilt byte for
 byte. Run 16 failed the release bar on mutants, and run 17 passed it.
 The full sign-off figures of run 15 are in ``signoff.csv``, which ``signoff
