@@ -84,3 +84,101 @@ proc lift_late_leaves {clocks margin rounds estimate} {
     puts "clock lift: $lifted late leaves lifted, margin $margin ps, estimated $estimate"
     return $lifted
 }
+
+# Clock leaves on both sides of the mean
+
+# After the repairs the lift above leaves two kinds of leaf outside the margin: late leaves whose level is worth
+# more than their lateness, which a lift would turn as early, and leaves that an earlier lift took too far. A
+# late leaf, a buffer or a clock gate, is lifted here only where the level it skips does not leave it as far
+# before the mean, and an early leaf gets the delay cell at its input that brings it closest to the mean.
+
+# Return the clock input of a leaf driver, a buffer or a clock gate, or nothing
+proc leaf_input_pin {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} { return A }
+    if {[string match ICG* $master]} { return CLK }
+    return ""
+}
+
+proc leaf_input_arrival {clock inst} {
+    slow_clock_arrival $clock [get_pins "[$inst getName]/[leaf_input_pin $inst]"]
+}
+
+proc delay_early_leaf {clock leaf early cells} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set before [leaf_input_arrival $clock $leaf]
+    lassign [$leaf getLocation] x y
+    set name "[$leaf getName]_delay"
+    set inst [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins "[$leaf getName]/[leaf_input_pin $leaf]"] -buffer_cell [lindex $cells 0] \
+        -buffer_name $name -net_name $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]]
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+    set best ""
+    set best_gap $early
+    foreach cell $cells {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set gap [expr {$early + [leaf_input_arrival $clock $leaf] - $before}]
+        if {abs($gap) < abs($best_gap)} {
+            set best $cell
+            set best_gap $gap
+        }
+    }
+    if {$best eq ""} {
+        remove_delay_cell $inst
+        return ""
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    set_dont_touch [get_cells [$inst getName]]
+    return [list $best $best_gap]
+}
+
+proc trim_clock_leaves {clocks margin rounds cells} {
+    set trimmed 0
+    foreach clock $clocks {
+        for {set round 1} {$round <= $rounds} {incr round} {
+            estimate_parasitics -placement
+            set leaf_times [leaf_arrivals $clock]
+            set all [concat {*}[dict values $leaf_times]]
+            set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+            set changed 0
+            dict for {leaf times} $leaf_times {
+                set pin [leaf_input_pin $leaf]
+                if {$pin eq ""} continue
+                set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+                if {$offset > $margin} {
+                    set input [$leaf findITerm $pin]
+                    set parent [driver_of $input]
+                    if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} continue
+                    set grandparent [driver_of [$parent findITerm A]]
+                    if {$grandparent eq "NULL" || ![string match BUF* [[$grandparent getMaster] getName]]} continue
+                    set gain [expr {[leaf_input_arrival $clock $leaf] - [leaf_input_arrival $clock $parent]}]
+                    if {$gain >= 1.5 * $offset + $margin} continue
+
+                    # Move the leaf to its parent's input net and drop a parent left without loads
+                    set parent_output [[$parent findITerm Y] getNet]
+                    $input disconnect
+                    $input connect [[$parent findITerm A] getNet]
+                    set loads [lmap iterm [$parent_output getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+                    if {![llength $loads]} {
+                        odb::dbInst_destroy $parent
+                        odb::dbNet_destroy $parent_output
+                    }
+                    puts [format "clock trim: %s leaf %s, %d sinks %.1f ps after the mean, lifted past a level of %.1f ps" \
+                        $clock [$leaf getName] [llength $times] $offset $gain]
+                    incr changed
+                } elseif {$offset < -$margin} {
+                    set result [delay_early_leaf $clock $leaf $offset $cells]
+                    if {$result eq ""} continue
+                    lassign $result cell gap
+                    puts [format "clock trim: %s leaf %s, %d sinks %.1f ps before the mean, delayed by %s to %+.1f ps" \
+                        $clock [$leaf getName] [llength $times] [expr {-$offset}] $cell $gap]
+                    incr changed
+                }
+            }
+            incr trimmed $changed
+            if {!$changed} break
+        }
+    }
+    puts "clock trim: $trimmed leaves moved or delayed, margin $margin ps"
+    return $trimmed
+}

@@ -185,6 +185,11 @@ foreach clock $clock_balance_clocks {
 global_connect
 detailed_placement
 
+# Trim the leaves left outside the margin on either side of the core tree's mean
+trim_clock_leaves $clock_balance_reference $clock_trim_margin $clock_trim_rounds $clock_trim_cells
+global_connect
+detailed_placement
+
 # Follow the tree with the port budgets
 set ::clock_tree_built 1
 read_constraints

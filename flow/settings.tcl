@@ -131,6 +131,11 @@ set clock_balance_clocks    {ring_clk tck}
 set clock_delay_cells       {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
     BUFx12f_ASAP7_75t_L}
 set clock_balance_tolerance 10
+# After the repairs, leaves more than the trim margin from their tree's mean are lifted or delayed by one of these.
+set clock_trim_margin      12
+set clock_trim_rounds      6
+set clock_trim_cells       {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+    BUFx24_ASAP7_75t_SL}
 set cts_setup_margin   0
 set hold_margin        8
 set repair_slew_margin 20
