@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 import threading
@@ -19,6 +20,7 @@ parser.add_argument("--pass-line", required=True, help="pattern of the testbench
 parser.add_argument("--fail-line", required=True, help="pattern of the testbench's fail line")
 parser.add_argument("--expect-fail", action="store_true", help="pass only when the testbench reports a failure")
 parser.add_argument("--require", action="append", default=[], help="pattern of a log line that a pass needs, repeatable")
+parser.add_argument("--keep-failed", default=None, help="folder that keeps a copy of the log of a failing run")
 parser.add_argument("command", nargs=argparse.REMAINDER, help="simulator command after --")
 arguments = parser.parse_args()
 
@@ -84,6 +86,13 @@ else:
         f"exit {status}, pass line {'seen' if passed else 'not seen'}, fail line {'seen' if failed else 'not seen'}" + \
         "".join(f", no line matching {pattern}" for pattern in missing)
 print(f"{name}: {'PASS' if verdict else 'FAIL'}, {reason}, {elapsed:.0f} s, log in {arguments.log}")
+
+# Copy a failing log under the time of the run, since the next run writes the same path
+if not verdict and arguments.keep_failed:
+    kept = Path(arguments.keep_failed) / f"{Path(arguments.log).stem}_{time.strftime('%Y%m%d_%H%M%S')}.log"
+    kept.parent.mkdir(parents=True, exist_ok=True)
+    shutil.copyfile(arguments.log, kept)
+    print(f"{name}: failing log kept in {kept}")
 if not verdict and not (passed or failed):
     print(f"{name}: last lines of the log:")
     for line in Path(arguments.log).read_text(errors="replace").splitlines()[-15:]:
