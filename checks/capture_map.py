@@ -9,6 +9,9 @@ from pathlib import Path
 FLOP_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 BIT_INDEX = re.compile(r"^(.*)\[(\d+)\]$")
 CONSTANT = re.compile(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^(){},]+?)\s*\)")
+PASS_CELL = re.compile(r"^(BUF|HB\d|INV)\w*_ASAP7_75t_\w+$")
 PACKED_2D = re.compile(r"\blogic\s*\[([^\]]+)\]\s*\[([^\]]+)\]\s*(\w+)\s*;")
 
 
@@ -31,13 +34,87 @@ def read_chains(path, count):
         elements = chains.setdefault(int(fields[0]), [])
         if int(fields[1]) != len(elements):
             fail(f"{path}:{number}: chain {fields[0]} position {fields[1]} follows {len(elements) - 1}")
-        elements.append((fields[2], fields[3], int(fields[5])))
+        elements.append((fields[2], fields[3], int(fields[5]), fields[4]))
     if sorted(chains) != list(range(count)):
         fail(f"chains {sorted(chains)} found, expected 0 to {count - 1}")
     for chain, elements in chains.items():
         if elements[0][0] != "in" or elements[-1][0] != "out":
             fail(f"chain {chain} does not run from a scan input to a scan output")
     return chains
+
+
+def plain(name):
+    return name.replace("\\", "").strip()
+
+
+# Follow each chain in the netlist from its scan input through buffers and inverters to the next scan input,
+# lockup latch or scan output, and compare the order and inversions with the list.
+# A chain list and netlist of two different stitches give the same lengths but put other flops at
+# each position, which fails the whole load and unload.
+def trace_chains(path, chains):
+    if not Path(path).is_file():
+        fail(f"no netlist {path}")
+    cells = {}
+    loads = {}
+    for master, name, body in INSTANCE.findall(Path(path).read_text()):
+        if master in ("module", "input", "output", "wire", "inout", "assign"):
+            continue
+        pins = {pin: plain(net) for pin, net in CONNECTION.findall(body)}
+        cells[plain(name)] = (master, pins)
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((plain(name), pin))
+    if not cells:
+        fail(f"no cells read from {path}")
+
+    # Find the next chain element behind a net and the inversions on the way
+    def next_element(net, where):
+        found = []
+        pending = [(net, 0)]
+        visited = set()
+        while pending:
+            net, parity = pending.pop()
+            if net in visited:
+                continue
+            visited.add(net)
+            if net.startswith("scan_out["):
+                found.append(("out", net, parity))
+            for name, pin in loads.get(net, []):
+                master, pins = cells[name]
+                if pin == "SI" and master.startswith("SDF"):
+                    found.append(("flop", name, parity))
+                elif pin == "D" and name.startswith("scan_lockup_"):
+                    found.append(("latch", name, parity))
+                elif pin == "A" and PASS_CELL.match(master) and "Y" in pins:
+                    pending.append((pins["Y"], parity ^ master.startswith("INV")))
+        if len(found) != 1:
+            fail(f"{where}: {len(found)} chain elements follow in {path}: "
+                 + (", ".join(f"{kind} {name}" for kind, name, _ in found) or "none"))
+        return found[0]
+
+    flops = latches = 0
+    for chain, elements in chains.items():
+        net, parity = f"scan_in[{chain}]", 0
+        for position, (kind, instance, inversion, _) in enumerate(elements[1:], start=1):
+            where = f"chain {chain} position {position}"
+            found_kind, found_name, hop = next_element(net, where)
+            parity ^= hop
+            listed = plain(instance)
+            if kind == "out":
+                listed = f"scan_out[{chain}]"
+            if (found_kind, found_name) != (kind, listed):
+                fail(f"{where}: the netlist {path} has {found_kind} {found_name}, the chain list has {kind} {listed}; "
+                     f"the two come from different stitches")
+            if parity != inversion:
+                fail(f"{where}: {kind} {listed} is reached with inversion {parity} in the netlist and "
+                     f"{inversion} in the chain list")
+            if kind == "flop":
+                flops += 1
+                net, parity = cells[found_name][1].get("QN", ""), parity ^ 1
+            elif kind == "latch":
+                latches += 1
+                net = cells[found_name][1].get("Q", "")
+    print(f"capture map: {flops} flops and {latches} lockup latches of the chain list traced in {path}, "
+          f"in the same order and with the same inversions")
 
 
 # Name the RTL register and bit of a flop
@@ -80,12 +157,15 @@ parser.add_argument("--module", required=True, help="SystemVerilog module with t
 parser.add_argument("--module-name", default="capture_state", help="name of that module")
 parser.add_argument("--table", required=True, help="flop table for the netlist bench to write")
 parser.add_argument("--rtl", nargs="+", required=True, help="RTL files, for the registers with two packed dimensions")
+parser.add_argument("--netlist", help="netlist whose chains must match the list")
 arguments = parser.parse_args()
 
 if not Path(arguments.chain_list).is_file():
     fail(f"no chain list {arguments.chain_list}")
 chains = read_chains(arguments.chain_list, arguments.chains)
 inner_widths = packed_arrays(arguments.rtl)
+if arguments.netlist:
+    trace_chains(arguments.netlist, chains)
 
 # Number the flops of each chain from 1 at scan_in, leaving out the lockup latches
 rows = []
@@ -94,7 +174,7 @@ out_inversion = {}
 seen = {}
 for chain in range(arguments.chains):
     position = 0
-    for kind, instance, inversion in chains[chain]:
+    for kind, instance, inversion, clock in chains[chain]:
         if kind == "flop":
             position += 1
             name, register, bit = register_of(instance)
@@ -105,7 +185,7 @@ for chain in range(arguments.chains):
             reference = name
             if bit >= 0 and leaf in inner_widths:
                 reference = f"{register}[{bit // inner_widths[leaf]}][{bit % inner_widths[leaf]}]"
-            rows.append((chain, position, inversion, reference, register, bit))
+            rows.append((chain, position, inversion, reference, register, bit, clock))
         elif kind == "out":
             out_inversion[chain] = inversion
     lengths[chain] = position
@@ -114,7 +194,7 @@ longest = max(lengths.values())
 # Count the flops of each register and take its width from the highest
 widths = {}
 counts = {}
-for _, _, _, _, register, bit in rows:
+for _, _, _, _, register, bit, _ in rows:
     widths[register] = max(widths.get(register, 1), bit + 1)
     counts[register] = counts.get(register, 0) + 1
 
@@ -129,11 +209,11 @@ with open(arguments.module, "w") as file:
                + ", ".join(str(lengths[chain]) for chain in range(arguments.chains)) + "};\n\n")
     file.write("  logic state [CHAINS][LONGEST + 1];\n\n")
     file.write("  task automatic write_state();\n")
-    for chain, position, _, name, _, _ in rows:
+    for chain, position, _, name, _, _, _ in rows:
         file.write(f"    {arguments.scope}.{name} = state[{chain}][{position}];\n")
     file.write("  endtask\n\n")
     file.write("  task automatic read_state();\n")
-    for chain, position, _, name, _, _ in rows:
+    for chain, position, _, name, _, _, _ in rows:
         file.write(f"    state[{chain}][{position}] = {arguments.scope}.{name};\n")
     file.write("  endtask\n\n")
     file.write("  // Count the RTL bits of the chain registers without a flop, which synthesis removed as constant or unused\n")
@@ -155,8 +235,8 @@ with open(arguments.module, "w") as file:
 with open(arguments.table, "w") as file:
     for chain in range(arguments.chains):
         file.write(f"chain {chain} {lengths[chain]} {out_inversion[chain]}\n")
-    for chain, position, inversion, _, register, bit in rows:
-        file.write(f"flop {chain} {position} {inversion} {register} {bit}\n")
+    for chain, position, inversion, _, register, bit, clock in rows:
+        file.write(f"flop {chain} {position} {inversion} {register} {bit} {clock}\n")
 
 registers = len({row[4] for row in rows})
 print(f"capture map: {len(rows)} flops of {registers} registers in {arguments.chains} chains of "

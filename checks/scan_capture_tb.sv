@@ -57,6 +57,7 @@ module scan_capture_tb;
   bit     out_inversion [CHAINS];
   bit     inversion [CHAINS][MAX_LENGTH + 1];
   string  register_name [CHAINS][MAX_LENGTH + 1];
+  string  clock_name [CHAINS][MAX_LENGTH + 1];
   int     bit_index [CHAINS][MAX_LENGTH + 1];
   logic   load [PATTERNS + 1][CHAINS][MAX_LENGTH + 1];
   logic   expected [PATTERNS + 1][CHAINS][MAX_LENGTH + 1];
@@ -67,6 +68,7 @@ module scan_capture_tb;
   int     skipped = 0;
   int     mismatches = 0;
   int     watch_failures = 0;
+  int     shift_mismatches = 0;
 
   // Name the watched registers
   string  watch_register [PATTERNS + 1][WATCHES];
@@ -113,6 +115,7 @@ module scan_capture_tb;
       int position;
       int flip;
       string name;
+      string clock;
       int index;
       if (tag == "chain") begin
         void'($fscanf(file, "%d %d %d", chain, position, flip));
@@ -120,10 +123,11 @@ module scan_capture_tb;
         out_inversion[chain] = flip;
         chains++;
         if (position > longest) longest = position;
-      end else if (tag == "flop" && $fscanf(file, "%d %d %d %s %d", chain, position, flip, name, index) == 5) begin
+      end else if (tag == "flop" && $fscanf(file, "%d %d %d %s %d %s", chain, position, flip, name, index, clock) == 6) begin
         inversion[chain][position] = flip;
         register_name[chain][position] = name;
         bit_index[chain][position] = index;
+        clock_name[chain][position] = clock;
         flops++;
       end else begin
         $display("scan-capture: FAIL, unreadable line in %s at %s", path, tag);
@@ -222,8 +226,36 @@ module scan_capture_tb;
     $fclose(file);
   endtask
 
+  // Count differing flops by clock
+  // Capture pulses clk alone, so a difference at a tck or ring_clk flop comes from the load or unload.
+  task automatic show_by_clock(string what, int by_clock [string]);
+    string text;
+    text = "";
+    foreach (by_clock[clock]) text = {text, (text == "") ? "" : ", ", $sformatf("%s %0d", clock, by_clock[clock])};
+    $display("scan-capture: %s, differing flops by clock: %s", what, text);
+  endtask
+
+  // Unload the first load without capture
+  task automatic check_shift();
+    int by_clock [string];
+    for (int chain = 0; chain < CHAINS; chain++)
+      for (int position = 1; position <= lengths[chain]; position++)
+        if (observed[chain][position] !== load[1][chain][position]) begin
+          shift_mismatches++;
+          by_clock[clock_name[chain][position]]++;
+          if (shift_mismatches <= REPORTED_MISMATCHES)
+            $display("scan-capture: shift check chain %0d position %0d %s[%0d]: unloaded %b, loaded %b",
+                     chain, position, register_name[chain][position], bit_index[chain][position],
+                     observed[chain][position], load[1][chain][position]);
+        end
+    $display("scan-capture: shift check, pattern 1 unloaded without capture, %0d flop states compared, %0d differ",
+             flops, shift_mismatches);
+    if (shift_mismatches != 0) show_by_clock("shift check", by_clock);
+  endtask
+
   // Compare with the reference
   task automatic compare(int pattern);
+    int by_clock [string];
     int pattern_compared = 0;
     int pattern_skipped = 0;
     int pattern_mismatches = 0;
@@ -237,6 +269,7 @@ module scan_capture_tb;
           pattern_skipped++;
         end else if (got !== want) begin
           pattern_mismatches++;
+          by_clock[clock_name[chain][position]]++;
           if (mismatches + pattern_mismatches <= REPORTED_MISMATCHES)
             $display("scan-capture: pattern %0d chain %0d position %0d %s[%0d]: netlist %b, RTL %b",
                      pattern, chain, position, register_name[chain][position], bit_index[chain][position], got, want);
@@ -249,6 +282,7 @@ module scan_capture_tb;
     mismatches += pattern_mismatches;
     $display("scan-capture: pattern %0d unloaded, %0d flop states compared, %0d differ, %0d unknown in the RTL not compared",
              pattern, pattern_compared + pattern_mismatches, pattern_mismatches, pattern_skipped);
+    if (pattern_mismatches != 0) show_by_clock($sformatf("pattern %0d", pattern), by_clock);
   endtask
 
   // Show the watched registers
@@ -311,6 +345,9 @@ module scan_capture_tb;
     // Load, capture and unload
     $display("scan-capture: loading pattern 1");
     shift(1);
+    $display("scan-capture: shift check, unloading pattern 1 while loading it again");
+    shift(1);
+    check_shift();
     for (int pattern = 1; pattern <= PATTERNS; pattern++) begin
       $display("scan-capture: capturing pattern %0d", pattern);
       capture();
@@ -322,12 +359,12 @@ module scan_capture_tb;
       show_watches(pattern);
     end
 
-    if (mismatches == 0 && watch_failures == 0 && compared > 0) begin
+    if (mismatches == 0 && watch_failures == 0 && shift_mismatches == 0 && compared > 0) begin
       $display("scan-capture: PASS, %0d flop states of %0d patterns match the RTL (%0d unknown in the RTL not compared); the words written into K2, M2 and B1 by capture came back through the key compare, bucket merge, tag compare and collar comparators",
                compared, PATTERNS, skipped);
     end else begin
-      $display("scan-capture: FAIL, %0d of %0d flop states differ from the RTL, %0d watched registers wrong",
-               mismatches, compared, watch_failures);
+      $display("scan-capture: FAIL, %0d of %0d flop states differ from the RTL, %0d watched registers wrong, %0d differ in the shift check",
+               mismatches, compared, watch_failures, shift_mismatches);
       $error("scan-capture: %0d flop states differ", mismatches);
     end
     $finish;
