@@ -3,11 +3,13 @@
 CAPTURE_NETLIST  ?= $(EQUIV_NETLIST)
 CAPTURE_CHAINS   ?= $(RESULTS_DIR)/scan_chains.txt
 CAPTURE_SEED     ?= 1
+CAPTURE_DIRECTED ?= u_core.u_counters.macro_bypass_q=0
 CAPTURE_DIR      := $(CHECKS_DIR)/scan_capture
 CAPTURE_BAD_DIR  := $(CHECKS_DIR)/scan_capture_bad
 CAPTURE_KEPT_DIR := $(CHECKS_DIR)/scan_capture_failed
 CAPTURE_FAULT    := tests/cases/scan_capture/stuck_compare.py
 CAPTURE_STALE    := tests/cases/scan_capture/restitched_chains.py
+CAPTURE_DROP     := tests/cases/scan_capture/drop_flop.py
 comma            := ,
 
 .PHONY: scan-capture scan-capture-bad
@@ -19,7 +21,8 @@ define capture_reference
 	$(call need_file,$(1),$(3))
 	@rm -rf $(2) && mkdir -p $(2)
 	@python3 checks/capture_map.py $(3) --scope scan_capture_rtl_tb.dut --module $(2)/capture_state.sv \
-	  --table $(2)/flops.txt --rtl $(RTL_FILES) $(if $(4),--netlist $(4)) > $(2)/map.log || { cat $(2)/map.log; exit 1; }
+	  --table $(2)/flops.txt --rtl $(RTL_FILES) $(if $(4),--netlist $(4)) \
+	  $(foreach register,$(CAPTURE_DIRECTED),--directed $(register)) > $(2)/map.log || { cat $(2)/map.log; exit 1; }
 	@cat $(2)/map.log
 	@printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(RTL_FILES) $(2)/capture_state.sv checks/scan_capture_rtl_tb.sv > $(2)/rtl_files.f
 	@echo "$(1): RTL reference of the capture patterns"
@@ -46,7 +49,7 @@ scan-capture: $(call netlist_for,$(CAPTURE_NETLIST)) $(CELL_MODELS)
 
 # Hold K2's collar compare at equal, then K2's key compare at differ, each of which must fail on a differing flop.
 # Then take a chain list of another stitch, which the chain trace must refuse and which, run without the trace,
-# must fail the shift check at the TAP flops.
+# must fail the shift check at the TAP flops. Last, a chain list without a directed register's flop must fail the map.
 scan-capture-bad: $(call netlist_for,$(CAPTURE_NETLIST)) $(CELL_MODELS)
 	$(call need_file,scan-capture-bad,$(CAPTURE_NETLIST))
 	$(call capture_reference,scan-capture-bad,$(CAPTURE_BAD_DIR),$(CAPTURE_CHAINS),$(CAPTURE_NETLIST))
@@ -67,4 +70,18 @@ scan-capture-bad: $(call netlist_for,$(CAPTURE_NETLIST)) $(CELL_MODELS)
 	$(call capture_reference,scan-capture-bad,$(CAPTURE_BAD_DIR)/stale,$(CAPTURE_BAD_DIR)/stale_chains.txt,)
 	$(call capture_netlist,scan-capture-bad,$(CAPTURE_BAD_DIR)/stale,$(CAPTURE_NETLIST),$(CAPTURE_BAD_DIR)/stale/sim.log,^scan-capture: FAIL$(comma) [1-9][0-9]* of,--expect-fail \
 	  --require '^scan-capture: shift check$(comma) differing flops by clock: .*tck [1-9]')
-	@echo "scan-capture-bad: PASS, the collar compare stuck at equal, the key compare stuck at differ and the stale chain list all failed"
+	@for setting in $(CAPTURE_DIRECTED); do \
+	  register=$${setting%%=*}; \
+	  python3 $(CAPTURE_DROP) $(CAPTURE_CHAINS) $$register $(CAPTURE_BAD_DIR)/no_directed.txt; status=$$?; \
+	  if [ $$status -eq 2 ]; then echo "scan-capture-bad: note, $$register has no flop here, its case is skipped"; continue; fi; \
+	  [ $$status -eq 0 ] || exit 1; \
+	  if python3 checks/capture_map.py $(CAPTURE_BAD_DIR)/no_directed.txt --scope scan_capture_rtl_tb.dut \
+	      --module $(CAPTURE_BAD_DIR)/stale/no_directed.sv --table $(CAPTURE_BAD_DIR)/stale/no_directed_flops.txt \
+	      --rtl $(RTL_FILES) --directed $$setting > $(CAPTURE_BAD_DIR)/no_directed.log; then \
+	    echo "scan-capture-bad: FAIL, the map took a chain list without $$register"; exit 1; \
+	  fi; \
+	  grep -q 'has no flop in the chain list' $(CAPTURE_BAD_DIR)/no_directed.log || \
+	    { cat $(CAPTURE_BAD_DIR)/no_directed.log; echo "scan-capture-bad: FAIL, the map failed for another reason"; exit 1; }; \
+	  sed -n 1p $(CAPTURE_BAD_DIR)/no_directed.log; \
+	done
+	@echo "scan-capture-bad: PASS, the collar compare stuck at equal, the key compare stuck at differ, and the stale chain list failed, and so did each directed register that has a flop once left out of the list"

@@ -158,6 +158,8 @@ parser.add_argument("--module-name", default="capture_state", help="name of that
 parser.add_argument("--table", required=True, help="flop table for the netlist bench to write")
 parser.add_argument("--rtl", nargs="+", required=True, help="RTL files, for the registers with two packed dimensions")
 parser.add_argument("--netlist", help="netlist whose chains must match the list")
+parser.add_argument("--directed", action="append", default=[], metavar="REGISTER=VALUE",
+                    help="register that both patterns load with a value, skipped where neither the RTL nor the list has it")
 arguments = parser.parse_args()
 
 if not Path(arguments.chain_list).is_file():
@@ -198,6 +200,24 @@ for _, _, _, _, register, bit, _ in rows:
     widths[register] = max(widths.get(register, 1), bit + 1)
     counts[register] = counts.get(register, 0) + 1
 
+# Find the directed registers in the chain list
+# A directed register that the RTL declares but that has no scan flop cannot be loaded, so that fails.
+rtl_text = "\n".join(Path(path).read_text() for path in arguments.rtl)
+directed = []
+for setting in arguments.directed:
+    register, _, value = setting.partition("=")
+    if not register or not value.isdigit():
+        fail(f"directed register {setting} is not REGISTER=VALUE")
+    flop_count = counts.get(register, 0)
+    declared = re.search(rf"\blogic\b[^;]*\b{re.escape(register.rsplit('.', 1)[-1])}\b", rtl_text)
+    if flop_count:
+        directed.append((register, int(value)))
+        print(f"capture map: {register} directed to {value} in both patterns, {flop_count} flops")
+    elif declared:
+        fail(f"{register} is declared in the RTL but has no flop in the chain list, so capture cannot load it")
+    else:
+        print(f"capture map: note, no {register} in the RTL or the chain list, its directed value {value} is skipped")
+
 # Write a module whose tasks deposit and read the chain state in the RTL by name
 source = Path(arguments.chain_list)
 with open(arguments.module, "w") as file:
@@ -215,6 +235,10 @@ with open(arguments.module, "w") as file:
     file.write("  task automatic read_state();\n")
     for chain, position, _, name, _, _, _ in rows:
         file.write(f"    state[{chain}][{position}] = {arguments.scope}.{name};\n")
+    file.write("  endtask\n\n")
+    file.write("  task automatic set_directed();\n")
+    for register, value in directed:
+        file.write(f"    {arguments.scope}.{register} = {value};\n")
     file.write("  endtask\n\n")
     file.write("  // Count the RTL bits of the chain registers without a flop, which synthesis removed as constant or unused\n")
     file.write("  function automatic int dropped_bits();\n    return 0")

@@ -354,6 +354,7 @@ module scan_capture_rtl_tb;
       fill_background();
       if (pattern == 1) set_write_pattern();
       else set_read_pattern();
+      u_state.set_directed();
       u_state.read_state();
       save_state($sformatf("%s/load_%0d.txt", directory, pattern));
       capture();
