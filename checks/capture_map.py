@@ -240,6 +240,15 @@ with open(arguments.module, "w") as file:
     for register, value in directed:
         file.write(f"    {arguments.scope}.{register} = {value};\n")
     file.write("  endtask\n\n")
+    file.write("  // Count the directed registers that left their value in capture\n")
+    file.write("  function automatic int directed_errors();\n    int errors = 0;\n")
+    for register, value in directed:
+        file.write(f"    if ({arguments.scope}.{register} !== {value}) begin\n"
+                   f"      errors++;\n"
+                   f"      $display(\"capture state: {register} is %0h after capture, directed {value}\", "
+                   f"{arguments.scope}.{register});\n"
+                   f"    end\n")
+    file.write("    return errors;\n  endfunction\n\n")
     file.write("  // Count the RTL bits of the chain registers without a flop, which synthesis removed as constant or unused\n")
     file.write("  function automatic int dropped_bits();\n    return 0")
     for register in sorted(widths):

@@ -361,6 +361,7 @@ module scan_capture_rtl_tb;
       u_state.read_state();
       save_state($sformatf("%s/expect_%0d.txt", directory, pattern));
       $display("scan-capture-rtl: pattern %0d captured, %0d flop states unknown in the RTL", pattern, unknown_count());
+      failures += u_state.directed_errors();
       if (pattern == 1) check_writes();
       else check_reads();
     end

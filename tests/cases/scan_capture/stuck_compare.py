@@ -110,18 +110,22 @@ if arguments.site == "collar":
     value = 0
     where = f"the group 0 compare of K2's collar, in front of {flop}"
 else:
-    # Take the first OR gate of the mismatch tree on the path from one K2 read bit to the match bit
-    # of the compare result, which is low when the keys are equal, and hold it high.
+    # Take the first gate of the compare tree on the path from one K2 read bit to the match bit of the compare
+    # result, and hold it at differ. Synthesis builds the tree either of OR gates on mismatch bits, held high,
+    # or of AND gates on the equal bits behind an XOR or XNOR bit compare, held low.
     flop = "u_core.u_writeback.s7_result[192]$_DFF_P_"
     net = read_net("u_key_mem_2.g_macro.u_sram", arguments.bit)
     cone = fanin(data_net(flop))
-    reached = fanout(net)
-    candidates = sorted((depth, name) for name, depth in reached.items()
-                        if name in cone and cells[name][0].startswith("OR"))
+    reached = {name: depth for name, depth in fanout(net).items() if name in cone}
+    candidates = sorted((depth, name) for name, depth in reached.items() if re.match(r"OR\d", cells[name][0]))
     if not candidates:
-        fail(f"no OR gate between rd_out[{arguments.bit}] of K2 and {flop}")
+        compares = [depth for name, depth in reached.items() if cells[name][0].startswith(("XOR", "XNOR"))]
+        candidates = sorted((depth, name) for name, depth in reached.items()
+                            if compares and depth > min(compares) and re.match(r"AND\d", cells[name][0]))
+    if not candidates:
+        fail(f"no OR gate, nor AND gate behind a bit compare, between rd_out[{arguments.bit}] of K2 and {flop}")
     gate = candidates[0][1]
-    value = 1
+    value = 1 if cells[gate][0].startswith("OR") else 0
     where = f"the key compare of K2, {candidates[0][0]} levels after rd_out[{arguments.bit}], in the cone of {flop}"
 
 # Cut the gate's output from its net and tie the net
