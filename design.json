@@ -88,7 +88,8 @@
       "+test=ring",
       "+test=tap",
       "+test=bist_reset",
-      "+test=write_buffer"
+      "+test=write_buffer",
+      "+test=scan_bypass"
     ]
   },
   "spec": "doc/spec.rst",

@@ -74,6 +74,7 @@ package kvs_ref_model_pkg;
   localparam bit [7:0] REG_STATUS = 8'h01;
   localparam bit [7:0] REG_CONTROL = 8'h02;
   localparam bit [7:0] REG_CONFIG = 8'h03;
+  localparam bit [7:0] REG_TEST = 8'h08;
   localparam bit [7:0] REG_COUNTER = 8'h10;
   localparam bit [31:0] ID_VALUE = 32'h4B56_5301;
 
@@ -246,7 +247,7 @@ package kvs_ref_model_pkg;
     endfunction
 
     // Write a way and keep the slot references in step
-    function void put_way(bit [9:0] bucket, int way, kvs_way_t value);
+    virtual function void put_way(bit [9:0] bucket, int way, kvs_way_t value);
       if (table_way[bucket][way].valid) slot_refs[table_way[bucket][way].slot]--;
       table_way[bucket][way] = value;
       if (value.valid) slot_refs[value.slot]++;
@@ -296,7 +297,7 @@ package kvs_ref_model_pkg;
     endfunction
 
     // Serve one request in arrival order and return its response
-    function kvs_response_t serve(kvs_request_t request);
+    virtual function kvs_response_t serve(kvs_request_t request);
       kvs_response_t response = '0;
       bit [31:0] crc;
       bit [9:0] bucket;
@@ -414,7 +415,7 @@ package kvs_ref_model_pkg;
       return response;
     endfunction
 
-    function void write_item(kvs_request_t request, bit [255:0] masked);
+    virtual function void write_item(kvs_request_t request, bit [255:0] masked);
       item_key[request.slot] = masked;
       item_ptr[request.slot] = request.value_ptr;
       item_len[request.slot] = request.value_len;
@@ -430,6 +431,91 @@ package kvs_ref_model_pkg;
       bit [31:0] crc = key_crc(key, key_len);
       int cand = candidate_way(bucket_of(crc), hash_tag_of(crc), key_len);
       return cand < 0 ? -1 : int'(table_way[bucket_of(crc)][cand].slot);
+    endfunction
+  endclass
+
+  // Table as the macro wrappers give it in scan bypass.
+  // The macros are still written in bypass, so the model keeps their contents apart from
+  // what a read returns, and shows the contents again when the bypass is turned off.
+  class kvs_one_word_model extends kvs_ref_model;
+    bit         bypass;
+    kvs_way_t   macro_way[BUCKETS][WAYS];
+    bit [255:0] macro_key[SLOTS];
+    bit [39:0]  macro_ptr[SLOTS];
+    bit [23:0]  macro_len[SLOTS];
+    int         last_bucket[4];
+    int         last_slot[4];
+
+    function new();
+      super.new();
+      bypass = 0;
+      for (int s = 0; s < SLOTS; s++) begin
+        macro_key[s] = '0;
+        macro_ptr[s] = '0;
+        macro_len[s] = '0;
+      end
+      for (int m = 0; m < 4; m++) last_slot[m] = -1;
+      bank_clear();
+    endfunction
+
+    // Take the bucket clear after rst_n, which writes row 255 of each bank last
+    function void bank_clear();
+      for (int b = 0; b < BUCKETS; b++)
+        for (int w = 0; w < WAYS; w++) macro_way[b][w] = '0;
+      for (int bank = 0; bank < 4; bank++) last_bucket[bank] = BUCKETS - 4 + bank;
+      show();
+    endfunction
+
+    function void set_bypass(bit on);
+      bypass = on;
+      show();
+    endfunction
+
+    // Rebuild the table and items that reads return
+    function void show();
+      for (int b = 0; b < BUCKETS; b++) begin
+        bit shown = !bypass || last_bucket[b % 4] == b;
+        for (int w = 0; w < WAYS; w++) super.put_way(10'(b), w, shown ? macro_way[b][w] : kvs_way_t'(0));
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        bit shown = !bypass || last_slot[s % 4] == s;
+        item_key[s] = shown ? macro_key[s] : '0;
+        item_ptr[s] = shown ? macro_ptr[s] : '0;
+        item_len[s] = shown ? macro_len[s] : '0;
+      end
+    endfunction
+
+    // Write the whole row of the bucket, as the write-back does
+    virtual function void put_way(bit [9:0] bucket, int way, kvs_way_t value);
+      super.put_way(bucket, way, value);
+      macro_way[bucket] = table_way[bucket];
+      last_bucket[bucket % 4] = int'(bucket);
+      if (bypass) show();
+    endfunction
+
+    virtual function void write_item(kvs_request_t request, bit [255:0] masked);
+      super.write_item(request, masked);
+      macro_key[request.slot] = masked;
+      macro_ptr[request.slot] = request.value_ptr;
+      macro_len[request.slot] = request.value_len;
+      last_slot[request.slot % 4] = int'(request.slot);
+      if (bypass) show();
+    endfunction
+
+    // Add the slot write that a replace with a candidate makes whether or not it matches.
+    // In the candidate's own macro the write comes a cycle before the read of the candidate.
+    virtual function kvs_response_t serve(kvs_request_t request);
+      bit [31:0] crc = key_crc(request.key, request.key_len);
+      bit [9:0] bucket = bucket_of(crc);
+      int cand = legal_length(request.key_len) ? candidate_way(bucket, hash_tag_of(crc), request.key_len) : -1;
+      bit writes_slot = request.opcode == OP_REPLACE && cand >= 0;
+      bit written_first = writes_slot && table_way[bucket][cand].slot[1:0] == request.slot[1:0];
+      kvs_response_t response;
+      if (written_first) write_item(request, mask_key(request.key, request.key_len));
+      response = super.serve(request);
+      if (writes_slot && !written_first && response.status == ST_NOT_STORED)
+        write_item(request, mask_key(request.key, request.key_len));
+      return response;
     endfunction
   endclass
 

@@ -1575,6 +1575,113 @@ module kvs_slice_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Macro bypass of scan mode
+
+  localparam int DRAIN_CYCLES = 16;
+
+  // Pick K1 and K2 on two rows of one bank and K3 in another bank, with slots in
+  // different macros for K1 and K2 and in K2's macro for K3
+  function automatic void bypass_keys(output bit [255:0] key[3], output bit [5:0] key_len[3], output int slot[3]);
+    int bucket;
+    random_key(key[0], key_len[0]);
+    bucket = int'(crc_of(key[0], key_len[0]) & 32'h3FF);
+    do key_in_bank(bucket & 3, key[1], key_len[1]);
+    while (int'(crc_of(key[1], key_len[1]) & 32'h3FF) == bucket);
+    do random_key(key[2], key_len[2]);
+    while (int'(crc_of(key[2], key_len[2]) & 32'h3) == (bucket & 3));
+    slot[0] = host.alloc_slot();
+    slot[1] = host.alloc_slot_in_macro((slot[0] + 1) & 3);
+    slot[2] = host.alloc_slot_in_macro(slot[1] & 3);
+    if (slot[0] < 0 || slot[1] < 0 || slot[2] < 0) fail("no free slots for the bypass keys");
+  endfunction
+
+  function automatic string bypass_key_text(bit [255:0] key[3], bit [5:0] key_len[3], int slot[3]);
+    string text = "";
+    for (int k = 0; k < 3; k++) begin
+      int bucket = int'(crc_of(key[k], key_len[k]) & 32'h3FF);
+      if (k != 0) text = {text, ", "};
+      text = {text, $sformatf("K%0d bank %0d row %0d slot %0d (macro %0d row %0d)", k + 1, bucket & 3, bucket >> 2,
+                              slot[k], slot[k] & 3, slot[k] >> 2)};
+    end
+    return text;
+  endfunction
+
+  // Set K1 and K2, read both, set K3 and read K2 and K3.
+  // With the bypass acting, K1 and then K2 miss, because their bank and key macro keep
+  // only the row written last. Each access that must see a macro waits until the write
+  // buffers drain, since a row still in a buffer has not reached the bank. This holds for
+  // the set of K2 too, which must find K1's row in the bank word, at another address.
+  task automatic bypass_sequence(string where, bit one_word, output bit [255:0] key[3],
+                                 output bit [5:0] key_len[3]);
+    int slot[3];
+    string outcome = one_word ? "miss" : "hit";
+    bypass_keys(key, key_len, slot);
+    $display("%s: %s", where, bypass_key_text(key, key_len, slot));
+
+    push_set_at(key[0], key_len[0], slot[0], ST_STORED);
+    host.wait_drained(DRAIN_CYCLES);
+    push_set_at(key[1], key_len[1], slot[1], ST_STORED);
+    host.wait_drained(DRAIN_CYCLES);
+    push_get(key[1], key_len[1], ST_HIT);
+    push_get(key[0], key_len[0], one_word ? ST_MISS : ST_HIT);
+    host.wait_drained(DRAIN_CYCLES);
+    $display("%s: set K1, set K2, get K2 hit, get K1 %s", where, outcome);
+
+    push_set_at(key[2], key_len[2], slot[2], ST_STORED);
+    host.wait_drained(DRAIN_CYCLES);
+    push_get(key[1], key_len[1], one_word ? ST_MISS : ST_HIT);
+    push_get(key[2], key_len[2], ST_HIT);
+    host.wait_drained(DRAIN_CYCLES);
+    $display("%s: set K3, get K2 %s, get K3 hit", where, outcome);
+  endtask
+
+  task automatic test_scan_bypass();
+    kvs_one_word_model one_word = new();
+    bit [255:0] key[3];
+    bit [5:0] key_len[3];
+    bit [255:0] scan_key[3];
+    bit [5:0] scan_len[3];
+    longint unsigned lock_wait;
+
+    $display("phase: TEST register with scan_mode low");
+    power_up();
+    expect_register(REG_TEST, 32'h1);
+    ring.write(REG_TEST, 32'h0);
+    expect_register(REG_TEST, 32'h0);
+    ring.write(REG_TEST, 32'h1);
+    expect_register(REG_TEST, 32'h1);
+
+    $display("phase: service answers with scan_mode low and the bypass bit at 1");
+    bypass_sequence("bit 1", 0, key, key_len);
+    ring.write(REG_TEST, 32'h0);
+    expect_register(REG_TEST, 32'h0);
+    $display("phase: service answers with scan_mode low and the bypass bit at 0");
+    bypass_sequence("bit 0", 0, key, key_len);
+    check_counters("scan_mode low", lock_wait);
+
+    // Reset with the bit left at 0, so that rst_n must set it
+    $display("phase: scan_mode high from before rst_n, bypass bit 1 after reset");
+    scan_mode = 1;
+    host.model = one_word;
+    power_up();
+    one_word.bank_clear();
+    one_word.set_bypass(1);
+    expect_register(REG_TEST, 32'h1);
+    bypass_sequence("one-word macros", 1, scan_key, scan_len);
+    check_counters("one-word macros", lock_wait);
+
+    $display("phase: bypass bit 0 in scan mode, the macros read as in service");
+    ring.write(REG_TEST, 32'h0);
+    expect_register(REG_TEST, 32'h0);
+    one_word.set_bypass(0);
+    for (int k = 0; k < 3; k++) push_get(scan_key[k], scan_len[k], ST_HIT);
+    host.wait_drained(DRAIN_CYCLES);
+    $display("bit 0 in scan mode: K1, K2 and K3 written under the bypass hit");
+    bypass_sequence("bit 0 in scan mode", 0, key, key_len);
+    check_counters("bit 0 in scan mode", lock_wait);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run the test named by +test
 
   initial begin
@@ -1602,6 +1709,7 @@ module kvs_slice_tb;
       "tap": test_tap();
       "bist_reset": test_bist_reset();
       "write_buffer": test_write_buffer();
+      "scan_bypass": test_scan_bypass();
       default: fail("unknown test");
     endcase
     $display("BENCH PASS");
