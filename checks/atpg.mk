@@ -48,13 +48,16 @@ FAULT_NETLIST  ?= $(RESULTS_DIR)/3_3_stitch.v
 FAULT_CHAINS   ?= $(RESULTS_DIR)/scan_chains.txt
 FAULT_PATTERNS ?= 8192
 FAULT_SEED     ?= 1
-FAULT_MINIMUM  ?= 50
+FAULT_PINS     ?= macro_bypass_q=1
+FAULT_TEST_FLOOR ?= 95
+FAULT_FLOOR    ?= 90
 FAULT_SIM      := $(CHECKS_DIR)/fault_sim
 FAULT_VENV     := build/fault_venv
 FAULT_SOLVER   := python-sat==1.9.dev24
 FAULT_THREADS  ?= 4
 FAULT_PARTS     = $(shell seq 0 $$(( $(FAULT_THREADS) - 1 )))
 TOPOFF_S       ?= 2400
+TOPOFF_CONTROLLED_S ?= $(TOPOFF_S)
 TOPOFF_BUDGET  ?= 1000
 space          := $(subst ,, )
 
@@ -66,55 +69,73 @@ $(FAULT_VENV)/bin/python:
 	python3.11 -m venv $(FAULT_VENV)
 	$(FAULT_VENV)/bin/pip install --quiet $(FAULT_SOLVER)
 
-# (1) check, (2) folder, (3) netlist, (4) chain list, (5) macro LEFs, (6) least coverage, (7) --expect-fail or nothing
+# Model and random patterns of one macro treatment, then the solver runs in parallel: (1) check, (2) folder,
+# (3) netlist, (4) chain list, (5) macro LEFs, (6) pins, (7) unknown or controlled, (8) solver seconds,
+# (9) status files whose detected faults the solver skips
+define fault_run
+	python3 checks/fault_model.py $(3) --liberty $(CELL_LIBERTY) $(if $(5),--macro-lef $(5)) --macros $(7) \
+	  --chains $(4) $(if $(6),--pin $(6)) --out $(2)/model_$(7).txt --names $(2)/names_$(7).txt || exit 1; \
+	$(FAULT_SIM) --model $(2)/model_$(7).txt --status $(2)/random_$(7).txt --patterns $(FAULT_PATTERNS) \
+	  --seed $(FAULT_SEED) --dump $(2)/patterns_$(7).txt --dump-count 16 --first $(2)/first_$(7).txt \
+	  --known $(2)/known_$(7).txt --rows $(2)/rows_$(7).txt --xcount $(2)/xcount_$(7).txt || exit 1; \
+	for part in $(FAULT_PARTS); do \
+	  $(FAULT_VENV)/bin/python checks/fault_topoff.py --model $(2)/model_$(7).txt --status $(2)/random_$(7).txt \
+	    --known $(2)/known_$(7).txt --simulator $(FAULT_SIM) --out $(2)/topoff_$(7).$$part.txt \
+	    --folder $(2)/topoff_$(7).$$part --part $$part --parts $(FAULT_THREADS) $(if $(9),--skip $(9)) \
+	    --budget $(TOPOFF_BUDGET) --time-limit $(8) --seed $(FAULT_SEED) > $(2)/topoff_$(7).$$part.log 2>&1 & \
+	done; \
+	wait; \
+	for part in $(FAULT_PARTS); do \
+	  tail -n 1 $(2)/topoff_$(7).$$part.log; \
+	  grep -q '^fault-topoff: FAIL' $(2)/topoff_$(7).$$part.log && exit 1; \
+	  test -f $(2)/topoff_$(7).$$part.txt || { echo "$(1): no result from solver run $$part"; exit 1; }; \
+	done; true
+endef
+
+# Grade with the macro outputs unknown, then look for proofs with them controlled only among the faults left
+# A fault detected with the macros unknown is detected whatever they read, so the second solver run skips it.
+# (1) check, (2) folder, (3) netlist, (4) chain list, (5) macro LEFs, (6) test floor, (7) fault floor, (8) pins,
+# (9) --expect-fail or nothing
 define fault_coverage
 	$(call need_file,$(1),$(3))
 	$(call need_file,$(1),$(4))
 	@rm -rf $(2) && mkdir -p $(2)
-	@for macros in unknown controlled; do \
-	  python3 checks/fault_model.py $(3) --liberty $(CELL_LIBERTY) $(if $(5),--macro-lef $(5)) --macros $$macros \
-	    --chains $(4) --out $(2)/model_$$macros.txt --names $(2)/names_$$macros.txt || exit 1; \
-	  $(FAULT_SIM) --model $(2)/model_$$macros.txt --status $(2)/random_$$macros.txt --patterns $(FAULT_PATTERNS) \
-	    --seed $(FAULT_SEED) --dump $(2)/patterns_$$macros.txt --dump-count 16 --first $(2)/first_$$macros.txt \
-	    --known $(2)/known_$$macros.txt || exit 1; \
-	  for part in $$(seq 0 $$(( $(FAULT_THREADS) - 1 ))); do \
-	    $(FAULT_VENV)/bin/python checks/fault_topoff.py --model $(2)/model_$$macros.txt --status $(2)/random_$$macros.txt \
-	      --known $(2)/known_$$macros.txt --simulator $(FAULT_SIM) --out $(2)/topoff_$$macros.$$part.txt \
-	      --folder $(2)/topoff_$$macros.$$part --part $$part --parts $(FAULT_THREADS) \
-	      --budget $(TOPOFF_BUDGET) --time-limit $(TOPOFF_S) --seed $(FAULT_SEED) > $(2)/topoff_$$macros.$$part.log 2>&1 & \
-	  done; \
-	  wait; \
-	  for part in $$(seq 0 $$(( $(FAULT_THREADS) - 1 ))); do \
-	    tail -n 1 $(2)/topoff_$$macros.$$part.log; \
-	    grep -q '^fault-topoff: FAIL' $(2)/topoff_$$macros.$$part.log && exit 1; \
-	    test -f $(2)/topoff_$$macros.$$part.txt || { echo "$(1): no result from solver run $$part"; exit 1; }; \
-	  done; \
-	done
+	@$(call fault_run,$(1),$(2),$(3),$(4),$(5),$(8),unknown,$(TOPOFF_S))
+	@$(call fault_run,$(1),$(2),$(3),$(4),$(5),$(8),controlled,$(TOPOFF_CONTROLLED_S),$(foreach part,$(FAULT_PARTS),$(2)/topoff_unknown.$(part).txt))
 	@cmp -s $(2)/names_unknown.txt $(2)/names_controlled.txt || { echo "$(1): the two models list other faults"; exit 1; }
 	@python3 checks/fault_report.py --names $(2)/names_unknown.txt \
-	  --title "$(3), $(FAULT_PATTERNS) random patterns with seed $(FAULT_SEED) and solver patterns, macro outputs unknown or controlled" \
-	  --status unknown=$(subst $(space),+,$(foreach part,$(FAULT_PARTS),$(2)/topoff_unknown.$(part).txt)) \
-	    controlled=$(subst $(space),+,$(foreach part,$(FAULT_PARTS),$(2)/topoff_controlled.$(part).txt)) \
-	    random=$(2)/random_unknown.txt \
-	  --report $(2)/report.txt --undetected $(2)/undetected.txt --minimum $(6); status=$$?; \
-	if [ -n "$(7)" ]; then \
+	  --title "$(3), $(FAULT_PATTERNS) random patterns with seed $(FAULT_SEED) and solver patterns" --pins "$(8)" \
+	  --unknown $(foreach part,$(FAULT_PARTS),$(2)/topoff_unknown.$(part).txt) \
+	  --controlled $(foreach part,$(FAULT_PARTS),$(2)/topoff_controlled.$(part).txt) \
+	  --random $(2)/random_unknown.txt --xcount $(2)/xcount_unknown.txt \
+	  --report $(2)/report.txt --undetected $(2)/undetected.txt --test-floor $(6) --fault-floor $(7); status=$$?; \
+	if [ -n "$(9)" ]; then \
 	  if [ $$status -eq 1 ]; then echo "$(1): PASS, the check failed as it should"; else echo "$(1): FAIL, the check passed"; exit 1; fi; \
 	else exit $$status; fi
 endef
 
 fault-coverage: $(FAULT_SIM) $(FAULT_VENV)/bin/python $(call netlist_for,$(FAULT_NETLIST))
-	$(call fault_coverage,fault-coverage,$(FAULT_DIR),$(FAULT_NETLIST),$(FAULT_CHAINS),$(MACRO_LEFS),$(FAULT_MINIMUM))
+	$(call fault_coverage,fault-coverage,$(FAULT_DIR),$(FAULT_NETLIST),$(FAULT_CHAINS),$(MACRO_LEFS),$(FAULT_TEST_FLOOR),$(FAULT_FLOOR),$(FAULT_PINS))
 
-# Grade two small netlists at a floor of 100%: every fault of the first is detected, the second holds a redundant term
-# whose faults the solver proves untestable, and every other fault of it must still be detected
+# Grade three small netlists at floors of 100%: every fault of the first is detected, the second holds a redundant
+# term whose faults the solver proves untestable while every other fault is detected, and in the third a pinned
+# flop blocks a gate, whose faults must be exactly those proved untestable, while the same netlist unpinned passes
 FAULT_CASES := tests/cases/fault_coverage
 
 fault-coverage-bad: $(FAULT_SIM) $(FAULT_VENV)/bin/python
-	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/detectable,$(FAULT_CASES)/detectable.v,$(FAULT_CASES)/chains.txt,,100)
-	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/redundant,$(FAULT_CASES)/redundant.v,$(FAULT_CASES)/chains.txt,,100,--expect-fail)
+	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/detectable,$(FAULT_CASES)/detectable.v,$(FAULT_CASES)/chains.txt,,100,100)
+	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/redundant,$(FAULT_CASES)/redundant.v,$(FAULT_CASES)/chains.txt,,100,100,,--expect-fail)
 	@diff $(FAULT_CASES)/redundant_untestable.txt $(FAULT_DIR)_bad/redundant/undetected.txt || \
 	  { echo "fault-coverage-bad: FAIL, the faults left in redundant.v are not the seven of the planted term"; exit 1; }
-	@echo "fault-coverage-bad: PASS, every fault of detectable.v was detected, the planted term's seven faults were proved untestable and the floor failed"
+	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/unpinned,$(FAULT_CASES)/pinned.v,$(FAULT_CASES)/chains_pinned.txt,,100,100)
+	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/pinned,$(FAULT_CASES)/pinned.v,$(FAULT_CASES)/chains_pinned.txt,,100,100,hold=1,--expect-fail)
+	@diff $(FAULT_CASES)/pinned_untestable.txt $(FAULT_DIR)_bad/pinned/undetected.txt || \
+	  { echo "fault-coverage-bad: FAIL, the faults left in pinned.v are not those that the pinned flop blocks"; exit 1; }
+	@mkdir -p $(FAULT_DIR)_bad/no_match
+	@if python3 checks/fault_model.py $(FAULT_CASES)/pinned.v --liberty $(CELL_LIBERTY) --chains $(FAULT_CASES)/chains_pinned.txt \
+	  --pin missing_flop=1 --out $(FAULT_DIR)_bad/no_match/model.txt --names $(FAULT_DIR)_bad/no_match/names.txt; then \
+	  echo "fault-coverage-bad: FAIL, a pin that matches no flop was accepted"; exit 1; fi
+	@echo "fault-coverage-bad: PASS, every fault of detectable.v and of pinned.v unpinned was detected, the planted term's seven faults and the pinned flop's faults were proved untestable, and a pin that matches nothing failed"
 
 # Sample patterns shifted through the chains of the routed netlist
 

@@ -2,6 +2,7 @@
 # Capture model of a scan netlist for the fault simulator
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict, deque
@@ -20,6 +21,8 @@ parser.add_argument("--chains", required=True, help="chain list of the stitching
 parser.add_argument("--clock", nargs="+", default=["clk", "ring_clk", "tck"], help="clock inputs, low before capture")
 parser.add_argument("--constant", nargs="*", default=["scan_en=0", "scan_mode=1", "trst_n=0"],
                     help="inputs held during capture, as NAME=VALUE")
+parser.add_argument("--pin", nargs="*", default=[],
+                    help="chain flops held at a value in every pattern, as NAME=VALUE, NAME an instance name or glob")
 parser.add_argument("--out", required=True, help="model file for the fault simulator")
 parser.add_argument("--names", required=True, help="fault and flop names for the reports")
 arguments = parser.parse_args()
@@ -120,6 +123,32 @@ by_name = {name: index for index, (_, name, _) in enumerate(records)}
 lost = [name for name in chained if name not in by_name]
 if lost:
     fail(f"{len(lost)} chain flops not in the netlist, first {lost[0]}")
+
+# Match each pin to chain flops by the instance name, with or without the register suffix
+flop_suffix = re.compile(r"(\$_\w+_|_reg)$")
+pinned = {}
+
+
+# Take a name as it stands before taking it as a glob, because bus indices read as character classes
+def matches(name, pattern):
+    base = flop_suffix.sub("", name)
+    if pattern in (name, base):
+        return True
+    return fnmatch.fnmatchcase(name, pattern) or fnmatch.fnmatchcase(base, pattern)
+
+for item in arguments.pin:
+    pattern, _, value = item.partition("=")
+    if value not in ("0", "1") or not pattern:
+        fail(f"pin {item} is not NAME=0 or NAME=1")
+    matched = [name for name in chained if matches(name, pattern)]
+    if not matched:
+        others = [name for _, name, _ in records if matches(name, pattern)]
+        fail(f"pin {item} matches no chain flop" + (f", only {others[0]} outside the chains" if others else ""))
+    for name in matched:
+        if pinned.get(name, value) != value:
+            fail(f"{name} is pinned to both values")
+        pinned[name] = value
+        print(f"fault model: pin {name} holds {value} in every pattern")
 
 
 def function_inputs(library):
@@ -267,8 +296,27 @@ counts = defaultdict(int)
 one = net_id("$one")
 lines.append(f"pi {one} 1")
 unknown = net_id("$unknown")
-lines.append(f"x {unknown}")
+lines.append(f"x {unknown} unconnected")
 enable_of_icg = {}
+
+
+# Tell whether a flop stores the complement of its data input, with scan enable low, as the kit's QN flops do
+def state_inverted(library, group):
+    data = [p for p in function_inputs(library) if p != group["clocked_on"].lstrip("!")]
+    levels = {p: 0 for p in data}
+    levels.update({p: 1 for p in data if p not in scan_pins and "SE" not in p and "SI" not in p})
+    stack = []
+    for operation in compile_function(group["next_state"], data):
+        if operation[0] == "L":
+            stack.append(levels[data[int(operation[1:])]])
+        elif operation in ("C0", "C1"):
+            stack.append(int(operation[1]))
+        elif operation == "NOT":
+            stack.append(1 - stack.pop())
+        else:
+            right, left = stack.pop(), stack.pop()
+            stack.append({"AND": left & right, "OR": left | right, "XOR": left ^ right}[operation])
+    return 1 - stack[0]
 
 
 def enable_net(gates):
@@ -306,7 +354,7 @@ for index, (master, name, pins) in enumerate(records):
         for pin, connected in pins:
             for net in connected:
                 if pin in macro_outputs[master]:
-                    lines.append(f"x {net}" if arguments.macros == "unknown" else f"pi {net} R")
+                    lines.append(f"x {net} macro" if arguments.macros == "unknown" else f"pi {net} R")
                 elif arguments.macros == "controlled":
                     lines.append(f"po {net}")
         continue
@@ -344,13 +392,18 @@ for index, (master, name, pins) in enumerate(records):
             counts["scan flops"] += 1
             flop_number[name] = len(flop_rows)
             flop_rows.append((name, unit[index]))
-            lines.append(f"ppi {state} {flop_number[name]}")
+            if name in pinned:
+                held = int(pinned[name]) ^ state_inverted(library, group)
+                lines.append(f"ppi {state} {flop_number[name]} {held}")
+            else:
+                lines.append(f"ppi {state} {flop_number[name]}")
             clock_pin = group["clocked_on"].lstrip("!")
             gates, inverted, reached = trace_clock(pins_of[clock_pin][0])
             inverted ^= group["clocked_on"].startswith("!")
             if not reached or inverted:
                 counts["scan flops without a rising clock from an input, captured as unknown"] += 1
-                enable = unknown
+                enable = net_id(f"$unclocked.{name}")
+                lines.append(f"x {enable} unclocked")
             else:
                 enable = enable_net(gates)
             data = [p for p in inputs if p != clock_pin]
@@ -377,11 +430,12 @@ for index, (master, name, pins) in enumerate(records):
                 program = ["C0"] + program + compile_function(group["clear"], data) + ["MUX"]
             lines.append(" ".join(["g", str(state), "-1", str(len(operands))] + [str(n) for n in operands]
                                   + [str(len(program))] + program))
+            lines.append(f"xsource {state} flop")
     else:
         counts[{"icg": "clock gates", "latch": "latches, unknown"}[kind]] += 1
         for pin in outputs:
             for net in pins_of.get(pin, []):
-                lines.append(f"x {net}")
+                lines.append(f"x {net} {'clock-gate' if kind == 'icg' else 'latch'}")
         if kind == "icg":
             enable_net([index])
 
@@ -402,8 +456,9 @@ for line in lines:
             if net not in sources:
                 floating.add(net)
 for net in sorted(floating):
-    lines.append(f"x {net}")
+    lines.append(f"x {net} undriven")
 counts["undriven nets read as unknown"] = len(floating)
+counts["chain flops held by a pin"] = len(pinned)
 
 with open(arguments.out, "w") as file:
     file.write(f"nets {len(nets)}\n")

@@ -8,10 +8,15 @@ from pathlib import Path
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--names", required=True, help="fault and flop names of the model")
-parser.add_argument("--status", nargs="+", required=True, help="LABEL=FILE status strings of the fault simulator")
+parser.add_argument("--unknown", nargs="+", required=True, help="status files of the solver runs, macros unknown")
+parser.add_argument("--controlled", nargs="+", required=True, help="status files of the solver runs, macros controlled")
+parser.add_argument("--random", required=True, help="status of the random patterns, macros unknown")
+parser.add_argument("--xcount", required=True, help="unknown counts of the random patterns")
+parser.add_argument("--pins", default="", help="pins of the model, for the title")
 parser.add_argument("--report", required=True, help="report to write")
-parser.add_argument("--undetected", help="list of the faults the first status leaves undetected")
-parser.add_argument("--minimum", type=float, default=0.0, help="least overall coverage of the first status, in %%")
+parser.add_argument("--undetected", help="list of the faults that the macros-unknown runs leave undetected")
+parser.add_argument("--test-floor", type=float, default=0.0, help="least test coverage in total, in %%")
+parser.add_argument("--fault-floor", type=float, default=0.0, help="least fault coverage in total, in %%")
 parser.add_argument("--title", default="", help="line naming the run")
 arguments = parser.parse_args()
 
@@ -25,83 +30,133 @@ def fail(text):
 faults = [line.split(None, 2) for line in Path(arguments.names).read_text().splitlines() if line.startswith("fault ")]
 if not faults:
     fail(f"no faults in {arguments.names}")
+
+
 # Join the parts of a run: detected, then untestable, then aborted wins
-runs = []
-for item in arguments.status:
-    label, _, paths = item.partition("=")
+def joined(paths):
     parts = []
-    for path in paths.split("+"):
+    for path in paths:
         if not Path(path).is_file():
             fail(f"no status file {path}")
         status = Path(path).read_text().strip()
         if len(status) != 2 * len(faults) or set(status) - set("DUNRA"):
             fail(f"{path} holds {len(status)} results for {2 * len(faults)} faults")
         parts.append(status)
-    joined = "".join(next((mark for mark in "DRA" if mark in results), results[0]) for results in zip(*parts))
-    runs.append((label, joined))
+    return "".join(next((mark for mark in "DRA" if mark in results), results[0]) for results in zip(*parts))
+
+
+unknown = joined(arguments.unknown)
+controlled = joined(arguments.controlled)
+random_status = joined([arguments.random])
+contradicted = [index for index in range(len(unknown)) if unknown[index] == "D" and controlled[index] in "RN"]
+if contradicted:
+    index = contradicted[0]
+    fail(f"{len(contradicted)} faults detected with the macros unknown are untestable with them controlled, first "
+         f"{faults[index // 2][2]} stuck-at-{index % 2}")
 
 # Count by unit, each top-level unit above its parts
-counts = [defaultdict(Counter) for _ in runs]
+counts = defaultdict(Counter)
 for index, (_, unit, _) in enumerate(faults):
-    top = unit.split(".")[0]
-    for run, (_, status) in enumerate(runs):
-        for result in status[2 * index:2 * index + 2]:
-            keys = {unit, top, "total"}
-            for key in keys:
-                counts[run][key][result] += 1
+    keys = {unit, unit.split(".")[0], "total"}
+    for value in (0, 1):
+        position = 2 * index + value
+        result = unknown[position]
+        marks = ["all", result]
+        if random_status[position] == "D":
+            marks.append("random")
+        if controlled[position] in "RN":
+            marks.append("ctl untestable")
+            marks.append("ctl " + controlled[position])
+        if controlled[position] == "A":
+            marks.append("ctl aborted")
+        for key in keys:
+            counts[key].update(marks)
+
+
+def coverages(found):
+    fault = 100.0 * found["D"] / found["all"]
+    test = 100.0 * found["D"] / max(1, found["all"] - found["ctl untestable"])
+    return fault, test
 
 
 def row(key, label):
-    first = counts[0][key]
-    total = sum(first.values())
-    cells = [f"{label:<34}", f"{total:>8}", f"{first['D']:>8}", f"{first['R']:>8}", f"{first['U'] + first['A']:>8}",
-             f"{first['N']:>8}"]
-    for run in range(len(runs)):
-        found = counts[run][key]
-        cells.append(f"{100.0 * found['D'] / total:>10.2f}")
-        cells.append(f"{100.0 * found['D'] / max(1, total - found['N'] - found['R']):>10.2f}")
+    found = counts[key]
+    fault, test = coverages(found)
+    cells = [f"{label:<34}", f"{found['all']:>8}", f"{found['D']:>8}", f"{found['random']:>8}", f"{found['R']:>8}",
+             f"{found['A']:>8}", f"{found['U']:>8}", f"{found['N']:>8}", f"{found['ctl R']:>8}", f"{found['ctl N']:>8}",
+             f"{found['ctl aborted']:>8}", f"{fault:>8.2f}", f"{test:>8.2f}"]
     return " ".join(cells)
 
 
-header = [f"{'unit':<34}", f"{'faults':>8}", f"{'detected':>8}", f"{'untest.':>8}", f"{'undet.':>8}",
-          f"{'no path':>8}"]
-for label, _ in runs:
-    header += [f"{label[:10]:>10}", f"{'testable':>10}"]
+header = [f"{'unit':<34}", f"{'faults':>8}", f"{'detected':>8}", f"{'random':>8}", f"{'untest.':>8}",
+          f"{'aborted':>8}", f"{'untried':>8}", f"{'no path':>8}", f"{'ctl unt.':>8}", f"{'ctl n.p.':>8}",
+          f"{'ctl ab.':>8}", f"{'fault %':>8}", f"{'test %':>8}"]
 units = sorted({unit for _, unit, _ in faults})
-tops = sorted({unit.split(".")[0] for unit in units}, key=lambda key: -sum(counts[0][key].values()))
+tops = sorted({unit.split(".")[0] for unit in units}, key=lambda key: -counts[key]["all"])
 lines = []
 if arguments.title:
     lines.append(f"# {arguments.title}")
-lines.append("# Stuck-at faults at 0 and 1 on every cell pin outside the scan and clock paths, uncollapsed.")
-lines.append("# Counts of the first status. Untestable: proved so by the solver. No path: no structural path to a")
-lines.append("# scan flop or output. Coverage of each status: over all faults, then over those neither untestable nor")
-lines.append("# without a path.")
-lines.append(" ".join(header))
+if arguments.pins:
+    lines.append(f"# Chain flops held in every pattern: {arguments.pins}")
+lines += [
+    "# Stuck-at faults at 0 and 1 on every cell pin outside the scan and clock paths, uncollapsed.",
+    "# Detection is graded with the macro outputs unknown. Detected: by the random or solver patterns, of which",
+    "# random: by the random patterns. Untest.: proved untestable by the solver with the macros unknown. Aborted:",
+    "# past the solver's conflict limit. Untried: not reached within the solver's time. No path: no structural",
+    "# path to a scan flop or output. With the macro outputs controlled and their inputs observed, ctl unt.: proved",
+    "# untestable by the solver, ctl n.p.: no structural path, ctl ab.: aborted. Fault % is detected over all",
+    "# faults, and test % is detected over all faults less those proved untestable with the macros controlled",
+    "# (ctl unt. and ctl n.p.).",
+    " ".join(header),
+]
 for top in tops:
     lines.append(row(top, top))
     parts = [unit for unit in units if unit.startswith(top + ".")]
     if len(parts) > 1:
-        for part in sorted(parts, key=lambda key: -sum(counts[0][key].values())):
+        for part in sorted(parts, key=lambda key: -counts[key]["all"]):
             lines.append(row(part, "  " + part[len(top) + 1:]))
 lines.append(row("total", "total"))
+
+# Unknown values at the observed nets under the random patterns
+numbers = defaultdict(list)
+for line in Path(arguments.xcount).read_text().splitlines():
+    words = line.split()
+    numbers[words[0]].append(words[1:])
+for key in ("patterns", "observed", "unknown"):
+    if key not in numbers:
+        fail(f"no {key} line in {arguments.xcount}")
+patterns = int(numbers["patterns"][0][0])
+flops, outputs = map(int, numbers["observed"][0])
+captured, output = map(int, numbers["unknown"][0])
+lines.append("")
+lines.append(f"# Unknown values over the {patterns} random patterns, with the macros unknown")
+lines.append(f"unknown captured bits {captured} of {patterns * flops} ({100.0 * captured / max(1, patterns * flops):.3f}%), "
+             f"unknown output bits {output} of {patterns * outputs}, "
+             f"flops that capture an unknown {len(numbers['flop'])} of {flops}")
+for name, source_captured, source_output in numbers["source"]:
+    if int(source_captured) or int(source_output):
+        lines.append(f"  from {name}: {source_captured} captured bits, {source_output} output bits")
 Path(arguments.report).write_text("\n".join(lines) + "\n")
 
 if arguments.undetected:
     with open(arguments.undetected, "w") as file:
         for index, (_, unit, name) in enumerate(faults):
             for value in (0, 1):
-                result = runs[0][1][2 * index + value]
+                result = unknown[2 * index + value]
                 if result != "D":
                     reason = {"N": "no-path", "R": "untestable", "A": "aborted", "U": "undetected"}[result]
                     file.write(f"{unit} {name} stuck-at-{value} {reason}\n")
 
-# Print the top-level rows and judge the first run
+# Print the top-level rows and judge the totals
 for line in lines:
-    if not line.startswith("  "):
+    if not line.startswith("  ") and not line.startswith("#") and line:
         print(f"fault-coverage: {line}")
-total = counts[0]["total"]
-coverage = 100.0 * total["D"] / sum(total.values())
-verdict = coverage >= arguments.minimum
-print(f"fault-coverage: {'PASS' if verdict else 'FAIL'}, {runs[0][0]} coverage {coverage:.2f}% "
-      f"{'meets' if verdict else 'is below'} the floor of {arguments.minimum:.2f}%, report in {arguments.report}")
-sys.exit(0 if verdict else 1)
+fault, test = coverages(counts["total"])
+verdicts = [(test >= arguments.test_floor, f"test coverage {test:.2f}%", arguments.test_floor),
+            (fault >= arguments.fault_floor, f"fault coverage {fault:.2f}%", arguments.fault_floor)]
+for passed, text, floor in verdicts:
+    print(f"fault-coverage: {text} {'meets' if passed else 'is below'} the floor of {floor:.2f}%")
+passed = all(verdict for verdict, _, _ in verdicts)
+print(f"fault-coverage: {'PASS' if passed else 'FAIL'}, test coverage {test:.2f}% and fault coverage {fault:.2f}%, "
+      f"report in {arguments.report}")
+sys.exit(0 if passed else 1)

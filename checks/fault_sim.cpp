@@ -7,6 +7,7 @@
 #include <cstdlib>
 #include <cstring>
 #include <fstream>
+#include <map>
 #include <iostream>
 #include <sstream>
 #include <string>
@@ -105,7 +106,9 @@ static Word next_random(Word& state) {
 }
 
 int main(int argc, char** argv) {
-  std::string model_path, status_path, pattern_path, first_path, apply_path, earlier_path, known_path;
+  std::string model_path, status_path, pattern_path, first_path, apply_path, earlier_path, known_path, rows_path,
+      xcount_path;
+  bool every_pattern = false;
   long pattern_limit = 8192;
   int dump_count = 0;
   Word seed = 1;
@@ -122,6 +125,9 @@ int main(int argc, char** argv) {
     else if (option == "--apply") apply_path = value();
     else if (option == "--earlier") earlier_path = value();
     else if (option == "--known") known_path = value();
+    else if (option == "--rows") rows_path = value();
+    else if (option == "--xcount") xcount_path = value();
+    else if (option == "--all") every_pattern = true;
     else return fail("unknown option " + option);
   }
   if (model_path.empty() || status_path.empty()) return fail("--model and --status are required");
@@ -136,6 +142,15 @@ int main(int argc, char** argv) {
   std::vector<std::pair<int, char>> inputs;
   std::vector<int> unknown_sources, outputs;
   std::vector<std::pair<int, int>> pseudo_inputs, pseudo_outputs;
+  std::vector<char> pseudo_fixed;
+  std::vector<std::string> categories;
+  std::vector<std::pair<int, int>> category_nets;
+  auto category_of = [&](const std::string& name) {
+    for (size_t c = 0; c < categories.size(); ++c)
+      if (categories[c] == name) return int(c);
+    categories.push_back(name);
+    return int(categories.size() - 1);
+  };
   std::string line, word;
   long line_number = 0;
   while (std::getline(file, line)) {
@@ -149,18 +164,23 @@ int main(int argc, char** argv) {
       std::string kind;
       words >> net >> kind;
       inputs.push_back({net, kind[0]});
-    } else if (word == "x") {
+    } else if (word == "x" || word == "xsource") {
       int net;
+      std::string label;
       words >> net;
-      unknown_sources.push_back(net);
+      if (!(words >> label)) label = "unknown";
+      if (word == "x") unknown_sources.push_back(net);
+      category_nets.push_back({net, category_of(label)});
     } else if (word == "po") {
       int net;
       words >> net;
       outputs.push_back(net);
     } else if (word == "ppi" || word == "ppo") {
       int net, flop;
+      std::string fixed;
       words >> net >> flop;
       (word == "ppi" ? pseudo_inputs : pseudo_outputs).push_back({net, flop});
+      if (word == "ppi") pseudo_fixed.push_back(words >> fixed ? fixed[0] : 'R');
     } else if (word == "g") {
       Gate gate;
       int count;
@@ -318,7 +338,23 @@ int main(int argc, char** argv) {
   int stamp_id = 0;
   Value site_inputs[64];
   std::vector<char> ever_known(net_count, 0);
-  while (patterns < pattern_limit && !remaining.empty()) {
+  // X counts at the observed nets, each traced back to the kinds of unknown source it depends on
+  std::vector<std::vector<Word>> x_by(categories.size());
+  std::vector<std::vector<char>> x_seed(categories.size());
+  std::vector<long> x_flop(pseudo_outputs.size(), 0), x_po_category(categories.size(), 0),
+      x_ppo_category(categories.size(), 0);
+  long x_po = 0, x_ppo = 0, x_patterns = 0;
+  if (!xcount_path.empty())
+    for (size_t c = 0; c < categories.size(); ++c) {
+      x_by[c].assign(net_count, 0);
+      x_seed[c].assign(net_count, 0);
+    }
+  for (auto& [net, c] : category_nets)
+    if (!xcount_path.empty()) x_seed[c][net] = 1;
+  std::ofstream rows;
+  if (!rows_path.empty()) rows.open(rows_path);
+
+  while (patterns < pattern_limit && (!remaining.empty() || every_pattern)) {
     int width = int(std::min<long>(64, pattern_limit - patterns));
     Word valid = width == 64 ? ~Word(0) : ((Word(1) << width) - 1);
 
@@ -329,13 +365,40 @@ int main(int argc, char** argv) {
       else good[net] = {kind == '1' ? ~Word(0) : 0, ~Word(0)};
     }
     for (int net : unknown_sources) good[net] = {0, 0};
-    for (auto& [net, flop] : pseudo_inputs) good[net] = {source_word(column++, patterns, width, random_state), ~Word(0)};
+    for (size_t p = 0; p < pseudo_inputs.size(); ++p) {
+      Word word = source_word(column++, patterns, width, random_state);
+      if (pseudo_fixed[p] != 'R') word = pseudo_fixed[p] == '1' ? ~Word(0) : 0;
+      good[pseudo_inputs[p].first] = {word, ~Word(0)};
+    }
     for (int g : order) {
       const Gate& gate = gates[g];
       for (size_t j = 0; j < gate.ins.size(); ++j) site_inputs[j] = good[gate.ins[j]];
       good[gate.out] = evaluate(gate, site_inputs);
     }
     for (int net = 0; net < net_count; ++net) ever_known[net] |= (good[net].k & valid) != 0;
+
+    // Count the unknown captured and output bits by kind of source
+    if (!xcount_path.empty()) {
+      for (size_t c = 0; c < categories.size(); ++c) {
+        std::vector<Word>& mark = x_by[c];
+        for (int net = 0; net < net_count; ++net) mark[net] = x_seed[c][net] ? ~good[net].k : 0;
+        for (int g : order) {
+          const Gate& gate = gates[g];
+          Word any = 0;
+          for (int net : gate.ins) any |= mark[net];
+          mark[gate.out] |= any & ~good[gate.out].k;
+        }
+        for (auto& [net, flop] : pseudo_outputs) x_ppo_category[c] += __builtin_popcountll(mark[net] & valid);
+        for (int net : outputs) x_po_category[c] += __builtin_popcountll(mark[net] & valid);
+      }
+      for (auto& [net, flop] : pseudo_outputs) {
+        long count = __builtin_popcountll(~good[net].k & valid);
+        x_flop[flop] += count;
+        x_ppo += count;
+      }
+      for (int net : outputs) x_po += __builtin_popcountll(~good[net].k & valid);
+      x_patterns += width;
+    }
 
     // Propagate each remaining fault through its cone
     Word batch_new = 0;
@@ -397,6 +460,15 @@ int main(int argc, char** argv) {
       }
     }
     long gained = long(remaining.size() - still.size());
+    if (rows.is_open())
+      for (int bit = 0; bit < width; ++bit) {
+        if (!((batch_new >> bit) & 1)) continue;
+        std::string row;
+        for (auto& [net, kind] : inputs)
+          if (kind == 'R') row += bit_char(good[net], bit);
+        for (auto& [net, flop] : pseudo_inputs) row += bit_char(good[net], bit);
+        rows << row << '\n';
+      }
     remaining.swap(still);
     useful += __builtin_popcountll(batch_new);
 
@@ -442,6 +514,17 @@ int main(int argc, char** argv) {
   if (!first_path.empty()) {
     std::ofstream first(first_path);
     for (long pattern : first_pattern) first << pattern << '\n';
+  }
+  if (!xcount_path.empty()) {
+    std::ofstream xcount(xcount_path);
+    xcount << "patterns " << x_patterns << "\nobserved " << pseudo_outputs.size() << ' ' << outputs.size()
+           << "\nunknown " << x_ppo << ' ' << x_po << '\n';
+    for (size_t c = 0; c < categories.size(); ++c)
+      xcount << "source " << categories[c] << ' ' << x_ppo_category[c] << ' ' << x_po_category[c] << '\n';
+    for (size_t flop = 0; flop < x_flop.size(); ++flop)
+      if (x_flop[flop]) xcount << "flop " << flop << ' ' << x_flop[flop] << '\n';
+    std::printf("fault-sim: %ld unknown captured bits and %ld unknown output bits in %ld patterns\n", x_ppo, x_po,
+                x_patterns);
   }
   double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
   std::printf("fault-sim: %ld random patterns, %ld of them first to detect a fault, %.1f s\n", patterns, useful,

@@ -25,9 +25,11 @@ parser.add_argument("--known", required=True, help="whether each fault site held
 parser.add_argument("--part", type=int, default=0, help="share of the faults taken by this run")
 parser.add_argument("--parts", type=int, default=1, help="runs sharing the faults")
 parser.add_argument("--largest-cone", type=int, default=20000, help="gates of a cone worth a proof")
+parser.add_argument("--skip", nargs="*", default=[], help="status files whose detected faults are not targeted")
 arguments = parser.parse_args()
 start = time.time()
 fill = random.Random(arguments.seed)
+sources_of_run = {}
 
 
 def fail(text):
@@ -37,7 +39,7 @@ def fail(text):
 
 
 # Read the model in the order the simulator reads it
-gates, faults, free, known = [], [], [], {}
+gates, faults, free, known, pinned = [], [], [], {}, {}
 for line in Path(arguments.model).read_text().splitlines():
     words = line.split()
     if not words:
@@ -58,7 +60,11 @@ for line in Path(arguments.model).read_text().splitlines():
         faults.append((words[1] == "B", int(words[2]), int(words[3]) if words[1] == "B" else -1))
 for line in Path(arguments.model).read_text().splitlines():
     if line.startswith("ppi "):
-        free.append(int(line.split()[1]))
+        words = line.split()
+        free.append(int(words[1]))
+        if len(words) > 3:
+            pinned[int(words[1])] = words[3]
+            known[int(words[1])] = int(words[3])
 observed = {int(line.split()[1]) for line in Path(arguments.model).read_text().splitlines()
             if line.startswith(("po ", "ppo "))}
 driver = {gate[0]: index for index, gate in enumerate(gates)}
@@ -162,6 +168,73 @@ class Encoder:
         return stack[0]
 
 
+def evaluate(program, values):
+    stack = []
+    for operation in program:
+        if operation[0] == "L":
+            stack.append(values[int(operation[1:])])
+        elif operation == "NOT":
+            value = stack.pop()
+            stack.append(None if value is None else 1 - value)
+        elif operation in ("C0", "C1", "CX"):
+            stack.append({"C0": 0, "C1": 1, "CX": None}[operation])
+        elif operation == "MUX":
+            c, b, a = stack.pop(), stack.pop(), stack.pop()
+            stack.append(a if c == 1 else b if c == 0 else a if a == b else None)
+        else:
+            b, a = stack.pop(), stack.pop()
+            if operation == "AND":
+                stack.append(0 if 0 in (a, b) else None if None in (a, b) else 1)
+            elif operation == "OR":
+                stack.append(1 if 1 in (a, b) else None if None in (a, b) else 0)
+            else:
+                stack.append(None if None in (a, b) else a ^ b)
+    return stack[0]
+
+
+def needed_inputs(program, values):
+    """Positions of the inputs that keep the gate's known output when every other input is unknown."""
+    target_value = evaluate(program, values)
+    kept = [position for position, value in enumerate(values) if value is not None]
+    trial = list(values)
+    for position in list(kept):
+        trial[position] = None
+        if evaluate(program, trial) == target_value:
+            kept.remove(position)
+        else:
+            trial[position] = values[position]
+    return kept
+
+
+def care_sources(fault_index, point, good_value, faulty_value, stuck_value):
+    """Free inputs that the detection at point needs, justified back through the good and faulty circuits."""
+    branch, site, position = faults[fault_index]
+    care, seen = set(), set()
+    stack = [(point, False), (point, True)]
+    while stack:
+        net, in_fault = stack.pop()
+        if (net, in_fault) in seen:
+            continue
+        seen.add((net, in_fault))
+        if in_fault and net not in faulty_value:
+            in_fault = False
+        if in_fault and not branch and net == site:
+            continue
+        if net not in driver:
+            if net in sources_of_run:
+                care.add(net)
+            continue
+        _, cell, ins, program = gates[driver[net]]
+        values = [faulty_value.get(n, good_value.get(n)) if in_fault else good_value.get(n) for n in ins]
+        if in_fault and branch and cell == site:
+            values[position] = stuck_value
+        for place in needed_inputs(program, values):
+            if in_fault and branch and cell == site and place == position:
+                continue
+            stack.append((ins[place], in_fault))
+    return care
+
+
 def site_net(fault_index):
     branch, site, position = faults[fault_index]
     return gates[cell_gates[site][0]][2][position] if branch else site
@@ -216,7 +289,7 @@ def never_known(net):
 
 
 def target(fault_index, value):
-    """Return a pattern that detects the fault, 'R' when none exists, or 'A' past the budget."""
+    """Return a pattern that detects the fault and its cube, 'R' when none exists, or 'A' past the budget."""
     branch, site, _ = faults[fault_index]
     if not site_known[2 * fault_index] and never_known(site_net(fault_index)):
         return "R"
@@ -295,8 +368,25 @@ def encode_and_solve(fault_index, value, reached, points):
         if not result:
             return "R"
         assignment = set(literal for literal in solver.get_model() if literal > 0)
-    return "".join(("1" if sources[net] in assignment else "0") if net in sources else str(fill.getrandbits(1))
-                   for net in free)
+
+    # Read the solution's values, then keep only the inputs that the detection needs as the cube's care bits
+    def value_of(rails):
+        one = rails[0] in assignment if rails[0] > 0 else -rails[0] not in assignment
+        zero = rails[1] in assignment if rails[1] > 0 else -rails[1] not in assignment
+        return 1 if one else 0 if zero else None
+
+    good_value = {net: value_of(rails) for net, rails in good.items()}
+    faulty_value = {net: value_of(rails) for net, rails in faulty.items()}
+    point = next(net for net in chosen if net in faulty_value and None not in (good_value.get(net), faulty_value[net])
+                 and good_value[net] != faulty_value[net])
+    global sources_of_run
+    sources_of_run = sources
+    care = care_sources(fault_index, point, good_value, faulty_value, value)
+    pattern = "".join(("1" if sources[net] in assignment else "0") if net in sources else
+                      pinned.get(net) or str(fill.getrandbits(1)) for net in free)
+    cube = "".join(pinned[net] if net in pinned else
+                   ("1" if sources[net] in assignment else "0") if net in care else "-" for net in free)
+    return pattern, cube
 
 
 # Target each fault left, simulating every 64 new patterns to drop the faults they also detect
@@ -308,6 +398,11 @@ counts = defaultdict(int)
 batch, batch_number, patterns = [], 0, 0
 site_known = [flag == "1" for flag in Path(arguments.known).read_text().strip()]
 queue = [index for index, result in enumerate(status) if result == "U"]
+for path in arguments.skip:
+    done = Path(path).read_text().strip()
+    if len(done) != len(status):
+        fail(f"{path} holds {len(done)} results for {len(status)} faults")
+    queue = [index for index in queue if done[index] != "D"]
 queue = sorted(queue, key=lambda index: site_known[index])[arguments.part::arguments.parts]
 print(f"fault-topoff: {len(queue)} faults left by the random patterns in part {arguments.part} of {arguments.parts}")
 position = 0
@@ -323,21 +418,22 @@ while position < len(queue) or batch:
             status[index] = result
             counts[result] += 1
         else:
-            batch.append((index, result))
+            batch.append((index,) + result)
         continue
     if batch:
         # Simulate the batch and read back which faults it detected
         batch_number += 1
         current.write_text("".join(status) + "\n")
         applied = folder / f"patterns_{batch_number}.txt"
-        applied.write_text("".join(pattern + "\n" for _, pattern in batch))
+        applied.write_text("".join(pattern + "\n" for _, pattern, _ in batch))
+        (folder / f"cubes_{batch_number}.txt").write_text("".join(f"{index} {cube}\n" for index, _, cube in batch))
         following = folder / f"status_{batch_number}.txt"
         run = subprocess.run([arguments.simulator, "--model", arguments.model, "--earlier", str(current),
                               "--status", str(following), "--apply", str(applied)], capture_output=True, text=True)
         if run.returncode != 0:
             fail(f"the simulator failed on batch {batch_number}: {run.stdout[-500:]}")
         status = list(following.read_text().strip())
-        missed = [index for index, _ in batch if status[index] != "D"]
+        missed = [index for index, _, _ in batch if status[index] != "D"]
         if missed:
             fail(f"{len(missed)} targeted faults were not detected by their own patterns in batch {batch_number}")
         patterns += len(batch)

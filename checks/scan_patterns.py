@@ -17,6 +17,7 @@ parser.add_argument("--patterns", required=True, help="pattern dump of the fault
 parser.add_argument("--names", required=True, help="names file of the fault model")
 parser.add_argument("--chains", required=True, help="chain list of the stitching stage")
 parser.add_argument("--count", type=int, default=4, help="patterns to write")
+parser.add_argument("--start", type=int, default=0, help="first pattern to write")
 parser.add_argument("--out", required=True, help="vector file for the testbench")
 arguments = parser.parse_args()
 
@@ -68,9 +69,9 @@ for line in text[3:]:
         patterns.append({})
     else:
         patterns[-1][key] = value
-patterns = patterns[:arguments.count]
+patterns = patterns[arguments.start:arguments.start + arguments.count]
 if len(patterns) < arguments.count:
-    fail(f"{len(patterns)} patterns in {arguments.patterns}, {arguments.count} asked")
+    fail(f"{len(patterns)} patterns from {arguments.start} in {arguments.patterns}, {arguments.count} asked")
 
 
 def packed(names, values, layout):
