@@ -166,3 +166,79 @@ scan-patterns-bad: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/scan_patterns_bad
 	@python3 tests/cases/scan_patterns/tie_tested_pin.py $(PATTERN_NETLIST) $(FAULT_DIR) $(CHECKS_DIR)/scan_patterns_bad/tied.v
 	$(call scan_patterns,scan-patterns-bad,$(CHECKS_DIR)/scan_patterns_bad/run,$(CHECKS_DIR)/scan_patterns_bad/tied.v,--expect-fail)
+
+# Compacted pattern set and tester file, from the macros-unknown results of make fault-coverage
+
+PATTERN_SET_DIR := $(FAULT_DIR)/pattern_set
+PATTERN_SET     := $(PATTERN_SET_DIR)/expected.txt
+SHIFT_MHZ       ?= 100
+
+.PHONY: scan-pattern-set scan-patterns-all scan-patterns-all-bad scan-patterns-sdf
+
+scan-pattern-set: $(FAULT_SIM)
+	$(call need_file,scan-pattern-set,$(FAULT_DIR)/model_unknown.txt)
+	$(call need_file,scan-pattern-set,$(FAULT_DIR)/rows_unknown.txt)
+	@rm -rf $(PATTERN_SET_DIR)
+	python3 checks/scan_pattern_set.py --model $(FAULT_DIR)/model_unknown.txt --names $(FAULT_DIR)/names_unknown.txt \
+	  --chains $(FAULT_CHAINS) --simulator $(FAULT_SIM) --random-rows $(FAULT_DIR)/rows_unknown.txt \
+	  --topoff $(patsubst %/,%,$(wildcard $(FAULT_DIR)/topoff_unknown.*/)) \
+	  --coverage $(wildcard $(FAULT_DIR)/topoff_unknown.*.txt) --seed $(FAULT_SEED) --shift-mhz $(SHIFT_MHZ) \
+	  --title "$(FAULT_NETLIST), chains $(FAULT_CHAINS), pins $(FAULT_PINS)" --out $(PATTERN_SET_DIR)
+
+# Every pattern of the set through the chains of the routed netlist, in parallel jobs of one thread each
+
+PATTERN_JOBS      ?= 4
+PATTERN_TIMEOUT_S ?= 7200
+
+scan-patterns-all scan-patterns-all-bad scan-patterns-sdf: SIM_THREADS = 1
+
+# (1) check, (2) folder, (3) netlist, (4) first pattern, (5) patterns, or all, (6) jobs, (7) simulator options,
+# (8) options of each job's verdict, (9) options of the joint verdict
+define scan_patterns_jobs
+	$(call need_file,$(1),$(3))
+	$(call need_file,$(1),$(PATTERN_SET))
+	@rm -rf $(2) && mkdir -p $(2)
+	@total=$$(grep -c '^pattern ' $(PATTERN_SET)); \
+	first=$(4); count=$(if $(filter all,$(5)),$$(( total - first )),$(5)); \
+	test $$count -ge 1 -a $$(( first + count )) -le $$total || { echo "$(1): patterns $$first to $$(( first + count - 1 )) of $$total asked"; exit 1; }; \
+	share=$$(( (count + $(6) - 1) / $(6) )); \
+	echo "$(1): patterns $$first to $$(( first + count - 1 )) of $$total through the chains of $(3), $(6) jobs"; \
+	for job in $$(seq 0 $$(( $(6) - 1 ))); do \
+	  start=$$(( first + job * share )); size=$$(( first + count - start )); [ $$size -gt $$share ] && size=$$share; \
+	  [ $$size -ge 1 ] || continue; \
+	  mkdir -p $(2)/job_$$job; \
+	  printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(3) checks/scan_pattern_tb.sv > $(2)/job_$$job/files.f; \
+	  python3 checks/scan_patterns.py --patterns $(PATTERN_SET) --names $(FAULT_DIR)/names_unknown.txt \
+	    --chains $(FAULT_CHAINS) --start $$start --count $$size --out $(2)/job_$$job/vectors.txt > $(2)/job_$$job/vectors.log || \
+	    { cat $(2)/job_$$job/vectors.log; exit 1; }; \
+	  echo "$$start $$size" > $(2)/job_$$job/range.txt; \
+	  ( $(SIM_CHECK) --timeout $(PATTERN_TIMEOUT_S) --name $(1)-$$job --log $(2)/job_$$job/sim.log $(8) \
+	      --show '^scan-pattern: (mismatch|PASS|FAIL)' --pass-line '^scan-pattern: PASS' --fail-line '^scan-pattern: FAIL' -- \
+	      $(call sim_run,scan_pattern_tb,$(2)/job_$$job/files.f,$(7) +vectors=$(2)/job_$$job/vectors.txt +first=$$start); \
+	    echo $$? > $(2)/job_$$job/status.txt ) > $(2)/job_$$job/check.log 2>&1 & \
+	done; \
+	wait
+	@python3 checks/scan_pattern_jobs.py --name $(1) --folder $(2) $(9)
+endef
+
+scan-patterns-all: $(CELL_MODELS)
+	$(call scan_patterns_jobs,scan-patterns-all,$(CHECKS_DIR)/scan_patterns_all,$(PATTERN_NETLIST),0,all,$(PATTERN_JOBS),$(SIM_CELL_OPTIONS))
+
+# Tie the data input of a scan flop that the set's first pattern tests, in a copy of the routed netlist, and run
+# the whole set, which must fail
+scan-patterns-all-bad: $(CELL_MODELS)
+	$(call need_file,scan-patterns-all-bad,$(PATTERN_SET_DIR)/first.txt)
+	@mkdir -p $(CHECKS_DIR)/scan_patterns_all_bad
+	@python3 tests/cases/scan_patterns/tie_tested_pin.py $(PATTERN_NETLIST) $(FAULT_DIR) \
+	  $(CHECKS_DIR)/scan_patterns_all_bad/tied.v $(PATTERN_SET_DIR)/first.txt
+	$(call scan_patterns_jobs,scan-patterns-all-bad,$(CHECKS_DIR)/scan_patterns_all_bad/run,$(CHECKS_DIR)/scan_patterns_all_bad/tied.v,0,all,$(PATTERN_JOBS),$(SIM_CELL_OPTIONS),,--expect-fail)
+
+# A sample of the set with the routed delays: shift and capture with FF delays for hold, then with SS delays of
+# the capture mode for setup
+PATTERN_SDF_FIRST ?= 0
+PATTERN_SDF_COUNT ?= 8
+
+scan-patterns-sdf: $(CELL_MODELS) $(PROCEDURE_SDF)/shift_ff.sdf $(PROCEDURE_SDF)/capture_ss.sdf
+	$(call scan_patterns_jobs,scan-patterns-sdf,$(CHECKS_DIR)/scan_patterns_sdf/shift_ff,$(PROCEDURE_NETLIST),$(PATTERN_SDF_FIRST),$(PATTERN_SDF_COUNT),1,$(call sim_sdf,scan_pattern_tb.dut,$(PROCEDURE_SDF)/shift_ff.sdf,$(CHECKS_DIR)/scan_patterns_sdf/shift_ff/job_0/timing_checks.txt),--require '$(SIM_SDF_LOADED)' --require '$(SIM_TCHK_CLEAN)')
+	$(call scan_patterns_jobs,scan-patterns-sdf,$(CHECKS_DIR)/scan_patterns_sdf/capture_ss,$(PROCEDURE_NETLIST),$(PATTERN_SDF_FIRST),$(PATTERN_SDF_COUNT),1,$(call sim_sdf,scan_pattern_tb.dut,$(PROCEDURE_SDF)/capture_ss.sdf,$(CHECKS_DIR)/scan_patterns_sdf/capture_ss/job_0/timing_checks.txt),--require '$(SIM_SDF_LOADED)' --require '$(SIM_TCHK_CLEAN)')
+	@echo "scan-patterns-sdf: PASS, $(PATTERN_SDF_COUNT) patterns with FF and with SS delays"

@@ -101,6 +101,9 @@ $(PROCEDURE_SDF)/shift_ff.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF_DIR)/FF.spe
 $(PROCEDURE_SDF)/shift_ss.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF_DIR)/SS.spef checks/write_sdf.tcl constraints/shift.sdc $(SDC_FILES) $(KIT_LIBS)
 	$(call write_sdf,$@,SS,constraints/shift.sdc,$(PROCEDURE_SPEF_DIR)/SS.spef)
 
+$(PROCEDURE_SDF)/capture_ss.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF_DIR)/SS.spef checks/write_sdf.tcl constraints/capture.sdc $(SDC_FILES) $(KIT_LIBS)
+	$(call write_sdf,$@,SS,constraints/capture.sdc,$(PROCEDURE_SPEF_DIR)/SS.spef)
+
 # BIST and the TAP steps at the slow corner, the flush at the fast corner for hold and at the slow one for the strobe
 test-procedure-sdf: $(CELL_MODELS) $(PROCEDURE_SDF)/bist_ss.sdf $(PROCEDURE_SDF)/shift_ff.sdf $(PROCEDURE_SDF)/shift_ss.sdf
 	$(call test_procedure,test-procedure-sdf,$(PROCEDURE_DIR)/bist_ss,$(PROCEDURE_NETLIST),$(PROCEDURE_NOTE),$(BIST_SDF_STEPS),$(call sim_sdf,test_procedure_tb.dut,$(PROCEDURE_SDF)/bist_ss.sdf,$(PROCEDURE_DIR)/bist_ss/timing_checks.txt),$(SDF_REQUIRED))

@@ -61,6 +61,7 @@ module scan_pattern_tb;
   int mismatches = 0;
   int shifts = 0;
   int captures = 0;
+  int first_pattern = 0;
 
   // Compare one observed bit with its expected character, skipping unknowns
   function automatic void check_bit(logic observed, byte expected, string where);
@@ -87,6 +88,7 @@ module scan_pattern_tb;
     logic [INPUT_BITS-1:0] inputs;
     logic [OUTPUT_BITS-1:0] outputs;
 
+    void'($value$plusargs("first=%d", first_pattern));
     if (!$value$plusargs("vectors=%s", path)) begin
       $error("scan-pattern: no +vectors= file given");
       $finish;
@@ -106,7 +108,8 @@ module scan_pattern_tb;
         for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = driven_text[CHAINS - 1 - chain] == "1";
         #(PERIOD_NS * 0.4);
         for (int chain = 0; chain < CHAINS; chain++)
-          check_bit(scan_out[chain], expected_text[CHAINS - 1 - chain], $sformatf("shift %0d chain %0d", shifts, chain));
+          check_bit(scan_out[chain], expected_text[CHAINS - 1 - chain], $sformatf("shift %0d chain %0d, unload of pattern %0d", shifts, chain,
+                                                          first_pattern + captures - 1));
         pulse();
         shifts++;
       end else if (kind == "C") begin
@@ -124,11 +127,11 @@ module scan_pattern_tb;
         outputs = {req_ready, rsp_valid, rsp_data, ring_out_valid, ring_out_data, tdo};
         for (int bit_index = 0; bit_index < OUTPUT_BITS; bit_index++)
           check_bit(outputs[OUTPUT_BITS - 1 - bit_index], expected_text[bit_index],
-                    $sformatf("capture %0d output bit %0d", captures, OUTPUT_BITS - 1 - bit_index));
+                    $sformatf("pattern %0d output bit %0d", first_pattern + captures, OUTPUT_BITS - 1 - bit_index));
         pulse();
         captures++;
         $display("scan-pattern: pattern %0d captured after %0d shifts, %0d bits compared, %0d mismatches",
-                 captures, shifts, compared, mismatches);
+                 first_pattern + captures - 1, shifts, compared, mismatches);
       end else begin
         $error("scan-pattern: unknown vector line %s", kind);
         $finish;
@@ -140,9 +143,11 @@ module scan_pattern_tb;
       $display("scan-pattern: FAIL, no pattern was applied");
       $error("scan-pattern: no pattern");
     end else if (mismatches == 0) begin
-      $display("scan-pattern: PASS, %0d patterns, %0d shifts, %0d bits compared", captures, shifts, compared);
+      $display("scan-pattern: PASS, %0d patterns from %0d, %0d shifts, %0d bits compared", captures, first_pattern,
+               shifts, compared);
     end else begin
-      $display("scan-pattern: FAIL, %0d of %0d bits differ in %0d patterns", mismatches, compared, captures);
+      $display("scan-pattern: FAIL, %0d of %0d bits differ in %0d patterns from %0d", mismatches, compared, captures,
+               first_pattern);
       $error("scan-pattern: %0d mismatches", mismatches);
     end
     $finish;
