@@ -48,7 +48,7 @@ FAULT_NETLIST  ?= $(RESULTS_DIR)/3_3_stitch.v
 FAULT_CHAINS   ?= $(RESULTS_DIR)/scan_chains.txt
 FAULT_PATTERNS ?= 8192
 FAULT_SEED     ?= 1
-FAULT_PINS     ?= macro_bypass_q=1
+FAULT_PINS     ?= u_core.u_counters.macro_bypass_q=1
 FAULT_TEST_FLOOR ?= 95
 FAULT_FLOOR    ?= 90
 FAULT_SIM      := $(CHECKS_DIR)/fault_sim
