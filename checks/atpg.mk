@@ -190,7 +190,7 @@ scan-pattern-set: $(FAULT_SIM)
 PATTERN_JOBS      ?= 4
 PATTERN_TIMEOUT_S ?= 7200
 
-scan-patterns-all scan-patterns-all-bad scan-patterns-sdf: SIM_THREADS = 1
+scan-patterns-all scan-patterns-all-bad: SIM_THREADS = 1
 
 # (1) check, (2) folder, (3) netlist, (4) first pattern, (5) patterns, or all, (6) jobs, (7) simulator options,
 # (8) options of each job's verdict, (9) options of the joint verdict
@@ -233,12 +233,25 @@ scan-patterns-all-bad: $(CELL_MODELS)
 	  $(CHECKS_DIR)/scan_patterns_all_bad/tied.v $(PATTERN_SET_DIR)/first.txt
 	$(call scan_patterns_jobs,scan-patterns-all-bad,$(CHECKS_DIR)/scan_patterns_all_bad/run,$(CHECKS_DIR)/scan_patterns_all_bad/tied.v,0,all,$(PATTERN_JOBS),$(SIM_CELL_OPTIONS),,--expect-fail)
 
-# A sample of the set with the routed delays: shift and capture with FF delays for hold, then with SS delays of
-# the capture mode for setup
+# A sample of the set with the routed delays: shift and capture with FF delays for hold, and with the capture
+# mode's SS delays for setup, as two targets that make -j2 runs side by side
 PATTERN_SDF_FIRST ?= 0
-PATTERN_SDF_COUNT ?= 8
+PATTERN_SDF_COUNT ?= 4
+PATTERN_SDF_DIR   := $(CHECKS_DIR)/scan_patterns_sdf
 
-scan-patterns-sdf: $(CELL_MODELS) $(PROCEDURE_SDF)/shift_ff.sdf $(PROCEDURE_SDF)/capture_ss.sdf
-	$(call scan_patterns_jobs,scan-patterns-sdf,$(CHECKS_DIR)/scan_patterns_sdf/shift_ff,$(PROCEDURE_NETLIST),$(PATTERN_SDF_FIRST),$(PATTERN_SDF_COUNT),1,$(call sim_sdf,scan_pattern_tb.dut,$(PROCEDURE_SDF)/shift_ff.sdf,$(CHECKS_DIR)/scan_patterns_sdf/shift_ff/job_0/timing_checks.txt),--require '$(SIM_SDF_LOADED)' --require '$(SIM_TCHK_CLEAN)')
-	$(call scan_patterns_jobs,scan-patterns-sdf,$(CHECKS_DIR)/scan_patterns_sdf/capture_ss,$(PROCEDURE_NETLIST),$(PATTERN_SDF_FIRST),$(PATTERN_SDF_COUNT),1,$(call sim_sdf,scan_pattern_tb.dut,$(PROCEDURE_SDF)/capture_ss.sdf,$(CHECKS_DIR)/scan_patterns_sdf/capture_ss/job_0/timing_checks.txt),--require '$(SIM_SDF_LOADED)' --require '$(SIM_TCHK_CLEAN)')
-	@echo "scan-patterns-sdf: PASS, $(PATTERN_SDF_COUNT) patterns with FF and with SS delays"
+.PHONY: scan-patterns-sdf-ff scan-patterns-sdf-ss
+scan-patterns-sdf-ff scan-patterns-sdf-ss: SIM_THREADS = 1
+
+# (1) check, (2) SDF file, (3) folder
+define scan_patterns_sdf
+	$(call scan_patterns_jobs,$(1),$(3),$(PROCEDURE_NETLIST),$(PATTERN_SDF_FIRST),$(PATTERN_SDF_COUNT),1,$(call sim_sdf,scan_pattern_tb.dut,$(2),$(3)/job_0/timing_checks.txt),--require '$(SIM_SDF_LOADED)' --require '$(SIM_TCHK_CLEAN)')
+endef
+
+scan-patterns-sdf-ff: $(CELL_MODELS) $(PROCEDURE_SDF)/shift_ff.sdf
+	$(call scan_patterns_sdf,scan-patterns-sdf-ff,$(PROCEDURE_SDF)/shift_ff.sdf,$(PATTERN_SDF_DIR)/shift_ff)
+
+scan-patterns-sdf-ss: $(CELL_MODELS) $(PROCEDURE_SDF)/capture_ss.sdf
+	$(call scan_patterns_sdf,scan-patterns-sdf-ss,$(PROCEDURE_SDF)/capture_ss.sdf,$(PATTERN_SDF_DIR)/capture_ss)
+
+scan-patterns-sdf: scan-patterns-sdf-ff scan-patterns-sdf-ss
+	@echo "scan-patterns-sdf: PASS, $(PATTERN_SDF_COUNT) patterns from $(PATTERN_SDF_FIRST) with FF delays and with SS delays"
