@@ -27,6 +27,7 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 15   15_release                2f87803    sign-off      +67.1       0         +10.4        0         0        7,602        61,073
 16   15_release                b6a9eda    release       +67.1       0         +10.4        0         0        7,602        61,073
 17   15_release                c750037    release       +67.1       0         +10.4        0         0        7,602        61,073
+19   19_patterns               00197c8    check         \-          \-        \-           \-        \-       \-           \-
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -37,5 +38,7 @@ stitched netlist of run 13's layout for stuck-at faults, and row 12 measures run
 8's layout again. Row 14 is the worse of two trial floorplans, stopped at
 global routing. Rows 13 and 15 to 17 are one layout, rebuilt byte for
 byte. Run 16 failed the release bar on mutants, and run 17 passed it.
+Row 19 grades the stitched netlist of release 1.1 with the macro bypass and
+simulates its compacted pattern set on the routed netlist.
 The full sign-off figures of run 15 are in ``signoff.csv``, which ``signoff
 run --record`` writes and a release run compares against.
