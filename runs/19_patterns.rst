@@ -228,13 +228,14 @@ needs every cell and macro annotated and no timing check violation.
 The sign-off parasitics of the 1.1 layout had not been copied by the end of
 this run, so the SDF was written from the router's own parasitics
 (``final/kvs_slice.spef``), which hold one extraction for both corners.
-Both runs annotated 59,643 of 59,643 cells and the 12 macro shells.
+Both runs annotated 59,643 of 59,643 cells and the 12 macro shells, and
+``make -j2`` ran them side by side in 9 minutes 47 seconds.
 
 ==========================  ==========  ===========  ======  =================  =========
 Delays                      Patterns    Bits         Differ  Timing violations  Time
 ==========================  ==========  ===========  ======  =================  =========
-FF, shift mode              SDF_FF_P    SDF_FF_B     0       0                  SDF_FF_T
-SS, capture mode            SDF_SS_P    SDF_SS_B     0       0                  SDF_SS_T
+FF, shift mode              0 to 3      48,960       0       0                  584 s
+SS, capture mode            0 to 3      48,960       0       0                  585 s
 ==========================  ==========  ===========  ======  =================  =========
 
 On run 13's layout, with its sign-off parasitics, the FF run of 8 patterns of
