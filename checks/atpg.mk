@@ -48,13 +48,16 @@ FAULT_NETLIST  ?= $(RESULTS_DIR)/3_3_stitch.v
 FAULT_CHAINS   ?= $(RESULTS_DIR)/scan_chains.txt
 FAULT_PATTERNS ?= 8192
 FAULT_SEED     ?= 1
-FAULT_MINIMUM  ?= 50
+FAULT_PINS     ?= u_core.u_counters.macro_bypass_q=1
+FAULT_TEST_FLOOR ?= 95
+FAULT_FLOOR    ?= 90
 FAULT_SIM      := $(CHECKS_DIR)/fault_sim
 FAULT_VENV     := build/fault_venv
 FAULT_SOLVER   := python-sat==1.9.dev24
 FAULT_THREADS  ?= 4
 FAULT_PARTS     = $(shell seq 0 $$(( $(FAULT_THREADS) - 1 )))
 TOPOFF_S       ?= 2400
+TOPOFF_CONTROLLED_S ?= $(TOPOFF_S)
 TOPOFF_BUDGET  ?= 1000
 space          := $(subst ,, )
 
@@ -66,55 +69,73 @@ $(FAULT_VENV)/bin/python:
 	python3.11 -m venv $(FAULT_VENV)
 	$(FAULT_VENV)/bin/pip install --quiet $(FAULT_SOLVER)
 
-# (1) check, (2) folder, (3) netlist, (4) chain list, (5) macro LEFs, (6) least coverage, (7) --expect-fail or nothing
+# Model and random patterns of one macro treatment, then the solver runs in parallel: (1) check, (2) folder,
+# (3) netlist, (4) chain list, (5) macro LEFs, (6) pins, (7) unknown or controlled, (8) solver seconds,
+# (9) status files whose detected faults the solver skips
+define fault_run
+	python3 checks/fault_model.py $(3) --liberty $(CELL_LIBERTY) $(if $(5),--macro-lef $(5)) --macros $(7) \
+	  --chains $(4) $(if $(6),--pin $(6)) --out $(2)/model_$(7).txt --names $(2)/names_$(7).txt || exit 1; \
+	$(FAULT_SIM) --model $(2)/model_$(7).txt --status $(2)/random_$(7).txt --patterns $(FAULT_PATTERNS) \
+	  --seed $(FAULT_SEED) --dump $(2)/patterns_$(7).txt --dump-count 16 --first $(2)/first_$(7).txt \
+	  --known $(2)/known_$(7).txt --rows $(2)/rows_$(7).txt --xcount $(2)/xcount_$(7).txt || exit 1; \
+	for part in $(FAULT_PARTS); do \
+	  $(FAULT_VENV)/bin/python checks/fault_topoff.py --model $(2)/model_$(7).txt --status $(2)/random_$(7).txt \
+	    --known $(2)/known_$(7).txt --simulator $(FAULT_SIM) --out $(2)/topoff_$(7).$$part.txt \
+	    --folder $(2)/topoff_$(7).$$part --part $$part --parts $(FAULT_THREADS) $(if $(9),--skip $(9)) \
+	    --budget $(TOPOFF_BUDGET) --time-limit $(8) --seed $(FAULT_SEED) > $(2)/topoff_$(7).$$part.log 2>&1 & \
+	done; \
+	wait; \
+	for part in $(FAULT_PARTS); do \
+	  tail -n 1 $(2)/topoff_$(7).$$part.log; \
+	  grep -q '^fault-topoff: FAIL' $(2)/topoff_$(7).$$part.log && exit 1; \
+	  test -f $(2)/topoff_$(7).$$part.txt || { echo "$(1): no result from solver run $$part"; exit 1; }; \
+	done; true
+endef
+
+# Grade with the macro outputs unknown, then look for proofs with them controlled only among the faults left
+# A fault detected with the macros unknown is detected whatever they read, so the second solver run skips it.
+# (1) check, (2) folder, (3) netlist, (4) chain list, (5) macro LEFs, (6) test floor, (7) fault floor, (8) pins,
+# (9) --expect-fail or nothing
 define fault_coverage
 	$(call need_file,$(1),$(3))
 	$(call need_file,$(1),$(4))
 	@rm -rf $(2) && mkdir -p $(2)
-	@for macros in unknown controlled; do \
-	  python3 checks/fault_model.py $(3) --liberty $(CELL_LIBERTY) $(if $(5),--macro-lef $(5)) --macros $$macros \
-	    --chains $(4) --out $(2)/model_$$macros.txt --names $(2)/names_$$macros.txt || exit 1; \
-	  $(FAULT_SIM) --model $(2)/model_$$macros.txt --status $(2)/random_$$macros.txt --patterns $(FAULT_PATTERNS) \
-	    --seed $(FAULT_SEED) --dump $(2)/patterns_$$macros.txt --dump-count 16 --first $(2)/first_$$macros.txt \
-	    --known $(2)/known_$$macros.txt || exit 1; \
-	  for part in $$(seq 0 $$(( $(FAULT_THREADS) - 1 ))); do \
-	    $(FAULT_VENV)/bin/python checks/fault_topoff.py --model $(2)/model_$$macros.txt --status $(2)/random_$$macros.txt \
-	      --known $(2)/known_$$macros.txt --simulator $(FAULT_SIM) --out $(2)/topoff_$$macros.$$part.txt \
-	      --folder $(2)/topoff_$$macros.$$part --part $$part --parts $(FAULT_THREADS) \
-	      --budget $(TOPOFF_BUDGET) --time-limit $(TOPOFF_S) --seed $(FAULT_SEED) > $(2)/topoff_$$macros.$$part.log 2>&1 & \
-	  done; \
-	  wait; \
-	  for part in $$(seq 0 $$(( $(FAULT_THREADS) - 1 ))); do \
-	    tail -n 1 $(2)/topoff_$$macros.$$part.log; \
-	    grep -q '^fault-topoff: FAIL' $(2)/topoff_$$macros.$$part.log && exit 1; \
-	    test -f $(2)/topoff_$$macros.$$part.txt || { echo "$(1): no result from solver run $$part"; exit 1; }; \
-	  done; \
-	done
+	@$(call fault_run,$(1),$(2),$(3),$(4),$(5),$(8),unknown,$(TOPOFF_S))
+	@$(call fault_run,$(1),$(2),$(3),$(4),$(5),$(8),controlled,$(TOPOFF_CONTROLLED_S),$(foreach part,$(FAULT_PARTS),$(2)/topoff_unknown.$(part).txt))
 	@cmp -s $(2)/names_unknown.txt $(2)/names_controlled.txt || { echo "$(1): the two models list other faults"; exit 1; }
 	@python3 checks/fault_report.py --names $(2)/names_unknown.txt \
-	  --title "$(3), $(FAULT_PATTERNS) random patterns with seed $(FAULT_SEED) and solver patterns, macro outputs unknown or controlled" \
-	  --status unknown=$(subst $(space),+,$(foreach part,$(FAULT_PARTS),$(2)/topoff_unknown.$(part).txt)) \
-	    controlled=$(subst $(space),+,$(foreach part,$(FAULT_PARTS),$(2)/topoff_controlled.$(part).txt)) \
-	    random=$(2)/random_unknown.txt \
-	  --report $(2)/report.txt --undetected $(2)/undetected.txt --minimum $(6); status=$$?; \
-	if [ -n "$(7)" ]; then \
+	  --title "$(3), $(FAULT_PATTERNS) random patterns with seed $(FAULT_SEED) and solver patterns" --pins "$(8)" \
+	  --unknown $(foreach part,$(FAULT_PARTS),$(2)/topoff_unknown.$(part).txt) \
+	  --controlled $(foreach part,$(FAULT_PARTS),$(2)/topoff_controlled.$(part).txt) \
+	  --random $(2)/random_unknown.txt --xcount $(2)/xcount_unknown.txt \
+	  --report $(2)/report.txt --undetected $(2)/undetected.txt --test-floor $(6) --fault-floor $(7); status=$$?; \
+	if [ -n "$(9)" ]; then \
 	  if [ $$status -eq 1 ]; then echo "$(1): PASS, the check failed as it should"; else echo "$(1): FAIL, the check passed"; exit 1; fi; \
 	else exit $$status; fi
 endef
 
 fault-coverage: $(FAULT_SIM) $(FAULT_VENV)/bin/python $(call netlist_for,$(FAULT_NETLIST))
-	$(call fault_coverage,fault-coverage,$(FAULT_DIR),$(FAULT_NETLIST),$(FAULT_CHAINS),$(MACRO_LEFS),$(FAULT_MINIMUM))
+	$(call fault_coverage,fault-coverage,$(FAULT_DIR),$(FAULT_NETLIST),$(FAULT_CHAINS),$(MACRO_LEFS),$(FAULT_TEST_FLOOR),$(FAULT_FLOOR),$(FAULT_PINS))
 
-# Grade two small netlists at a floor of 100%: every fault of the first is detected, the second holds a redundant term
-# whose faults the solver proves untestable, and every other fault of it must still be detected
+# Grade three small netlists at floors of 100%: every fault of the first is detected, the second holds a redundant
+# term whose faults the solver proves untestable while every other fault is detected, and in the third a pinned
+# flop blocks a gate, whose faults must be exactly those proved untestable, while the same netlist unpinned passes
 FAULT_CASES := tests/cases/fault_coverage
 
 fault-coverage-bad: $(FAULT_SIM) $(FAULT_VENV)/bin/python
-	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/detectable,$(FAULT_CASES)/detectable.v,$(FAULT_CASES)/chains.txt,,100)
-	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/redundant,$(FAULT_CASES)/redundant.v,$(FAULT_CASES)/chains.txt,,100,--expect-fail)
+	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/detectable,$(FAULT_CASES)/detectable.v,$(FAULT_CASES)/chains.txt,,100,100)
+	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/redundant,$(FAULT_CASES)/redundant.v,$(FAULT_CASES)/chains.txt,,100,100,,--expect-fail)
 	@diff $(FAULT_CASES)/redundant_untestable.txt $(FAULT_DIR)_bad/redundant/undetected.txt || \
 	  { echo "fault-coverage-bad: FAIL, the faults left in redundant.v are not the seven of the planted term"; exit 1; }
-	@echo "fault-coverage-bad: PASS, every fault of detectable.v was detected, the planted term's seven faults were proved untestable and the floor failed"
+	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/unpinned,$(FAULT_CASES)/pinned.v,$(FAULT_CASES)/chains_pinned.txt,,100,100)
+	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/pinned,$(FAULT_CASES)/pinned.v,$(FAULT_CASES)/chains_pinned.txt,,100,100,hold=1,--expect-fail)
+	@diff $(FAULT_CASES)/pinned_untestable.txt $(FAULT_DIR)_bad/pinned/undetected.txt || \
+	  { echo "fault-coverage-bad: FAIL, the faults left in pinned.v are not those that the pinned flop blocks"; exit 1; }
+	@mkdir -p $(FAULT_DIR)_bad/no_match
+	@if python3 checks/fault_model.py $(FAULT_CASES)/pinned.v --liberty $(CELL_LIBERTY) --chains $(FAULT_CASES)/chains_pinned.txt \
+	  --pin missing_flop=1 --out $(FAULT_DIR)_bad/no_match/model.txt --names $(FAULT_DIR)_bad/no_match/names.txt; then \
+	  echo "fault-coverage-bad: FAIL, a pin that matches no flop was accepted"; exit 1; fi
+	@echo "fault-coverage-bad: PASS, every fault of detectable.v and of pinned.v unpinned was detected, the planted term's seven faults and the pinned flop's faults were proved untestable, and a pin that matches nothing failed"
 
 # Sample patterns shifted through the chains of the routed netlist
 
@@ -145,3 +166,92 @@ scan-patterns-bad: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/scan_patterns_bad
 	@python3 tests/cases/scan_patterns/tie_tested_pin.py $(PATTERN_NETLIST) $(FAULT_DIR) $(CHECKS_DIR)/scan_patterns_bad/tied.v
 	$(call scan_patterns,scan-patterns-bad,$(CHECKS_DIR)/scan_patterns_bad/run,$(CHECKS_DIR)/scan_patterns_bad/tied.v,--expect-fail)
+
+# Compacted pattern set and tester file, from the macros-unknown results of make fault-coverage
+
+PATTERN_SET_DIR := $(FAULT_DIR)/pattern_set
+PATTERN_SET     := $(PATTERN_SET_DIR)/expected.txt
+SHIFT_MHZ       ?= 100
+
+.PHONY: scan-pattern-set scan-patterns-all scan-patterns-all-bad scan-patterns-sdf
+
+scan-pattern-set: $(FAULT_SIM)
+	$(call need_file,scan-pattern-set,$(FAULT_DIR)/model_unknown.txt)
+	$(call need_file,scan-pattern-set,$(FAULT_DIR)/rows_unknown.txt)
+	@rm -rf $(PATTERN_SET_DIR)
+	python3 checks/scan_pattern_set.py --model $(FAULT_DIR)/model_unknown.txt --names $(FAULT_DIR)/names_unknown.txt \
+	  --chains $(FAULT_CHAINS) --simulator $(FAULT_SIM) --random-rows $(FAULT_DIR)/rows_unknown.txt \
+	  --topoff $(patsubst %/,%,$(wildcard $(FAULT_DIR)/topoff_unknown.*/)) \
+	  --coverage $(wildcard $(FAULT_DIR)/topoff_unknown.*.txt) --seed $(FAULT_SEED) --shift-mhz $(SHIFT_MHZ) \
+	  --title "$(FAULT_NETLIST), chains $(FAULT_CHAINS), pins $(FAULT_PINS)" --out $(PATTERN_SET_DIR)
+
+# Every pattern of the set through the chains of the routed netlist, in parallel jobs of one thread each
+
+PATTERN_JOBS      ?= 4
+PATTERN_TIMEOUT_S ?= 7200
+
+scan-patterns-all scan-patterns-all-bad: SIM_THREADS = 1
+
+# (1) check, (2) folder, (3) netlist, (4) first pattern, (5) patterns, or all, (6) jobs, (7) simulator options,
+# (8) options of each job's verdict, (9) options of the joint verdict
+define scan_patterns_jobs
+	$(call need_file,$(1),$(3))
+	$(call need_file,$(1),$(PATTERN_SET))
+	@rm -rf $(2) && mkdir -p $(2)
+	@total=$$(grep -c '^pattern ' $(PATTERN_SET)); \
+	first=$(4); count=$(if $(filter all,$(5)),$$(( total - first )),$(5)); \
+	test $$count -ge 1 -a $$(( first + count )) -le $$total || { echo "$(1): patterns $$first to $$(( first + count - 1 )) of $$total asked"; exit 1; }; \
+	share=$$(( (count + $(6) - 1) / $(6) )); \
+	echo "$(1): patterns $$first to $$(( first + count - 1 )) of $$total through the chains of $(3), $(6) jobs"; \
+	for job in $$(seq 0 $$(( $(6) - 1 ))); do \
+	  start=$$(( first + job * share )); size=$$(( first + count - start )); [ $$size -gt $$share ] && size=$$share; \
+	  [ $$size -ge 1 ] || continue; \
+	  mkdir -p $(2)/job_$$job; \
+	  printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(3) checks/scan_pattern_tb.sv > $(2)/job_$$job/files.f; \
+	  python3 checks/scan_patterns.py --patterns $(PATTERN_SET) --names $(FAULT_DIR)/names_unknown.txt \
+	    --chains $(FAULT_CHAINS) --start $$start --count $$size --out $(2)/job_$$job/vectors.txt > $(2)/job_$$job/vectors.log || \
+	    { cat $(2)/job_$$job/vectors.log; exit 1; }; \
+	  echo "$$start $$size" > $(2)/job_$$job/range.txt; \
+	  ( $(SIM_CHECK) --timeout $(PATTERN_TIMEOUT_S) --name $(1)-$$job --log $(2)/job_$$job/sim.log $(8) \
+	      --show '^scan-pattern: (mismatch|PASS|FAIL)' --pass-line '^scan-pattern: PASS' --fail-line '^scan-pattern: FAIL' -- \
+	      $(call sim_run,scan_pattern_tb,$(2)/job_$$job/files.f,$(7) +vectors=$(2)/job_$$job/vectors.txt +first=$$start); \
+	    echo $$? > $(2)/job_$$job/status.txt ) > $(2)/job_$$job/check.log 2>&1 & \
+	done; \
+	wait
+	@python3 checks/scan_pattern_jobs.py --name $(1) --folder $(2) $(9)
+endef
+
+scan-patterns-all: $(CELL_MODELS)
+	$(call scan_patterns_jobs,scan-patterns-all,$(CHECKS_DIR)/scan_patterns_all,$(PATTERN_NETLIST),0,all,$(PATTERN_JOBS),$(SIM_CELL_OPTIONS))
+
+# Tie the data input of a scan flop that the set's first pattern tests, in a copy of the routed netlist, and run
+# the whole set, which must fail
+scan-patterns-all-bad: $(CELL_MODELS)
+	$(call need_file,scan-patterns-all-bad,$(PATTERN_SET_DIR)/first.txt)
+	@mkdir -p $(CHECKS_DIR)/scan_patterns_all_bad
+	@python3 tests/cases/scan_patterns/tie_tested_pin.py $(PATTERN_NETLIST) $(FAULT_DIR) \
+	  $(CHECKS_DIR)/scan_patterns_all_bad/tied.v $(PATTERN_SET_DIR)/first.txt
+	$(call scan_patterns_jobs,scan-patterns-all-bad,$(CHECKS_DIR)/scan_patterns_all_bad/run,$(CHECKS_DIR)/scan_patterns_all_bad/tied.v,0,all,$(PATTERN_JOBS),$(SIM_CELL_OPTIONS),,--expect-fail)
+
+# A sample of the set with the routed delays: shift and capture with FF delays for hold, and with the capture
+# mode's SS delays for setup, as two targets that make -j2 runs side by side
+PATTERN_SDF_FIRST ?= 0
+PATTERN_SDF_COUNT ?= 4
+PATTERN_SDF_DIR   := $(CHECKS_DIR)/scan_patterns_sdf
+
+.PHONY: scan-patterns-sdf-ff scan-patterns-sdf-ss
+scan-patterns-sdf-ff scan-patterns-sdf-ss: SIM_THREADS = 1
+
+# (1) check, (2) SDF file, (3) folder
+define scan_patterns_sdf
+	$(call scan_patterns_jobs,$(1),$(3),$(PROCEDURE_NETLIST),$(PATTERN_SDF_FIRST),$(PATTERN_SDF_COUNT),1,$(call sim_sdf,scan_pattern_tb.dut,$(2),$(3)/job_0/timing_checks.txt),--require '$(SIM_SDF_LOADED)' --require '$(SIM_TCHK_CLEAN)')
+endef
+
+scan-patterns-sdf-ff: $(CELL_MODELS) $(PROCEDURE_SDF)/shift_ff.sdf
+	$(call scan_patterns_sdf,scan-patterns-sdf-ff,$(PROCEDURE_SDF)/shift_ff.sdf,$(PATTERN_SDF_DIR)/shift_ff)
+
+scan-patterns-sdf-ss: $(CELL_MODELS) $(PROCEDURE_SDF)/capture_ss.sdf
+	$(call scan_patterns_sdf,scan-patterns-sdf-ss,$(PROCEDURE_SDF)/capture_ss.sdf,$(PATTERN_SDF_DIR)/capture_ss)
+
+scan-patterns-sdf: scan-patterns-sdf-ff scan-patterns-sdf-ss
+	@echo "scan-patterns-sdf: PASS, $(PATTERN_SDF_COUNT) patterns from $(PATTERN_SDF_FIRST) with FF delays and with SS delays"
