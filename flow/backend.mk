@@ -12,7 +12,7 @@ CELL_GDS      := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 LAYER_MAP     := $(PLATFORM_DIR)/KLayout/asap7.lyt
 BACKEND_FILES := $(SDC_FILES) $(SETTINGS) flow/common.tcl $(KIT_LIBS) $(TOOL_FILES)
 
-.PHONY: detail_place cts route final final_views gds power_sources layout_picture
+.PHONY: detail_place cts route clock_eco final final_views gds power_sources layout_picture
 
 detail_place: $(PLACED_TARGET)
 	$(call run_stage,3_4_detail_place,$(RESULTS_DIR)/$(PLACED_STAGE).odb $(BACKEND_FILES) flow/detail_place.tcl,$(PNR_VERSION) $(NUM_THREADS) $(PLACED_STAGE),\
@@ -29,10 +29,15 @@ route: cts
 	  $(RESULTS_DIR)/5_1_global_route.odb $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_2_route.def,\
 	  $(PNR_RUN) flow/route.tcl)
 
-final: route gds power_sources layout_picture
+clock_eco: route
+	$(call run_stage,5_3_clock_eco,$(RESULTS_DIR)/5_2_route.odb $(BACKEND_FILES) flow/clock_eco.tcl flow/clock_lift.tcl checks/clock_report.tcl,$(PNR_VERSION) $(NUM_THREADS),\
+	  $(RESULTS_DIR)/5_3_clock_eco.odb $(RESULTS_DIR)/5_3_clock_eco.def,\
+	  $(PNR_RUN) flow/clock_eco.tcl)
 
-final_views: route
-	$(call run_stage,6_1_final,$(RESULTS_DIR)/5_2_route.odb $(BACKEND_FILES) flow/final.tcl checks/clock_report.tcl,$(PNR_VERSION) $(NUM_THREADS),\
+final: route clock_eco gds power_sources layout_picture
+
+final_views: clock_eco
+	$(call run_stage,6_1_final,$(RESULTS_DIR)/5_3_clock_eco.odb $(BACKEND_FILES) flow/final.tcl checks/clock_report.tcl,$(PNR_VERSION) $(NUM_THREADS),\
 	  $(RESULTS_DIR)/6_final.odb $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef,\
 	  $(PNR_RUN) flow/final.tcl)
 

@@ -89,8 +89,9 @@ proc lift_late_leaves {clocks margin rounds estimate} {
 
 # After the repairs the lift above leaves two kinds of leaf outside the margin: late leaves whose level is worth
 # more than their lateness, which a lift would turn as early, and leaves that an earlier lift took too far. A
-# late leaf, a buffer or a clock gate, is lifted here only where the level it skips does not leave it as far
-# before the mean, and an early leaf gets the delay cell at its input that brings it closest to the mean.
+# late leaf, a buffer or a clock gate, is lifted here where the level it skips gains less than one and a half
+# times its lateness and the margin, and is otherwise sized up. An early leaf gets the delay cell at its input
+# that brings it closest to the mean.
 
 # Return the clock input of a leaf driver, a buffer or a clock gate, or nothing
 proc leaf_input_pin {inst} {
@@ -132,6 +133,29 @@ proc delay_early_leaf {clock leaf early cells} {
     return [list $best $best_gap]
 }
 
+# Size a late buffer leaf up, keeping the size that brings its sinks closest to the mean
+proc speed_late_leaf {clock leaf late cells} {
+    if {![string match BUF* [[$leaf getMaster] getName]]} { return "" }
+    set pin [lindex [get_pins -of_objects [get_cells [$leaf getName]] -filter "direction == output"] 0]
+    set sink [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] 0]
+    set before [slow_clock_arrival $clock $sink]
+    set original [[$leaf getMaster] getName]
+    set best ""
+    set best_gap $late
+    foreach cell $cells {
+        $leaf swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set gap [expr {$late + [slow_clock_arrival $clock $sink] - $before}]
+        if {abs($gap) < abs($best_gap)} {
+            set best $cell
+            set best_gap $gap
+        }
+    }
+    $leaf swapMaster [[ord::get_db] findMaster [expr {$best eq "" ? $original : $best}]]
+    if {$best eq "" || $best eq $original} { return "" }
+    return [list $best $best_gap]
+}
+
 proc trim_clock_leaves {clocks margin rounds cells} {
     set trimmed 0
     foreach clock $clocks {
@@ -149,10 +173,20 @@ proc trim_clock_leaves {clocks margin rounds cells} {
                     set input [$leaf findITerm $pin]
                     set parent [driver_of $input]
                     if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} continue
+                    # A delay cell of an earlier round stays, since it was placed for its own leaf
+                    if {[$parent isDoNotTouch]} continue
                     set grandparent [driver_of [$parent findITerm A]]
                     if {$grandparent eq "NULL" || ![string match BUF* [[$grandparent getMaster] getName]]} continue
                     set gain [expr {[leaf_input_arrival $clock $leaf] - [leaf_input_arrival $clock $parent]}]
-                    if {$gain >= 1.5 * $offset + $margin} continue
+                    if {$gain >= 1.5 * $offset + $margin} {
+                        set result [speed_late_leaf $clock $leaf $offset $cells]
+                        if {$result eq ""} continue
+                        lassign $result cell gap
+                        puts [format "clock trim: %s leaf %s, %d sinks %.1f ps after the mean, sized to %s, %+.1f ps" \
+                            $clock [$leaf getName] [llength $times] $offset $cell $gap]
+                        incr changed
+                        continue
+                    }
 
                     # Move the leaf to its parent's input net and drop a parent left without loads
                     set parent_output [[$parent findITerm Y] getNet]

@@ -185,11 +185,6 @@ foreach clock $clock_balance_clocks {
 global_connect
 detailed_placement
 
-# Trim the leaves left outside the margin on either side of the core tree's mean
-trim_clock_leaves $clock_balance_reference $clock_trim_margin $clock_trim_rounds $clock_trim_cells
-global_connect
-detailed_placement
-
 # Follow the tree with the port budgets
 set ::clock_tree_built 1
 read_constraints
@@ -202,6 +197,20 @@ puts [format "clock tree: before repair, worst setup slack %.1f ps, worst hold s
 # Repair setup at the slow corner, then hold at both, with a margin for the routed wires
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
+detailed_placement
+
+# Trim the leaves left outside the margin on either side of the core tree's mean
+# The repairs move and size cells beside the leaves, so the trim comes after them, and the router's repair
+# takes up what it costs the data paths.
+trim_clock_leaves $clock_balance_reference $clock_trim_margin $clock_trim_rounds $clock_trim_cells
+global_connect
+detailed_placement
+
+# Repair the hold that the trimmed leaves moved
+estimate_parasitics -placement
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells

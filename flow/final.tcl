@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $results_dir/5_2_route.odb
+read_db $results_dir/5_3_clock_eco.odb
 read_corner_libraries
 set ::clock_tree_built 1
 read_constraints

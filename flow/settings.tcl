@@ -136,6 +136,11 @@ set clock_trim_margin      12
 set clock_trim_rounds      6
 set clock_trim_cells       {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
     BUFx24_ASAP7_75t_SL}
+# On the routed layout, leaves more than the ECO margin from the mean swap threshold flavor, up to this many levels.
+set clock_eco_margin       10
+set clock_eco_rounds       3
+set clock_eco_levels       3
+set slew_eco_buffer        BUFx4_ASAP7_75t_R
 set cts_setup_margin   0
 set hold_margin        8
 set repair_slew_margin 20
