@@ -534,10 +534,25 @@ feeds any leaf buffer whose registers arrive more than 15 ps after its tree's
 mean from its parent's input net, for up to three rounds. It never lifts a
 leaf past a clock gate or onto the pin's net.
 
-The builder does not reach 30 ps on ``clk``. The rest of its spread is the
-subtree of the write-back stage's clock gate, which spans the east half of
-the central column. The skew that the timing needs is derived below, and the
-tree is held to it.
+After the repairs of the tree stage, a trim handles the leaves that are still
+more than 12 ps from the ``clk`` mean. A late leaf, a buffer or a clock gate,
+is lifted where the level it skips gains less than 1.5 times its lateness
+plus the margin, and is otherwise sized up. An early leaf gets the buffer at
+its input that brings it closest to the mean. The tree's estimate misses
+single leaves by up to 15 ps once routed, so a last stage on the routed
+layout (``5_3_clock_eco``) reads the flow's own extraction and moves every
+leaf buffer that is more than 10 ps from the mean, with the buffers above it
+that feed only leaves on the same side, to SLVT if late and to RVT if early.
+These swaps keep every cell and wire in place. The same stage buffers any net
+whose extracted slew is over its limit, halfway to its farthest load, and
+routes it as an ECO.
+
+The builder does not reach 30 ps on ``clk``. In release 1.0 the rest of its
+spread was the subtree of the write-back stage's clock gate. In release 1.1
+the macro bypass added 1,901 flops behind 24 clock gates beside the macros,
+and the spread at the tree stage rose to 46 ps, so the trim and the threshold
+swaps were added (run 20). The skew that the timing needs is derived below,
+and the tree is held to it.
 
 Setup
    A skew between launch and capture counts once against a path. The worst
@@ -654,7 +669,7 @@ outline and one gate in the groups out of the macros, which had 127.1 ps of
 setup slack at SS in run 13. Its patterns are graded exactly by the one-capture
 fault simulation that the project already has, while the write-then-read way
 would reach at most the controlled bound of run 10 (94.1%), and only with a
-sequential pattern generator. Run 18 gives the layout's figures for both
+sequential pattern generator. Run 20 gives the layout's figures for both
 groups and run 19 the coverage.
 
 Floorplan
@@ -680,7 +695,11 @@ The outline is now frozen. The flow's settings pin the core and die below
 (``core_width`` and ``core_height``), so a later synthesis cannot move the
 outline, the pin edges or the rows, and the floorplan stage only reports the
 starting utilization that the synthesis gives against 53%. ``make
-check-floorplan`` fails on any other outline.
+check-floorplan`` fails on any other outline. The macro bypass of release 1.1
+added 945 um\ :sup:`2` of cells (from 5,474 to 6,419 um\ :sup:`2` at the
+floorplan stage), which raised the starting utilization from 52.95% to
+54.92%. The check therefore expects 53% plus the 2 points that the flow's
+settings give the bypass, within 1 point.
 
 ================================  ==============================
 Item                              As built (floorplan stage)
@@ -688,7 +707,7 @@ Item                              As built (floorplan stage)
 Core                              461.700 x 102.600 um
 Die, with a 2.16 um margin        466.020 x 106.920 um
 Aspect ratio                      4.500 : 1
-Starting utilization              52.95%
+Starting utilization              54.92% (52.95% before the macro bypass)
 Macro halo                        1.08 um
 ================================  ==============================
 

@@ -67,29 +67,29 @@ must be written again for it (``make test-note-tables-update``).
 =====  =====  ==============================  =========================================  ========
 Chain  Flops  Clocks, scan_in to scan_out     DLLx1 lockup latch                         Inverted
 =====  =====  ==============================  =========================================  ========
-0      637    ``tck`` 265, ``ring_clk`` 372   ``tck`` to ``ring_clk``, after flop 265    yes
-1      637    ``ring_clk`` 167, ``clk`` 470   ``ring_clk`` to ``clk``, after flop 167    yes
-2      637    ``clk``                         \-                                         yes
-3      637    ``clk``                         \-                                         yes
-4      637    ``clk``                         \-                                         yes
-5      637    ``clk``                         \-                                         yes
-6      637    ``clk``                         \-                                         yes
-7      637    ``clk``                         \-                                         no
-8      636    ``clk``                         \-                                         no
-9      637    ``clk``                         \-                                         yes
-10     637    ``clk``                         \-                                         yes
-11     637    ``clk``                         \-                                         yes
-12     637    ``clk``                         \-                                         yes
-13     637    ``clk``                         \-                                         yes
-14     637    ``clk``                         \-                                         yes
-15     637    ``clk``                         \-                                         yes
+0      756    ``tck`` 265, ``ring_clk`` 491   ``tck`` to ``ring_clk``, after flop 265    yes
+1      756    ``ring_clk`` 48, ``clk`` 708    ``ring_clk`` to ``clk``, after flop 48     yes
+2      755    ``clk``                         \-                                         yes
+3      756    ``clk``                         \-                                         no
+4      756    ``clk``                         \-                                         no
+5      756    ``clk``                         \-                                         yes
+6      755    ``clk``                         \-                                         yes
+7      756    ``clk``                         \-                                         no
+8      756    ``clk``                         \-                                         no
+9      756    ``clk``                         \-                                         no
+10     755    ``clk``                         \-                                         yes
+11     756    ``clk``                         \-                                         no
+12     756    ``clk``                         \-                                         no
+13     756    ``clk``                         \-                                         no
+14     755    ``clk``                         \-                                         yes
+15     756    ``clk``                         \-                                         no
 =====  =====  ==============================  =========================================  ========
 
 ======================  ======
 Chain list totals       Count
 ======================  ======
 Chains                  16
-Flops in the chains     10,191
+Flops in the chains     12,092
 Lockup latches          2
 ======================  ======
 
