@@ -719,9 +719,9 @@ mirrored groups around a central logic column:
 
 .. code-block:: text
 
-   west | end | K0 K1 | M0/M1 | B0 B1 | central column | B2 B3 | M2/M3 | K2 K3 | end | east
-                ring node in the        TAP, BIST        TAP data register tail,
-                band and channels       collars          BIST sequencer in the band
+   west | end         | K0 K1 | M0/M1 | B0 B1 | central column | B2 B3 | M2/M3 | K2 K3 | end | east
+          ring node,                              TAP, BIST, collars
+          counters
                 (key 33.25 x 84, metadata 16.72 x 42 stacked in pairs, bucket 16.72 x 84)
 
 Every fakeram pin lies on the west edge of the unmirrored macro. The two key
@@ -773,58 +773,52 @@ queue, the counters, most of the TAP and the BIST collars of the west group.
 The response pins lie on the south edge below it.
 
 The placer is free to put the test and ring logic where its nets pull it, and
-no unit is bound to a region. In the layout of record the ends are nearly
-empty. The west end holds 160 cells (13 um\ :sup:`2` of its 5,740
-um\ :sup:`2`), among them the TDO flop beside its pin and the roots of the
-``tck`` and ``ring_clk`` trees, and the east end holds 877 cells, 871 of them
-above the macro row, mostly ingress and hash cells under the last request
-pins. ``make
+no unit is bound to a region. In the layout of release 1.1 (run 20) the west
+end holds the ring node, the core side of the ring handshake and the counters
+behind the register port, 6,261 cells that use 934 um\ :sup:`2` (17%) of its
+5,740 um\ :sup:`2`. The east end holds 1,968 cells, mostly ingress, hash and
+write-back cells under the last request pins. The TAP and the BIST sequencer
+sit in the central column with the collars whose records they read. ``make
 unit-regions`` counts every unit by region from the routed DEF.
 
 =================  ======  =======  ============  ====================================================
-Unit               Cells   um2      Flops x (um)  Placement, run 13
+Unit               Cells   um2      Flops x (um)  Placement, run 20
 =================  ======  =======  ============  ====================================================
-``u_tap``          1,669   219.3    3 to 373      TAP controller at the north-west corner of the
-                                                  central column (x 210 to 214 um), data register
-                                                  along the collars, 1,084 cells in the central column
-                                                  and 557 in the east group, TDO flop in the west end
-``u_mbist``        215     31.2     210 to 342    BIST sequencer, 95 cells in the central column and
-                                                  118 in the east group's band beside it
-``u_ring_node``    2,183   353.1    90 to 212     ring node, 1,050 cells in the west group's band,
-                                                  1,061 in its pin channels (663 in the B0/B1
-                                                  channel), 49 in the west end and 21 in the central
-                                                  column
-``u_ring_bridge``  189     30.6     102 to 201    core side of the ring handshake, 124 cells in the
-                                                  west group's band and channels and 65 in the central
-                                                  column
-``u_*_mem_N``      14,873  1,617.8  190 to 376    collars and the macros' hold buffers, the west
-                                                  group's collar flops all in the central column, the
-                                                  east group's split between the central column and
-                                                  the east group
+``u_ring_node``    2,051   338.6    13 to 37      ring node, 2,047 cells in the west end
+``u_ring_bridge``  144     27.2     28 to 38      core side of the ring handshake, all in the west end
+``u_counters``     3,341   465.0    29 to 235     counters and registers, 3,245 cells in the west end
+``u_tap``          1,421   204.3    3 to 361      TAP controller and instruction register in the
+                                                  central column, data register along the collars,
+                                                  755 cells in the central column, 271 in the west
+                                                  band and 380 in the east band, TDO flop in the west
+                                                  end
+``u_mbist``        208     30.4     158 to 234    BIST sequencer, 178 cells in the central column
+``u_*_mem_N``      19,756  2,657.6  50 to 415     collars with the macro bypass and the macros' hold
+                                                  buffers, the bucket collars in the central column,
+                                                  the key collars over their own macros
 =================  ======  =======  ============  ====================================================
 
 The ring, TAP and scan pins lie on the west edge and the ring output pins on
-the east edge, so their wires run far from the logic behind them. The table
-gives the distance from each pin to the first flop behind it and the routed
-wire of the nets on the way (run 13).
+the east edge. The table gives the distance from each pin to the first flop
+behind it and the routed wire of the nets on the way (run 20).
 
 ======================  ==============  =============  ===========  =======
 Pins                    Flops in        Distance (um)  Wire (um)    Gates
                                         median, max    median, max  at most
 ======================  ==============  =============  ===========  =======
-``ring_in_data`` (48)   ring node       130, 260       164, 614     13
-``ring_in_valid``       ring node       178, 242       209, 657     11
-``ring_out_data`` (48)  ring node       329, 372       397, 571     7
-``tdi``                 TAP             238, 351       283, 396     10
-``tms``                 TAP controller  239, 241       266, 268     6
-``trst_n``              TAP controller  237, 240       245, 245     8
-``tdo``                 TDO flop        4, 4           4, 4         2
+``ring_in_data`` (48)   ring node       27, 82         59, 204      10
+``ring_in_valid``       ring node       61, 86         90, 242      9
+``ring_out_data`` (48)  ring node       456, 477       519, 590     5
+``tdi``                 TAP             186, 295       207, 316     7
+``tms``                 TAP controller  175, 177       179, 179     5
+``trst_n``              TAP controller  174, 177       184, 184     4
+``tdo``                 TDO flop        5, 5           5, 5         2
 ======================  ==============  =============  ===========  =======
 
-The long wires cost buffers and about 19 mm of wire across the strip for the
-ring output, not timing. The ports keep at least 1,269 ps of setup slack on
-the ring inputs, 1,746 ps on the ring outputs and 923 ps on the TAP inputs
-(func, SS, run 13).
+With the ring node at the west end, the ring output crosses the whole strip,
+about 25 mm of wire in all, and one of its nets needed the slew buffer of the
+last layout stage. These wires cost buffers, not timing. The ports met in
+every mode at sign-off (run 20).
 
 Pins
 ~~~~
