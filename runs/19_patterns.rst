@@ -257,3 +257,40 @@ What was not covered
 - The test note does not yet name the select flop or the pattern set.
 - Faults are uncollapsed and graded by the project's own simulator and
   solver only, and delay faults were not graded.
+
+Six solver runs
+---------------
+
+The coverage was graded again on the same stitched netlist with six solver
+runs of 2,400 s and six of 1,200 s with the macros controlled
+(``FAULT_THREADS=6``, 66 minutes), at commit 3e9f607. It still fails both
+floors::
+
+    fault-coverage: total  307692  274439  232237  11038  7856  11783  2576  4475  1292  6788  89.19  90.90
+    fault-coverage: unknown captured bits 0 of 99057664 (0.000%), unknown output bits 0 of 1343488, flops that capture an unknown 0 of 12092
+    fault-coverage: FAIL, test coverage 90.90% and fault coverage 89.19%, report in build/fault_coverage/report.txt
+
+==================  =========  ======  ======  ======================================
+Unit                Faults     Fault   Test    Held back by
+==================  =========  ======  ======  ======================================
+u_core              151,180    93.99   95.59   3,110 untried, 1,825 aborted
+u_key_mem_0 to 3    64,498     86.1    86.3    about 1,030 aborted in each collar
+                               to 88.2 to 88.5
+u_bucket_mem_0 to 3 44,916     82.8    86.5    590 to 840 untried in each collar
+                               to 84.2 to 87.5
+u_tap               8,588      52.72   53.96   2,675 untried, the Test-Logic-Reset
+                                               cone that run 10 proved untestable
+u_meta_mem_0 to 3   16,078     80.7    82.8    150 to 540 untried in each collar
+                               to 88.8 to 90.3
+total               307,692    89.19   90.90   11,783 untried, 7,856 aborted
+==================  =========  ======  ======  ======================================
+
+The capture is free of unknowns at every chain flop and output, so no
+masking is needed. The targets are missed because the solver runs stop at
+their time limit and at 1,000 conflicts a fault, not because of faults shown
+untestable: 11,783 faults were never tried, 7,856 were aborted, and the TAP's
+2,675 untried faults are the cone that ``trst_n`` low holds in reset, which
+the solver sorts last. The next attempt is to try the TAP faults first, raise
+the conflict limit on the key collars and give the solver more time. The
+pattern set and its simulation on the routed netlist above come from the
+first grading and were not written again for this one.

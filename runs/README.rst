@@ -29,6 +29,7 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 17   15_release                c750037    release       +67.1       0         +10.4        0         0        7,602        61,073
 18   18_unit_regions           9629102    check         \-          \-        \-           \-        \-       7,602        \-
 19   19_patterns               00197c8    check         \-          \-        \-           \-        \-       \-           \-
+20   20_bypass_layout          22853d7    sign-off      +45.0       0         +7.5         0         0        8,848        \-
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -40,6 +41,7 @@ stitched netlist of run 13's layout for stuck-at faults, and row 12 measures run
 global routing. Rows 13 and 15 to 17 are one layout, rebuilt byte for
 byte. Run 16 failed the release bar on mutants, and run 17 passed it.
 Row 19 grades the stitched netlist of release 1.1 with the macro bypass and
-simulates its compacted pattern set on the routed netlist.
+simulates its compacted pattern set on the routed netlist. Row 20 is the
+layout of release 1.1, whose sign-off failed only the record of release 1.0.
 The full sign-off figures of run 15 are in ``signoff.csv``, which ``signoff
 run --record`` writes and a release run compares against.
