@@ -5,6 +5,7 @@ EQUIV_STAGE  ?= 3_2_place
 EQUIV_AFTER  ?= place
 EQUIV_PORTS_REMOVED ?= scan_out
 EQUIV_CONSTANTS     ?= scan_en=0
+EQUIV_RESETS        ?= rst_n=0 ring_rst_n=0 trst_n=0
 EQUIV_BUDGET_S      ?= 900
 EQUIV_MUTATION      ?= tests/cases/equiv/flip_gate.py
 
@@ -31,6 +32,7 @@ define equiv_check
 	  $$(for lib in $$libs; do echo --lib $$lib; done) \
 	  $(foreach port,$(EQUIV_PORTS_REMOVED),--remove-port $(port)) \
 	  $(foreach constant,$(EQUIV_CONSTANTS),--constant $(constant)) \
+	  $(foreach reset,$(EQUIV_RESETS),--reset $(reset)) \
 	  --threads $(NUM_THREADS) --budget $(EQUIV_BUDGET_S) || exit 1; \
 	echo "equiv: checking, log in $$folder/eqcheck.out"; \
 	start=$$(date +%s); \

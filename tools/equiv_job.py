@@ -82,6 +82,15 @@ def write_job(args):
         f"clock: {quoted(clocks)}",
         "control_rule: off",
         "constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}",
+    ]
+    # The macro bypass's shadow registers have no reset, so both sides start from their resets, held long
+    # enough for every synchronizer and the bucket clear's first rows.
+    if args.reset:
+        lines += [
+            "reset: {" + ", ".join(f"{name}: {value}" for name, value in (r.split("=") for r in args.reset)) + "}",
+            f"reset_cycles: {args.reset_cycles}",
+        ]
+    lines += [
         f"threads: {args.threads}",
         f"budget_wall_s: {args.budget}",
         "report_json: 'report.json'",
@@ -125,6 +134,8 @@ job.add_argument("--remove-port", action="append", default=[])
 job.add_argument("--constant", action="append", default=[])
 job.add_argument("--threads", type=int, default=8)
 job.add_argument("--budget", type=int, default=900)
+job.add_argument("--reset", action="append", default=[], help="reset held at the start, NAME=0|1")
+job.add_argument("--reset-cycles", type=int, default=80)
 
 verdict = commands.add_parser("verdict")
 verdict.add_argument("--folder", required=True)
