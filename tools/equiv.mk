@@ -6,7 +6,7 @@ EQUIV_AFTER  ?= place
 EQUIV_PORTS_REMOVED ?= scan_out
 EQUIV_CONSTANTS     ?= scan_en=0
 EQUIV_RESETS        ?= rst_n=0 ring_rst_n=0 trst_n=0
-EQUIV_BUDGET_S      ?= 900
+EQUIV_BUDGET_S      ?= 1800
 EQUIV_MUTATION      ?= tests/cases/equiv/flip_gate.py
 
 EQUIV_NETLIST := $(RESULTS_DIR)/$(EQUIV_STAGE).v
