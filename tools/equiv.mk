@@ -5,8 +5,8 @@ EQUIV_STAGE  ?= 3_2_place
 EQUIV_AFTER  ?= place
 EQUIV_PORTS_REMOVED ?= scan_out
 EQUIV_CONSTANTS     ?= scan_en=0
-EQUIV_RESETS        ?= rst_n=0 ring_rst_n=0 trst_n=0
-EQUIV_BUDGET_S      ?= 1800
+EQUIV_RESETS        ?=
+EQUIV_BUDGET_S      ?= 900
 EQUIV_MUTATION      ?= tests/cases/equiv/flip_gate.py
 
 EQUIV_NETLIST := $(RESULTS_DIR)/$(EQUIV_STAGE).v
@@ -28,7 +28,9 @@ define equiv_check
 	  $(foreach port,$(EQUIV_PORTS_REMOVED),--remove-port $(port)) --threads $(NUM_THREADS) \
 	  --findings $$folder/in/ref.findings -o $$folder/in/ref.v $(RTL_FILES) > $$folder/ref.log 2>&1 \
 	  || { tail -n 20 $$folder/ref.log; echo "equiv: the reference failed, see $$folder/ref.log"; exit 1; }; \
-	python3 tools/equiv_job.py job --netlist $(2) --folder $$folder --top $(DESIGN) --design $(DESIGN_JSON) \
+	[ -f $(SYNTH_GUIDES) ] || { echo "equiv: no synthesis stages in $(SYNTH_STAGES)"; exit 1; }; \
+	cp -r $(SYNTH_STAGES) $$folder/in/stages || exit 1; \
+	python3 tools/equiv_job.py job --hints in/stages --netlist $(2) --folder $$folder --top $(DESIGN) --design $(DESIGN_JSON) \
 	  $$(for lib in $$libs; do echo --lib $$lib; done) \
 	  $(foreach port,$(EQUIV_PORTS_REMOVED),--remove-port $(port)) \
 	  $(foreach constant,$(EQUIV_CONSTANTS),--constant $(constant)) \

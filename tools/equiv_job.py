@@ -90,6 +90,11 @@ def write_job(args):
             "reset: {" + ", ".join(f"{name}: {value}" for name, value in (r.split("=") for r in args.reset)) + "}",
             f"reset_cycles: {args.reset_cycles}",
         ]
+    # The stages of synthesis guide the search for the relation between the registers
+    if args.hints:
+        if not os.path.isfile(os.path.join(args.folder, args.hints, "hints.lec")):
+            fail(f"no hints.lec in {args.hints}")
+        lines.append(f"hints: ['{args.hints}']")
     lines += [
         f"threads: {args.threads}",
         f"budget_wall_s: {args.budget}",
@@ -136,6 +141,7 @@ job.add_argument("--threads", type=int, default=8)
 job.add_argument("--budget", type=int, default=900)
 job.add_argument("--reset", action="append", default=[], help="reset held at the start, NAME=0|1")
 job.add_argument("--reset-cycles", type=int, default=80)
+job.add_argument("--hints", help="folder of synthesis stages, below the job's folder")
 
 verdict = commands.add_parser("verdict")
 verdict.add_argument("--folder", required=True)

@@ -26,8 +26,9 @@ link_design $design
 set_dont_touch {u_rst_sync_core.u_bypass_gate u_rst_sync_ring.u_bypass_gate}
 read_sdc -read_dir $::env(SIGNOFF_DIR) -read_dir $constraints_dir $sdc_file
 
-# Map and write
-synthesize -effort high
+# Map and write; the inner stages guide the equivalence proof and do not change the netlist
+file delete -force $results_dir/1_synth_stages
+synthesize -effort high -stages $results_dir/1_synth_stages
 report_results
 report_design_area
 write_netlist $synth_netlist

@@ -9,6 +9,9 @@ EQUIV_EXE ?= eqcheck
 # The run record makes an SDC command that fails end the run with an error, where it is otherwise a warning.
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_RUN    = $(SYNTH_EXE) --run-record $(RESULTS_DIR)/1_synth.run.json $(SYNTH_SCRIPT)
+# The synthesis script also writes its inner stages, which guide the equivalence proof
+SYNTH_STAGES = $(RESULTS_DIR)/1_synth_stages
+SYNTH_GUIDES = $(SYNTH_STAGES)/hints.lec
 
 # Layout stages take OpenROAD scripts
 PNR_RUN = $(PNR_EXE) -exit -no_splash -no_init -threads $(NUM_THREADS)
