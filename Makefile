@@ -68,7 +68,7 @@ kit:
 
 synth: kit
 	$(call run_stage,1_synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SETTINGS) $(KIT_LIBS) $(TOOL_FILES) flow/unit_counts.py,$(SYNTH_VERSION) $(RTL_FILES),\
-	  $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/synth_by_unit.txt,\
+	  $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/synth_by_unit.txt $(SYNTH_GUIDES),\
 	  $(SYNTH_RUN) && python3 flow/unit_counts.py $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/synth_by_unit.txt $(PLACE_LEFS))
 
 floorplan: synth
