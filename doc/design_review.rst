@@ -180,6 +180,8 @@ and its plan was reviewed the same way (DR-14 to DR-17).
        cycle without a read.
      - Fault coverage by unit of the macro wrappers (run 19). Scan bypass
        run of the testbench (a get whose row is not the last written misses).
+       Shadow watch of ``make bench`` (no collar's shadow register changes
+       in service).
    * - DR-15
      - The BIST comparator reads the macro output directly. In capture its
        compare and encoders (about 1,800 gates over the 12 collars) stay
