@@ -29,6 +29,10 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 puts "sdf: [llength [get_cells *]] instances, corner $corner, constraints $sdc"
 
+# Enable the arcs from the asynchronous set and reset pins, which the timing tool leaves out by default. Without
+# them the SDF gives those arcs zero delay, and a reset reaches the flop outputs some 100 ps early.
+set sta_preset_clear_arcs_enabled 1
+
 # Write the delays of the cells and wires
 write_sdf -divider . -digits 4 $sdf
 puts "sdf: written $sdf"
