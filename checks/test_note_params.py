@@ -217,6 +217,13 @@ def read_note(path):
     figures["TMS_RESET_EDGES"] = NUMBER_WORDS.get(reset.group(1), 0) or int(reset.group(1))
     figures["TRST_LOW_NS"] = number(sentence(text, r"Hold trst_n low for at least (\d+) ns",
                                              "trst_n low time").group(1), "trst_n low time")
+    tap_timing = find_table(tables, "Tester event", "Time after a rising TCK edge")
+    for key, name in (("tms and tdi change", "TAP_INPUT"), ("trst_n falls or rises", "TRST")):
+        times = re.findall(r"(\d+(?:\.\d+)?) ns", find_row(tap_timing, key)[1])
+        if len(times) != 2 or float(times[0]) > float(times[1]):
+            raise NoteError(f"TAP timing row {key!r} not understood")
+        figures[f"{name}_EARLIEST_NS"] = float(times[0])
+        figures[f"{name}_LATEST_NS"] = float(times[1])
 
     # Edge tables
     edge_tables = [table for table in tables if table["header"] == ["Edges", "TMS", "TDI", "State after the edges"]]

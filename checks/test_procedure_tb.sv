@@ -89,6 +89,7 @@ module test_procedure_tb;
   bit      in_flush = 0;
   realtime last_rise;
   realtime last_fall;
+  realtime tck_rise = 0;
   real     scan_out_latest = 0;
   real     tdo_latest = 0;
 
@@ -110,9 +111,12 @@ module test_procedure_tb;
     #(ring_period_ns / 2) ring_clk = 0;
   end
 
+  // Note the time of each rising TCK edge before the edge wakes the tasks
   always begin
     wait (free_clocks);
-    #(tck_period_ns / 2) tck = 1;
+    #(tck_period_ns / 2);
+    tck_rise = $realtime;
+    tck = 1;
     #(tck_period_ns / 2) tck = 0;
   end
 
@@ -131,9 +135,15 @@ module test_procedure_tb;
   //--------------------------------------------------------------------------
   // TAP, by the note's edge tables
 
-  // One rising TCK edge: set TMS and TDI while TCK is low, sample TDO at the edge
+  // Wait until the given time after a rising TCK edge, after the next edge once that time has passed
+  task automatic after_rise(real offset_ns);
+    if ($realtime - tck_rise > offset_ns) @(posedge tck);
+    #(tck_rise + offset_ns - $realtime);
+  endtask
+
+  // One rising TCK edge: set TMS and TDI late in the note's window, sample TDO at the edge
   task automatic tap_edge(bit tms_level, bit tdi_level, output logic tdo_level);
-    @(negedge tck);
+    after_rise(TAP_INPUT_LATEST_NS);
     tms = tms_level;
     tdi = tdi_level;
     @(posedge tck);
@@ -174,12 +184,12 @@ module test_procedure_tb;
     in_reset_state = 1;
   endtask
 
-  // Hold trst_n low for the note's time, then release it in the low half of TCK
+  // Pull trst_n low at the start of the note's window and release it at the end, after the note's low time
   task automatic reset_by_trst();
-    @(posedge tck);
+    after_rise(TRST_EARLIEST_NS);
     trst_n = 0;
     #(TRST_LOW_NS);
-    @(negedge tck);
+    after_rise(TRST_LATEST_NS);
     trst_n = 1;
     in_reset_state = 1;
   endtask
@@ -354,7 +364,7 @@ module test_procedure_tb;
     join
     $display("test-procedure: power-up: rst_n released after %0d clk cycles, ring_rst_n after %0d ring_clk cycles",
              RESET_CLK_CYCLES, RING_RESET_CYCLES);
-    @(negedge tck);
+    after_rise(TRST_LATEST_NS);
     trst_n = 1;
     in_reset_state = 1;
   endtask

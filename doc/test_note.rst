@@ -189,8 +189,21 @@ other        \-      bypass           1       0
 
 The TAP returns to Test-Logic-Reset when ``trst_n`` is low, without a TCK
 edge, or after five rising TCK edges with TMS at 1 from any state. Hold
-``trst_n`` low for at least 20 ns, and release it at least a quarter of a TCK
-period before the next rising edge.
+``trst_n`` low for at least 20 ns.
+
+While TCK runs, change the TAP inputs only in the window of the table below,
+which holds for both edges of ``trst_n``. The BIST mode times these inputs
+against the rising TCK edge as it arrives at the registers, with 45% of the
+TCK period. The window starts 1 ns after the edge at the pin to stay clear of
+the delay of the TCK tree. A ``trst_n`` edge outside it can reach the TAP
+flops within the hold, recovery or removal time of a TCK edge.
+
+============================  ============================================
+Tester event                  Time after a rising TCK edge
+============================  ============================================
+``tms`` and ``tdi`` change    from 1 ns up to 9 ns
+``trst_n`` falls or rises     from 1 ns up to 9 ns
+============================  ============================================
 
 The tables give TMS and TDI for each rising TCK edge. A dash means that the
 level does not matter.
