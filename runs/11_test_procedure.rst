@@ -109,6 +109,79 @@ flop output changes 10 ps after the edge, so a strobe at 0.2 ns still sees
 the new bit. A shorter chain list than the note's fails ``make
 test-note-tables-bad``.
 
+Release 1.1
+-----------
+
+On the routed netlist of release 1.1, the TAP, BIST and fault steps with SS
+delays passed their 49 checks but reported three timing violations at one
+flop, one at each reset by ``trst_n``:
+
+.. code-block:: text
+
+   t         instance                                            check  t_ref    t_event  limit  short_by
+   8090328   test_procedure_tb.dut.u_tap.instruction[3]$_DFFE_PN0P_  $hold  8090313  8090328  18     3
+
+The limit of 18 ps is the flop's hold time for a falling D in the SDF
+(18.1 ps), not its removal time (45.2 ps). The testbench pulled ``trst_n``
+low on the rising TCK edge at the pin, and a tap-step run with a probe of the
+flop's pins gave these times after that edge. ``trst_n`` reaches RESETN
+through ``port_buffer_130``, ``rebuffer75``, ``rebuffer77`` and
+``load_slew9351``, and D is the AO32x1 ``_70302_`` that holds the register.
+
+========================================  ==============
+Event at ``u_tap.instruction[3]``         After the edge
+========================================  ==============
+``trst_n`` falls at the pin               0 ps
+RESETN falls                              233 ps
+QN rises                                  243 ps
+CLK rises                                 313 ps
+D falls                                   328 ps
+========================================  ==============
+
+Two faults met here. The SDF gave RESETN and SETN to QN zero delay, because
+the static timing tool leaves preset and clear arcs out by default, so QN
+followed RESETN after the cell model's 10 ps instead of the kit's 105 to
+125 ps. ``checks/write_sdf.tcl`` now enables those arcs, and with the old
+testbench D then falls 115 ps after CLK. The testbench's edges were also
+outside the constraints. ``constraints/ports.tcl`` times ``trst_n``, TMS and
+TDI from 0 to 9 ns after the rising TCK edge as it arrives at the registers,
+while the bench pulled ``trst_n`` low at the pin edge and released it, and
+set TMS and TDI, on the falling edge, about 9.7 ns after that arrival. The
+note allowed a release at any time up to a quarter period before the next
+rising edge. A probe run that released ``trst_n`` 0.13 ns after the rising
+edge, which that rule allowed, gave removal violations of 7 to 9 ps on
+``bist_start`` and ``instruction[1]`` to ``instruction[3]``.
+
+The note now gives a window for the TAP inputs, from 1 ns to 9 ns after a
+rising TCK edge and for both edges of ``trst_n``, and the parser reads it.
+The testbench sets TMS and TDI at 9 ns, pulls ``trst_n`` low at 1 ns and
+releases it at 9 ns. The design was not changed. Static timing of the SS
+corner with ``trst_n`` launched at the pin edge and the preset and clear arcs
+enabled gives the hold path through ``u_tap.u_fsm.state[1]`` to
+``instruction[3]/D`` a slack of +6.4 ps, so even the old edge met hold in
+the layout.
+
+================================================  ==========  ==========
+Release 1.1                                       Before      After
+================================================  ==========  ==========
+Checks passed, TAP, BIST and fault steps at SS    49 of 49    49 of 49
+Timing check violations, same steps               3           0
+D of ``instruction[3]`` after CLK at reset        15 ps       1,015 ps
+Latest TDO change after the falling TCK edge      0.453 ns    0.453 ns
+Timing check violations, flush at FF and at SS    not run     0 and 0
+================================================  ==========  ==========
+
+The 1,015 ps comes from a probe run of the new testbench with the old SDF,
+which also had no violation. ``make test-procedure-sdf`` took 831 s with its
+three SDF files (the BIST steps 551 s, each flush 90 s), and ``make
+test-procedure-sdf-bad`` failed all 16 chains in 100 s as it should. The
+flush settled ``scan_out`` 0.430 ns after the edge at FF and 0.710 ns at SS.
+Release 1.0's netlist was not rerun, so why it passed is not shown. The
+``scan-patterns-sdf`` targets use the same SDF writer and were not rerun,
+and ``make test-procedure-bad`` stops at ``wrong_chain_length.patch``, which
+still holds the chain table of run 8 and applies to neither the old nor the
+new note.
+
 What was not run or stays open
 ------------------------------
 
