@@ -55,10 +55,10 @@ FAULT_SIM      := $(CHECKS_DIR)/fault_sim
 FAULT_VENV     := build/fault_venv
 FAULT_SOLVER   := python-sat==1.9.dev24
 FAULT_THREADS  ?= 4
-FAULT_PARTS     = $(shell seq 0 $$(( $(FAULT_THREADS) - 1 )))
 TOPOFF_S       ?= 2400
 TOPOFF_CONTROLLED_S ?= $(TOPOFF_S)
 TOPOFF_BUDGET  ?= 1000
+TOPOFF_RETRY_BUDGET ?= 10000
 space          := $(subst ,, )
 
 $(FAULT_SIM): checks/fault_sim.cpp
@@ -69,7 +69,7 @@ $(FAULT_VENV)/bin/python:
 	python3.11 -m venv $(FAULT_VENV)
 	$(FAULT_VENV)/bin/pip install --quiet $(FAULT_SOLVER)
 
-# Model and random patterns of one macro treatment, then the solver runs in parallel: (1) check, (2) folder,
+# Model and random patterns of one macro treatment, then the solver run: (1) check, (2) folder,
 # (3) netlist, (4) chain list, (5) macro LEFs, (6) pins, (7) unknown or controlled, (8) solver seconds,
 # (9) status files whose detected faults the solver skips
 define fault_run
@@ -78,18 +78,13 @@ define fault_run
 	$(FAULT_SIM) --model $(2)/model_$(7).txt --status $(2)/random_$(7).txt --patterns $(FAULT_PATTERNS) \
 	  --seed $(FAULT_SEED) --dump $(2)/patterns_$(7).txt --dump-count 16 --first $(2)/first_$(7).txt \
 	  --known $(2)/known_$(7).txt --rows $(2)/rows_$(7).txt --xcount $(2)/xcount_$(7).txt || exit 1; \
-	for part in $(FAULT_PARTS); do \
-	  $(FAULT_VENV)/bin/python checks/fault_topoff.py --model $(2)/model_$(7).txt --status $(2)/random_$(7).txt \
-	    --known $(2)/known_$(7).txt --simulator $(FAULT_SIM) --out $(2)/topoff_$(7).$$part.txt \
-	    --folder $(2)/topoff_$(7).$$part --part $$part --parts $(FAULT_THREADS) $(if $(9),--skip $(9)) \
-	    --budget $(TOPOFF_BUDGET) --time-limit $(8) --seed $(FAULT_SEED) > $(2)/topoff_$(7).$$part.log 2>&1 & \
-	done; \
-	wait; \
-	for part in $(FAULT_PARTS); do \
-	  tail -n 1 $(2)/topoff_$(7).$$part.log; \
-	  grep -q '^fault-topoff: FAIL' $(2)/topoff_$(7).$$part.log && exit 1; \
-	  test -f $(2)/topoff_$(7).$$part.txt || { echo "$(1): no result from solver run $$part"; exit 1; }; \
-	done; true
+	$(FAULT_VENV)/bin/python checks/fault_topoff.py --model $(2)/model_$(7).txt --status $(2)/random_$(7).txt \
+	  --known $(2)/known_$(7).txt --simulator $(FAULT_SIM) --out $(2)/topoff_$(7).txt --folder $(2)/topoff_$(7) \
+	  --threads $(FAULT_THREADS) $(if $(9),--skip $(9)) --budget $(TOPOFF_BUDGET) --retry-budget $(TOPOFF_RETRY_BUDGET) \
+	  --time-limit $(8) --seed $(FAULT_SEED) > $(2)/topoff_$(7).log 2>&1; \
+	tail -n 1 $(2)/topoff_$(7).log; \
+	grep -q '^fault-topoff: FAIL' $(2)/topoff_$(7).log && exit 1; \
+	test -f $(2)/topoff_$(7).txt || { echo "$(1): no result from the solver run"; exit 1; }; true
 endef
 
 # Grade with the macro outputs unknown, then look for proofs with them controlled only among the faults left
@@ -101,12 +96,11 @@ define fault_coverage
 	$(call need_file,$(1),$(4))
 	@rm -rf $(2) && mkdir -p $(2)
 	@$(call fault_run,$(1),$(2),$(3),$(4),$(5),$(8),unknown,$(TOPOFF_S))
-	@$(call fault_run,$(1),$(2),$(3),$(4),$(5),$(8),controlled,$(TOPOFF_CONTROLLED_S),$(foreach part,$(FAULT_PARTS),$(2)/topoff_unknown.$(part).txt))
+	@$(call fault_run,$(1),$(2),$(3),$(4),$(5),$(8),controlled,$(TOPOFF_CONTROLLED_S),$(2)/topoff_unknown.txt)
 	@cmp -s $(2)/names_unknown.txt $(2)/names_controlled.txt || { echo "$(1): the two models list other faults"; exit 1; }
 	@python3 checks/fault_report.py --names $(2)/names_unknown.txt \
 	  --title "$(3), $(FAULT_PATTERNS) random patterns with seed $(FAULT_SEED) and solver patterns" --pins "$(8)" \
-	  --unknown $(foreach part,$(FAULT_PARTS),$(2)/topoff_unknown.$(part).txt) \
-	  --controlled $(foreach part,$(FAULT_PARTS),$(2)/topoff_controlled.$(part).txt) \
+	  --unknown $(2)/topoff_unknown.txt --controlled $(2)/topoff_controlled.txt \
 	  --random $(2)/random_unknown.txt --xcount $(2)/xcount_unknown.txt \
 	  --report $(2)/report.txt --undetected $(2)/undetected.txt --test-floor $(6) --fault-floor $(7); status=$$?; \
 	if [ -n "$(9)" ]; then \
@@ -181,8 +175,7 @@ scan-pattern-set: $(FAULT_SIM)
 	@rm -rf $(PATTERN_SET_DIR)
 	python3 checks/scan_pattern_set.py --model $(FAULT_DIR)/model_unknown.txt --names $(FAULT_DIR)/names_unknown.txt \
 	  --chains $(FAULT_CHAINS) --simulator $(FAULT_SIM) --random-rows $(FAULT_DIR)/rows_unknown.txt \
-	  --topoff $(patsubst %/,%,$(wildcard $(FAULT_DIR)/topoff_unknown.*/)) \
-	  --coverage $(wildcard $(FAULT_DIR)/topoff_unknown.*.txt) --seed $(FAULT_SEED) --shift-mhz $(SHIFT_MHZ) \
+	  --topoff $(FAULT_DIR)/topoff_unknown --coverage $(FAULT_DIR)/topoff_unknown.txt --seed $(FAULT_SEED) --shift-mhz $(SHIFT_MHZ) \
 	  --title "$(FAULT_NETLIST), chains $(FAULT_CHAINS), pins $(FAULT_PINS)" --out $(PATTERN_SET_DIR)
 
 # Every pattern of the set through the chains of the routed netlist, in parallel jobs of one thread each

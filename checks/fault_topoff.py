@@ -2,11 +2,12 @@
 # Deterministic patterns for the faults that random patterns leave
 
 import argparse
+import multiprocessing
 import random
 import subprocess
 import sys
 import time
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
 from pysat.solvers import Solver
@@ -18,17 +19,18 @@ parser.add_argument("--simulator", required=True, help="fault simulator")
 parser.add_argument("--out", required=True, help="status to write")
 parser.add_argument("--folder", required=True, help="folder for the pattern batches")
 parser.add_argument("--budget", type=int, default=20000, help="solver conflicts for one fault")
+parser.add_argument("--retry-budget", type=int, default=0, help="solver conflicts for the aborted faults, or 0")
 parser.add_argument("--time-limit", type=int, default=1200, help="seconds before the rest are left untried")
 parser.add_argument("--seed", type=int, default=1, help="seed of the random fill")
 parser.add_argument("--nearest", type=int, default=8, help="observed nets tried first")
 parser.add_argument("--known", required=True, help="whether each fault site held a known value under random patterns")
-parser.add_argument("--part", type=int, default=0, help="share of the faults taken by this run")
-parser.add_argument("--parts", type=int, default=1, help="runs sharing the faults")
+parser.add_argument("--threads", type=int, default=1, help="solver processes")
+parser.add_argument("--round", type=int, default=32, help="faults a solver process takes between simulations")
 parser.add_argument("--largest-cone", type=int, default=20000, help="gates of a cone worth a proof")
 parser.add_argument("--skip", nargs="*", default=[], help="status files whose detected faults are not targeted")
 arguments = parser.parse_args()
 start = time.time()
-fill = random.Random(arguments.seed)
+deadline = start + arguments.time_limit
 sources_of_run = {}
 
 
@@ -138,7 +140,26 @@ class Encoder:
         self.clauses.append([-out] + literals)
         return out
 
+    def exclusive(self, a, b):
+        if abs(a) == self.true:
+            return b if a == -self.true else -b
+        if abs(b) == self.true:
+            return a if b == -self.true else -a
+        out = self.new()
+        self.clauses += [[-out, a, b], [-out, -a, -b], [out, -a, b], [out, a, -b]]
+        return out
+
+    def select(self, c, a, b):
+        if abs(c) == self.true:
+            return a if c == self.true else b
+        if a == b:
+            return a
+        out = self.new()
+        self.clauses += [[-c, -a, out], [-c, a, -out], [c, -b, out], [c, b, -out], [-a, -b, out], [a, b, -out]]
+        return out
+
     def gate(self, program, rails):
+        # Rails whose zero is the complement of their one are never unknown, and take a single variable
         stack = []
         true, false = self.true, -self.true
         for operation in program:
@@ -151,6 +172,10 @@ class Encoder:
                 stack.append({"C0": (false, true), "C1": (true, false), "CX": (false, false)}[operation])
             elif operation == "MUX":
                 c, b, a = stack.pop(), stack.pop(), stack.pop()
+                if c[1] == -c[0] and a[1] == -a[0] and b[1] == -b[0]:
+                    out = self.select(c[0], a[0], b[0])
+                    stack.append((out, -out))
+                    continue
                 one = self.disjunction([self.conjunction([c[0], a[0]]), self.conjunction([c[1], b[0]]),
                                         self.conjunction([a[0], b[0]])])
                 zero = self.disjunction([self.conjunction([c[0], a[1]]), self.conjunction([c[1], b[1]]),
@@ -158,10 +183,16 @@ class Encoder:
                 stack.append((one, zero))
             else:
                 b, a = stack.pop(), stack.pop()
+                binary = a[1] == -a[0] and b[1] == -b[0]
                 if operation == "AND":
-                    stack.append((self.conjunction([a[0], b[0]]), self.disjunction([a[1], b[1]])))
+                    one = self.conjunction([a[0], b[0]])
+                    stack.append((one, -one) if binary else (one, self.disjunction([a[1], b[1]])))
                 elif operation == "OR":
-                    stack.append((self.disjunction([a[0], b[0]]), self.conjunction([a[1], b[1]])))
+                    one = self.disjunction([a[0], b[0]])
+                    stack.append((one, -one) if binary else (one, self.conjunction([a[1], b[1]])))
+                elif binary:
+                    one = self.exclusive(a[0], b[0])
+                    stack.append((one, -one))
                 else:
                     stack.append((self.disjunction([self.conjunction([a[0], b[1]]), self.conjunction([a[1], b[0]])]),
                                   self.disjunction([self.conjunction([a[0], b[0]]), self.conjunction([a[1], b[1]])])))
@@ -288,7 +319,7 @@ def never_known(net):
     return always_unknown[net]
 
 
-def target(fault_index, value):
+def target(fault_index, value, budget, fill):
     """Return a pattern that detects the fault and its cube, 'R' when none exists, or 'A' past the budget."""
     branch, site, _ = faults[fault_index]
     if not site_known[2 * fault_index] and never_known(site_net(fault_index)):
@@ -314,15 +345,16 @@ def target(fault_index, value):
         return "R"
 
     # Try the nearest observed nets first, then all of them, unless the whole cone is too large
-    result = encode_and_solve(fault_index, value, reached, points[:arguments.nearest])
+    result = encode_and_solve(fault_index, value, reached, points[:arguments.nearest], budget, fill)
     if result != "R" or len(points) <= arguments.nearest:
         return result
     if len(reached) > arguments.largest_cone:
         return "A"
-    return encode_and_solve(fault_index, value, reached, points)
+    return encode_and_solve(fault_index, value, reached, points, budget, fill)
 
 
-def encode_and_solve(fault_index, value, reached, points):
+def encode_and_solve(fault_index, value, reached, points, budget, fill):
+    global instance_size
     branch, site, position = faults[fault_index]
     stuck = (1, -1) if value else (-1, 1)
 
@@ -359,9 +391,10 @@ def encode_and_solve(fault_index, value, reached, points):
     if not differences:
         return "R"
     encoder.clauses.append(differences)
+    instance_size = max(instance_size, len(encoder.clauses))
 
     with Solver(name="glucose4", bootstrap_with=encoder.clauses) as solver:
-        solver.conf_budget(arguments.budget)
+        solver.conf_budget(budget)
         result = solver.solve_limited()
         if result is None:
             return "A"
@@ -389,13 +422,66 @@ def encode_and_solve(fault_index, value, reached, points):
     return pattern, cube
 
 
-# Target each fault left, simulating every 64 new patterns to drop the faults they also detect
+# Prove untestable, without the solver, the faults whose site holds the stuck value under every pattern or whose
+# every path to an observed net passes a gate that constants hold
+constant = {net: known.get(net) for net in free}
+constant.update(known)
+for index in order:
+    out, _, ins, program = gates[index]
+    constant[out] = evaluate(program, [constant.get(net) for net in ins])
+
+
+def blocked(index, positions):
+    """Whether constants hold the gate's output whatever the inputs at positions carry."""
+    _, _, ins, program = gates[index]
+    values = [constant.get(net) for net in ins]
+    outputs = set()
+    for value in (0, 1):
+        for place in positions:
+            values[place] = value
+        outputs.add(evaluate(program, values))
+    return len(outputs) == 1 and None not in outputs
+
+
+reaching = set(observed)
+for index in reversed(order):
+    out, _, ins, _ = gates[index]
+    if out in reaching:
+        for net in set(ins):
+            if net not in reaching and not blocked(index, [place for place, n in enumerate(ins) if n == net]):
+                reaching.add(net)
+
+
+# Constants hold in the faulty circuit only while the site is unknown to them, so a site held at the other value
+# is left to the solver
+def held(fault_index, value):
+    branch, site, position = faults[fault_index]
+    if constant.get(site_net(fault_index)) is not None:
+        return constant[site_net(fault_index)] == value
+    if not branch:
+        return site not in reaching
+    return all(gates[index][0] not in reaching or blocked(index, [position]) for index in cell_gates[site])
+
+
+# Target one fault in a solver process, with a random fill of its own, and leave it untried past the time limit
+instance_size = 0
+
+
+def solve(task):
+    global instance_size
+    index, budget = task
+    if time.time() > deadline:
+        return index, None, 0
+    instance_size = 0
+    fill = random.Random(arguments.seed * 1000003 + index)
+    return index, target(index // 2, index % 2, budget, fill), instance_size
+
+
+# Read the faults left, then those that earlier runs detected
 folder = Path(arguments.folder)
 folder.mkdir(parents=True, exist_ok=True)
 current = folder / "status_0.txt"
-current.write_text("".join(status) + "\n")
 counts = defaultdict(int)
-batch, batch_number, patterns = [], 0, 0
 site_known = [flag == "1" for flag in Path(arguments.known).read_text().strip()]
 queue = [index for index, result in enumerate(status) if result == "U"]
 for path in arguments.skip:
@@ -403,52 +489,87 @@ for path in arguments.skip:
     if len(done) != len(status):
         fail(f"{path} holds {len(done)} results for {len(status)} faults")
     queue = [index for index in queue if done[index] != "D"]
-queue = sorted(queue, key=lambda index: site_known[index])[arguments.part::arguments.parts]
-print(f"fault-topoff: {len(queue)} faults left by the random patterns in part {arguments.part} of {arguments.parts}")
-position = 0
-while position < len(queue) or batch:
-    timed_out = time.time() - start > arguments.time_limit
-    if position < len(queue) and not timed_out and len(batch) < 64:
-        index = queue[position]
-        position += 1
-        if status[index] != "U":
+print(f"fault-topoff: {len(queue)} faults left by the random patterns, {arguments.threads} solver processes", flush=True)
+for index in queue:
+    if held(index // 2, index % 2):
+        status[index] = "R"
+        counts["held"] += 1
+queue = sorted((index for index in queue if status[index] == "U"), key=lambda index: site_known[index])
+print(f"fault-topoff: {counts['held']} faults proved untestable by constants, {len(queue)} for the solver, "
+      f"{time.time() - start:.0f} s", flush=True)
+current.write_text("".join(status) + "\n")
+
+# Solve the faults in rounds across the processes, then simulate the round's patterns to drop every fault they
+# detect. A round is a fixed run of the queue and each fault has its own fill, so the result does not depend on
+# which process ends first.
+batch_number, patterns, sizes = 0, 0, {}
+worker_pool = multiprocessing.get_context("fork").Pool(arguments.threads)
+
+
+def run_round(tasks):
+    global batch_number, patterns, current, status
+    found = []
+    for index, result, size in worker_pool.imap(solve, tasks):
+        sizes[index] = max(size, sizes.get(index, 0))
+        if result is None:
             continue
-        result = target(index // 2, index % 2)
         if result in ("R", "A"):
             status[index] = result
-            counts[result] += 1
         else:
-            batch.append((index,) + result)
-        continue
-    if batch:
-        # Simulate the batch and read back which faults it detected
-        batch_number += 1
+            found.append((index,) + result)
+    if not found:
         current.write_text("".join(status) + "\n")
-        applied = folder / f"patterns_{batch_number}.txt"
-        applied.write_text("".join(pattern + "\n" for _, pattern, _ in batch))
-        (folder / f"cubes_{batch_number}.txt").write_text("".join(f"{index} {cube}\n" for index, _, cube in batch))
-        following = folder / f"status_{batch_number}.txt"
-        run = subprocess.run([arguments.simulator, "--model", arguments.model, "--earlier", str(current),
-                              "--status", str(following), "--apply", str(applied)], capture_output=True, text=True)
-        if run.returncode != 0:
-            fail(f"the simulator failed on batch {batch_number}: {run.stdout[-500:]}")
-        status = list(following.read_text().strip())
-        missed = [index for index, _, _ in batch if status[index] != "D"]
-        if missed:
-            fail(f"{len(missed)} targeted faults were not detected by their own patterns in batch {batch_number}")
-        patterns += len(batch)
-        current = following
-        batch = []
-        if batch_number % 10 == 0:
-            left = sum(1 for index in queue if status[index] == "U")
-            print(f"fault-topoff: {patterns} patterns, {counts['R']} untestable, {counts['A']} aborted, "
-                  f"{left} left, {time.time() - start:.0f} s", flush=True)
-        continue
-    if timed_out:
-        break
+        return
+    batch_number += 1
+    current.write_text("".join(status) + "\n")
+    applied = folder / f"patterns_{batch_number}.txt"
+    applied.write_text("".join(pattern + "\n" for _, pattern, _ in found))
+    (folder / f"cubes_{batch_number}.txt").write_text("".join(f"{index} {cube}\n" for index, _, cube in found))
+    following = folder / f"status_{batch_number}.txt"
+    run = subprocess.run([arguments.simulator, "--model", arguments.model, "--earlier", str(current),
+                          "--status", str(following), "--apply", str(applied)], capture_output=True, text=True)
+    if run.returncode != 0:
+        fail(f"the simulator failed on batch {batch_number}: {run.stdout[-500:]}")
+    status = list(following.read_text().strip())
+    missed = [index for index, _, _ in found if status[index] != "D"]
+    if missed:
+        fail(f"{len(missed)} targeted faults were not detected by their own patterns in batch {batch_number}")
+    patterns += len(found)
+    current = following
+
+
+def run_pass(queue, budget, mark, label):
+    position, rounds = 0, 0
+    size = arguments.round * arguments.threads
+    while position < len(queue) and time.time() < deadline:
+        tasks = []
+        while position < len(queue) and len(tasks) < size:
+            index = queue[position]
+            position += 1
+            if status[index] == mark:
+                tasks.append((index, budget))
+        if tasks:
+            run_round(tasks)
+            rounds += 1
+        if rounds % 10 == 0 or position >= len(queue):
+            results = Counter(status[index] for index in queue)
+            print(f"fault-topoff: {label}, {patterns} patterns, {results['R']} untestable, {results['A']} aborted, "
+                  f"{results[mark] if mark == 'U' else len(queue) - position} left, {time.time() - start:.0f} s",
+                  flush=True)
+
+
+# Take every fault at the first budget, then the aborted ones at the second, smallest instances first
+run_pass(queue, arguments.budget, "U", f"{arguments.budget} conflicts")
+if arguments.retry_budget > arguments.budget:
+    aborted = sorted((index for index in queue if status[index] == "A"), key=lambda index: (sizes[index], index))
+    run_pass(aborted, arguments.retry_budget, "A", f"{len(aborted)} aborted at {arguments.budget}, retried at "
+             f"{arguments.retry_budget} conflicts")
+worker_pool.close()
+worker_pool.join()
 
 Path(arguments.out).write_text("".join(status) + "\n")
-left = sum(1 for index in queue if status[index] == "U")
-print(f"fault-topoff: {patterns} patterns, {counts['R']} faults proved untestable, {counts['A']} aborted past "
-      f"{arguments.budget} conflicts, {left} untried at the limit of {arguments.time_limit} s, "
-      f"{time.time() - start:.0f} s")
+results = Counter(status[index] for index in queue)
+last_budget = max(arguments.budget, arguments.retry_budget)
+print(f"fault-topoff: {patterns} patterns, {results['R'] + counts['held']} faults proved untestable "
+      f"({counts['held']} by constants), {results['A']} aborted past {last_budget} conflicts, {results['U']} untried at "
+      f"the limit of {arguments.time_limit} s, {time.time() - start:.0f} s")
