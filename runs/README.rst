@@ -30,6 +30,7 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 18   18_unit_regions           9629102    check         \-          \-        \-           \-        \-       7,602        \-
 19   19_patterns               00197c8    check         \-          \-        \-           \-        \-       \-           \-
 20   20_bypass_layout          22853d7    sign-off      +45.0       0         +7.5         0         0        8,848        \-
+21   21_coverage               1b1eb71    check         \-          \-        \-           \-        \-       \-           \-
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -43,5 +44,7 @@ byte. Run 16 failed the release bar on mutants, and run 17 passed it.
 Row 19 grades the stitched netlist of release 1.1 with the macro bypass and
 simulates its compacted pattern set on the routed netlist. Row 20 is the
 layout of release 1.1, whose sign-off failed only the record of release 1.0.
+Row 21 grades run 19's stitched netlist again with the reworked solver
+run, and meets both coverage targets.
 The full sign-off figures of run 15 are in ``signoff.csv``, which ``signoff
 run --record`` writes and a release run compares against.
