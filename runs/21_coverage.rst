@@ -107,26 +107,26 @@ The first solver run (macros unknown) took 133 faults to the second budget
 and left 5 aborted. The second run (macros controlled) took the 23,982
 faults that the first left and proved all but 4 of them untestable.
 
-==================  =======  ===============  ===============  ==========================================
-Unit                Faults   Run 19, fault %  Run 21, fault %  Held back in run 21 by
-                             and test %       and test %
-==================  =======  ===============  ===============  ==========================================
-u_core              151,180  93.99, 95.59     94.48, 99.76     7,278 untestable, 1,062 without a path
-u_key_mem_0 to 3    64,498   86.1 to 88.2,    87.07 to 88.71,  1,745 to 1,805 untestable in each, about
-                             86.3 to 88.5     96.21 to 97.56   300 of them only with the macros unknown
-u_bucket_mem_0 to 3 44,916   82.8 to 84.2,    87.65 to 88.64,  1,255 to 1,381 untestable in each
-                             86.5 to 87.5     97.92 to 98.67
-u_meta_mem_0 to 3   16,078   80.7 to 88.8,    91.12 to 96.93,  115 to 165 untestable and up to 260
-                             82.8 to 90.3     93.81 to 100.00  without a path in each
-u_ring_node         14,156   \-               91.64, 100.00    1,184 untestable
-u_tap               8,588    52.72, 53.96     52.72, 100.00    3,864 untestable under Test-Logic-Reset
-top level           5,924    \-               88.32, 100.00    672 untestable
-u_mbist             1,458    \-               93.42, 100.00    94 untestable
-u_ring_bridge       838      \-               97.14, 100.00    24 untestable
-u_rst_sync_core     56       \-               36.11, 100.00    26 untestable, 12 without a path
-and _ring                                     25.00, 100.00
-total               307,692  89.19, 90.90     90.71, 98.83     25,991 untestable, 5 aborted, 0 untried
-==================  =======  ===============  ===============  ==========================================
+====================  =======  ===============  ===============  ==========================================
+Unit                  Faults   Run 19, fault %  Run 21, fault %  Held back in run 21 by
+                               and test %       and test %
+====================  =======  ===============  ===============  ==========================================
+u_core                151,180  93.99, 95.59     94.48, 99.76     7,278 untestable, 1,062 without a path
+u_key_mem_0 to 3      64,498   86.1 to 88.2,    87.07 to 88.71,  1,745 to 1,805 untestable in each, about
+                               86.3 to 88.5     96.21 to 97.56   300 of them only with the macros unknown
+u_bucket_mem_0 to 3   44,916   82.8 to 84.2,    87.65 to 88.64,  1,255 to 1,381 untestable in each
+                               86.5 to 87.5     97.92 to 98.67
+u_meta_mem_0 to 3     16,078   80.7 to 88.8,    91.12 to 96.93,  115 to 165 untestable and up to 260
+                               82.8 to 90.3     93.81 to 100.00  without a path in each
+u_ring_node           14,156   \-               91.64, 100.00    1,184 untestable
+u_tap                 8,588    52.72, 53.96     52.72, 100.00    3,864 untestable under Test-Logic-Reset
+top level             5,924    \-               88.32, 100.00    672 untestable
+u_mbist               1,458    \-               93.42, 100.00    94 untestable
+u_ring_bridge         838      \-               97.14, 100.00    24 untestable
+u_rst_sync_core       36       \-               36.11, 100.00    17 untestable, 6 without a path
+u_rst_sync_ring       20       \-               25.00, 100.00    9 untestable, 6 without a path
+total                 307,692  89.19, 90.90     90.71, 98.83     25,991 untestable, 5 aborted, 0 untried
+====================  =======  ===============  ===============  ==========================================
 
 Run 19's record gives only the rows with a figure in its first column.
 Untestable counts the faults proved with the macros unknown. The test
