@@ -111,9 +111,10 @@ endef
 fault-coverage: $(FAULT_SIM) $(FAULT_VENV)/bin/python $(call netlist_for,$(FAULT_NETLIST))
 	$(call fault_coverage,fault-coverage,$(FAULT_DIR),$(FAULT_NETLIST),$(FAULT_CHAINS),$(MACRO_LEFS),$(FAULT_TEST_FLOOR),$(FAULT_FLOOR),$(FAULT_PINS))
 
-# Grade three small netlists at floors of 100%: every fault of the first is detected, the second holds a redundant
-# term whose faults the solver proves untestable while every other fault is detected, and in the third a pinned
-# flop blocks a gate, whose faults must be exactly those proved untestable, while the same netlist unpinned passes
+# Grade four small netlists at floors of 100%: every fault of the first is detected, the second holds a redundant
+# term whose faults the solver proves untestable while every other fault is detected, in the third a pinned flop
+# blocks a gate, whose faults must be exactly those proved untestable, while the same netlist unpinned passes, and
+# in the fourth a 24-input AND leaves faults that random patterns miss, which the solver's patterns must detect
 FAULT_CASES := tests/cases/fault_coverage
 
 fault-coverage-bad: $(FAULT_SIM) $(FAULT_VENV)/bin/python
@@ -125,11 +126,14 @@ fault-coverage-bad: $(FAULT_SIM) $(FAULT_VENV)/bin/python
 	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/pinned,$(FAULT_CASES)/pinned.v,$(FAULT_CASES)/chains_pinned.txt,,100,100,hold=1,--expect-fail)
 	@diff $(FAULT_CASES)/pinned_untestable.txt $(FAULT_DIR)_bad/pinned/undetected.txt || \
 	  { echo "fault-coverage-bad: FAIL, the faults left in pinned.v are not those that the pinned flop blocks"; exit 1; }
+	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/wide,$(FAULT_CASES)/wide.v,$(FAULT_CASES)/chains_wide.txt,,100,100)
+	@grep -q '^fault-topoff: [1-9][0-9]* patterns' $(FAULT_DIR)_bad/wide/topoff_unknown.log || \
+	  { echo "fault-coverage-bad: FAIL, the solver wrote no pattern for wide.v"; exit 1; }
 	@mkdir -p $(FAULT_DIR)_bad/no_match
 	@if python3 checks/fault_model.py $(FAULT_CASES)/pinned.v --liberty $(CELL_LIBERTY) --chains $(FAULT_CASES)/chains_pinned.txt \
 	  --pin missing_flop=1 --out $(FAULT_DIR)_bad/no_match/model.txt --names $(FAULT_DIR)_bad/no_match/names.txt; then \
 	  echo "fault-coverage-bad: FAIL, a pin that matches no flop was accepted"; exit 1; fi
-	@echo "fault-coverage-bad: PASS, every fault of detectable.v and of pinned.v unpinned was detected, the planted term's seven faults and the pinned flop's faults were proved untestable, and a pin that matches nothing failed"
+	@echo "fault-coverage-bad: PASS, every fault of detectable.v, of pinned.v unpinned and of wide.v was detected, the planted term's seven faults and the pinned flop's faults were proved untestable, and a pin that matches nothing failed"
 
 # Sample patterns shifted through the chains of the routed netlist
 
