@@ -79,9 +79,12 @@ encoding at 10,000 conflicts proved 204 and aborted 36, and detected none.
 Of 33 faults proved by constants, 32 were proved again by the earlier
 solver and the last was aborted at 100,000 conflicts.
 
-``make fault-coverage-bad`` passes (34 s). The planted term of
+``make fault-coverage-bad`` passes (49 s). The planted term of
 ``redundant.v`` is still proved by the solver, and the ten faults behind the
-pinned flop of ``pinned.v`` are now proved by constants.
+pinned flop of ``pinned.v`` are now proved by constants. A fourth netlist,
+``wide.v``, is an AND of 24 inputs whose 80 faults that random patterns miss
+the solver must detect with patterns of its own. It passes with 80 solver
+patterns, and with no solver time it grades 11.11% and fails.
 
 Coverage
 --------
@@ -191,6 +194,5 @@ What was not covered
   not written again from this grading. Those of run 19 still stand.
 - Most of the solver's proofs were not traced to a cause. The proofs were
   checked on samples and against random patterns, not one by one.
-- The solver's rounds, its pattern check and the retry budget are exercised
-  only by the full grading. The small netlists of ``make fault-coverage-bad``
-  leave no fault for the solver to detect.
+- The retry budget is exercised only by the full grading. No small netlist
+  has a fault that aborts at 1,000 conflicts.
