@@ -55,10 +55,10 @@ FAULT_SIM      := $(CHECKS_DIR)/fault_sim
 FAULT_VENV     := build/fault_venv
 FAULT_SOLVER   := python-sat==1.9.dev24
 FAULT_THREADS  ?= 4
-FAULT_PARTS     = $(shell seq 0 $$(( $(FAULT_THREADS) - 1 )))
 TOPOFF_S       ?= 2400
 TOPOFF_CONTROLLED_S ?= $(TOPOFF_S)
 TOPOFF_BUDGET  ?= 1000
+TOPOFF_RETRY_BUDGET ?= 10000
 space          := $(subst ,, )
 
 $(FAULT_SIM): checks/fault_sim.cpp
@@ -69,7 +69,7 @@ $(FAULT_VENV)/bin/python:
 	python3.11 -m venv $(FAULT_VENV)
 	$(FAULT_VENV)/bin/pip install --quiet $(FAULT_SOLVER)
 
-# Model and random patterns of one macro treatment, then the solver runs in parallel: (1) check, (2) folder,
+# Model and random patterns of one macro treatment, then the solver run: (1) check, (2) folder,
 # (3) netlist, (4) chain list, (5) macro LEFs, (6) pins, (7) unknown or controlled, (8) solver seconds,
 # (9) status files whose detected faults the solver skips
 define fault_run
@@ -78,18 +78,13 @@ define fault_run
 	$(FAULT_SIM) --model $(2)/model_$(7).txt --status $(2)/random_$(7).txt --patterns $(FAULT_PATTERNS) \
 	  --seed $(FAULT_SEED) --dump $(2)/patterns_$(7).txt --dump-count 16 --first $(2)/first_$(7).txt \
 	  --known $(2)/known_$(7).txt --rows $(2)/rows_$(7).txt --xcount $(2)/xcount_$(7).txt || exit 1; \
-	for part in $(FAULT_PARTS); do \
-	  $(FAULT_VENV)/bin/python checks/fault_topoff.py --model $(2)/model_$(7).txt --status $(2)/random_$(7).txt \
-	    --known $(2)/known_$(7).txt --simulator $(FAULT_SIM) --out $(2)/topoff_$(7).$$part.txt \
-	    --folder $(2)/topoff_$(7).$$part --part $$part --parts $(FAULT_THREADS) $(if $(9),--skip $(9)) \
-	    --budget $(TOPOFF_BUDGET) --time-limit $(8) --seed $(FAULT_SEED) > $(2)/topoff_$(7).$$part.log 2>&1 & \
-	done; \
-	wait; \
-	for part in $(FAULT_PARTS); do \
-	  tail -n 1 $(2)/topoff_$(7).$$part.log; \
-	  grep -q '^fault-topoff: FAIL' $(2)/topoff_$(7).$$part.log && exit 1; \
-	  test -f $(2)/topoff_$(7).$$part.txt || { echo "$(1): no result from solver run $$part"; exit 1; }; \
-	done; true
+	$(FAULT_VENV)/bin/python checks/fault_topoff.py --model $(2)/model_$(7).txt --status $(2)/random_$(7).txt \
+	  --known $(2)/known_$(7).txt --simulator $(FAULT_SIM) --out $(2)/topoff_$(7).txt --folder $(2)/topoff_$(7) \
+	  --threads $(FAULT_THREADS) $(if $(9),--skip $(9)) --budget $(TOPOFF_BUDGET) --retry-budget $(TOPOFF_RETRY_BUDGET) \
+	  --time-limit $(8) --seed $(FAULT_SEED) > $(2)/topoff_$(7).log 2>&1; \
+	tail -n 1 $(2)/topoff_$(7).log; \
+	grep -q '^fault-topoff: FAIL' $(2)/topoff_$(7).log && exit 1; \
+	test -f $(2)/topoff_$(7).txt || { echo "$(1): no result from the solver run"; exit 1; }; true
 endef
 
 # Grade with the macro outputs unknown, then look for proofs with them controlled only among the faults left
@@ -101,12 +96,11 @@ define fault_coverage
 	$(call need_file,$(1),$(4))
 	@rm -rf $(2) && mkdir -p $(2)
 	@$(call fault_run,$(1),$(2),$(3),$(4),$(5),$(8),unknown,$(TOPOFF_S))
-	@$(call fault_run,$(1),$(2),$(3),$(4),$(5),$(8),controlled,$(TOPOFF_CONTROLLED_S),$(foreach part,$(FAULT_PARTS),$(2)/topoff_unknown.$(part).txt))
+	@$(call fault_run,$(1),$(2),$(3),$(4),$(5),$(8),controlled,$(TOPOFF_CONTROLLED_S),$(2)/topoff_unknown.txt)
 	@cmp -s $(2)/names_unknown.txt $(2)/names_controlled.txt || { echo "$(1): the two models list other faults"; exit 1; }
 	@python3 checks/fault_report.py --names $(2)/names_unknown.txt \
 	  --title "$(3), $(FAULT_PATTERNS) random patterns with seed $(FAULT_SEED) and solver patterns" --pins "$(8)" \
-	  --unknown $(foreach part,$(FAULT_PARTS),$(2)/topoff_unknown.$(part).txt) \
-	  --controlled $(foreach part,$(FAULT_PARTS),$(2)/topoff_controlled.$(part).txt) \
+	  --unknown $(2)/topoff_unknown.txt --controlled $(2)/topoff_controlled.txt \
 	  --random $(2)/random_unknown.txt --xcount $(2)/xcount_unknown.txt \
 	  --report $(2)/report.txt --undetected $(2)/undetected.txt --test-floor $(6) --fault-floor $(7); status=$$?; \
 	if [ -n "$(9)" ]; then \
@@ -117,9 +111,10 @@ endef
 fault-coverage: $(FAULT_SIM) $(FAULT_VENV)/bin/python $(call netlist_for,$(FAULT_NETLIST))
 	$(call fault_coverage,fault-coverage,$(FAULT_DIR),$(FAULT_NETLIST),$(FAULT_CHAINS),$(MACRO_LEFS),$(FAULT_TEST_FLOOR),$(FAULT_FLOOR),$(FAULT_PINS))
 
-# Grade three small netlists at floors of 100%: every fault of the first is detected, the second holds a redundant
-# term whose faults the solver proves untestable while every other fault is detected, and in the third a pinned
-# flop blocks a gate, whose faults must be exactly those proved untestable, while the same netlist unpinned passes
+# Grade four small netlists at floors of 100%: every fault of the first is detected, the second holds a redundant
+# term whose faults the solver proves untestable while every other fault is detected, in the third a pinned flop
+# blocks a gate, whose faults must be exactly those proved untestable, while the same netlist unpinned passes, and
+# in the fourth a 24-input AND leaves faults that random patterns miss, which the solver's patterns must detect
 FAULT_CASES := tests/cases/fault_coverage
 
 fault-coverage-bad: $(FAULT_SIM) $(FAULT_VENV)/bin/python
@@ -131,11 +126,14 @@ fault-coverage-bad: $(FAULT_SIM) $(FAULT_VENV)/bin/python
 	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/pinned,$(FAULT_CASES)/pinned.v,$(FAULT_CASES)/chains_pinned.txt,,100,100,hold=1,--expect-fail)
 	@diff $(FAULT_CASES)/pinned_untestable.txt $(FAULT_DIR)_bad/pinned/undetected.txt || \
 	  { echo "fault-coverage-bad: FAIL, the faults left in pinned.v are not those that the pinned flop blocks"; exit 1; }
+	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/wide,$(FAULT_CASES)/wide.v,$(FAULT_CASES)/chains_wide.txt,,100,100)
+	@grep -q '^fault-topoff: [1-9][0-9]* patterns' $(FAULT_DIR)_bad/wide/topoff_unknown.log || \
+	  { echo "fault-coverage-bad: FAIL, the solver wrote no pattern for wide.v"; exit 1; }
 	@mkdir -p $(FAULT_DIR)_bad/no_match
 	@if python3 checks/fault_model.py $(FAULT_CASES)/pinned.v --liberty $(CELL_LIBERTY) --chains $(FAULT_CASES)/chains_pinned.txt \
 	  --pin missing_flop=1 --out $(FAULT_DIR)_bad/no_match/model.txt --names $(FAULT_DIR)_bad/no_match/names.txt; then \
 	  echo "fault-coverage-bad: FAIL, a pin that matches no flop was accepted"; exit 1; fi
-	@echo "fault-coverage-bad: PASS, every fault of detectable.v and of pinned.v unpinned was detected, the planted term's seven faults and the pinned flop's faults were proved untestable, and a pin that matches nothing failed"
+	@echo "fault-coverage-bad: PASS, every fault of detectable.v, of pinned.v unpinned and of wide.v was detected, the planted term's seven faults and the pinned flop's faults were proved untestable, and a pin that matches nothing failed"
 
 # Sample patterns shifted through the chains of the routed netlist
 
@@ -181,8 +179,7 @@ scan-pattern-set: $(FAULT_SIM)
 	@rm -rf $(PATTERN_SET_DIR)
 	python3 checks/scan_pattern_set.py --model $(FAULT_DIR)/model_unknown.txt --names $(FAULT_DIR)/names_unknown.txt \
 	  --chains $(FAULT_CHAINS) --simulator $(FAULT_SIM) --random-rows $(FAULT_DIR)/rows_unknown.txt \
-	  --topoff $(patsubst %/,%,$(wildcard $(FAULT_DIR)/topoff_unknown.*/)) \
-	  --coverage $(wildcard $(FAULT_DIR)/topoff_unknown.*.txt) --seed $(FAULT_SEED) --shift-mhz $(SHIFT_MHZ) \
+	  --topoff $(FAULT_DIR)/topoff_unknown --coverage $(FAULT_DIR)/topoff_unknown.txt --seed $(FAULT_SEED) --shift-mhz $(SHIFT_MHZ) \
 	  --title "$(FAULT_NETLIST), chains $(FAULT_CHAINS), pins $(FAULT_PINS)" --out $(PATTERN_SET_DIR)
 
 # Every pattern of the set through the chains of the routed netlist, in parallel jobs of one thread each
