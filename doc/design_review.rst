@@ -126,14 +126,18 @@ into the runs records.
        not detected, and BIST then passes a bad cell behind it.
      - high
      - Every macro's chip enable is held low while ``scan_en`` is high, so
-       contents survive shift and ATPG can write and read a known word.
-     - Scan capture run 9 writes a word into a key, a metadata and a bucket
-       macro by capture and reads it back through the logic behind them, and
-       fails with a stuck collar comparator or key compare. Open in part: the
-       open ATPG package did not finish at this size (run 10), and the
-       project's single-capture fault simulation gives 55.2% stuck-at
-       coverage with the macros' outputs unknown (94.1% with them
-       controlled). No sequential patterns through the macros were generated.
+       contents survive shift. Release 1.1 adds the macro bypass: with
+       ``scan_mode`` high and TEST bit 0 at 1 each collar answers from a
+       one-word shadow of its last write, so one capture controls the logic
+       behind the macros and observes their inputs (DR-14 to DR-17).
+     - Scan bypass run of the testbench: off in service (functional answers
+       with ``scan_mode`` low, and the shadow registers hold still), on in
+       scan mode (one-word answers), and off again with TEST bit 0 at 0.
+       Three broken copies of the bypass fail it. Scan capture run 9 on the
+       1.1 netlist loads the select with 0, writes a word into a key, a
+       metadata and a bucket macro by capture and reads it back. Fault
+       coverage with the bypass: runs 19 and 21, with no unknown captured
+       bit; the full pattern set passes on the routed netlist (run 21).
    * - DR-12
      - ``rst_n`` falls 300 ps before an edge with ``req_valid`` and
        ``req_ready`` high. The parser has seen ready high and retires the

@@ -159,13 +159,107 @@ Capture
 ~~~~~~~
 
 For capture, hold ``scan_mode`` at 1 and drop ``scan_en`` to 0, then give the
-capture pulses at speed, each clock at its functional frequency. With
+capture pulses. The capture mode is timed with each clock at its functional
+frequency, so capture may run at speed, while the stuck-at pattern set below
+pulses the three clocks together once. With
 ``scan_mode`` high the registers take ``rst_n`` and ``ring_rst_n`` straight
 from the pins through the synchronizer bypass, so the resets are controllable
 from the tester. Keep ``trst_n`` low, so that the TAP flops outside the chains
-stay in reset. Because the macros survive shift, a pattern can write a known
-word in one capture and read it in a later one to test the logic behind the
-macros.
+stay in reset.
+
+Macro bypass
+~~~~~~~~~~~~
+
+In capture the collars answer from their shadow registers instead of the
+macros, so that the logic behind the macros is controlled and the macro
+inputs are observed. The bypass is on while ``scan_mode`` is high and bit 0
+of register TEST is 1. The bit is held by the flop
+``u_core.u_counters.macro_bypass_q`` at chain 6, position 526, which the
+chain inverts. ``rst_n`` sets it to 1, and a ring write to TEST (address
+0x08) changes it in service, where it has no effect.
+
+==================================  ==========================  ==========================
+Setting                             Scan patterns               Service and BIST
+==================================  ==========================  ==========================
+``scan_mode``                       1                           0
+TEST bit 0 (chain 6, position 526)  1, loaded by every pattern  any, no effect
+Collar read data                    shadow word on an address   macro output
+                                    match, else 0
+Shadow registers                    written by every write,     hold still, clocks gated
+                                    clocked in shift            off
+==================================  ==========================  ==========================
+
+A write in capture stores the word and address on the macro pins, and a read
+in the next capture cycle returns the stored word on an address match and 0
+otherwise. The macros keep their contents through shift, because their chip
+enables are low while ``scan_en`` is high. A write in capture also writes the
+macro, whose read data the bypass then ignores. A pattern that loads the bit with 0 reads the macros themselves,
+whose contents are then unknown to the pattern (run 9), and the set below has
+no such pattern.
+
+Scan patterns
+~~~~~~~~~~~~~
+
+``make scan-pattern-set`` writes the compacted stuck-at pattern set from the
+fault grading of the stitched netlist, and ``make scan-patterns-all``
+shifts every pattern through the 16 chains of the routed netlist and
+compares every bit. The tester file
+(``build/fault_coverage/pattern_set/kvs_slice.patterns``) gives for each
+pattern the 16 loads as ``scan_in`` levels, the levels of the other inputs
+in capture, the expected outputs after capture, and the 16 unloads as
+``scan_out`` levels with a mask. Levels are in time order, first bit
+shifted first, with each chain's inversion applied. A load of a chain
+shorter than 756 flops begins with filler 0s.
+
+Apply each pattern as follows:
+
+1. Set the shift levels and shift the load in 756 pulses, while the unload
+   of the pattern before comes out.
+2. Set the capture levels, with the pattern's levels on the other inputs,
+   and give one pulse to the three clocks together, as in shift. The set
+   targets stuck-at faults, so this pulse need not come at speed.
+3. Compare the outputs after capture, then shift the next load while
+   comparing the unload.
+
+==================================  ============================================
+Figure                              Value
+==================================  ============================================
+Patterns                            2,562
+Shift cycles a load                 756
+Test cycles                         2,562 x (756 + 1) + 756 = 1,940,190
+Test time at 100 MHz shift          19.40 ms
+Unload and output bits masked       none (0 of 30,979,704 and 420,168)
+==================================  ============================================
+
+The test time counts one 10 ns cycle for each capture, with each unload
+overlapped with the next load and one last unload. It leaves out the chain
+integrity test and the tester's set-up. Capture with the bypass has no
+unknown at any chain flop or output, so the tester masks nothing.
+
+The set's stuck-at coverage by unit follows, from the grading of run 21.
+Fault coverage is detected faults over all faults, and test coverage leaves
+out the faults proved untestable with the macros controlled.
+
+=========================  ========  =========  ===============  ===============
+Unit                       Faults    Detected   Fault %          Test %
+=========================  ========  =========  ===============  ===============
+``u_core``                 151,180   142,835    94.48            99.76
+``u_key_mem_0`` to 3       64,498    56,688     87.07 to 88.71   96.21 to 97.56
+``u_bucket_mem_0`` to 3    44,916    39,560     87.65 to 88.64   97.92 to 98.67
+``u_meta_mem_0`` to 3      16,078    15,111     91.12 to 96.93   93.81 to 100
+``u_ring_node``            14,156    12,972     91.64            100
+``u_tap``                  8,588     4,528      52.72            100
+top level                  5,924     5,232      88.32            100
+``u_mbist``                1,458     1,362      93.42            100
+``u_ring_bridge``          838       814        97.14            100
+reset synchronizers        56        18         25.00 to 36.11   100
+total                      307,692   279,120    90.71            98.83
+=========================  ========  =========  ===============  ===============
+
+The TAP stays in Test-Logic-Reset during capture, because ``trst_n`` is held
+low, so most of its faults cannot be tested by scan. The chain integrity
+test and the TAP procedures below test it. The reset synchronizers are
+bypassed in scan mode for the same reason.
 
 TAP
 ---
@@ -442,11 +536,11 @@ What the procedures do not cover
 ========================================  ==================================================================
 Item                                      Status
 ========================================  ==================================================================
-Scan fault coverage                       not measured by ATPG. No ATPG patterns exist for the slice yet, so
-                                          the chain integrity test is the only scan test so far. The
-                                          project's own one-capture fault simulation detects 55.21% of the
-                                          285,326 stuck-at faults of the stitched netlist with the macro
-                                          outputs unknown, and 94.11% with them controlled (run 10).
+Scan fault coverage                       graded by the project's own fault simulation and solver, not by a
+                                          commercial ATPG. Faults are uncollapsed stuck-at faults, and
+                                          delay faults are not graded. The pattern set holds TEST bit 0 at
+                                          1, so the macro read path is left to BIST and to run 9's capture
+                                          with the bit at 0.
 Faults inside the macros beyond March C-  not tested. March C- with solid backgrounds finds stuck cells,
                                           transition faults, address faults and most coupling faults
                                           between words. It does not find coupling between bits of one
