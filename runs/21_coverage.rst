@@ -183,6 +183,61 @@ coverage, because of faults proved untestable, not faults left aside:
 - ``u_core.u_hash`` (89.77%, inside ``u_core``). 1,890 faults proved by the
   solver and 950 without a path.
 
+Pattern set
+-----------
+
+The pattern set was written again from this grading and simulated on the
+routed netlist of run 22 (the layout of run 20, rebuilt), with the
+grading's folder copied into the main build, whose stitched netlist and
+chain list are the same files::
+
+    make scan-pattern-set
+    make scan-patterns-all scan-patterns-all-bad PATTERN_NETLIST=build/kvs_slice/final/kvs_slice.v PATTERN_JOBS=4
+    make -j2 scan-patterns-sdf PROCEDURE_NETLIST=build/kvs_slice/final/kvs_slice.v \
+         PROCEDURE_SPEF_DIR=build/signoff/kvs_slice/parasitics STA_THREADS=1
+
+::
+
+    pattern-set: 13290 cubes of 15 to 524 care bits merged into 1240 patterns, 5 s
+    pattern-set: the final 2562 patterns detect 279120 faults, the coverage run 279120, 33 s
+    pattern-set: PASS, 2562 patterns, 19.402 ms at 100 MHz, 71 s
+    scan-patterns-all: PASS, 2562 patterns in 4 jobs, 31358880 bits compared, 0 differ, longest job 68 s
+    scan-patterns-all-bad: PASS, the check failed as it should: 2562 patterns in 4 jobs, 31358880 bits compared, 1273 differ, longest job 69 s, in job_0, job_1, job_2, job_3
+
+================================  ==================  ==================
+Figure                            Run 19              Run 21
+================================  ==================  ==================
+Patterns                          2,229               2,562 (1,085
+                                                      merged, 796 solver,
+                                                      681 random)
+Faults detected by the set        266,104 (86.48%)    279,120 (90.71%)
+Test cycles                       1,688,109           1,940,190
+Test time at 100 MHz shift        16.88 ms            19.40 ms
+Unload bits masked                0                   0
+Routed netlist, bits compared     27,282,960, 0       31,358,880, 0
+and differing                     differ              differ
+One flop input tied               1,101 differ        1,273 differ
+================================  ==================  ==================
+
+The set detects exactly the faults of the grading. The bad case ties the D
+input of ``u_bucket_mem_0.u_collar.addr_q[0]``, which the first pattern
+tests, and every job then differs. ``doc/test_note.rst`` gives the set's
+figures and the order of events for the tester.
+
+Patterns 0 to 3 of the set ran on the routed netlist with delays from the
+sign-off's parasitics, written by the SDF writer that now carries the set
+and reset arcs (run 22): FF delays of the shift mode and SS delays of the
+capture mode, shift and capture at 100 MHz with the three clocks in one
+phase. Both annotated every cell and the 12 macro shells::
+
+    scan-patterns-sdf-ff: PASS, 4 patterns in 1 jobs, 48960 bits compared, 0 differ, longest job 400 s
+    scan-patterns-sdf-ss: PASS, 4 patterns in 1 jobs, 48960 bits compared, 0 differ, longest job 393 s
+    [tchk] timing checks (report-only, unit 1ps): 0 violation(s) on 0 instance(s)
+
+The simulator's annotation line also reports 12,092 negative timing check
+windows as infeasible, one for each scan flop, which it then checks against
+a looser limit. Their effect on these runs was not examined.
+
 What was not covered
 --------------------
 
@@ -190,8 +245,8 @@ What was not covered
   proved untestable in this capture model but 5. More margin would need the
   macro read path or the remaining macro inputs observed in capture, which is
   a design change.
-- The compacted pattern set and its simulation on the routed netlist were
-  not written again from this grading. Those of run 19 still stand.
+- The pattern set's timed sample is 4 patterns at each corner, and capture
+  was pulsed with the three clocks together at 100 MHz.
 - Most of the solver's proofs were not traced to a cause. The proofs were
   checked on samples and against random patterns, not one by one.
 - The retry budget is exercised only by the full grading. No small netlist
