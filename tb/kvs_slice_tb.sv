@@ -1579,6 +1579,29 @@ module kvs_slice_tb;
 
   localparam int DRAIN_CYCLES = 16;
 
+  // Buckets that later bypass keys leave alone
+  int bypass_kept_buckets[$];
+
+  function automatic int bucket_of_key(bit [255:0] key, bit [5:0] key_len);
+    return int'(crc_of(key, key_len) & 32'h3FF);
+  endfunction
+
+  // Pick K1 and K2 in bank P and K3 in another bank, with the slots of K2 and K3 in macro P and
+  // the slot of K1 in the next macro, on buckets that no earlier bypass key used
+  function automatic void bypass_keys_placed(int place, output bit [255:0] key[3], output bit [5:0] key_len[3],
+                                             output int slot[3]);
+    do key_in_bank(place, key[0], key_len[0]);
+    while (bucket_of_key(key[0], key_len[0]) inside {bypass_kept_buckets});
+    do key_in_bank(place, key[1], key_len[1]);
+    while (bucket_of_key(key[1], key_len[1]) inside {bypass_kept_buckets, bucket_of_key(key[0], key_len[0])});
+    do random_key(key[2], key_len[2]);
+    while ((bucket_of_key(key[2], key_len[2]) & 3) == place || bucket_of_key(key[2], key_len[2]) inside {bypass_kept_buckets});
+    slot[0] = host.alloc_slot_in_macro((place + 1) & 3);
+    slot[1] = host.alloc_slot_in_macro(place);
+    slot[2] = host.alloc_slot_in_macro(place);
+    if (slot[0] < 0 || slot[1] < 0 || slot[2] < 0) fail("no free slots for the bypass keys");
+  endfunction
+
   // Pick K1 and K2 on two rows of one bank and K3 in another bank, with slots in
   // different macros for K1 and K2 and in K2's macro for K3
   function automatic void bypass_keys(output bit [255:0] key[3], output bit [5:0] key_len[3], output int slot[3]);
@@ -1612,10 +1635,12 @@ module kvs_slice_tb;
   // buffers drain, since a row still in a buffer has not reached the bank. This holds for
   // the set of K2 too, which must find K1's row in the bank word, at another address.
   task automatic bypass_sequence(string where, bit one_word, output bit [255:0] key[3],
-                                 output bit [5:0] key_len[3]);
+                                 output bit [5:0] key_len[3], input int place = -1);
     int slot[3];
     string outcome = one_word ? "miss" : "hit";
-    bypass_keys(key, key_len, slot);
+    if (place < 0) bypass_keys(key, key_len, slot);
+    else bypass_keys_placed(place, key, key_len, slot);
+    for (int k = 0; k < 3; k++) bypass_kept_buckets.push_back(bucket_of_key(key[k], key_len[k]));
     $display("%s: %s", where, bypass_key_text(key, key_len, slot));
 
     push_set_at(key[0], key_len[0], slot[0], ST_STORED);
@@ -1669,6 +1694,12 @@ module kvs_slice_tb;
     expect_register(REG_TEST, 32'h1);
     bypass_sequence("one-word macros", 1, scan_key, scan_len);
     check_counters("one-word macros", lock_wait);
+
+    // K2 and K3 hit through the bank and the key and metadata macros of P, so that every wrapper returns its word
+    $display("phase: one-word macros, a hit through every bank and every key and metadata macro");
+    for (int place = 0; place < 4; place++)
+      bypass_sequence($sformatf("one-word bank and macro %0d", place), 1, key, key_len, place);
+    check_counters("one-word macros in every bank", lock_wait);
 
     $display("phase: bypass bit 0 in scan mode, the macros read as in service");
     ring.write(REG_TEST, 32'h0);
