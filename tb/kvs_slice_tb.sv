@@ -503,6 +503,17 @@ module kvs_slice_tb;
       fail($sformatf("req_ready low for %0d cycles around BIST", ready_low_last));
     $display("req_ready low for %0d cycles around BIST", ready_low_last);
 
+    // Two pause cycles make five edges outside Shift-DR, an odd count that shows a bit that toggles instead of holding
+    $display("phase: read the records again with a pause in Shift-DR");
+    begin
+      bit [255:0] again;
+      int pause_after = $urandom_range(8, 170);
+      tap.shift_paused(0, '0, BIST_RESULT_BITS, pause_after, 2, again);
+      if (again[BIST_RESULT_BITS-1:0] != result[BIST_RESULT_BITS-1:0])
+        fail($sformatf("BIST_RESULT paused after bit %0d reads %h, read without a pause %h", pause_after,
+                       again[BIST_RESULT_BITS-1:0], result[BIST_RESULT_BITS-1:0]));
+    end
+
     $display("phase: traffic after BIST");
     host.bist_settled();
     host.make_pool(64);
