@@ -113,11 +113,13 @@ module kvs_slice_tb;
 
   always #(RING_PERIOD_NS / 2) ring_clk = ~ring_clk;
 
-  // Spans of req_ready low, for the BIST and clear checks
+  // Spans of req_ready low, for the BIST and clear checks, and the time of the last core edge
   int ready_low_run = 0;
   int ready_low_last = 0;
   int ready_falls = 0;
+  realtime clk_rise_time = 0;
   always @(posedge clk) begin
+    clk_rise_time = $realtime;
     if (!req_ready) begin
       if (ready_low_run == 0) ready_falls++;
       ready_low_run++;
@@ -403,20 +405,47 @@ module kvs_slice_tb;
     end
   endtask
 
-  // Full BIST run with done polling and the records checked
-  task automatic bist_run(bit [11:0] mask, int bad_macro = -1, int row = 0, int bit_index = 0, int element = 0);
+  // Send a get that the slice takes on the given core edge after the TCK edge of the last BIST start.
+  // Edges 2 to 4 put a lone request in S1 while the sequencer first waits for the slice to drain.
+  task automatic get_on_start_edge(int start_edge, bit [255:0] key, bit [5:0] key_len);
+    int edges = clk_rise_time > tap.update_time ? 1 : 0;
+    while (edges < start_edge - 1) begin
+      @(posedge clk);
+      edges++;
+    end
+    push_get(key, key_len, ST_HIT);
+  endtask
+
+  // Full BIST run with done polling and the records checked, and optionally a lone get of a stored
+  // key taken on a core edge just after the start, which must be answered from the table
+  task automatic bist_run(bit [11:0] mask, int bad_macro = -1, int row = 0, int bit_index = 0, int element = 0,
+                          int get_edge = 0);
     realtime started;
     realtime seen_at;
     bit busy_seen;
     bit [255:0] result;
+    bit [255:0] key;
+    bit [5:0] key_len;
+    if (get_edge > 0) begin
+      host.bist_settled();
+      random_key(key, key_len);
+      push_set(key, key_len, ST_STORED);
+      host.wait_drained(16);
+    end
     bist_start(mask);
     started = tap.update_time;
+    if (get_edge > 0) get_on_start_edge(get_edge, key, key_len);
     check_started(mask);
     bist_wait_done(mask, seen_at, busy_seen);
     if (seen_at - started < MARCH_CYCLES * clk_period_ns)
       fail($sformatf("BIST done after %0.1f ns, shorter than the March run", seen_at - started));
     bist_read(result);
     bist_check(result, mask, bad_macro, row, bit_index, element);
+    if (get_edge > 0) begin
+      host.wait_drained();
+      host.bist_settled();
+      $display("get taken on core edge %0d after the start answered from the table", get_edge);
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -604,8 +633,8 @@ module kvs_slice_tb;
       bist_fault_schedule(run);
     end
 
-    $display("phase: clean run, so every record cleared at the start reads a pass");
-    bist_run(ALL_MACROS);
+    $display("phase: clean run, so every record cleared at the start reads a pass, with a get taken as it starts");
+    bist_run(ALL_MACROS, -1, 0, 0, 0, 3);
 
     $display("phase: a start while busy is ignored, and the run keeps its mask");
     begin
@@ -621,8 +650,8 @@ module kvs_slice_tb;
       bist_check(result, 12'h0F0);
     end
 
-    $display("phase: empty mask");
-    bist_run(12'h000);
+    $display("phase: empty mask, with a get taken as it starts");
+    bist_run(12'h000, -1, 0, 0, 0, 2);
 
     $display("phase: faulty macro left out of the mask");
     kvs_sram_fault_pkg::inject(6, 8'h33, 9, 1);
