@@ -650,6 +650,34 @@ module kvs_slice_tb;
       bist_check(result, 12'h0F0);
     end
 
+    // Hold the slice full with rsp_ready low, so that the sequencer waits for it to drain
+    $display("phase: a start while BIST waits for the slice to drain is ignored");
+    begin
+      bit [255:0] out;
+      bit [255:0] result;
+      bit [255:0] key;
+      bit [5:0] key_len;
+      realtime seen_at;
+      bit busy_seen;
+      host.bist_settled();
+      host.ready_mode = READY_LOW;
+      for (int i = 0; i < 15; i++) begin
+        random_key(key, key_len);
+        push_get(key, key_len, ST_MISS);
+      end
+      while (host.send_queue.size() != 0 || host.offer_valid) @(posedge clk);
+      bist_start(12'h0F0);
+      check_started(12'h0F0);
+      tap.shift_dr({243'd0, 12'hF0F, 1'b1}, 16, out);
+      if (out[15:0] != {3'b000, 12'h0F0, 1'b1}) fail($sformatf("BIST_CTRL reads %h while BIST waits for the slice", out[15:0]));
+      host.ready_mode = READY_ALWAYS;
+      bist_wait_done(12'hF0F, seen_at, busy_seen);
+      bist_read(result);
+      bist_check(result, 12'h0F0);
+      host.wait_drained();
+      host.bist_settled();
+    end
+
     $display("phase: empty mask, with a get taken as it starts");
     bist_run(12'h000, -1, 0, 0, 0, 2);
 
