@@ -113,11 +113,13 @@ module kvs_slice_tb;
 
   always #(RING_PERIOD_NS / 2) ring_clk = ~ring_clk;
 
-  // Spans of req_ready low, for the BIST and clear checks
+  // Spans of req_ready low, for the BIST and clear checks, and the time of the last core edge
   int ready_low_run = 0;
   int ready_low_last = 0;
   int ready_falls = 0;
+  realtime clk_rise_time = 0;
   always @(posedge clk) begin
+    clk_rise_time = $realtime;
     if (!req_ready) begin
       if (ready_low_run == 0) ready_falls++;
       ready_low_run++;
@@ -403,20 +405,47 @@ module kvs_slice_tb;
     end
   endtask
 
-  // Full BIST run with done polling and the records checked
-  task automatic bist_run(bit [11:0] mask, int bad_macro = -1, int row = 0, int bit_index = 0, int element = 0);
+  // Send a get that the slice takes on the given core edge after the TCK edge of the last BIST start.
+  // Edges 2 to 4 put a lone request in S1 while the sequencer first waits for the slice to drain.
+  task automatic get_on_start_edge(int start_edge, bit [255:0] key, bit [5:0] key_len);
+    int edges = clk_rise_time > tap.update_time ? 1 : 0;
+    while (edges < start_edge - 1) begin
+      @(posedge clk);
+      edges++;
+    end
+    push_get(key, key_len, ST_HIT);
+  endtask
+
+  // Full BIST run with done polling and the records checked, and optionally a lone get of a stored
+  // key taken on a core edge just after the start, which must be answered from the table
+  task automatic bist_run(bit [11:0] mask, int bad_macro = -1, int row = 0, int bit_index = 0, int element = 0,
+                          int get_edge = 0);
     realtime started;
     realtime seen_at;
     bit busy_seen;
     bit [255:0] result;
+    bit [255:0] key;
+    bit [5:0] key_len;
+    if (get_edge > 0) begin
+      host.bist_settled();
+      random_key(key, key_len);
+      push_set(key, key_len, ST_STORED);
+      host.wait_drained(16);
+    end
     bist_start(mask);
     started = tap.update_time;
+    if (get_edge > 0) get_on_start_edge(get_edge, key, key_len);
     check_started(mask);
     bist_wait_done(mask, seen_at, busy_seen);
     if (seen_at - started < MARCH_CYCLES * clk_period_ns)
       fail($sformatf("BIST done after %0.1f ns, shorter than the March run", seen_at - started));
     bist_read(result);
     bist_check(result, mask, bad_macro, row, bit_index, element);
+    if (get_edge > 0) begin
+      host.wait_drained();
+      host.bist_settled();
+      $display("get taken on core edge %0d after the start answered from the table", get_edge);
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -502,6 +531,17 @@ module kvs_slice_tb;
     if (ready_low_last < MARCH_CYCLES + CLEAR_CYCLES || ready_low_last > MARCH_CYCLES + CLEAR_CYCLES + 100)
       fail($sformatf("req_ready low for %0d cycles around BIST", ready_low_last));
     $display("req_ready low for %0d cycles around BIST", ready_low_last);
+
+    // Two pause cycles make five edges outside Shift-DR, an odd count that shows a bit that toggles instead of holding
+    $display("phase: read the records again with a pause in Shift-DR");
+    begin
+      bit [255:0] again;
+      int pause_after = $urandom_range(8, 170);
+      tap.shift_paused(0, '0, BIST_RESULT_BITS, pause_after, 2, again);
+      if (again[BIST_RESULT_BITS-1:0] != result[BIST_RESULT_BITS-1:0])
+        fail($sformatf("BIST_RESULT paused after bit %0d reads %h, read without a pause %h", pause_after,
+                       again[BIST_RESULT_BITS-1:0], result[BIST_RESULT_BITS-1:0]));
+    end
 
     $display("phase: traffic after BIST");
     host.bist_settled();
@@ -593,8 +633,8 @@ module kvs_slice_tb;
       bist_fault_schedule(run);
     end
 
-    $display("phase: clean run, so every record cleared at the start reads a pass");
-    bist_run(ALL_MACROS);
+    $display("phase: clean run, so every record cleared at the start reads a pass, with a get taken as it starts");
+    bist_run(ALL_MACROS, -1, 0, 0, 0, 3);
 
     $display("phase: a start while busy is ignored, and the run keeps its mask");
     begin
@@ -610,8 +650,36 @@ module kvs_slice_tb;
       bist_check(result, 12'h0F0);
     end
 
-    $display("phase: empty mask");
-    bist_run(12'h000);
+    // Hold the slice full with rsp_ready low, so that the sequencer waits for it to drain
+    $display("phase: a start while BIST waits for the slice to drain is ignored");
+    begin
+      bit [255:0] out;
+      bit [255:0] result;
+      bit [255:0] key;
+      bit [5:0] key_len;
+      realtime seen_at;
+      bit busy_seen;
+      host.bist_settled();
+      host.ready_mode = READY_LOW;
+      for (int i = 0; i < 15; i++) begin
+        random_key(key, key_len);
+        push_get(key, key_len, ST_MISS);
+      end
+      while (host.send_queue.size() != 0 || host.offer_valid) @(posedge clk);
+      bist_start(12'h0F0);
+      check_started(12'h0F0);
+      tap.shift_dr({243'd0, 12'hF0F, 1'b1}, 16, out);
+      if (out[15:0] != {3'b000, 12'h0F0, 1'b1}) fail($sformatf("BIST_CTRL reads %h while BIST waits for the slice", out[15:0]));
+      host.ready_mode = READY_ALWAYS;
+      bist_wait_done(12'hF0F, seen_at, busy_seen);
+      bist_read(result);
+      bist_check(result, 12'h0F0);
+      host.wait_drained();
+      host.bist_settled();
+    end
+
+    $display("phase: empty mask, with a get taken as it starts");
+    bist_run(12'h000, -1, 0, 0, 0, 2);
 
     $display("phase: faulty macro left out of the mask");
     kvs_sram_fault_pkg::inject(6, 8'h33, 9, 1);
@@ -1579,6 +1647,29 @@ module kvs_slice_tb;
 
   localparam int DRAIN_CYCLES = 16;
 
+  // Buckets that later bypass keys leave alone
+  int bypass_kept_buckets[$];
+
+  function automatic int bucket_of_key(bit [255:0] key, bit [5:0] key_len);
+    return int'(crc_of(key, key_len) & 32'h3FF);
+  endfunction
+
+  // Pick K1 and K2 in bank P and K3 in another bank, with the slots of K2 and K3 in macro P and
+  // the slot of K1 in the next macro, on buckets that no earlier bypass key used
+  function automatic void bypass_keys_placed(int place, output bit [255:0] key[3], output bit [5:0] key_len[3],
+                                             output int slot[3]);
+    do key_in_bank(place, key[0], key_len[0]);
+    while (bucket_of_key(key[0], key_len[0]) inside {bypass_kept_buckets});
+    do key_in_bank(place, key[1], key_len[1]);
+    while (bucket_of_key(key[1], key_len[1]) inside {bypass_kept_buckets, bucket_of_key(key[0], key_len[0])});
+    do random_key(key[2], key_len[2]);
+    while ((bucket_of_key(key[2], key_len[2]) & 3) == place || bucket_of_key(key[2], key_len[2]) inside {bypass_kept_buckets});
+    slot[0] = host.alloc_slot_in_macro((place + 1) & 3);
+    slot[1] = host.alloc_slot_in_macro(place);
+    slot[2] = host.alloc_slot_in_macro(place);
+    if (slot[0] < 0 || slot[1] < 0 || slot[2] < 0) fail("no free slots for the bypass keys");
+  endfunction
+
   // Pick K1 and K2 on two rows of one bank and K3 in another bank, with slots in
   // different macros for K1 and K2 and in K2's macro for K3
   function automatic void bypass_keys(output bit [255:0] key[3], output bit [5:0] key_len[3], output int slot[3]);
@@ -1612,10 +1703,12 @@ module kvs_slice_tb;
   // buffers drain, since a row still in a buffer has not reached the bank. This holds for
   // the set of K2 too, which must find K1's row in the bank word, at another address.
   task automatic bypass_sequence(string where, bit one_word, output bit [255:0] key[3],
-                                 output bit [5:0] key_len[3]);
+                                 output bit [5:0] key_len[3], input int place = -1);
     int slot[3];
     string outcome = one_word ? "miss" : "hit";
-    bypass_keys(key, key_len, slot);
+    if (place < 0) bypass_keys(key, key_len, slot);
+    else bypass_keys_placed(place, key, key_len, slot);
+    for (int k = 0; k < 3; k++) bypass_kept_buckets.push_back(bucket_of_key(key[k], key_len[k]));
     $display("%s: %s", where, bypass_key_text(key, key_len, slot));
 
     push_set_at(key[0], key_len[0], slot[0], ST_STORED);
@@ -1669,6 +1762,12 @@ module kvs_slice_tb;
     expect_register(REG_TEST, 32'h1);
     bypass_sequence("one-word macros", 1, scan_key, scan_len);
     check_counters("one-word macros", lock_wait);
+
+    // K2 and K3 hit through the bank and the key and metadata macros of P, so that every wrapper returns its word
+    $display("phase: one-word macros, a hit through every bank and every key and metadata macro");
+    for (int place = 0; place < 4; place++)
+      bypass_sequence($sformatf("one-word bank and macro %0d", place), 1, key, key_len, place);
+    check_counters("one-word macros in every bank", lock_wait);
 
     $display("phase: bypass bit 0 in scan mode, the macros read as in service");
     ring.write(REG_TEST, 32'h0);
