@@ -31,6 +31,9 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 19   19_patterns               00197c8    check         \-          \-        \-           \-        \-       \-           \-
 20   20_bypass_layout          22853d7    sign-off      +45.0       0         +7.5         0         0        8,848        \-
 21   21_coverage               1b1eb71    check         \-          \-        \-           \-        \-       \-           \-
+22   22_signoff_1_1            f9fad7b    sign-off      +45.0       0         +7.5         0         0        8,848        67,628
+23   22_signoff_1_1            f9fad7b    review draw   +45.0       0         +7.5         0         0        8,848        67,628
+24   22_signoff_1_1            b8413ee    release       +45.0       0         +7.5         0         0        8,848        67,628
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -44,7 +47,10 @@ byte. Run 16 failed the release bar on mutants, and run 17 passed it.
 Row 19 grades the stitched netlist of release 1.1 with the macro bypass and
 simulates its compacted pattern set on the routed netlist. Row 20 is the
 layout of release 1.1, whose sign-off failed only the record of release 1.0.
-Row 21 grades run 19's stitched netlist again with the reworked solver
-run, and meets both coverage targets.
-The full sign-off figures of run 15 are in ``signoff.csv``, which ``signoff
+Row 21 grades the same stitched netlist again with the reworked solver,
+meets both coverage targets, and simulates the new pattern set on the routed
+netlist of run 22. Rows 22 to 24 are the layout of run 20, rebuilt on a new
+machine with the same figures: its recorded sign-off, the review draw with
+``--seed 1``, which failed on mutants, and the release run.
+The full sign-off figures of run 22 are in ``signoff.csv``, which ``signoff
 run --record`` writes and a release run compares against.
