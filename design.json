@@ -16,6 +16,7 @@
     "rtl/kvs_lowest_one.sv",
     "rtl/kvs_mbist.sv",
     "rtl/kvs_reset_sync.sv",
+    "rtl/kvs_revision_bit.sv",
     "rtl/kvs_ring_bridge.sv",
     "rtl/kvs_ring_node.sv",
     "rtl/kvs_ring_queue.sv",

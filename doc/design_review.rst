@@ -214,3 +214,35 @@ and its plan was reviewed the same way (DR-14 to DR-17).
        a real register and keeps its scan flop.
      - Scan bypass run of the testbench (TEST written 0 and 1 and read
        back). The fault model fails when the pinned select flop is missing.
+
+The review of release 1.1 looked at what a late fix would cost once the block
+is in a chip (DR-18 and DR-19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - The IDCODE version and the ID register are constants that synthesis
+       folds into gates of the base layers. A die with a metal fix reads the
+       same values as one without it, and a new value needs a full mask set.
+     - medium
+     - IDCODE bits 31:28 and ID register bits 7:0 each come from a pair of
+       tie cells (``kvs_revision_bit``, one high and one low) that synthesis
+       and layout keep. A metal and via change moves a bit's net from one
+       cell of its pair to the other. The values of release 1.1 stay.
+     - Tap run of the testbench (IDCODE 0x14B56001) and ring run (ID
+       0x4B565301). Spare and revision listing of the routed DEF.
+   * - DR-19
+     - The layout has no spare cells, so a logic fix after the base layers
+       are made needs new base layers.
+     - medium
+     - Islands of spare gates and flops, inputs on tie cells, spread over
+       the logic as ``doc/spec.rst`` plans (section "Spare cells").
+     - Spare and revision listing of the routed DEF. Rehearsal of a
+       metal-only change on the routed database.

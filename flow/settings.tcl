@@ -39,6 +39,14 @@ set tap_master   TAPCELL_ASAP7_75t_R
 set tie_high     {TIEHIx1_ASAP7_75t_R H}
 set tie_low      {TIELOx1_ASAP7_75t_R L}
 
+# Revision bits: each is a tie-cell pair (u_high, u_low) that a metal change can swap
+set revision_bits {
+    u_tap.u_version_0 u_tap.u_version_1 u_tap.u_version_2 u_tap.u_version_3
+    u_core.u_counters.u_id_0 u_core.u_counters.u_id_1 u_core.u_counters.u_id_2 u_core.u_counters.u_id_3
+    u_core.u_counters.u_id_4 u_core.u_counters.u_id_5 u_core.u_counters.u_id_6 u_core.u_counters.u_id_7
+}
+set revision_cells [concat {*}[lmap bit $revision_bits { list $bit.u_high $bit.u_low }]]
+
 # DFFHQx4 has no scan twin, and the fractional sizes crowd the pins.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 

@@ -39,7 +39,8 @@ module kvs_counters
   localparam logic [7:0] ADDRESS_TEST = 8'h08;
   localparam logic [7:0] ADDRESS_COUNTER_FIRST = 8'h10;
   localparam logic [7:0] ADDRESS_COUNTER_LAST = 8'h10 + 8'(2 * COUNTERS - 1);
-  localparam logic [31:0] SLICE_ID = 32'h4B565301;
+  localparam logic [23:0] SLICE_TYPE = 24'h4B5653;
+  localparam logic [7:0] REVISION = 8'h01;
 
   logic [COUNTERS-1:0] events_q;
   logic [39:0]         counter [COUNTERS];
@@ -50,6 +51,17 @@ module kvs_counters
   logic [39:0]         counter_value;
   logic [31:0]         read_value;
   logic                macro_bypass_q;
+  logic [7:0]          revision;
+
+  // Revision byte of the ID register, one tie-cell pair a bit
+  kvs_revision_bit #(.VALUE (REVISION[0])) u_id_0 (.value (revision[0]));
+  kvs_revision_bit #(.VALUE (REVISION[1])) u_id_1 (.value (revision[1]));
+  kvs_revision_bit #(.VALUE (REVISION[2])) u_id_2 (.value (revision[2]));
+  kvs_revision_bit #(.VALUE (REVISION[3])) u_id_3 (.value (revision[3]));
+  kvs_revision_bit #(.VALUE (REVISION[4])) u_id_4 (.value (revision[4]));
+  kvs_revision_bit #(.VALUE (REVISION[5])) u_id_5 (.value (revision[5]));
+  kvs_revision_bit #(.VALUE (REVISION[6])) u_id_6 (.value (revision[6]));
+  kvs_revision_bit #(.VALUE (REVISION[7])) u_id_7 (.value (revision[7]));
 
   // Register events first, since the counters sit away from the write-back
   always_ff @(posedge clk) begin
@@ -116,7 +128,7 @@ module kvs_counters
       end
     end else begin
       case (reg_addr)
-        ADDRESS_ID: read_value = SLICE_ID;
+        ADDRESS_ID: read_value = {SLICE_TYPE, revision};
         ADDRESS_STATUS: read_value = {28'd0, bist_done, bist_busy, clear_busy, serving};
         ADDRESS_CONFIG: read_value = 32'(INFLIGHT_ENTRIES);
         ADDRESS_TEST: read_value = {31'd0, macro_bypass_q};

@@ -20,7 +20,8 @@ module kvs_tap (
   localparam logic [3:0] IDCODE = 4'h1;
   localparam logic [3:0] BIST_CTRL = 4'h8;
   localparam logic [3:0] BIST_RESULT = 4'h9;
-  localparam logic [31:0] DEVICE_ID = 32'h14B5_6001;
+  localparam logic [3:0] VERSION = 4'h1;
+  localparam logic [27:0] PART_AND_MAKER = 28'h4B5_6001;
   localparam int DR_BITS = 244;
 
   logic               test_logic_reset;
@@ -41,6 +42,14 @@ module kvs_tap (
   logic               start_previous;
   logic               status_busy;
   logic               status_done;
+
+  logic [3:0]         version;
+
+  // Version field of the IDCODE, one tie-cell pair a bit
+  kvs_revision_bit #(.VALUE (VERSION[0])) u_version_0 (.value (version[0]));
+  kvs_revision_bit #(.VALUE (VERSION[1])) u_version_1 (.value (version[1]));
+  kvs_revision_bit #(.VALUE (VERSION[2])) u_version_2 (.value (version[2]));
+  kvs_revision_bit #(.VALUE (VERSION[3])) u_version_3 (.value (version[3]));
 
   kvs_tap_fsm u_fsm (
     .tck              (tck),
@@ -105,7 +114,7 @@ module kvs_tap (
     dr_captured = '0;
     case (instruction)
       IDCODE: begin
-        dr_captured[31:0] = DEVICE_ID;
+        dr_captured[31:0] = {version, PART_AND_MAKER};
       end
       BIST_CTRL: begin
         dr_captured[0] = status_busy;
