@@ -24,6 +24,9 @@ link_design $design
 
 # Keep the reset bypass gates, so that case analysis on scan_mode cuts the raw reset
 set_dont_touch {u_rst_sync_core.u_bypass_gate u_rst_sync_ring.u_bypass_gate}
+
+# Keep both tie cells of every revision bit, the unloaded one too
+set_dont_touch $revision_cells
 read_sdc -read_dir $::env(SIGNOFF_DIR) -read_dir $constraints_dir $sdc_file
 
 # Map and write; the inner stages guide the equivalence proof and do not change the netlist
