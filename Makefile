@@ -83,7 +83,7 @@ place: floorplan
 	$(call run_stage,3_1_scan,$(RESULTS_DIR)/2_2_pdn.odb $(SETTINGS) flow/scan_swap.tcl flow/common.tcl $(TOOL_FILES),$(PNR_VERSION),\
 	  $(RESULTS_DIR)/3_1_scan.odb $(RESULTS_DIR)/3_1_scan.def,\
 	  $(PNR_RUN) flow/scan_swap.tcl)
-	$(call run_stage,3_2_place,$(RESULTS_DIR)/3_1_scan.odb $(SDC_FILES) $(SETTINGS) flow/place.tcl flow/common.tcl $(KIT_LIBS) $(TOOL_FILES),$(PNR_VERSION) $(NUM_THREADS),\
+	$(call run_stage,3_2_place,$(RESULTS_DIR)/3_1_scan.odb $(SDC_FILES) $(SETTINGS) flow/place.tcl flow/spares.tcl flow/common.tcl $(KIT_LIBS) $(TOOL_FILES),$(PNR_VERSION) $(NUM_THREADS),\
 	  $(RESULTS_DIR)/3_2_place.odb $(RESULTS_DIR)/3_2_place.def $(REPORTS_DIR)/place_setup.rpt,\
 	  $(PNR_RUN) flow/place.tcl)
 

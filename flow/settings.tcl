@@ -114,6 +114,26 @@ set place_density    0.60
 set place_wns_budget -59
 set place_report_paths 20
 
+# Spare cells
+# Each island holds this mix. Islands stand in every free strip of the macro row, one column per pitch and
+# three rows high, and along the band above the row at the same pitch.
+set spare_mix {
+    inv   INVx2_ASAP7_75t_R    2
+    buf   BUFx2_ASAP7_75t_R    2
+    nand2 NAND2x1_ASAP7_75t_R  2
+    nor2  NOR2x1_ASAP7_75t_R   2
+    aoi22 AOI22x1_ASAP7_75t_R  1
+    oai22 OAI22x1_ASAP7_75t_R  1
+    xor2  XOR2x1_ASAP7_75t_R   2
+    flop  DFFHQNx1_ASAP7_75t_R 2
+}
+set spare_tie          TIELOx1_ASAP7_75t_R
+set spare_pitch        30.0
+set spare_rows         3
+set spare_min_strip    1.5
+set spare_island_width 2.4
+set spare_clock_port   clk
+
 # Detailed placement
 # The back end starts from the stitched database, or from another stage that make names.
 set placed_stage 3_3_stitch
