@@ -255,7 +255,7 @@ to read-only or unlisted addresses are acknowledged and ignored.
 =========  ==========  ====  =================================================
 Address    Name        Acc   Contents
 =========  ==========  ====  =================================================
-0x00       ID          RO    0x4B565301
+0x00       ID          RO    0x4B565301, bits 7:0 the revision
 0x01       STATUS      RO    bit 0 serving (``req_ready`` may rise), bit 1
                              bucket clear running, bit 2 BIST busy, bit 3
                              BIST done
@@ -313,7 +313,26 @@ other        \-      bypass           1
 ===========  ======  ===============  ==============================================
 
 The IDCODE is version 1, part number 0x4B56 and manufacturer field 0. The chip
-TAP owns the chip's own code. The block has no boundary register, so SAMPLE,
+TAP owns the chip's own code.
+
+The IDCODE version (bits 31:28) and the ID register's bits 7:0 are the block's
+revision. Each bit is set by a pair of tie cells that a change of metal and
+vias alone can swap, so a die with a metal fix reads a new revision through
+the TAP and the ring. Release 1.2 reads version 1 and revision 0x01, as 1.1
+did. The cells and nets that a metal change reconnects:
+
+================  ==========================================  ======================================
+Bits              Tie-cell pairs, high and low                Nets, loads in release 1.2 on
+================  ==========================================  ======================================
+IDCODE 28 to 31   ``u_tap.u_version_N.u_high``,               ``u_tap.u_version_0.high``,
+                  ``u_tap.u_version_N.u_low`` (N = 0 to 3)    ``u_tap.u_version_N.low`` for N = 1 to 3
+ID 0 to 7         ``u_core.u_counters.u_id_N.u_high``,        ``u_core.u_counters.u_id_0.high``,
+                  ``u_core.u_counters.u_id_N.u_low``          ``u_core.u_counters.u_id_N.low`` for
+                  (N = 0 to 7)                                N = 1 to 7
+================  ==========================================  ======================================
+
+To set bit N to 1, cut the loads of ``BIT.low`` from its wire and join them to
+``BIT.high``, and the reverse to set it to 0. The two cells of a pair abut. The block has no boundary register, so SAMPLE,
 PRELOAD and EXTEST are not offered.
 
 BIST_CTRL, shifted in and applied at Update-DR:
