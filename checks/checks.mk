@@ -155,3 +155,4 @@ slvt-share-bad:
 include checks/capture.mk
 include checks/bench.mk
 include checks/procedure.mk
+include checks/shift_gate.mk
