@@ -1,7 +1,6 @@
 # Write gate case in shift
 
 SHIFT_GATE_CASE    := tests/cases/shift_gate
-SHIFT_GATE_SIGNOFF ?= build/signoff/$(DESIGN)
 SHIFT_GATE_OUT     ?= build/shift_gate
 SHIFT_GATE_FIX     ?= $(SHIFT_GATE_CASE)/shift_gate_fix.sdc
 STA                ?= sta
@@ -11,7 +10,7 @@ STA                ?= sta
 # Time the case once: (1) SDC files, (2) timed or untimed
 define shift_gate_run
 	@SHIFT_GATE_CASE=$(SHIFT_GATE_CASE) SHIFT_GATE_SDC="$(1)" SHIFT_GATE_EXPECT=$(2) \
-	  SHIFT_GATE_SIGNOFF=$(SHIFT_GATE_SIGNOFF) timeout 60 $(STA) -no_init -no_splash -exit checks/shift_gate_case.tcl 2>&1 | \
+	  SHIFT_GATE_KIT=$(SHIFT_GATE_OUT)/kit timeout 60 $(STA) -no_init -no_splash -exit checks/shift_gate_case.tcl 2>&1 | \
 	  grep -v '^Warning'; exit $${PIPESTATUS[0]}
 endef
 

@@ -3,7 +3,7 @@
 set case_dir   $::env(SHIFT_GATE_CASE)
 set sdc_files  $::env(SHIFT_GATE_SDC)
 set expect     $::env(SHIFT_GATE_EXPECT)
-set signoff    $::env(SHIFT_GATE_SIGNOFF)
+set kit_dir    $::env(SHIFT_GATE_KIT)
 set label      "shift-gate-case: [lindex $sdc_files end]"
 set platform   /opt/orfs/flow/platforms/asap7
 if {[info exists ::env(PLATFORM_DIR)]} {
@@ -21,14 +21,21 @@ if {$expect ni {timed untimed}} {
 }
 
 # Read the slow corner
-# The sign-off rewrites the clock gate's arcs in its own copy of the SEQ library, so the check takes that copy
-# and fails without it. The kit's own copy passes no rising edge through a gate whose ENA or SE is at 1.
+# Read the SEQ library from a copy without the clock gate's enable condition, as the flat views check does. The
+# kit's own copy passes no rising edge through a gate whose ENA or SE is at 1, and the sign-off times those.
 suppress_msg 1212
 set seq_lib $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-set seq_copy $signoff/liberty[file normalize $seq_lib]
-if {![file readable $seq_copy]} {
-    fail "no sign-off copy $seq_copy, run the sign-off first or set SHIFT_GATE_SIGNOFF"
+set seq_copy [file join $kit_dir [file tail $seq_lib]]
+file mkdir $kit_dir
+set file [open $seq_lib]
+set text [read $file]
+close $file
+if {![regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]} {
+    fail "$seq_lib has no clock gate enable condition to take out"
 }
+set file [open $seq_copy w]
+puts -nonewline $file $text
+close $file
 puts "$label: reading $seq_copy"
 read_liberty $seq_copy
 foreach lib {INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz} {
