@@ -15,6 +15,12 @@ set_case_analysis 1 [get_ports scan_mode]
 # Hold scan_en high so that every scan flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 
+# Macro bypass write gates
+# Hold the enable pin of each write gate at 1. In shift, logic from scan_en holds it at 0, and the timer then ties
+# the gate's output to 0 although the test enable (1) keeps the gate open, so the shadow flops behind it would be
+# unclocked. With the test enable at 1 the gate passes the clock whatever its enable is.
+set_case_analysis 1 [get_pins u_*_mem_*.u_collar.u_bypass_write_gate.u_icg/ENA]
+
 source [file join [file dirname [info script]] environment.tcl]
 
 # Tester ports, 45% of the shift period
