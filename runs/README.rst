@@ -34,6 +34,7 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 22   22_signoff_1_1            f9fad7b    sign-off      +45.0       0         +7.5         0         0        8,848        67,628
 23   22_signoff_1_1            f9fad7b    review draw   +45.0       0         +7.5         0         0        8,848        67,628
 24   22_signoff_1_1            b8413ee    release       +45.0       0         +7.5         0         0        8,848        67,628
+26   26_shift_gate_case        275cf32    check         \-          \-        \-           \-        \-       \-           \-
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
