@@ -31,6 +31,21 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the trees"
 
+# Take the spare flops off the clock too
+# Spread over every island, they would shape the tree and add levels to it; they hang on its leaves afterwards.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match spare_*_flop_* [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        error "clock tree: spare flop [$inst getName] has no clock"
+    }
+    lappend spare_clocks $iterm [$net getName]
+    $iterm disconnect
+}
+puts "clock tree: [expr {[llength $spare_clocks] / 2}] spare flops taken off the trees"
+
 # Build the trees for clk, ring_clk and tck
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
@@ -111,6 +126,34 @@ foreach {iterm net_name} $macro_clocks {
     puts [format "clock tree: %s hangs on %s beside leaf %s, %.1f um away" \
         $macro [[[$nearest findITerm A] getNet] getName] [$nearest getName] [expr {$best / double($dbu)}]]
 }
+
+# Hang each spare flop on the nearest leaf net of its tree
+set farthest 0
+foreach {iterm net_name} $spare_clocks {
+    if {![info exists leaves($net_name)]} {
+        set leaves($net_name) [leaf_buffers $net_name]
+    }
+    set box [[$iterm getInst] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set best 0
+    foreach leaf $leaves($net_name) {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "clock tree: no ungated leaf buffer of $net_name for [[$iterm getInst] getName]"
+    }
+    $iterm connect [[$nearest findITerm Y] getNet]
+    set farthest [expr {max($farthest, $best)}]
+}
+puts [format "clock tree: %d spare flops hung on the nearest leaf nets, at most %.1f um from the leaf buffer" \
+    [expr {[llength $spare_clocks] / 2}] [expr {$farthest / double($dbu)}]]
 global_connect
 detailed_placement
 

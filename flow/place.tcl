@@ -10,12 +10,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Spread the cells for timing and routes
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Add the spare islands and pair the revision cells
-source [file join [file dirname [info script]] spares.tcl]
-
 # Repair slew, load and fanout on the placed wires
 estimate_parasitics -placement
 repair_design
+
+# Add the spare islands and pair the revision cells
+# They come after the repair, which would otherwise time the spare flops as clk endpoints and shift its choices.
+source [file join [file dirname [info script]] spares.tcl]
 
 # Time the placed design at the slow corner with ideal clocks
 estimate_parasitics -placement

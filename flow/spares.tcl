@@ -91,7 +91,7 @@ foreach centre $centres {
         # Tie every input low, hang the flops on the clock, leave the outputs open
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] ne "SIGNAL"} continue
+            if {[$mterm getSigType] in {POWER GROUND}} continue
             set direction [$mterm getIoType]
             if {$kind eq "tie" && $direction eq "OUTPUT"} {
                 $iterm connect $tie_net
@@ -113,7 +113,18 @@ foreach centre $centres {
     $tie_net setDoNotTouch 1
     incr island
 }
-puts "spares: $spares spare cells and $island tie cells in $island islands"
+
+# Stop on a spare flop that missed the clock
+set clocked 0
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} {
+        if {[[$inst findITerm CLK] getNet] ne $clock_net} {
+            error "spares: [$inst getName] is not on $spare_clock_port"
+        }
+        incr clocked
+    }
+}
+puts "spares: $spares spare cells and $island tie cells in $island islands, $clocked flops on $spare_clock_port"
 
 # Put the free cell of each revision pair beside the one in use, and keep both
 foreach bit $revision_bits {
