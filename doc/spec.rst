@@ -580,7 +580,7 @@ derates applied, so it reads several picoseconds more (42.9 ps in run 15).
 Scan
 ----
 
-Every flop is a mux-D scan flop apart from the 16 listed below. The stitched
+Every flop is a mux-D scan flop apart from those listed below. The stitched
 placement has 12,092 scan flops (265 on ``tck``, 539 on ``ring_clk`` and 11,288
 on ``clk``), which form 16 chains of 755 and 756 flops, within the
 specification's balance of two flops. The chains are stitched after the trial
@@ -608,6 +608,7 @@ Flops outside the chains                 Count   Reason
 TAP state and instruction register       8       asynchronously reset by ``trst_n``
 BIST start bit and TDO                   2       asynchronously reset by ``trst_n``
 Reset synchronizers (two, three flops)   6       bypassed by ``scan_mode``
+Spare flops                              110     tied, unused until an ECO ("Spare cells")
 =======================================  ======  ===========================================
 
 ``scan_en`` drives the test enable of the integrated clock gates, which are
@@ -728,9 +729,12 @@ Every fakeram pin lies on the west edge of the unmirrored macro. The two key
 macros of a group face each other across a shared pin channel, one of them
 mirrored about the y axis, and so do the two bucket banks. The stacked
 metadata pair has a pin channel of its own. The east group is the mirror image
-of the west group. The bucket banks stand next to the central column, where
-their rows are merged and compared, and the key macros at the ends compare
-their keys locally. The metadata pair stacks at a 43.2 um pitch (the 2.16 um
+of the west group. The bucket banks stand next to the central column, where their rows are
+merged and compared. The key compare (``u_core.u_keycmp``) is not beside the
+key macros: the placer pulls it into the central column, where it meets the
+in-flight table and the bucket merge, so each key macro's read word crosses
+its group to it. In the layout of release 1.2, KEYCMP_FLOPS of its 442 flops lie in
+the central column (run 23). The metadata pair stacks at a 43.2 um pitch (the 2.16 um
 macro grid), so the row is 85.2 um high.
 
 =====  ==================  =============  =============  ============
@@ -872,6 +876,95 @@ through them to the central column beside the hold buffers of the bank's
 inputs. Their M3 stands at 73.7% in the layout of record (run 13), with 18%
 of their gcells at 90% or more. Widening them within the frozen outline cost
 more than it gained (run 14), so they keep the width derived above.
+
+Spare cells
+~~~~~~~~~~~
+
+A logic fix after the base layers are made must be built from cells that are
+already in the layout, with a change of metal and vias only. The layout
+therefore holds 55 islands of spare cells, each with the same mix:
+
+========  ========================  ==========  ======
+Type      Cell                      Per island  In all
+========  ========================  ==========  ======
+Inverter  ``INVx2_ASAP7_75t_R``     2           110
+Buffer    ``BUFx2_ASAP7_75t_R``     2           110
+NAND      ``NAND2x1_ASAP7_75t_R``   2           110
+NOR       ``NOR2x1_ASAP7_75t_R``    2           110
+AOI       ``AOI22x1_ASAP7_75t_R``   1           55
+OAI       ``OAI22x1_ASAP7_75t_R``   1           55
+XOR       ``XOR2x1_ASAP7_75t_R``    2           110
+Flop      ``DFFHQNx1_ASAP7_75t_R``  2           110
+Tie       ``TIELOx1_ASAP7_75t_R``   1           55
+========  ========================  ==========  ======
+
+The NAND, NOR, AOI and OAI gates build any function of up to four inputs in
+two levels, the XOR gates serve the compare and hash logic that makes up
+much of the block, and the inverters and buffers fix a polarity or a drive.
+The flops give an ECO two state bits an island. The sizes are the smallest
+that the flow's dont-use list allows. The 770 spare cells and 55 ties are
+SPARE_SHARE of the placed standard cells (run 23), within the planned 1 to 2%.
+
+An ECO gate should find a spare of its type within about 25 um of where it
+is needed, and logic sits mostly in the central column, the pin channels and
+the band above the macros. ``flow/spares.tcl`` therefore places the islands
+after global placement from the macro boxes, not by hand. Every free strip of
+the macro row at least 1.5 um wide gets one column of islands for each 30 um
+of its width, three islands high (a 28.8 um pitch), and the band above the
+row gets one line of islands at a 28.9 um pitch. That gives 9 in the central
+column, 6 in each row end, 3 in each of the six pin channels and 16 in the
+band. In the routed layout of run 23, every placed cell has a spare of each
+type within SPARE_DISTANCE.
+
+Every spare input and the D pin of each spare flop hang on the island's tie
+cell (net ``spare_NN_low``), not on the supply rails, so that a metal change
+can free any input. Outputs are left unconnected. The gates and ties are kept
+through every layout stage (dont_touch). The spare flops take ``clk`` before
+the clock tree is built, so the tree builder hangs them on leaf nets of the
+``clk`` tree and an ECO flop needs no new clock route. They are left free of
+dont_touch, which would stop the tree builder.
+
+The spare flops are plain flops outside the 16 scan chains. A scan flop in a
+chain would have to be shifted in every pattern whether an ECO uses it or
+not, would lengthen the chains by 110 flops (seven each) and would tie the
+chain order to the islands. The cost is that a flop that an ECO puts to use
+is not scanned: its D and Q are observed and controlled only through the
+logic around it, and the faults of the ECO logic behind it are graded as
+such in the coverage table. The faults of unused spares carry no function and
+are listed on a line of their own in the coverage table, outside the targets
+of 90% fault coverage and 95% test coverage, which apply to the block's
+logic. A spare that an ECO puts to use joins the block's list.
+
+``make check-spares`` lists the spares from the routed DEF by type, island
+and position and fails on a DEF without them, on a spare input that is not
+tied, on a loaded spare output and on a spare flop off the clock tree.
+
+Revision bits
+~~~~~~~~~~~~~
+
+The IDCODE version (bits 31:28) and the ID register's low byte (bits 7:0)
+tell a die with a metal fix from one without it. Each of these 12 bits comes
+from its own pair of tie cells (``kvs_revision_bit``), a ``TIEHIx1`` named
+``u_high`` and a ``TIELOx1`` named ``u_low``, which synthesis and layout keep
+and place side by side. The nets of a pair are named after the bit,
+``BIT.high`` and ``BIT.low``, and the bit's loads hang on one of them. A
+metal change sets the bit by cutting the loads' wire from one net and joining
+it to the other, with no change to the base layers.
+
+================  =======================================  =========  ========================
+Field             Pairs (``BIT``)                          Value 1.2  Loads on
+================  =======================================  =========  ========================
+IDCODE 31:28      ``u_tap.u_version_3`` to ``_0``          0x1        ``u_version_0.high``,
+                                                                      the others ``.low``
+ID register 7:0   ``u_core.u_counters.u_id_7`` to ``_0``   0x01       ``u_id_0.high``, the
+                                                                      others ``.low``
+================  =======================================  =========  ========================
+
+The values are those of release 1.1 (IDCODE 0x14B56001, ID 0x4B565301). The
+tap and ring runs of the testbench read both. The next metal revision should
+step both fields, for example to IDCODE version 2 and ID 0x02, which moves
+the loads of ``u_version_0`` and ``u_version_1`` and of ``u_id_0`` and
+``u_id_1``.
 
 Timing budgets
 --------------
