@@ -89,14 +89,17 @@ foreach centre $centres {
         incr x [$master getWidth]
 
         # Tie every input low, hang the flops on the clock, leave the outputs open
+        # The flop's CLK pin is a CLOCK pin in the LEF, so it is taken before the signal filter.
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
+            if {$kind eq "flop" && [$mterm getName] eq "CLK"} {
+                $iterm connect $clock_net
+                continue
+            }
             if {[$mterm getSigType] ne "SIGNAL"} continue
             set direction [$mterm getIoType]
             if {$kind eq "tie" && $direction eq "OUTPUT"} {
                 $iterm connect $tie_net
-            } elseif {$kind eq "flop" && [$mterm getName] eq "CLK"} {
-                $iterm connect $clock_net
             } elseif {$direction eq "INPUT"} {
                 $iterm connect $tie_net
             }
