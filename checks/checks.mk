@@ -18,10 +18,10 @@ netlist_for = $(if $(filter $(EQUIV_NETLIST),$(1)),netlist)
 .PHONY: checks checks-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad \
 	bist-netlist bist-netlist-bad slvt-share slvt-share-bad
 
-checks: scan-shift reset-xcheck bist-netlist slvt-share lock-bound scan-capture test-note-tables bench
+checks: scan-shift reset-xcheck bist-netlist slvt-share check-spares lock-bound scan-capture test-note-tables bench
 	@echo "checks: every check passed"
 
-checks-bad: scan-shift-bad reset-xcheck-bad bist-netlist-bad slvt-share-bad lock-bound-bad scan-capture-bad \
+checks-bad: scan-shift-bad reset-xcheck-bad bist-netlist-bad slvt-share-bad check-spares-bad lock-bound-bad scan-capture-bad \
 	test-note-tables-bad bench-bad
 	@echo "checks-bad: every check failed on its bad inputs"
 
@@ -152,6 +152,7 @@ slvt-share-bad:
 	done
 	@echo "slvt-share-bad: PASS, every bad design was refused"
 
+include checks/spares.mk
 include checks/capture.mk
 include checks/bench.mk
 include checks/procedure.mk
