@@ -61,6 +61,10 @@ TOPOFF_BUDGET  ?= 1000
 TOPOFF_RETRY_BUDGET ?= 10000
 space          := $(subst ,, )
 
+# Spare cells are graded on a line of their own, outside the totals, until a metal change lists them as used
+FAULT_APART      ?= spares=spare_*
+FAULT_APART_USED ?= flow/spares_used.txt
+
 $(FAULT_SIM): checks/fault_sim.cpp
 	@mkdir -p $(dir $@)
 	g++ -O2 -std=c++17 -Wall -o $@ $<
@@ -71,10 +75,11 @@ $(FAULT_VENV)/bin/python:
 
 # Model and random patterns of one macro treatment, then the solver run: (1) check, (2) folder,
 # (3) netlist, (4) chain list, (5) macro LEFs, (6) pins, (7) unknown or controlled, (8) solver seconds,
-# (9) status files whose detected faults the solver skips
+# (9) status files whose detected faults the solver skips, (10) units graded apart as UNIT=GLOB
 define fault_run
 	python3 checks/fault_model.py $(3) --liberty $(CELL_LIBERTY) $(if $(5),--macro-lef $(5)) --macros $(7) \
-	  --chains $(4) $(if $(6),--pin $(6)) --out $(2)/model_$(7).txt --names $(2)/names_$(7).txt || exit 1; \
+	  --chains $(4) $(if $(6),--pin $(6)) $(if $(10),--apart $(foreach item,$(10),'$(item)') --apart-used $(FAULT_APART_USED)) \
+	  --out $(2)/model_$(7).txt --names $(2)/names_$(7).txt || exit 1; \
 	$(FAULT_SIM) --model $(2)/model_$(7).txt --status $(2)/random_$(7).txt --patterns $(FAULT_PATTERNS) \
 	  --seed $(FAULT_SEED) --dump $(2)/patterns_$(7).txt --dump-count 16 --first $(2)/first_$(7).txt \
 	  --known $(2)/known_$(7).txt --rows $(2)/rows_$(7).txt --xcount $(2)/xcount_$(7).txt || exit 1; \
@@ -90,31 +95,33 @@ endef
 # Grade with the macro outputs unknown, then look for proofs with them controlled only among the faults left
 # A fault detected with the macros unknown is detected whatever they read, so the second solver run skips it.
 # (1) check, (2) folder, (3) netlist, (4) chain list, (5) macro LEFs, (6) test floor, (7) fault floor, (8) pins,
-# (9) --expect-fail or nothing
+# (9) --expect-fail or nothing, (10) units graded apart as UNIT=GLOB
 define fault_coverage
 	$(call need_file,$(1),$(3))
 	$(call need_file,$(1),$(4))
 	@rm -rf $(2) && mkdir -p $(2)
-	@$(call fault_run,$(1),$(2),$(3),$(4),$(5),$(8),unknown,$(TOPOFF_S))
-	@$(call fault_run,$(1),$(2),$(3),$(4),$(5),$(8),controlled,$(TOPOFF_CONTROLLED_S),$(2)/topoff_unknown.txt)
+	@$(call fault_run,$(1),$(2),$(3),$(4),$(5),$(8),unknown,$(TOPOFF_S),,$(10))
+	@$(call fault_run,$(1),$(2),$(3),$(4),$(5),$(8),controlled,$(TOPOFF_CONTROLLED_S),$(2)/topoff_unknown.txt,$(10))
 	@cmp -s $(2)/names_unknown.txt $(2)/names_controlled.txt || { echo "$(1): the two models list other faults"; exit 1; }
 	@python3 checks/fault_report.py --names $(2)/names_unknown.txt \
 	  --title "$(3), $(FAULT_PATTERNS) random patterns with seed $(FAULT_SEED) and solver patterns" --pins "$(8)" \
 	  --unknown $(2)/topoff_unknown.txt --controlled $(2)/topoff_controlled.txt \
 	  --random $(2)/random_unknown.txt --xcount $(2)/xcount_unknown.txt \
-	  --report $(2)/report.txt --undetected $(2)/undetected.txt --test-floor $(6) --fault-floor $(7); status=$$?; \
+	  --report $(2)/report.txt --undetected $(2)/undetected.txt --test-floor $(6) --fault-floor $(7) \
+	  $(if $(10),--apart $(foreach item,$(10),$(firstword $(subst =, ,$(item))))); status=$$?; \
 	if [ -n "$(9)" ]; then \
 	  if [ $$status -eq 1 ]; then echo "$(1): PASS, the check failed as it should"; else echo "$(1): FAIL, the check passed"; exit 1; fi; \
 	else exit $$status; fi
 endef
 
 fault-coverage: $(FAULT_SIM) $(FAULT_VENV)/bin/python $(call netlist_for,$(FAULT_NETLIST))
-	$(call fault_coverage,fault-coverage,$(FAULT_DIR),$(FAULT_NETLIST),$(FAULT_CHAINS),$(MACRO_LEFS),$(FAULT_TEST_FLOOR),$(FAULT_FLOOR),$(FAULT_PINS))
+	$(call fault_coverage,fault-coverage,$(FAULT_DIR),$(FAULT_NETLIST),$(FAULT_CHAINS),$(MACRO_LEFS),$(FAULT_TEST_FLOOR),$(FAULT_FLOOR),$(FAULT_PINS),,$(FAULT_APART))
 
-# Grade four small netlists at floors of 100%: every fault of the first is detected, the second holds a redundant
+# Grade five small netlists at floors of 100%: every fault of the first is detected, the second holds a redundant
 # term whose faults the solver proves untestable while every other fault is detected, in the third a pinned flop
-# blocks a gate, whose faults must be exactly those proved untestable, while the same netlist unpinned passes, and
-# in the fourth a 24-input AND leaves faults that random patterns miss, which the solver's patterns must detect
+# blocks a gate, whose faults must be exactly those proved untestable, while the same netlist unpinned passes, in
+# the fourth a 24-input AND leaves faults that random patterns miss, which the solver's patterns must detect, and
+# the fifth passes with its tied spare cells graded apart and fails with them counted
 FAULT_CASES := tests/cases/fault_coverage
 
 fault-coverage-bad: $(FAULT_SIM) $(FAULT_VENV)/bin/python
@@ -129,11 +136,15 @@ fault-coverage-bad: $(FAULT_SIM) $(FAULT_VENV)/bin/python
 	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/wide,$(FAULT_CASES)/wide.v,$(FAULT_CASES)/chains_wide.txt,,100,100)
 	@grep -q '^fault-topoff: [1-9][0-9]* patterns' $(FAULT_DIR)_bad/wide/topoff_unknown.log || \
 	  { echo "fault-coverage-bad: FAIL, the solver wrote no pattern for wide.v"; exit 1; }
+	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/spare_apart,$(FAULT_CASES)/spare.v,$(FAULT_CASES)/chains.txt,,100,100,,,spares=spare_*)
+	@grep -q '^spares, outside the total ' $(FAULT_DIR)_bad/spare_apart/report.txt || \
+	  { echo "fault-coverage-bad: FAIL, the report of spare.v has no line for the spares"; exit 1; }
+	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/spare_counted,$(FAULT_CASES)/spare.v,$(FAULT_CASES)/chains.txt,,100,100,,--expect-fail)
 	@mkdir -p $(FAULT_DIR)_bad/no_match
 	@if python3 checks/fault_model.py $(FAULT_CASES)/pinned.v --liberty $(CELL_LIBERTY) --chains $(FAULT_CASES)/chains_pinned.txt \
 	  --pin missing_flop=1 --out $(FAULT_DIR)_bad/no_match/model.txt --names $(FAULT_DIR)_bad/no_match/names.txt; then \
 	  echo "fault-coverage-bad: FAIL, a pin that matches no flop was accepted"; exit 1; fi
-	@echo "fault-coverage-bad: PASS, every fault of detectable.v, of pinned.v unpinned and of wide.v was detected, the planted term's seven faults and the pinned flop's faults were proved untestable, and a pin that matches nothing failed"
+	@echo "fault-coverage-bad: PASS, every fault of detectable.v, of pinned.v unpinned and of wide.v was detected, the planted term's seven faults and the pinned flop's faults were proved untestable, spare.v passed with its spares apart and failed with them counted, and a pin that matches nothing failed"
 
 # Sample patterns shifted through the chains of the routed netlist
 

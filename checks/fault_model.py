@@ -23,6 +23,9 @@ parser.add_argument("--constant", nargs="*", default=["scan_en=0", "scan_mode=1"
                     help="inputs held during capture, as NAME=VALUE")
 parser.add_argument("--pin", nargs="*", default=[],
                     help="chain flops held at a value in every pattern, as NAME=VALUE, NAME an instance name or glob")
+parser.add_argument("--apart", nargs="*", default=[],
+                    help="cells graded as a unit of their own, as UNIT=GLOB on the instance name, such as spares=spare_*")
+parser.add_argument("--apart-used", help="list of instances that match --apart but are graded with the block")
 parser.add_argument("--out", required=True, help="model file for the fault simulator")
 parser.add_argument("--names", required=True, help="fault and flop names for the reports")
 arguments = parser.parse_args()
@@ -255,8 +258,39 @@ def unit_of(name):
     return ".".join(levels[:2]) if len(levels) > 2 else levels[0] + ".(own)"
 
 
-unit = {index: unit_of(name) for index, (_, name, _) in enumerate(records) if not made_up.fullmatch(name)}
-queue = deque(sorted(unit))
+apart = []
+for item in arguments.apart:
+    group, _, pattern = item.partition("=")
+    if not group or not pattern:
+        fail(f"apart {item} is not UNIT=GLOB")
+    apart.append((group, pattern))
+taken = set()
+if arguments.apart_used:
+    taken = {line.split()[0] for line in Path(arguments.apart_used).read_text().splitlines()
+             if line.strip() and not line.lstrip().startswith("#")}
+
+
+def own_unit(name):
+    if name not in taken:
+        for group, pattern in apart:
+            if fnmatch.fnmatchcase(name, pattern):
+                return group
+    return unit_of(name)
+
+
+unit = {index: own_unit(name) for index, (_, name, _) in enumerate(records) if not made_up.fullmatch(name)}
+for group, pattern in apart:
+    members = sum(1 for value in unit.values() if value == group)
+    print(f"fault model: {members} cells named {pattern} graded apart as {group}")
+    if members == 0:
+        fail(f"no cell matches {pattern}")
+stray = taken - {name for _, name, _ in records}
+if stray:
+    fail(f"{len(stray)} cells of {arguments.apart_used} are not in the netlist, first {sorted(stray)[0]}")
+
+# Leave the drivers of cells graded apart, such as the clock buffers of spare flops, to the block
+groups_apart = {group for group, _ in apart}
+queue = deque(sorted(index for index, value in unit.items() if value not in groups_apart))
 while queue:
     index = queue.popleft()
     master, _, pins = records[index]

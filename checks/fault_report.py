@@ -18,6 +18,7 @@ parser.add_argument("--undetected", help="list of the faults that the macros-unk
 parser.add_argument("--test-floor", type=float, default=0.0, help="least test coverage in total, in %%")
 parser.add_argument("--fault-floor", type=float, default=0.0, help="least fault coverage in total, in %%")
 parser.add_argument("--title", default="", help="line naming the run")
+parser.add_argument("--apart", nargs="*", default=[], help="units on a line of their own, outside the total")
 arguments = parser.parse_args()
 
 
@@ -56,8 +57,11 @@ if contradicted:
 
 # Count by unit, each top-level unit above its parts
 counts = defaultdict(Counter)
+missing = set(arguments.apart) - {unit for _, unit, _ in faults}
+if missing:
+    fail(f"no faults in the unit {', '.join(sorted(missing))}, which is to be graded apart")
 for index, (_, unit, _) in enumerate(faults):
-    keys = {unit, unit.split(".")[0], "total"}
+    keys = {unit, unit.split(".")[0]} | (set() if unit in arguments.apart else {"total"})
     for value in (0, 1):
         position = 2 * index + value
         result = unknown[position]
@@ -91,7 +95,7 @@ def row(key, label):
 header = [f"{'unit':<34}", f"{'faults':>8}", f"{'detected':>8}", f"{'random':>8}", f"{'untest.':>8}",
           f"{'aborted':>8}", f"{'untried':>8}", f"{'no path':>8}", f"{'ctl unt.':>8}", f"{'ctl n.p.':>8}",
           f"{'ctl ab.':>8}", f"{'fault %':>8}", f"{'test %':>8}"]
-units = sorted({unit for _, unit, _ in faults})
+units = sorted({unit for _, unit, _ in faults if unit not in arguments.apart})
 tops = sorted({unit.split(".")[0] for unit in units}, key=lambda key: -counts[key]["all"])
 lines = []
 if arguments.title:
@@ -107,8 +111,11 @@ lines += [
     "# untestable by the solver, ctl n.p.: no structural path, ctl ab.: aborted. Fault % is detected over all",
     "# faults, and test % is detected over all faults less those proved untestable with the macros controlled",
     "# (ctl unt. and ctl n.p.).",
-    " ".join(header),
 ]
+if arguments.apart:
+    lines.append(f"# The total leaves out the faults of {', '.join(arguments.apart)}, "
+                 "which stand on their own line below it.")
+lines.append(" ".join(header))
 for top in tops:
     lines.append(row(top, top))
     parts = [unit for unit in units if unit.startswith(top + ".")]
@@ -116,6 +123,8 @@ for top in tops:
         for part in sorted(parts, key=lambda key: -counts[key]["all"]):
             lines.append(row(part, "  " + part[len(top) + 1:]))
 lines.append(row("total", "total"))
+for unit in arguments.apart:
+    lines.append(row(unit, f"{unit}, outside the total"))
 
 # Unknown values at the observed nets under the random patterns
 numbers = defaultdict(list)
