@@ -378,24 +378,31 @@ for kind in gate_kinds:
     if not grid:
         continue
     distances = []
+    straight = []
     for x, y in logic:
         column, line = int(x // bucket), int(y // bucket)
-        best = math.inf
+        best = nearest = math.inf
         ring = 0
         while ring * bucket - bucket < best:
             for i in range(column - ring, column + ring + 1):
                 for j in (line - ring, line + ring) if abs(i - column) != ring else range(line - ring, line + ring + 1):
                     for spare_x, spare_y in grid.get((i, j), ()):
                         best = min(best, abs(spare_x - x) + abs(spare_y - y))
+                        nearest = min(nearest, math.hypot(spare_x - x, spare_y - y))
             ring += 1
         distances.append(best)
+        straight.append(nearest)
     distances.sort()
-    reach[kind] = (distances[-1], distances[min(len(distances) - 1, int(math.ceil(0.99 * len(distances))) - 1)],
-                   sum(1 for distance in distances if distance > arguments.reach))
-say(f"distance from {len(logic)} logic cells to the nearest spare of each type, Manhattan, centre to centre:")
-for kind, (largest, percentile, beyond) in reach.items():
+    straight.sort()
+    percentile = min(len(distances) - 1, int(math.ceil(0.99 * len(distances))) - 1)
+    reach[kind] = (distances[-1], distances[percentile], sum(1 for distance in distances if distance > arguments.reach),
+                   straight[-1], straight[percentile])
+say(f"distance from {len(logic)} logic cells to the nearest spare of each type, centre to centre, "
+    f"Manhattan and straight:")
+for kind, (largest, percentile, beyond, straight_largest, straight_percentile) in reach.items():
     say(f"reach {kind:<6} max {largest:6.2f} um  99th percentile {percentile:6.2f} um  "
-        f"{beyond} cells beyond {arguments.reach:g} um")
+        f"{beyond} cells beyond {arguments.reach:g} um  (straight: max {straight_largest:6.2f} um, "
+        f"99th percentile {straight_percentile:6.2f} um)")
     if arguments.hold_reach and largest > arguments.reach:
         problem(f"a cell lies {largest:.2f} um from the nearest {kind} spare, above {arguments.reach:g} um")
 
@@ -410,10 +417,13 @@ lines += ["", "# Revision pairs: the cell whose net has loads gives the bit",
 for base, high, (hx, hy), _, high_loads, low, (lx, ly), _, low_loads, distance, level in pairs:
     lines.append(f"{base:<30} {hx:9.3f} {hy:8.3f} {high_loads:5d} {lx:9.3f} {ly:8.3f} {low_loads:5d} "
                  f"{distance:8.3f} {level:5d}")
-lines += ["", f"# Distance from {len(logic)} logic cells to the nearest spare of each type, Manhattan, in um",
-          f"{'type':<6} {'max':>8} {'99%':>8} {'beyond ' + format(arguments.reach, 'g'):>10}"]
-for kind, (largest, percentile, beyond) in reach.items():
-    lines.append(f"{kind:<6} {largest:8.2f} {percentile:8.2f} {beyond:10d}")
+lines += ["", f"# Distance in um from {len(logic)} logic cells to the nearest spare of each type, centre to centre:",
+          "# Manhattan max and 99th percentile, cells beyond the reach, then the straight-line max and 99th percentile",
+          f"{'type':<6} {'max':>8} {'99%':>8} {'beyond ' + format(arguments.reach, 'g'):>10} "
+          f"{'straight max':>12} {'straight 99%':>12}"]
+for kind, (largest, percentile, beyond, straight_largest, straight_percentile) in reach.items():
+    lines.append(f"{kind:<6} {largest:8.2f} {percentile:8.2f} {beyond:10d} {straight_largest:12.2f} "
+                 f"{straight_percentile:12.2f}")
 Path(arguments.report).write_text("\n".join(lines) + "\n")
 say(f"tables in {arguments.report}, {time.time() - started:.1f} s in all")
 
