@@ -580,7 +580,7 @@ derates applied, so it reads several picoseconds more (42.9 ps in run 15).
 Scan
 ----
 
-Every flop is a mux-D scan flop apart from the 16 listed below. The stitched
+Every flop is a mux-D scan flop apart from the 126 listed below. The stitched
 placement has 12,092 scan flops (265 on ``tck``, 539 on ``ring_clk`` and 11,288
 on ``clk``), which form 16 chains of 755 and 756 flops, within the
 specification's balance of two flops. The chains are stitched after the trial
@@ -608,6 +608,7 @@ Flops outside the chains                 Count   Reason
 TAP state and instruction register       8       asynchronously reset by ``trst_n``
 BIST start bit and TDO                   2       asynchronously reset by ``trst_n``
 Reset synchronizers (two, three flops)   6       bypassed by ``scan_mode``
+Spare flops (two in each of 55 islands)  110     unused, D tied low and QN open
 =======================================  ======  ===========================================
 
 ``scan_en`` drives the test enable of the integrated clock gates, which are

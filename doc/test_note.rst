@@ -261,6 +261,17 @@ low, so most of its faults cannot be tested by scan. The chain integrity
 test and the TAP procedures below test it. The reset synchronizers are
 bypassed in scan mode for the same reason.
 
+The spare cells (instances ``spare_*``) are graded on a line of their own
+below the total, and the floors of 90% fault coverage and 95% test coverage
+apply to the total without them. Their inputs are on tie cells and their
+outputs are open, so scan cannot test them. In the grading of the stitched
+netlist of release 1.2 (``make fault-coverage`` at commit 3dbe336) their 2,750
+faults have no path to a scan flop or output, and counted with the block they
+would take its fault coverage from 90.70% to 89.90%. The revision tie cells
+stay in their units. A spare that a metal change puts to use is listed in
+``flow/spares_used.txt``, which grades it with the block's logic and leaves it
+out of ``make check-spares``.
+
 TAP
 ---
 
