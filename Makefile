@@ -20,6 +20,10 @@ KIT_DIR     := build/kit
 
 include tools/tools.mk
 
+# Threads of one check session, which no stage stamp holds, so checks can run side by side without rerunning the layout
+CHECK_THREADS ?= $(NUM_THREADS)
+CHECK_PNR_RUN  = $(subst -threads $(NUM_THREADS),-threads $(CHECK_THREADS),$(PNR_RUN))
+
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 export DESIGN NUM_THREADS PLATFORM_DIR SIGNOFF_DIR SDC_FILE RTL_FILES FLOW_SETTINGS

@@ -18,7 +18,7 @@ route-usage:
 	@echo "route-usage: global route of $(ROUTE_USAGE_DESIGN), log in $(ROUTE_USAGE_DIR)/route_usage.log"
 	@ROUTE_USAGE_DESIGN=$(ROUTE_USAGE_DESIGN) ROUTE_USAGE_TABLE=$(ROUTE_USAGE_DIR)/usage.txt \
 	  ROUTE_USAGE_GRID=$(ROUTE_USAGE_DIR)/cells.tsv ROUTE_USAGE_IMAGE= ROUTE_USAGE_IMAGE_LAYER=$(ROUTE_USAGE_LAYER) \
-	  $(PNR_RUN) checks/route_usage.tcl > $(ROUTE_USAGE_DIR)/route_usage.log 2>&1 || \
+	  $(CHECK_PNR_RUN) checks/route_usage.tcl > $(ROUTE_USAGE_DIR)/route_usage.log 2>&1 || \
 	  { tail -n 20 $(ROUTE_USAGE_DIR)/route_usage.log; echo "route-usage: FAIL, see $(ROUTE_USAGE_DIR)/route_usage.log"; exit 1; }
 	@grep -E '^route-usage: ' $(ROUTE_USAGE_DIR)/route_usage.log
 	@cat $(ROUTE_USAGE_DIR)/usage.txt

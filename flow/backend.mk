@@ -61,7 +61,7 @@ layout_picture: final_views
 # Run the clock report on the detailed placement, which has no tree, and expect it to refuse
 .PHONY: check-clocks-bad
 check-clocks-bad: detail_place
-	@if $(PNR_RUN) tests/cases/clock_report_without_tree.tcl > $(LOG_DIR)/clock_report_bad.log 2>&1; then \
+	@if $(CHECK_PNR_RUN) tests/cases/clock_report_without_tree.tcl > $(LOG_DIR)/clock_report_bad.log 2>&1; then \
 	  echo "clocks: the report passed a placement without clock trees"; exit 1; \
 	elif ! grep -q 'is ideal, so it has no tree' $(LOG_DIR)/clock_report_bad.log; then \
 	  tail -n 5 $(LOG_DIR)/clock_report_bad.log; echo "clocks: the report failed for another reason"; exit 1; \

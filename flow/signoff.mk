@@ -35,7 +35,7 @@ export CLOCK_SPEF_DIR CLOCK_SKEW_BUDGET
 check-clocks: final_views
 	$(call need_file,clocks,$(CLOCK_SPEF_DIR)/SS.spef)
 	$(call need_file,clocks,$(CLOCK_SPEF_DIR)/FF.spef)
-	$(PNR_RUN) flow/clock_check.tcl > $(LOG_DIR)/clock_check.log 2>&1 || { tail -n 20 $(LOG_DIR)/clock_check.log; echo "clocks: FAIL, see $(LOG_DIR)/clock_check.log"; exit 1; }
+	$(CHECK_PNR_RUN) flow/clock_check.tcl > $(LOG_DIR)/clock_check.log 2>&1 || { tail -n 20 $(LOG_DIR)/clock_check.log; echo "clocks: FAIL, see $(LOG_DIR)/clock_check.log"; exit 1; }
 	@grep '^clocks: ' $(LOG_DIR)/clock_check.log
 	@echo "clocks: every tree reaches its registers at both corners, and clk is within its skew budget"
 

@@ -13,7 +13,7 @@ VIEW_INPUTS    := $(RESULTS_DIR)/6_final.odb $(SETTINGS) flow/common.tcl flow/vi
 export VIEWS_DIR VIEWS_WORK_DIR
 
 # Thread count of the view and check sessions, which no stamp holds, so it can change without rerunning the layout
-VIEWS_THREADS ?= $(NUM_THREADS)
+VIEWS_THREADS ?= $(CHECK_THREADS)
 VIEWS_PNR_RUN  = $(subst -threads $(NUM_THREADS),-threads $(VIEWS_THREADS),$(PNR_RUN))
 
 # Write the models on the sign-off's extraction once it exists, which the integration check compares them with,
