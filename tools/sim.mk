@@ -1,6 +1,6 @@
 # Simulation of the checks
 
-SIM_THREADS ?= $(NUM_THREADS)
+SIM_THREADS ?= $(CHECK_THREADS)
 SIM_SEED    ?= 1
 
 # Compile and run a testbench in four states: (1) top modules, (2) file list, (3) options and plusargs
