@@ -90,7 +90,7 @@ $(addprefix view-,$(VIEW_TIMING)): view-%: views-abstract
 	  && python3 flow/views_model.py $(VIEWS_DIR)/$(DESIGN)_$*.lib $(VIEWS_WORK_DIR)/$(word 1,$(subst _, ,$*))_model.sdc)
 
 # Read back an abstract that lacks pins and a truncated timing view, and check an empty view, each of which must fail
-views-bad:
+views-bad: views
 	@$(call need_views,$(VIEWS_WORK_DIR)/pins.txt) || { echo "views-bad: run make views first"; exit 1; }
 	@if VIEWS_DIR=tests/cases/views_bad VIEW_STEP=lef $(VIEWS_PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_bad_abstract.log 2>&1; then \
 	  echo "views-bad: the read-back passed an abstract without its pins"; exit 1; \
@@ -140,7 +140,8 @@ CHECK_FLAT_INPUTS = $(FINAL_DIR)/$(DESIGN).v $(wildcard constraints/*.sdc constr
 VIEWS_TOLERANCE ?= 30
 BUMP_PITCH      := $(shell sed -n 's/^set bump_pitch *//p' flow/settings.tcl)
 
-.PHONY: views-check views-check-bad views-check-signoff views-check-top $(addprefix views-flat-,$(VIEW_TIMING))
+.PHONY: views-check views-check-bad views-check-signoff views-check-top $(addprefix views-flat-,$(VIEW_TIMING)) \
+	$(addprefix views-top-,$(VIEW_TIMING))
 
 # Stop unless the sign-off's parasitics belong to the layout of the views
 views-check-signoff:
@@ -176,8 +177,11 @@ views-check-top:
 	@python3 $(CHECK_TOP)/make_top.py --lef $(VIEWS_DIR)/$(DESIGN).lef --macro $(DESIGN) \
 	  --netlist $(CHECK_DIR)/top/integration_top.v --ports $(CHECK_DIR)/top/ports.tsv
 
-views-check: views views-check-top $(addprefix views-flat-,$(VIEW_TIMING)) views-check-signoff
-	@$(foreach view,$(VIEW_TIMING),$(call time_top,$(view),$(VIEWS_DIR)/$(DESIGN)_$(view).lib,$(CHECK_DIR)) &&) true
+# Time the top with one view against its own flat run
+$(addprefix views-top-,$(VIEW_TIMING)): views-top-%: views views-check-top views-flat-%
+	@$(call time_top,$*,$(VIEWS_DIR)/$(DESIGN)_$*.lib,$(CHECK_DIR))
+
+views-check: $(addprefix views-top-,$(VIEW_TIMING)) views-check-signoff
 	@python3 flow/views_notes.py --lef $(VIEWS_DIR)/$(DESIGN).lef --macro $(DESIGN) --power signoff/$(DESIGN).power.toml \
 	  --bump-pitch $(BUMP_PITCH) --check-dir $(CHECK_DIR)
 	@python3 flow/views_compare.py --flat-dir $(CHECK_DIR) --top-dir $(CHECK_DIR) --views $(VIEW_TIMING) \
@@ -186,7 +190,7 @@ views-check: views views-check-top $(addprefix views-flat-,$(VIEW_TIMING)) views
 # Slow one arc of a view by 40 ps and expect the comparison to fail on that port, and take the early driver
 # delays out of a flat table and expect the top to stop
 CHECK_BAD_DIR := $(CHECK_DIR)/bad
-views-check-bad: views-check-top views-flat-func_slow views-flat-shift_slow
+views-check-bad: views views-check-top views-flat-func_slow views-flat-shift_slow
 	@mkdir -p $(CHECK_BAD_DIR)
 	@python3 $(CHECK_TOP)/slow_arc.py $(VIEWS_DIR)/$(DESIGN)_func_slow.lib $(CHECK_BAD_DIR)/$(DESIGN)_func_slow.lib rsp_valid 40
 	@$(call time_top,func_slow,$(CHECK_BAD_DIR)/$(DESIGN)_func_slow.lib,$(CHECK_BAD_DIR))
