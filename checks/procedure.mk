@@ -105,10 +105,15 @@ $(PROCEDURE_SDF)/capture_ss.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF_DIR)/SS.s
 	$(call write_sdf,$@,SS,constraints/capture.sdc,$(PROCEDURE_SPEF_DIR)/SS.spef)
 
 # BIST and the TAP steps at the slow corner, the flush at the fast corner for hold and at the slow one for the strobe
-test-procedure-sdf: $(CELL_MODELS) $(PROCEDURE_SDF)/bist_ss.sdf $(PROCEDURE_SDF)/shift_ff.sdf $(PROCEDURE_SDF)/shift_ss.sdf
-	$(call test_procedure,test-procedure-sdf,$(PROCEDURE_DIR)/bist_ss,$(PROCEDURE_NETLIST),$(PROCEDURE_NOTE),$(BIST_SDF_STEPS),$(call sim_sdf,test_procedure_tb.dut,$(PROCEDURE_SDF)/bist_ss.sdf,$(PROCEDURE_DIR)/bist_ss/timing_checks.txt),$(SDF_REQUIRED))
-	$(call test_procedure,test-procedure-sdf,$(PROCEDURE_DIR)/shift_ff,$(PROCEDURE_NETLIST),$(PROCEDURE_NOTE),$(SHIFT_SDF_STEPS),$(call sim_sdf,test_procedure_tb.dut,$(PROCEDURE_SDF)/shift_ff.sdf,$(PROCEDURE_DIR)/shift_ff/timing_checks.txt),$(SDF_REQUIRED))
-	$(call test_procedure,test-procedure-sdf,$(PROCEDURE_DIR)/shift_ss,$(PROCEDURE_NETLIST),$(PROCEDURE_NOTE),$(SHIFT_SDF_STEPS),$(call sim_sdf,test_procedure_tb.dut,$(PROCEDURE_SDF)/shift_ss.sdf,$(PROCEDURE_DIR)/shift_ss/timing_checks.txt),$(SDF_REQUIRED))
+SDF_RUNS  := bist_ss shift_ff shift_ss
+sdf_steps  = $(if $(filter bist_%,$(1)),$(BIST_SDF_STEPS),$(SHIFT_SDF_STEPS))
+
+.PHONY: $(addprefix test-procedure-sdf-,$(SDF_RUNS))
+
+$(addprefix test-procedure-sdf-,$(SDF_RUNS)): test-procedure-sdf-%: $(CELL_MODELS) $(PROCEDURE_SDF)/%.sdf
+	$(call test_procedure,test-procedure-sdf,$(PROCEDURE_DIR)/$*,$(PROCEDURE_NETLIST),$(PROCEDURE_NOTE),$(call sdf_steps,$*),$(call sim_sdf,test_procedure_tb.dut,$(PROCEDURE_SDF)/$*.sdf,$(PROCEDURE_DIR)/$*/timing_checks.txt),$(SDF_REQUIRED))
+
+test-procedure-sdf: $(addprefix test-procedure-sdf-,$(SDF_RUNS))
 	@echo "test-procedure-sdf: PASS, BIST with SS delays and the flush with FF and SS delays"
 
 # A strobe earlier than the annotated scan_out delay must fail, which the zero-delay run cannot see
