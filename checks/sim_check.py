@@ -63,8 +63,10 @@ with open(arguments.log, "w") as log:
         if fail_line.search(line):
             failed = True
         seen.update(pattern for pattern, expression in required.items() if expression.search(line))
+        # Name the check on each progress line, since checks can run side by side
         if show and show.search(line):
-            print(f"  {line.rstrip()}", flush=True)
+            text = line.rstrip()
+            print(f"  {text}" if text.startswith(f"{name}:") else f"  {name}: {text}", flush=True)
     status = process.wait()
     timer.cancel()
 elapsed = time.time() - start
