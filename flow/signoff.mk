@@ -16,16 +16,24 @@ signoff: final
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 
-signoff-checks:
-	$(MAKE) checks SCAN_NETLIST=$(ROUTED_NETLIST) BIST_NETLIST=$(ROUTED_NETLIST) VT_DESIGN=$(ROUTED_DEF) \
-	  LOCK_NETLIST=$(ROUTED_NETLIST) CAPTURE_NETLIST=$(ROUTED_NETLIST)
-	$(MAKE) test-procedure test-procedure-sdf test-procedure-bad test-procedure-sdf-bad PROCEDURE_NETLIST=$(ROUTED_NETLIST) PROCEDURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
-	$(MAKE) check-floorplan CHECK_DEF=$(ROUTED_DEF)
-	$(MAKE) route-usage route-usage-bad
-	$(MAKE) check-clocks check-clocks-bad check-clocks-budget-bad
-	$(MAKE) func-power
-	$(MAKE) views views-bad
-	$(MAKE) views-check views-check-bad
+# Run the checks side by side, CHECK_JOBS sessions of CHECK_JOB_THREADS threads each
+# Every layout stage is brought up to date first, so that no two jobs find a stage out of date and rebuild it
+# together. Make goes on past a failing check (-k), so that one run names every failure.
+CHECK_JOBS        ?= 6
+CHECK_JOB_THREADS ?= 2
+SIGNOFF_CHECKS    := checks test-procedure test-procedure-sdf test-procedure-bad test-procedure-sdf-bad check-floorplan \
+	route-usage route-usage-bad check-clocks check-clocks-bad check-clocks-budget-bad func-power \
+	views views-bad views-check views-check-bad
+SIGNOFF_CHECK_FILES := SCAN_NETLIST=$(ROUTED_NETLIST) BIST_NETLIST=$(ROUTED_NETLIST) LOCK_NETLIST=$(ROUTED_NETLIST) \
+	CAPTURE_NETLIST=$(ROUTED_NETLIST) PROCEDURE_NETLIST=$(ROUTED_NETLIST) VT_DESIGN=$(ROUTED_DEF) CHECK_DEF=$(ROUTED_DEF) \
+	PROCEDURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+
+signoff-checks: final_views $(CELL_MODELS)
+	@echo "signoff-checks: $(words $(SIGNOFF_CHECKS)) checks, $(CHECK_JOBS) at a time on $(CHECK_JOB_THREADS) threads each"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j$(CHECK_JOBS) $(SIGNOFF_CHECKS) $(SIGNOFF_CHECK_FILES) CHECK_THREADS=$(CHECK_JOB_THREADS) \
+	  || { echo "signoff-checks: FAILED after $$(( $$(date +%s) - start )) s, see the FAIL lines above"; exit 1; }; \
+	echo "signoff-checks: every check passed in $$(( $$(date +%s) - start )) s"
 
 # Report each tree's insertion and skew at both corners on the sign-off's extraction, and hold clk to its budget
 CLOCK_SPEF_DIR    ?= $(SIGNOFF_OUT)/parasitics
