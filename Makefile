@@ -24,6 +24,10 @@ include tools/tools.mk
 CHECK_THREADS ?= $(NUM_THREADS)
 CHECK_PNR_RUN  = $(subst -threads $(NUM_THREADS),-threads $(CHECK_THREADS),$(PNR_RUN))
 
+# Bad cases call make through this name, so that make -n prints the call rather than running it dry, which the
+# case would read as a pass of its bad input
+CASE_MAKE = $(MAKE) --no-print-directory
+
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 export DESIGN NUM_THREADS PLATFORM_DIR SIGNOFF_DIR SDC_FILE RTL_FILES FLOW_SETTINGS

@@ -38,13 +38,13 @@ route-usage-picture:
 # A layout without macros, which has no regions to measure, must fail
 route-usage-bad:
 	@rm -rf $(ROUTE_USAGE_DIR)_bad && mkdir -p $(ROUTE_USAGE_DIR)_bad
-	@if $(MAKE) --no-print-directory route-usage ROUTE_USAGE_DESIGN=tests/cases/route_usage/no_macros.def \
+	@if $(CASE_MAKE) route-usage ROUTE_USAGE_DESIGN=tests/cases/route_usage/no_macros.def \
 	    ROUTE_USAGE_DIR=$(ROUTE_USAGE_DIR)_bad/no_macros > $(ROUTE_USAGE_DIR)_bad/no_macros.log 2>&1; then \
 	  sed 's/^/  /' $(ROUTE_USAGE_DIR)_bad/no_macros.log; echo "route-usage-bad: FAIL, a layout without macros was accepted"; exit 1; \
 	fi
 	@grep -q 'the layout holds no macro' $(ROUTE_USAGE_DIR)_bad/no_macros/route_usage.log || \
 	  { sed 's/^/  /' $(ROUTE_USAGE_DIR)_bad/no_macros.log; echo "route-usage-bad: FAIL, it failed for another reason"; exit 1; }
-	@if $(MAKE) --no-print-directory route-usage ROUTE_USAGE_LIMIT=50 ROUTE_USAGE_DIR=$(ROUTE_USAGE_DIR)_bad/limit_50 \
+	@if $(CASE_MAKE) route-usage ROUTE_USAGE_LIMIT=50 ROUTE_USAGE_DIR=$(ROUTE_USAGE_DIR)_bad/limit_50 \
 	    > $(ROUTE_USAGE_DIR)_bad/limit_50.log 2>&1; then \
 	  echo "route-usage-bad: FAIL, a usage limit of 50% was met"; exit 1; \
 	fi

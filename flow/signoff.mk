@@ -49,7 +49,7 @@ check-clocks: final_views
 
 # Hold the tree to a budget below its skew, which must fail
 check-clocks-budget-bad: final_views
-	@if $(MAKE) --no-print-directory check-clocks CLOCK_SKEW_BUDGET=20 LOG_DIR=$(LOG_DIR)/clocks_bad > /dev/null 2>&1; then \
+	@if $(CASE_MAKE) check-clocks CLOCK_SKEW_BUDGET=20 LOG_DIR=$(LOG_DIR)/clocks_bad > /dev/null 2>&1; then \
 	  echo "check-clocks-budget-bad: FAIL, a budget of 20 ps passed"; exit 1; \
 	fi
 	@grep -q 'over the budget of 20.0 ps' $(LOG_DIR)/clocks_bad/clock_check.log || { tail -n 5 $(LOG_DIR)/clocks_bad/clock_check.log; echo "check-clocks-budget-bad: FAIL, the check failed for another reason"; exit 1; }
