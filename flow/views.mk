@@ -172,7 +172,8 @@ define time_top
 	  grep '^views-check: ' $(3)/top_$(1).log | tail -n 1
 endef
 
-views-check-top:
+# Build the top after the abstract, which a parallel run may be writing
+views-check-top: views-abstract
 	@mkdir -p $(CHECK_DIR)/top
 	@python3 $(CHECK_TOP)/make_top.py --lef $(VIEWS_DIR)/$(DESIGN).lef --macro $(DESIGN) \
 	  --netlist $(CHECK_DIR)/top/integration_top.v --ports $(CHECK_DIR)/top/ports.tsv
