@@ -111,7 +111,7 @@ sdf_steps  = $(if $(filter bist_%,$(1)),$(BIST_SDF_STEPS),$(SHIFT_SDF_STEPS))
 .PHONY: $(addprefix test-procedure-sdf-,$(SDF_RUNS))
 
 $(addprefix test-procedure-sdf-,$(SDF_RUNS)): test-procedure-sdf-%: $(CELL_MODELS) $(PROCEDURE_SDF)/%.sdf
-	$(call test_procedure,test-procedure-sdf,$(PROCEDURE_DIR)/$*,$(PROCEDURE_NETLIST),$(PROCEDURE_NOTE),$(call sdf_steps,$*),$(call sim_sdf,test_procedure_tb.dut,$(PROCEDURE_SDF)/$*.sdf,$(PROCEDURE_DIR)/$*/timing_checks.txt),$(SDF_REQUIRED))
+	$(call test_procedure,test-procedure-sdf-$*,$(PROCEDURE_DIR)/$*,$(PROCEDURE_NETLIST),$(PROCEDURE_NOTE),$(call sdf_steps,$*),$(call sim_sdf,test_procedure_tb.dut,$(PROCEDURE_SDF)/$*.sdf,$(PROCEDURE_DIR)/$*/timing_checks.txt),$(SDF_REQUIRED))
 
 test-procedure-sdf: $(addprefix test-procedure-sdf-,$(SDF_RUNS))
 	@echo "test-procedure-sdf: PASS, BIST with SS delays and the flush with FF and SS delays"
