@@ -19,11 +19,13 @@ signoff-run:
 # Run the checks side by side, CHECK_JOBS sessions of CHECK_JOB_THREADS threads each
 # Every layout stage is brought up to date first, so that no two jobs find a stage out of date and rebuild it
 # together. Make goes on past a failing check (-k), so that one run names every failure.
+# Make starts the goals in the order listed, so the longest ones come first: the routed-delay simulations and the
+# eight flat timing runs of views-check.
 CHECK_JOBS        ?= 6
 CHECK_JOB_THREADS ?= 2
-SIGNOFF_CHECKS    := checks test-procedure test-procedure-sdf test-procedure-bad test-procedure-sdf-bad check-floorplan \
-	route-usage route-usage-bad check-clocks check-clocks-bad check-clocks-budget-bad func-power \
-	views views-bad views-check views-check-bad
+SIGNOFF_CHECKS    := test-procedure-sdf views-check views-check-bad test-procedure-sdf-bad func-power route-usage \
+	route-usage-bad checks test-procedure test-procedure-bad check-floorplan check-clocks check-clocks-bad \
+	check-clocks-budget-bad views views-bad
 SIGNOFF_CHECK_FILES := SCAN_NETLIST=$(ROUTED_NETLIST) BIST_NETLIST=$(ROUTED_NETLIST) LOCK_NETLIST=$(ROUTED_NETLIST) \
 	CAPTURE_NETLIST=$(ROUTED_NETLIST) PROCEDURE_NETLIST=$(ROUTED_NETLIST) VT_DESIGN=$(ROUTED_DEF) CHECK_DEF=$(ROUTED_DEF) \
 	PROCEDURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
