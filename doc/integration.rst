@@ -316,8 +316,10 @@ Hand-off views
 routed database of the final stage, with a manifest that names the commit
 and the source of each file. It takes about 90 s on four threads with
 ``-j2`` when the models are rewritten. Set the thread count of the views and
-of their check with ``VIEWS_THREADS``. Do not pass ``NUM_THREADS`` for them,
-because the layout stages hash it into their stamps and would run again.
+of their check with ``VIEWS_THREADS``, which otherwise takes
+``CHECK_THREADS``, the thread count of every check session. Do not pass
+``NUM_THREADS`` for them, because the layout stages hash it into their
+stamps and would run again.
 
 ==================================  =====================================================
 View                                Contents
@@ -376,6 +378,12 @@ below, when a listed port stops differing, or when a port, a group or a
 report is missing. ``make views-check-bad`` slows one arc of ``rsp_valid`` by
 40 ps and expects the check to fail there, and it gives the top a flat table
 without the early driver delays and expects the top to stop.
+
+Each mode and corner is a target of its own, ``views-top-<mode>_<corner>``,
+which times the flat block (``views-flat-<mode>_<corner>``) and then the top
+with that view, so ``make -j`` runs the eight side by side, for example
+``make -j4 views-check CHECK_THREADS=2``. The flat timing of a view is kept
+while its inputs are unchanged.
 
 A timing model lumps the net behind each pin into one capacitance, so a
 driver reads slower into it than into the routed port. The top therefore
