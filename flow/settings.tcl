@@ -39,6 +39,14 @@ set tap_master   TAPCELL_ASAP7_75t_R
 set tie_high     {TIEHIx1_ASAP7_75t_R H}
 set tie_low      {TIELOx1_ASAP7_75t_R L}
 
+# Revision bits: each is a tie-cell pair (u_high, u_low) that a metal change can swap
+set revision_bits {
+    u_tap.u_version_0 u_tap.u_version_1 u_tap.u_version_2 u_tap.u_version_3
+    u_core.u_counters.u_id_0 u_core.u_counters.u_id_1 u_core.u_counters.u_id_2 u_core.u_counters.u_id_3
+    u_core.u_counters.u_id_4 u_core.u_counters.u_id_5 u_core.u_counters.u_id_6 u_core.u_counters.u_id_7
+}
+set revision_cells [concat {*}[lmap bit $revision_bits { list $bit.u_high $bit.u_low }]]
+
 # DFFHQx4 has no scan twin, and the fractional sizes crowd the pins.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
@@ -105,6 +113,26 @@ set clock_layers     M4-M7
 set place_density    0.60
 set place_wns_budget -59
 set place_report_paths 20
+
+# Spare cells
+# Each island holds this mix. Islands stand in every free strip of the macro row, one column per pitch and
+# three rows high, and along the band above the row at the same pitch.
+set spare_mix {
+    inv   INVx2_ASAP7_75t_R    2
+    buf   BUFx2_ASAP7_75t_R    2
+    nand2 NAND2x1_ASAP7_75t_R  2
+    nor2  NOR2x1_ASAP7_75t_R   2
+    aoi22 AOI22x1_ASAP7_75t_R  1
+    oai22 OAI22x1_ASAP7_75t_R  1
+    xor2  XOR2x1_ASAP7_75t_R   2
+    flop  DFFHQNx1_ASAP7_75t_R 2
+}
+set spare_tie          TIELOx1_ASAP7_75t_R
+set spare_pitch        30.0
+set spare_rows         3
+set spare_min_strip    1.5
+set spare_island_width 2.4
+set spare_clock_port   clk
 
 # Detailed placement
 # The back end starts from the stitched database, or from another stage that make names.
