@@ -26,7 +26,7 @@ shift-gate-case:
 shift-gate-case-bad: SHELL := /bin/bash
 shift-gate-case-bad:
 	@mkdir -p $(dir $(SHIFT_GATE_OUT))
-	@if $(MAKE) --no-print-directory shift-gate-case SHIFT_GATE_FIX=$(SHIFT_GATE_CASE)/bad/shift_gate_fix.sdc \
+	@if $(CASE_MAKE) shift-gate-case SHIFT_GATE_FIX=$(SHIFT_GATE_CASE)/bad/shift_gate_fix.sdc \
 	    > $(SHIFT_GATE_OUT)_bad.log 2>&1; then \
 	  sed 's/^/  /' $(SHIFT_GATE_OUT)_bad.log; echo "shift-gate-case-bad: FAIL, the bad fix was accepted"; exit 1; \
 	fi
