@@ -105,19 +105,35 @@ set stack_pitch [snap_up [macro_height meta0] $macro_step_y]
 set channel(key)    [channel_width {key0 key1} [macro_height key0]]
 set channel(meta)   [channel_width {meta0 meta1} [expr {$stack_pitch + [macro_height meta1]}]]
 set channel(bucket) [channel_width {bucket0 bucket1} [macro_height bucket0]]
-foreach kind {key meta bucket} {
-    puts [format "floorplan: %s pin channel %.3f um" $kind $channel($kind)]
-}
 
 # Give the central column its share of the width left beside the macro groups
-set group_width [expr {2 * [macro_width key0] + [macro_width meta0] + 2 * [macro_width bucket0] \
-    + $channel(key) + $channel(meta) + $channel(bucket)}]
+set macro_width_sum [expr {2 * [macro_width key0] + [macro_width meta0] + 2 * [macro_width bucket0]}]
+set group_width [expr {$macro_width_sum + $channel(key) + $channel(meta) + $channel(bucket)}]
 set free_width [expr {$core_width - 2 * $group_width}]
 if {$free_width <= 0} {
     error "floorplan: macro groups ([format %.1f [expr {2 * $group_width}]] um) do not fit the core width"
 }
 set central_width [snap_up [expr {$central_column_share * $free_width}] $macro_step_x]
-set end_width [expr {($free_width - $central_width) / 2}]
+
+# Spread the row: widen the pin channels and the central column by one factor until the ends shrink to their strip
+set back_gap [expr {2 * $macro_halo}]
+if {$macro_row eq "spread"} {
+    set end_width [expr {($free_width - $central_width) / 2 - $back_gap}]
+    set flexible [expr {2 * ($channel(key) + $channel(meta) + $channel(bucket)) + $central_width}]
+    set scale [expr {1 + 2 * ($end_width - $row_end_width) / $flexible}]
+    foreach kind {key meta bucket} {
+        set channel($kind) [snap_down [expr {$scale * $channel($kind)}] $macro_step_x]
+    }
+    set group_width [expr {$macro_width_sum + $channel(key) + $channel(meta) + $channel(bucket)}]
+    set central_width [snap_down [expr {$core_width - 2 * ($group_width + $back_gap + $row_end_width)}] $macro_step_x]
+    puts [format "floorplan: spread row, channels and central column widened by %.3f" $scale]
+} elseif {$macro_row ne "ends"} {
+    error "floorplan: macro_row is $macro_row, expected ends or spread"
+}
+set end_width [expr {($core_width - 2 * ($group_width + $back_gap) - $central_width) / 2}]
+foreach kind {key meta bucket} {
+    puts [format "floorplan: %s pin channel %.3f um" $kind $channel($kind)]
+}
 puts [format "floorplan: central column %.3f um, west and east ends %.3f um" $central_width $end_width]
 
 # Place one column of macros, stacked from the south edge of the core
@@ -137,7 +153,7 @@ place_column bucket0 $x MY
 set x [snap_down [expr {$x - $channel(meta) - [macro_width meta0]}] $macro_step_x]
 place_column {meta0 meta1} $x MY
 # Keep two halos between backs that face each other, since an off-grid sliver between them cannot be routed
-set x [snap_down [expr {$x - 2 * $macro_halo - [macro_width key1]}] $macro_step_x]
+set x [snap_down [expr {$x - $back_gap - [macro_width key1]}] $macro_step_x]
 place_column key1 $x R0
 set x [snap_down [expr {$x - $channel(key) - [macro_width key0]}] $macro_step_x]
 place_column key0 $x MY
@@ -149,7 +165,7 @@ set x [snap_up [expr {$x + [macro_width bucket2] + $channel(bucket)}] $macro_ste
 place_column bucket3 $x R0
 set x [snap_up [expr {$x + [macro_width bucket3] + $channel(meta)}] $macro_step_x]
 place_column {meta2 meta3} $x R0
-set x [snap_up [expr {$x + [macro_width meta2] + 2 * $macro_halo}] $macro_step_x]
+set x [snap_up [expr {$x + [macro_width meta2] + $back_gap}] $macro_step_x]
 place_column key2 $x MY
 set x [snap_up [expr {$x + [macro_width key2] + $channel(key)}] $macro_step_x]
 place_column key3 $x R0

@@ -61,6 +61,10 @@ set macro_step_x     0.108
 set macro_step_y     2.16
 set macro_halo       1.08
 set central_column_share 0.4
+# The macro row either keeps release 1.1's row ends (ends) or gives them to the pin channels and the central column
+# (spread), each end keeping a strip for the edge pins' wires and port buffers.
+set macro_row        ends
+set row_end_width    5.4
 set tap_distance     25
 set io_hor_layer     M4
 set io_ver_layer     M5
