@@ -124,6 +124,7 @@ include checks/power.mk
 include checks/timing.mk
 include checks/route_usage.mk
 include checks/unit_regions.mk
+include checks/bus_length.mk
 include checks/atpg.mk
 include flow/signoff.mk
 

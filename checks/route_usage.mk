@@ -51,3 +51,28 @@ route-usage-bad:
 	@grep -q 'regions at 50% of their free capacity or more' $(ROUTE_USAGE_DIR)_bad/limit_50/route_usage.log || \
 	  { sed 's/^/  /' $(ROUTE_USAGE_DIR)_bad/limit_50.log; echo "route-usage-bad: FAIL, it failed for another reason"; exit 1; }
 	@echo "route-usage-bad: PASS, a layout without macros was refused and a usage limit of 50% failed"
+
+# Worst slack by path group on the global routes of a layout
+ROUTE_TIMING_DESIGN ?= $(RESULTS_DIR)/5_1_global_route.odb
+ROUTE_TIMING_DIR    ?= build/route_timing
+
+.PHONY: route-timing route-timing-bad
+
+route-timing:
+	@rm -rf $(ROUTE_TIMING_DIR) && mkdir -p $(ROUTE_TIMING_DIR)
+	@echo "route-timing: global route and timing of $(ROUTE_TIMING_DESIGN), log in $(ROUTE_TIMING_DIR)/route_timing.log"
+	@ROUTE_TIMING_DESIGN=$(ROUTE_TIMING_DESIGN) ROUTE_TIMING_OUT=$(ROUTE_TIMING_DIR)/route_timing.tsv \
+	  $(PNR_RUN) checks/route_timing.tcl > $(ROUTE_TIMING_DIR)/route_timing.log 2>&1 || \
+	  { tail -n 20 $(ROUTE_TIMING_DIR)/route_timing.log; echo "route-timing: FAIL, see $(ROUTE_TIMING_DIR)/route_timing.log"; exit 1; }
+	@grep -E '^route-timing: ' $(ROUTE_TIMING_DIR)/route_timing.log
+
+# A missing database must fail
+route-timing-bad:
+	@rm -rf $(ROUTE_TIMING_DIR)_bad && mkdir -p $(ROUTE_TIMING_DIR)_bad
+	@if $(MAKE) --no-print-directory route-timing ROUTE_TIMING_DESIGN=$(ROUTE_TIMING_DIR)_bad/none.odb \
+	    ROUTE_TIMING_DIR=$(ROUTE_TIMING_DIR)_bad/missing > $(ROUTE_TIMING_DIR)_bad/missing.log 2>&1; then \
+	  sed 's/^/  /' $(ROUTE_TIMING_DIR)_bad/missing.log; echo "route-timing-bad: FAIL, a missing database was accepted"; exit 1; \
+	fi
+	@grep -q 'cannot read' $(ROUTE_TIMING_DIR)_bad/missing/route_timing.log || \
+	  { sed 's/^/  /' $(ROUTE_TIMING_DIR)_bad/missing.log; echo "route-timing-bad: FAIL, it failed for another reason"; exit 1; }
+	@echo "route-timing-bad: PASS, a missing database was refused"
