@@ -34,6 +34,9 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 22   22_signoff_1_1            f9fad7b    sign-off      +45.0       0         +7.5         0         0        8,848        67,628
 23   22_signoff_1_1            f9fad7b    review draw   +45.0       0         +7.5         0         0        8,848        67,628
 24   22_signoff_1_1            b8413ee    release       +45.0       0         +7.5         0         0        8,848        67,628
+25   25_floorplan_trial        e0c1963    final         +34.8       0         +9.0         0         0        \-           \-
+26   25_floorplan_trial        e0c1963    global route  -139.1      \-        \-           1         \-       \-           \-
+27   25_floorplan_trial        e0c1963    global route  -193.1      \-        \-           18        \-       \-           \-
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -51,6 +54,8 @@ Row 21 grades the same stitched netlist again with the reworked solver,
 meets both coverage targets, and simulates the new pattern set on the routed
 netlist of run 22. Rows 22 to 24 are the layout of run 20, rebuilt on a new
 machine with the same figures: its recorded sign-off, the review draw with
-``--seed 1``, which failed on mutants, and the release run.
+``--seed 1``, which failed on mutants, and the release run. Rows 25 to 27
+compare release 1.1's macro row (rebuilt, with the flow's own figures) with
+two rows spread over the whole strip, both stopped at global routing.
 The full sign-off figures of run 22 are in ``signoff.csv``, which ``signoff
 run --record`` writes and a release run compares against.
