@@ -764,7 +764,11 @@ Bucket       276 x 5 x 0.0729 / (84 x 0.4) + 2 x 1.08 = 5.154           5.184
 ===========  =========================================================  ==========
 
 The two macro groups with their channels take 267.232 um. The central column
-gets 40% of the rest, 77.868 um, and each end keeps 58.3 um. The band above
+gets 40% of the rest, 77.868 um, and each end keeps 56.14 um, since the backs
+of K1 and M0 (and of M2 and K2) stand two halos apart. The flow's setting
+``macro_row`` selects this row (``ends``). Its other value, ``spread``, gives
+the ends' width to the channels and the column, and run 25 found it worse at
+global route (an overflow, and -139 ps of setup after repair). The band above
 the macro row is 18.6 um high over the key and bucket macros and holds the
 ingress queue and the key pipeline (S0 to S5) under the request pins. The
 central column runs the full height and holds the hash fold, the issue stage
