@@ -46,6 +46,10 @@ the two halos between the backs of K1 and M0. It now prints the width that
 is built. The row's macros stand exactly where release 1.1 put them, and its
 routed layout reproduces release 1.1 (+34.8 ps setup and +9.0 ps hold on
 the flow's extraction, 811,792 um of wire, ``clk`` spread 32.3 ps).
+``make check-floorplan`` passes on the spread row's stitched DEF, so the
+frozen outline, pin edges, facing pairs and keep-outs hold in it, and the
+regions of ``make unit-regions`` and ``make route-usage`` follow the macros
+of each DEF.
 
 .. image:: images/25_row_place.png
 
