@@ -1,4 +1,4 @@
-Run 26: the macro bypass write gate in shift mode
+Run 28: the macro bypass write gate in shift mode
 =================================================
 
 Each memory collar clocks its shadow flops (``bypass_addr_q`` and
