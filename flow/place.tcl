@@ -11,6 +11,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Repair slew, load and fanout on the placed wires
+# Keep both tie cells of each revision bit, since the repair removes the one without loads.
+set_dont_touch [get_cells $revision_cells]
 estimate_parasitics -placement
 repair_design
 
