@@ -729,19 +729,19 @@ Every fakeram pin lies on the west edge of the unmirrored macro. The two key
 macros of a group face each other across a shared pin channel, one of them
 mirrored about the y axis, and so do the two bucket banks. The stacked
 metadata pair has a pin channel of its own. The east group is the mirror image
-of the west group. The bucket banks stand next to the central column, where their rows are
-merged and compared. The key compare (``u_core.u_keycmp``) is not beside the
-key macros: the placer pulls it into the central column, where it meets the
-in-flight table and the bucket merge, so each key macro's read word crosses
-its group to it. In the layout of release 1.2, KEYCMP_FLOPS of its 442 flops lie in
-the central column (run 23). The metadata pair stacks at a 43.2 um pitch (the 2.16 um
-macro grid), so the row is 85.2 um high.
+of the west group. The bucket banks stand next to the central column, where
+their rows are merged and compared. The key compare (``u_core.u_keycmp``) is
+not beside the key macros: the placer pulls it into the central column, where
+it meets the in-flight table and the bucket merge, so each key macro's read
+word crosses its group to it. In the layout of release 1.2, 334 of its 442
+flops lie in the central column (run 30). The metadata pair stacks at a 43.2
+um pitch (the 2.16 um macro grid), so the row is 85.2 um high.
 
 =====  ==================  =============  =============  ============
 Macro  Instance            x (um)         y (um)         Orientation
 =====  ==================  =============  =============  ============
-K0     ``u_key_mem_0``     60.372         2.160          MY
-K1     ``u_key_mem_1``     101.628        2.160          R0
+K0     ``u_key_mem_0``     58.212         2.160          MY
+K1     ``u_key_mem_1``     99.468         2.160          R0
 M0     ``u_meta_mem_0``    134.892        2.160          MY
 M1     ``u_meta_mem_1``    134.892        45.360         MY
 B0     ``u_bucket_mem_0``  155.412        2.160          MY
@@ -750,8 +750,8 @@ B2     ``u_bucket_mem_2``  271.944        2.160          MY
 B3     ``u_bucket_mem_3``  293.868        2.160          R0
 M2     ``u_meta_mem_2``    314.388        2.160          R0
 M3     ``u_meta_mem_3``    314.388        45.360         R0
-K2     ``u_key_mem_2``     331.128        2.160          MY
-K3     ``u_key_mem_3``     372.384        2.160          R0
+K2     ``u_key_mem_2``     333.288        2.160          MY
+K3     ``u_key_mem_3``     374.544        2.160          R0
 =====  ==================  =============  =============  ============
 
 Each pin channel is sized for five hold buffers (BUFx2, 0.0729
@@ -907,7 +907,8 @@ two levels, the XOR gates serve the compare and hash logic that makes up
 much of the block, and the inverters and buffers fix a polarity or a drive.
 The flops give an ECO two state bits an island. The sizes are the smallest
 that the flow's dont-use list allows. The 770 spare cells and 55 ties are
-SPARE_SHARE of the placed standard cells (run 23), within the planned 1 to 2%.
+825 of the 60,774 placed standard cells (1.36%, run 30), within the planned
+1 to 2%, and add 103 um\ :sup:`2` of cell area, 0.22 points of the core.
 
 An ECO gate should find a spare of its type within about 25 um of where it
 is needed, and logic sits mostly in the central column, the pin channels and
@@ -917,8 +918,9 @@ the macro row at least 1.5 um wide gets one column of islands for each 30 um
 of its width, three islands high (a 28.8 um pitch), and the band above the
 row gets one line of islands at a 28.9 um pitch. That gives 9 in the central
 column, 6 in each row end, 3 in each of the six pin channels and 16 in the
-band. In the routed layout of run 23, every placed cell has a spare of each
-type within SPARE_DISTANCE.
+band. In the routed layout of run 30, every placed cell has a spare of each
+type within 20.1 um in a straight line. Along the routing directions (x plus
+y), 99% of the cells have one within 24.7 um and the farthest 28.4 um.
 
 Every spare input and the D pin of each spare flop hang on the island's tie
 cell (net ``spare_NN_low``), not on the supply rails, so that a metal change

@@ -72,10 +72,10 @@ Chain  Flops  Clocks, scan_in to scan_out     DLLx1 lockup latch                
 2      755    ``clk``                         \-                                         yes
 3      756    ``clk``                         \-                                         no
 4      756    ``clk``                         \-                                         no
-5      756    ``clk``                         \-                                         yes
+5      756    ``clk``                         \-                                         no
 6      755    ``clk``                         \-                                         yes
 7      756    ``clk``                         \-                                         no
-8      756    ``clk``                         \-                                         no
+8      756    ``clk``                         \-                                         yes
 9      756    ``clk``                         \-                                         no
 10     755    ``clk``                         \-                                         yes
 11     756    ``clk``                         \-                                         no
