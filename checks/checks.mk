@@ -18,11 +18,11 @@ netlist_for = $(if $(filter $(EQUIV_NETLIST),$(1)),netlist)
 .PHONY: checks checks-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad \
 	bist-netlist bist-netlist-bad slvt-share slvt-share-bad
 
-checks: scan-shift reset-xcheck bist-netlist slvt-share check-spares lock-bound scan-capture test-note-tables bench
+checks: scan-shift reset-xcheck bist-netlist slvt-share check-spares lock-bound scan-capture test-note-tables shift-gate-case bench
 	@echo "checks: every check passed"
 
 checks-bad: scan-shift-bad reset-xcheck-bad bist-netlist-bad slvt-share-bad check-spares-bad lock-bound-bad scan-capture-bad \
-	test-note-tables-bad bench-bad
+	test-note-tables-bad shift-gate-case-bad bench-bad
 	@echo "checks-bad: every check failed on its bad inputs"
 
 # Cell models of all three threshold flavours, from the kit's RVT models
