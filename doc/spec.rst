@@ -667,11 +667,14 @@ Pattern generation                    one capture, the project's fault        se
 
 The bypass was chosen. Its cost is about 2 points of utilization at the frozen
 outline and one gate in the groups out of the macros, which had 127.1 ps of
-setup slack at SS in run 13. Its patterns are graded exactly by the one-capture
+setup slack at SS in run 13 (release 1.0). Its patterns are graded exactly by the one-capture
 fault simulation that the project already has, while the write-then-read way
 would reach at most the controlled bound of run 10 (94.1%), and only with a
-sequential pattern generator. Run 20 gives the layout's figures for both
-groups and run 19 the coverage.
+sequential pattern generator. In the layout of release 1.2 (run 33) the
+group out of the macros has 48.9 ps of setup slack at SS and the group into
+them 175.2 ps (167.2 ps in run 13). That run sets the two layouts side by
+side and does not separate the bypass gate from the other changes of the
+layout. Run 19 gives the coverage.
 
 Floorplan
 ---------
