@@ -246,3 +246,33 @@ is in a chip (DR-18 and DR-19).
        the logic as ``doc/spec.rst`` plans (section "Spare cells").
      - Spare and revision listing of the routed DEF. Rehearsal of a
        metal-only change on the routed database.
+
+The review of release 1.1's layout and constraints added two rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - In shift, logic from ``scan_en`` holds the enable of each macro
+       bypass write gate at 0 while its test enable is 1. The timer then
+       ties the gate's output to 0, so the 1,888 shadow flops behind the 12
+       write gates are not timed in shift.
+     - medium
+     - ``constraints/shift.sdc`` holds the write gates' enable pins at 1,
+       which the open test enable makes true of the gate's output.
+     - ``make shift-gate-case`` (one gate and one flop, run 28). The
+       sign-off's shift mode times all 1,888 (run 30).
+   * - DR-21
+     - The row ends take 23% of the core and hold little logic, while the
+       central column is the fullest region, so a wider central column and
+       wider pin channels might route better.
+     - low
+     - None: the macro row spread over the whole strip lost 160 ps of setup
+       and overflowed at global route, so the row stays.
+     - Floorplan trial (run 25), ``macro_row`` setting.
