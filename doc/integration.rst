@@ -508,44 +508,40 @@ seven of the eight flat timings to run (``sta`` runs of 4.3 to 5.1 minutes
 each, one at a time, on a shared machine). Each run of the top takes about
 25 s.
 
-Release 1.1
+Release 1.2
 ~~~~~~~~~~~
 
 ``make views views-bad views-check views-check-bad`` passed on the layout of
-release 1.1 (run 22), with the models and the flat timing written again on
-the sign-off's extraction. Every port of the eight views agrees within 30 ps
+release 1.2 (run 30), with the models and the flat timing written on the
+sign-off's extraction. Every port of the eight views agrees within 30 ps
 outside the listed ports.
 
 =======  ======  =============================  ==============================  =================
 Mode     Corner  Most pessimistic (ps)          Most optimistic (ps)            99% of ports (ps)
 =======  ======  =============================  ==============================  =================
-func     slow    -29.3 ``tdi`` setup            +19.0 ``req_data[4]`` hold      17.5
-func     fast    -19.4 ``tdi`` setup            +13.5 ``req_data[4]`` hold      11.1
-shift    slow    -29.3 ``tdi`` setup            +19.0 ``req_data[4]`` hold      17.6
-shift    fast    -19.4 ``tdi`` setup            +13.5 ``req_data[4]`` hold      11.1
-capture  slow    -29.3 ``tdi`` setup            +19.0 ``req_data[4]`` hold      17.5
-capture  fast    -19.4 ``tdi`` setup            +13.5 ``req_data[4]`` hold      11.1
-bist     slow    -29.3 ``tdi`` setup            +19.0 ``req_data[4]`` hold      17.5
-bist     fast    -19.4 ``tdi`` setup            +13.5 ``req_data[4]`` hold      11.1
+func     slow    -26.6 ``tdi`` setup            +21.1 ``req_data[4]`` hold      14.4
+func     fast    -17.7 ``req_data[4]`` setup    +15.5 ``req_data[4]`` hold      10.9
+shift    slow    -26.6 ``tdi`` setup            +21.1 ``req_data[4]`` hold      14.4
+shift    fast    -17.7 ``req_data[4]`` setup    +15.5 ``req_data[4]`` hold      10.9
+capture  slow    -26.6 ``tdi`` setup            +21.1 ``req_data[4]`` hold      14.4
+capture  fast    -17.7 ``req_data[4]`` setup    +15.5 ``req_data[4]`` hold      10.9
+bist     slow    -26.6 ``tdi`` setup            +21.1 ``req_data[4]`` hold      14.4
+bist     fast    -17.7 ``req_data[4]`` setup    +15.5 ``req_data[4]`` hold      10.9
 =======  ======  =============================  ==============================  =================
 
-Keep 19 ps of hold margin at your registers on the block's ports, since a
-model reads hold up to 19.0 ps optimistic at the slow corner.
+Keep 21 ps of hold margin at your registers on the block's ports, since a
+model reads hold up to 21.1 ps optimistic at the slow corner.
 
-In shift mode the models time ``scan_in[4]``, ``scan_in[15]``,
-``scan_out[3]`` and ``scan_out[14]``, while the flat timing has no path for
-them. Each of these chains begins or ends on a shadow flop of the macro
-bypass (chains 4 and 15 on ``bypass_data_q`` of M0 and K3, chains 3 and 14
-on the same collars). Those flops take their clock through a clock gate whose
-enable is 0 in shift and whose test enable is 1, so the gate passes the
-clock. The timer of the flat run and of the sign-off ties the gate's output
-to 0 instead, since its constant propagation through the cell's state table
-leaves the test enable out, and so leaves the 1,888 shadow flops of the
-write gates unclocked in shift. The models were written by the
-place-and-route tool, which keeps the clock. These eight checks are listed
-for shift mode. The shift of these flops is covered instead by the gate-level
-flush of the test procedure with routed delays at FF and SS, which passes
-through every chain with no timing check violation.
+In release 1.1 the flat timing had no path in shift mode for ``scan_in[4]``,
+``scan_in[15]``, ``scan_out[3]`` and ``scan_out[14]``, whose chains begin or
+end on shadow flops of the macro bypass. Those flops take their clock through
+a write gate whose enable logic holds at 0 in shift while its test enable is
+1, and the timer tied the gate's output to 0. The shift constraints now hold
+the gates' enable pins at 1, so the flat timing clocks those flops, and the
+four ports agree with the models in shift at both corners. Their eight rows
+were taken out of the listed differences. The integration top replays only
+the block's constraints on its ports, so it leaves that case out, which the
+models already hold.
 
 Differences the models cannot carry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -224,11 +224,11 @@ Apply each pattern as follows:
 ==================================  ============================================
 Figure                              Value
 ==================================  ============================================
-Patterns                            2,562
+Patterns                            2,498
 Shift cycles a load                 756
-Test cycles                         2,562 x (756 + 1) + 756 = 1,940,190
-Test time at 100 MHz shift          19.40 ms
-Unload and output bits masked       none (0 of 30,979,704 and 420,168)
+Test cycles                         2,498 x (756 + 1) + 756 = 1,891,742
+Test time at 100 MHz shift          18.92 ms
+Unload and output bits masked       none (0 of 30,205,816 and 409,672)
 ==================================  ============================================
 
 The test time counts one 10 ns cycle for each capture, with each unload
@@ -236,24 +236,25 @@ overlapped with the next load and one last unload. It leaves out the chain
 integrity test and the tester's set-up. Capture with the bypass has no
 unknown at any chain flop or output, so the tester masks nothing.
 
-The set's stuck-at coverage by unit follows, from the grading of run 21.
+The set's stuck-at coverage by unit follows, from the grading of the 1.2
+stitched netlist (run 34).
 Fault coverage is detected faults over all faults, and test coverage leaves
 out the faults proved untestable with the macros controlled.
 
 =========================  ========  =========  ===============  ===============
 Unit                       Faults    Detected   Fault %          Test %
 =========================  ========  =========  ===============  ===============
-``u_core``                 151,180   142,835    94.48            99.76
-``u_key_mem_0`` to 3       64,498    56,688     87.07 to 88.71   96.21 to 97.56
-``u_bucket_mem_0`` to 3    44,916    39,560     87.65 to 88.64   97.92 to 98.67
-``u_meta_mem_0`` to 3      16,078    15,111     91.12 to 96.93   93.81 to 100
-``u_ring_node``            14,156    12,972     91.64            100
-``u_tap``                  8,588     4,528      52.72            100
-top level                  5,924     5,232      88.32            100
-``u_mbist``                1,458     1,362      93.42            100
-``u_ring_bridge``          838       814        97.14            100
-reset synchronizers        56        18         25.00 to 36.11   100
-total                      307,692   279,120    90.71            98.83
+``u_core``                 151,944   143,652    94.54            99.75
+``u_key_mem_0`` to 3       64,570    56,692     87.10 to 89.37   96.00 to 98.09
+``u_bucket_mem_0`` to 3    44,304    39,310     88.37 to 89.12   97.99 to 98.65
+``u_meta_mem_0`` to 3      16,622    15,174     86.22 to 96.58   87.72 to 99.92
+``u_ring_node``            14,136    12,985     91.86            100
+``u_tap``                  8,678     4,495      51.80            100
+top level                  5,944     5,336      89.77            100
+``u_mbist``                1,426     1,349      94.60            100
+``u_ring_bridge``          842       810        96.20            100
+reset synchronizers        60        18         25.00 to 32.50   100
+total                      308,526   279,821    90.70            98.62
 =========================  ========  =========  ===============  ===============
 
 The TAP stays in Test-Logic-Reset during capture, because ``trst_n`` is held
@@ -265,12 +266,18 @@ The spare cells (instances ``spare_*``) are graded on a line of their own
 below the total, and the floors of 90% fault coverage and 95% test coverage
 apply to the total without them. Their inputs are on tie cells and their
 outputs are open, so scan cannot test them. In the grading of the stitched
-netlist of release 1.2 (``make fault-coverage`` at commit 3dbe336) their 2,750
+netlist of release 1.2 (run 34) their 2,750
 faults have no path to a scan flop or output, and counted with the block they
 would take its fault coverage from 90.70% to 89.90%. The revision tie cells
 stay in their units. A spare that a metal change puts to use is listed in
 ``flow/spares_used.txt``, which grades it with the block's logic and leaves it
-out of ``make check-spares``.
+out of ``make check-spares``. The pattern set's own report counts the
+spares' faults with the rest (89.89% of 311,276 faults), since the set
+detects none of them.
+
+The 110 spare flops are plain flops outside the chains, so the chains keep
+their 755 and 756 flops and the pattern count and test time do not grow with
+the spares. A spare flop that an ECO puts to use is not scanned.
 
 TAP
 ---

@@ -31,6 +31,7 @@ interp eval $recorder {
     set records {}
     proc record {args} { lappend ::records $args }
     proc get_ports {patterns} { list ports $patterns }
+    proc get_pins {patterns} { list pins $patterns }
     proc get_clocks {patterns} { list clocks $patterns }
     proc all_clocks {} { list clocks * }
     proc all_inputs {} { list ports * }
@@ -127,6 +128,8 @@ foreach item $records {
         }
         set_case_analysis {
             lassign $words value objects
+            # A case on the block's own pins is inside its view already
+            if {[lindex $objects 0] ne "ports"} continue
             foreach pattern [lindex $objects 1] {
                 set_case_analysis $value [get_pins u_block/$pattern]
             }
