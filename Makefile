@@ -126,6 +126,7 @@ include checks/route_usage.mk
 include checks/unit_regions.mk
 include checks/atpg.mk
 include flow/signoff.mk
+include flow/eco.mk
 
 # The README's picture, from the routed layout picture of the final stage
 .PHONY: readme-picture

@@ -1,0 +1,69 @@
+# Metal-only ECO on a routed database, in a build folder of its own
+
+# The trial patches a copy of the sources and edits a copy of the routed database; main's build stays as it is
+ECO_NAME     ?= trial
+ECO_EDIT     ?= eco/$(ECO_NAME).tcl
+ECO_PATCH    ?= eco/trial.patch
+ECO_START    ?= build/$(DESIGN)/6_final.odb
+ECO_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+ECO_DIR      ?= build/$(DESIGN)_eco/$(ECO_NAME)
+ECO_CONFIG   ?= signoff/$(DESIGN)_eco_trial.toml
+ECO_CHECKS   ?= logic,timing
+ECO_OUT      ?= build/signoff/$(DESIGN)_eco_$(ECO_NAME)
+export ECO_START ECO_SPEF_DIR ECO_EDIT
+
+# Stages of the ECO run in a second make with the ECO's folders
+ECO_MAKE = $(MAKE) --no-print-directory RESULTS_DIR=$(ECO_DIR) ECO_NAME=$(ECO_NAME) ECO_EDIT=$(ECO_EDIT) \
+  ECO_PATCH=$(ECO_PATCH) ECO_START=$(ECO_START) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_DIR=$(ECO_DIR)
+
+.PHONY: eco-sources eco-synth eco-route eco-gds eco eco-signoff eco-trial eco-trial-bad
+
+# Copy the sources and bench, apply the patch to the copy, and point a copy of design.json at it
+eco-sources:
+	@rm -rf $(ECO_DIR)/source && mkdir -p $(ECO_DIR)/source
+	@cp -r rtl tb $(DESIGN_JSON) $(ECO_DIR)/source/
+	@if [ -n "$(ECO_PATCH)" ]; then \
+	  patch -s -d $(ECO_DIR)/source -p1 -i $(CURDIR)/$(ECO_PATCH) || { echo "eco: $(ECO_PATCH) does not apply"; exit 1; }; \
+	  echo "eco: $(ECO_PATCH) applied to $(ECO_DIR)/source"; \
+	fi
+	@python3 flow/eco_design.py $(ECO_DIR)/source/$(notdir $(DESIGN_JSON)) $(ECO_DIR)/source
+
+# Synthesize the patched copy, which equivalence compares with the changed layout
+eco-synth: eco-sources
+	$(ECO_MAKE) synth DESIGN_JSON=$(ECO_DIR)/source/$(notdir $(DESIGN_JSON))
+
+# Edit the routed database and route the touched nets
+eco-route:
+	@test -f $(ECO_START) || { echo "eco: no routed database at $(ECO_START)"; exit 1; }
+	@test -f $(ECO_SPEF_DIR)/SS.spef -a -f $(ECO_SPEF_DIR)/FF.spef || { echo "eco: no sign-off parasitics in $(ECO_SPEF_DIR)"; exit 1; }
+	$(ECO_MAKE) eco-route-stage
+
+eco-route-stage:
+	$(call run_stage,6_eco,$(ECO_START) $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef $(ECO_EDIT) $(wildcard eco/*.tcl) $(BACKEND_FILES) flow/eco.tcl,$(PNR_VERSION) $(NUM_THREADS),\
+	  $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/start.def $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef,\
+	  $(PNR_RUN) flow/eco.tcl)
+	@grep '^eco: ' $(LOG_DIR)/6_eco.log | sed 's/^/  /'
+
+# Stream the changed layout
+eco-gds: eco-route
+	$(ECO_MAKE) eco-gds-stage
+
+eco-gds-stage:
+	$(call run_stage,6_eco_gds,$(FINAL_DIR)/$(DESIGN).def flow/stream_gds.py $(LAYER_MAP) $(CELL_GDS),,\
+	  $(FINAL_DIR)/$(DESIGN).gds,\
+	  $(PYTHON_EXE) flow/stream_gds.py --def $(FINAL_DIR)/$(DESIGN).def --lyt $(LAYER_MAP) \
+	    $(addprefix --lef ,$(TECH_LEF) $(PLACE_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
+	    --empty 'fakeram.*' --out $(FINAL_DIR)/$(DESIGN).gds)
+
+eco: eco-synth eco-gds
+
+# Judge the ECO with its own configuration; the whole sign-off is not run
+eco-signoff:
+	signoff run $(ECO_CONFIG) -D eco=$(ECO_NAME) --only $(ECO_CHECKS) --out $(ECO_OUT)
+
+# The trial, and a bad trial that also adds a cell, which the frozen check must refuse
+eco-trial:
+	$(MAKE) --no-print-directory eco eco-signoff ECO_NAME=trial
+
+eco-trial-bad:
+	$(MAKE) --no-print-directory eco eco-signoff ECO_NAME=trial_bad ECO_CHECKS=frozen
