@@ -46,26 +46,37 @@ report_slack before
 step_done "timing before"
 
 # Move an instance pin to another net, or off every net, and note the nets to reroute
+# Spare cells and tie pairs are dont_touch, which bars edits to their pins, so the mark is lifted around the change.
 proc eco_connect {inst_name pin_name net_name} {
     set inst [$::block findInst $inst_name]
     if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL"} { error "eco: $inst_name has no pin $pin_name" }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     set old [$iterm getNet]
+    set old_name "no net"
     if {$old ne "NULL"} {
+        set old_name [$old getName]
         lappend ::eco_nets $old
+        set old_held [$old isDoNotTouch]
+        $old setDoNotTouch 0
         $iterm disconnect
+        $old setDoNotTouch $old_held
     }
-    set old_name [expr {$old eq "NULL" ? "no net" : [$old getName]}]
     if {$net_name eq ""} {
         puts "eco: $inst_name/$pin_name taken off $old_name"
-        return
+    } else {
+        set net [$::block findNet $net_name]
+        if {$net eq "NULL"} { set net [odb::dbNet_create $::block $net_name] }
+        set net_held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $iterm connect $net
+        $net setDoNotTouch $net_held
+        lappend ::eco_nets $net
+        puts "eco: $inst_name/$pin_name moved from $old_name to $net_name"
     }
-    set net [$::block findNet $net_name]
-    if {$net eq "NULL"} { set net [odb::dbNet_create $::block $net_name] }
-    $iterm connect $net
-    lappend ::eco_nets $net
-    puts "eco: $inst_name/$pin_name moved from $old_name to $net_name"
+    $inst setDoNotTouch $held
 }
 
 # Apply the edit inside an incremental routing session
