@@ -21,9 +21,9 @@
  
    assign macro_bypass = macro_bypass_q;
  
-+  // Register the parity of the bypass bit and the low snapshot bit, which ID bit 7 reads in place of its revision bit
++  // Register the parity of the two low snapshot bits, which ID bit 7 reads in place of its revision bit
 +  always_ff @(posedge clk) begin
-+    parity_q <= macro_bypass_q ^ snapshot[0];
++    parity_q <= snapshot[0] ^ snapshot[1];
 +  end
 +
    // Count, wrapping at 40 bits. The halves increment side by side, the high
@@ -45,20 +45,7 @@
    localparam bit [7:0] REG_TEST = 8'h08;
    localparam bit [7:0] REG_COUNTER = 8'h10;
 -  localparam bit [31:0] ID_VALUE = 32'h4B56_5301;
-+  localparam bit [31:0] ID_VALUE = 32'h4B56_5383;
++  localparam bit [31:0] ID_VALUE = 32'h4B56_5303;
  
    localparam bit [31:0] STATUS_SERVING = 32'h1;
    localparam bit [31:0] STATUS_CLEARING = 32'h2;
---- a/tb/kvs_slice_tb.sv
-+++ b/tb/kvs_slice_tb.sv
-@@ -1741,8 +1741,10 @@
-     expect_register(REG_TEST, 32'h1);
-     ring.write(REG_TEST, 32'h0);
-     expect_register(REG_TEST, 32'h0);
-+    expect_register(REG_ID, ID_VALUE & ~32'h80);
-     ring.write(REG_TEST, 32'h1);
-     expect_register(REG_TEST, 32'h1);
-+    expect_register(REG_ID, ID_VALUE);
- 
-     $display("phase: service answers with scan_mode low and the bypass bit at 1");
-     bypass_sequence("bit 1", 0, key, key_len);

@@ -1,9 +1,10 @@
-# Trial ECO: revision bit 1 set, and a registered parity in ID bit 7
+# Trial ECO: revision bit 1 set, and the registered parity of the two low snapshot bits in ID bit 7
 
-# Find a register by the start of its name, which synthesis extends
+# Find a register by the start of its name, which synthesis extends and the database escapes
 proc register_named {prefix} {
     foreach inst [$::block getInsts] {
-        if {[string first $prefix [$inst getName]] == 0 && [[$inst getMaster] isSequential]} { return $inst }
+        set name [string map {\\ ""} [$inst getName]]
+        if {[string first $prefix $name] == 0 && [[$inst getMaster] isSequential]} { return $inst }
     }
     error "eco: no register named $prefix"
 }
@@ -36,12 +37,12 @@ foreach {inst pin} $loads {
 }
 puts "eco: revision bit 1 moved to $id_1.u_high, [expr {[llength $loads] / 2}] loads"
 
-# Take the spare island nearest to the two registers and the readers of ID bit 7
-set bypass [register_named u_core.u_counters.macro_bypass_q]
-set snapshot [register_named {u_core.u_counters.snapshot[0]}]
+# Take the spare island nearest to the two snapshot registers and the readers of ID bit 7
+set low_bit [register_named {u_core.u_counters.snapshot[0]}]
+set high_bit [register_named {u_core.u_counters.snapshot[1]}]
 set id_7_net [net_of u_core.u_counters.u_id_7.u_low L u_core.u_counters.u_id_7.low]
 set readers [loads_of $id_7_net]
-set points [list [$bypass getLocation] [$snapshot getLocation]]
+set points [list [$low_bit getLocation] [$high_bit getLocation]]
 foreach {inst pin} $readers {
     lappend points [[$block findInst $inst] getLocation]
 }
@@ -66,8 +67,8 @@ puts [format "eco: spare island %s, %.1f um from the registers and readers" $isl
 set xor spare_${island}_xor2_0
 set flop spare_${island}_flop_0
 set inverter spare_${island}_inv_0
-eco_connect $xor A [[[$bypass findITerm QN] getNet] getName]
-eco_connect $xor B [[[$snapshot findITerm QN] getNet] getName]
+eco_connect $xor A [[[$low_bit findITerm QN] getNet] getName]
+eco_connect $xor B [[[$high_bit findITerm QN] getNet] getName]
 eco_connect $xor Y eco_parity_d
 eco_connect $flop D eco_parity_d
 eco_connect $flop QN eco_parity_n
@@ -78,4 +79,4 @@ eco_connect $inverter Y eco_parity
 foreach {inst pin} $readers {
     eco_connect $inst $pin eco_parity
 }
-puts "eco: ID bit 7 reads the parity of [$bypass getName] and [$snapshot getName] through $flop"
+puts "eco: ID bit 7 reads the parity of [$low_bit getName] and [$high_bit getName] through $flop"
