@@ -13,12 +13,12 @@ def = "build/kvs_slice_eco/$eco/final/kvs_slice.def"
 gds = "build/kvs_slice_eco/$eco/final/kvs_slice.gds"
 
 # A metal-only change: the routed database that the ECO started from keeps its base layers, placement and pins
-# Signal wires lie on M2 to M7 and reach the cell pins by V1 vias, which the ECO may change. The layers named here
-# hold the cells' own metal and the supply grid above the signal layers, and must stay as they are.
+# Signal wires lie on M2 to M7 and reach the cell pins by V1 vias, whose enclosures count on M1, so the ECO may
+# change M1 to M7. The layers named here hold the supply grid above the signal layers and must stay as they are.
 [frozen]
 start = "build/kvs_slice_eco/$eco/start.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "V7", "M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "a metal-only ECO on the routed release database"
 
 # Timing modes
