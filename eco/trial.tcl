@@ -75,6 +75,14 @@ eco_connect $flop QN eco_parity_n
 eco_connect $inverter A eco_parity_n
 eco_connect $inverter Y eco_parity
 
+# Clock the spare flop from the snapshot registers' leaf if the layout left its clock pin open
+set clock_pin [[$block findInst $flop] findITerm CLK]
+if {[$clock_pin getNet] eq "NULL"} {
+    set leaf [[[$low_bit findITerm CLK] getNet] getName]
+    eco_connect $flop CLK $leaf
+    puts "eco: $flop had no clock, now on the leaf $leaf of the snapshot registers"
+}
+
 # Read the parity in ID bit 7 instead of its low tie
 foreach {inst pin} $readers {
     eco_connect $inst $pin eco_parity
