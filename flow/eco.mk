@@ -10,7 +10,6 @@ ECO_DIR      ?= build/$(DESIGN)_eco/$(ECO_NAME)
 ECO_CONFIG   ?= signoff/$(DESIGN)_eco_trial.toml
 ECO_CHECKS   ?= logic,timing
 ECO_OUT      ?= build/signoff/$(DESIGN)_eco_$(ECO_NAME)
-export ECO_START ECO_SPEF_DIR ECO_EDIT
 
 # Stages of the ECO run in a second make with the ECO's folders
 ECO_MAKE = $(MAKE) --no-print-directory RESULTS_DIR=$(ECO_DIR) ECO_NAME=$(ECO_NAME) ECO_EDIT=$(ECO_EDIT) \
@@ -41,7 +40,7 @@ eco-route:
 eco-route-stage:
 	$(call run_stage,6_eco,$(ECO_START) $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef $(ECO_EDIT) $(wildcard eco/*.tcl) $(BACKEND_FILES) flow/eco.tcl,$(PNR_VERSION) $(NUM_THREADS),\
 	  $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/start.def $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef,\
-	  $(PNR_RUN) flow/eco.tcl)
+	  ECO_START=$(ECO_START) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_EDIT=$(ECO_EDIT) $(PNR_RUN) flow/eco.tcl)
 	@grep '^eco: ' $(LOG_DIR)/6_eco.log | sed 's/^/  /'
 
 # Stream the changed layout
@@ -63,7 +62,7 @@ eco-signoff:
 
 # The trial, and a bad trial that also adds a cell, which the frozen check must refuse
 eco-trial:
-	$(MAKE) --no-print-directory eco eco-signoff ECO_NAME=trial
+	$(MAKE) --no-print-directory eco eco-signoff ECO_NAME=trial ECO_EDIT=eco/trial.tcl
 
 eco-trial-bad:
-	$(MAKE) --no-print-directory eco eco-signoff ECO_NAME=trial_bad ECO_CHECKS=frozen
+	$(MAKE) --no-print-directory eco eco-signoff ECO_NAME=trial_bad ECO_EDIT=eco/trial_bad.tcl ECO_CHECKS=frozen
