@@ -34,6 +34,7 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 22   22_signoff_1_1            f9fad7b    sign-off      +45.0       0         +7.5         0         0        8,848        67,628
 23   22_signoff_1_1            f9fad7b    review draw   +45.0       0         +7.5         0         0        8,848        67,628
 24   22_signoff_1_1            b8413ee    release       +45.0       0         +7.5         0         0        8,848        67,628
+27   27_eco_rehearsal          d807cf2    ECO trial     +49.1       0         +7.4         \-        0        \-           \-
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -52,5 +53,7 @@ meets both coverage targets, and simulates the new pattern set on the routed
 netlist of run 22. Rows 22 to 24 are the layout of run 20, rebuilt on a new
 machine with the same figures: its recorded sign-off, the review draw with
 ``--seed 1``, which failed on mutants, and the release run.
+Row 27 is a metal-only ECO on the preliminary 1.2 layout, with the
+sign-off's logic and timing groups only.
 The full sign-off figures of run 22 are in ``signoff.csv``, which ``signoff
 run --record`` writes and a release run compares against.
