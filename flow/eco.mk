@@ -15,7 +15,7 @@ ECO_OUT      ?= build/signoff/$(DESIGN)_eco_$(ECO_NAME)
 ECO_MAKE = $(MAKE) --no-print-directory RESULTS_DIR=$(ECO_DIR) ECO_NAME=$(ECO_NAME) ECO_EDIT=$(ECO_EDIT) \
   ECO_PATCH=$(ECO_PATCH) ECO_START=$(ECO_START) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_DIR=$(ECO_DIR)
 
-.PHONY: eco-sources eco-synth eco-route eco-gds eco eco-signoff eco-trial eco-trial-bad
+.PHONY: eco-sources eco-synth eco-route eco-route-stage eco-gds eco-gds-stage eco eco-signoff eco-trial eco-trial-bad
 
 # Copy the sources and bench, apply the patch to the copy, and point a copy of design.json at it
 eco-sources:

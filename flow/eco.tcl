@@ -46,7 +46,7 @@ report_slack before
 step_done "timing before"
 
 # Move an instance pin to another net, or off every net, and note the nets to reroute
-# Spare cells and tie pairs are dont_touch, which bars edits to their pins, so the mark is lifted around the change.
+# Spare cells and tie pairs are dont_touch, so the mark is lifted for the move and set again after it.
 proc eco_connect {inst_name pin_name net_name} {
     set inst [$::block findInst $inst_name]
     if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
@@ -127,7 +127,7 @@ step_done "global route"
 
 # Route in detail
 # A routed block can stop with DRT-1231, a pin with no access point, on nets that the edit did not touch. Their wires
-# are destroyed too and the route is run once more, which the router then completes.
+# are destroyed too and the route is run once more.
 proc route_in_detail {} {
     tee -variable ::eco_log [list detailed_route -output_drc $::reports_dir/eco_drc.rpt \
         -droute_end_iter $::detail_route_end_iteration]
