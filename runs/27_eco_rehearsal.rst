@@ -166,6 +166,8 @@ passed every timing check but one::
 
 Both failures are the other 109 spare flops, whose clock pins the
 preliminary layout leaves open, and no allowance was added for them. The
+sign-off run of the preliminary layout fails the same two checks on all 110,
+with worst setup +49.9 ps and hold +7.4 ps over every mode. The
 frozen check of that run failed on the one added sink before the exception
 for spare flops was added, and passed in the run above. ``--only bench`` on
 the patched RTL passed 17 of 17 items, with the ring and tap runs reading
