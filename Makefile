@@ -20,6 +20,14 @@ KIT_DIR     := build/kit
 
 include tools/tools.mk
 
+# Threads of one check session, which no stage stamp holds, so checks can run side by side without rerunning the layout
+CHECK_THREADS ?= $(NUM_THREADS)
+CHECK_PNR_RUN  = $(subst -threads $(NUM_THREADS),-threads $(CHECK_THREADS),$(PNR_RUN))
+
+# Bad cases call make through this name, so that make -n prints the call rather than running it dry, which the
+# case would read as a pass of its bad input
+CASE_MAKE = $(MAKE) --no-print-directory
+
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 export DESIGN NUM_THREADS PLATFORM_DIR SIGNOFF_DIR SDC_FILE RTL_FILES FLOW_SETTINGS
@@ -124,6 +132,7 @@ include checks/power.mk
 include checks/timing.mk
 include checks/route_usage.mk
 include checks/unit_regions.mk
+include checks/bus_length.mk
 include checks/atpg.mk
 include flow/signoff.mk
 include flow/eco.mk

@@ -16,16 +16,26 @@ signoff: final
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 
-signoff-checks:
-	$(MAKE) checks SCAN_NETLIST=$(ROUTED_NETLIST) BIST_NETLIST=$(ROUTED_NETLIST) VT_DESIGN=$(ROUTED_DEF) \
-	  LOCK_NETLIST=$(ROUTED_NETLIST) CAPTURE_NETLIST=$(ROUTED_NETLIST)
-	$(MAKE) test-procedure test-procedure-sdf test-procedure-bad test-procedure-sdf-bad PROCEDURE_NETLIST=$(ROUTED_NETLIST) PROCEDURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
-	$(MAKE) check-floorplan CHECK_DEF=$(ROUTED_DEF)
-	$(MAKE) route-usage route-usage-bad
-	$(MAKE) check-clocks check-clocks-bad check-clocks-budget-bad
-	$(MAKE) func-power
-	$(MAKE) views views-bad
-	$(MAKE) views-check views-check-bad
+# Run the checks side by side, CHECK_JOBS sessions of CHECK_JOB_THREADS threads each
+# Every layout stage is brought up to date first, so that no two jobs find a stage out of date and rebuild it
+# together. Make goes on past a failing check (-k), so that one run names every failure.
+# Make starts the goals in the order listed, so the longest ones come first: the routed-delay simulations and the
+# eight flat timing runs of views-check.
+CHECK_JOBS        ?= 6
+CHECK_JOB_THREADS ?= 2
+SIGNOFF_CHECKS    := test-procedure-sdf views-check views-check-bad test-procedure-sdf-bad func-power route-usage \
+	route-usage-bad checks test-procedure test-procedure-bad check-floorplan check-clocks check-clocks-bad \
+	check-clocks-budget-bad views views-bad
+SIGNOFF_CHECK_FILES := SCAN_NETLIST=$(ROUTED_NETLIST) BIST_NETLIST=$(ROUTED_NETLIST) LOCK_NETLIST=$(ROUTED_NETLIST) \
+	CAPTURE_NETLIST=$(ROUTED_NETLIST) PROCEDURE_NETLIST=$(ROUTED_NETLIST) VT_DESIGN=$(ROUTED_DEF) CHECK_DEF=$(ROUTED_DEF) SPARES_DEF=$(ROUTED_DEF) \
+	PROCEDURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+
+signoff-checks: final_views $(CELL_MODELS)
+	@echo "signoff-checks: $(words $(SIGNOFF_CHECKS)) checks, $(CHECK_JOBS) at a time on $(CHECK_JOB_THREADS) threads each"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j$(CHECK_JOBS) $(SIGNOFF_CHECKS) $(SIGNOFF_CHECK_FILES) CHECK_THREADS=$(CHECK_JOB_THREADS) \
+	  || { echo "signoff-checks: FAILED after $$(( $$(date +%s) - start )) s, see the FAIL lines above"; exit 1; }; \
+	echo "signoff-checks: every check passed in $$(( $$(date +%s) - start )) s"
 
 # Report each tree's insertion and skew at both corners on the sign-off's extraction, and hold clk to its budget
 CLOCK_SPEF_DIR    ?= $(SIGNOFF_OUT)/parasitics
@@ -35,13 +45,13 @@ export CLOCK_SPEF_DIR CLOCK_SKEW_BUDGET
 check-clocks: final_views
 	$(call need_file,clocks,$(CLOCK_SPEF_DIR)/SS.spef)
 	$(call need_file,clocks,$(CLOCK_SPEF_DIR)/FF.spef)
-	$(PNR_RUN) flow/clock_check.tcl > $(LOG_DIR)/clock_check.log 2>&1 || { tail -n 20 $(LOG_DIR)/clock_check.log; echo "clocks: FAIL, see $(LOG_DIR)/clock_check.log"; exit 1; }
+	$(CHECK_PNR_RUN) flow/clock_check.tcl > $(LOG_DIR)/clock_check.log 2>&1 || { tail -n 20 $(LOG_DIR)/clock_check.log; echo "clocks: FAIL, see $(LOG_DIR)/clock_check.log"; exit 1; }
 	@grep '^clocks: ' $(LOG_DIR)/clock_check.log
 	@echo "clocks: every tree reaches its registers at both corners, and clk is within its skew budget"
 
 # Hold the tree to a budget below its skew, which must fail
 check-clocks-budget-bad: final_views
-	@if $(MAKE) --no-print-directory check-clocks CLOCK_SKEW_BUDGET=20 LOG_DIR=$(LOG_DIR)/clocks_bad > /dev/null 2>&1; then \
+	@if $(CASE_MAKE) check-clocks CLOCK_SKEW_BUDGET=20 LOG_DIR=$(LOG_DIR)/clocks_bad > /dev/null 2>&1; then \
 	  echo "check-clocks-budget-bad: FAIL, a budget of 20 ps passed"; exit 1; \
 	fi
 	@grep -q 'over the budget of 20.0 ps' $(LOG_DIR)/clocks_bad/clock_check.log || { tail -n 5 $(LOG_DIR)/clocks_bad/clock_check.log; echo "check-clocks-budget-bad: FAIL, the check failed for another reason"; exit 1; }

@@ -1,4 +1,4 @@
-Run 27: rehearsal of a metal-only ECO
+Run 29: rehearsal of a metal-only ECO
 =====================================
 
 Release 1.2 has spare islands and metal-programmable revision bits so that
