@@ -177,7 +177,9 @@ What the real ECO needs
 -----------------------
 
 - The release layout with its spare flops on the clock tree, and the
-  sign-off's parasitics of that layout.
+  sign-off's parasitics of that layout. The frozen table's exception for
+  spare flops must then come out, because the check fails an exception
+  that matches no change.
 - An RTL patch in ``eco/``, its synthesis as the new ``files.synth``, and an
   edit script that copies the changed cones into spares by hand.
 - Spares near the signals that the fix uses. A source 160 um from an island
