@@ -38,7 +38,7 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 26   25_floorplan_trial        e0c1963    global route  -139.1      \-        \-           1         \-       \-           \-
 27   25_floorplan_trial        e0c1963    global route  -193.1      \-        \-           18        \-       \-           \-
 28   28_shift_gate_case        275cf32    check         \-          \-        \-           \-        \-       \-           \-
-29   27_eco_rehearsal          d807cf2    ECO trial     +49.1       0         +7.4         \-        0        \-           \-
+29   29_eco_rehearsal          d807cf2    ECO trial     +49.1       0         +7.4         \-        0        \-           \-
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
