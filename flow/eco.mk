@@ -4,8 +4,11 @@
 ECO_NAME     ?= trial
 ECO_EDIT     ?= eco/$(ECO_NAME).tcl
 ECO_PATCH    ?= eco/trial.patch
+
+# Start from the layout of make final and the parasitics of make signoff-run
 ECO_START    ?= build/$(DESIGN)/6_final.odb
-ECO_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+ECO_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+
 ECO_DIR      ?= build/$(DESIGN)_eco/$(ECO_NAME)
 ECO_CONFIG   ?= signoff/$(DESIGN)_eco_trial.toml
 ECO_CHECKS   ?= logic,timing
@@ -33,8 +36,8 @@ eco-synth: eco-sources
 
 # Edit the routed database and route the touched nets
 eco-route:
-	@test -f $(ECO_START) || { echo "eco: no routed database at $(ECO_START)"; exit 1; }
-	@test -f $(ECO_SPEF_DIR)/SS.spef -a -f $(ECO_SPEF_DIR)/FF.spef || { echo "eco: no sign-off parasitics in $(ECO_SPEF_DIR)"; exit 1; }
+	@test -f $(ECO_START) || { echo "eco: no routed database at $(ECO_START), run make final or set ECO_START"; exit 1; }
+	@test -f $(ECO_SPEF_DIR)/SS.spef -a -f $(ECO_SPEF_DIR)/FF.spef || { echo "eco: no sign-off parasitics in $(ECO_SPEF_DIR), run make signoff-run or set ECO_SPEF_DIR"; exit 1; }
 	$(ECO_MAKE) eco-route-stage
 
 eco-route-stage:
