@@ -75,13 +75,12 @@ eco_connect $flop QN eco_parity_n
 eco_connect $inverter A eco_parity_n
 eco_connect $inverter Y eco_parity
 
-# Clock the spare flop from the snapshot registers' leaf if the layout left its clock pin open
-set clock_pin [[$block findInst $flop] findITerm CLK]
-if {[$clock_pin getNet] eq "NULL"} {
-    set leaf [[[$low_bit findITerm CLK] getNet] getName]
-    eco_connect $flop CLK $leaf
-    puts "eco: $flop had no clock, now on the leaf $leaf of the snapshot registers"
-}
+# Stop on a spare flop without a clock
+# The release layout hangs every spare flop on a clock leaf. Joining one here would change the clock tree, which the
+# frozen check holds.
+set clock_net [[[$block findInst $flop] findITerm CLK] getNet]
+if {$clock_net eq "NULL"} { error "eco: $flop has no clock, so the layout is not the release one" }
+puts "eco: $flop is clocked by [$clock_net getName]"
 
 # Read the parity in ID bit 7 instead of its low tie
 foreach {inst pin} $readers {

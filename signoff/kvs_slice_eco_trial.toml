@@ -19,8 +19,7 @@ gds = "build/kvs_slice_eco/$eco/final/kvs_slice.gds"
 start = "build/kvs_slice_eco/$eco/start.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_*_flop_*"]
-reason = "a metal-only ECO on the routed release database; a spare flop whose clock pin the layout left open may join a clock leaf by metal"
+reason = "a metal-only ECO on the routed release database, whose spare flops are already on clock leaves"
 
 # Timing modes
 [[mode]]
