@@ -18,7 +18,7 @@ ECO_OUT      ?= build/signoff/$(DESIGN)_eco_$(ECO_NAME)
 ECO_MAKE = $(MAKE) --no-print-directory RESULTS_DIR=$(ECO_DIR) ECO_NAME=$(ECO_NAME) ECO_EDIT=$(ECO_EDIT) \
   ECO_PATCH=$(ECO_PATCH) ECO_START=$(ECO_START) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_DIR=$(ECO_DIR)
 
-.PHONY: eco-sources eco-synth eco-route eco-route-stage eco-gds eco-gds-stage eco eco-signoff eco-trial eco-trial-bad
+.PHONY: eco-sources eco-synth eco-route eco-route-stage eco-gds eco-gds-stage eco eco-picture eco-signoff eco-trial eco-trial-bad
 
 # Copy the sources and bench, apply the patch to the copy, and point a copy of design.json at it
 eco-sources:
@@ -58,6 +58,15 @@ eco-gds-stage:
 	    --empty 'fakeram.*' --out $(FINAL_DIR)/$(DESIGN).gds)
 
 eco: eco-synth eco-gds
+
+# Draw the rerouted nets of the ECO around the cells whose pins moved
+eco-picture:
+	@test -f $(ECO_DIR)/final/$(DESIGN).def || { echo "eco: no changed layout in $(ECO_DIR), run make eco first"; exit 1; }
+	@ECO_PICTURE_DEF=$(ECO_DIR)/final/$(DESIGN).def ECO_PICTURE_LOG=$(ECO_DIR)/logs/6_eco.log \
+	  ECO_PICTURE=$(ECO_DIR)/final/eco_nets.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -exit -no_splash -no_init -threads 1 flow/eco_picture.tcl > $(ECO_DIR)/logs/eco_picture.log 2>&1 < /dev/null || \
+	  { tail -n 5 $(ECO_DIR)/logs/eco_picture.log; echo "eco: picture FAILED, see $(ECO_DIR)/logs/eco_picture.log"; exit 1; }
+	@grep '^picture: ' $(ECO_DIR)/logs/eco_picture.log
 
 # Judge the ECO with its own configuration; the whole sign-off is not run
 eco-signoff:
