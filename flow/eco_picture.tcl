@@ -52,7 +52,7 @@ foreach name $cells {
 }
 puts "picture: [llength $nets] nets and [llength $cells] cells marked"
 
-# Draw the box of every touched cell with a margin, with the highlights over the cells alone
+# Draw the box of every touched cell with a margin, with the highlights and labels alone
 set margin 4.0
 set area [list \
     [expr {[tcl::mathfunc::min {*}[lmap item $box { lindex $item 0 }]] / $micron - $margin}] \
@@ -61,7 +61,7 @@ set area [list \
     [expr {[tcl::mathfunc::max {*}[lmap item $box { lindex $item 3 }]] / $micron + $margin}]]
 save_image -area $area -width $image_width \
     -display_option {{Nets/*} false} \
-    -display_option {{Instances/Physical/*} false} $picture
+    -display_option {{Instances/*} false} $picture
 if {![file exists $picture]} {
     error "picture: no image written to $picture"
 }
