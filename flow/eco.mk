@@ -5,9 +5,11 @@ ECO_NAME     ?= trial
 ECO_EDIT     ?= eco/$(ECO_NAME).tcl
 ECO_PATCH    ?= eco/trial.patch
 
-# Start from the layout of make final and the parasitics of make signoff-run
-ECO_START    ?= build/$(DESIGN)/6_final.odb
-ECO_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+# Start from the layout and synthesis of make final and the parasitics of make signoff-run
+ECO_START       ?= build/$(DESIGN)/6_final.odb
+ECO_START_SYNTH ?= build/$(DESIGN)/1_synth.v
+ECO_SPEF_DIR    ?= $(SIGNOFF_OUT)/parasitics
+ECO_NETLIST_EDIT ?= eco/trial_netlist.py
 
 ECO_DIR      ?= build/$(DESIGN)_eco/$(ECO_NAME)
 ECO_CONFIG   ?= signoff/$(DESIGN)_eco_trial.toml
@@ -18,7 +20,7 @@ ECO_OUT      ?= build/signoff/$(DESIGN)_eco_$(ECO_NAME)
 ECO_MAKE = $(MAKE) --no-print-directory RESULTS_DIR=$(ECO_DIR) ECO_NAME=$(ECO_NAME) ECO_EDIT=$(ECO_EDIT) \
   ECO_PATCH=$(ECO_PATCH) ECO_START=$(ECO_START) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_DIR=$(ECO_DIR)
 
-.PHONY: eco-sources eco-synth eco-route eco-route-stage eco-gds eco-gds-stage eco eco-picture eco-signoff eco-trial eco-trial-bad
+.PHONY: eco-sources eco-synth eco-reference eco-route eco-route-stage eco-gds eco-gds-stage eco eco-picture eco-signoff eco-trial eco-trial-bad
 
 # Copy the sources and bench, apply the patch to the copy, and point a copy of design.json at it
 eco-sources:
@@ -57,7 +59,15 @@ eco-gds-stage:
 	    $(addprefix --lef ,$(TECH_LEF) $(PLACE_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
 	    --empty 'fakeram.*' --out $(FINAL_DIR)/$(DESIGN).gds)
 
-eco: eco-synth eco-gds
+# Write the edit into the start's synthesis, which the equivalence check compares with the changed layout
+# A synthesis of the patched sources maps the whole block anew, and the proof of a CRC register against the
+# layout then ran out of its conflict limit.
+eco-reference:
+	@test -f $(ECO_START_SYNTH) || { echo "eco: no synthesized netlist at $(ECO_START_SYNTH), run make final or set ECO_START_SYNTH"; exit 1; }
+	@mkdir -p $(ECO_DIR)
+	python3 $(ECO_NETLIST_EDIT) --synth $(ECO_START_SYNTH) --out $(ECO_DIR)/1_synth_edited.v
+
+eco: eco-synth eco-reference eco-gds
 
 # Draw the rerouted nets of the ECO around the cells whose pins moved
 eco-picture:

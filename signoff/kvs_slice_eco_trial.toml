@@ -6,9 +6,9 @@ design = "build/kvs_slice_eco/$eco/source/design.json"
 [vars]
 eco = "trial"
 
-# The patched sources' synthesis and the changed layout of make eco-trial (or -D eco=trial_bad)
+# The start's synthesis with the edit written into it, and the changed layout of make eco-trial (or -D eco=trial_bad)
 [files]
-synth = "build/kvs_slice_eco/$eco/1_synth.v"
+synth = "build/kvs_slice_eco/$eco/1_synth_edited.v"
 def = "build/kvs_slice_eco/$eco/final/kvs_slice.def"
 gds = "build/kvs_slice_eco/$eco/final/kvs_slice.gds"
 
