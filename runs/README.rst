@@ -38,7 +38,7 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 26   25_floorplan_trial        e0c1963    global route  -139.1      \-        \-           1         \-       \-           \-
 27   25_floorplan_trial        e0c1963    global route  -193.1      \-        \-           18        \-       \-           \-
 28   28_shift_gate_case        275cf32    check         \-          \-        \-           \-        \-       \-           \-
-29   29_eco_rehearsal          d807cf2    ECO trial     +49.1       0         +7.4         \-        0        \-           \-
+29   29_eco_rehearsal          7ed465b    ECO trial     +48.9       0         +7.1         \-        0        \-           \-
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -59,7 +59,7 @@ machine with the same figures: its recorded sign-off, the review draw with
 ``--seed 1``, which failed on mutants, and the release run. Rows 25 to 27
 compare release 1.1's macro row (rebuilt, with the flow's own figures) with
 two rows spread over the whole strip, both stopped at global routing.
-Row 29 is a metal-only ECO on the preliminary 1.2 layout, with the
+Row 29 is a metal-only ECO on the release 1.2 layout, with the
 sign-off's logic and timing groups only.
 The full sign-off figures of run 22 are in ``signoff.csv``, which ``signoff
 run --record`` writes and a release run compares against.
