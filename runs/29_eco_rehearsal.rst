@@ -92,7 +92,7 @@ DEF and netlist                        2 s
 Extraction and timing after            7 s
 GDS merge                              73 s
 ``make eco`` in all                    136 s
-Sign-off, logic and timing groups      34 min
+Sign-off, logic and timing groups      27 min
 Sign-off, bench on the patched RTL     188 s
 =====================================  ========
 
@@ -184,11 +184,12 @@ ran::
     PASS  parasitics   3 of 3 items passed, 867 s
     PASS  corners      17 of 17 items passed, 869 s
     PASS  slack        96 of 96 items passed, 870 s
-    PASS  exceptions   3 of 3 items passed, 2014 s
-    PASS  clocks       44 of 44 items passed, 2015 s
-    PASS  constrained  33 of 33 items passed, 2016 s
-    PASS  sdc          44 of 44 items passed, 2016 s
-    figures: setup_slack_ns=0.048932 hold_slack_ns=0.00712 timed_endpoints=97340
+    PASS  exceptions   3 of 3 items passed, 1585 s
+    PASS  clocks       44 of 44 items passed, 1585 s
+    PASS  constrained  33 of 33 items passed, 1586 s
+    PASS  sdc          44 of 44 items passed, 1587 s
+    figures: synth_cells=40650 period_ns=1.176 setup_slack_ns=0.048932 hold_slack_ns=0.00712 timed_endpoints=97340
+    SIGNOFF PARTIAL kvs_slice_eco-trial (not signed off): 14 passed
 
 The first run took the patched sources' synthesis as ``files.synth``, as
 the run on the preliminary layout had done. It passed every check but
