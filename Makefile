@@ -135,6 +135,7 @@ include checks/unit_regions.mk
 include checks/bus_length.mk
 include checks/atpg.mk
 include flow/signoff.mk
+include flow/eco.mk
 
 # The README's picture, from the routed layout picture of the final stage
 .PHONY: readme-picture
