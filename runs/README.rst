@@ -39,6 +39,11 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 27   25_floorplan_trial        e0c1963    global route  -193.1      \-        \-           18        \-       \-           \-
 28   28_shift_gate_case        275cf32    check         \-          \-        \-           \-        \-       \-           \-
 29   29_eco_rehearsal          7ed465b    ECO trial     +48.9       0         +7.1         \-        0        \-           \-
+30   30_signoff_1_2            3b09a77    sign-off      +48.9       0         +7.1         0         0        8,914        68,324
+31   30_signoff_1_2            fc24d16    record        +48.9       0         +7.1         0         0        8,914        68,324
+32   30_signoff_1_2            b65288d    release       +48.9       0         +7.1         0         0        8,914        68,324
+33   33_path_groups_1_2        b65288d    check         +48.9       0         +7.1         \-        \-       \-           \-
+34   34_coverage_1_2           b65288d    check         \-          \-        \-           \-        \-       \-           \-
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -59,7 +64,12 @@ machine with the same figures: its recorded sign-off, the review draw with
 ``--seed 1``, which failed on mutants, and the release run. Rows 25 to 27
 compare release 1.1's macro row (rebuilt, with the flow's own figures) with
 two rows spread over the whole strip, both stopped at global routing.
-Row 29 is a metal-only ECO on the release 1.2 layout, with the
-sign-off's logic and timing groups only.
-The full sign-off figures of run 22 are in ``signoff.csv``, which ``signoff
-run --record`` writes and a release run compares against.
+Row 28 is a timer case of one clock gate and one flop. Row 29 is a
+metal-only ECO on the release 1.2 layout, with the sign-off's logic and
+timing groups only, and is not released. Rows 30 to 32 are the layout of
+release 1.2 with spare cells and revision bits: its first sign-off, which
+failed only the record of 1.1, the recorded sign-off and the release run.
+Row 33 measures its path groups and row 34 grades its stitched netlist and
+simulates its pattern set on its routed netlist. The full sign-off figures
+of run 31 are in ``signoff.csv``, which ``signoff run --record`` writes and
+a release run compares against.
