@@ -313,7 +313,8 @@ other        \-      bypass           1
 ===========  ======  ===============  ==============================================
 
 The IDCODE is version 1, part number 0x4B56 and manufacturer field 0. The chip
-TAP owns the chip's own code.
+TAP owns the chip's own code. The block has no boundary register, so SAMPLE,
+PRELOAD and EXTEST are not offered.
 
 The IDCODE version (bits 31:28) and the ID register's bits 7:0 are the block's
 revision. Each bit is set by a pair of tie cells that a change of metal and
@@ -331,9 +332,9 @@ ID 0 to 7         ``u_core.u_counters.u_id_N.u_high``,        ``u_core.u_counter
                   (N = 0 to 7)                                N = 1 to 7
 ================  ==========================================  ======================================
 
-To set bit N to 1, cut the loads of ``BIT.low`` from its wire and join them to
-``BIT.high``, and the reverse to set it to 0. The two cells of a pair abut. The block has no boundary register, so SAMPLE,
-PRELOAD and EXTEST are not offered.
+To set a bit to 1, cut the loads of ``BIT.low`` from its wire and join them to
+``BIT.high``, and the reverse to set it to 0. The two cells of a pair stand
+within 0.7 um of each other.
 
 BIST_CTRL, shifted in and applied at Update-DR:
 
