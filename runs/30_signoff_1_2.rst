@@ -142,6 +142,22 @@ Lock bound                                 7 cycles, limit 8
 Test procedure with routed delays          BIST at SS, flush at FF and SS, passed
 =========================================  ==========================================
 
+A clean clone
+-------------
+
+``make signoff`` on a clean clone of commit cf8343a, with the machine
+otherwise idle, rebuilt the layout (its DEF has the same md5, a45f22f2, as
+the build above), gave SIGNOFF PASS with the figures of run 31 and passed
+all 16 checks, in 2,219 s::
+
+    SIGNOFF PASS kvs_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    signoff-checks: every check passed in 791 s
+    signoff: the sign-off and every check passed on build/kvs_slice/final/kvs_slice.def
+
+The lock is not applicable there, since the clone stands outside the
+project's working copy. ``.ci/run`` in a clean clone of f3e058b with an
+empty HOME passed in 7 minutes 34 seconds.
+
 What was not run
 ----------------
 
