@@ -276,3 +276,28 @@ The review of release 1.1's layout and constraints added two rows.
      - None: the macro row spread over the whole strip lost 160 ps of setup
        and overflowed at global route, so the row stays.
      - Floorplan trial (run 25), ``macro_row`` setting.
+
+The change of release 1.3 adds one row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - STATUS shows that BIST is busy (bit 2) or done (bit 3) but not its
+       outcome, which sits only in the TAP's 244-bit BIST_RESULT. Whatever
+       polls STATUS over the control ring cannot tell a failed run from a
+       passing one without a test controller on the TAP.
+     - medium
+     - STATUS bit 4, "BIST failed": 1 while done is high and a macro of
+       the run's mask has a record with pass low and a nonzero March
+       element, from the collars' record flops. Made in metal and vias on
+       release 1.2's routed database from spare gates (release 1.3).
+     - Testbench runs mbist_fault (1 after done), mbist_all and an
+       empty-mask run (0). Equivalence of the ECO layout with the edited
+       synthesis, and of its netlist with the RTL.

@@ -19,6 +19,7 @@ module kvs_counters
   input  logic                clear_busy,
   input  logic                bist_busy,
   input  logic                bist_done,
+  input  logic                bist_failed,
 
   // Register access
   input  logic                reg_req,
@@ -40,7 +41,7 @@ module kvs_counters
   localparam logic [7:0] ADDRESS_COUNTER_FIRST = 8'h10;
   localparam logic [7:0] ADDRESS_COUNTER_LAST = 8'h10 + 8'(2 * COUNTERS - 1);
   localparam logic [23:0] SLICE_TYPE = 24'h4B5653;
-  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic [7:0] REVISION = 8'h02;
 
   logic [COUNTERS-1:0] events_q;
   logic [39:0]         counter [COUNTERS];
@@ -129,7 +130,7 @@ module kvs_counters
     end else begin
       case (reg_addr)
         ADDRESS_ID: read_value = {SLICE_TYPE, revision};
-        ADDRESS_STATUS: read_value = {28'd0, bist_done, bist_busy, clear_busy, serving};
+        ADDRESS_STATUS: read_value = {27'd0, bist_failed, bist_done, bist_busy, clear_busy, serving};
         ADDRESS_CONFIG: read_value = 32'(INFLIGHT_ENTRIES);
         ADDRESS_TEST: read_value = {31'd0, macro_bypass_q};
         default: read_value = '0;

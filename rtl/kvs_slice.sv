@@ -97,6 +97,8 @@ module kvs_slice #(
   logic                bist_finish;
   logic [11:0]         bist_mask;
   logic [11:0][19:0]   bist_records;
+  logic [11:0]         bist_macro_failed;
+  logic                bist_failed;
 
   // Macro bypass for scan capture
   logic                macro_bypass_enable;
@@ -153,6 +155,7 @@ module kvs_slice #(
     .clear_start  (clear_start),
     .bist_busy    (bist_busy),
     .bist_done    (bist_done),
+    .bist_failed  (bist_failed),
     .reg_req      (reg_req),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -455,6 +458,15 @@ module kvs_slice #(
     .bist_select  (bist_mask[11]),
     .bist_record  (bist_records[11])
   );
+
+  // BIST outcome for STATUS bit 4: done, and a macro of the run's mask failed
+  // A record reads zero outside the mask. A failed macro's record has pass low and the March element of its
+  // first miss, which is never zero, since element 0 only writes.
+  for (genvar macro = 0; macro < 12; macro++) begin : g_macro_failed
+    assign bist_macro_failed[macro] = !bist_records[macro][0] && (bist_records[macro][19:17] != 3'd0);
+  end
+
+  assign bist_failed = bist_done && (bist_macro_failed != 12'd0);
 
   // Run March C- on the macros
   kvs_mbist u_mbist (
