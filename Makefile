@@ -66,7 +66,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all kit synth floorplan place picture clean
+.PHONY: all kit base-sources synth floorplan place picture clean
 
 all: picture
 
@@ -74,10 +74,22 @@ kit:
 	$(call run_stage,0_kit,flow/kit.tcl $(SETTINGS) $(PLATFORM_DIR)/lib/NLDM/fakeram*.lib,$(KIT_DIR),$(KIT_LIBS),\
 	  tclsh flow/kit.tcl)
 
+# The layout's base layers are release 1.2's, so synthesis reads rtl/ with release 1.3's change taken out
+# Release 1.3 is a metal-only edit of that layout (eco/release_1_3.edits), which rtl/ describes.
+BASE_PATCH     := eco/release_1_3.patch
+BASE_SOURCES   := $(RESULTS_DIR)/base_sources
+BASE_RTL_FILES  = $(addprefix $(BASE_SOURCES)/,$(RTL_FILES))
+
+base-sources:
+	@rm -rf $(BASE_SOURCES) && mkdir -p $(BASE_SOURCES) && cp -r rtl $(BASE_SOURCES)/
+	@patch -s -R -d $(BASE_SOURCES) -p1 -i $(CURDIR)/$(BASE_PATCH) || { echo "synth: $(BASE_PATCH) does not come out of rtl/"; exit 1; }
+	@echo "synth: rtl/ without $(BASE_PATCH) in $(BASE_SOURCES)"
+
 synth: kit
-	$(call run_stage,1_synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SETTINGS) $(KIT_LIBS) $(TOOL_FILES) flow/unit_counts.py,$(SYNTH_VERSION) $(RTL_FILES),\
+	$(call run_stage,1_synth,$(DESIGN_JSON) $(RTL_FILES) $(BASE_PATCH) $(SDC_FILES) $(SETTINGS) $(KIT_LIBS) $(TOOL_FILES) flow/unit_counts.py,$(SYNTH_VERSION) $(RTL_FILES),\
 	  $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/synth_by_unit.txt $(SYNTH_GUIDES),\
-	  $(SYNTH_RUN) && python3 flow/unit_counts.py $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/synth_by_unit.txt $(PLACE_LEFS))
+	  $(MAKE) --no-print-directory base-sources && RTL_FILES="$(BASE_RTL_FILES)" $(SYNTH_RUN) && \
+	  python3 flow/unit_counts.py $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/synth_by_unit.txt $(PLACE_LEFS))
 
 floorplan: synth
 	$(call run_stage,2_1_floorplan,$(RESULTS_DIR)/1_synth.v $(SDC_FILES) $(SETTINGS) flow/floorplan.tcl flow/common.tcl $(KIT_LIBS) $(TOOL_FILES),$(PNR_VERSION),\

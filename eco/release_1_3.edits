@@ -184,7 +184,8 @@ spare_51_oai22_0 B2 u_key_mem_3.u_collar.pass$_DFFE_PP_/QN
 spare_51_oai22_0 Y eco_key_3_not_failed
 
 # Any macro failed: NAND2 and NOR2 in turn over the eight collars in the middle of the band (x = 214 to
-# 265 um), the two at x = 322 um and the two at x = 385 um
+# 265 um), and over the two at x = 322 um and the two at x = 385 um. An INVx2 or a BUFx2 drives each long wire,
+# and the x1 gates drive short ones.
 spare_46_nand2_0 A eco_key_1_not_failed
 spare_46_nand2_0 B eco_meta_1_not_failed
 spare_46_nand2_0 Y eco_fail_a
@@ -209,39 +210,56 @@ spare_20_nand2_1 Y eco_fail_middle
 spare_50_nand2_0 A eco_meta_2_not_failed
 spare_50_nand2_0 B eco_meta_3_not_failed
 spare_50_nand2_0 Y eco_fail_meta_east
-spare_52_nand2_0 A eco_key_2_not_failed
-spare_52_nand2_0 B eco_key_3_not_failed
-spare_52_nand2_0 Y eco_fail_key_east
+spare_51_nand2_0 A eco_key_2_not_failed
+spare_51_nand2_0 B eco_key_3_not_failed
+spare_51_nand2_0 Y eco_fail_key_east
 spare_50_nor2_1 A eco_fail_meta_east
 spare_50_nor2_1 B eco_fail_key_east
 spare_50_nor2_1 Y eco_pass_east
-spare_48_inv_0 A eco_pass_east
-spare_48_inv_0 Y eco_fail_east
-spare_47_nor2_1 A eco_fail_middle
-spare_47_nor2_1 B eco_fail_east
-spare_47_nor2_1 Y eco_pass_all
+spare_50_inv_0 A eco_pass_east
+spare_50_inv_0 Y eco_fail_east_1
+spare_48_buf_0 A eco_fail_east_1
+spare_48_buf_0 Y eco_fail_east
+spare_20_nor2_1 A eco_fail_middle
+spare_20_nor2_1 B eco_fail_east
+spare_20_nor2_1 Y eco_pass_all
 
-# BIST failed: done, and a macro failed; from done's QN
-spare_19_nor2_1 A u_mbist.done$_DFFE_PP_/QN
-spare_19_nor2_1 B eco_pass_all
-spare_19_nor2_1 Y eco_bist_failed
+# Inverters along the 200 um from island 20 (x = 232 um) to the read data register of bit 4 (x = 30 um)
+spare_20_inv_0 A eco_pass_all
+spare_20_inv_0 Y eco_fail_all_1
+spare_13_inv_0 A eco_fail_all_1
+spare_13_inv_0 Y eco_pass_all_2
+spare_07_inv_0 A eco_pass_all_2
+spare_07_inv_0 Y eco_fail_all
 
-# Buffers along the 190 um from island 19 (x = 232 um) to the read multiplexer (x = 44 um)
-spare_16_buf_0 A eco_bist_failed
-spare_16_buf_0 Y eco_bist_failed_1
-spare_10_buf_0 A eco_bist_failed_1
-spare_10_buf_0 Y eco_bist_failed_2
-spare_07_buf_0 A eco_bist_failed_2
-spare_07_buf_0 Y eco_bist_failed_3
+# Done's QN to the counters through buffers, off the macros' path
+spare_16_buf_0 A u_mbist.done$_DFFE_PP_/QN
+spare_16_buf_0 Y eco_done_n_1
+spare_10_buf_0 A eco_done_n_1
+spare_10_buf_0 Y eco_done_n_2
+spare_07_buf_0 A eco_done_n_2
+spare_07_buf_0 Y eco_done_n
 
-# STATUS bit 4. _58665_ decodes address 0x01 (STATUS) for bit 3's read. _58708_ gives bit 4 of the ID and
-# CONFIG reads, which the inverter _58709_ passes into the read multiplexer. The inverter takes instead
-# _58708_ | (STATUS & BIST failed).
-spare_04_aoi22_0 A1 _58665_/Y
-spare_04_aoi22_0 A2 eco_bist_failed_3
-spare_04_aoi22_0 B1 _58708_/Y
-spare_04_aoi22_0 B2 _58708_/Y
-spare_04_aoi22_0 Y eco_status_4_n
-spare_04_inv_0 A eco_status_4_n
-spare_04_inv_0 Y eco_status_4
-_58709_ A eco_status_4
+# STATUS bit 4, at the register's input. _58714_ loads the register: with reg_req high it takes the inverse of
+# _58713_, the read data of bit 4 (zero on a write). _58665_ decodes address 0x01 (STATUS) for bit 3's read,
+# _43545_ gives reg_req and _43544_ reg_write. _58714_ takes instead _58713_ & ~(STATUS read & done & a macro
+# failed), so the macros' path passes two gates in place of the whole read multiplexer.
+spare_03_nand2_0 A _58665_/Y
+spare_03_nand2_0 B _43545_/Y
+spare_03_nand2_0 Y eco_status_request_n
+spare_03_nor2_0 A eco_status_request_n
+spare_03_nor2_0 B _43544_/Y
+spare_03_nor2_0 Y eco_status_read
+spare_03_inv_0 A eco_status_read
+spare_03_inv_0 Y eco_status_read_n
+spare_03_nor2_1 A eco_status_read_n
+spare_03_nor2_1 B eco_done_n
+spare_03_nor2_1 Y eco_status_done
+spare_03_inv_1 A _58713_/Y
+spare_03_inv_1 Y eco_read_4
+spare_03_aoi22_0 A1 eco_status_done
+spare_03_aoi22_0 A2 eco_fail_all
+spare_03_aoi22_0 B1 eco_read_4
+spare_03_aoi22_0 B2 eco_read_4
+spare_03_aoi22_0 Y eco_read_4_n
+_58714_ B eco_read_4_n

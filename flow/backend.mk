@@ -12,7 +12,7 @@ CELL_GDS      := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 LAYER_MAP     := $(PLATFORM_DIR)/KLayout/asap7.lyt
 BACKEND_FILES := $(SDC_FILES) $(SETTINGS) flow/common.tcl $(KIT_LIBS) $(TOOL_FILES)
 
-.PHONY: detail_place cts route clock_eco final final_views gds power_sources layout_picture
+.PHONY: detail_place cts route clock_eco base final final_views gds power_sources layout_picture
 
 detail_place: $(PLACED_TARGET)
 	$(call run_stage,3_4_detail_place,$(RESULTS_DIR)/$(PLACED_STAGE).odb $(BACKEND_FILES) flow/detail_place.tcl,$(PNR_VERSION) $(NUM_THREADS) $(PLACED_STAGE),\
@@ -36,10 +36,28 @@ clock_eco: route
 
 final: route clock_eco gds power_sources layout_picture
 
-final_views: clock_eco
-	$(call run_stage,6_1_final,$(RESULTS_DIR)/5_3_clock_eco.odb $(BACKEND_FILES) flow/final.tcl checks/clock_report.tcl,$(PNR_VERSION) $(NUM_THREADS),\
-	  $(RESULTS_DIR)/6_final.odb $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef,\
+# The base layout is release 1.2's, which the ECO of release 1.3 starts from
+BASE_DIR := $(RESULTS_DIR)/base
+
+base: clock_eco
+	$(call run_stage,6_1_base,$(RESULTS_DIR)/5_3_clock_eco.odb $(BACKEND_FILES) flow/final.tcl checks/clock_report.tcl,$(PNR_VERSION) $(NUM_THREADS),\
+	  $(RESULTS_DIR)/6_1_base.odb $(BASE_DIR)/$(DESIGN).def $(BASE_DIR)/$(DESIGN).v $(BASE_DIR)/$(DESIGN).spef,\
 	  $(PNR_RUN) flow/final.tcl)
+
+# Release 1.3: the metal-only edit on the base's routed database, and the same edit on its synthesis
+RELEASE_EDIT  := eco/release_1_3.tcl
+RELEASE_EDITS := eco/release_1_3.edits
+RELEASE_SYNTH := $(RESULTS_DIR)/1_synth_eco.v
+
+final_views: base
+	$(call run_stage,6_5_eco,$(RESULTS_DIR)/6_1_base.odb $(BASE_DIR)/$(DESIGN).spef $(RELEASE_EDIT) $(RELEASE_EDITS) $(BACKEND_FILES) flow/eco.tcl,$(PNR_VERSION) $(NUM_THREADS),\
+	  $(RESULTS_DIR)/6_final.odb $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef,\
+	  ECO_START=$(RESULTS_DIR)/6_1_base.odb ECO_SPEF_SLOW=$(BASE_DIR)/$(DESIGN).spef ECO_SPEF_FAST=$(BASE_DIR)/$(DESIGN).spef \
+	  ECO_EDIT=$(RELEASE_EDIT) $(PNR_RUN) flow/eco.tcl)
+	@grep '^eco: ' $(LOG_DIR)/6_5_eco.log | grep -v 'moved from\|taken off' | sed 's/^/  /'
+	$(call run_stage,6_5_eco_synth,$(RESULTS_DIR)/1_synth.v $(RELEASE_EDITS) eco/edit_netlist.py flow/settings.tcl,,\
+	  $(RELEASE_SYNTH),\
+	  python3 eco/edit_netlist.py --synth $(RESULTS_DIR)/1_synth.v --edits $(RELEASE_EDITS) --settings flow/settings.tcl --out $(RELEASE_SYNTH))
 
 gds: final_views
 	$(call run_stage,6_2_gds,$(FINAL_DIR)/$(DESIGN).def flow/stream_gds.py $(LAYER_MAP) $(CELL_GDS),,\

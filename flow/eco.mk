@@ -6,7 +6,7 @@ ECO_EDIT     ?= eco/$(ECO_NAME).tcl
 ECO_PATCH    ?= eco/trial.patch
 
 # Start from the layout and synthesis of make final and the parasitics of make signoff-run
-ECO_START       ?= build/$(DESIGN)/6_final.odb
+ECO_START       ?= build/$(DESIGN)/6_1_base.odb
 ECO_START_SYNTH ?= build/$(DESIGN)/1_synth.v
 ECO_SPEF_DIR    ?= $(SIGNOFF_OUT)/parasitics
 ECO_NETLIST_EDIT ?= eco/trial_netlist.py
@@ -45,7 +45,8 @@ eco-route:
 eco-route-stage:
 	$(call run_stage,6_eco,$(ECO_START) $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef $(ECO_EDIT) $(wildcard eco/*.tcl) $(BACKEND_FILES) flow/eco.tcl,$(PNR_VERSION) $(NUM_THREADS),\
 	  $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/start.def $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef,\
-	  ECO_START=$(ECO_START) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_EDIT=$(ECO_EDIT) $(PNR_RUN) flow/eco.tcl)
+	  ECO_START=$(ECO_START) ECO_START_DEF=$(RESULTS_DIR)/start.def ECO_SPEF_SLOW=$(ECO_SPEF_DIR)/SS.spef \
+	  ECO_SPEF_FAST=$(ECO_SPEF_DIR)/FF.spef ECO_EDIT=$(ECO_EDIT) $(PNR_RUN) flow/eco.tcl)
 	@grep '^eco: ' $(LOG_DIR)/6_eco.log | sed 's/^/  /'
 
 # Stream the changed layout

@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set start_db  $::env(ECO_START)
-set spef_dir  $::env(ECO_SPEF_DIR)
 set edit      $::env(ECO_EDIT)
 set final_dir $results_dir/final
 file mkdir $final_dir $reports_dir
@@ -23,9 +22,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 puts "eco: start $start_db, [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
 
-# Write the start as DEF for the frozen check
-write_def $results_dir/start.def
-step_done "read and start DEF"
+# Write the start as DEF for the frozen check, where the start has none of its own
+if {[info exists ::env(ECO_START_DEF)]} {
+    write_def $::env(ECO_START_DEF)
+}
+step_done "read"
 
 # Time the start on the sign-off's parasitics
 proc report_slack {when} {
@@ -39,8 +40,8 @@ proc report_slack {when} {
             [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
     }
 }
-foreach {corner file} {slow SS fast FF} {
-    read_spef -corner $corner $spef_dir/$file.spef
+foreach {corner variable} {slow ECO_SPEF_SLOW fast ECO_SPEF_FAST} {
+    read_spef -corner $corner $::env($variable)
 }
 report_slack before
 step_done "timing before"

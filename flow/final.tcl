@@ -1,4 +1,4 @@
-# Final views and reports
+# Base layout and reports
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -6,11 +6,11 @@ read_db $results_dir/5_3_clock_eco.odb
 read_corner_libraries
 set ::clock_tree_built 1
 read_constraints
-set final_dir $results_dir/final
+set final_dir $results_dir/base
 file mkdir $final_dir
 
 # Write the layout before extraction, which drops the router's patches from the database
-save_stage 6_final
+save_stage 6_1_base
 write_def $final_dir/$design.def
 set physical_cells [concat $filler_cells $tap_master]
 write_verilog -remove_cells $physical_cells $final_dir/$design.v

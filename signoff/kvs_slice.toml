@@ -2,10 +2,20 @@
 include = ["signoff/kvs_slice.limits.toml", "signoff/kvs_slice.power.toml"]
 design = "design.json"
 
+# Release 1.3: the metal-only edit on release 1.2's layout, and the same edit on release 1.2's synthesis
 [files]
-synth = "build/kvs_slice/1_synth.v"
+synth = "build/kvs_slice/1_synth_eco.v"
 def = "build/kvs_slice/final/kvs_slice.def"
 gds = "build/kvs_slice/final/kvs_slice.gds"
+
+# Release 1.2's routed layout, rebuilt by make, keeps its base layers, placement, clock tree and pins
+# Signal wires lie on M2 to M7 and reach the cell pins by V1 vias, whose enclosures count on M1, so the edit may
+# change M1 to M7. V7 to M9 hold the supply grid alone and must stay as they are.
+[frozen]
+start = "build/kvs_slice/base/kvs_slice.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "release 1.3 is a metal-only change of release 1.2, made from spare cells already placed and clocked"
 
 # Timing modes
 [[mode]]
