@@ -5,7 +5,8 @@ import argparse
 import re
 import sys
 
-INSTANCE = re.compile(r"^  (\S+) (\\\S+ |\S+) \(\n((?:    \.\w+\([^()]*\),?\n)*)  \);\n", re.M)
+# Instances as synthesis writes them, one pin a line, or as the layout writes them, pins from the first line on
+INSTANCE = re.compile(r"^ {1,2}(\w+) (\\\S+ |\S+) \(((?:\s*\.\w+\([^()]*\),?)*)\s*\);\n", re.M)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 OUTPUTS = {"Y", "QN", "Q", "H", "L", "CON", "SN", "GCLK"}
 
@@ -25,7 +26,8 @@ def spare_masters(settings):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--synth", required=True, help="synthesized netlist of the start layout")
+    parser.add_argument("--synth", required=True,
+                        help="netlist of the start layout; spare cells that it lacks are added, as in its synthesis")
     parser.add_argument("--edits", required=True, help="the edit's list of connections")
     parser.add_argument("--settings", required=True, help="flow settings with the spare mix")
     parser.add_argument("--out", required=True, help="edited netlist")
@@ -80,13 +82,14 @@ def main():
         else:
             net = signal
             new_nets.add(net)
-        if cell.startswith("spare_"):
+        if cell.startswith("spare_") and cell not in instances:
             kind = re.fullmatch(r"spare_\d+_([a-z0-9]+)_\d+", cell)
             if not kind or kind.group(1) not in masters:
                 sys.exit(f"eco: {args.edits}:{number}: {cell} is no spare of the mix")
             added.setdefault(cell, (masters[kind.group(1)], {}))[1][pin] = net
         else:
-            pin_net(cell, pin)
+            if cell not in instances:
+                sys.exit(f"eco: {args.synth} has no instance {cell}")
             moves.setdefault(cell, {})[pin] = net
 
     # Rewrite the moved pins, from the end so that earlier offsets hold
