@@ -121,6 +121,19 @@ include flow/backend.mk
 EQUIV_STAGE := 3_3_stitch
 EQUIV_AFTER := stitch
 include tools/equiv.mk
+
+# The stitched netlist with release 1.3's edit, which the checks that hold a netlist to rtl/ take
+STITCH_ECO_NETLIST := $(RESULTS_DIR)/3_3_stitch_eco.v
+CAPTURE_NETLIST    ?= $(STITCH_ECO_NETLIST)
+SCAN_NETLIST       ?= $(STITCH_ECO_NETLIST)
+BIST_NETLIST       ?= $(STITCH_ECO_NETLIST)
+LOCK_NETLIST       ?= $(STITCH_ECO_NETLIST)
+
+.PHONY: stitch-eco
+stitch-eco: netlist
+	$(call run_stage,3_3_stitch_eco,$(EQUIV_NETLIST) $(RELEASE_EDITS) eco/edit_netlist.py flow/settings.tcl,,\
+	  $(STITCH_ECO_NETLIST),\
+	  python3 eco/edit_netlist.py --synth $(EQUIV_NETLIST) --edits $(RELEASE_EDITS) --settings flow/settings.tcl --out $(STITCH_ECO_NETLIST))
 include model/model.mk
 
 # Continuous integration: sign-off of the sources and bench, then the flow through global placement

@@ -13,7 +13,7 @@ BENCH_TOP   := $(shell python3 -c 'import json, sys; print(json.load(open(sys.ar
 BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 # Rebuild the flow's netlist first when a check takes it
-netlist_for = $(if $(filter $(EQUIV_NETLIST),$(1)),netlist)
+netlist_for = $(if $(filter $(EQUIV_NETLIST),$(1)),netlist)$(if $(filter $(STITCH_ECO_NETLIST),$(1)),stitch-eco)
 
 .PHONY: checks checks-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad \
 	bist-netlist bist-netlist-bad slvt-share slvt-share-bad

@@ -241,11 +241,12 @@ spare_07_buf_0 A eco_done_n_2
 spare_07_buf_0 Y eco_done_n
 
 # STATUS bit 4, at the register's input. _58714_ loads the register: with reg_req high it takes the inverse of
-# _58713_, the read data of bit 4 (zero on a write). _58665_ decodes address 0x01 (STATUS) for bit 3's read,
-# _43545_ gives reg_req and _43544_ reg_write. _58714_ takes instead _58713_ & ~(STATUS read & done & a macro
-# failed), so the macros' path passes two gates in place of the whole read multiplexer.
+# _58713_, the read data of bit 4 (zero on a write), and its pin A2 is reg_req. _58665_ decodes address 0x01
+# (STATUS) for bit 3's read, and _43544_ gives reg_write. _58714_ takes instead _58713_ & ~(STATUS read & done &
+# a macro failed), so the macros' path passes two gates in place of the whole read multiplexer. Repair after
+# synthesis rebuffered reg_req and reused _43545_'s output for its inverse, so the edit takes reg_req from _58714_.
 spare_03_nand2_0 A _58665_/Y
-spare_03_nand2_0 B _43545_/Y
+spare_03_nand2_0 B _58714_/A2
 spare_03_nand2_0 Y eco_status_request_n
 spare_03_nor2_0 A eco_status_request_n
 spare_03_nor2_0 B _43544_/Y

@@ -37,7 +37,9 @@ clock_eco: route
 final: route clock_eco gds power_sources layout_picture
 
 # The base layout is release 1.2's, which the ECO of release 1.3 starts from
-BASE_DIR := $(RESULTS_DIR)/base
+BASE_DIR  := $(RESULTS_DIR)/base
+BASE_ODB  ?= $(RESULTS_DIR)/6_1_base.odb
+BASE_SPEF ?= $(BASE_DIR)/$(DESIGN).spef
 
 base: clock_eco
 	$(call run_stage,6_1_base,$(RESULTS_DIR)/5_3_clock_eco.odb $(BACKEND_FILES) flow/final.tcl checks/clock_report.tcl,$(PNR_VERSION) $(NUM_THREADS),\
@@ -50,9 +52,9 @@ RELEASE_EDITS := eco/release_1_3.edits
 RELEASE_SYNTH := $(RESULTS_DIR)/1_synth_eco.v
 
 final_views: base
-	$(call run_stage,6_5_eco,$(RESULTS_DIR)/6_1_base.odb $(BASE_DIR)/$(DESIGN).spef $(RELEASE_EDIT) $(RELEASE_EDITS) $(BACKEND_FILES) flow/eco.tcl,$(PNR_VERSION) $(NUM_THREADS),\
+	$(call run_stage,6_5_eco,$(BASE_ODB) $(BASE_SPEF) $(RELEASE_EDIT) $(RELEASE_EDITS) $(BACKEND_FILES) flow/eco.tcl,$(PNR_VERSION) $(NUM_THREADS),\
 	  $(RESULTS_DIR)/6_final.odb $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef,\
-	  ECO_START=$(RESULTS_DIR)/6_1_base.odb ECO_SPEF_SLOW=$(BASE_DIR)/$(DESIGN).spef ECO_SPEF_FAST=$(BASE_DIR)/$(DESIGN).spef \
+	  ECO_START=$(BASE_ODB) ECO_SPEF_SLOW=$(BASE_SPEF) ECO_SPEF_FAST=$(BASE_SPEF) \
 	  ECO_EDIT=$(RELEASE_EDIT) $(PNR_RUN) flow/eco.tcl)
 	@grep '^eco: ' $(LOG_DIR)/6_5_eco.log | grep -v 'moved from\|taken off' | sed 's/^/  /'
 	$(call run_stage,6_5_eco_synth,$(RESULTS_DIR)/1_synth.v $(RELEASE_EDITS) eco/edit_netlist.py flow/settings.tcl,,\

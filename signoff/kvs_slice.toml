@@ -3,10 +3,13 @@ include = ["signoff/kvs_slice.limits.toml", "signoff/kvs_slice.power.toml"]
 design = "design.json"
 
 # Release 1.3: the metal-only edit on release 1.2's layout, and the same edit on release 1.2's synthesis
+[vars]
+layout = "build/kvs_slice"
+
 [files]
-synth = "build/kvs_slice/1_synth_eco.v"
-def = "build/kvs_slice/final/kvs_slice.def"
-gds = "build/kvs_slice/final/kvs_slice.gds"
+synth = "$layout/1_synth_eco.v"
+def = "$layout/final/kvs_slice.def"
+gds = "$layout/final/kvs_slice.gds"
 
 # Release 1.2's routed layout, rebuilt by make, keeps its base layers, placement, clock tree and pins
 # Signal wires lie on M2 to M7 and reach the cell pins by V1 vias, whose enclosures count on M1, so the edit may
