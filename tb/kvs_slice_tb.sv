@@ -18,7 +18,7 @@ module kvs_slice_tb;
   localparam bit [3:0] IR_BIST_CTRL = 4'h8;
   localparam bit [3:0] IR_BIST_RESULT = 4'h9;
   localparam bit [3:0] IR_BYPASS = 4'hF;
-  localparam bit [31:0] IDCODE_VALUE = 32'h14B5_6001;
+  localparam bit [31:0] IDCODE_VALUE = 32'h24B5_6001;
   localparam bit [11:0] ALL_MACROS = 12'hFFF;
 
   real   clk_period_ns = 1.176;
