@@ -82,6 +82,7 @@ package kvs_ref_model_pkg;
   localparam bit [31:0] STATUS_CLEARING = 32'h2;
   localparam bit [31:0] STATUS_BIST_BUSY = 32'h4;
   localparam bit [31:0] STATUS_BIST_DONE = 32'h8;
+  localparam bit [31:0] STATUS_BIST_FAILED = 32'h10;
 
   typedef struct packed {
     bit [1:0]  kind;
@@ -188,6 +189,16 @@ package kvs_ref_model_pkg;
 
   function automatic bit legal_length(bit [5:0] key_len);
     return key_len >= 6'd1 && key_len <= 6'd32;
+  endfunction
+
+  // Derive STATUS bit 4 from the records of a run, set by any macro of its mask with pass 0 and a nonzero element
+  function automatic bit bist_failed(bit [255:0] result, bit [11:0] mask);
+    bit [19:0] record;
+    for (int m = 0; m < 12; m++) begin
+      record = result[4 + 20*m +: 20];
+      if (mask[m] && !record[0] && record[19:17] != 0) return 1;
+    end
+    return 0;
   endfunction
 
   function automatic string status_name(bit [2:0] status);

@@ -384,6 +384,17 @@ module kvs_slice_tb;
     tap.shift_dr('0, BIST_RESULT_BITS, result);
   endtask
 
+  // Read STATUS over the ring and compare its BIST bits, 4 failed, 3 done and 2 busy
+  task automatic expect_bist_status(string where, bit failed, bit done, bit busy);
+    bit [31:0] bist_bits = STATUS_BIST_FAILED | STATUS_BIST_DONE | STATUS_BIST_BUSY;
+    bit [31:0] expected = (failed ? STATUS_BIST_FAILED : 0) | (done ? STATUS_BIST_DONE : 0) | (busy ? STATUS_BIST_BUSY : 0);
+    bit [31:0] data;
+    ring.read(REG_STATUS, data);
+    if ((data & bist_bits) != expected)
+      fail($sformatf("%s: STATUS reads 0x%08h, expected BIST failed %0d, done %0d, busy %0d", where, data, failed, done, busy));
+    $display("%s: STATUS 0x%08h, BIST failed %0d, done %0d, busy %0d", where, data, failed, done, busy);
+  endtask
+
   // Check the records: one macro may fail at a given cell and element
   task automatic bist_check(bit [255:0] result, bit [11:0] mask, int bad_macro = -1, int row = 0,
                             int bit_index = 0, int element = 0);
@@ -436,11 +447,13 @@ module kvs_slice_tb;
     started = tap.update_time;
     if (get_edge > 0) get_on_start_edge(get_edge, key, key_len);
     check_started(mask);
+    expect_bist_status($sformatf("mask %03h busy", mask), 0, 0, 1);
     bist_wait_done(mask, seen_at, busy_seen);
     if (seen_at - started < MARCH_CYCLES * clk_period_ns)
       fail($sformatf("BIST done after %0.1f ns, shorter than the March run", seen_at - started));
     bist_read(result);
     bist_check(result, mask, bad_macro, row, bit_index, element);
+    expect_bist_status($sformatf("mask %03h done", mask), bist_failed(result, mask), 1, 0);
     if (get_edge > 0) begin
       host.wait_drained();
       host.bist_settled();
@@ -523,9 +536,10 @@ module kvs_slice_tb;
              int'((seen_at - started) / clk_period_ns));
     if (seen_at - started < MARCH_CYCLES * clk_period_ns) fail("BIST done before the March run could end");
 
-    $display("phase: read the records");
+    $display("phase: read the records, and STATUS with every macro passed");
     bist_read(result);
     bist_check(result, ALL_MACROS);
+    expect_bist_status("all passed", 0, 1, 0);
     while (!req_ready) @(posedge clk);
     cycles(2);
     if (ready_low_last < MARCH_CYCLES + CLEAR_CYCLES || ready_low_last > MARCH_CYCLES + CLEAR_CYCLES + 100)
@@ -608,11 +622,13 @@ module kvs_slice_tb;
         fail($sformatf("run %0d macro %0d record %h: address %0d bit %0d element %0d, expected address %0d bit %0d element %0d",
                        run, m, record, record[8:1], record[16:9], record[19:17], row[m], bit_index[m], element[m]));
     end
+    expect_bist_status($sformatf("run %0d done", run), 1, 1, 0);
   endtask
 
   task automatic test_mbist_fault();
     power_up();
     tap_start();
+    expect_bist_status("before the first run", 0, 0, 0);
 
     $display("phase: stuck cells present through the whole run");
     kvs_sram_fault_pkg::inject(2, 8'h5A, 200, 0);
@@ -648,6 +664,7 @@ module kvs_slice_tb;
       bist_wait_done(ALL_MACROS, seen_at, busy_seen);
       bist_read(result);
       bist_check(result, 12'h0F0);
+      expect_bist_status("start while busy, done", 0, 1, 0);
     end
 
     // Hold the slice full with rsp_ready low, so that the sequencer waits for it to drain
@@ -674,6 +691,7 @@ module kvs_slice_tb;
       bist_wait_done(12'hF0F, seen_at, busy_seen);
       bist_read(result);
       bist_check(result, 12'h0F0);
+      expect_bist_status("start while draining, done", 0, 1, 0);
       host.wait_drained();
       host.bist_settled();
     end
@@ -681,8 +699,16 @@ module kvs_slice_tb;
     $display("phase: empty mask, with a get taken as it starts");
     bist_run(12'h000, -1, 0, 0, 0, 2);
 
-    $display("phase: faulty macro left out of the mask");
+    // The failed record outlives rst_n, and must reach STATUS bit 4 neither with done low nor in the runs after it
+    $display("phase: faulty macro found, rst_n, then an empty mask and the macro left out of the mask");
     kvs_sram_fault_pkg::inject(6, 8'h33, 9, 1);
+    bist_run(ALL_MACROS, 6, 8'h33, 9, 1);
+    cycle_fraction();
+    core_reset();
+    wait_serving();
+    expect_register(REG_STATUS, STATUS_SERVING);
+    $display("rst_n after the failed run: STATUS reads serving alone");
+    bist_run(12'h000);
     bist_run(12'hFBD);
     kvs_sram_fault_pkg::remove();
 
