@@ -255,10 +255,8 @@ to read-only or unlisted addresses are acknowledged and ignored.
 =========  ==========  ====  =================================================
 Address    Name        Acc   Contents
 =========  ==========  ====  =================================================
-0x00       ID          RO    0x4B565301, bits 7:0 the revision
-0x01       STATUS      RO    bit 0 serving (``req_ready`` may rise), bit 1
-                             bucket clear running, bit 2 BIST busy, bit 3
-                             BIST done
+0x00       ID          RO    0x4B565302, bits 7:0 the revision
+0x01       STATUS      RO    service and BIST state, see the STATUS table
 0x02       CONTROL     WO    write 1 to bit 0 to clear every counter
 0x03       CONFIG      RO    in-flight table entries
 0x08       TEST        RW    bit 0 macro bypass (1 after ``rst_n``), acts
@@ -267,6 +265,26 @@ Address    Name        Acc   Contents
                              the high snapshot
 0x11+2n    CNT_HI(n)   RO    bits 7:0 are the high snapshot, bits 31:8 zero
 =========  ==========  ====  =================================================
+
+STATUS holds the state of service and of memory BIST. Bits 31:5 read 0.
+
+=====  ==================  ===========================================================
+Bit    Name                Reads 1
+=====  ==================  ===========================================================
+0      serving             while ``req_ready`` may rise
+1      clearing            while the bucket clear runs
+2      BIST busy           while a BIST run is in progress
+3      BIST done           from the end of a run until ``rst_n`` or the next start
+4      BIST failed         while done is high and a macro of the run's mask failed
+=====  ==================  ===========================================================
+
+A macro has failed when its BIST_RESULT record has pass 0 and a nonzero March
+element. Bit 4 therefore reads 0 before the first run, while BIST is busy,
+after a run in which every tested macro passed and after a run with an empty
+mask. It falls with done on ``rst_n`` and at the next start, although
+``rst_n`` keeps the records. You can thus follow a run and its outcome over
+the ring, and read BIST_RESULT through the TAP for the failing address and
+bit. Bit 4 is new in release 1.3 and reads 0 in earlier releases.
 
 Counters are 40 bits, wrap around, clear on ``rst_n`` and on a CONTROL write.
 Read the low word first: the snapshot (one for all counters) holds the high
@@ -305,31 +323,34 @@ Data registers shift in at TDI and out at TDO, bit 0 first.
 ===========  ======  ===============  ==============================================
 Instruction  Code    Register         Width
 ===========  ======  ===============  ==============================================
-IDCODE       0x1     device ID        32, value 0x14B56001
+IDCODE       0x1     device ID        32, value 0x24B56001
 BIST_CTRL    0x8     BIST control     16
 BIST_RESULT  0x9     BIST results     244
 BYPASS       0xF     bypass           1, captures 0
 other        \-      bypass           1
 ===========  ======  ===============  ==============================================
 
-The IDCODE is version 1, part number 0x4B56 and manufacturer field 0. The chip
+The IDCODE is version 2, part number 0x4B56 and manufacturer field 0. The chip
 TAP owns the chip's own code. The block has no boundary register, so SAMPLE,
 PRELOAD and EXTEST are not offered.
 
 The IDCODE version (bits 31:28) and the ID register's bits 7:0 are the block's
 revision. Each bit is set by a pair of tie cells that a change of metal and
 vias alone can swap, so a die with a metal fix reads a new revision through
-the TAP and the ring. Release 1.2 reads version 1 and revision 0x01, as 1.1
-did. The cells and nets that a metal change reconnects:
+the TAP and the ring. Release 1.3 is revision 2 and reads version 2 and
+revision 0x02 (IDCODE 0x24B56001, ID 0x4B565302), where releases 1.1 and 1.2
+read version 1 and revision 0x01. The cells and nets that a metal change
+reconnects:
 
 ================  ==========================================  ======================================
-Bits              Tie-cell pairs, high and low                Nets, loads in release 1.2 on
+Bits              Tie-cell pairs, high and low                Nets, loads in release 1.3 on
 ================  ==========================================  ======================================
-IDCODE 28 to 31   ``u_tap.u_version_N.u_high``,               ``u_tap.u_version_0.high``,
-                  ``u_tap.u_version_N.u_low`` (N = 0 to 3)    ``u_tap.u_version_N.low`` for N = 1 to 3
-ID 0 to 7         ``u_core.u_counters.u_id_N.u_high``,        ``u_core.u_counters.u_id_0.high``,
+IDCODE 28 to 31   ``u_tap.u_version_N.u_high``,               ``u_tap.u_version_1.high``,
+                  ``u_tap.u_version_N.u_low`` (N = 0 to 3)    ``u_tap.u_version_N.low`` for N = 0, 2
+                                                              and 3
+ID 0 to 7         ``u_core.u_counters.u_id_N.u_high``,        ``u_core.u_counters.u_id_1.high``,
                   ``u_core.u_counters.u_id_N.u_low``          ``u_core.u_counters.u_id_N.low`` for
-                  (N = 0 to 7)                                N = 1 to 7
+                  (N = 0 to 7)                                N = 0 and 2 to 7
 ================  ==========================================  ======================================
 
 To set a bit to 1, cut the loads of ``BIT.low`` from its wire and join them to
