@@ -367,6 +367,13 @@ In RTL simulation of an idle slice, done rises 2,572 ``clk`` cycles after the
 start bit (2,560 operations, the start synchronizer, the record clear and the
 collar pipeline).
 
+STATUS bit 4 (BIST failed) is decoded in the ``clk`` domain from done and the
+12 records. It is high while done is high and any record has pass 0 with a
+nonzero March element. A macro outside the mask keeps a record of zeros,
+whose element is 0, so an empty mask and a faulty macro left out of the mask
+read 0. A failing read always has an element of 1 to 5, because element 0
+only writes. Release 1.3 adds the bit by a metal change from spare gates.
+
 You read the results by shifting BIST_RESULT out bit 0 first. Valid, busy
 and two zero bits come first, then the 20-bit records of macros 0 to 11 (K0 to
 K3, M0 to M3, B0 to B3) in that order, laid out as the interface
@@ -960,20 +967,19 @@ and place side by side. The nets of a pair are named after the bit,
 metal change sets the bit by cutting the loads' wire from one net and joining
 it to the other, with no change to the base layers.
 
-================  =======================================  =========  ========================
-Field             Pairs (``BIT``)                          Value 1.2  Loads on
-================  =======================================  =========  ========================
-IDCODE 31:28      ``u_tap.u_version_3`` to ``_0``          0x1        ``u_version_0.high``,
-                                                                      the others ``.low``
-ID register 7:0   ``u_core.u_counters.u_id_7`` to ``_0``   0x01       ``u_id_0.high``, the
-                                                                      others ``.low``
-================  =======================================  =========  ========================
+================  =======================================  =========  =========  ========================
+Field             Pairs (``BIT``)                          Value 1.2  Value 1.3  Loads in 1.3 on
+================  =======================================  =========  =========  ========================
+IDCODE 31:28      ``u_tap.u_version_3`` to ``_0``          0x1        0x2        ``u_version_1.high``,
+                                                                                 the others ``.low``
+ID register 7:0   ``u_core.u_counters.u_id_7`` to ``_0``   0x01       0x02       ``u_id_1.high``, the
+                                                                                 others ``.low``
+================  =======================================  =========  =========  ========================
 
-The values are those of release 1.1 (IDCODE 0x14B56001, ID 0x4B565301). The
-tap and ring runs of the testbench read both. The next metal revision should
-step both fields, for example to IDCODE version 2 and ID 0x02, which moves
-the loads of ``u_version_0`` and ``u_version_1`` and of ``u_id_0`` and
-``u_id_1``.
+Release 1.3 is revision 2 (IDCODE 0x24B56001, ID 0x4B565302). Its metal
+change moves the loads of ``u_version_0`` and ``u_version_1`` and of
+``u_id_0`` and ``u_id_1``. Releases 1.1 and 1.2 read IDCODE 0x14B56001 and
+ID 0x4B565301. The tap and ring runs of the testbench read both fields.
 
 Timing budgets
 --------------
