@@ -210,7 +210,7 @@ TAPs
 ~~~~
 
 Every slice has its own TAP with a 4-bit instruction register, and every
-slice returns the same IDCODE, 0x14B56001 (version 1, part number 0x4B56,
+slice returns the same IDCODE, 0x24B56001 (version 2, part number 0x4B56,
 manufacturer field 0). The chip TAP owns the chip's own code. You can chain
 the eight TAPs or select one at a time.
 
@@ -238,6 +238,30 @@ outside Shift-IR and Shift-DR, so it cannot disturb the selected one. All
 eight return the same IDCODE, so the select value tells the slices apart.
 The timing of a selected TAP is that of the chip port alone, with the
 budgets above.
+
+Revision and BIST status
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is revision 2 of the block. It differs from release 1.2 only in
+metal and vias, and your software can tell them apart by the IDCODE through
+the TAP or by the ID register (ring address 0x00).
+
+===========  ==========  ==========  ==============================
+Release      IDCODE      ID          STATUS bit 4
+===========  ==========  ==========  ==============================
+1.1, 1.2     0x14B56001  0x4B565301  reads 0
+1.3          0x24B56001  0x4B565302  BIST failed
+===========  ==========  ==========  ==============================
+
+STATUS (ring address 0x01) reads bit 2 BIST busy, bit 3 BIST done and, from
+release 1.3, bit 4 BIST failed. Bit 4 reads 1 while done is high and at
+least one macro of the run's mask has failed, which means that its
+BIST_RESULT record has pass 0 and a nonzero March element. It reads 0 before
+the first run, while BIST is busy, after a run in which every tested macro
+passed and after a run with an empty mask. After you start BIST on all eight
+slices through the TAPs, the ring controller can therefore poll each slice's
+STATUS for the end and the outcome of its run. You need BIST_RESULT only to
+find the failing address and bit.
 
 Reset sequence
 ~~~~~~~~~~~~~~
