@@ -18,7 +18,7 @@ netlist_for = $(if $(filter $(EQUIV_NETLIST),$(1)),netlist)
 .PHONY: checks checks-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad \
 	bist-netlist bist-netlist-bad slvt-share slvt-share-bad
 
-checks: scan-shift reset-xcheck bist-netlist slvt-share check-spares lock-bound scan-capture test-note-tables shift-gate-case bench
+checks: scan-shift reset-xcheck bist-netlist slvt-share check-spares-start lock-bound scan-capture test-note-tables shift-gate-case bench
 	@echo "checks: every check passed"
 
 checks-bad: scan-shift-bad reset-xcheck-bad bist-netlist-bad slvt-share-bad check-spares-bad lock-bound-bad scan-capture-bad \

@@ -33,7 +33,7 @@ parser.add_argument("--revision", nargs="*", default=[],
                     help="revision fields as PREFIX:BITS=VALUE, each bit a pair PREFIX_N.u_high and PREFIX_N.u_low")
 parser.add_argument("--pair-limit", type=float, default=2.0, help="largest distance of a pair's cells in um")
 parser.add_argument("--clock", default="clk", help="port of the clock tree that the spare flops hang on")
-parser.add_argument("--used", help="list of spares taken into the logic by a metal change, left out of the check")
+parser.add_argument("--edits", help="edit list of a metal change, whose spares are checked as used")
 parser.add_argument("--reach", type=float, default=25.0, help="distance in um within which logic should find a spare")
 parser.add_argument("--hold-reach", action="store_true", help="fail when a cell is farther than --reach from a type")
 arguments = parser.parse_args()
@@ -62,12 +62,28 @@ for lef in arguments.lef:
             master_pins[master].append((pin.group(1), direction[master, pin.group(1)]))
 say(f"{len(size)} masters from {len(arguments.lef)} LEF files")
 
+# Read the edit list: CELL PIN SIGNAL connections and revision PAIR VALUE lines
+edits = []
 used = set()
-if arguments.used:
-    for line in Path(arguments.used).read_text().splitlines():
-        if line.strip() and not line.lstrip().startswith("#"):
-            used.add(line.split()[0])
-    say(f"{len(used)} spares listed as taken into the logic in {arguments.used}")
+if arguments.edits:
+    try:
+        text = Path(arguments.edits).read_text()
+    except OSError as error:
+        fail(f"cannot read {arguments.edits}: {error}")
+    for number, line in enumerate(text.splitlines(), start=1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 3 or words[0] == "revision" and words[2] not in ("0", "1"):
+            fail(f"{arguments.edits}:{number}: unreadable edit: {line.strip()[:80]}")
+        if words[0] == "revision":
+            continue
+        edits.append((number, *words))
+        if SPARE.match(words[0]):
+            used.add(words[0])
+    if not used:
+        fail(f"{arguments.edits} names no spare cell")
+    say(f"{len(used)} spares used by the {len(edits)} connections of {arguments.edits}")
 
 # Read the layout: units, components and net connections
 path = Path(arguments.def_file)
@@ -214,6 +230,16 @@ def loads(name, own):
     return [item for item in nets.get(name, []) if item != own and item[0] != "USE"]
 
 
+def sinks(name):
+    return [(instance, pin) for instance, pin in nets.get(name, []) if instance == "PIN"
+            or instance in components and direction.get((components[instance][0], pin)) != "OUTPUT"]
+
+
+# Match the edit list's names, which carry no escapes, to the layout's
+spelled = {name.replace("\\", ""): name for name in components if "\\" in name}
+used = {spelled.get(name, name) for name in used}
+
+
 # Find the spares by name
 spares = []
 islands = defaultdict(list)
@@ -224,8 +250,7 @@ for name in components:
     island = int(found.group(1))
     kind = "tie" if found.group(2) else found.group(3)
     islands[island].append((kind, name))
-    if name not in used:
-        spares.append((island, kind, name))
+    spares.append((island, kind, name))
 spares.sort()
 if not spares:
     fail(f"{path} holds no spare cell (spare_NN_...)")
@@ -235,6 +260,10 @@ problems = []
 def problem(text):
     problems.append(text)
     say(f"error: {text}")
+
+
+for name in sorted(used - set(components)):
+    problem(f"{name} of the edit list is not in {path}")
 
 
 # Trace a clock pin's net up through single-input cells to the clock port
@@ -255,7 +284,29 @@ def clock_source(name):
     return None
 
 
-# Check each spare: tied inputs, open outputs, flops on the clock tree
+# Check a used spare: every input on logic, every output driving logic
+def check_used(name, master):
+    outputs = []
+    for pin, way in master_pins[master]:
+        net_name = pin_net.get((name, pin))
+        if net_name is None:
+            problem(f"{name}/{pin} is on no net")
+            continue
+        sources = drivers.get(net_name, [])
+        if way == "OUTPUT":
+            outputs.append(net_name)
+            if not sinks(net_name):
+                problem(f"{name}/{pin} drives no load on {net_name}")
+            if len(sources) > 1:
+                problem(f"{name}/{pin} shares {net_name} with {len(sources) - 1} other drivers")
+            continue
+        ties = [instance for instance, _ in sources if TIE.match(components[instance][0])]
+        if ties:
+            problem(f"{name}/{pin} is still on {net_name}, which the tie cell {ties[0]} drives")
+    return " ".join(outputs)
+
+
+# Check each spare: tied inputs, open outputs, flops on the clock tree; used ones as logic
 rows = []
 clock_depths = Counter()
 clock_nets = set()
@@ -264,6 +315,9 @@ for island, kind, name in spares:
     position = centre(name)
     if position is None:
         problem(f"{name} is not placed")
+        continue
+    if name in used:
+        rows.append((island, kind, name, master, position, "used", check_used(name, master)))
         continue
     tie_net = ""
     for pin, way in master_pins[master]:
@@ -292,19 +346,46 @@ for island, kind, name in spares:
             problem(f"{name}/{pin} is on {net_name}, which is not driven by a tie cell alone")
             continue
         tie_net = net_name
-    rows.append((island, kind, name, master, position, tie_net))
+    rows.append((island, kind, name, master, position, "spare", tie_net))
 say(f"{len(rows)} spares and tie cells in {len(islands)} islands, "
-    f"{sum(1 for row in rows if row[1] != 'tie')} of them gates and flops")
+    f"{sum(1 for row in rows if row[1] != 'tie')} of them gates and flops, {len(used)} used")
+
+# Compare each connection of the edit list with the layout
+signal_nets = defaultdict(set)
+for number, cell, pin, signal in edits:
+    cell = spelled.get(cell, cell)
+    if cell not in components:
+        if cell not in used:
+            problem(f"{cell} of the edit list is not in {path}")
+        continue
+    net_name = pin_net.get((cell, pin))
+    if "/" in signal:
+        source, source_pin = signal.rsplit("/", 1)
+        expected = pin_net.get((spelled.get(source, source), source_pin))
+        if expected is None:
+            problem(f"{signal} of the edit list is on no net")
+        elif net_name != expected:
+            problem(f"{cell}/{pin} is on {net_name or 'no net'}, not on {expected}, the net of {signal} "
+                    f"(edit list line {number})")
+    elif net_name is not None:
+        signal_nets[signal].add(net_name)
+for signal, found in sorted(signal_nets.items()):
+    if len(found) > 1:
+        problem(f"the edit list's {signal} lies on {len(found)} nets: {', '.join(sorted(found))}")
+if edits:
+    say(f"{len(edits)} connections of the edit list compared with the layout, {len(signal_nets)} new signals")
 
 # Summarize by type and by island
 kinds = sorted({kind for _, kind, _ in spares}, key=lambda kind: (kind == "tie", kind))
 gate_kinds = [kind for kind in kinds if kind != "tie"]
-by_kind = Counter(kind for _, kind, _ in spares)
+by_kind = Counter(kind for _, kind, name in spares if name not in used)
+used_kind = Counter(kind for _, kind, name in spares if name in used)
 masters = defaultdict(Counter)
 for _, kind, name in spares:
     masters[kind][components[name][0]] += 1
 for kind in kinds:
-    say(f"type {kind:<6} {by_kind[kind]:4d}  {', '.join(f'{count} {master}' for master, count in masters[kind].items())}")
+    say(f"type {kind:<6} {by_kind[kind]:4d} spare {used_kind[kind]:3d} used  "
+        f"{', '.join(f'{count} {master}' for master, count in masters[kind].items())}")
 mix = Counter(kind for kind, _ in islands[min(islands)])
 for island in sorted(islands):
     points = [centre(name) for _, name in islands[island] if centre(name)]
@@ -372,8 +453,8 @@ bucket = 10.0
 reach = {}
 for kind in gate_kinds:
     grid = defaultdict(list)
-    for _, row_kind, _, _, (x, y), _ in rows:
-        if row_kind == kind:
+    for _, row_kind, _, _, (x, y), state, _ in rows:
+        if row_kind == kind and state == "spare":
             grid[int(x // bucket), int(y // bucket)].append((x, y))
     if not grid:
         continue
@@ -408,9 +489,11 @@ for kind, (largest, percentile, beyond, straight_largest, straight_percentile) i
 
 # Write the tables
 lines = [f"# Spare cells and revision pairs of {path}",
-         f"{'island':>6}  {'type':<6} {'instance':<22} {'master':<22} {'x um':>9} {'y um':>8}  tie net"]
-for island, kind, name, master, (x, y), tie_net in rows:
-    lines.append(f"{island:6d}  {kind:<6} {name:<22} {master:<22} {x:9.3f} {y:8.3f}  {tie_net}")
+         f"# A spare's net is its tie net; a used spare's nets are those of its outputs"
+         + (f", as connected by {arguments.edits}" if arguments.edits else ""),
+         f"{'island':>6}  {'type':<6} {'instance':<22} {'master':<22} {'x um':>9} {'y um':>8}  {'use':<5}  net"]
+for island, kind, name, master, (x, y), state, net_name in rows:
+    lines.append(f"{island:6d}  {kind:<6} {name:<22} {master:<22} {x:9.3f} {y:8.3f}  {state:<5}  {net_name}")
 lines += ["", "# Revision pairs: the cell whose net has loads gives the bit",
           f"{'bit':<30} {'high x um':>9} {'y um':>8} {'loads':>5} {'low x um':>9} {'y um':>8} {'loads':>5} "
           f"{'apart um':>8} {'value':>5}"]
@@ -430,5 +513,6 @@ say(f"tables in {arguments.report}, {time.time() - started:.1f} s in all")
 if problems:
     say(f"FAIL, {len(problems)} errors, first: {problems[0]}")
     sys.exit(1)
+connected = f"{len(used)} used spares connected as the edit list gives, " if arguments.edits else ""
 say(f"PASS, {sum(by_kind[kind] for kind in gate_kinds)} spares in {len(islands)} islands tied and open, "
-    f"{len(pairs)} revision pairs read as expected")
+    f"{connected}{len(pairs)} revision pairs read as expected")
