@@ -1,11 +1,13 @@
 # Rebuilt start of the ECO
 
-# Release 1.2's DEF (run 30) and database (run 29)
+# Release 1.2's DEF (run 30), database (run 29) and GDS (run 30, with the dates of its headers set to zero)
 START_DEF     ?= $(RESULTS_DIR)/base/$(DESIGN).def
 START_ODB     ?= $(RESULTS_DIR)/6_1_base.odb
+START_GDS     ?= $(RESULTS_DIR)/base/$(DESIGN).gds
 START_DEF_MD5 ?= a45f22f24955c736051940ce873e0cb6
 START_ODB_MD5 ?= 46866e0c99f6319181e998f441f54814
-START_FILES    = $(START_DEF)=$(START_DEF_MD5) $(START_ODB)=$(START_ODB_MD5)
+START_GDS_MD5 ?= 3264acda4ec21719bcbdf029a45edffe
+START_FILES    = $(START_DEF)=$(START_DEF_MD5) $(START_ODB)=$(START_ODB_MD5) $(START_GDS)=$(START_GDS_MD5)
 
 START_BAD_DIR ?= $(CHECKS_DIR)/start_bad
 START_BAD_DEF ?= $(RESULTS_DIR)/5_2_route.def
@@ -13,7 +15,7 @@ START_BAD_DEF ?= $(RESULTS_DIR)/5_2_route.def
 .PHONY: check-start check-start-bad
 
 # Compare each file's md5 with release 1.2's, naming every file that differs or is missing
-check-start:
+check-start: base_gds
 	@status=0; \
 	for item in $(START_FILES); do \
 	  file=$${item%=*}; expected=$${item##*=}; \
@@ -26,7 +28,7 @@ check-start:
 	  fi; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "start: FAIL, the rebuilt start is not release 1.2's layout"; exit 1; fi
-	@echo "start: PASS, the rebuilt DEF and database are release 1.2's byte for byte"
+	@echo "start: PASS, the rebuilt DEF, database and GDS are release 1.2's byte for byte"
 
 # The routed DEF before the clock ECO must be refused, and so must a missing database
 # (1) case, (2) variables, (3) message

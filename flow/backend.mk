@@ -12,7 +12,7 @@ CELL_GDS      := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 LAYER_MAP     := $(PLATFORM_DIR)/KLayout/asap7.lyt
 BACKEND_FILES := $(SDC_FILES) $(SETTINGS) flow/common.tcl $(KIT_LIBS) $(TOOL_FILES)
 
-.PHONY: detail_place cts route clock_eco base final final_views gds power_sources layout_picture
+.PHONY: detail_place cts route clock_eco base base_gds final final_views gds power_sources layout_picture
 
 detail_place: $(PLACED_TARGET)
 	$(call run_stage,3_4_detail_place,$(RESULTS_DIR)/$(PLACED_STAGE).odb $(BACKEND_FILES) flow/detail_place.tcl,$(PNR_VERSION) $(NUM_THREADS) $(PLACED_STAGE),\
@@ -45,6 +45,13 @@ base: clock_eco
 	$(call run_stage,6_1_base,$(RESULTS_DIR)/5_3_clock_eco.odb $(BACKEND_FILES) flow/final.tcl checks/clock_report.tcl,$(PNR_VERSION) $(NUM_THREADS),\
 	  $(RESULTS_DIR)/6_1_base.odb $(BASE_DIR)/$(DESIGN).def $(BASE_DIR)/$(DESIGN).v $(BASE_DIR)/$(DESIGN).spef,\
 	  $(PNR_RUN) flow/final.tcl)
+
+base_gds: base
+	$(call run_stage,6_1_base_gds,$(BASE_DIR)/$(DESIGN).def flow/stream_gds.py $(LAYER_MAP) $(CELL_GDS),,\
+	  $(BASE_DIR)/$(DESIGN).gds,\
+	  $(PYTHON_EXE) flow/stream_gds.py --def $(BASE_DIR)/$(DESIGN).def --lyt $(LAYER_MAP) \
+	    $(addprefix --lef ,$(TECH_LEF) $(PLACE_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
+	    --empty 'fakeram.*' --out $(BASE_DIR)/$(DESIGN).gds)
 
 # Release 1.3: the metal-only edit on the base's routed database, and the same edit on its synthesis
 RELEASE_EDIT  := eco/release_1_3.tcl

@@ -25,9 +25,9 @@ CHECK_JOBS        ?= 6
 CHECK_JOB_THREADS ?= 2
 SIGNOFF_CHECKS    := test-procedure-sdf views-check views-check-bad test-procedure-sdf-bad func-power route-usage \
 	route-usage-bad checks test-procedure test-procedure-bad check-floorplan check-clocks check-clocks-bad \
-	check-clocks-budget-bad views views-bad
+	check-clocks-budget-bad views views-bad check-spares check-start check-start-bad
 SIGNOFF_CHECK_FILES := SCAN_NETLIST=$(ROUTED_NETLIST) BIST_NETLIST=$(ROUTED_NETLIST) LOCK_NETLIST=$(ROUTED_NETLIST) \
-	CAPTURE_NETLIST=$(ROUTED_NETLIST) PROCEDURE_NETLIST=$(ROUTED_NETLIST) VT_DESIGN=$(ROUTED_DEF) CHECK_DEF=$(ROUTED_DEF) SPARES_DEF=$(ROUTED_DEF) \
+	CAPTURE_NETLIST=$(ROUTED_NETLIST) PROCEDURE_NETLIST=$(ROUTED_NETLIST) VT_DESIGN=$(ROUTED_DEF) CHECK_DEF=$(ROUTED_DEF) \
 	PROCEDURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 
 signoff-checks: final_views $(CELL_MODELS)

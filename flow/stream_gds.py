@@ -73,7 +73,10 @@ def main():
     # Drop cells that no instance uses
     layout.cleanup()
 
-    layout.write(args.out)
+    # Write no dates, so that the same DEF gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: wrote {args.out}")
 
 
