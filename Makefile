@@ -120,6 +120,9 @@ include flow/scan.mk
 include flow/backend.mk
 EQUIV_STAGE := 3_3_stitch
 EQUIV_AFTER := stitch
+# The stitched netlist is release 1.2's, so its reference is rtl/ without release 1.3's change
+EQUIV_RTL_FILES = $(BASE_RTL_FILES)
+equiv equiv-bad: base-sources
 include tools/equiv.mk
 
 # The stitched netlist with release 1.3's edit, which the checks that hold a netlist to rtl/ take
