@@ -5,7 +5,7 @@ UNIT_REGIONS_DIR ?= build/unit_regions
 UNIT_REGIONS_LIBS := $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 UNIT_REGIONS_RUN = python3 checks/unit_regions.py --lef $(PLACE_LEFS) --lib $(UNIT_REGIONS_LIBS)
 
-.PHONY: unit-regions unit-regions-picture unit-regions-bad
+.PHONY: unit-regions unit-regions-picture unit-regions-bad spare-reach spare-reach-bad
 
 # Sum the cells, area and flops of each unit over the regions that the macros mark out
 unit-regions:
@@ -43,3 +43,44 @@ unit-regions-bad:
 	    { sed 's/^/  /' $(UNIT_REGIONS_DIR)_bad/$$name.log; echo "unit-regions-bad: FAIL, $$name failed for another reason"; exit 1; }; \
 	done
 	@echo "unit-regions-bad: PASS, a layout without macros and a missing layout were refused"
+
+# Cells beyond the spares' reach by unit and region, with each region's islands and cell area
+SPARE_REACH_DEF  ?= $(FINAL_DIR)/$(DESIGN).def
+SPARE_REACH_DIR  ?= build/spare_reach
+SPARE_REACH_TYPE ?= inv
+
+# (1) folder, (2) spare listing
+define spare_reach
+	$(UNIT_REGIONS_RUN) --def $(SPARE_REACH_DEF) --out $(1)/unit_regions.txt --pins $(1)/pins.tsv \
+	  --spares $(2) --spare-type $(SPARE_REACH_TYPE) --reach $(SPARES_REACH) --beyond $(1)/beyond.txt
+endef
+
+spare-reach:
+	$(call need_file,spare-reach,$(SPARE_REACH_DEF))
+	@rm -rf $(SPARE_REACH_DIR) && mkdir -p $(SPARE_REACH_DIR)
+	@echo "spare-reach: listing the spares of $(SPARE_REACH_DEF), log in $(SPARE_REACH_DIR)/spares.log"
+	@$(SPARES_RUN) $(SPARE_REACH_DEF) --report $(SPARE_REACH_DIR)/spares.txt > $(SPARE_REACH_DIR)/spares.log 2>&1 || \
+	  { tail -n 5 $(SPARE_REACH_DIR)/spares.log; echo "spare-reach: FAIL, see $(SPARE_REACH_DIR)/spares.log"; exit 1; }
+	@grep -E '^spares: reach $(SPARE_REACH_TYPE) ' $(SPARE_REACH_DIR)/spares.log
+	@$(call spare_reach,$(SPARE_REACH_DIR),$(SPARE_REACH_DIR)/spares.txt) > $(SPARE_REACH_DIR)/unit_regions.log 2>&1 || \
+	  { tail -n 5 $(SPARE_REACH_DIR)/unit_regions.log; echo "spare-reach: FAIL, see $(SPARE_REACH_DIR)/unit_regions.log"; exit 1; }
+	@grep -E '^unit-regions: .* beyond ' $(SPARE_REACH_DIR)/unit_regions.log
+	@sed -n '/^Spare islands and the cells beyond/,$$p' $(SPARE_REACH_DIR)/unit_regions.txt
+	@echo "spare-reach: cells beyond the reach listed in $(SPARE_REACH_DIR)/beyond.txt"
+
+# A listing with an unreadable line and one without the spare type must both fail for their own reason
+spare-reach-bad:
+	@test -f $(SPARE_REACH_DIR)/spares.txt || { echo "spare-reach-bad: run make spare-reach first"; echo "spare-reach-bad: FAIL"; exit 1; }
+	@rm -rf $(SPARE_REACH_DIR)_bad && mkdir -p $(SPARE_REACH_DIR)_bad
+	@sed '5s/^\( *[0-9]*\) /\1 ? /' $(SPARE_REACH_DIR)/spares.txt > $(SPARE_REACH_DIR)_bad/unreadable.txt
+	@grep -v '^ *[0-9]*  $(SPARE_REACH_TYPE) ' $(SPARE_REACH_DIR)/spares.txt > $(SPARE_REACH_DIR)_bad/no_type.txt
+	@for case in "unreadable unreadable spare line" "no_type holds no spare of type $(SPARE_REACH_TYPE)"; do \
+	  set -- $$case; name=$$1; shift; \
+	  echo "spare-reach-bad: $$name"; \
+	  if $(call spare_reach,$(SPARE_REACH_DIR)_bad,$(SPARE_REACH_DIR)_bad/$$name.txt) > $(SPARE_REACH_DIR)_bad/$$name.log 2>&1; then \
+	    echo "spare-reach-bad: FAIL, $$name was accepted"; exit 1; \
+	  fi; \
+	  grep -q "$$*" $(SPARE_REACH_DIR)_bad/$$name.log || \
+	    { sed 's/^/  /' $(SPARE_REACH_DIR)_bad/$$name.log; echo "spare-reach-bad: FAIL, $$name failed for another reason"; exit 1; }; \
+	done
+	@echo "spare-reach-bad: PASS, an unreadable listing and one without the spare type were refused"

@@ -21,7 +21,33 @@ parser.add_argument("--lib", nargs="+", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--pins", required=True)
 parser.add_argument("--members")
+parser.add_argument("--spares", help="table of the spares written by checks/spare_list.py --report")
+parser.add_argument("--spare-type", default="inv", help="type of spare whose reach is counted")
+parser.add_argument("--reach", type=float, default=25.0, help="distance in um within which a cell should find a spare")
+parser.add_argument("--beyond", help="list of the cells beyond the reach to write")
 args = parser.parse_args()
+
+# Read the spares' places from the listing, before the layout, so that a bad listing fails at once
+spare_rows = {}
+if args.spares:
+    try:
+        listing = open(args.spares).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {args.spares}: {error}")
+    row_form = re.compile(r"^\s*(\d+)\s+(\w+)\s+(spare_\w+)\s+(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\S+$")
+    header = next((number for number, line in enumerate(listing) if line.split()[:2] == ["island", "type"]), None)
+    if header is None:
+        fail(f"{args.spares} has no table of spares")
+    for number, line in enumerate(listing[header + 1:], start=header + 2):
+        if not line.strip():
+            break
+        found = row_form.match(line)
+        if not found:
+            fail(f"{args.spares}:{number}: unreadable spare line: {line.strip()[:80]}")
+        spare_rows[found.group(3)] = (int(found.group(1)), found.group(2), float(found.group(5)), float(found.group(6)))
+    if not any(kind == args.spare_type for _, kind, _, _ in spare_rows.values()):
+        fail(f"{args.spares} holds no spare of type {args.spare_type}")
+    print(f"unit-regions: {len(spare_rows)} spares and ties from {args.spares}")
 
 # Read sizes, classes and pin directions from the LEFs
 size, block_masters, pin_direction, clock_pins = {}, set(), {}, set()
@@ -502,8 +528,84 @@ output.append(table("West and east edge pins and the first flops behind them (um
                      "Wire median", "Wire max", "Gates max"], body))
 print(f"unit-regions: traced {sum(1 for line in pin_lines[1:])} pin and flop pairs on the west and east edges")
 
+# Count the cells beyond the reach of the nearest spare of the type
+# The distance runs along x and y from centre to centre, and the unused spares and all tie cells are left out, as
+# checks/spare_list.py measures it.
+beyond_lines = []
+if args.spares:
+    targets = [(x, y) for _, kind, x, y in spare_rows.values() if kind == args.spare_type]
+    island_places = defaultdict(list)
+    for island, _, x, y in spare_rows.values():
+        island_places[island].append((x, y))
+    island_count = defaultdict(int)
+    for places in island_places.values():
+        island_count[region_of(sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))] += 1
+    measured = defaultdict(int)
+    measured_area = defaultdict(float)
+    beyond = defaultdict(int)
+    beyond_x = defaultdict(list)
+    beyond_y = defaultdict(list)
+    beyond_unit = defaultdict(int)
+    placed = defaultdict(list)
+    for name, (master, x0, y0, x1, y1) in logic.items():
+        if name in spare_rows or re.match(r"TIE(HI|LO)", master):
+            continue
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        where = region_of(x, y)
+        measured[where] += 1
+        measured_area[where] += (x1 - x0) * (y1 - y0)
+        placed[where].append((x, y, (x1 - x0) * (y1 - y0)))
+        distance = min(abs(x - sx) + abs(y - sy) for sx, sy in targets)
+        if distance > args.reach:
+            beyond[where] += 1
+            beyond_x[where].append(x)
+            beyond_y[where].append(y)
+            beyond_unit[unit[name], where] += 1
+            beyond_lines.append(f"{name} {master} {unit[name].replace(' ', '_')} {where.replace(' ', '_')} {x:.3f} {y:.3f} {distance:.2f}")
+    # Give the span that holds the middle 90% of a region's cell area along one axis
+    def middle_span(points, axis):
+        if not points:
+            return "-"
+        ordered = sorted(points, key=lambda point: point[axis])
+        whole, running, low = sum(point[2] for point in ordered), 0.0, None
+        for point in ordered:
+            running += point[2]
+            if low is None and running >= 0.05 * whole:
+                low = point[axis]
+            if running >= 0.95 * whole:
+                return f"{low:.1f} to {point[axis]:.1f}"
+        return f"{low:.1f} to {ordered[-1][axis]:.1f}"
+
+    total_area = sum(measured_area.values())
+    body = []
+    for r in regions[:-1]:
+        per_island = f"{measured_area[r] / island_count[r]:.0f}" if island_count[r] else "-"
+        spans = [f"{min(values):.1f} to {max(values):.1f}" if values else "-" for values in (beyond_x[r], beyond_y[r])]
+        body.append([r, measured[r], f"{measured_area[r]:.1f}", f"{100 * measured_area[r] / total_area:.1f}",
+                     middle_span(placed[r], 0), middle_span(placed[r], 1), island_count[r], per_island, beyond[r]]
+                    + spans)
+    body.append(["All", sum(measured.values()), f"{total_area:.1f}", "100.0", "-", "-", sum(island_count.values()),
+                 f"{total_area / max(1, sum(island_count.values())):.0f}", sum(beyond.values()), "-", "-"])
+    output.append(table(f"Spare islands and the cells beyond {args.reach:g} um of a spare {args.spare_type}, by region "
+                        f"(spares and ties apart, Manhattan from centre to centre)",
+                        ["Region", "Cells", "Area um2", "Area %", "x of 90% um", "y of 90% um", "Islands",
+                         "Area per island", "Beyond", "Their x um", "Their y um"], body))
+    body = []
+    for u in order:
+        if any(beyond_unit[u, r] for r in regions):
+            body.append([u] + [beyond_unit[u, r] or "-" for r in regions[:-1]] + [sum(beyond_unit[u, r] for r in regions)])
+    body.append(["All"] + [beyond[r] for r in regions[:-1]] + [sum(beyond.values())])
+    output.append(table(f"Cells beyond {args.reach:g} um of a spare {args.spare_type} by unit and region",
+                        ["Unit"] + short[:-1] + ["All"], body))
+    print(f"unit-regions: {sum(beyond.values())} of {sum(measured.values())} cells lie beyond {args.reach:g} um "
+          f"of a spare {args.spare_type}")
+
 with open(args.out, "w") as handle:
     handle.write("\n".join(output))
+if args.spares and args.beyond:
+    with open(args.beyond, "w") as handle:
+        handle.write(f"# cell master unit region x_um y_um distance_um, beyond {args.reach:g} um of a spare "
+                     f"{args.spare_type}\n" + "\n".join(beyond_lines) + "\n")
 with open(args.pins, "w") as handle:
     handle.write("\n".join(pin_lines) + "\n")
 if args.members:
