@@ -301,3 +301,29 @@ The change of release 1.3 adds one row.
      - Testbench runs mbist_fault (1 after done), mbist_all and an
        empty-mask run (0). Equivalence of the ECO layout with the edited
        synthesis, and of its netlist with the RTL.
+
+The review of release 1.2's spare islands adds one row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - The islands stand in the free strips of the macro row, not where the
+       logic is. The central column holds 48% of the cell area with 11 of
+       the 55 islands, while each row end has 8, and the east end 5% of the
+       cell area. An ECO gate among 407 cells, 194 in the central column,
+       185 in the west end and 28 at the east end's west edge, finds no
+       spare inverter within 25 um along x and y.
+     - low
+     - None in release 1.3, which changes metal only. The next full-layer
+       release places its islands by cell area, first as many as each
+       region's reach needs, and has no cell beyond 25 um of a spare of any
+       type (``doc/spec.rst``, section "Spare cells").
+     - ``make spare-reach`` on the 1.2 layout (run 35). ``make
+       check-spares`` with ``--hold-reach`` on the next full-layer layout.

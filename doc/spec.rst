@@ -925,6 +925,51 @@ band. In the routed layout of run 30, every placed cell has a spare of each
 type within 20.1 um in a straight line. Along the routing directions (x plus
 y), 99% of the cells have one within 24.7 um and the farthest 28.4 um.
 
+These islands follow the free strips, not the logic, and 407 cells of
+release 1.2 lie farther than 25 um from a spare inverter along x and y.
+``make spare-reach`` counts them by region on the routed layout (run 35). An
+island counts in the region that holds its centre, so the central column's
+11 include two islands of the band line, and each row end's 8 include two.
+
+==============  ================  =======  ===============  ======  =================
+Region          Cell area (um2)   Islands  Cell area per    Beyond  x of those (um)
+                                           island (um2)     25 um
+==============  ================  =======  ===============  ======  =================
+West end        887 (10.1%)       8        111              185     2.5 to 56.9
+West band       959 (10.9%)       5        192              0       \-
+West channels   474 (5.4%)        9        53               0       \-
+Central column  4,262 (48.4%)     11       387              194     195.3 to 270.7
+East channels   450 (5.1%)        9        50               0       \-
+East band       1,359 (15.4%)     5        272              0       \-
+East end        419 (4.8%)        8        52               28      409.1 to 410.9
+All             8,810             55       160              407     \-
+==============  ================  =======  ===============  ======  =================
+
+The central column runs from x 194.1 to 271.9 um, and the row ends from the
+core's edges to the outer macros (x 2.2 to 58.2 um and 407.8 to 463.9 um),
+each over the full height. The cells beyond the reach lie below y 63 um,
+halfway between two island rows or below the first, and halfway between two
+island columns. In the central column they are mostly the write buffer (48),
+the bucket macros' collars (71) and the bucket lookup (23), and in the west
+end the ring node and its bridge (80), the counters (62) and the write-back
+(25). In the east end they are the K2 and K3 collars (22) and the write-back
+(6) along its west edge, where 95% of its cell area lies west of x 422 um,
+so its islands at x 450 um serve almost nothing. No cell of the channels or
+the bands is beyond the reach.
+
+Release 1.3 changes metal only and keeps these islands. The next full-layer
+release should place its islands by cell area instead of by free strip.
+``flow/spares.tcl`` runs after global placement and can take the placed
+cells' area on a grid. Each region first gets as many islands as its reach
+needs, which the pin channels' 18 give already, and the rest go in
+proportion to cell area, each over the cells that it serves. With the 55
+islands of 1.2 that is about 20 in the central column instead of 11, 6 in
+the east band, 4 or 5 in the west band, 4 in the west end over its logic
+(the middle 90% of its cell area lies at x 22 to 55 um and y 7 to 51 um)
+instead of 8, and 3 in the east end along its west edge instead of 8. The
+layout must then have no cell beyond 25 um of a spare of any type, which
+``make check-spares`` tests with ``SPARES_OPTIONS=--hold-reach``.
+
 Every spare input and the D pin of each spare flop hang on the island's tie
 cell (net ``spare_NN_low``), not on the supply rails, so that a metal change
 can free any input. Outputs are left unconnected. The gates and ties are kept
