@@ -527,12 +527,13 @@ Each clock has one tree from its pin, built after the stitched placement with
 a skew target of 30 ps, from BUFx8 and BUFx12f buffers under a BUFx16f root.
 The macros' clock pins are taken off their nets while the trees are built and
 hung on the ``clk`` register tree afterwards, so that they are clocked with
-the registers around them. The ``ring_clk`` and ``tck`` roots get delay cells
-until their mean insertion is within 10 ps of the ``clk`` tree's, so the three
-clocks reach their registers together in shift. After the build, the flow
-feeds any leaf buffer whose registers arrive more than 15 ps after its tree's
-mean from its parent's input net, for up to three rounds. It never lifts a
-leaf past a clock gate or onto the pin's net.
+the registers around them. The spare flops are taken off as well and hung on
+its leaf nets afterwards (see Spare cells). The ``ring_clk`` and ``tck`` roots
+get delay cells until their mean insertion is within 10 ps of the ``clk``
+tree's, so the three clocks reach their registers together in shift. After the
+build, the flow feeds any leaf buffer whose registers arrive more than 15 ps
+after its tree's mean from its parent's input net, for up to three rounds. It
+never lifts a leaf past a clock gate or onto the pin's net.
 
 After the repairs of the tree stage, a trim handles the leaves that are still
 more than 12 ps from the ``clk`` mean. A late leaf, a buffer or a clock gate,
@@ -913,17 +914,17 @@ that the flow's dont-use list allows. The 770 spare cells and 55 ties are
 825 of the 60,774 placed standard cells (1.36%, run 30), within the planned
 1 to 2%, and add 103 um\ :sup:`2` of cell area, 0.22 points of the core.
 
-An ECO gate should find a spare of its type within about 25 um of where it
-is needed, and logic sits mostly in the central column, the pin channels and
-the band above the macros. ``flow/spares.tcl`` therefore places the islands
-after global placement from the macro boxes, not by hand. Every free strip of
-the macro row at least 1.5 um wide gets one column of islands for each 30 um
-of its width, three islands high (a 28.8 um pitch), and the band above the
-row gets one line of islands at a 28.9 um pitch. That gives 9 in the central
-column, 6 in each row end, 3 in each of the six pin channels and 16 in the
-band. In the routed layout of run 30, every placed cell has a spare of each
-type within 20.1 um in a straight line. Along the routing directions (x plus
-y), 99% of the cells have one within 24.7 um and the farthest 28.4 um.
+An ECO gate should find a spare of its type within about 25 um of where it is
+needed, and logic sits mostly in the central column, the pin channels and the
+band above the macros. ``flow/spares.tcl`` therefore places the islands after
+global placement and its repair from the macro boxes, not by hand. Every free
+strip of the macro row at least 1.5 um wide gets one column of islands for
+each 30 um of its width, three islands high (a 28.8 um pitch), and the band
+above the row gets one line of islands at a 28.9 um pitch. That gives 9 in the
+central column, 6 in each row end, 3 in each of the six pin channels and 16 in
+the band. In the routed layout of run 30, every placed cell has a spare of
+each type within 20.1 um in a straight line. Along the routing directions (x
+plus y), 99% of the cells have one within 24.7 um and the farthest 28.4 um.
 
 These islands follow the free strips, not the logic, and 407 cells of
 release 1.2 lie farther than 25 um from a spare inverter along x and y.
@@ -973,10 +974,22 @@ layout must then have no cell beyond 25 um of a spare of any type, which
 Every spare input and the D pin of each spare flop hang on the island's tie
 cell (net ``spare_NN_low``), not on the supply rails, so that a metal change
 can free any input. Outputs are left unconnected. The gates and ties are kept
-through every layout stage (dont_touch). The spare flops take ``clk`` before
-the clock tree is built, so the tree builder hangs them on leaf nets of the
-``clk`` tree and an ECO flop needs no new clock route. They are left free of
-dont_touch, which would stop the tree builder.
+through every layout stage (dont_touch).
+
+``flow/spares.tcl`` joins the clock pin of each spare flop to the net of the
+``clk`` port. The clock tree stage (``flow/cts.tcl``) takes them off that net
+before it builds the trees, as it does the macros' clock pins, because 110
+sinks spread over every island would shape the ``clk`` tree and add levels to
+it (a tenth level and 68 ps more insertion in a build of run 30). Once the
+trees are built, it hangs each spare flop on the output net of the nearest
+ungated leaf buffer of the ``clk`` register tree, measured along x and y, with
+no buffer of its own. An ungated leaf buffer drives ``clk`` flops and is fed
+from the port through buffers alone. The flops stay on those nets through the
+tree's later lifting and trimming, so an ECO flop needs no new clock route. In
+run 30 the tree stage hung them at most 73.8 um from their leaf buffer, and
+the routed layout has them on 40 leaf nets, six to eight cells below the port.
+The spare flops are left free of dont_touch, since the tree stage moves their
+clock pins.
 
 The spare flops are plain flops outside the 16 scan chains. A scan flop in a
 chain would have to be shifted in every pattern whether an ECO uses it or
