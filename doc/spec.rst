@@ -1006,6 +1006,54 @@ logic. A spare that an ECO puts to use joins the block's list.
 and position and fails on a DEF without them, on a spare input that is not
 tied, on a loaded spare output and on a spare flop off the clock tree.
 
+A read bit by metal
+~~~~~~~~~~~~~~~~~~~
+
+A metal change can add a bit to a register read without a tie pair of its
+own. Run 29 spent ID bit 7, since the revision bits looked like the only
+register bits that metal could reach. Release 1.3 reached STATUS bit 4 (BIST
+failed) instead, by ORing a new term into the read path of bit 4 ahead of
+the read multiplexer. The gate names below are those of release 1.2's
+synthesis and hold only for that netlist, since a new synthesis names its
+gates anew.
+
+===========  =====  ==========================================================
+Gate         Cell   Role in bit 4 of the counters' register read
+===========  =====  ==========================================================
+``_58708_``  AO32   bit 4 of the ID read (revision bit 4, from its tie pair)
+                    and of the CONFIG read (its value 16 has bit 4 set)
+``_58709_``  INV    takes ``_58708_`` into the read multiplexer
+``_58710_``  OA332  the read multiplexer, which feeds the ``reg_rdata[4]``
+                    flop through three more gates
+``_58665_``  AND3   decodes address 0x01 (STATUS) for the read of STATUS bit 3
+                    (done)
+===========  =====  ==========================================================
+
+The edit feeds ``_58709_`` with ``_58708_`` OR (STATUS decode AND BIST
+failed) in place of ``_58708_``. A spare AOI22 of island 04, beside the
+multiplexer, takes ``_58665_`` and BIST failed on one input pair and
+``_58708_`` on both pins of the other, and a spare inverter of the same
+island turns its output into the OR. ``_58708_`` is 0 while STATUS is
+addressed and the new term is 0 while any other register is, so every other
+read keeps its value.
+
+BIST failed is built from spares as well. Beside the record flops of each
+collar, an AOI22, a NOR2 and an OAI22 of the nearest island (12 islands in
+all) tell from the QN outputs of the record's selected, pass and first-element
+flops that the macro has not failed. A tree of NAND2 and NOR2 gates, with one
+inverter, combines the 12. A NOR2 in island 19 adds the QN of the BIST done
+flop, and three spare buffers (islands 16, 10 and 07) carry the result over
+the 190 um to the multiplexer. ``eco/release_1_3.edits`` lists every
+connection, 54 spares in all.
+
+The same way serves any read bit whose path into the read multiplexer passes
+an inverter or gate input that a metal change can move, on a net that is 0
+while the new register is addressed. The new term takes its address decode
+from a gate that already decodes the same register for another bit, as
+``_58665_`` does here, so no register bit needs a tie pair of its own to be
+reachable. The next ECO that needs an observable bit should look for such a
+path before it spends a revision bit.
+
 Revision bits
 ~~~~~~~~~~~~~
 
