@@ -154,6 +154,12 @@ all 16 checks, in 2,219 s::
     signoff-checks: every check passed in 791 s
     signoff: the sign-off and every check passed on build/kvs_slice/final/kvs_slice.def
 
+Another ``make signoff`` on a clean clone of release 1.2, on an idle
+15-core machine, also rebuilt the DEF byte for byte and passed with the
+figures of run 31, in 69.5 minutes, of which the checks took 28. The time of
+a whole ``make signoff`` is therefore given as 37 to 69.5 minutes, and that of
+the checks as 13 to 28 minutes.
+
 The lock is not applicable there, since the clone stands outside the
 project's working copy. ``.ci/run`` in a clean clone of f3e058b with an
 empty HOME passed in 7 minutes 34 seconds.
