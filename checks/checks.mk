@@ -13,12 +13,12 @@ BENCH_TOP   := $(shell python3 -c 'import json, sys; print(json.load(open(sys.ar
 BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 # Rebuild the flow's netlist first when a check takes it
-netlist_for = $(if $(filter $(EQUIV_NETLIST),$(1)),netlist)
+netlist_for = $(if $(filter $(EQUIV_NETLIST),$(1)),netlist)$(if $(filter $(STITCH_ECO_NETLIST),$(1)),stitch-eco)
 
 .PHONY: checks checks-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad \
 	bist-netlist bist-netlist-bad slvt-share slvt-share-bad
 
-checks: scan-shift reset-xcheck bist-netlist slvt-share check-spares lock-bound scan-capture test-note-tables shift-gate-case bench
+checks: scan-shift reset-xcheck bist-netlist slvt-share check-spares-start lock-bound scan-capture test-note-tables shift-gate-case bench
 	@echo "checks: every check passed"
 
 checks-bad: scan-shift-bad reset-xcheck-bad bist-netlist-bad slvt-share-bad check-spares-bad lock-bound-bad scan-capture-bad \
