@@ -48,6 +48,7 @@ unit-regions-bad:
 SPARE_REACH_DEF  ?= $(FINAL_DIR)/$(DESIGN).def
 SPARE_REACH_DIR  ?= build/spare_reach
 SPARE_REACH_TYPE ?= inv
+SPARE_REACH_OPTIONS ?= --edits $(SPARES_EDITS) --revision $(SPARES_REVISION)
 
 # (1) folder, (2) spare listing
 define spare_reach
@@ -59,7 +60,8 @@ spare-reach:
 	$(call need_file,spare-reach,$(SPARE_REACH_DEF))
 	@rm -rf $(SPARE_REACH_DIR) && mkdir -p $(SPARE_REACH_DIR)
 	@echo "spare-reach: listing the spares of $(SPARE_REACH_DEF), log in $(SPARE_REACH_DIR)/spares.log"
-	@$(SPARES_RUN) $(SPARE_REACH_DEF) --report $(SPARE_REACH_DIR)/spares.txt > $(SPARE_REACH_DIR)/spares.log 2>&1 || \
+	@$(SPARES_RUN) $(SPARE_REACH_OPTIONS) --report $(SPARE_REACH_DIR)/spares.txt $(SPARE_REACH_DEF) \
+	  > $(SPARE_REACH_DIR)/spares.log 2>&1 || \
 	  { tail -n 5 $(SPARE_REACH_DIR)/spares.log; echo "spare-reach: FAIL, see $(SPARE_REACH_DIR)/spares.log"; exit 1; }
 	@grep -E '^spares: reach $(SPARE_REACH_TYPE) ' $(SPARE_REACH_DIR)/spares.log
 	@$(call spare_reach,$(SPARE_REACH_DIR),$(SPARE_REACH_DIR)/spares.txt) > $(SPARE_REACH_DIR)/unit_regions.log 2>&1 || \

@@ -34,7 +34,7 @@ if args.spares:
         listing = open(args.spares).read().splitlines()
     except OSError as error:
         fail(f"cannot read {args.spares}: {error}")
-    row_form = re.compile(r"^\s*(\d+)\s+(\w+)\s+(spare_\w+)\s+(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\S+$")
+    row_form = re.compile(r"^\s*(\d+)\s+(\w+)\s+(spare_\w+)\s+(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(spare|used)\s")
     header = next((number for number, line in enumerate(listing) if line.split()[:2] == ["island", "type"]), None)
     if header is None:
         fail(f"{args.spares} has no table of spares")
@@ -44,10 +44,13 @@ if args.spares:
         found = row_form.match(line)
         if not found:
             fail(f"{args.spares}:{number}: unreadable spare line: {line.strip()[:80]}")
-        spare_rows[found.group(3)] = (int(found.group(1)), found.group(2), float(found.group(5)), float(found.group(6)))
+        # Take a spare that a metal change uses as logic, as checks/spare_list.py does
+        if found.group(7) == "spare":
+            spare_rows[found.group(3)] = (int(found.group(1)), found.group(2), float(found.group(5)),
+                                          float(found.group(6)))
     if not any(kind == args.spare_type for _, kind, _, _ in spare_rows.values()):
         fail(f"{args.spares} holds no spare of type {args.spare_type}")
-    print(f"unit-regions: {len(spare_rows)} spares and ties from {args.spares}")
+    print(f"unit-regions: {len(spare_rows)} unused spares and ties from {args.spares}")
 
 # Read sizes, classes and pin directions from the LEFs
 size, block_masters, pin_direction, clock_pins = {}, set(), {}, set()
