@@ -22,6 +22,14 @@ and counts the cells beyond the reach. It took 36 seconds::
 ``make spare-reach-bad`` then refused a listing with an unreadable line and
 one without inverters, each for its own reason.
 
+From commit 639df6f the target measures release 1.3's layout by default,
+with the edit list and revision 2 of ``make check-spares``. The 1.2 layout
+then needs the start's revision, and the run at 639df6f gave the same
+figures::
+
+    make spare-reach SPARE_REACH_DEF=<run 30's final/kvs_slice.def> SPARE_REACH_DIR=build/spare_reach_1_2 \
+      SPARE_REACH_OPTIONS="--revision u_tap.u_version:4=0x1 u_core.u_counters.u_id:8=0x01"
+
 By region
 ---------
 
