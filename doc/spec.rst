@@ -1019,10 +1019,12 @@ A read bit by metal
 A metal change can add a bit to a register read without a tie pair of its
 own. Run 29 spent ID bit 7, since the revision bits looked like the only
 register bits that metal could reach. Release 1.3 reached STATUS bit 4 (BIST
-failed) instead, by ORing a new term into the read path of bit 4 ahead of
-the read multiplexer. The gate names below are those of release 1.2's
-synthesis and hold only for that netlist, since a new synthesis names its
-gates anew.
+failed) instead, by ORing a new term into the load of the read data register
+of bit 4. The gate names below are those of release 1.2's synthesis, which
+its layout keeps, and they hold only for that netlist. A new synthesis names
+its gates anew. The placement's repair can also change what a gate drives.
+In the 1.2 layout it rebuffered ``reg_req``, and ``_43545_`` drives the
+inverse of ``reg_req`` there.
 
 ===========  =====  ==========================================================
 Gate         Cell   Role in bit 4 of the counters' register read
@@ -1030,36 +1032,55 @@ Gate         Cell   Role in bit 4 of the counters' register read
 ``_58708_``  AO32   bit 4 of the ID read (revision bit 4, from its tie pair)
                     and of the CONFIG read (its value 16 has bit 4 set)
 ``_58709_``  INV    takes ``_58708_`` into the read multiplexer
-``_58710_``  OA332  the read multiplexer, which feeds the ``reg_rdata[4]``
-                    flop through three more gates
+``_58710_``  OA332  the read multiplexer, which reaches ``_58713_`` through
+                    ``_58712_``
+``_58713_``  AO21   the inverse of the value that the register loads (the
+                    read data, or 0 on a write)
+``_58714_``  OAI21  the register's input: loads the inverse of ``_58713_``
+                    while ``reg_req`` (its pin A2) is high, else holds
 ``_58665_``  AND3   decodes address 0x01 (STATUS) for the read of STATUS bit 3
                     (done)
+``_43544_``  INV    gives ``reg_write``
 ===========  =====  ==========================================================
 
-The edit feeds ``_58709_`` with ``_58708_`` OR (STATUS decode AND BIST
-failed) in place of ``_58708_``. A spare AOI22 of island 04, beside the
-multiplexer, takes ``_58665_`` and BIST failed on one input pair and
-``_58708_`` on both pins of the other, and a spare inverter of the same
-island turns its output into the OR. ``_58708_`` is 0 while STATUS is
-addressed and the new term is 0 while any other register is, so every other
-read keeps its value.
+The first edit of release 1.3 fed ``_58709_`` with ``_58708_`` OR (STATUS
+decode AND BIST failed), from a spare AOI22 and inverter beside the
+multiplexer. ``_58708_`` is 0 while STATUS is addressed and the new term is 0
+while any other register is, so every other read keeps its value. The new
+term then passed the whole read multiplexer, though, and that edit missed
+setup at SS (commit 6989c3d). The release therefore enters at the register's
+input. Pin B of ``_58714_`` takes ``_58713_`` AND NOT (STATUS read AND done
+AND a macro failed), where a STATUS read is the decode of ``_58665_`` with
+``reg_req`` high and ``reg_write`` low. In the cycle of the request the
+register then loads its read data OR the new term, and the new path passes
+two gates in place of the multiplexer. Island 03, beside the register, gives
+the spares for this: a NAND2, two NOR2s and an inverter for the STATUS read
+with done, an inverter for ``_58713_`` and the AOI22 that drives pin B. The
+edit takes ``reg_req`` from the net on ``_58714_``'s pin A2, which is
+``reg_req`` in both netlists.
 
-BIST failed is built from spares as well. Beside the record flops of each
-collar, an AOI22, a NOR2 and an OAI22 of the nearest island (12 islands in
-all) tell from the QN outputs of the record's selected, pass and first-element
-flops that the macro has not failed. A tree of NAND2 and NOR2 gates, with one
-inverter, combines the 12. A NOR2 in island 19 adds the QN of the BIST done
-flop, and three spare buffers (islands 16, 10 and 07) carry the result over
-the 190 um to the multiplexer. ``eco/release_1_3.edits`` lists every
-connection, 54 spares in all.
+"A macro failed" is built from spares as well. Beside the record flops of
+each collar, an AOI22, a NOR2 and an OAI22 of the nearest island (12 islands
+in all) tell from the QN outputs of the record's selected, pass and
+first-element flops that the macro has not failed. A tree of NAND2 and NOR2
+gates in the band, with one inverter and one buffer, combines the 12. Three
+spare inverters (islands 20, 13 and 07) carry the result over the 200 um to
+island 03, and three spare buffers (islands 16, 10 and 07) carry the QN of
+the BIST done flop there, apart from the macros' path. Every long wire has
+an inverter or buffer as its driver, and the x1 gates drive only short ones.
+``eco/release_1_3.edits`` lists every connection, 61 spares in all.
 
-The same way serves any read bit whose path into the read multiplexer passes
-an inverter or gate input that a metal change can move, on a net that is 0
-while the new register is addressed. The new term takes its address decode
-from a gate that already decodes the same register for another bit, as
-``_58665_`` does here, so no register bit needs a tie pair of its own to be
-reachable. The next ECO that needs an observable bit should look for such a
-path before it spends a revision bit.
+The same way serves any read bit. The new term enters at the gate that loads
+the bit's read data register, or ahead of the read multiplexer where the
+timing allows it, on a net that is 0 while the new register is not read. It
+takes its address decode from a gate that already decodes the same register
+for another bit, as ``_58665_`` does here, and the request and write from
+the register's own load logic, so no register bit needs a tie pair of its
+own to be reachable. Take each signal from the pin of the gate that uses it,
+as ``_58714_``'s pin A2 here, and check its polarity in the layout's
+netlist, since the repair may have reused a driver. The next ECO that needs
+an observable bit should look for such a path before it spends a revision
+bit.
 
 Revision bits
 ~~~~~~~~~~~~~
