@@ -316,9 +316,9 @@ The review of release 1.2's spare islands adds one row.
    * - DR-23
      - The islands stand in the free strips of the macro row, not where the
        logic is. The central column holds 48% of the cell area with 11 of
-       the 55 islands, while each row end has 8, and the east end 5% of the
-       cell area. An ECO gate among 407 cells, 194 in the central column,
-       185 in the west end and 28 at the east end's west edge, finds no
+       the 55 islands, and each row end has 8, though the east end holds 5%
+       of the cell area. For 407 cells, 194 in the central column, 185 in
+       the west end and 28 at the east end's west edge, an ECO finds no
        spare inverter within 25 um along x and y.
      - low
      - None in release 1.3, which changes metal only. The next full-layer

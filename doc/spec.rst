@@ -961,8 +961,8 @@ island columns. In the central column they are mostly the write buffer (48),
 the bucket macros' collars (71) and the bucket lookup (23), and in the west
 end the ring node and its bridge (80), the counters (62) and the write-back
 (25). In the east end they are the K2 and K3 collars (22) and the write-back
-(6) along its west edge, where 95% of its cell area lies west of x 422 um,
-so its islands at x 450 um serve almost nothing. No cell of the channels or
+(6) along its west edge, where 95% of its cell area lies at x 422 um or
+less, so its islands at x 450 um serve few cells. No cell of the channels or
 the bands is beyond the reach.
 
 Release 1.3 changes metal only and keeps these islands. The next full-layer
