@@ -60,10 +60,10 @@ All             59,922  8,809.7   100.0   \-              \-             55     
 The central column holds 48% of the cell area with a fifth of the islands,
 387 um\ :sup:`2` of cells for each, while the channels and the east end have
 one island for about 50 um\ :sup:`2`. The east end's cells stand along its
-west edge: 95% of its cell area lies west of x 422 um, so the islands at
+west edge: 95% of its cell area lies at x 422 um or less, so the islands at
 x 450 um (36 to 38 and 54) are more than 25 um from nearly all of it. In the
 west end, islands 02 and 05 (y 74 um) and 39 and 40 (the band, y 97 um)
-stand above its logic, which lies below y 52 um.
+stand above its logic, 95% of whose cell area lies below y 52 um.
 
 By unit
 -------
