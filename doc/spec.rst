@@ -534,12 +534,13 @@ Each clock has one tree from its pin, built after the stitched placement with
 a skew target of 30 ps, from BUFx8 and BUFx12f buffers under a BUFx16f root.
 The macros' clock pins are taken off their nets while the trees are built and
 hung on the ``clk`` register tree afterwards, so that they are clocked with
-the registers around them. The ``ring_clk`` and ``tck`` roots get delay cells
-until their mean insertion is within 10 ps of the ``clk`` tree's, so the three
-clocks reach their registers together in shift. After the build, the flow
-feeds any leaf buffer whose registers arrive more than 15 ps after its tree's
-mean from its parent's input net, for up to three rounds. It never lifts a
-leaf past a clock gate or onto the pin's net.
+the registers around them. The spare flops are taken off as well and hung on
+its leaf nets afterwards (see Spare cells). The ``ring_clk`` and ``tck`` roots
+get delay cells until their mean insertion is within 10 ps of the ``clk``
+tree's, so the three clocks reach their registers together in shift. After the
+build, the flow feeds any leaf buffer whose registers arrive more than 15 ps
+after its tree's mean from its parent's input net, for up to three rounds. It
+never lifts a leaf past a clock gate or onto the pin's net.
 
 After the repairs of the tree stage, a trim handles the leaves that are still
 more than 12 ps from the ``clk`` mean. A late leaf, a buffer or a clock gate,
@@ -920,25 +921,82 @@ that the flow's dont-use list allows. The 770 spare cells and 55 ties are
 825 of the 60,774 placed standard cells (1.36%, run 30), within the planned
 1 to 2%, and add 103 um\ :sup:`2` of cell area, 0.22 points of the core.
 
-An ECO gate should find a spare of its type within about 25 um of where it
-is needed, and logic sits mostly in the central column, the pin channels and
-the band above the macros. ``flow/spares.tcl`` therefore places the islands
-after global placement from the macro boxes, not by hand. Every free strip of
-the macro row at least 1.5 um wide gets one column of islands for each 30 um
-of its width, three islands high (a 28.8 um pitch), and the band above the
-row gets one line of islands at a 28.9 um pitch. That gives 9 in the central
-column, 6 in each row end, 3 in each of the six pin channels and 16 in the
-band. In the routed layout of run 30, every placed cell has a spare of each
-type within 20.1 um in a straight line. Along the routing directions (x plus
-y), 99% of the cells have one within 24.7 um and the farthest 28.4 um.
+An ECO gate should find a spare of its type within about 25 um of where it is
+needed, and logic sits mostly in the central column, the pin channels and the
+band above the macros. ``flow/spares.tcl`` therefore places the islands after
+global placement and its repair from the macro boxes, not by hand. Every free
+strip of the macro row at least 1.5 um wide gets one column of islands for
+each 30 um of its width, three islands high (a 28.8 um pitch), and the band
+above the row gets one line of islands at a 28.9 um pitch. That gives 9 in the
+central column, 6 in each row end, 3 in each of the six pin channels and 16 in
+the band. In the routed layout of run 30, every placed cell has a spare of
+each type within 20.1 um in a straight line. Along the routing directions (x
+plus y), 99% of the cells have one within 24.7 um and the farthest 28.4 um.
+
+These islands follow the free strips, not the logic, and 407 cells of
+release 1.2 lie farther than 25 um from a spare inverter along x and y.
+``make spare-reach`` counts them by region on the routed layout (run 35). An
+island counts in the region that holds its centre, so the central column's
+11 include two islands of the band line, and each row end's 8 include two.
+
+==============  ================  =======  ===============  ======  =================
+Region          Cell area (um2)   Islands  Cell area per    Beyond  x of those (um)
+                                           island (um2)     25 um
+==============  ================  =======  ===============  ======  =================
+West end        887 (10.1%)       8        111              185     2.5 to 56.9
+West band       959 (10.9%)       5        192              0       \-
+West channels   474 (5.4%)        9        53               0       \-
+Central column  4,262 (48.4%)     11       387              194     195.3 to 270.7
+East channels   450 (5.1%)        9        50               0       \-
+East band       1,359 (15.4%)     5        272              0       \-
+East end        419 (4.8%)        8        52               28      409.1 to 410.9
+All             8,810             55       160              407     \-
+==============  ================  =======  ===============  ======  =================
+
+The central column runs from x 194.1 to 271.9 um, and the row ends from the
+core's edges to the outer macros (x 2.2 to 58.2 um and 407.8 to 463.9 um),
+each over the full height. The cells beyond the reach lie below y 63 um,
+halfway between two island rows or below the first, and halfway between two
+island columns. In the central column they are mostly the write buffer (48),
+the bucket macros' collars (71) and the bucket lookup (23), and in the west
+end the ring node and its bridge (80), the counters (62) and the write-back
+(25). In the east end they are the K2 and K3 collars (22) and the write-back
+(6) along its west edge, where 95% of its cell area lies at x 422 um or
+less, so its islands at x 450 um serve few cells. No cell of the channels or
+the bands is beyond the reach.
+
+Release 1.3 changes metal only and keeps these islands. The next full-layer
+release should place its islands by cell area instead of by free strip.
+``flow/spares.tcl`` runs after global placement and can take the placed
+cells' area on a grid. Each region first gets as many islands as its reach
+needs, which the pin channels' 18 give already, and the rest go in
+proportion to cell area, each over the cells that it serves. With the 55
+islands of 1.2 that is about 20 in the central column instead of 11, 6 in
+the east band, 4 or 5 in the west band, 4 in the west end over its logic
+(the middle 90% of its cell area lies at x 22 to 55 um and y 7 to 51 um)
+instead of 8, and 3 in the east end along its west edge instead of 8. The
+layout must then have no cell beyond 25 um of a spare of any type, which
+``make check-spares`` tests with ``SPARES_OPTIONS=--hold-reach``.
 
 Every spare input and the D pin of each spare flop hang on the island's tie
 cell (net ``spare_NN_low``), not on the supply rails, so that a metal change
 can free any input. Outputs are left unconnected. The gates and ties are kept
-through every layout stage (dont_touch). The spare flops take ``clk`` before
-the clock tree is built, so the tree builder hangs them on leaf nets of the
-``clk`` tree and an ECO flop needs no new clock route. They are left free of
-dont_touch, which would stop the tree builder.
+through every layout stage (dont_touch).
+
+``flow/spares.tcl`` joins the clock pin of each spare flop to the net of the
+``clk`` port. The clock tree stage (``flow/cts.tcl``) takes them off that net
+before it builds the trees, as it does the macros' clock pins, because 110
+sinks spread over every island would shape the ``clk`` tree and add levels to
+it (a tenth level and 68 ps more insertion in a build of run 30). Once the
+trees are built, it hangs each spare flop on the output net of the nearest
+ungated leaf buffer of the ``clk`` register tree, measured along x and y, with
+no buffer of its own. An ungated leaf buffer drives ``clk`` flops and is fed
+from the port through buffers alone. The flops stay on those nets through the
+tree's later lifting and trimming, so an ECO flop needs no new clock route. In
+run 30 the tree stage hung them at most 73.8 um from their leaf buffer, and
+the routed layout has them on 40 leaf nets, six to eight cells below the port.
+The spare flops are left free of dont_touch, since the tree stage moves their
+clock pins.
 
 The spare flops are plain flops outside the 16 scan chains. A scan flop in a
 chain would have to be shifted in every pattern whether an ECO uses it or
@@ -954,6 +1012,75 @@ logic. A spare that an ECO puts to use joins the block's list.
 ``make check-spares`` lists the spares from the routed DEF by type, island
 and position and fails on a DEF without them, on a spare input that is not
 tied, on a loaded spare output and on a spare flop off the clock tree.
+
+A read bit by metal
+~~~~~~~~~~~~~~~~~~~
+
+A metal change can add a bit to a register read without a tie pair of its
+own. Run 29 spent ID bit 7, since the revision bits looked like the only
+register bits that metal could reach. Release 1.3 reached STATUS bit 4 (BIST
+failed) instead, by ORing a new term into the load of the read data register
+of bit 4. The gate names below are those of release 1.2's synthesis, which
+its layout keeps, and they hold only for that netlist. A new synthesis names
+its gates anew. The placement's repair can also change what a gate drives.
+In the 1.2 layout it rebuffered ``reg_req``, and ``_43545_`` drives the
+inverse of ``reg_req`` there.
+
+===========  =====  ==========================================================
+Gate         Cell   Role in bit 4 of the counters' register read
+===========  =====  ==========================================================
+``_58708_``  AO32   bit 4 of the ID read (revision bit 4, from its tie pair)
+                    and of the CONFIG read (its value 16 has bit 4 set)
+``_58709_``  INV    takes ``_58708_`` into the read multiplexer
+``_58710_``  OA332  the read multiplexer, which reaches ``_58713_`` through
+                    ``_58712_``
+``_58713_``  AO21   the inverse of the value that the register loads (the
+                    read data, or 0 on a write)
+``_58714_``  OAI21  the register's input: loads the inverse of ``_58713_``
+                    while ``reg_req`` (its pin A2) is high, else holds
+``_58665_``  AND3   decodes address 0x01 (STATUS) for the read of STATUS bit 3
+                    (done)
+``_43544_``  INV    gives ``reg_write``
+===========  =====  ==========================================================
+
+The first edit of release 1.3 fed ``_58709_`` with ``_58708_`` OR (STATUS
+decode AND BIST failed), from a spare AOI22 and inverter beside the
+multiplexer. ``_58708_`` is 0 while STATUS is addressed and the new term is 0
+while any other register is, so every other read keeps its value. The new
+term then passed the whole read multiplexer, though, and that edit missed
+setup at SS (commit 6989c3d). The release therefore enters at the register's
+input. Pin B of ``_58714_`` takes ``_58713_`` AND NOT (STATUS read AND done
+AND a macro failed), where a STATUS read is the decode of ``_58665_`` with
+``reg_req`` high and ``reg_write`` low. In the cycle of the request the
+register then loads its read data OR the new term, and the new path passes
+two gates in place of the multiplexer. Island 03, beside the register, gives
+the spares for this: a NAND2, two NOR2s and an inverter for the STATUS read
+with done, an inverter for ``_58713_`` and the AOI22 that drives pin B. The
+edit takes ``reg_req`` from the net on ``_58714_``'s pin A2, which is
+``reg_req`` in both netlists.
+
+"A macro failed" is built from spares as well. Beside the record flops of
+each collar, an AOI22, a NOR2 and an OAI22 of the nearest island (12 islands
+in all) tell from the QN outputs of the record's selected, pass and
+first-element flops that the macro has not failed. A tree of NAND2 and NOR2
+gates in the band, with one inverter and one buffer, combines the 12. Three
+spare inverters (islands 20, 13 and 07) carry the result over the 200 um to
+island 03, and three spare buffers (islands 16, 10 and 07) carry the QN of
+the BIST done flop there, apart from the macros' path. Every long wire has
+an inverter or buffer as its driver, and the x1 gates drive only short ones.
+``eco/release_1_3.edits`` lists every connection, 61 spares in all.
+
+The same way serves any read bit. The new term enters at the gate that loads
+the bit's read data register, or ahead of the read multiplexer where the
+timing allows it, on a net that is 0 while the new register is not read. It
+takes its address decode from a gate that already decodes the same register
+for another bit, as ``_58665_`` does here, and the request and write from
+the register's own load logic, so no register bit needs a tie pair of its
+own to be reachable. Take each signal from the pin of the gate that uses it,
+as ``_58714_``'s pin A2 here, and check its polarity in the layout's
+netlist, since the repair may have reused a driver. The next ECO that needs
+an observable bit should look for such a path before it spends a revision
+bit.
 
 Revision bits
 ~~~~~~~~~~~~~
