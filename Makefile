@@ -80,15 +80,17 @@ BASE_PATCH     := eco/release_1_3.patch
 BASE_SOURCES   := $(RESULTS_DIR)/base_sources
 BASE_RTL_FILES  = $(addprefix $(BASE_SOURCES)/,$(RTL_FILES))
 
+BASE_SOURCES_RUN = rm -rf $(BASE_SOURCES) && mkdir -p $(BASE_SOURCES) && cp -r rtl $(BASE_SOURCES)/ && \
+  { patch -s -R -d $(BASE_SOURCES) -p1 -i $(CURDIR)/$(BASE_PATCH) || { echo "synth: $(BASE_PATCH) does not come out of rtl/"; exit 1; }; } && \
+  echo "synth: rtl/ without $(BASE_PATCH) in $(BASE_SOURCES)"
+
 base-sources:
-	@rm -rf $(BASE_SOURCES) && mkdir -p $(BASE_SOURCES) && cp -r rtl $(BASE_SOURCES)/
-	@patch -s -R -d $(BASE_SOURCES) -p1 -i $(CURDIR)/$(BASE_PATCH) || { echo "synth: $(BASE_PATCH) does not come out of rtl/"; exit 1; }
-	@echo "synth: rtl/ without $(BASE_PATCH) in $(BASE_SOURCES)"
+	@$(BASE_SOURCES_RUN)
 
 synth: kit
 	$(call run_stage,1_synth,$(DESIGN_JSON) $(RTL_FILES) $(BASE_PATCH) $(SDC_FILES) $(SETTINGS) $(KIT_LIBS) $(TOOL_FILES) flow/unit_counts.py,$(SYNTH_VERSION) $(RTL_FILES),\
 	  $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/synth_by_unit.txt $(SYNTH_GUIDES),\
-	  $(MAKE) --no-print-directory base-sources && RTL_FILES="$(BASE_RTL_FILES)" $(SYNTH_RUN) && \
+	  $(BASE_SOURCES_RUN) && RTL_FILES="$(BASE_RTL_FILES)" $(SYNTH_RUN) && \
 	  python3 flow/unit_counts.py $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/synth_by_unit.txt $(PLACE_LEFS))
 
 floorplan: synth
