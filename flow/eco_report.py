@@ -126,12 +126,14 @@ def main():
     for name, layers in changed.items():
         for layer in layers:
             by_layer[layer].append(name)
-    print(f"eco-report: {len(changed)} signal nets rerouted")
+    clocks = [name for name in changed if name in nets and "+ USE CLOCK" in nets[name][2]]
+    print(f"eco-report: {len(changed)} signal nets rerouted, {len(clocks)} of them clock nets"
+          + (": " + ", ".join(clocks[:8]) if clocks else ""))
     order = lambda layer: (int(layer[1:]) if layer[1:].isdigit() else 99, layer[0] == "V")
     for layer in sorted(by_layer, key=order):
         print(f"eco-report: layer {layer:<3} {len(by_layer[layer]):4} nets changed")
     unchanged = special == start_special
-    print(f"eco-report: supply nets {'unchanged' if unchanged else 'CHANGED'} on every layer")
+    print("eco-report: supply nets unchanged on every layer" if unchanged else "eco-report: FAIL, the supply nets differ from the start's")
 
     # Total length of the edit's nets
     edit_nets = [name for name in changed if name.startswith("eco_")]
