@@ -263,6 +263,12 @@ slices through the TAPs, the ring controller can therefore poll each slice's
 STATUS for the end and the outcome of its run. You need BIST_RESULT only to
 find the failing address and bit.
 
+Release 1.3 changes only the masks of metal layers M1 to M7 and via layers V1
+to V6 against release 1.2. The base layers, the cells' own layers and the
+supply layers V7, M8, V8 and M9 are those of release 1.2, and so are the
+outline, the pins and their order, the placement and the clock trees
+(run 37).
+
 Reset sequence
 ~~~~~~~~~~~~~~
 
@@ -566,6 +572,17 @@ four ports agree with the models in shift at both corners. Their eight rows
 were taken out of the listed differences. The integration top replays only
 the block's constraints on its ports, so it leaves that case out, which the
 models already hold.
+
+Release 1.3
+~~~~~~~~~~~
+
+``make views views-bad views-check views-check-bad`` passed on the layout of
+release 1.3 (run 37), with the models and the flat timing written on that
+layout's sign-off extraction. In every mode and corner the most pessimistic
+and most optimistic port gaps are those of release 1.2 in the table above
+(-26.6 and +21.1 ps at the slow corner, -17.7 and +15.5 ps at the fast one),
+and the same 15 listed differences are seen. The metal change adds no port path: its
+logic lies between registers of the ``clk`` domain.
 
 Differences the models cannot carry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
