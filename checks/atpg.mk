@@ -44,7 +44,9 @@ atpg: $(ATPG_VENV)/bin/fault $(CELL_MODELS) $(call netlist_for,$(ATPG_NETLIST))
 # Stand-in measure: random patterns, then solver patterns for the faults left, one capture cycle
 
 FAULT_DIR      := build/fault_coverage
-FAULT_NETLIST  ?= $(RESULTS_DIR)/3_3_stitch.v
+FAULT_EDITS    ?= eco/release_1_3.edits
+STITCH_ECO     := $(RESULTS_DIR)/3_3_stitch_eco.v
+FAULT_NETLIST  ?= $(STITCH_ECO)
 FAULT_CHAINS   ?= $(RESULTS_DIR)/scan_chains.txt
 FAULT_PATTERNS ?= 8192
 FAULT_SEED     ?= 1
@@ -63,7 +65,12 @@ space          := $(subst ,, )
 
 # Spare cells are graded on a line of their own, outside the totals, until a metal change lists them as used
 FAULT_APART      ?= spares=spare_*
-FAULT_APART_USED ?= flow/spares_used.txt
+FAULT_APART_USED ?= $(FAULT_EDITS)
+
+# Apply the release's metal change to the stitched netlist, whose spare cells stand with their outputs open
+$(STITCH_ECO): $(call netlist_for,$(RESULTS_DIR)/3_3_stitch.v) $(FAULT_EDITS) eco/edit_netlist.py flow/settings.tcl
+	$(call need_file,stitch-eco,$(RESULTS_DIR)/3_3_stitch.v)
+	python3 eco/edit_netlist.py --synth $(RESULTS_DIR)/3_3_stitch.v --edits $(FAULT_EDITS) --settings flow/settings.tcl --out $@
 
 $(FAULT_SIM): checks/fault_sim.cpp
 	@mkdir -p $(dir $@)
@@ -114,15 +121,18 @@ define fault_coverage
 	else exit $$status; fi
 endef
 
-fault-coverage: $(FAULT_SIM) $(FAULT_VENV)/bin/python $(call netlist_for,$(FAULT_NETLIST))
+fault-coverage: $(FAULT_SIM) $(FAULT_VENV)/bin/python $(call netlist_for,$(FAULT_NETLIST)) $(filter $(STITCH_ECO),$(FAULT_NETLIST))
 	$(call fault_coverage,fault-coverage,$(FAULT_DIR),$(FAULT_NETLIST),$(FAULT_CHAINS),$(MACRO_LEFS),$(FAULT_TEST_FLOOR),$(FAULT_FLOOR),$(FAULT_PINS),,$(FAULT_APART))
 
 # Grade five small netlists at floors of 100%: every fault of the first is detected, the second holds a redundant
 # term whose faults the solver proves untestable while every other fault is detected, in the third a pinned flop
 # blocks a gate, whose faults must be exactly those proved untestable, while the same netlist unpinned passes, in
 # the fourth a 24-input AND leaves faults that random patterns miss, which the solver's patterns must detect, and
-# the fifth passes with its tied spare cells graded apart and fails with them counted
+# the fifth passes with its tied spare cells graded apart and fails with them counted, and fails again when the
+# release's edit lists used spares that it lacks
 FAULT_CASES := tests/cases/fault_coverage
+
+fault-coverage-bad: FAULT_APART_USED = flow/spares_used.txt
 
 fault-coverage-bad: $(FAULT_SIM) $(FAULT_VENV)/bin/python
 	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/detectable,$(FAULT_CASES)/detectable.v,$(FAULT_CASES)/chains.txt,,100,100)
@@ -140,11 +150,17 @@ fault-coverage-bad: $(FAULT_SIM) $(FAULT_VENV)/bin/python
 	@grep -q '^spares, outside the total ' $(FAULT_DIR)_bad/spare_apart/report.txt || \
 	  { echo "fault-coverage-bad: FAIL, the report of spare.v has no line for the spares"; exit 1; }
 	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/spare_counted,$(FAULT_CASES)/spare.v,$(FAULT_CASES)/chains.txt,,100,100,,--expect-fail)
-	@mkdir -p $(FAULT_DIR)_bad/no_match
+	@mkdir -p $(FAULT_DIR)_bad/no_match $(FAULT_DIR)_bad/used_stray
+	@if python3 checks/fault_model.py $(FAULT_CASES)/spare.v --liberty $(CELL_LIBERTY) --chains $(FAULT_CASES)/chains.txt \
+	  --apart 'spares=spare_*' --apart-used $(FAULT_EDITS) --out $(FAULT_DIR)_bad/used_stray/model.txt \
+	  --names $(FAULT_DIR)_bad/used_stray/names.txt > $(FAULT_DIR)_bad/used_stray/model.log 2>&1; then \
+	  echo "fault-coverage-bad: FAIL, used spares that spare.v lacks were accepted"; exit 1; fi; \
+	grep -q 'cells of $(FAULT_EDITS) are not in the netlist' $(FAULT_DIR)_bad/used_stray/model.log || \
+	  { cat $(FAULT_DIR)_bad/used_stray/model.log; echo "fault-coverage-bad: FAIL, spare.v failed for another reason"; exit 1; }
 	@if python3 checks/fault_model.py $(FAULT_CASES)/pinned.v --liberty $(CELL_LIBERTY) --chains $(FAULT_CASES)/chains_pinned.txt \
 	  --pin missing_flop=1 --out $(FAULT_DIR)_bad/no_match/model.txt --names $(FAULT_DIR)_bad/no_match/names.txt; then \
 	  echo "fault-coverage-bad: FAIL, a pin that matches no flop was accepted"; exit 1; fi
-	@echo "fault-coverage-bad: PASS, every fault of detectable.v, of pinned.v unpinned and of wide.v was detected, the planted term's seven faults and the pinned flop's faults were proved untestable, spare.v passed with its spares apart and failed with them counted, and a pin that matches nothing failed"
+	@echo "fault-coverage-bad: PASS, every fault of detectable.v, of pinned.v unpinned and of wide.v was detected, the planted term's seven faults and the pinned flop's faults were proved untestable, spare.v passed with its spares apart and failed with them counted or with the edit's spares used, and a pin that matches nothing failed"
 
 # Sample patterns shifted through the chains of the routed netlist
 

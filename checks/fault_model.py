@@ -25,7 +25,9 @@ parser.add_argument("--pin", nargs="*", default=[],
                     help="chain flops held at a value in every pattern, as NAME=VALUE, NAME an instance name or glob")
 parser.add_argument("--apart", nargs="*", default=[],
                     help="cells graded as a unit of their own, as UNIT=GLOB on the instance name, such as spares=spare_*")
-parser.add_argument("--apart-used", help="list of instances that match --apart but are graded with the block")
+parser.add_argument("--apart-used",
+                    help="file whose lines begin with instances that match --apart but are graded with the block, "
+                         "such as a metal change's list of connections")
 parser.add_argument("--out", required=True, help="model file for the fault simulator")
 parser.add_argument("--names", required=True, help="fault and flop names for the reports")
 arguments = parser.parse_args()
@@ -264,21 +266,28 @@ for item in arguments.apart:
     if not group or not pattern:
         fail(f"apart {item} is not UNIT=GLOB")
     apart.append((group, pattern))
+
+# Take the used cells from the first word of each line, so that an edit's list of connections serves as it is
+# Its other lines begin with cells of the block or a keyword, and only names that match --apart are kept.
 taken = set()
 if arguments.apart_used:
     taken = {line.split()[0] for line in Path(arguments.apart_used).read_text().splitlines()
              if line.strip() and not line.lstrip().startswith("#")}
+    taken = {name for name in taken if any(fnmatch.fnmatchcase(name, pattern) for _, pattern in apart)}
+    print(f"fault model: {len(taken)} cells of {arguments.apart_used} graded with the block")
 
 
 def own_unit(name):
-    if name not in taken:
-        for group, pattern in apart:
-            if fnmatch.fnmatchcase(name, pattern):
-                return group
+    for group, pattern in apart:
+        if fnmatch.fnmatchcase(name, pattern):
+            return group
     return unit_of(name)
 
 
-unit = {index: own_unit(name) for index, (_, name, _) in enumerate(records) if not made_up.fullmatch(name)}
+# Give a used spare the unit of the logic that it feeds, as a cell of synthesis
+# By its own name it would stand at the top level and pull the unit's gates that it reads along with it.
+unit = {index: own_unit(name) for index, (_, name, _) in enumerate(records)
+        if not made_up.fullmatch(name) and name not in taken}
 for group, pattern in apart:
     members = sum(1 for value in unit.values() if value == group)
     print(f"fault model: {members} cells named {pattern} graded apart as {group}")
