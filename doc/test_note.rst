@@ -201,9 +201,9 @@ Scan patterns
 ~~~~~~~~~~~~~
 
 ``make scan-pattern-set`` writes the compacted stuck-at pattern set from the
-fault grading of the stitched netlist, and ``make scan-patterns-all``
-shifts every pattern through the 16 chains of the routed netlist and
-compares every bit. The tester file
+fault grading of the stitched netlist with the release's metal change, and
+``make scan-patterns-all`` shifts every pattern through the 16 chains of the
+routed netlist and compares every bit. The tester file
 (``build/fault_coverage/pattern_set/kvs_slice.patterns``) gives for each
 pattern the 16 loads as ``scan_in`` levels, the levels of the other inputs
 in capture, the expected outputs after capture, and the 16 unloads as
@@ -224,11 +224,11 @@ Apply each pattern as follows:
 ==================================  ============================================
 Figure                              Value
 ==================================  ============================================
-Patterns                            2,498
+Patterns                            2,514
 Shift cycles a load                 756
-Test cycles                         2,498 x (756 + 1) + 756 = 1,891,742
-Test time at 100 MHz shift          18.92 ms
-Unload and output bits masked       none (0 of 30,205,816 and 409,672)
+Test cycles                         2,514 x (756 + 1) + 756 = 1,903,854
+Test time at 100 MHz shift          19.04 ms
+Unload and output bits masked       none (0 of 30,399,288 and 412,296)
 ==================================  ============================================
 
 The test time counts one 10 ns cycle for each capture, with each unload
@@ -236,15 +236,15 @@ overlapped with the next load and one last unload. It leaves out the chain
 integrity test and the tester's set-up. Capture with the bypass has no
 unknown at any chain flop or output, so the tester masks nothing.
 
-The set's stuck-at coverage by unit follows, from the grading of the 1.2
-stitched netlist (run 34).
+The set's stuck-at coverage by unit follows, from the grading of the 1.3
+stitched netlist (run 36).
 Fault coverage is detected faults over all faults, and test coverage leaves
 out the faults proved untestable with the macros controlled.
 
 =========================  ========  =========  ===============  ===============
 Unit                       Faults    Detected   Fault %          Test %
 =========================  ========  =========  ===============  ===============
-``u_core``                 151,944   143,652    94.54            99.75
+``u_core``                 152,390   144,048    94.53            99.75
 ``u_key_mem_0`` to 3       64,570    56,692     87.10 to 89.37   96.00 to 98.09
 ``u_bucket_mem_0`` to 3    44,304    39,310     88.37 to 89.12   97.99 to 98.65
 ``u_meta_mem_0`` to 3      16,622    15,174     86.22 to 96.58   87.72 to 99.92
@@ -254,7 +254,7 @@ top level                  5,944     5,336      89.77            100
 ``u_mbist``                1,426     1,349      94.60            100
 ``u_ring_bridge``          842       810        96.20            100
 reset synchronizers        60        18         25.00 to 32.50   100
-total                      308,526   279,821    90.70            98.62
+total                      308,972   280,217    90.69            98.62
 =========================  ========  =========  ===============  ===============
 
 The TAP stays in Test-Logic-Reset during capture, because ``trst_n`` is held
@@ -264,16 +264,22 @@ bypassed in scan mode for the same reason.
 
 The spare cells (instances ``spare_*``) are graded on a line of their own
 below the total, and the floors of 90% fault coverage and 95% test coverage
-apply to the total without them. Their inputs are on tie cells and their
-outputs are open, so scan cannot test them. In the grading of the stitched
-netlist of release 1.2 (run 34) their 2,750
-faults have no path to a scan flop or output, and counted with the block they
-would take its fault coverage from 90.70% to 89.90%. The revision tie cells
-stay in their units. A spare that a metal change puts to use is listed in
-``flow/spares_used.txt``, which grades it with the block's logic and leaves it
-out of ``make check-spares``. The pattern set's own report counts the
-spares' faults with the rest (89.89% of 311,276 faults), since the set
-detects none of them.
+apply to the total without them. Release 1.3's metal change puts 61 of them
+to use for STATUS bit 4, so the grading reads the stitched netlist with the
+change applied (``3_3_stitch_eco.v``). Every spare named in
+``eco/release_1_3.edits`` is graded with the block, in the unit of the logic
+that it feeds, and its faults count in the row of ``u_core``. Their 446
+faults include 50 that the solver proves untestable, because the change
+drives both inputs of a pair in an AOI22 or OAI22 gate from one signal. The
+other spares keep their inputs on tie cells and their outputs open, so scan
+cannot test them. In run 36 their 2,426 faults have no path to a scan flop
+or output, and counted with the block they would take its fault coverage
+from 90.69% to 89.99%. The revision tie cells stay in their units. The
+pattern set's own report counts these spares' faults with the rest (89.99%
+of 311,398 faults), since the set detects none of them.
+``make check-spares`` reads the stitched layout, in which every spare is
+still tied, so its list of used spares (``flow/spares_used.txt``) stays
+empty.
 
 The 110 spare flops are plain flops outside the chains, so the chains keep
 their 755 and 756 flops and the pattern count and test time do not grow with
@@ -291,7 +297,7 @@ SS corner, TDO settled at most 0.43 ns after the falling edge (run 11).
 ===========  ======  ===============  ======  ===============================================
 Instruction  Code    Register         Width   Captures
 ===========  ======  ===============  ======  ===============================================
-IDCODE       0x1     device ID        32      0x14B56001 (version 1, part 0x4B56,
+IDCODE       0x1     device ID        32      0x24B56001 (version 2, part 0x4B56,
                                               manufacturer field 0)
 BIST_CTRL    0x8     BIST control     16      see the BIST_CTRL table
 BIST_RESULT  0x9     BIST results     244     see the BIST_RESULT table
