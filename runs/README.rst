@@ -44,6 +44,7 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 32   30_signoff_1_2            b65288d    release       +48.9       0         +7.1         0         0        8,914        68,324
 33   33_path_groups_1_2        b65288d    check         +48.9       0         +7.1         \-        \-       \-           \-
 34   34_coverage_1_2           b65288d    check         \-          \-        \-           \-        \-       \-           \-
+36   36_coverage_1_3           6b37ee1    check         \-          \-        \-           \-        \-       \-           \-
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -70,6 +71,8 @@ timing groups only, and is not released. Rows 30 to 32 are the layout of
 release 1.2 with spare cells and revision bits: its first sign-off, which
 failed only the record of 1.1, the recorded sign-off and the release run.
 Row 33 measures its path groups and row 34 grades its stitched netlist and
-simulates its pattern set on its routed netlist. The full sign-off figures
-of run 31 are in ``signoff.csv``, which ``signoff run --record`` writes and
-a release run compares against.
+simulates its pattern set on its routed netlist. Row 36 grades the stitched
+netlist of release 1.2 with release 1.3's metal change applied and simulates
+the new pattern set on the routed netlist of the 1.3 layout. The full
+sign-off figures of run 31 are in ``signoff.csv``, which ``signoff run
+--record`` writes and a release run compares against.
