@@ -45,6 +45,9 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 33   33_path_groups_1_2        b65288d    check         +48.9       0         +7.1         \-        \-       \-           \-
 34   34_coverage_1_2           b65288d    check         \-          \-        \-           \-        \-       \-           \-
 35   35_spare_reach_1_2        9ba05b7    check         \-          \-        \-           \-        \-       \-           \-
+36   36_coverage_1_3           COVCOMMIT    check         \-          \-        \-           \-        \-       \-           \-
+37   37_release_1_3            4901b19    sign-off      +48.9       0         +7.1         0         0        8,914        68,324
+38   37_release_1_3            6de6346    review draw   +48.9       0         +7.1         0         0        8,914        68,324
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -72,6 +75,10 @@ release 1.2 with spare cells and revision bits: its first sign-off, which
 failed only the record of 1.1, the recorded sign-off and the release run.
 Row 33 measures its path groups and row 34 grades its stitched netlist and
 simulates its pattern set on its routed netlist. Row 35 counts the cells of
-its layout beyond the spares' reach by unit and region. The full sign-off figures
-of run 31 are in ``signoff.csv``, which ``signoff run --record`` writes and
-a release run compares against.
+its layout beyond the spares' reach by unit and region. Row 36 grades the
+stitched netlist of release 1.2 with release 1.3's metal change applied and
+simulates the new pattern set on the routed netlist of the 1.3 layout. Rows
+37 and 38 are the layout of release 1.3, a metal-only edit of the rebuilt 1.2
+layout: its first sign-off and the review draw with ``--seed 1``. The full
+sign-off figures of run 31 are in ``signoff.csv``, which ``signoff run
+--record`` writes and a release run compares against.
