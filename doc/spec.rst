@@ -1068,7 +1068,11 @@ spare inverters (islands 20, 13 and 07) carry the result over the 200 um to
 island 03, and three spare buffers (islands 16, 10 and 07) carry the QN of
 the BIST done flop there, apart from the macros' path. Every long wire has
 an inverter or buffer as its driver, and the x1 gates drive only short ones.
-``eco/release_1_3.edits`` lists every connection, 61 spares in all.
+``eco/release_1_3.edits`` lists every connection, 61 spares in all. The
+bit needs no flop of its own, because the records, done and the read data
+register already hold every state that it depends on. The edit therefore
+takes no spare flop and adds no state outside the scan chains, and its 61
+gates are graded for stuck-at faults with the block's logic (run 36).
 
 The same way serves any read bit. The new term enters at the gate that loads
 the bit's read data register, or ahead of the read multiplexer where the
