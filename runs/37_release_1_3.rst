@@ -219,3 +219,24 @@ The deck draws 104 of the die's 517 windows (a grid of 47 by 11). The
 rerouted wires cross 267 windows, and 75 of the 104 drawn ones hold some of
 them, in columns 4 to 42 (``make eco-report`` with the run's window clips).
 The deck found no violation in any of them.
+
+Review draw
+-----------
+
+``signoff run signoff/kvs_slice.toml --seed 1`` (run 38, commit 6de6346, on
+the same layout) draws other mutants, sampled points and DRC windows. It
+gave SIGNOFF PASS with 31 checks::
+
+    PASS  drc          3 of 3 items passed, 1207 s
+    PASS  mutants      2 of 2 items passed, 1254 s
+            note: survivor 4 (all): rtl/kvs_counters.sv:101: '!rst_n || clear_all' stuck at 0 as the condition of 'counter[index] <= '0;', in the logic of u_core.u_counters.counter
+            note: survivor 8 (all): rtl/kvs_issue.sv:66: u_core.u_issue.release_mask[8] stuck at 0 in '~release_mask', in the logic of u_core.u_issue.locked (Yosys's $not, pin A, bit 8 of 16)
+            note: survivor 19 (all): rtl/kvs_item.sv:79: u_core.u_item.s5_entry[3] stuck at 0 (Yosys's $dff, pin Q, bit 3 of 4)
+            note: survivor 28 (all): rtl/kvs_write_buffer.sv:162: u_core.u_write_buffer.bank_empty[0] stuck at 1
+            note: survivor 97 (control): rtl/kvs_ring_bridge.sv:61: bit 0 of a constant inverted in 'if (!req_synced) begin', in the logic of u_ring_bridge.reg_req
+    SIGNOFF PASS kvs_slice: 31 passed; not applicable: antenna, levels, faults
+
+The draw caught 26 of 30 mutants (86.7%, limit 85%) and 19 of 20 control
+mutants (95%). Release 1.2 had no review draw; release 1.1's caught 26 of
+30 after new bench phases (run 22). The deck's 104 windows of this draw also
+found no violation.
