@@ -238,5 +238,6 @@ gave SIGNOFF PASS with 31 checks::
 
 The draw caught 26 of 30 mutants (86.7%, limit 85%) and 19 of 20 control
 mutants (95%). Release 1.2 had no review draw; release 1.1's caught 26 of
-30 after new bench phases (run 22). The deck's 104 windows of this draw also
-found no violation.
+30 after new bench phases (run 22). The deck's windows of this draw, of which
+78 hold rerouted wires, also showed no violation. Together the two draws
+checked 166 of the 517 windows (41 in both).
