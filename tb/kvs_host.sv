@@ -70,6 +70,11 @@ module kvs_host
   bit     bist_gap_seen = 0;
   longint bist_clears = 0;
 
+  // Last span of req_ready low, and the cycles from the last transfer before it to its end
+  longint accept_cycle = 0;
+  int     ready_span = 0;
+  int     accept_to_ready = 0;
+
   // Slot free list
   int free_slots[$];
   bit slot_free[SLOTS];
@@ -377,6 +382,10 @@ module kvs_host
     held_data = rsp_data;
 
     // Note a BIST run between requests
+    if (req_ready && ready_low_run != 0) begin
+      ready_span = ready_low_run;
+      accept_to_ready = int'(cycles - accept_cycle);
+    end
     if (!req_ready && !in_reset) ready_low_run++;
     else ready_low_run = 0;
     if (bist_pending && ready_low_run >= 2000) bist_gap_seen = 1;
@@ -408,6 +417,7 @@ module kvs_host
       expect_queue.push_back(expected);
       expect_request.push_back(request);
       accepted++;
+      accept_cycle = cycles;
       offer_valid = 0;
     end
 

@@ -416,15 +416,50 @@ module kvs_slice_tb;
     end
   endtask
 
-  // Send a get that the slice takes on the given core edge after the TCK edge of the last BIST start.
-  // Edges 2 to 4 put a lone request in S1 while the sequencer first waits for the slice to drain.
-  task automatic get_on_start_edge(int start_edge, bit [255:0] key, bit [5:0] key_len);
+  // Return one core edge ahead of the given edge after the TCK edge of the last BIST start, so that
+  // a request queued now is taken on that edge. Edges 2 to 4 put a lone request in S1 while the
+  // sequencer first waits for the slice to drain.
+  task automatic wait_start_edge(int start_edge);
     int edges = clk_rise_time > tap.update_time ? 1 : 0;
     while (edges < start_edge - 1) begin
       @(posedge clk);
       edges++;
     end
+  endtask
+
+  task automatic get_on_start_edge(int start_edge, bit [255:0] key, bit [5:0] key_len);
+    wait_start_edge(start_edge);
     push_get(key, key_len, ST_HIT);
+  endtask
+
+  // Empty-mask run with a lone set to one bank taken on the second edge after the start. The
+  // sequencer leaves its wait only once the set's row has left the bank write buffer, so the
+  // cycles from the set's transfer to the return of req_ready must not depend on the bank.
+  task automatic bist_lone_set(int bank, output int span);
+    realtime seen_at;
+    bit busy_seen;
+    bit [255:0] result;
+    bit [255:0] key;
+    bit [5:0] key_len;
+    host.bist_settled();
+    host.wait_drained(16);
+    key_in_bank(bank, key, key_len);
+    bist_start(12'h000);
+    wait_start_edge(2);
+    push_set(key, key_len, ST_STORED);
+    check_started(12'h000);
+    bist_wait_done(12'h000, seen_at, busy_seen);
+    bist_read(result);
+    bist_check(result, 12'h000);
+    while (!req_ready) @(posedge clk);
+    cycles(2);
+    if (host.ready_span < MARCH_CYCLES || host.accept_to_ready <= host.ready_span)
+      fail($sformatf("set to bank %0d not taken ahead of the BIST wait (req_ready low %0d cycles, %0d from the set)",
+                     bank, host.ready_span, host.accept_to_ready));
+    span = host.accept_to_ready;
+    host.wait_drained();
+    host.bist_settled();
+    $display("set to bank %0d taken on core edge 2 after the start, req_ready back %0d cycles after it", bank, span);
   endtask
 
   // Full BIST run with done polling and the records checked, and optionally a lone get of a stored
@@ -698,6 +733,16 @@ module kvs_slice_tb;
 
     $display("phase: empty mask, with a get taken as it starts");
     bist_run(12'h000, -1, 0, 0, 0, 2);
+
+    $display("phase: empty mask, with a set to bank 0 and then to bank 1 taken as it starts");
+    begin
+      int bank0_span;
+      int bank1_span;
+      bist_lone_set(0, bank0_span);
+      bist_lone_set(1, bank1_span);
+      if (bank0_span != bank1_span)
+        fail($sformatf("req_ready back %0d cycles after a set to bank 0 and %0d after one to bank 1", bank0_span, bank1_span));
+    end
 
     // The failed record outlives rst_n, and must reach STATUS bit 4 neither with done low nor in the runs after it
     $display("phase: faulty macro found, rst_n, then an empty mask and the macro left out of the mask");
@@ -1361,6 +1406,7 @@ module kvs_slice_tb;
     check_counters("ring", lock_wait);
     ring.write(REG_CONTROL, 32'h0);
     check_counters("after CONTROL write of 0", lock_wait);
+
     clear_counters();
     for (int n = 0; n < COUNTERS; n++) begin
       ring.read_counter(n, value);
