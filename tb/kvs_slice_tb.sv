@@ -1407,6 +1407,40 @@ module kvs_slice_tb;
     ring.write(REG_CONTROL, 32'h0);
     check_counters("after CONTROL write of 0", lock_wait);
 
+    // The stall counter steps once a cycle here. A clear acts on its access, about five cycles
+    // ahead of where a read would sample, so the read right behind it reads 0 to 9 under the
+    // spacing of two reads sent back to back. A clear repeated through its handshake reads far less.
+    $display("phase: CONTROL clear under a response stall, then a read sent right behind it");
+    begin
+      bit [7:0] stall_low = REG_COUNTER + 8'(2 * CNT_RESPONSE_STALL);
+      bit [255:0] key;
+      bit [5:0] key_len;
+      bit [31:0] first;
+      bit [31:0] second;
+      bit [31:0] after_clear;
+      bit [31:0] ack;
+      bit was_lost;
+      int first_id;
+      int second_id;
+      int spacing;
+      host.ready_mode = READY_LOW;
+      random_key(key, key_len);
+      push_get(key, key_len);
+      while (!rsp_valid) @(posedge clk);
+      first_id = ring.issue(0, stall_low);
+      second_id = ring.issue(0, stall_low);
+      ring.wait_op(first_id, first, was_lost);
+      ring.wait_op(second_id, second, was_lost);
+      spacing = int'(second - first);
+      first_id = ring.issue(1, REG_CONTROL, 32'h1);
+      second_id = ring.issue(0, stall_low);
+      ring.wait_op(first_id, ack, was_lost);
+      ring.wait_op(second_id, after_clear, was_lost);
+      if (int'(after_clear) + 9 < spacing || int'(after_clear) > spacing)
+        fail($sformatf("stall counter reads %0d just after a CONTROL clear, two reads are %0d cycles apart", after_clear, spacing));
+      $display("stall counter reads %0d just after a CONTROL clear, two reads are %0d cycles apart", after_clear, spacing);
+      host.ready_mode = READY_ALWAYS;
+    end
     clear_counters();
     for (int n = 0; n < COUNTERS; n++) begin
       ring.read_counter(n, value);
