@@ -224,11 +224,11 @@ Apply each pattern as follows:
 ==================================  ============================================
 Figure                              Value
 ==================================  ============================================
-Patterns                            2,514
+Patterns                            2,498
 Shift cycles a load                 756
-Test cycles                         2,514 x (756 + 1) + 756 = 1,903,854
-Test time at 100 MHz shift          19.04 ms
-Unload and output bits masked       none (0 of 30,399,288 and 412,296)
+Test cycles                         2,498 x (756 + 1) + 756 = 1,891,742
+Test time at 100 MHz shift          18.92 ms
+Unload and output bits masked       none (0 of 30,205,816 and 409,672)
 ==================================  ============================================
 
 The test time counts one 10 ns cycle for each capture, with each unload

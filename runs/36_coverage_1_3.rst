@@ -60,26 +60,35 @@ take fault coverage to 89.99%.
 Pattern set
 -----------
 
-::
+The first grading and pattern set (commit 6b37ee1) used the edit list before
+its fix of ``reg_req`` (run 37), in which one spare NAND2 of island 03 took
+the inverse of ``reg_req``. Graded again on the stitched netlist with the
+released edit (``make fault-coverage`` at commit 5e1d93b, 3 threads), the
+coverage figures above came out the same, fault for fault (308,972 faults,
+280,217 detected). The pattern set below is that grading's::
 
-    pattern-set: 12172 cubes of 15 to 522 care bits merged into 1246 patterns, 4 s
-    pattern-set: every one of the 12172 targeted faults is detected by its merged pattern, 6 s
-    pattern-set: PASS, 2514 patterns, 19.039 ms at 100 MHz, 80 s
-    scan-patterns-all: PASS, 2514 patterns in 4 jobs, 30771360 bits compared, 0 differ, longest job 71 s
+    pattern-set: 11677 cubes of 15 to 522 care bits merged into 1216 patterns, 6 s
+    pattern-set: every one of the 11677 targeted faults is detected by its merged pattern, 9 s
+    pattern-set: PASS, 2498 patterns, 18.917 ms at 100 MHz, 126 s
+    scan-patterns-all: PASS, 2498 patterns in 4 jobs, 30575520 bits compared, 0 differ, longest job 69 s
 
 ==============================  ==================  ==================
 Figure                          Run 34 (1.2)        Run 36 (1.3)
 ==============================  ==================  ==================
-Patterns                        2,498 (1,052        2,514 (1,053
-                                merged, 805 solver, merged, 823 solver,
-                                641 random)         638 random)
+Patterns                        2,498 (1,052        2,498 (1,044
+                                merged, 805 solver, merged, 803 solver,
+                                641 random)         651 random)
 Faults detected by the set      279,821             280,217
-Test cycles                     1,891,742           1,903,854
-Test time at 100 MHz shift      18.92 ms            19.04 ms
+Test cycles                     1,891,742           1,891,742
+Test time at 100 MHz shift      18.92 ms            18.92 ms
 Unload and output bits masked   0                   0
-Routed netlist, bits compared   30,575,520, 0       30,771,360, 0
+Routed netlist, bits compared   30,575,520, 0       30,575,520, 0
 and differing                   differ              differ
 ==============================  ==================  ==================
+
+The two sets happen to have the same length, with a different mix. The first
+set of 1.3 had 2,514 patterns (19.04 ms) and also passed through the routed
+chains with no mismatch.
 
 The set detects exactly the faults of the grading, and its own report gives
 89.99% of 311,398 faults, with the tied spares counted. The capture of every
