@@ -72,19 +72,19 @@ coverage figures above came out the same, fault for fault (308,972 faults,
     pattern-set: PASS, 2498 patterns, 18.917 ms at 100 MHz, 126 s
     scan-patterns-all: PASS, 2498 patterns in 4 jobs, 30575520 bits compared, 0 differ, longest job 69 s
 
-==============================  ==================  ==================
-Figure                          Run 34 (1.2)        Run 36 (1.3)
-==============================  ==================  ==================
-Patterns                        2,498 (1,052        2,498 (1,044
-                                merged, 805 solver, merged, 803 solver,
-                                641 random)         651 random)
-Faults detected by the set      279,821             280,217
-Test cycles                     1,891,742           1,891,742
-Test time at 100 MHz shift      18.92 ms            18.92 ms
-Unload and output bits masked   0                   0
-Routed netlist, bits compared   30,575,520, 0       30,575,520, 0
-and differing                   differ              differ
-==============================  ==================  ==================
+==============================  ====================  ====================
+Figure                          Run 34 (1.2)          Run 36 (1.3)
+==============================  ====================  ====================
+Patterns                        2,498 (1,052 merged,  2,498 (1,044 merged,
+                                805 solver, 641       803 solver, 651
+                                random)               random)
+Faults detected by the set      279,821               280,217
+Test cycles                     1,891,742             1,891,742
+Test time at 100 MHz shift      18.92 ms              18.92 ms
+Unload and output bits masked   0                     0
+Routed netlist, bits compared   30,575,520, 0 differ  30,575,520, 0 differ
+and differing
+==============================  ====================  ====================
 
 The two sets happen to have the same length, with a different mix. The first
 set of 1.3 had 2,514 patterns (19.04 ms) and also passed through the routed

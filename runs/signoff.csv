@@ -10,8 +10,8 @@ kvs_slice,exceptions,23
 kvs_slice,hold_slack_ns,0.00712
 kvs_slice,max_delays_ns,1.176
 kvs_slice,period_ns,1.176
-kvs_slice,power_mw,41.3328
-kvs_slice,setup_slack_ns,0.048932
-kvs_slice,synth_cells,40647
+kvs_slice,power_mw,41.3354
+kvs_slice,setup_slack_ns,0.048902
+kvs_slice,synth_cells,40708
 kvs_slice,timed_endpoints,97336
-kvs_slice,wire_length_um,835984
+kvs_slice,wire_length_um,838331
