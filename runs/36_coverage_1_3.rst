@@ -107,8 +107,10 @@ instruction and after both resets), and the bad inputs of
 What was not run
 ----------------
 
-The timed sample (``make scan-patterns-sdf``) and the note's timed
-procedure were not run, because no sign-off extraction of the 1.3 layout was
-at hand, and the delays of run 34 belong to the 1.2 routing. Delay faults
-are not graded. The open ATPG target (``make atpg``) still reads the
-stitched netlist without the change and was not run.
+On the layout of run 37, with its sign-off extraction, the first four
+patterns of the set passed through the routed netlist with FF delays in
+shift and SS delays in capture (``make scan-patterns-sdf``: 48,960 bits
+compared at each corner, none differ), and ``make signoff-checks`` passed the
+note's procedure with routed delays (run 37). Delay faults are not graded.
+The open ATPG target (``make atpg``) still reads the stitched netlist without
+the change and was not run.
