@@ -241,3 +241,33 @@ mutants (95%). Release 1.2 had no review draw; release 1.1's caught 26 of
 30 after new bench phases (run 22). The deck's windows of this draw, of which
 78 hold rerouted wires, also showed no violation. Together the two draws
 checked 166 of the 517 windows (41 in both).
+
+Record, release and clean clone
+-------------------------------
+
+``signoff run signoff/kvs_slice.toml --record`` (run 39, commit baaf02b,
+with the new bench checks of the review draw's survivors) gave SIGNOFF PASS
+and wrote the figures of this layout into ``runs/signoff.csv``: setup
++48.902 ps, hold +7.12 ps, 40,708 synthesized cells, 838,331 um of wire,
+41.335 mW. ``signoff run signoff/kvs_slice.toml --release`` (run 40, commit
+d18dbf9) applied the release bars and compared the figures with that
+record::
+
+    PASS  frozen       11 of 11 items passed, 260 s
+    PASS  equiv        6 of 6 items passed, 278 s
+    PASS  mutants      2 of 2 items passed, 754 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kvs_slice: 31 passed; not applicable: antenna, levels, faults
+
+``make signoff`` on a clean clone of commit 5e1d93b with an empty HOME
+rebuilt the base and the edit with the same DEF, GDS and database as this
+run (md5 1ce1bbb5, 98395178 and 613ce2c1), gave SIGNOFF PASS and passed all
+19 project checks in 2,706 s, 962 s of them for the checks, beside the
+record run and a coverage grading. ``make ci`` passed in clean clones with
+an empty HOME in 8.1 minutes (commit dcb1081) and 9.8 minutes (d18dbf9).
+
+Not checked on the edited layout: delay faults, the open ATPG package, and a
+proof of the edited stitched netlist against ``rtl/`` by the project's own
+equivalence run, which came out inconclusive with the synthesis hints of
+the base. CI proves the base's stitched netlist against release 1.2's RTL,
+and the sign-off's ``equiv`` and ``rtl`` checks judge the edited layout.

@@ -49,6 +49,7 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 37   37_release_1_3            4901b19    sign-off      +48.9       0         +7.1         0         0        8,914        68,324
 38   37_release_1_3            6de6346    review draw   +48.9       0         +7.1         0         0        8,914        68,324
 39   37_release_1_3            baaf02b    record        +48.9       0         +7.1         0         0        8,914        68,324
+40   37_release_1_3            d18dbf9    release       +48.9       0         +7.1         0         0        8,914        68,324
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -80,7 +81,7 @@ its layout beyond the spares' reach by unit and region. Row 36 grades the
 stitched netlist of release 1.2 with release 1.3's metal change applied and
 simulates the new pattern set on the routed netlist of the 1.3 layout. Rows
 37 and 38 are the layout of release 1.3, a metal-only edit of the rebuilt 1.2
-layout: its first sign-off, the review draw with ``--seed 1`` and the
-recorded sign-off. The full
+layout: its first sign-off, the review draw with ``--seed 1``, the
+recorded sign-off and the release run. The full
 sign-off figures of run 39 are in ``signoff.csv``, which ``signoff run
 --record`` writes and a release run compares against.
