@@ -54,15 +54,22 @@ module kvs_counters
   logic                macro_bypass_q;
   logic [7:0]          revision;
 
+  // Revision byte of the 1 GHz grade, whose bit 7 marks the grade
+`ifdef KVS_GRADE_1G
+  localparam logic [7:0] PART_REVISION = 8'h81;
+`else
+  localparam logic [7:0] PART_REVISION = REVISION;
+`endif
+
   // Revision byte of the ID register, one tie-cell pair a bit
-  kvs_revision_bit #(.VALUE (REVISION[0])) u_id_0 (.value (revision[0]));
-  kvs_revision_bit #(.VALUE (REVISION[1])) u_id_1 (.value (revision[1]));
-  kvs_revision_bit #(.VALUE (REVISION[2])) u_id_2 (.value (revision[2]));
-  kvs_revision_bit #(.VALUE (REVISION[3])) u_id_3 (.value (revision[3]));
-  kvs_revision_bit #(.VALUE (REVISION[4])) u_id_4 (.value (revision[4]));
-  kvs_revision_bit #(.VALUE (REVISION[5])) u_id_5 (.value (revision[5]));
-  kvs_revision_bit #(.VALUE (REVISION[6])) u_id_6 (.value (revision[6]));
-  kvs_revision_bit #(.VALUE (REVISION[7])) u_id_7 (.value (revision[7]));
+  kvs_revision_bit #(.VALUE (PART_REVISION[0])) u_id_0 (.value (revision[0]));
+  kvs_revision_bit #(.VALUE (PART_REVISION[1])) u_id_1 (.value (revision[1]));
+  kvs_revision_bit #(.VALUE (PART_REVISION[2])) u_id_2 (.value (revision[2]));
+  kvs_revision_bit #(.VALUE (PART_REVISION[3])) u_id_3 (.value (revision[3]));
+  kvs_revision_bit #(.VALUE (PART_REVISION[4])) u_id_4 (.value (revision[4]));
+  kvs_revision_bit #(.VALUE (PART_REVISION[5])) u_id_5 (.value (revision[5]));
+  kvs_revision_bit #(.VALUE (PART_REVISION[6])) u_id_6 (.value (revision[6]));
+  kvs_revision_bit #(.VALUE (PART_REVISION[7])) u_id_7 (.value (revision[7]));
 
   // Register events first, since the counters sit away from the write-back
   always_ff @(posedge clk) begin

@@ -45,11 +45,20 @@ module kvs_tap (
 
   logic [3:0]         version;
 
+  // Part number and version of the 1 GHz grade
+`ifdef KVS_GRADE_1G
+  localparam logic [3:0] PART_VERSION = 4'h1;
+  localparam logic [27:0] PART_ID = 28'h4B5_7001;
+`else
+  localparam logic [3:0] PART_VERSION = VERSION;
+  localparam logic [27:0] PART_ID = PART_AND_MAKER;
+`endif
+
   // Version field of the IDCODE, one tie-cell pair a bit
-  kvs_revision_bit #(.VALUE (VERSION[0])) u_version_0 (.value (version[0]));
-  kvs_revision_bit #(.VALUE (VERSION[1])) u_version_1 (.value (version[1]));
-  kvs_revision_bit #(.VALUE (VERSION[2])) u_version_2 (.value (version[2]));
-  kvs_revision_bit #(.VALUE (VERSION[3])) u_version_3 (.value (version[3]));
+  kvs_revision_bit #(.VALUE (PART_VERSION[0])) u_version_0 (.value (version[0]));
+  kvs_revision_bit #(.VALUE (PART_VERSION[1])) u_version_1 (.value (version[1]));
+  kvs_revision_bit #(.VALUE (PART_VERSION[2])) u_version_2 (.value (version[2]));
+  kvs_revision_bit #(.VALUE (PART_VERSION[3])) u_version_3 (.value (version[3]));
 
   kvs_tap_fsm u_fsm (
     .tck              (tck),
@@ -114,7 +123,7 @@ module kvs_tap (
     dr_captured = '0;
     case (instruction)
       IDCODE: begin
-        dr_captured[31:0] = {version, PART_AND_MAKER};
+        dr_captured[31:0] = {version, PART_ID};
       end
       BIST_CTRL: begin
         dr_captured[0] = status_busy;
