@@ -27,7 +27,8 @@ define equiv_check
 	echo "equiv: reference of $(DESIGN) from the RTL"; \
 	$(SYNTH_EXE) ref --top $(DESIGN) $$(for lib in $$libs; do echo --lib $$lib; done) \
 	  $(foreach port,$(EQUIV_PORTS_REMOVED),--remove-port $(port)) --threads $(NUM_THREADS) \
-	  --findings $$folder/in/ref.findings -o $$folder/in/ref.v $(EQUIV_RTL_FILES) > $$folder/ref.log 2>&1 \
+	  --findings $$folder/in/ref.findings -o $$folder/in/ref.v $(foreach define,$(RTL_DEFINES),-D $(define)) \
+	  $(EQUIV_RTL_FILES) > $$folder/ref.log 2>&1 \
 	  || { tail -n 20 $$folder/ref.log; echo "equiv: the reference failed, see $$folder/ref.log"; exit 1; }; \
 	[ -f $(SYNTH_GUIDES) ] || { echo "equiv: no synthesis stages in $(SYNTH_STAGES)"; exit 1; }; \
 	cp -r $(SYNTH_STAGES) $$folder/in/stages || exit 1; \

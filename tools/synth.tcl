@@ -19,7 +19,11 @@ set_keep_registers
 if {$::env(RTL_FILES) eq ""} {
     error "synthesis: no RTL files; the design file list names none"
 }
-read_slang -top $design {*}$::env(RTL_FILES)
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+    lappend defines -D $define
+}
+read_slang -top $design {*}$defines {*}$::env(RTL_FILES)
 link_design $design
 
 # Keep the reset bypass gates, so that case analysis on scan_mode cuts the raw reset
