@@ -7,13 +7,20 @@ NUM_THREADS  ?= 7
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR  ?= /opt/signoff
-DESIGN_JSON  ?= design.json
+
+# Part to build: kvs_slice, the 850 MHz part, or kvs_slice_1g, the 1 GHz grade
+PART      ?= kvs_slice
+PART_MAKE := flow/parts/$(PART).mk
+ifeq ($(wildcard $(PART_MAKE)),)
+$(error no part $(PART): $(PART_MAKE) is missing)
+endif
+include $(PART_MAKE)
 SDC_FILE     ?= constraints/flow.sdc
 SDC_FILES    ?= $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 OPENROAD     ?= openroad
 FLOW_SETTINGS ?=
 
-RESULTS_DIR := build/$(DESIGN)
+RESULTS_DIR := build/$(PART)
 REPORTS_DIR := $(RESULTS_DIR)/reports
 LOG_DIR     := $(RESULTS_DIR)/logs
 KIT_DIR     := build/kit
@@ -30,10 +37,13 @@ CASE_MAKE = $(MAKE) --no-print-directory
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
-export DESIGN NUM_THREADS PLATFORM_DIR SIGNOFF_DIR SDC_FILE RTL_FILES FLOW_SETTINGS
+# Defines of the design file, which the synthesis reads with the RTL
+RTL_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(f"{name}={value}" for name, value in json.load(open(sys.argv[1])).get("defines", {}).items()))' $(DESIGN_JSON) 2>/dev/null)
+
+export DESIGN PART NUM_THREADS PLATFORM_DIR SIGNOFF_DIR SDC_FILE RTL_FILES RTL_DEFINES FLOW_SETTINGS CLK_PERIOD_PS
 export RESULTS_DIR REPORTS_DIR KIT_DIR
 
-SETTINGS   := flow/settings.tcl $(FLOW_SETTINGS)
+SETTINGS   := flow/settings.tcl flow/parts/$(PART).tcl $(FLOW_SETTINGS)
 KIT_LIBS   := $(KIT_DIR)/fakeram7_256x256.lib $(KIT_DIR)/fakeram_256x64.lib $(KIT_DIR)/fakeram_256x128.lib
 PLACE_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -74,21 +84,24 @@ kit:
 	$(call run_stage,0_kit,flow/kit.tcl $(SETTINGS) $(PLATFORM_DIR)/lib/NLDM/fakeram*.lib,$(KIT_DIR),$(KIT_LIBS),\
 	  tclsh flow/kit.tcl)
 
-# The layout's base layers are release 1.2's, so synthesis reads rtl/ with release 1.3's change taken out
-# Release 1.3 is a metal-only edit of that layout (eco/release_1_3.edits), which rtl/ describes.
-BASE_PATCH     := eco/release_1_3.patch
+# A part whose base layers come before a metal-only edit names the edit's patch (BASE_PATCH), and synthesis then
+# reads rtl/ with the patch taken out. A part without one reads rtl/ as it is.
 BASE_SOURCES   := $(RESULTS_DIR)/base_sources
+ifneq ($(BASE_PATCH),)
 BASE_RTL_FILES  = $(addprefix $(BASE_SOURCES)/,$(RTL_FILES))
-
 BASE_SOURCES_RUN = rm -rf $(BASE_SOURCES) && mkdir -p $(BASE_SOURCES) && cp -r rtl $(BASE_SOURCES)/ && \
   { patch -s -R -d $(BASE_SOURCES) -p1 -i $(CURDIR)/$(BASE_PATCH) || { echo "synth: $(BASE_PATCH) does not come out of rtl/"; exit 1; }; } && \
   echo "synth: rtl/ without $(BASE_PATCH) in $(BASE_SOURCES)"
+else
+BASE_RTL_FILES  = $(RTL_FILES)
+BASE_SOURCES_RUN = echo "synth: rtl/ as it is, with the defines $(or $(RTL_DEFINES),none)"
+endif
 
 base-sources:
 	@$(BASE_SOURCES_RUN)
 
 synth: kit
-	$(call run_stage,1_synth,$(DESIGN_JSON) $(RTL_FILES) $(BASE_PATCH) $(SDC_FILES) $(SETTINGS) $(KIT_LIBS) $(TOOL_FILES) flow/unit_counts.py,$(SYNTH_VERSION) $(RTL_FILES),\
+	$(call run_stage,1_synth,$(DESIGN_JSON) $(RTL_FILES) $(BASE_PATCH) $(SDC_FILES) $(SETTINGS) $(KIT_LIBS) $(TOOL_FILES) flow/unit_counts.py,$(SYNTH_VERSION) $(RTL_FILES) $(RTL_DEFINES),\
 	  $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/synth_by_unit.txt $(SYNTH_GUIDES),\
 	  $(BASE_SOURCES_RUN) && RTL_FILES="$(BASE_RTL_FILES)" $(SYNTH_RUN) && \
 	  python3 flow/unit_counts.py $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/synth_by_unit.txt $(PLACE_LEFS))
@@ -142,8 +155,8 @@ stitch-eco: netlist
 include model/model.mk
 
 # Continuous integration: sign-off of the sources and bench, then the flow through global placement
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-CI_DIR         := build/ci
+SIGNOFF_CONFIG := signoff/$(PART).toml
+CI_DIR         ?= build/ci
 
 .PHONY: ci ci-function ci-early
 

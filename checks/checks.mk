@@ -2,7 +2,7 @@
 
 include tools/sim.mk
 
-CHECKS_DIR      := build/checks
+CHECKS_DIR      ?= build/checks
 CHECK_TIMEOUT_S ?= 600
 KIT_CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS     := $(CHECKS_DIR)/cells/asap7_cells.v

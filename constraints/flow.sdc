@@ -15,9 +15,9 @@ source [file join $constraints crossings.tcl]
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival ring_clk] 0 [get_ports ring_rst_n]
 # Bound rst_n to one core period from its port
-set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # Bound ring_rst_n to one core period from its port
-set_max_delay -ignore_clock_latency 1176 -from [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports ring_rst_n]
 
 # Scan inputs
 # Chains 0 and 1 start on tck and ring_clk flops, so give the scan inputs a delay on those clocks too, and the

@@ -23,9 +23,10 @@ set_output_delay {*}$core_edge -min 0 $response_outputs
 # A chain that ends in another domain is covered by the crossing bounds. The sign-off modes hold scan_en and
 # scan_mode by case analysis.
 set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay {*}$core_edge -max 529.2 $scan_inputs
+set scan_budget [expr {$clk_period * 45 / 100.0}]
+set_input_delay {*}$core_edge -max $scan_budget $scan_inputs
 set_input_delay {*}$core_edge -min 0 $scan_inputs
-set_output_delay {*}$core_edge -max 529.2 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 
 # Ring ports

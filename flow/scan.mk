@@ -11,7 +11,7 @@ stitch: place
 CHECK_DEF    ?= $(RESULTS_DIR)/3_3_stitch.def
 CHECK_CHAINS ?= $(RESULTS_DIR)/scan_chains.txt
 FLOORPLAN_CHECK = python3 checks/floorplan_check.py --settings flow/settings.tcl \
-	--limits signoff/$(DESIGN).limits.toml --floorplan-def $(RESULTS_DIR)/2_1_floorplan.def
+	--limits signoff/$(PART).limits.toml --floorplan-def $(RESULTS_DIR)/2_1_floorplan.def
 
 check-floorplan: stitch
 	$(FLOORPLAN_CHECK) --def $(CHECK_DEF) --chains $(CHECK_CHAINS)

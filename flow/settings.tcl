@@ -115,7 +115,6 @@ set scan_out_buffer   BUFx2_ASAP7_75t_R
 set signal_layers    M2-M7
 set clock_layers     M4-M7
 set place_density    0.60
-set place_wns_budget -59
 set place_report_paths 20
 
 # Spare cells
@@ -193,6 +192,13 @@ set detail_route_end_iteration 64
 
 # Final views
 set image_width 1200
+
+# Settings of the part, the 850 MHz part unless make names another
+set part kvs_slice
+if {[info exists ::env(PART)] && $::env(PART) ne ""} {
+    set part $::env(PART)
+}
+source [file join [file dirname [info script]] parts $part.tcl]
 
 # Settings of one run, such as a test case
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {

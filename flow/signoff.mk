@@ -2,7 +2,7 @@
 
 ROUTED_NETLIST := $(FINAL_DIR)/$(DESIGN).v
 ROUTED_DEF     := $(FINAL_DIR)/$(DESIGN).def
-SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT    ?= build/signoff/$(PART)
 
 .PHONY: signoff signoff-run signoff-checks check-clocks check-clocks-budget-bad
 

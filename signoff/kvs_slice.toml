@@ -24,18 +24,22 @@ reason = "release 1.3 is a metal-only change of release 1.2, made from spare cel
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { CLK_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+vars = { CLK_PERIOD_PS = "1176" }
 
 # Macros: the project's own models, and Liberty copies without internal power
 [[macro]]

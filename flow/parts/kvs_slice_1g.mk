@@ -1,0 +1,9 @@
+# 1 GHz grade
+
+DESIGN_JSON   ?= design_1g.json
+CLK_PERIOD_PS := 1000
+
+# A full-layer layout of rtl/ as it is, with the grade's defines
+BASE_PATCH    :=
+CHECKS_DIR    := build/kvs_slice_1g/checks
+CI_DIR        := build/kvs_slice_1g/ci
