@@ -55,3 +55,20 @@ path-groups-bad:
 	$(call path_groups_bad_case,missing_spef,$(PATH_GROUPS_CASES)/missing.spef,cannot read $(PATH_GROUPS_CASES)/missing.spef)
 	$(call path_groups_bad_case,one_net,$(PATH_GROUPS_CASES)/one_net.spef,differs from sign-off)
 	@echo "path-groups-bad: PASS, the missing SPEF and the SPEF of one net both failed"
+
+# Slack by path group on a stage before routing, at SS for setup and FF for hold
+PLACE_GROUPS_STAGE ?= 3_3_stitch
+PLACE_GROUPS_MODE  ?= func
+PLACE_GROUPS_DIR   ?= $(RESULTS_DIR)/place_groups
+
+.PHONY: place-groups
+
+place-groups:
+	$(call need_file,place-groups,$(RESULTS_DIR)/$(PLACE_GROUPS_STAGE).odb)
+	@mkdir -p $(PLACE_GROUPS_DIR)
+	@echo "place-groups: $(PART) $(PLACE_GROUPS_STAGE) in $(PLACE_GROUPS_MODE) mode, log in $(PLACE_GROUPS_DIR)/$(PLACE_GROUPS_STAGE)_$(PLACE_GROUPS_MODE).log"
+	@PLACE_GROUPS_STAGE=$(PLACE_GROUPS_STAGE) PLACE_GROUPS_MODE=$(PLACE_GROUPS_MODE) PLACE_GROUPS_OUT=$(PLACE_GROUPS_DIR) \
+	  $(CHECK_PNR_RUN) checks/place_groups.tcl > $(PLACE_GROUPS_DIR)/$(PLACE_GROUPS_STAGE)_$(PLACE_GROUPS_MODE).log 2>&1 || \
+	  { grep -E '^(place-groups: |Error|\[ERROR)' $(PLACE_GROUPS_DIR)/$(PLACE_GROUPS_STAGE)_$(PLACE_GROUPS_MODE).log; \
+	  echo "place-groups: FAIL, see $(PLACE_GROUPS_DIR)/$(PLACE_GROUPS_STAGE)_$(PLACE_GROUPS_MODE).log"; exit 1; }
+	@grep -E '^place-groups: .*(max |min |worst|cells |PASS)' $(PLACE_GROUPS_DIR)/$(PLACE_GROUPS_STAGE)_$(PLACE_GROUPS_MODE).log | grep -v ' none$$'
