@@ -20,7 +20,9 @@ SDC_FILES    ?= $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 OPENROAD     ?= openroad
 FLOW_SETTINGS ?=
 
-RESULTS_DIR := build/$(PART)
+# A trial of other settings (FLOW_SETTINGS) builds beside the part in a folder of its own
+VARIANT     ?=
+RESULTS_DIR := build/$(PART)$(if $(VARIANT),_$(VARIANT))
 REPORTS_DIR := $(RESULTS_DIR)/reports
 LOG_DIR     := $(RESULTS_DIR)/logs
 KIT_DIR     := build/kit

@@ -20,7 +20,7 @@ detail_place: $(PLACED_TARGET)
 	  $(PNR_RUN) flow/detail_place.tcl)
 
 cts: detail_place
-	$(call run_stage,4_1_cts,$(RESULTS_DIR)/3_4_detail_place.odb $(BACKEND_FILES) flow/cts.tcl flow/clock_lift.tcl checks/clock_report.tcl,$(PNR_VERSION) $(NUM_THREADS),\
+	$(call run_stage,4_1_cts,$(RESULTS_DIR)/3_4_detail_place.odb $(BACKEND_FILES) flow/cts.tcl flow/clock_lift.tcl flow/vt_swap.tcl checks/clock_report.tcl,$(PNR_VERSION) $(NUM_THREADS),\
 	  $(RESULTS_DIR)/4_1_cts.odb $(RESULTS_DIR)/4_1_cts.def,\
 	  $(PNR_RUN) flow/cts.tcl)
 

@@ -237,6 +237,17 @@ report_clock_skew -digits 1 > $reports_dir/cts_skew_before_repair.rpt
 puts [format "clock tree: before repair, worst setup slack %.1f ps, worst hold slack %.1f ps" \
     [worst_slack -max] [worst_slack -min]]
 
+# Swap the logic of the worst setup paths to SLVT, within the part's share of SLVT cells
+# The repair sizes and buffers one path at a time and stops short on a design that misses by much, so the
+# critical cones take the fast flavour first. Flops keep theirs, since an SLVT flop launches earlier at FF.
+if {$critical_vt_margin ne ""} {
+    source [file join [file dirname [info script]] vt_swap.tcl]
+    swap_critical_cones $critical_vt_margin $critical_vt_paths $critical_vt_share
+    estimate_parasitics -placement
+    puts [format "clock tree: after the SLVT swap, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+        [worst_slack -max] [worst_slack -min]]
+}
+
 # Repair setup at the slow corner, then hold at both, with a margin for the routed wires
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin

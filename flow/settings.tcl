@@ -173,6 +173,11 @@ set clock_eco_rounds       3
 set clock_eco_levels       3
 set slew_eco_buffer        BUFx4_ASAP7_75t_R
 set cts_setup_margin   0
+# A part that names a margin (ps) has the logic of its setup paths within it swapped to SLVT ahead of the repair,
+# up to a share of all cells.
+set critical_vt_margin ""
+set critical_vt_paths  0
+set critical_vt_share  0
 set hold_margin        8
 set repair_slew_margin 20
 set repair_cap_margin  10

@@ -7,3 +7,7 @@ CLK_PERIOD_PS := 1000
 BASE_PATCH    :=
 CHECKS_DIR    := build/kvs_slice_1g/checks
 CI_DIR        := build/kvs_slice_1g/ci
+
+# The grade's own place-and-route constraints
+SDC_FILE      := constraints/flow_1g.sdc
+SDC_FILES     := constraints/flow_1g.sdc constraints/flow.sdc $(wildcard constraints/*.tcl)

@@ -6,3 +6,4 @@ set clk_period_ps 1000
 # Placement
 # A placed design may miss setup by 5% of the period, which the clock tree and repair recover.
 set place_wns_budget -50
+
