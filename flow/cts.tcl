@@ -251,6 +251,24 @@ if {$critical_vt_margin ne ""} {
 # Repair setup at the slow corner, then hold at both, with a margin for the routed wires
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin
+
+# Repair setup again under each set of case analysis that a sign-off mode holds
+# The flow's constraints leave scan_mode and scan_en free, and under case analysis the timer takes slower
+# conditional arcs of some cells, which that mode has to meet.
+foreach cases $repair_case_sets {
+    foreach {port value} $cases {
+        set_case_analysis $value [get_ports $port]
+    }
+    estimate_parasitics -placement
+    puts [format "clock tree: with %s, worst setup slack %.1f ps before its repair" $cases [worst_slack -max]]
+    repair_timing -setup -setup_margin $cts_setup_margin
+    puts [format "clock tree: with %s, worst setup slack %.1f ps after its repair" $cases [worst_slack -max]]
+    foreach {port value} $cases {
+        unset_case_analysis [get_ports $port]
+    }
+    estimate_parasitics -placement
+}
+
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells

@@ -178,6 +178,8 @@ set cts_setup_margin   0
 set critical_vt_margin ""
 set critical_vt_paths  0
 set critical_vt_share  0
+# Sets of ports and values under which the tree stage repairs setup again, such as capture mode's
+set repair_case_sets {}
 set hold_margin        8
 set repair_slew_margin 20
 set repair_cap_margin  10
