@@ -32,7 +32,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $m8_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_m8_pitch / 2.0 - $mesh_width}] \
+    -pitch $mesh_m8_pitch -offset $m8_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -49,8 +50,8 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# Stop on a mesh strap that misses its bumps
-foreach {layer horizontal} {M8 1 M9 0} {
+# Stop on a mesh strap off its rail's rows: M9 under the bumps, M8 at its own pitch from the first bump row
+foreach {layer horizontal pitch} [list M8 1 $mesh_m8_pitch M9 0 $bump_pitch] {
     set straps {}
     foreach net {VDD VSS} {
         foreach swire [[$block findNet $net] getSWires] {
@@ -63,12 +64,12 @@ foreach {layer horizontal} {M8 1 M9 0} {
     }
     set axis [expr {$horizontal ? 1 : 0}]
     foreach net {VDD VSS} {
-        set bump [expr {[lindex $bump_offset $axis] + ($net eq "VSS" ? $rail_offset : 0)}]
+        set bump [expr {[lindex $bump_offset $axis] + ($net eq "VSS" ? $pitch / 2.0 : 0)}]
         set centers [lsort -real [dict keys [dict get $straps $net]]]
         foreach center $centers {
-            set miss [expr {abs(($center - $bump) / $bump_pitch - round(($center - $bump) / $bump_pitch)) * $bump_pitch}]
+            set miss [expr {abs(($center - $bump) / $pitch - round(($center - $bump) / $pitch)) * $pitch}]
             if {$miss > 0.01} {
-                error "power grid: $net strap on $layer at $center um misses the bump rows by $miss um"
+                error "power grid: $net strap on $layer at $center um misses its rows by $miss um"
             }
         }
         puts "power grid: $net $layer straps at [join $centers {, }] um"

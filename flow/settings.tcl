@@ -86,6 +86,8 @@ set channel_density      0.4
 set bump_pitch      50.0
 set bump_offset     {12.5 12.5}
 set rail_offset     25.0
+# M8 straps of each rail, the two rails half a pitch apart; at the bump pitch they lie under the bump rows
+set mesh_m8_pitch   50.0
 
 # Scan
 set scan_swap {
