@@ -7,6 +7,7 @@ set stage    $::env(PLACE_GROUPS_STAGE)
 set mode     $::env(PLACE_GROUPS_MODE)
 set out_dir  $::env(PLACE_GROUPS_OUT)
 set paths    [expr {[info exists ::env(PLACE_GROUPS_PATHS)] ? $::env(PLACE_GROUPS_PATHS) : 500}]
+set cone_margin [expr {[info exists ::env(PLACE_GROUPS_CONE_MARGIN)] ? $::env(PLACE_GROUPS_CONE_MARGIN) : 50}]
 set label    "place-groups: $stage $mode"
 file mkdir $out_dir
 
@@ -145,10 +146,10 @@ foreach {side corner} {max slow min fast} {
         [expr {[worst_slack -$side -corner $corner]}] [expr {[total_negative_slack -$side -corner $corner]}]]
 }
 
-# Count the flavours on the worst setup paths, one path an endpoint
+# Count the flavours on the worst setup paths, one path an endpoint, within the cone margin of failing
 set flavors {}
 set ends 0
-foreach end [find_timing_paths -path_delay max -corner slow -group_path_count $paths -endpoint_path_count 1 -slack_max 0] {
+foreach end [find_timing_paths -path_delay max -corner slow -group_path_count $paths -endpoint_path_count 1 -slack_max $cone_margin] {
     incr ends
     set seen {}
     foreach point [get_property $end points] {
@@ -162,7 +163,7 @@ set total [tcl::mathop::+ 0 {*}[dict values $flavors]]
 foreach flavor [lsort [dict keys $flavors]] {
     set count [dict get $flavors $flavor]
     puts $table [join [list flavor $flavor $count [format %.1f [expr {100.0 * $count / $total}]]] \t]
-    puts [format "%s: worst %d failing setup paths: %-16s %5d cell visits, %.1f%%" $label $ends $flavor $count [expr {100.0 * $count / $total}]]
+    puts [format "%s: worst %d setup paths within %s ps: %-16s %5d cells, %.1f%%" $label $ends $cone_margin $flavor $count [expr {100.0 * $count / $total}]]
 }
 
 # Count the flavours of all cells

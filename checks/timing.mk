@@ -59,16 +59,30 @@ path-groups-bad:
 # Slack by path group on a stage before routing, at SS for setup and FF for hold
 PLACE_GROUPS_STAGE ?= 3_3_stitch
 PLACE_GROUPS_MODE  ?= func
+PLACE_GROUPS_CONE_MARGIN ?= 50
 PLACE_GROUPS_DIR   ?= $(RESULTS_DIR)/place_groups
 
-.PHONY: place-groups
+.PHONY: place-groups place-groups-bad
 
 place-groups:
 	$(call need_file,place-groups,$(RESULTS_DIR)/$(PLACE_GROUPS_STAGE).odb)
 	@mkdir -p $(PLACE_GROUPS_DIR)
 	@echo "place-groups: $(PART) $(PLACE_GROUPS_STAGE) in $(PLACE_GROUPS_MODE) mode, log in $(PLACE_GROUPS_DIR)/$(PLACE_GROUPS_STAGE)_$(PLACE_GROUPS_MODE).log"
 	@PLACE_GROUPS_STAGE=$(PLACE_GROUPS_STAGE) PLACE_GROUPS_MODE=$(PLACE_GROUPS_MODE) PLACE_GROUPS_OUT=$(PLACE_GROUPS_DIR) \
+	  PLACE_GROUPS_CONE_MARGIN=$(PLACE_GROUPS_CONE_MARGIN) \
 	  $(CHECK_PNR_RUN) checks/place_groups.tcl > $(PLACE_GROUPS_DIR)/$(PLACE_GROUPS_STAGE)_$(PLACE_GROUPS_MODE).log 2>&1 || \
 	  { grep -E '^(place-groups: |Error|\[ERROR)' $(PLACE_GROUPS_DIR)/$(PLACE_GROUPS_STAGE)_$(PLACE_GROUPS_MODE).log; \
 	  echo "place-groups: FAIL, see $(PLACE_GROUPS_DIR)/$(PLACE_GROUPS_STAGE)_$(PLACE_GROUPS_MODE).log"; exit 1; }
 	@grep -E '^place-groups: .*(max |min |worst|cells |PASS)' $(PLACE_GROUPS_DIR)/$(PLACE_GROUPS_STAGE)_$(PLACE_GROUPS_MODE).log | grep -v ' none$$'
+
+# A stage that was never built and a mode without constraints, each of which must fail
+place-groups-bad:
+	@for case in PLACE_GROUPS_STAGE=3_9_missing PLACE_GROUPS_MODE=nomode; do \
+	  echo "place-groups-bad: $$case"; \
+	  if $(CASE_MAKE) place-groups $$case PLACE_GROUPS_DIR=$(PLACE_GROUPS_DIR)_bad > $(RESULTS_DIR)/place_groups_bad.log 2>&1; then \
+	    sed 's/^/  /' $(RESULTS_DIR)/place_groups_bad.log; echo "place-groups-bad: FAIL, $$case was accepted"; exit 1; \
+	  fi; \
+	  grep -E '^place-groups: (FAIL|no file)|cannot read' $(RESULTS_DIR)/place_groups_bad.log | sed 's/^/  /'; \
+	  grep -qE 'place-groups: FAIL' $(RESULTS_DIR)/place_groups_bad.log || { echo "place-groups-bad: FAIL, $$case gave no verdict"; exit 1; }; \
+	done
+	@echo "place-groups-bad: PASS, the missing stage and the missing mode both failed"
