@@ -75,6 +75,10 @@
       "tb/kvs_slice_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "KVS_EXPECTED_IDCODE": "24B56001",
+      "KVS_EXPECTED_ID": "4B565302"
+    },
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -18,13 +18,14 @@ define bench_run
 	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_FILES)" -a -n "$(4)" || { echo "$(1): no bench runs in $(DESIGN_JSON)"; echo "$(1): FAIL"; exit 1; }
 	@mkdir -p $(2)
 	@printf '%s\n' $(3) $(MACRO_MODELS) $(CELL_MODELS) $(filter-out $(MACRO_MODELS),$(BENCH_FILES)) $(BENCH_WATCH_FILES) > $(2)/files.f
+	@echo "$(1): $(DESIGN_JSON), clk period $(BENCH_PERIOD_NS) ns, defines $(or $(strip $(RTL_DEFINES) $(BENCH_DEFINES)),none)"
 	@start=$$(date +%s%N); \
 	for run in $(4); do \
 	  name=$$(echo $$run | sed 's/^+//; s/,+/,/g'); \
 	  echo "$(1): $$name"; \
 	  $(SIM_CHECK) --name $(1) --log $(2)/$$name.log --show '^BENCH|shadow-watch' \
 	    --pass-line '^BENCH PASS' --fail-line '$(BENCH_FAIL_LINE)' $(if $(5),$(5),--require '^shadow-watch: PASS') -- \
-	    $(call sim_run,$(BENCH_TOP) shadow_watch,$(2)/files.f,$(SIM_CELL_OPTIONS) $$(echo $$run | tr , ' ') +period_ns=$(BENCH_PERIOD_NS)) \
+	    $(call sim_run,$(BENCH_TOP) shadow_watch,$(2)/files.f,$(SIM_CELL_OPTIONS) $(BENCH_DEFINE_OPTIONS) $$(echo $$run | tr , ' ') +period_ns=$(BENCH_PERIOD_NS)) \
 	    || exit 1; \
 	done; \
 	echo "$(1): wall time of the runs $$(( ($$(date +%s%N) - start) / 1000000 )) ms"
@@ -52,3 +53,56 @@ bench-bad: $(CELL_MODELS)
 .PHONY: bench-bad-case
 bench-bad-case:
 	$(call bench_run,bench-bad,$(BENCH_BAD_DIR)/$(BENCH_BAD_CASE),$(patsubst rtl/%,$(BENCH_BAD_DIR)/$(BENCH_BAD_CASE)/rtl/%,$(RTL_FILES)),$(BENCH_BAD_TEST),--expect-fail)
+
+# Bench built from a design file without the bench defines
+
+BENCH_DEFINES_CASE    := tests/cases/bench_defines/design.json
+BENCH_DEFINES_DIR     := $(CHECKS_DIR)/bench_defines_bad
+BENCH_DEFINE_NAMES    := $(foreach define,$(BENCH_DEFINES),$(firstword $(subst =, ,$(define))))
+BENCH_DEFINE_PATTERN  := `($(shell echo $(BENCH_DEFINE_NAMES) | tr ' ' '|'))\b
+VERILATOR             ?= verilator
+BENCH_VERILATOR       := --timing --timescale 1ns/1ps -Wno-fatal
+
+# Top, files and defines of the case, read as those of the part
+BENCH_CASE_TOP     := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(BENCH_DEFINES_CASE) 2>/dev/null)
+BENCH_CASE_RTL     := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BENCH_DEFINES_CASE) 2>/dev/null)
+BENCH_CASE_FILES   := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(BENCH_DEFINES_CASE) 2>/dev/null)
+BENCH_CASE_DEFINES := $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); defines = {**(design.get("defines") or {}), **(design["bench"].get("defines") or {})}; print(" ".join(f"{name}={value}" for name, value in defines.items()))' $(BENCH_DEFINES_CASE) 2>/dev/null)
+
+.PHONY: bench-defines-bad
+
+# Build the case's bench with the simulator, which must name each missing macro and start no run, and with
+# Verilator as the sign-off builds it, which must stop on each of them. Verilator then checks the same files with
+# the part's defines, so that the failure is known to come from the missing macros alone.
+bench-defines-bad: $(CELL_MODELS)
+	$(call need_file,bench-defines-bad,$(BENCH_DEFINES_CASE))
+	@test -n "$(BENCH_DEFINE_NAMES)" || { echo "bench-defines-bad: no bench defines in $(DESIGN_JSON) to leave out"; echo "bench-defines-bad: FAIL"; exit 1; }
+	@test -n "$(BENCH_CASE_TOP)" -a -n "$(BENCH_CASE_RTL)" -a -n "$(BENCH_CASE_FILES)" || { echo "bench-defines-bad: no bench in $(BENCH_DEFINES_CASE)"; echo "bench-defines-bad: FAIL"; exit 1; }
+	@for name in $(BENCH_DEFINE_NAMES); do \
+	  case " $(BENCH_CASE_DEFINES) " in *" $$name="*) echo "bench-defines-bad: $(BENCH_DEFINES_CASE) defines $$name"; echo "bench-defines-bad: FAIL"; exit 1;; esac; \
+	done
+	@rm -rf $(BENCH_DEFINES_DIR) && mkdir -p $(BENCH_DEFINES_DIR)
+	@printf '%s\n' $(BENCH_CASE_RTL) $(MACRO_MODELS) $(CELL_MODELS) $(filter-out $(MACRO_MODELS),$(BENCH_CASE_FILES)) > $(BENCH_DEFINES_DIR)/files.f
+	@echo "bench-defines-bad: $(BENCH_DEFINES_CASE) leaves out $(BENCH_DEFINE_NAMES) of $(DESIGN_JSON)"
+	@echo "bench-defines-bad: the simulator's build"
+	@$(SIM_CHECK) --name bench-defines-bad --log $(BENCH_DEFINES_DIR)/simulator.log --show '$(BENCH_DEFINE_PATTERN)' \
+	  --pass-line '^(bench: test|BENCH)' --fail-line '$(BENCH_DEFINE_PATTERN)' $(foreach name,$(BENCH_DEFINE_NAMES),--require '`$(name)\b') \
+	  --expect-fail -- $(call sim_run,$(BENCH_CASE_TOP),$(BENCH_DEFINES_DIR)/files.f,$(SIM_CELL_OPTIONS) \
+	  $(foreach define,$(BENCH_CASE_DEFINES),$(call sim_define,$(define))) +test=tap +period_ns=$(BENCH_PERIOD_NS))
+	@echo "bench-defines-bad: Verilator's build, as the sign-off's"
+	@status=0; \
+	$(VERILATOR) --binary $(BENCH_VERILATOR) --top-module $(BENCH_CASE_TOP) --Mdir $(BENCH_DEFINES_DIR)/obj \
+	  $(addprefix -D,$(BENCH_CASE_DEFINES)) -f $(BENCH_DEFINES_DIR)/files.f > $(BENCH_DEFINES_DIR)/verilator.log 2>&1 || status=$$?; \
+	grep '^%Error' $(BENCH_DEFINES_DIR)/verilator.log | sed 's/^/  bench-defines-bad: /'; \
+	if [ $$status -eq 0 ]; then echo "bench-defines-bad: FAIL, Verilator built the bench without $(BENCH_DEFINE_NAMES)"; exit 1; fi; \
+	for name in $(BENCH_DEFINE_NAMES); do \
+	  grep -q "^%Error: .*: Define or directive not defined: '\`$$name'$$" $(BENCH_DEFINES_DIR)/verilator.log || \
+	    { echo "bench-defines-bad: FAIL, Verilator's build failed (exit $$status), but not on $$name undefined"; exit 1; }; \
+	done
+	@echo "bench-defines-bad: the same files with the defines of $(DESIGN_JSON)"
+	@$(VERILATOR) --lint-only $(BENCH_VERILATOR) --top-module $(BENCH_CASE_TOP) \
+	  $(addprefix -D,$(BENCH_CASE_DEFINES) $(RTL_DEFINES) $(BENCH_DEFINES)) -f $(BENCH_DEFINES_DIR)/files.f \
+	  > $(BENCH_DEFINES_DIR)/verilator_defined.log 2>&1 || \
+	  { grep '^%Error' $(BENCH_DEFINES_DIR)/verilator_defined.log | head -n 5 | sed 's/^/  bench-defines-bad: /'; \
+	    echo "bench-defines-bad: FAIL, Verilator refused these files with the defines too, see $(BENCH_DEFINES_DIR)/verilator_defined.log"; exit 1; }
+	@echo "bench-defines-bad: PASS, both builds failed on the undefined $(BENCH_DEFINE_NAMES) alone"

@@ -12,6 +12,10 @@ SIM_CHECK        = python3 checks/sim_check.py --timeout $(CHECK_TIMEOUT_S)
 BENCH_TOP   := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON) 2>/dev/null)
 BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
+# Defines of the bench, which get the design's own beside them as in the sign-off
+BENCH_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(f"{name}={value}" for name, value in json.load(open(sys.argv[1]))["bench"].get("defines", {}).items()))' $(DESIGN_JSON) 2>/dev/null)
+BENCH_DEFINE_OPTIONS = $(foreach define,$(RTL_DEFINES) $(BENCH_DEFINES),$(call sim_define,$(define)))
+
 # Rebuild the flow's netlist first when a check takes it
 netlist_for = $(if $(filter $(EQUIV_NETLIST),$(1)),netlist)$(if $(filter $(STITCH_ECO_NETLIST),$(1)),stitch-eco)
 
@@ -22,7 +26,7 @@ checks: scan-shift reset-xcheck bist-netlist slvt-share check-spares-start lock-
 	@echo "checks: every check passed"
 
 checks-bad: scan-shift-bad reset-xcheck-bad bist-netlist-bad slvt-share-bad check-spares-bad lock-bound-bad scan-capture-bad \
-	test-note-tables-bad shift-gate-case-bad bench-bad
+	test-note-tables-bad shift-gate-case-bad bench-bad bench-defines-bad
 	@echo "checks-bad: every check failed on its bad inputs"
 
 # Cell models of all three threshold flavours, from the kit's RVT models
@@ -117,7 +121,7 @@ define bist_run
 	  echo "$(1): bench test $$test on $(3)"; \
 	  $(SIM_CHECK) --name $(1) --log $(2)/$$test.log --show '^(phase|march|req_ready low|BENCH|tdo-watch)' \
 	    --pass-line '^BENCH PASS' --fail-line '^(BENCH FAIL|tdo-watch: FAIL)' $(5) -- \
-	    $(call sim_run,$(BENCH_TOP) tdo_watch,$(2)/files.f,$(SIM_CELL_OPTIONS) +test=$$test) || exit 1; \
+	    $(call sim_run,$(BENCH_TOP) tdo_watch,$(2)/files.f,$(SIM_CELL_OPTIONS) $(BENCH_DEFINE_OPTIONS) +test=$$test +period_ns=$(BENCH_PERIOD_NS)) || exit 1; \
 	done
 endef
 

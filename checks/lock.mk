@@ -18,7 +18,7 @@ define lock_run
 	  echo "$(1): bench test $$test on $(3)"; \
 	  $(SIM_CHECK) --name $(1) --log $(2)/$$test.log --show '^(phase|BENCH|FIGURE lock|lock-monitor)' \
 	    --pass-line '^lock-monitor: PASS' --fail-line '$(7)' $(8) -- \
-	    $(call sim_run,$(BENCH_TOP) lock_watch,$(2)/files.f,$(SIM_CELL_OPTIONS) +test=$$test $(6)) || exit 1; \
+	    $(call sim_run,$(BENCH_TOP) lock_watch,$(2)/files.f,$(SIM_CELL_OPTIONS) $(BENCH_DEFINE_OPTIONS) +test=$$test +period_ns=$(BENCH_PERIOD_NS) $(6)) || exit 1; \
 	  $(if $(8),,grep -q '^BENCH PASS' $(2)/$$test.log || { echo "$(1): FAIL, no BENCH PASS in $(2)/$$test.log"; exit 1; };) \
 	  echo "$(1): $$test, longest lock $$(sed -n 's/^FIGURE lock_cycles_max //p' $(2)/$$test.log) cycles"; \
 	done

@@ -44,7 +44,7 @@ func-power: $(CELL_MODELS)
 	@echo "func-power: workload on $(POWER_NETLIST) at $(POWER_PERIOD_NS) ns, scan_en and scan_mode low"
 	@python3 checks/sim_check.py --timeout $(POWER_TIMEOUT_S) --name func-power --log $(POWER_DIR)/workload.log \
 	  --show '^(phase|power-window|FIGURE|window:|BENCH)' --pass-line '^BENCH PASS' --fail-line '^BENCH FAIL' -- \
-	  $(call power_sim_run,$(BENCH_TOP) power_window,$(POWER_DIR)/files.f,+test=workload +period_ns=$(POWER_PERIOD_NS) +vcd=$(POWER_DIR)/window.vcd)
+	  $(call power_sim_run,$(BENCH_TOP) power_window,$(POWER_DIR)/files.f,$(BENCH_DEFINE_OPTIONS) +test=workload +period_ns=$(POWER_PERIOD_NS) +vcd=$(POWER_DIR)/window.vcd)
 	@$(call power_analysis,func-power,$(POWER_DIR),$(POWER_DIR)/window.vcd)
 	@rm -f $(POWER_DIR)/window.vcd $(POWER_DIR)/pins.vcd
 

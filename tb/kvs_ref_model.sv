@@ -76,7 +76,9 @@ package kvs_ref_model_pkg;
   localparam bit [7:0] REG_CONFIG = 8'h03;
   localparam bit [7:0] REG_TEST = 8'h08;
   localparam bit [7:0] REG_COUNTER = 8'h10;
-  localparam bit [31:0] ID_VALUE = 32'h4B56_5302;
+
+  // ID register of the part, from the bench defines of its design file
+  localparam bit [31:0] ID_VALUE = 32'h`KVS_EXPECTED_ID;
 
   localparam bit [31:0] STATUS_SERVING = 32'h1;
   localparam bit [31:0] STATUS_CLEARING = 32'h2;

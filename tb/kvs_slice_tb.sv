@@ -5,23 +5,29 @@
 module kvs_slice_tb;
   import kvs_ref_model_pkg::*;
 
+  localparam real DEFAULT_PERIOD_NS = 1.176;
   localparam real RING_PERIOD_NS = 5.0;
   localparam real TCK_PERIOD_NS = 20.0;
   localparam int  CLEAR_CYCLES = 256;
   localparam int  MARCH_CYCLES = 2560;
   localparam int  RESET_CYCLES = 64;
   localparam int  RING_RESET_CYCLES = 16;
+  localparam real TRST_RESET_NS = 20.0;
   localparam int  BIST_RESULT_BITS = 244;
+  localparam int  WATCHDOG_CYCLES = 510000;
 
   // TAP instructions
   localparam bit [3:0] IR_IDCODE = 4'h1;
   localparam bit [3:0] IR_BIST_CTRL = 4'h8;
   localparam bit [3:0] IR_BIST_RESULT = 4'h9;
   localparam bit [3:0] IR_BYPASS = 4'hF;
-  localparam bit [31:0] IDCODE_VALUE = 32'h24B5_6001;
   localparam bit [11:0] ALL_MACROS = 12'hFFF;
 
-  real   clk_period_ns = 1.176;
+  // IDCODE of the part, from the bench defines of its design file
+  localparam bit [31:0] IDCODE_VALUE = 32'h`KVS_EXPECTED_IDCODE;
+
+  // Core clock period from +period_ns, else the 850 MHz part's
+  real   clk_period_ns = DEFAULT_PERIOD_NS;
   string test = "workload";
 
   logic         clk = 0;
@@ -102,7 +108,23 @@ module kvs_slice_tb;
     .tdo    (tdo)
   );
 
-  // Core clock from +period_ns, ring clock at 5 ns
+  // Whether a clock's period is a whole number of core cycles, so that it keeps one phase against clk
+  function automatic bit locked_to_clk(real period_ns, real core_period_ns);
+    real core_cycles = period_ns / core_period_ns;
+    return core_cycles - $floor(core_cycles + 0.5) < 1.0e-6 && core_cycles - $floor(core_cycles + 0.5) > -1.0e-6;
+  endfunction
+
+  // Time of the first ring_clk edge, a rising one.
+  // A ring clock locked to clk, as at 1 GHz, would rise on clk's rising edges, so it rises three eighths of a
+  // core cycle after them instead, clear of the edges of clk and TCK. The period is read here, since this runs
+  // ahead of the clock process.
+  function automatic real ring_start_ns();
+    real core_period_ns = DEFAULT_PERIOD_NS;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    return locked_to_clk(RING_PERIOD_NS, core_period_ns) ? core_period_ns * 7 / 8 : RING_PERIOD_NS / 2;
+  endfunction
+
+  // Core clock from +period_ns
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     forever begin
@@ -111,20 +133,33 @@ module kvs_slice_tb;
     end
   end
 
-  always #(RING_PERIOD_NS / 2) ring_clk = ~ring_clk;
+  // Ring clock at 5 ns
+  real ring_delay_ns = ring_start_ns();
+  always begin
+    #(ring_delay_ns) ring_clk = ~ring_clk;
+    ring_delay_ns = RING_PERIOD_NS / 2;
+  end
 
-  // Spans of req_ready low, for the BIST and clear checks, and the time of the last core edge
+  // Spans of req_ready low and their edges, for the BIST and clear checks, and the time of the last core edge
   int ready_low_run = 0;
   int ready_low_last = 0;
   int ready_falls = 0;
+  realtime ready_fall_time = 0;
+  realtime ready_rise_time = 0;
   realtime clk_rise_time = 0;
   always @(posedge clk) begin
     clk_rise_time = $realtime;
     if (!req_ready) begin
-      if (ready_low_run == 0) ready_falls++;
+      if (ready_low_run == 0) begin
+        ready_falls++;
+        ready_fall_time = $realtime;
+      end
       ready_low_run++;
     end else begin
-      if (ready_low_run != 0) ready_low_last = ready_low_run;
+      if (ready_low_run != 0) begin
+        ready_low_last = ready_low_run;
+        ready_rise_time = $realtime;
+      end
       ready_low_run = 0;
     end
   end
@@ -246,6 +281,8 @@ module kvs_slice_tb;
   //--------------------------------------------------------------------------
   // Resets
 
+  // Hold both resets 25.3 ns past 64 core cycles, which also covers the 16 ring_clk cycles of ring_rst_n at
+  // 850 MHz and at 1 GHz, then release ring_rst_n, and rst_n 0.37 ns after it
   task automatic power_up();
     $display("phase: power-up reset");
     rst_n = 0;
@@ -339,8 +376,19 @@ module kvs_slice_tb;
   //--------------------------------------------------------------------------
   // Memory BIST through the TAP
 
-  task automatic tap_start();
+  // Start TCK.
+  // A TCK locked to clk, as at 1 GHz, and started on a clk edge would have all its edges on clk edges, so it
+  // starts a quarter of a core cycle after one instead.
+  task automatic tck_start();
+    if (locked_to_clk(TCK_PERIOD_NS, clk_period_ns)) begin
+      @(posedge clk);
+      #(clk_period_ns / 4);
+    end
     tap.running = 1;
+  endtask
+
+  task automatic tap_start();
+    tck_start();
     tap.release_trst();
     tap.goto_idle();
   endtask
@@ -561,7 +609,8 @@ module kvs_slice_tb;
     started = tap.update_time;
     $display("FIGURE march_start_ns %0.3f", started);
 
-    // Poll once the March should be over, to keep the TAP out of the window
+    // Poll once the March should be over, to keep the TAP out of the window. The first poll captures three TCK
+    // cycles after the idle ones and must see done.
     wait_cycles = int'($ceil(((MARCH_CYCLES + 40) * clk_period_ns + 2 * TCK_PERIOD_NS) / TCK_PERIOD_NS)) - 4;
     tap.goto_idle();
     tap.idle(wait_cycles);
@@ -570,6 +619,8 @@ module kvs_slice_tb;
     $display("march run seen done after %0.1f ns (%0d core cycles)", seen_at - started,
              int'((seen_at - started) / clk_period_ns));
     if (seen_at - started < MARCH_CYCLES * clk_period_ns) fail("BIST done before the March run could end");
+    if (seen_at - started > (wait_cycles + 3.5) * TCK_PERIOD_NS)
+      fail($sformatf("BIST done not seen by the first poll after %0d idle TCK cycles", wait_cycles));
 
     $display("phase: read the records, and STATUS with every macro passed");
     bist_read(result);
@@ -580,6 +631,14 @@ module kvs_slice_tb;
     if (ready_low_last < MARCH_CYCLES + CLEAR_CYCLES || ready_low_last > MARCH_CYCLES + CLEAR_CYCLES + 100)
       fail($sformatf("req_ready low for %0d cycles around BIST", ready_low_last));
     $display("req_ready low for %0d cycles around BIST", ready_low_last);
+
+    // Check that the FIGURE window holds the March. The March starts no earlier than req_ready falls, an edge
+    // before the first edge that sees it low, and ends with done, at least the bucket clear before req_ready rises.
+    if (started > ready_fall_time - clk_period_ns || seen_at < ready_rise_time - CLEAR_CYCLES * clk_period_ns)
+      fail($sformatf("window %0.3f to %0.3f ns misses the March, req_ready seen low from %0.3f to %0.3f ns",
+                     started, seen_at, ready_fall_time, ready_rise_time));
+    $display("window %0.3f to %0.3f ns holds the March, req_ready seen low from %0.3f to %0.3f ns", started, seen_at,
+             ready_fall_time, ready_rise_time);
 
     // Two pause cycles make five edges outside Shift-DR, an odd count that shows a bit that toggles instead of holding
     $display("phase: read the records again with a pause in Shift-DR");
@@ -1143,9 +1202,10 @@ module kvs_slice_tb;
     host.ready_mode = READY_ALWAYS;
     host.wait_drained(2);
     if (request_phase == 1 && response_phase == 0) begin
-      // Requests held while the bucket clear runs
+      // Requests held while the bucket clear runs, from a reset that starts and ends mid-cycle
       host.traffic_on = 1;
       cycles(20);
+      #(clk_period_ns / 2);
       core_reset();
     end else begin
       host.ready_mode = response_phase == 1 ? READY_LOW : request_phase == 1 && response_phase == 2 ? READY_RANDOM : READY_ALWAYS;
@@ -1172,6 +1232,7 @@ module kvs_slice_tb;
   endtask
 
   task automatic test_reset_core();
+    realtime reset_start;
     int resets = 0;
     int read_id;
     bit [31:0] data;
@@ -1197,13 +1258,15 @@ module kvs_slice_tb;
     host.wait_drained();
     check_counters("after rst_n", lock_wait);
 
+    // Time the release from the fall, which keeps the reset 64 cycles long and its release off the clk edges
     $display("phase: minimum reset with the ring read waiting on the core");
     cycle_fraction();
     rst_n = 0;
+    reset_start = $realtime;
     fork expect_ports_reset(); join_none
     cycles(8);
     read_id = ring.issue(0, REG_ID);
-    #((RESET_CYCLES - 8) * clk_period_ns);
+    #(reset_start + RESET_CYCLES * clk_period_ns - $realtime);
     rst_n = 1;
     ring.wait_op(read_id, data, was_lost);
     if (was_lost || data != ID_VALUE) fail($sformatf("ring read of ID across rst_n gave %h", data));
@@ -1309,7 +1372,10 @@ module kvs_slice_tb;
       rst_n = 0;
       ring_rst_n = 0;
       offset = (round % 3) * 7.3;
-      #(RING_RESET_CYCLES * RING_PERIOD_NS);
+
+      // Hold both for the longer of their minimums
+      #(RESET_CYCLES * clk_period_ns > RING_RESET_CYCLES * RING_PERIOD_NS ?
+        RESET_CYCLES * clk_period_ns : RING_RESET_CYCLES * RING_PERIOD_NS);
       if (round % 2) begin
         ring_rst_n = 1;
         #(offset) rst_n = 1;
@@ -1397,7 +1463,6 @@ module kvs_slice_tb;
     $display("%0d flits forwarded, %0d responses, at most %0d accesses outstanding", ring.forwards, ring.responses,
              ring.outstanding_max);
     if (ring.forwards < 50) fail("too few flits for other nodes checked");
-    if (ring.outstanding_max != 8) fail("the ring never had eight accesses outstanding");
 
     $display("phase: counters in traffic, then CONTROL");
     host.traffic_on = 1;
@@ -1458,6 +1523,24 @@ module kvs_slice_tb;
     expect_register(REG_STATUS, STATUS_CLEARING);
     wait_serving();
     expect_register(REG_STATUS, STATUS_SERVING);
+
+    // The rounds of eight reach eight accesses outstanding at 850 MHz, but at 1 GHz the slice answers the first
+    // read before the eighth is sent, unless ring_clk rises exactly on clk's edges. Sixteen reads, twice the
+    // controller's tags, keep eight outstanding at either period and any phase of the two clocks.
+    $display("phase: sixteen reads back to back, with flits for other nodes");
+    ring.other_percent = 50;
+    ids.delete();
+    for (int i = 0; i < 16; i++) ids.push_back(ring.issue(0, i % 2 ? REG_ID : REG_STATUS));
+    foreach (ids[i]) begin
+      bit was_lost;
+      ring.wait_op(ids[i], data, was_lost);
+      if (i % 2 && data != ID_VALUE) fail($sformatf("ID reads %h", data));
+      if (i % 2 == 0 && data != STATUS_SERVING) fail($sformatf("STATUS reads %h", data));
+    end
+    ring.other_percent = 0;
+    $display("%0d flits forwarded, %0d responses, at most %0d accesses outstanding", ring.forwards, ring.responses,
+             ring.outstanding_max);
+    if (ring.outstanding_max != 8) fail("the ring never had eight accesses outstanding");
   endtask
 
   task automatic test_tap();
@@ -1479,7 +1562,7 @@ module kvs_slice_tb;
     expect_register(REG_STATUS, STATUS_SERVING);
 
     $display("phase: DR-6, TMS 0,1,1,0,0 from the first TCK edge after trst_n");
-    tap.running = 1;
+    tck_start();
     tap.release_with_tms(0);
     tap.clock(1, 0, unused);
     tap.clock(1, 0, unused);
@@ -1562,7 +1645,7 @@ module kvs_slice_tb;
     #1;
     if (tdo !== 1'b0) fail("trst_n with TCK stopped left TDO high");
     #32;
-    tap.running = 1;
+    tck_start();
     tap.shift_dr('0, 32, out);
     if (out[31:0] != IDCODE_VALUE) fail("trst_n with TCK stopped did not select IDCODE");
 
@@ -1889,10 +1972,13 @@ module kvs_slice_tb;
   //--------------------------------------------------------------------------
   // Run the test named by +test
 
+  // Size the watchdog in core cycles, about 600 us at 850 MHz, so that a hung run stops after the same work at
+  // either period
   initial begin
-    real limit_us = 600.0;
+    real limit_us;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
+    limit_us = WATCHDOG_CYCLES * clk_period_ns / 1000.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     $display("bench: test %s, clk period %0.3f ns", test, clk_period_ns);
     fork
@@ -1920,5 +2006,30 @@ module kvs_slice_tb;
     $display("BENCH PASS");
     $finish;
   end
+
+  //--------------------------------------------------------------------------
+  // Reset lengths against the minimums of the interface specification
+
+  // These processes come after the test's, since one declared ahead of it would move its random seed. Each
+  // check allows one step of the time precision, to which delays round.
+  realtime rst_fall_time = 0;
+  realtime ring_rst_fall_time = 0;
+  realtime trst_fall_time = 0;
+  always @(negedge rst_n) rst_fall_time = $realtime;
+  always @(negedge ring_rst_n) ring_rst_fall_time = $realtime;
+  always @(negedge trst_n) trst_fall_time = $realtime;
+
+  always @(posedge rst_n)
+    if ($realtime - rst_fall_time < RESET_CYCLES * clk_period_ns - 0.001)
+      fail($sformatf("rst_n low for %0.3f ns, under %0d clk cycles", $realtime - rst_fall_time, RESET_CYCLES));
+
+  always @(posedge ring_rst_n)
+    if ($realtime - ring_rst_fall_time < RING_RESET_CYCLES * RING_PERIOD_NS - 0.001)
+      fail($sformatf("ring_rst_n low for %0.3f ns, under %0d ring_clk cycles", $realtime - ring_rst_fall_time,
+                     RING_RESET_CYCLES));
+
+  always @(posedge trst_n)
+    if ($realtime - trst_fall_time < TRST_RESET_NS - 0.001)
+      fail($sformatf("trst_n low for %0.3f ns, under %0.0f ns", $realtime - trst_fall_time, TRST_RESET_NS));
 
 endmodule
