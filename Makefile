@@ -143,11 +143,14 @@ equiv equiv-bad: base-sources
 include tools/equiv.mk
 
 # The stitched netlist with release 1.3's edit, which the checks that hold a netlist to rtl/ take
+# A part without a base patch is rtl/ as it is, so they take its stitched netlist.
 STITCH_ECO_NETLIST := $(RESULTS_DIR)/3_3_stitch_eco.v
+ifneq ($(BASE_PATCH),)
 CAPTURE_NETLIST    ?= $(STITCH_ECO_NETLIST)
 SCAN_NETLIST       ?= $(STITCH_ECO_NETLIST)
 BIST_NETLIST       ?= $(STITCH_ECO_NETLIST)
 LOCK_NETLIST       ?= $(STITCH_ECO_NETLIST)
+endif
 
 .PHONY: stitch-eco
 stitch-eco: netlist
@@ -168,12 +171,20 @@ ci-function:
 ci-early: stitch
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_3_stitch.def --out $(CI_DIR)/early
 
-ci: ci-function picture check-floorplan check-floorplan-bad equiv equiv-bad ci-early checks checks-bad
+ci: ci-function picture check-floorplan check-floorplan-bad equiv equiv-bad ci-early checks checks-bad ci-grade
 	@echo "ci: every step passed"
+
+# The 1 GHz grade: the sign-off of its sources, bench, coverage and mutants, its flow through scan stitching with
+# the floorplan and scan check, the equivalence of its stitched netlist with rtl/ and its early sign-off
+.PHONY: ci-grade
+ci-grade:
+	$(CASE_MAKE) PART=kvs_slice_1g ci-function picture check-floorplan equiv ci-early
+	@echo "ci-grade: every step of the 1 GHz grade passed"
 
 include checks/checks.mk
 include checks/lock.mk
 include checks/power.mk
+include checks/ir_place.mk
 include checks/timing.mk
 include checks/route_usage.mk
 include checks/unit_regions.mk
