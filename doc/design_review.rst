@@ -327,3 +327,81 @@ The review of release 1.2's spare islands adds one row.
        type (``doc/spec.rst``, section "Spare cells").
      - ``make spare-reach`` on the 1.2 layout (run 35). ``make
        check-spares`` with ``--hold-reach`` on the next full-layer layout.
+
+The review of the 1 GHz grade adds five rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - A pipeline stage between S4 and S5 would ease the path from the macro
+       read, but it changes the lock-wait counts that the pipeline run of the
+       testbench checks cycle for cycle (2, 1 and 0 become 3, 2 and 1). A
+       same-macro replace frozen behind two others would then hold its
+       bucket for 9 cycles, one over the specification's limit of 8.
+     - high
+     - No stage is added. The grade is the same function cycle for cycle,
+       and its timing is closed by threshold, sizing, placement, the clock
+       tree and retiming within the existing stages.
+     - Pipeline and workload runs of the testbench at 1.0 ns on the grade's
+       design file. ``make lock-bound`` on the grade's RTL, and on its final
+       netlist at its closure.
+   * - GR-2
+     - The design file has no key for an RTL parameter, so a parameter
+       switched for the grade would leave the testbench, coverage, the
+       mutants and the rtl check on the 850 MHz RTL. An edit inside the
+       lines that release 1.3's patch touches would stop the rebuild of
+       release 1.2.
+     - high
+     - The define ``KVS_GRADE_1G`` in the grade's design file
+       (``design_1g.json``) selects the grade's RTL. Without it the 850 MHz
+       netlist is unchanged. Edits for the grade stay out of the patch's
+       lines.
+     - ``make check-start`` (byte for byte) at every commit that touches
+       ``rtl/``. The grade's sign-off runs its bench, coverage and mutants
+       on the grade's own design file in CI, and its rtl check at its
+       closure.
+   * - GR-3
+     - Port budgets scaled with the period (400 and 349 ps) assume that the
+       parser and the response builder get faster in the same proportion.
+       With their delays as for the 850 MHz part (470 and 410 ps), the
+       request input would miss by about 51 ps and ``rsp_ready`` by about
+       5 ps once the block is in the chip.
+     - high
+     - The specification's limits for the grade keep 470 and 410 ps.
+     - The request and response path groups of the grade's trial placement.
+       The sdc and slack checks of the grade's sign-off at its closure.
+   * - GR-4
+     - SLVT flops launch about 10 ps earlier at FF. This takes up the
+       +7.1 ps hold margin of the 850 MHz part and the scan hops' tolerance
+       of late capture, from which the 40 ps budget of the ``clk`` spread
+       was derived. The hold buffers that follow would land on the group
+       into the macros, estimated at about -1 ps of setup slack at 1.0 ns
+       (175.2 ps in release 1.2's layout, run 33, less the 176 ps of the
+       shorter period).
+     - medium
+     - Hold at FF and the spread budget are checked at placement with the
+       threshold swaps in. If flops change threshold, the spread budget is
+       derived again.
+     - The path-group table at placement and after the clock tree, at SS
+       and FF (run 41). ``make check-clocks`` on the grade at its closure.
+   * - GR-5
+     - The testbench fixed IDCODE 0x24B56001 and ID 0x4B565302. A bench
+       locked to these values would force the grade, which has its own
+       chains, pattern set and macro positions, to read as release 1.3. A
+       tester or a failure analysis that picks the layout by its IDCODE
+       would then use the wrong chain lengths and map a BIST record to the
+       wrong place.
+     - medium
+     - The testbench takes the expected IDCODE and ID from its design file
+       (``KVS_EXPECTED_IDCODE`` and ``KVS_EXPECTED_ID``). The grade has its
+       own values, IDCODE 0x14B57001 and ID 0x4B565381.
+     - Tap, ring and reset runs of the testbench on both design files.
+       ``make bench-defines-bad``, in which the bench build fails without
+       the defines.

@@ -211,8 +211,10 @@ TAPs
 
 Every slice has its own TAP with a 4-bit instruction register, and every
 slice returns the same IDCODE, 0x24B56001 (version 2, part number 0x4B56,
-manufacturer field 0). The chip TAP owns the chip's own code. You can chain
-the eight TAPs or select one at a time.
+manufacturer field 0). The 1 GHz grade reads IDCODE 0x14B57001 and ID
+0x4B565381, and it gets its own chain tables and pattern set with its layout.
+The chip TAP owns the chip's own code. You can chain the eight TAPs or select
+one at a time.
 
 To chain them, join ``tdo`` of slice *i* to ``tdi`` of slice *i* + 1, and
 drive ``tck``, ``tms`` and ``trst_n`` of all eight from the chip's test

@@ -255,7 +255,8 @@ to read-only or unlisted addresses are acknowledged and ignored.
 =========  ==========  ====  =================================================
 Address    Name        Acc   Contents
 =========  ==========  ====  =================================================
-0x00       ID          RO    0x4B565302, bits 7:0 the revision
+0x00       ID          RO    0x4B565302, bits 7:0 the revision (0x4B565381
+                             in the 1 GHz grade)
 0x01       STATUS      RO    service and BIST state, see the STATUS table
 0x02       CONTROL     WO    write 1 to bit 0 to clear every counter
 0x03       CONFIG      RO    in-flight table entries
@@ -323,24 +324,50 @@ Data registers shift in at TDI and out at TDO, bit 0 first.
 ===========  ======  ===============  ==============================================
 Instruction  Code    Register         Width
 ===========  ======  ===============  ==============================================
-IDCODE       0x1     device ID        32, value 0x24B56001
+IDCODE       0x1     device ID        32, value 0x24B56001 (0x14B57001 in
+                                      the 1 GHz grade)
 BIST_CTRL    0x8     BIST control     16
 BIST_RESULT  0x9     BIST results     244
 BYPASS       0xF     bypass           1, captures 0
 other        \-      bypass           1
 ===========  ======  ===============  ==============================================
 
-The IDCODE is version 2, part number 0x4B56 and manufacturer field 0. The chip
-TAP owns the chip's own code. The block has no boundary register, so SAMPLE,
-PRELOAD and EXTEST are not offered.
+The IDCODE of release 1.3 is version 2, part number 0x4B56 and manufacturer
+field 0. The 1 GHz grade's IDCODE is version 1, part number 0x4B57 and
+manufacturer field 0. The chip TAP owns the chip's own code. The block has no
+boundary register, so SAMPLE, PRELOAD and EXTEST are not offered.
 
 The IDCODE version (bits 31:28) and the ID register's bits 7:0 are the block's
 revision. Each bit is set by a pair of tie cells that a change of metal and
 vias alone can swap, so a die with a metal fix reads a new revision through
 the TAP and the ring. Release 1.3 is revision 2 and reads version 2 and
 revision 0x02 (IDCODE 0x24B56001, ID 0x4B565302), where releases 1.1 and 1.2
-read version 1 and revision 0x01. The cells and nets that a metal change
-reconnects:
+read version 1 and revision 0x01.
+
+The 1 GHz grade (``kvs_slice_1g``) has the same function and ports as the
+850 MHz part, in a layout of its own with ``clk`` at 1.000 ns. It therefore
+has its own scan chains, pattern set and macro positions, and reads its own
+IDCODE and ID:
+
+===================================  ==========  ==========
+Part                                 IDCODE      ID
+===================================  ==========  ==========
+850 MHz part, releases 1.1 and 1.2   0x14B56001  0x4B565301
+850 MHz part, release 1.3            0x24B56001  0x4B565302
+1 GHz grade, revision 1              0x14B57001  0x4B565381
+===================================  ==========  ==========
+
+You can tell the two layouts apart by the IDCODE's part number in bits 27:12
+(0x4B56 for the 850 MHz part, 0x4B57 for the grade) or by bit 7 of the ID
+register's revision byte (0 for the 850 MHz part, 1 for the grade). The part
+number is not metal-programmable. Within each part, the IDCODE version and
+bits 6:0 of the revision byte give the revision (2 for release 1.3, 1 for the
+grade's first layout). A metal change of either part must leave ID bit 7 as
+it is.
+
+The grade takes its revision bits from the same 12 tie-cell pairs, so a metal
+change of the grade moves them as for the 850 MHz part. The cells and nets
+that a metal change reconnects:
 
 ================  ==========================================  ======================================
 Bits              Tie-cell pairs, high and low                Nets, loads in release 1.3 on
@@ -352,6 +379,10 @@ ID 0 to 7         ``u_core.u_counters.u_id_N.u_high``,        ``u_core.u_counter
                   ``u_core.u_counters.u_id_N.u_low``          ``u_core.u_counters.u_id_N.low`` for
                   (N = 0 to 7)                                N = 0 and 2 to 7
 ================  ==========================================  ======================================
+
+In the grade's first layout the loads hang on ``u_tap.u_version_0.high``,
+``u_core.u_counters.u_id_0.high`` and ``u_core.u_counters.u_id_7.high``, and
+on ``BIT.low`` for every other pair.
 
 To set a bit to 1, cut the loads of ``BIT.low`` from its wire and join them to
 ``BIT.high``, and the reverse to set it to 0. The two cells of a pair stand

@@ -7,7 +7,8 @@ parser and the response builder, takes get, set, replace and delete requests
 from the parser, and answers each one in request order. A miss is answered
 like any other request, and the host then goes to DRAM. The slice is built
 flat in ASAP7 as one level, ``kvs_slice``, with 12 fakeram macros and about
-50,000 placed instances, and runs at 850 MHz.
+50,000 placed instances, and runs at 850 MHz. A 1 GHz grade of the same
+design is described in the last section (The 1 GHz grade).
 
 What you see at the ports and registers is specified in the interface
 specification (``interface.rst``), and its tables are not repeated here. The
@@ -1111,6 +1112,8 @@ Release 1.3 is revision 2 (IDCODE 0x24B56001, ID 0x4B565302). Its metal
 change moves the loads of ``u_version_0`` and ``u_version_1`` and of
 ``u_id_0`` and ``u_id_1``. Releases 1.1 and 1.2 read IDCODE 0x14B56001 and
 ID 0x4B565301. The tap and ring runs of the testbench read both fields.
+The 1 GHz grade sets the same 12 pairs to its own values, IDCODE version 1
+and revision byte 0x81 (see The 1 GHz grade).
 
 Timing budgets
 --------------
@@ -1241,3 +1244,117 @@ macros draws 23.2 mW in the macros, about four times the sustained workload.
 The IR check runs at the BIST power over the March run alone, with
 the limit of 2.4% per rail derived above. The logic power of both cases comes
 from the activity of the testbench runs.
+
+The 1 GHz grade
+---------------
+
+The chip's next core clock is 1 GHz, so the slice has a faster grade,
+``kvs_slice_1g``. The grade is the same function as the 850 MHz part, cycle
+for cycle, with the same ports, outline, pin edges, layers and test. Only its
+layout is new, made afresh with ``clk`` at 1.000 ns. The 850 MHz part keeps
+release 1.3's layout. The sections above describe the 850 MHz part. What
+they say of function, ports and test holds for the grade, while the figures
+of a layout (chains, macro positions, slack and size) come with the grade's
+own layout. The figures above that follow from the 1.176 ns period are those of
+the 850 MHz part.
+
+The table sets the two parts side by side.
+
+===============================================  ===================================  ======================================
+Item                                             850 MHz part                         1 GHz grade
+===============================================  ===================================  ======================================
+Part name                                        ``kvs_slice``                        ``kvs_slice_1g``
+``clk`` period                                   1.176 ns                             1.000 ns
+``clk`` uncertainty, setup and hold              35 ps, 8 ps                          35 ps, 8 ps
+Longest crossing or asynchronous-input bound     1.176 ns                             1.000 ns
+Scan ports' input and output delay (45%)         529.2 ps                             450 ps
+Request port budget (``req_*``)                  470 ps                               470 ps
+Response port budget (``rsp_*``)                 410 ps                               410 ps
+Stated macro power (256x256, 256x128, 256x64)    3.0, 1.8, 1.0 mW                     3.53, 2.12, 1.18 mW
+IDCODE                                           0x24B56001                           0x14B57001
+ID register                                      0x4B565302                           0x4B565381
+Design file                                      ``design.json``                      ``design_1g.json``
+Sign-off configuration                           ``signoff/kvs_slice.toml``           ``signoff/kvs_slice_1g.toml``
+Specification's limits                           ``signoff/kvs_slice.limits.toml``    ``signoff/kvs_slice_1g.limits.toml``
+Place-and-route constraints                      ``constraints/flow.sdc``             ``constraints/flow_1g.sdc``
+Build folder                                     ``build/kvs_slice``                  ``build/kvs_slice_1g``
+===============================================  ===================================  ======================================
+
+The request and response budgets stay as they are, because the parser and
+the response builder beside the slice keep their delays at 1 GHz (GR-3). The
+stated macro powers are at one access a cycle, so the grade's are those of
+the 850 MHz part scaled by 1000/850 and rounded up. Every sign-off mode of
+the grade sets ``CLK_PERIOD_PS`` to 1000. ``constraints/clocks.tcl`` takes the ``clk``
+period from ``CLK_PERIOD_PS`` (1176 unless it is set), and the crossing and
+reset bounds and the scan ports' 45% follow it.
+
+One RTL source
+~~~~~~~~~~~~~~
+
+Both parts are built from the same files in ``rtl/``. The define
+``KVS_GRADE_1G``, which the grade's design file sets, selects the grade's
+IDCODE and ID register values and so far nothing else. Without the define
+the RTL is release 1.3's, the 850 MHz netlist is unchanged, and ``make
+check-start`` rebuilds release 1.2's layout byte for byte. Edits for the
+grade must stay out of the lines that ``eco/release_1_3.patch`` touches,
+because the 850 MHz part's base layers are synthesized from ``rtl/`` with
+that patch taken out. Run ``make check-start`` at every commit that touches
+``rtl/`` (GR-2).
+
+The grade's identity uses the same 12 revision tie-cell pairs (see Revision
+bits), so a metal change of the grade moves them as for the 850 MHz part. Its
+IDCODE has part number 0x4B57 in place of 0x4B56, which is not
+metal-programmable, and bit 7 of its revision byte is 1. The interface
+specification gives both parts' values. The testbench takes the expected
+IDCODE and ID from the bench defines of the design file that it runs on
+(``KVS_EXPECTED_IDCODE`` and ``KVS_EXPECTED_ID``), and it does not build
+without them (GR-5).
+
+No added pipeline stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage between S4 and S5 would ease the path from the macro read, but the
+grade must not add one. The grade must be the same function cycle for cycle,
+and a new stage would change the lock-wait counts that the pipeline run of
+the testbench checks (2, 1 and 0 would become 3, 2 and 1). It would also
+lengthen the lock bound. A same-macro replace frozen behind two others would
+then hold its bucket for 9 cycles, over the specification's limit of 8 (see
+Lock bound). The grade is therefore closed by threshold, sizing, placement,
+the clock tree and retiming within the existing stages (GR-1).
+
+Building the grade
+~~~~~~~~~~~~~~~~~~
+
+The make variable ``PART`` selects the part, ``kvs_slice`` by default. Build
+the grade with ``make PART=kvs_slice_1g <target>``. Its settings are in
+``flow/parts/kvs_slice_1g.mk`` (design file, ``clk`` period, constraints and
+check folders) and ``flow/parts/kvs_slice_1g.tcl`` (the flow's settings), and
+it builds in ``build/kvs_slice_1g``. The grade is a full-layer layout of
+``rtl/`` as it is, with no patch taken out.
+
+To try other flow settings beside the grade, write them in a file and give
+the trial a name, as in ``make PART=kvs_slice_1g VARIANT=name
+FLOW_SETTINGS=file <target>``. The trial builds in
+``build/kvs_slice_1g_name`` and leaves the grade's own folder as it is.
+
+Place-and-route constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's place-and-route constraints (``constraints/flow_1g.sdc``) are
+those of the 850 MHz part (``constraints/flow.sdc``) with one addition. They
+drop the setup check of ``scan_en`` at the core period and keep its hold.
+Every at-speed sign-off mode holds ``scan_en`` by case analysis, and shift
+mode times it at 10 ns, so no sign-off check times its setup at the core
+period. At 1.000 ns that check would send the repairs to thousands of scan
+enable and clock gate test pins. Its hold stays, so that the shift paths
+keep their hold repair. The addition applies to the layout flow only, and
+the sign-off modes are the same files for both parts.
+
+The layout flow repairs timing under its own constraints, which leave
+``scan_mode`` and ``scan_en`` free. With them held as capture mode holds
+them (``scan_mode`` 1, ``scan_en`` 0), the timer takes slower conditional
+arcs of some cells, such as the AND4 and OA331 cells of the collars'
+failing-bit encoders. The grade's tree stage therefore repairs setup once
+more under that case analysis before it repairs hold
+(``repair_case_sets`` in ``flow/parts/kvs_slice_1g.tcl``). The 850 MHz part
+meets capture mode without it and keeps its flow as released.

@@ -305,6 +305,9 @@ BYPASS       0xF     bypass           1       0
 other        \-      bypass           1       0
 ===========  ======  ===============  ======  ===============================================
 
+The 1 GHz grade reads IDCODE 0x14B57001 and ID 0x4B565381, and it gets its
+own chain tables and pattern set with its layout.
+
 The TAP returns to Test-Logic-Reset when ``trst_n`` is low, without a TCK
 edge, or after five rising TCK edges with TMS at 1 from any state. Hold
 ``trst_n`` low for at least 20 ns.
