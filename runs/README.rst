@@ -45,11 +45,16 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 33   33_path_groups_1_2        b65288d    check         +48.9       0         +7.1         \-        \-       \-           \-
 34   34_coverage_1_2           b65288d    check         \-          \-        \-           \-        \-       \-           \-
 35   35_spare_reach_1_2        9ba05b7    check         \-          \-        \-           \-        \-       \-           \-
-36   36_coverage_1_3           COVCOMMIT    check         \-          \-        \-           \-        \-       \-           \-
+36   36_coverage_1_3           5e1d93b    check         \-          \-        \-           \-        \-       \-           \-
 37   37_release_1_3            4901b19    sign-off      +48.9       0         +7.1         0         0        8,914        68,324
 38   37_release_1_3            6de6346    review draw   +48.9       0         +7.1         0         0        8,914        68,324
 39   37_release_1_3            baaf02b    record        +48.9       0         +7.1         0         0        8,914        68,324
 40   37_release_1_3            d18dbf9    release       +48.9       0         +7.1         0         0        8,914        68,324
+41   41_grade_trial            a781fcc    clock tree    -123.3      -1,267    +4.3         \-        \-       8,766        64,676
+42   41_grade_trial            7411da2    clock tree    +9.4        0         +4.0         \-        \-       8,493        61,275
+43   41_grade_trial            7411da2    clock tree    -35.3       -53       +3.3         \-        \-       8,496        61,319
+44   41_grade_trial            75cf02d    clock tree    -1.1        -1        +4.5         \-        \-       8,502        61,242
+45   41_grade_trial            7f6224c    placement     \-          \-        \-           \-        \-       \-           \-
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -85,3 +90,13 @@ layout: its first sign-off, the review draw with ``--seed 1``, the
 recorded sign-off and the release run. The full
 sign-off figures of run 39 are in ``signoff.csv``, which ``signoff run
 --record`` writes and a release run compares against.
+
+Rows 41 to 45 are the first layouts of the 1 GHz grade, ``kvs_slice_1g``,
+at a 1.0 ns period, taken to the clock-tree stage and not routed. Their
+slack is func mode's from ``make place-groups`` on the tree stage, with
+propagated clocks and estimated wires. Row 41 is the grade with the 850 MHz
+part's layout constraints, row 42 with its own (scan enable's setup
+dropped), row 43 adds an SLVT swap of the critical cones (tried, not kept),
+and row 44 repairs capture mode's case analysis as well, the grade as it
+stands. Row 45 measures the static drop of a grid with M8 straps every 25 um
+at placement (tried, not kept).
