@@ -55,6 +55,7 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 43   41_grade_trial            7411da2    clock tree    -35.3       -53       +3.3         \-        \-       8,496        61,319
 44   41_grade_trial            75cf02d    clock tree    -1.1        -1        +4.5         \-        \-       8,502        61,242
 45   41_grade_trial            7f6224c    placement     \-          \-        \-           \-        \-       \-           \-
+46   46_signoff_1_3_bench      33bab15    sign-off      +48.9       0         +7.1         0         0        8,914        68,324
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -99,4 +100,5 @@ part's layout constraints, row 42 with its own (scan enable's setup
 dropped), row 43 adds an SLVT swap of the critical cones (tried, not kept),
 and row 44 repairs capture mode's case analysis as well, the grade as it
 stands. Row 45 measures the static drop of a grid with M8 straps every 25 um
-at placement (tried, not kept).
+at placement (tried, not kept). Row 46 is release 1.3's layout rebuilt byte for byte and signed
+off again with the bench that serves both parts.
