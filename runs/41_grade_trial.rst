@@ -143,9 +143,8 @@ at the grade's tree stage.
 On the stitched placement, before any timing repair (the placement stage
 repairs slew and load only), the grade reads -187.0 ps against the 850 MHz
 part's -103.0 ps. Its worst groups there are register to register
-(``macro_bypass_q`` through its 1,900-load select tree to
-``u_core.u_item.freeze``), the collars (-153.8 ps), out of the macros
-(-61.9 ps) and scan out (-32.6 ps). Hold at FF reads +0.8 ps on the
+(-187.0 ps), the collars (-153.8 ps), out of the macros (-61.9 ps) and scan
+out (-32.6 ps). Hold at FF reads +0.8 ps on the
 request input with ideal clocks. These paths are the ones that the tree
 stage's repair took up.
 
@@ -248,7 +247,30 @@ What remains for the closure
 ----------------------------
 
 Every group meets setup within 1.1 ps at the tree stage, and hold by 4.5 ps,
-so no group still misses there. The route stage's repair took the 850 MHz
+so no group still misses there. On the stitched placement, before the
+tree stage's timing repair, four groups missed, and each has a remedy within
+the existing stages should the repair fall short once the wires are routed:
+
+- Register to register (-187.0 ps), ``u_core.u_writeback.s7_result[192]``
+  through the S4 merge, whose forward select from the S7 write drives 88
+  loads, and the tag compare to ``u_core.u_item.s5_lookup[128]``. A one-hot
+  select registered in S3, as in item 4 below, takes the S7 row compare out
+  of the path.
+- Out of the macros (-61.9 ps), ``u_key_mem_1`` ``rd_out[116]`` to
+  ``s7_result[192]``: the S6 key compare, carried 547 um from the key
+  macro's pins to the write-back. The plan's compare beside each key macro,
+  with only the match bit travelling, is the remedy within S6.
+- BIST collars (-153.8 ps), ``u_key_mem_1.u_collar.group_found_q[3]`` to
+  ``first_bit[3]``, the lowest-failing-bit encoder, which picks the index of
+  the lowest group that found a miss. Registering that group's one-hot
+  beside ``group_found_q``, from the same compare results, leaves
+  ``first_bit`` a one-hot mux of the registered group indices.
+- Scan out (-32.6 ps), a chain whose last flop stands at the east end
+  (x 422 um) while ``scan_out`` lies on the west edge. This is the stitch
+  order's, not the RTL's: ending each chain on a flop near the west edge
+  closes it.
+
+The route stage's repair took the 850 MHz
 part from -5.8 ps at this stage to +48.9 ps at sign-off, which the grade may
 not repeat with 176 ps less period. In order of risk:
 
