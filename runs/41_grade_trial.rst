@@ -246,8 +246,10 @@ grid until the closure finds the cause of the VSS spot::
 What remains for the closure
 ----------------------------
 
-Every group meets setup within 1.1 ps at the tree stage, and hold by 4.5 ps,
-so no group still misses there. On the stitched placement, before the
+At the tree stage every group but one meets setup, and hold meets by
+4.5 ps. Register to register misses by 1.1 ps, on S2's CRC fold into the S3
+lock check, whose remedy within the stages is item 2 below. On the stitched
+placement, before the
 tree stage's timing repair, four groups missed, and each has a remedy within
 the existing stages should the repair fall short once the wires are routed:
 
