@@ -15,9 +15,9 @@ define test_procedure
 	$(call need_file,$(1),$(3))
 	$(call need_file,$(1),$(4))
 	@rm -rf $(2) && mkdir -p $(2)
-	@python3 checks/test_note_params.py $(4) --out $(2)/test_note_pkg.sv
+	@python3 checks/test_note_params.py $(4) --part $(PART) --out $(2)/test_note_pkg.sv
 	@printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(3) $(2)/test_note_pkg.sv checks/test_procedure_tb.sv > $(2)/files.f
-	@echo "$(1): steps $(5) on $(3), figures from $(4)"
+	@echo "$(1): steps $(5) of $(PART) on $(3), figures from $(4)"
 	@$(SIM_CHECK) --name $(1) --log $(2)/sim.log --show '^test-procedure: ' \
 	  --pass-line '^test-procedure: PASS' --fail-line '^test-procedure: FAIL' $(7) -- \
 	  $(call sim_run,test_procedure_tb,$(2)/files.f,$(6) +steps=$(5))
@@ -44,26 +44,31 @@ define test_procedure_bad
 	$(call test_procedure,$(1),$(3)/run,$(PROCEDURE_NETLIST),$(3)/test_note.rst,$(4),$(5),--expect-fail $(6))
 endef
 
+# The part's chain table has one chain a flop longer, and the part's IDCODE is one digit off
+PROCEDURE_LONGER_CHAIN := $(PROCEDURE_DIR)/cases/longer_chain.patch
+
 test-procedure-bad: $(CELL_MODELS)
-	$(call test_procedure_bad,test-procedure-bad,$(PROCEDURE_CASES)/wrong_chain_length.patch,$(PROCEDURE_DIR)/bad_chain_length,$(PROCEDURE_STEPS),$(SIM_CELL_OPTIONS))
-	$(call test_procedure_bad,test-procedure-bad,$(PROCEDURE_CASES)/wrong_idcode.patch,$(PROCEDURE_DIR)/bad_idcode,$(PROCEDURE_STEPS),$(SIM_CELL_OPTIONS))
-	@echo "test-procedure-bad: PASS, the procedure failed on both wrong notes"
+	@mkdir -p $(dir $(PROCEDURE_LONGER_CHAIN))
+	@python3 $(PROCEDURE_CASES)/longer_chain.py $(PROCEDURE_NOTE) $(PART) $(PROCEDURE_LONGER_CHAIN)
+	$(call test_procedure_bad,test-procedure-bad,$(PROCEDURE_LONGER_CHAIN),$(PROCEDURE_DIR)/bad_chain_length,$(PROCEDURE_STEPS),$(SIM_CELL_OPTIONS))
+	$(call test_procedure_bad,test-procedure-bad,$(PROCEDURE_CASES)/wrong_idcode_$(PART).patch,$(PROCEDURE_DIR)/bad_idcode,$(PROCEDURE_STEPS),$(SIM_CELL_OPTIONS))
+	@echo "test-procedure-bad: PASS, the procedure of $(PART) failed on both wrong notes"
 
 # Chain tables of the note against the layout's chain list
 test-note-tables:
 	$(call need_file,test-note-tables,$(NOTE_CHAINS))
-	python3 checks/test_note_tables.py $(NOTE_CHAINS) $(PROCEDURE_NOTE) --check
+	python3 checks/test_note_tables.py $(NOTE_CHAINS) $(PROCEDURE_NOTE) --part $(PART) --check
 
 test-note-tables-update:
 	$(call need_file,test-note-tables-update,$(NOTE_CHAINS))
-	python3 checks/test_note_tables.py $(NOTE_CHAINS) $(PROCEDURE_NOTE) --write
+	python3 checks/test_note_tables.py $(NOTE_CHAINS) $(PROCEDURE_NOTE) --part $(PART) --write
 
 # A chain list with one flop left out must disagree with the note
 test-note-tables-bad:
 	$(call need_file,test-note-tables-bad,$(NOTE_CHAINS))
 	@mkdir -p $(PROCEDURE_DIR)/tables_bad
 	@python3 tests/cases/scan_shift/short_chain_list.py $(NOTE_CHAINS) $(PROCEDURE_DIR)/tables_bad/short_chains.txt
-	@if python3 checks/test_note_tables.py $(PROCEDURE_DIR)/tables_bad/short_chains.txt $(PROCEDURE_NOTE) --check; then \
+	@if python3 checks/test_note_tables.py $(PROCEDURE_DIR)/tables_bad/short_chains.txt $(PROCEDURE_NOTE) --part $(PART) --check; then \
 	  echo "test-note-tables-bad: FAIL, the short chain list was accepted"; exit 1; \
 	fi
 	@echo "test-note-tables-bad: PASS, the note disagreed with the short chain list"

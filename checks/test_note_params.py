@@ -140,10 +140,54 @@ def tms_sequence(table, width):
     return [sequence[edge] for edge in sorted(sequence)], data_edges
 
 
-def read_note(path):
-    text = Path(path).read_text()
+def split_blocks(text):
+    """The note without its generated blocks, and each block's text by part."""
+    common = []
+    blocks = {}
+    part = None
+    for line in text.splitlines():
+        begin = re.match(r"\.\. begin generated chain tables of (\S+):", line)
+        end = re.match(r"\.\. end generated chain tables of (\S+)$", line)
+        if begin:
+            if part or begin.group(1) in blocks:
+                raise NoteError(f"generated block of {begin.group(1)} opens twice or inside another")
+            part = begin.group(1)
+            blocks[part] = []
+        elif end:
+            if end.group(1) != part:
+                raise NoteError(f"generated block of {end.group(1)} closes without opening")
+            part = None
+        elif part:
+            blocks[part].append(line)
+        else:
+            common.append(line)
+    if part:
+        raise NoteError(f"generated block of {part} does not close")
+    return "\n".join(common), {name: "\n".join(lines) for name, lines in blocks.items()}
+
+
+def part_column(table, label):
+    if label not in table["header"]:
+        raise NoteError(f"table at line {table['line']} has no column {label!r}")
+    return table["header"].index(label)
+
+
+def read_note(path, part):
+    text, blocks = split_blocks(Path(path).read_text())
     tables = read_tables(text)
-    figures = {}
+    figures = {"PART": part}
+
+    # The part's column
+    parts = find_table(tables, "Part")
+    names = find_row(parts, "PART")
+    if part not in names[1:]:
+        raise NoteError(f"the parts table has no part {part}, only {', '.join(names[1:])}")
+    column = names.index(part)
+    label = parts["header"][column]
+    if part not in blocks:
+        raise NoteError(f"no generated chain tables of {part}")
+    part_tables = read_tables(blocks[part])
+    figures["IDCODE_VALUE"] = number(find_row(parts, "IDCODE")[column], "IDCODE")
 
     # Pin levels and clocks
     pins = find_table(tables, "Input", "BIST", "Shift", "Capture")
@@ -158,8 +202,9 @@ def read_note(path):
             raise NoteError(f"{name} in BIST gives no low time")
         figures[key] = int(low.group(1))
     clocks = find_table(tables, "Clock", "BIST", "Shift", "Capture")
-    for name in ("clk", "ring_clk", "tck"):
+    for name in ("ring_clk", "tck"):
         figures[f"BIST_{name.upper()}_MHZ"] = number(find_row(clocks, name)[1], f"{name} in BIST")
+    figures["BIST_CLK_MHZ"] = number(find_row(parts, "clk, BIST and capture")[column], "clk of the part")
     shift_mhz = {number(find_row(clocks, name)[2], f"{name} in shift") for name in ("clk", "ring_clk", "tck")}
     if len(shift_mhz) != 1:
         raise NoteError(f"the shift clocks differ: {sorted(shift_mhz)} MHz")
@@ -178,8 +223,9 @@ def read_note(path):
     figures["FLUSH_PATTERN"] = flush.group(1)
     figures["FLUSH_EXTRA"] = int(flush.group(2))
 
-    # Chains
-    chains = find_table(tables, "Chain", "Flops", "Clocks, scan_in to scan_out", "DLLx1 lockup latch", "Inverted")
+    # Chains of the part
+    chains = find_table(part_tables, "Chain", "Flops", "Clocks, scan_in to scan_out", "DLLx1 lockup latch",
+                        "Inverted")
     flops = []
     inverted = []
     for position, row in enumerate(chains["rows"]):
@@ -189,12 +235,20 @@ def read_note(path):
         if row[4] not in ("yes", "no"):
             raise NoteError(f"chain {position} inverted {row[4]!r}, expected yes or no")
         inverted.append(1 if row[4] == "yes" else 0)
-    totals = find_table(tables, "Chain list totals", "Count")
+    totals = find_table(part_tables, "Chain list totals", "Count")
     if number(find_row(totals, "Chains")[1], "chain count") != len(flops) \
             or number(find_row(totals, "Flops in the chains")[1], "flop count") != sum(flops):
         raise NoteError("the chain totals disagree with the chain table")
     figures["CHAIN_FLOPS"] = flops
     figures["CHAIN_INVERTED"] = inverted
+    test_flop = find_table(part_tables, "TEST bit 0 flop", "Chain", "Flop number", "Inverted")
+    if len(test_flop["rows"]) != 1 or test_flop["rows"][0][3] not in ("yes", "no"):
+        raise NoteError("the TEST bit 0 table does not give one flop")
+    figures["TEST_CHAIN"] = number(test_flop["rows"][0][1], "TEST bit 0 chain")
+    figures["TEST_FLOP"] = number(test_flop["rows"][0][2], "TEST bit 0 flop number")
+    figures["TEST_INVERTED"] = 1 if test_flop["rows"][0][3] == "yes" else 0
+    if figures["TEST_CHAIN"] >= len(flops) or not 1 <= figures["TEST_FLOP"] <= flops[figures["TEST_CHAIN"]]:
+        raise NoteError("TEST bit 0 lies outside the chain table")
 
     # TAP instructions and registers
     figures["IR_WIDTH"] = int(sentence(text, r"The TAP has a (\d+)-bit instruction register", "IR width").group(1))
@@ -204,7 +258,6 @@ def read_note(path):
         row = find_row(instructions, name)
         figures[f"IR_{name}"] = number(row[1], f"{name} code")
         figures[f"{name}_WIDTH"] = number(row[3], f"{name} width")
-    figures["IDCODE_VALUE"] = number(find_row(instructions, "IDCODE")[4], "IDCODE value")
     figures["BYPASS_CAPTURE"] = number(find_row(instructions, "BYPASS")[4], "BYPASS capture")
     other = find_row(instructions, "other")
     if other[2] != "bypass":
@@ -283,11 +336,11 @@ def read_note(path):
     mask_formula = sentence(text, r"For other macros, shift (\d+) \+ (\d+) x mask", "mask formula")
     figures["MASK_OFFSET"] = int(mask_formula.group(1))
     figures["MASK_FACTOR"] = int(mask_formula.group(2))
-    runtime = find_table(tables, "Interval", "clk cycles", "At 850 MHz")
-    figures["MARCH_CYCLES"] = number(find_row(runtime, "March C- operations")[1], "March cycles")
-    figures["START_TO_DONE_SEEN"] = number(
-        find_row(runtime, "Start to the poll that saw done")[1],
-        "start to done")
+    runtime = find_table(tables, "Interval")
+    runtime_column = part_column(runtime, label)
+    figures["MARCH_CYCLES"] = number(find_row(runtime, "March C- operations")[runtime_column], "March cycles")
+    figures["START_TO_DONE_SEEN"] = number(find_row(runtime, "Start to the poll that saw done")[runtime_column],
+                                           "start to done")
 
     tap_time = find_table(tables, "TAP sequence", "TCK cycles", "At 50 MHz")
     figures["RUN_TCK_CYCLES"] = number(find_row(tap_time, "From loading BIST_CTRL to the last BIST_RESULT bit")[1],
@@ -372,13 +425,14 @@ def sv_value(name, value):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("note", help="test note to read")
+parser.add_argument("--part", required=True, help="part whose figures to read, such as kvs_slice")
 parser.add_argument("--out", required=True, help="SystemVerilog package to write")
 arguments = parser.parse_args()
 
 try:
     if not Path(arguments.note).is_file():
         raise NoteError(f"no note {arguments.note}")
-    figures = read_note(arguments.note)
+    figures = read_note(arguments.note, arguments.part)
 except (NoteError, IndexError, ValueError) as error:
     print(f"test-note: {arguments.note}: {error}")
     print("test-note: FAIL")
@@ -392,6 +446,7 @@ lines += ["", "endpackage", ""]
 Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
 Path(arguments.out).write_text("\n".join(lines))
 chains = figures["CHAIN_FLOPS"]
-print(f"test-note: {arguments.note}: {len(figures)} figures, IDCODE 0x{figures['IDCODE_VALUE']:08X}, "
-      f"{len(chains)} chains of {min(chains)} to {max(chains)} flops, BIST clk {figures['BIST_CLK_MHZ']} MHz, "
-      f"TCK {figures['BIST_TCK_MHZ']} MHz, shift {figures['SHIFT_MHZ']} MHz, written to {arguments.out}")
+print(f"test-note: {arguments.note}: {len(figures)} figures of {arguments.part}, IDCODE 0x{figures['IDCODE_VALUE']:08X}, "
+      f"{len(chains)} chains of {min(chains)} to {max(chains)} flops, TEST bit 0 at chain {figures['TEST_CHAIN']} "
+      f"flop {figures['TEST_FLOP']}, clk {figures['BIST_CLK_MHZ']} MHz, TCK {figures['BIST_TCK_MHZ']} MHz, "
+      f"shift {figures['SHIFT_MHZ']} MHz, written to {arguments.out}")

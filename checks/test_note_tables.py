@@ -5,9 +5,14 @@ import argparse
 import sys
 from pathlib import Path
 
-BEGIN = ".. begin generated chain tables: checks/test_note_tables.py writes this block from the chain list, do not edit it"
-END = ".. end generated chain tables"
 COLUMNS = (("Chain", 5), ("Flops", 5), ("Clocks, scan_in to scan_out", 30), ("DLLx1 lockup latch", 41), ("Inverted", 8))
+TEST_FLOP = "u_core.u_counters.macro_bypass_q"
+TEST_COLUMNS = (("TEST bit 0 flop", 36), ("Chain", 5), ("Flop number", 11), ("Inverted", 8))
+
+
+def markers(part):
+    return (f".. begin generated chain tables of {part}: checks/test_note_tables.py writes this block from the chain "
+            f"list, do not edit it", f".. end generated chain tables of {part}")
 
 
 def fail(text):
@@ -77,18 +82,38 @@ def chain_rows(chains):
     return rows
 
 
-def block(chains):
+def test_flop_row(chains):
+    """Chain, flop number from scan_in and inversion of the macro bypass flop."""
+    found = []
+    for chain, elements in sorted(chains.items()):
+        flops = 0
+        for kind, instance, _, inversion in elements:
+            if kind != "flop":
+                continue
+            flops += 1
+            if instance == TEST_FLOP or instance.startswith(TEST_FLOP + "$"):
+                found.append([f"``{TEST_FLOP}``", str(chain), str(flops), "yes" if inversion else "no"])
+    if len(found) != 1:
+        fail(f"{len(found)} flops named {TEST_FLOP} in the chain list, expected one")
+    return found
+
+
+def block(chains, part):
+    begin, end = markers(part)
     rows = chain_rows(chains)
     flops = sum(int(row[1]) for row in rows)
     latches = sum(1 for elements in chains.values() for element in elements if element[0] == "latch")
     totals = [["Chains", str(len(rows))], ["Flops in the chains", f"{flops:,}"], ["Lockup latches", str(latches)]]
-    lines = [BEGIN, ""] + table(rows, COLUMNS) + [""] + table(totals, (("Chain list totals", 22), ("Count", 6)))
-    return lines + ["", END], len(rows), flops, latches
+    test_row = test_flop_row(chains)
+    lines = [begin, ""] + table(rows, COLUMNS) + [""] + table(totals, (("Chain list totals", 22), ("Count", 6)))
+    lines += [""] + table(test_row, TEST_COLUMNS)
+    return lines + ["", end], len(rows), flops, latches, test_row[0]
 
 
 parser = argparse.ArgumentParser()
 parser.add_argument("chain_list", help="chain list written by the stitching stage")
 parser.add_argument("note", help="test note holding the generated block")
+parser.add_argument("--part", required=True, help="part whose block to check or write, such as kvs_slice")
 mode = parser.add_mutually_exclusive_group(required=True)
 mode.add_argument("--check", action="store_true", help="fail when the note's block differs from the chain list")
 mode.add_argument("--write", action="store_true", help="write the block into the note")
@@ -98,11 +123,13 @@ for path in (arguments.chain_list, arguments.note):
     if not Path(path).is_file():
         fail(f"no file {path}")
 note_lines = Path(arguments.note).read_text().splitlines()
-if note_lines.count(BEGIN) != 1 or note_lines.count(END) != 1 or note_lines.index(BEGIN) > note_lines.index(END):
-    fail(f"{arguments.note} has no single generated block between its markers")
-first, last = note_lines.index(BEGIN), note_lines.index(END)
-generated, chain_count, flop_count, latch_count = block(read_chains(arguments.chain_list))
-summary = f"{chain_count} chains, {flop_count:,} flops, {latch_count} lockup latches from {arguments.chain_list}"
+begin, end = markers(arguments.part)
+if note_lines.count(begin) != 1 or note_lines.count(end) != 1 or note_lines.index(begin) > note_lines.index(end):
+    fail(f"{arguments.note} has no single generated block of {arguments.part} between its markers")
+first, last = note_lines.index(begin), note_lines.index(end)
+generated, chain_count, flop_count, latch_count, test_row = block(read_chains(arguments.chain_list), arguments.part)
+summary = (f"{arguments.part}'s {chain_count} chains, {flop_count:,} flops, {latch_count} lockup latches and TEST bit 0 "
+           f"at chain {test_row[1]}, flop {test_row[2]} from {arguments.chain_list}")
 
 # Write the block, or compare it line by line
 if arguments.write:
@@ -120,4 +147,4 @@ for number, (old, new) in enumerate(zip(current, generated)):
         break
 else:
     print(f"test-note-tables: the block has {len(current)} lines, the layout gives {len(generated)}")
-fail(f"{arguments.note} disagrees with the chain list ({summary}); run make test-note-tables-update")
+fail(f"{arguments.note} disagrees with the chain list ({summary}); run make PART={arguments.part} test-note-tables-update")

@@ -7,12 +7,27 @@ started and read through the slice's own IEEE 1149.1 TAP, so you need only
 the five TAP pins and a running ``clk`` to test the macros. The ports are
 specified in the interface specification.
 
-This note is written for the chip's test program. Every figure that the test
-procedure needs is given once, in a table or a sentence of this note. The
-procedure testbench
-(``make test-procedure``) reads these tables from this file and runs the
-steps below on the final routed netlist, so a wrong figure here makes it
-fail. Run 11 in ``runs/`` records its results.
+This note is written for the chip's test program, and it covers both parts
+built from this repository: the 850 MHz part (release 1.3) and the 1 GHz
+grade. They have the same ports, TAP instructions, 16 scan chains and BIST.
+They differ in the following, and elsewhere the note holds for both.
+
+============================  ===========================  ===========================
+Part                          850 MHz part                 1 GHz grade
+============================  ===========================  ===========================
+``PART``                      kvs_slice                    kvs_slice_1g
+IDCODE                        0x24B56001                   0x14B57001
+ID register                   0x4B565302                   0x4B565381
+``clk``, BIST and capture     850 MHz                      1,000 MHz
+Chain tables                  Chains of the 850 MHz part   Chains of the 1 GHz grade
+============================  ===========================  ===========================
+
+Every figure that the test procedure needs is given once, in a table or a
+sentence of this note. The procedure testbench (``make test-procedure``, with
+``PART=kvs_slice_1g`` for the grade) reads them from this file for the part
+that make builds and runs the steps below on that part's netlist, so a wrong
+figure here makes it fail. Run 11 in ``runs/`` records its results on the
+850 MHz part's routed netlist.
 
 Pin levels and clocks
 ---------------------
@@ -42,27 +57,52 @@ Run the clocks at these frequencies.
 ==============  ==============  ==============  ==============
 Clock           BIST            Shift           Capture
 ==============  ==============  ==============  ==============
-``clk``         850 MHz         100 MHz         850 MHz
+``clk``         850 MHz or      100 MHz         850 MHz or
+                1 GHz                           1 GHz
 ``ring_clk``    200 MHz         100 MHz         200 MHz
 ``tck``         50 MHz          100 MHz         50 MHz
 ==============  ==============  ==============  ==============
 
-BIST runs at the ``clk`` frequency that you give it, and 850 MHz is the
-at-speed run. In shift, pulse the three clocks together, in one phase. The
-lockup latches cover the skew between the block's three clock trees, but only
-if the three clocks rise together at the pins. Keep ``ring_clk`` running
-while ``rst_n`` is low, because the core reset waits on the ring handshake.
+BIST runs at the ``clk`` frequency that you give it, and the part's frequency
+in the parts table is the at-speed run. In shift, pulse the three clocks
+together, in one phase. The lockup latches cover the skew between the block's
+three clock trees, but only if the three clocks rise together at the pins.
+Keep ``ring_clk`` running while ``rst_n`` is low, because the core reset
+waits on the ring handshake.
 
 Scan chains
 -----------
 
-The chain table is generated from the chain list ``scan_chains.txt`` of the
-layout by ``checks/test_note_tables.py``, and ``make test-note-tables`` fails
-when this note and the layout's chain list disagree. The chains are stitched
-in placement order, so a new layout changes them, and the generated tables
-must be written again for it (``make test-note-tables-update``).
+Each part's chain tables are generated from the chain list
+``scan_chains.txt`` of its layout by ``checks/test_note_tables.py``.
+``make test-note-tables`` fails when this note and the layout's chain list
+disagree, and ``make test-note-tables-update`` writes the tables again. Give
+``PART=kvs_slice_1g`` to either for the grade. The chains are stitched in
+placement order, so a new layout changes them, and its tables must be
+written again. The tables also give the flop of TEST bit 0 (see Macro
+bypass), numbered from 1 at ``scan_in``.
 
-.. begin generated chain tables: checks/test_note_tables.py writes this block from the chain list, do not edit it
+A chain of N flops delivers the first bit shifted in at ``scan_in`` on
+``scan_out`` after N shift pulses. The lockup latch, which is clocked by the
+clock of the flop before it, adds no pulse. Where a chain is marked inverted,
+the bit comes out complemented. Every flop passes its bit on from QN, so the
+polarity of the stored bit changes from one flop to the next, except between
+the two stages of a synchronizer, where the second stage takes the first
+stage's true output. The chain list gives each flop's position, clock and the
+inversion of the bit it holds relative to ``scan_in``, which is what pattern
+generation needs.
+
+Chain 0 starts with the TAP's data and instruction shift registers and ends
+in the ring node, and chain 1 runs on from the ring node into the core.
+Chains 2 to 15 hold only ``clk`` flops. Sixteen flops are outside the
+chains: the TAP state and instruction registers, the BIST start bit and the
+TDO flop (all reset by ``trst_n``), and the six flops of the two reset
+synchronizers.
+
+Chains of the 850 MHz part
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. begin generated chain tables of kvs_slice: checks/test_note_tables.py writes this block from the chain list, do not edit it
 
 =====  =====  ==============================  =========================================  ========
 Chain  Flops  Clocks, scan_in to scan_out     DLLx1 lockup latch                         Inverted
@@ -93,25 +133,65 @@ Flops in the chains     12,092
 Lockup latches          2
 ======================  ======
 
-.. end generated chain tables
+====================================  =====  ===========  ========
+TEST bit 0 flop                       Chain  Flop number  Inverted
+====================================  =====  ===========  ========
+``u_core.u_counters.macro_bypass_q``  5      128          yes
+====================================  =====  ===========  ========
 
-A chain of N flops delivers the first bit shifted in at ``scan_in`` on
-``scan_out`` after N shift pulses. The lockup latch, which is clocked by the
-clock of the flop before it, adds no pulse. Where a chain is marked inverted,
-the bit comes out complemented. Every flop passes its bit on from QN, so the
-polarity of the stored bit changes from one flop to the next, except between
-the two stages of a synchronizer, where the second stage takes the first
-stage's true output. The chain list gives each flop's position, clock and the
-inversion of the bit it holds relative to ``scan_in``, which is what pattern
-generation needs.
+.. end generated chain tables of kvs_slice
 
-Chain 0 starts with the TAP's data and instruction shift registers, which
-lie in the central column (``scan_in[0]`` runs 236 um to the first of them in
-run 13), and ends in the ring node over the west macro group, and chain 1 runs
-on from the ring node into the core. Chains 2 to 15 follow the ``clk`` flops from west to east in
-columns 1.62 um wide. Sixteen flops are outside the chains: the TAP state and
-instruction registers, the BIST start bit and the TDO flop (all reset by
-``trst_n``), and the six flops of the two reset synchronizers.
+The TAP's registers lie in the central column (``scan_in[0]`` runs 236 um to
+the first of them in run 13), and chain 0 reaches the ring node over the west
+macro group. Chains 2 to 15 follow the ``clk`` flops from west to east in
+columns 1.62 um wide.
+
+Chains of the 1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. begin generated chain tables of kvs_slice_1g: checks/test_note_tables.py writes this block from the chain list, do not edit it
+
+=====  =====  ==============================  =========================================  ========
+Chain  Flops  Clocks, scan_in to scan_out     DLLx1 lockup latch                         Inverted
+=====  =====  ==============================  =========================================  ========
+0      756    ``tck`` 265, ``ring_clk`` 491   ``tck`` to ``ring_clk``, after flop 265    yes
+1      756    ``ring_clk`` 48, ``clk`` 708    ``ring_clk`` to ``clk``, after flop 48     no
+2      755    ``clk``                         \-                                         yes
+3      756    ``clk``                         \-                                         no
+4      756    ``clk``                         \-                                         yes
+5      756    ``clk``                         \-                                         no
+6      755    ``clk``                         \-                                         yes
+7      756    ``clk``                         \-                                         no
+8      756    ``clk``                         \-                                         no
+9      756    ``clk``                         \-                                         yes
+10     755    ``clk``                         \-                                         yes
+11     756    ``clk``                         \-                                         no
+12     756    ``clk``                         \-                                         no
+13     756    ``clk``                         \-                                         no
+14     755    ``clk``                         \-                                         yes
+15     756    ``clk``                         \-                                         no
+=====  =====  ==============================  =========================================  ========
+
+======================  ======
+Chain list totals       Count
+======================  ======
+Chains                  16
+Flops in the chains     12,092
+Lockup latches          2
+======================  ======
+
+====================================  =====  ===========  ========
+TEST bit 0 flop                       Chain  Flop number  Inverted
+====================================  =====  ===========  ========
+``u_core.u_counters.macro_bypass_q``  9      56           yes
+====================================  =====  ===========  ========
+
+.. end generated chain tables of kvs_slice_1g
+
+The grade's chains are cut into horizontal bands that run east and return
+west, so that each chain ends near its ``scan_out`` pin on the west edge. The
+tables above come from a stitched layout of the grade, and they must be
+written again from its final placement.
 
 Shift
 ~~~~~
@@ -126,9 +206,10 @@ Tester event           Time after a rising clock edge
 ``scan_out`` strobe    from 5.5 ns up to the next rising edge
 =====================  =======================================================
 
-In the flush with the routed delays annotated (run 11), ``scan_out`` settled
-at most 0.67 ns after the rising clock edge at the SS corner and 0.37 ns at
-the FF corner, so the strobe time leaves about 4.8 ns of margin.
+In the 850 MHz part's flush with the routed delays annotated (run 11),
+``scan_out`` settled at most 0.67 ns after the rising clock edge at the SS
+corner and 0.37 ns at the FF corner, so the strobe time leaves about 4.8 ns
+of margin.
 
 With ``scan_en`` high every scan flop takes its scan input, every clock gate
 is open through its test enable, and every macro has its chip enable held low.
@@ -174,15 +255,17 @@ In capture the collars answer from their shadow registers instead of the
 macros, so that the logic behind the macros is controlled and the macro
 inputs are observed. The bypass is on while ``scan_mode`` is high and bit 0
 of register TEST is 1. The bit is held by the flop
-``u_core.u_counters.macro_bypass_q`` at chain 6, position 526, which the
-chain inverts. ``rst_n`` sets it to 1, and a ring write to TEST (address
-0x08) changes it in service, where it has no effect.
+``u_core.u_counters.macro_bypass_q``, whose chain and number each part's
+chain tables give. Where they mark it inverted, the flop holds the
+complement of the bit shifted in at ``scan_in``. ``rst_n`` sets it to 1, and
+a ring write to TEST (address 0x08) changes it in service, where it has no
+effect.
 
 ==================================  ==========================  ==========================
 Setting                             Scan patterns               Service and BIST
 ==================================  ==========================  ==========================
 ``scan_mode``                       1                           0
-TEST bit 0 (chain 6, position 526)  1, loaded by every pattern  any, no effect
+TEST bit 0                          1, loaded by every pattern  any, no effect
 Collar read data                    shadow word on an address   macro output
                                     match, else 0
 Shadow registers                    written by every write,     hold still, clocks gated
@@ -193,12 +276,15 @@ A write in capture stores the word and address on the macro pins, and a read
 in the next capture cycle returns the stored word on an address match and 0
 otherwise. The macros keep their contents through shift, because their chip
 enables are low while ``scan_en`` is high. A write in capture also writes the
-macro, whose read data the bypass then ignores. A pattern that loads the bit with 0 reads the macros themselves,
-whose contents are then unknown to the pattern (run 9), and the set below has
-no such pattern.
+macro, whose read data the bypass then ignores. A pattern that loads the bit
+with 0 reads the macros themselves, whose contents are then unknown to the
+pattern (run 9), and the set below has no such pattern.
 
 Scan patterns
 ~~~~~~~~~~~~~
+
+The pattern set and its figures in this section are the 850 MHz part's. The
+grade gets its own set from its final layout.
 
 ``make scan-pattern-set`` writes the compacted stuck-at pattern set from the
 fault grading of the stitched netlist with the release's metal change, and
@@ -291,22 +377,23 @@ TAP
 The TAP has a 4-bit instruction register. Capture-IR loads 0b0001, and
 Test-Logic-Reset selects IDCODE. Registers shift in at TDI and out at TDO, bit
 0 first. TDO changes on the falling edge of TCK and is 0 outside Shift-IR and
-Shift-DR, so you sample it on the rising edge. With the routed delays at the
-SS corner, TDO settled at most 0.43 ns after the falling edge (run 11).
+Shift-DR, so you sample it on the rising edge. With the 850 MHz part's routed
+delays at the SS corner, TDO settled at most 0.43 ns after the falling edge
+(run 11).
 
 ===========  ======  ===============  ======  ===============================================
 Instruction  Code    Register         Width   Captures
 ===========  ======  ===============  ======  ===============================================
-IDCODE       0x1     device ID        32      0x24B56001 (version 2, part 0x4B56,
-                                              manufacturer field 0)
+IDCODE       0x1     device ID        32      the part's IDCODE in the parts table
 BIST_CTRL    0x8     BIST control     16      see the BIST_CTRL table
 BIST_RESULT  0x9     BIST results     244     see the BIST_RESULT table
 BYPASS       0xF     bypass           1       0
 other        \-      bypass           1       0
 ===========  ======  ===============  ======  ===============================================
 
-The 1 GHz grade reads IDCODE 0x14B57001 and ID 0x4B565381, and it gets its
-own chain tables and pattern set with its layout.
+The IDCODE holds the version in bits 31:28, the part number in bits 27:12
+(0x4B56 for the 850 MHz part, 0x4B57 for the grade) and a manufacturer field
+of 0.
 
 The TAP returns to Test-Logic-Reset when ``trst_n`` is low, without a TCK
 edge, or after five rising TCK edges with TMS at 1 from any state. Hold
@@ -428,28 +515,38 @@ To run BIST on all 12 macros:
 Run time
 ~~~~~~~~
 
-March C- makes 10 operations on each of the 256 addresses. With ``clk`` at
-another speed, scale the times by its period.
+March C- makes 10 operations on each of the 256 addresses. The sequencer
+counts ``clk`` cycles, so a run takes as many cycles in both parts and less
+time in the grade. With ``clk`` at another speed, scale the times by its
+period.
 
-====================================================  ============  ===============
-Interval                                              clk cycles    At 850 MHz
-====================================================  ============  ===============
-March C- operations                                   2,560         3.01 us
-Start bit to done, RTL simulation of an idle slice    2,572         3.03 us
-Start to the poll that saw done                       2,771         3.26 us
-Bucket clear after done                               256           0.30 us
-====================================================  ============  ===============
+====================================================  ========================  ========================
+Interval                                              850 MHz part              1 GHz grade
+====================================================  ========================  ========================
+March C- operations                                   2,560 cycles, 3.01 us     2,560 cycles, 2.56 us
+Start bit to done, RTL simulation of an idle slice    2,572 cycles, 3.03 us     2,572 cycles, 2.57 us
+Start to the poll that saw done                       2,771 cycles, 3.26 us     3,260 cycles, 3.26 us
+Bucket clear after done                               256 cycles, 0.30 us       256 cycles, 0.26 us
+====================================================  ========================  ========================
 
-The poll figure is from the procedure run on the final routed netlist, which
-waits the Run-Test/Idle cycles of the BIST table and sees done in its first
-poll. It runs from the rising TCK edge that applies the start (edge 5 + W) to
-the capture edge of the poll (edge 3). By the RTL figure, done rises about
-200 ``clk`` cycles before that capture, and it reaches the TAP two or three
-TCK edges (34 to 51 ``clk`` cycles) after it rises, so the wait leaves some
-150 cycles of margin. The RTL figure is from the RTL simulation that the
-design specification quotes.
+The RTL figure is from the RTL simulation that the design specification
+quotes, at 850 MHz. The poll figures are from the procedure, which waits the
+Run-Test/Idle cycles of the BIST table and sees done in its first poll. For
+the 850 MHz part it ran on the routed netlist (run 11), and for the grade on
+its stitched netlist (``make PART=kvs_slice_1g test-procedure``). The poll
+time runs from the rising TCK edge that applies the start (edge 5 + W) to the
+capture edge of the poll (edge 3). TCK sets it, so it is the same time in
+both parts and more ``clk`` cycles in the grade.
 
-The TAP time of one run on all 12 macros, with one poll, is:
+Done reaches the TAP two or three TCK edges after it rises, which is 34 to 51
+``clk`` cycles at 850 MHz and 40 to 60 at 1 GHz. By the RTL figure, done
+rises about 200 cycles before the poll's capture at 850 MHz and about 690 at
+1 GHz, so the wait leaves some 150 cycles of margin in the 850 MHz part and
+some 630 in the grade.
+
+TCK runs at 50 MHz in both parts, so the TAP times are the same. The wait in
+Run-Test/Idle before the first poll takes 3.20 us, and one run on all 12
+macros, with one poll, takes:
 
 ====================================================  ============  ===============
 TAP sequence                                          TCK cycles    At 50 MHz
@@ -580,6 +677,8 @@ Stuck cells in simulation                 planted in the project's behavioural m
 Netlist timing in simulation              checked at one corner at a time. ``make test-procedure`` runs the
                                           routed netlist without delays, and ``make test-procedure-sdf``
                                           runs it with the sign-off delays from SDF, BIST at SS and the
-                                          flush at FF and SS, with no timing check violation (run 11).
-                                          Timing margins rest on the static analysis of sign-off.
+                                          flush at FF and SS, with no timing check violation (850 MHz part,
+                                          run 11). Timing margins rest on the static analysis of sign-off.
+1 GHz grade                               its chain tables and procedure come from a stitched layout. It has
+                                          no routed netlist, SDF run or pattern set yet.
 ========================================  ==================================================================
