@@ -2,10 +2,13 @@
 
 PROCEDURE_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
 PROCEDURE_NOTE    ?= doc/test_note.rst
-PROCEDURE_STEPS   ?= tap,bist,faults,flush
+PROCEDURE_STEPS   ?= tap,bist,faults,flush,capture
 PROCEDURE_DIR     := $(CHECKS_DIR)/test_procedure
 PROCEDURE_CASES   := tests/cases/test_procedure
 NOTE_CHAINS       ?= $(RESULTS_DIR)/scan_chains.txt
+
+# The netlist takes scan_en after its shift budget from the part's sign-off limits
+SCAN_EN_BUDGET_NS := $(shell python3 checks/scan_en_budget.py signoff/$(PART).limits.toml)
 
 .PHONY: test-procedure test-procedure-bad test-note-tables test-note-tables-update test-note-tables-bad \
 	test-procedure-sdf test-procedure-sdf-bad
@@ -14,13 +17,14 @@ NOTE_CHAINS       ?= $(RESULTS_DIR)/scan_chains.txt
 define test_procedure
 	$(call need_file,$(1),$(3))
 	$(call need_file,$(1),$(4))
+	@test -n "$(SCAN_EN_BUDGET_NS)" || { echo "$(1): no scan_en budget from signoff/$(PART).limits.toml"; echo "$(1): FAIL"; exit 1; }
 	@rm -rf $(2) && mkdir -p $(2)
 	@python3 checks/test_note_params.py $(4) --part $(PART) --out $(2)/test_note_pkg.sv
 	@printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(3) $(2)/test_note_pkg.sv checks/test_procedure_tb.sv > $(2)/files.f
-	@echo "$(1): steps $(5) of $(PART) on $(3), figures from $(4)"
+	@echo "$(1): steps $(5) of $(PART) on $(3), figures from $(4), scan_en $(SCAN_EN_BUDGET_NS) ns late"
 	@$(SIM_CHECK) --name $(1) --log $(2)/sim.log --show '^test-procedure: ' \
 	  --pass-line '^test-procedure: PASS' --fail-line '^test-procedure: FAIL' $(7) -- \
-	  $(call sim_run,test_procedure_tb,$(2)/files.f,$(6) +steps=$(5))
+	  $(call sim_run,test_procedure_tb,$(2)/files.f,$(6) +steps=$(5) +scan_en_budget_ns=$(SCAN_EN_BUDGET_NS))
 endef
 
 # The note's procedure on the routed netlist, without delays
@@ -44,7 +48,8 @@ define test_procedure_bad
 	$(call test_procedure,$(1),$(3)/run,$(PROCEDURE_NETLIST),$(3)/test_note.rst,$(4),$(5),--expect-fail $(6))
 endef
 
-# The part's chain table has one chain a flop longer, and the part's IDCODE is one digit off
+# The part's chain table has one chain a flop longer, the part's IDCODE is one digit off, and scan_en settles for
+# less than its shift budget
 PROCEDURE_LONGER_CHAIN := $(PROCEDURE_DIR)/cases/longer_chain.patch
 
 test-procedure-bad: $(CELL_MODELS)
@@ -52,7 +57,8 @@ test-procedure-bad: $(CELL_MODELS)
 	@python3 $(PROCEDURE_CASES)/longer_chain.py $(PROCEDURE_NOTE) $(PART) $(PROCEDURE_LONGER_CHAIN)
 	$(call test_procedure_bad,test-procedure-bad,$(PROCEDURE_LONGER_CHAIN),$(PROCEDURE_DIR)/bad_chain_length,$(PROCEDURE_STEPS),$(SIM_CELL_OPTIONS))
 	$(call test_procedure_bad,test-procedure-bad,$(PROCEDURE_CASES)/wrong_idcode_$(PART).patch,$(PROCEDURE_DIR)/bad_idcode,$(PROCEDURE_STEPS),$(SIM_CELL_OPTIONS))
-	@echo "test-procedure-bad: PASS, the procedure of $(PART) failed on both wrong notes"
+	$(call test_procedure_bad,test-procedure-bad,$(PROCEDURE_CASES)/short_scan_en_settle.patch,$(PROCEDURE_DIR)/bad_scan_en_settle,capture,$(SIM_CELL_OPTIONS),--require '^test-procedure: capture: FAIL: TEST bit 0')
+	@echo "test-procedure-bad: PASS, the procedure of $(PART) failed on all three wrong notes"
 
 # Chain tables of the note against the layout's chain list
 test-note-tables:

@@ -205,6 +205,7 @@ def read_note(path, part):
     for name in ("ring_clk", "tck"):
         figures[f"BIST_{name.upper()}_MHZ"] = number(find_row(clocks, name)[1], f"{name} in BIST")
     figures["BIST_CLK_MHZ"] = number(find_row(parts, "clk, BIST and capture")[column], "clk of the part")
+    figures["CAPTURE_CLK_MHZ"] = figures["BIST_CLK_MHZ"]
     shift_mhz = {number(find_row(clocks, name)[2], f"{name} in shift") for name in ("clk", "ring_clk", "tck")}
     if len(shift_mhz) != 1:
         raise NoteError(f"the shift clocks differ: {sorted(shift_mhz)} MHz")
@@ -222,6 +223,8 @@ def read_note(path, part):
                            r"and (\d+) more", "chain integrity test")
     figures["FLUSH_PATTERN"] = flush.group(1)
     figures["FLUSH_EXTRA"] = int(flush.group(2))
+    figures["SCAN_EN_SETTLE_NS"] = float(sentence(text, r"scan_en must be low for at least (\d+(?:\.\d+)?) ns",
+                                                  "scan_en settle time").group(1))
 
     # Chains of the part
     chains = find_table(part_tables, "Chain", "Flops", "Clocks, scan_in to scan_out", "DLLx1 lockup latch",
@@ -449,4 +452,5 @@ chains = figures["CHAIN_FLOPS"]
 print(f"test-note: {arguments.note}: {len(figures)} figures of {arguments.part}, IDCODE 0x{figures['IDCODE_VALUE']:08X}, "
       f"{len(chains)} chains of {min(chains)} to {max(chains)} flops, TEST bit 0 at chain {figures['TEST_CHAIN']} "
       f"flop {figures['TEST_FLOP']}, clk {figures['BIST_CLK_MHZ']} MHz, TCK {figures['BIST_TCK_MHZ']} MHz, "
-      f"shift {figures['SHIFT_MHZ']} MHz, written to {arguments.out}")
+      f"shift {figures['SHIFT_MHZ']} MHz, scan_en low {figures['SCAN_EN_SETTLE_NS']} ns before capture, "
+      f"written to {arguments.out}")

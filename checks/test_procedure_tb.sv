@@ -34,6 +34,7 @@ module test_procedure_tb;
   logic         tdi = 0;
   logic         trst_n = 0;
   logic         scan_en = 0;
+  logic         scan_en_delayed = 0;
   logic         scan_mode = 0;
   logic [15:0]  scan_in = '0;
   logic         req_ready;
@@ -64,7 +65,7 @@ module test_procedure_tb;
     .tdi            (tdi),
     .tdo            (tdo),
     .trst_n         (trst_n),
-    .scan_en        (scan_en),
+    .scan_en        (scan_en_delayed),
     .scan_mode      (scan_mode),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
@@ -74,8 +75,10 @@ module test_procedure_tb;
   real ring_period_ns = 1000.0 / BIST_RING_CLK_MHZ;
   real tck_period_ns = 1000.0 / BIST_TCK_MHZ;
   real shift_period_ns = 1000.0 / SHIFT_MHZ;
+  real capture_period_ns = 1000.0 / CAPTURE_CLK_MHZ;
+  real scan_en_budget_ns = -1.0;
 
-  string   steps = "tap,bist,faults,flush";
+  string   steps = "tap,bist,faults,flush,capture";
   int      failures = 0;
   int      checks = 0;
   int      steps_run = 0;
@@ -92,6 +95,11 @@ module test_procedure_tb;
   realtime tck_rise = 0;
   real     scan_out_latest = 0;
   real     tdo_latest = 0;
+
+  // Deliver scan_en as late as its shift budget allows
+  // No sign-off mode times scan_en, so the netlist gets it after the budget of its port in shift mode, and a
+  // capture pulse that comes sooner after its fall acts as a shift.
+  always @(scan_en) scan_en_delayed <= #(scan_en_budget_ns) scan_en;
 
   // Time the outputs against the clock edge that launched them
   always @(scan_out) if (in_flush && $realtime - last_rise > scan_out_latest) scan_out_latest = $realtime - last_rise;
@@ -563,9 +571,83 @@ module test_procedure_tb;
     end
   endtask
 
+  // One shift period from its rising edge: scan_in changes late and scan_out is strobed early
+  task automatic shift_pulse(logic [15:0] next_in, output logic [15:0] strobed);
+    realtime rise;
+    clk = 1;
+    ring_clk = 1;
+    tck = 1;
+    rise = $realtime;
+    fork
+      #(SCAN_IN_LATEST_NS) scan_in = next_in;
+      begin
+        #(shift_period_ns / 2);
+        clk = 0;
+        ring_clk = 0;
+        tck = 0;
+      end
+      #(SCAN_OUT_STROBE_NS) strobed = scan_out;
+    join
+    #(shift_period_ns - $realtime + rise);
+  endtask
+
+  // Load TEST bit 0 with 0, capture once with rst_n low after the note's settle time, and unload the bit
+  task automatic capture_steps();
+    int length = CHAIN_FLOPS[TEST_CHAIN];
+    logic [15:0] load_in = '0;
+    logic [15:0] strobed;
+    logic unloaded;
+    logic loaded;
+    free_clocks = 0;
+    #(2 * ring_period_ns + tck_period_ns);
+    clk = 0;
+    ring_clk = 0;
+    tck = 0;
+    scan_mode = SHIFT_SCAN_MODE;
+    scan_en = SHIFT_SCAN_EN;
+    trst_n = SHIFT_TRST_N;
+    rst_n = 0;
+    ring_rst_n = 0;
+
+    // A constant level into the chain leaves every flop as it is if a capture pulse shifts instead
+    load_in[TEST_CHAIN] = bit'(TEST_INVERTED);
+    scan_in = load_in;
+    $display("test-procedure: capture: loading chain %0d with %0d pulses of %b, so that TEST bit 0 at flop %0d holds 0",
+             TEST_CHAIN, length, load_in[TEST_CHAIN], TEST_FLOP);
+    #(shift_period_ns);
+    repeat (length) shift_pulse(load_in, strobed);
+    loaded = strobed[TEST_CHAIN];
+
+    // Drop scan_en the note's time before one capture pulse at the part's clk frequency
+    $display("test-procedure: capture: scan_en low %0.1f ns before one clk pulse at %0d MHz, scan_en reaches the netlist after %0.1f ns",
+             SCAN_EN_SETTLE_NS, CAPTURE_CLK_MHZ, scan_en_budget_ns);
+    scan_en = 0;
+    #(SCAN_EN_SETTLE_NS);
+    clk = 1;
+    #(capture_period_ns / 2) clk = 0;
+    #(capture_period_ns / 2);
+
+    // Unload until the bit reaches scan_out
+    scan_en = SHIFT_SCAN_EN;
+    #(shift_period_ns);
+    #(SCAN_OUT_STROBE_NS) strobed = scan_out;
+    #(shift_period_ns - SCAN_OUT_STROBE_NS);
+    repeat (length - TEST_FLOP) shift_pulse(load_in, strobed);
+    unloaded = strobed[TEST_CHAIN] ^ bit'(TEST_INVERTED) ^ bit'(CHAIN_INVERTED[TEST_CHAIN]);
+    check(loaded === bit'(TEST_INVERTED) ^ bit'(CHAIN_INVERTED[TEST_CHAIN]), "capture",
+          $sformatf("chain %0d gave scan_out %b at the end of the load", TEST_CHAIN, loaded));
+    check(unloaded === 1'b1, "capture",
+          $sformatf("TEST bit 0 (chain %0d, flop %0d) unloads %b after %0d pulses, expected 1 from the capture with rst_n low",
+                    TEST_CHAIN, TEST_FLOP, unloaded, length - TEST_FLOP));
+  endtask
+
   initial begin
     void'($value$plusargs("steps=%s", steps));
     $display("test-procedure: steps %s", steps);
+    if (!$value$plusargs("scan_en_budget_ns=%f", scan_en_budget_ns) || scan_en_budget_ns <= 0) begin
+      $display("test-procedure: FAIL, no scan_en budget given (+scan_en_budget_ns)");
+      $finish;
+    end
     if (selected("tap") || selected("bist") || selected("faults")) begin
       power_up();
       if (selected("tap")) begin
@@ -586,6 +668,10 @@ module test_procedure_tb;
     end
     if (selected("flush")) begin
       flush_steps();
+      steps_run++;
+    end
+    if (selected("capture")) begin
+      capture_steps();
       steps_run++;
     end
 

@@ -240,9 +240,28 @@ Capture
 ~~~~~~~
 
 For capture, hold ``scan_mode`` at 1 and drop ``scan_en`` to 0, then give the
-capture pulses. The capture mode is timed with each clock at its functional
-frequency, so capture may run at speed, while the stuck-at pattern set below
-pulses the three clocks together once. With
+capture pulses. In both parts, ``scan_en`` must be low for at least 10 ns,
+one shift period, before the first capture pulse.
+
+The capture mode is timed with each clock at its functional frequency, so
+capture may run at speed, but ``scan_en`` is not timed at that speed. The
+at-speed modes of sign-off hold it by case analysis, and the grade's layout
+constraints drop its setup at the core period. Its only budget is that of
+shift mode, where every scan port may change up to 4.5 ns after a rising edge
+at 100 MHz and must reach its flops and clock gates by the next rising edge.
+That leaves the ``scan_en`` buffer tree 5.5 ns. Shift mode holds ``scan_en``
+at 1 by case analysis, so no sign-off check times that delay either, and the
+note therefore asks for a whole shift period rather than 5.5 ns.
+
+The procedure testbench delivers ``scan_en`` to the netlist 5.5 ns late, the
+budget that ``checks/scan_en_budget.py`` derives from the part's sign-off
+limits. Its capture step loads TEST bit 0 (see Macro bypass) with 0, drops
+``scan_en`` the time above before one capture pulse at the part's ``clk``
+frequency with ``rst_n`` low, and must unload a 1 from the bit's place in the
+chain tables. With a shorter settle time the pulse shifts instead, and the
+step fails.
+
+The stuck-at pattern set below pulses the three clocks together once. With
 ``scan_mode`` high the registers take ``rst_n`` and ``ring_rst_n`` straight
 from the pins through the synchronizer bypass, so the resets are controllable
 from the tester. Keep ``trst_n`` low, so that the TAP flops outside the chains
@@ -302,8 +321,11 @@ Apply each pattern as follows:
 1. Set the shift levels and shift the load in 756 pulses, while the unload
    of the pattern before comes out.
 2. Set the capture levels, with the pattern's levels on the other inputs,
-   and give one pulse to the three clocks together, as in shift. The set
-   targets stuck-at faults, so this pulse need not come at speed.
+   and give one pulse to the three clocks together, as in shift. Drop
+   ``scan_en`` at the rising edge of the last shift pulse and give the
+   capture pulse one shift period later, so that ``scan_en`` is low for the
+   time that Capture asks. The set targets stuck-at faults, so this pulse
+   need not come at speed.
 3. Compare the outputs after capture, then shift the next load while
    comparing the unload.
 
@@ -679,6 +701,12 @@ Netlist timing in simulation              checked at one corner at a time. ``mak
                                           runs it with the sign-off delays from SDF, BIST at SS and the
                                           flush at FF and SS, with no timing check violation (850 MHz part,
                                           run 11). Timing margins rest on the static analysis of sign-off.
+``scan_en`` delay                         not timed by sign-off in any mode, since every mode holds
+                                          ``scan_en`` by case analysis. The settle time of Capture rests on
+                                          the 5.5 ns shift budget, which the testbench models as one delay
+                                          at the port.
+At-speed capture                          the capture step gives one ``clk`` pulse and observes TEST bit 0
+                                          alone. Neither part has an at-speed pattern set.
 1 GHz grade                               its chain tables and procedure come from a stitched layout. It has
                                           no routed netlist, SDF run or pattern set yet.
 ========================================  ==================================================================
