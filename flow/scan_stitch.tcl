@@ -164,6 +164,73 @@ if {$spread > $scan_balance} {
     error "scan: chain lengths $lengths differ by $spread flops, more than $scan_balance"
 }
 
+# Reshape the last clock's part of each chain into a band that runs east and returns west
+# The cuts stay where they were, so each chain keeps its length and its clocks; only the last clock's flops are
+# dealt out again. A synchronizer's two stages stay one unit. Units are sorted by height and dealt to the chains
+# in order, and within a chain the lower half runs west to east and the upper half east to west.
+if {$scan_chain_shape eq "west_return"} {
+    set last_clock [lindex $scan_domain_order end]
+    set first -1
+    set units {}
+    for {set i 0} {$i < [llength $order]} {incr i} {
+        set name [lindex $order $i]
+        lassign [dict get $flops $name] inst clock x y
+        if {$clock ne $last_clock} {
+            if {$first >= 0} { error "scan: $name on $clock follows the first $last_clock flop in the order" }
+            continue
+        }
+        if {$first < 0} { set first $i }
+        if {$name in $seconds} {
+            set unit [lindex $units end]
+            lset units end 2 [concat [lindex $unit 2] [list $name]]
+        } else {
+            lappend units [list $x $y [list $name]]
+        }
+    }
+    set units [lsort -real -index 1 [lsort -real -index 0 $units]]
+    set reordered {}
+    set new_starts {0}
+    set carry 0
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set lo [lindex $starts $chain]
+        set hi [lindex $starts [expr {$chain + 1}]]
+        set mid [expr {min(max($lo, $first), $hi)}]
+        lappend reordered {*}[lrange $order $lo [expr {$mid - 1}]]
+        set want [expr {$hi - $mid - $carry}]
+        set taken {}
+        set count 0
+        while {$count < $want && [llength $units]} {
+            set units [lassign $units unit]
+            lappend taken $unit
+            incr count [llength [lindex $unit 2]]
+        }
+        set carry [expr {max(0, $count - $want)}]
+        set half [expr {[llength $taken] / 2}]
+        set lower [lsort -real -index 0 [lrange $taken 0 [expr {$half - 1}]]]
+        set upper [lsort -real -decreasing -index 0 [lrange $taken $half end]]
+        foreach unit [concat $lower $upper] {
+            lappend reordered {*}[lindex $unit 2]
+        }
+        lappend new_starts [llength $reordered]
+    }
+    if {[llength $units] || [llength $reordered] != $flop_count} {
+        error "scan: the bands took [llength $reordered] of $flop_count scan flops"
+    }
+    set order $reordered
+    set starts $new_starts
+    set lengths {}
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        lappend lengths [expr {[lindex $starts [expr {$chain + 1}]] - [lindex $starts $chain]}]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    if {$spread > $scan_balance} {
+        error "scan: banded chain lengths $lengths differ by $spread flops, more than $scan_balance"
+    }
+    puts "scan: the $last_clock flops dealt into $scan_chain_count bands that return west"
+} elseif {$scan_chain_shape ne "columns"} {
+    error "scan: unknown chain shape $scan_chain_shape"
+}
+
 # Find the centre of a port's pin in microns
 proc port_location {name} {
     set box [lindex [[lindex [[$::block findBTerm $name] getBPins] 0] getBoxes] 0]

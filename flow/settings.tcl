@@ -109,6 +109,10 @@ set scan_in_port      scan_in
 set scan_out_port     scan_out
 set scan_domain_order {tck ring_clk clk}
 set scan_column_width 1.62
+# columns: each chain takes a run of columns, west to east, so the east chains start and end far from their
+# ports on the west edge. west_return: the last clock's flops are cut into horizontal bands, one a chain, and
+# each chain runs east along its band's lower half and back west along its upper half, ending near scan_out.
+set scan_chain_shape  columns
 set scan_sync_stages  {first_stage second_stage}
 set scan_lockup_latch DLLx1_ASAP7_75t_R
 set scan_out_buffer   BUFx2_ASAP7_75t_R

@@ -3,6 +3,10 @@
 # Core clock
 set clk_period_ps 1000
 
+# Scan chains
+# scan_out sat 380 um west of the east chains' last flops, the worst scan path of the trial (run 41)
+set scan_chain_shape west_return
+
 # Placement
 # A placed design may miss setup by 5% of the period, which the clock tree and repair recover.
 set place_wns_budget -50
@@ -12,3 +16,4 @@ set place_wns_budget -50
 # Repair setup again as capture mode holds scan_mode and scan_en, where the collars' failing-bit encoders ran
 # 56 ps slower than in func mode through the conditional arcs of their AND4 and OA331 cells.
 set repair_case_sets {{scan_mode 1 scan_en 0}}
+
