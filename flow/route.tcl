@@ -56,6 +56,20 @@ global_connect
 detailed_placement
 puts "route: $buffered ports buffered"
 
+# Keep signal wires out of the die margins on the listed layers
+# Below the macro row the margin is the only M1 to M4 way past the macros' obstruction, and nets that straddle a macro
+# crowd its M2 there; blocked, they cross the macros on M6.
+set core [$block getCoreArea]
+set die [$block getDieArea]
+foreach layer_name $route_margin_layers {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$core yMin]
+    odb::dbObstruction_create $block $layer [$die xMin] [$core yMax] [$die xMax] [$die yMax]
+}
+if {[llength $route_margin_layers]} {
+    puts "route: signal wires kept out of the south and north die margins on [join $route_margin_layers {, }]"
+}
+
 # Leave room on the lower layers, where the cell pins crowd the tracks
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

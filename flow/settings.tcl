@@ -198,6 +198,7 @@ set port_buffer BUFx4_ASAP7_75t_R
 # the central column and the ends crosses it there.
 set route_layer_adjustments {M2 0.15 M3 0.1 M4 0 M5 0 M6 0 M7 0}
 set route_congestion_iterations 100
+set route_margin_layers {}
 set route_setup_margins {40 40 10}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

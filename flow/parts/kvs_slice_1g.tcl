@@ -17,3 +17,7 @@ set place_wns_budget -50
 # 56 ps slower than in func mode through the conditional arcs of their AND4 and OA331 cells.
 set repair_case_sets {{scan_mode 1 scan_en 0}}
 
+# Routing
+# Nets of the key compare straddling u_bucket_mem_1 overflowed M2 in the die margin below the macro row (run 47)
+set route_margin_layers {M2 M3}
+
