@@ -53,9 +53,10 @@ base_gds: base
 	    $(addprefix --lef ,$(TECH_LEF) $(PLACE_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
 	    --empty 'fakeram.*' --out $(BASE_DIR)/$(DESIGN).gds)
 
-# Release 1.3: the metal-only edit on the base's routed database, and the same edit on its synthesis
-RELEASE_EDIT  := eco/release_1_3.tcl
-RELEASE_EDITS := eco/release_1_3.edits
+# The last edit on the base's routed database: release 1.3's metal-only edit, with the same edit on its synthesis,
+# or the grade's timing ECO, which changes no logic
+RELEASE_EDIT  ?= eco/release_1_3.tcl
+RELEASE_EDITS ?= eco/release_1_3.edits
 RELEASE_SYNTH := $(RESULTS_DIR)/1_synth_eco.v
 
 final_views: base
@@ -63,10 +64,10 @@ final_views: base
 	  $(RESULTS_DIR)/6_final.odb $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef,\
 	  ECO_START=$(BASE_ODB) ECO_SPEF_SLOW=$(BASE_SPEF) ECO_SPEF_FAST=$(BASE_SPEF) \
 	  ECO_EDIT=$(RELEASE_EDIT) $(PNR_RUN) flow/eco.tcl)
-	@grep '^eco: ' $(LOG_DIR)/6_5_eco.log | grep -v 'moved from\|taken off' | sed 's/^/  /'
-	$(call run_stage,6_5_eco_synth,$(RESULTS_DIR)/1_synth.v $(RELEASE_EDITS) eco/edit_netlist.py flow/settings.tcl,,\
+	@grep '^eco: ' $(LOG_DIR)/6_5_eco.log | grep -v 'moved from\|taken off\|swapped' | sed 's/^/  /'
+	$(if $(RELEASE_EDITS),$(call run_stage,6_5_eco_synth,$(RESULTS_DIR)/1_synth.v $(RELEASE_EDITS) eco/edit_netlist.py flow/settings.tcl,,\
 	  $(RELEASE_SYNTH),\
-	  python3 eco/edit_netlist.py --synth $(RESULTS_DIR)/1_synth.v --edits $(RELEASE_EDITS) --settings flow/settings.tcl --out $(RELEASE_SYNTH))
+	  python3 eco/edit_netlist.py --synth $(RESULTS_DIR)/1_synth.v --edits $(RELEASE_EDITS) --settings flow/settings.tcl --out $(RELEASE_SYNTH)))
 
 gds: final_views
 	$(call run_stage,6_2_gds,$(FINAL_DIR)/$(DESIGN).def flow/stream_gds.py $(LAYER_MAP) $(CELL_GDS),,\

@@ -11,3 +11,7 @@ CI_DIR        := build/kvs_slice_1g/ci
 # The grade's own place-and-route constraints
 SDC_FILE      := constraints/flow_1g.sdc
 SDC_FILES     := constraints/flow_1g.sdc constraints/flow.sdc $(wildcard constraints/*.tcl)
+
+# The last stage repairs timing on the routed base, and edits no logic
+RELEASE_EDIT  := eco/grade_timing.tcl
+RELEASE_EDITS :=

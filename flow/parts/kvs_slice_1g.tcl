@@ -21,3 +21,10 @@ set repair_case_sets {{scan_mode 1 scan_en 0}}
 # Nets of the key compare straddling u_bucket_mem_1 overflowed M2 in the die margin below the macro row (run 47)
 set route_margin_layers {M2 M3}
 
+# Timing ECO on the routed base
+# Cones within the margin go to SLVT while the SLVT share stays under the limit, far below the specification's 25%.
+set eco_vt_margin    10
+set eco_vt_paths     5000
+set eco_vt_share     0.10
+set eco_setup_margin 5
+set eco_hold_margin  10
