@@ -20,6 +20,11 @@ keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", 
 layers = ["V7", "M8", "V8", "M9"]
 reason = "release 1.3 is a metal-only change of release 1.2, made from spare cells already placed and clocked"
 
+# Power and static drop at the specification's corner (SS, 0.63 V, 100 C); the workload, window and macro
+# powers are the limits file's, and the bump feed points the included file's
+[power]
+corner = "SS"
+
 # Timing modes
 [[mode]]
 name = "func"

@@ -11,6 +11,11 @@ synth = "$layout/1_synth.v"
 def = "$layout/final/kvs_slice.def"
 gds = "$layout/final/kvs_slice.gds"
 
+# Power and static drop at the specification's corner (SS, 0.63 V, 100 C); the workload, window and macro
+# powers are the limits file's, and the bump feed points the included file's
+[power]
+corner = "SS"
+
 # Timing modes
 [[mode]]
 name = "func"
