@@ -3,6 +3,10 @@
 # Core clock
 set clk_period_ps 1000
 
+# Scan chains
+# scan_out sat 380 um west of the east chains' last flops, the worst scan path of the trial (run 41)
+set scan_chain_shape west_return
+
 # Placement
 # A placed design may miss setup by 5% of the period, which the clock tree and repair recover.
 set place_wns_budget -50
@@ -12,3 +16,15 @@ set place_wns_budget -50
 # Repair setup again as capture mode holds scan_mode and scan_en, where the collars' failing-bit encoders ran
 # 56 ps slower than in func mode through the conditional arcs of their AND4 and OA331 cells.
 set repair_case_sets {{scan_mode 1 scan_en 0}}
+
+# Routing
+# Nets of the key compare straddling u_bucket_mem_1 overflowed M2 in the die margin below the macro row (run 47)
+set route_margin_layers {M2 M3}
+
+# Timing ECO on the routed base
+# Cones within the margin go to SLVT while the SLVT share stays under the limit, far below the specification's 25%.
+set eco_vt_margin    10
+set eco_vt_paths     5000
+set eco_vt_share     0.10
+set eco_setup_margin 5
+set eco_hold_margin  10
