@@ -188,10 +188,11 @@ TEST bit 0 flop                       Chain  Flop number  Inverted
 
 .. end generated chain tables of kvs_slice_1g
 
-The grade's chains are cut into horizontal bands that run east and return
-west, so that each chain ends near its ``scan_out`` pin on the west edge. The
-tables above come from a stitched layout of the grade, and they must be
-written again from its final placement.
+The grade's ``clk`` flops are dealt into 16 horizontal bands, and each chain
+runs east along its band and returns west, so that it ends near its
+``scan_out`` pin on the west edge. The tables above are from the grade's
+stitched layout (``make PART=kvs_slice_1g stitch``), and they must be written
+again from its final placement.
 
 Shift
 ~~~~~
