@@ -323,10 +323,11 @@ Apply each pattern as follows:
    of the pattern before comes out.
 2. Set the capture levels, with the pattern's levels on the other inputs,
    and give one pulse to the three clocks together, as in shift. Drop
-   ``scan_en`` at the rising edge of the last shift pulse and give the
-   capture pulse one shift period later, so that ``scan_en`` is low for the
-   time that Capture asks. The set targets stuck-at faults, so this pulse
-   need not come at speed.
+   ``scan_en`` 0 ns after the rising edge of the last shift pulse, at the
+   start of the window that the shift table gives an input, and give the
+   capture pulse one shift period after that edge, so that ``scan_en`` is
+   low for the time that Capture asks. The set targets stuck-at faults, so
+   this pulse need not come at speed.
 3. Compare the outputs after capture, then shift the next load while
    comparing the unload.
 
