@@ -88,6 +88,13 @@ set bump_offset     {12.5 12.5}
 set rail_offset     25.0
 # M8 straps of each rail, the two rails half a pitch apart; at the bump pitch they lie under the bump rows
 set mesh_m8_pitch   50.0
+set mesh_m8_width   1.6
+set mesh_m9_width   1.6
+# Extra M8 straps as net and core edge (south or north), centred this far inside the edge
+set mesh_edge_straps {}
+set mesh_edge_inset  1.6
+# Extra M9 straps as net and x centre
+set mesh_channel_straps {}
 
 # Scan
 set scan_swap {

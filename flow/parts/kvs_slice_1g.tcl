@@ -7,6 +7,17 @@ set clk_period_ps 1000
 # scan_out sat 380 um west of the east chains' last flops, the worst scan path of the trial (run 41)
 set scan_chain_shape west_return
 
+# Power grid
+# Run 47's drop at SS peaked at the two ends of the pin channel between u_key_mem_2 and u_key_mem_3: VSS at the
+# south edge, 35 um below the first VSS row, and VDD at the channel's north end, 40 um above the last VDD row. Each
+# rail gets a strap along the edge its rows leave far away, the straps take M8's and M9's widest 2.0 um, and each
+# pin channel gets an M9 strap of a rail whose bump column stands more than 10 um away.
+set mesh_m8_width 2.0
+set mesh_m9_width 2.0
+set mesh_edge_straps {VSS south VDD north}
+set mesh_edge_inset 2.0
+set mesh_channel_straps {VDD 95.5 VDD 174.7 VDD 293.5 VSS 370.5}
+
 # Placement
 # A placed design may miss setup by 5% of the period, which the clock tree and repair recover.
 set place_wns_budget -50
