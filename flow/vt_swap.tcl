@@ -23,7 +23,7 @@ proc swap_critical_cones {margin paths share} {
     set slvt 0
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
-        if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavor] || [string match TAPCELL* $name]} continue
+        if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavor] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
         incr cells
         if {$flavor eq "SL"} {
             incr slvt
