@@ -1,6 +1,7 @@
 # Spare islands and revision pairs
 
 # The release layout, whose used spares are those that its edit list names
+# A part without a metal change sets SPARES_EDITS empty, and every spare of its layout is checked as unused.
 SPARES_DEF      ?= $(FINAL_DIR)/$(DESIGN).def
 SPARES_EDITS    ?= eco/release_1_3.edits
 SPARES_REVISION ?= u_tap.u_version:4=0x2 u_core.u_counters.u_id:8=0x02
@@ -20,9 +21,9 @@ SPARES_RUN = python3 checks/spare_list.py --lef $(PLACE_LEFS) --reach $(SPARES_R
 # List the spares and revision pairs, and measure how far logic lies from each type of spare
 check-spares:
 	$(call need_file,spares,$(SPARES_DEF))
-	$(call need_file,spares,$(SPARES_EDITS))
+	$(if $(SPARES_EDITS),$(call need_file,spares,$(SPARES_EDITS)))
 	@mkdir -p $(SPARES_DIR)
-	$(SPARES_RUN) $(SPARES_OPTIONS) --edits $(SPARES_EDITS) --revision $(SPARES_REVISION) \
+	$(SPARES_RUN) $(SPARES_OPTIONS) $(if $(SPARES_EDITS),--edits $(SPARES_EDITS)) --revision $(SPARES_REVISION) \
 	  --report $(SPARES_DIR)/spares.txt $(SPARES_DEF)
 
 # CI has no routed layout and checks the start
@@ -51,8 +52,11 @@ define spares_good
 	@echo "check-spares-bad: the uncut case $(1) passed, $(2) $(3)"
 endef
 
-SPARES_START_CASE := --revision $(SPARES_START_REVISION)
-SPARES_USED_CASE  := --edits $(SPARES_CASES)/used.edits --revision $(SPARES_REVISION)
+# The cases carry release 1.2's and 1.3's revision values, whichever part is built
+SPARES_CASE_REVISION       := u_tap.u_version:4=0x2 u_core.u_counters.u_id:8=0x02
+SPARES_CASE_START_REVISION := u_tap.u_version:4=0x1 u_core.u_counters.u_id:8=0x01
+SPARES_START_CASE := --revision $(SPARES_CASE_START_REVISION)
+SPARES_USED_CASE  := --edits $(SPARES_CASES)/used.edits --revision $(SPARES_CASE_REVISION)
 
 check-spares-bad:
 	@rm -rf $(SPARES_DIR)_bad && mkdir -p $(SPARES_DIR)_bad
@@ -70,8 +74,8 @@ check-spares-bad:
 	$(call spares_bad,good_reach,good.def,$(SPARES_START_CASE) --hold-reach,a cell lies .* from the nearest)
 	$(call spares_bad,used_tied,good.def,--edits $(SPARES_CASES)/used.edits $(SPARES_START_CASE),spare_00_nand2_0/A is still on spare_00_low. which the tie cell)
 	$(call spares_bad,used_open,used_open.def,$(SPARES_USED_CASE),spare_00_inv_0/Y drives no load)
-	$(call spares_bad,unlisted,used.def,--edits $(SPARES_CASES)/unlisted.edits --revision $(SPARES_REVISION),spare_00_inv_0/A is on eco_inverted. which is not driven by a tie cell alone)
-	$(call spares_bad,miswired,used.def,--edits $(SPARES_CASES)/miswired.edits --revision $(SPARES_REVISION),spare_00_inv_0/A is on eco_inverted. not on _13967_)
+	$(call spares_bad,unlisted,used.def,--edits $(SPARES_CASES)/unlisted.edits --revision $(SPARES_CASE_REVISION),spare_00_inv_0/A is on eco_inverted. which is not driven by a tie cell alone)
+	$(call spares_bad,miswired,used.def,--edits $(SPARES_CASES)/miswired.edits --revision $(SPARES_CASE_REVISION),spare_00_inv_0/A is on eco_inverted. not on _13967_)
 	@echo "check-spares-bad: PASS, the uncut cases passed and every planted fault failed with its own message"
 
 # Draw the routed layout with the islands marked and numbered

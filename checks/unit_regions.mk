@@ -48,7 +48,7 @@ unit-regions-bad:
 SPARE_REACH_DEF  ?= $(FINAL_DIR)/$(DESIGN).def
 SPARE_REACH_DIR  ?= build/spare_reach
 SPARE_REACH_TYPE ?= inv
-SPARE_REACH_OPTIONS ?= --edits $(SPARES_EDITS) --revision $(SPARES_REVISION)
+SPARE_REACH_OPTIONS ?= $(if $(SPARES_EDITS),--edits $(SPARES_EDITS)) --revision $(SPARES_REVISION)
 
 # (1) folder, (2) spare listing
 define spare_reach
