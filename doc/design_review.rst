@@ -321,12 +321,19 @@ The review of release 1.2's spare islands adds one row.
        the west end and 28 at the east end's west edge, an ECO finds no
        spare inverter within 25 um along x and y.
      - low
-     - None in release 1.3, which changes metal only. The next full-layer
-       release places its islands by cell area, first as many as each
-       region's reach needs, and has no cell beyond 25 um of a spare of any
-       type (``doc/spec.rst``, section "Spare cells").
+     - None in release 1.3, which changes metal only, so the 850 MHz part
+       keeps its strips. The 1 GHz grade, a full-layer layout, places its
+       islands by cell area (``spare_layout area``): first the 54 that the
+       reach needs, then 3 more where the cell area is densest, 57 in all,
+       18 of them in the central column and 2 in the east end. No cell of
+       its stitched placement lies beyond 25 um of a spare of any type
+       along x and y, and the farthest lies 23.81 um from a spare inverter
+       (``doc/spec.rst``, section "Spare cells").
      - ``make spare-reach`` on the 1.2 layout (run 35). ``make
-       check-spares`` with ``--hold-reach`` on the next full-layer layout.
+       PART=kvs_slice_1g check-spares
+       SPARES_DEF=build/kvs_slice_1g/3_3_stitch.def
+       SPARES_OPTIONS=--hold-reach`` on the grade's stitched placement, and
+       the same without ``SPARES_DEF`` once the grade is routed.
 
 The review of the 1 GHz grade adds five rows.
 

@@ -898,21 +898,22 @@ Spare cells
 
 A logic fix after the base layers are made must be built from cells that are
 already in the layout, with a change of metal and vias only. The layout
-therefore holds 55 islands of spare cells, each with the same mix:
+therefore holds islands of spare cells, 55 in the 850 MHz part and 57 in the
+1 GHz grade, each with the same mix:
 
-========  ========================  ==========  ======
-Type      Cell                      Per island  In all
-========  ========================  ==========  ======
-Inverter  ``INVx2_ASAP7_75t_R``     2           110
-Buffer    ``BUFx2_ASAP7_75t_R``     2           110
-NAND      ``NAND2x1_ASAP7_75t_R``   2           110
-NOR       ``NOR2x1_ASAP7_75t_R``    2           110
-AOI       ``AOI22x1_ASAP7_75t_R``   1           55
-OAI       ``OAI22x1_ASAP7_75t_R``   1           55
-XOR       ``XOR2x1_ASAP7_75t_R``    2           110
-Flop      ``DFFHQNx1_ASAP7_75t_R``  2           110
-Tie       ``TIELOx1_ASAP7_75t_R``   1           55
-========  ========================  ==========  ======
+========  ========================  ==========  ============  ===========
+Type      Cell                      Per island  850 MHz part  1 GHz grade
+========  ========================  ==========  ============  ===========
+Inverter  ``INVx2_ASAP7_75t_R``     2           110           114
+Buffer    ``BUFx2_ASAP7_75t_R``     2           110           114
+NAND      ``NAND2x1_ASAP7_75t_R``   2           110           114
+NOR       ``NOR2x1_ASAP7_75t_R``    2           110           114
+AOI       ``AOI22x1_ASAP7_75t_R``   1           55            57
+OAI       ``OAI22x1_ASAP7_75t_R``   1           55            57
+XOR       ``XOR2x1_ASAP7_75t_R``    2           110           114
+Flop      ``DFFHQNx1_ASAP7_75t_R``  2           110           114
+Tie       ``TIELOx1_ASAP7_75t_R``   1           55            57
+========  ========================  ==========  ============  ===========
 
 The NAND, NOR, AOI and OAI gates build any function of up to four inputs in
 two levels, the XOR gates serve the compare and hash logic that makes up
@@ -921,11 +922,16 @@ The flops give an ECO two state bits an island. The sizes are the smallest
 that the flow's dont-use list allows. The 770 spare cells and 55 ties are
 825 of the 60,774 placed standard cells (1.36%, run 30), within the planned
 1 to 2%, and add 103 um\ :sup:`2` of cell area, 0.22 points of the core.
+The grade's 798 spare cells are 1.69% of the 47,229 logic cells of its
+stitched placement, and with its 57 ties 855 of its 55,649 placed standard
+cells (1.54%). They add 107 um\ :sup:`2`, 0.23 points of the core.
 
 An ECO gate should find a spare of its type within about 25 um of where it is
 needed, and logic sits mostly in the central column, the pin channels and the
 band above the macros. ``flow/spares.tcl`` therefore places the islands after
-global placement and its repair from the macro boxes, not by hand. Every free
+global placement and its repair, not by hand. The setting ``spare_layout``
+chooses how. The 850 MHz part keeps the default, ``strips``, which lays the
+islands out from the macro boxes alone. Every free
 strip of the macro row at least 1.5 um wide gets one column of islands for
 each 30 um of its width, three islands high (a 28.8 um pitch), and the band
 above the row gets one line of islands at a 28.9 um pitch. That gives 9 in the
@@ -966,18 +972,63 @@ end the ring node and its bridge (80), the counters (62) and the write-back
 less, so its islands at x 450 um serve few cells. No cell of the channels or
 the bands is beyond the reach.
 
-Release 1.3 changes metal only and keeps these islands. The next full-layer
-release should place its islands by cell area instead of by free strip.
-``flow/spares.tcl`` runs after global placement and can take the placed
-cells' area on a grid. Each region first gets as many islands as its reach
-needs, which the pin channels' 18 give already, and the rest go in
-proportion to cell area, each over the cells that it serves. With the 55
-islands of 1.2 that is about 20 in the central column instead of 11, 6 in
-the east band, 4 or 5 in the west band, 4 in the west end over its logic
-(the middle 90% of its cell area lies at x 22 to 55 um and y 7 to 51 um)
-instead of 8, and 3 in the east end along its west edge instead of 8. The
-layout must then have no cell beyond 25 um of a spare of any type, which
-``make check-spares`` tests with ``SPARES_OPTIONS=--hold-reach``.
+Release 1.3 changes metal only and keeps these islands. The 1 GHz grade is a
+full-layer layout and places its islands by cell area instead (``set
+spare_layout area`` in ``flow/parts/kvs_slice_1g.tcl``, DR-23).
+``flow/spares.tcl`` sums the globally placed logic cells on squares of
+2.16 um, taking the cells that ``checks/spare_list.py`` measures (no macros,
+taps, fillers or tie cells). A cell that global placement left on a macro,
+its halo or a gap narrower than 1.5 um between halos counts at the nearest
+free point along x or y, where legalization will move it. An island may stand on any site and row clear of the macros and
+their 1.08 um halos, on a grid of 1.08 um and at the edges of each free strip.
+It is 2.4 um wide and four rows high, as in the strips, or 1.62 um wide and
+six rows high in the two strips beside the 256x64 macros, which leave 1.64 um
+between their halos. The islands are then placed in two steps:
+
+1. Reach. Each island goes where it brings the most cells within reach that
+   no island reaches yet, until every cell has one. The reach is 25 um along
+   x and y less 1.5 um for legalization and the cells that stitching adds,
+   and less the distance from the island's centre to the nearest cell of its
+   farthest type, so 22.62 um from the centre of a full island and 22.29 um
+   from a narrow one.
+   An island whose cells all lie within reach of others is dropped, and two
+   islands give way to one wherever a single place reaches every cell that
+   only they reach. On the grade this gives 54 islands.
+2. Area. Further islands up to 1.7% of the logic cells (``spare_share``),
+   each where it most shortens the distance from the cell area to its
+   nearest island, so the densest regions get them. On the grade this gives
+   3 more, 57 in all, 5 of them narrow.
+
+On the grade's stitched placement the regions hold these islands, against
+the 55 that the strips give the same placement:
+
+==============  ================  =========  =========  ====================
+Region          Cell area (um2)   Islands    Islands    Cell area per island
+                                  by strips  by area    by area (um2)
+==============  ================  =========  =========  ====================
+West end        880 (11.3%)       8          9          98
+West band       946 (12.1%)       5          8          118
+West channels   409 (5.2%)        9          7          58
+Central column  3,775 (48.3%)     11         18         210
+East channels   413 (5.3%)        9          6          69
+East band       1,140 (14.6%)     5          7          163
+East end        255 (3.3%)        8          2          128
+All             7,818             55         57         137
+==============  ================  =========  =========  ====================
+
+No cell of the grade's stitched placement lies beyond 25 um of a spare of any
+type along x and y. The farthest lies 23.81 um from a spare inverter, and the
+largest distances of the other types are 22.28 um (XOR) to 23.57 um (AOI);
+99% of the cells have each type within 20.82 um. The strips would leave 369
+cells beyond 25 um of a spare inverter on the same placement, and up to
+28.49 um from one. Until the grade is routed, ``make PART=kvs_slice_1g
+check-spares SPARES_DEF=build/kvs_slice_1g/3_3_stitch.def
+SPARES_OPTIONS=--hold-reach`` shows it. The grade has no metal change yet,
+so its check takes no edit list and reads the grade's own revision values,
+IDCODE version 0x1 and ID revision byte 0x81 (``flow/parts/kvs_slice_1g.mk``).
+The islands come after the repair, so the placed and stitched grade keep the
+worst setup slack that the strips gave, -159.8 ps and -187.0 ps, and the
+layout adds about 12 s to the placement stage.
 
 Every spare input and the D pin of each spare flop hang on the island's tie
 cell (net ``spare_NN_low``), not on the supply rails, so that a metal change
