@@ -1030,6 +1030,14 @@ The islands come after the repair, so the placed and stitched grade keep the
 worst setup slack that the strips gave, -159.8 ps and -187.0 ps, and the
 layout adds about 12 s to the placement stage.
 
+The reach step serves the cells that global placement made. At the grade's
+tree stage (``make PART=kvs_slice_1g cts``) every other cell still has each
+type within 25 um, but the stage's timing repair put one inverter,
+``rebuffer9024``, in the empty north of the west end, 28.03 um from the
+nearest spare AOI and 27.86 um from a spare inverter. Whether the routed
+grade passes ``--hold-reach`` is therefore open. If it does not, the reach
+step can also take the free places near the placed cells.
+
 Every spare input and the D pin of each spare flop hang on the island's tie
 cell (net ``spare_NN_low``), not on the supply rails, so that a metal change
 can free any input. Outputs are left unconnected. The gates and ties are kept

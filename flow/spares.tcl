@@ -69,14 +69,20 @@ proc spare_shape {width} {
 # The site edge at or after (ceil) or at or before (floor) a point
 proc spare_site {x direction} {
     global core_lx site_width
-    expr {$core_lx + [tcl::mathfunc::$direction [expr {($x - $core_lx) / $site_width + ($direction eq "ceil" ? -1e-6 : 1e-6)}]] * $site_width}
+    set sites [expr {($x - $core_lx) / $site_width + ($direction eq "ceil" ? -1e-6 : 1e-6)}]
+    expr {$core_lx + [tcl::mathfunc::$direction $sites] * $site_width}
 }
 
-# Logic cells of a grid square that lie within a distance of a point, counting the square's farthest corner
-proc spare_square_within {square x y distance} {
+# How far the logic cells of a grid square lie from a point at most, by the farthest corner of their box
+proc spare_square_distance {square x y} {
     global square_low_x square_high_x square_low_y square_high_y
     expr {max(abs($x - [lindex $square_low_x $square]), abs($x - [lindex $square_high_x $square]))
-        + max(abs($y - [lindex $square_low_y $square]), abs($y - [lindex $square_high_y $square])) <= $distance}
+        + max(abs($y - [lindex $square_low_y $square]), abs($y - [lindex $square_high_y $square]))}
+}
+
+# Whether every logic cell of a grid square lies within a distance of a point
+proc spare_square_within {square x y distance} {
+    expr {[spare_square_distance $square $x $y] <= $distance}
 }
 
 # A point on a macro, its halo or a gap between them too narrow for a strip
@@ -155,7 +161,8 @@ proc spare_area_gain {place} {
     foreach square [spare_squares_near $x $y $farthest] {
         set area [lindex $square_area $square]
         if {$area > 0} {
-            set saved [expr {[lindex $nearest $square] - abs($x - [lindex $square_x $square]) - abs($y - [lindex $square_y $square])}]
+            set saved [expr {[lindex $nearest $square] - abs($x - [lindex $square_x $square])
+                - abs($y - [lindex $square_y $square])}]
             if {$saved > 0} {
                 set gain [expr {$gain + $area * $saved}]
             }
@@ -191,8 +198,8 @@ proc spare_best {gains_name gain_proc} {
 
 proc spare_area_centres {} {
     global block dbu core_lx core_ly core_ux core_uy macro_halo row_height site_width strips spare_island_width \
-        spare_narrow_width spare_min_strip spare_reach spare_reach_margin spare_share spare_grid spare_step spare_mix grid_columns \
-        grid_lines square_cells square_area square_x square_y square_low_x square_high_x square_low_y square_high_y \
+        spare_narrow_width spare_min_strip spare_reach spare_reach_margin spare_share spare_grid spare_step spare_mix \
+        grid_columns grid_lines square_cells square_area square_x square_y square_low_x square_high_x square_low_y square_high_y \
         places reached nearest farthest blocked
 
     # The island's shapes: the full width, and a narrow one for the strips that are too narrow for it
@@ -242,7 +249,8 @@ proc spare_area_centres {} {
                 lassign $box lx ly ux uy
                 foreach point [list [list $lx $y] [list $ux $y] [list $x $ly] [list $x $uy]] {
                     lassign $point px py
-                    if {$px < $core_lx || $px > $core_ux || $py < $core_ly || $py > $core_uy || [spare_blocked $px $py]} continue
+                    if {$px < $core_lx || $px > $core_ux || $py < $core_ly || $py > $core_uy
+                        || [spare_blocked $px $py]} continue
                     set distance [expr {abs($px - $x) + abs($py - $y)}]
                     if {$best eq "" || $distance < [lindex $best 0]} {
                         set best [list $distance $px $py]
@@ -493,18 +501,21 @@ proc spare_area_centres {} {
         set best 1e9
         foreach centre $centres {
             lassign $centre x y
-            set best [expr {min($best, max(abs($x - [lindex $square_low_x $square]), abs($x - [lindex $square_high_x $square]))
-                + max(abs($y - [lindex $square_low_y $square]), abs($y - [lindex $square_high_y $square])))}]
+            set best [expr {min($best, [spare_square_distance $square $x $y])}]
         }
         set worst [expr {max($worst, $best)}]
     }
-    set narrow [llength [lmap centre $centres { if {[lindex $centre 2] != $spare_island_width} { set centre } else continue }]]
-    puts [format "spares: area layout over %d logic cells of %.0f um2 (%d on a macro or its halo taken at the nearest free edge)" \
+    set narrow [llength [lmap centre $centres {
+        if {[lindex $centre 2] != $spare_island_width} { set centre } else continue
+    }]]
+    puts [format "spares: area layout over %d logic cells of %.0f um2, %d of them off a macro or halo at the nearest free edge" \
         $cells $cell_area $moved]
-    puts [format "spares: %d free places (%d narrow), reach %.2f um from the centre of an island (%.2f um of a narrow one)" \
+    puts [format "spares: %d free places (%d narrow), reach %.2f um from an island's centre (%.2f um from a narrow one's)" \
         [llength $places] $narrow_places [lindex $shapes 0 2] [lindex $shapes 1 2]]
-    puts [format "spares: %d islands for the reach after %d pairs were merged, %d by cell area, %d islands (%d narrow, %.2f um wide), %d spares, %.2f%% of the logic cells" \
-        $reach_islands $merged [expr {[llength $centres] - $reach_islands}] [llength $centres] $narrow $spare_narrow_width \
+    puts [format "spares: %d islands for the reach, %d pairs merged, and %d by cell area" \
+        $reach_islands $merged [expr {[llength $centres] - $reach_islands}]]
+    puts [format "spares: %d islands (%d narrow, %.2f um wide), %d spares, %.2f%% of the logic cells" \
+        [llength $centres] $narrow $spare_narrow_width \
         [expr {[llength $centres] * $per_island}] [expr {100.0 * [llength $centres] * $per_island / $cells}]]
     puts [format "spares: the farthest logic cell lies %.2f um from an island's centre along x and y" $worst]
     return $centres
