@@ -8,12 +8,12 @@ BASE_PATCH    :=
 CHECKS_DIR    := build/kvs_slice_1g/checks
 CI_DIR        := build/kvs_slice_1g/ci
 
-# The grade's own place-and-route constraints
-SDC_FILE      := constraints/flow_1g.sdc
-SDC_FILES     := constraints/flow_1g.sdc constraints/flow.sdc $(wildcard constraints/*.tcl)
-
 # Spare cells: no metal change of the grade yet, so no edit list, and its revision pairs give IDCODE version 0x1
 # and ID revision byte 0x81 both at the start and in the release layout
 SPARES_EDITS          :=
 SPARES_REVISION       := u_tap.u_version:4=0x1 u_core.u_counters.u_id:8=0x81
 SPARES_START_REVISION := u_tap.u_version:4=0x1 u_core.u_counters.u_id:8=0x81
+
+# The grade's own place-and-route constraints
+SDC_FILE      := constraints/flow_1g.sdc
+SDC_FILES     := constraints/flow_1g.sdc constraints/flow.sdc $(wildcard constraints/*.tcl)
