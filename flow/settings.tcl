@@ -138,13 +138,13 @@ set spare_rows         3
 set spare_min_strip    1.5
 set spare_island_width 2.4
 set spare_clock_port   clk
-# A part may lay its islands out by cell area instead (area in place of strips). Islands then stand first where the
-# reach needs them, so that every logic cell has a spare of each type within spare_reach um along x and y, less a
-# margin for legalization and the cells that stitching adds, and then where they most shorten the cell area's distance
-# to its nearest island, up to spare_share of the logic cells. They keep off the macros and their halos, on a grid of
-# places spare_step apart, and take spare_narrow_width and more rows in a strip too narrow for spare_island_width.
-# The cells are summed on squares of spare_grid.
+
+# Layout: strips, or area for islands placed by cell area
 set spare_layout       strips
+
+# Area layout
+# The margin covers legalization and the cells that stitching adds. A narrow island fits the 1.64 um between the
+# halos of a 256x64 macro and its neighbour.
 set spare_reach        25.0
 set spare_reach_margin 1.5
 set spare_share        0.017

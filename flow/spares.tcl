@@ -34,9 +34,9 @@ if {$core_ux - $x >= $spare_min_strip} {
     lappend strips [list $x $core_ux]
 }
 
-# The area layout: islands over the globally placed cells, first for the reach, then by cell area
-# Where the cells of each type stand from an island's centre, as the creation below lays them: the rows an island of
-# this width takes, and the largest distance from its centre to the nearest cell of a type, along x and y
+# Island shape
+# Returns the rows an island of this width takes and how far its centre lies from the nearest cell of the
+# farthest type, with the cells laid as the creation below lays them.
 proc spare_shape {width} {
     global db dbu row_height spare_tie spare_mix
     set masters [list [list tie $spare_tie]]
@@ -66,26 +66,25 @@ proc spare_shape {width} {
     return [list [expr {$row + 1}] [tcl::mathfunc::max {*}[dict values $nearest]]]
 }
 
-# The site edge at or after (ceil) or at or before (floor) a point
+# Snap to a site edge
 proc spare_site {x direction} {
     global core_lx site_width
     set sites [expr {($x - $core_lx) / $site_width + ($direction eq "ceil" ? -1e-6 : 1e-6)}]
     expr {$core_lx + [tcl::mathfunc::$direction $sites] * $site_width}
 }
 
-# How far the logic cells of a grid square lie from a point at most, by the farthest corner of their box
+# Farthest corner of a square's cells
 proc spare_square_distance {square x y} {
     global square_low_x square_high_x square_low_y square_high_y
     expr {max(abs($x - [lindex $square_low_x $square]), abs($x - [lindex $square_high_x $square]))
         + max(abs($y - [lindex $square_low_y $square]), abs($y - [lindex $square_high_y $square]))}
 }
 
-# Whether every logic cell of a grid square lies within a distance of a point
 proc spare_square_within {square x y distance} {
     expr {[spare_square_distance $square $x $y] <= $distance}
 }
 
-# A point on a macro, its halo or a gap between them too narrow for a strip
+# Point on a macro, halo or narrow gap
 proc spare_blocked {x y} {
     foreach box $::blocked {
         lassign $box lx ly ux uy
@@ -96,7 +95,7 @@ proc spare_blocked {x y} {
     return 0
 }
 
-# A place whose island overlaps none of the chosen ones
+# Place clear of the chosen islands
 proc spare_apart {place chosen} {
     global places row_height
     lassign [lindex $places $place] x y width reach rows
@@ -111,7 +110,7 @@ proc spare_apart {place chosen} {
     return 1
 }
 
-# Squares of the grid around a point, to a distance
+# Squares around a point
 proc spare_squares_near {x y distance} {
     global core_lx core_ly spare_grid grid_columns grid_lines
     set first_column [expr {max(0, int(floor(($x - $distance - $core_lx) / $spare_grid)))}]
@@ -127,7 +126,7 @@ proc spare_squares_near {x y distance} {
     return $squares
 }
 
-# Squares of logic cells that all lie within a place's reach
+# Squares within a place's reach
 proc spare_reached {place} {
     global places square_cells
     lassign [lindex $places $place] x y width reach
@@ -140,7 +139,7 @@ proc spare_reached {place} {
     return $reached
 }
 
-# Logic cells that a place would bring within the reach and that no island reaches yet
+# Cells a place would newly reach
 proc spare_reach_gain {place} {
     global places square_cells reached
     lassign [lindex $places $place] x y width reach
@@ -153,7 +152,7 @@ proc spare_reach_gain {place} {
     return $gain
 }
 
-# Cell area times distance that a place would save, each square's area counted at its centroid
+# Area times distance a place would save
 proc spare_area_gain {place} {
     global places square_area square_x square_y nearest farthest
     lassign [lindex $places $place] x y
@@ -171,7 +170,8 @@ proc spare_area_gain {place} {
     return $gain
 }
 
-# Take the place of the largest gain, recounting a gain that older islands may have lowered until the largest holds
+# Pick the place of the largest gain
+# Gains only fall as islands are added, so a stale gain is recounted and the pick repeated until the largest holds.
 proc spare_best {gains_name gain_proc} {
     upvar 1 $gains_name gains
     while 1 {
@@ -196,31 +196,17 @@ proc spare_best {gains_name gain_proc} {
     }
 }
 
-proc spare_area_centres {} {
-    global block dbu core_lx core_ly core_ux core_uy macro_halo row_height site_width strips spare_island_width \
-        spare_narrow_width spare_min_strip spare_reach spare_reach_margin spare_share spare_grid spare_step spare_mix \
-        grid_columns grid_lines square_cells square_area square_x square_y square_low_x square_high_x square_low_y square_high_y \
-        places reached nearest farthest blocked
-
-    # The island's shapes: the full width, and a narrow one for the strips that are too narrow for it
+# Lay the island centres out, each with its width
+if {$spare_layout eq "area"} {
+    # Island shapes
+    # The strips beside the 256x64 macros leave too little room between halos for a full island.
     set shapes {}
     foreach width [list $spare_island_width $spare_narrow_width] {
         lassign [spare_shape $width] rows offset
         lappend shapes [list $width $rows [expr {$spare_reach - $spare_reach_margin - $offset}]]
     }
 
-    # Sum the logic cells on a grid, as checks/spare_list.py takes them: no macros, taps, fillers or tie cells
-    set grid_columns [expr {int(ceil(($core_ux - $core_lx) / $spare_grid))}]
-    set grid_lines [expr {int(ceil(($core_uy - $core_ly) / $spare_grid))}]
-    set squares [expr {$grid_columns * $grid_lines}]
-    set square_cells [lrepeat $squares 0]
-    set square_area [lrepeat $squares 0.0]
-    set square_x [lrepeat $squares 0.0]
-    set square_y [lrepeat $squares 0.0]
-    set square_low_x [lrepeat $squares 0.0]
-    set square_high_x [lrepeat $squares 0.0]
-    set square_low_y [lrepeat $squares 0.0]
-    set square_high_y [lrepeat $squares 0.0]
+    # Macro keepouts
     set keepouts {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -230,7 +216,18 @@ proc spare_area_centres {} {
             }]
         }
     }
-    set blocked [lmap box $keepouts { lmap value $box side {-1 -1 1 1} { expr {$value + $side * $spare_min_strip / 2} } }]
+    set blocked [lmap box $keepouts {
+        lmap value $box side {-1 -1 1 1} { expr {$value + $side * $spare_min_strip / 2} }
+    }]
+
+    # Sum the logic cells on a grid
+    # The cells are those that checks/spare_list.py measures, so macros, taps, fillers and tie cells are left out.
+    set grid_columns [expr {int(ceil(($core_ux - $core_lx) / $spare_grid))}]
+    set grid_lines [expr {int(ceil(($core_uy - $core_ly) / $spare_grid))}]
+    set squares [expr {$grid_columns * $grid_lines}]
+    foreach name {square_cells square_area square_x square_y square_low_x square_high_x square_low_y square_high_y} {
+        set $name [lrepeat $squares 0]
+    }
     set cells 0
     set cell_area 0.0
     set moved 0
@@ -241,8 +238,8 @@ proc spare_area_centres {} {
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 
-        # Global placement and its repair leave some cells on a macro or its halo, which legalization moves off
-        # them: take such a cell at the nearest point along x or y clear of them and of every gap too narrow for a strip
+        # Global placement leaves some cells on a macro or its halo, and legalization moves them to free rows.
+        # Such a cell is counted at the nearest free point along x or y.
         if {[spare_blocked $x $y]} {
             set best ""
             foreach box $blocked {
@@ -262,6 +259,7 @@ proc spare_area_centres {} {
                 incr moved
             }
         }
+
         set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
         set column [expr {min($grid_columns - 1, max(0, int(floor(($x - $core_lx) / $spare_grid))))}]
         set line [expr {min($grid_lines - 1, max(0, int(floor(($y - $core_ly) / $spare_grid))))}]
@@ -289,8 +287,7 @@ proc spare_area_centres {} {
         }
     }
 
-    # Free places: the lower left corner of an island on a site and a row, a step apart and at the edges of each
-    # free strip of the macro row, clear of the core's edge, the macros and their halos
+    # Find the free places
     set xs {}
     for {set step 0} {$core_lx + $step * $spare_step < $core_ux} {incr step} {
         lappend xs [spare_site [expr {$core_lx + $step * $spare_step}] ceil]
@@ -331,7 +328,7 @@ proc spare_area_centres {} {
         }
     }
 
-    # First the reach: each island where it brings the most cells that no island reaches yet within the reach
+    # Add islands until every cell is reached
     set reached [lmap count $square_cells { expr {$count == 0} }]
     set gains {}
     for {set place 0} {$place < [llength $places]} {incr place} {
@@ -358,7 +355,7 @@ proc spare_area_centres {} {
         lappend chosen $place
     }
 
-    # Drop an island whose cells all lie within the reach of others, the last taken first
+    # Drop islands that others cover
     set reaches [lrepeat $squares 0]
     foreach place $chosen {
         foreach square [spare_reached $place] {
@@ -378,7 +375,9 @@ proc spare_area_centres {} {
     }
     set chosen [lreverse $kept]
 
-    # Put one island in place of two where a single place reaches every cell that only those two reach
+    # Merge pairs of islands
+    # Greedy picks leave pairs that one island can replace, so a pair gives way wherever a single place reaches
+    # every cell that only the pair reaches.
     set by_square [lrepeat $squares {}]
     set farthest_reach 0
     for {set place 0} {$place < [llength $places]} {incr place} {
@@ -405,8 +404,8 @@ proc spare_area_centres {} {
                 set orphans [lsort -integer -unique [lmap square [concat $first_own $second_own] {
                     if {[lindex $reaches $square] == 0} { set square } else continue
                 }]]
-                set best ""
                 set others [lmap place $chosen { if {$place in [list $first $second]} continue else { set place } }]
+                set best ""
                 if {[llength $orphans]} {
                     set square [lindex $orphans 0]
                     set best_cells 0
@@ -456,7 +455,8 @@ proc spare_area_centres {} {
     }
     set reach_islands [llength $chosen]
 
-    # Then the rest by cell area: each island where it most shortens the cell area's distance to its nearest island
+    # Add islands by cell area
+    # Each one goes where it most shortens the cell area's distance to its nearest island.
     set per_island 0
     foreach {kind master count} $spare_mix {
         incr per_island $count
@@ -493,8 +493,10 @@ proc spare_area_centres {} {
         lappend chosen $place
     }
 
-    # Number the islands from west to east, and report how far the farthest cell lies from an island's centre
+    # Number the islands west to east
     set centres [lsort -real -index 0 [lsort -real -index 1 [lmap place $chosen { lrange [lindex $places $place] 0 2 }]]]
+
+    # Report the layout
     set worst 0
     for {set square 0} {$square < $squares} {incr square} {
         if {![lindex $square_cells $square]} continue
@@ -518,12 +520,6 @@ proc spare_area_centres {} {
         [llength $centres] $narrow $spare_narrow_width \
         [expr {[llength $centres] * $per_island}] [expr {100.0 * [llength $centres] * $per_island / $cells}]]
     puts [format "spares: the farthest logic cell lies %.2f um from an island's centre along x and y" $worst]
-    return $centres
-}
-
-# Lay the island centres out, each with its width
-if {$spare_layout eq "area"} {
-    set centres [spare_area_centres]
 } elseif {$spare_layout eq "strips"} {
     # Columns and rows in each strip, one line along the band
     set centres {}

@@ -8,8 +8,8 @@ BASE_PATCH    :=
 CHECKS_DIR    := build/kvs_slice_1g/checks
 CI_DIR        := build/kvs_slice_1g/ci
 
-# Spare cells: no metal change of the grade yet, so no edit list, and its revision pairs give IDCODE version 0x1
-# and ID revision byte 0x81 both at the start and in the release layout
+# Spare cells
+# The grade has no metal change yet, so its layout is checked as its start is.
 SPARES_EDITS          :=
 SPARES_REVISION       := u_tap.u_version:4=0x1 u_core.u_counters.u_id:8=0x81
 SPARES_START_REVISION := u_tap.u_version:4=0x1 u_core.u_counters.u_id:8=0x81

@@ -7,8 +7,7 @@ set clk_period_ps 1000
 # A placed design may miss setup by 5% of the period, which the clock tree and repair recover.
 set place_wns_budget -50
 
-# Spare cells
-# Islands by cell area, first as many as the reach needs (DR-23)
+# Spare islands by cell area
 set spare_layout area
 
 
