@@ -322,12 +322,11 @@ The review of release 1.2's spare islands adds one row.
        spare inverter within 25 um along x and y.
      - low
      - None in release 1.3, which changes metal only, so the 850 MHz part
-       keeps its strips. The 1 GHz grade, a full-layer layout, places its
-       islands by cell area (``spare_layout area``): first the 54 that the
-       reach needs, then 3 more where the cell area is densest, 57 in all,
-       18 of them in the central column and 2 in the east end. No cell of
-       its stitched placement lies beyond 25 um of a spare of any type
-       along x and y, and the farthest lies 23.81 um from a spare inverter
+       keeps its strips. The 1 GHz grade is a full-layer layout and places
+       its islands by cell area (``spare_layout area``), 54 for the reach
+       and 3 more where the cell area is densest, 57 in all. No cell of its
+       stitched placement lies beyond 25 um of a spare of any type along x
+       and y, and the farthest is 23.81 um from a spare inverter
        (``doc/spec.rst``, section "Spare cells").
      - ``make spare-reach`` on the 1.2 layout (run 35). ``make
        PART=kvs_slice_1g check-spares

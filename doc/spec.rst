@@ -922,23 +922,22 @@ The flops give an ECO two state bits an island. The sizes are the smallest
 that the flow's dont-use list allows. The 770 spare cells and 55 ties are
 825 of the 60,774 placed standard cells (1.36%, run 30), within the planned
 1 to 2%, and add 103 um\ :sup:`2` of cell area, 0.22 points of the core.
-The grade's 798 spare cells are 1.69% of the 47,229 logic cells of its
-stitched placement, and with its 57 ties 855 of its 55,649 placed standard
-cells (1.54%). They add 107 um\ :sup:`2`, 0.23 points of the core.
+In the 1 GHz grade the 798 spare cells are 1.69% of the 47,229 logic cells
+that ``make check-spares`` measures on the stitched placement.
 
 An ECO gate should find a spare of its type within about 25 um of where it is
 needed, and logic sits mostly in the central column, the pin channels and the
 band above the macros. ``flow/spares.tcl`` therefore places the islands after
 global placement and its repair, not by hand. The setting ``spare_layout``
 chooses how. The 850 MHz part keeps the default, ``strips``, which lays the
-islands out from the macro boxes alone. Every free
-strip of the macro row at least 1.5 um wide gets one column of islands for
-each 30 um of its width, three islands high (a 28.8 um pitch), and the band
-above the row gets one line of islands at a 28.9 um pitch. That gives 9 in the
-central column, 6 in each row end, 3 in each of the six pin channels and 16 in
-the band. In the routed layout of run 30, every placed cell has a spare of
-each type within 20.1 um in a straight line. Along the routing directions (x
-plus y), 99% of the cells have one within 24.7 um and the farthest 28.4 um.
+islands out from the macro boxes alone. Every free strip of the macro row at
+least 1.5 um wide gets one column of islands for each 30 um of its width,
+three islands high (a 28.8 um pitch), and the band above the row gets one line
+of islands at a 28.9 um pitch. That gives 9 in the central column, 6 in each
+row end, 3 in each of the six pin channels and 16 in the band. In the routed
+layout of run 30, every placed cell has a spare of each type within 20.1 um in
+a straight line. Along the routing directions (x plus y), 99% of the cells
+have one within 24.7 um and the farthest 28.4 um.
 
 These islands follow the free strips, not the logic, and 407 cells of
 release 1.2 lie farther than 25 um from a spare inverter along x and y.
@@ -973,70 +972,72 @@ less, so its islands at x 450 um serve few cells. No cell of the channels or
 the bands is beyond the reach.
 
 Release 1.3 changes metal only and keeps these islands. The 1 GHz grade is a
-full-layer layout and places its islands by cell area instead (``set
-spare_layout area`` in ``flow/parts/kvs_slice_1g.tcl``, DR-23).
-``flow/spares.tcl`` sums the globally placed logic cells on squares of
-2.16 um, taking the cells that ``checks/spare_list.py`` measures (no macros,
-taps, fillers or tie cells). A cell that global placement left on a macro,
-its halo or a gap narrower than 1.5 um between halos counts at the nearest
-free point along x or y, where legalization will move it. An island may stand on any site and row clear of the macros and
-their 1.08 um halos, on a grid of 1.08 um and at the edges of each free strip.
-It is 2.4 um wide and four rows high, as in the strips, or 1.62 um wide and
-six rows high in the two strips beside the 256x64 macros, which leave 1.64 um
-between their halos. The islands are then placed in two steps:
+full-layer layout, so it places its islands by cell area instead (``set
+spare_layout area`` in ``flow/parts/kvs_slice_1g.tcl``). ``flow/spares.tcl``
+sums the globally placed logic cells on squares of 2.16 um. It takes the
+cells that ``checks/spare_list.py`` measures, without macros, taps, fillers
+and tie cells. A cell that global placement left on a macro, on its halo or
+in a gap narrower than 1.5 um between halos is counted at the nearest free
+point along x or y, because legalization will move it there. An island may
+stand on any site and row clear of the macros and their 1.08 um halos, on a
+1.08 um grid or at the edge of a free strip. It is 2.4 um wide and four rows
+high as in the strips. In the two strips beside the 256x64 macros, which
+leave 1.64 um between halos, it is 1.62 um wide and six rows high.
 
-1. Reach. Each island goes where it brings the most cells within reach that
-   no island reaches yet, until every cell has one. The reach is 25 um along
-   x and y less 1.5 um for legalization and the cells that stitching adds,
-   and less the distance from the island's centre to the nearest cell of its
-   farthest type, so 22.62 um from the centre of a full island and 22.29 um
-   from a narrow one.
-   An island whose cells all lie within reach of others is dropped, and two
-   islands give way to one wherever a single place reaches every cell that
-   only they reach. On the grade this gives 54 islands.
-2. Area. Further islands up to 1.7% of the logic cells (``spare_share``),
-   each where it most shortens the distance from the cell area to its
-   nearest island, so the densest regions get them. On the grade this gives
-   3 more, 57 in all, 5 of them narrow.
+The islands are placed in two steps:
 
-On the grade's stitched placement the regions hold these islands, against
-the 55 that the strips give the same placement:
+1. Reach. Each island is placed where it brings the most cells within reach
+   that no island reaches yet, until every cell is reached. The reach is
+   25 um along x and y, less 1.5 um for legalization and for the cells that
+   stitching adds, and less the distance from the island's centre to the
+   nearest cell of its farthest type. That leaves 22.62 um from the centre
+   of a full island and 22.29 um from a narrow one. An island whose cells
+   are all reached by others is dropped, and two islands are replaced by one
+   wherever a single place reaches every cell that only they reach.
+2. Area. Further islands are added up to 1.7% of the logic cells
+   (``spare_share``). Each is placed where it most shortens the distance
+   from the cell area to its nearest island, so the densest regions get
+   them.
 
-==============  ================  =========  =========  ====================
-Region          Cell area (um2)   Islands    Islands    Cell area per island
-                                  by strips  by area    by area (um2)
-==============  ================  =========  =========  ====================
-West end        880 (11.3%)       8          9          98
-West band       946 (12.1%)       5          8          118
-West channels   409 (5.2%)        9          7          58
-Central column  3,775 (48.3%)     11         18         210
-East channels   413 (5.3%)        9          6          69
-East band       1,140 (14.6%)     5          7          163
-East end        255 (3.3%)        8          2          128
-All             7,818             55         57         137
-==============  ================  =========  =========  ====================
+``make PART=kvs_slice_1g place`` reports the result. The grade gets 54
+islands for the reach and 3 by cell area, 57 in all, of which 5 are narrow.
+The 850 MHz part keeps its strips, since the default of ``spare_layout`` is
+``strips``.
 
-No cell of the grade's stitched placement lies beyond 25 um of a spare of any
-type along x and y. The farthest lies 23.81 um from a spare inverter, and the
-largest distances of the other types are 22.28 um (XOR) to 23.57 um (AOI);
-99% of the cells have each type within 20.82 um. The strips would leave 369
-cells beyond 25 um of a spare inverter on the same placement, and up to
-28.49 um from one. Until the grade is routed, ``make PART=kvs_slice_1g
-check-spares SPARES_DEF=build/kvs_slice_1g/3_3_stitch.def
-SPARES_OPTIONS=--hold-reach`` shows it. The grade has no metal change yet,
-so its check takes no edit list and reads the grade's own revision values,
-IDCODE version 0x1 and ID revision byte 0x81 (``flow/parts/kvs_slice_1g.mk``).
-The islands come after the repair, so the placed and stitched grade keep the
-worst setup slack that the strips gave, -159.8 ps and -187.0 ps, and the
-layout adds about 12 s to the placement stage.
+Until the grade is routed, you can check its stitched placement with::
 
-The reach step serves the cells that global placement made. At the grade's
-tree stage (``make PART=kvs_slice_1g cts``) every other cell still has each
-type within 25 um, but the stage's timing repair put one inverter,
-``rebuffer9024``, in the empty north of the west end, 28.03 um from the
-nearest spare AOI and 27.86 um from a spare inverter. Whether the routed
-grade passes ``--hold-reach`` is therefore open. If it does not, the reach
-step can also take the free places near the placed cells.
+    make PART=kvs_slice_1g check-spares SPARES_DEF=build/kvs_slice_1g/3_3_stitch.def SPARES_OPTIONS=--hold-reach
+
+The grade has no metal change yet, so the check takes no edit list. It reads
+the grade's own revision values, IDCODE version 0x1 and ID revision byte
+0x81 (``flow/parts/kvs_slice_1g.mk``). No cell lies beyond 25 um of a spare
+of any type along x and y. The largest distances are these:
+
+==========  ================  =====================
+Type        Largest (um)      99th percentile (um)
+==========  ================  =====================
+Inverter    23.81             20.76
+Buffer      23.03             20.52
+NAND        22.81             20.39
+NOR         22.65             20.01
+AOI         23.57             20.82
+OAI         23.19             20.79
+XOR         22.28             20.28
+Flop        23.25             20.74
+==========  ================  =====================
+
+The same check at commit c334ea1, where the grade still had the strips, found
+369 cells beyond 25 um of a spare inverter and the farthest at 28.49 um. The
+islands are added after the repair of global placement, so the worst setup
+slack of the placed and stitched grade stayed at -159.8 ps and -187.0 ps.
+
+The reach step serves the cells that global placement made. At the tree
+stage (``make PART=kvs_slice_1g cts``, checked with ``SPARES_DEF`` set to
+``build/kvs_slice_1g/4_1_cts.def``) one cell that the stage's timing repair
+added lies beyond 25 um of every type, 28.03 um from the nearest AOI. Every
+other cell is still within 25 um. It is open whether the routed grade
+passes with ``--hold-reach``. If it does not, the reach step can also take
+the free places near the placed cells.
 
 Every spare input and the D pin of each spare flop hang on the island's tie
 cell (net ``spare_NN_low``), not on the supply rails, so that a metal change
