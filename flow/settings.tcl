@@ -150,6 +150,19 @@ set spare_min_strip    1.5
 set spare_island_width 2.4
 set spare_clock_port   clk
 
+# Layout: strips, or area for islands placed by cell area
+set spare_layout       strips
+
+# Area layout
+# The margin covers legalization and the cells that stitching adds. A narrow island fits the 1.64 um between the
+# halos of a 256x64 macro and its neighbour.
+set spare_reach        25.0
+set spare_reach_margin 1.5
+set spare_share        0.017
+set spare_narrow_width 1.62
+set spare_step         1.08
+set spare_grid         2.16
+
 # Detailed placement
 # The back end starts from the stitched database, or from another stage that make names.
 set placed_stage 3_3_stitch

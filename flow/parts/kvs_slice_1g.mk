@@ -8,6 +8,12 @@ BASE_PATCH    :=
 CHECKS_DIR    := build/kvs_slice_1g/checks
 CI_DIR        := build/kvs_slice_1g/ci
 
+# Spare cells
+# The grade has no metal change yet, so its layout is checked as its start is.
+SPARES_EDITS          :=
+SPARES_REVISION       := u_tap.u_version:4=0x1 u_core.u_counters.u_id:8=0x81
+SPARES_START_REVISION := u_tap.u_version:4=0x1 u_core.u_counters.u_id:8=0x81
+
 # The grade's own place-and-route constraints
 SDC_FILE      := constraints/flow_1g.sdc
 SDC_FILES     := constraints/flow_1g.sdc constraints/flow.sdc $(wildcard constraints/*.tcl)

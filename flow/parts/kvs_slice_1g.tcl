@@ -22,6 +22,9 @@ set mesh_channel_straps {VDD 95.5 VDD 174.7 VDD 293.5 VSS 370.5}
 # A placed design may miss setup by 5% of the period, which the clock tree and repair recover.
 set place_wns_budget -50
 
+# Spare islands by cell area
+set spare_layout area
+
 
 # Clock tree and repair
 # Repair setup again as capture mode holds scan_mode and scan_en, where the collars' failing-bit encoders ran
