@@ -24,6 +24,13 @@ proc note_nets {names} {
 }
 
 set connections_before [connection_table]
+set routed_before {}
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { lappend routed_before [$net getName] }
+}
+
+# Take the fill out, so that the repairs find room in the rows
+remove_fillers
 
 # Swap the cones that miss setup to SLVT, in the flow's mode and under each case set
 # A swap keeps the cell's outline and pins, so no wire changes.
@@ -76,4 +83,14 @@ dict for {name entry} $connections_before {
         note_nets [dict values [lindex $entry 1]]
     }
 }
-puts "eco: $swapped cells swapped in place, [llength $eco_cells] cells added or resized"
+
+# Reroute the nets whose wires a repair took off, whether or not it kept its change
+set unwired 0
+foreach name $routed_before {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+        lappend eco_nets $net
+        incr unwired
+    }
+}
+puts "eco: $swapped cells swapped in place, [llength $eco_cells] cells added or resized, $unwired nets left without wires"

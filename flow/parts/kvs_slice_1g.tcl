@@ -41,4 +41,6 @@ set eco_vt_margin    10
 set eco_vt_paths     5000
 set eco_vt_share     0.10
 set eco_setup_margin 5
-set eco_hold_margin  10
+# Hold is repaired to no margin: the base met it at FF by 4.4 ps (8.7 ps in run 48's sign-off), and a 10 ps margin
+# asked for 2,551 hold buffers and 10,302 rerouted nets.
+set eco_hold_margin  0
