@@ -13,6 +13,8 @@ CI_DIR        := build/kvs_slice_1g/ci
 SPARES_EDITS          :=
 SPARES_REVISION       := u_tap.u_version:4=0x1 u_core.u_counters.u_id:8=0x81
 SPARES_START_REVISION := u_tap.u_version:4=0x1 u_core.u_counters.u_id:8=0x81
+# Its islands are laid out by area, so no cell may lie beyond the reach of a spare of each type
+SPARES_OPTIONS        ?= --hold-reach
 
 # The grade's own place-and-route constraints
 SDC_FILE      := constraints/flow_1g.sdc
