@@ -183,7 +183,7 @@ Lockup latches          2
 ====================================  =====  ===========  ========
 TEST bit 0 flop                       Chain  Flop number  Inverted
 ====================================  =====  ===========  ========
-``u_core.u_counters.macro_bypass_q``  9      56           yes
+``u_core.u_counters.macro_bypass_q``  9      659          yes
 ====================================  =====  ===========  ========
 
 .. end generated chain tables of kvs_slice_1g
