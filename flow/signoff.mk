@@ -4,10 +4,18 @@ ROUTED_NETLIST := $(FINAL_DIR)/$(DESIGN).v
 ROUTED_DEF     := $(FINAL_DIR)/$(DESIGN).def
 SIGNOFF_OUT    ?= build/signoff/$(PART)
 
-.PHONY: signoff signoff-run signoff-checks check-clocks check-clocks-budget-bad
+.PHONY: signoff signoff-part signoff-run signoff-checks check-clocks check-clocks-budget-bad
 
-# Build every stage to the GDS, then run the sign-off and the checks on the routed design
-signoff: final
+# Build both parts to the GDS, then run each one's sign-off and checks on its routed design
+SIGNOFF_PARTS ?= kvs_slice kvs_slice_1g
+signoff:
+	@start=$$(date +%s); \
+	for part in $(SIGNOFF_PARTS); do \
+	  $(MAKE) --no-print-directory PART=$$part signoff-part || exit 1; \
+	done; \
+	echo "signoff: $(SIGNOFF_PARTS) built, signed off and checked in $$(( $$(date +%s) - start )) s"
+
+signoff-part: final
 	$(MAKE) signoff-run
 	$(MAKE) signoff-checks
 	@echo "signoff: the sign-off and every check passed on $(ROUTED_DEF)"
@@ -23,9 +31,10 @@ signoff-run:
 # eight flat timing runs of views-check.
 CHECK_JOBS        ?= 6
 CHECK_JOB_THREADS ?= 2
-SIGNOFF_CHECKS    := test-procedure-sdf views-check views-check-bad test-procedure-sdf-bad func-power route-usage \
-	route-usage-bad checks test-procedure test-procedure-bad check-floorplan check-clocks check-clocks-bad \
-	check-clocks-budget-bad views views-bad check-spares check-start check-start-bad
+SIGNOFF_CHECKS    := $(filter-out $(SIGNOFF_CHECKS_EXCLUDED),test-procedure-sdf views-check views-check-bad \
+	test-procedure-sdf-bad func-power route-usage route-usage-bad checks test-procedure test-procedure-bad \
+	check-floorplan check-clocks check-clocks-bad check-clocks-budget-bad views views-bad check-spares check-start \
+	check-start-bad)
 SIGNOFF_CHECK_FILES := SCAN_NETLIST=$(ROUTED_NETLIST) BIST_NETLIST=$(ROUTED_NETLIST) LOCK_NETLIST=$(ROUTED_NETLIST) \
 	CAPTURE_NETLIST=$(ROUTED_NETLIST) PROCEDURE_NETLIST=$(ROUTED_NETLIST) VT_DESIGN=$(ROUTED_DEF) CHECK_DEF=$(ROUTED_DEF) \
 	PROCEDURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
