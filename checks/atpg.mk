@@ -43,7 +43,7 @@ atpg: $(ATPG_VENV)/bin/fault $(CELL_MODELS) $(call netlist_for,$(ATPG_NETLIST))
 
 # Stand-in measure: random patterns, then solver patterns for the faults left, one capture cycle
 
-FAULT_DIR      := build/fault_coverage
+FAULT_DIR      ?= build/fault_coverage
 FAULT_EDITS    ?= eco/release_1_3.edits
 FAULT_NETLIST  ?= $(STITCH_ECO_NETLIST)
 FAULT_CHAINS   ?= $(RESULTS_DIR)/scan_chains.txt
@@ -79,7 +79,7 @@ $(FAULT_VENV)/bin/python:
 # (9) status files whose detected faults the solver skips, (10) units graded apart as UNIT=GLOB
 define fault_run
 	python3 checks/fault_model.py $(3) --liberty $(CELL_LIBERTY) $(if $(5),--macro-lef $(5)) --macros $(7) \
-	  --chains $(4) $(if $(6),--pin $(6)) $(if $(10),--apart $(foreach item,$(10),'$(item)') --apart-used $(FAULT_APART_USED)) \
+	  --chains $(4) $(if $(6),--pin $(6)) $(if $(10),--apart $(foreach item,$(10),'$(item)') $(if $(FAULT_APART_USED),--apart-used $(FAULT_APART_USED))) \
 	  --out $(2)/model_$(7).txt --names $(2)/names_$(7).txt || exit 1; \
 	$(FAULT_SIM) --model $(2)/model_$(7).txt --status $(2)/random_$(7).txt --patterns $(FAULT_PATTERNS) \
 	  --seed $(FAULT_SEED) --dump $(2)/patterns_$(7).txt --dump-count 16 --first $(2)/first_$(7).txt \

@@ -23,3 +23,11 @@ SDC_FILES     := constraints/flow_1g.sdc constraints/flow.sdc $(wildcard constra
 # The last stage repairs timing on the routed base, and edits no logic
 RELEASE_EDIT  := eco/grade_timing.tcl
 RELEASE_EDITS :=
+
+# Release 1.2's rebuilt start is the 850 MHz part's, so the grade's checks leave it out
+SIGNOFF_CHECKS_EXCLUDED := check-start check-start-bad
+
+# Stuck-at coverage and the pattern set of the grade's own stitched netlist, which no metal change edits
+FAULT_DIR     := build/kvs_slice_1g/fault_coverage
+FAULT_EDITS   :=
+FAULT_NETLIST  = $(RESULTS_DIR)/3_3_stitch.v
