@@ -1403,10 +1403,13 @@ Place-and-route constraints
 The grade's place-and-route constraints (``constraints/flow_1g.sdc``) are
 those of the 850 MHz part (``constraints/flow.sdc``) with one addition. They
 drop the setup check of ``scan_en`` at the core period and keep its hold.
-Every at-speed sign-off mode holds ``scan_en`` by case analysis, and shift
-mode times it at 10 ns, so no sign-off check times its setup at the core
-period. At 1.000 ns that check would send the repairs to thousands of scan
-enable and clock gate test pins. Its hold stays, so that the shift paths
+Every sign-off mode holds ``scan_en`` by case analysis, at 1 in shift and at
+0 in the others, so no sign-off check times its change. The test note
+therefore has the tester settle ``scan_en`` low one shift period (10 ns)
+before the first capture pulse, and the test procedure's capture step fails
+a note that gives less than the shift port budget leaves (5.5 ns). At
+1.000 ns the setup check would send the repairs to thousands of scan enable
+and clock gate test pins. Its hold stays, so that the shift paths
 keep their hold repair. The addition applies to the layout flow only, and
 the sign-off modes are the same files for both parts.
 
@@ -1418,3 +1421,35 @@ failing-bit encoders. The grade's tree stage therefore repairs setup once
 more under that case analysis before it repairs hold
 (``repair_case_sets`` in ``flow/parts/kvs_slice_1g.tcl``). The 850 MHz part
 meets capture mode without it and keeps its flow as released.
+
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.2's floorplan: the outline, the macro positions,
+the pin edges and the bumps. Its layout differs from the 850 MHz part's in
+the points below, each set in ``flow/parts/kvs_slice_1g.tcl``.
+
+- Power grid. The supply comes in at the same bumps, 50 um apart for each
+  rail. The bump rows of VSS leave the south edge 35 um away and those of
+  VDD leave the north edge 44 um away, so the grade has a VSS strap on M8
+  along the south edge and a VDD strap along the north edge. Its M8 and M9
+  straps are 2.0 um wide, the widest the layers take, and the pin channels
+  between facing macros at x 95.5, 174.7 and 293.5 um carry an M9 strap of
+  VDD, and the one at x 370.5 um an M9 strap of VSS, where that rail's bump
+  column is more than 10 um away. M1 to M7 are as in the 850 MHz part.
+- Scan chains. The ``tck`` and ``ring_clk`` flops come first in the column
+  order as before. The ``clk`` flops are dealt into 16 horizontal bands by
+  height, one a chain, and each chain runs east along the lower half of its
+  band and back west along the upper half, so every chain ends near
+  ``scan_out`` on the west edge (``scan_chain_shape west_return``). Lengths,
+  clocks and lockup latches are those of the column order.
+- Spare cells. The islands are laid out by cell area (see Spare cells).
+- Routing. Signal wires are kept off M2 and M3 in the south and north die
+  margins, outside the core, since nets that straddle a macro otherwise
+  crowd M2 below the macro row.
+- Last stage. The grade has no metal change, so its last stage is a timing
+  ECO on the routed base (``eco/grade_timing.tcl``). It swaps the cones that
+  come within 10 ps of setup to SLVT, in the flow's mode and under capture
+  mode's case analysis, while the SLVT share stays under 10% of the cells,
+  then repairs setup to a 5 ps margin and hold to none, and reroutes every
+  net it changed.
