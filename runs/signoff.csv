@@ -15,3 +15,19 @@ kvs_slice,setup_slack_ns,0.048902
 kvs_slice,synth_cells,40708
 kvs_slice,timed_endpoints,97336
 kvs_slice,wire_length_um,838331
+kvs_slice_1g,bench_march_end_ns,3641.75
+kvs_slice_1g,bench_march_start_ns,1021.75
+kvs_slice_1g,bench_requests_per_kcycle,987
+kvs_slice_1g,cell_area_um2,8854.49
+kvs_slice_1g,core_area_um2,47370.4
+kvs_slice_1g,die_area_um2,49826.9
+kvs_slice_1g,excepted_endpoints,4748
+kvs_slice_1g,exceptions,23
+kvs_slice_1g,hold_slack_ns,0.010938
+kvs_slice_1g,max_delays_ns,1
+kvs_slice_1g,period_ns,1
+kvs_slice_1g,power_mw,44.6943
+kvs_slice_1g,setup_slack_ns,0.03209
+kvs_slice_1g,synth_cells,40747
+kvs_slice_1g,timed_endpoints,97294
+kvs_slice_1g,wire_length_um,813869
