@@ -127,9 +127,9 @@ views-bad: views
 
 # Integration check: a top with registers on every port, timed through each view and compared port by port with the
 # flat block on the sign-off's parasitics
-CHECK_DIR       := build/views_check
+CHECK_DIR       ?= build/views_check
 CHECK_TOP       := tests/cases/integration_top
-CHECK_LISTED    := $(CHECK_TOP)/listed_differences.tsv
+CHECK_LISTED    ?= $(CHECK_TOP)/listed_differences.tsv
 CHECK_SPEF_slow := $(SIGNOFF_SPEF_slow)
 CHECK_SPEF_fast := $(SIGNOFF_SPEF_fast)
 CHECK_FLAT_INPUTS = $(FINAL_DIR)/$(DESIGN).v $(wildcard constraints/*.sdc constraints/*.tcl) flow/settings.tcl \

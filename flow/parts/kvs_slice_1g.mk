@@ -31,3 +31,7 @@ SIGNOFF_CHECKS_EXCLUDED := check-start check-start-bad
 FAULT_DIR     := build/kvs_slice_1g/fault_coverage
 FAULT_EDITS   :=
 FAULT_NETLIST  = $(RESULTS_DIR)/3_3_stitch.v
+
+# Integration check of the grade's views, in its own folder and with its own listed differences
+CHECK_DIR    := build/kvs_slice_1g/views_check
+CHECK_LISTED := tests/cases/integration_top/listed_differences_kvs_slice_1g.tsv
