@@ -72,6 +72,7 @@ module test_procedure_tb;
   );
 
   real clk_period_ns = 1000.0 / BIST_CLK_MHZ;
+  localparam real POWER_UP_SETTLE_NS = 5.0;
   real ring_period_ns = 1000.0 / BIST_RING_CLK_MHZ;
   real tck_period_ns = 1000.0 / BIST_TCK_MHZ;
   real shift_period_ns = 1000.0 / SHIFT_MHZ;
@@ -365,6 +366,11 @@ module test_procedure_tb;
     rst_n = 0;
     ring_rst_n = 0;
     trst_n = 0;
+
+    // Let the power-up levels settle before the first clock edge
+    // With routed delays at SS the levels of time 0 ripple on for up to 0.83 ns, which the first clk edge reached
+    // at 1 GHz.
+    #(POWER_UP_SETTLE_NS);
     free_clocks = 1;
     fork
       #(RESET_CLK_CYCLES * clk_period_ns + 0.3) rst_n = 1;
