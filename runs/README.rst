@@ -56,6 +56,9 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 44   41_grade_trial            75cf02d    clock tree    -1.1        -1        +4.5         \-        \-       8,502        61,242
 45   41_grade_trial            7f6224c    placement     \-          \-        \-           \-        \-       \-           \-
 46   46_signoff_1_3_bench      33bab15    sign-off      +48.9       0         +7.1         0         0        8,914        68,324
+47   47_grade_first_route      6d2ab3d    global route  +41.6       0         +9.5         25        \-       \-           \-
+48   47_grade_first_route      ccaf002    sign-off      +29.1       0         +8.7         0         0        8,853        59,795
+49   47_grade_first_route      eb93ab9    placement     \-          \-        \-           \-        \-       \-           \-
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -102,3 +105,8 @@ and row 44 repairs capture mode's case analysis as well, the grade as it
 stands. Row 45 measures the static drop of a grid with M8 straps every 25 um
 at placement (tried, not kept). Row 46 is release 1.3's layout rebuilt byte for byte and signed
 off again with the bench that serves both parts.
+
+Rows 47 to 49 are the grade's first routes on release 1.2's grid: the
+global route that overflowed in the die margin (47), the routed layout and
+its first whole sign-off (48, slack from the sign-off), and the grid trials
+judged at placement by ``make ir-place`` (49).
