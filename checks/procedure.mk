@@ -106,6 +106,9 @@ endef
 $(PROCEDURE_SDF)/bist_ss.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF_DIR)/SS.spef checks/write_sdf.tcl constraints/bist.sdc $(SDC_FILES) $(KIT_LIBS)
 	$(call write_sdf,$@,SS,constraints/bist.sdc,$(PROCEDURE_SPEF_DIR)/SS.spef)
 
+$(PROCEDURE_SDF)/bist_ff.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF_DIR)/FF.spef checks/write_sdf.tcl constraints/bist.sdc $(SDC_FILES) $(KIT_LIBS)
+	$(call write_sdf,$@,FF,constraints/bist.sdc,$(PROCEDURE_SPEF_DIR)/FF.spef)
+
 $(PROCEDURE_SDF)/shift_ff.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF_DIR)/FF.spef checks/write_sdf.tcl constraints/shift.sdc $(SDC_FILES) $(KIT_LIBS)
 	$(call write_sdf,$@,FF,constraints/shift.sdc,$(PROCEDURE_SPEF_DIR)/FF.spef)
 
@@ -115,8 +118,8 @@ $(PROCEDURE_SDF)/shift_ss.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF_DIR)/SS.spe
 $(PROCEDURE_SDF)/capture_ss.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF_DIR)/SS.spef checks/write_sdf.tcl constraints/capture.sdc $(SDC_FILES) $(KIT_LIBS)
 	$(call write_sdf,$@,SS,constraints/capture.sdc,$(PROCEDURE_SPEF_DIR)/SS.spef)
 
-# BIST and the TAP steps at the slow corner, the flush at the fast corner for hold and at the slow one for the strobe
-SDF_RUNS  := bist_ss shift_ff shift_ss
+# BIST and the TAP steps at both corners, the flush at the fast corner for hold and at the slow one for the strobe
+SDF_RUNS  := bist_ss bist_ff shift_ff shift_ss
 sdf_steps  = $(if $(filter bist_%,$(1)),$(BIST_SDF_STEPS),$(SHIFT_SDF_STEPS))
 
 .PHONY: $(addprefix test-procedure-sdf-,$(SDF_RUNS))
@@ -125,7 +128,7 @@ $(addprefix test-procedure-sdf-,$(SDF_RUNS)): test-procedure-sdf-%: $(CELL_MODEL
 	$(call test_procedure,test-procedure-sdf-$*,$(PROCEDURE_DIR)/$*,$(PROCEDURE_NETLIST),$(PROCEDURE_NOTE),$(call sdf_steps,$*),$(call sim_sdf,test_procedure_tb.dut,$(PROCEDURE_SDF)/$*.sdf,$(PROCEDURE_DIR)/$*/timing_checks.txt),$(SDF_REQUIRED))
 
 test-procedure-sdf: $(addprefix test-procedure-sdf-,$(SDF_RUNS))
-	@echo "test-procedure-sdf: PASS, BIST with SS delays and the flush with FF and SS delays"
+	@echo "test-procedure-sdf: PASS, BIST and the flush with SS and FF delays"
 
 # A strobe earlier than the annotated scan_out delay must fail, which the zero-delay run cannot see
 test-procedure-sdf-bad: $(CELL_MODELS) $(PROCEDURE_SDF)/shift_ff.sdf
