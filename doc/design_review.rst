@@ -357,7 +357,8 @@ The review of the 1 GHz grade adds five rows.
        tree and retiming within the existing stages.
      - Pipeline and workload runs of the testbench at 1.0 ns on the grade's
        design file. ``make lock-bound`` on the grade's RTL, and on its final
-       netlist at its closure.
+       netlist at its closure, where it passed (run 50). The grade closed
+       with no stage added and no retiming.
    * - GR-2
      - The design file has no key for an RTL parameter, so a parameter
        switched for the grade would leave the testbench, coverage, the
@@ -372,7 +373,7 @@ The review of the 1 GHz grade adds five rows.
      - ``make check-start`` (byte for byte) at every commit that touches
        ``rtl/``. The grade's sign-off runs its bench, coverage and mutants
        on the grade's own design file in CI, and its rtl check at its
-       closure.
+       closure, which passed (run 50).
    * - GR-3
      - Port budgets scaled with the period (400 and 349 ps) assume that the
        parser and the response builder get faster in the same proportion.
@@ -382,7 +383,8 @@ The review of the 1 GHz grade adds five rows.
      - high
      - The specification's limits for the grade keep 470 and 410 ps.
      - The request and response path groups of the grade's trial placement.
-       The sdc and slack checks of the grade's sign-off at its closure.
+       The sdc and slack checks of the grade's sign-off at its closure,
+       which passed with 470 and 410 ps (run 50).
    * - GR-4
      - SLVT flops launch about 10 ps earlier at FF. This takes up the
        +7.1 ps hold margin of the 850 MHz part and the scan hops' tolerance
@@ -396,7 +398,9 @@ The review of the 1 GHz grade adds five rows.
        threshold swaps in. If flops change threshold, the spread budget is
        derived again.
      - The path-group table at placement and after the clock tree, at SS
-       and FF (run 41). ``make check-clocks`` on the grade at its closure.
+       and FF (run 41). ``make check-clocks`` on the grade at its closure:
+       ``clk`` spread 36.4 ps at SS and 30.1 ps at FF within 40 ps, and
+       hold +10.9 ps at FF in the sign-off (run 50).
    * - GR-5
      - The testbench fixed IDCODE 0x24B56001 and ID 0x4B565302. A bench
        locked to these values would force the grade, which has its own

@@ -171,6 +171,53 @@ resistance, must fit within the chip's limit less the block's share. If you
 need a larger share, the block's limit must be lowered and the block checked
 again.
 
+The 1 GHz grade
+---------------
+
+The grade, ``kvs_slice_1g``, is a second hard block of the same function,
+ports, outline, pin positions and bump points, so it drops into the same
+place as the 850 MHz part. Build each part from the same checkout: ``make
+views`` writes the 850 MHz part's views in ``build/kvs_slice/views``, and
+``make PART=kvs_slice_1g views`` the grade's in ``build/kvs_slice_1g/views``,
+with the same file names. These points differ.
+
+=====================================  =============================  =============================
+Item                                   ``kvs_slice``                  ``kvs_slice_1g``
+=====================================  =============================  =============================
+``clk``                                850 MHz (1.176 ns)             1 GHz (1.000 ns)
+Bound on crossings and async inputs    1.176 ns                       1.000 ns
+Scan ports outside shift (45%)         529.2 ps                       450 ps
+IDCODE, ID register                    0x24B56001, 0x4B565302         0x14B57001, 0x4B565381
+Release                                1.3                            1.4
+Sign-off configuration                 ``signoff/kvs_slice.toml``     ``signoff/kvs_slice_1g.toml``
+M8 and M9 straps                       1.6 um under the bump rows     2.0 um under the bump rows,
+                                       and columns                    plus edge and channel straps
+Scan chain tables                      the test note's, per part      the test note's, per part
+=====================================  =============================  =============================
+
+The request and response budgets (470 and 410 ps), the ring's 2.5 ns, the
+TAP and scan ports' 45% and the bump points are the same. The grade's grid
+adds a VSS strap on M8 along the south edge, a VDD strap along the north
+edge and M9 straps over four pin channels, all inside the block and on its
+own supply nets, so the bump points stay those of
+``signoff/kvs_slice.power.toml`` and the grade's routed layout rebuilds
+them unchanged. Its stated macro powers are 1000/850 of the 850 MHz part's,
+and its drop at BIST power is 1.54% of 0.63 V at SS (run 50).
+
+In the grade the chains run east and back west, so each ends near its
+``scan_out`` pin. Take the grade's chain tables and TEST bit position from
+the test note's section for the grade, not from the 850 MHz part's.
+
+The grade's timing views passed the integration check (``make
+PART=kvs_slice_1g views views-bad views-check views-check-bad``) on the
+layout of run 50, written on its sign-off extraction. Outside the listed
+ports every port agrees within 26.8 ps at the slow corner (``tdi`` setup)
+and 19.9 ps at the fast corner, and a model reads hold up to 11.2 ps
+optimistic. The listed differences are those of the 850 MHz part, with the
+1.000 ns bounds, except ``scan_out[0]`` setup, which differs by 46.7 ps at
+the slow corner and agrees within the tolerance at the fast one
+(``tests/cases/integration_top/listed_differences_kvs_slice_1g.tsv``).
+
 Eight slices on one chip
 ------------------------
 
