@@ -10,7 +10,7 @@ kvs_slice,exceptions,23
 kvs_slice,hold_slack_ns,0.00712
 kvs_slice,max_delays_ns,1.176
 kvs_slice,period_ns,1.176
-kvs_slice,power_mw,41.3354
+kvs_slice,power_mw,38.5037
 kvs_slice,setup_slack_ns,0.048902
 kvs_slice,synth_cells,40708
 kvs_slice,timed_endpoints,97336
