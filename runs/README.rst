@@ -59,6 +59,10 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 47   47_grade_first_route      6d2ab3d    global route  +41.6       0         +9.5         25        \-       \-           \-
 48   47_grade_first_route      ccaf002    sign-off      +29.1       0         +8.7         0         0        8,853        59,795
 49   47_grade_first_route      eb93ab9    placement     \-          \-        \-           \-        \-       \-           \-
+50   50_release_1_4            dacc1f0    sign-off      +32.1       0         +10.9        0         0        8,854        59,684
+51   50_release_1_4            dacc1f0    record        +32.1       0         +10.9        0         0        8,854        59,684
+52   50_release_1_4            2c654fd    release       +32.1       0         +10.9        0         0        8,854        59,684
+53   50_release_1_4            2c654fd    review draw   +32.1       0         +10.9        0         0        8,854        59,684
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -110,3 +114,9 @@ Rows 47 to 49 are the grade's first routes on release 1.2's grid: the
 global route that overflowed in the die margin (47), the routed layout and
 its first whole sign-off (48, slack from the sign-off), and the grid trials
 judged at placement by ``make ir-place`` (49).
+
+Rows 50 to 55 are release 1.4, the grade's first release, on its own grid,
+spare islands and chains: its sign-off (50), record (51), release bars
+(52) and review draw ``--seed 1`` (53), release 1.3 recorded again with the
+power corner at SS (54), and ``make signoff`` of both parts on a clean clone
+(55).

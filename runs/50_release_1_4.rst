@@ -1,0 +1,179 @@
+Runs 50 to 55: release 1.4, the 1 GHz grade signed off
+=======================================================
+
+The grade was built again from synthesis with the grid of run 49, the spare
+islands laid out by cell area (DR-23), the chains that return west and the
+margin blockage of run 47, and signed off. Its layout comes from the files
+of commit dacc1f0::
+
+    make PART=kvs_slice_1g final
+    signoff run signoff/kvs_slice_1g.toml --out build/signoff/kvs_slice_1g
+
+.. image:: images/50_grade_layout.png
+
+Layout
+------
+
+The placement put 58 spare islands (812 spare cells, 1.72% of the 47,079
+logic cells at placement) first where the reach needs them. The tree stage
+met setup by 6.0 ps and hold at FF by 8.0 ps in the flow's estimate, and the
+router's rounds ended with no overflow::
+
+    spares: 58 islands (6 narrow, 1.62 um wide), 812 spares, 1.72% of the logic cells
+    route: first global route has 0 overflows
+    route: final global routes, slow corner, worst setup slack 24.6 ps, total 0.0 ps, worst hold slack 37.5 ps
+    route: 0 router violations, 0 antenna violations
+
+The first try of the timing ECO on this base exposed two faults of its
+script. With the fill in the rows, the hold repair found no room (RSZ-9913)
+and took the detailed wires off 126 nets, which the ECO then left unrouted.
+With the fill taken out first, a 10 ps hold margin asked for 2,551 hold
+buffers and 10,302 rerouted nets, though the base met hold at FF by 4.4 ps
+in the flow's extraction. The script now takes the fill out, reroutes every
+net that a repair left without wires, and repairs hold to no margin (commit
+dacc1f0). It then found no cone within 10 ps of setup to swap and added 16
+cells::
+
+    eco: 0 cells swapped in place, 16 cells added or resized, 17 nets left without wires
+    eco: 16 instances added, 32 removed, 385 resized or moved, 193 nets rerouted
+    eco: after, slow corner, worst setup slack 35.3 ps, total 0.0 ps, worst hold slack 34.8 ps
+    eco: after, fast corner, worst setup slack 236.7 ps, total 0.0 ps, worst hold slack 4.4 ps
+
+The 32 removed and 385 moved instances are fill cells, which the ECO places
+again.
+
+Sign-off
+--------
+
+The whole sign-off took 20.6 minutes beside a coverage grading and passed
+every check but the record, which ``--record`` writes (run 51)::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  slack        96 of 96 items passed, 798 s
+    PASS  ir           2 of 2 items passed, 1039 s
+    PASS  clocks       44 of 44 items passed, 1226 s
+    SIGNOFF FAIL kvs_slice_1g (not signed off): 29 passed; failed: record
+
+=============================  ===========  ===========  ===========  ===========
+Slack (sign-off, run 50)       func         capture      bist         shift
+=============================  ===========  ===========  ===========  ===========
+Setup at SS                    +32.1 ps     +32.2 ps     +32.1 ps     +310.8 ps
+Hold at FF                     +10.9 ps     +10.9 ps     +10.9 ps     +10.9 ps
+=============================  ===========  ===========  ===========  ===========
+
+The grade has 40,705 logic cells from synthesis and 59,684 placed cells with
+the tree, repair, hold and spare cells (taps apart), 8,854 um2 of cell area
+(60.5% of the core), 813,869 um of signal wire and 664,815 vias, with no
+router marker and no DRC violation. No retiming in the RTL and no SLVT swap
+was needed: the SLVT cells, 4.4% of the cells, come from synthesis and the
+repairs.
+
+Static drop, before and after the grid
+--------------------------------------
+
+Power and drop at SS come from this sign-off, and at TT from the same
+layout with a temporary copy of the configuration whose ``[power]`` corner
+is TT (``--only power,ir``). Both are on the BIST workload over the March
+run, with the grade's stated macro powers.
+
+=====================  ==================  ==================  ==================
+Grade (BIST workload)  Run 48, SS          Run 50, SS          Run 50, TT
+=====================  ==================  ==================  ==================
+Power                  44.3 mW             44.7 mW             48.1 mW
+Leakage                1.94 mW             1.97 mW             1.60 mW
+Drop on VDD            11.8 mV (1.88%)     9.7 mV (1.54%)      10.1 mV (1.44%)
+Drop on VSS            11.0 mV (1.75%)     8.5 mV (1.35%)      8.6 mV (1.23%)
+=====================  ==================  ==================  ==================
+
+Percentages are of the corner's supply, 0.63 V at SS and 0.7 V at TT. The
+worst VSS pin is still at the south end of the channel between
+``u_key_mem_2`` and ``u_key_mem_3`` (373.3, 3.8 um), where the drop fell
+from 11.0 to 7.8 mV at run 48's worst pin. The worst VDD pin moved from the
+north end of the ``u_key_mem_0`` channel (11.8 mV in run 48, 9.1 mV now) to
+that of the ``u_key_mem_2`` channel (9.7 mV). The placement estimate of run
+49 read 12.2 mV on both rails for this grid, so it reads 1.26 times over on
+VDD and 1.43 times over on VSS here.
+
+The 850 MHz part, for comparison, on release 1.3's layout: 38.5 mW at SS
+(leakage 2.09 mW, VDD 12.4 mV or 1.97%, VSS 10.2 mV or 1.62%) and 41.3 mW at
+TT (leakage 1.62 mW, VDD 13.0 mV or 1.85%, VSS 10.3 mV or 1.47%).
+
+Record, release bars and review draw
+------------------------------------
+
+``signoff run signoff/kvs_slice_1g.toml --record`` (run 51) passed on the
+same layout in 22.8 minutes beside the project's checks and wrote the
+grade's 16 figures into ``runs/signoff.csv`` (commit 2c654fd)::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kvs_slice_1g: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``signoff run signoff/kvs_slice_1g.toml --release`` (run 52) then passed
+under the release bars at commit 2c654fd, in 20.6 minutes, with every figure
+within the record::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kvs_slice_1g: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The review draw ``signoff run signoff/kvs_slice_1g.toml --only mutants
+--seed 1`` (run 53) caught 27 of 30 mutants (90%) and 20 of 20 control
+mutants (100%), against 85% and 70%. Its survivors are those of release
+1.3's review draw after its fixes: 4 (the counters' clear condition), 8 (an
+issue entry of 8 or more, never reached with three requests in flight) and
+19 (bit 3 of the item stage's entry index). The bench is locked in this
+release, so no check was added for them.
+
+Test
+----
+
+The grade's test ran on its own netlists (commit 93ce046 for the grading):
+
+=======================================  ============================================================
+Item                                     Result
+=======================================  ============================================================
+Chains                                   16 of 755 to 756 flops, 2 lockup latches, each ending 26 to
+                                         117 um from the west edge
+Stuck-at coverage                        90.84% fault, 98.75% test, unused spares apart
+                                         (``make PART=kvs_slice_1g fault-coverage``, 20 minutes)
+Pattern set                              2,479 patterns, 18.774 ms at 100 MHz shift, 756 shift cycles
+                                         a load (``make PART=kvs_slice_1g scan-pattern-set``)
+Patterns through the routed netlist      2,479 of 2,479, 30,342,960 bits compared, 0 differ
+                                         (``make PART=kvs_slice_1g scan-patterns-all``)
+BIST at 1.0 ns, SS and FF delays         every macro passes, 0 timing-check violations
+                                         (``make PART=kvs_slice_1g test-procedure-sdf``)
+BIST fault location                      each planted fault read back by macro, row and bit
+=======================================  ============================================================
+
+The first run of the BIST procedure with SS delays at 1.0 ns passed every
+functional step but reported 1,570 timing-check violations, all between
+0.647 and 0.823 ns of simulated time. The clocks started at time 0, so the
+first ``clk`` edge reached the registers (0.5 ns plus 0.31 ns of insertion)
+while the power-up levels of time 0 were still rippling through the SS
+delays. At 1.176 ns the first edge comes after that. The procedure's
+power-up step now lets the levels settle 5 ns before it starts the clocks
+(``checks/test_procedure_tb.sv``). All clocks start together, so no phase
+between them changes.
+
+Project checks
+--------------
+
+``make PART=kvs_slice_1g signoff-checks CHECK_JOBS=4`` ran every project
+check on the grade but release 1.2's start check, which belongs to the
+850 MHz part. It took 24 minutes beside a sign-off run and failed two checks,
+which were then mended and passed:
+
+- ``views-check``: ``scan_out[0]``, listed as differing in setup, agreed
+  within 30 ps at the fast corner (-19.5 ps). The grade now has its own list
+  of differences, where that port is listed at the slow corner alone
+  (-46.7 ps), and its own check folder, since both parts had shared
+  ``build/views_check``.
+- ``test-procedure-sdf-bist_ss``: the start-up violations above.
+
+Figures of the checks: SLVT 4.4% of the 59,684 cells; ``clk`` register
+spread 36.4 ps at SS and 30.1 ps at FF against 40 ps, with hold +10.9 ps at
+FF (GR-4); route usage under 90% everywhere, fullest the key channels' M3 at
+79.2%; spares 812 in 58 islands, the farthest cell 23.92 um from a spare
+inverter; views within 26.8 ps of the flat block outside the 15 listed
+differences; functional power, scan shift, scan capture, reset, BIST and
+lock bound on the routed netlist, and the test note's tables and procedure,
+all passing with their bad cases.
