@@ -898,21 +898,21 @@ Spare cells
 
 A logic fix after the base layers are made must be built from cells that are
 already in the layout, with a change of metal and vias only. The layout
-therefore holds islands of spare cells, 55 in the 850 MHz part and 57 in the
+therefore holds islands of spare cells, 55 in the 850 MHz part and 58 in the
 1 GHz grade, each with the same mix:
 
 ========  ========================  ==========  ============  ===========
 Type      Cell                      Per island  850 MHz part  1 GHz grade
 ========  ========================  ==========  ============  ===========
-Inverter  ``INVx2_ASAP7_75t_R``     2           110           114
-Buffer    ``BUFx2_ASAP7_75t_R``     2           110           114
-NAND      ``NAND2x1_ASAP7_75t_R``   2           110           114
-NOR       ``NOR2x1_ASAP7_75t_R``    2           110           114
-AOI       ``AOI22x1_ASAP7_75t_R``   1           55            57
-OAI       ``OAI22x1_ASAP7_75t_R``   1           55            57
-XOR       ``XOR2x1_ASAP7_75t_R``    2           110           114
-Flop      ``DFFHQNx1_ASAP7_75t_R``  2           110           114
-Tie       ``TIELOx1_ASAP7_75t_R``   1           55            57
+Inverter  ``INVx2_ASAP7_75t_R``     2           110           116
+Buffer    ``BUFx2_ASAP7_75t_R``     2           110           116
+NAND      ``NAND2x1_ASAP7_75t_R``   2           110           116
+NOR       ``NOR2x1_ASAP7_75t_R``    2           110           116
+AOI       ``AOI22x1_ASAP7_75t_R``   1           55            58
+OAI       ``OAI22x1_ASAP7_75t_R``   1           55            58
+XOR       ``XOR2x1_ASAP7_75t_R``    2           110           116
+Flop      ``DFFHQNx1_ASAP7_75t_R``  2           110           116
+Tie       ``TIELOx1_ASAP7_75t_R``   1           55            58
 ========  ========================  ==========  ============  ===========
 
 The NAND, NOR, AOI and OAI gates build any function of up to four inputs in
@@ -922,8 +922,9 @@ The flops give an ECO two state bits an island. The sizes are the smallest
 that the flow's dont-use list allows. The 770 spare cells and 55 ties are
 825 of the 60,774 placed standard cells (1.36%, run 30), within the planned
 1 to 2%, and add 103 um\ :sup:`2` of cell area, 0.22 points of the core.
-In the 1 GHz grade the 798 spare cells are 1.69% of the 47,229 logic cells
-that ``make check-spares`` measures on the stitched placement.
+In the 1 GHz grade the 812 spare cells are 1.72% of the 47,079 logic cells
+at placement, and 1.38% of the 58,787 cells that ``make check-spares``
+measures on the routed layout (run 50).
 
 An ECO gate should find a spare of its type within about 25 um of where it is
 needed, and logic sits mostly in the central column, the pin channels and the
@@ -999,45 +1000,44 @@ The islands are placed in two steps:
    from the cell area to its nearest island, so the densest regions get
    them.
 
-``make PART=kvs_slice_1g place`` reports the result. The grade gets 54
-islands for the reach and 3 by cell area, 57 in all, of which 5 are narrow.
+``make PART=kvs_slice_1g place`` reports the result. The grade gets 58
+islands for the reach, after 4 pairs were merged, and none by cell area, of
+which 6 are narrow.
 The 850 MHz part keeps its strips, since the default of ``spare_layout`` is
 ``strips``.
 
-Until the grade is routed, you can check its stitched placement with::
-
-    make PART=kvs_slice_1g check-spares SPARES_DEF=build/kvs_slice_1g/3_3_stitch.def SPARES_OPTIONS=--hold-reach
-
-The grade has no metal change yet, so the check takes no edit list. It reads
-the grade's own revision values, IDCODE version 0x1 and ID revision byte
-0x81 (``flow/parts/kvs_slice_1g.mk``). No cell lies beyond 25 um of a spare
-of any type along x and y. The largest distances are these:
+``make PART=kvs_slice_1g check-spares`` checks the routed grade with
+``--hold-reach``. The grade has no metal change, so the check takes no edit
+list, and it reads the grade's own revision values, IDCODE version 0x1 and
+ID revision byte 0x81 (``flow/parts/kvs_slice_1g.mk``). On the routed layout
+of run 50 no cell lies beyond 25 um of a spare of any type along x and y,
+the tree, repair and hold buffers included. The largest distances are
+these:
 
 ==========  ================  =====================
 Type        Largest (um)      99th percentile (um)
 ==========  ================  =====================
-Inverter    23.81             20.76
-Buffer      23.03             20.52
-NAND        22.81             20.39
-NOR         22.65             20.01
-AOI         23.57             20.82
-OAI         23.19             20.79
-XOR         22.28             20.28
-Flop        23.25             20.74
+Inverter    23.92             20.87
+Buffer      23.14             20.57
+NAND        23.57             20.44
+NOR         22.68             19.93
+AOI         23.76             20.93
+OAI         23.65             20.76
+XOR         23.36             20.11
+Flop        23.54             20.60
 ==========  ================  =====================
 
-The same check at commit c334ea1, where the grade still had the strips, found
-369 cells beyond 25 um of a spare inverter and the farthest at 28.49 um. The
-islands are added after the repair of global placement, so the worst setup
-slack of the placed and stitched grade stayed at -159.8 ps and -187.0 ps.
+On the grade's stitched placement with the strips (commit c334ea1's files)
+the check found 369 cells beyond 25 um of a spare inverter, the farthest at
+28.49 um. The islands are added after the repair of global placement, so
+they leave its timing alone: in that build the worst setup slack of the
+placed and stitched grade was -159.8 ps and -187.0 ps with either layout.
 
-The reach step serves the cells that global placement made. At the tree
-stage (``make PART=kvs_slice_1g cts``, checked with ``SPARES_DEF`` set to
-``build/kvs_slice_1g/4_1_cts.def``) one cell that the stage's timing repair
-added lies beyond 25 um of every type, 28.03 um from the nearest AOI. Every
-other cell is still within 25 um. It is open whether the routed grade
-passes with ``--hold-reach``. If it does not, the reach step can also take
-the free places near the placed cells.
+The reach step serves the cells that global placement made, with 1.5 um of
+margin for the cells that later stages add. In a build before the grade's
+grid and chains changed, one repair buffer of the tree stage lay 28.03 um
+from the nearest AOI. On the routed layout of run 50 every cell is within
+reach.
 
 Every spare input and the D pin of each spare flop hang on the island's tie
 cell (net ``spare_NN_low``), not on the supply rails, so that a metal change

@@ -60,8 +60,8 @@ Hold slack at FF               +8.7 ps      +8.7 ps      +8.7 ps      +8.7 ps
 
 Power on the BIST workload at SS was 44.3 mW (macros 28.9 mW, leakage
 1.94 mW), and the static drop 11.8 mV on VDD (1.88% of 0.63 V) and 11.0 mV
-on VSS (1.75%). The grade had 40,705 logic cells, 59,795 placed cells with
-the taps and spares, and a cell area of 8,853 um2.
+on VSS (1.75%). The grade had 40,705 logic cells from synthesis, 59,795
+placed cells (taps apart) and a cell area of 8,853 um2.
 
 The only failures were the generated feed points, whose header line named
 the grade's build folder (commit b242e5e names none), and the record, which

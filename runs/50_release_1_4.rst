@@ -63,7 +63,7 @@ Hold at FF                     +10.9 ps     +10.9 ps     +10.9 ps     +10.9 ps
 
 The grade has 40,705 logic cells from synthesis and 59,684 placed cells with
 the tree, repair, hold and spare cells (taps apart), 8,854 um2 of cell area
-(60.5% of the core), 813,869 um of signal wire and 664,815 vias, with no
+(the sign-off gives 60.5% utilisation), 813,869 um of signal wire and 664,815 vias, with no
 router marker and no DRC violation. No retiming in the RTL and no SLVT swap
 was needed: the SLVT cells, 4.4% of the cells, come from synthesis and the
 repairs.
@@ -93,6 +93,12 @@ north end of the ``u_key_mem_0`` channel (11.8 mV in run 48, 9.1 mV now) to
 that of the ``u_key_mem_2`` channel (9.7 mV). The placement estimate of run
 49 read 12.2 mV on both rails for this grid, so it reads 1.26 times over on
 VDD and 1.43 times over on VSS here.
+
+The central column (x 194 to 272 um) between the two macro groups, which
+held 48% of the cell area in release 1.2 (DR-23), lies under bump columns
+of both rails 25 um apart. Its worst drop stayed under that of the channel
+ends, 9.8 mV on VDD and 7.9 mV on VSS in run 48 and 7.2 and 7.1 mV in run
+50, so it got no strap of its own.
 
 The 850 MHz part, for comparison, on release 1.3's layout: 38.5 mW at SS
 (leakage 2.09 mW, VDD 12.4 mV or 1.97%, VSS 10.2 mV or 1.62%) and 41.3 mW at
@@ -177,3 +183,23 @@ inverter; views within 26.8 ps of the flat block outside the 15 listed
 differences; functional power, scan shift, scan capture, reset, BIST and
 lock bound on the routed netlist, and the test note's tables and procedure,
 all passing with their bad cases.
+
+Release 1.3 at SS
+-----------------
+
+Judged at SS, release 1.3's BIST power (38.50 mW) lies 6.9% under the
+record's 41.34 mW, which was measured at TT, and the record allows 2%. Its
+layout, rebuilt byte for byte on main, was therefore signed off whole with
+``signoff run signoff/kvs_slice.toml --record`` at commit cbdf54e (run 54),
+in 20.6 minutes beside the grade's CI run. It passed 30 checks, ``frozen``
+among them, and the record changed in that figure alone::
+
+    PASS  frozen       11 of 11 items passed, 326 s
+    PASS  slack        96 of 96 items passed, 833 s
+    SIGNOFF PASS kvs_slice: 30 passed; not applicable: antenna, levels, faults, record
+
+    -kvs_slice,power_mw,41.3354
+    +kvs_slice,power_mw,38.5037
+
+Setup stays +48.9 ps at SS and hold +7.1 ps at FF, and the drop at SS is
+1.97% on VDD (12.4 mV) and 1.62% on VSS.
