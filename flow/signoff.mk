@@ -47,14 +47,15 @@ signoff-checks: final_views $(CELL_MODELS)
 	echo "signoff-checks: every check passed in $$(( $$(date +%s) - start )) s"
 
 # Report each tree's insertion and skew at both corners on the sign-off's extraction, and hold clk to its budget
+# The folder goes to the session on its command line, not by export, which would carry one part's extraction
+# into the make of the other part under make signoff.
 CLOCK_SPEF_DIR    ?= $(SIGNOFF_OUT)/parasitics
 CLOCK_SKEW_BUDGET ?= 40
-export CLOCK_SPEF_DIR CLOCK_SKEW_BUDGET
 
 check-clocks: final_views
 	$(call need_file,clocks,$(CLOCK_SPEF_DIR)/SS.spef)
 	$(call need_file,clocks,$(CLOCK_SPEF_DIR)/FF.spef)
-	$(CHECK_PNR_RUN) flow/clock_check.tcl > $(LOG_DIR)/clock_check.log 2>&1 || { tail -n 20 $(LOG_DIR)/clock_check.log; echo "clocks: FAIL, see $(LOG_DIR)/clock_check.log"; exit 1; }
+	CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_SKEW_BUDGET=$(CLOCK_SKEW_BUDGET) $(CHECK_PNR_RUN) flow/clock_check.tcl > $(LOG_DIR)/clock_check.log 2>&1 || { tail -n 20 $(LOG_DIR)/clock_check.log; echo "clocks: FAIL, see $(LOG_DIR)/clock_check.log"; exit 1; }
 	@grep '^clocks: ' $(LOG_DIR)/clock_check.log
 	@echo "clocks: every tree reaches its registers at both corners, and clk is within its skew budget"
 
