@@ -1,5 +1,5 @@
-Runs 50 to 55: release 1.4, the 1 GHz grade signed off
-=======================================================
+Runs 50 to 56: release 1.4, the 1 GHz grade signed off
+========================================================
 
 The grade was built again from synthesis with the grid of run 49, the spare
 islands laid out by cell area (DR-23), the chains that return west and the
@@ -203,3 +203,26 @@ among them, and the record changed in that figure alone::
 
 Setup stays +48.9 ps at SS and hold +7.1 ps at FF, and the drop at SS is
 1.97% on VDD (12.4 mV) and 1.62% on VSS.
+
+make signoff on a clean clone
+-----------------------------
+
+``make signoff`` now builds, signs off and checks both parts in turn. Its
+first clean-clone run (run 55, commit 0c7b579) took 66.5 minutes on the
+15-core machine with nothing else running. It rebuilt release 1.2's start
+and release 1.3's layout byte for byte (DEF, GDS and database md5 1ce1bbb5,
+98395178 and 613ce2c1) and the grade's layout byte for byte as run 50 (DEF,
+GDS and database md5 e7877cfd, bda42212 and 4938975d). Both sign-offs gave
+SIGNOFF PASS, and the 850 MHz part's 19 checks passed in 816 s. Of the
+grade's 17 checks, ``check-clocks`` alone failed::
+
+    clocks: clk      slow  11407 registers, insertion min  213.8 max  325.9 mean  269.5 ps, skew 112.1 ps
+    Error: clock_check.tcl, 22 clocks: clk skew 112.1 ps at the slow corner is over the budget of 40.0 ps
+
+Its log named ``build/signoff/kvs_slice/parasitics/SS.spef``: the first
+part's make had exported ``CLOCK_SPEF_DIR``, and the grade's make, started
+from it, kept that value. On the grade's own extraction the same check reads
+36.4 ps. The folder now goes to the check on its command line (commit
+eee2a75), and the check then passed in the clone of run 55.
+
+RUN56

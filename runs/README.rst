@@ -63,6 +63,9 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 51   50_release_1_4            dacc1f0    record        +32.1       0         +10.9        0         0        8,854        59,684
 52   50_release_1_4            2c654fd    release       +32.1       0         +10.9        0         0        8,854        59,684
 53   50_release_1_4            2c654fd    review draw   +32.1       0         +10.9        0         0        8,854        59,684
+54   50_release_1_4            cbdf54e    record        +48.9       0         +7.1         0         0        8,914        68,324
+55   50_release_1_4            0c7b579    make signoff  +32.1       0         +10.9        0         0        8,854        59,684
+56   50_release_1_4            eee2a75    make signoff  +32.1       0         +10.9        0         0        8,854        59,684
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -115,8 +118,10 @@ global route that overflowed in the die margin (47), the routed layout and
 its first whole sign-off (48, slack from the sign-off), and the grid trials
 judged at placement by ``make ir-place`` (49).
 
-Rows 50 to 55 are release 1.4, the grade's first release, on its own grid,
+Rows 50 to 56 are release 1.4, the grade's first release, on its own grid,
 spare islands and chains: its sign-off (50), record (51), release bars
 (52) and review draw ``--seed 1`` (53), release 1.3 recorded again with the
 power corner at SS (54), and ``make signoff`` of both parts on a clean clone
-(55).
+(55, whose grade clock check read the other part's extraction, and 56).
+Rows 55 and 56 give the grade's figures; the 850 MHz part's are those of row
+54.
