@@ -225,4 +225,17 @@ from it, kept that value. On the grade's own extraction the same check reads
 36.4 ps. The folder now goes to the check on its command line (commit
 eee2a75), and the check then passed in the clone of run 55.
 
-RUN56
+The second clean-clone run (run 56, commit eee2a75) passed whole in 61.5
+minutes (3,687 s), with nothing else running, and rebuilt the same three
+layouts byte for byte::
+
+    start: PASS, the rebuilt DEF, database and GDS are release 1.2's byte for byte
+    SIGNOFF PASS kvs_slice: 30 passed; not applicable: lock, antenna, levels, faults
+    signoff-checks: every check passed in 702 s
+    SIGNOFF PASS kvs_slice_1g: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    clocks: clk skew 36.4 ps at the slow corner, budget 40.0 ps
+    signoff-checks: every check passed in 689 s
+    signoff: kvs_slice kvs_slice_1g built, signed off and checked in 3687 s
+
+The clone has no lock beside it, so ``lock`` was not applicable there; the
+lock passes on main (runs 52 and 54).
