@@ -68,6 +68,126 @@ router marker and no DRC violation. No retiming in the RTL and no SLVT swap
 was needed: the SLVT cells, 4.4% of the cells, come from synthesis and the
 repairs.
 
+Worst paths
+-----------
+
+The paths behind the slack table come from the path reports of run 52
+(``timing/<mode>/SS/setup.rpt`` and ``timing/<mode>/FF/hold.rpt`` of its
+sign-off folder). Run 52 signed off the same layout, and its reports are
+those of run 50 byte for byte. A report holds the five worst paths of each
+path group.
+
+==========  ===============  =============================  ==========  ==========
+Setup, SS   Startpoint       Endpoint                       Group       Slack
+==========  ===============  =============================  ==========  ==========
+func        ``scan_in[0]``   ``u_tap.ir_shift[3]``, pin SI  path delay  +32.1 ps
+capture     ``scan_in[0]``   ``u_tap.ir_shift[3]``, pin SI  path delay  +32.2 ps
+bist        ``scan_in[0]``   ``u_tap.ir_shift[3]``, pin SI  path delay  +32.1 ps
+shift       ``u_tap.tdo``    ``tdo``                        tck         +310.8 ps
+==========  ===============  =============================  ==========  ==========
+
+In func, capture and bist the worst path runs from ``scan_in[0]`` to the
+first flop of chain 0, a ``tck`` flop of the TAP. It is timed by the bound of
+one core period on crossings from ``clk`` to ``tck``
+(``constraints/crossings.tcl``), and it starts at the scan ports' budget of
+450 ps (``constraints/ports.tcl``), counted from the clock's arrival at the
+reference flop ``u_core.u_hash.s1_request[120]``. The bound ignores the
+capture clock's arrival, so nothing offsets the launch side's. In shift the
+worst path is ``tdo``, launched on the falling edge of ``tck`` and given half
+of the 10 ns shift period, of which the output budget takes 4.5 ns.
+
+Hold at FF is worst in every mode on one scan hop in bank 2 of the write
+buffer, from ``u_core.u_write_buffer.g_bank[2].g_entry[3].stored_data[47]``
+to pin SI of ``g_entry[0].stored_data[9]`` (group clk, +10.9 ps).
+
+The table splits each setup path over its window. The reports list output
+pins only, so the line of a cell holds the wire into that cell as well as
+the cell's own delay. The split therefore counts as wire only the last net,
+into the endpoint pin, and the wires between cells fall in the cells'
+share, which also holds a flop's clock-to-output. Macro access would be the
+line of a macro's clock-to-output arc, and none of these paths passes a
+macro. The middle column is the worst path of group clk, from
+``req_valid`` to the clock gate of ingress entry 2, in the same reports.
+
+==================================  =====================  =====================  =====================
+Part of the window                  ``scan_in[0]`` to the  ``req_valid`` to an    ``tdo`` in shift
+                                    TAP                    ingress clock gate
+==================================  =====================  =====================  =====================
+Window                              1,000 ps               1,000 ps               5,000 ps
+Clock arrival, launch less capture  337.1 ps (33.7%)       204.0 ps (20.4%)       8.1 ps (0.2%)
+Port budget outside the block       450.0 ps (45.0%)       470.0 ps (47.0%)       4,500.0 ps (90.0%)
+Port drive                          20.3 ps (2.0%)         11.5 ps (1.2%)         \-
+Macro access                        0                      0                      0
+Cells                               130.3 ps (13.0%)       178.2 ps (17.8%)       145.2 ps (2.9%)
+Wires                               0.1 ps (0.0%)          5.7 ps (0.6%)          0.9 ps (0.0%)
+Setup time and uncertainty          30.1 ps (3.0%)         90.0 ps (9.0%)         35.0 ps (0.7%)
+Slack                               32.1 ps (3.2%)         40.5 ps (4.1%)         310.8 ps (6.2%)
+==================================  =====================  =====================  =====================
+
+The hold path has no cell and no macro. Its data path is the launch flop's
+clock-to-output of 39.3 ps and 0.2 ps of wire. Against it stand 28.6 ps: the
+capture flop's clock arrives 32.3 ps after the launch flop's, since each
+entry has its own clock gate, less 16.1 ps of common-path pessimism, plus
+8.0 ps of uncertainty and a hold time of 4.4 ps.
+
+The reports give the stages of five paths a group only. The next paths of
+other kinds therefore come from the slack of each endpoint, which the
+sign-off writes beside the reports (``timing/func/SS/sta.tsv`` of run 52),
+and they have no split. Bist reads the same, and capture within 0.2 ps.
+
+=============================================  ===============================================  =========
+Startpoint, func at SS                         Endpoint                                         Slack
+=============================================  ===============================================  =========
+``scan_in[1]``                                 ``u_ring_node.u_response_queue.entries[3][9]``   +37.9 ps
+``req_valid``                                  ``u_core.u_ingress.g_entry[2].u_gate.u_icg``     +40.5 ps
+``u_bucket_mem_1``, pin ``rd_out[107]``        ``u_core.u_item.s5_lookup[128]``                 +76.3 ps
+``u_key_mem_1.u_collar.group_found_q[2]``      ``u_key_mem_1.u_collar.first_bit[1]``            +83.7 ps
+``u_core.u_hash.s2_chunk_crc[32]``             ``u_core.u_issue.s3_match[3]``                   +101.3 ps
+=============================================  ===============================================  =========
+
+The first row is the ``ring_clk`` head of chain 1 under the crossing bound,
+like ``scan_in[0]``. On the bucket macro's path the macro access alone is
+218 ps in the macro's Liberty view, or 239.8 ps with the late derate of 1.10
+that ``constraints/environment.tcl`` puts on the macros, 24.0% of the
+period. The worst paths out of the other eleven macros have more than 160 ps
+of slack.
+
+What limits the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade is held by its port budgets, not by the macros or the logic
+between registers. Before the block's own cells begin, the budget outside
+the block and the clock arrival take 78.7% of the period on the scan path
+and 67.4% on the request path. Of the scan path's 130.4 ps of cells and
+wires, two hold buffers (``hold17526`` and ``hold17748``) take 74.2 ps. They
+keep the hold of ``scan_in[0]`` in shift (+19.6 ps at FF in run 52), so
+they cannot simply go. The ingress clock gates sit near the root of the
+tree, and their clock arrives at 133.1 ps, 204.0 ps ahead of the reference
+flop's.
+
+Read at a shorter period on the same layout, as arithmetic on these figures
+and not a run, the paths run out in this order. The request budget is fixed
+at 470 ps (GR-3), so that path's slack falls picosecond for picosecond and
+reaches 0 at about 959 ps. The scan budget is 45% of the period, so the
+scan path's slack falls 0.55 ps a picosecond and reaches 0 at about 942 ps.
+The bucket macro's path reaches 0 at about 924 ps and the key collar's at
+about 916 ps. The request port therefore limits a faster grade first, near
+1.04 GHz. Hold does not depend on the period.
+
+For a faster grade, these would be tried next (none has been tried):
+
+- Clone each ingress entry's clock gate down the tree toward its flops, so
+  that the gate's clock arrives later and its enable gains up to the 204 ps
+  by which it now leads the reference flop.
+- Head chains 0 and 1 with ``clk`` flops, so that ``scan_in[0]`` and
+  ``scan_in[1]`` meet the scan port budget against ``clk`` as chains 2 to 15
+  do, in place of the crossing bound. In the grade's chain list
+  (``scan_chains.txt`` of this layout) chain 1 holds 708 ``clk`` flops after
+  its 49 ``ring_clk`` flops, and chain 0 holds none.
+- Then the first register paths: out of the bucket macros into the item
+  stage, where the macro access takes 24% of the period, and the key
+  collars' first-bit encoders.
+
 Static drop, before and after the grid
 --------------------------------------
 
