@@ -109,6 +109,62 @@ issue-stage path is among the 20 worst.
 When S3 does not issue, S0 to S2 hold their contents through clock gates, so
 the stall does not fan out to 2,000 flop enables.
 
+Both released layouts, release 1.3 of the 850 MHz part and release 1.4 of
+the grade, have a known weakness in allocation. S3 takes the lowest free
+entry, and at most three entries are live when it allocates, so it never
+allocates above entry 3. Entries 4 to 15, with their bucket registers and
+comparators, never serve a request. The function is correct, but no
+testbench run reaches those entries, so mutants in them survive (survivors
+8 and 18 of run 22's review draw, 8 and 19 of runs 37 and 53), and twelve of
+the 16 entries buy nothing (DR-25).
+
+The next full-layer revision is to allocate by a pointer. A 4-bit register
+names the next entry and steps by one, from 15 back to 0, each time a writer
+issues. A writer issues only when the entry under the pointer is free, takes
+the pointer as its entry number, and sets the entry that the pointer's
+decode selects. The pipeline keeps request order, so entries free in the
+order in which they were taken, and with at most three live the entry under
+the pointer is always free. No writer then waits for the pointer, and every
+entry serves in turn. The search for the lowest free entry also leaves
+the issue path: the entry number comes straight from a register, and the
+free test reads the one valid bit that the pointer selects in place of an OR
+over all 16.
+
+The effect below is an estimate, counted from the RTL (``rtl/kvs_issue.sv``)
+and not built. The issue unit has 1,766 cells with 589 flops in the grade's
+synthesis and 1,763 in the 850 MHz part's (``synth_by_unit.txt`` of each
+build).
+
+=====================================  ============================================  ==============
+Part of the change                     Cells                                         Estimate
+=====================================  ============================================  ==============
+Lowest-free search, removed            16-entry priority search, 4-bit encoder of    about -30
+                                       its result, OR of the free bits
+Pointer, added                         4 scan flops, a 4-bit increment with its      about +15
+                                       enable and reset
+Decode and free test, added            4-to-16 decode, 16-to-1 select of the valid   about +35
+                                       bits
+Net                                    about 1% of the issue unit, under 0.1% of     about +20
+                                       the grade's 40,705 logic cells
+=====================================  ============================================  ==============
+
+The worst S2 to S3 lock check path runs from the hash stage through the
+fold of the bucket index and its compare with each entry into the match
+register: ``u_core.u_hash.s2_chunk_crc[32]`` to
+``u_core.u_issue.s3_match[3]`` at +101.3 ps in the grade (func mode at SS,
+run 52) and ``s2_chunk_crc[4]`` to ``s3_match[5]`` at +180.1 ps in the
+850 MHz part (run 46). The pointer leaves that compare as it is, so the
+estimate for this path is no change beyond what a new layout moves. Into the
+same register, and into the table's valid bits and bucket enables, the
+allocation then ANDs the issue decision with a decode of a register in
+place of the search's result, which has more gate levels. Those endpoints
+are worst from the S6 holder's entry number, not from the search
+(``table_valid[4]`` at +165.8 ps and ``table_bucket[4]`` at +169.2 ps in the
+grade, run 52), so their slack is not expected to move either. The change is
+for a new full-layer layout of either part, and it must pass the pipeline and
+workload runs, ``make lock-bound`` and ``make model`` with the lock-wait
+counts unchanged, and a review draw that catches survivors 8 and 19.
+
 Bucket lookup
 ~~~~~~~~~~~~~
 
