@@ -415,3 +415,71 @@ The review of the 1 GHz grade adds five rows.
      - Tap, ring and reset runs of the testbench on both design files.
        ``make bench-defines-bad``, in which the bench build fails without
        the defines.
+
+The review of release 1.4 adds four rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-24
+     - A test program takes the grade's figures from the test note. Its list
+       of limits says that the grade has no routed netlist, SDF run or
+       pattern set yet, and its section on scan patterns gives the 850 MHz
+       part's set alone, while run 50 made the grade's set (2,479 patterns,
+       18.774 ms at 100 MHz shift) and passed it through the grade's routed
+       netlist.
+     - medium
+     - The note gives each part's stuck-at figures and at-speed figures side
+       by side, and its list of limits says what each part has.
+     - ``make test-procedure`` and ``make test-note-tables``, each with
+       ``PART=kvs_slice_1g`` for the grade, and ``make atspeed-pattern-set``
+       for the at-speed figures.
+   * - DR-25
+     - S3 takes the lowest free in-flight entry, and at most three entries
+       are live when it allocates, so it never allocates above entry 3.
+       Entries 4 to 15 and their comparators never serve a request, and the
+       mutants in them survive (survivors 8 and 18 in run 22, 8 and 19 in
+       runs 37 and 53).
+     - low
+     - None in the released layouts. The next full-layer revision allocates
+       by a pointer that steps through all 16 entries, which keeps the free
+       search off the issue path and puts every entry to use
+       (``doc/spec.rst``, section "Issue and in-flight table", with its
+       estimate).
+     - Review draws of runs 22, 37 and 53. With the fix, the pipeline and
+       workload runs, ``make lock-bound``, ``make model`` and a review draw
+       that catches survivors 8 and 19.
+   * - DR-26
+     - Run 50's record gives the grade's slack by mode but names no path, so
+       it does not show whether the macros, the cells, the wires or the port
+       budgets set the 32.1 ps, or what a faster grade would have to change.
+     - low
+     - The record names the worst setup path at SS and hold path at FF of
+       each mode, with group and slack, splits each setup path into macro
+       access, cells and wires, and says what limits the grade and what
+       would be tried next.
+     - ``runs/50_release_1_4.rst``, section "Worst paths", from the path
+       reports of run 52, which are run 50's byte for byte.
+   * - DR-27
+     - With an at-speed set beside the stuck-at set, the README's test rows
+       and the test note can easily call verified, or tested at speed, logic
+       that neither set reaches. The stuck-at set captures with one slow
+       pulse, and the at-speed set gives ``ring_clk`` and ``tck`` no pulse,
+       does not target their faults or the receiving side of a crossing,
+       compares no primary output after capture, and leaves the macros' own
+       timing to BIST.
+     - medium
+     - A result is said to be tested at speed only where the at-speed set
+       reaches it, and every test row names the set, procedure or run that
+       gives it. The README and the release notes keep to this, and the test
+       note's wording follows with its at-speed figures.
+     - ``make atspeed-coverage``, ``atspeed-pattern-set``,
+       ``atspeed-patterns-all``, ``atspeed-patterns-sdf-ss`` and
+       ``atspeed-patterns-sdf-ff`` for each part, and ``make
+       test-procedure`` and ``make test-note-tables`` for the note.
