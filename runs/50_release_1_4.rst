@@ -178,7 +178,7 @@ For a faster grade, these would be tried next (none has been tried):
 
 - Clone each ingress entry's clock gate down the tree toward its flops, so
   that the gate's clock arrives later and its enable gains up to the 204 ps
-  by which it now leads the reference flop.
+  by which it now comes ahead of the reference flop.
 - Head chains 0 and 1 with ``clk`` flops, so that ``scan_in[0]`` and
   ``scan_in[1]`` meet the scan port budget against ``clk`` as chains 2 to 15
   do, in place of the crossing bound. In the grade's chain list
