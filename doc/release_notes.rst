@@ -1,0 +1,301 @@
+Release notes
+=============
+
+Two parts are built from this repository: the 850 MHz part ``kvs_slice``,
+whose current release is 1.3, and the 1 GHz grade ``kvs_slice_1g``, whose
+current release is 1.4. Each section below says what a release changed, how
+it was signed off and what it closed, newest first. The README gives both
+parts' current figures and what stays open, and ``runs/`` holds the record
+of each run named here.
+
+Release 1.4, the 1 GHz grade
+----------------------------
+
+Release 1.4 is the grade's first release, at commit eee2a75 (runs 47 to 56).
+The grade is the 850 MHz part's function cycle for cycle, laid out afresh
+with ``clk`` at 1.000 ns. No RTL change and no added stage was needed. Its
+layout keeps release 1.2's floorplan and has its own grid, chains, spares
+and last stage:
+
+- the M8 and M9 grid designed from where the current flows, with straps
+  along the die edges that the bump rows leave far away, 2.0 um straps and
+  M9 straps over the pin channels (run 49), which took the drop at SS from
+  11.8 to 9.7 mV on VDD and from 11.0 to 8.5 mV on VSS (runs 48 and 50),
+- chains that run east and return west, so that each ends near its
+  ``scan_out`` pin on the west edge,
+- spare islands laid out by cell area, first where the reach needs them
+  (DR-23), with no cell beyond 23.9 um of a spare of any type,
+- signal wires kept out of M2 and M3 in the die margins, which had
+  overflowed (run 47),
+- a timing ECO on the routed base as its last stage (``eco/grade_timing.tcl``).
+
+Sign-off
+~~~~~~~~
+
+The grade's layout (run 50) passed the whole sign-off but the record, and
+then ``signoff run signoff/kvs_slice_1g.toml --record`` (run 51, commit
+2c654fd's record) and ``--release`` (run 52) both gave SIGNOFF PASS, the
+latter under the release bars with every figure within the record. The
+review draw ``--only mutants --seed 1`` passed (run 53). Every project check
+of ``make PART=kvs_slice_1g signoff-checks`` passed on the routed layout
+(release 1.2's start check excepted, which is the 850 MHz part's), two of
+them after the fixes that run 50 records.
+
+Release 1.3's layout, rebuilt byte for byte on main, was signed off again
+with the power corner at SS: ``signoff run signoff/kvs_slice.toml
+--record`` gave SIGNOFF PASS at commit cbdf54e (run 54), with 30 checks
+passed, ``frozen`` judged against the rebuilt release 1.2, and every figure
+as before but the BIST power, now 38.50 mW at SS where the record held
+41.34 mW at TT.
+
+``make signoff`` on a clean clone of commit eee2a75 built, signed off and
+checked both parts in 61.5 minutes (3,687 s) on the 15-core machine (run
+56). It rebuilt release 1.2's start and release 1.3's layout byte for byte,
+and the grade's layout byte for byte as run 50 (DEF, GDS and database md5
+e7877cfd, bda42212 and 4938975d). Both sign-offs gave SIGNOFF PASS, the
+850 MHz part's 19 checks passed in 702 s and the grade's 17 in 689 s. Later
+commits change only documents and records.
+
+``make ci`` passed in a clean clone with an empty HOME at commit cbdf54e in
+19 minutes 28 seconds, beside a whole sign-off run.
+
+The grade's worst paths, what limits it and what a faster grade would try
+next are in ``runs/50_release_1_4.rst`` (section "Worst paths"). The review
+of release 1.4 added DR-24 to DR-27 to ``doc/design_review.rst``.
+
+Closed
+~~~~~~
+
+- The 1 GHz grade routed at 1.000 ns on release 1.2's floorplan and signed
+  off: SIGNOFF PASS on the layout of run 50 with every check but the
+  record, which ``--record`` then wrote (run 51, SIGNOFF PASS), and the
+  release bars (run 52). Every mode meets setup at SS and hold at FF.
+- The static drop judged at SS, 0.63 V, in both configurations
+  (``[power] corner = "SS"``), with each part's power, leakage and drop per
+  rail at SS beside TT. Release 1.3 meets 2.4% at SS (1.97%), so its grid
+  stays.
+- The cause of the grade's drop, read from the sign-off's per-segment
+  currents: the M8 bump rows next to the feed points, the M7 straps down to
+  the die edges that the bump rows leave 35 to 44 um away, and the thin M5
+  and M6 mesh in the pin channels. The grid was designed at those causes,
+  with a before-and-after table by rail (runs 48 to 50).
+- The placement estimate ``make ir-place`` calibrated on the sign-off: it
+  reads 1.26 times over on VDD and 1.43 times over on VSS on the grade's
+  grid, and 1.36 and 1.69 times over on release 1.2's (runs 49 and 50).
+- The grade's spares by DR-23: 58 islands, 812 spares (1.38% of the routed
+  cells), no cell beyond 23.92 um of a spare of any type (``make
+  PART=kvs_slice_1g check-spares``, which holds the reach for the grade).
+- The grade's test: 16 chains of 755 to 756 flops stitched by placement with
+  2 lockup latches, each ending near its ``scan_out`` pin, scan shift and
+  all 2,479 stuck-at patterns through the routed netlist's chains without
+  delays, BIST at 1.0 ns on the routed netlist with SS and FF delays, every
+  macro passing and an injected fault located by macro, address and bit,
+  stuck-at coverage and the pattern set (run 50).
+- The test note covers both parts: chain tables and TEST bit 0 generated
+  from each part's chain list, IDCODE and ID, the TAP instructions, the BIST
+  readout timing at 850 MHz and 1 GHz, and how long ``scan_en`` must settle
+  low before the first capture pulse (one shift period, 10 ns), held by the
+  procedure's capture step. The 850 MHz part's TEST bit 0 is flop 128 of
+  chain 5. The note had given chain 6, position 526, a position from
+  release 1.1.
+- The grade's hand-off views with ``make views`` and ``make views-check``
+  (own folder and listed differences), and the integration notes on how the
+  two parts differ and how each is built.
+- Every project check of ``make signoff-checks`` on the grade's routed
+  layout, release 1.2's start check excepted, which belongs to the 850 MHz
+  part.
+- The 850 MHz part at the release commit: ``make check-start`` byte for byte
+  and its sign-off with the power corner at SS (run 54).
+- ``make signoff`` builds, signs off and checks both parts from a clean
+  checkout (run 56).
+
+Release 1.3, STATUS bit 4 by metal
+----------------------------------
+
+Release 1.3 of the 850 MHz part, at commit d18dbf9, is a change of metal and
+vias alone on release 1.2's routed layout. It adds STATUS bit 4, "BIST
+failed", so that whatever polls STATUS over the control ring learns the
+outcome of a BIST run without a test controller on the TAP (DR-22), and it
+moves the revision to 2 (IDCODE 0x24B56001, ID 0x4B565302). The edit wires
+61 of the 770 spare cells into the new bit and moves four revision pairs. No
+cell is added, removed, resized or moved, the clock trees and supply layers
+stay, and the masks M1 to M7 and V1 to V6 change (run 37).
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/kvs_slice.toml --release`` gave SIGNOFF PASS under the
+release bars at commit d18dbf9 (run 40), with 31 checks passed and its
+figures within the record that ``--record`` wrote at commit baaf02b (run
+39). ``make signoff`` on a clean clone of commit 5e1d93b rebuilt release
+1.2's layout and the edit byte for byte (the DEF, database and GDS of run
+37), gave SIGNOFF PASS and passed all 19 project checks in 45 minutes on the
+15-core machine, with other runs beside it (run 37). ``make ci`` passed in a clean
+clone with an empty HOME in 8.1 minutes at commit dcb1081 and in 9.8
+minutes at d18dbf9.
+
+After the testbench changed to serve the 1 GHz grade, ``make check-start``
+and ``make final`` rebuilt release 1.2's start and release 1.3's layout byte
+for byte, and ``signoff run signoff/kvs_slice.toml`` gave SIGNOFF PASS on it
+at commit 33bab15 (run 46), with 31 checks passed and every figure as
+recorded.
+
+Not checked on the edited layout: the open ATPG package, and delay faults.
+
+Closed
+~~~~~~
+
+- STATUS bit 4 and revision 2 by a metal-only edit of release 1.2's layout,
+  signed off as the release with ``frozen`` judged (runs 37 to 40).
+- The rebuilt start compared with release 1.2's DEF, database and GDS, with
+  a bad case built otherwise (``make check-start``, ``check-start-bad``).
+- The spares that the edit uses listed as used from its own list, and every
+  other spare still checked as tied (``make check-spares``, 14 bad cases).
+- The testbench checks bit 4 at both values over the ring in the
+  mbist_fault, mbist_all and bist_reset runs, with an empty-mask run, and the
+  new IDCODE and ID in the tap and ring runs.
+- The review draw ``--seed 1`` on the release (run 38).
+- Stuck-at coverage, the pattern set and its shift through the routed
+  netlist's chains on the edited netlist (run 36), and the views and their
+  check on the edited layout.
+- The 1 GHz grade's preparation: its limits in the lock, its own IDCODE and
+  ID under ``KVS_GRADE_1G`` with the 850 MHz netlist unchanged (``make
+  check-start``), the testbench serving both parts with its sign-off of
+  sources, bench, coverage and mutants passing for both, the grade's design
+  file and configuration, one flow for both parts (``PART``), and its trial
+  placement with a round of fixes (run 41).
+- Release 1.3 signed off again with that bench, on its layout rebuilt byte
+  for byte (run 46).
+
+Release 1.2, spares and revision bits
+-------------------------------------
+
+Release 1.2 of the 850 MHz part, at commit b65288d, keeps release 1.1's
+function and register values and makes the layout ready for a change of
+metal and vias only. It adds 55 islands of spare cells (770 gates and flops,
+inputs on tie cells, outputs open) spread over the logic, a revision that
+metal alone can set in the IDCODE version and the ID register's bits 7:0
+(DR-18 and DR-19), and a rehearsal of the metal-only ECO on the routed
+database (run 29, not released).
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/kvs_slice.toml --release`` gave SIGNOFF PASS under the
+release bars at commit b65288d (run 32), with 30 checks passed and its
+figures within the record that ``--record`` wrote at commit fc24d16 (run
+31). ``make signoff`` on a clean clone rebuilt the same layout byte for byte,
+gave SIGNOFF PASS and passed every project check in two runs on an idle
+15-core machine, in 37 minutes (commit cf8343a) and in 69.5 minutes, of
+which the checks took 13 and 28 minutes, and ``make ci`` passed in a clean
+clone with an empty HOME in 7.6 minutes (run 30).
+
+Its stuck-at coverage on the block's logic is 90.70% fault coverage and
+98.62% test coverage, with the spares' faults on a line of their own. The
+compacted set of 2,498 patterns takes 18.92 ms at 100 MHz shift, needs no
+masking, and every pattern passes through the routed netlist's 16 chains
+with no mismatch (run 34).
+
+Closed
+~~~~~~
+
+- Spare cells: 55 islands placed from the macro boxes after global
+  placement, inputs on the island's tie cell, outputs open, gates kept
+  through every stage, spare flops hung on the ``clk`` tree's leaves.
+  ``make check-spares`` lists them from the DEF and fails on a DEF without
+  them, an untied input, a loaded output or a flop off the clock, with ten
+  bad cases (run 30).
+- The revision bits, kept through synthesis and layout, each pair side by
+  side, read as IDCODE 0x14B56001 and ID 0x4B565301 by the tap and ring runs
+  of the testbench and by ``make check-spares`` from the DEF.
+- The ECO stage on a routed database (``make eco-trial``): read the database
+  and the sign-off's parasitics, edit, route incrementally, fill, write the
+  DEF and GDS. Its trial sets revision bit 1 and wires a spare XOR, inverter
+  and flop into a registered parity, and its own sign-off configuration's
+  ``frozen`` check passes on it and fails on a trial that adds a cell (run
+  29).
+- The shift timing of the 1,888 shadow flops, with the timer fault that left
+  them untimed reproduced and worked around in the shift constraints (runs
+  28 and 30, DR-20).
+- The compacted stuck-at pattern set of 1.2 in a tester's form, every
+  pattern shifted through the routed netlist's chains with no mismatch, and
+  a sample with routed delays (run 34).
+- The clock tree's spread within its derived 40 ps on the sign-off's
+  extraction, and route usage under 90% in every region and layer (run 30).
+- The views' check for 1.2, with every shift port compared with flat timing
+  (``doc/integration.rst``).
+
+Release 1.1, macro bypass
+-------------------------
+
+Release 1.1, at commit b8413ee, adds a macro bypass for scan capture. With
+``scan_mode`` high and register TEST bit 0 at 1, each macro wrapper answers
+as a one-word memory, so one capture controls the logic behind the 12
+macros and observes every macro input, with no unknown at any chain output
+(``doc/spec.rst``, "Macro bypass"). Release 1.0's scan test left that logic
+untested (DR-11), at 55.2% stuck-at coverage (run 10).
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/kvs_slice.toml --release`` gave SIGNOFF PASS under the
+release bars at commit b8413ee (run 24), with 30 checks passed and its
+figures within the record of ``runs/signoff.csv``. The project's checks
+passed on the routed netlist and DEF of the same layout, one at a time in
+about 60 minutes, and ``make ci`` passed in a clean clone with an empty HOME
+in 8.5 minutes.
+
+Its stuck-at coverage is 90.71% fault coverage and 98.83% test coverage
+(run 21). The compacted set of 2,562 patterns takes 19.40 ms at 100 MHz
+shift, needs no masking, and passes on the routed netlist.
+
+Closed
+~~~~~~
+
+- The macro bypass, its test logic and tests: the scan bypass run of the
+  testbench with three broken copies, the shadow watch that fails if a
+  shadow register moves in service (``make bench``), scan capture through
+  the macros with the select at 0 (run 9), no unknown in capture.
+- The compacted stuck-at pattern set in a tester's form, every pattern
+  shifted through the routed netlist's chains with no mismatch, and a sample
+  with routed delays (run 21).
+- The clock tree's spread within its derived 40 ps on the sign-off's
+  extraction, by a clock trim after the tree repairs and threshold swaps of
+  clock leaves on the routed layout (run 20).
+- Route usage under 90% in every region and layer, with the TAP, BIST and
+  ring node placed where the specification says (runs 18 and 20).
+- The views' check for 1.1, with the cause of release 1.0's 36 ps shift hold
+  gaps found in the check itself (``doc/integration.rst``).
+- The test procedure on the routed netlist with routed delays: a timing
+  check at ``u_tap.instruction[3]`` came from zero-delay reset arcs in the
+  SDF and TAP edges outside the constraints, both fixed (run 11).
+- The equivalence proof in CI, which takes the synthesis stages as hints
+  (run 22).
+
+Release 1.0
+-----------
+
+Release 1.0 is the first release, at commit c750037.
+``signoff run signoff/kvs_slice.toml --release`` gave SIGNOFF PASS under the
+release bars there (run 17), with 30 checks passed, nothing open, and its
+figures within the record of ``runs/signoff.csv``. The project's checks
+passed on the routed netlist and DEF of the same layout (``make
+signoff-checks``), and ``make ci`` passed in a clean clone with an empty
+HOME in 13.5 minutes.
+
+Closed
+~~~~~~
+
+- Timing by path group for every mode, the worst functional ``clk`` path
+  and the clock tree's skew cause and fix (run 13). The tree's 30 ps target
+  is not reached, the specification derives the 40 ps that hold needs, and
+  ``make check-clocks`` fails above it.
+- Route usage under 90% in every region and layer (``make route-usage``).
+  Wider bucket channels were tried and dropped (run 14).
+- The bucket lock bound, measured on the RTL and the routed netlist by a
+  testbench monitor, which fails at a limit of 6 in its bad case.
+- Scan capture through the macros (run 9), the test note's procedure on the
+  routed netlist with and without routed delays (run 11), and the note's
+  chain tables generated from the layout.
+- Hand-off views with an integration check against flat timing
+  (``doc/integration.rst``).
