@@ -444,15 +444,15 @@ The review of release 1.4 adds four rows.
      - S3 takes the lowest free in-flight entry, and at most three entries
        are live when it allocates, so it never allocates above entry 3.
        Entries 4 to 15 and their comparators never serve a request, and the
-       mutants in them survive (survivors 8 and 18 in run 22, 8 and 19 in
-       runs 37 and 53).
+       mutants in them survive (survivors 8 and 18 of the review draw in
+       run 23, 8 and 19 of those in runs 38 and 53).
      - low
      - None in the released layouts. The next full-layer revision allocates
        by a pointer that steps through all 16 entries, which keeps the free
        search off the issue path and puts every entry to use
        (``doc/spec.rst``, section "Issue and in-flight table", with its
        estimate).
-     - Review draws of runs 22, 37 and 53. With the fix, the pipeline and
+     - Review draws of runs 23, 38 and 53. With the fix, the pipeline and
        workload runs, ``make lock-bound``, ``make model`` and a review draw
        that catches survivors 8 and 19.
    * - DR-26

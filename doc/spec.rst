@@ -115,8 +115,8 @@ entry, and at most three entries are live when it allocates, so it never
 allocates above entry 3. Entries 4 to 15, with their bucket registers and
 comparators, never serve a request. The function is correct, but no
 testbench run reaches those entries, so mutants in them survive (survivors
-8 and 18 of run 22's review draw, 8 and 19 of runs 37 and 53), and twelve of
-the 16 entries buy nothing (DR-25).
+8 and 18 of the review draw in run 23, 8 and 19 of those in runs 38 and 53),
+and twelve of the 16 entries buy nothing (DR-25).
 
 The next full-layer revision is to allocate by a pointer. A 4-bit register
 names the next entry and steps by one, from 15 back to 0, each time a writer
