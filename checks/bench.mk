@@ -1,11 +1,13 @@
-# Bench runs on the RTL with the collar shadow watch
+# Bench runs on the RTL with the collar shadow watch and the invariant watch
 
 BENCH_DIR         := $(CHECKS_DIR)/bench
 BENCH_BAD_DIR     := $(CHECKS_DIR)/bench_bad
 BENCH_BAD_CASES   := $(sort $(wildcard tests/cases/scan_bypass/*.patch))
 BENCH_BAD_TEST    := +test=scan_bypass
-BENCH_WATCH_FILES := tb/kvs_shadow_monitor.sv checks/shadow_watch.sv
-BENCH_FAIL_LINE   := ^BENCH FAIL|shadow-watch: FAIL
+BENCH_WATCH_FILES := tb/kvs_shadow_monitor.sv checks/shadow_watch.sv tb/kvs_collar_monitor.sv checks/invariant_watch.sv
+BENCH_WATCH_TOPS  := shadow_watch invariant_watch
+BENCH_FAIL_LINE   := ^BENCH FAIL|shadow-watch: FAIL|invariant-watch: FAIL
+BENCH_WATCH_PASS  := --require '^shadow-watch: PASS' --require '^invariant-watch: PASS'
 
 # Runs of design.json with commas for spaces, and the period of its first clock
 BENCH_RUNS      := $(shell python3 -c 'import json, sys; print(" ".join(run.replace(" ", ",") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON) 2>/dev/null)
@@ -23,9 +25,9 @@ define bench_run
 	for run in $(4); do \
 	  name=$$(echo $$run | sed 's/^+//; s/,+/,/g'); \
 	  echo "$(1): $$name"; \
-	  $(SIM_CHECK) --name $(1) --log $(2)/$$name.log --show '^BENCH|shadow-watch' \
-	    --pass-line '^BENCH PASS' --fail-line '$(BENCH_FAIL_LINE)' $(if $(5),$(5),--require '^shadow-watch: PASS') -- \
-	    $(call sim_run,$(BENCH_TOP) shadow_watch,$(2)/files.f,$(SIM_CELL_OPTIONS) $(BENCH_DEFINE_OPTIONS) $$(echo $$run | tr , ' ') +period_ns=$(BENCH_PERIOD_NS)) \
+	  $(SIM_CHECK) --name $(1) --log $(2)/$$name.log --show '^BENCH|shadow-watch|invariant-watch' \
+	    --pass-line '^BENCH PASS' --fail-line '$(BENCH_FAIL_LINE)' $(if $(5),$(5),$(BENCH_WATCH_PASS)) -- \
+	    $(call sim_run,$(BENCH_TOP) $(BENCH_WATCH_TOPS),$(2)/files.f,$(SIM_CELL_OPTIONS) $(BENCH_DEFINE_OPTIONS) $$(echo $$run | tr , ' ') +period_ns=$(BENCH_PERIOD_NS)) \
 	    || exit 1; \
 	done; \
 	echo "$(1): wall time of the runs $$(( ($$(date +%s%N) - start) / 1000000 )) ms"
@@ -35,7 +37,7 @@ endef
 bench: $(CELL_MODELS)
 	@rm -rf $(BENCH_DIR)
 	$(call bench_run,bench,$(BENCH_DIR),$(RTL_FILES),$(BENCH_RUNS))
-	@echo "bench: PASS, every run passed with the shadow registers held in service"
+	@echo "bench: PASS, every run passed with the shadow registers held in service and every invariant kept"
 
 # Run the bypass test on a broken copy of the RTL for each case, each of which must fail
 bench-bad: $(CELL_MODELS)
@@ -106,3 +108,37 @@ bench-defines-bad: $(CELL_MODELS)
 	  { grep '^%Error' $(BENCH_DEFINES_DIR)/verilator_defined.log | head -n 5 | sed 's/^/  bench-defines-bad: /'; \
 	    echo "bench-defines-bad: FAIL, Verilator refused these files with the defines too, see $(BENCH_DEFINES_DIR)/verilator_defined.log"; exit 1; }
 	@echo "bench-defines-bad: PASS, both builds failed on the undefined $(BENCH_DEFINE_NAMES) alone"
+
+# Invariant watch on broken copies of the RTL and the bench
+
+INVARIANT_BAD_DIR   := $(CHECKS_DIR)/invariant_watch_bad
+INVARIANT_BAD_CASES := $(sort $(wildcard tests/cases/invariant_watch/*.patch))
+INVARIANT_CASE_DIR   = $(INVARIANT_BAD_DIR)/$(INVARIANT_BAD_CASE)
+
+.PHONY: invariant-watch-bad invariant-watch-bad-case
+
+# Apply each case to a copy of rtl/ and tb/ and run the bench run that its "test:" line names, which must end in
+# the watch's failure that its "fails:" line gives
+invariant-watch-bad: $(CELL_MODELS)
+	@test -n "$(INVARIANT_BAD_CASES)" || { echo "invariant-watch-bad: no cases in tests/cases/invariant_watch"; echo "invariant-watch-bad: FAIL"; exit 1; }
+	@rm -rf $(INVARIANT_BAD_DIR)
+	@for case in $(INVARIANT_BAD_CASES); do \
+	  name=$$(basename $$case .patch); \
+	  test=$$(sed -n 's/^test: //p' $$case); \
+	  failure=$$(sed -n 's/^fails: //p' $$case); \
+	  [ -n "$$test" -a -n "$$failure" ] || { echo "invariant-watch-bad: $$case lacks its test: or fails: line"; echo "invariant-watch-bad: FAIL"; exit 1; }; \
+	  mkdir -p $(INVARIANT_BAD_DIR)/$$name && cp -r rtl tb $(INVARIANT_BAD_DIR)/$$name/ || exit 1; \
+	  patch --quiet -p1 -d $(INVARIANT_BAD_DIR)/$$name < $$case || { echo "invariant-watch-bad: $$case does not apply"; echo "invariant-watch-bad: FAIL"; exit 1; }; \
+	  echo "invariant-watch-bad: $$case applied to a copy, $$(head -n 1 $$case)"; \
+	  $(CASE_MAKE) invariant-watch-bad-case INVARIANT_BAD_CASE=$$name INVARIANT_BAD_TEST=$$test INVARIANT_BAD_FAILURE="$$failure" || exit 1; \
+	done
+	@echo "invariant-watch-bad: PASS, the invariant watch failed on all $(words $(INVARIANT_BAD_CASES)) broken copies"
+
+invariant-watch-bad-case:
+	@printf '%s\n' $(patsubst rtl/%,$(INVARIANT_CASE_DIR)/rtl/%,$(RTL_FILES)) $(MACRO_MODELS) $(CELL_MODELS) \
+	  $(patsubst tb/%,$(INVARIANT_CASE_DIR)/tb/%,$(filter-out $(MACRO_MODELS),$(BENCH_FILES)) $(BENCH_WATCH_FILES)) > $(INVARIANT_CASE_DIR)/files.f
+	@echo "invariant-watch-bad: test=$(INVARIANT_BAD_TEST), which must fail with: $(INVARIANT_BAD_FAILURE)"
+	@$(SIM_CHECK) --name invariant-watch-bad --log $(INVARIANT_CASE_DIR)/test=$(INVARIANT_BAD_TEST).log --show '^BENCH|invariant-watch' \
+	  --pass-line '^BENCH PASS' --fail-line '$(BENCH_FAIL_LINE)' --expect-fail --require '^invariant-watch: FAIL, .*$(INVARIANT_BAD_FAILURE)' -- \
+	  $(call sim_run,$(BENCH_TOP) $(BENCH_WATCH_TOPS),$(INVARIANT_CASE_DIR)/files.f,$(SIM_CELL_OPTIONS) $(BENCH_DEFINE_OPTIONS) \
+	  +test=$(INVARIANT_BAD_TEST) +period_ns=$(BENCH_PERIOD_NS))
