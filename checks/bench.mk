@@ -142,3 +142,34 @@ invariant-watch-bad-case:
 	  --pass-line '^BENCH PASS' --fail-line '$(BENCH_FAIL_LINE)' --expect-fail --require '^invariant-watch: FAIL, .*$(INVARIANT_BAD_FAILURE)' -- \
 	  $(call sim_run,$(BENCH_TOP) $(BENCH_WATCH_TOPS),$(INVARIANT_CASE_DIR)/files.f,$(SIM_CELL_OPTIONS) $(BENCH_DEFINE_OPTIONS) \
 	  +test=$(INVARIANT_BAD_TEST) +period_ns=$(BENCH_PERIOD_NS))
+
+# Counter carry run, which is not one of the design file's runs, since it takes over two million cycles
+
+COUNTER_CARRY_DIR       := $(CHECKS_DIR)/counter_carry
+COUNTER_CARRY_BAD_DIR   := $(CHECKS_DIR)/counter_carry_bad
+COUNTER_CARRY_BAD_CASES := $(sort $(wildcard tests/cases/counter_carry/*.patch))
+COUNTER_CARRY_RUN       := +test=counter_carry,+watchdog_us=4000
+
+.PHONY: counter-carry counter-carry-bad counter-carry-bad-case
+
+# Park the delete counter at 2^20 - 1, carry it, and reset the ingress_full counter on the edge of its carry
+counter-carry: $(CELL_MODELS)
+	@rm -rf $(COUNTER_CARRY_DIR)
+	$(call bench_run,counter-carry,$(COUNTER_CARRY_DIR),$(RTL_FILES),$(COUNTER_CARRY_RUN))
+	@echo "counter-carry: PASS, the delete, error and stall counters carried into their high half"
+
+# Run it on a broken copy of the RTL for each case, each of which must fail it
+counter-carry-bad: $(CELL_MODELS)
+	@test -n "$(COUNTER_CARRY_BAD_CASES)" || { echo "counter-carry-bad: no cases in tests/cases/counter_carry"; echo "counter-carry-bad: FAIL"; exit 1; }
+	@rm -rf $(COUNTER_CARRY_BAD_DIR)
+	@for case in $(COUNTER_CARRY_BAD_CASES); do \
+	  name=$$(basename $$case .patch); \
+	  mkdir -p $(COUNTER_CARRY_BAD_DIR)/$$name && cp -r rtl $(COUNTER_CARRY_BAD_DIR)/$$name/rtl; \
+	  patch --quiet -p1 -d $(COUNTER_CARRY_BAD_DIR)/$$name < $$case || { echo "counter-carry-bad: $$case does not apply"; exit 1; }; \
+	  echo "counter-carry-bad: $$case applied to a copy of the RTL, $$(head -n 1 $$case)"; \
+	  $(CASE_MAKE) counter-carry-bad-case COUNTER_CARRY_BAD_CASE=$$name || exit 1; \
+	done
+	@echo "counter-carry-bad: PASS, the counter carry run failed on all $(words $(COUNTER_CARRY_BAD_CASES)) broken copies"
+
+counter-carry-bad-case:
+	$(call bench_run,counter-carry-bad,$(COUNTER_CARRY_BAD_DIR)/$(COUNTER_CARRY_BAD_CASE),$(patsubst rtl/%,$(COUNTER_CARRY_BAD_DIR)/$(COUNTER_CARRY_BAD_CASE)/rtl/%,$(RTL_FILES)),$(COUNTER_CARRY_RUN),--expect-fail --require '^BENCH FAIL .*counter')

@@ -1970,6 +1970,53 @@ module kvs_slice_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Counter carry into the high half, which takes 2^20 events of one counter
+
+  localparam longint unsigned LOW_HALF_FULL = 64'h000F_FFFF;
+
+  // Send deletes of length 0, which answer error and count as deletes and errors, up to a count
+  task automatic send_error_deletes(longint unsigned count);
+    bit [255:0] key;
+    bit [5:0] key_len;
+    random_key(key, key_len);
+    for (longint unsigned n = 0; n < count; n++) begin
+      push_op(OP_DELETE, key, 6'd0, 0, ST_ERROR);
+      while (host.pending() > 64) @(posedge clk);
+      if (n % 262144 == 262143) $display("%0d deletes sent", n + 1);
+    end
+    host.wait_drained(64);
+  endtask
+
+  // Not one of the design file's runs, since it takes over two million cycles: make counter-carry runs it
+  task automatic test_counter_carry();
+    longint unsigned lock_wait;
+    power_up();
+
+    // The delete and error counters stand at 2^20 - 1 for 64 cycles, so a high half that moves without a carry shows
+    $display("phase: 2^20 - 1 deletes, then the counters parked below the carry");
+    send_error_deletes(LOW_HALF_FULL);
+    check_counters("parked below the carry", lock_wait);
+    if (host.model.counter[CNT_DELETE] != LOW_HALF_FULL) fail("delete counter not parked at 2^20 - 1");
+    send_error_deletes(1);
+    check_counters("one delete past the carry", lock_wait);
+
+    // Hold the pipeline full with rsp_ready low, so that both stall counters count every cycle past their carry
+    $display("phase: 2^20 + 64 cycles of ingress_full and response_stall");
+    if (!host.ingress_exact) fail("ingress_full count not known exactly");
+    host.ready_mode = READY_LOW;
+    for (int i = 0; i < 40; i++) push_op(OP_GET, 256'd0, 6'd0, 0, ST_ERROR);
+    while (host.ingress_full_seen < LOW_HALF_FULL + 65) begin
+      @(posedge clk);
+      if (host.ingress_full_seen % 262144 == 0 && host.ingress_full_seen != 0)
+        $display("%0d ingress_full cycles", host.ingress_full_seen);
+    end
+    host.ready_mode = READY_ALWAYS;
+    host.wait_drained();
+    if (host.response_stall_seen <= LOW_HALF_FULL) fail("response_stall did not pass 2^20");
+    check_counters("stall counters past the carry", lock_wait);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run the test named by +test
 
   // Size the watchdog in core cycles, about 600 us at 850 MHz, so that a hung run stops after the same work at
@@ -2001,6 +2048,7 @@ module kvs_slice_tb;
       "bist_reset": test_bist_reset();
       "write_buffer": test_write_buffer();
       "scan_bypass": test_scan_bypass();
+      "counter_carry": test_counter_carry();
       default: fail("unknown test");
     endcase
     $display("BENCH PASS");
