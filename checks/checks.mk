@@ -23,11 +23,11 @@ netlist_for = $(if $(filter $(EQUIV_NETLIST),$(1)),netlist)$(if $(filter $(STITC
 	bist-netlist bist-netlist-bad slvt-share slvt-share-bad
 
 checks: scan-shift reset-xcheck bist-netlist slvt-share check-spares-start lock-bound scan-capture test-note-tables shift-gate-case bench \
-	mutant-proof
+	mutant-proof property-proof
 	@echo "checks: every check passed"
 
 checks-bad: scan-shift-bad reset-xcheck-bad bist-netlist-bad slvt-share-bad check-spares-bad lock-bound-bad scan-capture-bad \
-	test-note-tables-bad shift-gate-case-bad bench-bad bench-defines-bad invariant-watch-bad mutant-proof-bad
+	test-note-tables-bad shift-gate-case-bad bench-bad bench-defines-bad invariant-watch-bad mutant-proof-bad property-proof-bad
 	@echo "checks-bad: every check failed on its bad inputs"
 
 # Cell models of all three threshold flavours, from the kit's RVT models
@@ -162,5 +162,6 @@ include checks/start.mk
 include checks/capture.mk
 include checks/bench.mk
 include checks/mutant_proof.mk
+include checks/property_proof.mk
 include checks/procedure.mk
 include checks/shift_gate.mk
