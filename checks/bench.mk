@@ -152,11 +152,11 @@ COUNTER_CARRY_RUN       := +test=counter_carry,+watchdog_us=4000
 
 .PHONY: counter-carry counter-carry-bad counter-carry-bad-case
 
-# Park the delete counter at 2^20 - 1, carry it, and reset the ingress_full counter on the edge of its carry
+# Park the delete counter at 2^20 - 1 and carry it, carry both stall counters, and clear them under a stall
 counter-carry: $(CELL_MODELS)
 	@rm -rf $(COUNTER_CARRY_DIR)
 	$(call bench_run,counter-carry,$(COUNTER_CARRY_DIR),$(RTL_FILES),$(COUNTER_CARRY_RUN))
-	@echo "counter-carry: PASS, the delete, error and stall counters carried into their high half"
+	@echo "counter-carry: PASS, the delete, error and stall counters carried into their high half, and a clear under a stall cleared both halves"
 
 # Run it on a broken copy of the RTL for each case, each of which must fail it
 counter-carry-bad: $(CELL_MODELS)

@@ -1987,9 +1987,32 @@ module kvs_slice_tb;
     host.wait_drained(64);
   endtask
 
+  // Hold the pipeline full with rsp_ready low and requests offered, so that ingress_full counts every cycle
+  task automatic start_stall(int requests);
+    longint unsigned seen;
+    host.ready_mode = READY_LOW;
+    for (int i = 0; i < requests; i++) push_op(OP_GET, 256'd0, 6'd0, 0, ST_ERROR);
+    for (int run = 0; run < 32; run++) begin
+      seen = host.ingress_full_seen;
+      @(posedge clk);
+      #(clk_period_ns / 4);
+      if (host.ingress_full_seen != seen + 1) run = -1;
+    end
+  endtask
+
+  task automatic end_stall(output longint unsigned seen);
+    host.ready_mode = READY_ALWAYS;
+    host.wait_drained(16);
+    seen = host.ingress_full_seen;
+  endtask
+
   // Not one of the design file's runs, since it takes over two million cycles: make counter-carry runs it
   task automatic test_counter_carry();
     longint unsigned lock_wait;
+    longint unsigned value;
+    longint unsigned ingress_before;
+    longint unsigned ingress_after;
+    longint unsigned stall_before;
     power_up();
 
     // The delete and error counters stand at 2^20 - 1 for 64 cycles, so a high half that moves without a carry shows
@@ -2000,20 +2023,33 @@ module kvs_slice_tb;
     send_error_deletes(1);
     check_counters("one delete past the carry", lock_wait);
 
-    // Hold the pipeline full with rsp_ready low, so that both stall counters count every cycle past their carry
+    // Stall long enough that both stall counters count past their carry
     $display("phase: 2^20 + 64 cycles of ingress_full and response_stall");
     if (!host.ingress_exact) fail("ingress_full count not known exactly");
-    host.ready_mode = READY_LOW;
-    for (int i = 0; i < 40; i++) push_op(OP_GET, 256'd0, 6'd0, 0, ST_ERROR);
+    start_stall(40);
     while (host.ingress_full_seen < LOW_HALF_FULL + 65) begin
       @(posedge clk);
-      if (host.ingress_full_seen % 262144 == 0 && host.ingress_full_seen != 0)
-        $display("%0d ingress_full cycles", host.ingress_full_seen);
+      if (host.ingress_full_seen % 262144 == 0) $display("%0d ingress_full cycles", host.ingress_full_seen);
     end
-    host.ready_mode = READY_ALWAYS;
-    host.wait_drained();
+    end_stall(ingress_after);
     if (host.response_stall_seen <= LOW_HALF_FULL) fail("response_stall did not pass 2^20");
     check_counters("stall counters past the carry", lock_wait);
+
+    // Both stall counters now hold 1 in their high half and step in every cycle of the clear
+    $display("phase: CONTROL clear under a stall, with both stall counters past the carry");
+    start_stall(48);
+    ingress_before = host.ingress_full_seen;
+    stall_before = host.response_stall_seen;
+    ring.write(REG_CONTROL, 32'h1);
+    end_stall(ingress_after);
+    ring.read_counter(CNT_INGRESS_FULL, value);
+    if (value > ingress_after - ingress_before)
+      fail($sformatf("ingress_full counter reads %0d after a clear under a stall of %0d cycles", value, ingress_after - ingress_before));
+    $display("ingress_full counter reads %0d after a clear under a stall of %0d cycles", value, ingress_after - ingress_before);
+    ring.read_counter(CNT_RESPONSE_STALL, value);
+    if (value > host.response_stall_seen - stall_before)
+      fail($sformatf("response_stall counter reads %0d after a clear under a stall of %0d cycles", value,
+                     host.response_stall_seen - stall_before));
   endtask
 
   //--------------------------------------------------------------------------
