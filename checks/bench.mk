@@ -106,3 +106,34 @@ bench-defines-bad: $(CELL_MODELS)
 	  { grep '^%Error' $(BENCH_DEFINES_DIR)/verilator_defined.log | head -n 5 | sed 's/^/  bench-defines-bad: /'; \
 	    echo "bench-defines-bad: FAIL, Verilator refused these files with the defines too, see $(BENCH_DEFINES_DIR)/verilator_defined.log"; exit 1; }
 	@echo "bench-defines-bad: PASS, both builds failed on the undefined $(BENCH_DEFINE_NAMES) alone"
+
+# The bench's crossing checks, each failing on a broken copy of the RTL or with the ring and TCK clocks locked
+
+BENCH_CROSSING_CASES := $(sort $(wildcard tests/cases/bench_crossings/*.case))
+BENCH_CROSSING_DIR   := $(CHECKS_DIR)/bench_crossings_bad
+
+.PHONY: bench-crossings-bad bench-crossings-bad-case
+
+# Each case names its run, its patch if any, and the failure that the run must end on
+bench-crossings-bad: $(CELL_MODELS)
+	@test -n "$(BENCH_CROSSING_CASES)" || { echo "bench-crossings-bad: no cases in tests/cases/bench_crossings"; echo "bench-crossings-bad: FAIL"; exit 1; }
+	@rm -rf $(BENCH_CROSSING_DIR)
+	@for case in $(BENCH_CROSSING_CASES); do \
+	  name=$$(basename $$case .case); \
+	  run=$$(sed -n 's/^run: //p' $$case); \
+	  patch=$$(sed -n 's/^patch: //p' $$case); \
+	  fails=$$(sed -n 's/^fails: //p' $$case); \
+	  test -n "$$run" -a -n "$$fails" || { echo "bench-crossings-bad: $$case names no run or no failure"; echo "bench-crossings-bad: FAIL"; exit 1; }; \
+	  mkdir -p $(BENCH_CROSSING_DIR)/$$name && cp -r rtl $(BENCH_CROSSING_DIR)/$$name/rtl; \
+	  if [ -n "$$patch" ]; then \
+	    patch --quiet -p1 -d $(BENCH_CROSSING_DIR)/$$name < $$(dirname $$case)/$$patch || \
+	      { echo "bench-crossings-bad: $$patch does not apply"; echo "bench-crossings-bad: FAIL"; exit 1; }; \
+	  fi; \
+	  echo "bench-crossings-bad: $$name, $$(head -n 1 $$case)"; \
+	  $(MAKE) --no-print-directory bench-crossings-bad-case BENCH_CROSSING_CASE=$$name BENCH_CROSSING_RUN="$$run" \
+	    BENCH_CROSSING_FAILS="$$fails" || exit 1; \
+	done
+	@echo "bench-crossings-bad: PASS, the bench failed as expected on all $(words $(BENCH_CROSSING_CASES)) cases"
+
+bench-crossings-bad-case:
+	$(call bench_run,bench-crossings-bad,$(BENCH_CROSSING_DIR)/$(BENCH_CROSSING_CASE),$(patsubst rtl/%,$(BENCH_CROSSING_DIR)/$(BENCH_CROSSING_CASE)/rtl/%,$(RTL_FILES)),$(BENCH_CROSSING_RUN),--expect-fail --require '^BENCH FAIL [a-z_]+: $(BENCH_CROSSING_FAILS)')

@@ -31,6 +31,7 @@ module kvs_ring_controller
   bit        op_done[int];
   bit        op_lost[int];
   bit [31:0] op_result[int];
+  realtime   op_time[int];
   int        outstanding_ids[$];
   bit        tag_busy[MAX_OUTSTANDING];
 
@@ -240,6 +241,7 @@ module kvs_ring_controller
     void'(outstanding_ids.pop_front());
     tag_busy[op_tag[id]] = 0;
     op_result[id] = flit.data;
+    op_time[id] = $realtime;
     op_done[id] = 1;
     responses++;
     head_wait = 0;

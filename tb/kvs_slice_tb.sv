@@ -10,6 +10,8 @@ module kvs_slice_tb;
   localparam real TCK_PERIOD_NS = 20.0;
   localparam int  CLEAR_CYCLES = 256;
   localparam int  MARCH_CYCLES = 2560;
+  localparam int  DONE_CYCLES = 2572;
+  localparam int  DONE_TO_READY = 259;
   localparam int  RESET_CYCLES = 64;
   localparam int  RING_RESET_CYCLES = 16;
   localparam real TRST_RESET_NS = 20.0;
@@ -114,14 +116,41 @@ module kvs_slice_tb;
     return core_cycles - $floor(core_cycles + 0.5) < 1.0e-6 && core_cycles - $floor(core_cycles + 0.5) > -1.0e-6;
   endfunction
 
+  // Ring and TCK periods of the run.
+  // The runs that sweep the crossings give both clocks a period a few picoseconds off their own, so that their
+  // phase against clk walks through the whole core period. Each half period of theirs is an even number of
+  // picoseconds and they start on an odd one, while every clk edge falls on an even picosecond in both parts, so
+  // none of their edges ever meets a clk edge. +lock_clocks locks both to the nearest whole number of core cycles.
+  localparam real RING_WALK_NS = 5.004;
+  localparam real TCK_WALK_NS = 20.064;
+
+  function automatic bit run_walks_clocks();
+    string name = "workload";
+    void'($value$plusargs("test=%s", name));
+    return !$test$plusargs("lock_clocks") && name inside {"ring", "reset_ring", "tap", "bist_reset", "mbist_fault"};
+  endfunction
+
+  function automatic real run_period_ns(real own_ns, real walking_ns);
+    real core_period_ns = DEFAULT_PERIOD_NS;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    if ($test$plusargs("lock_clocks")) return core_period_ns * $floor(own_ns / core_period_ns + 0.5);
+    return run_walks_clocks() ? walking_ns : own_ns;
+  endfunction
+
+  bit  clocks_walk = run_walks_clocks();
+  real ring_period_ns = run_period_ns(RING_PERIOD_NS, RING_WALK_NS);
+  real tck_period_ns = run_period_ns(TCK_PERIOD_NS, TCK_WALK_NS);
+
   // Time of the first ring_clk edge, a rising one.
   // A ring clock locked to clk, as at 1 GHz, would rise on clk's rising edges, so it rises three eighths of a
-  // core cycle after them instead, clear of the edges of clk and TCK. The period is read here, since this runs
+  // core cycle after them instead, clear of the edges of clk and TCK. The periods are read here, since this runs
   // ahead of the clock process.
   function automatic real ring_start_ns();
     real core_period_ns = DEFAULT_PERIOD_NS;
+    real period_ns = run_period_ns(RING_PERIOD_NS, RING_WALK_NS);
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    return locked_to_clk(RING_PERIOD_NS, core_period_ns) ? core_period_ns * 7 / 8 : RING_PERIOD_NS / 2;
+    if (locked_to_clk(period_ns, core_period_ns)) return core_period_ns * 7 / 8;
+    return run_walks_clocks() ? period_ns / 2 + 0.001 : period_ns / 2;
   endfunction
 
   // Core clock from +period_ns
@@ -133,12 +162,103 @@ module kvs_slice_tb;
     end
   end
 
-  // Ring clock at 5 ns
+  // Ring clock
   real ring_delay_ns = ring_start_ns();
   always begin
     #(ring_delay_ns) ring_clk = ~ring_clk;
-    ring_delay_ns = RING_PERIOD_NS / 2;
+    ring_delay_ns = ring_period_ns / 2;
   end
+
+  //--------------------------------------------------------------------------
+  // Crossing phases
+
+  // Each crossing event is binned by its time after the last rising clk edge, in sixteenths of the core period
+  localparam int PHASE_BINS = 16;
+  localparam int CROSSINGS = 6;
+  localparam int CROSS_RING = 0;
+  localparam int CROSS_BIST_START = 1;
+  localparam int CROSS_BIST_DONE = 2;
+  localparam int CROSS_RST = 3;
+  localparam int CROSS_RING_RST = 4;
+  localparam int CROSS_TRST = 5;
+
+  // Rising TCK edges of an instruction load from Run-Test/Idle, and of a BIST_CTRL scan up to its Update-DR edge
+  localparam int IR_LOAD_EDGES = 10;
+  localparam int CTRL_UPDATE_EDGES = 21;
+
+  bit [PHASE_BINS-1:0] phases_seen[CROSSINGS];
+  int phase_events[CROSSINGS];
+  realtime tck_rise_time = 0;
+
+  function automatic string crossing_name(int crossing);
+    case (crossing)
+      CROSS_RING: return "ring request and acknowledge";
+      CROSS_BIST_START: return "BIST start";
+      CROSS_BIST_DONE: return "BIST done";
+      CROSS_RST: return "rst_n";
+      CROSS_RING_RST: return "ring_rst_n";
+      default: return "trst_n";
+    endcase
+  endfunction
+
+  // Sixteenths of the core period that a run must show at a crossing it walks. The bench steers BIST starts to
+  // given phases, so those runs must show all sixteen. The other crossings are sampled where the walking clocks
+  // happen to be, and must show fourteen, or twelve for rst_n and BIST done, which see fewer events.
+  function automatic int phase_claim(int crossing);
+    case (test)
+      "ring": return crossing == CROSS_RING ? 14 : 0;
+      "reset_ring": return crossing == CROSS_RST ? 12 : crossing inside {CROSS_RING, CROSS_RING_RST} ? 14 : 0;
+      "tap": return crossing inside {CROSS_BIST_START, CROSS_TRST} ? PHASE_BINS : 0;
+      "mbist_fault": return crossing == CROSS_BIST_START ? PHASE_BINS : crossing == CROSS_BIST_DONE ? 12 : 0;
+      "bist_reset": return crossing == CROSS_BIST_START ? 8 : 0;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Time from the last rising clk edge in picoseconds. Each half period of clk rounds to the same picoseconds, so
+  // the edges keep their period exactly.
+  function automatic longint clk_offset_ps(realtime at);
+    longint half_ps = longint'(clk_period_ns * 500.0);
+    longint offset_ps = (longint'(at * 1000.0) - half_ps) % (2 * half_ps);
+    return offset_ps < 0 ? offset_ps + 2 * half_ps : offset_ps;
+  endfunction
+
+  function automatic int phase_bin(realtime at);
+    return int'(clk_offset_ps(at) * PHASE_BINS / (2 * longint'(clk_period_ns * 500.0)));
+  endfunction
+
+  function automatic void note_phase(int crossing, realtime at);
+    phases_seen[crossing][phase_bin(at)] = 1;
+    phase_events[crossing]++;
+  endfunction
+
+  // Idle in Run-Test/Idle until an instruction load and a BIST_CTRL scan would reach Update-DR on a TCK edge in
+  // the given sixteenth of the core period
+  task automatic steer_start(int bin);
+    longint period_ps = longint'(tck_period_ns * 1000.0);
+    longint update_ps;
+    tap.goto_idle();
+    tap.idle(1);
+    for (int edges = 0; edges < 3 * PHASE_BINS; edges++) begin
+      update_ps = longint'(tck_rise_time * 1000.0) + (edges + IR_LOAD_EDGES + CTRL_UPDATE_EDGES) * period_ps;
+      if (phase_bin(real'(update_ps) / 1000.0) == bin) begin
+        tap.idle(edges);
+        return;
+      end
+    end
+  endtask
+
+  function automatic void check_phases();
+    for (int crossing = 0; crossing < CROSSINGS; crossing++) begin
+      int seen = $countones(phases_seen[crossing]);
+      if (phase_events[crossing] == 0 && phase_claim(crossing) == 0) continue;
+      $display("phases: %s at %0d of %0d sixteenths of the core period in %0d events, %0d required",
+               crossing_name(crossing), seen, PHASE_BINS, phase_events[crossing], phase_claim(crossing));
+      if (seen < phase_claim(crossing))
+        fail($sformatf("%s seen at %0d phases, under the %0d this run walks", crossing_name(crossing), seen,
+                       phase_claim(crossing)));
+    end
+  endfunction
 
   // Spans of req_ready low and their edges, for the BIST and clear checks, and the time of the last core edge
   int ready_low_run = 0;
@@ -303,7 +423,7 @@ module kvs_slice_tb;
 
   task automatic ring_reset(int length = RING_RESET_CYCLES);
     ring_rst_n = 0;
-    #(length * RING_PERIOD_NS);
+    #(length * ring_period_ns);
     ring_rst_n = 1;
   endtask
 
@@ -379,10 +499,15 @@ module kvs_slice_tb;
   // Start TCK.
   // A TCK locked to clk, as at 1 GHz, and started on a clk edge would have all its edges on clk edges, so it
   // starts a quarter of a core cycle after one instead.
+  // A walking TCK starts a picosecond later, on an odd one.
   task automatic tck_start();
-    if (locked_to_clk(TCK_PERIOD_NS, clk_period_ns)) begin
+    tap.period_ns = tck_period_ns;
+    if (locked_to_clk(tck_period_ns, clk_period_ns)) begin
       @(posedge clk);
       #(clk_period_ns / 4);
+    end else if (clocks_walk) begin
+      @(posedge clk);
+      #(clk_period_ns / 4 + 0.001);
     end
     tap.running = 1;
   endtask
@@ -396,10 +521,12 @@ module kvs_slice_tb;
   task automatic bist_start(bit [11:0] mask);
     bit [3:0] captured;
     bit [255:0] out;
+    if (clocks_walk) steer_start(phase_events[CROSS_BIST_START] % PHASE_BINS);
     tap.shift_ir(IR_BIST_CTRL, captured);
     if (captured != 4'b0001) fail($sformatf("Capture-IR loaded %b", captured));
     host.bist_pending = 1;
     tap.shift_dr({243'd0, mask, 1'b1}, 16, out);
+    note_phase(CROSS_BIST_START, tap.update_time);
     if (out[15:14] != 0) fail($sformatf("BIST_CTRL captured %h with bits 15:14 set", out[15:0]));
   endtask
 
@@ -570,6 +697,10 @@ module kvs_slice_tb;
     $display("phase: measured window, %0d cycles, %0d items live", window_cycles, host.model.live_items());
     ring.read_counter(CNT_LOCK_WAIT, lock_start);
     ring.read_counter(CNT_INGRESS_FULL, ingress_start);
+
+    // Read the host's counts on falling edges. The host adds to them on the rising edge, where the order of its
+    // process and this one is up to the simulator.
+    @(negedge clk);
     replaces_start = host.same_macro_replaces;
     start_accepted = host.accepted;
     start_cycle = host.cycles;
@@ -579,6 +710,7 @@ module kvs_slice_tb;
         for (int n = 0; n < 10; n++) check_counter_live(n);
       end
     join
+    @(negedge clk);
     window = host.cycles - start_cycle;
     accepted = host.accepted - start_accepted;
     ring.read_counter(CNT_LOCK_WAIT, lock_end);
@@ -609,9 +741,10 @@ module kvs_slice_tb;
     started = tap.update_time;
     $display("FIGURE march_start_ns %0.3f", started);
 
-    // Poll once the March should be over, to keep the TAP out of the window. The first poll captures three TCK
-    // cycles after the idle ones and must see done.
-    wait_cycles = int'($ceil(((MARCH_CYCLES + 40) * clk_period_ns + 2 * TCK_PERIOD_NS) / TCK_PERIOD_NS)) - 4;
+    // Poll once done is due, to keep the TAP out of the window. Done rises within DONE_CYCLES + 1 core cycles of
+    // the start edge, and a capture sees it from the second TCK edge after the first edge that samples it. The
+    // first poll captures three TCK cycles after the idle ones, one TCK cycle later than that at any period.
+    wait_cycles = int'($ceil((DONE_CYCLES + 1) * clk_period_ns / tck_period_ns));
     tap.goto_idle();
     tap.idle(wait_cycles);
     bist_wait_done(ALL_MACROS, seen_at, busy_seen);
@@ -619,7 +752,7 @@ module kvs_slice_tb;
     $display("march run seen done after %0.1f ns (%0d core cycles)", seen_at - started,
              int'((seen_at - started) / clk_period_ns));
     if (seen_at - started < MARCH_CYCLES * clk_period_ns) fail("BIST done before the March run could end");
-    if (seen_at - started > (wait_cycles + 3.5) * TCK_PERIOD_NS)
+    if (seen_at - started > (wait_cycles + 3.5) * tck_period_ns)
       fail($sformatf("BIST done not seen by the first poll after %0d idle TCK cycles", wait_cycles));
 
     $display("phase: read the records, and STATUS with every macro passed");
@@ -1310,8 +1443,9 @@ module kvs_slice_tb;
     for (int round = 0; round < 4; round++) begin
       ids.delete();
       for (int i = 0; i < 8; i++) ids.push_back(ring.issue(0, i % 2 ? REG_ID : REG_COUNTER + 8'(2 * i)));
+      // Reset an odd hundredth of a ring cycle after a rising edge, so never on an edge
       ring_cycles(2 + $urandom_range(12));
-      #(RING_PERIOD_NS * real'($urandom_range(100)) / 100.0);
+      #(ring_period_ns * real'(2 * $urandom_range(49) + 1) / 100.0);
       ring_reset();
       foreach (ids[i]) begin
         ring.wait_op(ids[i], data, was_lost);
@@ -1324,11 +1458,13 @@ module kvs_slice_tb;
     host.traffic_on = 0;
     check_counters("after ring_rst_n", lock_wait);
 
+    // Steps of a quarter ring cycle from an eighth past the falling edge keep every reset edge an eighth of a
+    // ring cycle away from the ring_clk edges, where its order against the edge would be up to the simulator.
     $display("phase: ring_rst_n swept across a register access");
     for (int step = 0; step < 64; step++) begin
       id = ring.issue(step % 3 == 0 ? 1 : 0, step % 3 == 0 ? 8'h40 : step % 3 == 1 ? REG_ID : REG_CONFIG);
       @(negedge ring_clk);
-      #(1.25 * step);
+      #(ring_period_ns * (step + 0.5) / 4);
       ring_reset();
       ring.wait_op(id, data, was_lost);
       if (!was_lost && step % 3 == 1 && data != ID_VALUE) fail($sformatf("ID read swept by ring_rst_n gave %h", data));
@@ -1374,8 +1510,8 @@ module kvs_slice_tb;
       offset = (round % 3) * 7.3;
 
       // Hold both for the longer of their minimums
-      #(RESET_CYCLES * clk_period_ns > RING_RESET_CYCLES * RING_PERIOD_NS ?
-        RESET_CYCLES * clk_period_ns : RING_RESET_CYCLES * RING_PERIOD_NS);
+      #(RESET_CYCLES * clk_period_ns > RING_RESET_CYCLES * ring_period_ns ?
+        RESET_CYCLES * clk_period_ns : RING_RESET_CYCLES * ring_period_ns);
       if (round % 2) begin
         ring_rst_n = 1;
         #(offset) rst_n = 1;
@@ -1472,9 +1608,12 @@ module kvs_slice_tb;
     ring.write(REG_CONTROL, 32'h0);
     check_counters("after CONTROL write of 0", lock_wait);
 
-    // The stall counter steps once a cycle here. A clear acts on its access, about five cycles
-    // ahead of where a read would sample, so the read right behind it reads 0 to 9 under the
-    // spacing of two reads sent back to back. A clear repeated through its handshake reads far less.
+    // The stall counter steps once a cycle here. A clear and a read both act on the core edge of their access, so
+    // the read right behind a clear reads the core cycles between the two accesses, less one. Each access raises
+    // its acknowledge on the next core edge, and its response reaches the controller a fixed number of ring edges
+    // after the first ring edge that sees the acknowledge. The two responses are thus as far apart as the two
+    // accesses, within one ring cycle either way, at any phase of the clocks. A clear repeated through its
+    // handshake reads far less. The pair is sent 16 times, so that a walking ring clock shows it at many phases.
     $display("phase: CONTROL clear under a response stall, then a read sent right behind it");
     begin
       bit [7:0] stall_low = REG_COUNTER + 8'(2 * CNT_RESPONSE_STALL);
@@ -1488,6 +1627,10 @@ module kvs_slice_tb;
       int first_id;
       int second_id;
       int spacing;
+      real apart;
+      real ring_cycle = ring_period_ns / clk_period_ns;
+      real low = 1.0e9;
+      real high = -1.0e9;
       host.ready_mode = READY_LOW;
       random_key(key, key_len);
       push_get(key, key_len);
@@ -1497,13 +1640,20 @@ module kvs_slice_tb;
       ring.wait_op(first_id, first, was_lost);
       ring.wait_op(second_id, second, was_lost);
       spacing = int'(second - first);
-      first_id = ring.issue(1, REG_CONTROL, 32'h1);
-      second_id = ring.issue(0, stall_low);
-      ring.wait_op(first_id, ack, was_lost);
-      ring.wait_op(second_id, after_clear, was_lost);
-      if (int'(after_clear) + 9 < spacing || int'(after_clear) > spacing)
-        fail($sformatf("stall counter reads %0d just after a CONTROL clear, two reads are %0d cycles apart", after_clear, spacing));
-      $display("stall counter reads %0d just after a CONTROL clear, two reads are %0d cycles apart", after_clear, spacing);
+      for (int pair = 0; pair < 16; pair++) begin
+        first_id = ring.issue(1, REG_CONTROL, 32'h1);
+        second_id = ring.issue(0, stall_low);
+        ring.wait_op(first_id, ack, was_lost);
+        ring.wait_op(second_id, after_clear, was_lost);
+        apart = (ring.op_time[second_id] - ring.op_time[first_id]) / clk_period_ns;
+        if (real'(after_clear) + 1 <= apart - ring_cycle || real'(after_clear) + 1 >= apart + ring_cycle)
+          fail($sformatf("stall counter reads %0d just after a CONTROL clear, whose response came %0.2f core cycles ahead of the read's",
+                         after_clear, apart));
+        if (real'(after_clear) + 1 - apart < low) low = real'(after_clear) + 1 - apart;
+        if (real'(after_clear) + 1 - apart > high) high = real'(after_clear) + 1 - apart;
+      end
+      $display("stall counter just after a CONTROL clear: 16 reads %0.2f to %0.2f core cycles off the distance of the responses, within %0.2f (two reads are %0d cycles apart)",
+               low, high, ring_cycle, spacing);
       host.ready_mode = READY_ALWAYS;
     end
     clear_counters();
@@ -1697,6 +1847,52 @@ module kvs_slice_tb;
     cycles(300);
     host.traffic_on = 0;
     host.wait_drained();
+
+    trst_in_start_pulse();
+  endtask
+
+  // trst_n a quarter core cycle into a BIST start pulse clears the start bit. BIST must start exactly when a
+  // rising clk edge fell in that quarter cycle, which four of the sixteen steered phases of the start give.
+  task automatic trst_in_start_pulse();
+    bit [3:0] captured;
+    bit [255:0] out;
+    int runs = 0;
+    $display("phase: trst_n a quarter core cycle into the BIST start pulse, at sixteen phases");
+
+    // A TCK locked to clk reaches one phase only, where the cut can fall on a clk edge
+    if (!clocks_walk) begin
+      $display("TCK does not walk, so the start pulse is not cut");
+      return;
+    end
+    for (int step = 0; step < PHASE_BINS; step++) begin
+      int falls;
+      bit edge_seen;
+      steer_start(step);
+      tap.shift_ir(IR_BIST_CTRL, captured);
+      falls = ready_falls;
+      fork
+        tap.shift_dr({243'd0, ALL_MACROS, 1'b1}, 16, out);
+        begin
+          repeat (CTRL_UPDATE_EDGES) @(posedge tck);
+          #(clk_period_ns / 4);
+          tap.pulse_trst(TRST_RESET_NS);
+        end
+      join
+      note_phase(CROSS_BIST_START, tap.update_time);
+      edge_seen = clk_offset_ps(tap.update_time) > longint'(clk_period_ns * 750.0);
+      cycles(16);
+      if ((ready_falls != falls) != edge_seen)
+        fail($sformatf("BIST %s after a start pulse cut %0.0f ps after the start edge, %0d ps into the core cycle",
+                       edge_seen ? "did not start" : "started", clk_period_ns * 250.0,
+                       clk_offset_ps(tap.update_time)));
+      if (edge_seen) begin
+        wait_serving();
+        host.bist_settled();
+        expect_bist_status($sformatf("start cut at phase %0d", step), 0, 1, 0);
+        runs++;
+      end
+    end
+    $display("%0d of %0d start pulses cut by trst_n started BIST", runs, PHASE_BINS);
   endtask
 
   // DR-7 and BIST abort
@@ -1738,7 +1934,7 @@ module kvs_slice_tb;
       fork
         tap.shift_dr('0, BIST_RESULT_BITS, result);
         begin
-          #(TCK_PERIOD_NS * (step < 6 ? step * 0.7 : 3 + (step - 6) * 40));
+          #(tck_period_ns * (step < 6 ? step * 0.7 : 3 + (step - 6) * 40));
           core_reset();
         end
       join
@@ -1981,6 +2177,8 @@ module kvs_slice_tb;
     limit_us = WATCHDOG_CYCLES * clk_period_ns / 1000.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     $display("bench: test %s, clk period %0.3f ns", test, clk_period_ns);
+    $display("bench: ring_clk period %0.3f ns, TCK period %0.3f ns%s", ring_period_ns, tck_period_ns,
+             clocks_walk ? ", both walking against clk" : "");
     fork
       begin
         #(limit_us * 1000.0);
@@ -2003,6 +2201,7 @@ module kvs_slice_tb;
       "scan_bypass": test_scan_bypass();
       default: fail("unknown test");
     endcase
+    check_phases();
     $display("BENCH PASS");
     $finish;
   end
@@ -2024,12 +2223,53 @@ module kvs_slice_tb;
       fail($sformatf("rst_n low for %0.3f ns, under %0d clk cycles", $realtime - rst_fall_time, RESET_CYCLES));
 
   always @(posedge ring_rst_n)
-    if ($realtime - ring_rst_fall_time < RING_RESET_CYCLES * RING_PERIOD_NS - 0.001)
+    if ($realtime - ring_rst_fall_time < RING_RESET_CYCLES * ring_period_ns - 0.001)
       fail($sformatf("ring_rst_n low for %0.3f ns, under %0d ring_clk cycles", $realtime - ring_rst_fall_time,
                      RING_RESET_CYCLES));
 
   always @(posedge trst_n)
     if ($realtime - trst_fall_time < TRST_RESET_NS - 0.001)
       fail($sformatf("trst_n low for %0.3f ns, under %0.0f ns", $realtime - trst_fall_time, TRST_RESET_NS));
+
+  //--------------------------------------------------------------------------
+  // Crossing events
+
+  // Ring request and acknowledge, at the rising ring_clk edge that first samples each access's acknowledge, four
+  // ring cycles before its response reaches the controller
+  realtime ring_rise_time = 0;
+  longint ring_responses = 0;
+  always @(posedge ring_clk) ring_rise_time = $realtime;
+  always @(negedge ring_clk)
+    if (ring.responses != ring_responses) begin
+      ring_responses = ring.responses;
+      note_phase(CROSS_RING, ring_rise_time - 4 * ring_period_ns);
+    end
+
+  // Resets, at each edge
+  always @(rst_n) if ($realtime > 0) note_phase(CROSS_RST, $realtime);
+  always @(ring_rst_n) if ($realtime > 0) note_phase(CROSS_RING_RST, $realtime);
+  always @(trst_n) if ($realtime > 0) note_phase(CROSS_TRST, $realtime);
+
+  // BIST done, at the first rising TCK edge after it. req_ready rises a fixed count of core cycles after done,
+  // once the bucket clear is over, and TCK runs at its period between the two.
+  always @(posedge tck) tck_rise_time = $realtime;
+  int ready_low_cycles = 0;
+  realtime ready_seen_at;
+  longint done_ps;
+  longint tck_edge_ps;
+  always @(posedge clk) begin
+    if (!req_ready) begin
+      ready_low_cycles++;
+    end else begin
+      if (ready_low_cycles >= MARCH_CYCLES && tap.running) begin
+        ready_seen_at = $realtime;
+        done_ps = longint'(ready_seen_at * 1000.0) - longint'(DONE_TO_READY * clk_period_ns * 1000.0);
+        tck_edge_ps = longint'(tck_rise_time * 1000.0);
+        while (tck_edge_ps - longint'(tck_period_ns * 1000.0) > done_ps) tck_edge_ps -= longint'(tck_period_ns * 1000.0);
+        note_phase(CROSS_BIST_DONE, real'(tck_edge_ps) / 1000.0);
+      end
+      ready_low_cycles = 0;
+    end
+  end
 
 endmodule

@@ -25,6 +25,7 @@ module kvs_tap_driver (
   localparam bit [3:0] IR_BYPASS = 4'hF;
 
   bit         running = 0;
+  real        period_ns = TCK_PERIOD_NS;
   tap_state_t state = TEST_LOGIC_RESET;
   bit         tdo_check = 0;
   realtime    capture_time = 0;
@@ -43,11 +44,11 @@ module kvs_tap_driver (
     $finish;
   endfunction
 
-  // Run TCK at 20 ns while enabled, stopping low
+  // Run TCK at its period while enabled, stopping low
   always begin
     wait (running);
-    #(TCK_PERIOD_NS / 2) tck = 1;
-    #(TCK_PERIOD_NS / 2) tck = 0;
+    #(period_ns / 2) tck = 1;
+    #(period_ns / 2) tck = 0;
   end
 
   // Follow the controller on every rising edge and check TDO outside the shift states
