@@ -188,7 +188,6 @@ module kvs_slice_tb;
 
   bit [PHASE_BINS-1:0] phases_seen[CROSSINGS];
   int phase_events[CROSSINGS];
-  realtime tck_rise_time = 0;
 
   function automatic string crossing_name(int crossing);
     case (crossing)
@@ -202,14 +201,16 @@ module kvs_slice_tb;
   endfunction
 
   // Sixteenths of the core period that a run must show at a crossing it walks. The bench steers BIST starts to
-  // given phases, so those runs must show all sixteen. The other crossings are sampled where the walking clocks
-  // happen to be, and must show fourteen, or twelve for rst_n and BIST done, which see fewer events.
+  // phases not yet seen, so those runs must show all sixteen. The other crossings are sampled where the walking
+  // clocks happen to be, and must show fourteen, or twelve for rst_n, which sees fewer events. BIST done follows
+  // its start by a fixed count of core cycles, and must show eight, since a TCK edge more or less between the two
+  // folds pairs of starts onto one sixteenth.
   function automatic int phase_claim(int crossing);
     case (test)
       "ring": return crossing == CROSS_RING ? 14 : 0;
       "reset_ring": return crossing == CROSS_RST ? 12 : crossing inside {CROSS_RING, CROSS_RING_RST} ? 14 : 0;
       "tap": return crossing inside {CROSS_BIST_START, CROSS_TRST} ? PHASE_BINS : 0;
-      "mbist_fault": return crossing == CROSS_BIST_START ? PHASE_BINS : crossing == CROSS_BIST_DONE ? 12 : 0;
+      "mbist_fault": return crossing == CROSS_BIST_START ? PHASE_BINS : crossing == CROSS_BIST_DONE ? 8 : 0;
       "bist_reset": return crossing == CROSS_BIST_START ? 8 : 0;
       default: return 0;
     endcase
@@ -232,32 +233,53 @@ module kvs_slice_tb;
     phase_events[crossing]++;
   endfunction
 
-  // Idle in Run-Test/Idle until an instruction load and a BIST_CTRL scan would reach Update-DR on a TCK edge in
-  // the given sixteenth of the core period
-  task automatic steer_start(int bin);
+  // Idle in Run-Test/Idle until an instruction load and a BIST_CTRL scan would reach Update-DR on a TCK edge in a
+  // sixteenth of the core period not yet visited, the nearest one, and return that sixteenth
+  task automatic steer_start(bit [PHASE_BINS-1:0] visited, output int bin);
     longint period_ps = longint'(tck_period_ns * 1000.0);
     longint update_ps;
+    bin = -1;
+    if (&visited) return;
     tap.goto_idle();
     tap.idle(1);
     for (int edges = 0; edges < 3 * PHASE_BINS; edges++) begin
-      update_ps = longint'(tck_rise_time * 1000.0) + (edges + IR_LOAD_EDGES + CTRL_UPDATE_EDGES) * period_ps;
-      if (phase_bin(real'(update_ps) / 1000.0) == bin) begin
+      update_ps = longint'(tap.rise_time * 1000.0) + (edges + IR_LOAD_EDGES + CTRL_UPDATE_EDGES) * period_ps;
+      bin = phase_bin(real'(update_ps) / 1000.0);
+      if (!visited[bin]) begin
         tap.idle(edges);
         return;
       end
     end
+    bin = -1;
   endtask
 
-  function automatic void check_phases();
+  // BIST done, at the first rising TCK edge after it. req_ready rises DONE_TO_READY core cycles after done, once
+  // the bucket clear is over, and a running TCK keeps its period between the two.
+  function automatic void note_bist_done(realtime ready_at);
+    longint period_ps = longint'(tck_period_ns * 1000.0);
+    longint done_ps = longint'(ready_at * 1000.0) - longint'(DONE_TO_READY * clk_period_ns * 1000.0);
+    longint edge_ps = longint'(tap.rise_time * 1000.0);
+    if (!tap.running) return;
+    while (edge_ps - period_ps > done_ps) edge_ps -= period_ps;
+    note_phase(CROSS_BIST_DONE, real'(edge_ps) / 1000.0);
+  endfunction
+
+  // Ring request and acknowledge, at the rising ring_clk edge that first samples each access's acknowledge, four
+  // ring cycles before its response reaches the controller
+  function automatic bit check_phases();
+    foreach (ring.op_time[id]) note_phase(CROSS_RING, ring.op_time[id] - 4 * ring_period_ns);
     for (int crossing = 0; crossing < CROSSINGS; crossing++) begin
       int seen = $countones(phases_seen[crossing]);
       if (phase_events[crossing] == 0 && phase_claim(crossing) == 0) continue;
       $display("phases: %s at %0d of %0d sixteenths of the core period in %0d events, %0d required",
                crossing_name(crossing), seen, PHASE_BINS, phase_events[crossing], phase_claim(crossing));
-      if (seen < phase_claim(crossing))
+      if (seen < phase_claim(crossing)) begin
         fail($sformatf("%s seen at %0d phases, under the %0d this run walks", crossing_name(crossing), seen,
                        phase_claim(crossing)));
+        return 0;
+      end
     end
+    return 1;
   endfunction
 
   // Spans of req_ready low and their edges, for the BIST and clear checks, and the time of the last core edge
@@ -279,6 +301,7 @@ module kvs_slice_tb;
       if (ready_low_run != 0) begin
         ready_low_last = ready_low_run;
         ready_rise_time = $realtime;
+        if (ready_low_run >= MARCH_CYCLES) note_bist_done(ready_rise_time);
       end
       ready_low_run = 0;
     end
@@ -521,7 +544,8 @@ module kvs_slice_tb;
   task automatic bist_start(bit [11:0] mask);
     bit [3:0] captured;
     bit [255:0] out;
-    if (clocks_walk) steer_start(phase_events[CROSS_BIST_START] % PHASE_BINS);
+    int bin;
+    if (clocks_walk) steer_start(phases_seen[CROSS_BIST_START], bin);
     tap.shift_ir(IR_BIST_CTRL, captured);
     if (captured != 4'b0001) fail($sformatf("Capture-IR loaded %b", captured));
     host.bist_pending = 1;
@@ -1852,8 +1876,10 @@ module kvs_slice_tb;
   endtask
 
   // trst_n a quarter core cycle into a BIST start pulse clears the start bit. BIST must start exactly when a
-  // rising clk edge fell in that quarter cycle, which four of the sixteen steered phases of the start give.
+  // rising clk edge fell in that quarter cycle, which four of the sixteen steered phases of the start give. A run
+  // that starts is aborted by rst_n, which keeps the phase short.
   task automatic trst_in_start_pulse();
+    bit [PHASE_BINS-1:0] visited = '0;
     bit [3:0] captured;
     bit [255:0] out;
     int runs = 0;
@@ -1864,10 +1890,14 @@ module kvs_slice_tb;
       $display("TCK does not walk, so the start pulse is not cut");
       return;
     end
-    for (int step = 0; step < PHASE_BINS; step++) begin
+
+    while (!(&visited)) begin
+      int bin;
       int falls;
       bit edge_seen;
-      steer_start(step);
+      steer_start(visited, bin);
+      if (bin < 0) fail("no TCK edge reaches the sixteenths of the core period left");
+      visited[bin] = 1;
       tap.shift_ir(IR_BIST_CTRL, captured);
       falls = ready_falls;
       fork
@@ -1886,9 +1916,10 @@ module kvs_slice_tb;
                        edge_seen ? "did not start" : "started", clk_period_ns * 250.0,
                        clk_offset_ps(tap.update_time)));
       if (edge_seen) begin
+        cycle_fraction();
+        core_reset();
         wait_serving();
-        host.bist_settled();
-        expect_bist_status($sformatf("start cut at phase %0d", step), 0, 1, 0);
+        expect_register(REG_STATUS, STATUS_SERVING);
         runs++;
       end
     end
@@ -2201,8 +2232,7 @@ module kvs_slice_tb;
       "scan_bypass": test_scan_bypass();
       default: fail("unknown test");
     endcase
-    check_phases();
-    $display("BENCH PASS");
+    if (check_phases()) $display("BENCH PASS");
     $finish;
   end
 
@@ -2214,62 +2244,39 @@ module kvs_slice_tb;
   realtime rst_fall_time = 0;
   realtime ring_rst_fall_time = 0;
   realtime trst_fall_time = 0;
-  always @(negedge rst_n) rst_fall_time = $realtime;
-  always @(negedge ring_rst_n) ring_rst_fall_time = $realtime;
-  always @(negedge trst_n) trst_fall_time = $realtime;
+  // The edges of each reset are also crossing events
+  always @(negedge rst_n) begin
+    rst_fall_time = $realtime;
+    if (rst_fall_time > 0) note_phase(CROSS_RST, rst_fall_time);
+  end
 
-  always @(posedge rst_n)
+  always @(negedge ring_rst_n) begin
+    ring_rst_fall_time = $realtime;
+    if (ring_rst_fall_time > 0) note_phase(CROSS_RING_RST, ring_rst_fall_time);
+  end
+
+  always @(negedge trst_n) begin
+    trst_fall_time = $realtime;
+    if (trst_fall_time > 0) note_phase(CROSS_TRST, trst_fall_time);
+  end
+
+  always @(posedge rst_n) begin
+    note_phase(CROSS_RST, $realtime);
     if ($realtime - rst_fall_time < RESET_CYCLES * clk_period_ns - 0.001)
       fail($sformatf("rst_n low for %0.3f ns, under %0d clk cycles", $realtime - rst_fall_time, RESET_CYCLES));
+  end
 
-  always @(posedge ring_rst_n)
+  always @(posedge ring_rst_n) begin
+    note_phase(CROSS_RING_RST, $realtime);
     if ($realtime - ring_rst_fall_time < RING_RESET_CYCLES * ring_period_ns - 0.001)
       fail($sformatf("ring_rst_n low for %0.3f ns, under %0d ring_clk cycles", $realtime - ring_rst_fall_time,
                      RING_RESET_CYCLES));
+  end
 
-  always @(posedge trst_n)
+  always @(posedge trst_n) begin
+    note_phase(CROSS_TRST, $realtime);
     if ($realtime - trst_fall_time < TRST_RESET_NS - 0.001)
       fail($sformatf("trst_n low for %0.3f ns, under %0.0f ns", $realtime - trst_fall_time, TRST_RESET_NS));
-
-  //--------------------------------------------------------------------------
-  // Crossing events
-
-  // Ring request and acknowledge, at the rising ring_clk edge that first samples each access's acknowledge, four
-  // ring cycles before its response reaches the controller
-  realtime ring_rise_time = 0;
-  longint ring_responses = 0;
-  always @(posedge ring_clk) ring_rise_time = $realtime;
-  always @(negedge ring_clk)
-    if (ring.responses != ring_responses) begin
-      ring_responses = ring.responses;
-      note_phase(CROSS_RING, ring_rise_time - 4 * ring_period_ns);
-    end
-
-  // Resets, at each edge
-  always @(rst_n) if ($realtime > 0) note_phase(CROSS_RST, $realtime);
-  always @(ring_rst_n) if ($realtime > 0) note_phase(CROSS_RING_RST, $realtime);
-  always @(trst_n) if ($realtime > 0) note_phase(CROSS_TRST, $realtime);
-
-  // BIST done, at the first rising TCK edge after it. req_ready rises a fixed count of core cycles after done,
-  // once the bucket clear is over, and TCK runs at its period between the two.
-  always @(posedge tck) tck_rise_time = $realtime;
-  int ready_low_cycles = 0;
-  realtime ready_seen_at;
-  longint done_ps;
-  longint tck_edge_ps;
-  always @(posedge clk) begin
-    if (!req_ready) begin
-      ready_low_cycles++;
-    end else begin
-      if (ready_low_cycles >= MARCH_CYCLES && tap.running) begin
-        ready_seen_at = $realtime;
-        done_ps = longint'(ready_seen_at * 1000.0) - longint'(DONE_TO_READY * clk_period_ns * 1000.0);
-        tck_edge_ps = longint'(tck_rise_time * 1000.0);
-        while (tck_edge_ps - longint'(tck_period_ns * 1000.0) > done_ps) tck_edge_ps -= longint'(tck_period_ns * 1000.0);
-        note_phase(CROSS_BIST_DONE, real'(tck_edge_ps) / 1000.0);
-      end
-      ready_low_cycles = 0;
-    end
   end
 
 endmodule

@@ -30,6 +30,7 @@ module kvs_tap_driver (
   bit         tdo_check = 0;
   realtime    capture_time = 0;
   realtime    update_time = 0;
+  realtime    rise_time = 0;
   longint     tck_cycles = 0;
 
   initial begin
@@ -54,6 +55,7 @@ module kvs_tap_driver (
   // Follow the controller on every rising edge and check TDO outside the shift states
   always @(posedge tck) begin
     tck_cycles++;
+    rise_time = $realtime;
     if (tdo_check && state != SHIFT_DR && state != SHIFT_IR && tdo !== 1'b0)
       fail($sformatf("TDO is %b in state %s", tdo, state.name()));
     if (state == CAPTURE_DR) capture_time = $realtime;
