@@ -722,9 +722,11 @@ module kvs_slice_tb;
     ring.read_counter(CNT_LOCK_WAIT, lock_start);
     ring.read_counter(CNT_INGRESS_FULL, ingress_start);
 
-    // Read the host's counts on falling edges. The host adds to them on the rising edge, where the order of its
-    // process and this one is up to the simulator.
-    @(negedge clk);
+    // Read the host's counts half a cycle after a rising edge. The host adds to them on the rising edge, where the
+    // order of its process and this one is up to the simulator. A delay keeps this process off the falling edge,
+    // whose event would wake it and the logic it drives in every cycle under Verilator.
+    @(posedge clk);
+    #(clk_period_ns / 2);
     replaces_start = host.same_macro_replaces;
     start_accepted = host.accepted;
     start_cycle = host.cycles;
@@ -734,7 +736,7 @@ module kvs_slice_tb;
         for (int n = 0; n < 10; n++) check_counter_live(n);
       end
     join
-    @(negedge clk);
+    #(clk_period_ns / 2);
     window = host.cycles - start_cycle;
     accepted = host.accepted - start_accepted;
     ring.read_counter(CNT_LOCK_WAIT, lock_end);
