@@ -264,8 +264,8 @@ module kvs_slice_tb;
     note_phase(CROSS_BIST_DONE, real'(edge_ps) / 1000.0);
   endfunction
 
-  // Ring request and acknowledge, at the rising ring_clk edge that first samples each access's acknowledge, four
-  // ring cycles before its response reaches the controller
+  // Judge every crossing at the end of the run. Each ring access counts at the rising ring_clk edge that first
+  // sampled its acknowledge, four ring cycles before its response reached the controller.
   function automatic bit check_phases();
     foreach (ring.op_time[id]) note_phase(CROSS_RING, ring.op_time[id] - 4 * ring_period_ns);
     for (int crossing = 0; crossing < CROSSINGS; crossing++) begin
