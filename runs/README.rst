@@ -66,6 +66,7 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 54   50_release_1_4            cbdf54e    record        +48.9       0         +7.1         0         0        8,914        68,324
 55   50_release_1_4            0c7b579    make signoff  +32.1       0         +10.9        0         0        8,854        59,684
 56   50_release_1_4            eee2a75    make signoff  +32.1       0         +10.9        0         0        8,854        59,684
+57   57_bench_survivors        b8f2648    check         \-          \-        \-           \-        \-       \-           \-
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -125,3 +126,7 @@ power corner at SS (54), and ``make signoff`` of both parts on a clean clone
 (55, whose grade clock check read the other part's extraction, and 56).
 Rows 55 and 56 give the grade's figures; the 850 MHz part's are those of row
 54.
+
+Row 57 answers the bench's mutant survivors with proofs and checks outside
+the sign-off's bench, and signs off the sources, bench, coverage and mutants
+of both parts on the bench merged with the walking clocks, in both draws.
