@@ -10,6 +10,8 @@ module kvs_slice_tb;
   localparam real TCK_PERIOD_NS = 20.0;
   localparam int  CLEAR_CYCLES = 256;
   localparam int  MARCH_CYCLES = 2560;
+  localparam int  DONE_CYCLES = 2572;
+  localparam int  DONE_TO_READY = 259;
   localparam int  RESET_CYCLES = 64;
   localparam int  RING_RESET_CYCLES = 16;
   localparam real TRST_RESET_NS = 20.0;
@@ -114,14 +116,41 @@ module kvs_slice_tb;
     return core_cycles - $floor(core_cycles + 0.5) < 1.0e-6 && core_cycles - $floor(core_cycles + 0.5) > -1.0e-6;
   endfunction
 
+  // Ring and TCK periods of the run.
+  // The runs that sweep the crossings give both clocks a period a few picoseconds off their own, so that their
+  // phase against clk walks through the whole core period. Each half period of theirs is an even number of
+  // picoseconds and they start on an odd one, while every clk edge falls on an even picosecond in both parts, so
+  // none of their edges ever meets a clk edge. +lock_clocks locks both to the nearest whole number of core cycles.
+  localparam real RING_WALK_NS = 5.004;
+  localparam real TCK_WALK_NS = 20.064;
+
+  function automatic bit run_walks_clocks();
+    string name = "workload";
+    void'($value$plusargs("test=%s", name));
+    return !$test$plusargs("lock_clocks") && name inside {"ring", "reset_ring", "tap", "bist_reset", "mbist_fault"};
+  endfunction
+
+  function automatic real run_period_ns(real own_ns, real walking_ns);
+    real core_period_ns = DEFAULT_PERIOD_NS;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    if ($test$plusargs("lock_clocks")) return core_period_ns * $floor(own_ns / core_period_ns + 0.5);
+    return run_walks_clocks() ? walking_ns : own_ns;
+  endfunction
+
+  bit  clocks_walk = run_walks_clocks();
+  real ring_period_ns = run_period_ns(RING_PERIOD_NS, RING_WALK_NS);
+  real tck_period_ns = run_period_ns(TCK_PERIOD_NS, TCK_WALK_NS);
+
   // Time of the first ring_clk edge, a rising one.
   // A ring clock locked to clk, as at 1 GHz, would rise on clk's rising edges, so it rises three eighths of a
-  // core cycle after them instead, clear of the edges of clk and TCK. The period is read here, since this runs
+  // core cycle after them instead, clear of the edges of clk and TCK. The periods are read here, since this runs
   // ahead of the clock process.
   function automatic real ring_start_ns();
     real core_period_ns = DEFAULT_PERIOD_NS;
+    real period_ns = run_period_ns(RING_PERIOD_NS, RING_WALK_NS);
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    return locked_to_clk(RING_PERIOD_NS, core_period_ns) ? core_period_ns * 7 / 8 : RING_PERIOD_NS / 2;
+    if (locked_to_clk(period_ns, core_period_ns)) return core_period_ns * 7 / 8;
+    return run_walks_clocks() ? period_ns / 2 + 0.001 : period_ns / 2;
   endfunction
 
   // Core clock from +period_ns
@@ -133,12 +162,125 @@ module kvs_slice_tb;
     end
   end
 
-  // Ring clock at 5 ns
+  // Ring clock
   real ring_delay_ns = ring_start_ns();
   always begin
     #(ring_delay_ns) ring_clk = ~ring_clk;
-    ring_delay_ns = RING_PERIOD_NS / 2;
+    ring_delay_ns = ring_period_ns / 2;
   end
+
+  //--------------------------------------------------------------------------
+  // Crossing phases
+
+  // Each crossing event is binned by its time after the last rising clk edge, in sixteenths of the core period
+  localparam int PHASE_BINS = 16;
+  localparam int CROSSINGS = 6;
+  localparam int CROSS_RING = 0;
+  localparam int CROSS_BIST_START = 1;
+  localparam int CROSS_BIST_DONE = 2;
+  localparam int CROSS_RST = 3;
+  localparam int CROSS_RING_RST = 4;
+  localparam int CROSS_TRST = 5;
+
+  // Rising TCK edges of an instruction load from Run-Test/Idle, and of a BIST_CTRL scan up to its Update-DR edge
+  localparam int IR_LOAD_EDGES = 10;
+  localparam int CTRL_UPDATE_EDGES = 21;
+
+  bit [PHASE_BINS-1:0] phases_seen[CROSSINGS];
+  int phase_events[CROSSINGS];
+
+  function automatic string crossing_name(int crossing);
+    case (crossing)
+      CROSS_RING: return "ring request and acknowledge";
+      CROSS_BIST_START: return "BIST start";
+      CROSS_BIST_DONE: return "BIST done";
+      CROSS_RST: return "rst_n";
+      CROSS_RING_RST: return "ring_rst_n";
+      default: return "trst_n";
+    endcase
+  endfunction
+
+  // Sixteenths of the core period that a run must show at a crossing it walks. The bench steers BIST starts to
+  // phases not yet seen, so those runs must show all sixteen. The other crossings are sampled where the walking
+  // clocks happen to be, and must show fourteen, or twelve for rst_n, which sees fewer events. BIST done follows
+  // its start by a fixed count of core cycles, and must show eight, since a TCK edge more or less between the two
+  // folds pairs of starts onto one sixteenth.
+  function automatic int phase_claim(int crossing);
+    case (test)
+      "ring": return crossing == CROSS_RING ? 14 : 0;
+      "reset_ring": return crossing == CROSS_RST ? 12 : crossing inside {CROSS_RING, CROSS_RING_RST} ? 14 : 0;
+      "tap": return crossing inside {CROSS_BIST_START, CROSS_TRST} ? PHASE_BINS : 0;
+      "mbist_fault": return crossing == CROSS_BIST_START ? PHASE_BINS : crossing == CROSS_BIST_DONE ? 8 : 0;
+      "bist_reset": return crossing == CROSS_BIST_START ? 8 : 0;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Time from the last rising clk edge in picoseconds. Each half period of clk rounds to the same picoseconds, so
+  // the edges keep their period exactly.
+  function automatic longint clk_offset_ps(realtime at);
+    longint half_ps = longint'(clk_period_ns * 500.0);
+    longint offset_ps = (longint'(at * 1000.0) - half_ps) % (2 * half_ps);
+    return offset_ps < 0 ? offset_ps + 2 * half_ps : offset_ps;
+  endfunction
+
+  function automatic int phase_bin(realtime at);
+    return int'(clk_offset_ps(at) * PHASE_BINS / (2 * longint'(clk_period_ns * 500.0)));
+  endfunction
+
+  function automatic void note_phase(int crossing, realtime at);
+    phases_seen[crossing][phase_bin(at)] = 1;
+    phase_events[crossing]++;
+  endfunction
+
+  // Idle in Run-Test/Idle until an instruction load and a BIST_CTRL scan would reach Update-DR on a TCK edge in a
+  // sixteenth of the core period not yet visited, the nearest one, and return that sixteenth
+  task automatic steer_start(bit [PHASE_BINS-1:0] visited, output int bin);
+    longint period_ps = longint'(tck_period_ns * 1000.0);
+    longint update_ps;
+    bin = -1;
+    if (&visited) return;
+    tap.goto_idle();
+    tap.idle(1);
+    for (int edges = 0; edges < 3 * PHASE_BINS; edges++) begin
+      update_ps = longint'(tap.rise_time * 1000.0) + (edges + IR_LOAD_EDGES + CTRL_UPDATE_EDGES) * period_ps;
+      bin = phase_bin(real'(update_ps) / 1000.0);
+      if (!visited[bin]) begin
+        tap.idle(edges);
+        return;
+      end
+    end
+    bin = -1;
+  endtask
+
+  // BIST done, at the first rising TCK edge after it. req_ready rises DONE_TO_READY core cycles after done, once
+  // the bucket clear is over, and a running TCK keeps its period between the two.
+  function automatic void note_bist_done(realtime ready_at);
+    longint period_ps = longint'(tck_period_ns * 1000.0);
+    longint done_ps = longint'(ready_at * 1000.0) - longint'(DONE_TO_READY * clk_period_ns * 1000.0);
+    longint edge_ps = longint'(tap.rise_time * 1000.0);
+    if (!tap.running) return;
+    while (edge_ps - period_ps > done_ps) edge_ps -= period_ps;
+    note_phase(CROSS_BIST_DONE, real'(edge_ps) / 1000.0);
+  endfunction
+
+  // Judge every crossing at the end of the run. Each ring access counts at the rising ring_clk edge that first
+  // sampled its acknowledge, four ring cycles before its response reached the controller.
+  function automatic bit check_phases();
+    foreach (ring.op_time[id]) note_phase(CROSS_RING, ring.op_time[id] - 4 * ring_period_ns);
+    for (int crossing = 0; crossing < CROSSINGS; crossing++) begin
+      int seen = $countones(phases_seen[crossing]);
+      if (phase_events[crossing] == 0 && phase_claim(crossing) == 0) continue;
+      $display("phases: %s at %0d of %0d sixteenths of the core period in %0d events, %0d required",
+               crossing_name(crossing), seen, PHASE_BINS, phase_events[crossing], phase_claim(crossing));
+      if (seen < phase_claim(crossing)) begin
+        fail($sformatf("%s seen at %0d phases, under the %0d this run walks", crossing_name(crossing), seen,
+                       phase_claim(crossing)));
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
 
   // Spans of req_ready low and their edges, for the BIST and clear checks, and the time of the last core edge
   int ready_low_run = 0;
@@ -159,6 +301,7 @@ module kvs_slice_tb;
       if (ready_low_run != 0) begin
         ready_low_last = ready_low_run;
         ready_rise_time = $realtime;
+        if (ready_low_run >= MARCH_CYCLES) note_bist_done(ready_rise_time);
       end
       ready_low_run = 0;
     end
@@ -303,7 +446,7 @@ module kvs_slice_tb;
 
   task automatic ring_reset(int length = RING_RESET_CYCLES);
     ring_rst_n = 0;
-    #(length * RING_PERIOD_NS);
+    #(length * ring_period_ns);
     ring_rst_n = 1;
   endtask
 
@@ -379,10 +522,15 @@ module kvs_slice_tb;
   // Start TCK.
   // A TCK locked to clk, as at 1 GHz, and started on a clk edge would have all its edges on clk edges, so it
   // starts a quarter of a core cycle after one instead.
+  // A walking TCK starts a picosecond later, on an odd one.
   task automatic tck_start();
-    if (locked_to_clk(TCK_PERIOD_NS, clk_period_ns)) begin
+    tap.period_ns = tck_period_ns;
+    if (locked_to_clk(tck_period_ns, clk_period_ns)) begin
       @(posedge clk);
       #(clk_period_ns / 4);
+    end else if (clocks_walk) begin
+      @(posedge clk);
+      #(clk_period_ns / 4 + 0.001);
     end
     tap.running = 1;
   endtask
@@ -396,10 +544,13 @@ module kvs_slice_tb;
   task automatic bist_start(bit [11:0] mask);
     bit [3:0] captured;
     bit [255:0] out;
+    int bin;
+    if (clocks_walk) steer_start(phases_seen[CROSS_BIST_START], bin);
     tap.shift_ir(IR_BIST_CTRL, captured);
     if (captured != 4'b0001) fail($sformatf("Capture-IR loaded %b", captured));
     host.bist_pending = 1;
     tap.shift_dr({243'd0, mask, 1'b1}, 16, out);
+    note_phase(CROSS_BIST_START, tap.update_time);
     if (out[15:14] != 0) fail($sformatf("BIST_CTRL captured %h with bits 15:14 set", out[15:0]));
   endtask
 
@@ -570,6 +721,12 @@ module kvs_slice_tb;
     $display("phase: measured window, %0d cycles, %0d items live", window_cycles, host.model.live_items());
     ring.read_counter(CNT_LOCK_WAIT, lock_start);
     ring.read_counter(CNT_INGRESS_FULL, ingress_start);
+
+    // Read the host's counts half a cycle after a rising edge. The host adds to them on the rising edge, where the
+    // order of its process and this one is up to the simulator. A delay keeps this process off the falling edge,
+    // whose event would wake it and the logic it drives in every cycle under Verilator.
+    @(posedge clk);
+    #(clk_period_ns / 2);
     replaces_start = host.same_macro_replaces;
     start_accepted = host.accepted;
     start_cycle = host.cycles;
@@ -579,6 +736,7 @@ module kvs_slice_tb;
         for (int n = 0; n < 10; n++) check_counter_live(n);
       end
     join
+    #(clk_period_ns / 2);
     window = host.cycles - start_cycle;
     accepted = host.accepted - start_accepted;
     ring.read_counter(CNT_LOCK_WAIT, lock_end);
@@ -609,9 +767,10 @@ module kvs_slice_tb;
     started = tap.update_time;
     $display("FIGURE march_start_ns %0.3f", started);
 
-    // Poll once the March should be over, to keep the TAP out of the window. The first poll captures three TCK
-    // cycles after the idle ones and must see done.
-    wait_cycles = int'($ceil(((MARCH_CYCLES + 40) * clk_period_ns + 2 * TCK_PERIOD_NS) / TCK_PERIOD_NS)) - 4;
+    // Poll once done is due, to keep the TAP out of the window. Done rises within DONE_CYCLES + 1 core cycles of
+    // the start edge, and a capture sees it from the second TCK edge after the first edge that samples it. The
+    // first poll captures three TCK cycles after the idle ones, one TCK cycle later than that at any period.
+    wait_cycles = int'($ceil((DONE_CYCLES + 1) * clk_period_ns / tck_period_ns));
     tap.goto_idle();
     tap.idle(wait_cycles);
     bist_wait_done(ALL_MACROS, seen_at, busy_seen);
@@ -619,7 +778,7 @@ module kvs_slice_tb;
     $display("march run seen done after %0.1f ns (%0d core cycles)", seen_at - started,
              int'((seen_at - started) / clk_period_ns));
     if (seen_at - started < MARCH_CYCLES * clk_period_ns) fail("BIST done before the March run could end");
-    if (seen_at - started > (wait_cycles + 3.5) * TCK_PERIOD_NS)
+    if (seen_at - started > (wait_cycles + 3.5) * tck_period_ns)
       fail($sformatf("BIST done not seen by the first poll after %0d idle TCK cycles", wait_cycles));
 
     $display("phase: read the records, and STATUS with every macro passed");
@@ -1310,8 +1469,9 @@ module kvs_slice_tb;
     for (int round = 0; round < 4; round++) begin
       ids.delete();
       for (int i = 0; i < 8; i++) ids.push_back(ring.issue(0, i % 2 ? REG_ID : REG_COUNTER + 8'(2 * i)));
+      // Reset an odd hundredth of a ring cycle after a rising edge, so never on an edge
       ring_cycles(2 + $urandom_range(12));
-      #(RING_PERIOD_NS * real'($urandom_range(100)) / 100.0);
+      #(ring_period_ns * real'(2 * $urandom_range(49) + 1) / 100.0);
       ring_reset();
       foreach (ids[i]) begin
         ring.wait_op(ids[i], data, was_lost);
@@ -1324,11 +1484,13 @@ module kvs_slice_tb;
     host.traffic_on = 0;
     check_counters("after ring_rst_n", lock_wait);
 
+    // Steps of a quarter ring cycle from an eighth past the falling edge keep every reset edge an eighth of a
+    // ring cycle away from the ring_clk edges, where its order against the edge would be up to the simulator.
     $display("phase: ring_rst_n swept across a register access");
     for (int step = 0; step < 64; step++) begin
       id = ring.issue(step % 3 == 0 ? 1 : 0, step % 3 == 0 ? 8'h40 : step % 3 == 1 ? REG_ID : REG_CONFIG);
       @(negedge ring_clk);
-      #(1.25 * step);
+      #(ring_period_ns * (step + 0.5) / 4);
       ring_reset();
       ring.wait_op(id, data, was_lost);
       if (!was_lost && step % 3 == 1 && data != ID_VALUE) fail($sformatf("ID read swept by ring_rst_n gave %h", data));
@@ -1374,8 +1536,8 @@ module kvs_slice_tb;
       offset = (round % 3) * 7.3;
 
       // Hold both for the longer of their minimums
-      #(RESET_CYCLES * clk_period_ns > RING_RESET_CYCLES * RING_PERIOD_NS ?
-        RESET_CYCLES * clk_period_ns : RING_RESET_CYCLES * RING_PERIOD_NS);
+      #(RESET_CYCLES * clk_period_ns > RING_RESET_CYCLES * ring_period_ns ?
+        RESET_CYCLES * clk_period_ns : RING_RESET_CYCLES * ring_period_ns);
       if (round % 2) begin
         ring_rst_n = 1;
         #(offset) rst_n = 1;
@@ -1472,9 +1634,12 @@ module kvs_slice_tb;
     ring.write(REG_CONTROL, 32'h0);
     check_counters("after CONTROL write of 0", lock_wait);
 
-    // The stall counter steps once a cycle here. A clear acts on its access, about five cycles
-    // ahead of where a read would sample, so the read right behind it reads 0 to 9 under the
-    // spacing of two reads sent back to back. A clear repeated through its handshake reads far less.
+    // The stall counter steps once a cycle here. A clear and a read both act on the core edge of their access, so
+    // the read right behind a clear reads the core cycles between the two accesses, less one. Each access raises
+    // its acknowledge on the next core edge, and its response reaches the controller a fixed number of ring edges
+    // after the first ring edge that sees the acknowledge. The two responses are thus as far apart as the two
+    // accesses, within one ring cycle either way, at any phase of the clocks. A clear repeated through its
+    // handshake reads far less. The pair is sent 16 times, so that a walking ring clock shows it at many phases.
     $display("phase: CONTROL clear under a response stall, then a read sent right behind it");
     begin
       bit [7:0] stall_low = REG_COUNTER + 8'(2 * CNT_RESPONSE_STALL);
@@ -1488,6 +1653,10 @@ module kvs_slice_tb;
       int first_id;
       int second_id;
       int spacing;
+      real apart;
+      real ring_cycle = ring_period_ns / clk_period_ns;
+      real low = 1.0e9;
+      real high = -1.0e9;
       host.ready_mode = READY_LOW;
       random_key(key, key_len);
       push_get(key, key_len);
@@ -1497,13 +1666,20 @@ module kvs_slice_tb;
       ring.wait_op(first_id, first, was_lost);
       ring.wait_op(second_id, second, was_lost);
       spacing = int'(second - first);
-      first_id = ring.issue(1, REG_CONTROL, 32'h1);
-      second_id = ring.issue(0, stall_low);
-      ring.wait_op(first_id, ack, was_lost);
-      ring.wait_op(second_id, after_clear, was_lost);
-      if (int'(after_clear) + 9 < spacing || int'(after_clear) > spacing)
-        fail($sformatf("stall counter reads %0d just after a CONTROL clear, two reads are %0d cycles apart", after_clear, spacing));
-      $display("stall counter reads %0d just after a CONTROL clear, two reads are %0d cycles apart", after_clear, spacing);
+      for (int pair = 0; pair < 16; pair++) begin
+        first_id = ring.issue(1, REG_CONTROL, 32'h1);
+        second_id = ring.issue(0, stall_low);
+        ring.wait_op(first_id, ack, was_lost);
+        ring.wait_op(second_id, after_clear, was_lost);
+        apart = (ring.op_time[second_id] - ring.op_time[first_id]) / clk_period_ns;
+        if (real'(after_clear) + 1 <= apart - ring_cycle || real'(after_clear) + 1 >= apart + ring_cycle)
+          fail($sformatf("stall counter reads %0d just after a CONTROL clear, whose response came %0.2f core cycles ahead of the read's",
+                         after_clear, apart));
+        if (real'(after_clear) + 1 - apart < low) low = real'(after_clear) + 1 - apart;
+        if (real'(after_clear) + 1 - apart > high) high = real'(after_clear) + 1 - apart;
+      end
+      $display("stall counter just after a CONTROL clear: 16 reads %0.2f to %0.2f core cycles off the distance of the responses, within %0.2f (two reads are %0d cycles apart)",
+               low, high, ring_cycle, spacing);
       host.ready_mode = READY_ALWAYS;
     end
     clear_counters();
@@ -1697,6 +1873,59 @@ module kvs_slice_tb;
     cycles(300);
     host.traffic_on = 0;
     host.wait_drained();
+
+    trst_in_start_pulse();
+  endtask
+
+  // trst_n a quarter core cycle into a BIST start pulse clears the start bit. BIST must start exactly when a
+  // rising clk edge fell in that quarter cycle, which four of the sixteen steered phases of the start give. A run
+  // that starts is aborted by rst_n, which keeps the phase short.
+  task automatic trst_in_start_pulse();
+    bit [PHASE_BINS-1:0] visited = '0;
+    bit [3:0] captured;
+    bit [255:0] out;
+    int runs = 0;
+    $display("phase: trst_n a quarter core cycle into the BIST start pulse, at sixteen phases");
+
+    // A TCK locked to clk reaches one phase only, where the cut can fall on a clk edge
+    if (!clocks_walk) begin
+      $display("TCK does not walk, so the start pulse is not cut");
+      return;
+    end
+
+    while (!(&visited)) begin
+      int bin;
+      int falls;
+      bit edge_seen;
+      steer_start(visited, bin);
+      if (bin < 0) fail("no TCK edge reaches the sixteenths of the core period left");
+      visited[bin] = 1;
+      tap.shift_ir(IR_BIST_CTRL, captured);
+      falls = ready_falls;
+      fork
+        tap.shift_dr({243'd0, ALL_MACROS, 1'b1}, 16, out);
+        begin
+          repeat (CTRL_UPDATE_EDGES) @(posedge tck);
+          #(clk_period_ns / 4);
+          tap.pulse_trst(TRST_RESET_NS);
+        end
+      join
+      note_phase(CROSS_BIST_START, tap.update_time);
+      edge_seen = clk_offset_ps(tap.update_time) > longint'(clk_period_ns * 750.0);
+      cycles(16);
+      if ((ready_falls != falls) != edge_seen)
+        fail($sformatf("BIST %s after a start pulse cut %0.0f ps after the start edge, %0d ps into the core cycle",
+                       edge_seen ? "did not start" : "started", clk_period_ns * 250.0,
+                       clk_offset_ps(tap.update_time)));
+      if (edge_seen) begin
+        cycle_fraction();
+        core_reset();
+        wait_serving();
+        expect_register(REG_STATUS, STATUS_SERVING);
+        runs++;
+      end
+    end
+    $display("%0d of %0d start pulses cut by trst_n started BIST", runs, PHASE_BINS);
   endtask
 
   // DR-7 and BIST abort
@@ -1738,7 +1967,7 @@ module kvs_slice_tb;
       fork
         tap.shift_dr('0, BIST_RESULT_BITS, result);
         begin
-          #(TCK_PERIOD_NS * (step < 6 ? step * 0.7 : 3 + (step - 6) * 40));
+          #(tck_period_ns * (step < 6 ? step * 0.7 : 3 + (step - 6) * 40));
           core_reset();
         end
       join
@@ -1970,6 +2199,89 @@ module kvs_slice_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Counter carry into the high half, which takes 2^20 events of one counter
+
+  localparam longint unsigned LOW_HALF_FULL = 64'h000F_FFFF;
+
+  // Send deletes of length 0, which answer error and count as deletes and errors, up to a count
+  task automatic send_error_deletes(longint unsigned count);
+    bit [255:0] key;
+    bit [5:0] key_len;
+    random_key(key, key_len);
+    for (longint unsigned n = 0; n < count; n++) begin
+      push_op(OP_DELETE, key, 6'd0, 0, ST_ERROR);
+      while (host.pending() > 64) @(posedge clk);
+      if (n % 262144 == 262143) $display("%0d deletes sent", n + 1);
+    end
+    host.wait_drained(64);
+  endtask
+
+  // Hold the pipeline full with rsp_ready low and requests offered, so that ingress_full counts every cycle
+  task automatic start_stall(int requests);
+    longint unsigned seen;
+    host.ready_mode = READY_LOW;
+    for (int i = 0; i < requests; i++) push_op(OP_GET, 256'd0, 6'd0, 0, ST_ERROR);
+    for (int run = 0; run < 32; run++) begin
+      seen = host.ingress_full_seen;
+      @(posedge clk);
+      #(clk_period_ns / 4);
+      if (host.ingress_full_seen != seen + 1) run = -1;
+    end
+  endtask
+
+  task automatic end_stall(output longint unsigned seen);
+    host.ready_mode = READY_ALWAYS;
+    host.wait_drained(16);
+    seen = host.ingress_full_seen;
+  endtask
+
+  // Not one of the design file's runs, since it takes over two million cycles: make counter-carry runs it
+  task automatic test_counter_carry();
+    longint unsigned lock_wait;
+    longint unsigned value;
+    longint unsigned ingress_before;
+    longint unsigned ingress_after;
+    longint unsigned stall_before;
+    power_up();
+
+    // The delete and error counters stand at 2^20 - 1 for 64 cycles, so a high half that moves without a carry shows
+    $display("phase: 2^20 - 1 deletes, then the counters parked below the carry");
+    send_error_deletes(LOW_HALF_FULL);
+    check_counters("parked below the carry", lock_wait);
+    if (host.model.counter[CNT_DELETE] != LOW_HALF_FULL) fail("delete counter not parked at 2^20 - 1");
+    send_error_deletes(1);
+    check_counters("one delete past the carry", lock_wait);
+
+    // Stall long enough that both stall counters count past their carry
+    $display("phase: 2^20 + 64 cycles of ingress_full and response_stall");
+    if (!host.ingress_exact) fail("ingress_full count not known exactly");
+    start_stall(40);
+    while (host.ingress_full_seen < LOW_HALF_FULL + 65) begin
+      @(posedge clk);
+      if (host.ingress_full_seen % 262144 == 0) $display("%0d ingress_full cycles", host.ingress_full_seen);
+    end
+    end_stall(ingress_after);
+    if (host.response_stall_seen <= LOW_HALF_FULL) fail("response_stall did not pass 2^20");
+    check_counters("stall counters past the carry", lock_wait);
+
+    // Both stall counters now hold 1 in their high half and step in every cycle of the clear
+    $display("phase: CONTROL clear under a stall, with both stall counters past the carry");
+    start_stall(48);
+    ingress_before = host.ingress_full_seen;
+    stall_before = host.response_stall_seen;
+    ring.write(REG_CONTROL, 32'h1);
+    end_stall(ingress_after);
+    ring.read_counter(CNT_INGRESS_FULL, value);
+    if (value > ingress_after - ingress_before)
+      fail($sformatf("ingress_full counter reads %0d after a clear under a stall of %0d cycles", value, ingress_after - ingress_before));
+    $display("ingress_full counter reads %0d after a clear under a stall of %0d cycles", value, ingress_after - ingress_before);
+    ring.read_counter(CNT_RESPONSE_STALL, value);
+    if (value > host.response_stall_seen - stall_before)
+      fail($sformatf("response_stall counter reads %0d after a clear under a stall of %0d cycles", value,
+                     host.response_stall_seen - stall_before));
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run the test named by +test
 
   // Size the watchdog in core cycles, about 600 us at 850 MHz, so that a hung run stops after the same work at
@@ -1981,6 +2293,8 @@ module kvs_slice_tb;
     limit_us = WATCHDOG_CYCLES * clk_period_ns / 1000.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     $display("bench: test %s, clk period %0.3f ns", test, clk_period_ns);
+    $display("bench: ring_clk period %0.3f ns, TCK period %0.3f ns%s", ring_period_ns, tck_period_ns,
+             clocks_walk ? ", both walking against clk" : "");
     fork
       begin
         #(limit_us * 1000.0);
@@ -2001,9 +2315,10 @@ module kvs_slice_tb;
       "bist_reset": test_bist_reset();
       "write_buffer": test_write_buffer();
       "scan_bypass": test_scan_bypass();
+      "counter_carry": test_counter_carry();
       default: fail("unknown test");
     endcase
-    $display("BENCH PASS");
+    if (check_phases()) $display("BENCH PASS");
     $finish;
   end
 
@@ -2015,21 +2330,39 @@ module kvs_slice_tb;
   realtime rst_fall_time = 0;
   realtime ring_rst_fall_time = 0;
   realtime trst_fall_time = 0;
-  always @(negedge rst_n) rst_fall_time = $realtime;
-  always @(negedge ring_rst_n) ring_rst_fall_time = $realtime;
-  always @(negedge trst_n) trst_fall_time = $realtime;
+  // The edges of each reset are also crossing events
+  always @(negedge rst_n) begin
+    rst_fall_time = $realtime;
+    if (rst_fall_time > 0) note_phase(CROSS_RST, rst_fall_time);
+  end
 
-  always @(posedge rst_n)
+  always @(negedge ring_rst_n) begin
+    ring_rst_fall_time = $realtime;
+    if (ring_rst_fall_time > 0) note_phase(CROSS_RING_RST, ring_rst_fall_time);
+  end
+
+  always @(negedge trst_n) begin
+    trst_fall_time = $realtime;
+    if (trst_fall_time > 0) note_phase(CROSS_TRST, trst_fall_time);
+  end
+
+  always @(posedge rst_n) begin
+    note_phase(CROSS_RST, $realtime);
     if ($realtime - rst_fall_time < RESET_CYCLES * clk_period_ns - 0.001)
       fail($sformatf("rst_n low for %0.3f ns, under %0d clk cycles", $realtime - rst_fall_time, RESET_CYCLES));
+  end
 
-  always @(posedge ring_rst_n)
-    if ($realtime - ring_rst_fall_time < RING_RESET_CYCLES * RING_PERIOD_NS - 0.001)
+  always @(posedge ring_rst_n) begin
+    note_phase(CROSS_RING_RST, $realtime);
+    if ($realtime - ring_rst_fall_time < RING_RESET_CYCLES * ring_period_ns - 0.001)
       fail($sformatf("ring_rst_n low for %0.3f ns, under %0d ring_clk cycles", $realtime - ring_rst_fall_time,
                      RING_RESET_CYCLES));
+  end
 
-  always @(posedge trst_n)
+  always @(posedge trst_n) begin
+    note_phase(CROSS_TRST, $realtime);
     if ($realtime - trst_fall_time < TRST_RESET_NS - 0.001)
       fail($sformatf("trst_n low for %0.3f ns, under %0.0f ns", $realtime - trst_fall_time, TRST_RESET_NS));
+  end
 
 endmodule

@@ -25,10 +25,12 @@ module kvs_tap_driver (
   localparam bit [3:0] IR_BYPASS = 4'hF;
 
   bit         running = 0;
+  real        period_ns = TCK_PERIOD_NS;
   tap_state_t state = TEST_LOGIC_RESET;
   bit         tdo_check = 0;
   realtime    capture_time = 0;
   realtime    update_time = 0;
+  realtime    rise_time = 0;
   longint     tck_cycles = 0;
 
   initial begin
@@ -43,16 +45,17 @@ module kvs_tap_driver (
     $finish;
   endfunction
 
-  // Run TCK at 20 ns while enabled, stopping low
+  // Run TCK at its period while enabled, stopping low
   always begin
     wait (running);
-    #(TCK_PERIOD_NS / 2) tck = 1;
-    #(TCK_PERIOD_NS / 2) tck = 0;
+    #(period_ns / 2) tck = 1;
+    #(period_ns / 2) tck = 0;
   end
 
   // Follow the controller on every rising edge and check TDO outside the shift states
   always @(posedge tck) begin
     tck_cycles++;
+    rise_time = $realtime;
     if (tdo_check && state != SHIFT_DR && state != SHIFT_IR && tdo !== 1'b0)
       fail($sformatf("TDO is %b in state %s", tdo, state.name()));
     if (state == CAPTURE_DR) capture_time = $realtime;
