@@ -1,0 +1,200 @@
+Testbench
+=========
+
+The testbench ``tb/kvs_slice_tb.sv`` drives the slice through its ports
+alone. A host model (``tb/kvs_host.sv``) offers requests, takes responses and
+compares each one with the reference model, a ring controller model
+(``tb/kvs_ring_controller.sv``) reads and writes the registers over the
+control ring, and a TAP driver (``tb/kvs_tap_driver.sv``) runs BIST and reads
+its records. Both design files name the same 12 runs, one test each
+(``+test=NAME``), and the bench takes the period of ``clk`` from
+``+period_ns``: 1.176 ns for ``kvs_slice`` and 1.000 ns for ``kvs_slice_1g``.
+
+You run the bench in two ways. The sign-off builds it with Verilator (``signoff
+run signoff/kvs_slice.toml --only design,bench``), and ``make bench`` runs it
+in the simulator with the collar shadow watch beside it. Add
+``PART=kvs_slice_1g`` for the grade.
+
+Clocks
+------
+
+``ring_clk`` runs at 5 ns and TCK at 20 ns. At 1.000 ns both are whole
+multiples of ``clk``, so the bench starts them off the ``clk`` edges, the ring
+clock three eighths and TCK a quarter of a core cycle after one. Each then
+keeps one phase against ``clk`` for the whole run. At 1.176 ns the ring clock
+is 2 ps short of 4.25 core cycles, so it shows four phases that move by 8 ps
+every four ring cycles, and TCK moves by 8 ps a cycle.
+
+Five runs give both clocks a period a few picoseconds off, so that their
+phase against ``clk`` walks through the whole core period:
+
+=============  ==============  ==========================  ==========================
+Clock          Walking period  Step at 1.176 ns            Step at 1.000 ns
+=============  ==============  ==========================  ==========================
+``ring_clk``   5.004 ns        24 ps every 4 ring cycles   4 ps every ring cycle
+TCK            20.064 ns       72 ps every TCK cycle       64 ps every TCK cycle
+=============  ==============  ==========================  ==========================
+
+The walking runs are ``ring``, ``reset_ring``, ``tap``, ``bist_reset`` and
+``mbist_fault``. The others keep 5 ns and 20 ns, since ``workload`` and
+``mbist_all`` give the figures of the sign-off (throughput, and the March
+window of the power check).
+
+A walking clock has half periods of an even number of picoseconds and starts
+on an odd one. Every ``clk`` edge falls on an even picosecond in both parts
+(half periods of 588 ps and 500 ps), so no walking edge ever meets a ``clk``
+edge, where the order of the two would be up to the simulator.
+``+lock_clocks`` sets both clocks to the whole number of core cycles nearest
+to their own period, which the bad cases below use.
+
+Crossing phases
+---------------
+
+The bench notes each event of a crossing and bins its time after the last
+rising ``clk`` edge in sixteenths of the core period:
+
+==============================  ======================================================
+Crossing                        Event
+==============================  ======================================================
+Ring request and acknowledge    the ``ring_clk`` edge that first samples the access's
+                                acknowledge, four ring cycles before the controller
+                                takes the response
+BIST start                      the TCK edge that leaves Update-DR with the start bit
+BIST done                       the first TCK edge after done, which rises a fixed
+                                number of core cycles before ``req_ready`` rises
+                                after the clear
+``rst_n``, ``ring_rst_n``,      each edge
+``trst_n``
+==============================  ======================================================
+
+At the end of each run the bench prints a ``phases:`` line for every crossing
+that it saw, and fails when a crossing that the run walks shows fewer
+sixteenths than the run requires. Before each BIST start of a walking run,
+the bench idles TCK in Run-Test/Idle until the start's Update-DR edge falls in
+a sixteenth not yet seen, the nearest one, so 16 starts reach all sixteen.
+The other crossings fall where the walking clocks happen to be. BIST done
+follows its start by a fixed number of core cycles, and a TCK edge more or
+less between the two folds pairs of starts onto one sixteenth.
+
+The table gives the required sixteenths and those seen in the sign-off's
+runs ``build/so_final_kvs_slice`` and ``build/so_final_kvs_slice_1g``
+(``signoff run ... --only lock,design,bench,coverage``).
+
+===============  ============================  ========  ==========  ==========
+Run              Crossing                      Required  1.176 ns    1.000 ns
+===============  ============================  ========  ==========  ==========
+``ring``         ring request and acknowledge  14        16          16
+``reset_ring``   ring request and acknowledge  14        16          16
+``reset_ring``   ``rst_n``                     12        16          16
+``reset_ring``   ``ring_rst_n``                14        16          16
+``tap``          BIST start                    16        16          16
+``tap``          ``trst_n``                    16        16          16
+``mbist_fault``  BIST start                    16        16          16
+``mbist_fault``  BIST done                     8         11          14
+``bist_reset``   BIST start                    8         11          11
+===============  ============================  ========  ==========  ==========
+
+``make bench`` and ``make PART=kvs_slice_1g bench`` gave the same, but for
+``reset_ring``'s ring request and acknowledge at 15 sixteenths at 1.176 ns
+and ``mbist_fault``'s BIST done at 13 at 1.000 ns. The simulator draws other
+random numbers than Verilator, and the requests and their timing differ.
+
+The ``tap`` run adds a phase for ``trst_n`` against the start pulse. At each
+of the sixteen phases of the start edge, ``trst_n`` falls a quarter core
+cycle after it and clears the start bit. BIST must start exactly when a
+rising ``clk`` edge fell in that quarter cycle, which four of the sixteen
+phases give, and ``rst_n`` then aborts the run. With TCK locked to ``clk`` the
+bench leaves this phase out, since the cut could fall on a ``clk`` edge.
+
+Checks that depend on the phase
+-------------------------------
+
+Four checks had held at 1.000 ns because of the one phase that locked clocks
+give. Each now holds at any phase.
+
+Stall counter after a CONTROL clear
+   The ``ring`` run clears the counters under a response stall and reads the
+   stall counter right behind the clear. A clear and a read both act on the
+   core edge of their access, so the read returns the core cycles between the
+   two accesses, less one. The check had compared it with the spacing of an
+   earlier pair of reads, and allowed 0 to 9 under it. At 1.000 ns the two
+   pairs took the same time, so the read gave 34 against a spacing of 35, and
+   at 1.176 ns they took one ring cycle apart (29 against 34). A phase at
+   which the pair behind the clear took one ring cycle more would have failed. Each access raises its
+   acknowledge on the core edge after it, and its response reaches the
+   controller four ring cycles after the first ring edge that samples the
+   acknowledge. The check therefore takes the distance between the two
+   responses, which lies within one ring cycle of the distance between the
+   accesses at any phase, and fails outside it. The pair is sent 16 times, so
+   the walking ring clock shows it at several phases.
+
+First BIST poll
+   The ``mbist_all`` run idles the TAP until done is due, and its first poll
+   must see done. The idle count put the poll's capture one TCK cycle after
+   2,600 core cycles from the start, rounded up to a TCK edge. The last edge
+   at which that capture still saw done was thus two TCK cycles earlier, only
+   28 core cycles less one TCK cycle after done (2,572 core cycles), and at
+   1.000 ns done arrived 7 core cycles ahead of it. Done rises within 2,573
+   core cycles of the start edge (2,572 from the specification, and one for
+   the start edge's phase), and a capture sees it from the second TCK edge
+   after the edge that samples it. The bench now idles
+   ``ceil(2573 x T / 20 ns)`` TCK cycles, which leaves one TCK cycle to spare
+   at any period. Done then arrives at least 27 core cycles ahead of the last
+   edge at 1.000 ns and 29 at 1.176 ns. The first poll comes one TCK cycle later than
+   before, so the March window of the power check ends 20 ns later in both
+   parts (3,100 ns after the start at 1.176 ns and 2,640 ns at 1.000 ns).
+
+Workload window
+   The ``workload`` run counts its measured window from the host's cycle
+   count. The host adds to it on the rising ``clk`` edge, and the test read it
+   on the same edge, so the count depended on which process the simulator ran
+   first (19,999 cycles under Verilator and 20,000 under the simulator). The
+   test now reads the counts half a core cycle after a rising edge, and both
+   simulators count 20,000 cycles.
+
+``ring_rst_n`` sweep
+   The ``reset_ring`` run asserts ``ring_rst_n`` in 64 steps of 1.25 ns from a
+   falling ``ring_clk`` edge, so every fourth step fell on a rising edge and
+   every fourth on a falling one. The steps now start an eighth of a ring
+   cycle past the falling edge and take a quarter of the ring period each, so
+   every reset edge stays an eighth of a ring cycle from the ``ring_clk``
+   edges. The four resets of the phase before it fall on an odd hundredth of
+   a ring cycle, never on an edge.
+
+Bad cases
+---------
+
+``make bench-crossings-bad`` runs each case in ``tests/cases/bench_crossings``
+in the simulator, and passes only when the run fails with the message that
+the case names:
+
+==================  ==============  ==========================================
+Case                Run             Change
+==================  ==============  ==========================================
+``ring_locked``     ``reset_ring``  ``+lock_clocks``
+``tck_locked``      ``tap``         ``+lock_clocks``
+``clear_held``      ``ring``        a CONTROL clear that acts until the next
+                                    access
+``start_kept``      ``tap``         a start bit that ``trst_n`` does not clear
+``done_late``       ``mbist_all``   done 40 core cycles later
+==================  ==============  ==========================================
+
+Run time
+--------
+
+All 12 runs must take under 40 s together. The sign-off's figure
+``rtl_simulation_s`` (the runs' wall time, on a shared machine whose load
+moves it by a quarter or more) was:
+
+=================  ================  ===================
+Part               Before (df433f7)  With walking clocks
+=================  ================  ===================
+``kvs_slice``      22.1 s            28.7 s
+``kvs_slice_1g``   24.3 s            27.0 s
+=================  ================  ===================
+
+Counted in instructions under Valgrind (callgrind), which the load does not
+move, the 850 MHz part's 12 runs grew by 3.2%, from 159.6 to 164.7 billion.
+The ``tap`` run grew most, by 35% (10.9 to 14.7 billion) for the cut start
+pulses, then ``ring`` by 8.3% for the 16 clears, and ``reset_ring`` by 2.6%.
+The others moved by under 1%.
