@@ -183,8 +183,8 @@ Run time
 --------
 
 All 12 runs must take under 40 s together. The sign-off's figure
-``rtl_simulation_s`` (the runs' wall time, on a shared machine whose load
-moves it by a quarter or more) was:
+``rtl_simulation_s`` (the runs' wall time, on a machine whose load from
+other jobs moves it by a quarter or more) was:
 
 =================  ================  ===================
 Part               Before (df433f7)  With walking clocks
