@@ -120,29 +120,28 @@ Stall counter after a CONTROL clear
    earlier pair of reads, and allowed 0 to 9 under it. At 1.000 ns the two
    pairs took the same time, so the read gave 34 against a spacing of 35, and
    at 1.176 ns they took one ring cycle apart (29 against 34). A phase at
-   which the pair behind the clear took one ring cycle more would have failed. Each access raises its
-   acknowledge on the core edge after it, and its response reaches the
-   controller four ring cycles after the first ring edge that samples the
-   acknowledge. The check therefore takes the distance between the two
-   responses, which lies within one ring cycle of the distance between the
-   accesses at any phase, and fails outside it. The pair is sent 16 times, so
-   the walking ring clock shows it at several phases.
+   which the pair behind the clear took one ring cycle more would have failed.
+   Each access raises its acknowledge on the core edge after it, and its
+   response reaches the controller four ring cycles after the first ring edge
+   that samples the acknowledge. The check therefore takes the distance
+   between the two responses, which lies within one ring cycle of the distance
+   between the accesses at any phase, and fails outside it. The pair is sent
+   16 times, so the walking ring clock shows it at several phases.
 
 First BIST poll
    The ``mbist_all`` run idles the TAP until done is due, and its first poll
-   must see done. The idle count put the poll's capture one TCK cycle after
-   2,600 core cycles from the start, rounded up to a TCK edge. The last edge
-   at which that capture still saw done was thus two TCK cycles earlier, only
-   28 core cycles less one TCK cycle after done (2,572 core cycles), and at
-   1.000 ns done arrived 7 core cycles ahead of it. Done rises within 2,573
-   core cycles of the start edge (2,572 from the specification, and one for
-   the start edge's phase), and a capture sees it from the second TCK edge
-   after the edge that samples it. The bench now idles
-   ``ceil(2573 x T / 20 ns)`` TCK cycles, which leaves one TCK cycle to spare
-   at any period. Done then arrives at least 27 core cycles ahead of the last
-   edge at 1.000 ns and 29 at 1.176 ns. The first poll comes one TCK cycle later than
-   before, so the March window of the power check ends 20 ns later in both
-   parts (3,100 ns after the start at 1.176 ns and 2,640 ns at 1.000 ns).
+   must see done. The idle count came from 2,600 core cycles and two TCK
+   cycles, less four TCK cycles, so the capture saw done only if done rose
+   within 28 core cycles less one TCK cycle of its due time (2,572 core
+   cycles after the start). At 1.000 ns that left 7 core cycles. Done rises
+   within 2,573 core cycles of the start edge (2,572 from the specification,
+   and one for the start edge's phase), and a capture sees it from the second
+   TCK edge after the edge that samples it. The bench now idles
+   ``ceil(2573 * T / 20 ns)`` TCK cycles, which leaves one TCK cycle to spare
+   at any period: at least 27 core cycles at 1.000 ns and 29 at 1.176 ns. The
+   first poll comes one TCK cycle later than before, so the March window of
+   the power check ends 20 ns later in both parts, 3,100 ns after the start
+   at 1.176 ns and 2,640 ns at 1.000 ns.
 
 Workload window
    The ``workload`` run counts its measured window from the host's cycle
@@ -158,8 +157,8 @@ Workload window
    every fourth on a falling one. The steps now start an eighth of a ring
    cycle past the falling edge and take a quarter of the ring period each, so
    every reset edge stays an eighth of a ring cycle from the ``ring_clk``
-   edges. The four resets of the phase before it fall on an odd hundredth of
-   a ring cycle, never on an edge.
+   edges. The four resets of the phase before it fall on an odd hundredth of a
+   ring cycle, never on an edge.
 
 Bad cases
 ---------
