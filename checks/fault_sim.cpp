@@ -1,4 +1,4 @@
-// Stuck-at fault simulator for one capture cycle
+// Fault simulator for one capture cycle, or two for transition faults
 
 #include <algorithm>
 #include <chrono>
@@ -108,7 +108,7 @@ static Word next_random(Word& state) {
 int main(int argc, char** argv) {
   std::string model_path, status_path, pattern_path, first_path, apply_path, earlier_path, known_path, rows_path,
       xcount_path;
-  bool every_pattern = false;
+  bool every_pattern = false, launch = false, drop_launch = false;
   long pattern_limit = 8192;
   int dump_count = 0;
   Word seed = 1;
@@ -128,9 +128,12 @@ int main(int argc, char** argv) {
     else if (option == "--rows") rows_path = value();
     else if (option == "--xcount") xcount_path = value();
     else if (option == "--all") every_pattern = true;
+    else if (option == "--launch") launch = true;
+    else if (option == "--drop-launch") drop_launch = true;
     else return fail("unknown option " + option);
   }
   if (model_path.empty() || status_path.empty()) return fail("--model and --status are required");
+  if (drop_launch && !launch) return fail("--drop-launch needs --launch");
   auto start = std::chrono::steady_clock::now();
 
   // Read the model
@@ -145,6 +148,7 @@ int main(int argc, char** argv) {
   std::vector<char> pseudo_fixed;
   std::vector<std::string> categories;
   std::vector<std::pair<int, int>> category_nets;
+  std::string launch_clock;
   auto category_of = [&](const std::string& name) {
     for (size_t c = 0; c < categories.size(); ++c)
       if (categories[c] == name) return int(c);
@@ -159,6 +163,8 @@ int main(int argc, char** argv) {
     if (!(words >> word)) continue;
     if (word == "nets") {
       words >> net_count;
+    } else if (word == "launch") {
+      words >> launch_clock;
     } else if (word == "pi") {
       int net;
       std::string kind;
@@ -216,6 +222,9 @@ int main(int argc, char** argv) {
     }
   }
   if (net_count == 0 || gates.empty() || faults.empty()) return fail("empty model " + model_path);
+  if (launch && launch_clock.empty()) return fail("--launch needs a model written for launch on capture");
+  if (!launch && !launch_clock.empty())
+    return fail("the model holds transition faults launched by " + launch_clock + ", which need --launch");
 
   // Order the gates by level, failing on a loop
   std::vector<int> driver(net_count, -1), level(net_count, 0);
@@ -256,7 +265,9 @@ int main(int argc, char** argv) {
 
   // Find the nets with a structural path to an observed net
   std::vector<char> observed(net_count, 0), reaches(net_count, 0);
-  for (int net : outputs) observed[net] = 1;
+  // Launch on capture compares no outputs, only the flops after the second pulse
+  if (!launch)
+    for (int net : outputs) observed[net] = 1;
   for (auto& [net, flop] : pseudo_outputs) observed[net] = 1;
   for (int i = int(order.size()) - 1; i >= 0; --i) {
     const Gate& gate = gates[order[i]];
@@ -268,10 +279,31 @@ int main(int argc, char** argv) {
 
   std::printf("fault-sim: %zu gates in %d levels, %zu inputs, %zu scan flops, %zu unknown sources, %zu faults\n",
               gates.size(), depth, inputs.size(), pseudo_inputs.size(), unknown_sources.size(), faults.size() * 2);
+  if (launch)
+    std::printf("fault-sim: slow-to-rise and slow-to-fall faults, launch and capture by %s%s\n", launch_clock.c_str(),
+                drop_launch ? ", the launch pulse dropped" : "");
   std::fflush(stdout);
 
+  // Map each flop to its captured net, and find the net of each fault site
+  std::vector<int> capture_of(pseudo_inputs.size(), -1);
+  for (auto& [net, flop] : pseudo_outputs) {
+    if (flop < 0 || size_t(flop) >= capture_of.size()) return fail("ppo of flop " + std::to_string(flop) + " has no ppi");
+    capture_of[flop] = net;
+  }
+  std::vector<int> site_net(faults.size(), -1);
+  for (size_t f = 0; f < faults.size(); ++f) {
+    const Fault& fault = faults[f];
+    if (!fault.branch) site_net[f] = fault.site;
+    else if (size_t(fault.site) < cell_gates.size() && !cell_gates[fault.site].empty())
+      site_net[f] = gates[cell_gates[fault.site][0]].ins[fault.position];
+  }
+  if (launch)
+    for (size_t p = 0; p < pseudo_inputs.size(); ++p)
+      if (capture_of[pseudo_inputs[p].second] < 0)
+        return fail("flop " + std::to_string(pseudo_inputs[p].second) + " has no ppo for the launch");
+
   // Simulate random patterns, 64 at a time, dropping detected faults
-  std::vector<Value> good(net_count, Value{0, 0}), faulty(net_count);
+  std::vector<Value> good(net_count, Value{0, 0}), faulty(net_count), launched(net_count, Value{0, 0});
   std::vector<int> stamp(net_count, -1), queued(gates.size(), -1);
   std::vector<std::vector<int>> buckets(depth + 2);
   std::vector<long> first_pattern(faults.size() * 2, -1);
@@ -334,7 +366,7 @@ int main(int argc, char** argv) {
   };
 
   Word random_state = seed * 0x9E3779B97F4A7C15ULL + 1;
-  long patterns = 0, useful = 0, batches_without_gain = 0;
+  long patterns = 0, useful = 0, batches_without_gain = 0, changed_pins = 0;
   int stamp_id = 0;
   Value site_inputs[64];
   std::vector<char> ever_known(net_count, 0);
@@ -370,34 +402,77 @@ int main(int argc, char** argv) {
       if (pseudo_fixed[p] != 'R') word = pseudo_fixed[p] == '1' ? ~Word(0) : 0;
       good[pseudo_inputs[p].first] = {word, ~Word(0)};
     }
-    for (int g : order) {
-      const Gate& gate = gates[g];
-      for (size_t j = 0; j < gate.ins.size(); ++j) site_inputs[j] = good[gate.ins[j]];
-      good[gate.out] = evaluate(gate, site_inputs);
+    auto settle = [&]() {
+      for (int g : order) {
+        const Gate& gate = gates[g];
+        for (size_t j = 0; j < gate.ins.size(); ++j) site_inputs[j] = good[gate.ins[j]];
+        good[gate.out] = evaluate(gate, site_inputs);
+      }
+    };
+    settle();
+
+    // Launch: keep the first frame, load each flop with its capture and settle the second frame
+    // A pinned flop holds its value, so a pattern that would change it at the launch detects nothing.
+    if (launch) {
+      launched = good;
+      for (size_t p = 0; p < pseudo_inputs.size(); ++p) {
+        if (pseudo_fixed[p] == 'R') continue;
+        const Value& next = launched[capture_of[pseudo_inputs[p].second]];
+        Word kept = next.k & (pseudo_fixed[p] == '1' ? next.v : ~next.v);
+        changed_pins += __builtin_popcountll(valid & ~kept);
+        valid &= kept;
+      }
+      if (!drop_launch) {
+        for (size_t p = 0; p < pseudo_inputs.size(); ++p)
+          if (pseudo_fixed[p] == 'R') good[pseudo_inputs[p].first] = launched[capture_of[pseudo_inputs[p].second]];
+        settle();
+      }
+      if (every_pattern && !given.empty() && valid != (width == 64 ? ~Word(0) : ((Word(1) << width) - 1)))
+        return fail("a given pattern changes a pinned flop at the launch");
     }
-    for (int net = 0; net < net_count; ++net) ever_known[net] |= (good[net].k & valid) != 0;
+    for (int net = 0; net < net_count; ++net)
+      ever_known[net] |= ((launch ? launched[net].k : ~Word(0)) & good[net].k & valid) != 0;
 
     // Count the unknown captured and output bits by kind of source
+    // The second frame takes the unknowns of the first through the flops
     if (!xcount_path.empty()) {
       for (size_t c = 0; c < categories.size(); ++c) {
         std::vector<Word>& mark = x_by[c];
-        for (int net = 0; net < net_count; ++net) mark[net] = x_seed[c][net] ? ~good[net].k : 0;
-        for (int g : order) {
-          const Gate& gate = gates[g];
-          Word any = 0;
-          for (int net : gate.ins) any |= mark[net];
-          mark[gate.out] |= any & ~good[gate.out].k;
+        auto spread = [&](const std::vector<Value>& values, const std::vector<Word>* carried) {
+          std::vector<Word> before;
+          if (carried) before = *carried;
+          for (int net = 0; net < net_count; ++net) mark[net] = x_seed[c][net] ? ~values[net].k : 0;
+          if (carried)
+            for (size_t p = 0; p < pseudo_inputs.size(); ++p)
+              if (pseudo_fixed[p] == 'R')
+                mark[pseudo_inputs[p].first] = before[capture_of[pseudo_inputs[p].second]] &
+                                               ~values[pseudo_inputs[p].first].k;
+          for (int g : order) {
+            const Gate& gate = gates[g];
+            Word any = 0;
+            for (int net : gate.ins) any |= mark[net];
+            mark[gate.out] |= any & ~values[gate.out].k;
+          }
+        };
+        if (launch && !drop_launch) {
+          spread(launched, nullptr);
+          std::vector<Word> first_frame = mark;
+          spread(good, &first_frame);
+        } else {
+          spread(good, nullptr);
         }
         for (auto& [net, flop] : pseudo_outputs) x_ppo_category[c] += __builtin_popcountll(mark[net] & valid);
-        for (int net : outputs) x_po_category[c] += __builtin_popcountll(mark[net] & valid);
+        if (!launch)
+          for (int net : outputs) x_po_category[c] += __builtin_popcountll(mark[net] & valid);
       }
       for (auto& [net, flop] : pseudo_outputs) {
         long count = __builtin_popcountll(~good[net].k & valid);
         x_flop[flop] += count;
         x_ppo += count;
       }
-      for (int net : outputs) x_po += __builtin_popcountll(~good[net].k & valid);
-      x_patterns += width;
+      if (!launch)
+        for (int net : outputs) x_po += __builtin_popcountll(~good[net].k & valid);
+      x_patterns += __builtin_popcountll(valid);
     }
 
     // Propagate each remaining fault through its cone
@@ -407,6 +482,18 @@ int main(int argc, char** argv) {
     for (int id : remaining) {
       const Fault& fault = faults[id / 2];
       Value stuck = (id & 1) ? Value{~Word(0), ~Word(0)} : Value{0, ~Word(0)};
+      // A slow-to-rise fault needs a known 0 at the site before the launch and a slow-to-fall fault a known 1,
+      // and shows as the stuck value in the second frame
+      Word active = valid;
+      if (launch) {
+        int net = site_net[id / 2];
+        const Value& before = net >= 0 ? launched[net] : Value{0, 0};
+        active &= before.k & ((id & 1) ? before.v : ~before.v);
+        if (!active) {
+          still.push_back(id);
+          continue;
+        }
+      }
       ++stamp_id;
       Word detected = 0;
       int low = depth + 1, high = 0;
@@ -450,7 +537,7 @@ int main(int argc, char** argv) {
         }
         buckets[lv].clear();
       }
-      detected &= valid;
+      detected &= active;
       if (detected) {
         int bit = __builtin_ctzll(detected);
         first_pattern[id] = patterns + bit;
@@ -460,13 +547,14 @@ int main(int argc, char** argv) {
       }
     }
     long gained = long(remaining.size() - still.size());
+    const std::vector<Value>& loaded = launch ? launched : good;
     if (rows.is_open())
       for (int bit = 0; bit < width; ++bit) {
         if (!((batch_new >> bit) & 1)) continue;
         std::string row;
         for (auto& [net, kind] : inputs)
           if (kind == 'R') row += bit_char(good[net], bit);
-        for (auto& [net, flop] : pseudo_inputs) row += bit_char(good[net], bit);
+        for (auto& [net, flop] : pseudo_inputs) row += bit_char(loaded[net], bit);
         rows << row << '\n';
       }
     remaining.swap(still);
@@ -477,12 +565,14 @@ int main(int argc, char** argv) {
       for (int bit = 0; bit < width && patterns + bit < dump_count; ++bit) {
         dump << "pattern " << patterns + bit << "\nload ";
         std::string load(pseudo_inputs.size(), 'x'), capture(pseudo_outputs.size(), 'x');
-        for (auto& [net, flop] : pseudo_inputs) load[flop] = bit_char(good[net], bit);
-        for (auto& [net, flop] : pseudo_outputs) capture[flop] = bit_char(good[net], bit);
+        for (auto& [net, flop] : pseudo_inputs) load[flop] = bit_char(loaded[net], bit);
+        // A pattern that changes a pinned flop at the launch leaves every captured bit unknown to the model
+        if ((valid >> bit) & 1)
+          for (auto& [net, flop] : pseudo_outputs) capture[flop] = bit_char(good[net], bit);
         dump << load << "\napply ";
         for (auto& [net, kind] : inputs) dump << bit_char(good[net], bit);
         dump << "\nstrobe ";
-        for (int net : outputs) dump << bit_char(good[net], bit);
+        for (int net : outputs) dump << (launch ? 'x' : bit_char(good[net], bit));
         dump << "\ncapture " << capture << "\n";
       }
     }
@@ -502,10 +592,8 @@ int main(int argc, char** argv) {
   // Write whether each fault site ever held a known value
   if (!known_path.empty()) {
     std::ofstream known(known_path);
-    for (const Fault& fault : faults) {
-      int net = fault.branch ? (size_t(fault.site) < cell_gates.size() && !cell_gates[fault.site].empty()
-                                    ? gates[cell_gates[fault.site][0]].ins[fault.position] : -1)
-                             : fault.site;
+    for (size_t f = 0; f < faults.size(); ++f) {
+      int net = site_net[f];
       char seen = net >= 0 && ever_known[net] ? '1' : '0';
       known << seen << seen;
     }
@@ -517,7 +605,7 @@ int main(int argc, char** argv) {
   }
   if (!xcount_path.empty()) {
     std::ofstream xcount(xcount_path);
-    xcount << "patterns " << x_patterns << "\nobserved " << pseudo_outputs.size() << ' ' << outputs.size()
+    xcount << "patterns " << x_patterns << "\nobserved " << pseudo_outputs.size() << ' ' << (launch ? 0 : outputs.size())
            << "\nunknown " << x_ppo << ' ' << x_po << '\n';
     for (size_t c = 0; c < categories.size(); ++c)
       xcount << "source " << categories[c] << ' ' << x_ppo_category[c] << ' ' << x_po_category[c] << '\n';
@@ -527,6 +615,8 @@ int main(int argc, char** argv) {
                 x_patterns);
   }
   double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+  if (launch)
+    std::printf("fault-sim: %ld patterns would change a pinned flop at the launch and detect nothing\n", changed_pins);
   std::printf("fault-sim: %ld random patterns, %ld of them first to detect a fault, %.1f s\n", patterns, useful,
               seconds);
   return 0;
