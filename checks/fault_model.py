@@ -28,6 +28,11 @@ parser.add_argument("--apart", nargs="*", default=[],
 parser.add_argument("--apart-used",
                     help="file whose lines begin with instances that match --apart but are graded with the block, "
                          "such as a metal change's list of connections")
+parser.add_argument("--launch-clock",
+                    help="clock of a launch-on-capture model: its flops take two pulses and the others hold, with "
+                         "slow-to-rise and slow-to-fall faults at the cell pins of its domain")
+parser.add_argument("--classes",
+                    help="file giving for each fault site the kinds of source in its fan-in and of sink in its fan-out")
 parser.add_argument("--out", required=True, help="model file for the fault simulator")
 parser.add_argument("--names", required=True, help="fault and flop names for the reports")
 arguments = parser.parse_args()
@@ -189,14 +194,14 @@ def single_input(index):
 
 
 def trace_clock(net):
-    """Return (gating cells, inverted, reaches a clock input)."""
+    """Return (gating cells, inverted, the clock input reached or None)."""
     gates, inverted = [], False
     for _ in range(200):
         if net in clock_nets:
-            return gates, inverted, True
+            return gates, inverted, net
         source = driver.get(net)
         if source is None:
-            return gates, inverted, False
+            return gates, inverted, None
         index, _ = source
         master = records[index][0]
         if cells[master]["icg"]:
@@ -207,10 +212,10 @@ def trace_clock(net):
             continue
         step = single_input(index)
         if step is None or step[0] is None:
-            return gates, inverted, False
+            return gates, inverted, None
         net, flip = step
         inverted ^= flip
-    return gates, inverted, False
+    return gates, inverted, None
 
 
 # Mark the clock and scan path nets, which capture does not test
@@ -314,8 +319,87 @@ while queue:
 for index in range(len(records)):
     unit.setdefault(index, "(top)")
 
+# Find the launch clock's flops, chained or not, and the clock each chain flop traces to
+launch_net = None
+flop_root, launching = {}, set()
+if arguments.launch_clock:
+    if arguments.launch_clock not in arguments.clock:
+        fail(f"launch clock {arguments.launch_clock} is not one of the clocks {' '.join(arguments.clock)}")
+    launch_net = net_id(arguments.launch_clock)
+    listed_clock = {name: None for name in chained}
+    for line in Path(arguments.chains).read_text().splitlines()[1:]:
+        fields = line.split()
+        if len(fields) == 6 and fields[2] == "flop":
+            listed_clock[fields[3].replace("\\", "")] = fields[4]
+    disagree = []
+    for index, (master, name, pins) in enumerate(records):
+        if master not in cells or kind_of(master) != "ff":
+            continue
+        group = cells[master]["ff"]
+        clock_pin = group["clocked_on"].lstrip("!")
+        gates, inverted, root = trace_clock((dict(pins).get(clock_pin) or [-1])[0])
+        inverted ^= group["clocked_on"].startswith("!")
+        flop_root[index] = (gates, None if inverted else root)
+        if root == launch_net and not inverted:
+            launching.add(index)
+        traced = net_name_of.get(root) if root is not None and not inverted else None
+        if name in chained and traced != listed_clock[name]:
+            disagree.append(f"{name} ({traced} traced, {listed_clock[name]} listed)")
+    if disagree:
+        fail(f"{len(disagree)} chain flops trace to another clock than the chain list gives, first {disagree[0]}")
+
+    # Take into the domain every logic cell on a path from or to a launching flop, and the clock gates of its
+    # flops or on such a path, which hold its stuck-at sites
+    domain = set(launching)
+    for index in launching:
+        domain.update(flop_root[index][0])
+    backward, forward = deque(), deque()
+    for index in sorted(domain):
+        master, _, pins = records[index]
+        library = cells[master]
+        for pin, connected in pins:
+            data = library["pins"].get(pin, {})
+            if data.get("direction") == "output":
+                forward.extend(connected)
+            elif kind_of(master) == "icg":
+                if "clock_gate_enable_pin" in data.get("roles", set()):
+                    backward.extend(connected)
+            elif pin not in scan_pins and "clock" not in data.get("roles", set()) \
+                    and pin != library["ff"].get("clocked_on", "").lstrip("!"):
+                backward.extend(connected)
+    seen = set()
+    while backward:
+        net = backward.popleft()
+        if net in seen:
+            continue
+        seen.add(net)
+        source = driver.get(net)
+        if source is None or kind_of(records[source[0]][0]) != "comb":
+            continue
+        domain.add(source[0])
+        backward.extend(n for _, connected in records[source[0]][2] for n in connected if n != net)
+    seen = set()
+    while forward:
+        net = forward.popleft()
+        if net in seen:
+            continue
+        seen.add(net)
+        for index, pin in readers.get(net, []):
+            kind = kind_of(records[index][0])
+            if kind == "icg" and "clock_gate_enable_pin" in cells[records[index][0]]["pins"][pin]["roles"]:
+                domain.add(index)
+            elif kind == "comb":
+                domain.add(index)
+                library = cells[records[index][0]]
+                forward.extend(n for p, connected in records[index][2]
+                               if library["pins"].get(p, {}).get("direction") == "output" for n in connected)
+    print(f"fault model: {len(launching)} flops clocked by {arguments.launch_clock}, "
+          f"{len(domain) - len(launching)} logic cells and clock gates in their domain")
+
 # Write the model: inputs, sources, gates, observed nets and faults
 lines = []
+if arguments.launch_clock:
+    lines.append(f"launch {arguments.launch_clock}")
 faults = []
 constants = dict(item.split("=") for item in arguments.constant)
 for name, direction in sorted(ports.items()):
@@ -398,7 +482,7 @@ for index, (master, name, pins) in enumerate(records):
             for net in connected:
                 if pin in macro_outputs[master]:
                     lines.append(f"x {net} macro" if arguments.macros == "unknown" else f"pi {net} R")
-                elif arguments.macros == "controlled":
+                elif arguments.macros == "controlled" and not arguments.launch_clock:
                     lines.append(f"po {net}")
         continue
     library = cells[master]
@@ -443,7 +527,12 @@ for index, (master, name, pins) in enumerate(records):
             clock_pin = group["clocked_on"].lstrip("!")
             gates, inverted, reached = trace_clock(pins_of[clock_pin][0])
             inverted ^= group["clocked_on"].startswith("!")
-            if not reached or inverted:
+            if arguments.launch_clock and reached is not None and not inverted and index not in launching:
+                # Flops of the other clocks get no pulse between load and unload, so they keep their load
+                counts["scan flops of other clocks, held"] += 1
+                lines.append(f"ppo {state} {flop_number[name]}")
+                continue
+            if reached is None or inverted:
                 counts["scan flops without a rising clock from an input, captured as unknown"] += 1
                 enable = net_id(f"$unclocked.{name}")
                 lines.append(f"x {enable} unclocked")
@@ -503,6 +592,14 @@ for net in sorted(floating):
 counts["undriven nets read as unknown"] = len(floating)
 counts["chain flops held by a pin"] = len(pinned)
 
+# Keep the sites of the launch clock's domain
+if arguments.launch_clock:
+    kept = [fault for fault in faults if (fault[2] if fault[0] == "S" else fault[1]) in domain]
+    counts[f"stuck-at sites outside the {arguments.launch_clock} domain, not graded"] = len(faults) - len(kept)
+    faults = kept
+    if not faults:
+        fail(f"no fault site in the {arguments.launch_clock} domain")
+
 with open(arguments.out, "w") as file:
     file.write(f"nets {len(nets)}\n")
     file.write("\n".join(lines) + "\n")
@@ -511,6 +608,128 @@ with open(arguments.out, "w") as file:
             file.write(f"f S {fault[1]}\n")
         else:
             file.write(f"f B {fault[1]} {fault[2]}\n")
+
+# Tell for each site which kinds of source feed it and which kinds of sink it reaches, through logic cells alone
+# Sources and sinks: C a launching chain flop, P a pinned one, H a chain flop of another clock, N a flop outside
+# the chains or a latch, I an input that patterns set, K a held input, T a tie cell, M a macro, O an output, and G
+# the enable of a clock gate of launching flops.
+if arguments.classes:
+    name_of = {number: name for name, number in nets.items()}
+    macro_pins = {net for master, _, pins in records if master not in cells for pin, connected in pins
+                  if pin in macro_outputs[master] for net in connected}
+    macro_reads = {net for master, _, pins in records if master not in cells for pin, connected in pins
+                   if pin not in macro_outputs[master] for net in connected}
+    held_inputs = {net_id(name) for name in ports if name in constants or name.split("[")[0] in constants}
+    held_inputs |= clock_nets
+
+    def flop_kind(index):
+        name = records[index][1]
+        if name not in chained:
+            return "N"
+        if name in pinned:
+            return "P"
+        return "C" if not arguments.launch_clock or index in launching else "H"
+
+    gated = defaultdict(set)
+    for index, (gates_of, _) in flop_root.items():
+        for gate in gates_of:
+            gated[gate].add(flop_kind(index))
+
+    source_memo, sink_memo = {}, {}
+
+    def sources_of(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in source_memo:
+                stack.pop()
+                continue
+            source = driver.get(current)
+            if source is None:
+                kinds = "M" if current in macro_pins else "K" if current in held_inputs else \
+                    "I" if ports.get(name_of.get(current)) == "input" else "N"
+                source_memo[current] = set(kinds)
+                stack.pop()
+                continue
+            index = source[0]
+            kind = kind_of(records[index][0])
+            if kind != "comb":
+                source_memo[current] = {flop_kind(index)} if kind == "ff" else {"N"} if kind == "latch" else set()
+                stack.pop()
+                continue
+            library = cells[records[index][0]]
+            inputs = [n for p, connected in records[index][2] if library["pins"].get(p, {}).get("direction") == "input"
+                      for n in connected]
+            waiting = [n for n in inputs if n not in source_memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            source_memo[current] = set().union(*(source_memo[n] for n in inputs)) if inputs else {"T"}
+            stack.pop()
+        return source_memo[net]
+
+    def reader_sinks(index, pin):
+        master = records[index][0]
+        if master not in cells:
+            return {"M"}
+        kind = kind_of(master)
+        library = cells[master]
+        if kind == "ff":
+            roles = library["pins"][pin]["roles"]
+            if pin in scan_pins or "clock" in roles or pin == library["ff"].get("clocked_on", "").lstrip("!"):
+                return set()
+            return {flop_kind(index)}
+        if kind == "icg":
+            if "clock_gate_enable_pin" not in library["pins"][pin]["roles"]:
+                return set()
+            return (gated[index] - {"C"}) | ({"G"} if "C" in gated[index] else set())
+        if kind == "latch":
+            return {"N"}
+        found = set()
+        for p, connected in records[index][2]:
+            if library["pins"].get(p, {}).get("direction") == "output":
+                for n in connected:
+                    found |= sinks_of(n)
+        return found
+
+    def sinks_of(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in sink_memo:
+                stack.pop()
+                continue
+            waiting = []
+            for index, pin in readers.get(current, []):
+                master = records[index][0]
+                if master in cells and kind_of(master) == "comb":
+                    library = cells[master]
+                    waiting += [n for p, connected in records[index][2]
+                                if library["pins"].get(p, {}).get("direction") == "output"
+                                for n in connected if n not in sink_memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            found = {"O"} if ports.get(name_of.get(current)) == "output" else set()
+            if current in macro_reads:
+                found.add("M")
+            for index, pin in readers.get(current, []):
+                if records[index][0] in cells:
+                    found |= reader_sinks(index, pin)
+            sink_memo[current] = found
+            stack.pop()
+        return sink_memo[net]
+
+    with open(arguments.classes, "w") as file:
+        for fault in faults:
+            if fault[0] == "S":
+                _, net, index, pin = fault
+                found = sinks_of(net)
+            else:
+                _, index, _, pin = fault
+                net = dict(records[index][2])[pin][0]
+                found = reader_sinks(index, pin)
+            file.write(f"{''.join(sorted(sources_of(net))) or '-'} {''.join(sorted(found)) or '-'}\n")
 
 # Name every fault and flop for the reports
 with open(arguments.names, "w") as file:
@@ -529,5 +748,7 @@ with open(arguments.names, "w") as file:
 
 for key, value in counts.items():
     print(f"fault model: {key}: {value}")
-print(f"fault model: {len(nets)} nets, {len(faults)} stuck-at sites (each taken at 0 and 1), "
+kind = "transition sites (each slow-to-rise and slow-to-fall)" if arguments.launch_clock else \
+    "stuck-at sites (each taken at 0 and 1)"
+print(f"fault model: {len(nets)} nets, {len(faults)} {kind}, "
       f"{len(path_only)} scan and clock path cells left to the shift test, written to {arguments.out}")
