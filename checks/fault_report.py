@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Stuck-at coverage by unit
+# Stuck-at or transition coverage by unit
 
 import argparse
 import sys
@@ -19,12 +19,16 @@ parser.add_argument("--test-floor", type=float, default=0.0, help="least test co
 parser.add_argument("--fault-floor", type=float, default=0.0, help="least fault coverage in total, in %%")
 parser.add_argument("--title", default="", help="line naming the run")
 parser.add_argument("--apart", nargs="*", default=[], help="units on a line of their own, outside the total")
+parser.add_argument("--launch", help="clock of launch-on-capture transition faults, instead of stuck-at faults")
+parser.add_argument("--classes", help="kinds of source and sink of each fault site, for the causes of the faults left")
+parser.add_argument("--check", default="fault-coverage", help="name of the check in its messages")
 arguments = parser.parse_args()
+fault_names = ("slow-to-rise", "slow-to-fall") if arguments.launch else ("stuck-at-0", "stuck-at-1")
 
 
 def fail(text):
-    print(f"fault-coverage: {text}")
-    print("fault-coverage: FAIL")
+    print(f"{arguments.check}: {text}")
+    print(f"{arguments.check}: FAIL")
     sys.exit(1)
 
 
@@ -53,7 +57,7 @@ contradicted = [index for index in range(len(unknown)) if unknown[index] == "D" 
 if contradicted:
     index = contradicted[0]
     fail(f"{len(contradicted)} faults detected with the macros unknown are untestable with them controlled, first "
-         f"{faults[index // 2][2]} stuck-at-{index % 2}")
+         f"{faults[index // 2][2]} {fault_names[index % 2]}")
 
 # Count by unit, each top-level unit above its parts
 counts = defaultdict(Counter)
@@ -102,16 +106,37 @@ if arguments.title:
     lines.append(f"# {arguments.title}")
 if arguments.pins:
     lines.append(f"# Chain flops held in every pattern: {arguments.pins}")
-lines += [
-    "# Stuck-at faults at 0 and 1 on every cell pin outside the scan and clock paths, uncollapsed.",
-    "# Detection is graded with the macro outputs unknown. Detected: by the random or solver patterns, of which",
-    "# random: by the random patterns. Untest.: proved untestable by the solver with the macros unknown. Aborted:",
-    "# past the solver's conflict limit. Untried: not reached within the solver's time. No path: no structural",
-    "# path to a scan flop or output. With the macro outputs controlled and their inputs observed, ctl unt.: proved",
-    "# untestable by the solver, ctl n.p.: no structural path, ctl ab.: aborted. Fault % is detected over all",
-    "# faults, and test % is detected over all faults less those proved untestable with the macros controlled",
-    "# (ctl unt. and ctl n.p.).",
-]
+if arguments.launch:
+    lines += [
+        f"# Slow-to-rise and slow-to-fall faults, uncollapsed, on every cell pin of the {arguments.launch} domain outside the",
+        f"# scan and clock paths: the pins of the flops clocked by {arguments.launch} through buffers and clock gates, of",
+        "# the logic cells on a path from or to them, and of their clock gates. Launch on capture: the patterns load",
+        f"# the chains, {arguments.launch} gives two pulses, the other clocks none, the inputs hold their levels and",
+        "# the outputs are not compared. A fault is detected when the site holds its initial value after the load and",
+        "# the site stuck at that value in the second frame changes a captured bit.",
+    ]
+else:
+    lines.append("# Stuck-at faults at 0 and 1 on every cell pin outside the scan and clock paths, uncollapsed.")
+if arguments.launch:
+    lines += [
+        "# Detection is graded with the macro outputs unknown. Detected: by the random or solver patterns, of which",
+        "# random: by the random patterns. Untest.: proved untestable with the macros unknown, by the solver or",
+        "# because the site cannot change between the frames. Aborted: past the solver's conflict limit. Untried:",
+        f"# not reached within the solver's time. No path: no structural path to a {arguments.launch} scan flop. With the",
+        "# macro outputs controlled, ctl unt.: proved untestable, ctl n.p.: no structural path, ctl ab.: aborted.",
+        "# Fault % is detected over all faults, and test % is detected over all faults less those proved untestable",
+        "# with the macros controlled (ctl unt. and ctl n.p.).",
+    ]
+else:
+    lines += [
+        "# Detection is graded with the macro outputs unknown. Detected: by the random or solver patterns, of which",
+        "# random: by the random patterns. Untest.: proved untestable by the solver with the macros unknown. Aborted:",
+        "# past the solver's conflict limit. Untried: not reached within the solver's time. No path: no structural",
+        "# path to a scan flop or output. With the macro outputs controlled and their inputs observed, ctl unt.: proved",
+        "# untestable by the solver, ctl n.p.: no structural path, ctl ab.: aborted. Fault % is detected over all",
+        "# faults, and test % is detected over all faults less those proved untestable with the macros controlled",
+        "# (ctl unt. and ctl n.p.).",
+    ]
 if arguments.apart:
     lines.append(f"# The total leaves out the faults of {', '.join(arguments.apart)}, "
                  "which stand on their own line below it.")
@@ -140,11 +165,65 @@ captured, output = map(int, numbers["unknown"][0])
 lines.append("")
 lines.append(f"# Unknown values over the {patterns} random patterns, with the macros unknown")
 lines.append(f"unknown captured bits {captured} of {patterns * flops} ({100.0 * captured / max(1, patterns * flops):.3f}%), "
-             f"unknown output bits {output} of {patterns * outputs}, "
-             f"flops that capture an unknown {len(numbers['flop'])} of {flops}")
+             + (f"outputs not compared, " if arguments.launch else f"unknown output bits {output} of {patterns * outputs}, ")
+             + f"flops that capture an unknown {len(numbers['flop'])} of {flops}")
 for name, source_captured, source_output in numbers["source"]:
     if int(source_captured) or int(source_output):
         lines.append(f"  from {name}: {source_captured} captured bits, {source_output} output bits")
+
+# Causes of the faults that the macros-unknown runs leave, by the kinds of source and sink of their sites
+# A site that reaches no launching flop cannot show its fault, nor can one that no launching flop feeds, since
+# everything else holds through both frames. The other faults left are named by their result.
+if arguments.classes:
+    if not arguments.launch:
+        fail("--classes needs --launch")
+    kinds = [line.split() for line in Path(arguments.classes).read_text().splitlines()]
+    if len(kinds) != len(faults) or any(len(pair) != 2 for pair in kinds):
+        fail(f"{arguments.classes} holds {len(kinds)} lines for {len(faults)} fault sites")
+    causes = ["outputs", "crossing", "macro in", "non-scan", "bypass", "inputs", "ties", "no path", "clk gate",
+              "proved", "aborted", "untried"]
+
+    def cause(index, result):
+        sources, sinks = kinds[index]
+        if "C" not in sinks and "G" not in sinks:
+            for kind, name in (("O", "outputs"), ("H", "crossing"), ("M", "macro in"), ("N", "non-scan"),
+                               ("P", "bypass")):
+                if kind in sinks:
+                    return name
+            return "no path"
+        if "C" not in sources:
+            for kind, name in (("I", "inputs"), ("H", "crossing"), ("N", "non-scan"), ("M", "bypass"), ("P", "bypass"),
+                               ("K", "inputs"), ("T", "ties")):
+                if kind in sources:
+                    return name
+            return "no path"
+        if result in "RN":
+            return "clk gate" if "C" not in sinks else "proved"
+        return {"A": "aborted", "U": "untried"}[result]
+
+    left = defaultdict(Counter)
+    for index, (_, unit, _) in enumerate(faults):
+        for value in (0, 1):
+            result = unknown[2 * index + value]
+            if result != "D":
+                named = cause(index, result)
+                for key in {unit.split(".")[0]} | (set() if unit in arguments.apart else {"total"}):
+                    left[key][named] += 1
+    lines += [
+        "",
+        "# Faults not detected, by cause. Outputs: the site reaches only outputs, which are not compared. Crossing:",
+        "# it reaches only flops of other clocks, which get no pulse, or only they feed it. Macro in: it reaches only",
+        "# macro inputs. Non-scan: only flops outside the chains or latches feed it or read it. Bypass: only the macro",
+        "# outputs, which the bypass leaves unread, or the pinned flop feed it, or it reaches only the pinned flop.",
+        "# Inputs: only inputs, which hold their levels, feed it. Ties: only tie cells feed it. No path: it reaches",
+        "# no flop. Clk gate: a clock gate's enable is its only way to a launching flop, and the fault was proved",
+        "# untestable. Proved: the rest of the faults proved untestable in two frames. Aborted and untried as above.",
+        f"{'unit':<22} " + " ".join(f"{name:>8}" for name in causes),
+    ]
+    for key in [top for top in tops if left[top]] + ["total"] + [unit for unit in arguments.apart if left[unit]]:
+        label = key if key not in arguments.apart else f"{key}, apart"
+        lines.append(f"{label:<22} " + " ".join(f"{left[key][name]:>8}" for name in causes))
+
 Path(arguments.report).write_text("\n".join(lines) + "\n")
 
 if arguments.undetected:
@@ -154,18 +233,18 @@ if arguments.undetected:
                 result = unknown[2 * index + value]
                 if result != "D":
                     reason = {"N": "no-path", "R": "untestable", "A": "aborted", "U": "undetected"}[result]
-                    file.write(f"{unit} {name} stuck-at-{value} {reason}\n")
+                    file.write(f"{unit} {name} {fault_names[value]} {reason}\n")
 
 # Print the top-level rows and judge the totals
 for line in lines:
     if not line.startswith("  ") and not line.startswith("#") and line:
-        print(f"fault-coverage: {line}")
+        print(f"{arguments.check}: {line}")
 fault, test = coverages(counts["total"])
 verdicts = [(test >= arguments.test_floor, f"test coverage {test:.2f}%", arguments.test_floor),
             (fault >= arguments.fault_floor, f"fault coverage {fault:.2f}%", arguments.fault_floor)]
 for passed, text, floor in verdicts:
-    print(f"fault-coverage: {text} {'meets' if passed else 'is below'} the floor of {floor:.2f}%")
+    print(f"{arguments.check}: {text} {'meets' if passed else 'is below'} the floor of {floor:.2f}%")
 passed = all(verdict for verdict, _, _ in verdicts)
-print(f"fault-coverage: {'PASS' if passed else 'FAIL'}, test coverage {test:.2f}% and fault coverage {fault:.2f}%, "
+print(f"{arguments.check}: {'PASS' if passed else 'FAIL'}, test coverage {test:.2f}% and fault coverage {fault:.2f}%, "
       f"report in {arguments.report}")
 sys.exit(0 if passed else 1)

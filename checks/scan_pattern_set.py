@@ -21,12 +21,16 @@ parser.add_argument("--coverage", nargs="+", required=True, help="status files o
 parser.add_argument("--seed", type=int, default=1, help="seed of the fill of merged cubes")
 parser.add_argument("--shift-mhz", type=float, default=100.0, help="shift frequency of the test time")
 parser.add_argument("--capture-cycles", type=int, default=1, help="cycles of one capture")
+parser.add_argument("--launch", help="clock of a launch-on-capture set, which pulses twice in capture")
+parser.add_argument("--launch-period-ps", type=int, help="time from the launch pulse to the capture pulse")
 parser.add_argument("--out", required=True, help="folder to write")
 parser.add_argument("--title", default="", help="line naming the run")
 arguments = parser.parse_args()
 start = time.time()
 out = Path(arguments.out)
 out.mkdir(parents=True, exist_ok=True)
+if arguments.launch and not arguments.launch_period_ps:
+    parser.error("--launch needs --launch-period-ps")
 
 
 def fail(text):
@@ -45,7 +49,8 @@ def simulate(label, rows, extra=()):
     applied.write_text("".join(row + "\n" for row in rows))
     status, first = out / f"{label}.status", out / f"{label}.first"
     run = subprocess.run([arguments.simulator, "--model", arguments.model, "--apply", str(applied), "--status",
-                          str(status), "--first", str(first)] + list(extra), capture_output=True, text=True)
+                          str(status), "--first", str(first)] + (["--launch"] if arguments.launch else []) + list(extra),
+                         capture_output=True, text=True)
     if run.returncode != 0:
         fail(f"the simulator failed on {label}: {run.stdout[-500:]}")
     return status.read_text().strip(), [int(line) for line in first.read_text().split()]
@@ -190,15 +195,25 @@ def unload_strings(pattern, chain):
 
 tester = out / "kvs_slice.patterns"
 with open(tester, "w") as file:
-    file.write("# kvs_slice stuck-at scan patterns, written by checks/scan_pattern_set.py\n")
+    kind = "launch-on-capture transition" if arguments.launch else "stuck-at"
+    file.write(f"# kvs_slice {kind} scan patterns, written by checks/scan_pattern_set.py\n")
     if arguments.title:
         file.write(f"# {arguments.title}\n")
     file.write("# Loads are scan_in levels and unloads scan_out levels, both with every chain's inversion applied, first\n"
                "# bit first in time. Every load takes the longest chain's shifts, so a shorter chain's load begins with\n"
-               "# filler 0s. The unload of a pattern is shifted out during the next load, and its mask is 1 where the\n"
-               "# level is known and must be compared. In capture, scan_en is 0, the clocks get one pulse each and the\n"
-               "# other inputs hold the levels given, in the order of the inputs line. Expected outputs use x for unknown.\n")
+               "# filler 0s. The unload of a pattern is shifted out during the next load, and its mask is 1 where the\n")
+    if arguments.launch:
+        file.write(f"# level is known and must be compared. In capture, scan_en is 0 and {arguments.launch} gets the two\n"
+                   f"# pulses of the capture_pulses line, launch then capture, {arguments.launch_period_ps} ps apart, while the\n"
+                   "# other clocks get none. The other inputs hold the levels given, in the order of the inputs line, from\n"
+                   "# before the launch until after the capture. Outputs are not compared, so every expected output is x.\n")
+    else:
+        file.write("# level is known and must be compared. In capture, scan_en is 0, the clocks get one pulse each and the\n"
+                   "# other inputs hold the levels given, in the order of the inputs line. Expected outputs use x for unknown.\n")
     file.write(f"shift_cycles {longest}\n")
+    if arguments.launch:
+        file.write(f"capture_pulses {arguments.launch} launch capture\n")
+        file.write(f"capture_period_ps {arguments.launch_period_ps}\n")
     for chain in chain_numbers:
         file.write(f"chain {chain} flops {len(chains[chain])} scan_out_inversion {out_inversion[chain]}\n")
     file.write("inputs " + " ".join(input_names) + "\n")
@@ -242,6 +257,7 @@ lines += [
     f"test time at {arguments.shift_mhz:g} MHz             {milliseconds:.3f} ms",
     f"unload bits compared            {compared} of {len(patterns) * observed_flops}",
     f"unknown captured bits           {x_captured} of {len(patterns) * observed_flops}",
+    "outputs                         not compared" if arguments.launch else
     f"unknown output bits             {x_outputs} of {len(patterns) * observed_outputs}",
 ]
 for name, captured, output in numbers.get("source", []):
