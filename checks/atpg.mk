@@ -273,3 +273,130 @@ scan-patterns-sdf-ss: $(CELL_MODELS) $(PROCEDURE_SDF)/capture_ss.sdf
 
 scan-patterns-sdf: scan-patterns-sdf-ff scan-patterns-sdf-ss
 	@echo "scan-patterns-sdf: PASS, $(PATTERN_SDF_COUNT) patterns from $(PATTERN_SDF_FIRST) with FF delays and with SS delays"
+
+# At-speed transition faults, launch on capture
+
+ATSPEED_DIR         ?= $(dir $(FAULT_DIR))atspeed_coverage
+ATSPEED_NETLIST     ?= $(FAULT_NETLIST)
+ATSPEED_CHAINS      ?= $(FAULT_CHAINS)
+ATSPEED_CLOCK       ?= clk
+ATSPEED_PATTERNS    ?= $(FAULT_PATTERNS)
+ATSPEED_TEST_FLOOR  ?= 80
+ATSPEED_FAULT_FLOOR ?= 0
+ATSPEED_BUDGET      ?= $(TOPOFF_BUDGET)
+ATSPEED_RETRY_BUDGET ?= $(TOPOFF_RETRY_BUDGET)
+ATSPEED_SET_DIR     := $(ATSPEED_DIR)/pattern_set
+ATSPEED_CAPTURE_CYCLES ?= 2
+
+# The solver's results must not depend on the machine's load, so its conflict budgets end the run and the time
+# limit only guards against a run that would never end: a fault left untried at the limit fails the check.
+ATSPEED_TOPOFF_S    ?= 3600
+
+.PHONY: atspeed-coverage atspeed-coverage-bad atspeed-pattern-set atspeed-pattern-set-bad
+
+# Model, random patterns and solver run of one macro treatment: (1) check, (2) folder, (3) netlist, (4) chain list,
+# (5) macro LEFs, (6) pins, (7) unknown or controlled, (8) more options of the solver, (9) units graded apart
+define atspeed_run
+	python3 checks/fault_model.py $(3) --liberty $(CELL_LIBERTY) $(if $(5),--macro-lef $(5)) --macros $(7) \
+	  --chains $(4) $(if $(6),--pin $(6)) $(if $(9),--apart $(foreach item,$(9),'$(item)') $(if $(FAULT_APART_USED),--apart-used $(FAULT_APART_USED))) \
+	  --launch-clock $(ATSPEED_CLOCK) --classes $(2)/classes_$(7).txt \
+	  --out $(2)/model_$(7).txt --names $(2)/names_$(7).txt > $(2)/model_$(7).log 2>&1 || { cat $(2)/model_$(7).log; exit 1; }; \
+	grep -E 'flops clocked by|held by a pin|outside the .* domain|transition sites' $(2)/model_$(7).log; \
+	$(FAULT_SIM) --launch --model $(2)/model_$(7).txt --status $(2)/random_$(7).txt --patterns $(ATSPEED_PATTERNS) \
+	  --seed $(FAULT_SEED) --first $(2)/first_$(7).txt --known $(2)/known_$(7).txt --rows $(2)/rows_$(7).txt \
+	  --xcount $(2)/xcount_$(7).txt > $(2)/random_$(7).log 2>&1 || { tail -n 5 $(2)/random_$(7).log; exit 1; }; \
+	tail -n 2 $(2)/random_$(7).log; \
+	$(FAULT_VENV)/bin/python checks/fault_topoff.py --launch --model $(2)/model_$(7).txt --status $(2)/random_$(7).txt \
+	  --known $(2)/known_$(7).txt --simulator $(FAULT_SIM) --out $(2)/topoff_$(7).txt --folder $(2)/topoff_$(7) \
+	  --threads $(FAULT_THREADS) --budget $(ATSPEED_BUDGET) --retry-budget $(ATSPEED_RETRY_BUDGET) \
+	  --time-limit $(ATSPEED_TOPOFF_S) --seed $(FAULT_SEED) $(8) > $(2)/topoff_$(7).log 2>&1; \
+	tail -n 1 $(2)/topoff_$(7).log; \
+	grep -q '^fault-topoff: FAIL' $(2)/topoff_$(7).log && exit 1; \
+	test -f $(2)/topoff_$(7).txt || { echo "$(1): no result from the solver run"; exit 1; }; \
+	grep -q ' 0 untried at the limit' $(2)/topoff_$(7).log || \
+	  { echo "$(1): the solver left faults untried at its limit of $(ATSPEED_TOPOFF_S) s"; exit 1; }
+endef
+
+# Grade with the macro outputs unknown, then with them controlled for the faults left, taking over the proofs that
+# read no macro output: (1) check, (2) folder, (3) netlist, (4) chain list, (5) macro LEFs, (6) test floor,
+# (7) fault floor, (8) pins, (9) --expect-fail or nothing, (10) units graded apart as UNIT=GLOB
+define atspeed_coverage
+	$(call need_file,$(1),$(3))
+	$(call need_file,$(1),$(4))
+	@rm -rf $(2) && mkdir -p $(2)
+	@echo "$(1): $(ATSPEED_CLOCK) launch and capture on $(3), $(FAULT_THREADS) solver processes"
+	@start=$$(date +%s); \
+	$(call atspeed_run,$(1),$(2),$(3),$(4),$(5),$(8),unknown,--write-proofs $(2)/proofs_unknown.txt,$(10)); \
+	$(call atspeed_run,$(1),$(2),$(3),$(4),$(5),$(8),controlled,--skip $(2)/topoff_unknown.txt --read-proofs $(2)/proofs_unknown.txt,$(10)); \
+	echo "$(1): graded in $$(( $$(date +%s) - start )) s"
+	@cmp -s $(2)/names_unknown.txt $(2)/names_controlled.txt || { echo "$(1): the two models list other faults"; exit 1; }
+	@python3 checks/fault_report.py --check $(1) --launch $(ATSPEED_CLOCK) --names $(2)/names_unknown.txt \
+	  --classes $(2)/classes_unknown.txt \
+	  --title "$(3), $(ATSPEED_PATTERNS) random patterns with seed $(FAULT_SEED) and solver patterns" --pins "$(8)" \
+	  --unknown $(2)/topoff_unknown.txt --controlled $(2)/topoff_controlled.txt \
+	  --random $(2)/random_unknown.txt --xcount $(2)/xcount_unknown.txt \
+	  --report $(2)/report.txt --undetected $(2)/undetected.txt --test-floor $(6) --fault-floor $(7) \
+	  $(if $(10),--apart $(foreach item,$(10),$(firstword $(subst =, ,$(item))))); status=$$?; \
+	if [ -n "$(9)" ]; then \
+	  if [ $$status -eq 1 ]; then echo "$(1): PASS, the check failed as it should"; else echo "$(1): FAIL, the check passed"; exit 1; fi; \
+	else exit $$status; fi
+endef
+
+atspeed-coverage: $(FAULT_SIM) $(FAULT_VENV)/bin/python $(call netlist_for,$(ATSPEED_NETLIST))
+	$(call atspeed_coverage,atspeed-coverage,$(ATSPEED_DIR),$(ATSPEED_NETLIST),$(ATSPEED_CHAINS),$(MACRO_LEFS),$(ATSPEED_TEST_FLOOR),$(ATSPEED_FAULT_FLOOR),$(FAULT_PINS),,$(FAULT_APART))
+
+# Compacted set of the launch-on-capture patterns, from the macros-unknown results of make atspeed-coverage
+# (1) folder of the grading, (2) folder to write, (3) netlist, (4) chain list, (5) pins, (6) status files of the grading
+define atspeed_pattern_set
+	$(call need_file,atspeed-pattern-set,$(1)/model_unknown.txt)
+	$(call need_file,atspeed-pattern-set,$(1)/rows_unknown.txt)
+	@rm -rf $(2)
+	python3 checks/scan_pattern_set.py --launch $(ATSPEED_CLOCK) --launch-period-ps $(CLK_PERIOD_PS) \
+	  --capture-cycles $(ATSPEED_CAPTURE_CYCLES) --model $(1)/model_unknown.txt --names $(1)/names_unknown.txt \
+	  --chains $(4) --simulator $(FAULT_SIM) --random-rows $(1)/rows_unknown.txt --topoff $(1)/topoff_unknown \
+	  --coverage $(6) --seed $(FAULT_SEED) --shift-mhz $(SHIFT_MHZ) \
+	  --title "$(3), chains $(4), pins $(5), $(ATSPEED_CLOCK) launch and capture $(CLK_PERIOD_PS) ps apart" --out $(2)
+endef
+
+ATSPEED_COVERAGE ?= $(ATSPEED_DIR)/topoff_unknown.txt
+
+atspeed-pattern-set: $(FAULT_SIM)
+	$(call atspeed_pattern_set,$(ATSPEED_DIR),$(ATSPEED_SET_DIR),$(ATSPEED_NETLIST),$(ATSPEED_CHAINS),$(FAULT_PINS),$(ATSPEED_COVERAGE))
+
+# Grade two small netlists with 4 random patterns, so that the solver writes most patterns. Every transition fault
+# of launch.v is detected in two frames, and its pattern set graded with the launch pulse dropped detects none
+# and fails the test-coverage floor of the check. In ring.v the faults that reach only the ring_clk flop, or that
+# only it feeds, must be exactly those left, and they fail a fault-coverage floor of 100%.
+ATSPEED_CASES := tests/cases/atspeed_coverage
+
+atspeed-coverage-bad atspeed-pattern-set-bad: ATSPEED_PATTERNS = 4
+
+atspeed-coverage-bad: $(FAULT_SIM) $(FAULT_VENV)/bin/python
+	$(call atspeed_coverage,atspeed-coverage-bad,$(ATSPEED_DIR)_bad/launch,$(ATSPEED_CASES)/launch.v,$(ATSPEED_CASES)/chains_launch.txt,,100,100)
+	$(call atspeed_pattern_set,$(ATSPEED_DIR)_bad/launch,$(ATSPEED_DIR)_bad/launch/pattern_set,$(ATSPEED_CASES)/launch.v,$(ATSPEED_CASES)/chains_launch.txt,,$(ATSPEED_DIR)_bad/launch/topoff_unknown.txt)
+	@$(FAULT_SIM) --launch --drop-launch --model $(ATSPEED_DIR)_bad/launch/model_unknown.txt \
+	  --apply $(ATSPEED_DIR)_bad/launch/pattern_set/patterns.rows --status $(ATSPEED_DIR)_bad/launch/dropped.txt | tail -n 1
+	@if grep -q D $(ATSPEED_DIR)_bad/launch/dropped.txt; then \
+	  echo "atspeed-coverage-bad: FAIL, the set of launch.v still detects faults with the launch pulse dropped"; exit 1; fi
+	@if python3 checks/fault_report.py --check atspeed-coverage-bad --launch $(ATSPEED_CLOCK) \
+	  --names $(ATSPEED_DIR)_bad/launch/names_unknown.txt --unknown $(ATSPEED_DIR)_bad/launch/dropped.txt \
+	  --controlled $(ATSPEED_DIR)_bad/launch/topoff_controlled.txt --random $(ATSPEED_DIR)_bad/launch/dropped.txt \
+	  --xcount $(ATSPEED_DIR)_bad/launch/xcount_unknown.txt --report $(ATSPEED_DIR)_bad/launch/dropped_report.txt \
+	  --test-floor $(ATSPEED_TEST_FLOOR) --fault-floor $(ATSPEED_FAULT_FLOOR); then \
+	  echo "atspeed-coverage-bad: FAIL, the set of launch.v passed with the launch pulse dropped"; exit 1; fi
+	$(call atspeed_coverage,atspeed-coverage-bad,$(ATSPEED_DIR)_bad/ring,$(ATSPEED_CASES)/ring.v,$(ATSPEED_CASES)/chains_ring.txt,,100,100,,--expect-fail)
+	@diff $(ATSPEED_CASES)/ring_undetected.txt $(ATSPEED_DIR)_bad/ring/undetected.txt || \
+	  { echo "atspeed-coverage-bad: FAIL, the faults left in ring.v are not those beyond and behind its ring_clk flop"; exit 1; }
+	@echo "atspeed-coverage-bad: PASS, every fault of launch.v was detected in two frames and none with the launch dropped, which failed the floor, and ring.v failed with exactly the faults of its ring_clk flop left"
+
+# The set of ring.v against a grading that claims every fault, which the set must fail to match
+atspeed-pattern-set-bad: $(FAULT_SIM) $(FAULT_VENV)/bin/python
+	$(call atspeed_coverage,atspeed-pattern-set-bad,$(ATSPEED_DIR)_bad/set,$(ATSPEED_CASES)/ring.v,$(ATSPEED_CASES)/chains_ring.txt,,100,0)
+	@sed 's/./D/g' $(ATSPEED_DIR)_bad/set/topoff_unknown.txt > $(ATSPEED_DIR)_bad/set/claimed.txt
+	@if $(CASE_MAKE) atspeed-pattern-set ATSPEED_DIR=$(ATSPEED_DIR)_bad/set ATSPEED_NETLIST=$(ATSPEED_CASES)/ring.v \
+	  ATSPEED_CHAINS=$(ATSPEED_CASES)/chains_ring.txt FAULT_PINS= ATSPEED_COVERAGE=$(ATSPEED_DIR)_bad/set/claimed.txt \
+	  > $(ATSPEED_DIR)_bad/set/pattern_set.log 2>&1; then \
+	  echo "atspeed-pattern-set-bad: FAIL, the set met a grading that claims every fault of ring.v"; exit 1; fi
+	@grep -q 'the final set misses' $(ATSPEED_DIR)_bad/set/pattern_set.log || \
+	  { tail -n 5 $(ATSPEED_DIR)_bad/set/pattern_set.log; echo "atspeed-pattern-set-bad: FAIL, the set failed for another reason"; exit 1; }
+	@echo "atspeed-pattern-set-bad: PASS, $$(grep -o 'the final set misses .*' $(ATSPEED_DIR)_bad/set/pattern_set.log)"
