@@ -1090,6 +1090,7 @@ if arguments.write_proofs:
     Path(arguments.write_proofs).write_text("".join(proofs) + "\n")
 results = Counter(status[index] for index in targets)
 last_budget = max(arguments.budget, arguments.retry_budget)
-print(f"fault-topoff: {patterns} patterns, {results['R'] + counts['held']} faults proved untestable "
-      f"({counts['held']} by constants), {results['A']} aborted past {last_budget} conflicts, {results['U']} untried at "
-      f"the limit of {arguments.time_limit} s, {time.time() - start:.0f} s")
+print(f"fault-topoff: {patterns} patterns, {results['R'] + counts['held'] + counts['taken']} faults proved untestable "
+      f"({counts['held']} by constants" + (f", {counts['taken']} taken" if arguments.read_proofs else "") + "), "
+      f"{results['A']} aborted past {last_budget} conflicts, {results['U']} untried at the limit of {arguments.time_limit} s, "
+      f"{time.time() - start:.0f} s")
