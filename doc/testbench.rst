@@ -193,7 +193,8 @@ Part               Before (df433f7)  With walking clocks
 =================  ================  ===================
 
 Counted in instructions under Valgrind (callgrind), which the load does not
-move, the 850 MHz part's 12 runs grew by 3.2%, from 159.6 to 164.7 billion.
-The ``tap`` run grew most, by 35% (10.9 to 14.7 billion) for the cut start
-pulses, then ``ring`` by 8.3% for the 16 clears, and ``reset_ring`` by 2.6%.
-The others moved by under 1%.
+move, the 12 runs grew by 3.2% in the 850 MHz part (159.6 to 164.7 billion)
+and by 2.9% in the grade (169.2 to 174.0 billion). The ``tap`` run grew most,
+by 35% and 31%, for the cut start pulses, then ``ring`` by 8.3% and 6.5% for
+the 16 clears, and ``reset_ring`` by 2.6% and 2.1%. The others moved by
+under 1%.
