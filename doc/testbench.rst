@@ -12,8 +12,8 @@ its records. Both design files name the same 12 runs, one test each
 
 You run the bench in two ways. The sign-off builds it with Verilator (``signoff
 run signoff/kvs_slice.toml --only design,bench``), and ``make bench`` runs it
-in the simulator with the collar shadow watch beside it. Add
-``PART=kvs_slice_1g`` for the grade.
+in the simulator with the collar shadow watch and the invariant watch beside
+it. Add ``PART=kvs_slice_1g`` for the grade.
 
 Clocks
 ------
@@ -177,6 +177,41 @@ Case                Run             Change
 ``start_kept``      ``tap``         a start bit that ``trst_n`` does not clear
 ``done_late``       ``mbist_all``   done 40 core cycles later
 ==================  ==============  ==========================================
+
+Invariant watch
+---------------
+
+The sign-off's bench may not reach inside dut, so the conditions inside the
+slice that its mutant survivors need are watched by ``make bench`` alone
+(``checks/invariant_watch.sv`` with ``tb/kvs_collar_monitor.sv``). Each run
+fails on the first of these:
+
+- a write buffer forward select in S4 that names more than one entry,
+- an in-flight entry above 3, in the table or held in S4, S5 or S6,
+- ring write, address or data that change in a cycle whose synchronized
+  request is high at the bridge,
+- a collar's BIST access whose address the sequencer did not take in CLEAR
+  or RUN two cycles before,
+- a bypass that switches on with a read of the collar in flight.
+
+A run also fails when the watch sampled no cycle out of reset or saw no ring
+access, and it must print ``invariant-watch: PASS``. ``make
+invariant-watch-bad`` applies the five cases of
+``tests/cases/invariant_watch`` to copies of ``rtl/`` and ``tb/``, and each
+run must fail on its own line. ``make property-proof`` proves the first four
+conditions on the RTL (run 57).
+
+Counter carry
+-------------
+
+The counters carry into their high half only after 2^20 events, which the
+twelve runs don't reach in their time. The test ``counter_carry``, which no
+design file names, sends 2^20 - 1 deletes of length 0 and checks the delete
+and error counters parked there and one delete later, stalls past the carry
+of both stall counters, and clears them with a CONTROL write under a stall.
+``make counter-carry`` runs it in the simulator in 2.1 million cycles, and
+``make counter-carry-bad`` runs it on the three broken copies of
+``tests/cases/counter_carry``.
 
 Run time
 --------
