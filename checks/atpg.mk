@@ -211,12 +211,13 @@ PATTERN_TIMEOUT_S ?= 7200
 scan-patterns-all scan-patterns-all-bad: SIM_THREADS = 1
 
 # (1) check, (2) folder, (3) netlist, (4) first pattern, (5) patterns, or all, (6) jobs, (7) simulator options,
-# (8) options of each job's verdict, (9) options of the joint verdict
+# (8) options of each job's verdict, (9) options of the joint verdict, (10) pattern set, or the stuck-at set,
+# (11) names of its fault model, (12) options of the vector writer
 define scan_patterns_jobs
 	$(call need_file,$(1),$(3))
-	$(call need_file,$(1),$(PATTERN_SET))
+	$(call need_file,$(1),$(or $(10),$(PATTERN_SET)))
 	@rm -rf $(2) && mkdir -p $(2)
-	@total=$$(grep -c '^pattern ' $(PATTERN_SET)); \
+	@total=$$(grep -c '^pattern ' $(or $(10),$(PATTERN_SET))); \
 	first=$(4); count=$(if $(filter all,$(5)),$$(( total - first )),$(5)); \
 	test $$count -ge 1 -a $$(( first + count )) -le $$total || { echo "$(1): patterns $$first to $$(( first + count - 1 )) of $$total asked"; exit 1; }; \
 	share=$$(( (count + $(6) - 1) / $(6) )); \
@@ -226,12 +227,12 @@ define scan_patterns_jobs
 	  [ $$size -ge 1 ] || continue; \
 	  mkdir -p $(2)/job_$$job; \
 	  printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(3) checks/scan_pattern_tb.sv > $(2)/job_$$job/files.f; \
-	  python3 checks/scan_patterns.py --patterns $(PATTERN_SET) --names $(FAULT_DIR)/names_unknown.txt \
-	    --chains $(FAULT_CHAINS) --start $$start --count $$size --out $(2)/job_$$job/vectors.txt > $(2)/job_$$job/vectors.log || \
+	  python3 checks/scan_patterns.py --patterns $(or $(10),$(PATTERN_SET)) --names $(or $(11),$(FAULT_DIR)/names_unknown.txt) \
+	    --chains $(FAULT_CHAINS) --start $$start --count $$size $(12) --out $(2)/job_$$job/vectors.txt > $(2)/job_$$job/vectors.log || \
 	    { cat $(2)/job_$$job/vectors.log; exit 1; }; \
 	  echo "$$start $$size" > $(2)/job_$$job/range.txt; \
 	  ( $(SIM_CHECK) --timeout $(PATTERN_TIMEOUT_S) --name $(1)-$$job --log $(2)/job_$$job/sim.log $(8) \
-	      --show '^scan-pattern: (mismatch|PASS|FAIL)' --pass-line '^scan-pattern: PASS' --fail-line '^scan-pattern: FAIL' -- \
+	      --show '^scan-pattern: (mismatch|at speed|PASS|FAIL)' --pass-line '^scan-pattern: PASS' --fail-line '^scan-pattern: FAIL' -- \
 	      $(call sim_run,scan_pattern_tb,$(2)/job_$$job/files.f,$(7) +vectors=$(2)/job_$$job/vectors.txt +first=$$start); \
 	    echo $$? > $(2)/job_$$job/status.txt ) > $(2)/job_$$job/check.log 2>&1 & \
 	done; \

@@ -10,10 +10,15 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--name", required=True, help="check name for the report lines")
 parser.add_argument("--folder", required=True, help="folder holding one job_N folder for each job")
 parser.add_argument("--expect-fail", action="store_true", help="pass only when some job finds mismatches")
+parser.add_argument("--every-bit", action="store_true",
+                    help="pass only when every unloaded bit is known and compared, with no output strobe")
+parser.add_argument("--require-line", action="append", default=[],
+                    help="pattern of a line that every job's log must hold, in a pass and in an expected failure")
 arguments = parser.parse_args()
 name = arguments.name
 passed_line = re.compile(r"^scan-pattern: PASS, (\d+) patterns from (\d+), (\d+) shifts, (\d+) bits compared")
 failed_line = re.compile(r"^scan-pattern: FAIL, (\d+) of (\d+) bits differ in (\d+) patterns from (\d+)")
+known_line = re.compile(r"^scan patterns: launch on capture, (\d+) of (\d+) unloaded bits known")
 
 
 def fail(text):
@@ -55,6 +60,19 @@ for job in jobs:
     if wrong == 0 and status_file.read_text().strip() != "0":
         print(check[-2000:])
         fail(f"{job.name} reported no mismatch but its check failed")
+    for pattern in arguments.require_line:
+        if not any(re.search(pattern, line) for line in log.splitlines()):
+            fail(f"{job.name} has no line matching {pattern}")
+    if arguments.every_bit:
+        known = [known_line.match(line) for line in (job / "vectors.log").read_text().splitlines()]
+        known = [match for match in known if match]
+        if len(known) != 1:
+            fail(f"{job.name} has no count of known unloaded bits")
+        unloaded, flop_bits = map(int, known[0].groups())
+        if unloaded != flop_bits:
+            fail(f"{job.name} knows {unloaded} of its {flop_bits} unloaded bits, so not every bit can be compared")
+        if bits != unloaded:
+            fail(f"{job.name} compared {bits} bits, where its unloads hold {unloaded}")
     patterns += count
     compared += bits
     mismatches += wrong

@@ -18,6 +18,7 @@ parser.add_argument("--names", required=True, help="names file of the fault mode
 parser.add_argument("--chains", required=True, help="chain list of the stitching stage")
 parser.add_argument("--count", type=int, default=4, help="patterns to write")
 parser.add_argument("--start", type=int, default=0, help="first pattern to write")
+parser.add_argument("--at-speed", action="store_true", help="launch on capture, with the outputs not compared")
 parser.add_argument("--out", required=True, help="vector file for the testbench")
 arguments = parser.parse_args()
 
@@ -115,13 +116,23 @@ def unload_bits(pattern, cycle):
     return "".join(reversed(bits))
 
 
+# The at-speed set holds trst_n low, so that the TAP flops outside the chains stay in reset
+trst_place = [name for name, _ in INPUTS].index("trst_n") - len(INPUTS)
+if arguments.at_speed:
+    for number, pattern in enumerate(patterns):
+        if packed(input_names, pattern["apply"], INPUTS)[trst_place] != "0":
+            fail(f"pattern {arguments.start + number} does not hold trst_n at 0")
+
 with open(arguments.out, "w") as file:
     previous = None
     for number, pattern in enumerate(patterns):
         for cycle in range(longest):
             file.write(f"S {load_bits(pattern, cycle)} {unload_bits(previous, cycle)}\n")
-        file.write(f"C {packed(input_names, pattern['apply'], INPUTS)} "
-                   f"{packed(output_names, pattern['strobe'], OUTPUTS)}\n")
+        if arguments.at_speed:
+            file.write(f"A {packed(input_names, pattern['apply'], INPUTS)}\n")
+        else:
+            file.write(f"C {packed(input_names, pattern['apply'], INPUTS)} "
+                       f"{packed(output_names, pattern['strobe'], OUTPUTS)}\n")
         previous = pattern
     for cycle in range(longest):
         file.write(f"S {'0' * CHAINS} {unload_bits(previous, cycle)}\n")
@@ -129,3 +140,8 @@ with open(arguments.out, "w") as file:
 known = sum(bit != "x" for pattern in patterns for bit in pattern["capture"])
 print(f"scan patterns: {len(patterns)} patterns of {longest} shifts, {known} known captured bits, "
       f"written to {arguments.out}")
+if arguments.at_speed:
+    chain_flops = sum(len(flops) for flops in order.values())
+    unloaded = sum(pattern["capture"][index] != "x" for pattern in patterns for flops in order.values()
+                   for index, _ in flops)
+    print(f"scan patterns: launch on capture, {unloaded} of {len(patterns) * chain_flops} unloaded bits known")
