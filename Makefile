@@ -190,6 +190,7 @@ include checks/route_usage.mk
 include checks/unit_regions.mk
 include checks/bus_length.mk
 include checks/atpg.mk
+include checks/atspeed_patterns.mk
 include flow/signoff.mk
 include flow/eco.mk
 

@@ -118,6 +118,9 @@ $(PROCEDURE_SDF)/shift_ss.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF_DIR)/SS.spe
 $(PROCEDURE_SDF)/capture_ss.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF_DIR)/SS.spef checks/write_sdf.tcl constraints/capture.sdc $(SDC_FILES) $(KIT_LIBS)
 	$(call write_sdf,$@,SS,constraints/capture.sdc,$(PROCEDURE_SPEF_DIR)/SS.spef)
 
+$(PROCEDURE_SDF)/capture_ff.sdf: $(PROCEDURE_NETLIST) $(PROCEDURE_SPEF_DIR)/FF.spef checks/write_sdf.tcl constraints/capture.sdc $(SDC_FILES) $(KIT_LIBS)
+	$(call write_sdf,$@,FF,constraints/capture.sdc,$(PROCEDURE_SPEF_DIR)/FF.spef)
+
 # BIST and the TAP steps at both corners, the flush at the fast corner for hold and at the slow one for the strobe
 SDF_RUNS  := bist_ss bist_ff shift_ff shift_ss
 sdf_steps  = $(if $(filter bist_%,$(1)),$(BIST_SDF_STEPS),$(SHIFT_SDF_STEPS))

@@ -5,14 +5,15 @@ import re
 import sys
 from pathlib import Path
 
-if len(sys.argv) not in (4, 5):
-    sys.exit("usage: tie_tested_pin.py NETLIST FAULT_DIR OUTPUT [FIRST_DETECTIONS]")
+if len(sys.argv) not in (4, 5, 6):
+    sys.exit("usage: tie_tested_pin.py NETLIST FAULT_DIR OUTPUT [FIRST_DETECTIONS [NAMES]]")
 netlist, fault_dir, output = sys.argv[1], Path(sys.argv[2]), sys.argv[3]
-first_file = Path(sys.argv[4]) if len(sys.argv) == 5 else fault_dir / "first_unknown.txt"
+first_file = Path(sys.argv[4]) if len(sys.argv) >= 5 else fault_dir / "first_unknown.txt"
+names_file = Path(sys.argv[5]) if len(sys.argv) == 6 else fault_dir / "names_unknown.txt"
 text = Path(netlist).read_text()
 
 # Take the fault names, their status and first detecting pattern from the fault simulator
-names = [line.split(None, 2) for line in (fault_dir / "names_unknown.txt").read_text().splitlines()
+names = [line.split(None, 2) for line in names_file.read_text().splitlines()
          if line.startswith("fault ")]
 first = [int(line) for line in first_file.read_text().split()]
 if len(first) != 2 * len(names):

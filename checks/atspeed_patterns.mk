@@ -1,0 +1,96 @@
+# At-speed patterns through the routed netlist
+
+# The launch-on-capture set of make atspeed-pattern-set
+ATSPEED_DIR     ?= $(dir $(FAULT_DIR))atspeed_coverage
+ATSPEED_SET_DIR ?= $(ATSPEED_DIR)/pattern_set
+ATSPEED_SET     ?= $(ATSPEED_SET_DIR)/expected.txt
+ATSPEED_NAMES   ?= $(ATSPEED_DIR)/names_unknown.txt
+
+ATSPEED_PATTERN_DIR := $(CHECKS_DIR)/atspeed_patterns
+ATSPEED_HALF_PS     := $(shell echo $$(( $(CLK_PERIOD_PS) / 2 )))
+ATSPEED_SETTLE_PS   := 10000
+ATSPEED_CLOCK       := +clk_period_ps=$(CLK_PERIOD_PS)
+
+.PHONY: atspeed-patterns-all atspeed-patterns-all-bad atspeed-patterns-sdf-ss atspeed-patterns-sdf-ff \
+	atspeed-patterns-sdf-ss-bad atspeed-patterns-sdf-ff-bad atspeed-patterns-sdf atspeed-patterns-sdf-bad
+
+atspeed-patterns-all atspeed-patterns-all-bad atspeed-patterns-sdf-ss atspeed-patterns-sdf-ff \
+atspeed-patterns-sdf-ss-bad atspeed-patterns-sdf-ff-bad: SIM_THREADS = 1
+
+# Waveform line of a run whose every capture gave clk (1) pulses, (2) ps apart and (3) ps wide, after scan_en had
+# settled for the note's time, or (4), with no ring_clk or tck pulse
+atspeed_waveform = ^scan-pattern: at speed, [0-9]+ captures, $(1) clk pulses each, rising edges $(2) ps apart, $(3) ps wide, scan_en low $(or $(4),$(ATSPEED_SETTLE_PS)) ps or more before launch, 0 ring_clk or tck pulses$$
+ATSPEED_AT_PERIOD = --require-line '$(call atspeed_waveform,2,$(CLK_PERIOD_PS),$(ATSPEED_HALF_PS))'
+
+# Jobs of the at-speed set: (1) check, (2) folder, (3) netlist, (4) first pattern, (5) patterns, or all, (6) jobs,
+# (7) simulator options, (8) options of each job's verdict, (9) options of the joint verdict
+atspeed_jobs = $(call scan_patterns_jobs,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),$(9),$(ATSPEED_SET),$(ATSPEED_NAMES),--at-speed)
+
+# Every pattern, without delays
+atspeed-patterns-all: $(CELL_MODELS)
+	$(call atspeed_jobs,atspeed-patterns-all,$(ATSPEED_PATTERN_DIR)/all,$(PATTERN_NETLIST),0,all,$(PATTERN_JOBS),$(SIM_CELL_OPTIONS) $(ATSPEED_CLOCK),,--every-bit $(ATSPEED_AT_PERIOD))
+
+# The whole set with the launch pulse dropped, then with the data input of a flop that the first pattern tests
+# tied in a copy of the routed netlist, each of which must fail
+ATSPEED_BAD_DIR   := $(ATSPEED_PATTERN_DIR)/all_bad
+ATSPEED_NO_LAUNCH  = --require-line '$(call atspeed_waveform,1,0,$(ATSPEED_HALF_PS),[0-9]+)'
+
+atspeed-patterns-all-bad: $(CELL_MODELS)
+	$(call need_file,atspeed-patterns-all-bad,$(ATSPEED_SET_DIR)/first.txt)
+	$(call atspeed_jobs,atspeed-patterns-all-bad,$(ATSPEED_BAD_DIR)/no_launch,$(PATTERN_NETLIST),0,all,$(PATTERN_JOBS),$(SIM_CELL_OPTIONS) $(ATSPEED_CLOCK) +drop_launch,,--expect-fail $(ATSPEED_NO_LAUNCH))
+	@python3 tests/cases/scan_patterns/tie_tested_pin.py $(PATTERN_NETLIST) $(ATSPEED_DIR) $(ATSPEED_BAD_DIR)/tied.v \
+	  $(ATSPEED_SET_DIR)/first.txt $(ATSPEED_NAMES)
+	$(call atspeed_jobs,atspeed-patterns-all-bad,$(ATSPEED_BAD_DIR)/tied,$(ATSPEED_BAD_DIR)/tied.v,0,all,$(PATTERN_JOBS),$(SIM_CELL_OPTIONS) $(ATSPEED_CLOCK),,--expect-fail $(ATSPEED_AT_PERIOD))
+	@echo "atspeed-patterns-all-bad: PASS, the set failed without its launch pulse and with a tied data input"
+
+# A sample with the capture mode's routed delays at the slow corner and the fast one, as two targets that make -j2
+# runs side by side
+ATSPEED_SDF_FIRST ?= 0
+ATSPEED_SDF_COUNT ?= 4
+ATSPEED_SDF_VERDICT = --require '$(SIM_SDF_LOADED)' --require '$(SIM_TCHK_CLEAN)'
+
+# (1) check, (2) SDF file, (3) folder
+define atspeed_sdf
+	$(call atspeed_jobs,$(1),$(3),$(PROCEDURE_NETLIST),$(ATSPEED_SDF_FIRST),$(ATSPEED_SDF_COUNT),1,$(call sim_sdf,scan_pattern_tb.dut,$(2),$(3)/job_0/timing_checks.txt) $(ATSPEED_CLOCK),$(ATSPEED_SDF_VERDICT),--every-bit $(ATSPEED_AT_PERIOD))
+endef
+
+atspeed-patterns-sdf-ss: $(CELL_MODELS) $(PROCEDURE_SDF)/capture_ss.sdf
+	$(call atspeed_sdf,atspeed-patterns-sdf-ss,$(PROCEDURE_SDF)/capture_ss.sdf,$(ATSPEED_PATTERN_DIR)/sdf_ss)
+
+atspeed-patterns-sdf-ff: $(CELL_MODELS) $(PROCEDURE_SDF)/capture_ff.sdf
+	$(call atspeed_sdf,atspeed-patterns-sdf-ff,$(PROCEDURE_SDF)/capture_ff.sdf,$(ATSPEED_PATTERN_DIR)/sdf_ff)
+
+atspeed-patterns-sdf: atspeed-patterns-sdf-ss atspeed-patterns-sdf-ff
+	@echo "atspeed-patterns-sdf: PASS, $(ATSPEED_SDF_COUNT) patterns from $(ATSPEED_SDF_FIRST) with SS and with FF delays, clk pulses $(CLK_PERIOD_PS) ps apart"
+
+# A capture pulse a quarter of the period after launch, on the SS delays, must fail with setup violations
+ATSPEED_SHORT_PS  := $(shell echo $$(( $(CLK_PERIOD_PS) / 4 )))
+ATSPEED_SDF_BAD   := $(ATSPEED_PATTERN_DIR)/sdf_bad
+ATSPEED_TCHK_SEEN := --require-line '$(SIM_SDF_LOADED)' --require-line '^\[tchk\] timing checks .*: [1-9][0-9]* violation'
+
+atspeed-patterns-sdf-ss-bad: $(CELL_MODELS) $(PROCEDURE_SDF)/capture_ss.sdf
+	$(call atspeed_jobs,atspeed-patterns-sdf-ss-bad,$(ATSPEED_SDF_BAD)/short,$(PROCEDURE_NETLIST),$(ATSPEED_SDF_FIRST),1,1,$(call sim_sdf,scan_pattern_tb.dut,$(PROCEDURE_SDF)/capture_ss.sdf,$(ATSPEED_SDF_BAD)/short/job_0/timing_checks.txt) +clk_period_ps=$(ATSPEED_SHORT_PS),,--expect-fail $(ATSPEED_TCHK_SEEN) --require-line '$(call atspeed_waveform,2,$(ATSPEED_SHORT_PS),$(shell echo $$(( $(ATSPEED_SHORT_PS) / 2 ))))')
+	@report=$(ATSPEED_SDF_BAD)/short/job_0/timing_checks.txt; \
+	setup=$$(awk -F'\t' 'NR > 1 && $$4 == "$$setup"' $$report | wc -l); \
+	test $$setup -gt 0 || { echo "atspeed-patterns-sdf-ss-bad: FAIL, $$report holds no setup violation"; exit 1; }; \
+	echo "atspeed-patterns-sdf-ss-bad: PASS, clk pulses $(ATSPEED_SHORT_PS) ps apart failed with $$setup setup violations of $$(( $$(wc -l < $$report) - 1 ))"
+
+# The clock pin of a core flop that the first pattern tests, 200 ps late on the FF delays, must fail with hold
+# violations at that flop alone
+ATSPEED_LATE_PS ?= 200
+
+atspeed-patterns-sdf-ff-bad: $(CELL_MODELS) $(PROCEDURE_SDF)/capture_ff.sdf
+	$(call need_file,atspeed-patterns-sdf-ff-bad,$(ATSPEED_SET_DIR)/first.txt)
+	@mkdir -p $(ATSPEED_SDF_BAD)
+	@python3 tests/cases/atspeed_patterns/late_clock.py $(PROCEDURE_SDF)/capture_ff.sdf $(ATSPEED_NAMES) \
+	  $(ATSPEED_SET_DIR)/first.txt $(ATSPEED_LATE_PS) $(ATSPEED_SDF_BAD)/late_clock.sdf | tee $(ATSPEED_SDF_BAD)/late_clock.log
+	$(call atspeed_jobs,atspeed-patterns-sdf-ff-bad,$(ATSPEED_SDF_BAD)/late,$(PROCEDURE_NETLIST),$(ATSPEED_SDF_FIRST),1,1,$(call sim_sdf,scan_pattern_tb.dut,$(ATSPEED_SDF_BAD)/late_clock.sdf,$(ATSPEED_SDF_BAD)/late/job_0/timing_checks.txt) $(ATSPEED_CLOCK),,--expect-fail $(ATSPEED_TCHK_SEEN) $(ATSPEED_AT_PERIOD))
+	@report=$(ATSPEED_SDF_BAD)/late/job_0/timing_checks.txt; \
+	flop=scan_pattern_tb.dut.$$(sed -n 's/^late_clock: the clock pin of \([^ ]*\) arrives.*/\1/p' $(ATSPEED_SDF_BAD)/late_clock.log); \
+	hold=$$(awk -F'\t' -v flop="$$flop" 'NR > 1 && $$2 == flop && $$4 == "$$hold"' $$report | wc -l); \
+	other=$$(awk -F'\t' -v flop="$$flop" 'NR > 1 && $$2 != flop' $$report | wc -l); \
+	test $$hold -gt 0 -a $$other -eq 0 || { echo "atspeed-patterns-sdf-ff-bad: FAIL, $$hold hold violations at $$flop and $$other elsewhere"; exit 1; }; \
+	echo "atspeed-patterns-sdf-ff-bad: PASS, the late clock failed with $$hold hold violations at $$flop and none elsewhere"
+
+atspeed-patterns-sdf-bad: atspeed-patterns-sdf-ss-bad atspeed-patterns-sdf-ff-bad
+	@echo "atspeed-patterns-sdf-bad: PASS, the short capture and the late clock both failed"
