@@ -9,7 +9,7 @@ ATSPEED_NAMES   ?= $(ATSPEED_DIR)/names_unknown.txt
 ATSPEED_PATTERN_DIR := $(CHECKS_DIR)/atspeed_patterns
 ATSPEED_HALF_PS     := $(shell echo $$(( $(CLK_PERIOD_PS) / 2 )))
 ATSPEED_SETTLE_PS   := 10000
-ATSPEED_CLOCK       := +clk_period_ps=$(CLK_PERIOD_PS)
+ATSPEED_PULSES      := +clk_period_ps=$(CLK_PERIOD_PS)
 
 .PHONY: atspeed-patterns-all atspeed-patterns-all-bad atspeed-patterns-sdf-ss atspeed-patterns-sdf-ff \
 	atspeed-patterns-sdf-ss-bad atspeed-patterns-sdf-ff-bad atspeed-patterns-sdf atspeed-patterns-sdf-bad
@@ -28,7 +28,7 @@ atspeed_jobs = $(call scan_patterns_jobs,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8)
 
 # Every pattern, without delays
 atspeed-patterns-all: $(CELL_MODELS)
-	$(call atspeed_jobs,atspeed-patterns-all,$(ATSPEED_PATTERN_DIR)/all,$(PATTERN_NETLIST),0,all,$(PATTERN_JOBS),$(SIM_CELL_OPTIONS) $(ATSPEED_CLOCK),,--every-bit $(ATSPEED_AT_PERIOD))
+	$(call atspeed_jobs,atspeed-patterns-all,$(ATSPEED_PATTERN_DIR)/all,$(PATTERN_NETLIST),0,all,$(PATTERN_JOBS),$(SIM_CELL_OPTIONS) $(ATSPEED_PULSES),,--every-bit $(ATSPEED_AT_PERIOD))
 
 # The whole set with the launch pulse dropped, then with the data input of a flop that the first pattern tests
 # tied in a copy of the routed netlist, each of which must fail
@@ -37,10 +37,10 @@ ATSPEED_NO_LAUNCH  = --require-line '$(call atspeed_waveform,1,0,$(ATSPEED_HALF_
 
 atspeed-patterns-all-bad: $(CELL_MODELS)
 	$(call need_file,atspeed-patterns-all-bad,$(ATSPEED_SET_DIR)/first.txt)
-	$(call atspeed_jobs,atspeed-patterns-all-bad,$(ATSPEED_BAD_DIR)/no_launch,$(PATTERN_NETLIST),0,all,$(PATTERN_JOBS),$(SIM_CELL_OPTIONS) $(ATSPEED_CLOCK) +drop_launch,,--expect-fail $(ATSPEED_NO_LAUNCH))
+	$(call atspeed_jobs,atspeed-patterns-all-bad,$(ATSPEED_BAD_DIR)/no_launch,$(PATTERN_NETLIST),0,all,$(PATTERN_JOBS),$(SIM_CELL_OPTIONS) $(ATSPEED_PULSES) +drop_launch,,--expect-fail $(ATSPEED_NO_LAUNCH))
 	@python3 tests/cases/scan_patterns/tie_tested_pin.py $(PATTERN_NETLIST) $(ATSPEED_DIR) $(ATSPEED_BAD_DIR)/tied.v \
 	  $(ATSPEED_SET_DIR)/first.txt $(ATSPEED_NAMES)
-	$(call atspeed_jobs,atspeed-patterns-all-bad,$(ATSPEED_BAD_DIR)/tied,$(ATSPEED_BAD_DIR)/tied.v,0,all,$(PATTERN_JOBS),$(SIM_CELL_OPTIONS) $(ATSPEED_CLOCK),,--expect-fail $(ATSPEED_AT_PERIOD))
+	$(call atspeed_jobs,atspeed-patterns-all-bad,$(ATSPEED_BAD_DIR)/tied,$(ATSPEED_BAD_DIR)/tied.v,0,all,$(PATTERN_JOBS),$(SIM_CELL_OPTIONS) $(ATSPEED_PULSES),,--expect-fail $(ATSPEED_AT_PERIOD))
 	@echo "atspeed-patterns-all-bad: PASS, the set failed without its launch pulse and with a tied data input"
 
 # A sample with the capture mode's routed delays at the slow corner and the fast one, as two targets that make -j2
@@ -51,7 +51,7 @@ ATSPEED_SDF_VERDICT = --require '$(SIM_SDF_LOADED)' --require '$(SIM_TCHK_CLEAN)
 
 # (1) check, (2) SDF file, (3) folder
 define atspeed_sdf
-	$(call atspeed_jobs,$(1),$(3),$(PROCEDURE_NETLIST),$(ATSPEED_SDF_FIRST),$(ATSPEED_SDF_COUNT),1,$(call sim_sdf,scan_pattern_tb.dut,$(2),$(3)/job_0/timing_checks.txt) $(ATSPEED_CLOCK),$(ATSPEED_SDF_VERDICT),--every-bit $(ATSPEED_AT_PERIOD))
+	$(call atspeed_jobs,$(1),$(3),$(PROCEDURE_NETLIST),$(ATSPEED_SDF_FIRST),$(ATSPEED_SDF_COUNT),1,$(call sim_sdf,scan_pattern_tb.dut,$(2),$(3)/job_0/timing_checks.txt) $(ATSPEED_PULSES),$(ATSPEED_SDF_VERDICT),--every-bit $(ATSPEED_AT_PERIOD))
 endef
 
 atspeed-patterns-sdf-ss: $(CELL_MODELS) $(PROCEDURE_SDF)/capture_ss.sdf
@@ -84,7 +84,7 @@ atspeed-patterns-sdf-ff-bad: $(CELL_MODELS) $(PROCEDURE_SDF)/capture_ff.sdf
 	@mkdir -p $(ATSPEED_SDF_BAD)
 	@python3 tests/cases/atspeed_patterns/late_clock.py $(PROCEDURE_SDF)/capture_ff.sdf $(ATSPEED_NAMES) \
 	  $(ATSPEED_SET_DIR)/first.txt $(ATSPEED_LATE_PS) $(ATSPEED_SDF_BAD)/late_clock.sdf | tee $(ATSPEED_SDF_BAD)/late_clock.log
-	$(call atspeed_jobs,atspeed-patterns-sdf-ff-bad,$(ATSPEED_SDF_BAD)/late,$(PROCEDURE_NETLIST),$(ATSPEED_SDF_FIRST),1,1,$(call sim_sdf,scan_pattern_tb.dut,$(ATSPEED_SDF_BAD)/late_clock.sdf,$(ATSPEED_SDF_BAD)/late/job_0/timing_checks.txt) $(ATSPEED_CLOCK),,--expect-fail $(ATSPEED_TCHK_SEEN) $(ATSPEED_AT_PERIOD))
+	$(call atspeed_jobs,atspeed-patterns-sdf-ff-bad,$(ATSPEED_SDF_BAD)/late,$(PROCEDURE_NETLIST),$(ATSPEED_SDF_FIRST),1,1,$(call sim_sdf,scan_pattern_tb.dut,$(ATSPEED_SDF_BAD)/late_clock.sdf,$(ATSPEED_SDF_BAD)/late/job_0/timing_checks.txt) $(ATSPEED_PULSES),,--expect-fail $(ATSPEED_TCHK_SEEN) $(ATSPEED_AT_PERIOD))
 	@report=$(ATSPEED_SDF_BAD)/late/job_0/timing_checks.txt; \
 	flop=scan_pattern_tb.dut.$$(sed -n 's/^late_clock: the clock pin of \([^ ]*\) arrives.*/\1/p' $(ATSPEED_SDF_BAD)/late_clock.log); \
 	hold=$$(awk -F'\t' -v flop="$$flop" 'NR > 1 && $$2 == flop && $$4 == "$$hold"' $$report | wc -l); \
