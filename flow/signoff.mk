@@ -15,10 +15,29 @@ signoff:
 	done; \
 	echo "signoff: $(SIGNOFF_PARTS) built, signed off and checked in $$(( $$(date +%s) - start )) s"
 
-signoff-part: final
-	$(MAKE) signoff-run
+# The at-speed grading and its pattern set read the stitched netlist alone, so they run beside the back end and the
+# sign-off, with a log of their own. The stitched netlist comes first, so that no two makes find a stage out of
+# date and rebuild it together.
+ATSPEED_SET_LOG = $(LOG_DIR)/atspeed_set.log
+
+signoff-part:
+	$(MAKE) $(call netlist_for,$(ATSPEED_NETLIST))
+	@mkdir -p $(LOG_DIR); \
+	$(MAKE) --no-print-directory atspeed-set > $(ATSPEED_SET_LOG) 2>&1 & grading=$$!; \
+	echo "signoff: at-speed grading and pattern set of $(PART) started, log in $(ATSPEED_SET_LOG)"; \
+	$(MAKE) final && $(MAKE) signoff-run; status=$$?; \
+	wait $$grading; graded=$$?; \
+	grep -E '^(atspeed|pattern-set|fault-topoff)[^ ]*: (PASS|FAIL)' $(ATSPEED_SET_LOG) | sed 's/^/  /'; \
+	[ $$status -eq 0 ] || exit $$status; \
+	[ $$graded -eq 0 ] || { tail -n 20 $(ATSPEED_SET_LOG); echo "signoff: the at-speed grading FAILED, see $(ATSPEED_SET_LOG)"; exit 1; }
 	$(MAKE) signoff-checks
 	@echo "signoff: the sign-off and every check passed on $(ROUTED_DEF)"
+
+# The at-speed grading, then the pattern set that the checks run
+.PHONY: atspeed-set
+atspeed-set:
+	$(MAKE) --no-print-directory atspeed-coverage
+	$(MAKE) --no-print-directory atspeed-pattern-set
 
 # The configuration names the routed files of build/$(DESIGN)
 signoff-run:
@@ -32,17 +51,19 @@ signoff-run:
 CHECK_JOBS        ?= 6
 CHECK_JOB_THREADS ?= 2
 SIGNOFF_CHECKS    := $(filter-out $(SIGNOFF_CHECKS_EXCLUDED),test-procedure-sdf views-check views-check-bad \
-	test-procedure-sdf-bad func-power route-usage route-usage-bad checks test-procedure test-procedure-bad \
-	check-floorplan check-clocks check-clocks-bad check-clocks-budget-bad views views-bad check-spares check-start \
-	check-start-bad)
+	atspeed-patterns-sdf-ss atspeed-patterns-sdf-ff test-procedure-sdf-bad atspeed-patterns-sdf-ss-bad \
+	atspeed-patterns-sdf-ff-bad func-power atspeed-patterns-all atspeed-patterns-all-bad route-usage route-usage-bad \
+	checks test-procedure test-procedure-bad check-floorplan check-clocks check-clocks-bad check-clocks-budget-bad \
+	views views-bad check-spares check-start check-start-bad)
 SIGNOFF_CHECK_FILES := SCAN_NETLIST=$(ROUTED_NETLIST) BIST_NETLIST=$(ROUTED_NETLIST) LOCK_NETLIST=$(ROUTED_NETLIST) \
 	CAPTURE_NETLIST=$(ROUTED_NETLIST) PROCEDURE_NETLIST=$(ROUTED_NETLIST) VT_DESIGN=$(ROUTED_DEF) CHECK_DEF=$(ROUTED_DEF) \
-	PROCEDURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+	PROCEDURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics PATTERN_NETLIST=$(ROUTED_NETLIST)
 
 signoff-checks: final_views $(CELL_MODELS)
 	@echo "signoff-checks: $(words $(SIGNOFF_CHECKS)) checks, $(CHECK_JOBS) at a time on $(CHECK_JOB_THREADS) threads each"
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j$(CHECK_JOBS) $(SIGNOFF_CHECKS) $(SIGNOFF_CHECK_FILES) CHECK_THREADS=$(CHECK_JOB_THREADS) \
+	  PATTERN_JOBS=$(CHECK_JOB_THREADS) \
 	  || { echo "signoff-checks: FAILED after $$(( $$(date +%s) - start )) s, see the FAIL lines above"; exit 1; }; \
 	echo "signoff-checks: every check passed in $$(( $$(date +%s) - start )) s"
 
