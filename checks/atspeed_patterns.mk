@@ -75,22 +75,30 @@ atspeed-patterns-sdf-ss-bad: $(CELL_MODELS) $(PROCEDURE_SDF)/capture_ss.sdf
 	test $$setup -gt 0 || { echo "atspeed-patterns-sdf-ss-bad: FAIL, $$report holds no setup violation"; exit 1; }; \
 	echo "atspeed-patterns-sdf-ss-bad: PASS, clk pulses $(ATSPEED_SHORT_PS) ps apart failed with $$setup setup violations of $$(( $$(wc -l < $$report) - 1 ))"
 
-# The clock pin of a core flop that the first pattern tests, 200 ps late on the FF delays, must fail with hold
-# violations at that flop alone
+# The clock pin of a core flop 200 ps late on the FF delays, in the first pattern that tests its data input, must
+# fail most in the flop's own chain, whose shift races through it, with no timing check failing at any other
+# instance
+# A race through one flop is a hold fault of the paths into it, which the flop's own checks need not see, since
+# the data can change before its late edge.
 ATSPEED_LATE_PS ?= 200
+ATSPEED_LATE     = $(ATSPEED_SDF_BAD)/late
 
 atspeed-patterns-sdf-ff-bad: $(CELL_MODELS) $(PROCEDURE_SDF)/capture_ff.sdf
 	$(call need_file,atspeed-patterns-sdf-ff-bad,$(ATSPEED_SET_DIR)/first.txt)
 	@mkdir -p $(ATSPEED_SDF_BAD)
 	@python3 tests/cases/atspeed_patterns/late_clock.py $(PROCEDURE_SDF)/capture_ff.sdf $(ATSPEED_NAMES) \
-	  $(ATSPEED_SET_DIR)/first.txt $(ATSPEED_LATE_PS) $(ATSPEED_SDF_BAD)/late_clock.sdf | tee $(ATSPEED_SDF_BAD)/late_clock.log
-	$(call atspeed_jobs,atspeed-patterns-sdf-ff-bad,$(ATSPEED_SDF_BAD)/late,$(PROCEDURE_NETLIST),$(ATSPEED_SDF_FIRST),1,1,$(call sim_sdf,scan_pattern_tb.dut,$(ATSPEED_SDF_BAD)/late_clock.sdf,$(ATSPEED_SDF_BAD)/late/job_0/timing_checks.txt) $(ATSPEED_PULSES),,--expect-fail $(ATSPEED_TCHK_SEEN) $(ATSPEED_AT_PERIOD))
-	@report=$(ATSPEED_SDF_BAD)/late/job_0/timing_checks.txt; \
-	flop=scan_pattern_tb.dut.$$(sed -n 's/^late_clock: the clock pin of \([^ ]*\) arrives.*/\1/p' $(ATSPEED_SDF_BAD)/late_clock.log); \
-	hold=$$(awk -F'\t' -v flop="$$flop" 'NR > 1 && $$2 == flop && $$4 == "$$hold"' $$report | wc -l); \
-	other=$$(awk -F'\t' -v flop="$$flop" 'NR > 1 && $$2 != flop' $$report | wc -l); \
-	test $$hold -gt 0 -a $$other -eq 0 || { echo "atspeed-patterns-sdf-ff-bad: FAIL, $$hold hold violations at $$flop and $$other elsewhere"; exit 1; }; \
-	echo "atspeed-patterns-sdf-ff-bad: PASS, the late clock failed with $$hold hold violations at $$flop and none elsewhere"
+	  $(ATSPEED_SET_DIR)/first.txt $(ATSPEED_LATE_PS) $(ATSPEED_SDF_BAD)/late_clock.sdf > $(ATSPEED_SDF_BAD)/late_clock.log; \
+	status=$$?; cat $(ATSPEED_SDF_BAD)/late_clock.log; exit $$status
+	$(call atspeed_jobs,atspeed-patterns-sdf-ff-bad,$(ATSPEED_LATE),$(PROCEDURE_NETLIST),$$(sed -n 's/.*whose data input pattern \([0-9]*\) tests.*/\1/p' $(ATSPEED_SDF_BAD)/late_clock.log),1,1,$(call sim_sdf,scan_pattern_tb.dut,$(ATSPEED_SDF_BAD)/late_clock.sdf,$(ATSPEED_LATE)/job_0/timing_checks.txt) $(ATSPEED_PULSES),,--expect-fail --require-line '$(SIM_SDF_LOADED)' $(ATSPEED_AT_PERIOD))
+	@flop=$$(sed -n 's/^late_clock: the clock pin of \([^,]*\), whose.*/\1/p' $(ATSPEED_SDF_BAD)/late_clock.log); \
+	chain=$$(awk -v flop="$$flop" '{ name = $$4; gsub(/\\/, "", name) } $$3 == "flop" && name == flop { print $$1 }' $(FAULT_CHAINS)); \
+	counts=$$(sed -n 's/^scan-pattern: unload mismatches of chains 0 to 15://p' $(ATSPEED_LATE)/job_0/sim.log); \
+	wrong=$$(echo $$counts | awk -v chain="$$chain" '{ print $$(chain + 1) }'); \
+	most=$$(echo $$counts | tr ' ' '\n' | sort -n | tail -n 1); \
+	other=$$(awk -F'\t' -v flop="scan_pattern_tb.dut.$$flop" 'NR > 1 && $$2 != flop' $(ATSPEED_LATE)/job_0/timing_checks.txt | wc -l); \
+	test -n "$$chain" -a "$${wrong:-0}" -gt 0 -a "$${wrong:-0}" = "$$most" -a -f $(ATSPEED_LATE)/job_0/timing_checks.txt -a $$other -eq 0 || \
+	  { echo "atspeed-patterns-sdf-ff-bad: FAIL, chain $$chain of $$flop has $${wrong:-no} mismatches of the chains' $$counts, $$other timing check failures at other instances"; exit 1; }; \
+	echo "atspeed-patterns-sdf-ff-bad: PASS, with $$flop $(ATSPEED_LATE_PS) ps late its chain $$chain unloaded the most mismatches (by chain$$counts), and the timing checks failed at no other instance"
 
 atspeed-patterns-sdf-bad: atspeed-patterns-sdf-ss-bad atspeed-patterns-sdf-ff-bad
 	@echo "atspeed-patterns-sdf-bad: PASS, the short capture and the late clock both failed"

@@ -63,6 +63,7 @@ module scan_pattern_tb;
   int shifts = 0;
   int captures = 0;
   int first_pattern = 0;
+  int chain_mismatches[CHAINS];
 
   // Compare one observed bit with its expected character, skipping unknowns
   function automatic void check_bit(logic observed, byte expected, string where);
@@ -180,9 +181,12 @@ module scan_pattern_tb;
         scan_en = 1;
         for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = driven_text[CHAINS - 1 - chain] == "1";
         #(PERIOD_NS * 0.4);
-        for (int chain = 0; chain < CHAINS; chain++)
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          automatic int counted = mismatches;
           check_bit(scan_out[chain], expected_text[CHAINS - 1 - chain], $sformatf("shift %0d chain %0d, unload of pattern %0d", shifts, chain,
                                                           first_pattern + captures - 1));
+          chain_mismatches[chain] += mismatches - counted;
+        end
         pulse();
         shifts++;
       end else if (kind == "C") begin
@@ -236,10 +240,14 @@ module scan_pattern_tb;
     end
     $fclose(file);
 
-    // Report the at-speed waveform as the clock pins saw it
-    if (at_speed)
+    // Report the at-speed waveform as the clock pins saw it, and the chains that differ
+    if (at_speed) begin
+      string counts = "";
       $display("scan-pattern: at speed, %0d captures, %s clk pulses each, rising edges %s ps apart, %s ps wide, scan_en low %0d ps or more before launch, %0d ring_clk or tck pulses",
                captures, bounds_text(pulses), bounds_text(spacing), bounds_text(width), settle[0], other_pulses);
+      foreach (chain_mismatches[chain]) counts = {counts, $sformatf(" %0d", chain_mismatches[chain])};
+      if (mismatches) $display("scan-pattern: unload mismatches of chains 0 to %0d:%s", CHAINS - 1, counts);
+    end
 
     if (captures == 0 || compared == 0) begin
       $display("scan-pattern: FAIL, no pattern was applied");

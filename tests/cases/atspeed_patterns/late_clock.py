@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Delay the clock pin of a flop that the first pattern tests, in a copy of an SDF file
+# Delay the clock pin of a flop that an early pattern tests, in a copy of an SDF file
 
 import re
 import sys
@@ -22,19 +22,24 @@ def sdf_name(instance):
     return re.sub(r"([.\[\]$])", r"\\\1", instance.replace("\\", ""))
 
 
-# Find the clock wire of a core flop whose data input pattern 0 tests, and add the delay to each of its values
+# Order the core flops by the first pattern that tests their data input
 # A collar flop would also upset the macro models' own timing, so the core's flops are taken.
+tested = []
 for index, (_, unit, name) in enumerate(names):
     instance, _, pin = name.rpartition("/")
-    if pin != "D" or not unit.startswith("u_core") or 0 not in first[2 * index:2 * index + 2]:
-        continue
+    detections = [pattern for pattern in first[2 * index:2 * index + 2] if pattern >= 0]
+    if pin == "D" and unit.startswith("u_core") and detections:
+        tested.append((min(detections), instance))
+
+# Add the delay to each value of the clock wire of the first such flop that the SDF holds
+for pattern, instance in sorted(tested):
     wire = re.compile(rf"^(\s*\(INTERCONNECT \S+ {re.escape(sdf_name(instance))}\.CLK )(.*)\)$", re.M)
     match = wire.search(text)
     if not match:
         continue
     values = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{float(number.group(0)) + delay:.4f}", match.group(2))
     Path(output).write_text(text[:match.start(2)] + values + text[match.end(2):])
-    print(f"late_clock: the clock pin of {instance} arrives {delay:g} ps late, {match.group(2)} made {values}, "
-          f"written to {output}")
+    print(f"late_clock: the clock pin of {instance}, whose data input pattern {pattern} tests, arrives {delay:g} ps "
+          f"late, {match.group(2)} made {values}, written to {output}")
     sys.exit(0)
-sys.exit("late_clock: no flop whose data input pattern 0 tests has a clock wire in the SDF")
+sys.exit(f"late_clock: none of the {len(tested)} core flops with a tested data input has a clock wire in the SDF")
