@@ -31,9 +31,16 @@ atspeed-patterns-all: $(CELL_MODELS)
 	$(call atspeed_jobs,atspeed-patterns-all,$(ATSPEED_PATTERN_DIR)/all,$(PATTERN_NETLIST),0,all,$(PATTERN_JOBS),$(SIM_CELL_OPTIONS) $(ATSPEED_PULSES),,--every-bit $(ATSPEED_AT_PERIOD))
 
 # The whole set with the launch pulse dropped, then with the data input of a flop that the first pattern tests
-# tied in a copy of the routed netlist, each of which must fail
+# tied in a copy of the routed netlist, each of which must fail, and 16 patterns whose capture pulse comes a period
+# late, which match every bit without delays and must fail all the same
 ATSPEED_BAD_DIR   := $(ATSPEED_PATTERN_DIR)/all_bad
 ATSPEED_NO_LAUNCH  = --require-line '$(call atspeed_waveform,1,0,$(ATSPEED_HALF_PS),[0-9]+)'
+ATSPEED_LATE_CAPTURE_PS := $(shell echo $$(( 2 * $(CLK_PERIOD_PS) )))
+
+.PHONY: atspeed-patterns-late-capture
+atspeed-patterns-late-capture: SIM_THREADS = 1
+atspeed-patterns-late-capture: $(CELL_MODELS)
+	$(call atspeed_jobs,atspeed-patterns-late-capture,$(ATSPEED_BAD_DIR)/late_capture,$(PATTERN_NETLIST),0,16,1,$(SIM_CELL_OPTIONS) +clk_period_ps=$(ATSPEED_LATE_CAPTURE_PS),,--every-bit $(ATSPEED_AT_PERIOD))
 
 atspeed-patterns-all-bad: $(CELL_MODELS)
 	$(call need_file,atspeed-patterns-all-bad,$(ATSPEED_SET_DIR)/first.txt)
@@ -41,7 +48,14 @@ atspeed-patterns-all-bad: $(CELL_MODELS)
 	@python3 tests/cases/scan_patterns/tie_tested_pin.py $(PATTERN_NETLIST) $(ATSPEED_DIR) $(ATSPEED_BAD_DIR)/tied.v \
 	  $(ATSPEED_SET_DIR)/first.txt $(ATSPEED_NAMES)
 	$(call atspeed_jobs,atspeed-patterns-all-bad,$(ATSPEED_BAD_DIR)/tied,$(ATSPEED_BAD_DIR)/tied.v,0,all,$(PATTERN_JOBS),$(SIM_CELL_OPTIONS) $(ATSPEED_PULSES),,--expect-fail $(ATSPEED_AT_PERIOD))
-	@echo "atspeed-patterns-all-bad: PASS, the set failed without its launch pulse and with a tied data input"
+	@if $(CASE_MAKE) atspeed-patterns-late-capture > $(ATSPEED_BAD_DIR)/late_capture.log 2>&1; then \
+	  cat $(ATSPEED_BAD_DIR)/late_capture.log; echo "atspeed-patterns-all-bad: FAIL, a capture pulse a period late passed"; exit 1; \
+	fi; \
+	grep -q '^atspeed-patterns-late-capture: job_0, patterns 0 to 15, [0-9]* bits compared, 0 differ' $(ATSPEED_BAD_DIR)/late_capture.log && \
+	grep -q 'has no line matching .*rising edges $(CLK_PERIOD_PS) ps apart' $(ATSPEED_BAD_DIR)/late_capture.log || \
+	  { tail -n 5 $(ATSPEED_BAD_DIR)/late_capture.log; echo "atspeed-patterns-all-bad: FAIL, the late capture failed for another reason"; exit 1; }; \
+	echo "atspeed-patterns-all-bad: the capture pulse $(ATSPEED_LATE_CAPTURE_PS) ps after launch matched every bit and failed on its spacing"
+	@echo "atspeed-patterns-all-bad: PASS, the set failed without its launch pulse, with a tied data input and with a late capture pulse"
 
 # A sample with the capture mode's routed delays at the slow corner and the fast one, as two targets that make -j2
 # runs side by side

@@ -60,6 +60,14 @@ for job in jobs:
     if wrong == 0 and status_file.read_text().strip() != "0":
         print(check[-2000:])
         fail(f"{job.name} reported no mismatch but its check failed")
+    patterns += count
+    compared += bits
+    mismatches += wrong
+    timing = re.search(r", (\d+) s, log in", check)
+    seconds = int(timing.group(1)) if timing else 0
+    longest = max(longest, seconds)
+    print(f"{name}: {job.name}, patterns {first} to {first + size - 1}, {bits} bits compared, {wrong} differ, "
+          f"{seconds} s")
     for pattern in arguments.require_line:
         if not any(re.search(pattern, line) for line in log.splitlines()):
             fail(f"{job.name} has no line matching {pattern}")
@@ -73,14 +81,6 @@ for job in jobs:
             fail(f"{job.name} knows {unloaded} of its {flop_bits} unloaded bits, so not every bit can be compared")
         if bits != unloaded:
             fail(f"{job.name} compared {bits} bits, where its unloads hold {unloaded}")
-    patterns += count
-    compared += bits
-    mismatches += wrong
-    timing = re.search(r", (\d+) s, log in", check)
-    seconds = int(timing.group(1)) if timing else 0
-    longest = max(longest, seconds)
-    print(f"{name}: {job.name}, patterns {first} to {first + size - 1}, {bits} bits compared, {wrong} differ, "
-          f"{seconds} s")
 
 covered.sort()
 if any(covered[i][0] + covered[i][1] != covered[i + 1][0] for i in range(len(covered) - 1)):
