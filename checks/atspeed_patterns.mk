@@ -94,25 +94,25 @@ atspeed-patterns-sdf-ss-bad: $(CELL_MODELS) $(PROCEDURE_SDF)/capture_ss.sdf
 # instance
 # A race through one flop is a hold fault of the paths into it, which the flop's own checks need not see, since
 # the data can change before its late edge.
-ATSPEED_LATE_PS ?= 200
-ATSPEED_LATE     = $(ATSPEED_SDF_BAD)/late
+ATSPEED_LATE_CLOCK_PS  ?= 200
+ATSPEED_LATE_CLOCK_DIR = $(ATSPEED_SDF_BAD)/late
 
 atspeed-patterns-sdf-ff-bad: $(CELL_MODELS) $(PROCEDURE_SDF)/capture_ff.sdf
 	$(call need_file,atspeed-patterns-sdf-ff-bad,$(ATSPEED_SET_DIR)/first.txt)
 	@mkdir -p $(ATSPEED_SDF_BAD)
 	@python3 tests/cases/atspeed_patterns/late_clock.py $(PROCEDURE_SDF)/capture_ff.sdf $(ATSPEED_NAMES) \
-	  $(ATSPEED_SET_DIR)/first.txt $(ATSPEED_LATE_PS) $(ATSPEED_SDF_BAD)/late_clock.sdf > $(ATSPEED_SDF_BAD)/late_clock.log; \
+	  $(ATSPEED_SET_DIR)/first.txt $(ATSPEED_LATE_CLOCK_PS) $(ATSPEED_SDF_BAD)/late_clock.sdf > $(ATSPEED_SDF_BAD)/late_clock.log; \
 	status=$$?; cat $(ATSPEED_SDF_BAD)/late_clock.log; exit $$status
-	$(call atspeed_jobs,atspeed-patterns-sdf-ff-bad,$(ATSPEED_LATE),$(PROCEDURE_NETLIST),$$(sed -n 's/.*whose data input pattern \([0-9]*\) tests.*/\1/p' $(ATSPEED_SDF_BAD)/late_clock.log),1,1,$(call sim_sdf,scan_pattern_tb.dut,$(ATSPEED_SDF_BAD)/late_clock.sdf,$(ATSPEED_LATE)/job_0/timing_checks.txt) $(ATSPEED_PULSES),,--expect-fail --require-line '$(SIM_SDF_LOADED)' $(ATSPEED_AT_PERIOD))
+	$(call atspeed_jobs,atspeed-patterns-sdf-ff-bad,$(ATSPEED_LATE_CLOCK_DIR),$(PROCEDURE_NETLIST),$$(sed -n 's/.*whose data input pattern \([0-9]*\) tests.*/\1/p' $(ATSPEED_SDF_BAD)/late_clock.log),1,1,$(call sim_sdf,scan_pattern_tb.dut,$(ATSPEED_SDF_BAD)/late_clock.sdf,$(ATSPEED_LATE_CLOCK_DIR)/job_0/timing_checks.txt) $(ATSPEED_PULSES),,--expect-fail --require-line '$(SIM_SDF_LOADED)' $(ATSPEED_AT_PERIOD))
 	@flop=$$(sed -n 's/^late_clock: the clock pin of \([^,]*\), whose.*/\1/p' $(ATSPEED_SDF_BAD)/late_clock.log); \
 	chain=$$(awk -v flop="$$flop" '{ name = $$4; gsub(/\\/, "", name) } $$3 == "flop" && name == flop { print $$1 }' $(FAULT_CHAINS)); \
-	counts=$$(sed -n 's/^scan-pattern: unload mismatches of chains 0 to 15://p' $(ATSPEED_LATE)/job_0/sim.log); \
+	counts=$$(sed -n 's/^scan-pattern: unload mismatches of chains 0 to 15://p' $(ATSPEED_LATE_CLOCK_DIR)/job_0/sim.log); \
 	wrong=$$(echo $$counts | awk -v chain="$$chain" '{ print $$(chain + 1) }'); \
 	most=$$(echo $$counts | tr ' ' '\n' | sort -n | tail -n 1); \
-	other=$$(awk -F'\t' -v flop="scan_pattern_tb.dut.$$flop" 'NR > 1 && $$2 != flop' $(ATSPEED_LATE)/job_0/timing_checks.txt | wc -l); \
-	test -n "$$chain" -a "$${wrong:-0}" -gt 0 -a "$${wrong:-0}" = "$$most" -a -f $(ATSPEED_LATE)/job_0/timing_checks.txt -a $$other -eq 0 || \
+	other=$$(awk -F'\t' -v flop="scan_pattern_tb.dut.$$flop" 'NR > 1 && $$2 != flop' $(ATSPEED_LATE_CLOCK_DIR)/job_0/timing_checks.txt | wc -l); \
+	test -n "$$chain" -a "$${wrong:-0}" -gt 0 -a "$${wrong:-0}" = "$$most" -a -f $(ATSPEED_LATE_CLOCK_DIR)/job_0/timing_checks.txt -a $$other -eq 0 || \
 	  { echo "atspeed-patterns-sdf-ff-bad: FAIL, chain $$chain of $$flop has $${wrong:-no} mismatches of the chains' $$counts, $$other timing check failures at other instances"; exit 1; }; \
-	echo "atspeed-patterns-sdf-ff-bad: PASS, with $$flop $(ATSPEED_LATE_PS) ps late its chain $$chain unloaded the most mismatches (by chain$$counts), and the timing checks failed at no other instance"
+	echo "atspeed-patterns-sdf-ff-bad: PASS, with $$flop $(ATSPEED_LATE_CLOCK_PS) ps late its chain $$chain unloaded the most mismatches (by chain$$counts), and the timing checks failed at no other instance"
 
 atspeed-patterns-sdf-bad: atspeed-patterns-sdf-ss-bad atspeed-patterns-sdf-ff-bad
 	@echo "atspeed-patterns-sdf-bad: PASS, the short capture and the late clock both failed"
