@@ -1,7 +1,8 @@
 kvs_slice test note
 ===================
 
-The slice is tested in two ways. Full scan covers its logic in 16 chains, and
+The slice is tested in two ways. Full scan covers its logic in 16 chains,
+with a stuck-at pattern set and an at-speed set for the ``clk`` domain, and
 a memory BIST runs March C- on all 12 SRAM macros at core speed. BIST is
 started and read through the slice's own IEEE 1149.1 TAP, so you need only
 the five TAP pins and a running ``clk`` to test the macros. The ports are
@@ -27,7 +28,7 @@ sentence of this note. The procedure testbench (``make test-procedure``, with
 ``PART=kvs_slice_1g`` for the grade) reads them from this file for the part
 that make builds and runs the steps below on that part's netlist, so a wrong
 figure here makes it fail. Run 11 in ``runs/`` records its results on the
-850 MHz part's routed netlist.
+850 MHz part's routed netlist, and run 50 on the grade's.
 
 Pin levels and clocks
 ---------------------
@@ -54,14 +55,15 @@ other inputs                        \-                           \-             
 
 Run the clocks at these frequencies.
 
-==============  ==============  ==============  ==============
-Clock           BIST            Shift           Capture
-==============  ==============  ==============  ==============
-``clk``         850 MHz or      100 MHz         850 MHz or
-                1 GHz                           1 GHz
-``ring_clk``    200 MHz         100 MHz         200 MHz
-``tck``         50 MHz          100 MHz         50 MHz
-==============  ==============  ==============  ==============
+==============  ==============  ==============  ==============  ==================
+Clock           BIST            Shift           Capture         At-speed capture
+==============  ==============  ==============  ==============  ==================
+``clk``         850 MHz or      100 MHz         850 MHz or      two pulses,
+                1 GHz                           1 GHz           1.176 or 1.000 ns
+                                                                apart
+``ring_clk``    200 MHz         100 MHz         200 MHz         no pulse
+``tck``         50 MHz          100 MHz         50 MHz          no pulse
+==============  ==============  ==============  ==============  ==================
 
 BIST runs at the ``clk`` frequency that you give it, and the part's frequency
 in the parts table is the at-speed run. In shift, pulse the three clocks
@@ -190,9 +192,8 @@ TEST bit 0 flop                       Chain  Flop number  Inverted
 
 The grade's ``clk`` flops are dealt into 16 horizontal bands, and each chain
 runs east along its band and returns west, so that it ends near its
-``scan_out`` pin on the west edge. The tables above are from the grade's
-stitched layout (``make PART=kvs_slice_1g stitch``), and they must be written
-again from its final placement.
+``scan_out`` pin on the west edge. The tables are those of release 1.4's
+layout, whose routed netlist keeps the chains of its stitch (run 50).
 
 Shift
 ~~~~~
@@ -262,7 +263,8 @@ frequency with ``rst_n`` low, and must unload a 1 from the bit's place in the
 chain tables. With a shorter settle time the pulse shifts instead, and the
 step fails.
 
-The stuck-at pattern set below pulses the three clocks together once. With
+The stuck-at pattern set below pulses the three clocks together once, and
+the at-speed set pulses ``clk`` alone twice (see At-speed patterns). With
 ``scan_mode`` high the registers take ``rst_n`` and ``ring_rst_n`` straight
 from the pins through the synchronizer bypass, so the resets are controllable
 from the tester. Keep ``trst_n`` low, so that the TAP flops outside the chains
@@ -303,21 +305,36 @@ pattern (run 9), and the set below has no such pattern.
 Scan patterns
 ~~~~~~~~~~~~~
 
-The pattern set and its figures in this section are the 850 MHz part's. The
-grade gets its own set from its final layout.
+Each part has two pattern sets, a stuck-at set and an at-speed set, both
+graded on the part's own stitched netlist: the 850 MHz part's with release
+1.3's metal change (``3_3_stitch_eco.v``) and the grade's as it is
+(``3_3_stitch.v``). ``make scan-pattern-set`` writes the compacted stuck-at
+set from the grading of ``make fault-coverage``, and ``make
+atspeed-pattern-set`` the at-speed set from that of ``make atspeed-coverage``.
+``make scan-patterns-all`` and ``make atspeed-patterns-all`` shift every
+pattern of a set through the 16 chains of the routed netlist and compare
+every unloaded bit. Give ``PART=kvs_slice_1g`` to each for the grade.
 
-``make scan-pattern-set`` writes the compacted stuck-at pattern set from the
-fault grading of the stitched netlist with the release's metal change, and
-``make scan-patterns-all`` shifts every pattern through the 16 chains of the
-routed netlist and compares every bit. The tester file
-(``build/fault_coverage/pattern_set/kvs_slice.patterns``) gives for each
-pattern the 16 loads as ``scan_in`` levels, the levels of the other inputs
-in capture, the expected outputs after capture, and the 16 unloads as
-``scan_out`` levels with a mask. Levels are in time order, first bit
-shifted first, with each chain's inversion applied. A load of a chain
+=====================  =========================================================
+Tester file            Path
+=====================  =========================================================
+850 MHz, stuck-at      ``build/fault_coverage/pattern_set/kvs_slice.patterns``
+850 MHz, at speed      ``build/atspeed_coverage/pattern_set/kvs_slice.patterns``
+1 GHz, stuck-at        ``build/kvs_slice_1g/fault_coverage/pattern_set/kvs_slice.patterns``
+1 GHz, at speed        ``build/kvs_slice_1g/atspeed_coverage/pattern_set/kvs_slice.patterns``
+=====================  =========================================================
+
+A tester file begins with a header that gives the shift cycles of a load
+(``shift_cycles``), each chain's length and ``scan_out`` inversion, and the
+order of the inputs and outputs. For each pattern it then gives the 16 loads
+as ``scan_in`` levels, the levels of the other inputs in capture
+(``capture_inputs``), the expected outputs after capture
+(``expect_outputs``), and the 16 unloads as ``scan_out`` levels with a mask,
+which is 1 where the bit must be compared. Levels are in time order, first
+bit shifted first, with each chain's inversion applied. A load of a chain
 shorter than 756 flops begins with filler 0s.
 
-Apply each pattern as follows:
+Apply each pattern of the stuck-at set as follows:
 
 1. Set the shift levels and shift the load in 756 pulses, while the unload
    of the pattern before comes out.
@@ -331,25 +348,117 @@ Apply each pattern as follows:
 3. Compare the outputs after capture, then shift the next load while
    comparing the unload.
 
-==================================  ============================================
-Figure                              Value
-==================================  ============================================
-Patterns                            2,498
-Shift cycles a load                 756
-Test cycles                         2,498 x (756 + 1) + 756 = 1,891,742
-Test time at 100 MHz shift          18.92 ms
-Unload and output bits masked       none (0 of 30,205,816 and 409,672)
-==================================  ============================================
+At-speed patterns
+~~~~~~~~~~~~~~~~~
 
-The test time counts one 10 ns cycle for each capture, with each unload
-overlapped with the next load and one last unload. It leaves out the chain
-integrity test and the tester's set-up. Capture with the bypass has no
-unknown at any chain flop or output, so the tester masks nothing.
+The at-speed set tests the ``clk`` domain for transition faults by launch on
+capture. Its loads and unloads are shifted at 100 MHz as in the stuck-at
+set, but between them ``clk`` alone is pulsed, twice and one core period
+apart. The first pulse (launch) takes each ``clk`` flop from its loaded
+value to the value that the logic computes from the load, and the second
+(capture) takes the effect of those transitions one period later.
+``ring_clk`` and ``tck`` get no pulse, so their flops hold what was loaded.
+The faults are slow-to-rise and slow-to-fall faults at every cell pin of the
+``clk`` domain, unused spares apart.
 
-The set's stuck-at coverage by unit follows, from the grading of the 1.3
-stitched netlist (run 36).
+The chip's clock controller must give this waveform at the block's pins.
+Times are from the rising edge of the launch pulse, and each ``clk`` pulse
+is high for half the period.
+
+=================================  =========================  =========================
+Event at the block pins            850 MHz part               1 GHz grade
+=================================  =========================  =========================
+``scan_en`` falls                  10 ns or more before       10 ns or more before
+``clk`` launch pulse rises         0                          0
+``clk`` launch pulse falls         0.588 ns                   0.500 ns
+``clk`` capture pulse rises        1.176 ns                   1.000 ns
+``clk`` capture pulse falls        1.764 ns                   1.500 ns
+``scan_en`` rises                  6.176 ns                   6.000 ns
+First shift pulse of the unload    11.176 ns                  11.000 ns
+=================================  =========================  =========================
+
+The capture edge must come one core period after the launch edge, rising
+edge to rising edge. A later capture edge does not test the part at its
+speed, so a run with one does not stand in for this test. Hold ``ring_clk``
+and ``tck`` low from the last shift pulse of the load to the first shift
+pulse of the unload. ``scan_en`` rises 5 ns after the capture edge, and the
+unload starts 10 ns after it, back on the 100 MHz grid of shift.
+
+Apply each pattern of the at-speed set as follows:
+
+1. Set the shift levels and shift the load in 756 pulses, while the unload
+   of the pattern before comes out.
+2. Drop ``scan_en`` after the rising edge of the last shift pulse, as for the
+   stuck-at set, and set the pattern's levels on the other inputs at the
+   same time. Keep ``scan_mode`` at 1 and ``trst_n`` at 0, and take
+   ``rst_n`` and ``ring_rst_n`` from the pattern. Hold every input from then
+   until after the capture pulse.
+3. Give ``clk`` the launch and capture pulses of the table, with no pulse on
+   ``ring_clk`` or ``tck``.
+4. Compare no output. Raise ``scan_en`` and shift the next load in while
+   comparing every bit of the unload.
+
+The at-speed tester file has the stuck-at file's format with two more header
+lines, which mark the pulses: ``capture_pulses clk launch capture`` and
+``capture_period_ps 1176`` (1000 in the grade). Its ``capture_inputs`` hold
+from the fall of ``scan_en`` until after the capture pulse, its
+``expect_outputs`` are all x, and every unload mask is all 1s.
+
+Every pattern loads TEST bit 0 with 1 and keeps it at 1 through the launch,
+so the collars' shadow registers stand in for the macros in both frames.
+The macros' own read and write timing at speed is left to BIST.
+
+``make atspeed-patterns-all`` runs this waveform on the routed netlist
+without delays, and ``make atspeed-patterns-sdf-ss`` and
+``atspeed-patterns-sdf-ff`` run patterns 0 to 3 with the sign-off's SS and
+FF delays of the capture mode from SDF. Each run fails unless every capture
+gave ``clk`` two pulses exactly the part's period apart and half a period
+wide, ``scan_en`` was low for 10 ns before the launch, ``ring_clk`` and
+``tck`` stayed low, every unloaded bit was known and matched, and, with SDF,
+every cell was annotated and no timing check failed.
+
+Pattern sets
+~~~~~~~~~~~~
+
+==================================  ============  ============  ============  ============
+Figure                              850 MHz       850 MHz       1 GHz         1 GHz
+                                    stuck-at      at speed      stuck-at      at speed
+==================================  ============  ============  ============  ============
+Patterns                            2,498         5,177         2,479         5,698
+Shift cycles a load                 756           756           756           756
+Cycles a capture                    1             2             1             2
+Test cycles                         1,891,742     3,924,922     1,877,359     4,319,840
+Test time at 100 MHz shift          18.92 ms      39.249 ms     18.774 ms     43.198 ms
+Faults, unused spares apart         308,972       293,934       305,294       290,234
+Fault coverage                      90.69%        79.20%        90.84%        79.24%
+Test coverage                       98.62%        100.00%       98.75%        100.00%
+Unload bits compared                30,205,816    62,600,284    29,976,068    68,900,216
+Output bits compared                409,672       none          406,556       none
+Bits masked                         none          none          none          none
+==================================  ============  ============  ============  ============
+
+The stuck-at figures are those of runs 36 (850 MHz) and 50 (grade). The
+at-speed figures come from ``make atspeed-coverage`` and ``make
+atspeed-pattern-set``, and ``PART=kvs_slice_1g`` for the grade, on the
+netlists above.
+
+Test cycles count the cycles of each load and capture, with each unload
+overlapped with the next load and one last unload. An at-speed capture
+takes two 10 ns cycles, for the settle time of ``scan_en`` and the return to
+the shift grid. The test time leaves out the chain integrity test and the
+tester's set-up. Capture with the bypass has no unknown at any chain flop or
+output, so the tester masks nothing.
+
 Fault coverage is detected faults over all faults, and test coverage leaves
-out the faults proved untestable with the macros controlled.
+out the faults proved untestable with the macros controlled. The at-speed
+floor is a test coverage of 80% (``make atspeed-coverage``). Of the
+at-speed faults left, 7 in the 850 MHz part and 8 in the grade stay
+undecided past the solver's conflict limit. Every other one is proved
+untestable by launch on capture, by the solver or for want of a path to a
+``clk`` flop, so the test coverage rounds to 100.00%.
+
+The 850 MHz part's stuck-at coverage by unit follows, from the grading of
+the 1.3 stitched netlist (run 36).
 
 =========================  ========  =========  ===============  ===============
 Unit                       Faults    Detected   Fault %          Test %
@@ -391,9 +500,83 @@ of 311,398 faults), since the set detects none of them.
 still tied, so its list of used spares (``flow/spares_used.txt``) stays
 empty.
 
+The grade has no metal change, so all its spares are graded apart, and the
+total of its stuck-at grading leaves out their 2,900 faults (run 50).
+
 The 110 spare flops are plain flops outside the chains, so the chains keep
 their 755 and 756 flops and the pattern count and test time do not grow with
 the spares. A spare flop that an ECO puts to use is not scanned.
+
+At-speed coverage
+~~~~~~~~~~~~~~~~~
+
+The at-speed coverage by unit follows, from ``make atspeed-coverage`` on
+each part's netlist. A unit's faults are those of its cells in the ``clk``
+domain, which lie on a path from or to a ``clk`` flop, so ``u_tap`` and
+``u_ring_node`` count only the cells that their crossings with ``clk`` pass
+through.
+
+=========================  ========  ===============  ========  ========  ===============  ========
+Unit                       850 MHz   850 MHz          850 MHz   1 GHz     1 GHz            1 GHz
+                           faults    fault %          test %    faults    fault %          test %
+=========================  ========  ===============  ========  ========  ===============  ========
+``u_core``                 152,374   87.55            99.99     155,000   86.50            99.99
+``u_key_mem_0`` to 3       64,570    73.60 to 76.74   100       63,610    73.06 to 76.08   100
+``u_bucket_mem_0`` to 3    44,304    78.65 to 79.50   100       40,768    79.64 to 84.35   100
+``u_meta_mem_0`` to 3      16,622    81.59 to 92.76   100       15,038    83.75 to 92.65   100
+``u_mbist``                1,426     63.39            100       1,460     62.33            100
+``u_ring_bridge``          842       84.32            100       836       85.77            100
+``u_ring_node``            3,242     0.12             100       3,270     0.12             100
+``u_tap``                  5,094     0.16             100       5,074     0.08             100
+top level                  5,420     0                \-        5,142     0                \-
+core reset synchronizer    40        0                \-        36        0                \-
+total                      293,934   79.20            100.00    290,234   79.24            100.00
+=========================  ========  ===============  ========  ========  ===============  ========
+
+A dash marks a unit with no testable fault. Every fault that the sets do not
+detect has one of the causes below, which the grading names for each fault
+(``report.txt`` in each part's ``atspeed_coverage`` folder).
+
+=====================================================  ========  ========
+Cause of the faults not detected                       850 MHz   1 GHz
+=====================================================  ========  ========
+Proved untestable in two frames                        30,756    30,976
+Crossing: reach only flops of ``ring_clk`` or          8,484     8,494
+``tck``, or are fed only by them
+Bypass: fed only by macro outputs, which the bypass    7,885     8,019
+leaves unread, or by TEST bit 0, or reach only it
+Outputs: reach only outputs, which are not compared    6,924     6,646
+Inputs: fed only by inputs, which hold their levels    4,014     3,732
+Macro inputs: reach only macro inputs                  1,888     1,480
+No path to a ``clk`` flop                              1,094     830
+Non-scan flops and latches                             36        30
+Tie cells                                              32        32
+Clock gate enables, proved untestable                  12        12
+Undecided past the solver's conflict limit             7         8
+total                                                  61,132    60,259
+=====================================================  ========  ========
+
+The at-speed set therefore does not test at speed, in either part:
+
+- the ``ring_clk`` and ``tck`` domains, which get no pulse, and every
+  crossing between them and ``clk``, on either side,
+- paths from the inputs, which hold their levels, and paths to the outputs,
+  which are not compared,
+- the macros: their read data, which the bypass leaves unread, the paths
+  that end at their inputs, and their own read and write timing, which is
+  BIST's at the ``clk`` frequency of its run,
+- the scan path, the clock trees and the change of ``scan_en``, which are
+  left to the shift test and are not in the fault list,
+- the resets, which come from the pins through the synchronizer bypass,
+- and the faults proved untestable by launch on capture, for which no load
+  both sets the site and carries its transition to a captured bit.
+
+Testing more of these at speed would take design changes, which this release
+does not make: flops at the inputs and outputs to launch and capture at the
+ports, ``ring_clk`` pulses of its own in capture for the ring domain and its
+crossings, capture with the bypass off and known macro contents for the
+macro paths, and a ``scan_en`` timed at the core period for launch from
+shift.
 
 TAP
 ---
@@ -555,9 +738,9 @@ Bucket clear after done                               256 cycles, 0.30 us       
 
 The RTL figure is from the RTL simulation that the design specification
 quotes, at 850 MHz. The poll figures are from the procedure, which waits the
-Run-Test/Idle cycles of the BIST table and sees done in its first poll. For
-the 850 MHz part it ran on the routed netlist (run 11), and for the grade on
-its stitched netlist (``make PART=kvs_slice_1g test-procedure``). The poll
+Run-Test/Idle cycles of the BIST table and sees done in its first poll. It
+ran on each part's routed netlist, the 850 MHz part's in run 11 and the
+grade's in run 50. The poll
 time runs from the rising TCK edge that applies the start (edge 5 + W) to the
 capture edge of the poll (edge 3). TCK sets it, so it is the same time in
 both parts and more ``clk`` cycles in the grade.
@@ -685,10 +868,10 @@ What the procedures do not cover
 Item                                      Status
 ========================================  ==================================================================
 Scan fault coverage                       graded by the project's own fault simulation and solver, not by a
-                                          commercial ATPG. Faults are uncollapsed stuck-at faults, and
-                                          delay faults are not graded. The pattern set holds TEST bit 0 at
-                                          1, so the macro read path is left to BIST and to run 9's capture
-                                          with the bit at 0.
+                                          commercial ATPG. Faults are uncollapsed stuck-at faults of the
+                                          whole block and transition faults of the ``clk`` domain. Both
+                                          sets hold TEST bit 0 at 1, so the macro read path is left to BIST
+                                          and to run 9's capture with the bit at 0.
 Faults inside the macros beyond March C-  not tested. March C- with solid backgrounds finds stuck cells,
                                           transition faults, address faults and most coupling faults
                                           between words. It does not find coupling between bits of one
@@ -701,14 +884,17 @@ Stuck cells in simulation                 planted in the project's behavioural m
 Netlist timing in simulation              checked at one corner at a time. ``make test-procedure`` runs the
                                           routed netlist without delays, and ``make test-procedure-sdf``
                                           runs it with the sign-off delays from SDF, BIST at SS and the
-                                          flush at FF and SS, with no timing check violation (850 MHz part,
-                                          run 11). Timing margins rest on the static analysis of sign-off.
+                                          flush at FF and SS, with no timing check violation (run 11 for
+                                          the 850 MHz part, run 50 for the grade). ``make
+                                          atspeed-patterns-sdf-ss`` and ``-ff`` run four at-speed patterns
+                                          with SS and FF delays. Timing margins rest on the static analysis
+                                          of sign-off.
 ``scan_en`` delay                         not timed by sign-off in any mode, since every mode holds
                                           ``scan_en`` by case analysis. The settle time of Capture rests on
                                           the 5.5 ns shift budget, which the testbench models as one delay
                                           at the port.
-At-speed capture                          the capture step gives one ``clk`` pulse and observes TEST bit 0
-                                          alone. Neither part has an at-speed pattern set.
-1 GHz grade                               its chain tables and procedure come from a stitched layout. It has
-                                          no routed netlist, SDF run or pattern set yet.
+At-speed test                             transition faults of the ``clk`` domain alone, launch on capture,
+                                          with the gaps that At-speed coverage lists. The procedure's
+                                          capture step gives one ``clk`` pulse and observes TEST bit 0
+                                          alone.
 ========================================  ==================================================================
