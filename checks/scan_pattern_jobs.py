@@ -10,10 +10,15 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--name", required=True, help="check name for the report lines")
 parser.add_argument("--folder", required=True, help="folder holding one job_N folder for each job")
 parser.add_argument("--expect-fail", action="store_true", help="pass only when some job finds mismatches")
+parser.add_argument("--every-bit", action="store_true",
+                    help="pass only when every unloaded bit is known and compared, with no output strobe")
+parser.add_argument("--require-line", action="append", default=[],
+                    help="pattern of a line that every job's log must hold, in a pass and in an expected failure")
 arguments = parser.parse_args()
 name = arguments.name
 passed_line = re.compile(r"^scan-pattern: PASS, (\d+) patterns from (\d+), (\d+) shifts, (\d+) bits compared")
 failed_line = re.compile(r"^scan-pattern: FAIL, (\d+) of (\d+) bits differ in (\d+) patterns from (\d+)")
+known_line = re.compile(r"^scan patterns: launch on capture, (\d+) of (\d+) unloaded bits known")
 
 
 def fail(text):
@@ -63,6 +68,19 @@ for job in jobs:
     longest = max(longest, seconds)
     print(f"{name}: {job.name}, patterns {first} to {first + size - 1}, {bits} bits compared, {wrong} differ, "
           f"{seconds} s")
+    for pattern in arguments.require_line:
+        if not any(re.search(pattern, line) for line in log.splitlines()):
+            fail(f"{job.name} has no line matching {pattern}")
+    if arguments.every_bit:
+        known = [known_line.match(line) for line in (job / "vectors.log").read_text().splitlines()]
+        known = [match for match in known if match]
+        if len(known) != 1:
+            fail(f"{job.name} has no count of known unloaded bits")
+        unloaded, flop_bits = map(int, known[0].groups())
+        if unloaded != flop_bits:
+            fail(f"{job.name} knows {unloaded} of its {flop_bits} unloaded bits, so not every bit can be compared")
+        if bits != unloaded:
+            fail(f"{job.name} compared {bits} bits, where its unloads hold {unloaded}")
 
 covered.sort()
 if any(covered[i][0] + covered[i][1] != covered[i + 1][0] for i in range(len(covered) - 1)):
