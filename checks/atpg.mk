@@ -126,6 +126,9 @@ fault-coverage: $(FAULT_SIM) $(FAULT_VENV)/bin/python $(call netlist_for,$(FAULT
 # release's edit lists used spares that it lacks
 FAULT_CASES := tests/cases/fault_coverage
 
+# Release 1.3's edit lists spares that spare.v lacks, in either part, since the grade has no edit of its own
+FAULT_BAD_EDITS := eco/release_1_3.edits
+
 fault-coverage-bad: FAULT_APART_USED = flow/spares_used.txt
 
 fault-coverage-bad: $(FAULT_SIM) $(FAULT_VENV)/bin/python
@@ -146,10 +149,10 @@ fault-coverage-bad: $(FAULT_SIM) $(FAULT_VENV)/bin/python
 	$(call fault_coverage,fault-coverage-bad,$(FAULT_DIR)_bad/spare_counted,$(FAULT_CASES)/spare.v,$(FAULT_CASES)/chains.txt,,100,100,,--expect-fail)
 	@mkdir -p $(FAULT_DIR)_bad/no_match $(FAULT_DIR)_bad/used_stray
 	@if python3 checks/fault_model.py $(FAULT_CASES)/spare.v --liberty $(CELL_LIBERTY) --chains $(FAULT_CASES)/chains.txt \
-	  --apart 'spares=spare_*' --apart-used $(FAULT_EDITS) --out $(FAULT_DIR)_bad/used_stray/model.txt \
+	  --apart 'spares=spare_*' --apart-used $(FAULT_BAD_EDITS) --out $(FAULT_DIR)_bad/used_stray/model.txt \
 	  --names $(FAULT_DIR)_bad/used_stray/names.txt > $(FAULT_DIR)_bad/used_stray/model.log 2>&1; then \
 	  echo "fault-coverage-bad: FAIL, used spares that spare.v lacks were accepted"; exit 1; fi; \
-	grep -q 'cells of $(FAULT_EDITS) are not in the netlist' $(FAULT_DIR)_bad/used_stray/model.log || \
+	grep -q 'cells of $(FAULT_BAD_EDITS) are not in the netlist' $(FAULT_DIR)_bad/used_stray/model.log || \
 	  { cat $(FAULT_DIR)_bad/used_stray/model.log; echo "fault-coverage-bad: FAIL, spare.v failed for another reason"; exit 1; }
 	@if python3 checks/fault_model.py $(FAULT_CASES)/pinned.v --liberty $(CELL_LIBERTY) --chains $(FAULT_CASES)/chains_pinned.txt \
 	  --pin missing_flop=1 --out $(FAULT_DIR)_bad/no_match/model.txt --names $(FAULT_DIR)_bad/no_match/names.txt; then \
