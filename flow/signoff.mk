@@ -40,8 +40,10 @@ atspeed-set:
 	$(MAKE) --no-print-directory atspeed-pattern-set
 
 # The configuration names the routed files of build/$(DESIGN)
+# SIGNOFF_OPTIONS=--release applies the release bars within make signoff.
+SIGNOFF_OPTIONS ?=
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_OPTIONS)
 
 # Run the checks side by side, CHECK_JOBS sessions of CHECK_JOB_THREADS threads each
 # Every layout stage is brought up to date first, so that no two jobs find a stage out of date and rebuild it
