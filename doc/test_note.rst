@@ -405,8 +405,11 @@ from the fall of ``scan_en`` until after the capture pulse, its
 ``expect_outputs`` are all x, and every unload mask is all 1s.
 
 Every pattern loads TEST bit 0 with 1 and keeps it at 1 through the launch,
-so the collars' shadow registers stand in for the macros in both frames.
-The macros' own read and write timing at speed is left to BIST.
+so the collars' shadow registers stand in for the macros in both frames. A
+ring write to TEST that completes at the launch could clear the bit, so the
+grading counts no fault for a pattern whose launch would change it (3 of the
+8,192 random patterns of each part's grading). The macros' own read and
+write timing at speed is left to BIST.
 
 ``make atspeed-patterns-all`` runs this waveform on the routed netlist
 without delays, and ``make atspeed-patterns-sdf-ss`` and
@@ -431,7 +434,7 @@ Test cycles                         1,891,742     3,924,922     1,877,359     4,
 Test time at 100 MHz shift          18.92 ms      39.249 ms     18.774 ms     43.198 ms
 Faults, unused spares apart         308,972       293,934       305,294       290,234
 Fault coverage                      90.69%        79.20%        90.84%        79.24%
-Test coverage                       98.62%        100.00%       98.75%        100.00%
+Test coverage                       98.62%        99.997%       98.75%        99.997%
 Unload bits compared                30,205,816    62,600,284    29,976,068    68,900,216
 Output bits compared                409,672       none          406,556       none
 Bits masked                         none          none          none          none
@@ -455,7 +458,7 @@ floor is a test coverage of 80% (``make atspeed-coverage``). Of the
 at-speed faults left, 7 in the 850 MHz part and 8 in the grade stay
 undecided past the solver's conflict limit. Every other one is proved
 untestable by launch on capture, by the solver or for want of a path to a
-``clk`` flop, so the test coverage rounds to 100.00%.
+``clk`` flop.
 
 The 850 MHz part's stuck-at coverage by unit follows, from the grading of
 the 1.3 stitched netlist (run 36).
@@ -530,12 +533,15 @@ Unit                       850 MHz   850 MHz          850 MHz   1 GHz     1 GHz 
 ``u_tap``                  5,094     0.16             100       5,074     0.08             100
 top level                  5,420     0                \-        5,142     0                \-
 core reset synchronizer    40        0                \-        36        0                \-
-total                      293,934   79.20            100.00    290,234   79.24            100.00
+total                      293,934   79.20            99.997    290,234   79.24            99.997
 =========================  ========  ===============  ========  ========  ===============  ========
 
-A dash marks a unit with no testable fault. Every fault that the sets do not
-detect has one of the causes below, which the grading names for each fault
-(``report.txt`` in each part's ``atspeed_coverage`` folder).
+A dash marks a unit with no testable fault. The unused spares have 110
+transition faults in the 850 MHz part and 116 in the grade, graded apart.
+The stuck-at sites outside the ``clk`` domain, 7,873 in the 850 MHz part and
+8,118 in the grade, are not graded at speed. Every fault that the sets do
+not detect has one of the causes below, which the grading names for each
+fault (``report.txt`` in each part's ``atspeed_coverage`` folder).
 
 =====================================================  ========  ========
 Cause of the faults not detected                       850 MHz   1 GHz
@@ -571,12 +577,47 @@ The at-speed set therefore does not test at speed, in either part:
 - and the faults proved untestable by launch on capture, for which no load
   both sets the site and carries its transition to a captured bit.
 
-Testing more of these at speed would take design changes, which this release
-does not make: flops at the inputs and outputs to launch and capture at the
-ports, ``ring_clk`` pulses of its own in capture for the ring domain and its
-crossings, capture with the bypass off and known macro contents for the
-macro paths, and a ``scan_en`` timed at the core period for launch from
-shift.
+Every unit meets the aim of 80% test coverage. These units fall short of
+80% fault coverage, for the causes that the grading gives (the 850 MHz part
+first, then the grade). This release makes no design change, and the last
+column names the change that would test more of them.
+
+==================================  =================  =========================================================
+Unit                                Fault %            Cause, and the design change it would take
+==================================  =================  =========================================================
+top level                           0, 0               5,388 and 5,110 faults reach only outputs. Capture flops
+                                                       at the outputs, in the chains, would observe them.
+``u_tap``                           0.16, 0.08         5,086 and 5,070 faults lie on crossings with ``tck``. A
+                                                       ``clk`` flop in the chains at each crossing would observe
+                                                       them.
+``u_ring_node``                     0.12, 0.12         3,238 and 3,266 faults lie on crossings with
+                                                       ``ring_clk``. The same change, or ``ring_clk`` pulses of
+                                                       its own in capture.
+``u_core.u_ingress``                48.61, 49.72       3,226 and 3,072 faults are fed only by the request inputs.
+                                                       Scan flops at the inputs would launch them.
+``u_core.u_rspq``                   63.78, 62.97       1,536 faults in each part reach only the response
+                                                       outputs. Capture flops at the outputs.
+``u_mbist``                         63.39, 62.33       416 and 446 faults proved untestable by launch on
+                                                       capture, 74 and 72 on crossings with ``tck``.
+``u_core.u_clear``                  75.32, 71.43       74 and 82 faults proved untestable by launch on capture.
+``u_key_mem_0`` to 3 collars        68.51 to 70.87,    2,711 to 2,752 and 2,719 to 2,759 faults a collar proved
+                                    68.75 to 70.06     untestable by launch on capture, and 1,062 to 1,128 and
+                                                       1,106 to 1,154 behind the bypass. Capture with the bypass
+                                                       off and known macro contents would reach the latter.
+``u_bucket_mem_0`` to 3 collars     70.60 to 71.87,    1,310 to 1,537 and 780 to 1,295 proved untestable, 470 to
+                                    73.85 to 79.52     526 and 280 to 460 behind the bypass.
+``u_meta_mem_0`` and 1 ``g_macro``  15.24 and 44.27,   528 and 396, then 456 and 192 faults reach only macro
+                                    38.24 and 74.06    inputs, whose timing is BIST's.
+``u_rst_sync_core``                 0, 0               26 and 22 faults fed only by inputs, 14 by flops outside
+                                                       the chains, which scan mode bypasses.
+==================================  =================  =========================================================
+
+A fault proved untestable by launch on capture lies on a path from a
+launching flop to a capturing one, but the state after the launch is the
+design's own next state of the load, and no load both sets the fault's site
+and carries its transition to a captured bit. Launch from shift would free
+that state from the load, but it needs ``scan_en`` timed at the core period,
+which no sign-off mode times now.
 
 TAP
 ---
