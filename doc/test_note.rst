@@ -420,6 +420,12 @@ wide, ``scan_en`` was low for 10 ns before the launch, ``ring_clk`` and
 ``tck`` stayed low, every unloaded bit was known and matched, and, with SDF,
 every cell was annotated and no timing check failed.
 
+On each part's routed netlist every at-speed pattern matched in every
+unloaded bit, 62,600,284 bits in the 850 MHz part and 68,900,216 in the
+grade (``make atspeed-patterns-all``), and patterns 0 to 3 matched with the
+SS and with the FF delays, with no timing check violation (``make
+atspeed-patterns-sdf-ss`` and ``atspeed-patterns-sdf-ff``).
+
 Pattern sets
 ~~~~~~~~~~~~
 
