@@ -67,6 +67,8 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 55   50_release_1_4            0c7b579    make signoff  +32.1       0         +10.9        0         0        8,854        59,684
 56   50_release_1_4            eee2a75    make signoff  +32.1       0         +10.9        0         0        8,854        59,684
 57   57_bench_survivors        b8f2648    check         \-          \-        \-           \-        \-       \-           \-
+58   58_bench_phases           b8f2648    check         \-          \-        \-           \-        \-       \-           \-
+59   59_atspeed                8106aef    check         \-          \-        \-           \-        \-       \-           \-
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -130,3 +132,7 @@ Rows 55 and 56 give the grade's figures; the 850 MHz part's are those of row
 Row 57 answers the bench's mutant survivors with proofs and checks outside
 the sign-off's bench, and signs off the sources, bench, coverage and mutants
 of both parts on the bench merged with the walking clocks, in both draws.
+Row 58 walks the bench's ring and TCK clocks through the whole core period
+and takes four checks off one period. Row 59 grades both parts' transition
+faults by launch on capture and runs their at-speed sets through the routed
+netlists, with and without routed delays.
