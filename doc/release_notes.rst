@@ -1,12 +1,106 @@
 Release notes
 =============
 
-Two parts are built from this repository: the 850 MHz part ``kvs_slice``,
-whose current release is 1.3, and the 1 GHz grade ``kvs_slice_1g``, whose
-current release is 1.4. Each section below says what a release changed, how
-it was signed off and what it closed, newest first. The README gives both
+Two parts are built from this repository: the 850 MHz part ``kvs_slice``
+and the 1 GHz grade ``kvs_slice_1g``. Release 1.5 is the current release of
+both, a test release on the layouts of release 1.3 (850 MHz part) and
+release 1.4 (grade). Each section below says what a release changed, how it
+was signed off and what it closed, newest first. The README gives both
 parts' current figures and what stays open, and ``runs/`` holds the record
 of each run named here.
+
+Release 1.5, at-speed test of both parts
+----------------------------------------
+
+Release 1.5, at commit fb3398f (runs 57 to 61), adds an at-speed pattern
+set to each part, answers the bench's mutant survivors and walks the bench's
+clock crossings through the whole core period. It changes no RTL,
+constraint or layout file, so both layouts are those of releases 1.3 and
+1.4, byte for byte.
+
+At-speed test
+~~~~~~~~~~~~~
+
+The project's fault simulator and solver now grade slow-to-rise and
+slow-to-fall faults of the ``clk`` domain by launch on capture (run 59).
+The load is shifted at 100 MHz, ``scan_en`` is low for 10 ns, ``clk`` alone
+gets two pulses one core period apart, and the unload follows at 100 MHz.
+The test note gives the waveform that the chip's clock controller must
+deliver, the tester file's format and what the sets leave out.
+
+=========================================  ===================  ===================
+Figure                                     850 MHz part         1 GHz grade
+=========================================  ===================  ===================
+Transition faults, unused spares apart     293,934              290,234
+Fault coverage                             79.20%               79.24%
+Test coverage                              99.997%              99.997%
+Patterns                                   5,177                5,698
+Test time at 100 MHz shift                 39.249 ms            43.198 ms
+=========================================  ===================  ===================
+
+Every at-speed pattern of each part matched in every unloaded bit on its
+routed netlist without delays, and patterns 0 to 3 matched with the
+sign-off's SS and FF delays at the core period, with no timing check
+violation. Each check has a bad twin: a dropped launch pulse, a tied data
+pin, a late capture pulse, pulses closer than the SS delays allow and a
+clock made late on FF delays.
+
+Bench
+~~~~~
+
+The eight mutant survivors of the two draws are answered outside the
+sign-off's bench, which sees the ports alone and keeps to 40 seconds (run
+57). Four property proofs (``make property-proof``) show that the
+conditions of six of them never arise, and an invariant watch checks the
+same conditions in every run of ``make bench``. ``make mutant-proof``
+proves that a collar's access gate held open changes no collar output with
+the bypass off. ``make counter-carry`` takes the delete, error and stall
+counters past their carry in 2.1 million cycles and fails on both counter
+survivors. The sign-off's mutant figures did not move: 28 of 30 and 17 of
+20 in the default draw, 27 of 30 and 20 of 20 in the review draw, in both
+parts.
+
+Five bench runs walk ``ring_clk`` and TCK through the whole core period,
+and the bench fails a run whose crossings show fewer phases than it claims
+(run 58). The stall counter's spacing check, the first BIST poll, the
+workload window and the ``ring_rst_n`` sweep no longer rest on one period.
+The first BIST poll comes 20 ns later, so both parts' bench and power
+figures were recorded again (run 60).
+
+Review of release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+Four findings (DR-24 to DR-27) were fixed in the documents. The test note
+gives both parts' stuck-at and at-speed sets side by side and no longer
+says that the grade lacks a routed netlist, SDF run or pattern set. The
+specification states that both layouts never allocate an in-flight entry
+above 3, with the pointer allocation of the next full-layer revision and
+its estimate. Run 50's record names the grade's worst path in each mode,
+split into port budget, clock, cells and wires, and says that the port
+budgets limit a faster grade first. Test results name the set or run that
+gives them, and the at-speed set's gaps are listed. The ``tb/pending`` row
+of the grade's drop at placement was taken out.
+
+Sign-off
+~~~~~~~~
+
+Both parts' bench and power figures were recorded again (run 60), and
+``make signoff SIGNOFF_OPTIONS=--release`` ran on a clean clone of fb3398f
+(run 61). Both layouts rebuilt byte for byte: release 1.3's DEF 1ce1bbb5 and
+GDS 98395178, release 1.4's DEF e7877cfd and GDS bda42212. The 850 MHz part
+gave SIGNOFF PASS under the release bars (31 checks), and all 25 of its
+``make signoff-checks`` passed, the at-speed pattern runs among them.
+
+The grade passed 29 checks under the release bars but failed ``gatesim``:
+the workload run from the sign-off's third random start stops when the
+bench's host hands out a slot that the reference model still holds. The
+same start fails on the RTL, and release 1.4's bench passes it. No
+response differed from the model before the failure, and the check is on
+the host's own choice of slot, so it is taken as a bench fault that the new
+bench's random stream exposes, but a design fault is not ruled out. Its
+cause was not found in this release. The row ``kvs_slice_1g:gatesim:*test=workload`` in ``tb/pending``
+lists it, and release 1.5 of the grade is not signed off. Its other
+figures are those of release 1.4.
 
 Release 1.4, the 1 GHz grade
 ----------------------------

@@ -69,6 +69,8 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 57   57_bench_survivors        b8f2648    check         \-          \-        \-           \-        \-       \-           \-
 58   58_bench_phases           b8f2648    check         \-          \-        \-           \-        \-       \-           \-
 59   59_atspeed                8106aef    check         \-          \-        \-           \-        \-       \-           \-
+60   60_release_1_5            fb3398f    record        +48.9       0         +7.1         0         0        8,914        68,324
+61   60_release_1_5            fb3398f    make signoff  +32.1       0         +10.9        0         0        8,854        59,684
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -136,3 +138,8 @@ Row 58 walks the bench's ring and TCK clocks through the whole core period
 and takes four checks off one period. Row 59 grades both parts' transition
 faults by launch on capture and runs their at-speed sets through the routed
 netlists, with and without routed delays.
+Row 60 records both parts' bench and power figures again, and row 61 is
+``make signoff`` with the release bars on a clean clone of release 1.5, in
+which the 850 MHz part passed whole and the grade failed only a gate-level
+workload run from one random start. Row 60 gives the 850 MHz part's
+figures and row 61 the grade's.
