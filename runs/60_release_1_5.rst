@@ -58,6 +58,17 @@ own choice of slot, so this is taken as a bench fault, but a design fault
 is not ruled out. Its cause was not found within this release: the host frees the slots that responses hand
 back, and a slot that is freed twice, or handed back while the model still
 holds it, would give this message. The 850 MHz part passes all its starts.
+
+The RTL bench of the grade was then run from Verilator's random starts 1
+to 12 (``+verilator+rand+reset+2 +verilator+seed+N``, ``+test=workload``).
+The bench of fb3398f fails from starts 3, 4, 6 and 7, each time at the
+first request of the measured window (8,547.5 to 8,587.5 ns, slots 968,
+161, 1 and 400), and release 1.4's bench passes from all twelve. The host
+frees the slots of the model's expected responses, not of the design's,
+so the design sets only when a slot comes back. The workload code of the
+host and the model did not change in this release, so the new bench's
+other code, or the random start values that its new variables shift, is
+where to look next.
 The miss stands in ``tb/pending`` as ``kvs_slice_1g:gatesim:*test=workload``,
 so the grade's sign-off now reads OPEN on it, and release 1.5 is not signed
 off for the grade.
