@@ -99,7 +99,10 @@ response differed from the model before the failure, and the check is on
 the host's own choice of slot, so it is taken as a bench fault that the new
 bench's random stream exposes, but a design fault is not ruled out. Its
 cause was not found in this release. The row ``kvs_slice_1g:gatesim:*test=workload`` in ``tb/pending``
-lists it, and release 1.5 of the grade is not signed off. Its other
+lists it, and release 1.5 of the grade is not signed off. The 850 MHz
+part's bench has the same fault (5 of 12 random starts of its RTL workload
+run fail), which its sign-off's own starts happen to miss, so its SIGNOFF
+PASS rests on a bench with a known fault (row ``workload-random-start``). Its other
 figures are those of release 1.4.
 
 Release 1.4, the 1 GHz grade

@@ -63,7 +63,11 @@ The RTL bench of the grade was then run from Verilator's random starts 1
 to 12 (``+verilator+rand+reset+2 +verilator+seed+N``, ``+test=workload``).
 The bench of fb3398f fails from starts 3, 4, 6 and 7, each time at the
 first request of the measured window (8,547.5 to 8,587.5 ns, slots 968,
-161, 1 and 400), and release 1.4's bench passes from all twelve. The host
+161, 1 and 400), and release 1.4's bench passes from all twelve. The 850 MHz part's RTL bench of fb3398f fails the same way from starts 2,
+7, 8, 10 and 11 of twelve at 1.176 ns (10,049.5 to 10,069.5 ns), where
+release 1.4's bench, built for the grade and run at 1.176 ns, passes from
+all twelve, so the 850 MHz part's sign-off passed only because its own
+starts miss the fault. The host
 frees the slots of the model's expected responses, not of the design's,
 so the design sets only when a slot comes back. The workload code of the
 host and the model did not change in this release, so the new bench's
