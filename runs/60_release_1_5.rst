@@ -70,9 +70,14 @@ all twelve, so the 850 MHz part's sign-off passed only because its own
 starts miss the fault. The host
 frees the slots of the model's expected responses, not of the design's,
 so the design sets only when a slot comes back. The workload code of the
-host and the model did not change in this release, so the new bench's
-other code, or the random start values that its new variables shift, is
-where to look next.
+host and the model did not change in this release. From start 3 at
+1.000 ns the failure moves with the window: with ``+warmup=6000`` it comes
+at 6,562.5 ns, at the window's start again, and with 7,000 and 9,000 the run
+passes. The prime suspect is therefore this release's change at the start
+of the window, which waits for a rising ``clk`` edge and half a period
+before it reads the host's counts, and whose wake-up between edges may
+change the order in which Verilator runs the host and the design at the
+next edge. That was not tested.
 The miss stands in ``tb/pending`` as ``kvs_slice_1g:gatesim:*test=workload``,
 so the grade's sign-off now reads OPEN on it, and release 1.5 is not signed
 off for the grade.
