@@ -84,7 +84,16 @@ off for the grade.
 
 ``make signoff`` stopped at that failure after 63.7 minutes, 42 of them for
 the 850 MHz part. The grade's checks were then run on their own in the same
-clone (``make PART=kvs_slice_1g signoff-checks``).
+clone (``make PART=kvs_slice_1g signoff-checks``), and all 23 passed in
+1,067 s, among them::
+
+    atspeed-patterns-all: PASS, 5698 patterns in 2 jobs, 68900216 bits compared, 0 differ, longest job 271 s
+    atspeed-patterns-sdf-ss: PASS, 4 patterns in 1 jobs, 48368 bits compared, 0 differ, longest job 370 s
+    atspeed-patterns-sdf-ff: PASS, 4 patterns in 1 jobs, 48368 bits compared, 0 differ, longest job 365 s
+    clocks: clk skew 36.4 ps at the slow corner, budget 40.0 ps
+
+A passing ``make signoff`` of both parts is therefore estimated at 42
+minutes for each part plus its sign-off, about 80 to 100 minutes in all.
 
 Other figures of the grade's run, all as release 1.4: setup +32.1 ps at SS,
 hold +10.9 ps at FF, power 44.62 mW at SS with 1.97 mW of leakage, drop
