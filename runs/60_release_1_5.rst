@@ -77,7 +77,13 @@ passes. The prime suspect is therefore this release's change at the start
 of the window, which waits for a rising ``clk`` edge and half a period
 before it reads the host's counts, and whose wake-up between edges may
 change the order in which Verilator runs the host and the design at the
-next edge. That was not tested.
+next edge. A trial copy of the bench that waits for the falling ``clk``
+edge there instead, built apart from the project, passed the workload
+from all 24 starts (12 at each period) and still counts a window of
+20,000 cycles. It is not on main: its first form broke the Verilator
+build, because a wrapped comment line began with the word Verilator,
+which Verilator reads as a pragma, and no whole sign-off or CI run of the
+corrected form fitted in this release.
 The miss stands in ``tb/pending`` as ``kvs_slice_1g:gatesim:*test=workload``,
 so the grade's sign-off now reads OPEN on it, and release 1.5 is not signed
 off for the grade.
