@@ -204,3 +204,31 @@ bench-crossings-bad: $(CELL_MODELS)
 
 bench-crossings-bad-case:
 	$(call bench_run,bench-crossings-bad,$(BENCH_CROSSING_DIR)/$(BENCH_CROSSING_CASE),$(patsubst rtl/%,$(BENCH_CROSSING_DIR)/$(BENCH_CROSSING_CASE)/rtl/%,$(RTL_FILES)),$(BENCH_CROSSING_RUN),--expect-fail --require '^BENCH FAIL [a-z_]+: $(BENCH_CROSSING_FAILS)')
+
+# Edge watch on the case of a dropped clock edge
+
+EDGE_WATCH_CASE := tests/cases/edge_watch/edge_wait.sv
+EDGE_WATCH_DIR  := $(CHECKS_DIR)/edge_watch_bad
+
+.PHONY: edge-watch-bad
+
+# Build the case with Verilator, as the sign-off builds the bench, once with the timed wait, which must fail the
+# watch on a dropped falling edge, and once with the wait on the falling edge, which must pass with every edge seen
+edge-watch-bad:
+	$(call need_file,edge-watch-bad,$(EDGE_WATCH_CASE))
+	@rm -rf $(EDGE_WATCH_DIR) && mkdir -p $(EDGE_WATCH_DIR)
+	@for variant in bad good; do \
+	  define=$$(test $$variant = bad && echo -DBAD_WAIT); \
+	  $(VERILATOR) --binary -j 2 $(BENCH_VERILATOR) $$define --top-module edge_wait_case --Mdir $(EDGE_WATCH_DIR)/$$variant \
+	    tb/kvs_edge_watch.sv $(EDGE_WATCH_CASE) > $(EDGE_WATCH_DIR)/$$variant.build.log 2>&1 || \
+	    { tail -n 5 $(EDGE_WATCH_DIR)/$$variant.build.log; echo "edge-watch-bad: FAIL, the $$variant case did not build"; exit 1; }; \
+	done
+	@echo "edge-watch-bad: the timed wait that ends on the falling edge"
+	@$(SIM_CHECK) --name edge-watch-bad --log $(EDGE_WATCH_DIR)/bad.log --show '^BENCH|^edge-wait-case' \
+	  --pass-line '^BENCH PASS' --fail-line '^BENCH FAIL edge watch: clk made [0-9]+ edges but the bench saw [0-9]+' \
+	  --expect-fail -- $(EDGE_WATCH_DIR)/bad/Vedge_wait_case
+	@echo "edge-watch-bad: the wait on the falling edge"
+	@$(SIM_CHECK) --name edge-watch-bad --log $(EDGE_WATCH_DIR)/good.log --show '^BENCH|^edge-wait-case' \
+	  --pass-line '^BENCH PASS' --fail-line '^BENCH FAIL' --require '^edge-wait-case: [0-9]+ falling edges seen' \
+	  -- $(EDGE_WATCH_DIR)/good/Vedge_wait_case
+	@echo "edge-watch-bad: PASS, the watch failed on the dropped edge and passed with every edge seen"

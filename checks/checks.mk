@@ -27,7 +27,7 @@ checks: scan-shift reset-xcheck bist-netlist slvt-share check-spares-start lock-
 	@echo "checks: every check passed"
 
 checks-bad: scan-shift-bad reset-xcheck-bad bist-netlist-bad slvt-share-bad check-spares-bad lock-bound-bad scan-capture-bad \
-	test-note-tables-bad shift-gate-case-bad bench-bad bench-defines-bad bench-crossings-bad invariant-watch-bad \
+	test-note-tables-bad shift-gate-case-bad bench-bad bench-defines-bad bench-crossings-bad invariant-watch-bad edge-watch-bad \
 	mutant-proof-bad property-proof-bad
 	@echo "checks-bad: every check failed on its bad inputs"
 

@@ -157,15 +157,22 @@ module kvs_slice_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     forever begin
-      #(clk_period_ns / 2) clk = 1;
-      #(clk_period_ns / 2) clk = 0;
+      #(clk_period_ns / 2) clk_watch.made();
+      clk = 1;
+      #(clk_period_ns / 2) clk_watch.made();
+      clk = 0;
     end
   end
+
+  // Every edge of the core and ring clocks reaches the bench
+  kvs_edge_watch #(.NAME("clk")) clk_watch (.clock(clk));
+  kvs_edge_watch #(.NAME("ring_clk")) ring_clk_watch (.clock(ring_clk));
 
   // Ring clock
   real ring_delay_ns = ring_start_ns();
   always begin
-    #(ring_delay_ns) ring_clk = ~ring_clk;
+    #(ring_delay_ns) ring_clk_watch.made();
+    ring_clk = ~ring_clk;
     ring_delay_ns = ring_period_ns / 2;
   end
 
@@ -722,11 +729,11 @@ module kvs_slice_tb;
     ring.read_counter(CNT_LOCK_WAIT, lock_start);
     ring.read_counter(CNT_INGRESS_FULL, ingress_start);
 
-    // Read the host's counts half a cycle after a rising edge. The host adds to them on the rising edge, where the
-    // order of its process and this one is up to the simulator. A delay keeps this process off the falling edge,
-    // whose event would wake it and the logic it drives in every cycle under Verilator.
-    @(posedge clk);
-    #(clk_period_ns / 2);
+    // Read the host's counts on a falling edge, away from the rising edge on which the host adds to them. A timed
+    // wait of half a period after a rising edge would end on the falling edge, and the wait on a rising edge that
+    // follows it made Verilator drop that falling edge for the host too (see kvs_edge_watch): the host then offered
+    // an accepted request a second time, and from some random starts gave a slot that the model still held.
+    @(negedge clk);
     replaces_start = host.same_macro_replaces;
     start_accepted = host.accepted;
     start_cycle = host.cycles;
@@ -736,7 +743,7 @@ module kvs_slice_tb;
         for (int n = 0; n < 10; n++) check_counter_live(n);
       end
     join
-    #(clk_period_ns / 2);
+    @(negedge clk);
     window = host.cycles - start_cycle;
     accepted = host.accepted - start_accepted;
     ring.read_counter(CNT_LOCK_WAIT, lock_end);

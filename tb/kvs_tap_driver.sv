@@ -48,9 +48,14 @@ module kvs_tap_driver (
   // Run TCK at its period while enabled, stopping low
   always begin
     wait (running);
-    #(period_ns / 2) tck = 1;
-    #(period_ns / 2) tck = 0;
+    #(period_ns / 2) tck_watch.made();
+    tck = 1;
+    #(period_ns / 2) tck_watch.made();
+    tck = 0;
   end
+
+  // Every TCK edge reaches the bench
+  kvs_edge_watch #(.NAME("tck")) tck_watch (.clock(tck));
 
   // Follow the controller on every rising edge and check TDO outside the shift states
   always @(posedge tck) begin

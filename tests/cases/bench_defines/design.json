@@ -71,6 +71,7 @@
       "tb/kvs_ref_model.sv",
       "tb/kvs_host.sv",
       "tb/kvs_ring_controller.sv",
+      "tb/kvs_edge_watch.sv",
       "tb/kvs_tap_driver.sv",
       "tb/kvs_slice_tb.sv"
     ],
