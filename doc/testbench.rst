@@ -148,8 +148,11 @@ Workload window
    count. The host adds to it on the rising ``clk`` edge, and the test read it
    on the same edge, so the count depended on which process the simulator ran
    first (19,999 cycles under Verilator and 20,000 under the simulator). The
-   test now reads the counts half a core cycle after a rising edge, and both
-   simulators count 20,000 cycles.
+   test now reads the counts on the falling ``clk`` edge at both ends of the
+   window, and both simulators count 20,000 cycles. Release 1.5's first form
+   waited half a period after a rising edge with a timed wait; that wait met
+   the fault of Verilator that the edge watch below describes, and gave the
+   workload failure of run 61 (run 62).
 
 ``ring_rst_n`` sweep
    The ``reset_ring`` run asserts ``ring_rst_n`` in 64 steps of 1.25 ns from a
@@ -159,6 +162,30 @@ Workload window
    every reset edge stays an eighth of a ring cycle from the ``ring_clk``
    edges. The four resets of the phase before it fall on an odd hundredth of a
    ring cycle, never on an edge.
+
+Edge watch
+----------
+
+Under Verilator 5.046 a clock edge can reach no process at all: when the
+process that makes a clock and another process resume from timed waits at
+the same instant, and the other one then waits at once on the opposite edge
+of that clock, every process waiting on the edge of that instant misses it,
+the design's flops among them. The simulator does not do this. The bench
+therefore counts edges (``tb/kvs_edge_watch.sv``): the processes that make
+``clk``, ``ring_clk`` and TCK count each edge they make, two processes count
+each rising and falling edge they see, and half a period later the run fails
+with ``BENCH FAIL edge watch`` when the counts differ. Every run of both
+parts, in the sign-off, the gate-level runs and ``make bench``, keeps it.
+Waits that must end on a clock edge wait on the edge itself, never for a
+time.
+
+``make edge-watch-bad`` builds the smallest case
+(``tests/cases/edge_watch/edge_wait.sv``) with Verilator, as the sign-off
+builds the bench: a wait of half a period after a rising edge, then a wait
+on the next rising edge, must fail the watch at the first dropped falling
+edge, and its twin that waits on the falling edge must pass. The bench with
+release 1.5's first window form fails the watch at the window's first edge
+from every start tried (run 62).
 
 Bad cases
 ---------
