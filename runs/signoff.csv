@@ -1,7 +1,7 @@
 name,figure,value
 kvs_slice,bench_march_end_ns,4177.48
 kvs_slice,bench_march_start_ns,1077.48
-kvs_slice,bench_requests_per_kcycle,988
+kvs_slice,bench_requests_per_kcycle,987
 kvs_slice,cell_area_um2,8914.31
 kvs_slice,core_area_um2,47370.4
 kvs_slice,die_area_um2,49826.9
