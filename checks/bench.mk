@@ -209,26 +209,30 @@ bench-crossings-bad-case:
 
 EDGE_WATCH_CASE := tests/cases/edge_watch/edge_wait.sv
 EDGE_WATCH_DIR  := $(CHECKS_DIR)/edge_watch_bad
+EDGE_WATCH_FAIL := ^BENCH FAIL edge watch: clk made [0-9]+ edges but the bench saw [0-9]+
 
 .PHONY: edge-watch-bad
 
-# Build the case with Verilator, as the sign-off builds the bench, once with the timed wait, which must fail the
-# watch on a dropped falling edge, and once with the wait on the falling edge, which must pass with every edge seen
+# Build the case with Verilator, as the sign-off builds the bench: the timed waits that end on a falling and on a
+# rising edge must each fail the watch on a dropped edge, and the waits on the edges themselves must pass with
+# every edge seen
 edge-watch-bad:
 	$(call need_file,edge-watch-bad,$(EDGE_WATCH_CASE))
 	@rm -rf $(EDGE_WATCH_DIR) && mkdir -p $(EDGE_WATCH_DIR)
-	@for variant in bad good; do \
-	  define=$$(test $$variant = bad && echo -DBAD_WAIT); \
+	@for variant in bad_fall bad_rise good; do \
+	  define=$$(case $$variant in bad_fall) echo -DBAD_FALL;; bad_rise) echo -DBAD_RISE;; esac); \
 	  $(VERILATOR) --binary -j 2 $(BENCH_VERILATOR) $$define --top-module edge_wait_case --Mdir $(EDGE_WATCH_DIR)/$$variant \
 	    tb/kvs_edge_watch.sv $(EDGE_WATCH_CASE) > $(EDGE_WATCH_DIR)/$$variant.build.log 2>&1 || \
 	    { tail -n 5 $(EDGE_WATCH_DIR)/$$variant.build.log; echo "edge-watch-bad: FAIL, the $$variant case did not build"; exit 1; }; \
 	done
-	@echo "edge-watch-bad: the timed wait that ends on the falling edge"
-	@$(SIM_CHECK) --name edge-watch-bad --log $(EDGE_WATCH_DIR)/bad.log --show '^BENCH|^edge-wait-case' \
-	  --pass-line '^BENCH PASS' --fail-line '^BENCH FAIL edge watch: clk made [0-9]+ edges but the bench saw [0-9]+' \
-	  --expect-fail -- $(EDGE_WATCH_DIR)/bad/Vedge_wait_case
-	@echo "edge-watch-bad: the wait on the falling edge"
+	@for variant in bad_fall bad_rise; do \
+	  echo "edge-watch-bad: $$variant, a timed wait that ends on the opposite edge"; \
+	  $(SIM_CHECK) --name edge-watch-bad --log $(EDGE_WATCH_DIR)/$$variant.log --show '^BENCH|^edge-wait-case' \
+	    --pass-line '^BENCH PASS' --fail-line '$(EDGE_WATCH_FAIL)' --expect-fail -- $(EDGE_WATCH_DIR)/$$variant/Vedge_wait_case \
+	    || exit 1; \
+	done
+	@echo "edge-watch-bad: good, the waits on the edges themselves"
 	@$(SIM_CHECK) --name edge-watch-bad --log $(EDGE_WATCH_DIR)/good.log --show '^BENCH|^edge-wait-case' \
 	  --pass-line '^BENCH PASS' --fail-line '^BENCH FAIL' --require '^edge-wait-case: [0-9]+ falling edges seen' \
 	  -- $(EDGE_WATCH_DIR)/good/Vedge_wait_case
-	@echo "edge-watch-bad: PASS, the watch failed on the dropped edge and passed with every edge seen"
+	@echo "edge-watch-bad: PASS, the watch failed on both dropped edges and passed with every edge seen"

@@ -181,9 +181,11 @@ time.
 
 ``make edge-watch-bad`` builds the smallest case
 (``tests/cases/edge_watch/edge_wait.sv``) with Verilator, as the sign-off
-builds the bench: a wait of half a period after a rising edge, then a wait
-on the next rising edge, must fail the watch at the first dropped falling
-edge, and its twin that waits on the falling edge must pass. The bench with
+builds the bench, three ways. A wait of half a period after a rising edge,
+then a wait on the next rising edge, must fail the watch at the first
+dropped falling edge; the same after a falling edge must fail it at the
+first dropped rising edge, which a flop of the case does not count either;
+and the twin that waits on the edges themselves must pass. The bench with
 release 1.5's first window form fails the watch at the window's first edge
 from every start tried (run 62).
 
