@@ -71,6 +71,7 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 59   59_atspeed                8106aef    check         \-          \-        \-           \-        \-       \-           \-
 60   60_release_1_5            fb3398f    record        +48.9       0         +7.1         0         0        8,914        68,324
 61   60_release_1_5            fb3398f    make signoff  +32.1       0         +10.9        0         0        8,854        59,684
+62   62_edge_watch             021d365    check         \-          \-        \-           \-        \-       \-           \-
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -143,3 +144,7 @@ Row 60 records both parts' bench and power figures again, and row 61 is
 which the 850 MHz part passed whole and the grade failed only a gate-level
 workload run from one random start. Row 60 gives the 850 MHz part's
 figures and row 61 the grade's.
+Row 62 finds that failure's cause, a clock edge that Verilator dropped at
+the bench's window start, fixes the bench, adds a watch that fails any
+dropped clock edge, and runs both parts' bench, gate-level, coverage and
+mutant checks again.
