@@ -12,7 +12,7 @@ of each run named here.
 Release 1.5, at-speed test of both parts
 ----------------------------------------
 
-Release 1.5, at commit fb3398f (runs 57 to 61), adds an at-speed pattern
+Release 1.5, at commit 021d365 (runs 57 to 63), adds an at-speed pattern
 set to each part, answers the bench's mutant survivors and walks the bench's
 clock crossings through the whole core period. It changes no RTL,
 constraint or layout file, so both layouts are those of releases 1.3 and
@@ -86,24 +86,36 @@ Sign-off
 
 Both parts' bench and power figures were recorded again (run 60), and
 ``make signoff SIGNOFF_OPTIONS=--release`` ran on a clean clone of fb3398f
-(run 61). Both layouts rebuilt byte for byte: release 1.3's DEF 1ce1bbb5 and
-GDS 98395178, release 1.4's DEF e7877cfd and GDS bda42212. The 850 MHz part
-gave SIGNOFF PASS under the release bars (31 checks), and all 25 of its
-``make signoff-checks`` passed, the at-speed pattern runs among them.
+(run 61). Both layouts rebuilt byte for byte, and the 850 MHz part gave
+SIGNOFF PASS under the release bars, but the grade failed ``gatesim``: its
+workload run from the sign-off's third random start stopped when the
+bench's host handed out a slot that the reference model still held, and
+the RTL bench of both parts failed the same way from some of Verilator's
+random starts.
 
-The grade passed 29 checks under the release bars but failed ``gatesim``:
-the workload run from the sign-off's third random start stops when the
-bench's host hands out a slot that the reference model still holds. The
-same start fails on the RTL, and release 1.4's bench passes it. No
-response differed from the model before the failure, and the check is on
-the host's own choice of slot, so it is taken as a bench fault that the new
-bench's random stream exposes, but a design fault is not ruled out. Its
-cause was not found in this release. The row ``kvs_slice_1g:gatesim:*test=workload`` in ``tb/pending``
-lists it, and release 1.5 of the grade is not signed off. The 850 MHz
-part's bench has the same fault (5 of 12 random starts of its RTL workload
-run fail), which its sign-off's own starts happen to miss, so its SIGNOFF
-PASS rests on a bench with a known fault (row ``workload-random-start``). Its other
-figures are those of release 1.4.
+The cause was in the bench and in Verilator (run 62). This release's bench
+started the workload's measured window with a timed wait of half a period
+after a rising ``clk`` edge and then waited on the next rising edge. Under
+Verilator 5.046 the falling edge between them then reaches no process, so
+the host's falling-edge process did not take down a request that the
+slice had just accepted, and the slice took it a second time. Responses
+still matched the model; only a repeated set or replace tripped the
+model's slot check. The window now waits on the falling edge at both ends,
+and a new edge watch (``tb/kvs_edge_watch.sv``) fails every run in which an
+edge of ``clk``, ``ring_clk`` or TCK reaches no process, with a bad case of
+its own (``make edge-watch-bad``). The same drop had given the 850 MHz
+part's recorded throughput of 988 requests per 1,000 cycles; it reads 987,
+as the grade does, and was recorded again. The workload rows left
+``tb/pending``. Mutant figures did not move in either draw.
+
+Then ``make signoff SIGNOFF_OPTIONS=--release`` ran again on a clean clone
+of 021d365 (run 63) and passed whole in 73.0 minutes. Both layouts rebuilt
+byte for byte: release 1.3's DEF 1ce1bbb5 and GDS 98395178, release 1.4's
+DEF e7877cfd and GDS bda42212. The 850 MHz part gave SIGNOFF PASS under the
+release bars (31 checks) and the grade too (30 checks), every gate-level
+run passing from all four starts, and all 25 and 23 of their ``make
+signoff-checks`` passed, the at-speed pattern runs among them. The other
+figures are those of releases 1.3 and 1.4.
 
 Release 1.4, the 1 GHz grade
 ----------------------------

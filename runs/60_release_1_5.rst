@@ -87,6 +87,9 @@ corrected form fitted in this release.
 The miss stands in ``tb/pending`` as ``kvs_slice_1g:gatesim:*test=workload``,
 so the grade's sign-off now reads OPEN on it, and release 1.5 is not signed
 off for the grade.
+Run 62 later found the cause, a falling ``clk`` edge that Verilator
+dropped at that wait, fixed the bench and took the rows out, and run 63
+signed off both parts.
 
 ``make signoff`` stopped at that failure after 63.7 minutes, 42 of them for
 the 850 MHz part. The grade's checks were then run on their own in the same

@@ -72,6 +72,7 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 60   60_release_1_5            fb3398f    record        +48.9       0         +7.1         0         0        8,914        68,324
 61   60_release_1_5            fb3398f    make signoff  +32.1       0         +10.9        0         0        8,854        59,684
 62   62_edge_watch             021d365    check         \-          \-        \-           \-        \-       \-           \-
+63   63_release_1_5            021d365    make signoff  +32.1       0         +10.9        0         0        8,854        59,684
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -148,3 +149,7 @@ Row 62 finds that failure's cause, a clock edge that Verilator dropped at
 the bench's window start, fixes the bench, adds a watch that fails any
 dropped clock edge, and runs both parts' bench, gate-level, coverage and
 mutant checks again.
+Row 63 is ``make signoff`` with the release bars on a clean clone of
+021d365, which passed whole for both parts in 73.0 minutes. It gives the
+grade's figures; the 850 MHz part's (+48.9 ps, +7.1 ps, 8,914 um2, 68,324
+cells) are those of row 60 again.
