@@ -77,8 +77,8 @@
     ],
     "inc": [],
     "defines": {
-      "KVS_EXPECTED_IDCODE": "24B56001",
-      "KVS_EXPECTED_ID": "4B565302"
+      "KVS_EXPECTED_IDCODE": "34B56001",
+      "KVS_EXPECTED_ID": "4B565303"
     },
     "data": [],
     "seconds": 40,

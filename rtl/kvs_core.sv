@@ -322,8 +322,8 @@ module kvs_core
     .lock_wait       (lock_wait),
     .ingress_full    (req_valid && !req_ready),
     .response_stall  (rsp_valid && !rsp_ready),
-    .serving         (!clear_busy && !bist_hold),
-    .clear_busy      (clear_busy),
+    .serving         (accept_enable),
+    .clear_busy      (clear_busy || clear_start),
     .bist_busy       (bist_busy),
     .bist_done       (bist_done),
     .bist_failed     (bist_failed),
@@ -340,6 +340,7 @@ module kvs_core
   assign s6_writer = s6_valid && !s6_result.error && (s6_result.opcode != OP_GET);
 
   // Report an empty pipeline up to the response queue
-  assign drained = !head_valid && !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid && !s6_valid && !s7_valid && buffers_empty && !clear_busy;
+  // A request that the port takes on this edge counts too, since the queue shows it only from the next cycle.
+  assign drained = !(req_valid && req_ready) && !head_valid && !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid && !s6_valid && !s7_valid && buffers_empty && !clear_busy;
 
 endmodule

@@ -41,7 +41,7 @@ module kvs_counters
   localparam logic [7:0] ADDRESS_COUNTER_FIRST = 8'h10;
   localparam logic [7:0] ADDRESS_COUNTER_LAST = 8'h10 + 8'(2 * COUNTERS - 1);
   localparam logic [23:0] SLICE_TYPE = 24'h4B5653;
-  localparam logic [7:0] REVISION = 8'h02;
+  localparam logic [7:0] REVISION = 8'h03;
 
   logic [COUNTERS-1:0] events_q;
   logic [39:0]         counter [COUNTERS];
@@ -56,7 +56,7 @@ module kvs_counters
 
   // Revision byte of the 1 GHz grade, whose bit 7 marks the grade
 `ifdef KVS_GRADE_1G
-  localparam logic [7:0] PART_REVISION = 8'h81;
+  localparam logic [7:0] PART_REVISION = 8'h82;
 `else
   localparam logic [7:0] PART_REVISION = REVISION;
 `endif

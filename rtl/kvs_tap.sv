@@ -20,7 +20,7 @@ module kvs_tap (
   localparam logic [3:0] IDCODE = 4'h1;
   localparam logic [3:0] BIST_CTRL = 4'h8;
   localparam logic [3:0] BIST_RESULT = 4'h9;
-  localparam logic [3:0] VERSION = 4'h2;
+  localparam logic [3:0] VERSION = 4'h3;
   localparam logic [27:0] PART_AND_MAKER = 28'h4B5_6001;
   localparam int DR_BITS = 244;
 
@@ -47,7 +47,7 @@ module kvs_tap (
 
   // Part number and version of the 1 GHz grade
 `ifdef KVS_GRADE_1G
-  localparam logic [3:0] PART_VERSION = 4'h1;
+  localparam logic [3:0] PART_VERSION = 4'h2;
   localparam logic [27:0] PART_ID = 28'h4B5_7001;
 `else
   localparam logic [3:0] PART_VERSION = VERSION;
