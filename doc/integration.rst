@@ -187,8 +187,8 @@ Item                                   ``kvs_slice``                  ``kvs_slic
 ``clk``                                850 MHz (1.176 ns)             1 GHz (1.000 ns)
 Bound on crossings and async inputs    1.176 ns                       1.000 ns
 Scan ports outside shift (45%)         529.2 ps                       450 ps
-IDCODE, ID register                    0x24B56001, 0x4B565302         0x14B57001, 0x4B565381
-Release                                1.3                            1.4
+IDCODE, ID register                    0x34B56001, 0x4B565303         0x24B57001, 0x4B565382
+Release                                1.6                            1.6
 Sign-off configuration                 ``signoff/kvs_slice.toml``     ``signoff/kvs_slice_1g.toml``
 M8 and M9 straps                       1.6 um under the bump rows     2.0 um under the bump rows,
                                        and columns                    plus edge and channel straps
@@ -257,9 +257,9 @@ TAPs
 ~~~~
 
 Every slice has its own TAP with a 4-bit instruction register, and every
-slice returns the same IDCODE, 0x24B56001 (version 2, part number 0x4B56,
-manufacturer field 0). The 1 GHz grade reads IDCODE 0x14B57001 and ID
-0x4B565381, and it gets its own chain tables and pattern set with its layout.
+slice returns the same IDCODE, 0x34B56001 (version 3, part number 0x4B56,
+manufacturer field 0). The 1 GHz grade reads IDCODE 0x24B57001 and ID
+0x4B565382, and it gets its own chain tables and pattern set with its layout.
 The chip TAP owns the chip's own code. You can chain the eight TAPs or select
 one at a time.
 
@@ -291,15 +291,19 @@ budgets above.
 Revision and BIST status
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 is revision 2 of the block. It differs from release 1.2 only in
-metal and vias, and your software can tell them apart by the IDCODE through
-the TAP or by the ID register (ring address 0x00).
+Release 1.6 is revision 3 of the 850 MHz part and revision 2 of the grade.
+Release 1.3, revision 2, differs from release 1.2 only in metal and vias. Your
+software can tell the releases apart by the IDCODE through the TAP or by the
+ID register (ring address 0x00).
 
 ===========  ==========  ==========  ==============================
 Release      IDCODE      ID          STATUS bit 4
 ===========  ==========  ==========  ==============================
 1.1, 1.2     0x14B56001  0x4B565301  reads 0
 1.3          0x24B56001  0x4B565302  BIST failed
+1.6          0x34B56001  0x4B565303  BIST failed
+1.4, grade   0x14B57001  0x4B565381  BIST failed
+1.6, grade   0x24B57001  0x4B565382  BIST failed
 ===========  ==========  ==========  ==============================
 
 STATUS (ring address 0x01) reads bit 2 BIST busy, bit 3 BIST done and, from

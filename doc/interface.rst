@@ -12,10 +12,11 @@ verify the slice from.
 Ports
 -----
 
-===================  =====  ========  ==========  ============================================
+===================  =====  ========  ==========  ==================================================================
 Port                 Dir    Width     Clock       Use
-===================  =====  ========  ==========  ============================================
-``clk``              in     1         \-          core clock, 850 MHz
+===================  =====  ========  ==========  ==================================================================
+``clk``              in     1         \-          core clock, 850 MHz, at least 80 MHz and at least
+                                                  1.1 times the TCK frequency
 ``rst_n``            in     1         async       core reset, active low
 ``req_valid``        in     1         clk         request valid
 ``req_ready``        out    1         clk         request ready
@@ -36,9 +37,9 @@ Port                 Dir    Width     Clock       Use
 ``trst_n``           in     1         async       test reset, active low
 ``scan_en``          in     1         \-          scan shift enable (0 in service)
 ``scan_mode``        in     1         \-          scan test mode (0 in service)
-``scan_in``          in     16        \-          scan chain inputs
+``scan_in``          in     16        \-          scan chain inputs, ignored while ``scan_en`` is low
 ``scan_out``         out    16        \-          scan chain outputs
-===================  =====  ========  ==========  ============================================
+===================  =====  ========  ==========  ==================================================================
 
 The three clocks are asynchronous to each other. Hold ``scan_en`` and
 ``scan_mode`` low   in service. Every valid/ready transfer completes on the
@@ -218,10 +219,11 @@ domain has left reset, and ``req_ready`` until the bucket clear has ended.
   there, and its response is dropped.
 - ``rst_n`` while a ring access is being handed to the core: the ring side
   keeps its request, and the core serves it after release. A write whose
-  acknowledge the ring side had not yet seen is applied a second time (the
-  only writable register is CONTROL, whose repeat clears the counters again),
-  and a read returns the value after reset. A read whose acknowledge the ring
-  side had already seen returns the value read before the reset.
+  acknowledge the ring side had not yet seen is applied a second time (a
+  repeated CONTROL write clears the counters again, and a repeated TEST write
+  stores its bit again), and a read returns the value after reset. A read
+  whose acknowledge the ring side had already seen returns the value read
+  before the reset.
 - ``trst_n`` alone: the TAP returns to Test-Logic-Reset with IDCODE selected,
   the BIST start bit clear and ``tdo`` low, without a TCK edge. A BIST run in
   progress goes on.
@@ -244,7 +246,13 @@ decremented. Responses are forwarded unchanged. A response from this node
 address, hop count 0) goes out in the next cycle in which the node forwards
 nothing. The node holds up to eight requests and eight responses, and the
 controller keeps at most eight requests outstanding, so no request is lost.
-Requests to this node are answered in arrival order.
+Requests to this node are answered in arrival order. The data of a read
+request is ignored.
+
+At the rated clocks an access to an idle node takes 6 to 8 ``ring_clk``
+cycles, from the cycle in which the request is on ``ring_in_data`` to the
+cycle in which its response is on ``ring_out_data``, when the node forwards
+nothing in between.
 
 Registers
 ---------
@@ -255,13 +263,14 @@ to read-only or unlisted addresses are acknowledged and ignored.
 =========  ==========  ====  =================================================
 Address    Name        Acc   Contents
 =========  ==========  ====  =================================================
-0x00       ID          RO    0x4B565302, bits 7:0 the revision (0x4B565381
+0x00       ID          RO    0x4B565303, bits 7:0 the revision (0x4B565382
                              in the 1 GHz grade)
 0x01       STATUS      RO    service and BIST state, see the STATUS table
-0x02       CONTROL     WO    write 1 to bit 0 to clear every counter
+0x02       CONTROL     WO    write 1 to bit 0 to clear every counter, reads 0
 0x03       CONFIG      RO    in-flight table entries
 0x08       TEST        RW    bit 0 macro bypass (1 after ``rst_n``), acts
-                             only while ``scan_mode`` is high
+                             only while ``scan_mode`` is high, bits 31:1
+                             read 0
 0x10+2n    CNT_LO(n)   RO    counter n bits 31:0, and copies bits 39:32 into
                              the high snapshot
 0x11+2n    CNT_HI(n)   RO    bits 7:0 are the high snapshot, bits 31:8 zero
@@ -272,12 +281,16 @@ STATUS holds the state of service and of memory BIST. Bits 31:5 read 0.
 =====  ==================  ===========================================================
 Bit    Name                Reads 1
 =====  ==================  ===========================================================
-0      serving             while ``req_ready`` may rise
-1      clearing            while the bucket clear runs
+0      serving             while bits 1 and 2 read 0, the cycles in which the slice
+                           takes requests (``req_ready`` can rise one cycle later)
+1      clearing            from the cycle in which a bucket clear starts until it ends
 2      BIST busy           while a BIST run is in progress
 3      BIST done           from the end of a run until ``rst_n`` or the next start
 4      BIST failed         while done is high and a macro of the run's mask failed
 =====  ==================  ===========================================================
+
+From the cycle in which done rises until the bucket clear after the run ends,
+STATUS reads 0x0A, or 0x1A after a failure.
 
 A macro has failed when its BIST_RESULT record has pass 0 and a nonzero March
 element. Bit 4 therefore reads 0 before the first run, while BIST is busy,
@@ -304,7 +317,8 @@ n     Counter             Counts
 7     evictions           sets with no candidate and no free way
 8     deletes             responses with status deleted
 9     errors              responses with status error
-10    lock_wait_cycles    cycles in which a request waits at issue on a bucket lock
+10    lock_wait_cycles    cycles in which a request waits at issue on a bucket lock,
+                          frozen cycles included
 11    ingress_full        cycles with ``req_valid`` high and ``req_ready`` low
 12    response_stall      cycles with ``rsp_valid`` high and ``rsp_ready`` low
 ====  ==================  ===========================================================
@@ -324,7 +338,7 @@ Data registers shift in at TDI and out at TDO, bit 0 first.
 ===========  ======  ===============  ==============================================
 Instruction  Code    Register         Width
 ===========  ======  ===============  ==============================================
-IDCODE       0x1     device ID        32, value 0x24B56001 (0x14B57001 in
+IDCODE       0x1     device ID        32, value 0x34B56001 (0x24B57001 in
                                       the 1 GHz grade)
 BIST_CTRL    0x8     BIST control     16
 BIST_RESULT  0x9     BIST results     244
@@ -332,17 +346,18 @@ BYPASS       0xF     bypass           1, captures 0
 other        \-      bypass           1
 ===========  ======  ===============  ==============================================
 
-The IDCODE of release 1.3 is version 2, part number 0x4B56 and manufacturer
-field 0. The 1 GHz grade's IDCODE is version 1, part number 0x4B57 and
+The IDCODE of release 1.6 is version 3, part number 0x4B56 and manufacturer
+field 0. The 1 GHz grade's IDCODE is version 2, part number 0x4B57 and
 manufacturer field 0. The chip TAP owns the chip's own code. The block has no
 boundary register, so SAMPLE, PRELOAD and EXTEST are not offered.
 
 The IDCODE version (bits 31:28) and the ID register's bits 7:0 are the block's
 revision. Each bit is set by a pair of tie cells that a change of metal and
 vias alone can swap, so a die with a metal fix reads a new revision through
-the TAP and the ring. Release 1.3 is revision 2 and reads version 2 and
-revision 0x02 (IDCODE 0x24B56001, ID 0x4B565302), where releases 1.1 and 1.2
-read version 1 and revision 0x01.
+the TAP and the ring. Release 1.6 is revision 3 and reads version 3 and
+revision 0x03 (IDCODE 0x34B56001, ID 0x4B565303). Release 1.3 reads version
+2 and revision 0x02, and releases 1.1 and 1.2 read version 1 and revision
+0x01.
 
 The 1 GHz grade (``kvs_slice_1g``) has the same function and ports as the
 850 MHz part, in a layout of its own with ``clk`` at 1.000 ns. It therefore
@@ -354,34 +369,37 @@ Part                                 IDCODE      ID
 ===================================  ==========  ==========
 850 MHz part, releases 1.1 and 1.2   0x14B56001  0x4B565301
 850 MHz part, release 1.3            0x24B56001  0x4B565302
-1 GHz grade, revision 1              0x14B57001  0x4B565381
+850 MHz part, release 1.6            0x34B56001  0x4B565303
+1 GHz grade, release 1.4             0x14B57001  0x4B565381
+1 GHz grade, release 1.6             0x24B57001  0x4B565382
 ===================================  ==========  ==========
 
 You can tell the two layouts apart by the IDCODE's part number in bits 27:12
 (0x4B56 for the 850 MHz part, 0x4B57 for the grade) or by bit 7 of the ID
 register's revision byte (0 for the 850 MHz part, 1 for the grade). The part
 number is not metal-programmable. Within each part, the IDCODE version and
-bits 6:0 of the revision byte give the revision (2 for release 1.3, 1 for the
-grade's first layout). A metal change of either part must leave ID bit 7 as
-it is.
+bits 6:0 of the revision byte give the revision (3 for the 850 MHz part's
+release 1.6, 2 for the grade's). A metal change of either part must leave ID
+bit 7 as it is.
 
 The grade takes its revision bits from the same 12 tie-cell pairs, so a metal
 change of the grade moves them as for the 850 MHz part. The cells and nets
 that a metal change reconnects:
 
 ================  ==========================================  ======================================
-Bits              Tie-cell pairs, high and low                Nets, loads in release 1.3 on
+Bits              Tie-cell pairs, high and low                Nets, loads in release 1.6 on
 ================  ==========================================  ======================================
-IDCODE 28 to 31   ``u_tap.u_version_N.u_high``,               ``u_tap.u_version_1.high``,
-                  ``u_tap.u_version_N.u_low`` (N = 0 to 3)    ``u_tap.u_version_N.low`` for N = 0, 2
-                                                              and 3
-ID 0 to 7         ``u_core.u_counters.u_id_N.u_high``,        ``u_core.u_counters.u_id_1.high``,
-                  ``u_core.u_counters.u_id_N.u_low``          ``u_core.u_counters.u_id_N.low`` for
-                  (N = 0 to 7)                                N = 0 and 2 to 7
+IDCODE 28 to 31   ``u_tap.u_version_N.u_high``,               ``u_tap.u_version_N.high`` for N = 0
+                  ``u_tap.u_version_N.u_low`` (N = 0 to 3)    and 1, ``u_tap.u_version_N.low`` for
+                                                              N = 2 and 3
+ID 0 to 7         ``u_core.u_counters.u_id_N.u_high``,        ``u_core.u_counters.u_id_N.high`` for
+                  ``u_core.u_counters.u_id_N.u_low``          N = 0 and 1,
+                  (N = 0 to 7)                                ``u_core.u_counters.u_id_N.low`` for
+                                                              N = 2 to 7
 ================  ==========================================  ======================================
 
-In the grade's first layout the loads hang on ``u_tap.u_version_0.high``,
-``u_core.u_counters.u_id_0.high`` and ``u_core.u_counters.u_id_7.high``, and
+In the grade's release 1.6 the loads hang on ``u_tap.u_version_1.high``,
+``u_core.u_counters.u_id_1.high`` and ``u_core.u_counters.u_id_7.high``, and
 on ``BIT.low`` for every other pair.
 
 To set a bit to 1, cut the loads of ``BIT.low`` from its wire and join them to
@@ -404,8 +422,7 @@ bit 13 done, bits 15:14 zero. The mask register clears in Test-Logic-Reset.
 The start bit clears itself on the next rising TCK edge, so it is high for
 exactly one TCK cycle. Done and busy reach TCK through two-flop synchronizers,
 so they follow the core by two or three TCK edges. A capture in the TCK cycle
-after a start reads busy 1 and done 0. A start while busy is ignored, and the
-run keeps the mask it started with.
+after a start reads busy 1 and done 0. A run keeps the mask it started with.
 
 Macros are numbered 0 to 3 for the key macros K0 to K3, 4 to 7 for the
 metadata macros M0 to M3 and 8 to 11 for the bucket banks B0 to B3.
@@ -434,7 +451,9 @@ Memory BIST
 A start sets busy. The slice stops taking requests, lets every request it
 holds pass write-back (responses may stay queued while ``rsp_ready`` is low),
 clears all twelve records, and runs March C- on the selected macros all at
-once at core speed with solid backgrounds. A start while busy is ignored.
+once at core speed with solid backgrounds. A start is ignored when busy is
+still high as the start reaches ``clk``, two or three ``clk`` cycles after
+its TCK edge.
 
 ======  ==========  ===========
 Elem.   Order       Operations
@@ -474,5 +493,10 @@ after any other access or none reads zero too. The macro is still written and
 read, but its output reaches neither the pipeline nor the BIST comparator. A
 request stream in this mode therefore gives the responses of a table in which
 every bank, key macro and metadata macro holds only the row last written to
-it. With the bypass bit at 0, or with ``scan_mode`` low, the macros are read
-as in service.
+it. A bucket row counts as written when its bank write buffer, or the bucket
+clear, writes it into the bank. With the bypass bit at 0, or with
+``scan_mode`` low, the macros are read as in service.
+
+BIST may also run with ``scan_mode`` high and ``scan_en`` low, and then tests
+the one-word memories while the bypass bit is 1. Every selected macro then
+fails in element 2 at address 0, bit 0 (record 0x40000).

@@ -62,8 +62,8 @@ Within a cycle the model works as the specification describes:
   row and the row that S7 writes in that cycle, so that the newest copy wins,
   and keeps the merged row until it advances.
 - S5 holds a replace whose host slot and candidate share a key macro for a
-  second cycle. S0 to S4 freeze in that cycle, S6 receives a bubble and S7
-  continues.
+  second cycle. That cycle is a freeze. S3 and S4 hold and S3 does not
+  issue, S6 receives a bubble and S7 continues.
 - The entry of a holder is freed on the edge that moves it from S6 to S7. S7
   pushes the updated row for a set, for a replace that hits and for a delete
   that hits.
@@ -94,10 +94,11 @@ Within a cycle the model works as the specification describes:
 
 The model leaves out S0 to S2, S8 and the response queue's room check, the
 item store's contents (a candidate always matches its key, and a slot carries
-no value, so a set of a present key writes an unchanged row), eviction
-(never needed with two keys and two ways), hash-tag aliasing, error requests,
-the clear sequencer and BIST. One bank stands for all four, because each bank
-has its own port and buffer and the lock is per bucket.
+no value, so a set of a present key writes an unchanged row), eviction (never
+needed with two keys and two ways), hash-tag aliasing, error requests, the
+clear sequencer and BIST. In the model no request enters S3 in a frozen cycle,
+which the RTL allows. One bank stands for all four, because each bank has its
+own port and buffer and the lock is per bucket.
 
 .. list-table:: Properties of the bucket pipeline model
    :header-rows: 1

@@ -106,19 +106,18 @@ middle of the legal range. At the trial placement the lock compare into the
 S3 match register has 73 ps of setup slack with ideal clocks, and no other
 issue-stage path is among the 20 worst.
 
-When S3 does not issue, S0 to S2 hold their contents through clock gates, so
-the stall does not fan out to 2,000 flop enables.
+When S3 holds a request that does not issue, S0 to S2 hold their contents
+through clock gates, so the stall does not fan out to 2,000 flop enables.
 
-Both released layouts, release 1.3 of the 850 MHz part and release 1.4 of
-the grade, have a known weakness in allocation. S3 takes the lowest free
-entry, and at most three entries are live when it allocates, so it never
-allocates above entry 3. Entries 4 to 15, with their bucket registers and
-comparators, never serve a request. The function is correct, but no
-testbench run reaches those entries, so mutants in them survive (survivors
-8 and 18 of the review draw in run 23, 8 and 19 of those in runs 38 and 53),
-and twelve of the 16 entries buy nothing (DR-25).
+Every layout of either part has a known weakness in allocation. S3 takes the
+lowest free entry, and at most three entries are live when it allocates, so it
+never allocates above entry 3. Entries 4 to 15, with their bucket registers
+and comparators, never serve a request. The function is correct, but no
+testbench run reaches those entries, so mutants in them survive (survivors 8
+and 18 of the review draw in run 23, 8 and 19 of those in runs 38 and 53), and
+twelve of the 16 entries buy nothing (DR-25).
 
-The next full-layer revision is to allocate by a pointer. A 4-bit register
+A later full-layer revision is to allocate by a pointer. A 4-bit register
 names the next entry and steps by one, from 15 back to 0, each time a writer
 issues. A writer issues only when the entry under the pointer is free, takes
 the pointer as its entry number, and sets the entry that the pointer's
@@ -203,10 +202,10 @@ because the host gives it a free slot. When the request slot and the candidate
 lie in different macros, the write and the read go out in the same cycle. When
 they lie in the same macro, S5 writes the request slot in its first cycle and
 reads the candidate in the second, so the read data is valid when the replace
-enters S6. The second cycle freezes S0 to S4 for one cycle, S6 receives a
-bubble, and S7 and S8 go on. A failed replace leaves no way pointing at its
-slot, and the response returns the slot to the host, so the speculative write
-is harmless.
+enters S6. The second cycle is a freeze (see Locks and forwarding), S6
+receives a bubble, and S7 and S8 go on. A failed replace leaves no way
+pointing at its slot, and the response returns the slot to the host, so the
+speculative write is harmless.
 
 S6 compares the stored key with the request key in a comparator beside each
 key macro. Only the match bit and the 64-bit metadata travel back to the
@@ -232,13 +231,13 @@ than the holder's write. A holder in S4 or S5 has not yet decided its row, so
 it still blocks. The release at S6 is safe only with the S7 forward, and the
 bucket pipeline model fails without it.
 
-A freeze stops S0 to S4, but the bank output, the write buffers and S7 move
-on. If S4 merged in the cycle it advances, a frozen get behind a set on the
-same bucket would miss the row the set had just written, because the row can
-drain from the buffer or leave S7 during the freeze. For this reason S3
-presents its bank read only in the cycle in which it advances, presenting it
-again after a freeze, and S4 merges only in its first cycle and holds the
-result.
+A freeze holds S3 and S4, and S3 does not issue. S0 to S2 move on only into an
+empty S3. The bank output, the write buffers and S7 move on. If S4 merged in
+the cycle it advances, a frozen get behind a set on the same bucket would miss
+the row the set had just written, because the row can drain from the buffer or
+leave S7 during the freeze. For this reason S3 presents its bank read only in
+the cycle in which it advances, presenting it again after a freeze, and S4
+merges only in its first cycle and holds the result.
 
 A request waiting at S3 presents no bank read. A waiting read would hold the
 bank port, and a writer waiting for room in that bank's buffer would then wait
@@ -377,8 +376,8 @@ low. It holds address, kind and data stable and raises its request. The core
 side synchronizes the request, performs the register access, holds the read
 data and raises its acknowledge. The ring side synchronizes the acknowledge,
 takes the data into the response queue and drops its request, and both sides
-then return to idle. One access takes about six ring cycles, and the held
-buses are bounded by the crossing delay given under Crossings.
+then return to idle. The interface specification gives the access time, and
+the held buses are bounded by the crossing delay given under Crossings.
 
 The core side's read-data register and the ring side's request registers
 have no reset. The other side can still act on a synchronized acknowledge or
@@ -410,11 +409,15 @@ per macro rather than 1,792 read-data bits.
 BIST runs in this order:
 
 1. The TAP's start pulse crosses into ``clk`` through a synchronizer, and its
-   rising edge sets busy and takes the mask from the TAP. A start while busy
-   is ignored, and the run keeps the mask it started with.
-2. ``req_ready`` falls. BIST waits until the ingress queue, S1 to S7, the
-   bank write buffers and any bucket clear are done. Responses already queued
-   leave as usual.
+   rising edge reaches the sequencer two or three ``clk`` cycles after its TCK
+   edge. There it sets busy and takes the mask from the TAP, unless busy is
+   still high, in which case the start is ignored. The run keeps the mask it
+   started with.
+2. The sequencer enters HOLD, and ``req_ready`` falls one cycle later. HOLD
+   lasts until the ingress queue, S1 to S7, the bank write buffers and any
+   bucket clear are empty. A request that the port takes in the cycle in
+   which the sequencer would leave HOLD keeps it in HOLD until that request
+   has passed write-back. Responses already queued leave as usual.
 3. All 12 records are cleared, so a macro left out of the mask reads all 20
    bits 0. The selected macros run March C-.
 4. Busy falls and done rises. The clear sequencer clears the bucket banks, and
@@ -562,6 +565,26 @@ still in reset.
 Both figures assume that ``clk`` and ``ring_clk`` both run during either
 reset, because the other side of the handshake must see the reset side's
 signal fall.
+
+The ring reset also sets the lowest ``clk`` frequency. The core side needs up
+to four ``clk`` cycles, three for its request synchronizer and one to drop
+the acknowledge, and they must fit in the 55 ns that the specified 80 ns
+leave after the ring side's 25 ns. The ``clk`` period must therefore be
+13.75 ns or less. At 80 MHz the need is 75 ns, and the one ring cycle left
+covers the two crossing delays.
+
+The BIST start pulse sets a lowest ``clk`` frequency relative to TCK. The
+pulse is one TCK period long, and the first flop of the start synchronizer
+must sample it on at least one ``clk`` edge with setup and hold met. The
+pulse can arrive up to one crossing bound (1.176 ns) shorter than the TCK
+period, and the flop's setup and hold take at most 0.15 ns at SS, so the
+``clk`` period must be at most the TCK period less 1.35 ns. At TCK 50 MHz
+that is 18.65 ns, or 1.07 times the TCK frequency. If no ``clk`` edge samples
+the pulse, no run begins, and the next poll reads the previous run's done and
+records, because the TAP hides done for one TCK cycle only.
+
+``clk`` must therefore run at 80 MHz or more and at least 1.1 times the TCK
+frequency.
 
 ``trst_n`` acts asynchronously on the TAP state, the instruction register,
 the start bit and TDO, and needs only the flops' minimum pulse width, which is
@@ -1064,8 +1087,8 @@ The 850 MHz part keeps its strips, since the default of ``spare_layout`` is
 
 ``make PART=kvs_slice_1g check-spares`` checks the routed grade with
 ``--hold-reach``. The grade has no metal change, so the check takes no edit
-list, and it reads the grade's own revision values, IDCODE version 0x1 and
-ID revision byte 0x81 (``flow/parts/kvs_slice_1g.mk``). On the routed layout
+list, and it reads the grade's own revision values, IDCODE version 0x2 and
+ID revision byte 0x82 (``flow/parts/kvs_slice_1g.mk``). On the routed layout
 of run 50 no cell lies beyond 25 um of a spare of any type along x and y,
 the tree, repair and hold buffers included. The largest distances are
 these:
@@ -1215,21 +1238,27 @@ and place side by side. The nets of a pair are named after the bit,
 metal change sets the bit by cutting the loads' wire from one net and joining
 it to the other, with no change to the base layers.
 
-================  =======================================  =========  =========  ========================
-Field             Pairs (``BIT``)                          Value 1.2  Value 1.3  Loads in 1.3 on
-================  =======================================  =========  =========  ========================
-IDCODE 31:28      ``u_tap.u_version_3`` to ``_0``          0x1        0x2        ``u_version_1.high``,
-                                                                                 the others ``.low``
-ID register 7:0   ``u_core.u_counters.u_id_7`` to ``_0``   0x01       0x02       ``u_id_1.high``, the
-                                                                                 others ``.low``
-================  =======================================  =========  =========  ========================
+================  =======================================  =====  =====  =====  ==========================
+Field             Pairs (``BIT``)                          1.2    1.3    1.6    Loads in 1.6 on
+================  =======================================  =====  =====  =====  ==========================
+IDCODE 31:28      ``u_tap.u_version_3`` to ``_0``          0x1    0x2    0x3    ``u_version_0.high`` and
+                                                                                ``u_version_1.high``, the
+                                                                                others ``.low``
+ID register 7:0   ``u_core.u_counters.u_id_7`` to ``_0``   0x01   0x02   0x03   ``u_id_0.high`` and
+                                                                                ``u_id_1.high``, the
+                                                                                others ``.low``
+================  =======================================  =====  =====  =====  ==========================
 
-Release 1.3 is revision 2 (IDCODE 0x24B56001, ID 0x4B565302). Its metal
-change moves the loads of ``u_version_0`` and ``u_version_1`` and of
-``u_id_0`` and ``u_id_1``. Releases 1.1 and 1.2 read IDCODE 0x14B56001 and
-ID 0x4B565301. The tap and ring runs of the testbench read both fields.
-The 1 GHz grade sets the same 12 pairs to its own values, IDCODE version 1
-and revision byte 0x81 (see The 1 GHz grade).
+Release 1.6 is revision 3 (IDCODE 0x34B56001, ID 0x4B565303). It is a
+full-layer revision, so its values come from the RTL (``VERSION`` in
+``rtl/kvs_tap.sv`` and ``REVISION`` in ``rtl/kvs_counters.sv``) and not from
+a metal change. Release 1.3 is revision 2 (IDCODE 0x24B56001, ID
+0x4B565302), whose metal change moved the loads of ``u_version_0`` and
+``u_version_1`` and of ``u_id_0`` and ``u_id_1``. Releases 1.1 and 1.2 read
+IDCODE 0x14B56001 and ID 0x4B565301. The tap and ring runs of the testbench
+read both fields. The 1 GHz grade sets the same 12 pairs to its own values,
+IDCODE version 2 and revision byte 0x82 in release 1.6 (see The 1 GHz
+grade).
 
 Timing budgets
 --------------
@@ -1387,8 +1416,8 @@ Scan ports' input and output delay (45%)         529.2 ps                       
 Request port budget (``req_*``)                  470 ps                               470 ps
 Response port budget (``rsp_*``)                 410 ps                               410 ps
 Stated macro power (256x256, 256x128, 256x64)    3.0, 1.8, 1.0 mW                     3.53, 2.12, 1.18 mW
-IDCODE                                           0x24B56001                           0x14B57001
-ID register                                      0x4B565302                           0x4B565381
+IDCODE                                           0x34B56001                           0x24B57001
+ID register                                      0x4B565303                           0x4B565382
 Design file                                      ``design.json``                      ``design_1g.json``
 Sign-off configuration                           ``signoff/kvs_slice.toml``           ``signoff/kvs_slice_1g.toml``
 Specification's limits                           ``signoff/kvs_slice.limits.toml``    ``signoff/kvs_slice_1g.limits.toml``

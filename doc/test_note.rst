@@ -17,8 +17,8 @@ They differ in the following, and elsewhere the note holds for both.
 Part                          850 MHz part                 1 GHz grade
 ============================  ===========================  ===========================
 ``PART``                      kvs_slice                    kvs_slice_1g
-IDCODE                        0x24B56001                   0x14B57001
-ID register                   0x4B565302                   0x4B565381
+IDCODE                        0x34B56001                   0x24B57001
+ID register                   0x4B565303                   0x4B565382
 ``clk``, BIST and capture     850 MHz                      1,000 MHz
 Chain tables                  Chains of the 850 MHz part   Chains of the 1 GHz grade
 ============================  ===========================  ===========================
@@ -55,22 +55,22 @@ other inputs                        \-                           \-             
 
 Run the clocks at these frequencies.
 
-==============  ==============  ==============  ==============  ==================
-Clock           BIST            Shift           Capture         At-speed capture
-==============  ==============  ==============  ==============  ==================
-``clk``         850 MHz or      100 MHz         850 MHz or      two pulses,
-                1 GHz                           1 GHz           1.176 or 1.000 ns
-                                                                apart
-``ring_clk``    200 MHz         100 MHz         200 MHz         no pulse
-``tck``         50 MHz          100 MHz         50 MHz          no pulse
-==============  ==============  ==============  ==============  ==================
+==============  ======================  ==============  ==============  ==================
+Clock           BIST                    Shift           Capture         At-speed capture
+==============  ======================  ==============  ==============  ==================
+``clk``         850 MHz or 1 GHz, at    100 MHz         850 MHz or      two pulses,
+                least 80 MHz and at                     1 GHz           1.176 or 1.000 ns
+                least 1.1 times the                                     apart
+                TCK frequency
+``ring_clk``    200 MHz                 100 MHz         200 MHz         no pulse
+``tck``         50 MHz                  100 MHz         50 MHz          no pulse
+==============  ======================  ==============  ==============  ==================
 
-BIST runs at the ``clk`` frequency that you give it, and the part's frequency
-in the parts table is the at-speed run. In shift, pulse the three clocks
-together, in one phase. The lockup latches cover the skew between the block's
-three clock trees, but only if the three clocks rise together at the pins.
-Keep ``ring_clk`` running while ``rst_n`` is low, because the core reset
-waits on the ring handshake.
+The part's frequency in the parts table is the at-speed BIST run. In shift,
+pulse the three clocks together, in one phase. The lockup latches cover the
+skew between the block's three clock trees, but only if the three clocks rise
+together at the pins. Keep ``ring_clk`` running while ``rst_n`` is low,
+because the core reset waits on the ring handshake.
 
 Scan chains
 -----------
@@ -716,9 +716,10 @@ Bits     Shifted in                       Captured
 =======  ===============================  ===============================
 
 It is applied on the rising TCK edge that leaves Update-DR, and the start bit
-is then high for one TCK period. A start while busy is ignored. Each Update-DR
-also loads the mask register, so shift the same mask in every poll. A run
-keeps the mask that it started with, but BIST_CTRL captures the mask
+is then high for one TCK period. A start is ignored when busy is still high as
+it reaches ``clk``, two or three ``clk`` cycles after that edge. Each
+Update-DR also loads the mask register, so shift the same mask in every poll.
+A run keeps the mask that it started with, but BIST_CTRL captures the mask
 register.
 
 BIST_RESULT captures the records:
@@ -737,10 +738,11 @@ While done is low every bit but busy captures 0.
 Running BIST
 ------------
 
-Set the BIST pin levels, run ``clk`` at the speed you want to test, and
-release ``rst_n`` and ``ring_rst_n`` after their low time. You need not wait
-for the bucket clear that follows the reset, nor for requests in flight,
-because BIST waits for both before it starts. Then release ``trst_n``.
+Set the BIST pin levels, run ``clk`` at the speed you want to test within the
+clock table's BIST column, and release ``rst_n`` and ``ring_rst_n`` after
+their low time. You need not wait for the bucket clear that follows the reset,
+nor for requests in flight, because BIST waits for both before it starts. Then
+release ``trst_n``.
 
 ==================================================  =====================================================
 Step                                                Value
