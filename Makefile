@@ -192,7 +192,6 @@ include checks/bus_length.mk
 include checks/atpg.mk
 include checks/atspeed_patterns.mk
 include flow/signoff.mk
-include flow/eco.mk
 
 # The README's picture, from the routed layout picture of the final stage
 .PHONY: readme-picture

@@ -159,7 +159,6 @@ slvt-share-bad:
 	@echo "slvt-share-bad: PASS, every bad design was refused"
 
 include checks/spares.mk
-include checks/start.mk
 include checks/capture.mk
 include checks/bench.mk
 include checks/mutant_proof.mk

@@ -24,7 +24,8 @@ MIRRORED = [("key0", "key3"), ("key1", "key2"), ("meta0", "meta2"), ("meta1", "m
             ("bucket0", "bucket3"), ("bucket1", "bucket2")]
 SYNC_FIRST = ".first_stage"
 SYNC_SECOND = ".second_stage"
-SETTINGS = ["core_utilization", "test_logic_utilization", "core_aspect", "core_width", "core_height", "core_margin", "macro_halo", "signal_layers", "clock_layers",
+SETTINGS = ["core_utilization", "test_logic_utilization", "die_aspect", "die_width", "die_height", "core_width", "core_height",
+            "core_origin", "macro_halo", "signal_layers", "clock_layers",
             "io_hor_layer", "io_ver_layer", "tech_lef", "cell_lefs", "macro_lefs"]
 
 
@@ -262,22 +263,28 @@ def row_box(words, masters, dbu):
 def check_outline(settings, floorplan, design, masters):
     dbu = floorplan["units"]
     die = floorplan["die"]
-    margin = round(float(settings["core_margin"]) * dbu)
-    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
-    rows = [(int(words[3]), int(words[4])) for words in floorplan["rows"]]
-    if rows:
-        row_core = (min(x for x, _ in rows), min(y for _, y in rows))
-        if row_core != core[:2]:
-            report("outline", False, f"rows start at {row_core}, the settings' margin gives {core[:2]}")
+    origin = [round(float(value) * dbu) for value in settings["core_origin"].split()]
+    frozen = (float(settings["core_width"]), float(settings["core_height"]))
+    core = (die[0] + origin[0], die[1] + origin[1],
+            die[0] + origin[0] + round(frozen[0] * dbu), die[1] + origin[1] + round(frozen[1] * dbu))
+    boxes = [row_box(words, masters, dbu) for words in floorplan["rows"]]
+    if not boxes:
+        raise RuntimeError("the floorplan DEF has no rows")
+    row_core = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                max(box[2] for box in boxes), max(box[3] for box in boxes))
+    report("core", row_core == core, f"rows span {row_core}, the settings' core origin and size give {core}")
     width = (core[2] - core[0]) / dbu
     height = (core[3] - core[1]) / dbu
+    die_width = (die[2] - die[0]) / dbu
+    die_height = (die[3] - die[1]) / dbu
 
-    frozen = (float(settings["core_width"]), float(settings["core_height"]))
+    frozen_die = (float(settings["die_width"]), float(settings["die_height"]))
     design_die = design["die"]
     same_die = design_die == die
-    report("frozen outline", abs(width - frozen[0]) < 1e-6 and abs(height - frozen[1]) < 1e-6 and same_die,
-           f"core {width:.3f} x {height:.3f} um, settings {frozen[0]:.3f} x {frozen[1]:.3f} um, die "
-           f"{(die[2] - die[0]) / dbu:.3f} x {(die[3] - die[1]) / dbu:.3f} um"
+    report("frozen outline", abs(die_width - frozen_die[0]) < 1e-6 and abs(die_height - frozen_die[1]) < 1e-6
+           and core[2] <= die[2] and core[3] <= die[3] and same_die,
+           f"die {die_width:.3f} x {die_height:.3f} um, settings {frozen_die[0]:.3f} x {frozen_die[1]:.3f} um, core "
+           f"{width:.3f} x {height:.3f} um at ({origin[0] / dbu:.3f}, {origin[1] / dbu:.3f})"
            + ("" if same_die else f", but the checked DEF's die is {design_die}"))
 
     cell_area = tap_area = macro_area = 0.0
@@ -305,12 +312,13 @@ def check_outline(settings, floorplan, design, masters):
            f"{100 * with_taps:.2f}% with taps, expected {100 * UTILIZATION:.0f}% plus {100 * test_logic:.0f} points of "
            f"macro bypass, +- {100 * UTILIZATION_TOLERANCE:.0f} points")
 
-    aspect_setting = float(settings["core_aspect"])
+    aspect_setting = float(settings["die_aspect"])
     report("aspect setting", abs(aspect_setting / ASPECT - 1) <= ASPECT_TOLERANCE,
-           f"core_aspect {aspect_setting}, target {ASPECT}")
-    aspect = width / height
+           f"die_aspect {aspect_setting}, target {ASPECT}")
+    aspect = die_width / die_height
     report("aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
-           f"core {width:.3f} x {height:.3f} um is {aspect:.3f}:1, target {ASPECT}:1 within {100 * ASPECT_TOLERANCE:.0f}%")
+           f"die {die_width:.3f} x {die_height:.3f} um is {aspect:.3f}:1 (core {width / height:.3f}:1), "
+           f"target {ASPECT}:1 within {100 * ASPECT_TOLERANCE:.0f}%")
     return core
 
 

@@ -29,3 +29,10 @@ set_input_delay {*}[at_mean_arrival tck] -min 0 -add_delay [get_ports {scan_in[*
 # scan_mode is static in every mode, and each sign-off mode sets it by case analysis. Cut its port paths here,
 # which would otherwise carry the port delay through the macro bypass select into the read-data logic.
 set_false_path -from [get_ports scan_mode]
+
+# Scan enable
+# Every sign-off mode holds scan_en by case analysis, at 1 in shift and at 0 in the others, and the test note has the
+# tester settle it one shift period before the first capture pulse, which the test procedure's capture step holds.
+# Drop its setup at the core period, which would otherwise send the repairs to thousands of scan enable and clock
+# gate test pins. Its hold stays, so that the shift paths keep their hold repair.
+set_false_path -setup -from [get_ports scan_en]

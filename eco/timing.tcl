@@ -1,4 +1,4 @@
-# Timing ECO of the 1 GHz grade
+# Timing ECO on the routed base
 
 # Record each instance's master and connections, to find what the repairs change
 proc connection_table {} {

@@ -34,30 +34,33 @@ foreach inst [$block getInsts] {
 proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 
-# Hold the frozen strip and report the utilization it gives
+# Hold the frozen core and die and report the utilization they give
 if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
     error "floorplan: core height $core_height is not a whole number of rows"
 }
 if {abs($core_width / $macro_step_x - round($core_width / $macro_step_x)) > 1e-6} {
     error "floorplan: core width $core_width is not on the macro grid"
 }
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+lassign $core_origin core_lx core_ly
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+if {$core_ux > $die_width || $core_uy > $die_height} {
+    error "floorplan: core from ($core_lx, $core_ly) does not fit the $die_width x $die_height um die"
+}
+if {abs($die_width / $die_height / $die_aspect - 1) > 1e-4} {
+    error "floorplan: die $die_width x $die_height um is not $die_aspect:1"
+}
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, starting utilization %.2f%% against %.0f%%" \
     $cell_area $macro_area [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
-puts [format "floorplan: core %.3f x %.3f um (%.3f:1), die %.3f x %.3f um" \
-    $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height]
+puts [format "floorplan: core %.3f x %.3f um (%.3f:1) at (%.3f, %.3f), die %.3f x %.3f um (%.3f:1, %.1f um2)" \
+    $core_width $core_height [expr {$core_width / $core_height}] $core_lx $core_ly $die_width $die_height \
+    [expr {$die_width / $die_height}] [expr {$die_width * $die_height}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+    -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $platform_dir/openRoad/make_tracks.tcl
-
-set core_lx $core_margin
-set core_ly $core_margin
-set core_ux [expr {$core_margin + $core_width}]
-set core_uy [expr {$core_margin + $core_height}]
 set center_x [expr {($core_lx + $core_ux) / 2}]
 
 # Find the macros by master and instance name

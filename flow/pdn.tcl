@@ -12,17 +12,21 @@ add_global_connection -net VSS -pin_pattern $ground_pins -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Place the M8 and M9 straps under the bumps, VDD first and VSS one rail offset later
+# Place the M9 straps under the bump columns and the M8 straps from the first bump row
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
 set core_ly [expr {[$core yMin] / double($dbu)}]
-proc bump_offset {bump core_edge} {
+proc bump_offset {bump core_edge pitch} {
     set offset [expr {$bump - $core_edge}]
-    expr {$offset - floor($offset / $::bump_pitch) * $::bump_pitch}
+    expr {$offset - floor($offset / $pitch) * $pitch}
 }
-set m9_offset [bump_offset [lindex $bump_offset 0] $core_lx]
-set m8_offset [bump_offset [lindex $bump_offset 1] $core_ly]
-set mesh_spacing [expr {$rail_offset - $mesh_m9_width}]
+if {$bump_rails ne {VDD VSS}} {
+    error "power grid: the straps start with VDD, but the bump columns start with [lindex $bump_rails 0]"
+}
+set m9_pitch [expr {2 * $bump_pitch}]
+set m9_offset [bump_offset [lindex $bump_origin 0] $core_lx $m9_pitch]
+set m8_pair_step [expr {$mesh_m8_width + $mesh_m8_gap}]
+set m8_offset [bump_offset [expr {[lindex $bump_origin 1] - $m8_pair_step / 2.0}] $core_ly $mesh_m8_pitch]
 
 # Core grid
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
@@ -31,10 +35,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -spacing [expr {$mesh_m8_pitch / 2.0 - $mesh_m8_width}] \
-    -pitch $mesh_m8_pitch -offset $m8_offset -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -spacing $mesh_spacing -pitch $bump_pitch -offset $m9_offset \
+add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -spacing $mesh_m8_gap -pitch $mesh_m8_pitch -offset $m8_offset \
     -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -spacing [expr {$bump_pitch - $mesh_m9_width}] \
+    -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
 
 # Add an M8 strap along the south or north edge of the core for a rail whose bump rows leave that edge far away
 # Each is a call of its own, since pdngen drops a strap of a later call that falls between straps of an earlier one.
@@ -47,13 +51,39 @@ foreach {net side} $mesh_edge_straps {
     dict set edge_centers $net [format %.3f [expr {$core_ly + $offset}]]
 }
 
-# Add an M9 strap over each listed pin channel for the rail whose bump columns stand far from it
+# Find the pin channels, the gaps between macro columns wider than two halos and narrower than the central column
+set spans {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+}
+set spans [lsort -real -index 0 [lsort -unique $spans]]
+set channels {}
+foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
+    set gap [expr {[lindex $right 0] - [lindex $left 1]}]
+    if {$gap > 2 * $macro_halo + 0.5 && $gap < $mesh_channel_max_width} {
+        lappend channels [expr {([lindex $left 1] + [lindex $right 0]) / 2.0}]
+    }
+}
+
+# Add an M9 strap over each pin channel, of the rail whose bump columns stand farther from it
+proc column_distance {x first} {
+    set offset [expr {$x - $first}]
+    expr {abs($offset - round($offset / $::m9_pitch) * $::m9_pitch)}
+}
 set core_width [expr {[$core dx] / double($dbu)}]
 set channel_centers {}
-foreach {net x} $mesh_channel_straps {
+foreach x $channels {
+    set vdd_distance [column_distance $x [lindex $bump_origin 0]]
+    set vss_distance [column_distance $x [expr {[lindex $bump_origin 0] + $bump_pitch}]]
+    set net [expr {$vdd_distance > $vss_distance ? "VDD" : "VSS"}]
+    set x [format %.3f [expr {round($x / $macro_step_x) * $macro_step_x}]]
     add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -pitch [expr {2 * $core_width}] -offset [expr {$x - $core_lx}] \
         -nets $net -extend_to_boundary
-    dict lappend channel_centers $net [format %.3f $x]
+    dict lappend channel_centers $net $x
+    puts [format "power grid: %s M9 strap over the pin channel at %s um, %.1f um from its nearest bump column" \
+        $net $x [expr {max($vdd_distance, $vss_distance)}]]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -70,8 +100,8 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# Stop on a mesh strap off its rail's rows: M9 under the bumps, M8 at its own pitch from the first bump row
-foreach {layer horizontal pitch} [list M8 1 $mesh_m8_pitch M9 0 $bump_pitch] {
+# Stop on a mesh strap off its rail's places: M9 under its bump columns, M8 in pairs about the bump rows
+foreach {layer horizontal pitch rail_step} [list M8 1 $mesh_m8_pitch $m8_pair_step M9 0 $m9_pitch $bump_pitch] {
     set straps {}
     foreach net {VDD VSS} {
         foreach swire [[$block findNet $net] getSWires] {
@@ -84,14 +114,14 @@ foreach {layer horizontal pitch} [list M8 1 $mesh_m8_pitch M9 0 $bump_pitch] {
     }
     set axis [expr {$horizontal ? 1 : 0}]
     foreach net {VDD VSS} {
-        set bump [expr {[lindex $bump_offset $axis] + ($net eq "VSS" ? $pitch / 2.0 : 0)}]
+        set first [expr {[lindex $bump_origin $axis] + ($horizontal ? -$rail_step / 2.0 : 0) + ($net eq "VSS" ? $rail_step : 0)}]
         set centers [lsort -real [dict keys [dict get $straps $net]]]
         foreach center $centers {
             if {$layer eq "M8" && [dict exists $edge_centers $net] && $center == [dict get $edge_centers $net]} continue
             if {$layer eq "M9" && [dict exists $channel_centers $net] && $center in [dict get $channel_centers $net]} continue
-            set miss [expr {abs(($center - $bump) / $pitch - round(($center - $bump) / $pitch)) * $pitch}]
+            set miss [expr {abs(($center - $first) / $pitch - round(($center - $first) / $pitch)) * $pitch}]
             if {$miss > 0.01} {
-                error "power grid: $net strap on $layer at $center um misses its rows by $miss um"
+                error "power grid: $net strap on $layer at $center um misses its places by $miss um"
             }
         }
         puts "power grid: $net $layer straps at [join $centers {, }] um"

@@ -54,15 +54,20 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set synth_netlist $results_dir/1_synth.v
 
 # Floorplan
-# The outline was frozen at RTL freeze, when 53% starting utilization at 4.5:1 gave this core. A later
-# synthesis keeps it, so its starting utilization moves instead of the outline, pin edges and rows.
+# The core was frozen at RTL freeze, when 53% starting utilization at 4.5:1 gave it. A later synthesis keeps it, so
+# its starting utilization moves instead of the core, pin edges and rows.
 set core_utilization 0.53
-# The macro bypass of release 1.1 (1,901 flops and the read-data gates) adds about 2 points at the frozen outline.
+# The macro bypass of release 1.1 (1,901 flops and the read-data gates) adds about 2 points at the frozen core.
 set test_logic_utilization 0.02
-set core_aspect      4.5
 set core_width       461.700
 set core_height      102.600
-set core_margin      2.16
+# The die is the 4.5:1 strip of the frozen die area, so its margins are wider west and east than south and north.
+set die_aspect       4.5
+set die_width        473.508
+set die_height       105.224
+# The core corner lies on the 0.432 um pitch of the sites and the M3 and M5 tracks in x, and on the 2.16 um pitch
+# of the rows and the M4 tracks of the macro pins in y, which leaves 0.464 um of die above the core.
+set core_origin      {6.048 2.160}
 set row_height       0.27
 set site_width       0.054
 set macro_step_x     0.108
@@ -83,18 +88,25 @@ set hold_buffers_per_pin 5
 set channel_density      0.4
 
 # Power grid
+# Bumps stand at the bump pitch over the die from the first bump's centre, VDD and VSS in alternate columns.
 set bump_pitch      50.0
-set bump_offset     {12.5 12.5}
-set rail_offset     25.0
-# M8 straps of each rail, the two rails half a pitch apart; at the bump pitch they lie under the bump rows
-set mesh_m8_pitch   50.0
-set mesh_m8_width   1.6
-set mesh_m9_width   1.6
+set bump_origin     {12.5 12.5}
+set bump_rails      {VDD VSS}
+# M9 straps lie under the bump columns, so each rail's repeat every two columns. M8 straps stand in pairs at the M8
+# pitch, VDD below and VSS above each pair's centre, with a pair centred on every bump row. Each bump then reaches
+# an M8 strap of its rail within a strap width, since the M9 between a bump and the next M8 crossing of its rail
+# is in series with all of the bump's current. The gap is M8's spacing between wide straps.
+set mesh_m8_pitch   25.0
+set mesh_m8_gap     1.0
+set mesh_m8_width   2.0
+set mesh_m9_width   2.0
 # Extra M8 straps as net and core edge (south or north), centred this far inside the edge
 set mesh_edge_straps {}
-set mesh_edge_inset  1.6
-# Extra M9 straps as net and x centre
-set mesh_channel_straps {}
+set mesh_edge_inset  2.0
+# Each pin channel gets an M9 strap of the rail whose bump columns stand farther from it, since the facing macros'
+# pins leave only the thin M5 and M6 straps across the channel. A gap between macro columns narrower than this
+# is a pin channel.
+set mesh_channel_max_width 20.0
 
 # Scan
 set scan_swap {
@@ -119,7 +131,8 @@ set scan_column_width 1.62
 # columns: each chain takes a run of columns, west to east, so the east chains start and end far from their
 # ports on the west edge. west_return: the last clock's flops are cut into horizontal bands, one a chain, and
 # each chain runs east along its band's lower half and back west along its upper half, ending near scan_out.
-set scan_chain_shape  columns
+# With columns, scan_out sat 380 um west of the east chains' last flops (run 41).
+set scan_chain_shape  west_return
 set scan_sync_stages  {first_stage second_stage}
 set scan_lockup_latch DLLx1_ASAP7_75t_R
 set scan_out_buffer   BUFx2_ASAP7_75t_R
@@ -127,7 +140,8 @@ set scan_out_buffer   BUFx2_ASAP7_75t_R
 # Placement
 set signal_layers    M2-M7
 set clock_layers     M4-M7
-set place_density    0.60
+# At 0.60 the rows above u_bucket_mem_1 overflowed M2 in global routing on the 4.5:1 die (run 64)
+set place_density    0.56
 set place_report_paths 20
 
 # Spare cells
@@ -151,7 +165,7 @@ set spare_island_width 2.4
 set spare_clock_port   clk
 
 # Layout: strips, or area for islands placed by cell area
-set spare_layout       strips
+set spare_layout       area
 
 # Area layout
 # The margin covers legalization and the cells that stitching adds. A narrow island fits the 1.64 um between the
@@ -204,8 +218,9 @@ set cts_setup_margin   0
 set critical_vt_margin ""
 set critical_vt_paths  0
 set critical_vt_share  0
-# Sets of ports and values under which the tree stage repairs setup again, such as capture mode's
-set repair_case_sets {}
+# Repair setup again as capture mode holds scan_mode and scan_en, where the collars' failing-bit encoders ran
+# 56 ps slower than in func mode through the conditional arcs of their AND4 and OA331 cells (run 47).
+set repair_case_sets {{scan_mode 1 scan_en 0}}
 set hold_margin        8
 set repair_slew_margin 20
 set repair_cap_margin  10
@@ -218,11 +233,22 @@ set port_buffer BUFx4_ASAP7_75t_R
 # the central column and the ends crosses it there.
 set route_layer_adjustments {M2 0.15 M3 0.1 M4 0 M5 0 M6 0 M7 0}
 set route_congestion_iterations 100
-set route_margin_layers {}
+# Nets of the key compare straddling u_bucket_mem_1 overflowed M2 in the die margin below the macro row (run 47)
+set route_margin_layers {M2 M3}
 set route_setup_margins {40 40 10}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set detail_route_end_iteration 64
+
+# Timing ECO on the routed base
+# Cones within the margin go to SLVT while the SLVT share stays under the limit, far below the specification's 25%.
+set eco_vt_margin    10
+set eco_vt_paths     5000
+set eco_vt_share     0.10
+set eco_setup_margin 5
+# Hold is repaired to no margin: the grade's base met it at FF by 4.4 ps (8.7 ps in run 48's sign-off), and a 10 ps
+# margin asked for 2,551 hold buffers and 10,302 rerouted nets.
+set eco_hold_margin  0
 
 # Final views
 set image_width 1200

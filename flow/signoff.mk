@@ -52,11 +52,11 @@ signoff-run:
 # eight flat timing runs of views-check.
 CHECK_JOBS        ?= 6
 CHECK_JOB_THREADS ?= 2
-SIGNOFF_CHECKS    := $(filter-out $(SIGNOFF_CHECKS_EXCLUDED),test-procedure-sdf views-check views-check-bad \
+SIGNOFF_CHECKS    := test-procedure-sdf views-check views-check-bad \
 	atspeed-patterns-sdf-ss atspeed-patterns-sdf-ff test-procedure-sdf-bad atspeed-patterns-sdf-ss-bad \
 	atspeed-patterns-sdf-ff-bad func-power atspeed-patterns-all atspeed-patterns-all-bad route-usage route-usage-bad \
 	checks test-procedure test-procedure-bad check-floorplan check-clocks check-clocks-bad check-clocks-budget-bad \
-	views views-bad check-spares check-start check-start-bad)
+	views views-bad check-spares
 SIGNOFF_CHECK_FILES := SCAN_NETLIST=$(ROUTED_NETLIST) BIST_NETLIST=$(ROUTED_NETLIST) LOCK_NETLIST=$(ROUTED_NETLIST) \
 	CAPTURE_NETLIST=$(ROUTED_NETLIST) PROCEDURE_NETLIST=$(ROUTED_NETLIST) VT_DESIGN=$(ROUTED_DEF) CHECK_DEF=$(ROUTED_DEF) \
 	PROCEDURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics PATTERN_NETLIST=$(ROUTED_NETLIST)

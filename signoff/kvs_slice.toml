@@ -2,23 +2,14 @@
 include = ["signoff/kvs_slice.limits.toml", "signoff/kvs_slice.power.toml"]
 design = "design.json"
 
-# Release 1.3: the metal-only edit on release 1.2's layout, and the same edit on release 1.2's synthesis
+# The 850 MHz part: its own full-layer layout of rtl/
 [vars]
 layout = "build/kvs_slice"
 
 [files]
-synth = "$layout/1_synth_eco.v"
+synth = "$layout/1_synth.v"
 def = "$layout/final/kvs_slice.def"
 gds = "$layout/final/kvs_slice.gds"
-
-# Release 1.2's routed layout, rebuilt by make, keeps its base layers, placement, clock tree and pins
-# Signal wires lie on M2 to M7 and reach the cell pins by V1 vias, whose enclosures count on M1, so the edit may
-# change M1 to M7. V7 to M9 hold the supply grid alone and must stay as they are.
-[frozen]
-start = "build/kvs_slice/base/kvs_slice.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.3 is a metal-only change of release 1.2, made from spare cells already placed and clocked"
 
 # Power and static drop at the specification's corner (SS, 0.63 V, 100 C); the workload, window and macro
 # powers are the limits file's, and the bump feed points the included file's

@@ -1,4 +1,4 @@
-# 850 MHz part, release 1.3
+# 850 MHz part
 
 # Core clock
 set clk_period_ps 1176

@@ -1,3 +1,3 @@
-# Floorplan settings that ask for a square core
+# Floorplan settings that ask for a square die
 
-set core_aspect 1.0
+set die_aspect 1.0

@@ -1,3 +1,3 @@
-# Floorplan settings that widen the frozen core by one macro step
+# Floorplan settings that widen the frozen die by one macro step
 
-set core_width 461.808
+set die_width 473.616
