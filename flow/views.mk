@@ -43,10 +43,29 @@ views-abstract: $(VIEWS_AFTER)
 	@VIEW_STEP=lef $(VIEWS_PNR_RUN) flow/views.tcl > $(LOG_DIR)/7_1_abstract_read.log 2>&1 \
 	  || { tail -n 15 $(LOG_DIR)/7_1_abstract_read.log; echo "views: FAIL, see $(LOG_DIR)/7_1_abstract_read.log"; exit 1; }
 	@grep '^views: ' $(LOG_DIR)/7_1_abstract_read.log
-	@for mode in $(VIEW_MODES); do \
-	  tclsh flow/views_sdc.tcl constraints/$$mode.sdc $(VIEWS_DIR)/sdc/$(DESIGN)_$$mode.sdc \
-	    $(VIEWS_WORK_DIR)/$${mode}_model.sdc || exit 1; \
-	done
+
+# Mode constraints that stand alone
+# OpenROAD resolves each clock's mean-arrival options on the routed layout at both corners, with the part's clk
+# period, and the hand-off and model copies take them as words, so that neither sources the sign-off install nor
+# reads CLK_PERIOD_PS. It reads the final DEF as sign-off does, because it can't read the router's database schema.
+# The router is not used here, since it runs the install's stand-in procs, which leave the lockup latches out and
+# picked other ring_clk and tck registers on the same layout.
+VIEW_ARRIVAL_INPUTS = $(FINAL_DIR)/$(DESIGN).def $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(SETTINGS) $(KIT_LIBS) \
+	$(PLACE_LEFS) $(wildcard constraints/*.sdc constraints/*.tcl) $(SIGNOFF_DIR)/sdc.tcl flow/views_arrival.tcl
+VIEW_SDC_HELPER    := $(SIGNOFF_DIR)/sdc.tcl
+
+.PHONY: views-sdc $(addprefix views-sdc-,$(VIEW_MODES))
+views-sdc: $(addprefix views-sdc-,$(VIEW_MODES))
+
+$(addprefix views-sdc-,$(VIEW_MODES)): views-sdc-%: views-abstract
+	$(call run_stage,7_1_arrival_$*,$(VIEW_ARRIVAL_INPUTS),$(CLK_PERIOD_PS),\
+	  $(VIEWS_WORK_DIR)/$*_arrival.tcl,\
+	  VIEW_MODE=$* ARRIVAL_LAYOUT=$(FINAL_DIR)/$(DESIGN).def ARRIVAL_TREE=1 ARRIVAL_OUTPUT=$(VIEWS_WORK_DIR)/$*_arrival.tcl \
+	  ARRIVAL_SPEF_slow=$(VIEW_SPEF_slow) ARRIVAL_SPEF_fast=$(VIEW_SPEF_fast) \
+	  $(OPENROAD) -exit -no_splash -no_init -threads $(VIEWS_THREADS) flow/views_arrival.tcl)
+	@grep '^views: .* port delays take' $(LOG_DIR)/7_1_arrival_$*.log
+	@tclsh flow/views_sdc.tcl constraints/$*.sdc $(VIEWS_DIR)/sdc/$(DESIGN)_$*.sdc $(VIEWS_WORK_DIR)/$*_model.sdc \
+	  $(CLK_PERIOD_PS) $(VIEWS_WORK_DIR)/$*_arrival.tcl $(VIEW_SDC_HELPER)
 
 # Timing read-back, copies and manifest
 views: $(addprefix view-,$(VIEW_TIMING))
@@ -74,7 +93,7 @@ views: $(addprefix view-,$(VIEW_TIMING))
 	  done; \
 	  for suffix in .gds .v .spef; do view $(VIEWS_DIR)/$(DESIGN)$$suffix "copy of $(FINAL_DIR)/$(DESIGN)$$suffix"; done; \
 	  for mode in $(VIEW_MODES); do \
-	    view $(VIEWS_DIR)/sdc/$(DESIGN)_$$mode.sdc "constraints/$$mode.sdc with the files it sources inlined"; \
+	    view $(VIEWS_DIR)/sdc/$(DESIGN)_$$mode.sdc "constraints/$$mode.sdc with the files it sources inlined, clk at $(CLK_PERIOD_PS) ps and the mean-arrival options of $(FINAL_DIR)/$(DESIGN).def"; \
 	  done; \
 	} > $(VIEWS_DIR)/$(DESIGN).manifest
 	@$(call need_views,$(VIEWS_DIR)/$(DESIGN).manifest) || { echo "views: FAIL"; exit 1; }
@@ -83,8 +102,8 @@ views: $(addprefix view-,$(VIEW_TIMING))
 # Write each timing view in a session of its own, with one corner loaded
 # The writer leaves the derates out of the output and clock tree delays and counts each output's load with its own
 # net, so flow/views_model.py derates them and indexes the loads from the pin.
-$(addprefix view-,$(VIEW_TIMING)): view-%: views-abstract
-	$(call run_stage,7_2_timing_$*,$(VIEW_INPUTS) $(VIEW_SPEF_$(word 2,$(subst _, ,$*))) $(KIT_LIBS) $(VIEWS_WORK_DIR)/$(word 1,$(subst _, ,$*))_model.sdc $(SIGNOFF_DIR)/sdc.tcl $(PLATFORM_DIR)/setRC.tcl flow/views_model.py,$(PNR_VERSION),\
+$(addprefix view-,$(VIEW_TIMING)): view-%: views-abstract views-sdc
+	$(call run_stage,7_2_timing_$*,$(VIEW_INPUTS) $(VIEW_SPEF_$(word 2,$(subst _, ,$*))) $(KIT_LIBS) $(VIEWS_WORK_DIR)/$(word 1,$(subst _, ,$*))_model.sdc $(PLATFORM_DIR)/setRC.tcl flow/views_model.py,$(PNR_VERSION),\
 	  $(VIEWS_DIR)/$(DESIGN)_$*.lib,\
 	  VIEW_STEP=timing VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_SPEF=$(VIEW_SPEF_$(word 2,$(subst _, ,$*))) $(VIEWS_PNR_RUN) flow/views.tcl \
 	  && python3 flow/views_model.py $(VIEWS_DIR)/$(DESIGN)_$*.lib $(VIEWS_WORK_DIR)/$(word 1,$(subst _, ,$*))_model.sdc)
@@ -116,13 +135,55 @@ views-bad: views
 	@echo 'set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]' > $(VIEWS_WORK_DIR)/bad/driver.tcl
 	@echo 'source $(abspath $(VIEWS_WORK_DIR))/bad/driver.tcl' > $(VIEWS_WORK_DIR)/bad/mode.sdc
 	@if tclsh flow/views_sdc.tcl $(VIEWS_WORK_DIR)/bad/mode.sdc $(VIEWS_WORK_DIR)/bad/handoff.sdc $(VIEWS_WORK_DIR)/bad/model.sdc \
-	  > $(LOG_DIR)/views_bad_driver.log 2>&1; then \
-	  echo "views-bad: the model constraints kept a driving cell from a sourced file"; exit 1; \
-	elif ! grep -q "sets a driving cell that the model copy can't drop" $(LOG_DIR)/views_bad_driver.log; then \
-	  tail -n 5 $(LOG_DIR)/views_bad_driver.log; echo "views-bad: the model constraints failed for another reason"; exit 1; \
+	  $(CLK_PERIOD_PS) $(VIEWS_WORK_DIR)/func_arrival.tcl $(VIEW_SDC_HELPER) > $(LOG_DIR)/views_bad_driver.log 2>&1; then \
+	  echo "views-bad: the hand-off constraints kept a sourced file with a driving cell"; exit 1; \
+	elif ! grep -q "which the hand-off would need beside it" $(LOG_DIR)/views_bad_driver.log; then \
+	  tail -n 5 $(LOG_DIR)/views_bad_driver.log; echo "views-bad: the mode constraints failed for another reason"; exit 1; \
 	fi
+	@if tclsh flow/views_sdc.tcl $(VIEWS_SDC_CASES)/environment.sdc $(VIEWS_WORK_DIR)/bad/environment.sdc \
+	  $(VIEWS_WORK_DIR)/bad/environment_model.sdc $(CLK_PERIOD_PS) $(VIEWS_WORK_DIR)/func_arrival.tcl $(VIEW_SDC_HELPER) \
+	  > $(LOG_DIR)/views_bad_environment.log 2>&1; then \
+	  echo "views-bad: the hand-off constraints kept a test of the environment"; exit 1; \
+	elif ! grep -q "reads the environment" $(LOG_DIR)/views_bad_environment.log; then \
+	  tail -n 5 $(LOG_DIR)/views_bad_environment.log; echo "views-bad: the mode constraints failed for another reason"; exit 1; \
+	fi
+	@mkdir -p $(HANDOFF_DIR)/bad
+	@for name in $(HANDOFF_BAD_CASES); do \
+	  expected=$$(python3 $(VIEWS_SDC_CASES)/bad_handoff.py --case $$name --period $(HANDOFF_BAD_PERIOD) \
+	    $(VIEWS_DIR)/sdc/$(DESIGN)_func.sdc $(HANDOFF_DIR)/bad/$(DESIGN)_func_$$name.sdc) || exit 1; \
+	  if $(HANDOFF_CHECK) --mode func --sdc $(HANDOFF_DIR)/bad/$(DESIGN)_func_$$name.sdc --drivers $(HANDOFF_DRIVER) \
+	    --work $(HANDOFF_DIR)/bad > $(LOG_DIR)/views_bad_handoff_$$name.log 2>&1; then \
+	    echo "views-bad: the hand-off check passed $(HANDOFF_DIR)/bad/$(DESIGN)_func_$$name.sdc"; exit 1; \
+	  elif ! grep -q -F -- "$$expected" $(LOG_DIR)/views_bad_handoff_$$name.log; then \
+	    tail -n 5 $(LOG_DIR)/views_bad_handoff_$$name.log; echo "views-bad: the hand-off check failed on $$name for another reason"; exit 1; \
+	  fi; \
+	  grep -m 1 -F -- "$$expected" $(LOG_DIR)/views_bad_handoff_$$name.log; \
+	done
 	@echo "views-bad: the read-backs refuse an abstract without its pins and a truncated timing view, the check an empty view,"
-	@echo "views-bad: the corner check a fast view with the slow clock-to-output, and the model constraints a driver they can't drop"
+	@echo "views-bad: the corner check a fast view with the slow clock-to-output, the mode constraints a file sourced by its"
+	@echo "views-bad: own path and a test of the environment, and the hand-off check a source line, the clk period of"
+	@echo "views-bad: $(HANDOFF_BAD_PERIOD) ps, the CLK_PERIOD_PS test and a proc that the file does not define"
+
+# Hand-off constraints as the chip team reads them: the timer alone on the hand-off netlist, without CLK_PERIOD_PS
+# and with the sign-off install out of reach, held to the part's clock periods, port delays, bounds and drivers.
+# The model copies follow the same rules without their drivers.
+HANDOFF_DIR     := $(VIEWS_WORK_DIR)/handoff
+HANDOFF_DRIVER  := BUFx4_ASAP7_75t_R
+HANDOFF_CHECK    = env -u CLK_PERIOD_PS python3 flow/views_handoff.py --netlist $(VIEWS_DIR)/$(DESIGN).v \
+	--design-json $(DESIGN_JSON) --hide $(SIGNOFF_DIR) --references pins
+
+# Bad cases: edits of the func hand-off file, each of which tests/cases/views_sdc/bad_handoff.py makes and names the
+# message that the check must give. The period case takes the other part's clk period.
+VIEWS_SDC_CASES    := tests/cases/views_sdc
+HANDOFF_BAD_PERIOD := $(if $(filter 1176,$(CLK_PERIOD_PS)),1000,1176)
+HANDOFF_BAD_CASES  := source period environment undefined
+
+.PHONY: views-handoff $(addprefix views-handoff-,$(VIEW_MODES))
+views-handoff: $(addprefix views-handoff-,$(VIEW_MODES))
+
+$(addprefix views-handoff-,$(VIEW_MODES)): views-handoff-%: views
+	@$(HANDOFF_CHECK) --mode $* --sdc $(VIEWS_DIR)/sdc/$(DESIGN)_$*.sdc --drivers $(HANDOFF_DRIVER) --work $(HANDOFF_DIR)
+	@$(HANDOFF_CHECK) --mode $* --sdc $(VIEWS_WORK_DIR)/$*_model.sdc --drivers none --work $(HANDOFF_DIR)
 
 
 # Integration check: a top with registers on every port, timed through each view and compared port by port with the
@@ -161,13 +222,13 @@ $(addprefix views-flat-,$(VIEW_TIMING)): views-flat-%:
 	  VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) CHECK_SPEF=$(CHECK_SPEF_$(word 2,$(subst _, ,$*))) \
 	  CHECK_OUTPUT=$(CHECK_DIR)/flat_$*.tsv CHECK_KIT=$(CHECK_DIR)/kit_$* sta -no_init -no_splash -exit -threads $(VIEWS_THREADS) flow/views_flat.tcl)
 
-# Build the top from the abstract and time it with each view: (1) view name, (2) view file, (3) output folder,
-# (4) folder of the flat timing, the check's own by default
+# Build the top from the abstract and time it with each view and the hand-off constraints, which it reads without
+# CLK_PERIOD_PS: (1) view name, (2) view file, (3) output folder, (4) folder of the flat timing, the check's own by default
 define time_top
 	VIEW_MODE=$(word 1,$(subst _, ,$(1))) VIEW_CORNER=$(word 2,$(subst _, ,$(1))) CHECK_VIEW=$(2) \
 	  CHECK_LEF=$(VIEWS_DIR)/$(DESIGN).lef CHECK_SDC=$(VIEWS_DIR)/sdc/$(DESIGN)_$(word 1,$(subst _, ,$(1))).sdc \
 	  CHECK_FLAT=$(or $(4),$(CHECK_DIR))/flat_$(1).tsv CHECK_TOP_DIR=$(CHECK_DIR)/top CHECK_OUTPUT=$(3)/top_$(1).tsv \
-	  $(OPENROAD) -exit -no_splash -no_init -threads $(VIEWS_THREADS) $(CHECK_TOP)/top.tcl > $(3)/top_$(1).log 2>&1 \
+	  env -u CLK_PERIOD_PS $(OPENROAD) -exit -no_splash -no_init -threads $(VIEWS_THREADS) $(CHECK_TOP)/top.tcl > $(3)/top_$(1).log 2>&1 \
 	  || { tail -n 15 $(3)/top_$(1).log; echo "views-check: FAIL, see $(3)/top_$(1).log"; exit 1; }; \
 	  grep '^views-check: ' $(3)/top_$(1).log | tail -n 1
 endef
@@ -182,7 +243,7 @@ views-check-top: views-abstract
 $(addprefix views-top-,$(VIEW_TIMING)): views-top-%: views views-check-top views-flat-%
 	@$(call time_top,$*,$(VIEWS_DIR)/$(DESIGN)_$*.lib,$(CHECK_DIR))
 
-views-check: $(addprefix views-top-,$(VIEW_TIMING)) views-check-signoff
+views-check: views-handoff $(addprefix views-top-,$(VIEW_TIMING)) views-check-signoff
 	@python3 flow/views_notes.py --lef $(VIEWS_DIR)/$(DESIGN).lef --macro $(DESIGN) --power signoff/$(DESIGN).power.toml \
 	  --bump-pitch $(BUMP_PITCH) --check-dir $(CHECK_DIR)
 	@python3 flow/views_compare.py --flat-dir $(CHECK_DIR) --top-dir $(CHECK_DIR) --views $(VIEW_TIMING) \

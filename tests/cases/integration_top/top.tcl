@@ -36,7 +36,6 @@ interp eval $recorder {
     proc all_clocks {} { list clocks * }
     proc all_inputs {} { list ports * }
     proc get_lib_cells {patterns} { list lib_cells $patterns }
-    proc at_mean_arrival {clock} { list -clock $clock }
     proc options {arguments} {
         set found {}
         set words {}
@@ -63,7 +62,7 @@ interp eval $recorder {
         proc $command {args} "record $command {*}\[options \$args\]"
     }
     rename source read_file
-    proc source {path} { record source $path }
+    proc source {path} { error "views-check: the hand-off constraints source $path" }
 }
 interp eval $recorder [list read_file $block_sdc]
 set records [interp eval $recorder {set records}]
@@ -85,13 +84,17 @@ proc matches {objects port} {
 
 # Read the reference arrivals, the input drivers' delays and the sides that the flat block times at each port
 set reference {}
+set reference_pin {}
 set flat_driver {}
 set flat_timed {}
 set file [open $flat]
 foreach line [split [read -nonewline $file] \n] {
     set fields [split $line \t]
     switch [lindex $fields 0] {
-        clock { dict set reference [lindex $fields 1] [list [lindex $fields 3] [lindex $fields 4]] }
+        clock {
+            dict set reference [lindex $fields 1] [list [lindex $fields 3] [lindex $fields 4]]
+            dict set reference_pin [lindex $fields 1] [lindex $fields 2]
+        }
         driver { dict set flat_driver [lindex $fields 1] [lrange $fields 2 5] }
         port { if {[lindex $fields 4] ne "none"} { dict set flat_timed [lindex $fields 1] [lindex $fields 3] 1 } }
     }
@@ -243,6 +246,21 @@ foreach line $ports {
     dict set moved $register [list [expr {$target_early}] [expr {$target_late}]]
 }
 puts "views-check: [dict size $moved] port registers clocked to the budgets against the flat block's reference arrivals"
+
+# Name the register that each clock's budgets count from in the hand-off and in the flat timing
+# The hand-off names the register nearest the mean at both corners and the flat timing the one nearest at its own
+# corner, so the two can differ.
+set handoff_pin {}
+foreach item $records {
+    lassign $item command options words
+    if {$command in {set_input_delay set_output_delay} && [dict exists $options -clock]} {
+        set pin [expr {[dict exists $options -reference_pin] ? [dict get $options -reference_pin] : "the clock edge"}]
+        dict set handoff_pin [dict get $options -clock] $pin
+    }
+}
+dict for {clock pin} $handoff_pin {
+    puts "views-check: $clock budgets count from $pin in $block_sdc and from [dict get $reference_pin $clock] in $flat"
+}
 
 # Give each driver the delay and slew that it has into the routed port, and record its delay into the view's pin
 # The view lumps a pin's net into one capacitance, so a driver reads slower into it than into the routed net;
