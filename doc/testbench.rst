@@ -6,8 +6,10 @@ alone. A host model (``tb/kvs_host.sv``) offers requests, takes responses and
 compares each one with the reference model, a ring controller model
 (``tb/kvs_ring_controller.sv``) reads and writes the registers over the
 control ring, and a TAP driver (``tb/kvs_tap_driver.sv``) runs BIST and reads
-its records. Both design files name the same 12 runs, one test each
-(``+test=NAME``), and the bench takes the period of ``clk`` from
+its records. Both design files name the same 12 runs (``+test=NAME``), the
+sign-off's most. Each is one test, except ``bist_reset``, which goes on with
+the tests ``bist_ingress`` and ``bist_status``, each from a fresh power-up
+(``+test=bist_ingress`` and ``+test=bist_status`` run them alone). The bench takes the period of ``clk`` from
 ``+period_ns``: 1.176 ns for ``kvs_slice`` and 1.000 ns for ``kvs_slice_1g``.
 
 You run the bench in two ways. The sign-off builds it with Verilator (``signoff
@@ -25,7 +27,7 @@ keeps one phase against ``clk`` for the whole run. At 1.176 ns the ring clock
 is 2 ps short of 4.25 core cycles, so it shows four phases that move by 8 ps
 every four ring cycles, and TCK moves by 8 ps a cycle.
 
-Five runs give both clocks a period a few picoseconds off, so that their
+Seven runs give both clocks a period a few picoseconds off, so that their
 phase against ``clk`` walks through the whole core period:
 
 =============  ==============  ==========================  ==========================
@@ -36,9 +38,9 @@ TCK            20.064 ns       72 ps every TCK cycle       64 ps every TCK cycle
 =============  ==============  ==========================  ==========================
 
 The walking runs are ``ring``, ``reset_ring``, ``tap``, ``bist_reset`` and
-``mbist_fault``. The others keep 5 ns and 20 ns, since ``workload`` and
-``mbist_all`` give the figures of the sign-off (throughput, and the March
-window of the power check).
+``mbist_fault``. The others keep 5 ns
+and 20 ns, since ``workload`` and ``mbist_all`` give the figures of the
+sign-off (throughput, and the March window of the power check).
 
 A walking clock has half periods of an even number of picoseconds and starts
 on an odd one. Every ``clk`` edge falls on an even picosecond in both parts
@@ -230,12 +232,105 @@ invariant-watch-bad`` applies the five cases of
 run must fail on its own line. ``make property-proof`` proves the first four
 conditions on the RTL (run 57).
 
+BIST entry
+----------
+
+The ``bist_ingress`` test checks that a request taken while a BIST start comes
+in is served on the table as it stood before the run. Key K is stored in way 3
+of its bucket with slot 919, behind three other keys of the bucket. The bench
+then starts BIST through the TAP with all 12 macros in the mask and offers one
+request, first on a chosen core edge. Six starts carry a get of K and six more
+a set of K.
+
+E1 is the last core edge that samples ``req_ready`` high before the BIST gap.
+The run offers each request first on one edge from E1 - 3 to E1 + 2, and fails
+unless it reached all six edges with both opcodes. It finds E1 at the ports, so
+it needs no signal inside the slice. In RTL simulation E1 is the fourth core
+edge after the TCK edge that applies the start.
+
+==================  ==============================================================
+First offered on    Response due
+==================  ==============================================================
+E1 - 3 to E1        taken on that edge and answered from the table before BIST,
+                    a get as hit and a set as stored with ``slot_valid`` 1, both
+                    with slot 919 and way 3 (and the get with K's metadata)
+E1 + 1, E1 + 2      taken on the first edge that sees ``req_ready`` high after the
+                    bucket clear, with no response before it, and answered from
+                    an empty table, a get as miss and a set as stored in way 0
+                    with ``slot_valid`` 0
+==================  ==============================================================
+
+After each start a get of K must miss, and the bench stores K again. At the
+end the run reads STATUS and compares every counter with the model.
+
+To put the start after a chosen core edge, the bench stops TCK and starts it
+again a quarter core cycle and a picosecond after that edge. The host holds
+its queue until the cycle before the edge on which the request is due
+(``release_cycle``). With ``+verilator+seed+1`` the run takes 12 BIST starts in
+both parts.
+
+With ``rtl/kvs_core.sv`` of 275814b, whose ``drained`` leaves out a transfer in
+the same cycle, the get on E1 fails in both parts::
+
+   BENCH FAIL host: response 22 mismatch
+     expected tag=22 op=0 status=hit sv=1 slot=919 way=3 ...
+     seen     tag=22 op=0 status=miss sv=0 slot=0 way=0 ...
+
+In a copy of the run that sweeps the sets first, the set on E1 came back
+stored with ``slot_valid`` 0, slot 0 and way 0 (850 MHz part).
+
+BIST end in STATUS
+------------------
+
+The ``bist_status`` test reads STATUS over the ring in every core cycle from the
+one before done rises to the first with ``req_ready`` high again, 260 cycles
+in all. Cycle 0 is the cycle in which done rises, and the bench places it
+``DONE_TO_READY`` (259) core edges before the first edge that samples
+``req_ready`` high. Every odd run has a stuck cell in B1 (macro 9, row 0x33,
+bit 5 at 1), so that failed reads 1 after it.
+
+===========  ==================================================================
+Cycle        STATUS
+===========  ==================================================================
+-1           0x04 (busy)
+0 to 256     0x0A, or 0x1A after a run with the stuck cell
+257, 258     0x09, or 0x19 after a run with the stuck cell (``req_ready`` rises
+             on the edge that ends cycle 257)
+===========  ==================================================================
+
+The bench takes the cycle of each read's access from the ring timing. A read
+sent on ring edge m is taken by the node on m + 1, which raises its request
+on m + 2. After the two-flop synchronizer the bridge reads STATUS in the cycle
+after the third core edge from there. The acknowledge rises two core edges
+later, and the response reaches the controller four ring edges after the first
+ring edge that samples it. Every edge time is a whole number of picoseconds,
+so the bench computes these edges exactly, and it fails when a response comes
+on any other ring edge. Both clocks walk, so no ring or TCK edge meets a
+``clk`` edge, where their order would be up to the simulator.
+
+One access takes seven or eight ring cycles, so a BIST run covers at most
+eight cycles of the window. Before each run the bench plans the ring edges of
+its reads to cover the most cycles still open, and picks the next start among
+eight core edges so that the next run covers the most. That start is scanned
+in while the window is read, and it is applied at least 260 core edges after
+done. After each run the bench prints the cycles it read and the count
+covered. The run fails on a wrong value, and when 60 runs leave a cycle of
+the window unread. With ``+verilator+seed+1`` it took 34 BIST runs at
+1.176 ns and 39 at 1.000 ns, with one read for each cycle.
+
+With ``rtl/kvs_core.sv`` of 275814b the run fails on its first read of cycle 0,
+at 1.176 ns with::
+
+   BENCH FAIL bist_status: run 2: STATUS read in core cycle 0 after done reads 0x09, expected 0x0a
+
+and at 1.000 ns on a run with the stuck cell (0x19, expected 0x1a).
+
 Counter carry
 -------------
 
 The counters carry into their high half only after 2^20 events, which the
-twelve runs don't reach in their time. The test ``counter_carry``, which no
-design file names, sends 2^20 - 1 deletes of length 0 and checks the delete
+design files' runs don't reach in their time. The test ``counter_carry``,
+which no design file names, sends 2^20 - 1 deletes of length 0 and checks the delete
 and error counters parked there and one delete later, stalls past the carry
 of both stall counters, and clears them with a CONTROL write under a stall.
 ``make counter-carry`` runs it in the simulator in 2.1 million cycles, and
@@ -245,8 +340,8 @@ of both stall counters, and clears them with a CONTROL write under a stall.
 Run time
 --------
 
-All 12 runs must take under 40 s together. The sign-off's figure
-``rtl_simulation_s`` (the runs' wall time, on a machine whose load from
+All runs of a design file must take under 40 s together. The sign-off's
+figure ``rtl_simulation_s`` (the runs' wall time, on a machine whose load from
 other jobs moves it by a quarter or more) was:
 
 =================  ================  ===================
@@ -262,3 +357,11 @@ and by 2.9% in the grade (169.2 to 174.0 billion). The ``tap`` run grew most,
 by 35% and 31%, for the cut start pulses, then ``ring`` by 8.3% and 6.5% for
 the 16 clears, and ``reset_ring`` by 2.6% and 2.1%. The others moved by
 under 1%.
+
+The tests ``bist_ingress`` and ``bist_status`` add a quarter to the count. On
+the sign-off's Verilator build of this release (``+verilator+seed+1``), the
+12 runs without them take 186.9 billion instructions in the 850 MHz part and 198.3
+billion in the grade. ``bist_ingress`` adds 14.2 and 14.0 billion, and
+``bist_status`` 32.9 and 36.7 billion, which is 25% more in both parts. Almost
+all of it is the 2,572 cycles of each BIST run (12 in ``bist_ingress``, 34 and
+39 in ``bist_status``), so a shorter run needs fewer BIST starts.

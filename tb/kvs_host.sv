@@ -31,6 +31,8 @@ module kvs_host
   kvs_request_t send_queue[$];
   int           send_expect[$];
   bit           queue_held = 0;
+  // The queue also waits for this cycle count, so that its next request first reaches the port on the edge after it
+  longint       release_cycle = 0;
   bit           offer_valid = 0;
   kvs_request_t offer = '0;
   int           offer_expect = -1;
@@ -43,6 +45,7 @@ module kvs_host
   longint unsigned seen_counter[COUNTERS];
   longint accepted = 0;
   longint responded = 0;
+  kvs_response_t last_response = '0;
   longint cycles = 0;
   int     quiet_cycles = 0;
   int     same_macro_replaces = 0;
@@ -252,7 +255,7 @@ module kvs_host
   // Drive the request and response ready on the falling edge
   always @(negedge clk) begin
     if (!offer_valid) begin
-      if (send_queue.size() != 0 && !queue_held) begin
+      if (send_queue.size() != 0 && !queue_held && cycles >= release_cycle) begin
         offer = send_queue.pop_front();
         offer_expect = send_expect.pop_front();
         offer_valid = 1;
@@ -437,6 +440,7 @@ module kvs_host
                        responded, request.opcode, request.key_len, request.slot, request.key,
                        response_text(expected), response_text(seen)));
       release_slots(request, expected);
+      last_response = seen;
       responded++;
       quiet_cycles = 0;
     end

@@ -127,7 +127,8 @@ module kvs_slice_tb;
   function automatic bit run_walks_clocks();
     string name = "workload";
     void'($value$plusargs("test=%s", name));
-    return !$test$plusargs("lock_clocks") && name inside {"ring", "reset_ring", "tap", "bist_reset", "mbist_fault"};
+    return !$test$plusargs("lock_clocks") && name inside {"ring", "reset_ring", "tap", "bist_reset", "mbist_fault",
+                                                             "bist_ingress", "bist_status"};
   endfunction
 
   function automatic real run_period_ns(real own_ns, real walking_ns);
@@ -313,6 +314,20 @@ module kvs_slice_tb;
       ready_low_run = 0;
     end
   end
+
+  // Port events by core edge
+  longint core_edges = 0;
+  longint ready_high_edge = 0;
+  int     ready_low_edges = 0;
+  longint bist_entry_edge = 0;
+  longint bist_exit_edge = 0;
+  int     bist_gaps = 0;
+  longint offer_edge = 0;
+  longint take_edge = 0;
+  longint response_edge = 0;
+  longint response_edge_at_take = 0;
+  bit     valid_last = 0;
+  bit     taken_last = 0;
 
   function automatic void fail(string text);
     $display("BENCH FAIL %s: %s (at %0.3f ns)", test, text, $realtime);
@@ -2206,6 +2221,400 @@ module kvs_slice_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // BIST entry and exit, timed on core edges
+
+  localparam int SLOT_OF_K = 919;
+  localparam int ENTRY_FIRST = -3;
+  localparam int ENTRY_LAST = 2;
+  localparam int ENTRY_OFFSETS = ENTRY_LAST - ENTRY_FIRST + 1;
+  localparam int STATUS_FIRST = -1;
+  localparam int STATUS_LAST = DONE_TO_READY - 1;
+  localparam int STATUS_CYCLES = STATUS_LAST - STATUS_FIRST + 1;
+  localparam int STATUS_RUNS_MAX = 60;
+
+  // Edge times in picoseconds. Every half period of clk, ring_clk and TCK is a whole number of picoseconds, so
+  // core edge k rises at (2k - 1) half periods and ring edge m at the first ring edge plus m periods. The count of
+  // core edges can hold one more at time 0, where clk takes its first value, so its offset is noted once.
+  longint ring_first_ps = longint'(ring_start_ns() * 1000.0);
+  longint core_edge_base = -1;
+
+  // Take $realtime into a variable first, since inside an expression Verilator reads it in whole time units
+  function automatic longint now_ps();
+    realtime at = $realtime;
+    return longint'(at * 1000.0);
+  endfunction
+
+  function automatic longint core_half_ps();
+    return longint'(clk_period_ns * 500.0);
+  endfunction
+
+  function automatic longint core_edge_ps(longint core_edge);
+    return (2 * (core_edge - core_edge_base) - 1) * core_half_ps();
+  endfunction
+
+  function automatic longint core_edges_until(longint at_ps);
+    return (at_ps + core_half_ps()) / (2 * core_half_ps()) + core_edge_base;
+  endfunction
+
+  // Check the core edge count against the clock, between edges
+  function automatic void check_core_edges();
+    longint base = core_edges - (now_ps() + core_half_ps()) / (2 * core_half_ps());
+    if (core_edge_base < 0) core_edge_base = base;
+    if (base != core_edge_base || host.cycles != core_edges)
+      fail($sformatf("%0d core edges seen by the bench and %0d by the host at %0d ps, with core edge %0d at %0d ps",
+                     core_edges, host.cycles, now_ps(), core_edges, core_edge_ps(core_edges)));
+  endfunction
+
+  function automatic longint ring_edge_ps(longint ring_edge);
+    return ring_first_ps + ring_edge * 2 * longint'(ring_period_ns * 500.0);
+  endfunction
+
+  function automatic longint ring_edge_after(longint at_ps);
+    return (at_ps - ring_first_ps) / (2 * longint'(ring_period_ns * 500.0)) + 1;
+  endfunction
+
+  // Time from a core edge to the start's Update-DR edge after a TCK restart. TCK restarts a quarter core cycle and a
+  // picosecond after the core edge, idles one cycle in Run-Test/Idle, then runs the 21 edges of the scan.
+  function automatic longint start_lead_ps();
+    return longint'(clk_period_ns * 250.0) + 1 + (2 * CTRL_UPDATE_EDGES + 1) * longint'(tck_period_ns * 500.0);
+  endfunction
+
+  // Core edges a start needs, with a TCK cycle to stop the clock
+  function automatic longint start_lead_edges();
+    return (start_lead_ps() + longint'(tck_period_ns * 1000.0)) / (2 * core_half_ps()) + 4;
+  endfunction
+
+  // Start BIST between core edge start_edge and the next one.
+  // TCK is stopped and started again after a chosen core edge, since a running TCK at 1.000 ns keeps nearly one
+  // phase against the ring clock and would reach few of the core cycles around done.
+  task automatic bist_start_after(longint start_edge, bit [11:0] mask);
+    longint restart_edge = start_edge - start_lead_ps() / (2 * core_half_ps());
+    bit [255:0] out;
+    if (tap.running) begin
+      tap.running = 0;
+      @(negedge tck);
+    end else begin
+      @(negedge clk);
+    end
+    check_core_edges();
+    if (restart_edge <= core_edges)
+      fail($sformatf("BIST start after core edge %0d asked at core edge %0d", start_edge, core_edges));
+    repeat (restart_edge - core_edges) @(posedge clk);
+    #(clk_period_ns / 4 + 0.001);
+    tap.running = 1;
+    host.bist_pending = 1;
+    tap.shift_dr({243'd0, mask, 1'b1}, 16, out);
+    if (core_edges_until(longint'(tap.update_time * 1000.0)) != start_edge)
+      fail($sformatf("BIST start applied after core edge %0d, meant after %0d",
+                     core_edges_until(longint'(tap.update_time * 1000.0)), start_edge));
+  endtask
+
+  // Store K in way 3 with slot 919, behind three keys of its bucket
+  task automatic store_way_three(bit [255:0] key, bit [5:0] key_len, bit [255:0] others[3], bit [5:0] other_len[3]);
+    bit [31:0] crc = crc_of(key, key_len);
+    for (int i = 0; i < 3; i++) push_set(others[i], other_len[i], ST_STORED);
+    if (!host.take_slot(SLOT_OF_K)) fail("slot 919 not free");
+    push_set_at(key, key_len, SLOT_OF_K, ST_STORED);
+    host.wait_drained(16);
+    if (host.model.candidate_way(bucket_of(crc), hash_tag_of(crc), key_len) != 3 ||
+        host.model.slot_of(key, key_len) != SLOT_OF_K)
+      fail("K not stored in way 3 with slot 919");
+  endtask
+
+  function automatic string entry_edge_name(int offset);
+    if (offset == 0) return "E1";
+    return $sformatf("E1%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  // One BIST start with a get or a set of K first offered on a chosen core edge after the start edge.
+  // E1 is the last core edge that saw req_ready high before BIST, and offset the offer's edge against it.
+  task automatic entry_round(bit is_set, int after_start, bit [255:0] key, bit [5:0] key_len,
+                             output int offset, output int entry_lag);
+    longint start_edge = core_edges + start_lead_edges();
+    int gaps = bist_gaps;
+    kvs_response_t seen;
+    string name = is_set ? "set" : "get";
+    string outcome;
+    host.release_cycle = start_edge + after_start - 1;
+    if (is_set) push_set(key, key_len);
+    else push_get(key, key_len);
+    bist_start_after(start_edge, ALL_MACROS);
+    while (bist_gaps == gaps || host.pending() != 0) @(posedge clk);
+    @(negedge clk);
+    host.release_cycle = 0;
+    offset = int'(offer_edge - bist_entry_edge);
+    entry_lag = int'(bist_entry_edge - start_edge);
+    seen = host.last_response;
+
+    // Check the answer from the table before BIST up to E1, and from the cleared table after it
+    if (offset <= 0) begin
+      if (take_edge != offer_edge)
+        fail($sformatf("%s offered on %s with req_ready high not taken", name, entry_edge_name(offset)));
+      if (seen.status != (is_set ? ST_STORED : ST_HIT) || !seen.slot_valid || seen.slot != 10'(SLOT_OF_K) ||
+          seen.way != 2'd3)
+        fail($sformatf("%s of K taken on %s answered %s, not as from way 3 and slot 919", name, entry_edge_name(offset),
+                       response_text(seen)));
+      outcome = $sformatf("taken on it, %s slot %0d way %0d", status_name(seen.status), seen.slot, seen.way);
+    end else begin
+      if (take_edge != bist_exit_edge || response_edge_at_take >= offer_edge)
+        fail($sformatf("%s offered on %s taken on core edge %0d with req_ready back on %0d, last response on %0d",
+                       name, entry_edge_name(offset), take_edge, bist_exit_edge, response_edge_at_take));
+      if (seen.status != (is_set ? ST_STORED : ST_MISS) || seen.slot_valid || seen.way != 2'd0)
+        fail($sformatf("%s of K taken after BIST answered %s, not as from an empty table", name, response_text(seen)));
+      outcome = $sformatf("taken %0d core edges later once req_ready rose, %s", take_edge - offer_edge,
+                          status_name(seen.status));
+    end
+    $display("%s first offered on %s, core edge %0d after the start: %s", name, entry_edge_name(offset), after_start,
+             outcome);
+
+    // Check the table empty and leave it so
+    if (host.bist_pending) host.bist_settled();
+    if (offset <= 0) push_get(key, key_len, ST_MISS);
+    else if (is_set) push_delete(key, key_len, ST_DELETED);
+    host.wait_drained();
+    host.free_all_slots();
+  endtask
+
+  // Get and set of a stored key on each core edge from E1 - 3 to E1 + 2, one per BIST start
+  task automatic test_bist_ingress();
+    bit [255:0] key;
+    bit [5:0] key_len;
+    bit [255:0] others[3];
+    bit [5:0] other_len[3];
+    bit [31:0] crc;
+    bit [3:0] captured;
+    longint unsigned lock_wait;
+    int entry_lag = 4;
+    power_up();
+    tap_start();
+    tap.shift_ir(IR_BIST_CTRL, captured);
+
+    // Pick K and three keys of its bucket, no two with one tag and length
+    random_key(key, key_len);
+    crc = crc_of(key, key_len);
+    for (int i = 0; i < 3; i++) begin
+      bit [31:0] other_crc;
+      bit clash;
+      do begin
+        key_in_bucket(int'(crc & 32'h3FF), others[i], other_len[i]);
+        other_crc = crc_of(others[i], other_len[i]);
+        clash = other_len[i] == key_len && other_crc[31:16] == crc[31:16];
+        for (int j = 0; j < i; j++)
+          if (other_len[i] == other_len[j] && other_crc[31:16] == crc_of(others[j], other_len[j]) >> 16) clash = 1;
+      end while (clash);
+    end
+
+    for (int is_set = 0; is_set < 2; is_set++) begin
+      bit [ENTRY_OFFSETS-1:0] seen = '0;
+      int rounds = 0;
+      $display("phase: a %s of K in way 3, slot 919, first offered on each core edge from %s to %s",
+               is_set ? "set" : "get", entry_edge_name(ENTRY_FIRST), entry_edge_name(ENTRY_LAST));
+      while (!(&seen)) begin
+        int wanted = ENTRY_FIRST;
+        int offset;
+        while (seen[wanted - ENTRY_FIRST]) wanted++;
+        store_way_three(key, key_len, others, other_len);
+        entry_round(1'(is_set), wanted + entry_lag, key, key_len, offset, entry_lag);
+        if (offset >= ENTRY_FIRST && offset <= ENTRY_LAST) seen[offset - ENTRY_FIRST] = 1;
+        rounds++;
+        if (rounds > 2 * ENTRY_OFFSETS)
+          fail($sformatf("core edges %s to %s not all reached in %0d BIST starts", entry_edge_name(ENTRY_FIRST),
+                         entry_edge_name(ENTRY_LAST), rounds));
+      end
+      $display("%s: %0d core edges reached in %0d BIST starts, E1 the core edge %0d after the start",
+               is_set ? "set" : "get", ENTRY_OFFSETS, rounds, entry_lag);
+    end
+
+    $display("phase: STATUS and the counters after the BIST starts");
+    expect_register(REG_STATUS, STATUS_SERVING | STATUS_BIST_DONE);
+    check_counters("after the BIST starts", lock_wait);
+  endtask
+
+  // Access cycle and response edge of a STATUS read sent on ring edge m.
+  // The node takes the read on edge m + 1 and raises its request on m + 2. After the two-flop synchronizer the bridge
+  // reads STATUS in the cycle after the third core edge from there. The acknowledge rises two core edges later, and
+  // the response reaches the controller four ring edges after the first ring edge that samples it. The next read
+  // can be sent on that edge.
+  function automatic void status_read_timing(longint send_edge, output longint access, output longint response_edge);
+    access = core_edges_until(ring_edge_ps(send_edge + 2)) + 3;
+    response_edge = ring_edge_after(core_edge_ps(access + 2)) + 4;
+  endfunction
+
+  // Plan the reads of one run for the most window cycles not yet covered.
+  // Between plans of as many reads, the one with the earlier cycles wins, which leaves fewer runs at the end with a
+  // read or two.
+  function automatic int plan_status_reads(longint done_edge, bit [STATUS_CYCLES-1:0] covered, output longint sends[$]);
+    longint first = ring_edge_after(core_edge_ps(done_edge + STATUS_FIRST - 8)) - 2;
+    longint last = ring_edge_after(core_edge_ps(done_edge + STATUS_LAST));
+    int count = int'(last - first) + 1;
+    int best[] = new[count + 1];
+    int next[] = new[count];
+    bit take[] = new[count];
+    sends.delete();
+    best[count] = 0;
+    for (int i = count - 1; i >= 0; i--) begin
+      longint access;
+      longint response_edge;
+      int cycle;
+      status_read_timing(first + i, access, response_edge);
+      cycle = int'(access - done_edge) - STATUS_FIRST;
+      next[i] = int'(response_edge - first);
+      best[i] = best[i + 1];
+      take[i] = 0;
+      if (cycle >= 0 && cycle < STATUS_CYCLES && !covered[cycle]) begin
+        int gain = 10000 + STATUS_LAST - cycle - STATUS_FIRST + (next[i] < count ? best[next[i]] : 0);
+        if (gain >= best[i]) begin
+          best[i] = gain;
+          take[i] = 1;
+        end
+      end
+    end
+    for (int i = 0; i < count; ) begin
+      if (take[i]) begin
+        sends.push_back(first + i);
+        i = next[i];
+      end else begin
+        i++;
+      end
+    end
+    return best[0];
+  endfunction
+
+  // Send the planned reads and check each response's edge
+  task automatic send_status_reads(longint sends[$], output int ids[$], output longint accesses[$]);
+    longint expected_ps[$];
+    ids.delete();
+    accesses.delete();
+    foreach (sends[i]) begin
+      longint access;
+      longint response_edge;
+      while (now_ps() < ring_edge_ps(sends[i])) @(posedge ring_clk);
+      if (now_ps() != ring_edge_ps(sends[i]))
+        fail($sformatf("ring edge at %0d ps, expected at %0d ps", now_ps(), ring_edge_ps(sends[i])));
+      status_read_timing(sends[i], access, response_edge);
+      ids.push_back(ring.issue(0, REG_STATUS));
+      accesses.push_back(access);
+      expected_ps.push_back(ring_edge_ps(response_edge));
+    end
+    foreach (ids[i]) begin
+      bit [31:0] data;
+      bit was_lost;
+      ring.wait_op(ids[i], data, was_lost);
+      if (was_lost) fail("STATUS read lost without a ring reset");
+      if (longint'(ring.op_time[ids[i]] * 1000.0) != expected_ps[i])
+        fail($sformatf("STATUS read of core cycle %0d answered at %0.3f ns, the ring timing gives %0.3f ns",
+                       accesses[i], ring.op_time[ids[i]], real'(expected_ps[i]) / 1000.0));
+    end
+  endtask
+
+  // Plant a stuck cell in B1 for odd runs
+  function automatic void stuck_cell_for(int run);
+    if (run % 2 == 1) kvs_sram_fault_pkg::inject(9, 8'h33, 5, 1);
+    else kvs_sram_fault_pkg::remove();
+  endfunction
+
+  // STATUS read in each core cycle from the one before done to the first with req_ready high
+  task automatic test_bist_status();
+    bit [STATUS_CYCLES-1:0] covered = '0;
+    bit [3:0] captured;
+    longint start_edge;
+    longint done_lag = DONE_CYCLES + 1;
+    int reads = 0;
+    int run = 0;
+    power_up();
+    tap_start();
+    tap.shift_ir(IR_BIST_CTRL, captured);
+    $display("phase: STATUS over the ring around the end of BIST runs, every other run with a stuck cell in B1");
+    start_edge = core_edges + start_lead_edges();
+    bist_start_after(start_edge, ALL_MACROS);
+
+    forever begin
+      longint sends[$];
+      longint unused[$];
+      longint accesses[$];
+      longint done_edge;
+      longint ready_edge;
+      longint next_start = 0;
+      bit [STATUS_CYCLES-1:0] planned = covered;
+      int ids[$];
+      int gaps = bist_gaps;
+      string cycles_text = "";
+
+      // Plan this run's reads and the next run's start
+      void'(plan_status_reads(start_edge + done_lag, covered, sends));
+      foreach (sends[i]) begin
+        longint access;
+        longint response_edge;
+        status_read_timing(sends[i], access, response_edge);
+        planned[int'(access - start_edge - done_lag) - STATUS_FIRST] = 1;
+      end
+      if (run > 0 && !(&planned)) begin
+        int gain = -1;
+        for (int shift = 0; shift < 8; shift++) begin
+          longint candidate = start_edge + done_lag + DONE_TO_READY + 1 + shift;
+          int candidate_gain = plan_status_reads(candidate + done_lag, planned, unused);
+          if (candidate_gain > gain) begin
+            gain = candidate_gain;
+            next_start = candidate;
+          end
+        end
+      end
+
+      // Read this run's window while the next start is scanned in
+      // The stuck cell changes after that start, while the March still writes element 0 and reads nothing.
+      fork
+        send_status_reads(sends, ids, accesses);
+        if (next_start != 0) begin
+          bist_start_after(next_start, ALL_MACROS);
+          stuck_cell_for(run + 1);
+        end
+      join
+      while (bist_gaps == gaps) @(posedge clk);
+      ready_edge = bist_exit_edge;
+      done_edge = ready_edge - DONE_TO_READY;
+      done_lag = done_edge - start_edge;
+      foreach (accesses[i]) begin
+        int cycle = int'(accesses[i] - done_edge);
+        if (cycle >= STATUS_FIRST && cycle <= STATUS_LAST) covered[cycle - STATUS_FIRST] = 1;
+        cycles_text = {cycles_text, $sformatf(" %0d", cycle)};
+      end
+      $display("run %0d: start after core edge %0d, done on %0d, req_ready high from %0d, reads in cycles%s, %0d of %0d",
+               run, start_edge, done_edge, ready_edge - 1, cycles_text, $countones(covered), STATUS_CYCLES);
+
+      // Check each read by its cycle
+      // Busy before done, then clearing until req_ready may rise, then serving, with failed after a stuck cell.
+      foreach (ids[i]) begin
+        bit [31:0] expected;
+        int cycle = int'(accesses[i] - done_edge);
+        if (cycle < 0) expected = STATUS_BIST_BUSY;
+        else expected = STATUS_BIST_DONE | (run % 2 == 1 ? STATUS_BIST_FAILED : 0) |
+                        (accesses[i] >= ready_edge - 2 ? STATUS_SERVING : STATUS_CLEARING);
+        if (ring.op_result[ids[i]] != expected)
+          fail($sformatf("run %0d: STATUS read in core cycle %0d after done reads 0x%02h, expected 0x%02h", run, cycle,
+                         ring.op_result[ids[i]], expected));
+        reads++;
+      end
+      run++;
+      if (&covered) break;
+      if (run >= STATUS_RUNS_MAX)
+        fail($sformatf("%0d of %0d core cycles covered in %0d BIST runs", $countones(covered), STATUS_CYCLES, run));
+
+      // Start the next run if none started in the window
+      if (next_start == 0) begin
+        stuck_cell_for(run);
+        next_start = core_edges + start_lead_edges();
+        bist_start_after(next_start, ALL_MACROS);
+      end
+      start_edge = next_start;
+    end
+    kvs_sram_fault_pkg::remove();
+    $display("STATUS window: %0d of %0d core cycles covered by %0d reads in %0d BIST runs", $countones(covered),
+             STATUS_CYCLES, reads, run);
+    host.wait_drained();
+    host.bist_settled();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Counter carry into the high half, which takes 2^20 events of one counter
 
   localparam longint unsigned LOW_HALF_FULL = 64'h000F_FFFF;
@@ -2319,9 +2728,19 @@ module kvs_slice_tb;
       "reset_ring": test_reset_ring();
       "ring": test_ring();
       "tap": test_tap();
-      "bist_reset": test_bist_reset();
+      // The sign-off takes at most 12 runs, so the hand-over runs around BIST start and end follow the reset sweep
+      // in one run, each from a fresh power-up
+      "bist_reset": begin
+        test_bist_reset();
+        @(negedge clk);
+        test_bist_ingress();
+        @(negedge clk);
+        test_bist_status();
+      end
       "write_buffer": test_write_buffer();
       "scan_bypass": test_scan_bypass();
+      "bist_ingress": test_bist_ingress();
+      "bist_status": test_bist_status();
       "counter_carry": test_counter_carry();
       default: fail("unknown test");
     endcase
@@ -2372,4 +2791,32 @@ module kvs_slice_tb;
       fail($sformatf("trst_n low for %0.3f ns, under %0.0f ns", $realtime - trst_fall_time, TRST_RESET_NS));
   end
 
+  //--------------------------------------------------------------------------
+  // Port events by core edge
+
+  // Note offers, transfers, responses and the edges around each BIST gap of req_ready
+  always @(posedge clk) begin
+    core_edges++;
+    if (req_valid && (!valid_last || taken_last)) offer_edge = core_edges;
+    if (req_valid && req_ready) begin
+      take_edge = core_edges;
+      response_edge_at_take = response_edge;
+    end
+    valid_last = req_valid;
+    taken_last = req_valid && req_ready;
+    if (rsp_valid) response_edge = core_edges;
+    if (req_ready) begin
+      if (ready_low_edges >= MARCH_CYCLES) begin
+        bist_entry_edge = ready_high_edge;
+        bist_exit_edge = core_edges;
+        bist_gaps++;
+      end
+      ready_high_edge = core_edges;
+      ready_low_edges = 0;
+    end else begin
+      ready_low_edges++;
+    end
+  end
+
 endmodule
+
