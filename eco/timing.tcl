@@ -50,7 +50,9 @@ foreach cases [concat [list {}] $repair_case_sets] {
 }
 
 # Repair what setup the swap left, then hold with the delay cells
-repair_timing -setup -setup_margin $eco_setup_margin
+# Pin swaps and rebuilt cones move the pins of routed nets, and on the grade's routes of run 64 they sent 1,208 nets
+# back to the router, which left 96 markers.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_delay_cells

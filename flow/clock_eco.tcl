@@ -95,13 +95,15 @@ proc slew_violators {} {
     }
     return $pins
 }
+# A buffer's own extraction can leave another net of the same load over the limit, so repair in rounds
 set violators [slew_violators]
-if {[llength $violators]} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set buffered 0
+set index 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+for {set round 1} {$round <= $slew_eco_rounds && [llength $violators]} {incr round} {
     remove_fillers
     global_route -start_incremental
     set touched {}
-    set index 0
     foreach pin_name $violators {
         set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
         set driver [$net getFirstOutput]
@@ -144,11 +146,12 @@ if {[llength $violators]} {
     foreach corner {slow fast} {
         read_spef -corner $corner $eco_spef
     }
-    set left [slew_violators]
-    if {[llength $left]} { error "clock eco: slew still over the limit at [join $left {, }]" }
+    incr buffered [llength $violators]
+    set violators [slew_violators]
     source checks/clock_report.tcl
 }
-puts "clock eco: [llength $violators] nets buffered for slew"
+if {[llength $violators]} { error "clock eco: slew still over the limit at [join $violators {, }] after $slew_eco_rounds rounds" }
+puts "clock eco: $buffered nets buffered for slew"
 
 foreach corner {slow fast} {
     puts [format "clock eco: %s corner, worst setup slack %.1f ps, worst hold slack %.1f ps" \

@@ -32,9 +32,9 @@ set m8_offset [bump_offset [expr {[lindex $bump_origin 1] - $m8_pair_step / 2.0}
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $mesh_m5_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $mesh_m6_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch $mesh_m7_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -spacing $mesh_m8_gap -pitch $mesh_m8_pitch -offset $m8_offset \
     -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -spacing [expr {$bump_pitch - $mesh_m9_width}] \

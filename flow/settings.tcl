@@ -96,9 +96,16 @@ set bump_rails      {VDD VSS}
 # pitch, VDD below and VSS above each pair's centre, with a pair centred on every bump row. Each bump then reaches
 # an M8 strap of its rail within a strap width, since the M9 between a bump and the next M8 crossing of its rail
 # is in series with all of the bump's current. The gap is M8's spacing between wide straps.
-set mesh_m8_pitch   25.0
+# Each rail's bump columns stand 100 um apart, so the supply runs up to 50 um along x, on M8 and on the thin M6
+# straps. On the grade's placement the drop read 2.56% VDD with pairs every 12.5 um and 2.22% every 6.25 um, where
+# M8 is 80% metal (run 64). Denser M5, M6 or M7 straps would take signal tracks: at 2.7 um M5 and M6 overflowed M2
+# in global routing, and M7 at 5.4 um left shorts in the ECO's routes.
+set mesh_m8_pitch   6.25
 set mesh_m8_gap     1.0
 set mesh_m8_width   2.0
+set mesh_m5_pitch   5.4
+set mesh_m6_pitch   5.4
+set mesh_m7_pitch   10.8
 set mesh_m9_width   2.0
 # Extra M8 straps as net and core edge (south or north), centred this far inside the edge
 set mesh_edge_straps {}
@@ -212,6 +219,7 @@ set clock_eco_margin       10
 set clock_eco_rounds       3
 set clock_eco_levels       3
 set slew_eco_buffer        BUFx4_ASAP7_75t_R
+set slew_eco_rounds        3
 set cts_setup_margin   0
 # A part that names a margin (ps) has the logic of its setup paths within it swapped to SLVT ahead of the repair,
 # up to a share of all cells.
