@@ -432,7 +432,8 @@ STATUS bit 4 (BIST failed) is decoded in the ``clk`` domain from done and the
 nonzero March element. A macro outside the mask keeps a record of zeros,
 whose element is 0, so an empty mask and a faulty macro left out of the mask
 read 0. A failing read always has an element of 1 to 5, because element 0
-only writes. Release 1.3 adds the bit by a metal change from spare gates.
+only writes. The RTL has the bit, which release 1.3 added to the layout of
+release 1.2 by a metal change from spare gates (see A read bit by metal).
 
 You read the results by shifting BIST_RESULT out bit 0 first. Valid, busy
 and two zero bits come first, then the 20-bit records of macros 0 to 11 (K0 to
@@ -668,7 +669,7 @@ derates applied, so it reads several picoseconds more (42.9 ps in run 15).
 Scan
 ----
 
-Every flop is a mux-D scan flop apart from the 126 listed below. The stitched
+Every flop is a mux-D scan flop apart from the XXX listed below. The stitched
 placement has 12,092 scan flops (265 on ``tck``, 539 on ``ring_clk`` and 11,288
 on ``clk``), which form 16 chains of 755 and 756 flops, within the
 specification's balance of two flops. The chains are stitched after the trial
@@ -680,6 +681,13 @@ than one chain, so chain 0 passes from ``tck`` to ``ring_clk`` and chain 1
 from ``ring_clk`` to ``clk``, and chains 2 to 15 hold ``clk`` flops only. A
 DLLx1 lockup latch on the launching clock holds the bit for half a period at
 each of these two crossings.
+
+The ``clk`` flops are then dealt out again into 16 horizontal bands by
+height, one a chain, and each chain runs east along the lower half of its
+band and back west along the upper half (``scan_chain_shape
+west_return``). Every chain thus ends near ``scan_out`` on the west edge,
+and keeps the length and clocks of its cut. Left in columns, the last chains
+ended 380 um east of their ``scan_out`` pins (run 41).
 
 A synchronizer's two stages stay adjacent in one chain. The second stage takes
 its scan input from its own D net, so the first stage drives no added scan
@@ -696,7 +704,7 @@ Flops outside the chains                 Count   Reason
 TAP state and instruction register       8       asynchronously reset by ``trst_n``
 BIST start bit and TDO                   2       asynchronously reset by ``trst_n``
 Reset synchronizers (two, three flops)   6       bypassed by ``scan_mode``
-Spare flops (two in each of 55 islands)  110     unused, D tied low and QN open
+Spare flops (two in each island)         XXX     unused, D tied low and QN open
 =======================================  ======  ===========================================
 
 ``scan_en`` drives the test enable of the integrated clock gates, which are
@@ -770,8 +778,8 @@ Floorplan
 Outline
 ~~~~~~~
 
-The block is a strip of aspect ratio 4.5:1 at 53% starting utilization. Its
-outline was derived at RTL freeze from the first synthesis:
+The block is a strip of aspect ratio 4.5:1. Its core was derived at RTL
+freeze from the first synthesis at 53% starting utilization:
 
 .. math::
 
@@ -781,27 +789,44 @@ The 19,599 um\ :sup:`2` is the area of the 12 macros from their abstracts
 (4 x 33.25 x 84, 4 x 16.72 x 84 and 4 x 16.72 x 42 um). The first synthesis
 gives 5,474 um\ :sup:`2` of standard cells, so the core needs 47,307
 um\ :sup:`2`. At 4.5:1 that is 102.53 um high, rounded up to 380 rows of
-0.27 um, and the width follows on the 0.108 um macro step.
+0.27 um, and the width follows on the 0.108 um macro step, which gives a
+core of 461.700 x 102.600 um.
 
-The outline is now frozen. The flow's settings pin the core and die below
-(``core_width`` and ``core_height``), so a later synthesis cannot move the
+The specification freezes the die area at 49,820 to 49,830 um\ :sup:`2`
+(``die_area_um2`` in ``signoff/kvs_slice.limits.toml``). A 4.5:1 die of that
+area is 105.22 to 105.23 um high, and the die is 473.508 x 105.224 um
+(49,824.4 um\ :sup:`2`). It leaves 11.808 um beside the core in x and
+2.624 um in y. The sites, rows and macro pins are laid out from the core's
+corner, and the routing tracks from the die's, so the corner must lie on the
+0.432 um pitch that the sites and the M3 and M5 tracks share in x, and on the
+2.16 um pitch of the rows and the M4 tracks of the macro pins in y. It stands
+as near the centre as these pitches allow, at (6.048, 2.160) um from the
+die's lower left corner.
+
+The core and die are frozen. The flow's settings pin their sizes and the
+core's corner (``core_width``, ``core_height``, ``core_origin``,
+``die_width`` and ``die_height``), so a later synthesis cannot move the
 outline, the pin edges or the rows, and the floorplan stage only reports the
 starting utilization that the synthesis gives against 53%. ``make
-check-floorplan`` fails on any other outline. The macro bypass of release 1.1
-added 945 um\ :sup:`2` of cells (from 5,474 to 6,419 um\ :sup:`2` at the
-floorplan stage), which raised the starting utilization from 52.95% to
-54.92%. The check therefore expects 53% plus the 2 points that the flow's
-settings give the bypass, within 1 point.
+check-floorplan`` fails unless the die is 4.5:1 within 1% and of the
+settings' size, and the rows span the settings' core at its corner. The
+macro bypass of release 1.1 added 945 um\ :sup:`2` of cells (from 5,474 to
+6,419 um\ :sup:`2` at the floorplan stage), which raised the starting
+utilization from 52.95% to 54.92%. The check therefore expects 53% plus the
+2 points that the flow's settings give the bypass, within 1 point.
 
-================================  ==============================
-Item                              As built (floorplan stage)
-================================  ==============================
-Core                              461.700 x 102.600 um
-Die, with a 2.16 um margin        466.020 x 106.920 um
-Aspect ratio                      4.500 : 1
-Starting utilization              54.92% (52.95% before the macro bypass)
+================================  ==========================================
+Item                              Floorplan of run 64
+================================  ==========================================
+Core                              461.700 x 102.600 um (4.500:1)
+Die                               473.508 x 105.224 um (4.500:1),
+                                  49,824.4 um\ :sup:`2`
+Core corner from the die's        (6.048, 2.160) um
+Die margins                       6.048 um west, 5.760 um east,
+                                  2.160 um south, 0.464 um north
+Starting utilization              54.94% (850 MHz part), 55.00% (1 GHz grade)
 Macro halo                        1.08 um
-================================  ==============================
+================================  ==========================================
 
 Macro row
 ~~~~~~~~~
@@ -826,23 +851,25 @@ not beside the key macros: the placer pulls it into the central column, where
 it meets the in-flight table and the bucket merge, so each key macro's read
 word crosses its group to it. In the layout of release 1.2, 334 of its 442
 flops lie in the central column (run 30). The metadata pair stacks at a 43.2
-um pitch (the 2.16 um macro grid), so the row is 85.2 um high.
+um pitch (the 2.16 um macro grid), so the row is 85.2 um high. The table
+gives each macro's lower left corner from the die's, in the floorplan of
+run 64.
 
 =====  ==================  =============  =============  ============
 Macro  Instance            x (um)         y (um)         Orientation
 =====  ==================  =============  =============  ============
-K0     ``u_key_mem_0``     58.212         2.160          MY
-K1     ``u_key_mem_1``     99.468         2.160          R0
-M0     ``u_meta_mem_0``    134.892        2.160          MY
-M1     ``u_meta_mem_1``    134.892        45.360         MY
-B0     ``u_bucket_mem_0``  155.412        2.160          MY
-B1     ``u_bucket_mem_1``  177.336        2.160          R0
-B2     ``u_bucket_mem_2``  271.944        2.160          MY
-B3     ``u_bucket_mem_3``  293.868        2.160          R0
-M2     ``u_meta_mem_2``    314.388        2.160          R0
-M3     ``u_meta_mem_3``    314.388        45.360         R0
-K2     ``u_key_mem_2``     333.288        2.160          MY
-K3     ``u_key_mem_3``     374.544        2.160          R0
+K0     ``u_key_mem_0``     62.100         2.160          MY
+K1     ``u_key_mem_1``     103.356        2.160          R0
+M0     ``u_meta_mem_0``    138.780        2.160          MY
+M1     ``u_meta_mem_1``    138.780        45.360         MY
+B0     ``u_bucket_mem_0``  159.300        2.160          MY
+B1     ``u_bucket_mem_1``  181.224        2.160          R0
+B2     ``u_bucket_mem_2``  275.832        2.160          MY
+B3     ``u_bucket_mem_3``  297.756        2.160          R0
+M2     ``u_meta_mem_2``    318.276        2.160          R0
+M3     ``u_meta_mem_3``    318.276        45.360         R0
+K2     ``u_key_mem_2``     337.176        2.160          MY
+K3     ``u_key_mem_3``     378.432        2.160          R0
 =====  ==================  =============  =============  ============
 
 Each pin channel is sized for five hold buffers (BUFx2, 0.0729
@@ -942,13 +969,73 @@ Power grid
 
 The standard-cell rows have M1 and M2 rails. M5 and M6 straps at a 5.4 um
 pitch and M7 straps at 10.8 um carry the supply down to them, and the macros'
-M4 supply pins join the M5 straps above them. An M8/M9 mesh of 1.6 um straps
-carries the supply from the bumps. VDD and VSS are each fed from bump points
-at a 50 um pitch, the two rails offset by 25 um in x and in y. VDD points lie
-at (12.5 + 50i, 12.5 + 50j) um and VSS points at (37.5 + 50i, 37.5 + 50j) um
-from the lower left corner of the die, which gives 20 VDD and 18 VSS points
-over the strip. An M9 strap runs under every bump column and an M8 strap under
-every bump row. Signals use M1 to M7 only.
+M4 supply pins join the M5 straps above them. M8 and M9 carry the supply from
+the bumps in straps 2.0 um wide, the widest that the layers take. Signals use
+M1 to M7 only. Both parts have the same grid.
+
+The bumps stand in one 50 um array over the die, from (12.5, 12.5) um, with
+VDD and VSS in alternate columns. Each rail thus repeats every 100 um in x
+and 50 um in y, and the die holds 10 columns of two bumps.
+
+=====  =====  ====================================  ==================
+Rail   Bumps  x from the die's lower left (um)      y (um)
+=====  =====  ====================================  ==================
+VDD    10     12.5 + 100i (i = 0 to 4)              12.5, 62.5
+VSS    10     62.5 + 100i (i = 0 to 4)              12.5, 62.5
+=====  =====  ====================================  ==================
+
+An M9 strap runs under every bump column, so each rail's M9 straps repeat
+every 100 um. The M8 straps stand in pairs at a 6.25 um pitch, VDD below and
+VSS above the pair's centre, 1.0 um apart (M8's spacing between wide
+straps), with a pair centred on each bump row. The M8 straps of VDD lie at
+y 11.0 + 6.25j um and those of VSS at y 14.0 + 6.25j um, so M8 is 80% metal.
+The M9 between a bump and the first M8 crossing of its rail carries all of
+that bump's current, so the pairs put an M8 strap of each rail within a strap
+width of every bump. Each rail's bump columns stand 100 um apart, so the
+supply runs up to 50 um along x, and M8 and the thin M6 straps are the only
+layers that carry it that way. The drop at placement at the BIST power
+(``make ir-place``, run 64) chose these straps. The first row was drawn
+without the pin channels' M9 straps below, the others with them.
+
+=======================================================  ============  ==============  ==============
+M8 straps                                                Part          VDD             VSS
+=======================================================  ============  ==============  ==============
+single, alternate rails 12.5 um apart                    850 MHz       2.29%           2.94%
+pairs every 25 um, 0.5 um apart                          850 MHz       2.40%           2.05%
+pairs every 25 um, 1.0 um apart                          850 MHz       2.43%           2.08%
+pairs every 12.5 um                                      850 MHz       2.03%           1.95%
+pairs every 12.5 um                                      1 GHz grade   2.56%           2.51%
+pairs every 6.25 um                                      1 GHz grade   2.22%           2.25%
+=======================================================  ============  ==============  ==============
+
+Denser straps on the signal layers would lower the drop further but take
+their tracks. With M5 or M5 and M6 at a 2.7 um pitch the grade's global
+routes overflowed M2, and with M7 at 5.4 um the timing ECO's routes left
+shorts (run 64).
+
+The macros' pins leave only the thin M5 and M6 straps across a pin channel,
+so each of the six pin channels gets one more M9 strap, of the rail whose
+bump columns stand farther from it. ``flow/pdn.tcl`` finds the channels as
+the gaps between macro columns that are more than 0.5 um wider than two
+halos and narrower than 20 um. In the floorplan of run 64 they are these:
+
+=================  ===================  ==========  ====  ========================
+Channel            Between              x (um)      Rail  Nearest bump column of
+                                                          that rail (um)
+=================  ===================  ==========  ====  ========================
+West key           K0 and K1            99.360      VSS   36.9
+West metadata      M0/M1 and B0         157.356     VDD   44.9
+West bucket        B0 and B1            178.632     VDD   33.9
+East bucket        B2 and B3            295.164     VSS   32.7
+East metadata      B3 and M2/M3         316.332     VSS   46.1
+East key           K2 and K3            374.436     VDD   38.1
+=================  ===================  ==========  ====  ========================
+
+The power grid stage stops on an M8 strap off its place in a pair, and on
+an M9 strap that lies neither under a bump column of its rail nor over a pin
+channel. ``flow/power_sources.tcl`` writes the bump points of sign-off
+(``signoff/kvs_slice.power.toml``, which both parts read) from the routed
+layout, and stops on a bump with no M9 strap of its rail under it.
 
 Static drop must stay within 2.4% of each rail at the BIST power with the
 stated macro powers. Static drop scales with current, so this is the
@@ -972,97 +1059,56 @@ inputs. Their M3 stands at 73.7% in the layout of record (run 13), with 18%
 of their gcells at 90% or more. Widening them within the frozen outline cost
 more than it gained (run 14), so they keep the width derived above.
 
+Signal wires are kept off M2 and M3 in the die margins, outside the core
+(``route_margin_layers``). Nets of the key compare that straddle
+``u_bucket_mem_1`` otherwise crowd M2 in the margin below the macro row
+(run 47).
+
 Spare cells
 ~~~~~~~~~~~
 
 A logic fix after the base layers are made must be built from cells that are
 already in the layout, with a change of metal and vias only. The layout
-therefore holds islands of spare cells, 55 in the 850 MHz part and 58 in the
-1 GHz grade, each with the same mix:
+therefore holds islands of spare cells, each with the same mix:
 
-========  ========================  ==========  ============  ===========
-Type      Cell                      Per island  850 MHz part  1 GHz grade
-========  ========================  ==========  ============  ===========
-Inverter  ``INVx2_ASAP7_75t_R``     2           110           116
-Buffer    ``BUFx2_ASAP7_75t_R``     2           110           116
-NAND      ``NAND2x1_ASAP7_75t_R``   2           110           116
-NOR       ``NOR2x1_ASAP7_75t_R``    2           110           116
-AOI       ``AOI22x1_ASAP7_75t_R``   1           55            58
-OAI       ``OAI22x1_ASAP7_75t_R``   1           55            58
-XOR       ``XOR2x1_ASAP7_75t_R``    2           110           116
-Flop      ``DFFHQNx1_ASAP7_75t_R``  2           110           116
-Tie       ``TIELOx1_ASAP7_75t_R``   1           55            58
-========  ========================  ==========  ============  ===========
+========  ========================  ==========
+Type      Cell                      Per island
+========  ========================  ==========
+Inverter  ``INVx2_ASAP7_75t_R``     2
+Buffer    ``BUFx2_ASAP7_75t_R``     2
+NAND      ``NAND2x1_ASAP7_75t_R``   2
+NOR       ``NOR2x1_ASAP7_75t_R``    2
+AOI       ``AOI22x1_ASAP7_75t_R``   1
+OAI       ``OAI22x1_ASAP7_75t_R``   1
+XOR       ``XOR2x1_ASAP7_75t_R``    2
+Flop      ``DFFHQNx1_ASAP7_75t_R``  2
+Tie       ``TIELOx1_ASAP7_75t_R``   1
+========  ========================  ==========
 
 The NAND, NOR, AOI and OAI gates build any function of up to four inputs in
 two levels, the XOR gates serve the compare and hash logic that makes up
 much of the block, and the inverters and buffers fix a polarity or a drive.
 The flops give an ECO two state bits an island. The sizes are the smallest
-that the flow's dont-use list allows. The 770 spare cells and 55 ties are
-825 of the 60,774 placed standard cells (1.36%, run 30), within the planned
-1 to 2%, and add 103 um\ :sup:`2` of cell area, 0.22 points of the core.
-In the 1 GHz grade the 812 spare cells are 1.72% of the 47,079 logic cells
-at placement, and 1.38% of the 58,787 cells that ``make check-spares``
-measures on the routed layout (run 50).
+that the flow's dont-use list allows. The spares are planned at 1 to 2% of
+the cells. In run 64 the 850 MHz part has XXX islands and the grade XXX. In
+the grade's layout of run 50 the 812 spare cells are 1.72% of the 47,079
+logic cells at placement, and 1.38% of the 58,787 cells that ``make
+check-spares`` measures on the routed layout.
 
 An ECO gate should find a spare of its type within about 25 um of where it is
 needed, and logic sits mostly in the central column, the pin channels and the
 band above the macros. ``flow/spares.tcl`` therefore places the islands after
-global placement and its repair, not by hand. The setting ``spare_layout``
-chooses how. The 850 MHz part keeps the default, ``strips``, which lays the
-islands out from the macro boxes alone. Every free strip of the macro row at
-least 1.5 um wide gets one column of islands for each 30 um of its width,
-three islands high (a 28.8 um pitch), and the band above the row gets one line
-of islands at a 28.9 um pitch. That gives 9 in the central column, 6 in each
-row end, 3 in each of the six pin channels and 16 in the band. In the routed
-layout of run 30, every placed cell has a spare of each type within 20.1 um in
-a straight line. Along the routing directions (x plus y), 99% of the cells
-have one within 24.7 um and the farthest 28.4 um.
-
-These islands follow the free strips, not the logic, and 407 cells of
-release 1.2 lie farther than 25 um from a spare inverter along x and y.
-``make spare-reach`` counts them by region on the routed layout (run 35). An
-island counts in the region that holds its centre, so the central column's
-11 include two islands of the band line, and each row end's 8 include two.
-
-==============  ================  =======  ===============  ======  =================
-Region          Cell area (um2)   Islands  Cell area per    Beyond  x of those (um)
-                                           island (um2)     25 um
-==============  ================  =======  ===============  ======  =================
-West end        887 (10.1%)       8        111              185     2.5 to 56.9
-West band       959 (10.9%)       5        192              0       \-
-West channels   474 (5.4%)        9        53               0       \-
-Central column  4,262 (48.4%)     11       387              194     195.3 to 270.7
-East channels   450 (5.1%)        9        50               0       \-
-East band       1,359 (15.4%)     5        272              0       \-
-East end        419 (4.8%)        8        52               28      409.1 to 410.9
-All             8,810             55       160              407     \-
-==============  ================  =======  ===============  ======  =================
-
-The central column runs from x 194.1 to 271.9 um, and the row ends from the
-core's edges to the outer macros (x 2.2 to 58.2 um and 407.8 to 463.9 um),
-each over the full height. The cells beyond the reach lie below y 63 um,
-halfway between two island rows or below the first, and halfway between two
-island columns. In the central column they are mostly the write buffer (48),
-the bucket macros' collars (71) and the bucket lookup (23), and in the west
-end the ring node and its bridge (80), the counters (62) and the write-back
-(25). In the east end they are the K2 and K3 collars (22) and the write-back
-(6) along its west edge, where 95% of its cell area lies at x 422 um or
-less, so its islands at x 450 um serve few cells. No cell of the channels or
-the bands is beyond the reach.
-
-Release 1.3 changes metal only and keeps these islands. The 1 GHz grade is a
-full-layer layout, so it places its islands by cell area instead (``set
-spare_layout area`` in ``flow/parts/kvs_slice_1g.tcl``). ``flow/spares.tcl``
-sums the globally placed logic cells on squares of 2.16 um. It takes the
-cells that ``checks/spare_list.py`` measures, without macros, taps, fillers
-and tie cells. A cell that global placement left on a macro, on its halo or
-in a gap narrower than 1.5 um between halos is counted at the nearest free
-point along x or y, because legalization will move it there. An island may
-stand on any site and row clear of the macros and their 1.08 um halos, on a
-1.08 um grid or at the edge of a free strip. It is 2.4 um wide and four rows
-high as in the strips. In the two strips beside the 256x64 macros, which
-leave 1.64 um between halos, it is 1.62 um wide and six rows high.
+global placement and its repair, not by hand, and by cell area
+(``spare_layout area``). It sums the globally placed logic cells on squares
+of 2.16 um. It takes the cells that ``checks/spare_list.py`` measures,
+without macros, taps, fillers and tie cells. A cell that global placement
+left on a macro, on its halo or in a gap narrower than 1.5 um between halos
+is counted at the nearest free point along x or y, because legalization will
+move it there. An island may stand on any site and row clear of the macros
+and their 1.08 um halos, on a 1.08 um grid or at the edge of a free strip.
+It is 2.4 um wide and four rows high. In the two strips beside the 256x64
+macros, which leave 1.64 um between halos, it is 1.62 um wide and six rows
+high.
 
 The islands are placed in two steps:
 
@@ -1079,19 +1125,30 @@ The islands are placed in two steps:
    from the cell area to its nearest island, so the densest regions get
    them.
 
-``make PART=kvs_slice_1g place`` reports the result. The grade gets 58
-islands for the reach, after 4 pairs were merged, and none by cell area, of
-which 6 are narrow.
-The 850 MHz part keeps its strips, since the default of ``spare_layout`` is
-``strips``.
+``make place`` reports the result, with ``PART=kvs_slice_1g`` for the grade.
 
-``make PART=kvs_slice_1g check-spares`` checks the routed grade with
-``--hold-reach``. The grade has no metal change, so the check takes no edit
-list, and it reads the grade's own revision values, IDCODE version 0x2 and
-ID revision byte 0x82 (``flow/parts/kvs_slice_1g.mk``). On the routed layout
-of run 50 no cell lies beyond 25 um of a spare of any type along x and y,
-the tree, repair and hold buffers included. The largest distances are
-these:
+The setting's other value, ``strips``, lays the islands out from the macro
+boxes alone. Every free strip of the macro row at least 1.5 um wide gets one
+column of islands for each 30 um of its width, three islands high, and the
+band above the row gets one line of islands at about a 29 um pitch. These
+islands follow the free strips, not the logic. In the layout of release 1.2
+they left 407 cells farther than 25 um from a spare inverter along x and y,
+most of them in the central column and the west end (``make spare-reach``,
+run 35). On the grade's stitched placement of commit c334ea1 they left 369
+such cells, the farthest at 28.49 um. The islands are added after the repair
+of global placement, so they leave its timing alone. In that build the
+placed and the stitched grade had a worst setup slack of -159.8 ps and
+-187.0 ps with either layout.
+
+``make check-spares`` checks the routed layout with ``--hold-reach``
+(``flow/parts/full_layer.mk``), and fails on any cell beyond 25 um of a spare
+of any type along x and y. Neither part has a metal change, so the check
+takes no edit list and reads the part's own revision values, IDCODE
+version 0x3 and ID revision byte 0x03 in the 850 MHz part and 0x2 and 0x82
+in the grade (``SPARES_REVISION`` in ``flow/parts/<part>.mk``). On the
+grade's routed layout of run 50 no cell lies beyond 25 um of a spare of any
+type along x and y, the tree, repair and hold buffers included. The largest
+distances are these:
 
 ==========  ================  =====================
 Type        Largest (um)      99th percentile (um)
@@ -1106,17 +1163,10 @@ XOR         23.36             20.11
 Flop        23.54             20.60
 ==========  ================  =====================
 
-On the grade's stitched placement with the strips (commit c334ea1's files)
-the check found 369 cells beyond 25 um of a spare inverter, the farthest at
-28.49 um. The islands are added after the repair of global placement, so
-they leave its timing alone: in that build the worst setup slack of the
-placed and stitched grade was -159.8 ps and -187.0 ps with either layout.
-
 The reach step serves the cells that global placement made, with 1.5 um of
-margin for the cells that later stages add. In a build before the grade's
-grid and chains changed, one repair buffer of the tree stage lay 28.03 um
-from the nearest AOI. On the routed layout of run 50 every cell is within
-reach.
+margin for the cells that later stages add. In an earlier build of the
+grade, one repair buffer of the tree stage lay 28.03 um from the nearest
+AOI.
 
 Every spare input and the D pin of each spare flop hang on the island's tie
 cell (net ``spare_NN_low``), not on the supply rails, so that a metal change
@@ -1125,9 +1175,10 @@ through every layout stage (dont_touch).
 
 ``flow/spares.tcl`` joins the clock pin of each spare flop to the net of the
 ``clk`` port. The clock tree stage (``flow/cts.tcl``) takes them off that net
-before it builds the trees, as it does the macros' clock pins, because 110
-sinks spread over every island would shape the ``clk`` tree and add levels to
-it (a tenth level and 68 ps more insertion in a build of run 30). Once the
+before it builds the trees, as it does the macros' clock pins, because two
+sinks in every island, spread over the strip, would shape the ``clk`` tree
+and add levels to it (a tenth level and 68 ps more insertion in a build of
+run 30). Once the
 trees are built, it hangs each spare flop on the output net of the nearest
 ungated leaf buffer of the ``clk`` register tree, measured along x and y, with
 no buffer of its own. An ungated leaf buffer drives ``clk`` flops and is fed
@@ -1140,7 +1191,7 @@ clock pins.
 
 The spare flops are plain flops outside the 16 scan chains. A scan flop in a
 chain would have to be shifted in every pattern whether an ECO uses it or
-not, would lengthen the chains by 110 flops (seven each) and would tie the
+not, would lengthen the chains by two flops an island and would tie the
 chain order to the islands. The cost is that a flop that an ECO puts to use
 is not scanned: its D and Q are observed and controlled only through the
 logic around it, and the faults of the ECO logic behind it are graded as
@@ -1160,11 +1211,11 @@ A metal change can add a bit to a register read without a tie pair of its
 own. Run 29 spent ID bit 7, since the revision bits looked like the only
 register bits that metal could reach. Release 1.3 reached STATUS bit 4 (BIST
 failed) instead, by ORing a new term into the load of the read data register
-of bit 4. The gate names below are those of release 1.2's synthesis, which
-its layout keeps, and they hold only for that netlist. A new synthesis names
-its gates anew. The placement's repair can also change what a gate drives.
-In the 1.2 layout it rebuffered ``reg_req``, and ``_43545_`` drives the
-inverse of ``reg_req`` there.
+of bit 4. The gate names below are those of release 1.2's synthesis and
+hold only for that netlist. A new synthesis names its gates anew. The
+placement's repair can also change what a gate drives. In the 1.2 layout it
+rebuffered ``reg_req``, and ``_43545_`` drives the inverse of ``reg_req``
+there.
 
 ===========  =====  ==========================================================
 Gate         Cell   Role in bit 4 of the counters' register read
@@ -1188,31 +1239,31 @@ decode AND BIST failed), from a spare AOI22 and inverter beside the
 multiplexer. ``_58708_`` is 0 while STATUS is addressed and the new term is 0
 while any other register is, so every other read keeps its value. The new
 term then passed the whole read multiplexer, though, and that edit missed
-setup at SS (commit 6989c3d). The release therefore enters at the register's
-input. Pin B of ``_58714_`` takes ``_58713_`` AND NOT (STATUS read AND done
+setup at SS (commit 6989c3d). The release therefore entered at the register's
+input. Pin B of ``_58714_`` took ``_58713_`` AND NOT (STATUS read AND done
 AND a macro failed), where a STATUS read is the decode of ``_58665_`` with
 ``reg_req`` high and ``reg_write`` low. In the cycle of the request the
-register then loads its read data OR the new term, and the new path passes
-two gates in place of the multiplexer. Island 03, beside the register, gives
+register then loaded its read data OR the new term, and the new path passed
+two gates in place of the multiplexer. Island 03, beside the register, gave
 the spares for this: a NAND2, two NOR2s and an inverter for the STATUS read
 with done, an inverter for ``_58713_`` and the AOI22 that drives pin B. The
-edit takes ``reg_req`` from the net on ``_58714_``'s pin A2, which is
+edit took ``reg_req`` from the net on ``_58714_``'s pin A2, which is
 ``reg_req`` in both netlists.
 
-"A macro failed" is built from spares as well. Beside the record flops of
+"A macro failed" was built from spares as well. Beside the record flops of
 each collar, an AOI22, a NOR2 and an OAI22 of the nearest island (12 islands
-in all) tell from the QN outputs of the record's selected, pass and
+in all) told from the QN outputs of the record's selected, pass and
 first-element flops that the macro has not failed. A tree of NAND2 and NOR2
-gates in the band, with one inverter and one buffer, combines the 12. Three
-spare inverters (islands 20, 13 and 07) carry the result over the 200 um to
-island 03, and three spare buffers (islands 16, 10 and 07) carry the QN of
-the BIST done flop there, apart from the macros' path. Every long wire has
-an inverter or buffer as its driver, and the x1 gates drive only short ones.
+gates in the band, with one inverter and one buffer, combined the 12. Three
+spare inverters (islands 20, 13 and 07) carried the result over the 200 um to
+island 03, and three spare buffers (islands 16, 10 and 07) carried the QN of
+the BIST done flop there, apart from the macros' path. Every long wire had
+an inverter or buffer as its driver, and the x1 gates drove only short ones.
 ``eco/release_1_3.edits`` lists every connection, 61 spares in all. The
 bit needs no flop of its own, because the records, done and the read data
 register already hold every state that it depends on. The edit therefore
-takes no spare flop and adds no state outside the scan chains, and its 61
-gates are graded for stuck-at faults with the block's logic (run 36).
+took no spare flop and added no state outside the scan chains, and its 61
+gates were graded for stuck-at faults with the block's logic (run 36).
 
 The same way serves any read bit. The new term enters at the gate that loads
 the bit's read data register, or ahead of the read multiplexer where the
@@ -1390,18 +1441,85 @@ The IR check runs at the BIST power over the March run alone, with
 the limit of 2.4% per rail derived above. The logic power of both cases comes
 from the activity of the testbench runs.
 
+Layout flow
+-----------
+
+Both parts are full-layer layouts of ``rtl/`` as it is, made by one flow
+with the same settings (``flow/settings.tcl``) and the same place-and-route
+constraints (``constraints/flow.sdc``). A part's own flow settings are its
+``clk`` period and the setup budget of its placement
+(``flow/parts/<part>.tcl``). ``flow/parts/full_layer.mk`` holds the make
+settings that the two parts share, and ``flow/parts/<part>.mk`` adds the
+part's design file, ``clk`` period and revision values, and the grade's check
+folders.
+
+Placement
+   Global placement aims at a density of 0.56. At 0.60 the rows above
+   ``u_bucket_mem_1`` overflowed M2 in global routing (run 64). The placed
+   design may miss setup by 5% of the ``clk`` period, which the clock tree
+   and its repairs recover.
+
+Scan enable
+   The place-and-route constraints drop the setup check of ``scan_en`` at
+   the core period and keep its hold. Every sign-off mode holds ``scan_en``
+   by case analysis, at 1 in shift and at 0 in the others, so no sign-off
+   check times its change. The test note therefore has the tester settle
+   ``scan_en`` low one shift period (10 ns) before the first capture pulse,
+   and the test procedure's capture step fails a note that gives less than
+   the shift port budget leaves (5.5 ns). At the core period the setup check
+   would send the repairs to thousands of scan enable and clock gate test
+   pins. Its hold stays, so that the shift paths keep their hold repair. The
+   sign-off modes do not read these constraints.
+
+Repair in capture mode
+   The flow repairs timing under its own constraints, which leave
+   ``scan_mode`` and ``scan_en`` free. With them held as capture mode holds
+   them (``scan_mode`` 1, ``scan_en`` 0), the timer takes slower conditional
+   arcs of some cells. The AND4 and OA331 cells of the collars' failing-bit
+   encoders ran 56 ps slower than in func mode (run 47). The tree stage
+   therefore repairs setup once more under that case analysis before it
+   repairs hold (``repair_case_sets``).
+
+Last stage
+   The last stage is a timing ECO on the routed base (``eco/timing.tcl``),
+   which edits no logic. It swaps the cones that come within 10 ps of setup
+   to SLVT, in the flow's mode and under capture mode's case analysis, while
+   the SLVT share stays under 10% of the cells, far below the
+   specification's 25%. It then repairs setup to a 5 ps margin and hold to
+   none, and reroutes every net that it changed.
+
+The scan chains, spare islands, power grid and routing margins that the flow
+makes are described under Scan and Floorplan.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change of a part is made on its routed layout from the spare
+cells and revision bits, and ``rtl/`` then describes the result. A part with
+such a change sets the following in its own make settings in place of
+``flow/parts/full_layer.mk``:
+
+- the change's RTL patch (``BASE_PATCH``), so that synthesis reads ``rtl/``
+  with the patch taken out and rebuilds the base layers as they were,
+- the edit that the last stage makes on the routed base (``RELEASE_EDIT``)
+  and its list of connections (``RELEASE_EDITS``), which is applied to the
+  synthesis as well,
+- the same list for the spare check and the fault grading
+  (``SPARES_EDITS`` and ``FAULT_EDITS``), so that the spares it uses are
+  checked and graded as logic, and the revision values of the base
+  (``SPARES_START_REVISION``).
+
 The 1 GHz grade
 ---------------
 
 The chip's next core clock is 1 GHz, so the slice has a faster grade,
 ``kvs_slice_1g``. The grade is the same function as the 850 MHz part, cycle
-for cycle, with the same ports, outline, pin edges, layers and test. Only its
-layout is new, made afresh with ``clk`` at 1.000 ns. The 850 MHz part keeps
-release 1.3's layout. The sections above describe the 850 MHz part. What
-they say of function, ports and test holds for the grade, while the figures
-of a layout (chains, macro positions, slack and size) come with the grade's
-own layout. The figures above that follow from the 1.176 ns period are those of
-the 850 MHz part.
+for cycle, with the same ports, floorplan, power grid, layers, test and
+flow. It differs in its ``clk`` period and what follows from it, in the
+setup budget of its placement, and in its identity values and design file.
+The figures above that follow from the 1.176 ns period are those of the
+850 MHz part, and the figures of a layout (chains, slack and size) come with
+each part's own layout.
 
 The table sets the two parts side by side.
 
@@ -1421,7 +1539,8 @@ ID register                                      0x4B565303                     
 Design file                                      ``design.json``                      ``design_1g.json``
 Sign-off configuration                           ``signoff/kvs_slice.toml``           ``signoff/kvs_slice_1g.toml``
 Specification's limits                           ``signoff/kvs_slice.limits.toml``    ``signoff/kvs_slice_1g.limits.toml``
-Place-and-route constraints                      ``constraints/flow.sdc``             ``constraints/flow_1g.sdc``
+Placement setup budget (5% of the period)        -59 ps                               -50 ps
+Part settings (``.mk`` and ``.tcl``)             ``flow/parts/kvs_slice.*``           ``flow/parts/kvs_slice_1g.*``
 Build folder                                     ``build/kvs_slice``                  ``build/kvs_slice_1g``
 ===============================================  ===================================  ======================================
 
@@ -1436,15 +1555,9 @@ reset bounds and the scan ports' 45% follow it.
 One RTL source
 ~~~~~~~~~~~~~~
 
-Both parts are built from the same files in ``rtl/``. The define
-``KVS_GRADE_1G``, which the grade's design file sets, selects the grade's
-IDCODE and ID register values and so far nothing else. Without the define
-the RTL is release 1.3's, the 850 MHz netlist is unchanged, and ``make
-check-start`` rebuilds release 1.2's layout byte for byte. Edits for the
-grade must stay out of the lines that ``eco/release_1_3.patch`` touches,
-because the 850 MHz part's base layers are synthesized from ``rtl/`` with
-that patch taken out. Run ``make check-start`` at every commit that touches
-``rtl/`` (GR-2).
+Both parts are built from the same files in ``rtl/``, as they are. The
+define ``KVS_GRADE_1G``, which the grade's design file sets, selects the
+grade's IDCODE and ID register values and nothing else (GR-2).
 
 The grade's identity uses the same 12 revision tie-cell pairs (see Revision
 bits), so a metal change of the grade moves them as for the 850 MHz part. Its
@@ -1472,69 +1585,11 @@ Building the grade
 
 The make variable ``PART`` selects the part, ``kvs_slice`` by default. Build
 the grade with ``make PART=kvs_slice_1g <target>``. Its settings are in
-``flow/parts/kvs_slice_1g.mk`` (design file, ``clk`` period, constraints and
-check folders) and ``flow/parts/kvs_slice_1g.tcl`` (the flow's settings), and
-it builds in ``build/kvs_slice_1g``. The grade is a full-layer layout of
-``rtl/`` as it is, with no patch taken out.
+``flow/parts/kvs_slice_1g.mk`` (design file, ``clk`` period, revision values
+and check folders) and ``flow/parts/kvs_slice_1g.tcl`` (``clk`` period and
+placement budget), and it builds in ``build/kvs_slice_1g``.
 
 To try other flow settings beside the grade, write them in a file and give
 the trial a name, as in ``make PART=kvs_slice_1g VARIANT=name
 FLOW_SETTINGS=file <target>``. The trial builds in
 ``build/kvs_slice_1g_name`` and leaves the grade's own folder as it is.
-
-Place-and-route constraints
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The grade's place-and-route constraints (``constraints/flow_1g.sdc``) are
-those of the 850 MHz part (``constraints/flow.sdc``) with one addition. They
-drop the setup check of ``scan_en`` at the core period and keep its hold.
-Every sign-off mode holds ``scan_en`` by case analysis, at 1 in shift and at
-0 in the others, so no sign-off check times its change. The test note
-therefore has the tester settle ``scan_en`` low one shift period (10 ns)
-before the first capture pulse, and the test procedure's capture step fails
-a note that gives less than the shift port budget leaves (5.5 ns). At
-1.000 ns the setup check would send the repairs to thousands of scan enable
-and clock gate test pins. Its hold stays, so that the shift paths
-keep their hold repair. The addition applies to the layout flow only, and
-the sign-off modes are the same files for both parts.
-
-The layout flow repairs timing under its own constraints, which leave
-``scan_mode`` and ``scan_en`` free. With them held as capture mode holds
-them (``scan_mode`` 1, ``scan_en`` 0), the timer takes slower conditional
-arcs of some cells, such as the AND4 and OA331 cells of the collars'
-failing-bit encoders. The grade's tree stage therefore repairs setup once
-more under that case analysis before it repairs hold
-(``repair_case_sets`` in ``flow/parts/kvs_slice_1g.tcl``). The 850 MHz part
-meets capture mode without it and keeps its flow as released.
-
-Layout of the grade
-~~~~~~~~~~~~~~~~~~~
-
-The grade keeps release 1.2's floorplan: the outline, the macro positions,
-the pin edges and the bumps. Its layout differs from the 850 MHz part's in
-the points below, each set in ``flow/parts/kvs_slice_1g.tcl``.
-
-- Power grid. The supply comes in at the same bumps, 50 um apart for each
-  rail. The bump rows of VSS leave the south edge 35 um away and those of
-  VDD leave the north edge 44 um away, so the grade has a VSS strap on M8
-  along the south edge and a VDD strap along the north edge. Its M8 and M9
-  straps are 2.0 um wide, the widest the layers take, and the pin channels
-  between facing macros at x 95.5, 174.7 and 293.5 um carry an M9 strap of
-  VDD, and the one at x 370.5 um an M9 strap of VSS, where that rail's bump
-  column is more than 10 um away. M1 to M7 are as in the 850 MHz part.
-- Scan chains. The ``tck`` and ``ring_clk`` flops come first in the column
-  order as before. The ``clk`` flops are dealt into 16 horizontal bands by
-  height, one a chain, and each chain runs east along the lower half of its
-  band and back west along the upper half, so every chain ends near
-  ``scan_out`` on the west edge (``scan_chain_shape west_return``). Lengths,
-  clocks and lockup latches are those of the column order.
-- Spare cells. The islands are laid out by cell area (see Spare cells).
-- Routing. Signal wires are kept off M2 and M3 in the south and north die
-  margins, outside the core, since nets that straddle a macro otherwise
-  crowd M2 below the macro row.
-- Last stage. The grade has no metal change, so its last stage is a timing
-  ECO on the routed base (``eco/grade_timing.tcl``). It swaps the cones that
-  come within 10 ps of setup to SLVT, in the flow's mode and under capture
-  mode's case analysis, while the SLVT share stays under 10% of the cells,
-  then repairs setup to a 5 ps margin and hold to none, and reroutes every
-  net it changed.

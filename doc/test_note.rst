@@ -9,8 +9,9 @@ the five TAP pins and a running ``clk`` to test the macros. The ports are
 specified in the interface specification.
 
 This note is written for the chip's test program, and it covers both parts
-built from this repository: the 850 MHz part (release 1.3) and the 1 GHz
-grade. They have the same ports, TAP instructions, 16 scan chains and BIST.
+built from this repository, the 850 MHz part and the 1 GHz grade, in
+release 1.6. They have the same ports, TAP instructions, 16 scan chains and
+BIST.
 They differ in the following, and elsewhere the note holds for both.
 
 ============================  ===========================  ===========================
@@ -101,57 +102,19 @@ chains: the TAP state and instruction registers, the BIST start bit and the
 TDO flop (all reset by ``trst_n``), and the six flops of the two reset
 synchronizers.
 
+In both parts the ``tck`` and ``ring_clk`` flops are ordered in columns
+1.62 um wide from west to east. The TAP's registers lie in the central column
+(``scan_in[0]`` runs 236 um to the first of them in run 13), and chain 0
+reaches the ring node over the west macro group. The ``clk`` flops are dealt
+into 16 horizontal bands, and each chain runs east along its band and
+returns west, so that it ends near its ``scan_out`` pin on the west edge.
+The tables of both parts are those of the layouts of run XXX, whose routed
+netlists keep the chains of their stitch.
+
 Chains of the 850 MHz part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. begin generated chain tables of kvs_slice: checks/test_note_tables.py writes this block from the chain list, do not edit it
-
-=====  =====  ==============================  =========================================  ========
-Chain  Flops  Clocks, scan_in to scan_out     DLLx1 lockup latch                         Inverted
-=====  =====  ==============================  =========================================  ========
-0      756    ``tck`` 265, ``ring_clk`` 491   ``tck`` to ``ring_clk``, after flop 265    yes
-1      756    ``ring_clk`` 48, ``clk`` 708    ``ring_clk`` to ``clk``, after flop 48     yes
-2      755    ``clk``                         \-                                         yes
-3      756    ``clk``                         \-                                         no
-4      756    ``clk``                         \-                                         no
-5      756    ``clk``                         \-                                         no
-6      755    ``clk``                         \-                                         yes
-7      756    ``clk``                         \-                                         no
-8      756    ``clk``                         \-                                         yes
-9      756    ``clk``                         \-                                         no
-10     755    ``clk``                         \-                                         yes
-11     756    ``clk``                         \-                                         no
-12     756    ``clk``                         \-                                         no
-13     756    ``clk``                         \-                                         no
-14     755    ``clk``                         \-                                         yes
-15     756    ``clk``                         \-                                         no
-=====  =====  ==============================  =========================================  ========
-
-======================  ======
-Chain list totals       Count
-======================  ======
-Chains                  16
-Flops in the chains     12,092
-Lockup latches          2
-======================  ======
-
-====================================  =====  ===========  ========
-TEST bit 0 flop                       Chain  Flop number  Inverted
-====================================  =====  ===========  ========
-``u_core.u_counters.macro_bypass_q``  5      128          yes
-====================================  =====  ===========  ========
-
-.. end generated chain tables of kvs_slice
-
-The TAP's registers lie in the central column (``scan_in[0]`` runs 236 um to
-the first of them in run 13), and chain 0 reaches the ring node over the west
-macro group. Chains 2 to 15 follow the ``clk`` flops from west to east in
-columns 1.62 um wide.
-
-Chains of the 1 GHz grade
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. begin generated chain tables of kvs_slice_1g: checks/test_note_tables.py writes this block from the chain list, do not edit it
 
 =====  =====  ==============================  =========================================  ========
 Chain  Flops  Clocks, scan_in to scan_out     DLLx1 lockup latch                         Inverted
@@ -165,8 +128,50 @@ Chain  Flops  Clocks, scan_in to scan_out     DLLx1 lockup latch                
 6      755    ``clk``                         \-                                         yes
 7      756    ``clk``                         \-                                         no
 8      756    ``clk``                         \-                                         no
-9      756    ``clk``                         \-                                         yes
+9      756    ``clk``                         \-                                         no
 10     755    ``clk``                         \-                                         yes
+11     756    ``clk``                         \-                                         yes
+12     756    ``clk``                         \-                                         no
+13     756    ``clk``                         \-                                         no
+14     755    ``clk``                         \-                                         yes
+15     756    ``clk``                         \-                                         no
+=====  =====  ==============================  =========================================  ========
+
+======================  ======
+Chain list totals       Count
+======================  ======
+Chains                  16
+Flops in the chains     12,092
+Lockup latches          2
+======================  ======
+
+====================================  =====  ===========  ========
+TEST bit 0 flop                       Chain  Flop number  Inverted
+====================================  =====  ===========  ========
+``u_core.u_counters.macro_bypass_q``  9      725          no
+====================================  =====  ===========  ========
+
+.. end generated chain tables of kvs_slice
+
+Chains of the 1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. begin generated chain tables of kvs_slice_1g: checks/test_note_tables.py writes this block from the chain list, do not edit it
+
+=====  =====  ==============================  =========================================  ========
+Chain  Flops  Clocks, scan_in to scan_out     DLLx1 lockup latch                         Inverted
+=====  =====  ==============================  =========================================  ========
+0      756    ``tck`` 265, ``ring_clk`` 491   ``tck`` to ``ring_clk``, after flop 265    yes
+1      756    ``ring_clk`` 48, ``clk`` 708    ``ring_clk`` to ``clk``, after flop 48     no
+2      755    ``clk``                         \-                                         yes
+3      756    ``clk``                         \-                                         no
+4      756    ``clk``                         \-                                         no
+5      756    ``clk``                         \-                                         yes
+6      755    ``clk``                         \-                                         yes
+7      756    ``clk``                         \-                                         no
+8      756    ``clk``                         \-                                         no
+9      756    ``clk``                         \-                                         no
+10     755    ``clk``                         \-                                         no
 11     756    ``clk``                         \-                                         no
 12     756    ``clk``                         \-                                         no
 13     756    ``clk``                         \-                                         no
@@ -185,15 +190,10 @@ Lockup latches          2
 ====================================  =====  ===========  ========
 TEST bit 0 flop                       Chain  Flop number  Inverted
 ====================================  =====  ===========  ========
-``u_core.u_counters.macro_bypass_q``  9      659          yes
+``u_core.u_counters.macro_bypass_q``  8      657          no
 ====================================  =====  ===========  ========
 
 .. end generated chain tables of kvs_slice_1g
-
-The grade's ``clk`` flops are dealt into 16 horizontal bands, and each chain
-runs east along its band and returns west, so that it ends near its
-``scan_out`` pin on the west edge. The tables are those of release 1.4's
-layout, whose routed netlist keeps the chains of its stitch (run 50).
 
 Shift
 ~~~~~
@@ -247,10 +247,11 @@ one shift period, before the first capture pulse.
 
 The capture mode is timed with each clock at its functional frequency, so
 capture may run at speed, but ``scan_en`` is not timed at that speed. The
-at-speed modes of sign-off hold it by case analysis, and the grade's layout
-constraints drop its setup at the core period. Its only budget is that of
-shift mode, where every scan port may change up to 4.5 ns after a rising edge
-at 100 MHz and must reach its flops and clock gates by the next rising edge.
+at-speed modes of sign-off hold it by case analysis, and the layout
+constraints of both parts drop its setup at the core period. Its only budget
+is that of shift mode, where every scan port may change up to 4.5 ns after a
+rising edge at 100 MHz and must reach its flops and clock gates by the next
+rising edge.
 That leaves the ``scan_en`` buffer tree 5.5 ns. Shift mode holds ``scan_en``
 at 1 by case analysis, so no sign-off check times that delay either, and the
 note therefore asks for a whole shift period rather than 5.5 ns.
@@ -306,9 +307,8 @@ Scan patterns
 ~~~~~~~~~~~~~
 
 Each part has two pattern sets, a stuck-at set and an at-speed set, both
-graded on the part's own stitched netlist: the 850 MHz part's with release
-1.3's metal change (``3_3_stitch_eco.v``) and the grade's as it is
-(``3_3_stitch.v``). ``make scan-pattern-set`` writes the compacted stuck-at
+graded on the part's own stitched netlist (``3_3_stitch.v``), which no metal
+change edits. ``make scan-pattern-set`` writes the compacted stuck-at
 set from the grading of ``make fault-coverage``, and ``make
 atspeed-pattern-set`` the at-speed set from that of ``make atspeed-coverage``.
 ``make scan-patterns-all`` and ``make atspeed-patterns-all`` shift every
@@ -420,8 +420,8 @@ wide, ``scan_en`` was low for 10 ns before the launch, ``ring_clk`` and
 ``tck`` stayed low, every unloaded bit was known and matched, and, with SDF,
 every cell was annotated and no timing check failed.
 
-On each part's routed netlist every at-speed pattern matched in every
-unloaded bit, 62,600,284 bits in the 850 MHz part and 68,900,216 in the
+In run 59, on each part's routed netlist, every at-speed pattern matched in
+every unloaded bit, 62,600,284 bits in the 850 MHz part and 68,900,216 in the
 grade (``make atspeed-patterns-all``), and patterns 0 to 3 matched with the
 SS and with the FF delays, with no timing check violation (``make
 atspeed-patterns-sdf-ss`` and ``atspeed-patterns-sdf-ff``).
@@ -446,10 +446,11 @@ Output bits compared                409,672       none          406,556       no
 Bits masked                         none          none          none          none
 ==================================  ============  ============  ============  ============
 
-The stuck-at figures are those of runs 36 (850 MHz) and 50 (grade). The
-at-speed figures come from ``make atspeed-coverage`` and ``make
-atspeed-pattern-set``, and ``PART=kvs_slice_1g`` for the grade, on the
-netlists above.
+The figures of this section and of At-speed coverage are those of the
+layouts of release 1.3 (850 MHz part) and release 1.4 (grade). The stuck-at
+figures come from runs 36 and 50, and the at-speed figures from ``make
+atspeed-coverage`` and ``make atspeed-pattern-set`` in run 59. The figures
+of run 64 are XXX.
 
 Test cycles count the cycles of each load and capture, with each unload
 overlapped with the next load and one last unload. An at-speed capture
@@ -492,27 +493,26 @@ bypassed in scan mode for the same reason.
 
 The spare cells (instances ``spare_*``) are graded on a line of their own
 below the total, and the floors of 90% fault coverage and 95% test coverage
-apply to the total without them. Release 1.3's metal change puts 61 of them
-to use for STATUS bit 4, so the grading reads the stitched netlist with the
-change applied (``3_3_stitch_eco.v``). Every spare named in
-``eco/release_1_3.edits`` is graded with the block, in the unit of the logic
-that it feeds, and its faults count in the row of ``u_core``. Their 446
-faults include 50 that the solver proves untestable, because the change
-drives both inputs of a pair in an AOI22 or OAI22 gate from one signal. The
-other spares keep their inputs on tie cells and their outputs open, so scan
-cannot test them. In run 36 their 2,426 faults have no path to a scan flop
-or output, and counted with the block they would take its fault coverage
-from 90.69% to 89.99%. The revision tie cells stay in their units. The
-pattern set's own report counts these spares' faults with the rest (89.99%
-of 311,398 faults), since the set detects none of them.
-``make check-spares`` reads the stitched layout, in which every spare is
-still tied, so its list of used spares (``flow/spares_used.txt``) stays
-empty.
+apply to the total without them. The spares keep their inputs on tie cells
+and their outputs open, so scan cannot test them. The revision tie cells
+stay in their units. Neither part has a metal change, so every spare is
+graded apart and ``make check-spares`` checks every spare as unused.
 
-The grade has no metal change, so all its spares are graded apart, and the
-total of its stuck-at grading leaves out their 2,900 faults (run 50).
+A spare that a metal change puts to use is graded with the block, in the
+unit of the logic that it feeds. The part's make settings then name the
+change's edit list (``FAULT_EDITS``), and the grading reads the stitched
+netlist with the change applied (``3_3_stitch_eco.v``). In the grading of
+release 1.3 (run 36) the 61 spares that its change used for STATUS bit 4
+count in the row of ``u_core``. Their 446 faults include 50 that the
+solver proves untestable, because the change drives both inputs of a pair
+in an AOI22 or OAI22 gate from one signal. The other spares' 2,426 faults
+have no path to a scan flop or output, and counted with the block they
+would take its fault coverage from 90.69% to 89.99%. The pattern set's own
+report counts these spares' faults with the rest (89.99% of 311,398
+faults), since the set detects none of them. The total of the grade's
+stuck-at grading in run 50 leaves out its spares' 2,900 faults.
 
-The 110 spare flops are plain flops outside the chains, so the chains keep
+The spare flops are plain flops outside the chains, so the chains keep
 their 755 and 756 flops and the pattern count and test time do not grow with
 the spares. A spare flop that an ECO puts to use is not scanned.
 
@@ -520,10 +520,10 @@ At-speed coverage
 ~~~~~~~~~~~~~~~~~
 
 The at-speed coverage by unit follows, from ``make atspeed-coverage`` on
-each part's netlist. A unit's faults are those of its cells in the ``clk``
-domain, which lie on a path from or to a ``clk`` flop, so ``u_tap`` and
-``u_ring_node`` count only the cells that their crossings with ``clk`` pass
-through.
+each part's netlist (run 59). A unit's faults are those of its cells in the
+``clk`` domain, which lie on a path from or to a ``clk`` flop, so ``u_tap``
+and ``u_ring_node`` count only the cells that their crossings with ``clk``
+pass through.
 
 =========================  ========  ===============  ========  ========  ===============  ========
 Unit                       850 MHz   850 MHz          850 MHz   1 GHz     1 GHz            1 GHz
@@ -585,8 +585,8 @@ The at-speed set therefore does not test at speed, in either part:
 
 Every unit meets the aim of 80% test coverage. These units fall short of
 80% fault coverage, for the causes that the grading gives (the 850 MHz part
-first, then the grade). This release makes no design change, and the last
-column names the change that would test more of them.
+first, then the grade). The last column names the design change that would
+test more of them.
 
 ==================================  =================  =========================================================
 Unit                                Fault %            Cause, and the design change it would take
