@@ -231,6 +231,7 @@ if {$spare_layout eq "area"} {
     set cells 0
     set cell_area 0.0
     set moved 0
+    set points {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP|TIE)} [$master getName]]} continue
@@ -260,7 +261,22 @@ if {$spare_layout eq "area"} {
             }
         }
 
-        set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+        lappend points [list $x $y [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]]
+    }
+
+    # Count a buffer at every signal port too, where the scan and route stages will add one beside the pin
+    set buffer_master [[ord::get_db] findMaster $port_buffer]
+    set buffer_area [expr {[$buffer_master getWidth] * [$buffer_master getHeight] / double($dbu) / $dbu}]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set box [$bterm getBBox]
+        set x [expr {min($core_ux, max($core_lx, ([$box xMin] + [$box xMax]) / 2.0 / $dbu))}]
+        set y [expr {min($core_uy, max($core_ly, ([$box yMin] + [$box yMax]) / 2.0 / $dbu))}]
+        lappend points [list $x $y $buffer_area]
+    }
+
+    foreach point $points {
+        lassign $point x y area
         set column [expr {min($grid_columns - 1, max(0, int(floor(($x - $core_lx) / $spare_grid))))}]
         set line [expr {min($grid_lines - 1, max(0, int(floor(($y - $core_ly) / $spare_grid))))}]
         set square [expr {$line * $grid_columns + $column}]
