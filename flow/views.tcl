@@ -82,9 +82,12 @@ switch $::env(VIEW_STEP) {
         read_spef -corner $corner $::env(VIEW_SPEF)
 
         # Read the mode without port drivers against the built trees
+        # The hand-off constraints name no propagated clock, so propagate every clock here; with ideal clocks the
+        # view's arcs left out the tree latency, about 340 ps at SS (run 64).
         set ::clock_tree_built 1
         set ::sdc_file $work_dir/${mode}_model.sdc
         read_constraints
+        set_propagated_clock [all_clocks]
 
         write_timing_model -corner $corner -library_name ${design}_${mode}_${corner} $model
         puts "views: $model from $mode mode at the $corner corner"
