@@ -206,8 +206,8 @@ Scan chain tables                      the test note's, per part      the test n
 
 The request and response budgets (470 and 410 ps), the ring's 2.5 ns and
 the TAP and scan ports' 45% are the same. The grade's stated macro powers
-are 1000/850 of the 850 MHz part's, and its drop at BIST power is XXX of
-0.63 V at SS (run 64).
+are 1000/850 of the 850 MHz part's, and its drop at BIST power is 1.78% of
+0.63 V on VDD and 1.58% on VSS at SS (run 64).
 
 Each part has its own chains. Take the grade's chain tables and TEST bit
 position from the test note's section for the grade, not from the 850 MHz

@@ -2,12 +2,73 @@ Release notes
 =============
 
 Two parts are built from this repository: the 850 MHz part ``kvs_slice``
-and the 1 GHz grade ``kvs_slice_1g``. Release 1.5 is the current release of
-both, a test release on the layouts of release 1.3 (850 MHz part) and
-release 1.4 (grade). Each section below says what a release changed, how it
+and the 1 GHz grade ``kvs_slice_1g``. Release 1.6 is the current release of
+both, with a new full-layer layout of each. Each section below says what a release changed, how it
 was signed off and what it closed, newest first. The README gives both
 parts' current figures and what stays open, and ``runs/`` holds the record
 of each run named here.
+
+Release 1.6, BIST hand-over, outline and bumps, both parts
+-----------------------------------------------------------
+
+Release 1.6 (run 64) changes both parts in every layer.
+
+RTL. A request that the port took on the clock edge on which the BIST
+sequencer left HOLD passed S1 to S7 while the March held the macros, so it
+was answered on a table that no longer served it: a set of a present key
+came back stored with ``slot_valid`` 0 and its slot lost, and a get of a
+present key as a miss. The sequencer now counts the pipeline as drained only
+when no request transfers in that cycle. STATUS read serving 1 and clearing
+0 in the cycle in which done rose and the bucket clear started; serving now
+follows the request accept enable and clearing includes the clear's start,
+so STATUS reads 0x0A (0x1A after a failure) from done until the clear ends.
+Both are in both parts. The bench's ``bist_reset`` run goes on with two
+tests that fail on the old RTL: a request on each clock edge around a BIST
+start, on a table that holds its key, and a STATUS read in every cycle from
+done to the end of the clear. A full-layer revision moves the identity: the
+850 MHz part reads IDCODE 0x34B56001 and ID 0x4B565303 (revision 3), the
+grade 0x24B57001 and 0x4B565382.
+
+Outline and supply. The die was 466.020 x 106.920 um, 4.359:1, around the
+4.5:1 core. It is now the 4.5:1 strip of the frozen die area, 473.508 x
+105.224 um, with the core unchanged. The bumps were 20 VDD and 18 VSS points
+with a VDD bump 35.4 um from its nearest VSS bump. They are now one 50 um
+array, VDD and VSS in alternate columns, 10 of each, over a grid of M9
+straps under the bump columns and over the pin channels and M8 straps in
+pairs every 6.25 um. The specification, the integration notes and
+``signoff/kvs_slice.power.toml`` give the new points.
+
+Flow. The 850 MHz part is a full-layer layout of ``rtl/`` like the grade,
+with the same settings, which were the grade's (west-return chains, spares by
+area within reach, capture-mode setup repair, M2 and M3 kept out of the die
+margins, the timing ECO on the routed base, ``eco/timing.tcl``). Release
+1.3's metal-only edit and release 1.2's start check left the build and CI
+and run at 275814b. Placement density went from 0.60 to 0.56 (0.58 for the
+grade), since the rows above ``u_bucket_mem_1`` overflowed M2 on the new
+die. The clock ECO repairs slew in rounds, and the timing ECO swaps no pins.
+
+Hand-off. Each part's hand-off SDC holds its own ``clk`` period as a number
+and the reference pins of the port budgets as words, and sources nothing.
+``make views-check`` reads it with the timer alone, without
+``CLK_PERIOD_PS`` and without the sign-off install.
+
+Documents. The specification, the interface and the models note no longer
+say that a freeze stops S0 to S4, and they answer what a reader of the
+ports had to guess (the lowest ``clk``, the writable registers, what
+CONTROL and TEST read, the ring access time, BIST with ``scan_mode`` high,
+when a start near the end of a run is ignored, when a bucket row counts as
+written, ``scan_in`` in service and a read request's data).
+
+Sign-off. Both parts passed the sign-off on main with ``--record`` (run
+64): the 850 MHz part at +47.9 ps setup and +9.9 ps hold, 1.50%
+drop on VDD and 1.42% on VSS, and the grade at +0.3 ps setup and +9.1 ps
+hold, 1.78% and 1.58%. The grade closes setup with no margin to spare.
+The project's checks pass but for three misses listed in
+``signoff/pending``: the grade's spare reach (26.84 um against 25 um), the
+850 MHz part's ``clk`` spread (45.4 ps against the derived 40 ps) and one
+port of its timing views (30.6 ps against 30 ps). ``make signoff`` on a clean clone and the sign-off under the
+release bars were not run for this release, and stuck-at coverage was not
+graded again on its netlists.
 
 Release 1.5, at-speed test of both parts
 ----------------------------------------

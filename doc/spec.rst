@@ -669,7 +669,8 @@ derates applied, so it reads several picoseconds more (42.9 ps in run 15).
 Scan
 ----
 
-Every flop is a mux-D scan flop apart from the XXX listed below. The stitched
+Every flop is a mux-D scan flop apart from the 154 listed below (134 in the
+grade). The stitched
 placement has 12,092 scan flops (265 on ``tck``, 539 on ``ring_clk`` and 11,288
 on ``clk``), which form 16 chains of 755 and 756 flops, within the
 specification's balance of two flops. The chains are stitched after the trial
@@ -704,7 +705,8 @@ Flops outside the chains                 Count   Reason
 TAP state and instruction register       8       asynchronously reset by ``trst_n``
 BIST start bit and TDO                   2       asynchronously reset by ``trst_n``
 Reset synchronizers (two, three flops)   6       bypassed by ``scan_mode``
-Spare flops (two in each island)         XXX     unused, D tied low and QN open
+Spare flops (two in each island)         138     unused, D tied low and QN open (118
+                                                 in the grade)
 =======================================  ======  ===========================================
 
 ``scan_en`` drives the test enable of the integrated clock gates, which are
@@ -1090,10 +1092,10 @@ two levels, the XOR gates serve the compare and hash logic that makes up
 much of the block, and the inverters and buffers fix a polarity or a drive.
 The flops give an ECO two state bits an island. The sizes are the smallest
 that the flow's dont-use list allows. The spares are planned at 1 to 2% of
-the cells. In run 64 the 850 MHz part has XXX islands and the grade XXX. In
-the grade's layout of run 50 the 812 spare cells are 1.72% of the 47,079
-logic cells at placement, and 1.38% of the 58,787 cells that ``make
-check-spares`` measures on the routed layout.
+the cells. In run 64 the 850 MHz part has 69 islands with 966 spares, 2.01%
+of the logic cells at placement, since its islands keep 3.0 um of their
+reach for the cells that later stages add, and the grade 59 islands with 826
+spares, 1.71%.
 
 An ECO gate should find a spare of its type within about 25 um of where it is
 needed, and logic sits mostly in the central column, the pin channels and the
@@ -1104,7 +1106,11 @@ of 2.16 um. It takes the cells that ``checks/spare_list.py`` measures,
 without macros, taps, fillers and tie cells. A cell that global placement
 left on a macro, on its halo or in a gap narrower than 1.5 um between halos
 is counted at the nearest free point along x or y, because legalization will
-move it there. An island may stand on any site and row clear of the macros
+move it there. Each signal port also counts as a buffer at the nearest core
+point to its pin, since stitching and routing add buffers there after the
+islands are placed (in run 64 four port buffers in the 850 MHz part's
+north-east corner lay 46 to 51 um from every spare until they counted). An
+island may stand on any site and row clear of the macros
 and their 1.08 um halos, on a 1.08 um grid or at the edge of a free strip.
 It is 2.4 um wide and four rows high. In the two strips beside the 256x64
 macros, which leave 1.64 um between halos, it is 1.62 um wide and six rows
@@ -1446,18 +1452,25 @@ Layout flow
 
 Both parts are full-layer layouts of ``rtl/`` as it is, made by one flow
 with the same settings (``flow/settings.tcl``) and the same place-and-route
-constraints (``constraints/flow.sdc``). A part's own flow settings are its
-``clk`` period and the setup budget of its placement
-(``flow/parts/<part>.tcl``). ``flow/parts/full_layer.mk`` holds the make
+constraints (``constraints/flow.sdc``). A part's own flow settings
+(``flow/parts/<part>.tcl``) are its ``clk`` period, the setup budget and
+density of its placement, the global router's reserve on M2, and, in the
+850 MHz part, the reach that its spare islands keep for later cells. ``flow/parts/full_layer.mk`` holds the make
 settings that the two parts share, and ``flow/parts/<part>.mk`` adds the
 part's design file, ``clk`` period and revision values, and the grade's check
 folders.
 
 Placement
-   Global placement aims at a density of 0.56. At 0.60 the rows above
-   ``u_bucket_mem_1`` overflowed M2 in global routing (run 64). The placed
-   design may miss setup by 5% of the ``clk`` period, which the clock tree
-   and its repairs recover.
+   Global placement aims at a density of 0.56 in the 850 MHz part and 0.58
+   in the grade. At 0.60 the rows above ``u_bucket_mem_1`` overflowed M2 in
+   global routing, and at 0.56 the grade kept one overflow and 9 ps of setup
+   (run 64). The placed design may miss setup by 5% of the ``clk`` period,
+   which the clock tree and its repairs recover.
+
+Global routing
+   The global router keeps 12% of M2 and 10% of M3 for the cell pins. At
+   15% on M2 the rows above ``u_bucket_mem_1`` overflowed again in both
+   parts once the spare islands reached the port buffers (run 64).
 
 Scan enable
    The place-and-route constraints drop the setup check of ``scan_en`` at
@@ -1485,8 +1498,9 @@ Last stage
    which edits no logic. It swaps the cones that come within 10 ps of setup
    to SLVT, in the flow's mode and under capture mode's case analysis, while
    the SLVT share stays under 10% of the cells, far below the
-   specification's 25%. It then repairs setup to a 5 ps margin and hold to
-   none, and reroutes every net that it changed.
+   specification's 25%. It then repairs setup to a 5 ps margin without
+   swapping pins, since a pin swap moves routed pins, and hold to none, and
+   reroutes every net that it changed.
 
 The scan chains, spare islands, power grid and routing margins that the flow
 makes are described under Scan and Floorplan.

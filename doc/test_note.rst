@@ -449,8 +449,12 @@ Bits masked                         none          none          none          no
 The figures of this section and of At-speed coverage are those of the
 layouts of release 1.3 (850 MHz part) and release 1.4 (grade). The stuck-at
 figures come from runs 36 and 50, and the at-speed figures from ``make
-atspeed-coverage`` and ``make atspeed-pattern-set`` in run 59. The figures
-of run 64 are XXX.
+atspeed-coverage`` and ``make atspeed-pattern-set`` in run 59. On the
+layouts of release 1.6 (run 64) the at-speed sets grade 293,512 faults at
+79.49% fault coverage with 5,491 patterns (41.629 ms) in the 850 MHz part,
+and 293,436 faults at 79.32% with 5,059 patterns (38.355 ms) in the grade,
+test coverage 100.00% as the report rounds it in both. Stuck-at coverage was
+not graded again on those netlists.
 
 Test cycles count the cycles of each load and capture, with each unload
 overlapped with the next load and one last unload. An at-speed capture

@@ -73,6 +73,8 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 61   60_release_1_5            fb3398f    make signoff  +32.1       0         +10.9        0         0        8,854        59,684
 62   62_edge_watch             021d365    check         \-          \-        \-           \-        \-       \-           \-
 63   63_release_1_5            021d365    make signoff  +32.1       0         +10.9        0         0        8,854        59,684
+64   64_release_1_6            ace5c80    sign-off      +47.9       0         +9.9         0         0        8,993        61,075
+64   64_release_1_6            be0948b    sign-off      +0.3        0         +9.1         0         0        8,957        60,938
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -153,3 +155,6 @@ Row 63 is ``make signoff`` with the release bars on a clean clone of
 021d365, which passed whole for both parts in 73.0 minutes. It gives the
 grade's figures; the 850 MHz part's (+48.9 ps, +7.1 ps, 8,914 um2, 68,324
 cells) are those of row 60 again.
+Row 64 lays out both parts again on the 4.5:1 die with the 50 um bump array
+and the mended BIST hand-over, the first row the 850 MHz part and the
+second the grade, each signed off on main with ``--record``.
