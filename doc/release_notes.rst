@@ -64,7 +64,7 @@ Sign-off. Both parts passed the sign-off on main with ``--record`` (run
 drop on VDD and 1.42% on VSS, and the grade at +0.3 ps setup and +9.1 ps
 hold, 1.78% and 1.58%. The grade closes setup with no margin to spare.
 The project's checks pass but for three misses listed in
-``signoff/pending``: the grade's spare reach (26.84 um against 25 um), the
+``tb/pending``: the grade's spare reach (26.84 um against 25 um), the
 850 MHz part's ``clk`` spread (45.4 ps against the derived 40 ps) and one
 port of its timing views (30.6 ps against 30 ps). ``make signoff`` on a clean clone and the sign-off under the
 release bars were not run for this release, and stuck-at coverage was not

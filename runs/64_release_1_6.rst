@@ -151,7 +151,7 @@ longer call the sign-off helper, which had set every clock propagated as a
 side effect, so the timing models were written with ideal clocks. With the
 clocks propagated in ``flow/views.tcl`` the grade's eight views are within
 30 ps of the flat block (28.1 ps outside the listed ports). Three misses
-remain and stand in ``signoff/pending``:
+remain and stand in ``tb/pending``:
 
 =============================  ==========================================  =====================
 Check                          Seen                                        Target
@@ -186,6 +186,6 @@ What was not run
   1.6's RTL.
 - The grade was not laid out again with the 850 MHz part's spare reach
   margin, so its ``make check-spares`` fails on one clock buffer 26.84 um
-  from the nearest AOI22 spare (listed in ``signoff/pending``).
+  from the nearest AOI22 spare (listed in ``tb/pending``).
 - The new bench tests were run with Verilator seed 1 and in the simulator,
   and in the sign-off's gate-level runs from four starts.
