@@ -163,6 +163,14 @@ grade, ``check-spares``        clkbuf_2_1__f__13946_ 26.84 um from the     25 um
                                block at the slow corner
 =============================  ==========================================  =====================
 
+Beside the other jobs, the grade's first run of ``make
+atspeed-patterns-sdf-ff`` stopped before its simulation finished ("job_0
+has 0 closing lines"); run again alone it passed (0 of 48,368 bits differ,
+537 s). The 850 MHz part's at-speed pattern checks, run once its set was in,
+all passed with their bad twins (every pattern through the routed netlist,
+0 of 66,397,172 bits differ; patterns 0 to 3 with SS and FF delays, 0 of
+48,368).
+
 At-speed sets of run 64 (``make atspeed-set``):
 
 =====================================  ====================  ====================
