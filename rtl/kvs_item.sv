@@ -17,7 +17,7 @@ module kvs_item
   input  logic [ENTRY_BITS-1:0] s4_entry,
   input  lookup_t               s4_lookup,
 
-  // Freeze of S0 to S4
+  // Freeze of S3 and S4; S0 to S2 move on only into an empty S3
   output logic                  freeze,
 
   // To the key compare stage
@@ -51,7 +51,7 @@ module kvs_item
   metadata_t  new_metadata;
   logic       s5_clk;
 
-  // Freeze S0 to S4 in the first cycle of a replace whose two slots share a macro
+  // Freeze S3 and S4 in the first cycle of a replace whose two slots share a macro
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s5_valid <= 1'b0;

@@ -104,7 +104,7 @@ load_ff = 5.0
 figure = "bench_requests_per_kcycle"
 min = 980
 
-# Outline at RTL freeze: the 4.5:1 strip at 53% starting utilization, 466.02 x 106.92 um die
+# Outline at RTL freeze: the 4.5:1 strip at 53% starting utilization, 473.508 x 105.224 um die
 [[goal]]
 figure = "die_area_um2"
 min = 49820

@@ -107,7 +107,7 @@ figure = "bench_requests_per_kcycle"
 min = 980
 
 # Outline: the 850 MHz part's die, so that the grade drops into the same place between the parser and the
-# response builder (4.5:1 strip, 466.02 x 106.92 um)
+# response builder (4.5:1 strip, 473.508 x 105.224 um)
 [[goal]]
 figure = "die_area_um2"
 min = 49820
