@@ -105,6 +105,19 @@ proc leaf_input_arrival {clock inst} {
     slow_clock_arrival $clock [get_pins "[$inst getName]/[leaf_input_pin $inst]"]
 }
 
+# Take a delay cell out, its loads moved to its input net
+proc remove_delay_cell {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
 proc delay_early_leaf {clock leaf early cells} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set before [leaf_input_arrival $clock $leaf]

@@ -174,17 +174,6 @@ proc insertion_gap {clock} {
     estimate_parasitics -placement
     expr {$::reference_insertion - [mean_clock_arrival $clock slow]}
 }
-proc remove_delay_cell {inst} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] eq $inst} continue
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
 foreach clock $clock_balance_clocks {
     set port_net [[$block findBTerm $clock] getNet]
     foreach iterm [$port_net getITerms] {

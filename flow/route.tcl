@@ -14,23 +14,40 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Ports that the repairs left with a lone buffer, inverter or delay cell keep it, since a buffer on every port
 # crowds the edges. These and the new buffers are kept from later repairs, which would otherwise take them out
 # again: the grade's rst_n lost its lone buffer so in run 64.
+# An input whose lone cell lies farther than port_cell_reach from the pin gets a buffer at the pin as well, since a
+# timing view lumps the pin's wire into one capacitance: req_data[194]'s hold buffer 85 um away read 30.6 ps off the
+# flat block in the 850 MHz part's views, and the gap grew with that wire in both parts (run 64).
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $port_buffer]
+set dbu [$block getDbUnitsPerMicron]
 proc is_buffer {iterm} {
     set master [[[$iterm getInst] getMaster] getName]
     expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}
 }
+proc pin_distance {bterm iterm} {
+    set pin [$bterm getBBox]
+    lassign [[$iterm getInst] getLocation] x y
+    expr {(abs($x - [$pin xMin]) + abs($y - [$pin yMin])) / double($::dbu)}
+}
 set buffered 0
+set far 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $clock_names} continue
     set iterms [$net getITerms]
     if {![llength $iterms]} continue
-    if {[llength $iterms] == 1 && [is_buffer [lindex $iterms 0]]} {
-        [[lindex $iterms 0] getInst] setDoNotTouch 1
-        continue
-    }
     set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set lone ""
+    if {[llength $iterms] == 1 && [is_buffer [lindex $iterms 0]]} {
+        set lone [[lindex $iterms 0] getInst]
+        if {!$input || [pin_distance $bterm [lindex $iterms 0]] <= $port_cell_reach} {
+            $lone setDoNotTouch 1
+            continue
+        }
+        # A mark of an earlier stage is lifted for the move and set again after it
+        $lone setDoNotTouch 0
+        incr far
+    }
 
     set name "port_buffer_[incr buffered]"
     set buffer [odb::dbInst_create $block $buffer_master $name]
@@ -55,10 +72,11 @@ foreach bterm [$block getBTerms] {
     $buffer setLocation [$pin xMin] [$pin yMin]
     $buffer setPlacementStatus PLACED
     set_dont_touch [get_cells $name]
+    if {$lone ne ""} { $lone setDoNotTouch 1 }
 }
 global_connect
 detailed_placement
-puts "route: $buffered ports buffered"
+puts "route: $buffered ports buffered, $far of them inputs whose lone cell lay over $port_cell_reach um from the pin"
 
 # Keep signal wires out of the die margins on the listed layers
 # Below the macro row the margin is the only M1 to M4 way past the macros' obstruction, and nets that straddle a macro

@@ -175,10 +175,11 @@ set spare_clock_port   clk
 set spare_layout       area
 
 # Area layout
-# The margin covers legalization and the cells that stitching adds. A narrow island fits the 1.64 um between the
-# halos of a 256x64 macro and its neighbour.
+# The margin covers legalization and the cells that later stages add: with 1.5 um a buffer of the 850 MHz part's
+# route repair lay 26.19 um and a clock buffer of the grade's tree 26.84 um from the nearest spare of a type (run 64).
+# A narrow island fits the 1.64 um between the halos of a 256x64 macro and its neighbour.
 set spare_reach        25.0
-set spare_reach_margin 1.5
+set spare_reach_margin 3.0
 set spare_share        0.017
 set spare_narrow_width 1.62
 set spare_step         1.08
@@ -237,6 +238,9 @@ set hold_delay_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75
 
 # Routing
 set port_buffer BUFx4_ASAP7_75t_R
+# Farthest an input port's lone cell may lie from its pin (um) before the port gets a buffer at the pin as well.
+# The timing views read such a port about 0.3 ps off the flat block for each um of that wire (run 64).
+set port_cell_reach 40
 # Only the pin layers keep a reserve, since M6 is the one horizontal layer over the macro row and every net between
 # the central column and the ends crosses it there.
 set route_layer_adjustments {M2 0.15 M3 0.1 M4 0 M5 0 M6 0 M7 0}
@@ -255,8 +259,10 @@ set eco_vt_paths     5000
 set eco_vt_share     0.10
 set eco_setup_margin 5
 # Hold is repaired to no margin: the grade's base met it at FF by 4.4 ps (8.7 ps in run 48's sign-off), and a 10 ps
-# margin asked for 2,551 hold buffers and 10,302 rerouted nets.
-set eco_hold_margin  0
+# margin asked for 2,551 hold buffers and 10,302 rerouted nets. At a margin of 0 the repair still pads endpoints that
+# meet hold narrowly, and on the grade's base of run 65, which met hold by 10.0 ps, its 11 buffers put five into the
+# pin channel beside u_bucket_mem_1, where the router left 388 markers on M6; just under 0 it pads none.
+set eco_hold_margin  -0.001
 
 # Final views
 set image_width 1200

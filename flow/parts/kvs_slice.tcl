@@ -7,12 +7,7 @@ set clk_period_ps 1176
 # A placed design may miss setup by 5% of the period, which the clock tree and repair recover.
 set place_wns_budget -59
 
-# Spare cells
-# With 1.5 um kept for the cells that later stages add, a buffer of the route repair lay 26.19 um from the nearest
-# inverter spare (run 64), so the islands reach 3.0 um short of the 25 um.
-set spare_reach_margin 3.0
-
 # Routing
-# With those islands the part's global routes overflowed M2 by one gcell at the pin layers' reserve of 15% (run 64),
-# so it keeps 12% of M2, as the grade does.
+# With spare islands of a 3.0 um reach margin the part's global routes overflowed M2 by one gcell at the pin
+# layers' reserve of 15% (run 64), so it keeps 12% of M2, as the grade does.
 set route_layer_adjustments {M2 0.12 M3 0.1 M4 0 M5 0 M6 0 M7 0}
