@@ -632,9 +632,16 @@ single leaves by up to 15 ps once routed, so a last stage on the routed
 layout (``5_3_clock_eco``) reads the flow's own extraction and moves every
 leaf buffer that is more than 10 ps from the mean, with the buffers above it
 that feed only leaves on the same side, to SLVT if late and to RVT if early.
-These swaps keep every cell and wire in place. The same stage buffers any net
-whose extracted slew is over its limit, halfway to its farthest load, and
-routes it as an ECO.
+These swaps keep every cell and wire in place. A leaf still more than 12 ps
+from the mean after them is trimmed on the routed wires: a late leaf behind
+a delay cell of the trim loses that cell where this brings it closer to the
+mean, and an early leaf gets the delay cell that brings it closest, placed
+and routed as an ECO. In the 850 MHz part's layout of run 64, without this
+step, four delay cells of the ``s4`` gate's subtree, chosen on the estimate,
+left their leaves 14 to 20 ps late once routed, and one leaf of 16 registers
+stayed 20 ps early after its swap to RVT, which made a spread of 45.4 ps at
+SS. The same stage buffers any net whose extracted slew is over its limit,
+halfway to its farthest load, and routes it as an ECO.
 
 The builder does not reach 30 ps on ``clk``. In release 1.0 the rest of its
 spread was the subtree of the write-back stage's clock gate. In release 1.1
@@ -1092,10 +1099,9 @@ two levels, the XOR gates serve the compare and hash logic that makes up
 much of the block, and the inverters and buffers fix a polarity or a drive.
 The flops give an ECO two state bits an island. The sizes are the smallest
 that the flow's dont-use list allows. The spares are planned at 1 to 2% of
-the cells. In run 64 the 850 MHz part has 69 islands with 966 spares, 2.01%
-of the logic cells at placement, since its islands keep 3.0 um of their
-reach for the cells that later stages add, and the grade 59 islands with 826
-spares, 1.71%.
+the cells. In run 65 the 850 MHz part has 69 islands with 966 spares, 2.01%
+of the logic cells at placement, and the grade 66 islands with 924 spares,
+1.91%.
 
 An ECO gate should find a spare of its type within about 25 um of where it is
 needed, and logic sits mostly in the central column, the pin channels and the
@@ -1120,10 +1126,10 @@ The islands are placed in two steps:
 
 1. Reach. Each island is placed where it brings the most cells within reach
    that no island reaches yet, until every cell is reached. The reach is
-   25 um along x and y, less 1.5 um for legalization and for the cells that
-   stitching adds, and less the distance from the island's centre to the
-   nearest cell of its farthest type. That leaves 22.62 um from the centre
-   of a full island and 22.29 um from a narrow one. An island whose cells
+   25 um along x and y, less 3.0 um for legalization and for the cells that
+   later stages add, and less the distance from the island's centre to the
+   nearest cell of its farthest type. That leaves 21.12 um from the centre
+   of a full island and 20.79 um from a narrow one. An island whose cells
    are all reached by others is dropped, and two islands are replaced by one
    wherever a single place reaches every cell that only they reach.
 2. Area. Further islands are added up to 1.7% of the logic cells
@@ -1152,27 +1158,30 @@ of any type along x and y. Neither part has a metal change, so the check
 takes no edit list and reads the part's own revision values, IDCODE
 version 0x3 and ID revision byte 0x03 in the 850 MHz part and 0x2 and 0x82
 in the grade (``SPARES_REVISION`` in ``flow/parts/<part>.mk``). On the
-grade's routed layout of run 50 no cell lies beyond 25 um of a spare of any
-type along x and y, the tree, repair and hold buffers included. The largest
-distances are these:
+routed layouts of run 65 no cell lies beyond 25 um of a spare of any type
+along x and y in either part, the tree, repair, port and hold buffers
+included. The largest distances are these:
 
-==========  ================  =====================
-Type        Largest (um)      99th percentile (um)
-==========  ================  =====================
-Inverter    23.92             20.87
-Buffer      23.14             20.57
-NAND        23.57             20.44
-NOR         22.68             19.93
-AOI         23.76             20.93
-OAI         23.65             20.76
-XOR         23.36             20.11
-Flop        23.54             20.60
-==========  ================  =====================
+==========  ==================  ==================  ==================  ==================
+Type        850 MHz, largest    850 MHz, 99th       grade, largest      grade, 99th
+            (um)                percentile (um)     (um)                percentile (um)
+==========  ==================  ==================  ==================  ==================
+Inverter    24.52               19.47               22.46               19.58
+Buffer      24.00               19.33               22.06               19.39
+NAND        23.33               19.22               22.00               19.33
+NOR         23.00               18.55               21.30               18.66
+AOI         24.14               19.55               22.63               19.60
+OAI         23.60               19.41               22.49               19.47
+XOR         22.84               18.74               21.63               18.85
+Flop        23.30               19.20               22.36               19.36
+==========  ==================  ==================  ==================  ==================
 
-The reach step serves the cells that global placement made, with 1.5 um of
-margin for the cells that later stages add. In an earlier build of the
-grade, one repair buffer of the tree stage lay 28.03 um from the nearest
-AOI.
+The reach step serves the cells that global placement made, with 3.0 um of
+margin for the cells that later stages add. With 1.5 um, one repair buffer
+of the tree stage lay 28.03 um from the nearest AOI in an earlier build of
+the grade, and in the layouts of run 64 a buffer of the 850 MHz part's route
+repair lay 26.19 um from the nearest inverter spare and a clock buffer of
+the grade's tree 26.84 um from the nearest AOI22.
 
 Every spare input and the D pin of each spare flop hang on the island's tie
 cell (net ``spare_NN_low``), not on the supply rails, so that a metal change
@@ -1454,8 +1463,8 @@ Both parts are full-layer layouts of ``rtl/`` as it is, made by one flow
 with the same settings (``flow/settings.tcl``) and the same place-and-route
 constraints (``constraints/flow.sdc``). A part's own flow settings
 (``flow/parts/<part>.tcl``) are its ``clk`` period, the setup budget and
-density of its placement, the global router's reserve on M2, and, in the
-850 MHz part, the reach that its spare islands keep for later cells. ``flow/parts/full_layer.mk`` holds the make
+density of its placement, and the global router's reserve on M2.
+``flow/parts/full_layer.mk`` holds the make
 settings that the two parts share, and ``flow/parts/<part>.mk`` adds the
 part's design file, ``clk`` period and revision values, and the grade's check
 folders.
@@ -1466,6 +1475,19 @@ Placement
    global routing, and at 0.56 the grade kept one overflow and 9 ps of setup
    (run 64). The placed design may miss setup by 5% of the ``clk`` period,
    which the clock tree and its repairs recover.
+
+Port buffers
+   Before global routing, each signal port that meets logic directly gets a
+   BUFx4 at its pin. A port whose repairs left it one buffer, inverter or
+   delay cell keeps that cell, unless it is an input and the cell lies more
+   than 40 um from the pin along x and y (``port_cell_reach``); then it gets
+   the buffer at the pin as well. A timing view lumps the wire from an input
+   pin to its first cell into one capacitance, which reads the port about
+   0.3 ps off the flat block for each um of that wire (req_data[194], with a
+   hold buffer 85 um from its pin, read 30.6 ps off in run 64). At 20 um
+   (254 ports in the 850 MHz part, 228 in the grade) the rows above the
+   bucket macros overflowed M2 (run 65). Port buffers and lone port cells are
+   kept from later repairs.
 
 Global routing
    The global router keeps 12% of M2 and 10% of M3 for the cell pins. At
@@ -1499,8 +1521,12 @@ Last stage
    to SLVT, in the flow's mode and under capture mode's case analysis, while
    the SLVT share stays under 10% of the cells, far below the
    specification's 25%. It then repairs setup to a 5 ps margin without
-   swapping pins, since a pin swap moves routed pins, and hold to none, and
-   reroutes every net that it changed.
+   swapping pins, since a pin swap moves routed pins, and hold to a margin
+   just under none (-0.001 ps), and reroutes every net that it changed. At a
+   margin of 0 the repair pads endpoints that meet hold narrowly: on the
+   grade's base of run 65, which met hold by 10.0 ps, it added 11 buffers,
+   five in the pin channel beside ``u_bucket_mem_1``, and the router left
+   388 markers on M6 there.
 
 The scan chains, spare islands, power grid and routing margins that the flow
 makes are described under Scan and Floorplan.
