@@ -29,6 +29,35 @@ for path in sources:
         sys.exit(f"cell models: only {delayed} flop and latch outputs found in {path}")
     text += f"// from {path.name}\n{source}\n"
 
+# Keep only the conditional timing checks of a scan flop's pin where the kit's model has both
+# Each of D, SE and SI has conditional checks that cover every state in which that pin is selected (D with SE low,
+# SI with SE high, SE where D and SI differ), and the kit adds an unconditional check of the same pin besides. That
+# one fires on a pin that the flop ignores: in the 850 MHz part's BIST procedure with SS delays (run 65) the lockup
+# latch on ring_clk changed the SI of the first clk flop of chain 1 21 ps before its clock edge with SE low.
+def conditional_only(module):
+    name = re.match(r"module (\w+)", module)
+    if not name or not name.group(1).startswith(("SDFH", "SDFL")):
+        return module, 0
+    pins = set(re.findall(r"\$setuphold \(posedge CLK &&& \w+, (?:pos|neg)edge (\w+) &&&", module))
+    kept = []
+    dropped = 0
+    for line in module.split("\n"):
+        pin = re.search(r"\$setuphold \(posedge CLK, (?:pos|neg)edge (\w+),", line)
+        if pin and pin.group(1) in pins:
+            dropped += 1
+            continue
+        kept.append(line)
+    return "\n".join(kept), dropped
+
+parts = re.split(r"(?=^module )", text, flags=re.M)
+dropped = 0
+for index, part in enumerate(parts):
+    parts[index], count = conditional_only(part)
+    dropped += count
+text = "".join(parts)
+if dropped < 20:
+    sys.exit(f"cell models: only {dropped} unconditional scan flop checks found to take out")
+
 # Copy every module for the low and super-low threshold flavours
 modules = re.findall(r"^module (\w+)_ASAP7_75t_R\b", text, flags=re.M)
 if not modules:
@@ -41,4 +70,4 @@ for flavour in ("L", "SL"):
 Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
 Path(arguments.out).write_text(output)
 print(f"cell models: {len(modules)} cells in three flavours, outputs of flops and latches delayed "
-      f"{arguments.clock_to_q} ns, written to {arguments.out}")
+      f"{arguments.clock_to_q} ns, {dropped} unconditional scan flop checks taken out, written to {arguments.out}")
