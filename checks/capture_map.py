@@ -11,7 +11,7 @@ BIT_INDEX = re.compile(r"^(.*)\[(\d+)\]$")
 CONSTANT = re.compile(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^(){},]+?)\s*\)")
-PASS_CELL = re.compile(r"^(BUF|HB\d|INV)\w*_ASAP7_75t_\w+$")
+PASS_CELL = re.compile(r"^(BUF|HB\d|INV|CKINV)\w*_ASAP7_75t_\w+$")
 PACKED_2D = re.compile(r"\blogic\s*\[([^\]]+)\]\s*\[([^\]]+)\]\s*(\w+)\s*;")
 
 
@@ -85,7 +85,7 @@ def trace_chains(path, chains):
                 elif pin == "D" and name.startswith("scan_lockup_"):
                     found.append(("latch", name, parity))
                 elif pin == "A" and PASS_CELL.match(master) and "Y" in pins:
-                    pending.append((pins["Y"], parity ^ master.startswith("INV")))
+                    pending.append((pins["Y"], parity ^ master.startswith(("INV", "CKINV"))))
         if len(found) != 1:
             fail(f"{where}: {len(found)} chain elements follow in {path}: "
                  + (", ".join(f"{kind} {name}" for kind, name, _ in found) or "none"))

@@ -526,7 +526,7 @@ def clock_of(net_name, design, masters, drivers):
             net_name = pins["CLK"]
         elif re.match(r"(BUF|HB)", master):
             net_name = pins["A"]
-        elif master.startswith("INV"):
+        elif master.startswith(("INV", "CKINV")):
             net_name = pins["A"]
             inverted = not inverted
         else:
@@ -550,10 +550,10 @@ def chain_sinks(net_name, design, chain_pins):
             if inst == "PIN" or pin != "A":
                 continue
             master = design["components"][inst]["master"]
-            if re.match(r"(BUF|HB|INV)", master):
+            if re.match(r"(BUF|HB|INV|CKINV)", master):
                 output = design["instance_pins"][inst].get("Y")
                 if output:
-                    pending.append((output, inverted ^ master.startswith("INV")))
+                    pending.append((output, inverted ^ master.startswith(("INV", "CKINV"))))
     return found
 
 
