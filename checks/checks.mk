@@ -23,12 +23,13 @@ netlist_for = $(if $(filter $(EQUIV_NETLIST),$(1)),netlist)$(if $(filter $(STITC
 	bist-netlist bist-netlist-bad slvt-share slvt-share-bad
 
 checks: scan-shift reset-xcheck bist-netlist slvt-share check-spares-start lock-bound scan-capture test-note-tables shift-gate-case bench \
+	scan-flop-checks \
 	mutant-proof property-proof
 	@echo "checks: every check passed"
 
 checks-bad: scan-shift-bad reset-xcheck-bad bist-netlist-bad slvt-share-bad check-spares-bad lock-bound-bad scan-capture-bad \
 	test-note-tables-bad shift-gate-case-bad bench-bad bench-defines-bad bench-crossings-bad invariant-watch-bad edge-watch-bad \
-	mutant-proof-bad property-proof-bad
+	mutant-proof-bad property-proof-bad scan-flop-checks-bad
 	@echo "checks-bad: every check failed on its bad inputs"
 
 # Cell models of all three threshold flavours, from the kit's RVT models
@@ -165,3 +166,4 @@ include checks/mutant_proof.mk
 include checks/property_proof.mk
 include checks/procedure.mk
 include checks/shift_gate.mk
+include checks/scan_flop_checks.mk
