@@ -420,8 +420,8 @@ wide, ``scan_en`` was low for 10 ns before the launch, ``ring_clk`` and
 ``tck`` stayed low, every unloaded bit was known and matched, and, with SDF,
 every cell was annotated and no timing check failed.
 
-In run 59, on each part's routed netlist, every at-speed pattern matched in
-every unloaded bit, 62,600,284 bits in the 850 MHz part and 68,900,216 in the
+In run 65, on each part's routed netlist, every at-speed pattern matched in
+every unloaded bit, 66,397,172 bits in the 850 MHz part and 61,463,636 in the
 grade (``make atspeed-patterns-all``), and patterns 0 to 3 matched with the
 SS and with the FF delays, with no timing check violation (``make
 atspeed-patterns-sdf-ss`` and ``atspeed-patterns-sdf-ff``).
@@ -433,28 +433,24 @@ Pattern sets
 Figure                              850 MHz       850 MHz       1 GHz         1 GHz
                                     stuck-at      at speed      stuck-at      at speed
 ==================================  ============  ============  ============  ============
-Patterns                            2,498         5,177         2,479         5,698
+Patterns                            2,618         5,491         2,510         5,083
 Shift cycles a load                 756           756           756           756
 Cycles a capture                    1             2             1             2
-Test cycles                         1,891,742     3,924,922     1,877,359     4,319,840
-Test time at 100 MHz shift          18.92 ms      39.249 ms     18.774 ms     43.198 ms
-Faults, unused spares apart         308,972       293,934       305,294       290,234
-Fault coverage                      90.69%        79.20%        90.84%        79.24%
-Test coverage                       98.62%        99.997%       98.75%        99.997%
-Unload bits compared                30,205,816    62,600,284    29,976,068    68,900,216
-Output bits compared                409,672       none          406,556       none
+Test cycles                         1,982,582     4,162,934     1,900,826     3,853,670
+Test time at 100 MHz shift          19.826 ms     41.629 ms     19.008 ms     38.537 ms
+Faults, unused spares apart         309,028       293,512       308,562       293,436
+Fault coverage                      90.98%        79.49%        90.90%        79.32%
+Test coverage                       98.98%        99.998%       98.66%        99.997%
+Unload bits compared                31,656,856    66,397,172    30,350,920    61,463,636
+Output bits compared                429,352       none          411,640       none
 Bits masked                         none          none          none          none
 ==================================  ============  ============  ============  ============
 
 The figures of this section and of At-speed coverage are those of the
-layouts of release 1.3 (850 MHz part) and release 1.4 (grade). The stuck-at
-figures come from runs 36 and 50, and the at-speed figures from ``make
-atspeed-coverage`` and ``make atspeed-pattern-set`` in run 59. On the
-layouts of release 1.6 (run 64) the at-speed sets grade 293,512 faults at
-79.49% fault coverage with 5,491 patterns (41.629 ms) in the 850 MHz part,
-and 293,436 faults at 79.32% with 5,059 patterns (38.355 ms) in the grade,
-test coverage 100.00% as the report rounds it in both. Stuck-at coverage was
-not graded again on those netlists.
+stitched netlists of release 1.6's layouts: ``make fault-coverage``, ``make
+scan-pattern-set`` and ``make atspeed-set`` in run 65, and in the 850 MHz
+part's at-speed column run 64's set, every pattern of which matched the
+routed netlist of run 65 (``make atspeed-patterns-all``).
 
 Test cycles count the cycles of each load and capture, with each unload
 overlapped with the next load and one last unload. An at-speed capture
@@ -466,29 +462,30 @@ output, so the tester masks nothing.
 Fault coverage is detected faults over all faults, and test coverage leaves
 out the faults proved untestable with the macros controlled. The at-speed
 floor is a test coverage of 80% (``make atspeed-coverage``). Of the
-at-speed faults left, 7 in the 850 MHz part and 8 in the grade stay
+at-speed faults left, 4 in the 850 MHz part and 6 in the grade stay
 undecided past the solver's conflict limit. Every other one is proved
 untestable by launch on capture, by the solver or for want of a path to a
 ``clk`` flop.
 
-The 850 MHz part's stuck-at coverage by unit follows, from the grading of
-the 1.3 stitched netlist (run 36).
+The stuck-at coverage by unit follows, from ``make fault-coverage`` on each
+part's stitched netlist (run 65).
 
-=========================  ========  =========  ===============  ===============
-Unit                       Faults    Detected   Fault %          Test %
-=========================  ========  =========  ===============  ===============
-``u_core``                 152,390   144,048    94.53            99.75
-``u_key_mem_0`` to 3       64,570    56,692     87.10 to 89.37   96.00 to 98.09
-``u_bucket_mem_0`` to 3    44,304    39,310     88.37 to 89.12   97.99 to 98.65
-``u_meta_mem_0`` to 3      16,622    15,174     86.22 to 96.58   87.72 to 99.92
-``u_ring_node``            14,136    12,985     91.86            100
-``u_tap``                  8,678     4,495      51.80            100
-top level                  5,944     5,336      89.77            100
-``u_mbist``                1,426     1,349      94.60            100
-``u_ring_bridge``          842       810        96.20            100
-reset synchronizers        60        18         25.00 to 32.50   100
-total                      308,972   280,217    90.69            98.62
-=========================  ========  =========  ===============  ===============
+=========================  ========  ========  ===============  ===============  ========  ========  ===============  ===============
+Unit                       850 MHz   850 MHz   850 MHz          850 MHz          1 GHz     1 GHz     1 GHz            1 GHz
+                           faults    detected  fault %          test %           faults    detected  fault %          test %
+=========================  ========  ========  ===============  ===============  ========  ========  ===============  ===============
+``u_core``                 151,976   143,796   94.62            99.75            156,104   146,895   94.10            99.59
+``u_key_mem_0`` to 3       64,266    56,642    86.65 to 89.24   95.95 to 97.93   64,272    56,501    86.86 to 89.05   95.77 to 97.87
+``u_bucket_mem_0`` to 3    44,664    39,595    88.23 to 89.28   98.13 to 98.73   40,590    36,789    88.86 to 91.77   98.75 to 99.30
+``u_meta_mem_0`` to 3      16,482    15,729    92.30 to 97.05   95.31 to 99.71   16,448    15,044    85.84 to 97.00   88.13 to 100
+``u_ring_node``            14,340    13,130    91.56            100              14,284    13,144    92.02            100
+``u_tap``                  8,740     4,524     51.76            100              8,680     4,525     52.13            100
+top level                  6,180     5,522     89.35            100              5,840     5,392     92.33            100
+``u_mbist``                1,478     1,383     93.57            100              1,460     1,358     93.01            100
+``u_ring_bridge``          846       815       96.34            100              836       811       97.01            100
+reset synchronizers        56        18        25.00 to 36.11   100              48        14        25.00 to 32.14   100
+total                      309,028   281,154   90.98            98.98            308,562   280,473   90.90            98.66
+=========================  ========  ========  ===============  ===============  ========  ========  ===============  ===============
 
 The TAP stays in Test-Logic-Reset during capture, because ``trst_n`` is held
 low, so most of its faults cannot be tested by scan. The chain integrity
@@ -507,14 +504,16 @@ unit of the logic that it feeds. The part's make settings then name the
 change's edit list (``FAULT_EDITS``), and the grading reads the stitched
 netlist with the change applied (``3_3_stitch_eco.v``). In the grading of
 release 1.3 (run 36) the 61 spares that its change used for STATUS bit 4
-count in the row of ``u_core``. Their 446 faults include 50 that the
-solver proves untestable, because the change drives both inputs of a pair
-in an AOI22 or OAI22 gate from one signal. The other spares' 2,426 faults
-have no path to a scan flop or output, and counted with the block they
-would take its fault coverage from 90.69% to 89.99%. The pattern set's own
-report counts these spares' faults with the rest (89.99% of 311,398
-faults), since the set detects none of them. The total of the grade's
-stuck-at grading in run 50 leaves out its spares' 2,900 faults.
+counted in the row of ``u_core``. Their 446 faults included 50 that the
+solver proved untestable, because the change drove both inputs of a pair
+in an AOI22 or OAI22 gate from one signal.
+
+The unused spares' faults, 3,450 in the 850 MHz part and 3,300 in the grade
+(run 65), have no path to a scan flop or output. Counted with the block they
+would take its fault coverage from 90.98% to 89.98% and from 90.90% to
+89.93%. The pattern set's own report counts them with the rest (281,154 of
+312,478 and 280,473 of 311,862 faults), since the set detects none of
+them.
 
 The spare flops are plain flops outside the chains, so the chains keep
 their 755 and 756 flops and the pattern count and test time do not grow with
@@ -524,7 +523,7 @@ At-speed coverage
 ~~~~~~~~~~~~~~~~~
 
 The at-speed coverage by unit follows, from ``make atspeed-coverage`` on
-each part's netlist (run 59). A unit's faults are those of its cells in the
+each part's stitched netlist (850 MHz part run 64, grade run 65). A unit's faults are those of its cells in the
 ``clk`` domain, which lie on a path from or to a ``clk`` flop, so ``u_tap``
 and ``u_ring_node`` count only the cells that their crossings with ``clk``
 pass through.
@@ -533,43 +532,43 @@ pass through.
 Unit                       850 MHz   850 MHz          850 MHz   1 GHz     1 GHz            1 GHz
                            faults    fault %          test %    faults    fault %          test %
 =========================  ========  ===============  ========  ========  ===============  ========
-``u_core``                 152,374   87.55            99.99     155,000   86.50            99.99
-``u_key_mem_0`` to 3       64,570    73.60 to 76.74   100       63,610    73.06 to 76.08   100
-``u_bucket_mem_0`` to 3    44,304    78.65 to 79.50   100       40,768    79.64 to 84.35   100
-``u_meta_mem_0`` to 3      16,622    81.59 to 92.76   100       15,038    83.75 to 92.65   100
-``u_mbist``                1,426     63.39            100       1,460     62.33            100
-``u_ring_bridge``          842       84.32            100       836       85.77            100
-``u_ring_node``            3,242     0.12             100       3,270     0.12             100
-``u_tap``                  5,094     0.16             100       5,074     0.08             100
-top level                  5,420     0                \-        5,142     0                \-
-core reset synchronizer    40        0                \-        36        0                \-
-total                      293,934   79.20            99.997    290,234   79.24            99.997
+``u_core``                 151,960   87.61            99.997    156,088   86.58            99.996
+``u_key_mem_0`` to 3       64,266    72.94 to 76.70   100       64,272    73.18 to 75.95   100
+``u_bucket_mem_0`` to 3    44,664    78.78 to 79.74   100       40,590    79.71 to 84.62   100
+``u_meta_mem_0`` to 3      16,482    88.30 to 93.12   100       16,448    81.26 to 92.91   100
+``u_mbist``                1,478     62.31            100       1,460     61.16            100
+``u_ring_bridge``          846       84.52            100       836       85.41            100
+``u_ring_node``            3,294     0.12             100       3,344     0.12             100
+``u_tap``                  5,106     0.08             100       5,078     0.12             100
+top level                  5,380     0                \-        5,292     0                \-
+core reset synchronizer    36        0                \-        28        0                \-
+total                      293,512   79.49            99.998    293,436   79.32            99.997
 =========================  ========  ===============  ========  ========  ===============  ========
 
-A dash marks a unit with no testable fault. The unused spares have 110
-transition faults in the 850 MHz part and 116 in the grade, graded apart.
-The stuck-at sites outside the ``clk`` domain, 7,873 in the 850 MHz part and
-8,118 in the grade, are not graded at speed. Every fault that the sets do
+A dash marks a unit with no testable fault. The unused spares have 138
+transition faults in the 850 MHz part and 132 in the grade, graded apart.
+The stuck-at sites outside the ``clk`` domain, 7,758 in the 850 MHz part and
+7,563 in the grade, are not graded at speed. Every fault that the sets do
 not detect has one of the causes below, which the grading names for each
 fault (``report.txt`` in each part's ``atspeed_coverage`` folder).
 
 =====================================================  ========  ========
 Cause of the faults not detected                       850 MHz   1 GHz
 =====================================================  ========  ========
-Proved untestable in two frames                        30,756    30,976
-Crossing: reach only flops of ``ring_clk`` or          8,484     8,494
+Proved untestable in two frames                        30,769    30,733
+Crossing: reach only flops of ``ring_clk`` or          8,550     8,572
 ``tck``, or are fed only by them
-Bypass: fed only by macro outputs, which the bypass    7,885     8,019
+Bypass: fed only by macro outputs, which the bypass    8,071     8,220
 leaves unread, or by TEST bit 0, or reach only it
-Outputs: reach only outputs, which are not compared    6,924     6,646
-Inputs: fed only by inputs, which hold their levels    4,014     3,732
-Macro inputs: reach only macro inputs                  1,888     1,480
-No path to a ``clk`` flop                              1,094     830
-Non-scan flops and latches                             36        30
+Outputs: reach only outputs, which are not compared    6,896     6,780
+Inputs: fed only by inputs, which hold their levels    3,876     3,822
+Macro inputs: reach only macro inputs                  840       1,620
+No path to a ``clk`` flop                              1,090     842
+Non-scan flops and latches                             50        38
 Tie cells                                              32        32
-Clock gate enables, proved untestable                  12        12
-Undecided past the solver's conflict limit             7         8
-total                                                  61,132    60,259
+Clock gate enables, proved untestable                  12        14
+Undecided past the solver's conflict limit             4         6
+total                                                  60,190    60,679
 =====================================================  ========  ========
 
 The at-speed set therefore does not test at speed, in either part:
@@ -595,32 +594,39 @@ test more of them.
 ==================================  =================  =========================================================
 Unit                                Fault %            Cause, and the design change it would take
 ==================================  =================  =========================================================
-top level                           0, 0               5,388 and 5,110 faults reach only outputs. Capture flops
+top level                           0, 0               5,360 and 5,244 faults reach only outputs. Capture flops
                                                        at the outputs, in the chains, would observe them.
-``u_tap``                           0.16, 0.08         5,086 and 5,070 faults lie on crossings with ``tck``. A
+``u_tap``                           0.08, 0.12         5,102 and 5,070 faults lie on crossings with ``tck``. A
                                                        ``clk`` flop in the chains at each crossing would observe
                                                        them.
-``u_ring_node``                     0.12, 0.12         3,238 and 3,266 faults lie on crossings with
+``u_ring_node``                     0.12, 0.12         3,290 and 3,340 faults lie on crossings with
                                                        ``ring_clk``. The same change, or ``ring_clk`` pulses of
                                                        its own in capture.
-``u_core.u_ingress``                48.61, 49.72       3,226 and 3,072 faults are fed only by the request inputs.
-                                                       Scan flops at the inputs would launch them.
-``u_core.u_rspq``                   63.78, 62.97       1,536 faults in each part reach only the response
-                                                       outputs. Capture flops at the outputs.
-``u_mbist``                         63.39, 62.33       416 and 446 faults proved untestable by launch on
-                                                       capture, 74 and 72 on crossings with ``tck``.
-``u_core.u_clear``                  75.32, 71.43       74 and 82 faults proved untestable by launch on capture.
-``u_key_mem_0`` to 3 collars        68.51 to 70.87,    2,711 to 2,752 and 2,719 to 2,759 faults a collar proved
-                                    68.75 to 70.06     untestable by launch on capture, and 1,062 to 1,128 and
-                                                       1,106 to 1,154 behind the bypass. Capture with the bypass
-                                                       off and known macro contents would reach the latter.
-``u_bucket_mem_0`` to 3 collars     70.60 to 71.87,    1,310 to 1,537 and 780 to 1,295 proved untestable, 470 to
-                                    73.85 to 79.52     526 and 280 to 460 behind the bypass.
-``u_meta_mem_0`` and 1 ``g_macro``  15.24 and 44.27,   528 and 396, then 456 and 192 faults reach only macro
-                                    38.24 and 74.06    inputs, whose timing is BIST's.
-``u_rst_sync_core``                 0, 0               26 and 22 faults fed only by inputs, 14 by flops outside
-                                                       the chains, which scan mode bypasses.
+``u_core.u_ingress``                48.50, 48.96       Faults fed only by the request inputs. Scan flops at the
+                                                       inputs would launch them.
+``u_core.u_rspq``                   63.49, 65.23       Faults that reach only the response outputs. Capture
+                                                       flops at the outputs.
+``u_mbist``                         62.31, 61.16       451 and 465 faults proved untestable by launch on
+                                                       capture, 72 in each part on crossings with ``tck``.
+``u_core.u_clear``                  70.37, 73.96       Faults proved untestable by launch on capture.
+``u_key_mem_0`` to 3 collars        68.84 to 69.33,    In each key macro unit, 2,764 to 2,784 and 2,690 to
+                                    68.23 to 69.92     2,735 faults proved untestable by launch on capture, and
+                                                       1,094 to 1,144 and 1,142 to 1,222 behind the bypass.
+                                                       Capture with the bypass off and known macro contents
+                                                       would reach the latter.
+``u_bucket_mem_0`` to 3 collars     70.23 to 72.67,    In each bucket macro unit, 1,668 to 1,892 and 1,222 to
+                                    72.55 to 79.85     1,718 proved untestable, 484 to 578 and 248 to 434 behind
+                                                       the bypass.
+``g_macro`` of ``u_meta_mem_1``     77.05;             184 faults of ``u_meta_mem_1`` reach only macro inputs,
+in the 850 MHz part, of             13.80 and 54.71    whose timing is BIST's; in the grade 508 of
+``u_meta_mem_0`` and 1 in the                          ``u_meta_mem_0`` and 340 of ``u_meta_mem_1``.
+grade
+``u_rst_sync_core``                 0, 0               22 and 14 faults fed only by inputs, 14 in each part by
+                                                       flops outside the chains, which scan mode bypasses.
 ==================================  =================  =========================================================
+
+The figures of the table come from each part's at-speed ``report.txt``:
+fault % by unit and sub-unit, and the causes by unit.
 
 A fault proved untestable by launch on capture lies on a path from a
 launching flop to a capturing one, but the state after the launch is the
