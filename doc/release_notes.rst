@@ -11,7 +11,7 @@ of each run named here.
 Release 1.6, BIST hand-over, outline and bumps, both parts
 -----------------------------------------------------------
 
-Release 1.6 (run 64) changes both parts in every layer.
+Release 1.6 (runs 64 and 65) changes both parts in every layer.
 
 RTL. A request that the port took on the clock edge on which the BIST
 sequencer left HOLD passed S1 to S7 while the March held the macros, so it
@@ -46,6 +46,13 @@ margins, the timing ECO on the routed base, ``eco/timing.tcl``). Release
 and run at 275814b. Placement density went from 0.60 to 0.56 (0.58 for the
 grade), since the rows above ``u_bucket_mem_1`` overflowed M2 on the new
 die. The clock ECO repairs slew in rounds, and the timing ECO swaps no pins.
+Run 65 laid both parts out again: an input port whose lone first cell lies
+more than 40 um from its pin gets a buffer at the pin, since a timing view
+lumps that wire into the pin; the clock ECO trims the ``clk`` leaves on the
+routed wires, taking out delay cells of the tree's trim that routed late and
+delaying leaves that stay early; both parts' spare islands keep 3.0 um of
+their reach for later cells; and the timing ECO no longer pads endpoints
+that meet hold.
 
 Hand-off. Each part's hand-off SDC holds its own ``clk`` period as a number
 and the reference pins of the port budgets as words, and sources nothing.
@@ -59,16 +66,17 @@ CONTROL and TEST read, the ring access time, BIST with ``scan_mode`` high,
 when a start near the end of a run is ignored, when a bucket row counts as
 written, ``scan_in`` in service and a read request's data).
 
-Sign-off. Both parts passed the sign-off on main with ``--record`` (run
-64): the 850 MHz part at +47.9 ps setup and +9.9 ps hold, 1.50%
-drop on VDD and 1.42% on VSS, and the grade at +0.3 ps setup and +9.1 ps
-hold, 1.78% and 1.58%. The grade closes setup with no margin to spare.
-The project's checks pass but for three misses listed in
-``tb/pending``: the grade's spare reach (26.84 um against 25 um), the
-850 MHz part's ``clk`` spread (45.4 ps against the derived 40 ps) and one
-port of its timing views (30.6 ps against 30 ps). ``make signoff`` on a clean clone and the sign-off under the
-release bars were not run for this release, and stuck-at coverage was not
-graded again on its netlists.
+Sign-off. Run 64's layouts passed the sign-off but failed three of the
+project's checks (the grade's spare reach, 26.84 um against 25 um; the
+850 MHz part's ``clk`` spread, 45.4 ps against the derived 40 ps; one port
+of its timing views, 30.6 ps against 30 ps). Run 65's layouts pass them
+(22.63 um; 23.9 ps, and 25.7 ps in the grade; every unlisted port within
+30 ps) and passed the sign-off on main with ``--record``: the 850 MHz part
+at +44.1 ps setup and +6.3 ps hold, 1.50% drop on VDD and 1.45% on VSS, the
+grade at +6.4 ps setup and +9.8 ps hold, 1.63% and 1.53%. Stuck-at coverage
+of the new netlists is 90.98% and 90.90%, with pattern sets of 2,618 and
+2,510 patterns. The run on a clean clone under the release bars is in run
+65's record.
 
 Release 1.5, at-speed test of both parts
 ----------------------------------------

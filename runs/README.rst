@@ -75,6 +75,8 @@ Run  Record                    Commit     Stage         WNS (ps)    TNS (ps)  Ho
 63   63_release_1_5            021d365    make signoff  +32.1       0         +10.9        0         0        8,854        59,684
 64   64_release_1_6            ace5c80    sign-off      +47.9       0         +9.9         0         0        8,993        61,075
 64   64_release_1_6            be0948b    sign-off      +0.3        0         +9.1         0         0        8,957        60,938
+65   65_release_1_6_signoff    0aefaae    sign-off      +44.1       0         +6.3         0         0        8,970        60,958
+65   65_release_1_6_signoff    f8dd7bb    sign-off      +6.4        0         +9.8         0         0        9,035        61,975
 ===  ========================  =========  ============  ==========  ========  ===========  ========  =======  ===========  =======
 
 Cells counts standard cells, macros and taps, without fill. Area in rows 1
@@ -158,3 +160,7 @@ cells) are those of row 60 again.
 Row 64 lays out both parts again on the 4.5:1 die with the 50 um bump array
 and the mended BIST hand-over, the first row the 850 MHz part and the
 second the grade, each signed off on main with ``--record``.
+Row 65 lays both parts out again to meet three project checks that run 64's
+layouts failed (views, ``clk`` spread, the grade's spare reach), the first
+row the 850 MHz part and the second the grade, each signed off on main with
+``--record``.
