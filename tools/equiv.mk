@@ -7,6 +7,9 @@ EQUIV_PORTS_REMOVED ?= scan_out
 EQUIV_CONSTANTS     ?= scan_en=0
 EQUIV_RESETS        ?=
 EQUIV_BUDGET_S      ?= 900
+# A flipped gate took 701 and 851 s to find in CI (at fcabfc0 and a997b24), and under a load of about 20 on
+# 15 cores the search ran out of its share at 794 s (INCONCLUSIVE, exit 2), so the bad case has a budget of its own.
+EQUIV_BAD_BUDGET_S  ?= 1800
 EQUIV_MUTATION      ?= tests/cases/equiv/flip_gate.py
 EQUIV_RTL_FILES     ?= $(RTL_FILES)
 
@@ -60,6 +63,7 @@ equiv: netlist
 	@echo "equiv: $(EQUIV_STAGE) netlist proved equal to the RTL"
 
 # Check a netlist with one gate flipped; only a difference found passes
+equiv-bad: EQUIV_BUDGET_S = $(EQUIV_BAD_BUDGET_S)
 equiv-bad: netlist
 	@mkdir -p $(RESULTS_DIR)/equiv_bad
 	@python3 $(EQUIV_MUTATION) $(EQUIV_NETLIST) $(RESULTS_DIR)/equiv_bad/mutant.v
