@@ -187,6 +187,18 @@ At-speed fault / test coverage         79.49% / 99.998%      79.32% / 99.997%
 At-speed patterns, time at 100 MHz     5,491, 41.629 ms      5,083, 38.537 ms
 =====================================  ====================  ====================
 
+Review draw of the mutants
+--------------------------
+
+``signoff run signoff/<part>.toml --only mutants --seed 1`` on release 1.6's
+RTL, each with its own ``--out``: 26 of 30 and 20 of 20 in both parts (27 of
+30 and 20 of 20 on release 1.5's RTL, run 62). Survivors 4, 8 and 19 are
+those of earlier draws. Survivor 22 is new: ``rtl/kvs_core.sv:344``, the
+write buffers' empty flag stuck at 1 in ``drained``, whose expression
+release 1.6 changed. With it the BIST sequencer may leave HOLD while a write
+buffer still holds a row; the bench's runs around a BIST start did not show
+it, and it is not answered.
+
 Release run
 -----------
 
