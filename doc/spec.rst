@@ -647,8 +647,10 @@ The builder does not reach 30 ps on ``clk``. In release 1.0 the rest of its
 spread was the subtree of the write-back stage's clock gate. In release 1.1
 the macro bypass added 1,901 flops behind 24 clock gates beside the macros,
 and the spread at the tree stage rose to 46 ps, so the trim and the threshold
-swaps were added (run 20). The skew that the timing needs is derived below,
-and the tree is held to it.
+swaps were added (run 20). With the trim on the routed wires (run 65) the
+register spread on the sign-off's extraction is 23.9 ps in the 850 MHz part
+and 25.7 ps in the grade at SS (24.7 and 27.6 ps at FF). The skew that the
+timing needs is derived below, and the tree is held to it.
 
 Setup
    A skew between launch and capture counts once against a path. The worst
