@@ -421,7 +421,7 @@ wide, ``scan_en`` was low for 10 ns before the launch, ``ring_clk`` and
 every cell was annotated and no timing check failed.
 
 In run 65, on each part's routed netlist, every at-speed pattern matched in
-every unloaded bit, 66,397,172 bits in the 850 MHz part and 61,463,636 in the
+every unloaded bit, 65,901,400 bits in the 850 MHz part and 61,463,636 in the
 grade (``make atspeed-patterns-all``), and patterns 0 to 3 matched with the
 SS and with the FF delays, with no timing check violation (``make
 atspeed-patterns-sdf-ss`` and ``atspeed-patterns-sdf-ff``).
@@ -433,24 +433,25 @@ Pattern sets
 Figure                              850 MHz       850 MHz       1 GHz         1 GHz
                                     stuck-at      at speed      stuck-at      at speed
 ==================================  ============  ============  ============  ============
-Patterns                            2,618         5,491         2,510         5,083
+Patterns                            2,618         5,450         2,510         5,083
 Shift cycles a load                 756           756           756           756
 Cycles a capture                    1             2             1             2
-Test cycles                         1,982,582     4,162,934     1,900,826     3,853,670
-Test time at 100 MHz shift          19.826 ms     41.629 ms     19.008 ms     38.537 ms
+Test cycles                         1,982,582     4,131,856     1,900,826     3,853,670
+Test time at 100 MHz shift          19.826 ms     41.319 ms     19.008 ms     38.537 ms
 Faults, unused spares apart         309,028       293,512       308,562       293,436
 Fault coverage                      90.98%        79.49%        90.90%        79.32%
 Test coverage                       98.98%        99.998%       98.66%        99.997%
-Unload bits compared                31,656,856    66,397,172    30,350,920    61,463,636
+Unload bits compared                31,656,856    65,901,400    30,350,920    61,463,636
 Output bits compared                429,352       none          411,640       none
 Bits masked                         none          none          none          none
 ==================================  ============  ============  ============  ============
 
 The figures of this section and of At-speed coverage are those of the
-stitched netlists of release 1.6's layouts: ``make fault-coverage``, ``make
-scan-pattern-set`` and ``make atspeed-set`` in run 65, and in the 850 MHz
-part's at-speed column run 64's set, every pattern of which matched the
-routed netlist of run 65 (``make atspeed-patterns-all``).
+stitched netlists of release 1.6's layouts: ``make fault-coverage`` and
+``make scan-pattern-set`` in run 65, and the at-speed sets that ``make
+signoff`` built on a clean clone of ec3fb50 in the same run. The grade's
+at-speed set came out byte for byte as in the working build of run 65; the
+850 MHz part's set of run 64 had 5,491 patterns at the same coverage.
 
 Test cycles count the cycles of each load and capture, with each unload
 overlapped with the next load and one last unload. An at-speed capture
@@ -523,7 +524,9 @@ At-speed coverage
 ~~~~~~~~~~~~~~~~~
 
 The at-speed coverage by unit follows, from ``make atspeed-coverage`` on
-each part's stitched netlist (850 MHz part run 64, grade run 65). A unit's faults are those of its cells in the
+each part's stitched netlist, in the release run of run 65 (the same
+report, line for line, as run 64's for the 850 MHz part and the working
+build's for the grade). A unit's faults are those of its cells in the
 ``clk`` domain, which lie on a path from or to a ``clk`` flop, so ``u_tap``
 and ``u_ring_node`` count only the cells that their crossings with ``clk``
 pass through.

@@ -172,9 +172,10 @@ Test figures
 ------------
 
 ``make fault-coverage`` and ``make scan-pattern-set`` on each part's
-stitched netlist, and ``make atspeed-set`` on the grade's (the 850 MHz part's
-at-speed set is run 64's, every pattern of which matched the routed netlist
-of this run):
+stitched netlist in the working build, and the at-speed sets of the release
+run below (the grade's also in the working build, byte for byte the same;
+the working build's 850 MHz set was run 64's, 5,491 patterns, every one of
+which matched this run's routed netlist):
 
 =====================================  ====================  ====================
 Figure                                 ``kvs_slice``         ``kvs_slice_1g``
@@ -184,7 +185,7 @@ Stuck-at fault / test coverage         90.98% / 98.98%       90.90% / 98.66%
 Stuck-at patterns, time at 100 MHz     2,618, 19.826 ms      2,510, 19.008 ms
 Transition faults, spares apart        293,512               293,436
 At-speed fault / test coverage         79.49% / 99.998%      79.32% / 99.997%
-At-speed patterns, time at 100 MHz     5,491, 41.629 ms      5,083, 38.537 ms
+At-speed patterns, time at 100 MHz     5,450, 41.319 ms      5,083, 38.537 ms
 =====================================  ====================  ====================
 
 Review draw of the mutants
@@ -202,5 +203,35 @@ it, and it is not answered.
 Release run
 -----------
 
-``make signoff SIGNOFF_OPTIONS=--release`` on a clean clone of ec3fb50 is not
-yet recorded here.
+``make signoff SIGNOFF_OPTIONS=--release`` on a clean clone of ec3fb50 with
+the lock beside it passed whole in 6,110 s (101.8 minutes), 54 minutes for
+each part; CI, the review draw of the mutants and the 850 MHz part's checks
+ran beside its first 40 minutes. Both layouts came out byte for byte as in
+the working build (``final/kvs_slice.def``, ``.gds`` and ``.v`` of each
+part), and so did both stitched netlists::
+
+    SIGNOFF PASS kvs_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+      atspeed-coverage: PASS, test coverage 100.00% and fault coverage 79.49%, report in build/atspeed_coverage/report.txt
+      pattern-set: PASS, 5450 patterns, 41.319 ms at 100 MHz, 155 s
+    signoff-checks: every check passed in 1178 s
+    signoff: the sign-off and every check passed on build/kvs_slice/final/kvs_slice.def
+    SIGNOFF PASS kvs_slice_1g: 30 passed; not applicable: frozen, antenna, levels, faults
+      atspeed-coverage: PASS, test coverage 100.00% and fault coverage 79.32%, report in build/kvs_slice_1g/atspeed_coverage/report.txt
+      pattern-set: PASS, 5083 patterns, 38.537 ms at 100 MHz, 147 s
+    signoff-checks: every check passed in 1350 s
+    signoff: kvs_slice kvs_slice_1g built, signed off and checked in 6110 s
+
+Under the release bars the record check compares the figures with
+``runs/signoff.csv`` and passed in both parts. The at-speed reports are the
+same, line for line, as the working build's; the grade's set is byte for
+byte the same, and the 850 MHz part's has 5,450 patterns where run 64's set
+had 5,491.
+
+What was not run
+----------------
+
+- The stuck-at grading (``make fault-coverage``) is not part of ``make
+  signoff``; it ran once on each working build, whose stitched netlists the
+  release run rebuilt byte for byte.
+- The routed netlists were not simulated with the kit's unconditional scan
+  flop checks and the conditional ones side by side.
