@@ -75,8 +75,9 @@ of its timing views, 30.6 ps against 30 ps). Run 65's layouts pass them
 at +44.1 ps setup and +6.3 ps hold, 1.50% drop on VDD and 1.45% on VSS, the
 grade at +6.4 ps setup and +9.8 ps hold, 1.63% and 1.53%. Stuck-at coverage
 of the new netlists is 90.98% and 90.90%, with pattern sets of 2,618 and
-2,510 patterns. The run on a clean clone under the release bars is in run
-65's record.
+2,510 patterns. ``make signoff SIGNOFF_OPTIONS=--release`` on a clean clone
+of ec3fb50 passed whole in 101.8 minutes with both layouts byte for byte as
+on main (run 65), so release 1.6 is signed off at ec3fb50.
 
 Release 1.5, at-speed test of both parts
 ----------------------------------------
