@@ -108,7 +108,7 @@ In both parts the ``tck`` and ``ring_clk`` flops are ordered in columns
 reaches the ring node over the west macro group. The ``clk`` flops are dealt
 into 16 horizontal bands, and each chain runs east along its band and
 returns west, so that it ends near its ``scan_out`` pin on the west edge.
-The tables of both parts are those of the layouts of run 64, whose routed
+The tables of both parts are those of the layouts of run 65, whose routed
 netlists keep the chains of their stitch.
 
 Chains of the 850 MHz part
